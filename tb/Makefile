@@ -1,5 +1,5 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-BUILD := $(ROOT)/build/tb
+BUILD ?= $(ROOT)/build/tb
 PYTHON ?= python3
 JOBS ?= 2
 SEED ?= 1

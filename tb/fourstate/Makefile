@@ -1,5 +1,5 @@
 ROOT := $(abspath ../..)
-BUILD := $(ROOT)/build/fourstate
+BUILD ?= $(ROOT)/build/fourstate
 TB := $(abspath tb_fourstate.sv)
 
 # SOURCES

@@ -1,5 +1,5 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-BUILD := $(ROOT)/build/netlist
+BUILD ?= $(ROOT)/build/netlist
 JSON ?= $(ROOT)/build/synth/ipd_top.json
 PYTHON ?= python3
 JOBS ?= 2

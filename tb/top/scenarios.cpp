@@ -929,7 +929,7 @@ void trace_rate(Env& env) {
 }  // namespace
 
 const std::vector<Scenario>& scenarios() {
-  static const std::vector<Scenario> list = {
+  static std::vector<Scenario> list = {
       {"smoke", smoke, Set::Named},
       {"mutations", mutations, Set::Short},
       {"edge", edge, Set::Short},
@@ -952,5 +952,19 @@ const std::vector<Scenario>& scenarios() {
       {"trace_full", trace_full, Set::Long},
       {"trace_rate", trace_rate, Set::Long},
   };
+  static const bool merged = [] {
+    for (const Scenario& scenario : registered_scenarios()) list.push_back(scenario);
+    return true;
+  }();
+  (void)merged;
   return list;
+}
+
+std::vector<Scenario>& registered_scenarios() {
+  static std::vector<Scenario> list;
+  return list;
+}
+
+ScenarioRegistration::ScenarioRegistration(const char* name, void (*run)(Env& env), Set set) {
+  registered_scenarios().push_back({name, run, set});
 }

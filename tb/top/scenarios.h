@@ -11,3 +11,10 @@ struct Scenario {
 };
 
 const std::vector<Scenario>& scenarios();
+
+// Scenarios in files of their own add themselves with a static ScenarioRegistration.
+std::vector<Scenario>& registered_scenarios();
+
+struct ScenarioRegistration {
+  ScenarioRegistration(const char* name, void (*run)(Env& env), Set set);
+};

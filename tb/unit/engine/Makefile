@@ -1,5 +1,5 @@
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/engine
+BUILD ?= $(ROOT)/build/engine
 $(shell mkdir -p $(BUILD))
 RTL := $(ROOT)/rtl
 CASES := $(ROOT)/tests/cases

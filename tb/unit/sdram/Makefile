@@ -1,5 +1,5 @@
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/sdram
+BUILD ?= $(ROOT)/build/sdram
 $(shell mkdir -p $(BUILD))
 RTL := $(ROOT)/rtl
 MODELS := $(addprefix $(ROOT)/sim/ecp5/,EHXPLLL.v DCCA.v ODDRX1F.v IDDRX1F.v BB.v)

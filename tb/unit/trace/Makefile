@@ -1,5 +1,5 @@
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/trace/trace
+BUILD ?= $(ROOT)/build/trace/trace
 $(shell mkdir -p $(BUILD))
 RTL := $(ROOT)/rtl
 SDRAM_TB := $(ROOT)/tb/unit/sdram
