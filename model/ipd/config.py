@@ -8,6 +8,8 @@ TEMPLATE_BYTES = 64
 BANK_WORDS = 1024
 KEY_BITS = 320
 PREFIX_MAX = 256
+IPV4_OPTIONS_START = 20
+IPV4_HEADER_MAX = 60
 
 # BANK OFFSETS
 BANK_KEY = 0x000
@@ -97,7 +99,11 @@ def _template(cleared: dict[int, int]) -> bytes:
 
 def default_templates() -> list[bytes]:
     templates = [_template({}) for _ in range(TEMPLATE_TYPES)]
-    templates[TEMPLATE_IPV4] = _template({1: 0xFF, 8: 0xFF, 10: 0xFF, 11: 0xFF})
+    # Every option byte is cleared because routers rewrite the record route and
+    # timestamp options in flight.
+    ipv4 = {1: 0xFF, 8: 0xFF, 10: 0xFF, 11: 0xFF}
+    ipv4.update({offset: 0xFF for offset in range(IPV4_OPTIONS_START, IPV4_HEADER_MAX)})
+    templates[TEMPLATE_IPV4] = _template(ipv4)
     templates[TEMPLATE_IPV6] = _template({0: 0x0F, 1: 0xF0, 7: 0xFF})
     templates[TEMPLATE_TCP] = _template({16: 0xFF, 17: 0xFF, 22: 0xFF, 23: 0xFF})
     templates[TEMPLATE_UDP] = _template({6: 0xFF, 7: 0xFF})

@@ -98,6 +98,23 @@ def _v6(m: Maker, payload, extensions=()) -> Ipv6:
 ROUTER_ALERT = bytes([0x94, 4, 0, 0])
 LOOSE_ROUTE = bytes([0x83, 11, 4]) + bytes(8) + bytes([1])  # padded with one NOP
 
+# IPV4 OPTIONS THAT ROUTERS REWRITE
+OPTION_END = 0
+OPTION_NOP = 1
+OPTION_RECORD_ROUTE = 7
+OPTION_TIMESTAMP = 68
+STAMPS_ONLY = 0
+STAMPS_WITH_ADDRESSES = 1
+
+
+def record_route(slots: int) -> bytes:
+    return bytes([OPTION_RECORD_ROUTE, 3 + 4 * slots, 4]) + bytes(4 * slots)
+
+
+def timestamp(slots: int, kind: int = STAMPS_ONLY) -> bytes:
+    entry = 4 if kind == STAMPS_ONLY else 8
+    return bytes([OPTION_TIMESTAMP, 4 + entry * slots, 5, kind]) + bytes(entry * slots)
+
 BASES = {
     "v4_tcp": lambda m: _v4(m, _tcp(m, 40)),
     "v4_tcp_syn": lambda m: _v4(m, _tcp(m, 0, syn=True)),
@@ -120,7 +137,13 @@ BASES = {
                                      [Fragment(0, False, m.rng.randrange(1 << 32))]),
     "v6_hop_destopt_tcp": lambda m: _v6(m, Tcp(m.port(), 80, options=TIMESTAMP_OPTIONS, data=m.data(20)),
                                         [Extension(0, 8), Extension(60, 8)]),
+    # options that routers rewrite
+    "v4_route_udp": lambda m: _v4(m, Udp(m.port(), 161, m.data(40)), options=record_route(9)),
+    "v4_stamp_tcp": lambda m: _v4(m, _tcp(m, 50), options=bytes([OPTION_NOP]) + timestamp(4)),
+    "v4_route_stamp_icmp": lambda m: _v4(m, Icmp(8, 0, m.rng.randrange(1 << 32), m.data(24)),
+                                         options=record_route(4) + timestamp(2, STAMPS_WITH_ADDRESSES)),
 }
+OPTION_BASES = ("v4_route_udp", "v4_stamp_tcp", "v4_route_stamp_icmp")
 
 
 # MUTATIONS
@@ -142,6 +165,39 @@ def _class(packet, dscp=None, ecn=None):
         packet.tos = value
     else:
         packet.traffic_class = value
+    return packet
+
+
+def _forwarded_options(options: bytes, address: int, stamp: int) -> bytes:
+    data = bytearray(options)
+    index = 0
+    while index < len(data) and data[index] != OPTION_END:
+        if data[index] == OPTION_NOP:
+            index += 1
+            continue
+        kind, length, pointer = data[index:index + 3]
+        if kind == OPTION_RECORD_ROUTE:
+            entry = address.to_bytes(4, "big")
+        elif kind == OPTION_TIMESTAMP and data[index + 3] & 0x0F == STAMPS_ONLY:
+            entry = stamp.to_bytes(4, "big")
+        elif kind == OPTION_TIMESTAMP:
+            entry = address.to_bytes(4, "big") + stamp.to_bytes(4, "big")
+        else:
+            entry = b""
+        if entry and pointer + len(entry) - 1 <= length:
+            data[index + pointer - 1:index + pointer - 1 + len(entry)] = entry
+            data[index + 2] = pointer + len(entry)
+        elif kind == OPTION_TIMESTAMP:
+            data[index + 3] += 0x10  # overflow count of a full option
+        index += length
+    return bytes(data)
+
+
+# Each router on the path takes a hop off the TTL and fills in its own address and stamp.
+def _forward(m: Maker, packet, hops=1):
+    for _ in range(hops):
+        packet.ttl -= 1
+        packet.options = _forwarded_options(packet.options, m.v4(), m.rng.randrange(86_400_000))
     return packet
 
 
@@ -203,6 +259,18 @@ SYN_VARIANTS = {
     "mss_clamped_vxlan6": lambda m, p: m.ethernet(m.outer6(m.vxlan(_clamp(p, 1400), 4789)), m.vlans(Q)),
 }
 
+# Ten hops fill every record route slot and push the timestamp overflow count.
+OPTION_VARIANTS = {
+    "plain": lambda m, p: m.ethernet(p),
+    "hop1": lambda m, p: m.ethernet(_forward(m, p)),
+    "hop2_dscp": lambda m, p: m.ethernet(_forward(m, _class(p, dscp=18), 2)),
+    "hop3_vlan1": lambda m, p: m.ethernet(_forward(m, p, 3), m.vlans(Q)),
+    "hop1_mpls2": lambda m, p: m.ethernet(_forward(m, p), labels=m.labels(2)),
+    "hop2_gre4_k": lambda m, p: m.ethernet(m.outer4(m.gre(_forward(m, p, 2), key=True))),
+    "hop1_vxlan6": lambda m, p: m.ethernet(m.outer6(m.vxlan(_forward(m, p), 4789))),
+    "hop10_full": lambda m, p: m.ethernet(_forward(m, p, 10)),
+}
+
 VXLAN8472_VARIANTS = {
     "plain": lambda m, p: m.ethernet(p),
     "vlan1_8100": lambda m, p: m.ethernet(p, m.vlans(Q)),
@@ -226,6 +294,8 @@ def mutation_group(m: Maker, group: str, base: str, variants: dict, names=None) 
 
 
 def _all_variants(base: str) -> dict:
+    if base in OPTION_BASES:
+        return dict(OPTION_VARIANTS)
     variants = dict(VARIANTS)
     if base.endswith("_syn"):
         variants.update(SYN_VARIANTS)

@@ -83,7 +83,7 @@ def test_mpls_after_vlan_tags():
 def test_ipv4_options():
     packet = ipv4(6, tcp(PAYLOAD8), options=h("94 04 00 00 01 01 01 00"), tos=0x2E, ttl=0x11)
     expected = h("47 00 00 38 00 01 40 00 00 06 00 00 c0 00 02 01 c6 33 64 02"
-                 "94 04 00 00 01 01 01 00") + TCP_MASKED + PAYLOAD
+                 "00 00 00 00 00 00 00 00") + TCP_MASKED + PAYLOAD
     result = check(frame(ethernet(0x0800, packet)), expected, 0)
     assert segments(result) == [(0, 28), (6, 20)]
     assert result.payload_start == 62

@@ -9,7 +9,7 @@ from support import KEY, make_bank, run
 # DEFAULT MASKS (Interface, Templates)
 
 DEFAULT_CLEARED = {
-    0: {1: 0x00, 8: 0x00, 10: 0x00, 11: 0x00},
+    0: {1: 0x00, 8: 0x00, 10: 0x00, 11: 0x00, **{option: 0x00 for option in range(20, 60)}},
     1: {0: 0xF0, 1: 0x0F, 7: 0x00},
     6: {16: 0x00, 17: 0x00, 22: 0x00, 23: 0x00},
     7: {6: 0x00, 7: 0x00},
