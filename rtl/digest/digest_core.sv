@@ -2,6 +2,7 @@
 module digest_core (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         clock_enable = 1'b1,
   input  logic         start,
   input  logic [127:0] key,
   input  logic [31:0]  data,
@@ -119,16 +120,18 @@ module digest_core (
                                        && engine_state != ENGINE_REPORT);
 
   always_ff @(posedge clk) begin
-    if (init_now)
-      state <= {start_key[127:64] ^ 64'h7465_6462_7974_6573,
-                start_key[63:0]   ^ 64'h6c79_6765_6e65_7261,
-                start_key[127:64] ^ 64'h646f_7261_6e64_6f6d,
-                start_key[63:0]   ^ 64'h736f_6d65_7073_6575};
-    else if (round_enable)
-      state <= round_out;
-    if (block_take) begin
-      block_taken       <= block;
-      block_taken_final <= block_final;
+    if (clock_enable) begin
+      if (init_now)
+        state <= {start_key[127:64] ^ 64'h7465_6462_7974_6573,
+                  start_key[63:0]   ^ 64'h6c79_6765_6e65_7261,
+                  start_key[127:64] ^ 64'h646f_7261_6e64_6f6d,
+                  start_key[63:0]   ^ 64'h736f_6d65_7073_6575};
+      else if (round_enable)
+        state <= round_out;
+      if (block_take) begin
+        block_taken       <= block;
+        block_taken_final <= block_final;
+      end
     end
   end
 
@@ -137,7 +140,7 @@ module digest_core (
       engine_state <= ENGINE_IDLE;
       xor_v0       <= 1'b0;
       xor_v2       <= 1'b0;
-    end else begin
+    end else if (clock_enable) begin
       xor_v2 <= 1'b0;
       case (engine_state)
         ENGINE_BLOCK:
@@ -171,15 +174,15 @@ module digest_core (
 
   // START
   always_ff @(posedge clk)
-    if (start)
+    if (clock_enable && start)
       start_key <= key;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       start_pending <= 1'b0;
-    else if (start)
+    else if (clock_enable && start)
       start_pending <= 1'b1;
-    else if (init_now)
+    else if (clock_enable && init_now)
       start_pending <= 1'b0;
   end
 
@@ -207,30 +210,32 @@ module digest_core (
   end
 
   always_ff @(posedge clk) begin
-    if (init_now && !word_take)
-      crc_register <= 32'hffff_ffff;
-    else if (word_take)
-      crc_register <= crc_update(base_crc, word_reversed, word_bytes);
+    if (clock_enable) begin
+      if (init_now && !word_take)
+        crc_register <= 32'hffff_ffff;
+      else if (word_take)
+        crc_register <= crc_update(base_crc, word_reversed, word_bytes);
 
-    if (init_now)
-      length <= 8'd0;
-    if (word_take)
-      length <= next_length;
+      if (init_now)
+        length <= 8'd0;
+      if (word_take)
+        length <= next_length;
 
-    if (word_take && !base_odd)
-      half <= word_reversed;
+      if (word_take && !base_odd)
+        half <= word_reversed;
 
-    if (word_take && (base_odd || data_last)) begin
-      if (base_odd && (!data_last || word_bytes == 3'd4)) begin
-        block       <= {word_reversed, half};
-        block_final <= 1'b0;
-      end else begin
-        block       <= (base_odd ? {word_reversed, half} : {32'b0, word_reversed}) | {next_length, 56'b0};
+      if (word_take && (base_odd || data_last)) begin
+        if (base_odd && (!data_last || word_bytes == 3'd4)) begin
+          block       <= {word_reversed, half};
+          block_final <= 1'b0;
+        end else begin
+          block       <= (base_odd ? {word_reversed, half} : {32'b0, word_reversed}) | {next_length, 56'b0};
+          block_final <= 1'b1;
+        end
+      end else if (length_pending && !(block_valid && !block_take)) begin
+        block       <= {length, 56'b0};
         block_final <= 1'b1;
       end
-    end else if (length_pending && !(block_valid && !block_take)) begin
-      block       <= {length, 56'b0};
-      block_final <= 1'b1;
     end
   end
 
@@ -240,7 +245,7 @@ module digest_core (
       odd            <= 1'b0;
       block_valid    <= 1'b0;
       length_pending <= 1'b0;
-    end else begin
+    end else if (clock_enable) begin
       if (init_now) begin
         open <= 1'b1;
         odd  <= 1'b0;
@@ -270,7 +275,7 @@ module digest_core (
       done <= 1'b0;
       crc  <= '0;
       hash <= '0;
-    end else begin
+    end else if (clock_enable) begin
       done <= engine_state == ENGINE_REPORT;
       if (engine_state == ENGINE_REPORT) begin
         crc  <= ~crc_register;

@@ -6,10 +6,11 @@ module rule_match
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            clock_enable = 1'b1,
   input  logic            start,
   input  logic [319:0]    key,
   input  logic            bank,
-  input  rule_broadcast_t rule,
+  input  rule_broadcast_t rule_delayed,     // the broadcast a cycle late, from a register shared by the engines
   output logic            done,
   output logic            hit,
   output logic [3:0]      hit_rule          // lowest rule that hit, with hit, else 0
@@ -18,6 +19,15 @@ module rule_match
   logic            rule_valid, rule_bank, rule_enable, rule_tap;
   logic [3:0]      rule_index;
   logic [319:0]    rule_value, rule_mask;
+
+  assign rule_valid  = rule_delayed.valid;
+  assign rule_bank   = rule_delayed.bank;
+  assign rule_index  = rule_delayed.index;
+  assign rule_enable = rule_delayed.enable;
+  assign rule_tap    = rule_delayed.taps[TAP];
+  assign rule_value  = rule_delayed.value;
+  assign rule_mask   = rule_delayed.mask;
+
   logic [319:0]    frame_key;
   logic            frame_bank;
   logic            busy;
@@ -50,15 +60,8 @@ module rule_match
   // rotation, so the lowest hit is kept by comparing indices.
   assign rule_lowest = rule_hit && (!hit_so_far || rule_index < lowest_so_far);
 
-  // The broadcast is registered here because it fans out to every engine.
   always_ff @(posedge clk) begin
-    rule_bank   <= rule.bank;
-    rule_index  <= rule.index;
-    rule_enable <= rule.enable;
-    rule_tap    <= rule.taps[TAP];
-    rule_value  <= rule.value;
-    rule_mask   <= rule.mask;
-    if (start) begin
+    if (clock_enable && start) begin
       frame_key  <= key;
       frame_bank <= bank;
     end
@@ -66,7 +69,6 @@ module rule_match
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rule_valid    <= 1'b0;
       busy          <= 1'b0;
       seen          <= '0;
       hit_so_far    <= 1'b0;
@@ -74,8 +76,7 @@ module rule_match
       done          <= 1'b0;
       hit           <= 1'b0;
       hit_rule      <= '0;
-    end else begin
-      rule_valid   <= rule.valid;
+    end else if (clock_enable) begin
       done         <= complete;
       if (complete) begin
         hit      <= hit_so_far || rule_hit;

@@ -7,13 +7,15 @@ module tap_counters
   input  tap_events_t   events,
   input  logic          record_dropped,
   input  logic          link_down_event,
+  input  logic          disabled_frame = 1'b0,        // a frame discarded at the intake filter
+  input  logic [7:0]    disabled_drops = '0,          // bridge drops carried by its END
   input  logic [3:0]    read_offset,
   input  logic          read_strobe,
   output logic [31:0]   read_data
 );
 
   logic [31:0] frames, digested, not_selected, fcs_errors, aborted, runts;
-  logic [31:0] parser_exceptions, records_dropped, bridge_drops, link_down;
+  logic [31:0] parser_exceptions, records_dropped, bridge_drops, link_down, disabled;
   logic [63:0] bytes;
   logic [31:0] bytes_high;  // latched by a BYTES_LO read
 
@@ -31,12 +33,13 @@ module tap_counters
       records_dropped   <= '0;
       bridge_drops      <= '0;
       link_down         <= '0;
+      disabled          <= '0;
     end else begin
       if (events.frame) begin
-        frames       <= frames + 32'd1;
-        bytes        <= bytes + 64'(events.bytes);
-        bridge_drops <= bridge_drops + 32'(events.bridge_drops);
+        frames <= frames + 32'd1;
+        bytes  <= bytes + 64'(events.bytes);
       end
+      bridge_drops <= bridge_drops + 32'({1'b0, events.frame ? events.bridge_drops : 8'd0} + {1'b0, disabled_drops});
       if (events.digested)         digested          <= digested + 32'd1;
       if (events.not_selected)     not_selected      <= not_selected + 32'd1;
       if (events.fcs_error)        fcs_errors        <= fcs_errors + 32'd1;
@@ -45,6 +48,7 @@ module tap_counters
       if (events.parser_exception) parser_exceptions <= parser_exceptions + 32'd1;
       if (record_dropped)          records_dropped   <= records_dropped + 32'd1;
       if (link_down_event)         link_down         <= link_down + 32'd1;
+      if (disabled_frame)          disabled          <= disabled + 32'd1;
     end
   end
 
@@ -67,6 +71,7 @@ module tap_counters
         4'(COUNTER_RECORDS_DROPPED):   read_data <= records_dropped;
         4'(COUNTER_BRIDGE_DROPS):      read_data <= bridge_drops;
         4'(COUNTER_LINK_DOWN):         read_data <= link_down;
+        4'(COUNTER_DISABLED):          read_data <= disabled;
         default:                       read_data <= '0;
       endcase
       if (read_offset == 4'(COUNTER_BYTES_LO))

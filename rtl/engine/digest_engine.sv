@@ -6,6 +6,9 @@ module digest_engine
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 gate_enable,      // from the gate flop on the ungated clock
+  input  logic                 test_enable,
+  output logic                 idle,
   /* verilator lint_off UNUSEDSIGNAL */
   input  frame_word_t          in_word,          // the spare bits are always zero
   /* verilator lint_on UNUSEDSIGNAL */
@@ -19,7 +22,10 @@ module digest_engine
   input  logic                 template_write,
   input  logic [8:0]           template_address,
   input  logic [31:0]          template_data,
-  input  rule_broadcast_t      rule,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  rule_broadcast_t      rule,             // only its position in the rotation is used here
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  rule_broadcast_t      rule_delayed,     // the broadcast a cycle late, on ungated clk
   output logic [1:0]           bank_busy,
   output record_t              record,
   output logic                 record_valid,
@@ -30,6 +36,22 @@ module digest_engine
 );
 
   localparam int TAG_BITS = 57;   // bank, flags, length, timestamp
+
+  // CLOCK GATE
+  // Everything below runs on gclk and also takes clock_enable, so the image, where the
+  // gate is an enable, behaves as the ASIC, where gclk stops. Only the probe cycle count
+  // stays on clk, because it numbers core cycles whether the engine runs or not.
+  logic gclk, clock_enable, gate_open;
+
+  ipd_clock_gate gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_enable),
+    .gclk        (gclk),
+    .gclk_enable (clock_enable)
+  );
+
+  assign gate_open = gate_enable || test_enable;
 
   // SLOTS
   // Two reorder buffer slots hold the first 512 bytes of a frame from its START until
@@ -53,7 +75,10 @@ module digest_engine
   logic        end_runt, end_aborted, end_fcs_error, end_not_selected, end_good;
 
   assign start_slot = filling ? fill_slot : slot_state[0] == SLOT_FREE ? 1'b0 : 1'b1;
-  assign in_ready   = running && (filling || slot_state[0] == SLOT_FREE || slot_state[1] == SLOT_FREE);
+  // in_ready follows the gate itself and not clock_enable, which the ASIC ties high, so
+  // that no word is taken while the gate is closed there either.
+  assign in_ready   = running && gate_open
+                      && (filling || slot_state[0] == SLOT_FREE || slot_state[1] == SLOT_FREE);
   assign take       = in_valid && in_ready;
   assign take_start = take && in_word.kind == WORD_START;
   assign take_data  = take && in_word.kind == WORD_DATA && filling;
@@ -67,13 +92,13 @@ module digest_engine
     end_good         = !end_runt && !end_aborted && !end_fcs_error && slot_selected[fill_slot];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       running    <= 1'b0;
       filling    <= 1'b0;
       fill_slot  <= 1'b0;
       fill_index <= '0;
-    end else begin
+    end else if (clock_enable) begin
       running <= 1'b1;
       if (take_start) begin
         filling    <= 1'b1;
@@ -87,14 +112,16 @@ module digest_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_start) begin
-      slot_time[start_slot]     <= in_word.data;
-      slot_bank[start_slot]     <= active_bank;
-      slot_selected[start_slot] <= active_valid;
+  always_ff @(posedge gclk) begin
+    if (clock_enable) begin
+      if (take_start) begin
+        slot_time[start_slot]     <= in_word.data;
+        slot_bank[start_slot]     <= active_bank;
+        slot_selected[start_slot] <= active_valid;
+      end
+      if (take_end && filling)
+        slot_length[fill_slot] <= in_word.data[END_LENGTH_MSB:0];
     end
-    if (take_end && filling)
-      slot_length[fill_slot] <= in_word.data[END_LENGTH_MSB:0];
   end
 
   // PARSE QUEUE
@@ -103,11 +130,11 @@ module digest_engine
   logic [1:0] queue_slot;
   logic       parse_start, parser_slot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       queue_count <= '0;
       queue_slot  <= '0;
-    end else begin
+    end else if (clock_enable) begin
       if (take_end && filling && end_good) begin
         if (queue_count == 2'd0 || queue_count == 2'd1 && parse_start)
           queue_slot[0] <= fill_slot;
@@ -123,11 +150,11 @@ module digest_engine
   // SLOT STATE
   logic gather_slot_done, gather_slot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       slot_state[0] <= SLOT_FREE;
       slot_state[1] <= SLOT_FREE;
-    end else begin
+    end else if (clock_enable) begin
       for (int s = 0; s < 2; s++) begin
         if (gather_slot_done && gather_slot == s[0])
           slot_state[s] <= SLOT_FREE;
@@ -150,11 +177,11 @@ module digest_engine
     assign gather_owns = gather_read && gather_slot == s[0];
 
     ipd_sram_sdp #(.WIDTH(32), .DEPTH_LOG2(7)) buffer (
-      .clk        (clk),
-      .wr_en      (take_data && !fill_index[7] && fill_slot == s[0]),
+      .clk        (gclk),
+      .wr_en      (clock_enable && take_data && !fill_index[7] && fill_slot == s[0]),
       .wr_address (fill_index[6:0]),
       .wr_data    (in_word.data),
-      .rd_en      (gather_owns || parser_read && parser_slot == s[0]),
+      .rd_en      (clock_enable && (gather_owns || parser_read && parser_slot == s[0])),
       .rd_address (gather_owns ? gather_address : parser_address),
       .rd_data    (slot_data[s])
     );
@@ -172,15 +199,16 @@ module digest_engine
   assign parse_start = parser_ready && queue_count != 2'd0;
 
   // The bank is kept here because the slot can be refilled before the match starts.
-  always_ff @(posedge clk)
-    if (parse_start) begin
+  always_ff @(posedge gclk)
+    if (clock_enable && parse_start) begin
       parser_slot <= head_slot;
       parser_bank <= head_bank;
     end
 
   engine_parser parser (
-    .clk          (clk),
+    .clk          (gclk),
     .rst_n        (rst_n),
+    .clock_enable (clock_enable),
     .start        (parse_start),
     .frame_end    (head_length < 14'd4 ? 14'd0 : head_length - 14'd4),
     .vxlan_port   (bank_vxlan_port[head_bank]),
@@ -200,18 +228,20 @@ module digest_engine
 
   assign parser_taken = parser_done && (job_loaded || load_job) && (key_taken || match_start);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       job_loaded <= 1'b0;
       key_taken  <= 1'b0;
-    end else if (parser_taken) begin
-      job_loaded <= 1'b0;
-      key_taken  <= 1'b0;
-    end else begin
-      if (load_job)
-        job_loaded <= 1'b1;
-      if (match_start)
-        key_taken <= 1'b1;
+    end else if (clock_enable) begin
+      if (parser_taken) begin
+        job_loaded <= 1'b0;
+        key_taken  <= 1'b0;
+      end else begin
+        if (load_job)
+          job_loaded <= 1'b1;
+        if (match_start)
+          key_taken <= 1'b1;
+      end
     end
   end
 
@@ -224,17 +254,17 @@ module digest_engine
 
   assign load_job = parser_done && !job_loaded && !job_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n)
       job_valid <= 1'b0;
-    else if (load_job)
+    else if (clock_enable && load_job)
       job_valid <= 1'b1;
-    else if (job_taken)
+    else if (clock_enable && job_taken)
       job_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (load_job) begin
+  always_ff @(posedge gclk) begin
+    if (clock_enable && load_job) begin
       job_slot          <= parser_slot;
       job_bank          <= parser_bank;
       job_start         <= parsed.start;
@@ -260,13 +290,13 @@ module digest_engine
   assign aligned     = rule.valid && rule.bank != match_bank && rule.index == 4'd15;
   assign match_start = match_free && (aligned || match_wait == 6'd40);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       match_busy <= 1'b0;
       match_wait <= '0;
       hit_valid  <= 1'b0;
       hit_value  <= 1'b0;
-    end else begin
+    end else if (clock_enable) begin
       if (match_start)
         match_busy <= 1'b1;
       else if (match_done)
@@ -287,15 +317,16 @@ module digest_engine
   end
 
   rule_match #(.TAP(TAP)) match (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .start    (match_start),
-    .key      (parsed.key),
-    .bank     (match_bank),
-    .rule     (rule),
-    .done     (match_done),
-    .hit      (match_hit),
-    .hit_rule (match_rule)
+    .clk          (gclk),
+    .rst_n        (rst_n),
+    .clock_enable (clock_enable),
+    .start        (match_start),
+    .key          (parsed.key),
+    .bank         (match_bank),
+    .rule_delayed (rule_delayed),
+    .done         (match_done),
+    .hit          (match_hit),
+    .hit_rule     (match_rule)
   );
 
   // GATHER AND HASH
@@ -305,8 +336,9 @@ module digest_engine
   logic [63:0]         result_hash;
 
   engine_gather #(.TAG_BITS(TAG_BITS)) gather (
-    .clk               (clk),
+    .clk               (gclk),
     .rst_n             (rst_n),
+    .clock_enable      (clock_enable),
     .job_valid         (job_valid),
     .job_taken         (job_taken),
     .job_slot          (job_slot),
@@ -344,12 +376,12 @@ module digest_engine
   assign {tag_bank, tag_flags, tag_length, tag_time} = gather_tag;
   assign record_step = result_valid && hit_valid && (!hit_value || !record_valid || record_ready);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n)
       record_valid <= 1'b0;
-    else if (record_step && hit_value)
+    else if (clock_enable && record_step && hit_value)
       record_valid <= 1'b1;
-    else if (record_ready)
+    else if (clock_enable && record_ready)
       record_valid <= 1'b0;
   end
 
@@ -366,8 +398,8 @@ module digest_engine
     .record    (record_next)
   );
 
-  always_ff @(posedge clk)
-    if (record_step && hit_value)
+  always_ff @(posedge gclk)
+    if (clock_enable && record_step && hit_value)
       record <= record_next;
 
   // EVENTS
@@ -379,11 +411,11 @@ module digest_engine
   assign record_not_selected    = record_step && !hit_value;
   assign end_not_selected_event = take_end && end_not_selected;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       events               <= '0;
       not_selected_waiting <= '0;
-    end else begin
+    end else if (clock_enable) begin
       events.frame            <= take_end;
       events.bytes            <= take_end ? in_word.data[END_LENGTH_MSB:0] : 14'd0;
       events.bridge_drops     <= take_end ? in_word.data[END_DROPS_MSB:END_DROPS_LSB] : 8'd0;
@@ -403,32 +435,43 @@ module digest_engine
   // PROBE
   // Every field is taken from a signal that already exists, one register stage late.
   // The word fields have no reset. They are cleared through the sync reset of their
-  // flops whenever no word is taken, which costs no LUT.
-  logic [13:0] probe_event;
+  // flops whenever no word is taken.
+  logic [3:0]  probe_count;
+  logic [9:0]  probe_event;
   logic [33:0] probe_word;
 
-  assign probe = {probe_event, probe_word};
+  assign probe = {probe_count, probe_event, probe_word};
 
+  // The cycle count runs on the ungated clock, so that the probe of a gated engine
+  // reads as that of an engine left idle and a capture still shows every cycle.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      probe_count <= '0;
+    else
+      probe_count <= probe_count + 4'd1;
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       probe_event <= '0;
-    end else begin
-      probe_event[13:10] <= probe_event[13:10] + 4'd1;
-      probe_event[9]     <= record_dropped;
-      probe_event[8]     <= record_valid && record_ready;
-      probe_event[7]     <= take_end && (end_runt || end_aborted || end_fcs_error);
-      probe_event[6]     <= match_done && !match_hit;
-      probe_event[5]     <= match_done && match_hit;
-      probe_event[4:1]   <= match_done ? match_rule : 4'd0;
-      probe_event[0]     <= take;
+    end else if (clock_enable) begin
+      probe_event[9]   <= record_dropped;
+      probe_event[8]   <= record_valid && record_ready;
+      probe_event[7]   <= take_end && (end_runt || end_aborted || end_fcs_error);
+      probe_event[6]   <= match_done && !match_hit;
+      probe_event[5]   <= match_done && match_hit;
+      probe_event[4:1] <= match_done ? match_rule : 4'd0;
+      probe_event[0]   <= take;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take)
-      probe_word <= {in_word.kind, in_word.data};
-    else
-      probe_word <= '0;
+  always_ff @(posedge gclk) begin
+    if (clock_enable) begin
+      if (take)
+        probe_word <= {in_word.kind, in_word.data};
+      else
+        probe_word <= '0;
+    end
   end
 
   // BANK BUSY
@@ -442,5 +485,23 @@ module digest_engine
                      || (record_valid && record.info.bank == b[0]);
     end
   end
+
+  // IDLE
+  // The gate may close when nothing behind it changes on the next edge unless a word or
+  // a template write arrives. That holds once the engine is out of reset, both slots are
+  // free and none is filling, the parser, rule match, gather, hash and record register
+  // are empty, no counter event is pending and the probe shows no event, which also
+  // leaves its word fields clear. The bound checks of the parser follow their inputs on
+  // every edge. They are loaded again before a frame uses them, so they are left out.
+  logic events_pending;
+
+  assign events_pending = events.frame || events.digested || events.not_selected || events.fcs_error
+                          || events.aborted || events.runt || events.parser_exception
+                          || not_selected_waiting != 2'd0;
+
+  assign idle = running && !filling && slot_state[0] == SLOT_FREE && slot_state[1] == SLOT_FREE
+                && parser_ready && !job_valid && !match_busy && !hit_valid
+                && !gather_busy && !result_valid && !record_valid
+                && !events_pending && probe_event == '0;
 
 endmodule

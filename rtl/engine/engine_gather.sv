@@ -6,6 +6,7 @@ module engine_gather
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                clock_enable = 1'b1,
 
   input  logic                job_valid,
   output logic                job_taken,
@@ -94,7 +95,7 @@ module engine_gather
       state      <= GATHER_IDLE;
       busy       <= 1'b0;
       job_taken  <= 1'b0;
-    end else begin
+    end else if (clock_enable) begin
       job_taken <= 1'b0;
       case (state)
         GATHER_IDLE:
@@ -120,33 +121,35 @@ module engine_gather
   end
 
   always_ff @(posedge clk) begin
-    if (state == GATHER_IDLE && job_valid && !job_taken && !result_valid) begin
-      read_slot     <= job_slot;
-      base_word     <= job_start[8:2];
-      rotation      <= job_start[1:0];
-      reads_left    <= total_words + 8'd1;
-      last_bytes    <= total_bytes == 10'd0 ? 3'd0 : total_bytes[1:0] == 2'd0 ? 3'd4 : {1'b0, total_bytes[1:0]};
-      header_left   <= job_header_bytes[8:2];
-      bank          <= job_bank;
-      segment       <= job_segment;
-      segment_index <= 2'd0;
-      segment_left  <= job_segment[0].words;
-      segment_word  <= 6'd0;
-      tag           <= job_tag;
-      first_read    <= 1'b1;
-    end else if (fetch) begin
-      base_word  <= base_word + 7'd1;
-      reads_left <= reads_left - 8'd1;
-      first_read <= 1'b0;
-      if (!first_read && word_header) begin
-        header_left <= header_left - 7'd1;
-        if (segment_left == 6'd1) begin
-          segment_index <= segment_index + 2'd1;
-          segment_left  <= segment[segment_index + 2'd1].words;
-          segment_word  <= 6'd0;
-        end else begin
-          segment_left <= segment_left - 6'd1;
-          segment_word <= segment_word + 6'd1;
+    if (clock_enable) begin
+      if (state == GATHER_IDLE && job_valid && !job_taken && !result_valid) begin
+        read_slot     <= job_slot;
+        base_word     <= job_start[8:2];
+        rotation      <= job_start[1:0];
+        reads_left    <= total_words + 8'd1;
+        last_bytes    <= total_bytes == 10'd0 ? 3'd0 : total_bytes[1:0] == 2'd0 ? 3'd4 : {1'b0, total_bytes[1:0]};
+        header_left   <= job_header_bytes[8:2];
+        bank          <= job_bank;
+        segment       <= job_segment;
+        segment_index <= 2'd0;
+        segment_left  <= job_segment[0].words;
+        segment_word  <= 6'd0;
+        tag           <= job_tag;
+        first_read    <= 1'b1;
+      end else if (fetch) begin
+        base_word  <= base_word + 7'd1;
+        reads_left <= reads_left - 8'd1;
+        first_read <= 1'b0;
+        if (!first_read && word_header) begin
+          header_left <= header_left - 7'd1;
+          if (segment_left == 6'd1) begin
+            segment_index <= segment_index + 2'd1;
+            segment_left  <= segment[segment_index + 2'd1].words;
+            segment_word  <= 6'd0;
+          end else begin
+            segment_left <= segment_left - 6'd1;
+            segment_word <= segment_word + 6'd1;
+          end
         end
       end
     end
@@ -157,10 +160,10 @@ module engine_gather
 
   ipd_sram_sdp #(.WIDTH(32), .DEPTH_LOG2(9)) templates (
     .clk        (clk),
-    .wr_en      (template_write),
+    .wr_en      (clock_enable && template_write),
     .wr_address (template_address),
     .wr_data    (template_data),
-    .rd_en      (fetch),
+    .rd_en      (clock_enable && fetch),
     .rd_address ({bank, word_kind, segment_word[3:0]}),
     .rd_data    (template_word)
   );
@@ -174,20 +177,22 @@ module engine_gather
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_word  <= 1'b0;
-    end else begin
+    end else if (clock_enable) begin
       stage_valid <= fetch;
       stage_word  <= fetch && !first_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fetch) begin
-      stage_masked <= word_masked;
-      stage_last   <= word_last;
-      stage_bytes  <= word_bytes;
+    if (clock_enable) begin
+      if (fetch) begin
+        stage_masked <= word_masked;
+        stage_last   <= word_last;
+        stage_bytes  <= word_bytes;
+      end
+      if (stage_valid)
+        previous_word <= read_data;
     end
-    if (stage_valid)
-      previous_word <= read_data;
   end
 
   assign in_flight = stage_word;
@@ -223,7 +228,7 @@ module engine_gather
       fifo_count <= '0;
       fifo_read  <= '0;
       fifo_write <= '0;
-    end else begin
+    end else if (clock_enable) begin
       if (stage_word)
         fifo_write <= fifo_write + 2'd1;
       if (pop)
@@ -233,10 +238,12 @@ module engine_gather
   end
 
   always_ff @(posedge clk) begin
-    if (stage_word) begin
-      fifo_data[fifo_write]  <= masked;
-      fifo_bytes[fifo_write] <= stage_bytes;
-      fifo_last[fifo_write]  <= stage_last;
+    if (clock_enable) begin
+      if (stage_word) begin
+        fifo_data[fifo_write]  <= masked;
+        fifo_bytes[fifo_write] <= stage_bytes;
+        fifo_last[fifo_write]  <= stage_last;
+      end
     end
   end
 
@@ -244,27 +251,28 @@ module engine_gather
   assign hash_start = state == GATHER_IDLE && job_valid && !job_taken && !result_valid;
 
   digest_core digest (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (hash_start),
-    .key        (job_key),
-    .data       (fifo_data[fifo_read]),
-    .data_bytes (fifo_bytes[fifo_read]),
-    .data_last  (fifo_last[fifo_read]),
-    .data_valid (fifo_count != 3'd0),
-    .data_ready (data_ready),
-    .done       (hash_done),
-    .crc        (result_crc),
-    .hash       (result_hash)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clock_enable (clock_enable),
+    .start        (hash_start),
+    .key          (job_key),
+    .data         (fifo_data[fifo_read]),
+    .data_bytes   (fifo_bytes[fifo_read]),
+    .data_last    (fifo_last[fifo_read]),
+    .data_valid   (fifo_count != 3'd0),
+    .data_ready   (data_ready),
+    .done         (hash_done),
+    .crc          (result_crc),
+    .hash         (result_hash)
   );
 
   // RESULT
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       result_valid <= 1'b0;
-    else if (state == GATHER_HASH && hash_done)
+    else if (clock_enable && state == GATHER_HASH && hash_done)
       result_valid <= 1'b1;
-    else if (result_taken)
+    else if (clock_enable && result_taken)
       result_valid <= 1'b0;
   end
 

@@ -4,6 +4,7 @@ module engine_parser
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            clock_enable = 1'b1,
   input  logic            start,
   input  logic [13:0]     frame_end,
   input  logic [15:0]     vxlan_port,
@@ -80,7 +81,7 @@ module engine_parser
       read_valid  <= 1'b0;
       ahead_valid <= 1'b0;
       view_valid  <= 1'b0;
-    end else begin
+    end else if (clock_enable) begin
       read_valid  <= reading;
       ahead_valid <= read_valid && reading;
       view_valid  <= ahead_valid && reading;
@@ -88,14 +89,16 @@ module engine_parser
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
-      previous_word <= read_data[15:0];
-      ahead_zero    <= read_data;
-      ahead_two     <= {previous_word, read_data[31:16]};
-    end
-    if (ahead_valid) begin
-      view_zero <= ahead_zero;
-      view_two  <= ahead_two;
+    if (clock_enable) begin
+      if (read_valid) begin
+        previous_word <= read_data[15:0];
+        ahead_zero    <= read_data;
+        ahead_two     <= {previous_word, read_data[31:16]};
+      end
+      if (ahead_valid) begin
+        view_zero <= ahead_zero;
+        view_two  <= ahead_two;
+      end
     end
   end
 
@@ -188,19 +191,21 @@ module engine_parser
   endfunction
 
   always_ff @(posedge clk) begin
-    check_1                <= overrun(6'd1, next_limit, next_end);
-    check_4                <= overrun(6'd4, next_limit, next_end);
-    check_8                <= overrun(6'd8, next_limit, next_end);
-    check_16               <= overrun(6'd16, next_limit, next_end);
-    check_20               <= overrun(6'd20, next_limit, next_end);
-    check_30               <= overrun(6'd30, next_limit, next_end);
-    check_40               <= overrun(6'd40, next_limit, next_end);
-    check_ihl              <= overrun(ahead_ihl_bytes, next_limit, next_end);
-    check_extension_length <= {beyond_eights(ahead_high[7:0], next_limit[13:3]),
-                               beyond_eights(ahead_high[7:0], next_end[13:3])};
-    check_gre              <= overrun(ahead_gre_bytes, next_limit, next_end);
-    check_gre_ethernet     <= overrun(ahead_gre_bytes + 6'd14, next_limit, next_end);
-    check_tcp              <= overrun(ahead_tcp_bytes, header_room_limit, header_room_end);
+    if (clock_enable) begin
+      check_1                <= overrun(6'd1, next_limit, next_end);
+      check_4                <= overrun(6'd4, next_limit, next_end);
+      check_8                <= overrun(6'd8, next_limit, next_end);
+      check_16               <= overrun(6'd16, next_limit, next_end);
+      check_20               <= overrun(6'd20, next_limit, next_end);
+      check_30               <= overrun(6'd30, next_limit, next_end);
+      check_40               <= overrun(6'd40, next_limit, next_end);
+      check_ihl              <= overrun(ahead_ihl_bytes, next_limit, next_end);
+      check_extension_length <= {beyond_eights(ahead_high[7:0], next_limit[13:3]),
+                                 beyond_eights(ahead_high[7:0], next_end[13:3])};
+      check_gre              <= overrun(ahead_gre_bytes, next_limit, next_end);
+      check_gre_ethernet     <= overrun(ahead_gre_bytes + 6'd14, next_limit, next_end);
+      check_tcp              <= overrun(ahead_tcp_bytes, header_room_limit, header_room_end);
+    end
   end
 
   // A fragment header is 8 bytes whatever its length field says.
@@ -480,7 +485,7 @@ module engine_parser
       reading      <= 1'b0;
       read_address <= '0;
       done         <= 1'b0;
-    end else begin
+    end else if (clock_enable) begin
       if (reading)
         read_address <= read_address + 7'd1;
 
@@ -515,155 +520,157 @@ module engine_parser
 
   // WALK REGISTERS
   always_ff @(posedge clk) begin
-    if (step == STEP_IDLE && start) begin
-      frame_end_q  <= frame_end;
-      vxlan_port_q <= vxlan_port;
-      prefix_q     <= prefix;
-      align_two    <= 1'b1;
-      offset       <= 10'd10;
-      room_limit   <= 14'sd246;
-      room_end     <= $signed({2'b0, frame_end > 14'd4095 ? 12'd4095 : frame_end[11:0]}) - 14'sd10;
-      tags         <= '0;
-      labels       <= '0;
-      extensions   <= '0;
-      level        <= '0;
-      too_deep     <= 1'b0;
-      cut          <= 1'b0;
-      vlan_seen    <= 1'b0;
-      mpls_seen    <= 1'b0;
-      have_ip      <= 1'b0;
-      stop_offset  <= '0;
-      source       <= '0;
-      destination  <= '0;
-      ports        <= '0;
-      protocol     <= '0;
-    end else if (walk) begin
-      offset     <= toggle ? offset_turn : offset_step;
-      room_limit <= toggle ? limit_turn : next_limit;
-      room_end   <= toggle ? end_turn : next_end;
-      if (toggle)
-        align_two <= !align_two;
+    if (clock_enable) begin
+      if (step == STEP_IDLE && start) begin
+        frame_end_q  <= frame_end;
+        vxlan_port_q <= vxlan_port;
+        prefix_q     <= prefix;
+        align_two    <= 1'b1;
+        offset       <= 10'd10;
+        room_limit   <= 14'sd246;
+        room_end     <= $signed({2'b0, frame_end > 14'd4095 ? 12'd4095 : frame_end[11:0]}) - 14'sd10;
+        tags         <= '0;
+        labels       <= '0;
+        extensions   <= '0;
+        level        <= '0;
+        too_deep     <= 1'b0;
+        cut          <= 1'b0;
+        vlan_seen    <= 1'b0;
+        mpls_seen    <= 1'b0;
+        have_ip      <= 1'b0;
+        stop_offset  <= '0;
+        source       <= '0;
+        destination  <= '0;
+        ports        <= '0;
+        protocol     <= '0;
+      end else if (walk) begin
+        offset     <= toggle ? offset_turn : offset_step;
+        room_limit <= toggle ? limit_turn : next_limit;
+        room_end   <= toggle ? end_turn : next_end;
+        if (toggle)
+          align_two <= !align_two;
 
-      if (deep || overrun_seen[1])
-        too_deep <= 1'b1;
-      if (overrun_seen[0])
-        cut <= 1'b1;
-      if (stop && !have_ip)
-        stop_offset <= stop_at;
+        if (deep || overrun_seen[1])
+          too_deep <= 1'b1;
+        if (overrun_seen[0])
+          cut <= 1'b1;
+        if (stop && !have_ip)
+          stop_offset <= stop_at;
 
-      word_index <= dispatched ? 6'd0 : word_index + 6'd1;
-      if (dispatched) begin
-        extension_kind <= next_header;
-        layer          <= layer_of(dispatch_value);
-      end
-      if (tunnel)
-        level <= level + 2'd1;
-
-      // link layer
-      if (step == STEP_TYPE && is_tpid) begin
-        tags      <= tags + 2'd1;
-        vlan_seen <= 1'b1;
-      end
-      if (step == STEP_TYPE)
-        expect_version <= expect_t'(ethertype == 16'h86DD ? EXPECT_IPV6 : EXPECT_IPV4);
-      if (step == STEP_TYPE && is_mpls_type)
-        labels <= '0;
-      if (step == STEP_MPLS) begin
-        labels         <= labels + 3'd1;
-        mpls_seen      <= 1'b1;
-        expect_version <= EXPECT_NIBBLE;
-      end
-      if (step == STEP_SKIP)
-        skip_count <= skip_count - 3'd1;
-
-      // IP headers
-      if (accept_ipv4 || accept_ipv6) begin
-        have_ip         <= 1'b1;
-        ip_six          <= accept_ipv6;
-        ip_start        <= offset[8:0];
-        ip_level        <= level;
-        ip_fragment     <= 1'b0;
-        ip_transport    <= 1'b0;
-        ports           <= '0;
-        extensions      <= '0;
-        segment_count   <= 3'd1;
-        segment_kind[0] <= accept_ipv4 ? TEMPLATE_IPV4 : TEMPLATE_IPV6;
-        segment_length[0] <= accept_ipv4 ? {2'b0, view[27:24]} : 6'd10;
-        payload_start   <= offset + (accept_ipv4 ? {4'b0, ihl_bytes} : 10'd40);
-        ip_end          <= {7'b0, offset} + {1'b0, view[15:0]};
-        word_index      <= 6'd1;
-        word_last       <= {2'b0, view[27:24]} - 6'd1;
-      end
-
-      if (step == STEP_IPV4) begin
-        if (word_index == 6'd1)
-          ip_fragment <= view[12:0] != 13'd0;
-        if (word_index == 6'd2)
-          protocol <= view[23:16];
-        if (word_index == 6'd3)
-          source <= {80'b0, 16'hFFFF, view};
-        if (word_index == 6'd4)
-          destination <= {80'b0, 16'hFFFF, view};
-      end
-
-      if (step == STEP_IPV6) begin
-        if (word_index == 6'd1) begin
-          ip_end      <= view[31:16] == 16'd0 ? {3'b0, frame_end_q}
-                                              : {8'b0, ip_start} + 17'd40 + {1'b0, view[31:16]};
-          next_header <= view[15:8];
-          protocol    <= view[15:8];
+        word_index <= dispatched ? 6'd0 : word_index + 6'd1;
+        if (dispatched) begin
+          extension_kind <= next_header;
+          layer          <= layer_of(dispatch_value);
         end
-        if (word_index >= 6'd2 && word_index <= 6'd5)
-          source <= {source[95:0], view};
-        if (word_index >= 6'd6)
-          destination <= {destination[95:0], view};
-      end
+        if (tunnel)
+          level <= level + 2'd1;
 
-      if (accept_extension) begin
-        segment_kind[segment_count[1:0]]   <= extension_template(extension_kind);
-        segment_length[segment_count[1:0]] <= extension_bytes[7:2];
-        segment_count <= segment_count + 3'd1;
-        payload_start <= offset + extension_bytes[9:0];
-        extensions    <= extensions + 2'd1;
-        protocol      <= view[31:24];
-        next_header   <= view[31:24];
-        word_last     <= extension_bytes[7:2] - 6'd1;
-        if (extension_kind == 8'd44 && view[15:3] != 13'd0)
-          ip_fragment <= 1'b1;
-      end
-
-      // transport and tunnels
-      if (step == STEP_TRANSPORT) begin
-        header_offset     <= offset;
-        header_room_limit <= room_limit;
-        header_room_end   <= room_end;
-        ports_pending     <= view;
-      end
-
-      if (step == STEP_TRANSPORT && tunnel) begin
-        tags <= '0;
-        if (layer == LAYER_UDP) begin
-          skip_count <= align_two ? 3'd5 : 3'd6;
-          after_skip <= STEP_TYPE;
-        end else if (view[15:0] == 16'h6558) begin
-          skip_count <= gre_bytes[4:2] + (align_two ? 3'd1 : 3'd2);
-          after_skip <= STEP_TYPE;
-        end else begin
-          skip_count     <= gre_bytes[4:2] - 3'd1;
-          after_skip     <= STEP_IP;
-          expect_version <= expect_t'(view[15:0] == 16'h0800 ? EXPECT_IPV4 : EXPECT_IPV6);
+        // link layer
+        if (step == STEP_TYPE && is_tpid) begin
+          tags      <= tags + 2'd1;
+          vlan_seen <= 1'b1;
         end
-      end
-      if (step != STEP_TRANSPORT && tunnel)
-        expect_version <= expect_t'(dispatch_value == 8'd4 ? EXPECT_IPV4 : EXPECT_IPV6);
+        if (step == STEP_TYPE)
+          expect_version <= expect_t'(ethertype == 16'h86DD ? EXPECT_IPV6 : EXPECT_IPV4);
+        if (step == STEP_TYPE && is_mpls_type)
+          labels <= '0;
+        if (step == STEP_MPLS) begin
+          labels         <= labels + 3'd1;
+          mpls_seen      <= 1'b1;
+          expect_version <= EXPECT_NIBBLE;
+        end
+        if (step == STEP_SKIP)
+          skip_count <= skip_count - 3'd1;
 
-      if (accept_transport) begin
-        segment_kind[segment_count[1:0]]   <= transport_kind;
-        segment_length[segment_count[1:0]] <= transport_words;
-        segment_count <= segment_count + 3'd1;
-        payload_start <= (step == STEP_TCP ? header_offset : offset) + {2'b0, transport_words, 2'b00};
-        ports         <= transport_ports;
-        ip_transport  <= 1'b1;
+        // IP headers
+        if (accept_ipv4 || accept_ipv6) begin
+          have_ip         <= 1'b1;
+          ip_six          <= accept_ipv6;
+          ip_start        <= offset[8:0];
+          ip_level        <= level;
+          ip_fragment     <= 1'b0;
+          ip_transport    <= 1'b0;
+          ports           <= '0;
+          extensions      <= '0;
+          segment_count   <= 3'd1;
+          segment_kind[0] <= accept_ipv4 ? TEMPLATE_IPV4 : TEMPLATE_IPV6;
+          segment_length[0] <= accept_ipv4 ? {2'b0, view[27:24]} : 6'd10;
+          payload_start   <= offset + (accept_ipv4 ? {4'b0, ihl_bytes} : 10'd40);
+          ip_end          <= {7'b0, offset} + {1'b0, view[15:0]};
+          word_index      <= 6'd1;
+          word_last       <= {2'b0, view[27:24]} - 6'd1;
+        end
+
+        if (step == STEP_IPV4) begin
+          if (word_index == 6'd1)
+            ip_fragment <= view[12:0] != 13'd0;
+          if (word_index == 6'd2)
+            protocol <= view[23:16];
+          if (word_index == 6'd3)
+            source <= {80'b0, 16'hFFFF, view};
+          if (word_index == 6'd4)
+            destination <= {80'b0, 16'hFFFF, view};
+        end
+
+        if (step == STEP_IPV6) begin
+          if (word_index == 6'd1) begin
+            ip_end      <= view[31:16] == 16'd0 ? {3'b0, frame_end_q}
+                                                : {8'b0, ip_start} + 17'd40 + {1'b0, view[31:16]};
+            next_header <= view[15:8];
+            protocol    <= view[15:8];
+          end
+          if (word_index >= 6'd2 && word_index <= 6'd5)
+            source <= {source[95:0], view};
+          if (word_index >= 6'd6)
+            destination <= {destination[95:0], view};
+        end
+
+        if (accept_extension) begin
+          segment_kind[segment_count[1:0]]   <= extension_template(extension_kind);
+          segment_length[segment_count[1:0]] <= extension_bytes[7:2];
+          segment_count <= segment_count + 3'd1;
+          payload_start <= offset + extension_bytes[9:0];
+          extensions    <= extensions + 2'd1;
+          protocol      <= view[31:24];
+          next_header   <= view[31:24];
+          word_last     <= extension_bytes[7:2] - 6'd1;
+          if (extension_kind == 8'd44 && view[15:3] != 13'd0)
+            ip_fragment <= 1'b1;
+        end
+
+        // transport and tunnels
+        if (step == STEP_TRANSPORT) begin
+          header_offset     <= offset;
+          header_room_limit <= room_limit;
+          header_room_end   <= room_end;
+          ports_pending     <= view;
+        end
+
+        if (step == STEP_TRANSPORT && tunnel) begin
+          tags <= '0;
+          if (layer == LAYER_UDP) begin
+            skip_count <= align_two ? 3'd5 : 3'd6;
+            after_skip <= STEP_TYPE;
+          end else if (view[15:0] == 16'h6558) begin
+            skip_count <= gre_bytes[4:2] + (align_two ? 3'd1 : 3'd2);
+            after_skip <= STEP_TYPE;
+          end else begin
+            skip_count     <= gre_bytes[4:2] - 3'd1;
+            after_skip     <= STEP_IP;
+            expect_version <= expect_t'(view[15:0] == 16'h0800 ? EXPECT_IPV4 : EXPECT_IPV6);
+          end
+        end
+        if (step != STEP_TRANSPORT && tunnel)
+          expect_version <= expect_t'(dispatch_value == 8'd4 ? EXPECT_IPV4 : EXPECT_IPV6);
+
+        if (accept_transport) begin
+          segment_kind[segment_count[1:0]]   <= transport_kind;
+          segment_length[segment_count[1:0]] <= transport_words;
+          segment_count <= segment_count + 3'd1;
+          payload_start <= (step == STEP_TCP ? header_offset : offset) + {2'b0, transport_words, 2'b00};
+          ports         <= transport_ports;
+          ip_transport  <= 1'b1;
+        end
       end
     end
   end
@@ -678,13 +685,15 @@ module engine_parser
   assign not_ip_span = $signed({1'b0, frame_end_clamped}) - $signed({4'b0, stop_offset});
 
   always_ff @(posedge clk) begin
-    if (step == STEP_RESOLVE) begin
-      ip_data_end  <= ip_end >= 17'd1023 && frame_end_q >= 14'd1023 ? 10'd1023
-                    : ip_end < {3'b0, frame_end_q} ? ip_end[9:0] : frame_end_q[9:0];
-      iplen_bad    <= ip_end < {7'b0, payload_start};
-      truncated    <= {3'b0, frame_end_q} < ip_end;
-      header_bytes <= payload_start - {1'b0, ip_start};
-      not_ip_bytes <= not_ip_span <= 13'sd0 ? 7'd0 : not_ip_span >= 13'sd64 ? 7'd64 : not_ip_span[6:0];
+    if (clock_enable) begin
+      if (step == STEP_RESOLVE) begin
+        ip_data_end  <= ip_end >= 17'd1023 && frame_end_q >= 14'd1023 ? 10'd1023
+                      : ip_end < {3'b0, frame_end_q} ? ip_end[9:0] : frame_end_q[9:0];
+        iplen_bad    <= ip_end < {7'b0, payload_start};
+        truncated    <= {3'b0, frame_end_q} < ip_end;
+        header_bytes <= payload_start - {1'b0, ip_start};
+        not_ip_bytes <= not_ip_span <= 13'sd0 ? 7'd0 : not_ip_span >= 13'sd64 ? 7'd64 : not_ip_span[6:0];
+      end
     end
   end
 
@@ -696,21 +705,23 @@ module engine_parser
   segment_t [3:0]  result_segment;
 
   always_ff @(posedge clk) begin
-    if (step == STEP_PREFIX) begin
-      if (!have_ip) begin
-        result_start   <= stop_offset;
-        result_header  <= '0;
-        result_payload <= {2'b0, not_ip_bytes};
-        result_flags   <= {1'b1, 2'b0, cut, too_deep, 1'b1, 4'b0};
-      end else begin
-        result_start   <= ip_start;
-        result_header  <= header_bytes;
-        result_payload <= available > {1'b0, prefix_q} ? prefix_q : available[8:0];
-        result_flags   <= {!ip_transport, iplen_bad, truncated, cut, too_deep, 1'b0, ip_fragment,
-                           ip_level == 2'd2, ip_level != 2'd0, ip_six};
-      end
-      for (int i = 0; i < SEGMENTS; i++) begin
-        result_segment[i] <= have_ip && i < segment_count ? {segment_kind[i], segment_length[i]} : '0;
+    if (clock_enable) begin
+      if (step == STEP_PREFIX) begin
+        if (!have_ip) begin
+          result_start   <= stop_offset;
+          result_header  <= '0;
+          result_payload <= {2'b0, not_ip_bytes};
+          result_flags   <= {1'b1, 2'b0, cut, too_deep, 1'b1, 4'b0};
+        end else begin
+          result_start   <= ip_start;
+          result_header  <= header_bytes;
+          result_payload <= available > {1'b0, prefix_q} ? prefix_q : available[8:0];
+          result_flags   <= {!ip_transport, iplen_bad, truncated, cut, too_deep, 1'b0, ip_fragment,
+                             ip_level == 2'd2, ip_level != 2'd0, ip_six};
+        end
+        for (int i = 0; i < SEGMENTS; i++) begin
+          result_segment[i] <= have_ip && i < segment_count ? {segment_kind[i], segment_length[i]} : '0;
+        end
       end
     end
   end

@@ -6,6 +6,7 @@ module ipd_subsystem
   input  logic                  rst_core_n,
   input  logic                  clk_time,
   input  logic                  rst_por_n,
+  input  logic                  test_enable,            // scan mode, opens every engine gate
   input  frame_word_t [7:0]     tap_word,
   input  logic [7:0]            tap_valid,
   output logic [7:0]            tap_ready,
@@ -84,6 +85,8 @@ module ipd_subsystem
   logic [3:0]            counter_offset;
   logic [7:0]            counter_strobe;
   logic [7:0][31:0]      counter_data;
+  logic [7:0]            tap_enable;
+  logic [7:0]            engine_running;
 
   always_comb begin
     bank_busy = '0;
@@ -105,6 +108,7 @@ module ipd_subsystem
     .reg_response_refused    (reg_response_refused),
     .tap_link_up             (tap_link_up),
     .tap_in_reset            (tap_in_reset),
+    .engine_running          (engine_running),
     .record_overflow         (record_overflow),
     .bank_busy               (bank_busy),
     .time_now                (time_now),
@@ -122,6 +126,7 @@ module ipd_subsystem
     .rule_write              (rule_write),
     .rule_address            (rule_address),
     .rule_data               (rule_data),
+    .tap_enable              (tap_enable),
     .timebase_interval       (timebase_interval),
     .drop_resume             (drop_resume),
     .reset_core_pulse        (reset_core_pulse),
@@ -143,6 +148,38 @@ module ipd_subsystem
     .rule         (rule)
   );
 
+  // RULE BROADCAST
+  // One register on ungated clk_core serves every engine, so an engine whose gate has just
+  // opened already sees the current rule.
+  rule_broadcast_t rule_delayed;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)
+      rule_delayed <= '0;
+    else
+      rule_delayed <= rule;
+  end
+
+  // TEMPLATE WRITES
+  // The engines take each template write a cycle after the broadcast, so a gated
+  // engine that the broadcast wakes has its gate open when the write arrives.
+  logic        engine_template_write;
+  logic [8:0]  engine_template_address;
+  logic [31:0] engine_template_data;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)
+      engine_template_write <= 1'b0;
+    else
+      engine_template_write <= template_write;
+  end
+
+  always_ff @(posedge clk_core)
+    if (template_write) begin
+      engine_template_address <= template_address;
+      engine_template_data    <= template_data;
+    end
+
   // ENGINES AND COUNTERS
 
   record_t [7:0]     engine_record;
@@ -152,21 +189,76 @@ module ipd_subsystem
   logic [7:0]        record_dropped;
 
   for (genvar n = 0; n < TAPS; n++) begin : g_tap
+    // INTAKE FILTER
+    // A frame whose START reached the engine runs to its END. Outside such a frame a
+    // disabled tap has its words taken and dropped at once, a whole frame at a time,
+    // and the next START after an enable goes to the engine.
+    logic       frame_open, discarding, pass;
+    logic       engine_valid, engine_ready, discard;
+    logic       disabled_frame;
+    logic [7:0] disabled_drops;
+
+    assign pass         = frame_open || (tap_enable[n] && !discarding);
+    assign engine_valid = tap_valid[n] && pass;
+    assign discard      = tap_valid[n] && !pass;
+    assign tap_ready[n] = pass ? engine_ready : 1'b1;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        frame_open <= 1'b0;
+        discarding <= 1'b0;
+      end else begin
+        if (engine_valid && engine_ready && tap_word[n].kind == WORD_START)
+          frame_open <= 1'b1;
+        else if (engine_valid && engine_ready && tap_word[n].kind == WORD_END)
+          frame_open <= 1'b0;
+        if (discard && tap_word[n].kind == WORD_START)
+          discarding <= 1'b1;
+        else if (discard && tap_word[n].kind == WORD_END)
+          discarding <= 1'b0;
+      end
+    end
+
+    // A lone END is a runt, so it counts as a frame of its own. The bridge drops in a
+    // dropped END still go to BRIDGE_DROPS.
+    assign disabled_frame = discard && (tap_word[n].kind == WORD_START
+                                        || tap_word[n].kind == WORD_END && !discarding);
+    assign disabled_drops = discard && tap_word[n].kind == WORD_END
+                            ? tap_word[n].data[END_DROPS_MSB:END_DROPS_LSB] : 8'd0;
+
+    // GATE
+    logic gate_enable, engine_idle;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n)
+        gate_enable <= 1'b1;
+      else
+        gate_enable <= tap_enable[n] && tap_link_up[n] && !tap_in_reset[n]
+                       || engine_valid || !engine_idle || template_write || test_enable;
+    end
+
+    assign engine_running[n] = gate_enable || test_enable;
+
+    // ENGINE
     digest_engine #(.TAP(n)) u_engine (
       .clk              (clk_core),
       .rst_n            (rst_core_n),
+      .gate_enable      (gate_enable),
+      .test_enable      (test_enable),
+      .idle             (engine_idle),
       .in_word          (tap_word[n]),
-      .in_valid         (tap_valid[n]),
-      .in_ready         (tap_ready[n]),
+      .in_valid         (engine_valid),
+      .in_ready         (engine_ready),
       .active_bank      (active_bank),
       .active_valid     (active_valid),
       .bank_key         (bank_key),
       .bank_prefix      (bank_prefix),
       .bank_vxlan_port  (bank_vxlan_port),
-      .template_write   (template_write),
-      .template_address (template_address),
-      .template_data    (template_data),
+      .template_write   (engine_template_write),
+      .template_address (engine_template_address),
+      .template_data    (engine_template_data),
       .rule             (rule),
+      .rule_delayed     (rule_delayed),
       .bank_busy        (engine_bank_busy[n]),
       .record           (engine_record[n]),
       .record_valid     (engine_record_valid[n]),
@@ -182,6 +274,8 @@ module ipd_subsystem
       .events          (engine_events[n]),
       .record_dropped  (record_dropped[n]),
       .link_down_event (tap_link_down_event[n]),
+      .disabled_frame  (disabled_frame),
+      .disabled_drops  (disabled_drops),
       .read_offset     (counter_offset),
       .read_strobe     (counter_strobe[n]),
       .read_data       (counter_data[n])

@@ -20,6 +20,7 @@ module registers
   // STATUS INPUTS
   input  logic [7:0]            tap_link_up,
   input  logic [7:0]            tap_in_reset,
+  input  logic [7:0]            engine_running,       // gate of engine n open
   input  logic                  record_overflow,
   input  logic [1:0]            bank_busy,            // any engine
   input  logic [47:0]           time_now,
@@ -41,6 +42,9 @@ module registers
   output logic                  rule_write,
   output logic [9:0]            rule_address,         // {bank, rule, word}
   output logic [31:0]           rule_data,
+
+  // TAP ENABLE
+  output logic [7:0]            tap_enable,
 
   // MERGE SETTINGS
   output logic [31:0]           timebase_interval,
@@ -225,6 +229,7 @@ module registers
       timebase_interval  <= INTERVAL_INIT;
       drop_resume        <= RESUME_INIT;
       time_high          <= '0;
+      tap_enable         <= 8'hFF;
       reset_core_pulse   <= 1'b0;
       reset_time_pulse   <= 1'b0;
       reset_bridge_pulse <= 1'b0;
@@ -243,6 +248,8 @@ module registers
             drop_resume <= reg_request_data < RESUME_MIN ? 11'(RESUME_MIN) :
                            reg_request_data > 32'(RECORD_FIFO_DEPTH) ? 11'(RECORD_FIFO_DEPTH) :
                            reg_request_data[10:0];
+          REG_TAP_ENABLE:
+            tap_enable <= reg_request_data[7:0];
           REG_RESET: begin
             reset_core_pulse   <= reg_request_data[0];
             reset_time_pulse   <= reg_request_data[1];
@@ -295,7 +302,7 @@ module registers
   assign counter_offset = reg_request_address[3:0];
   always_comb begin
     counter_strobe = '0;
-    if (accept && !reg_request_write && is_counter && reg_request_address[3:0] <= 4'(COUNTER_LINK_DOWN))
+    if (accept && !reg_request_write && is_counter && reg_request_address[3:0] <= 4'(COUNTER_DISABLED))
       counter_strobe[reg_request_address[6:4]] = 1'b1;
   end
 
@@ -305,11 +312,13 @@ module registers
       case (reg_request_address)
         REG_ID:                plain_data = ID_VALUE;
         REG_VERSION:           plain_data = VERSION_VALUE;
-        REG_STATUS:            plain_data = {8'b0, tap_in_reset, tap_link_up, 2'b0, record_overflow, refused_flag,
-                                             bank_loaded[shadow_bank], swap_pending, active_valid, active_bank};
+        REG_STATUS:            plain_data = {engine_running, tap_in_reset, tap_link_up, 2'b0, record_overflow,
+                                             refused_flag, bank_loaded[shadow_bank], swap_pending, active_valid,
+                                             active_bank};
         REG_TIMEBASE_INTERVAL: plain_data = timebase_interval;
         REG_DROP_RESUME:       plain_data = 32'(drop_resume);
         REG_RECORD_FIFO_DEPTH: plain_data = 32'(RECORD_FIFO_DEPTH);
+        REG_TAP_ENABLE:        plain_data = 32'(tap_enable);
         REG_TIME_LO:           plain_data = time_now[31:0];
         REG_TIME_HI:           plain_data = 32'(time_high);
         default:               plain_data = '0;

@@ -138,6 +138,7 @@ package ipd_pkg;
   localparam logic [15:0] REG_DROP_RESUME       = 16'h0006;
   localparam logic [15:0] REG_RECORD_FIFO_DEPTH = 16'h0007;
   localparam logic [15:0] REG_RESET             = 16'h0008;
+  localparam logic [15:0] REG_TAP_ENABLE        = 16'h0009;
   localparam logic [15:0] REG_TIME_LO           = 16'h0010;
   localparam logic [15:0] REG_TIME_HI           = 16'h0011;
   localparam logic [15:0] REG_TAP_COUNTERS      = 16'h0100;
@@ -159,6 +160,7 @@ package ipd_pkg;
   localparam int COUNTER_RECORDS_DROPPED   = 9;
   localparam int COUNTER_BRIDGE_DROPS      = 10;
   localparam int COUNTER_LINK_DOWN         = 11;
+  localparam int COUNTER_DISABLED          = 12;
 
   // bank offsets
   localparam logic [9:0] BANK_KEY        = 10'h000;

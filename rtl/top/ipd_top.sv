@@ -155,6 +155,7 @@ module ipd_top (
     .rst_core_n              (rst_core_n),
     .clk_time                (clk_time),
     .rst_por_n               (rst_por_n),
+    .test_enable             (1'b0),
     .tap_word                (tap_word),
     .tap_valid               (tap_valid),
     .tap_ready               (tap_ready),

@@ -26,7 +26,7 @@ module tb_four_state;
 
   rule_match #(.TAP(3)) u_match (
     .clk (clk), .rst_n (rst_n), .start (match_start), .key (match_key), .bank (match_bank),
-    .rule (rule), .done (match_done), .hit (match_hit));
+    .rule_delayed (rule), .done (match_done), .hit (match_hit));
 
   // TAP COUNTERS
   tap_events_t events;

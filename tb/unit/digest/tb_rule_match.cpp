@@ -123,15 +123,15 @@ int main(int argc, char** argv) {
     bool pause = pause_mode && draw(6) == 0;
     int slot_bank = rotor / 16, slot_index = rotor % 16;
     const Rule& slot = table[slot_bank][slot_index];
-    std::memset(&top->rule, 0, sizeof(top->rule));
-    put(top->rule, 654, 1, !pause);
-    put(top->rule, 653, 1, uint32_t(slot_bank));
-    put(top->rule, 649, 4, uint32_t(slot_index));
-    put(top->rule, 648, 1, slot.enable);
-    put(top->rule, 640, 8, slot.taps);
+    std::memset(&top->rule_delayed, 0, sizeof(top->rule_delayed));
+    put(top->rule_delayed, 654, 1, !pause);
+    put(top->rule_delayed, 653, 1, uint32_t(slot_bank));
+    put(top->rule_delayed, 649, 4, uint32_t(slot_index));
+    put(top->rule_delayed, 648, 1, slot.enable);
+    put(top->rule_delayed, 640, 8, slot.taps);
     for (int i = 0; i < 10; i++) {
-      put(top->rule, 320 + 32 * i, 32, slot.value[i]);
-      put(top->rule, 32 * i, 32, slot.mask[i]);
+      put(top->rule_delayed, 320 + 32 * i, 32, slot.value[i]);
+      put(top->rule_delayed, 32 * i, 32, slot.mask[i]);
     }
     if (!pause) rotor = (rotor + 1) % 32;
     bool paused_now = pause;

@@ -3,10 +3,12 @@ BUILD ?= $(ROOT)/build/engine
 $(shell mkdir -p $(BUILD))
 RTL := $(ROOT)/rtl
 CASES := $(ROOT)/tests/cases
-SOURCES := $(RTL)/pkg/ipd_pkg.sv $(RTL)/lib/ipd_sram_sdp.sv $(RTL)/digest/digest_core.sv \
+SOURCES := $(RTL)/pkg/ipd_pkg.sv $(RTL)/lib/ipd_clock_gate.sv $(RTL)/lib/ipd_sram_sdp.sv $(RTL)/digest/digest_core.sv \
   $(RTL)/digest/rule_match.sv $(RTL)/digest/record_builder.sv $(RTL)/engine/engine_parser.sv \
   $(RTL)/engine/engine_gather.sv $(RTL)/engine/digest_engine.sv
-VERILATOR_FLAGS := --cc --exe --build -j 2 -Wall -Wno-UNUSEDPARAM -O2 --x-assign unique --x-initial unique
+# The parser's alignment rule is bound into every parser build, and --assert runs it.
+CHECKS := $(ROOT)/tb/checks/parser_alignment.sv
+VERILATOR_FLAGS := --cc --exe --build -j 2 -Wall -Wno-UNUSEDPARAM -O2 --x-assign unique --x-initial unique --assert
 PYTHON := PYTHONPATH=$(ROOT)/model python3
 SUITES := mutations vxlan8472 edge short
 TAP := 3
@@ -14,13 +16,13 @@ FIFO_LIMIT := 144
 
 bank_of = $(if $(filter vxlan8472,$(1)),$(BUILD)/bank_8472.txt,$(BUILD)/bank_default.txt)
 
-.PHONY: all lint parser engine banks reset throughput mixed planted ooc
+.PHONY: all lint parser engine banks reset throughput mixed planted alignment-planted ooc
 
-all: lint parser engine banks reset throughput mixed planted
+all: lint parser engine banks reset throughput mixed planted alignment-planted
 
 # LINT
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module digest_engine $(SOURCES)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module digest_engine $(SOURCES) $(CHECKS)
 	yosys -q -p 'read_slang $(SOURCES); hierarchy -top digest_engine'
 
 # EXPECTATIONS
@@ -47,18 +49,45 @@ $(BUILD)/%.rules.expect: $(CASES)/%.frames $(BANKS)
 	$(PYTHON) -m ipd.expect --bank $(BUILD)/bank_rules.txt --bank-index 0 --tap $(TAP) --frames $< --out $@
 
 # PARSER ALONE
-$(BUILD)/parser/Vparser: $(SOURCES) tb_parser.cpp cases.h result_bits.h
+$(BUILD)/parser/Vparser: $(SOURCES) $(CHECKS) tb_parser.cpp cases.h result_bits.h
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/parser --top-module engine_parser \
-	  $(RTL)/pkg/ipd_pkg.sv $(RTL)/engine/engine_parser.sv tb_parser.cpp -o Vparser
+	  +define+ALIGNMENT_COUNTS $(RTL)/pkg/ipd_pkg.sv $(RTL)/engine/engine_parser.sv $(CHECKS) tb_parser.cpp -o Vparser
 
-parser: $(BUILD)/parser/Vparser $(SUITES:%=$(BUILD)/%.parse)
-	$(foreach s,$(SUITES),$(BUILD)/parser/Vparser +frames=$(CASES)/$(s).frames \
-	  +expect=$(BUILD)/$(s).parse +bank=$(call bank_of,$(s)) &&) true
+# Every suite holds VXLAN or GRE Ethernet tunnels, so each run must have seen a turn of the view.
+PARSER_RUN = $(BUILD)/parser/Vparser +frames=$(CASES)/$(1).frames +expect=$(BUILD)/$(1).parse \
+  +bank=$(call bank_of,$(1))
+
+parser: $(BUILD)/parser/Vparser $(SUITES:%=$(BUILD)/%.parse) alignment-planted
+	@$(foreach s,$(SUITES),$(call PARSER_RUN,$(s)) > $(BUILD)/parser_$(s).log 2>&1; status=$$?; \
+	  cat $(BUILD)/parser_$(s).log; test $$status -eq 0 || exit 1; \
+	  grep -q "parser alignment: [1-9][0-9]* turns" $(BUILD)/parser_$(s).log \
+	    || { echo "parser: no turn of the view was checked on $(s)"; exit 1; };) true
+
+# ALIGNMENT RULE
+# Two copies of the parser break the rule, one in each half, and each must stop on its assertion.
+$(BUILD)/plant_%/engine_parser.sv: $(RTL)/engine/engine_parser.sv plant_alignment.py
+	mkdir -p $(dir $@)
+	python3 plant_alignment.py --plant $* --source $< --out $@
+
+$(BUILD)/plant_%/Vparser: $(BUILD)/plant_%/engine_parser.sv $(CHECKS) tb_parser.cpp cases.h result_bits.h
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/plant_$* --top-module engine_parser \
+	  $(RTL)/pkg/ipd_pkg.sv $< $(CHECKS) tb_parser.cpp -o Vparser
+
+ALIGNMENT_LOG := $(BUILD)/alignment_planted.log
+ALIGNMENT_RUN = $(BUILD)/plant_$(1)/Vparser +frames=$(CASES)/vxlan8472.frames +expect=$(BUILD)/vxlan8472.parse \
+  +bank=$(BUILD)/bank_8472.txt
+
+alignment-planted: $(BUILD)/plant_turn/Vparser $(BUILD)/plant_skip/Vparser $(BUILD)/vxlan8472.parse
+	@$(call expect_failure_in,$(ALIGNMENT_LOG),$(call ALIGNMENT_RUN,turn),turn,next step is not a skip)
+	@grep -m1 "parser alignment" $(ALIGNMENT_LOG)
+	@$(call expect_failure_in,$(ALIGNMENT_LOG),$(call ALIGNMENT_RUN,skip),skip,a skip step set a flag)
+	@grep -m1 "parser alignment" $(ALIGNMENT_LOG)
+	@echo "planted: both breaks of the alignment rule were reported"
 
 # ENGINE
-$(BUILD)/engine/Vengine: $(SOURCES) tb_engine.cpp cases.h result_bits.h
+$(BUILD)/engine/Vengine: $(SOURCES) $(CHECKS) tb_engine.cpp cases.h result_bits.h
 	verilator $(VERILATOR_FLAGS) --public-flat-rw --Mdir $(BUILD)/engine --top-module digest_engine \
-	  -GTAP=$(TAP) -CFLAGS -DTAP=$(TAP) $(SOURCES) tb_engine.cpp -o Vengine
+	  -GTAP=$(TAP) -CFLAGS -DTAP=$(TAP) $(SOURCES) $(CHECKS) tb_engine.cpp -o Vengine
 
 ENGINE_RUN = $(BUILD)/engine/Vengine +frames=$(CASES)/$(1).frames +expect=$(BUILD)/$(1).expect \
   +parse=$(BUILD)/$(1).parse +bank=$(call bank_of,$(1))
@@ -127,8 +156,9 @@ mixed: $(BUILD)/engine/Vengine $(BUILD)/mixed.expect $(BUILD)/mixed.parse
 # Each probe check is run with its own expectation put off on purpose and must fail with
 # its own report.
 PLANTED_LOG := $(BUILD)/planted.log
-expect_failure = if $(1) > $(PLANTED_LOG) 2>&1; then echo "planted: not reported: $(2)"; exit 1; fi; \
-	grep -q "$(3)" $(PLANTED_LOG) || { echo "planted: wrong report: $(2)"; exit 1; }
+expect_failure_in = if $(2) > $(1) 2>&1; then echo "planted: not reported: $(3)"; exit 1; fi; \
+	grep -q "$(4)" $(1) || { echo "planted: wrong report: $(3)"; exit 1; }
+expect_failure = $(call expect_failure_in,$(PLANTED_LOG),$(1),$(2),$(3))
 PLANTED_RUN = $(call ENGINE_RUN,short) +mode=stall +seed=2 +aborted_every=11 +plant=$(1)
 
 planted: $(BUILD)/engine/Vengine $(BUILD)/short.expect $(BUILD)/short.parse $(BUILD)/short.rules.expect

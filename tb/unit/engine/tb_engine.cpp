@@ -184,7 +184,9 @@ int main(int argc, char **argv) {
     // RULES
     // The rotor steps through bank 0 rules 0 to 15, then bank 1, one a cycle.
     unsigned rotor = random() % 32;
+    // rule_delayed is the shared register of the subsystem, one edge behind the broadcast.
     auto drive_rule = [&]() {
+        top->rule_delayed = top->rule;
         unsigned index = rotor % 16;
         unsigned base = 0x100 + 32 * index;
         const Bank &rule_bank = banks[rotor / 16];
@@ -251,6 +253,7 @@ int main(int argc, char **argv) {
     top->in_valid = 0;
     top->record_ready = 0;
     top->template_write = 0;
+    top->gate_enable = 1;
     top->eval();
     top->clk = 1;
     top->eval();

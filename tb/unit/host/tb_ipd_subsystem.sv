@@ -33,7 +33,7 @@ module tb_ipd_subsystem;
   logic [31:0]       trace_reg_write_data;
   logic [31:0]       trace_reg_read_data;
 
-  ipd_subsystem dut (.*);
+  ipd_subsystem dut (.*, .test_enable (1'b0));
 
   task automatic fail(input string message);
     $display("ERROR %t: %s", $time, message);
@@ -250,7 +250,7 @@ module tb_ipd_subsystem;
     access(0, 16'h002A, 0);
     if (read_data !== (32'h5100_0000 | 32'(10 * 3))) fail($sformatf("trace register 10 read %h", read_data));
     access(0, REG_STATUS, 0);
-    if (read_data !== 32'h0000_FF00) fail($sformatf("STATUS %h", read_data));
+    if (read_data !== 32'hFF00_FF00) fail($sformatf("STATUS %h", read_data));
     access(0, REG_TIME_LO, 0);
     low_first = read_data;
     repeat (100) @(posedge clk_core);

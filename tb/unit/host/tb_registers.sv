@@ -18,6 +18,7 @@ module tb_registers;
   logic [7:0]            tap_link_up = 0, tap_in_reset = 0;
   logic                  record_overflow = 0;
   logic [1:0]            bank_busy = 0;
+  logic [7:0]            engine_running = 0, tap_enable;
   logic [47:0]           time_now = 0;
   logic [3:0]            counter_offset;
   logic [7:0]            counter_strobe;
@@ -294,7 +295,7 @@ module tb_registers;
     if (active_valid || active_bank) fail("bank outputs after reset");
     foreach (bank_key[b]) if (bank_key[b] !== '0 || bank_prefix[b] !== '0 || bank_vxlan_port[b] !== '0) fail("bank flops after reset");
     foreach (pulses_tap[n]) pulses_tap[n] = 0;
-    expect_read(16'h0009, 0, "unlisted");
+    expect_read(REG_TAP_ENABLE, 32'h0000_00FF, "TAP_ENABLE");
     expect_read(16'h001F, 0, "unlisted");
     expect_read(16'h0030, 0, "unlisted");
     expect_read(16'h0012, 0, "unlisted");
@@ -350,8 +351,8 @@ module tb_registers;
     for (int n = 0; n < TAPS; n++)
       for (int offset = 0; offset < 16; offset++)
         expect_read(REG_TAP_COUNTERS + 16'(16 * n + offset),
-                    offset <= COUNTER_LINK_DOWN ? {8'hC0, 8'(n), 12'h000, 4'(offset)} : 0, "counter");
-    if (counter_reads != TAPS * (COUNTER_LINK_DOWN + 1)) fail($sformatf("%0d counter strobes", counter_reads));
+                    offset <= COUNTER_DISABLED ? {8'hC0, 8'(n), 12'h000, 4'(offset)} : 0, "counter");
+    if (counter_reads != TAPS * (COUNTER_DISABLED + 1)) fail($sformatf("%0d counter strobes", counter_reads));
 
     // PLAIN WRITES
     write(REG_TIMEBASE_INTERVAL, 32'h0000_2000);

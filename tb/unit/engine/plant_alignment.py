@@ -1,0 +1,37 @@
+import argparse
+import re
+import sys
+
+# Each plant breaks one half of the parser's alignment rule at the first match of its pattern.
+PLANTS = {
+    # the VXLAN turn goes straight to the inner EtherType, with no skip after it
+    "turn": (r"(toggle\s*=\s*1'b1;\s*step_next\s*=\s*)STEP_SKIP;", r"\1STEP_TYPE;"),
+    # a skip step decides the tunnel depth, which a second-level tunnel reaches
+    "skip": (r"STEP_SKIP:\n(\s*)if \(skip_count == 3'd1\)\n(\s*)step_next = after_skip;",
+             r"STEP_SKIP: begin\n\1deep = level == 2'd2;\n\1if (skip_count == 3'd1)\n"
+             r"\2step_next = after_skip;\n\1end"),
+}
+
+
+def main() -> int:
+    parser = argparse.ArgumentParser(description="Write a copy of the parser that breaks its alignment rule.")
+    parser.add_argument("--plant", required=True, choices=sorted(PLANTS))
+    parser.add_argument("--source", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    with open(arguments.source, encoding="utf-8") as handle:
+        text = handle.read()
+    pattern, replacement = PLANTS[arguments.plant]
+    planted, count = re.subn(pattern, replacement, text, count=1)
+    if count != 1:
+        print(f"plant_alignment: {arguments.plant}: the line to change is not in {arguments.source}", file=sys.stderr)
+        return 1
+    with open(arguments.out, "w", encoding="utf-8") as handle:
+        handle.write(planted)
+    print(f"plant_alignment: {arguments.plant} written to {arguments.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    raise SystemExit(main())
