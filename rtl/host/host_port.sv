@@ -371,12 +371,14 @@ module host_port
   logic [2:0]            copy_word;
   logic                  copy_step;
   logic                  copy_abort;
+  logic                  copy_done;         // last word of a record copied
   logic [4:0]            staged_records;
   logic                  records_held;      // a record staged or in copy
   logic [4:0]            message_records;
   logic [6:0]            message_words;
   logic                  message_start;
   logic                  stage_read;
+  logic                  stage_reading;
   logic [31:0]           stage_data;
 
   // The room check uses last cycle's fill, one word short to cover the word
@@ -386,7 +388,7 @@ module host_port
   assign stage_used  = stage_write_pointer - stage_read_pointer;
   assign copy_step   = record_valid && !record_flush && (copy_word != 0 || stage_room);
   assign copy_abort  = copy_word != 0 && !(record_valid && !record_flush);
-  assign record_read = copy_step && copy_word == 3'(RECORD_WORDS - 1);
+  assign copy_done   = copy_step && copy_word == 3'(RECORD_WORDS - 1);
 
   always_ff @(posedge clk_bridge or negedge rst_bridge_n) begin
     if (!rst_bridge_n) begin
@@ -394,10 +396,17 @@ module host_port
       stage_record_start  <= '0;
       stage_room          <= 1'b0;
       copy_word           <= '0;
+      record_read         <= 1'b0;
       staged_records      <= '0;
       records_held        <= 1'b0;
     end else begin
       stage_room <= stage_used < (STAGE_LOG2+1)'(STAGE_WORDS - RECORD_WORDS);
+
+      // The FIFO read is decided one word ahead, so that its read pointer
+      // starts from a flop. Once started, a record is copied on consecutive
+      // cycles, and a read left over by an abort finds the FIFO flushing.
+      record_read <= copy_step && copy_word == 3'(RECORD_WORDS - 2);
+
       // A flush of the record FIFO in mid-copy drops the partial record.
       if (copy_abort) begin
         stage_write_pointer <= stage_record_start;
@@ -411,7 +420,7 @@ module host_port
           copy_word <= copy_word + 3'd1;
         end
       end
-      staged_records <= staged_records + 5'(record_read) - (message_start ? message_records : 5'd0);
+      staged_records <= staged_records + 5'(copy_done) - (message_start ? message_records : 5'd0);
 
       // Taken from last cycle's counts to keep the pointer and copy logic off
       // the composer decision. It stays set for one cycle after a message takes
@@ -455,15 +464,15 @@ module host_port
     .wr_en      (stage_write),
     .wr_address (stage_write_address),
     .wr_data    (stage_write_data),
-    .rd_en      (stage_read),
+    .rd_en      (stage_reading),
     .rd_address (stage_read_pointer[STAGE_LOG2-1:0]),
     .rd_data    (stage_data)
   );
 
   // TRACE INPUT QUEUE
-  // Trace words are read whenever this queue has room, so the read that goes
-  // back to the stage in the shell depends on flops alone. Whether a word
-  // follows the one before it is worked out on its way in.
+  // Trace words are read whenever this queue has room, so the read enable of
+  // the trace FIFO in the shell depends on flops alone. Whether a word follows
+  // the one before it is worked out on its way in.
 
   typedef struct packed {
     logic        follows;
@@ -619,6 +628,13 @@ module host_port
   assign message_records = staged_records >= 5'(RECORDS_PER_MESSAGE) ? 5'(RECORDS_PER_MESSAGE) : staged_records;
   assign message_words   = {message_records, 2'b00} + 7'(message_records);   // five words a record
 
+  // The staging RAMs are read in every cycle of their message state, not only
+  // in cycles that issue, to keep the issue decision off their enables. Only
+  // the word read in an issuing cycle is pushed, in the cycle after it.
+  assign stage_reading    = compose_state == COMPOSE_RECORDS;
+  assign buffer_read      = compose_state == COMPOSE_RESPONSE;
+  assign trace_stage_read = compose_state == COMPOSE_TRACE;
+
   always_comb begin
     issue            = 1'b0;
     issue_source     = SOURCE_WORD;
@@ -627,8 +643,6 @@ module host_port
     response_done    = 1'b0;
     trace_sent       = 1'b0;
     stage_read       = 1'b0;
-    buffer_read      = 1'b0;
-    trace_stage_read = 1'b0;
     if (issue_room) begin
       case (compose_state)
         COMPOSE_IDLE:
@@ -656,7 +670,6 @@ module host_port
         COMPOSE_RESPONSE: begin
           issue         = 1'b1;
           issue_source  = SOURCE_BUFFER;
-          buffer_read   = 1'b1;
           response_done = compose_remaining == 13'd1;
         end
         COMPOSE_TRACE_ADDRESS: begin
@@ -666,7 +679,6 @@ module host_port
         COMPOSE_TRACE: begin
           issue            = 1'b1;
           issue_source     = SOURCE_TRACE;
-          trace_stage_read = 1'b1;
           trace_sent       = compose_remaining == 13'd1;
         end
         default: ;

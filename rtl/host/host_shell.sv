@@ -74,9 +74,8 @@ module host_shell
     logic [31:0] data;
   } trace_word_t;
 
-  trace_word_t trace_in, trace_out, trace_stage, trace_skid;
+  trace_word_t trace_in, trace_out;
   logic        trace_out_valid, trace_out_read;
-  logic        trace_stage_valid, trace_stage_read, trace_skid_valid, trace_in_take, trace_stage_load;
   logic        unused_trace_flush;
   logic [4:0]  unused_trace_free;
 
@@ -86,6 +85,8 @@ module host_shell
     trace_in.data    = trace_data;
   end
 
+  // The port reads whenever its own trace queue has room, so the read enable
+  // depends on flops alone and needs no stage here.
   async_fifo #(.WIDTH($bits(trace_word_t)), .DEPTH_LOG2(4)) u_trace_fifo (
     .wr_clk      (clk_time),
     .wr_rst_n    (rst_time_n),
@@ -100,31 +101,6 @@ module host_shell
     .rd_valid    (trace_out_valid),
     .rd_in_reset (unused_trace_flush)
   );
-
-  // TRACE WORD STAGE
-  // The host port decides to take a trace word late in its cycle. A stage with a
-  // skid entry keeps that decision off the FIFO read pointer, whose read enable
-  // then comes from a flop. In the routed image the direct path missed 100 MHz.
-  assign trace_out_read   = !trace_skid_valid;
-  assign trace_in_take    = trace_out_valid && !trace_skid_valid;
-  assign trace_stage_load = !trace_stage_valid || trace_stage_read;
-
-  always_ff @(posedge clk_bridge or negedge rst_bridge_n) begin
-    if (!rst_bridge_n) begin
-      trace_stage_valid <= 1'b0;
-      trace_skid_valid  <= 1'b0;
-    end else if (trace_stage_load) begin
-      trace_stage_valid <= trace_skid_valid || trace_in_take;
-      trace_skid_valid  <= 1'b0;
-    end else if (trace_in_take) begin
-      trace_skid_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk_bridge) begin
-    if (trace_stage_load) trace_stage <= trace_skid_valid ? trace_skid : trace_out;
-    if (trace_in_take && !trace_stage_load) trace_skid <= trace_out;
-  end
 
   // HOST PORT
 
@@ -156,11 +132,11 @@ module host_shell
     .record_valid        (record_valid),
     .record_flush        (record_flush),
     .record_read         (record_read),
-    .trace_data          (trace_stage.data),
-    .trace_address       (trace_stage.address),
-    .trace_last          (trace_stage.last),
-    .trace_valid         (trace_stage_valid),
-    .trace_read          (trace_stage_read),
+    .trace_data          (trace_out.data),
+    .trace_address       (trace_out.address),
+    .trace_last          (trace_out.last),
+    .trace_valid         (trace_out_valid),
+    .trace_read          (trace_out_read),
     .request_valid       (request_valid),
     .request_ready       (request_ready),
     .request_write       (request_write),

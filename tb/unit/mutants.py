@@ -12,10 +12,26 @@ def read_table(path):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.rstrip("\n").split("\t")
-        if len(fields) != 6:
-            sys.exit(f"mutants: {path}:{number}: expected 6 tab-separated fields, found {len(fields)}")
-        rows.append(dict(zip(("name", "file", "original", "mutant", "options", "expected"), fields)))
+        if len(fields) not in (6, 7):
+            sys.exit(f"mutants: {path}:{number}: expected 6 or 7 tab-separated fields, found {len(fields)}")
+        rows.append(dict(zip(("name", "file", "original", "mutant", "options", "expected", "note"), fields)))
     return rows
+
+
+# A row that plants the change of an earlier row stays listed and is not run.
+# Its note says so: "duplicate of NAME: reason".
+def duplicate_problem(row, earlier):
+    change = (row["file"], row["original"], row["mutant"])
+    same = [other["name"] for other in earlier if (other["file"], other["original"], other["mutant"]) == change]
+    note = row.get("note", "")
+    if not note.startswith("duplicate of "):
+        return f"plants the same change as {same[0]} and is not marked as its duplicate" if same else None
+    named, _, reason = note[len("duplicate of "):].partition(":")
+    if named.strip() not in same:
+        return f"is marked as a duplicate of {named.strip()}, which does not plant the same change"
+    if not reason.strip():
+        return "is marked as a duplicate with no reason"
+    return None
 
 
 def main():
@@ -30,9 +46,19 @@ def main():
     parser.add_argument("--only", nargs="*", default=[])
     args = parser.parse_args()
 
-    missed = 0
-    for row in read_table(args.table):
+    missed = caught = listed = 0
+    rows = read_table(args.table)
+    for index, row in enumerate(rows):
         if args.only and row["name"] not in args.only:
+            continue
+        problem = duplicate_problem(row, rows[:index])
+        if problem:
+            print(f"MISSED {row['name']}: {problem}")
+            missed += 1
+            continue
+        if row.get("note", "").startswith("duplicate of "):
+            print(f"listed {row['name']}, not run: {row['note']}")
+            listed += 1
             continue
         source = os.path.join(args.root, row["file"])
         text = open(source).read()
@@ -71,9 +97,11 @@ def main():
         open(os.path.join(directory, "run.log"), "w").write(output)
         if code != 0 and row["expected"] in output:
             print(f"caught {row['name']}: {row['expected']}")
+            caught += 1
         else:
             print(f"MISSED {row['name']}: exit {code}, '{row['expected']}' not reported")
             missed += 1
+    print(f"mutants: {caught} caught, {missed} missed, {listed} listed and not run")
     return 1 if missed else 0
 
 

@@ -8,7 +8,7 @@ TIMEOUT   := timeout 1800
 SEEDS     ?= 1 2 3
 
 PKG    := $(ROOT)/rtl/pkg/ipd_pkg.sv
-LIB    := $(addprefix $(ROOT)/rtl/lib/,sync_bits.sv reset_sync.sv ipd_sram_sdp.sv ipd_sram_sdp_2clk.sv async_fifo.sv)
+LIB    := $(addprefix $(ROOT)/rtl/lib/,sync_bits.sv reset_sync.sv ipd_clock_gate.sv ipd_sram_sdp.sv ipd_sram_sdp_2clk.sv async_fifo.sv)
 HOST   := $(ROOT)/rtl/host
 SIM_IO := $(addprefix $(ROOT)/sim/ecp5/,BB.v DELAYG.v IDDRX1F.v ODDRX1F.v)
 DIGEST := $(wildcard $(ROOT)/rtl/digest/*.sv)
@@ -18,8 +18,8 @@ SOURCES_crossing  := $(LIB) $(HOST)/register_crossing.sv
 SOURCES_shell     := $(PKG) $(LIB) $(HOST)/register_crossing.sv $(HOST)/word_queue.sv $(HOST)/host_port.sv \
                      $(HOST)/host_shell.sv $(ROOT)/rtl/top/bridge_io.sv $(SIM_IO)
 SOURCES_registers := $(PKG) $(LIB) $(HOST)/registers.sv $(HOST)/rule_table.sv
-SOURCES_subsystem := $(PKG) $(LIB) $(DIGEST) $(ENGINE) $(HOST)/registers.sv $(HOST)/rule_table.sv \
-                     $(HOST)/ipd_subsystem.sv
+SOURCES_subsystem := $(PKG) $(LIB) $(ROOT)/rtl/lib/ipd_clock_gate.sv $(DIGEST) $(ENGINE) $(HOST)/registers.sv \
+                     $(HOST)/rule_table.sv $(HOST)/ipd_subsystem.sv
 
 TOP_crossing  := tb_register_crossing
 TOP_shell     := tb_host_shell
@@ -34,11 +34,12 @@ RUNS_subsystem := +run
 
 UNITS := crossing shell registers subsystem
 
-.PHONY: all formal $(UNITS)
+.PHONY: all formal formal-planted $(UNITS)
 all: $(UNITS)
 
 # bounded check of the register crossing with free clocks and resets, depth 52: about
-# 6 minutes with yices, or about 3 minutes for the same depth with abc bmc3 (TASKS=quick_bmc)
+# 10 minutes with yices, or about 3 minutes for the same depth with abc bmc3 (TASKS=quick_bmc),
+# then the planted copies in under a minute
 TASKS ?= cover prove_bmc
 formal:
 	@mkdir -p $(BUILD)/formal
@@ -47,6 +48,12 @@ formal:
 	  status=$$?; grep -E 'summary|DONE|failed' $(BUILD)/formal/$$task.log | tail -n 8; \
 	  test $$status -eq 0 && grep -q 'DONE (PASS' $(BUILD)/formal/$$task.log || exit 1; \
 	done
+	@$(MAKE) --no-print-directory formal-planted
+
+# Planted copies of the crossing, each of which must fail its named assertion.
+formal-planted:
+	@mkdir -p $(BUILD)/formal
+	python3 $(HERE)/formal/planted.py --root $(ROOT) --build $(BUILD)/formal/planted --timeout 1800
 
 $(UNITS): %:
 	@test -n "$(strip $(ENGINE))" -o "$*" != subsystem || { echo "$*: no digest_engine source"; exit 1; }

@@ -243,11 +243,29 @@ module tb_host_shell;
   int          record_fifo_low = 1024;     // fewest free entries seen while the rate is measured
   bit          record_fifo_full = 0;
 
+  typedef struct {
+    logic [31:0] sequence_number;
+    real         written_at;
+  } record_write_t;
+
+  record_write_t record_writes [$];        // written into the record FIFO, not yet visible for certain
+  bit            record_link_unsure = 1;   // writes may still be lost to the last reset
+
+  // A reset of either end breaks the record FIFO link, and the writer can take
+  // words for a few cycles before it notices. The link is rebuilt with no free
+  // entries shown, so a write after such a cycle is kept.
+  always @(negedge rst_core_n or negedge rst_bridge_n or negedge rst_link_n) begin
+    record_link_unsure = 1;
+    record_writes.delete();
+  end
+
   always @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       rec_write <= 0;
     end else begin
       bit offer;
+      if (rst_bridge_n && rec_free == 0) record_link_unsure = 0;
+      if (rec_write && rec_free != 0 && !record_link_unsure) record_writes.push_back('{rec_data.crc, $realtime});
       rec_write <= 0;
       if (record_mrate > 0.0) begin
         record_credit += record_mrate * core_period * 1.0e-3;
@@ -443,6 +461,7 @@ module tb_host_shell;
           parse_state = PARSE_RECORDS;
           record_messages++;
         end else if (word[23:20] == MESSAGE_READ_RESPONSE) begin
+          take_other_header();
           if (read_expect.size() == 0) begin
             fail("read response with no read outstanding");
             response_expect.address = 0;
@@ -459,6 +478,7 @@ module tb_host_shell;
           parse_state = PARSE_RESPONSE;
           responses_received++;
         end else if (word[23:20] == MESSAGE_TRACE) begin
+          take_other_header();
           if (word[15:0] < 2 || word[15:0] > 65 || word[19:16] > 1)
             fail($sformatf("bad trace message header %h", word));
           trace_message_length = int'(word[15:0]) - 1;
@@ -596,20 +616,43 @@ module tb_host_shell;
   end
 
   // RECORDS FIRST
-  // Counted at the composer: records messages started while a read response or
-  // trace data waits, and whether records waited when one of those went out.
-  int records_messages_while_waiting = 0, most_while_waiting = 0, other_messages = 0;
+  // Records messages started while a read response or trace data waits are
+  // counted at the composer. Whether records waited when one of those was
+  // decided comes from the record source and the pins. A record waits at a
+  // decision if it went into the record FIFO at least record_visible before it,
+  // after the last reset that may lose it, and is not in a records message
+  // decided earlier. Messages leave in the order decided, so the records that
+  // have reached the pins ahead of its header are exactly those.
+  int  records_messages_while_waiting = 0, most_while_waiting = 0, other_messages = 0;
+  int  other_with_records_waiting = 0;   // decisions that the check below could fault
+  real record_visible;                   // longest write to port view of the record FIFO
+  logic [31:0] newest_visible = 0;       // newest record that the port sees for certain, 0 for none
+
+  typedef struct {
+    logic [31:0] newest_waiting;
+    int          records_messages;
+  } other_decision_t;
+
+  other_decision_t other_decisions [$];  // decided, header not yet at the pins
+
+  // Write pointer one core cycle behind, two synchronizer flops, the binary
+  // pointer and the output register, with one cycle of each clock to spare.
+  initial record_visible = 2.0 * core_period + 6.0 * bridge_period;
 
   always @(posedge clk_bridge) begin
+    if (record_link_unsure) newest_visible = 0;
+    while (record_writes.size() != 0 && record_writes[0].written_at <= $realtime - record_visible)
+      newest_visible = record_writes.pop_front().sequence_number;
     if (rst_bridge_n) begin
       if (dut.u_port.message_start && dut.u_port.other_pending) records_messages_while_waiting++;
       if (dut.u_port.issue && dut.u_port.compose_state == 0 && !dut.u_port.message_start) begin
+        other_decision_t decision;
         other_messages++;
         if (records_messages_while_waiting > 4)
           fail($sformatf("read response or trace data waited for %0d records messages", records_messages_while_waiting));
-        if (dut.u_port.records_waiting && records_messages_while_waiting < 4)
-          fail($sformatf("read response or trace data sent after %0d records messages with records waiting",
-                         records_messages_while_waiting));
+        decision.newest_waiting   = newest_visible;
+        decision.records_messages = records_messages_while_waiting;
+        other_decisions.push_back(decision);
         if (records_messages_while_waiting > most_while_waiting) most_while_waiting = records_messages_while_waiting;
         records_messages_while_waiting = 0;
       end
@@ -617,6 +660,19 @@ module tb_host_shell;
       records_messages_while_waiting = 0;
     end
   end
+
+  task automatic take_other_header();
+    other_decision_t decision;
+    if (other_decisions.size() == 0) begin
+      fail("read response or trace data header at the pins with no decision for it at the composer");
+      return;
+    end
+    decision = other_decisions.pop_front();
+    if (decision.newest_waiting > last_record) other_with_records_waiting++;
+    if (decision.newest_waiting > last_record && decision.records_messages < 4)
+      fail($sformatf("read response or trace data sent after %0d records messages with records waiting (record %0d, %0d sent)",
+                     decision.records_messages, decision.newest_waiting, last_record));
+  endtask
 
   // SCENARIO
 
@@ -701,6 +757,7 @@ module tb_host_shell;
     rst_bridge_n    = 0;
     bridge_reset_at = $realtime;
     parse_state     = PARSE_DISCARD;
+    other_decisions.delete();
     bridge_resets++;
     allow_trace_gaps();
   endtask
@@ -786,6 +843,7 @@ module tb_host_shell;
     core_in_reset     = 1;
     bridge_reset_at   = $realtime;
     parse_state       = PARSE_DISCARD;
+    other_decisions.delete();
     board_resets++;
     allow_trace_gaps();
     down_queue.delete();
@@ -937,10 +995,12 @@ module tb_host_shell;
     end
 
     if (trace_last_messages == 0 || other_messages == 0) fail("no last trace message or no read response seen");
+    if (other_with_records_waiting == 0) fail("no read response or trace data decided while records waited");
     $display("core resets %0d, bridge resets %0d (%0d mid-message, %0d mid-readback, %0d with the upstream queue full), time resets %0d (%0d mid-readback), board resets %0d",
              core_resets, bridge_resets, bridge_resets_mid_message, bridge_resets_mid_readback, bridge_resets_queue_full,
              time_resets, time_resets_mid_readback, board_resets);
-    $display("writes carried out %0d, reads carried out %0d, readbacks %0d", writes_done, reads_done, readbacks);
+    $display("writes carried out %0d, reads carried out %0d, readbacks %0d, read responses or trace data decided with records waiting %0d",
+             writes_done, reads_done, readbacks, other_with_records_waiting);
     $display("records %0d in %0d messages, read responses %0d, trace words %0d in %0d messages, words up %0d, words down %0d",
              records_received, record_messages, responses_received, trace_words_received, trace_messages,
              words_moved_up, words_moved_down);
