@@ -1,6 +1,6 @@
 #!/bin/bash
 set -u
-stages=(lint pins model-test tb-short units synth pack faults formal)
+stages=(lint pins model-test tb-short units synth crossings pack faults formal)
 passed=0
 failed=0
 summary=()

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import os
-import re
 import sys
 from collections import defaultdict
+
+from netlist_graph import (LUTRAM_WRITE_PORTS, FLOP_DATA_PORTS, Netlist, NetlistError, Table, check_no_path,
+                           check_stages, generic, load_json)
 
 parser = argparse.ArgumentParser(description="Check every clock crossing of a routed nextpnr report against its row of the crossing table.")
 parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
@@ -20,47 +21,6 @@ def fail(message):
     sys.exit(1)
 
 
-def load(path, what):
-    try:
-        with open(path) as handle:
-            return json.load(handle)
-    except (OSError, ValueError) as error:
-        fail(f"cannot read the {what} {path}: {error}")
-
-
-# INPUTS
-table = load(args.rows, "crossing table")
-report = load(args.report, "report")
-netlist_path = args.netlist or os.path.join(os.path.dirname(os.path.abspath(args.report)), "routed.json")
-netlist = load(netlist_path, "routed netlist")
-
-if not isinstance(report, dict) or not isinstance(report.get("detailed_net_timings"), list):
-    fail(f"{args.report} has no detailed_net_timings section (was it written with --detailed-timing-report?)")
-if not isinstance(report.get("critical_paths"), list):
-    fail(f"{args.report} has no critical_paths section")
-if not report["detailed_net_timings"]:
-    fail(f"{args.report} has an empty detailed_net_timings section")
-try:
-    module = next(iter(netlist["modules"].values()))
-    cells = module["cells"]
-    netnames = module["netnames"]
-except (KeyError, TypeError, StopIteration, AttributeError):
-    fail(f"{netlist_path} is not a netlist with one top module")
-
-# CLOCK DOMAINS
-clock_rules = [(re.compile(rule["net"]), rule["domain"]) for rule in table["clocks"]]
-
-
-def domain_of(clock):
-    for pattern, domain in clock_rules:
-        found = pattern.match(clock)
-        if found:
-            return domain.format(*found.groups())
-    if f"clock {clock} is in no row of the clock list" not in errors:
-        errors.append(f"clock {clock} is in no row of the clock list")
-    return clock
-
-
 def event_clock(event):
     if event == "<async>":
         return None
@@ -70,106 +30,22 @@ def event_clock(event):
     return clock
 
 
-# NETLIST CONES
-# Every output of a cell is taken to depend on every data input, except where a
-# register or block RAM port launches from its clock.
-bit_names = defaultdict(list)
-for name, net in netnames.items():
-    for bit in net.get("bits", []):
-        bit_names[bit].append(name)
+# INPUTS
+netlist_path = args.netlist or os.path.join(os.path.dirname(os.path.abspath(args.report)), "routed.json")
+try:
+    table = Table(args.rows)
+    report = load_json(args.report, "report")
+    netlist = Netlist(netlist_path)
+except NetlistError as error:
+    fail(str(error))
+cells = netlist.cells
 
-driver_of = {}
-for cell_name, cell in cells.items():
-    for port, direction in cell.get("port_directions", {}).items():
-        if direction == "output":
-            for bit in cell["connections"].get(port, []):
-                if isinstance(bit, int):
-                    driver_of[bit] = (cell_name, port)
-
-WRITE_PORTS = {"WCK", "WRE", "WAD0", "WAD1", "WAD2", "WAD3", "WD"}
-
-
-def net_name(bit):
-    names = bit_names.get(bit, [])
-    return min(names, key=len) if names else f"bit {bit}"
-
-
-def clock_net(cell, port):
-    bits = cell["connections"].get(port, [])
-    return net_name(bits[0]) if bits and isinstance(bits[0], int) else None
-
-
-def launch(cell_name, port):
-    """Clock launching the output, 'async' for a pin or PLL, '' for logic, 'clock' for a clock output."""
-    cell = cells[cell_name]
-    kind = cell["type"]
-    if kind == "TRELLIS_FF":
-        return clock_net(cell, "CLK")
-    if kind == "DP16KD":
-        # at 36 bits port A only writes, and DOA carries the low half of the port B read
-        width = str(cell.get("parameters", {}).get("DATA_WIDTH_B", "0"))
-        width = int(width, 2) if len(width) > 8 and set(width) <= {"0", "1"} else int(width)
-        if port.startswith("DOA") and width != 36:
-            return clock_net(cell, "CLKA")
-        return clock_net(cell, "CLKB")
-    # nextpnr times the input delay output of an I/O cell from its clock, too
-    if kind in ("IOLOGIC", "SIOLOGIC") and (port.startswith("RXDATA") or port in ("INFF", "INDD")):
-        return clock_net(cell, "CLK")
-    if kind in ("TRELLIS_IO", "EHXPLLL") and port in ("O", "LOCK"):
-        return "async"
-    if kind in ("DCCA", "EHXPLLL"):
-        return "clock"
-    return ""
-
-
-cone_memo = {}
-
-
-def sources(bit):
-    """Set of (clock or 'async', source cell) reaching the net bit."""
-    if bit in cone_memo:
-        return cone_memo[bit]
-    found = set()
-    stack, seen = [bit], {bit}
-    while stack:
-        current = stack.pop()
-        if current in cone_memo:
-            found |= cone_memo[current]
-            continue
-        if current not in driver_of:
-            continue
-        cell_name, port = driver_of[current]
-        start = launch(cell_name, port)
-        if start == "clock":
-            continue
-        if start:
-            found.add((start, cell_name))
-            continue
-        cell = cells[cell_name]
-        dpram = cell["type"] == "TRELLIS_COMB" and cell.get("parameters", {}).get("MODE") == "DPRAM"
-        if dpram:
-            found.add((clock_net(cell, "WCK"), cell_name))
-        for in_port, direction in cell.get("port_directions", {}).items():
-            if direction != "input" or (dpram and in_port in WRITE_PORTS):
-                continue
-            for next_bit in cell["connections"].get(in_port, []):
-                if isinstance(next_bit, int) and next_bit not in seen:
-                    seen.add(next_bit)
-                    stack.append(next_bit)
-    cone_memo[bit] = found
-    return found
-
-
-def output_net(cell_name):
-    cell = cells.get(cell_name)
-    if not cell:
-        return ""
-    for port in ("Q", "F"):
-        bits = cell["connections"].get(port, [])
-        if bits and isinstance(bits[0], int):
-            return net_name(bits[0])
-    return ""
-
+if not isinstance(report, dict) or not isinstance(report.get("detailed_net_timings"), list):
+    fail(f"{args.report} has no detailed_net_timings section (was it written with --detailed-timing-report?)")
+if not isinstance(report.get("critical_paths"), list):
+    fail(f"{args.report} has no critical_paths section")
+if not report["detailed_net_timings"]:
+    fail(f"{args.report} has an empty detailed_net_timings section")
 
 # PATHS BETWEEN DOMAINS
 # An endpoint entry gives the arrival from one launch clock. The report names the
@@ -177,6 +53,7 @@ def output_net(cell_name):
 # than one launch clock is resolved from the netlist cone of its driver.
 paths = []
 async_paths = 0
+same_clock = {}  # worst arrival at a sink from its own capture clock
 
 for index, net in enumerate(report["detailed_net_timings"]):
     try:
@@ -211,7 +88,7 @@ for index, net in enumerate(report["detailed_net_timings"]):
     if not bits or not isinstance(bits[0], int):
         errors.append(f"net {net['net']}: driver port {driver}.{net['port']} is not connected in {netlist_path}")
         continue
-    cone = sources(bits[0])
+    cone = netlist.sources(bits[0])
     cone_clocks = {clock for clock, _ in cone}
     if (first_clock or "async") not in cone_clocks:
         errors.append(f"net {net['net']}: the report launches it from {net['event']}, "
@@ -248,6 +125,8 @@ for index, net in enumerate(report["detailed_net_timings"]):
                     async_paths += 1
                     continue
                 if start == capture:
+                    key = (cell_name, port)
+                    same_clock[key] = max(same_clock.get(key, delay), delay)
                     continue
                 paths.append({
                     "from": start, "to": capture, "cell": cell_name, "port": port, "delay": delay,
@@ -282,88 +161,139 @@ for index, critical in enumerate(report["critical_paths"]):
         errors.append(f"the worst {start} to {end} path ends at {cell_name}.{port}, "
                       f"which the detailed net timings do not give for that pair")
 
-# CLASSIFY
-rows = table["rows"]
-for row in rows:
-    row["endpoint_re"] = re.compile(row["endpoint"])
-    row["port_re"] = re.compile(row["port"])
-    row["source_re"] = re.compile(row["source"])
-    row["paths"] = []
-
-
-def domain_matches(pattern, domain):
-    return re.fullmatch(re.escape(pattern).replace(r"\[n\]", r"\[\d+\]"), domain) is not None
-
-
-def source_text(cell_name):
-    # Synthesis often names a flop after the logic it feeds, so its RTL line is
-    # matched as well as its name.
-    source = cells[cell_name].get("attributes", {}).get("src", "").split("|")[0]
-    return f"{cell_name} {source}"
-
-
-def tap_of(text):
-    found = re.search(r"(?:tap_port|rx_clk)\[(\d+)\]", text)
-    return found.group(1) if found else None
-
-
-unmatched = []
-for path in paths:
-    path["from_domain"] = domain_of(path["from"])
-    path["to_domain"] = domain_of(path["to"])
-    taps = {tap_of(text) for text in [path["from_domain"], path["to_domain"], path["cell"]] + path["sources"]}
-    taps.discard(None)
-    for row in rows:
-        if not any(domain_matches(a, path["from_domain"]) and domain_matches(b, path["to_domain"]) for a, b in row["pairs"]):
-            continue
-        if not (row["endpoint_re"].search(source_text(path["cell"])) and row["port_re"].search(path["port"])):
-            continue
-        if not path["sources"] or not all(row["source_re"].search(source_text(name)) for name in path["sources"]):
-            continue
-        if row["direct"] and path["sources"] != [path["driver"]]:
-            continue
-        if len(taps) > 1:
-            continue
-        row["paths"].append(path)
-        break
+# LUT RAM READS
+# nextpnr has no arc from the write clock of a LUT RAM to its read output, so a
+# LUT RAM read by another clock never shows up in the report. The entry is stored
+# on the WCK edge and launched from there like the Q of a flop. Its figure is the
+# RAM's own WCK to output delay, which is assumed and checked against the timing
+# model of the speed grade, plus the routed arrival at the read register from its
+# own clock. That arrival runs through the read address and the RAM output, so it
+# covers the route from the RAM output. The write pins are timed by nextpnr
+# against the write clock and are only listed here.
+write_to_read = None
+model = table.lutram_write_to_read
+try:
+    assumed = float(model["ns"])
+    model_delays = [max(arc["rising"] + arc["falling"]) / 1000.0
+                    for arc in load_json(model["model"], "timing model")[model["cell"]]
+                    if arc.get("type") == "IOPath" and arc.get("from_pin") == "WCK"]
+    if not model_delays:
+        errors.append(f"the timing model {model['model']} gives no WCK to F delay for {model['cell']}")
+    elif max(model_delays) > assumed:
+        errors.append(f"the assumed LUT RAM write-to-read delay of {assumed:.3f} ns is below the "
+                      f"{max(model_delays):.3f} ns of {model['model']}")
     else:
-        unmatched.append(path)
+        write_to_read = assumed
+except (NetlistError, KeyError, TypeError, ValueError) as error:
+    errors.append(f"the LUT RAM write-to-read delay cannot be read: {error}")
 
-# TABLE
-def generic(domain):
-    return re.sub(r"\[\d+\]", "[n]", domain)
+lutram_groups = defaultdict(set)
+for ram, write_clock, load, port, capture in netlist.lutram_reads():
+    if write_clock and capture and write_clock != capture:
+        lutram_groups[(load, port, write_clock, capture)].add(ram)
 
+for (load, port, write_clock, capture), rams in sorted(lutram_groups.items()):
+    writes = [same_clock[(ram, write_port)] for ram in rams for write_port in LUTRAM_WRITE_PORTS
+              if (ram, write_port) in same_clock]
+    read = same_clock.get((load, port))
+    if not writes or read is None or write_to_read is None:
+        missing = "write" if not writes else "read" if read is None else "write-to-read"
+        errors.append(f"{load}.{port}: the LUT RAM read from {write_clock} has no {missing} figure")
+        continue
+    paths.append({
+        "from": write_clock, "to": capture, "cell": load, "port": port,
+        "delay": write_to_read + read, "lutram": (max(writes), write_to_read, read),
+        "driver": None, "net": "", "sources": sorted(rams),
+    })
 
+# CLASSIFY
+unmatched = table.classify(paths, netlist)
+if table.unknown_clocks:
+    errors += [f"clock {clock} is in no row of the clock list" for clock in sorted(table.unknown_clocks)]
+
+# ROWS
 failed = bool(errors) or bool(unmatched)
-print(f"Clock crossings in {args.report}")
-print()
-header = f"{'Row':<4} {'Crossing':<31} {'From':<11} {'To':<11} {'Paths':>5} {'Worst ns':>8} {'Bound ns':>8}  Verdict"
-print(header)
-print("-" * len(header))
-for row in rows:
+notes = []
+results = {}
+for row in table.rows:
     found = row["paths"]
     bound = row["bound_ns"]
-    if not found:
-        verdict = "no path in the report"
-    elif bound is None:
-        verdict = "single bit, on its synchronizer"
+    faults, flops, stage_delay = [], "-", None
+    worst = max(p["delay"] for p in found) if found else None
+    if row["kind"] == "no_path":
+        rams, faults = check_no_path(row, netlist, table)
+        faults += [f"{p['delay']:.3f} ns from {', '.join(p['sources'])} to {p['cell']}.{p['port']}" for p in found]
+        flops = f"{rams} EBR"
+        figure = "no path"
+    elif not found:
+        faults.append("no path of this row is in the report or the netlist, so the row has no figure")
+        figure = "-"
     else:
-        verdict = "pass" if max(p["delay"] for p in found) < bound else "FAIL"
-        failed |= verdict == "FAIL"
-    worst = f"{max(p['delay'] for p in found):.3f}" if found else "-"
-    bound_text = f"{bound:.1f}" if bound is not None else "-"
+        figure = f"{worst:.3f}"
+        if bound is not None and worst >= bound:
+            faults.append(f"{worst:.3f} ns is not below {bound:.1f} ns")
+    if row.get("stages") and found:
+        _, counts, pairs, stage_faults = check_stages(row, netlist)
+        faults += stage_faults
+        flops = ", ".join(f"{count} x {length}" for length, count in sorted(counts.items()))
+        delays = []
+        for first, second in sorted(pairs):
+            data_port, _ = netlist.flop_data_bit(second)
+            if (second, data_port) in same_clock:
+                delays.append(same_clock[(second, data_port)])
+            else:
+                faults.append(f"the report gives no delay from {first} to {second}")
+        stage_delay = max(delays) if delays else None
+    if row["kind"] == "entry" and found:
+        lutram = [p for p in found if "lutram" in p]
+        if lutram:
+            path = max(lutram, key=lambda p: p["delay"])
+            write, assumed_delay, read = path["lutram"]
+            notes.append(f"row {row['row']}: {len(lutram)} LUT RAM reads, worst {assumed_delay:.3f} ns assumed "
+                         f"write to read + {read:.3f} ns to {path['cell']}.{path['port']} = {path['delay']:.3f} ns "
+                         f"(write pins reached {max(p['lutram'][0] for p in lutram):.3f} ns after their own clock)")
+            flops = "LUT RAM"
+        else:
+            flops = "flops"
+        pointer = results.get(row.get("pointer_row"))
+        if pointer and pointer["worst"] is not None:
+            notes.append(f"row {row['row']}: entry {worst:.3f} ns against {pointer['worst']:.3f} ns for its "
+                         f"pointer (row {row['pointer_row']})")
+    if row["kind"] == "no_path" and not faults:
+        notes.append(f"row {row['row']}: no routed path joins {' and '.join(row['pairs'][0])}, "
+                     f"checked on {flops} ({row['no_path']})")
+    results[row["row"]] = {"worst": worst, "figure": figure, "flops": flops, "stage": stage_delay, "faults": faults}
+    failed |= bool(faults)
+
+print(f"Clock crossings in {args.report}")
+print()
+header = (f"{'Row':<4} {'Crossing':<31} {'From':<11} {'To':<11} {'Paths':>5} {'Worst ns':>8} {'Bound ns':>8} "
+          f"{'Flops':<12} {'Stage ns':>8}  Verdict")
+print(header)
+print("-" * len(header))
+for row in table.rows:
+    result = results[row["row"]]
+    bound_text = f"{row['bound_ns']:.1f}" if row["bound_ns"] is not None else "-"
+    stage_text = f"{result['stage']:.3f}" if result["stage"] is not None else "-"
+    verdict = "FAIL" if result["faults"] else "pass"
     for number, (start, end) in enumerate(row["pairs"]):
-        count = sum(1 for p in found if generic(p["from_domain"]) == start and generic(p["to_domain"]) == end)
+        count = sum(1 for p in row["paths"] if generic(p["from_domain"]) == start and generic(p["to_domain"]) == end)
         if number == 0:
-            line = f"{row['row']:<4} {row['crossing']:<31} {start:<11} {end:<11} {count:>5} {worst:>8} {bound_text:>8}  {verdict}"
+            line = (f"{row['row']:<4} {row['crossing'][:31]:<31} {start:<11} {end:<11} {count:>5} {result['figure']:>8} "
+                    f"{bound_text:>8} {result['flops']:<12} {stage_text:>8}  {verdict}")
         else:
             line = f"{'':<4} {'':<31} {start:<11} {end:<11} {count:>5}"
-        reason = row.get("no_path", {}).get(f"{start} {end}")
-        if not count and reason:
-            line += f"  (no path: {reason})"
         print(line.rstrip())
 
-for row in rows:
+print()
+print("Stage ns is the worst routed delay from the first to the second flop of the row's synchronizers "
+      "(clock to Q and route).")
+for note in notes:
+    print(note)
+
+for row in table.rows:
+    for fault in results[row["row"]]["faults"]:
+        print(f"row {row['row']}: {fault}")
     bound = row["bound_ns"]
     if bound is None:
         continue
@@ -380,9 +310,10 @@ if unmatched:
     print()
     print(f"{len(unmatched)} paths between clock domains match no row of the table:")
     for path in sorted(unmatched, key=lambda p: (p["cell"], p["port"])):
-        sources_text = ", ".join(f"{source_text(name)} ({output_net(name)})" for name in path["sources"]) or "no source found"
+        sources_text = ", ".join(f"{netlist.source_text(name)} ({netlist.output_net(name)})"
+                                 for name in path["sources"]) or "no source found"
         print(f"  {path['from_domain']} to {path['to_domain']}  {path['delay']:.3f} ns  "
-              f"{sources_text} -> {path['cell']}.{path['port']} ({output_net(path['cell'])}) through {path['net']}")
+              f"{sources_text} -> {path['cell']}.{path['port']} ({netlist.output_net(path['cell'])}) through {path['net']}")
 
 if errors:
     print()

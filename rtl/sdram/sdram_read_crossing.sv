@@ -35,9 +35,11 @@ module sdram_read_crossing (
   );
 
   // WRITE SIDE
-  logic [31:0] memory [4];
-  logic [1:0]  write_pointer;
-  logic [1:0]  write_pointer_gray;       // entries written, modulo 4
+  // The entries are flops rather than LUT RAM, because nextpnr does not time a
+  // LUT RAM from its write clock and the entry data would have no routed figure.
+  logic [3:0][31:0] entry;
+  logic [1:0]       write_pointer;
+  logic [1:0]       write_pointer_gray;  // entries written, modulo 4
 
   always_ff @(posedge clk_read or negedge write_rst_n) begin
     if (!write_rst_n) begin
@@ -49,7 +51,7 @@ module sdram_read_crossing (
     end
   end
 
-  always_ff @(posedge clk_read) memory[write_pointer] <= read_in;
+  always_ff @(posedge clk_read) entry[write_pointer] <= read_in;
 
   // READ SIDE
   logic [1:0] write_pointer_seen, read_pointer;
@@ -74,6 +76,6 @@ module sdram_read_crossing (
     end
   end
 
-  always_ff @(posedge clk_time) read_out <= memory[read_pointer];
+  always_ff @(posedge clk_time) read_out <= entry[read_pointer];
 
 endmodule
