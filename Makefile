@@ -21,7 +21,8 @@ YOSYS_VERSION    := --tool "yosys -V"
 NEXTPNR_VERSION  := --tool "nextpnr-ecp5 --version"
 
 .PHONY: all ci release clean lint pins model-test tb-short tb-long tb-plants fourstate units tb-netlist synth pack pnr pnr-seeds formal \
-        ooc placement-png constraints faults
+        ooc placement-png constraints faults bitstream release-tests release-pnr release-ooc \
+        crossings crossings-netlist crossings-test ooc-seeds
 
 all: lint pins synth pack
 
@@ -60,6 +61,7 @@ units:
 	$(MAKE) -C tb/unit/host all
 	$(MAKE) -C tb/unit/sdram test
 	$(MAKE) -C tb/unit/trace test
+	$(MAKE) -C tb/unit/gate test hold
 
 tb-long:
 	$(MAKE) -C tb tb-long
@@ -104,6 +106,15 @@ pack: synth
 	     --pack-only --threads 1 -q -l $(BUILD)/pack/nextpnr.log
 	python3 tools/pinplan.py --check $(LPF) --netlist $(BUILD)/synth/$(TOP).json
 	python3 flow/pack_report.py $(BUILD)/pack/nextpnr.log
+
+# CLOCK CROSSINGS
+crossings: crossings-netlist crossings-test
+
+crossings-netlist: synth
+	python3 flow/crossings_netlist.py $(BUILD)/synth/$(TOP).json
+
+crossings-test:
+	bash flow/crossings_test.sh $(BUILD)/crossings-test
 
 # PLACE AND ROUTE
 pnr: synth
@@ -171,17 +182,78 @@ ooc-%:
 	python3 flow/timing_report.py $(BUILD)/ooc/$*/report.json --log $(BUILD)/ooc/$*/nextpnr.log \
 	  --targets $(OOC_CLOCKS_$*); timing=$$?; test $$routed -eq 0 -a $$timing -eq 0
 
+# OUT OF CONTEXT ON FOUR SEEDS
+# One unit on the committed seed and the three others side by side, for example
+# make ooc-seeds UNIT=host. Every seed must meet every clock of the unit.
+ooc-seeds:
+	@test -n "$(OOC_TOP_$(UNIT))" || { echo "ooc-seeds: no unit named $(UNIT)"; exit 1; }
+	@$(MAKE) --no-print-directory -k -j4 $(addprefix seed-ooc-,$(SEEDS)) UNIT=$(UNIT); status=$$?; \
+	for seed in $(SEEDS); do \
+	  echo "seed $$seed: $$(cat $(BUILD)/ooc-seeds/$(UNIT)/$$seed/result 2>/dev/null || echo 'did not run')"; \
+	  sed -n '2,/^$$/p' $(BUILD)/ooc-seeds/$(UNIT)/$$seed/timing.txt 2>/dev/null; \
+	done; exit $$status
+
+seed-ooc-%:
+	@test -n "$(OOC_TOP_$(UNIT))" || { echo "ooc-seeds: no unit named $(UNIT)"; exit 1; }
+	@mkdir -p $(BUILD)/ooc-seeds/$(UNIT)/$*
+	@rm -f $(BUILD)/ooc-seeds/$(UNIT)/$*/result
+	@printf '%s\n' --top $(OOC_TOP_$(UNIT)) --empty-blackboxes $(INCLUDES) $(BLACKBOX) $(RTL) \
+	  > $(BUILD)/ooc-seeds/$(UNIT)/$*/sources.f
+	@OOC_OUT=$(BUILD)/ooc-seeds/$(UNIT)/$* OOC_SEED=$* bash flow/ooc.sh $(UNIT) $(OOC_TOP_$(UNIT)) "$(OOC_CLOCKS_$(UNIT))" \
+	  > $(BUILD)/ooc-seeds/$(UNIT)/$*/run.log 2>&1; routed=$$?; \
+	python3 flow/timing_report.py $(BUILD)/ooc-seeds/$(UNIT)/$*/report.json --log $(BUILD)/ooc-seeds/$(UNIT)/$*/nextpnr.log \
+	  --targets $(OOC_CLOCKS_$(UNIT)) > $(BUILD)/ooc-seeds/$(UNIT)/$*/timing.txt 2>&1; timing=$$?; \
+	if [ $$routed -eq 0 -a $$timing -eq 0 ]; then echo pass > $(BUILD)/ooc-seeds/$(UNIT)/$*/result; \
+	else echo "FAIL, see $(BUILD)/ooc-seeds/$(UNIT)/$*" > $(BUILD)/ooc-seeds/$(UNIT)/$*/result; exit 1; fi
+
 # FLOORPLAN PICTURE
+ROUTED ?= $(BUILD)/pnr/routed.json
+
 placement-png:
-	@test -f $(BUILD)/pnr/routed.json || { echo "placement: no routed design, run make pnr first"; exit 1; }
-	python3 flow/placement_png.py $(BUILD)/pnr/routed.json $(BUILD)/pnr/placement.png
+	@test -f $(ROUTED) || { echo "placement: no routed design at $(ROUTED)"; exit 1; }
+	python3 flow/placement_png.py $(ROUTED) $(dir $(ROUTED))placement.png
+
+# BITSTREAM OF THE COMMITTED SEED
+# The USERCODE carries the value of the VERSION register.
+USERCODE := 0x00010000
+
+bitstream: synth
+	@$(MAKE) --no-print-directory pnr-seed-$(SEED)
+	@mkdir -p $(BUILD)/bitstream
+	ecppack --compress --usercode $(USERCODE) $(BUILD)/pnr-seed-$(SEED)/$(TOP).config $(BUILD)/bitstream/$(TOP).bit
+	@{ echo "commit    $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ', with uncommitted changes')"; \
+	  echo "seed      $(SEED), checks exit $$(cat $(BUILD)/pnr-seed-$(SEED)/status)"; \
+	  echo "usercode  $(USERCODE)"; \
+	  echo "size      $$(stat -c %s $(BUILD)/bitstream/$(TOP).bit) bytes"; \
+	  echo "sha256    $$(sha256sum $(BUILD)/bitstream/$(TOP).bit | cut -d' ' -f1)"; \
+	  echo "yosys     $$(yosys -V)"; \
+	  echo "nextpnr   $$(nextpnr-ecp5 --version 2>&1 | head -n 1)"; \
+	  echo "ecppack   $$(ecppack --help 2>&1 | grep -m 1 Version)"; } | tee $(BUILD)/bitstream/record.txt
+	@test "$$(cat $(BUILD)/pnr-seed-$(SEED)/status)" = 0 || \
+	  { echo "bitstream: seed $(SEED) failed a check, see $(BUILD)/pnr-seed-$(SEED).out"; exit 1; }
 
 # EVERYTHING FROM COMMITTED FILES
+# Three groups run side by side: the tests in order, the four seeds with the bitstream, and the
+# out-of-context units.
 release:
-	rm -rf $(BUILD)/lint $(BUILD)/pins $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/pnr-seed-* $(BUILD)/ooc
-	$(MAKE) -k lint pins model-test tb-short tb-long tb-plants fourstate units faults formal synth tb-netlist pack pnr pnr-seeds ooc
+	rm -rf $(BUILD)/lint $(BUILD)/pins $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/pnr-seed-* $(BUILD)/ooc \
+	  $(BUILD)/bitstream $(BUILD)/tb $(BUILD)/crossings-test $(BUILD)/ooc-seeds
+	$(MAKE) synth
+	$(MAKE) -k -j3 release-tests release-pnr release-ooc; status=$$?; \
+	$(MAKE) placement-png ROUTED=$(BUILD)/pnr-seed-$(SEED)/routed.json || status=1; \
+	exit $$status
+
+release-tests:
+	$(MAKE) -k lint pins model-test tb-short tb-long tb-plants fourstate units faults formal tb-netlist pack \
+	  crossings-netlist crossings-test
 	$(MAKE) -C tb tb-coverage
-	$(MAKE) placement-png
+
+release-pnr:
+	$(MAKE) -k pnr-seeds bitstream
+
+release-ooc:
+	$(MAKE) -k -j5 ooc; status=$$?; $(MAKE) ooc-seeds UNIT=host || status=1; exit $$status
 
 clean:
-	rm -rf $(BUILD)/lint $(BUILD)/pins $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/pnr-seed-* $(BUILD)/ooc
+	rm -rf $(BUILD)/lint $(BUILD)/pins $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/pnr-seed-* $(BUILD)/ooc \
+	  $(BUILD)/bitstream $(BUILD)/crossings-test
