@@ -6,7 +6,7 @@ module sdram_interface #(
   input  logic        rst_time_n,
   input  logic        clk_read,          // core PLL CLKOS2, phase stepped by the training
 
-  // REQUEST PORT, open once the training has passed
+  // REQUEST PORT, open once the training has ended
   input  logic        request_valid,
   output logic        request_ready,
   input  logic        request_write,
@@ -47,7 +47,9 @@ module sdram_interface #(
   logic [22:0] controller_address;
   logic [31:0] controller_data;
   logic        controller_read_valid;
+  logic [31:0] controller_read_data;
   logic        read_issued;
+  logic        failed_read;
 
   logic        training_valid, training_write;
   logic [2:0]  training_address;
@@ -64,14 +66,22 @@ module sdram_interface #(
   logic        write_drive;
 
   // PORT
-  // The training owns the controller until it passes. After a failure
-  // nothing is accepted until the next time reset.
+  // The training owns the controller until it passes. After a failure the
+  // port takes every request at once, drops writes and returns reads as 0
+  // without a command to the SDRAM, so a readback of the SDRAM words still
+  // ends. The trace capture starts no capture until the training passes.
   assign controller_valid   = trained ? request_valid : training_valid;
   assign controller_write   = trained ? request_write : training_write;
   assign controller_address = trained ? request_address : {20'd0, training_address};
   assign controller_data    = trained ? request_data : training_data;
-  assign request_ready      = trained && controller_ready;
-  assign read_valid         = trained && controller_read_valid;
+  assign request_ready      = trained ? controller_ready : failed;
+  assign read_valid         = trained ? controller_read_valid : failed_read;
+  assign read_data          = trained ? controller_read_data : '0;
+
+  always_ff @(posedge clk_time or negedge rst_time_n) begin
+    if (!rst_time_n) failed_read <= 1'b0;
+    else             failed_read <= failed && request_valid && request_ready && !request_write;
+  end
 
   // STATUS
   logic [2:0] latency_field;
@@ -90,7 +100,7 @@ module sdram_interface #(
     .request_address (controller_address),
     .request_data    (controller_data),
     .read_valid      (controller_read_valid),
-    .read_data       (read_data),
+    .read_data       (controller_read_data),
     .read_issued     (read_issued),
     .read_latency    (read_latency),
     .read_in         (read_word),
@@ -118,7 +128,7 @@ module sdram_interface #(
     .read_issued      (read_issued),
     .read_word        (read_word),
     .read_valid       (controller_read_valid),
-    .read_data        (read_data),
+    .read_data        (controller_read_data),
     .read_latency     (read_latency),
     .crossing_restart (crossing_restart),
     .crossing_running (crossing_running),

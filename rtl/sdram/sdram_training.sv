@@ -4,7 +4,8 @@ module sdram_training #(
   parameter int FIXED_PHASE   = 2,       // without training, 0.5 ns behind clk_time
   parameter int FIXED_LATENCY = 9,       // without training, if the probe finds no pattern
   parameter int SETTLE_CYCLES = 32,      // after each PLL phase step
-  parameter int VERIFY_ROUNDS = 2
+  parameter int VERIFY_ROUNDS = 2,
+  parameter int MINIMUM_RUN   = 5        // passing phases in a row that cover the drift allowance
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -271,7 +272,10 @@ module sdram_training #(
           end
         end
 
-        // Longest circular run of passing phases, over two turns.
+        // Longest circular run of passing phases, over two turns. A run
+        // shorter than MINIMUM_RUN fails, because the phase chosen in it can
+        // sit one step or less from the edge of a bit's window, and the drift
+        // allowed after training is 0.3 ns.
         STATE_CHOOSE: begin
           if (!scan_done) begin
             scan <= scan + 1'b1;
@@ -290,8 +294,8 @@ module sdram_training #(
             passing  <= passing_count[5] ? 5'd31 : passing_count[4:0];
             target   <= best_end - 5'((best_length - 1'b1) >> 1);
             approach <= 1'b1;
-            if (best_length == '0) state <= STATE_FAILED;
-            else                   state <= STATE_MOVE;
+            if (best_length < 6'(MINIMUM_RUN)) state <= STATE_FAILED;
+            else                               state <= STATE_MOVE;
           end
         end
 

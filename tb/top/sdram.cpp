@@ -1,7 +1,8 @@
 #include "sdram.h"
 
+#include <cmath>
+
 namespace {
-constexpr uint32_t GARBAGE = 0xBAD0DA7Au;
 const char* const COMMAND_NAMES[] = {"MRS", "REF", "PRE", "ACT", "WRITE", "READ", "BST", "NOP"};
 }  // namespace
 
@@ -22,6 +23,7 @@ Sdram::Sdram(Sim& sim, Time read_delay) : sim_(sim), delay_(read_delay), memory_
   if (planted("dq-hold")) figures.thz = 200000;
   open_row_.fill(-1);
   for (uint32_t i = 0; i < WORDS; i++) memory_[i] = i * 0x9E3779B1u ^ 0x5A5AA5A5u;
+  set_skew(SKEW_BOUND, uint64_t(read_delay));
   value_ = garbage();
   sim.add_watcher([this] { watch(); });
   sim.add_resolver([this] { return resolve(); });
@@ -34,12 +36,24 @@ void Sdram::fault(const std::string& text) {
 
 uint32_t Sdram::garbage() {
   noise_ = noise_ * 6364136223846793005ull + 1442695040888963407ull;
-  return GARBAGE ^ uint32_t(noise_ >> 40);
+  return uint32_t(noise_ >> 32);
 }
 
 void Sdram::set_read_delay(Time delay) {
   if (!reads_.empty() || !changes_.empty()) fault("read delay changed with read data in flight");
   delay_ = delay;
+}
+
+void Sdram::set_skew(Time skew, uint64_t seed) {
+  if (!reads_.empty() || !changes_.empty()) fault("skew changed with read data in flight");
+  if (planted("skew-within")) skew = std::min(skew, SKEW_BOUND);
+  skew_ = skew;
+  std::mt19937_64 random(seed);
+  std::uniform_int_distribution<Time> place(0, skew);
+  for (Time& lateness : lateness_) lateness = place(random);
+  int early = int(random() % 32), late = int((early + 1 + random() % 31) % 32);
+  lateness_[early] = 0;
+  lateness_[late] = skew;
 }
 
 std::array<bool, 32> Sdram::passing_phases(bool lag) const {
@@ -49,9 +63,58 @@ std::array<bool, 32> Sdram::passing_phases(bool lag) const {
     // clk_time rises half a cycle before SD_CLK, which is its complement
     int64_t instant = cycle / 2 + (lag ? 1 : -1) * int64_t(PHASE_STEP) * phase;
     int64_t offset = ((instant - int64_t(delay_)) % cycle + cycle) % cycle;
-    result[phase] = offset <= int64_t(EYE);
+    result[phase] = skew_ < BIT_WINDOW && offset <= int64_t(eye());
   }
   return result;
+}
+
+double Sdram::eye_middle(bool lag) const {
+  double cycle = 8000, middle = double(delay_) + double(eye()) / 2;
+  double instant = lag ? middle - cycle / 2 : cycle / 2 - middle;
+  return std::fmod(std::fmod(instant, cycle) + cycle, cycle) / double(PHASE_STEP);
+}
+
+// DRIFT
+void Sdram::set_drift(Time limit, double slew) {
+  drift();
+  drift_limit_ = planted("drift-wide") ? 4 * limit : limit;
+  drift_slew_ = slew;
+  swing_ = true;
+}
+
+void Sdram::steer_drift(double target) {
+  drift();
+  swing_ = false;
+  drift_target_ = target * (planted("drift-wide") ? 4 : 1);
+}
+
+double Sdram::drift() {
+  Time now = sim_.now;
+  if (in_service_ && now > drift_time_) {
+    double step = drift_slew_ * double(now - drift_time_) / 1e6;
+    while (step > 0) {
+      double gap = drift_target_ - drift_;
+      if (std::abs(gap) > step) {
+        drift_ += gap > 0 ? step : -step;
+        break;
+      }
+      drift_ = drift_target_;
+      step -= std::abs(gap);
+      if (!swing_ || drift_limit_ == 0) break;
+      drift_target_ = drift_target_ > 0 ? -double(drift_limit_) : double(drift_limit_);
+    }
+  }
+  drift_time_ = now;
+  return drift_;
+}
+
+void Sdram::start_service() {
+  in_service_ = true;
+  drift_ = 0;
+  drift_time_ = now_;
+  if (swing_) drift_target_ = (delay_ / 37) % 2 ? double(drift_limit_) : -double(drift_limit_);
+  drift_low = drift_high = 0;
+  service_reads = service_writes = 0;
 }
 
 bool Sdram::resolve() {
@@ -118,6 +181,9 @@ void Sdram::edge(const Pins& pins) {
       restarts++;
       reads_.clear();
       write_left_ = 0;
+      in_service_ = false;
+      read_since_init_ = false;
+      drift_ = 0;
     }
     return;
   }
@@ -161,12 +227,29 @@ void Sdram::launch(Time now) {
   else owned_.push_back({start, NEVER});
   owned_open_ = true;
   if (planted("eye-open")) {
-    changes_.insert({now + delay_, Change{data, true}});
-    changes_.insert({now + delay_ + 7999, Change{0, false}});
-  } else {
-    changes_.insert({now + delay_, Change{data, true}});
-    changes_.insert({now + delay_ + EYE, Change{0, false}});
+    changes_.insert({now + delay_, Change{~0u, data, true}});
+    changes_.insert({now + delay_ + 7999, Change{~0u, 0, false}});
+    next = changes_.begin()->first;
+    return;
   }
+
+  // Each bit opens by its own lateness from the earliest bit, and bits that open
+  // together share one change.
+  double shift = 0;
+  if (in_service_) {
+    shift = drift();
+    drift_low = std::min(drift_low, shift);
+    drift_high = std::max(drift_high, shift);
+  }
+  Time earliest = Time(int64_t(now + delay_ - skew_) + std::llround(shift));
+  std::map<Time, uint32_t> opens, closes;
+  for (int bit = 0; bit < 32; bit++) {
+    Time lateness = planted("skew-ignored") ? skew_ : lateness_[bit];
+    opens[earliest + lateness] |= 1u << bit;
+    closes[earliest + lateness + BIT_WINDOW] |= 1u << bit;
+  }
+  for (const auto& [at, mask] : opens) changes_.insert({at, Change{mask, data, true}});
+  for (const auto& [at, mask] : closes) changes_.insert({at, Change{mask, 0, false}});
   next = changes_.begin()->first;
 }
 
@@ -174,7 +257,8 @@ void Sdram::fire(Time now) {
   while (!changes_.empty() && changes_.begin()->first <= now) {
     Change change = changes_.begin()->second;
     changes_.erase(changes_.begin());
-    value_ = change.eye ? change.value : garbage();
+    uint32_t bits = change.open ? change.value : garbage();
+    value_ = (value_ & ~change.mask) | (bits & change.mask);
   }
   next = changes_.empty() ? NEVER : changes_.begin()->first;
 }
@@ -300,6 +384,9 @@ void Sdram::command(const Pins& pins) {
       }
       if (!elapsed(activated_[bank], figures.trcd)) fault(name + " within tRCD");
       uint32_t address = uint32_t(bank) << 21 | uint32_t(open_row_[bank]) << 9 | (pins.a & 0x1FF);
+      if (!in_service_ && (address >= 8 || (code == 4 && read_since_init_))) start_service();
+      if (code == 5) read_since_init_ = true;
+      if (in_service_) (code == 4 ? service_writes : service_reads)++;
       uint64_t latency = uint64_t(cas_latency_ ? cas_latency_ : 3);
       while (!reads_.empty() && reads_.back().edge >= edges_ + (code == 5 ? latency - 1 : 0)) reads_.pop_back();
       write_left_ = 0;

@@ -17,7 +17,7 @@ FIXED_BINARY := $(BUILD)/fixed/Vsdram_harness
 # 1.5 ns of board flight both ways.
 DELAYS := 3300 3950 4650 5350 6000
 
-.PHONY: all test delays fixed planted pll mutants lint ooc
+.PHONY: all test delays skew fixed planted pll mutants lint ooc
 
 all: lint pll test planted fixed mutants
 
@@ -33,7 +33,7 @@ $(FIXED_BINARY): $(SOURCES) $(MODELS) $(TESTBENCH) $(TB_CPP) sdram_model.h
 	  $(SOURCES) $(MODELS) $(TESTBENCH) $(TB_CPP) > $(BUILD)/verilator_fixed.log 2>&1 \
 	  || { tail -40 $(BUILD)/verilator_fixed.log; exit 1; }
 
-test: pll delays
+test: pll delays skew
 	$(BINARY) +seed=2 +delay=4000 +drift=300
 	$(BINARY) +seed=3 +delay=5700 +drift=-300
 
@@ -43,6 +43,15 @@ delays: $(BINARY)
 	  grep -E '^(power-up|after time reset|tb_sdram_interface):' $(BUILD)/delay_$$delay.log; \
 	  [ $$code -eq 0 ] || { echo "delay $$delay ps: FAIL, see $(BUILD)/delay_$$delay.log"; status=1; }; \
 	done; exit $$status
+
+# Skew across the bus, in ns. At 2.2 the eye still holds five phases and
+# must pass with the drift allowance. At 2.9 it holds two or three, and at
+# 3.8 none, and training must report the failure.
+skew: $(BINARY)
+	$(BINARY) +seed=4 +delay=4650 +skew=2.2 +drift=300 +words=20000 +resets=0
+	$(BINARY) +seed=5 +delay=3950 +skew=2.2 +drift=-300 +words=20000 +resets=0
+	$(BINARY) +seed=6 +delay=4650 +skew=2.9 +expect_failure=1
+	$(BINARY) +seed=7 +delay=5350 +skew=3.8 +expect_failure=1
 
 # The fixed phase must fail at one delay of the range at least, and every
 # failure must be a read data error.
@@ -83,7 +92,10 @@ PLANTED := \
 	"+fifo=8 $(SHORT)|trace write FIFO overflow" \
 	"+efficiency=0.99 $(SHORT)|efficiency below the floor" \
 	"+expect_shift=1000 $(SHORT)|phase not centred" \
-	"+expect_spread=0.9 $(SHORT)|passing phases differ"
+	"+expect_spread=0.9 $(SHORT)|passing phases differ" \
+	"+expect_skew=0 $(SHORT)|passing phases differ" \
+	"+skew=2.9 $(SHORT)|too few passing phases in a row" \
+	"+skew=2.2 +expect_failure=1 $(SHORT)|training passed with a skew beyond the window"
 planted: $(BINARY)
 	@bash ../run_planted.sh $(BINARY) $(BUILD)/planted.log $(PLANTED)
 

@@ -3,6 +3,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <random>
 
 bool SdramFigures::parse(const char* argument) {
   struct Option {
@@ -22,6 +23,7 @@ bool SdramFigures::parse(const char* argument) {
       {"+tac=", &tac_ns, nullptr},           {"+toh=", &toh_ns, nullptr},
       {"+tlz=", &tlz_ns, nullptr},           {"+thz=", &thz_ns, nullptr},
       {"+delay=", &delay_ps, nullptr},       {"+spread=", &spread_ns, nullptr},
+      {"+skew=", &skew_ns, nullptr},
       {"+release=", &image_release_ns, nullptr},
   };
   for (const Option& option : options) {
@@ -220,6 +222,15 @@ void SdramModel::finish(uint64_t now_ps) {
 
 // DQ BUS
 
+void DqBus::set_skew(unsigned seed) {
+  std::mt19937 random(seed);
+  std::uniform_real_distribution<double> place(-0.5, 0.5);
+  for (double& offset : offset_ps_) offset = place(random) * f_.skew_ns * 1000.0;
+  int early = int(random() % 32), late = int((early + 1 + random() % 31) % 32);
+  offset_ps_[early] = -f_.skew_ns * 500.0;
+  offset_ps_[late] = f_.skew_ns * 500.0;
+}
+
 void DqBus::take_reads() {
   while (!model_.reads_out.empty()) {
     SdramRead read = model_.reads_out.front();
@@ -228,8 +239,8 @@ void DqBus::take_reads() {
     double last = base + double(period_ps_);
     Window window;
     window.drive_from = uint64_t(base + f_.tlz_ns * 1000.0);
-    window.valid_from = uint64_t(base + (f_.tac_ns + f_.spread_ns + f_.capture_setup_ns) * 1000.0);
-    window.valid_to = uint64_t(last + (f_.toh_ns - f_.spread_ns - f_.capture_hold_ns) * 1000.0);
+    window.valid_from = base + (f_.tac_ns + f_.spread_ns + f_.capture_setup_ns) * 1000.0;
+    window.valid_to = last + (f_.toh_ns - f_.spread_ns - f_.capture_hold_ns) * 1000.0;
     window.drive_to = uint64_t(last + f_.thz_ns * 1000.0);
     window.word = read.word;
     windows_.push_back(window);
@@ -238,26 +249,26 @@ void DqBus::take_reads() {
 
 void DqBus::update(uint64_t now) {
   while (!windows_.empty() && windows_.front().drive_to <= now) windows_.pop_front();
-  bool drive = false, valid = false;
-  uint32_t word = 0;
+  bool drive = false;
+  uint32_t valid = 0, word = 0;
   for (const Window& window : windows_) {
     if (window.drive_from <= now && now < window.drive_to) drive = true;
-    if (window.valid_from <= now && now < window.valid_to) {
-      valid = true;
-      word = window.word;
+    for (int bit = 0; bit < 32; bit++) {
+      if (bit_from(window, bit) <= now && now < bit_to(window, bit)) {
+        valid |= 1u << bit;
+        word = (word & ~(1u << bit)) | (window.word & (1u << bit));
+      }
     }
   }
   if (drive && !driving && (image_drive_ || now < image_release_)) {
     contentions++;
     model_.fault("SDRAM drives DQ while the image still drives it");
   }
-  if (valid) {
-    value = word;
-  } else if (drive) {
+  if (drive) {
     noise_ ^= noise_ << 13;
     noise_ ^= noise_ >> 17;
     noise_ ^= noise_ << 5;
-    value = noise_;
+    value = (noise_ & ~valid) | (word & valid);
   }
   driving = drive;
 }
@@ -265,8 +276,11 @@ void DqBus::update(uint64_t now) {
 uint64_t DqBus::next_change(uint64_t now) const {
   uint64_t next = UINT64_MAX;
   for (const Window& window : windows_) {
-    for (uint64_t t : {window.drive_from, window.valid_from, window.valid_to, window.drive_to})
+    for (uint64_t t : {window.drive_from, window.drive_to})
       if (t > now && t < next) next = t;
+    for (int bit = 0; bit < 32; bit++)
+      for (uint64_t t : {bit_from(window, bit), bit_to(window, bit)})
+        if (t > now && t < next) next = t;
   }
   return next;
 }

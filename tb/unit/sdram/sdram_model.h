@@ -37,15 +37,18 @@ struct SdramFigures {
   // READ DATA AT THE IMAGE PINS
   // A READ at edge c drives DQ from c + (CL-1) tCK + tLZ to c + CL tCK + tHZ
   // and holds the word from c + (CL-1) tCK + tAC to c + CL tCK + tOH, all
-  // moved by the round trip delay. The word is shown only where an IDDRX1F
+  // moved by the round trip delay. Each bit is shown only where an IDDRX1F
   // edge takes it with the spreads of the trained budget, and garbage
-  // elsewhere.
+  // elsewhere. The spread is common to all bits, and the skew places each
+  // bit's window within a span of skew_ns, so the bus eye is the window of
+  // one bit less the skew.
   double tac_ns = 5.4;
   double toh_ns = 2.7;
   double tlz_ns = 1.0;
   double thz_ns = 5.4;
   double delay_ps = 4650.0;     // SD_CLK launch, both flights and the input path
-  double spread_ns = 1.265;     // launch, trace, I/O cell path, clock skew and jitter, per side
+  double spread_ns = 0.626;     // SD_CLK launch and jitter, per side
+  double skew_ns = 1.278;       // trace mismatch, I/O cell path and read clock skew across the bus
   double capture_setup_ns = 0.305;
   double capture_hold_ns = 0.197;
   double image_release_ns = 4.0;  // image driver still on after its enable falls
@@ -117,6 +120,9 @@ class DqBus {
 
   void set_delay(double delay_ps) { f_.delay_ps = delay_ps; }
   double delay() const { return f_.delay_ps; }
+  // Places the bit windows across the skew, one bit at each end.
+  void set_skew(unsigned seed);
+  double offset(int bit) const { return offset_ps_[bit]; }
   // Takes the reads of the last SD_CLK edge.
   void take_reads();
   // The bus at time now, and the next time at which it changes.
@@ -132,9 +138,12 @@ class DqBus {
 
  private:
   struct Window {
-    uint64_t drive_from, valid_from, valid_to, drive_to;
+    uint64_t drive_from, drive_to;
+    double valid_from, valid_to;  // of a bit at offset 0
     uint32_t word;
   };
+  uint64_t bit_from(const Window& window, int bit) const { return uint64_t(window.valid_from + offset_ps_[bit]); }
+  uint64_t bit_to(const Window& window, int bit) const { return uint64_t(window.valid_to + offset_ps_[bit]); }
 
   SdramModel& model_;
   SdramFigures f_;
@@ -143,4 +152,5 @@ class DqBus {
   bool image_drive_ = false;
   uint64_t image_release_ = 0;
   uint32_t noise_ = 0x2545F491u;
+  double offset_ps_[32] = {};  // -skew/2 to +skew/2
 };

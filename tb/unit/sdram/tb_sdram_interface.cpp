@@ -30,6 +30,8 @@ struct Limits {
   double efficiency_floor = 0.70;
   double expect_shift_ps = 0;        // added to the read delay the expectation assumes
   double expect_spread_ns = -1;      // spread the expectation assumes, the model's if negative
+  bool expect_skew = true;           // the expectation takes the intersection of the bit windows
+  bool expect_failure = false;       // the skew is beyond what training can pass
 };
 Limits limits;
 
@@ -94,7 +96,9 @@ class Bench {
   uint64_t oscillator_next = OSCILLATOR_HALF_PS;
   uint64_t reset_at = UINT64_MAX, release_at = UINT64_MAX;
   bool clk_time_last, sd_clk_last, image_drive_last = false, ready_before = false;
-  bool reset_last = true, take_before = false;
+  bool reset_last = true, take_before = false, failed_before = false;
+  bool float_noise = false;  // noise on the idle bus
+  uint32_t float_value = 0x6C078965u;
   uint64_t released_at = 0;
 
   void fail(const char* text, long long value = -1) {
@@ -150,9 +154,12 @@ class Bench {
         release_at = UINT64_MAX;
       }
       bus.update(now);
-      top->dq_model = bus.value;
-      top->dq_model_drive = bus.driving;
+      bool floating = float_noise && !bus.driving;
+      if (floating) float_value = float_value * 1664525u + 1013904223u;
+      top->dq_model = floating ? float_value : bus.value;
+      top->dq_model_drive = bus.driving || floating;
       top->eval();
+      if (float_noise && top->dq_image_drive) fail("image drives DQ after a failed training");
       if (context->gotError()) {
         fail("the simulation stopped on an error");
         context->gotError(false);
@@ -180,10 +187,14 @@ class Bench {
     take_before = top->controller_take;
 
     // PORT CHECKS
+    // After a failed training the port answers every read with 0 and drops
+    // every write.
     Status state = status();
-    if (!state.ready && top->request_ready) fail("request taken before the read clock was trained");
-    if (!state.ready && top->read_valid) fail("read data before the read clock was trained");
-    if (accepted) {
+    if (!state.ready && !state.failed && top->request_ready) fail("request taken before the read clock was trained");
+    if (!state.ready && !failed_before && top->read_valid) fail("read data before the read clock was trained");
+    if (accepted && failed_before) {
+      if (!write) reads_due.push_back({address, 0, true});
+    } else if (accepted) {
       if (write) {
         reference[address] = data;
         known[address] = 1;
@@ -191,6 +202,7 @@ class Bench {
         reads_due.push_back({address, reference[address], known[address] != 0});
       }
     }
+    failed_before = state.failed;
     if (top->read_valid) {
       if (reads_due.empty()) {
         fail("read data with no read outstanding");
@@ -226,25 +238,31 @@ class Bench {
   }
 };
 
-// PASSING PHASES EXPECTED FROM THE MODEL WINDOW
+// PASSING PHASES EXPECTED FROM THE MODEL WINDOWS
 // A READ is sampled at the falling edge of clk_time, and phase p puts the
-// capture edge p steps after a rising edge.
+// capture edge p steps after a rising edge. A phase passes only inside the
+// window of every bit, so the expectation is their intersection.
 struct Expectation {
   int passing = 0, first = -1;
   double valid_from_ps = 0, width_ps = 0;
 };
 
-Expectation expect_phases(const SdramFigures& figures, double delay_ps) {
+Expectation expect_phases(const SdramFigures& figures, const DqBus& bus) {
   Expectation result;
   SdramFigures f = figures;
   if (limits.expect_spread_ns >= 0) f.spread_ns = limits.expect_spread_ns;
-  delay_ps += limits.expect_shift_ps;
+  double delay_ps = bus.delay() + limits.expect_shift_ps;
+  double latest = 0, earliest = 0;
+  for (int bit = 0; limits.expect_skew && bit < 32; bit++) {
+    latest = std::max(latest, bus.offset(bit));
+    earliest = std::min(earliest, bus.offset(bit));
+  }
   double from = PERIOD_PS / 2 + delay_ps + (f.cas_latency - 1) * double(PERIOD_PS) +
-                (f.tac_ns + f.spread_ns + f.capture_setup_ns) * 1000.0;
+                (f.tac_ns + f.spread_ns + f.capture_setup_ns) * 1000.0 + latest;
   double to = PERIOD_PS / 2 + delay_ps + f.cas_latency * double(PERIOD_PS) +
-              (f.toh_ns - f.spread_ns - f.capture_hold_ns) * 1000.0;
+              (f.toh_ns - f.spread_ns - f.capture_hold_ns) * 1000.0 + earliest;
   result.valid_from_ps = std::fmod(from, double(PERIOD_PS));
-  result.width_ps = to - from;
+  result.width_ps = std::max(0.0, to - from);
   for (int p = 0; p < PHASES; p++) {
     double offset = std::fmod(p * double(STEP_PS) - result.valid_from_ps + 2.0 * PERIOD_PS, double(PERIOD_PS));
     if (offset < result.width_ps) result.passing++;
@@ -263,15 +281,24 @@ bool wait_trained(Bench& bench, const SdramFigures& figures, bool fixed_phase, c
   uint64_t start = bench.cycle;
   while (bench.cycle < start + TRAINING_CYCLES && !bench.status().ready && !bench.status().failed) bench.tick();
   Status state = bench.status();
-  Expectation expectation = expect_phases(figures, bench.bus.delay());
+  Expectation expectation = expect_phases(figures, bench.bus);
   double error = centring_error(expectation, state.phase);
-  std::printf("%s: %s after %llu cycles, delay %.0f ps, phase %d (%.0f ps from the window middle), "
-              "%d passing phases (model %d), latency %d + %d cycles\n",
+  std::printf("%s: %s after %llu cycles, delay %.0f ps, skew %.3f ns, eye %.0f ps, phase %d (%.0f ps from the eye "
+              "middle), %d passing phases (model %d), latency %d + %d cycles\n",
               when, state.ready ? "trained" : state.failed ? "FAILED" : "not finished",
-              (unsigned long long)(bench.cycle - start), bench.bus.delay(), state.phase, error, state.passing,
-              expectation.passing, LATENCY_BASE, state.latency);
+              (unsigned long long)(bench.cycle - start), bench.bus.delay(), figures.skew_ns, expectation.width_ps,
+              state.phase, error, state.passing, expectation.passing, LATENCY_BASE, state.latency);
+  if (limits.expect_failure) {
+    if (state.ready) bench.fail("training passed with a skew beyond the window, passing phases", state.passing);
+    else if (!state.failed) bench.fail("training did not finish");
+    else if (std::abs(state.passing - expectation.passing) > 1)
+      bench.fail("failed training reports passing phases", state.passing);
+    return false;
+  }
   if (!state.ready) {
-    bench.fail(state.failed ? "training found no passing phase" : "training did not finish");
+    if (!state.failed) bench.fail("training did not finish");
+    else if (state.passing == 0) bench.fail("training found no passing phase");
+    else bench.fail("training found too few passing phases in a row", state.passing);
     return false;
   }
   if (state.failed) bench.fail("training failed and passed at once");
@@ -342,6 +369,25 @@ uint64_t trace_stream(Bench& bench, uint32_t first, uint64_t count) {
   return peak;
 }
 
+// After a failed training the port must take every request at once, send
+// nothing to the SDRAM and answer every read with 0. Nothing drives DQ then,
+// so the bench puts noise on the idle bus, which the port must not pass on.
+void check_failed_port(Bench& bench) {
+  uint64_t reads = bench.model.reads, writes = bench.model.writes;
+  bench.float_noise = true;
+  Stream written = stream(bench, 2000, [](uint64_t i) { return Request{true, uint32_t(i), pattern(uint32_t(i), 9)}; });
+  Stream read = stream(bench, 2000, [](uint64_t i) { return Request{false, uint32_t(i), 0}; });
+  bench.drain(100);
+  std::printf("failed port: %llu writes and %llu reads taken, longest wait %llu cycles, %llu READ and %llu WRITE "
+              "commands since the failure\n",
+              (unsigned long long)written.words, (unsigned long long)read.words,
+              (unsigned long long)std::max(written.longest_wait, read.longest_wait),
+              (unsigned long long)(bench.model.reads - reads), (unsigned long long)(bench.model.writes - writes));
+  if (written.longest_wait || read.longest_wait) bench.fail("port held a request after a failed training");
+  if (bench.model.reads != reads || bench.model.writes != writes)
+    bench.fail("request reached the SDRAM after a failed training");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -369,6 +415,8 @@ int main(int argc, char** argv) {
     else if (!std::strncmp(argv[i], "+efficiency=", 12)) limits.efficiency_floor = std::atof(argv[i] + 12);
     else if (!std::strncmp(argv[i], "+expect_shift=", 14)) limits.expect_shift_ps = std::atof(argv[i] + 14);
     else if (!std::strncmp(argv[i], "+expect_spread=", 15)) limits.expect_spread_ns = std::atof(argv[i] + 15);
+    else if (!std::strncmp(argv[i], "+expect_skew=", 13)) limits.expect_skew = std::atoi(argv[i] + 13) != 0;
+    else if (!std::strncmp(argv[i], "+expect_failure=", 16)) limits.expect_failure = std::atoi(argv[i] + 16) != 0;
     else {
       std::fprintf(stderr, "tb_sdram_interface: unknown option %s\n", argv[i]);
       return 2;
@@ -377,16 +425,19 @@ int main(int argc, char** argv) {
   words = std::min<uint64_t>(words, WORDS / 2);
   std::mt19937 random(seed);
   Bench bench(figures);
+  bench.bus.set_skew(seed);
   if (corrupt >= 0) bench.model.corrupt_write(uint64_t(corrupt));
   bench.model_power_up_ps = figures.power_up_us * 1e6;
-  std::printf("%s build, read delay %.0f ps, seed %u\n", fixed_phase ? "fixed-phase" : "training",
-              figures.delay_ps, seed);
+  std::printf("%s build, read delay %.0f ps, skew %.3f ns, seed %u\n", fixed_phase ? "fixed-phase" : "training",
+              figures.delay_ps, figures.skew_ns, seed);
 
   // POWER-UP AND TRAINING, with a request waiting from the first cycle
   bench.offer({true, 4096, pattern(4096, 1)});
   if (!wait_trained(bench, figures, fixed_phase, "power-up")) {
-    std::printf("tb_sdram_interface: FAIL, %llu errors\n", (unsigned long long)(bench.errors + bench.model.errors));
-    return 1;
+    if (limits.expect_failure && bench.status().failed) check_failed_port(bench);
+    uint64_t errors = bench.errors + bench.model.errors;
+    std::printf("tb_sdram_interface: %s, %llu errors\n", errors ? "FAIL" : "PASS", (unsigned long long)errors);
+    return errors ? 1 : 0;
   }
   // Drift after training moves the window, and the centred phase must hold.
   if (drift_ps != 0) {
