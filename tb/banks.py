@@ -4,12 +4,15 @@ import argparse
 import os
 import sys
 
+TAPS = 8
+
 
 def banks(config):
     default = config.default_bank()
 
     # Only UDP and IPv6 are selected. Rule 2 would hit everything but is disabled,
-    # and rule 3 would hit everything but selects no tap.
+    # and rule 3 would hit everything but selects no tap. UDP is taken by rule 0 on the
+    # even taps and by rule 4 on the odd ones, so the lowest rule hit depends on the tap.
     protocol_udp = 17 << 24
     ipv6_class = 1 << 16
     alt_templates = list(config.default_templates())
@@ -17,8 +20,9 @@ def banks(config):
     ipv4[4] = ipv4[5] = 0
     alt_templates[config.TEMPLATE_IPV4] = bytes(ipv4)
     alt = config.Bank(key=bytes(range(16)), prefix=16, vxlan_port=config.DEFAULT_VXLAN_PORT,
-                      rules=[config.Rule(protocol_udp, 0xFF << 24), config.Rule(ipv6_class, ipv6_class),
-                             config.Rule(0, 0, taps=0xFF, enable=False), config.Rule(0, 0, taps=0x00)],
+                      rules=[config.Rule(protocol_udp, 0xFF << 24, taps=0x55), config.Rule(ipv6_class, ipv6_class),
+                             config.Rule(0, 0, taps=0xFF, enable=False), config.Rule(0, 0, taps=0x00),
+                             config.Rule(protocol_udp, 0xFF << 24, taps=0xAA)],
                       templates=alt_templates)
 
     # P is written as 300, which the bank stores as 256.
@@ -30,7 +34,8 @@ def banks(config):
     return {"default": default, "alt": alt, "wide": wide, "vxlan": vxlan}
 
 
-def lowest_rules(bank_path, frames_path, tap):
+# One line a frame, with the lowest rule hit on each of the eight taps, -1 for none.
+def lowest_rules(bank_path, frames_path):
     from ipd.cases import read_frames
     from ipd.config import read_bank_file
     from ipd.parser import parse
@@ -40,8 +45,11 @@ def lowest_rules(bank_path, frames_path, tap):
     lines = []
     for case in read_frames(frames_path):
         key = parse(case.frame, bank.vxlan_port).key
-        hits = [index for index, rule in enumerate(bank.rules) if rule_hits(rule, key, tap)]
-        lines.append("R %s %s %d" % (case.group, case.variant, hits[0] if hits else -1))
+        lowest = []
+        for tap in range(TAPS):
+            hits = [index for index, rule in enumerate(bank.rules) if rule_hits(rule, key, tap)]
+            lowest.append(str(hits[0] if hits else -1))
+        lines.append("R %s %s %s" % (case.group, case.variant, " ".join(lowest)))
     return lines
 
 
@@ -52,14 +60,13 @@ def main():
     parser.add_argument("--out", required=True, help="directory for the banks, or the rules file")
     parser.add_argument("--rules", metavar="FRAMES", help="frames file whose rule hits are written")
     parser.add_argument("--bank", help="bank file for --rules")
-    parser.add_argument("--tap", type=int, default=0, choices=range(8))
     args = parser.parse_args()
     sys.path.insert(0, args.model)
 
     if args.rules:
         if not args.bank:
             parser.error("--rules needs --bank")
-        lines = lowest_rules(args.bank, args.rules, args.tap)
+        lines = lowest_rules(args.bank, args.rules)
         with open(args.out, "w") as out:
             out.write("\n".join(lines) + "\n")
         return

@@ -50,21 +50,22 @@ module rgmii_receiver (
   state_t state;
   logic   sfd;
 
-  assign sfd = state == PREAMBLE && line_valid && !line_error && line_byte == 8'hD5;
+  assign sfd = (state == PREAMBLE || state == HUNT) && line_valid && !line_error && line_byte == 8'hD5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= WAIT_IDLE;
     end else begin
       case (state)
-        WAIT_IDLE: if (line_idle) state <= HUNT;
-        HUNT:      if (line_valid && !line_error && line_byte == 8'h55) state <= PREAMBLE;
-                   else if (line_valid)                                 state <= SKIP;
-        PREAMBLE:  if (!line_valid)                                     state <= HUNT;
-                   else if (sfd)                                        state <= FRAME;
-                   else if (line_error || line_byte != 8'h55)           state <= SKIP;
-        FRAME:     if (!line_valid) state <= HUNT;
-        SKIP:      if (!line_valid) state <= HUNT;
+        WAIT_IDLE: if (line_idle)                                             state <= HUNT;
+        HUNT:      if (sfd)                                                   state <= FRAME;
+                   else if (line_valid && !line_error && line_byte == 8'h55)  state <= PREAMBLE;
+                   else if (line_valid)                                       state <= SKIP;
+        PREAMBLE:  if (!line_valid)                                           state <= HUNT;
+                   else if (sfd)                                              state <= FRAME;
+                   else if (line_error || line_byte != 8'h55)                 state <= SKIP;
+        FRAME:     if (!line_valid)                                           state <= HUNT;
+        SKIP:      if (!line_valid)                                           state <= HUNT;
         default:   state <= WAIT_IDLE;
       endcase
     end

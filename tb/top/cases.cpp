@@ -168,28 +168,34 @@ Bank load_bank(const std::string& directory, const std::string& name) {
   return bank;
 }
 
-std::vector<int> load_rules(const std::string& directory, const Suite& suite, const std::string& bank) {
+std::vector<TapRules> load_rules(const std::string& directory, const Suite& suite, const std::string& bank) {
   std::string path = directory + "/" + suite.name + "." + bank + ".rules";
   std::ifstream in = open(path);
-  std::vector<int> rules;
+  std::vector<TapRules> rules;
   std::string line;
   int number = 0;
   while (std::getline(in, line)) {
     number++;
     if (!content_line(line)) continue;
     std::istringstream fields(line);
-    std::string tag, group, variant, rule, extra;
-    fields >> tag >> group >> variant >> rule;
-    char* end = nullptr;
-    long value = std::strtol(rule.c_str(), &end, 10);
-    if (tag != "R" || !valid_name(group) || !valid_name(variant) || rule.empty() || *end || value < -1 ||
-        value > 15 || (fields >> extra))
-      tblog.fatal("%s:%d: unparsed rules line", path.c_str(), number);
+    std::string tag, group, variant, extra;
+    fields >> tag >> group >> variant;
+    TapRules lowest;
+    bool parsed = tag == "R" && valid_name(group) && valid_name(variant);
+    for (int& value : lowest) {
+      std::string rule;
+      fields >> rule;
+      char* end = nullptr;
+      long rule_number = std::strtol(rule.c_str(), &end, 10);
+      parsed = parsed && !rule.empty() && !*end && rule_number >= -1 && rule_number <= 15;
+      value = int(rule_number);
+    }
+    if (!parsed || (fields >> extra)) tblog.fatal("%s:%d: unparsed rules line", path.c_str(), number);
     size_t index = rules.size();
     if (index >= suite.frames.size() || suite.frames[index].group != group || suite.frames[index].variant != variant)
       tblog.fatal("%s:%d: rules line for %s %s does not follow the frames file", path.c_str(), number, group.c_str(),
                   variant.c_str());
-    rules.push_back(int(value));
+    rules.push_back(lowest);
   }
   if (rules.size() != suite.frames.size())
     tblog.fatal("%s has %zu lines for %zu frames", path.c_str(), rules.size(), suite.frames.size());

@@ -1,5 +1,6 @@
 #pragma once
 
+#include <array>
 #include <map>
 #include <string>
 #include <vector>
@@ -40,5 +41,6 @@ uint32_t crc32(const uint8_t* data, size_t length);
 Suite load_suite(const std::string& directory, const std::string& frames_path, const std::string& name,
                  const std::vector<std::string>& banks);
 Bank load_bank(const std::string& directory, const std::string& name);
-// Lowest rule that hits each frame of a suite, -1 for none, with the tap masks of tap 0.
-std::vector<int> load_rules(const std::string& directory, const Suite& suite, const std::string& bank);
+// Lowest rule that hits each frame of a suite on each tap, -1 for none.
+using TapRules = std::array<int, 8>;
+std::vector<TapRules> load_rules(const std::string& directory, const Suite& suite, const std::string& bank);

@@ -9,9 +9,13 @@ bool known_plant(const std::string& name) {
       "cke-quiet", "trcd", "trp", "trc", "tras", "twr", "trrd", "trfc", "tmrd", "trefi", "power-up", "tck", "dq-hold",
       "eye-open", "memory-flip", "training-phase", "same-delay",
       "cycle", "trigger-value", "post-count", "pre-count", "fifo-peak", "tail-bits", "readback-gap",
-      "probe-word", "probe-start", "probe-rule", "probe-error", "probe-record", "probe-drop",
+      "probe-word", "probe-start", "probe-rule", "probe-error", "probe-record", "probe-drop", "probe-tap",
       "reset-values", "ring-kept", "reference-word", "overflow-flag", "input-trigger", "armed-training", "memory-reset",
-      "rate-records", "rate-trace"};
+      "rate-records", "rate-trace",
+      "gate-status", "gate-link-first", "gate-neighbour", "gate-enable-first", "gate-discard-counted",
+      "gate-midframe-record", "gate-disabled-count", "gate-probe-idle", "gate-held-counters", "gate-link-down-count",
+      "burst-fifo-depth", "burst-gap", "burst-preamble", "burst-stated", "burst-beyond", "burst-rate", "burst-no-flush",
+      "burst-neighbour", "burst-corrupt", "skew-ignored", "drift-wide", "skew-within"};
   for (const char* known : names)
     if (name == known) return true;
   return false;

@@ -90,7 +90,8 @@ void Phy::finish_frame(Time when) {
   in_frame_ = false;
   line_ = Line::Idle;
   idle_bytes_ = 0;
-  idle_needed_ = std::max(12, current_.gap);
+  idle_needed_ = std::max(gigabit_ ? 8 : 12, current_.gap);
+  if (gigabit_ && planted("burst-gap")) idle_needed_ = std::max(12, current_.gap);
 }
 
 Phy::Symbol Phy::next_byte(Time rise) {
@@ -116,11 +117,12 @@ Phy::Symbol Phy::next_byte(Time rise) {
         if (!queue.empty() && queue.front().not_before <= rise) {
           current_ = queue.front();
           queue.pop_front();
+          if (current_.preamble < 1 || current_.preamble > 8)
+            tblog.fatal("tap %d: a preamble of %d bytes", tap, current_.preamble);
+          if (planted("burst-preamble")) current_.preamble = 8;
           line_ = Line::Preamble;
-          position_ = 1;
-          s.byte = 0x55;
-          s.valid = true;
-          return s;
+          position_ = 0;
+          return next_byte(rise);
         }
       }
       s.byte = uint8_t(status * 0x11);
@@ -128,7 +130,7 @@ Phy::Symbol Phy::next_byte(Time rise) {
 
     case Line::Preamble:
       s.valid = true;
-      if (position_ < 7) {
+      if (position_ < current_.preamble - 1) {
         position_++;
         s.byte = 0x55;
         return s;

@@ -14,7 +14,8 @@ struct TxFrame {
   int error_at = -1;    // RX_ER on bytes [error_at, error_at + error_bytes)
   int error_bytes = 0;
   int launch = -1;      // frames of one launch reach the pins together
-  int gap = 12;         // idle bytes after the frame
+  int gap = 12;         // idle bytes after the frame, at least 8 at 1000 Mb/s and 12 at 100 Mb/s
+  int preamble = 8;     // preamble bytes with the SFD, 1 to 8
 };
 
 struct SentInfo {

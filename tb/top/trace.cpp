@@ -342,7 +342,9 @@ int Host::check_capture(const Capture& original) {
   return tblog.errors - before;
 }
 
-const std::vector<int>& Host::rules(int suite, int content) {
+static_assert(std::tuple_size<TapRules>::value == Env::TAPS, "a rules line holds one rule for each tap");
+
+const std::vector<TapRules>& Host::rules(int suite, int content) {
   auto key = std::make_pair(suite, content);
   auto it = rules_.find(key);
   if (it == rules_.end()) {
@@ -416,9 +418,10 @@ int Host::check_probe(const Capture& c) {
       }
       e.decides = !e.errored && !contents.empty();
       if (e.decides) {
-        e.decision = rules(f.suite, contents[0])[f.index];
+        int rule_tap = planted("probe-tap") ? (tap + 1) % Env::TAPS : tap;
+        e.decision = rules(f.suite, contents[0])[f.index][rule_tap];
         for (int content : contents)
-          if (rules(f.suite, content)[f.index] != e.decision) e.decision = ANY;
+          if (rules(f.suite, content)[f.index][rule_tap] != e.decision) e.decision = ANY;
         if (planted("probe-rule") && e.decision >= 0) e.decision++;
       }
     }

@@ -103,9 +103,9 @@ class Host {
   uint64_t samples_checked = 0, frames_checked = 0, decisions_checked = 0, records_checked = 0;
 
  private:
-  const std::vector<int>& rules(int suite, int content);
+  const std::vector<TapRules>& rules(int suite, int content);
   Env& env_;
-  std::map<std::pair<int, int>, std::vector<int>> rules_;
+  std::map<std::pair<int, int>, std::vector<TapRules>> rules_;
 };
 
 // Trace word of one sample of a region whose first pair starts at word base.

@@ -1,0 +1,511 @@
+#include <algorithm>
+#include <array>
+
+#include "scenarios.h"
+
+namespace {
+
+constexpr int TAPS = Env::TAPS;
+
+// SHORTEST LINE SPACING
+// A receiver at 1000 Mb/s can see gaps of 8 bytes, and a PHY may pass on only part of the
+// preamble. The bursts keep one 0x55 byte ahead of the SFD, the shortest preamble that
+// the receiver still takes.
+constexpr int MIN_FRAME = 64;
+constexpr int SHORT_GAP = 8;
+constexpr int SHORT_PREAMBLE = 2;
+constexpr double BYTE_NS = 8;
+constexpr double CORE_NS = 20;
+
+// SPEED BRIDGE AND ENGINE
+constexpr int FIFO_WORDS = 2048;
+constexpr int ADMIT_WORDS = 130;       // free words needed at the SFD
+constexpr int FRAME_WORDS = 18;        // START, 16 DATA, END
+constexpr double ROTATION_CYCLES = 32; // one rule match start per rule table rotation
+
+// Figures of the specification, from the eight-tap run
+constexpr int STATED_BURST = 1400;                       // minimum frames taken without loss
+constexpr double STATED_RATE = 1e9 / CORE_NS / ROTATION_CYCLES;  // frames a second that an engine takes
+constexpr double RATE_TOLERANCE = 0.002;
+constexpr double LIMIT_TOLERANCE = 0.01;                 // first loss against the derived range
+
+constexpr uint16_t COUNTERS_BASE = 0x0100;
+
+double arrival_cycles(int gap, int preamble) { return (MIN_FRAME + gap + preamble) * BYTE_NS / CORE_NS; }
+
+// The FIFO takes a frame while 130 words are free, so it holds (2048 - 130) / 18 frames
+// of backlog, and every frame of a burst adds 1 - 29.6 / 32 of a frame. The engine takes
+// frames at a rule table rotation whose phase against the burst is free, which moves the
+// first loss by up to one frame of backlog. The two reorder buffer slots are left out,
+// because the first frames wait about as long in the engine before its first record leaves.
+struct Limit {
+  double low, high;
+};
+
+Limit derived_limit() {
+  double fifo = planted("burst-fifo-depth") ? 2 * FIFO_WORDS : FIFO_WORDS;
+  double backlog = (fifo - ADMIT_WORDS) / FRAME_WORDS;
+  double gain = 1 - arrival_cycles(SHORT_GAP, SHORT_PREAMBLE) / ROTATION_CYCLES;
+  return {(backlog - 1) / gain, backlog / gain};
+}
+
+bool within_derived(long first_lost) {
+  Limit limit = derived_limit();
+  return first_lost >= limit.low * (1 - LIMIT_TOLERANCE) && first_lost <= limit.high * (1 + LIMIT_TOLERANCE);
+}
+
+// twice the time to empty a full FIFO and both slots
+Time drain_time() { return Time(2 * (double(FIFO_WORDS) / FRAME_WORDS + 2) * ROTATION_CYCLES * CORE_NS) * NS; }
+
+// The scoreboard's own errors can use up the printed quota, so the burst checks get theirs.
+struct PrintedQuota {
+  int saved = tblog.max_printed;
+  void renew() { tblog.max_printed = tblog.errors + saved; }
+  ~PrintedQuota() { tblog.max_printed = saved; }
+};
+
+struct Span {
+  size_t first = 0;
+  size_t count = 0;
+};
+
+using Spans = std::array<Span, TAPS>;
+
+struct TapCounters {
+  uint32_t frames = 0, digested = 0, bridge_drops = 0, records_dropped = 0;
+};
+
+using Snapshot = std::array<TapCounters, TAPS>;
+
+Snapshot read_counters(Env& env) {
+  Snapshot snapshot;
+  for (int tap = 0; tap < TAPS; tap++) {
+    std::vector<uint32_t> values = env.read_block(uint16_t(COUNTERS_BASE + 16 * tap), 16);
+    snapshot[tap] = {values[FRAMES], values[DIGESTED], values[BRIDGE_DROPS], values[RECORDS_DROPPED]};
+  }
+  return snapshot;
+}
+
+// BURSTS
+// Every tap starts its burst at the same time. Frames of tb_min all give a record with
+// the default bank, so any frame without one was lost.
+Spans queue_burst(Env& env, const std::array<int, TAPS>& lengths, int launch, bool short_spacing = true) {
+  const Suite& suite = env.suite("tb_min");
+  int suite_id = env.suite_id("tb_min");
+  Spans spans;
+  Time start = env.sim.now + 2 * US;
+  for (int tap = 0; tap < TAPS; tap++) {
+    spans[tap] = {env.score.tap_frames(tap).size(), size_t(lengths[tap])};
+    for (int n = 0; n < lengths[tap]; n++) {
+      TxFrame tx;
+      tx.index = int((size_t(tap) * 37 + spans[tap].first + size_t(n)) % suite.frames.size());
+      tx.frame = &suite.frames[tx.index];
+      tx.suite = suite_id;
+      if (short_spacing) {
+        tx.gap = SHORT_GAP;
+        tx.preamble = SHORT_PREAMBLE;
+      }
+      if (n == 0) {
+        tx.not_before = start;
+        tx.launch = launch;
+      }
+      env.phys[tap]->queue.push_back(tx);
+    }
+  }
+  return spans;
+}
+
+// The time-out allows for ordinary spacing, so that a PHY that ignores the short gap or
+// preamble is caught by the spacing check.
+void wait_burst(Env& env, const Spans& spans) {
+  size_t longest = 0;
+  for (const Span& span : spans) longest = std::max(longest, span.count);
+  Time expected = Time(double(longest) * arrival_cycles(12, 8) * CORE_NS * 1.01) * NS;
+  env.sim.run_until(
+      [&] {
+        for (auto& phy : env.phys)
+          if (!phy->idle()) return false;
+        return true;
+      },
+      expected + 100 * US, "the bursts to leave the PHYs");
+  for (int tap = 0; tap < TAPS; tap++)
+    if (env.score.tap_frames(tap).size() != spans[tap].first + spans[tap].count)
+      tblog.error("tap %d: the PHY sent %zu frames of a burst of %zu", tap,
+                  env.score.tap_frames(tap).size() - spans[tap].first, spans[tap].count);
+}
+
+Spans send_burst(Env& env, const std::array<int, TAPS>& lengths, int launch, bool short_spacing = true) {
+  Spans spans = queue_burst(env, lengths, launch, short_spacing);
+  wait_burst(env, spans);
+  return spans;
+}
+
+// A frame dropped by the speed bridge is counted in the END of the next frame taken, so
+// one ordinary frame follows every burst once the FIFO has drained.
+void drain_and_flush(Env& env, uint32_t taps = 0xFF) {
+  env.sim.run_for(drain_time());
+  if (planted("burst-no-flush")) taps = 0;
+  std::array<int, TAPS> lengths{};
+  for (int tap = 0; tap < TAPS; tap++) lengths[tap] = (taps >> tap) & 1;
+  send_burst(env, lengths, -1, false);
+  env.sim.run_for(20 * US);
+}
+
+void allow_drops(Env& env, const Spans& spans, int tap) {
+  if (spans[tap].count == 0) return;
+  const SentFrame& first = env.score.frame_at(env.score.tap_frames(tap)[spans[tap].first]);
+  const SentFrame& last = env.score.frame_at(env.score.tap_frames(tap)[spans[tap].first + spans[tap].count - 1]);
+  env.score.window(tap, first.sfd, last.sfd, BRIDGE_DROP);
+}
+
+// CHECKS AFTER THE RUN
+// Frames on the wire must follow each other at exactly the spacing asked for.
+void check_spacing(Env& env, const Spans& spans, const char* burst) {
+  double wanted = arrival_cycles(SHORT_GAP, SHORT_PREAMBLE) * CORE_NS * 1000;
+  for (int tap = 0; tap < TAPS; tap++) {
+    const std::vector<uint64_t>& list = env.score.tap_frames(tap);
+    double low = 1e300, high = 0;
+    for (size_t k = spans[tap].first + 1; k < spans[tap].first + spans[tap].count; k++) {
+      double step = double(env.score.frame_at(list[k]).sfd - env.score.frame_at(list[k - 1]).sfd);
+      low = std::min(low, step);
+      high = std::max(high, step);
+    }
+    if (spans[tap].count > 1 && (low < wanted - 1000 || high > wanted + 1000))
+      tblog.error("tap %d, %s: SFD spacing %.3f to %.3f ns, wanted %.1f ns (%d-byte gap, %d-byte preamble)", tap,
+                  burst, low / 1000, high / 1000, wanted / 1000, SHORT_GAP, SHORT_PREAMBLE);
+  }
+}
+
+struct Loss {
+  size_t lost = 0;
+  long first_lost = -1;  // position in the burst
+  double rate = 0;       // frames a second taken after the first loss
+};
+
+Loss burst_loss(Env& env, const Spans& spans, int tap) {
+  const std::vector<uint64_t>& list = env.score.tap_frames(tap);
+  Loss loss;
+  size_t taken_after = 0;
+  for (size_t k = 0; k < spans[tap].count; k++) {
+    const SentFrame& f = env.score.frame_at(list[spans[tap].first + k]);
+    if (f.record < 0) {
+      loss.lost++;
+      if (loss.first_lost < 0) loss.first_lost = long(k);
+    } else if (loss.first_lost >= 0) {
+      taken_after++;
+    }
+  }
+  if (loss.first_lost >= 0) {
+    Time from = env.score.frame_at(list[spans[tap].first + size_t(loss.first_lost)]).sfd;
+    Time to = env.score.frame_at(list[spans[tap].first + spans[tap].count - 1]).sfd;
+    if (to > from) loss.rate = double(taken_after) / (double(to - from) * 1e-12);
+  }
+  return loss;
+}
+
+void check_limit(const Loss& loss, int tap, const char* burst) {
+  Limit derived = derived_limit();
+  if (loss.first_lost < 0) {
+    tblog.error("tap %d, %s: no frame lost, derived limit %.0f to %.0f frames", tap, burst, derived.low,
+                derived.high);
+    return;
+  }
+  if (loss.first_lost < STATED_BURST)
+    tblog.error("tap %d, %s: first loss at frame %ld, before the stated %d", tap, burst, loss.first_lost,
+                STATED_BURST);
+  if (!within_derived(loss.first_lost))
+    tblog.error("tap %d, %s: first loss at frame %ld, derived limit %.0f to %.0f frames", tap, burst,
+                loss.first_lost, derived.low, derived.high);
+  double floor = STATED_RATE * (1 - RATE_TOLERANCE) * (planted("burst-rate") ? 1.05 : 1.0);
+  if (loss.rate < floor)
+    tblog.error("tap %d, %s: the engine took %.4f M frames/s in overload, stated %.4f M", tap, burst,
+                loss.rate / 1e6, floor / 1e6);
+}
+
+// Every frame of a burst gives its record, and the counters agree.
+void check_lossless(Env& env, const Spans& spans, int tap, const Snapshot& before, const Snapshot& after,
+                    const char* burst) {
+  const std::vector<uint64_t>& list = env.score.tap_frames(tap);
+  size_t missing = 0;
+  for (size_t k = 0; k < spans[tap].count; k++) {
+    const SentFrame& f = env.score.frame_at(list[spans[tap].first + k]);
+    if (f.record >= 0) continue;
+    if (++missing <= 3) tblog.error("tap %d, %s: frame %zu of %zu gave no record", tap, burst, k, spans[tap].count);
+  }
+  if (missing > 3) tblog.error("tap %d, %s: %zu frames in all gave no record", tap, burst, missing);
+  uint32_t drops = after[tap].bridge_drops - before[tap].bridge_drops;
+  if (drops) tblog.error("tap %d, %s: BRIDGE_DROPS rose by %u within the limit", tap, burst, drops);
+}
+
+// Drops show in BRIDGE_DROPS of their own tap, and every other frame is counted and digested.
+void check_lossy(Env& env, const Spans& spans, int tap, const Snapshot& before, const Snapshot& after,
+                 const char* burst) {
+  const std::vector<uint64_t>& list = env.score.tap_frames(tap);
+  size_t recorded = 0;
+  for (size_t k = 0; k < spans[tap].count; k++)
+    recorded += env.score.frame_at(list[spans[tap].first + k]).record >= 0;
+  uint32_t drops = after[tap].bridge_drops - before[tap].bridge_drops;
+  uint32_t frames = after[tap].frames - before[tap].frames;
+  uint32_t digested = after[tap].digested - before[tap].digested;
+  size_t flush = 1;  // the frame sent after the burst
+  if (drops == 0) tblog.error("tap %d, %s: BRIDGE_DROPS did not rise past the limit", tap, burst);
+  if (drops != spans[tap].count - recorded)
+    tblog.error("tap %d, %s: BRIDGE_DROPS rose by %u, %zu frames of %zu gave no record", tap, burst, drops,
+                spans[tap].count - recorded, spans[tap].count);
+  if (frames + drops != spans[tap].count + flush || digested != recorded + flush)
+    tblog.error("tap %d, %s: FRAMES rose by %u and DIGESTED by %u, with %u bridge drops for %zu frames", tap, burst,
+                frames, digested, drops, spans[tap].count + flush);
+}
+
+void check_no_record_drops(Env& env, const Snapshot& counters) {
+  for (int tap = 0; tap < TAPS; tap++)
+    if (counters[tap].records_dropped)
+      tblog.error("tap %d: RECORDS_DROPPED is %u, the record path must keep up", tap, counters[tap].records_dropped);
+  if (env.score.drop_records) tblog.error("%llu drop records", (unsigned long long)env.score.drop_records);
+}
+
+// SCENARIOS
+
+// Eight taps at once: one burst far past the limit to find the first loss and the
+// sustained rate, then one burst of the stated length and one past the limit.
+void burst_limit(Env& env) {
+  PrintedQuota quota;
+  env.bring_up("default");
+  int past = int(derived_limit().high * (1 + 2 * LIMIT_TOLERANCE)) + 20;
+  int stated = STATED_BURST + (planted("burst-stated") ? STATED_BURST / 20 : 0);
+  if (planted("burst-beyond")) past = STATED_BURST;
+  std::array<int, TAPS> lengths;
+
+  Snapshot start = read_counters(env);
+  lengths.fill(int(2 * derived_limit().high));
+  Spans overload = send_burst(env, lengths, 0);
+  for (int tap = 0; tap < TAPS; tap++) allow_drops(env, overload, tap);
+  drain_and_flush(env);
+  Snapshot after_overload = read_counters(env);
+
+  lengths.fill(stated);
+  Spans within = send_burst(env, lengths, 1);
+  drain_and_flush(env);
+  Snapshot after_within = read_counters(env);
+
+  lengths.fill(past);
+  Spans beyond = send_burst(env, lengths, 2);
+  for (int tap = 0; tap < TAPS; tap++) allow_drops(env, beyond, tap);
+  drain_and_flush(env);
+  Snapshot after_beyond = read_counters(env);
+
+  env.finish();
+  quota.renew();
+  check_no_record_drops(env, after_beyond);
+  check_spacing(env, overload, "overload burst");
+  check_spacing(env, within, "burst at the stated limit");
+  check_spacing(env, beyond, "burst past the limit");
+  long shortest = -1;
+  double slowest = 0;
+  for (int tap = 0; tap < TAPS; tap++) {
+    Loss loss = burst_loss(env, overload, tap);
+    check_limit(loss, tap, "overload burst");
+    check_lossy(env, overload, tap, start, after_overload, "overload burst");
+    check_lossless(env, within, tap, after_overload, after_within, "burst at the stated limit");
+    check_lossy(env, beyond, tap, after_within, after_beyond, "burst past the limit");
+    tblog.info("tap %d: first loss at frame %ld of %zu, %zu lost; %.4f M frames/s taken in overload, %.2f cycles a"
+               " frame", tap, loss.first_lost, overload[tap].count, loss.lost, loss.rate / 1e6,
+               loss.rate > 0 ? 1e9 / CORE_NS / loss.rate : 0.0);
+    if (shortest < 0 || (loss.first_lost >= 0 && loss.first_lost < shortest)) shortest = loss.first_lost;
+    if (slowest == 0 || (loss.rate > 0 && loss.rate < slowest)) slowest = loss.rate;
+  }
+  Limit derived = derived_limit();
+  tblog.info("longest burst without loss on every tap %ld frames (derived %.0f to %.0f, stated %d); slowest engine"
+             " %.4f M frames/s, %.2f cycles a frame; %d-byte gap, %d-byte preamble, %.1f cycles a frame on the line",
+             shortest, derived.low, derived.high, STATED_BURST, slowest / 1e6,
+             slowest > 0 ? 1e9 / CORE_NS / slowest : 0.0, SHORT_GAP, SHORT_PREAMBLE,
+             arrival_cycles(SHORT_GAP, SHORT_PREAMBLE));
+}
+
+// One tap past the limit while the other seven stay within it.
+void burst_tap(Env& env) {
+  PrintedQuota quota;
+  const int loud = 5;
+  env.bring_up("default");
+  std::array<int, TAPS> lengths;
+  lengths.fill(STATED_BURST);
+  lengths[loud] = int(1.6 * derived_limit().high);
+  if (planted("burst-neighbour")) lengths[(loud + 1) % TAPS] = lengths[loud];
+
+  Snapshot before = read_counters(env);
+  Spans spans = queue_burst(env, lengths, 0);
+
+  // A frame changed on the wire but not in the scoreboard stands for a lost record.
+  Frame broken;
+  if (planted("burst-corrupt")) {
+    TxFrame& victim = env.phys[0]->queue[100];
+    broken = *victim.frame;
+    broken.bytes[30] ^= 0x40;
+    victim.frame = &broken;
+  }
+
+  wait_burst(env, spans);
+  allow_drops(env, spans, loud);
+  drain_and_flush(env);
+  Snapshot after = read_counters(env);
+
+  env.finish();
+  quota.renew();
+  check_no_record_drops(env, after);
+  check_spacing(env, spans, "one tap past the limit");
+  for (int tap = 0; tap < TAPS; tap++) {
+    if (tap == loud) {
+      Loss loss = burst_loss(env, spans, tap);
+      check_limit(loss, tap, "one tap past the limit");
+      check_lossy(env, spans, tap, before, after, "one tap past the limit");
+      tblog.info("tap %d: first loss at frame %ld of %zu, %zu lost, BRIDGE_DROPS %u; %.4f M frames/s taken in"
+                 " overload", tap, loss.first_lost, spans[tap].count, loss.lost, after[tap].bridge_drops,
+                 loss.rate / 1e6);
+    } else {
+      check_lossless(env, spans, tap, before, after, "beside a tap past the limit");
+    }
+  }
+}
+
+// Every preamble length from 8 bytes down to the SFD alone, with 8-byte gaps.
+void preamble_lengths(Env& env) {
+  PrintedQuota quota;
+  env.bring_up("default");
+  const Suite& suite = env.suite("tb_min");
+  int suite_id = env.suite_id("tb_min");
+  const int per_length = 12;
+  Spans spans;
+  for (int tap = 0; tap < TAPS; tap++) {
+    spans[tap] = {env.score.tap_frames(tap).size(), size_t(8 * per_length)};
+    for (int n = 0; n < 8 * per_length; n++) {
+      TxFrame tx;
+      tx.index = (tap * 53 + n) % int(suite.frames.size());
+      tx.frame = &suite.frames[tx.index];
+      tx.suite = suite_id;
+      tx.gap = SHORT_GAP;
+      tx.preamble = 8 - n % 8;
+      env.phys[tap]->queue.push_back(tx);
+    }
+  }
+  env.sim.run_until(
+      [&] {
+        for (auto& phy : env.phys)
+          if (!phy->idle()) return false;
+        return true;
+      },
+      200 * US, "the frames to leave the PHYs");
+  env.sim.run_for(20 * US);
+  env.finish();
+  quota.renew();
+
+  // Every frame must at least be counted, whatever its preamble.
+  Snapshot counters = read_counters(env);
+  for (int tap = 0; tap < TAPS; tap++)
+    if (counters[tap].frames != env.score.tap_frames(tap).size())
+      tblog.error("tap %d: FRAMES is %u for %zu frames sent", tap, counters[tap].frames,
+                  env.score.tap_frames(tap).size());
+
+  std::array<int, 9> missing{};
+  for (int tap = 0; tap < TAPS; tap++) {
+    const std::vector<uint64_t>& list = env.score.tap_frames(tap);
+    if (list.size() < spans[tap].first + spans[tap].count) {
+      tblog.error("tap %d: %zu frames left the PHY, %zu were queued", tap, list.size() - spans[tap].first,
+                  spans[tap].count);
+      continue;
+    }
+    for (size_t k = 0; k < spans[tap].count; k++)
+      if (env.score.frame_at(list[spans[tap].first + k]).record < 0) missing[8 - k % 8]++;
+  }
+  for (int length = 1; length <= 8; length++)
+    if (missing[length])
+      tblog.error("%d-byte preamble, SFD included: %d of %d frames gave no record", length, missing[length],
+                  TAPS * per_length);
+}
+
+// Bursts of growing length on all taps, each followed by a drain, until one loses a frame.
+void burst_scan(Env& env) {
+  PrintedQuota quota;
+  env.bring_up("default");
+  const int step = 2;
+  int length = int(derived_limit().low * (1 - LIMIT_TOLERANCE)) / step * step;
+  int longest_clean = -1, first_lossy = -1;
+  Snapshot before = read_counters(env);
+  for (int launch = 0; first_lossy < 0; launch++) {
+    std::array<int, TAPS> lengths;
+    lengths.fill(length);
+    Spans spans = send_burst(env, lengths, launch);
+    for (int tap = 0; tap < TAPS; tap++) allow_drops(env, spans, tap);
+    drain_and_flush(env);
+    Snapshot after = read_counters(env);
+    uint32_t lost_taps = 0;
+    for (int tap = 0; tap < TAPS; tap++)
+      if (after[tap].bridge_drops != before[tap].bridge_drops) lost_taps |= 1u << tap;
+    tblog.info("burst of %d frames: taps with a loss %02x", length, lost_taps);
+    if (lost_taps)
+      first_lossy = length;
+    else
+      longest_clean = length;
+    if (length > derived_limit().high * (1 + 2 * LIMIT_TOLERANCE)) {
+      tblog.error("no loss in bursts up to %d frames, derived limit %.0f to %.0f", length, derived_limit().low,
+                  derived_limit().high);
+      break;
+    }
+    before = after;
+    length += step;
+  }
+  env.finish();
+  quota.renew();
+  tblog.info("longest burst without loss %d frames, first with a loss %d (steps of %d)", longest_clean, first_lossy,
+             step);
+  if (longest_clean < 0 && first_lossy >= 0)
+    tblog.error("the first burst of %d frames already lost frames", first_lossy);
+  if (first_lossy >= 0 && first_lossy <= STATED_BURST)
+    tblog.error("a burst of %d frames lost frames, the stated limit is %d", first_lossy, STATED_BURST);
+}
+
+// Repeated bursts past the limit on all taps, each met by the rule table at its own phase.
+void burst_spread(Env& env) {
+  PrintedQuota quota;
+  env.bring_up("default");
+  const int bursts = 16;
+  std::array<int, TAPS> lengths;
+  lengths.fill(int(derived_limit().high * (1 + 2 * LIMIT_TOLERANCE)) + 20);
+  std::vector<Spans> sent;
+  for (int launch = 0; launch < bursts; launch++) {
+    sent.push_back(send_burst(env, lengths, launch));
+    for (int tap = 0; tap < TAPS; tap++) allow_drops(env, sent.back(), tap);
+    drain_and_flush(env);
+  }
+  env.finish();
+  quota.renew();
+
+  long lowest = -1, highest = -1;
+  for (const Spans& spans : sent) {
+    for (int tap = 0; tap < TAPS; tap++) {
+      Loss loss = burst_loss(env, spans, tap);
+      if (loss.first_lost < 0) {
+        tblog.error("tap %d: a burst of %zu frames lost none", tap, spans[tap].count);
+        continue;
+      }
+      if (lowest < 0 || loss.first_lost < lowest) lowest = loss.first_lost;
+      highest = std::max(highest, loss.first_lost);
+    }
+  }
+  tblog.info("%d bursts of %d frames on %d taps: first loss at frame %ld to %ld (derived %.0f to %.0f)", bursts,
+             lengths[0], TAPS, lowest, highest, derived_limit().low, derived_limit().high);
+  if (lowest >= 0 && lowest < STATED_BURST)
+    tblog.error("first loss at frame %ld, before the stated %d", lowest, STATED_BURST);
+  if (lowest >= 0 && (!within_derived(lowest) || !within_derived(highest)))
+    tblog.error("first loss at frame %ld to %ld, derived limit %.0f to %.0f frames", lowest, highest,
+                derived_limit().low, derived_limit().high);
+}
+
+const ScenarioRegistration registrations[] = {
+    {"burst_limit", burst_limit, Set::Short},
+    {"burst_tap", burst_tap, Set::Short},
+    {"preamble_lengths", preamble_lengths, Set::Short},
+    {"burst_scan", burst_scan, Set::Long},
+    {"burst_spread", burst_spread, Set::Long},
+};
+
+}  // namespace
