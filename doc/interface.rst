@@ -87,7 +87,7 @@ A template is a 512-bit mask over the first 64 bytes of one header type. A 1 kee
 ==== ========================== ==============================================================================
 Type Header                     Default mask (cleared bytes, counted from the header start)
 ==== ========================== ==============================================================================
-0    IPv4                       1 (DSCP and ECN), 8 (TTL), 10 and 11 (header checksum)
+0    IPv4                       1 (DSCP and ECN), 8 (TTL), 10 and 11 (header checksum), 20 to 59 (options)
 1    IPv6                       bits 3:0 of byte 0 and 7:4 of byte 1 (traffic class), 7 (hop limit)
 2    IPv6 hop-by-hop options    none
 3    IPv6 routing               none
@@ -104,6 +104,8 @@ Type Header                     Default mask (cleared bytes, counted from the he
 14   reserved                   all ones
 15   reserved                   all ones
 ==== ========================== ==============================================================================
+
+The IPv4 options are cleared whole, because routers fill in the record route and timestamp options and move their pointers in flight. Two packets that differ only in their options therefore give the same digest.
 
 Every header in the digested string is a multiple of 4 bytes long, so every 32-bit word of the gathered string up to the payload lies inside one header.
 
@@ -286,18 +288,20 @@ Address Name               Access Reset        Contents
 0x0000  ID                 RO     0x49504430   ASCII "IPD0"
 0x0001  VERSION            RO     0x00010000   interface version 1.0
 0x0002  SWAP               WO     0            write bit 0 set to request a bank swap
-0x0003  STATUS             RO     0            0 active bank; 1 active bank valid; 2 swap pending; 3 shadow bank
+0x0003  STATUS             RO     below        0 active bank; 1 active bank valid; 2 swap pending; 3 shadow bank
                                                loaded; 4 refused (sticky); 5 record FIFO in overflow;
-                                               15:8 tap link up; 23:16 tap receive domain in reset
+                                               15:8 tap link up; 23:16 tap receive domain in reset;
+                                               31:24 engine clock running (gate of engine n open)
 0x0004  STATUS_CLEAR       W1C    0            bit 4 clears the refused flag
 0x0005  TIMEBASE_INTERVAL  RW     0x01000000   ticks between timebase records, 2^10 to 2^30
 0x0006  DROP_RESUME        RW     512          free record FIFO entries needed to resume after an overflow
 0x0007  RECORD_FIFO_DEPTH  RO     1024         record FIFO entries
 0x0008  RESET              WO     0            write 1 to pulse a domain reset: bit 0 core, bit 1 time logic,
                                                bit 2 bridge, bits 15:8 tap receive domains
+0x0009  TAP_ENABLE         RW     0x000000FF   bit n enables tap n; bits 31:8 read as 0
 0x0010  TIME_LO            RO     n/a          timebase bits 31:0, sampled when TIME_LO is read
-0x0020  TRACE              mixed  below        16 trace capture registers, 0x0020 to 0x002F
 0x0011  TIME_HI            RO     n/a          timebase bits 47:32 of that sample
+0x0020  TRACE              mixed  below        16 trace capture registers, 0x0020 to 0x002F
 0x0100  TAP_COUNTERS       RO     0            16 words per tap, tap n at 0x0100 + 16n (below)
 0x1000  BANK               RW     undefined    the shadow bank, 1024 words (below)
 ======= ================== ====== ============ ===============================================================
@@ -310,8 +314,8 @@ Each tap has these counters, cleared by a core reset and wrapping at 2^32. Readi
 ====== ================== ================================================================
 Offset Name               Counts
 ====== ================== ================================================================
-0      FRAMES             every frame, runts and errored frames included
-1      BYTES_LO           bytes of every frame, bits 31:0
+0      FRAMES             every frame passed to the engine, runts and errored frames included
+1      BYTES_LO           bytes of every frame counted in FRAMES, bits 31:0
 2      BYTES_HI           bits 63:32, as latched by the last BYTES_LO read
 3      DIGESTED           frames that gave a digest record (stored or dropped later)
 4      NOT_SELECTED       frames with no rule hit or no valid bank
@@ -322,9 +326,23 @@ Offset Name               Counts
 9      RECORDS_DROPPED    digest records dropped at the record FIFO
 10     BRIDGE_DROPS       frames dropped whole by a full speed-bridge FIFO
 11     LINK_DOWN          link-down events from the clock monitor
+12     DISABLED           frames dropped whole because their tap was disabled, a lone END
+                          (runt) counted as one frame
 ====== ================== ================================================================
 
-Each frame that reaches the core is counted once in exactly one of DIGESTED, NOT_SELECTED, FCS_ERRORS, ABORTED and RUNTS.
+Each frame that reaches the core is counted either in FRAMES, BYTES and exactly one of DIGESTED, NOT_SELECTED, FCS_ERRORS, ABORTED and RUNTS, or, if it was dropped because its tap was disabled, in DISABLED alone. The bridge drops carried by the END of a frame dropped for a disabled tap are still added to BRIDGE_DROPS.
+
+Tap enable
+~~~~~~~~~~
+
+A disabled tap still receives, and its frames are dropped whole in the core domain, ahead of its engine. A disable or an enable takes effect at the next frame boundary of the tap:
+
+- a frame whose START reached the engine before a disable runs to its END and is digested or counted as usual,
+- after an enable, the rest of a frame that is being dropped is dropped, and the next START goes to the engine.
+
+The engine of a tap that is disabled, down or has its receive domain in reset stops its clock once it has nothing left to do, and STATUS bit 24 + n shows whether engine n runs. A stopped engine gives no record. Its counters keep their values and can be read, and LINK_DOWN and DISABLED go on counting.
+
+A core reset sets TAP_ENABLE to 0xFF and starts every engine clock, so STATUS bits 31:24 read 1 during the reset. An engine whose tap is disabled, down or in reset stops on the second core clock edge after the reset ends. The taps are down after a core reset until they relink, so bits 31:24 then read 0 until each tap comes up. TAP_ENABLE keeps its value through a reset of a tap's receive domain.
 
 Configuration bank
 ~~~~~~~~~~~~~~~~~~
@@ -359,6 +377,7 @@ Ordering
 - A register write and a swap request cannot meet, because commands are carried out one at a time in the order received.
 - A counter read that meets an increment returns either value.
 - A frame whose START word and a swap meet in the same core cycle takes the bank that was active before the swap.
+- A frame whose START word meets a TAP_ENABLE write in the same core cycle is passed or dropped by the value before the write.
 
 Trace capture
 -------------
@@ -383,7 +402,7 @@ Bits  Field
 31:0  bits 31:0 of the taken word, 0 when no word was taken
 ===== ============================================================================================
 
-The fields of one sample need not belong to one frame, because each bit shows its own pipeline stage. A frame of 64 bytes or more shows its START, DATA and END words in order. A frame that can give a record (no FCS error, not aborted, a valid bank at its START) then shows one rule decision and, on a hit, one record. A runt shows only its END word. The record drop bit follows the record by the depth of the merge pipeline. Consecutive samples of a capture differ by one in bits 47:44, so a lost sample shows.
+The fields of one sample need not belong to one frame, because each bit shows its own pipeline stage. A frame of 64 bytes or more shows its START, DATA and END words in order. A frame that can give a record (no FCS error, not aborted, a valid bank at its START) then shows one rule decision and, on a hit, one record. A runt shows only its END word. The record drop bit follows the record by the depth of the merge pipeline. Consecutive samples of a capture differ by one in bits 47:44, so a lost sample shows. An engine whose clock is stopped shows the sample of an idle engine, with every bit but the cycle count at zero, and its cycle count goes on stepping.
 
 Triggers
 ~~~~~~~~
@@ -426,17 +445,20 @@ Offset Name               Access Reset      Contents
 
 ARM is refused while a capture or a readback runs, and a readback request while a capture runs or a readback is not finished. A refused request sets the refused flag and changes nothing, not even the other fields of the TRACE_CONTROL or READ_COUNT write that carried it. STOP also withdraws an ARM that still waits for the SDRAM. ARM clears triggered, done and OVERFLOW, and the capture starts once the SDRAM is initialized and trained. A new engine selection reaches the sample after the three stages of the probe mux, and ARM waits for it, so every sample of a capture comes from the engine selected at ARM. Changes to PATTERN, INPUT, the trigger registers and PRE_DEPTH apply from the next sample.
 
-======= ======================================================================================
+======= ==============================================================================================
 Bits    TRACE_MEMORY
-======= ======================================================================================
+======= ==============================================================================================
 0       SDRAM initialized and read clock trained
-1       training failed: no phase passed, or the check at the chosen phase failed (the SDRAM is not used)
+1       training failed: fewer than five phases passed in a row, or the check at the chosen phase failed
+        (the SDRAM is not used)
 6:2     read clock phase, in steps of one eighth of the 2 ns VCO period, 0 to 31
-12:8    passing phases found by training, 31 when all 32 pass
+12:8    passing phases found by training, 31 when all 32 pass, also after a failure
 18:16   read latency less 8, in time clock cycles from the READ command to the data at the controller
-======= ======================================================================================
+======= ==============================================================================================
 
 Bits 18:2 are valid while bit 0 or bit 1 is set.
+
+While bit 1 is set, no sample reaches the SDRAM. An ARM stays pending (TRACE_STATUS bit 0) until STOP withdraws it, and no trigger is taken. A readback runs to its end, and every trace word from 12288 on reads as 0. Only a time reset trains again.
 
 Readback
 ~~~~~~~~
@@ -466,7 +488,7 @@ Core    The capture in progress ends without a done flag, and the trace register
 Time    The SDRAM controller starts again with the power-up wait, initialization and read training, which write
         the training pattern at the start of the SDRAM, and the SDRAM is not refreshed during the reset, so its
         contents are lost. A capture in progress ends with OVERFLOW set. A readback in progress ends, and its last
-        message may not have status 1. ARM waits until training ends.
+        message may not have status 1. ARM waits until training passes, or until STOP if it fails.
 Bridge  The trace words in the readback crossing and in the message being sent are lost. The readback goes on,
         and each later message names its first word, so the host sees the gap. If the last word is lost, no
         message with status 1 is sent for that readback.

@@ -8,7 +8,7 @@ The image prototypes the eight-tap invariant packet digest subsystem on an LFE5U
 
 The design has two parts.
 
-- The subsystem is written as it will go to the ASIC: parsers, rule match and counters, gather, digest, record merge, timebase and registers. Clock gates and SRAMs are used only through the wrappers in ``rtl/lib`` (``ipd_clock_gate``, ``ipd_sram_sdp``, ``ipd_sram_sdp_2clk``), which this image maps to clock enables and EBR. The subsystem has no clock divider.
+- The subsystem is written as it will go to the ASIC: parsers, rule match and counters, gather, digest, record merge, timebase and registers. Clock gates and SRAMs are used only through the wrappers in ``rtl/lib`` (``ipd_clock_gate``, ``ipd_sram_sdp``, ``ipd_sram_sdp_2clk``), which this image maps to clock enables and EBR. The subsystem needs no clock divider ("ASIC boundary").
 - The prototype shell holds what the ASIC does not have: the RGMII receivers and speed bridges, the host port, the SDRAM controller, trace capture, PLLs, I/O cells and reset logic.
 
 The digest, the record and every format seen at the pins and registers are fixed in the interface note and in the bit-exact model in ``model/``. The RTL is checked against the model, record by record.
@@ -45,7 +45,39 @@ Each engine is a pipeline of five steps, with two frames in flight.
 
 Because every header in the digested string is a multiple of 4 bytes long and the string is one contiguous range of the frame, the gather is a word-sequential read with a 4-way byte rotation per lane. The variable offset enters only as the start address and the rotation, both fixed for the whole frame.
 
+The default templates clear what routers rewrite in flight, the IPv4 options included (interface note, "Templates"). IPv6 routing headers are digested unmasked, because the destination address changes at each segment endpoint and no fixed mask covers that, so such a packet gives different digests on the two sides of a segment endpoint.
+
+The parser takes the bound checks of a view word one cycle early, from the ahead stage of the read stream and the room that a four-byte step leaves. A step that turns the view alignment (after a VXLAN header, or a GRE header that carries Ethernet) therefore leaves flags that were formed for the old alignment. The parser relies on two rules, which an assertion checks ("Parser alignment rule"):
+
+- every step that turns the view is followed by a skip step,
+- a skip step sets no flag and never ends the walk.
+
 Every engine also registers a 48-bit probe bus that shows what it did in each cycle, so the long wires to the trace unit start at flops next to the engine.
+
+Engine clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each engine runs on its own gated clk_core from one ``ipd_clock_gate`` inside ``digest_engine``, so an engine whose tap is disabled or down stops once it has nothing left to do. In the ASIC the wrapper holds an integrated clock gate cell, and the enable output that it hands to the flops is tied high. In this image the wrapper passes clk_core through and hands the enable to every flop and memory port behind the gate, which then behave as on a stopped clock.
+
+Behind the gate are the intake slots, the reorder buffer, the parser, rule match, the gather with its template memory, the digest core, the record builder and the probe register. The probe cycle count (bits 47:44) stays on clk_core, because it numbers core cycles whether the engine runs or not. The intake filters, the tap counters, the registers, the rule table and its broadcast register, the template write register, the record merge, the timebase sample and the gate flops run on the ungated clk_core.
+
+The gate flop of engine n is set by a core reset. On every clk_core edge it takes the OR of these terms:
+
+- tap n is enabled in TAP_ENABLE, its link is up and its receive domain is out of reset,
+- a word waits at the engine input after the intake filter,
+- the engine is not idle,
+- a template write is on the broadcast,
+- test_enable is high.
+
+The gate therefore opens one cycle after any term rises and closes one cycle after the last one falls. The engine is idle when it is out of reset, both reorder slots are free and none is being filled, the parser, rule match, gather, hash and record register are empty, no counter event is pending and the probe register shows no event. Nothing behind the gate then changes on an edge unless a word or a template write arrives. The bound checks of the parser are the exception, because they follow their inputs on every edge. They are loaded again before a frame uses them, so they are left out of the idle condition.
+
+- The engine holds in_ready low while its gate is closed. A word that arrives at a closed gate waits in the speed-bridge FIFO for the one cycle that the gate takes to open, so no word is lost.
+- Template writes reach the engines through a register on clk_core, one cycle after the broadcast that opens the gates, so a gated engine has its gate open when the write reaches its template memory.
+- Rules need no wake, because the rule table steps through every rule without a break, and rule match reads the shared broadcast register only while a frame is in flight.
+- A gated engine has no frame in flight, so it never holds a swap pending.
+- A core reset clears the engine asynchronously whether its clock runs or not, and opens the gate.
+
+Each tap has an intake filter on clk_core between the read side of its speed bridge and its engine. The filter notes whether a frame is open at the engine, from a START that passed until its END. While the tap is enabled, or a frame is open, words pass with the normal handshake. While the tap is disabled and no frame is open, the filter takes words from the FIFO at once and drops them, a whole frame at a time, so a disabled tap never backs up its FIFO. The frame boundaries and counters that follow from this are given in the interface note ("Tap enable").
 
 Trace capture
 ~~~~~~~~~~~~~
@@ -53,7 +85,7 @@ Trace capture
 The trace unit takes the probe bus of the engine selected in TRACE_CONTROL on every core cycle. The engines are spread over the whole die, so the probe mux is a tree of 2:1 choices with a register after each level, three stages from the engine registers to the sample. The placer can then keep each stage between its engines and the trace unit. The select bits travel with the data they steer, and the INPUT trigger (the record FIFO started dropping) is delayed by the same three stages, so a sample and its trigger belong to one core cycle.
 
 - Before the trigger, samples go into a ring of 8192 × 48 bits in 24 EBR (8192 × 2 each), written on clk_core. The ring is frozen at the trigger.
-- The trigger sample and the samples after it go into the SDRAM write FIFO (64 entries of 50 bits, a sample with a first and an end marker), which crosses to clk_time. There the store packs two samples into three 32-bit words and writes them to the SDRAM from word 0 on.
+- The trigger sample and the samples after it go into the SDRAM write FIFO (32 entries of 50 bits in LUT RAM, a sample with a first and an end marker), which crosses to clk_time. There the store packs two samples into three 32-bit words and writes them to the SDRAM from word 0 on.
 - At the end of a capture the core writes an end entry tagged with the capture's number. The store answers with a report of the samples it stored, which crosses back to the core and sets POST_COUNT and done. An end entry lost in a time reset is written again until the report with the capture's own tag arrives.
 - A readback request (ring base, count and first trace word) crosses to clk_time. The readback reads the ring through the second EBR port on clk_time and the SDRAM through the controller, and hands each trace word with its address to the host shell, which carries it to clk_bridge in an async FIFO and sends it in trace data messages.
 
@@ -72,6 +104,8 @@ Host link
 Every bridge input passes a DELAYG of 33 steps into an IDDRX1F on clk_bridge, and every output leaves an ODDRX1F with both data inputs equal, as the timing budget note sets ("USB FIFO bridge"). The host port therefore sees TXE_N and RXF_N two edges after the bridge drives them, and it follows the block rule of the interface note ("Host link"): it writes at most 64 words (UPSTREAM_BLOCK) per TXE_N low seen after its last write and reads one word per RXF_N low seen after its last read.
 
 Upstream messages carry records, read responses and trace data. Records go first, and a read response or a trace data message is sent only when no record waits or after at most four records messages in a row.
+
+The host port reads both FIFOs of the host shell with read enables from flops, so that no decision of the port reaches a FIFO enable in the cycle in which it is made. It reads the trace FIFO whenever its own two-entry trace queue has room. It decides the read of the record FIFO one cycle ahead, at the fourth word of a record's copy, because a record that has started is copied on five consecutive cycles. A copy can be cut short only by a flush of the FIFO, and the read left over from it then has no effect.
 
 Clocks
 ------
@@ -93,55 +127,73 @@ This is 12 global clocks against the 16 primary clocks of the device. Two of the
 Clock crossings
 ---------------
 
-Every crossing is listed here with its synchronizer. nextpnr ignores ``set_false_path``, so each crossing is judged from the routed report. The bound column gives what the routed delay between the two flops of the crossing must stay below.
+Every crossing is listed here with its synchronizer. nextpnr ignores ``set_false_path``, so each crossing is judged from the routed design by the crossing check (``flow/crossings.py``). The bound column gives what the routed delay between the two flops of the crossing must stay below.
 
-== ============================ ================================ ============================================ ============================
-#  Crossing                     Signals                          Synchronizer                                 Bound on the routed delay
-== ============================ ================================ ============================================ ============================
-1  rx_clk[n] to clk_core        frame words, 36 bits             async FIFO, Gray pointers, two flops         pointer skew < 20 ns
-2  clk_core to rx_clk[n]        FIFO read pointer                Gray pointer, two flops                      pointer skew < 8 ns
-3  clk_time to rx_clk[n]        timebase bits 31:0               Gray code, two flops, sampled at the SFD     bit skew < 8 ns
-4  clk_time to clk_core         timebase bits 47:0               Gray code, two flops                         bit skew < 8 ns
-5  rx_clk[n] to clk_core        RXC cycle count, 16 bits         Gray count, two flops                        bit skew < 20 ns
-6  clk_core to rx_clk[n]        receive reset                    reset synchronizer, async assert             single bit
-6a rx_clk[n] to clk_core        receive byte count, 14 bits      Gray count, two flops, read after the clock  bit skew < 20 ns
-                                                                 stops, for the length of an aborted frame
-6b both ends of every FIFO      link state of each end           two flops each way                           single bits
-6c both ends of every FIFO      pointer reset                    OR of the two end resets, async assert       single bit
-6d both ends of the register    handshake level reset            OR of the two end resets, async assert       single bit
-   crossing
-7  clk_core to clk_bridge       records, 160 bits                async FIFO, Gray pointers, two flops         pointer skew < 10 ns
-8  clk_bridge to clk_core       record FIFO read pointer         Gray pointer, two flops                      pointer skew < 20 ns
-9  clk_bridge to clk_core       register request                 four-phase handshake, data held stable       data skew < 20 ns
-10 clk_core to clk_bridge       register response                four-phase handshake, data held stable       data skew < 10 ns
-11 clk_core to clk_bridge       core in reset                    two flops                                    single bit
-12 clk_core to clk_time, bridge domain reset requests            pulse stretched, reset synchronizer          single bit
-13 clk_core to clk_time         trace samples, 50 bits           SDRAM write FIFO of 64 entries, Gray         pointer skew < 8 ns
-                                                                 pointers, two flops
-14 clk_time to clk_core         write FIFO read pointer          Gray pointer, two flops                      pointer skew < 20 ns
-15 clk_core to clk_time         pre-trigger ring, 48 bits        dual-clock EBR, read only while not written  no path between the clocks
-16 clk_time to clk_core         capture report, tag and samples  four-phase handshake, data held stable       data skew < 20 ns
-                                stored, 27 bits
-17 clk_core to clk_time         readback request, ring base,     four-phase handshake, data held stable       data skew < 8 ns
-                                count and first word, 61 bits
-18 clk_time to clk_core         memory status (TRACE_MEMORY,     two flops per bit, quasi-static, bits 1:0    bit skew < 20 ns
-                                19 bits)                         taken after two core cycles
-19 clk_time to clk_core         readback running                 two flops                                    single bit
-20 clk_time to clk_bridge       readback words with address and  async FIFO of 16 entries, Gray pointers,     pointer skew < 10 ns, entry
-                                last flag, 57 bits               two flops                                    data < 10 ns
-21 clk_bridge to clk_time       readback FIFO read pointer       Gray pointer, two flops                      pointer skew < 8 ns
-22 clk_read to clk_time         SDRAM read data, 32 bits         elastic buffer of 4 entries, Gray write      pointer skew < 8 ns, entry
-                                                                 pointer, two flops, reset as a unit          data < 16 ns
-23 clk_time to clk_read         elastic buffer restart           reset synchronizer, async assert             single bit
-== ============================ ================================ ============================================ ============================
+=== ============================ ================================ ============================================ ============================
+Row Crossing                     Signals                          Synchronizer                                 Bound on the routed delay
+=== ============================ ================================ ============================================ ============================
+1   rx_clk[n] to clk_core        frame words, 36 bits             async FIFO, Gray pointers, two flops         pointer skew < 20 ns
+2   clk_core to rx_clk[n]        FIFO read pointer                Gray pointer, two flops                      pointer skew < 8 ns
+3   clk_time to rx_clk[n]        timebase bits 31:0               Gray code, two flops, sampled at the SFD     bit skew < 8 ns
+4   clk_time to clk_core         timebase bits 47:0               Gray code, two flops                         bit skew < 8 ns
+5   rx_clk[n] to clk_core        RXC cycle count, 16 bits         Gray count, two flops                        bit skew < 20 ns
+6   clk_core to rx_clk[n]        receive reset                    reset synchronizer of two flops, async       single bit
+                                                                  assert
+6a  rx_clk[n] to clk_core        receive byte count, 14 bits      Gray count, two flops, read after the clock  bit skew < 20 ns
+                                                                  stops, for the length of an aborted frame
+6b  both ends of every FIFO      link state of each end           two flops each way                           single bits
+6c  both ends of every FIFO      pointer reset                    OR of the two end resets, async assert       single bit
+6d  both ends of the register    handshake level reset            OR of the two end resets, async assert       single bit
+    crossing
+7   clk_core to clk_bridge       records, 160 bits                async FIFO, Gray pointers, two flops         pointer skew < 10 ns
+8   clk_bridge to clk_core       record FIFO read pointer         Gray pointer, two flops                      pointer skew < 20 ns
+9   clk_bridge to clk_core       register request                 four-phase handshake, data held stable,      data skew < 20 ns
+                                                                  request on two flops
+10  clk_core to clk_bridge       register response                four-phase handshake, data held stable,      data skew < 10 ns
+                                                                  acknowledge and refusal on two flops each
+11  clk_core to clk_bridge       core in reset                    two flops                                    single bit
+12  clk_core to clk_time, bridge domain reset requests            pulse stretched, reset synchronizer of two   single bit
+                                                                  flops
+13  clk_core to clk_time         trace samples, write pointer     SDRAM write FIFO of 32 entries, Gray         pointer skew < 8 ns
+                                                                  pointers, two flops
+13a clk_core to clk_time         trace samples, 50 bits           write FIFO entries in LUT RAM, read through  entry data < 8 ns
+                                                                  a register after the pointer has crossed
+14  clk_time to clk_core         write FIFO read pointer          Gray pointer, two flops                      pointer skew < 20 ns
+15  clk_core to clk_time         pre-trigger ring, 48 bits        dual-clock EBR, read only while not written  no routed path joins the
+                                                                                                               clocks
+16  clk_time to clk_core         capture report, tag and samples  four-phase handshake, data held stable,      data skew < 20 ns
+                                 stored, 27 bits                  request on two flops
+16a clk_core to clk_time         capture report acknowledge       two flops                                    single bit
+17  clk_core to clk_time         readback request, ring base,     four-phase handshake, data held stable,      data skew < 8 ns
+                                 count and first word, 61 bits    request on two flops
+17a clk_time to clk_core         readback request acknowledge     two flops                                    single bit
+18  clk_time to clk_core         memory status (TRACE_MEMORY,     two flops per bit, quasi-static, bits 1:0    bit skew < 20 ns
+                                 19 bits)                         taken after two core cycles
+19  clk_time to clk_core         readback running                 two flops                                    single bit
+20  clk_time to clk_bridge       readback words, write pointer    async FIFO of 16 entries, Gray pointers,     pointer skew < 10 ns
+                                                                  two flops
+20a clk_time to clk_bridge       readback words with address and  FIFO entries in LUT RAM, read through a      entry data < 10 ns
+                                 last flag, 57 bits               register after the pointer has crossed
+21  clk_bridge to clk_time       readback FIFO read pointer       Gray pointer, two flops                      pointer skew < 8 ns
+22  clk_read to clk_time         SDRAM read data, write pointer   elastic buffer of 4 entries, Gray write      pointer skew < 8 ns
+                                                                  pointer, two flops, reset as a unit
+22a clk_read to clk_time         SDRAM read data, 32 bits         buffer entries in flops, read 2 to 3         entry data < 16 ns
+                                                                  clk_time cycles after they are written
+23  clk_time to clk_read         elastic buffer restart           reset synchronizer of two flops, async       single bit
+                                                                  assert
+=== ============================ ================================ ============================================ ============================
 
 The Gray bound is the destination clock period, because a Gray pointer or code sampled while several bits are in flight can show a value that never existed once the skew between its bits exceeds one destination period. The data of a handshake is held from the request until the acknowledgement, so its bound is the destination period, as for a Gray pointer.
 
+Every row has a routed figure, and a row without one fails the crossing check. The figure is the worst routed delay of the row's paths, from the detailed net timings of the nextpnr report. A row that ends in a synchronizer also gets the worst delay from its first to its second flop (clock to Q and route). Its chains are found in the netlist, and each must have exactly the stated number of flops, at least two, with nothing but the next flop on the output of every flop before the last. The count is made on the synthesized netlist (``make crossings-netlist``) and again on every routed seed.
+
+nextpnr does not time a LUT RAM from its write clock, so rows 13a and 20a are built from two parts. The entry is stored on the write clock edge and launched from there, as from a flop. Its figure is the write-to-read delay of the LUT RAM plus the routed arrival at the read register from the read clock, which runs through the read address and the RAM output and so covers the route from the RAM. The write-to-read delay is an assumed 0.75 ns, which must cover the WCK to F delay of the speed 8 timing database of Project Trellis (0.717 ns), and the check reads that database to confirm it. nextpnr times the write pins of the RAM against the write clock. An entry is read only after its write pointer has crossed, at least two destination cycles after the write, so the bound of one destination period, as for the pointers, leaves that margin untouched.
+
+The ring (row 15) is written on clk_core and read on clk_time through the two ports of its EBR. Its figure is the statement that no routed path joins the clocks, which the check confirms on every EBR of the ring: each port input sees only its own clock, each output reaches only registers on the clock of its port, and the report holds no path into the ring from the other clock. The refusal rules of the trace registers keep a read and a write of the ring apart in time. The record FIFO keeps its entries in EBR, and the write FIFO and the readback FIFO keep theirs in LUT RAM.
+
 The memory status (row 18) is a quasi-static bus. Bits 18:2 change only during training, while bits 1:0 are both clear, and then stay fixed until the next time reset. Each bit has its own two flops, and the core takes bit 0 or 1 only once it has been seen set in two core cycles running. The bits that it qualifies have then had one more core period to arrive, which holds while their skew stays below 20 ns. A time reset clears the status at once, so a read in the core cycle in which it clears can still return bit 0 set over bits 18:2 that are already zero.
 
-The ring (row 15) is written on clk_core and read on clk_time through the two ports of its EBR, so no flop-to-flop path joins the clocks. The refusal rules of the trace registers keep a read and a write of the ring apart in time. The write FIFO and the record FIFO also keep their entries in EBR. The readback FIFO (row 20) is small enough for LUT RAM, which is written on clk_time and read through a register on clk_bridge, so the path from an entry to that register is a crossing of its own. An entry is read only after its write pointer has crossed, and its bound is taken as one destination period, as for the pointers.
-
-The elastic buffer (row 22) is written on every clk_read cycle and read on every clk_time cycle. Both clocks run at 125 MHz from one VCO, so the fill stays constant while the phase stands still. The controller restarts the buffer after every phase change, resetting both ends, and the reader then starts two synchronizer cycles after the first write and reads every cycle without looking at the writer again. An entry is read 2 to 3 clk_time cycles after it is written and overwritten 1 to 2 cycles after it is read, at every phase, so the entry data has a bound of two clk_time periods. Training measures the read latency at the phase that it sets, after the last restart.
+The elastic buffer (row 22) is written on every clk_read cycle and read on every clk_time cycle. Both clocks run at 125 MHz from one VCO, so the fill stays constant while the phase stands still. The controller restarts the buffer after every phase change, resetting both ends, and the reader then starts two synchronizer cycles after the first write and reads every cycle without looking at the writer again. An entry is read 2 to 3 clk_time cycles after it is written and overwritten 1 to 2 cycles after it is read, at every phase, so the entry data has a bound of two clk_time periods. The four entries are flops, so nextpnr times row 22a from clk_read to clk_time like any other flop-to-flop path. Training measures the read latency at the phase that it sets, after the last restart.
 
 Resets
 ------
@@ -154,11 +206,12 @@ Reset                        Effect
 Board (RESET_N or PLL lock)  Every domain below, the PHY resets, BR_RESET_N, and the bridge pin stage with its block
                              count.
 Core alone                   The engines are flushed, the counters cleared, both banks made invalid and not loaded,
-                             and STATUS cleared. The speed-bridge FIFOs and the record FIFO are flushed from both
-                             ends, the register crossing realigns from the bridge side, and downstream commands wait
-                             in the bridge until the reset ends. Every tap relinks after one good clock monitor
-                             window, so frames on the wire for about 82 to 190 µs are not received. The first record
-                             afterwards is a timebase record.
+                             STATUS bits 5:0 cleared, TAP_ENABLE set to 0xFF and every engine gate opened. The
+                             speed-bridge FIFOs and the record FIFO are flushed from both ends, the register crossing
+                             realigns from the bridge side, and downstream commands wait in the bridge until the
+                             reset ends. Every tap relinks after one good clock monitor window, so frames on the wire
+                             for about 82 to 190 µs are not received. The first record afterwards is a timebase
+                             record.
 
                              Trace: the capture in progress ends without a done flag, and the trace registers take
                              their reset values. The SDRAM write FIFO is flushed from both ends. A readback in
@@ -175,7 +228,7 @@ Time logic alone             The timebase count is never cleared, so no sampler 
                              FIFO are flushed from both ends. A readback in progress ends, and its last message may
                              lack status 1. A readback request that is still crossing when the reset comes is
                              delivered again after it, and its SDRAM reads wait for training. ARM waits until
-                             training has ended.
+                             training passes.
 Bridge alone                 Host port state is reset, the record FIFO and the readback FIFO are flushed from both
                              ends, and the register crossing realigns from the core side. A command half received is
                              lost whole. The pin stage and the block count keep their state.
@@ -221,14 +274,17 @@ clk_core   rec_data, rec_write, rec_free                                    writ
 clk_core   reset_core_pulse, reset_time_pulse, reset_bridge_pulse,          to the reset control of the shell
            reset_tap_pulse
 clk_core   probe, record_drop_start, trace_reg_*                            probe buses and the trace register window
+clk_core   test_enable                                                      static, scan mode, tied low in the image
 clk_time   clk_time, rst_por_n                                              power-on reset, released once
 clk_time   time_gray_tap                                                    Gray code, sampled in the receive domains
 ========== ================================================================ ============================================
 
-No port sits on a gated or a divided clock.
+No port sits on a divided clock, and every port is timed against clk_core or clk_time as listed.
 
-- The subsystem instantiates no ``ipd_clock_gate`` at present and has no clock divider. Its slow steps, such as the 32-cycle walk of the rule table and the SipRounds, are clock enables on clk_core flops, so they need no clock of their own at the boundary.
-- A gate added later through ``ipd_clock_gate`` stays inside the boundary, and the ports stay on the ungated clk_core. A port that is fed from a gated or divided clock must be given that clock, or its phase against the clock it is derived from, at the boundary, so that the integration can time it.
+- The subsystem has no clock divider and needs none. Its slow steps, such as the 32-cycle walk of the rule table and the SipRounds, are clock enables on clk_core flops, so they need no clock of their own. The one other clock, clk_time, arrives at the boundary as a clock in its own right.
+- Each engine runs on a gated clk_core from its own ``ipd_clock_gate`` ("Engine clock gates"). The gates stay inside the boundary, and every port stays on clk_core. Two ports are fed from flops behind a gate: the probe bus, launched by the probe registers of the engines, and tap_ready, which passes through logic from the slot state of each engine.
+- The ASIC times these two ports by declaring each gated clock as a generated clock of clk_core at the output of its gate cell, with division one and the same edges. Clock tree synthesis balances the gated branches against the ungated clk_core sinks, so a path from a flop behind a gate starts at the clk_core edge plus the insertion delay of its branch, gate cell included. The ports are then timed against clk_core at the boundary, and no further clock is given there.
+- test_enable is a static scan-mode input, tied low in the image. It opens every gate, in the gate cell and through the gate flop, so that every engine flop is clocked during scan shift and capture.
 - In this image clk_core and clk_time come from one PLL (VCO 500 MHz divided by 10 and by 4), but clk_core is not a divided clk_time, because the ratio is 2.5. The subsystem assumes no phase between them. Its one internal crossing, the timebase Gray code (row 4), has two flops, and no path relies on the edges that the two clocks share every 40 ns. The ASIC can therefore make them from one PLL or from two sources.
 
 The requirement shares the chip's IR-drop limit out between the levels of the hierarchy, because their drops add. This level sets no IR-drop figure and claims none, because the image runs on the FPGA's own supply network and nothing measured on it carries over. The ASIC integration must therefore:
@@ -237,7 +293,7 @@ The requirement shares the chip's IR-drop limit out between the levels of the hi
 - sign off the subsystem's timing at the supply left after the chip-level drop and this share together,
 - analyse the worst activity that the subsystem can see. That is eight taps of minimum frames with every engine hashing and the probe buses toggling, and the step from idle to that load when frames reach all eight taps together. The top-level testbench can produce both, but no activity has been taken from it.
 
-clk_core is never gated at present, so its clock tree load does not step. A gate added later adds a load step when it opens, which the share must allow for.
+The engine gates step the clk_core tree load when they open. The largest step is all eight gates opening on one edge, which follows a TAP_ENABLE write that enables every tap, a core reset, and every template write while the taps are disabled. A bank load writes 256 template words, at most one every four bridge cycles, so it steps the load 256 times in about 10 µs. The share must allow for these steps on top of the step from idle to full traffic above.
 
 Configuration banks
 -------------------
@@ -262,6 +318,31 @@ Rates and buffers
 - Frames shorter than 64 bytes arrive up to every 9.6 core cycles. The receiver passes them as a lone END with the runt bit, so they cost one intake cycle and no parse.
 - Trace needs 48 bits × 50 MHz = 300 MB/s. The SDRAM gives 125 MHz × 32 bits = 500 MB/s, or 350 MB/s at 70% efficiency. Its 32 MiB hold 111.8 ms of post-trigger trace.
 
+Short gaps and preambles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A receiver at 1000 Mb/s can see inter-frame gaps as short as 8 bytes, and frames that have lost part of their preamble on the way (IEEE 802.3, the inter-frame gap notes and the GMII receive rules). The receiver takes a frame after any preamble of 0 to 7 bytes of 0x55, so an SFD straight after idle starts a frame. A minimum frame with an 8-byte gap and a 2-byte preamble (one 0x55 byte and the SFD) takes 74 byte times, 592 ns, which is 29.6 core cycles. With the SFD alone it takes 73 byte times, 29.2 cycles, and with the whole preamble 80 byte times, 32.0 cycles.
+
+Under a backlog the engine takes one minimum frame per 32-cycle rotation of the rule table, because rule match starts once a rotation. That is 1.5625 million frames a second per tap, and 12.5 million records a second (253 MB/s upstream) for eight taps.
+
+A burst at 29.6 cycles a frame therefore adds 1 - 29.6 / 32 = 0.075 frames to the speed-bridge FIFO for every frame. The FIFO admits a frame while 130 of its 2048 words are free, so it holds (2048 - 130) / 18 = 106.6 minimum frames of backlog, and a burst of 106.6 / 0.075 = 1,421 frames fills it. The phase of the rotation against the start of the burst is free and moves the first loss by up to one frame of backlog, so the derived limit is 1,407 to 1,421 frames. With the SFD alone the same steps give 106.6 / (1 - 29.2 / 32) = 1,218 frames, or 1,206 to 1,218 with the phase. The two reorder buffer slots are left out, because the first frames of a burst wait about as long in the engine before its first record leaves.
+
+=============================================== ============== ================ ======
+Figure                                          Derived        Measured         Stated
+=============================================== ============== ================ ======
+Longest burst without loss, 2-byte preamble     1,407 to 1,421 1,407 to 1,422   1,400
+Longest burst without loss, SFD alone           1,206 to 1,218 not measured     none
+Sustained rate per tap, million frames a second 1.5625         1.5627 to 1.5637 1.5625
+Core cycles a frame                             32.0           31.98 to 32.00   32.0
+=============================================== ============== ================ ======
+
+The bursts are of minimum frames with 8-byte gaps on all eight taps at once. The measured figures come from the top-level testbench with a 2-byte preamble: ``burst_limit`` on seeds 1 to 6 (first loss at 1,410 to 1,416 frames on 48 tap bursts, and the rate over the overload that follows) and ``burst_spread`` on seed 1 (1,407 to 1,422 on 128 tap bursts). ``burst_limit`` also requires every record of a 1,400-frame burst on every tap. The figure for the SFD alone is derived only.
+
+- Past the limit the FIFO admits frames only as fast as the engine takes them. The rest are dropped whole and counted in BRIDGE_DROPS of their own tap, with the END of the next frame admitted, so a drop at the end of a burst shows once the next frame arrives. The other taps are not disturbed, because each has its own FIFO and engine. ``burst_tap`` runs one tap past the limit while the other seven run bursts of 1,400 frames, and requires every record of the seven.
+- With the line idle, a full FIFO drains in 106.6 × 32 cycles, 68 µs. Under minimum frames at 33.6 cycles it drains by 1 - 32 / 33.6 = 0.048 frames a frame, which takes about 2,240 frames, 1.5 ms.
+- With 8-byte gaps and the whole preamble, the line and the engine both take 32.0 cycles a frame. The FIFO then fills only by the offset between the tap clock and the core clock. At 100 ppm that takes about a million frames (0.7 s) of unbroken 8-byte gaps.
+- ``preamble_lengths`` sends every preamble from the whole 8 bytes down to the SFD alone, 12 frames of each on every tap with 8-byte gaps, and requires a record for every frame and FRAMES equal to the frames sent.
+
 Trace write FIFO
 ~~~~~~~~~~~~~~~~
 
@@ -281,7 +362,7 @@ Cycle Command                          Waits for
 26    WRITE                            tRCD
 ===== ================================ ==============================================
 
-No word is written for 26 clk_time cycles (208 ns), while 11 samples arrive. The write FIFO's free count lags by its pointer crossing, about 3 samples more, so the FIFO reaches about 14 of its 64 entries, and the depth covers more than four times the worst stall. The backlog is gone 0.33 µs later, long before the next row change (512 words, 6.8 µs of capture) or refresh (7.7 µs). FIFO_PEAK reports the fill that each capture reached, and a sample that finds the FIFO full ends the capture with OVERFLOW.
+No word is written for 26 clk_time cycles (208 ns), while 11 samples arrive. The write FIFO's free count lags by its pointer crossing, about 3 samples more, so the FIFO reaches about 14 of its 32 entries, and the depth covers more than twice the worst stall. The backlog is gone 0.33 µs later, long before the next row change (512 words, 6.8 µs of capture) or refresh (7.7 µs). FIFO_PEAK reports the fill that each capture reached, and a sample that finds the FIFO full ends the capture with OVERFLOW.
 
 Row changes cost 7 cycles in 519 and a refresh 16 cycles in 962, so a sequential stream gets about 97% of the SDRAM's 500 MB/s, well above the 70% that the requirement allows. A readback never runs during a capture, so it never takes cycles from the store.
 
@@ -291,7 +372,7 @@ Host link share
 The link carries records, register responses and trace readback, with records first (DR-9). A trace data message carries 64 trace words in 66, with its header and address word.
 
 - At the full record rate, records take 241 of the assumed 300 MB/s. Trace readback gets the remaining 59 MB/s, which is 57 MB/s of trace words, 14.3 million words or 9.5 million samples a second. A whole capture of 8,400,896 trace words (33.6 MB) then takes 0.59 s. With no records it takes 0.12 s at 291 MB/s of trace words.
-- When records wait without a break, the rule of at most four records messages in a row still sends a response or a trace message in every fifth slot. Four records messages are 324 words against at most 66 for trace, so records keep 83% of the link, 249 MB/s, above the 241 MB/s they need at the full rate.
+- When records wait without a break, the rule of at most four records messages in a row still sends a response or a trace message in every fifth slot. Four records messages are 324 words against at most 66 for trace, so records keep 83% of the link, 249 MB/s, above the 241 MB/s they need at the full rate. Under 8-byte gaps the engines can give up to 253 MB/s of records ("Short gaps and preambles"), so a readback that runs through such an overload on every tap can fill the record FIFO, and the records beyond it are then dropped and counted.
 - A read response of 4,096 words holds records back for 55 µs at 300 MB/s, which the record FIFO's 86 µs covers.
 - Inside the image the host link is the limit. The SDRAM returns one word per clk_time cycle within a row, 500 MB/s, and the readback FIFO passes one word per bridge cycle, 400 MB/s.
 
@@ -302,10 +383,10 @@ The controller runs this sequence after the board reset and after every time res
 
 1. CKE rises when the time reset ends, and COMMAND INHIBIT is held on the command pins through the power-up wait, which counts 100.1 µs of clk_time so that a fast oscillator still gives the 100 µs (assumed) of the SDRAM.
 2. PRECHARGE ALL, two AUTO REFRESH commands and MODE REGISTER SET (CAS latency 3, burst length one, sequential) follow, each after its own wait.
-3. Training writes its pattern of 8 words at the start of the SDRAM. It then steps clk_read through all 32 phases. At each phase it restarts the elastic buffer, finds the read latency with one read and reads the pattern back twice, and the phase passes if every word comes back exactly. Training sets the phase in the middle of the longest circular run of passing phases and checks it once more there, which fixes the read latency.
-4. TRACE_MEMORY bit 0 rises, and bits 18:2 give the phase, the number of passing phases and the read latency. Only then does the controller take trace and readback requests.
+3. Training writes its pattern of 8 words at the start of the SDRAM. It then steps clk_read through all 32 phases. At each phase it restarts the elastic buffer, finds the read latency with one read and reads the pattern back twice, and the phase passes if every word comes back exactly. A phase therefore passes only inside the window of every one of the 32 DQ bits. Training sets the phase in the middle of the longest circular run of passing phases, on the later of its two middle phases when the run is even, and checks it once more there, which fixes the read latency.
+4. TRACE_MEMORY bit 0 rises, and bits 18:2 give the phase, the number of passing phases and the read latency. Only then does the controller serve trace and readback requests.
 
-If no phase passes, bit 1 is set instead and the SDRAM is not used. The controller takes no request, so an ARM stays pending until STOP. Training centres the phase within 125 ps, half a step, and the timing budget note ("SDR SDRAM") leaves 0.708 ns each side after that, of which 0.3 ns is an assumed drift after training. The phase is held until the next time reset, and a board whose drift is larger must be trained again by a time reset, which loses the capture.
+If the longest run holds fewer than five phases ("Read skew and drift"), or the check at the chosen phase fails, bit 1 is set instead and the SDRAM is not used. The controller then sends no command but refresh, and its port takes every request at once, drops writes and returns reads as 0. The trace capture starts a capture only while bit 0 is set, so an ARM stays pending until STOP and no sample is stored. The phase is held until the next time reset. A board whose drift exceeds the allowance must be trained again by a time reset, which loses the capture.
 
 The controller issues AUTO REFRESH every 962 clk_time cycles (7.70 µs). That is 13 cycles inside tREFI, because a refresh that falls due may wait for tRAS and tRP of the open row. A refresh closes the row. The interval restarts at every refresh, the two of initialization included. Nothing refreshes the SDRAM during a time reset and the power-up wait that follows, so its contents are lost.
 
@@ -326,6 +407,33 @@ tREFI                  7.8 µs        962 used          yes
 CAS latency            3 cycles      3                 yes
 Read to write          CL + 3        6
 ====================== ============= ================= ========
+
+Read skew and drift
+~~~~~~~~~~~~~~~~~~~
+
+Each DQ bit has its own data window at its IDDRX1F. We take it from the trained budget of the timing budget note ("SDR SDRAM", "Read data"). The SDRAM holds a word for 5.3 ns (tCK + tOH - tAC), less the terms that every bit shares: the SD_CLK launch spread (0.526 ns) and the read clock jitter (0.1 ns) on each side, and the IDDRX1F setup and hold (0.305 and 0.197 ns). That leaves 3.546 ns, or 14.2 phase steps of 250 ps.
+
+The terms that differ from bit to bit are the trace mismatch (0.1 ns), the input buffer and I/O cell path spread (0.339 ns) and the read clock skew between I/O cells (0.2 ns), each on either side. They bound the skew across the bus, from the earliest to the latest of the 32 windows, to 2 × 0.639 = 1.278 ns. At that bound the windows share an eye of 2.268 ns, in which 9 or 10 phases pass.
+
+Training chooses its phase from the passing phases alone. For an odd run the phase lies within half a step (125 ps) of the middle of the eye, and for an even run within one step (250 ps). A run of n phases puts the chosen phase at least (n - 1) / 2 steps, rounded down, inside both of its ends. The drift allowed after training is 0.3 ns (assumed), more than one step, so training fails when the run holds fewer than five phases, and five leave 0.5 ns. An eye of 1.25 ns or more always holds five phases, and one below 1.0 ns never does.
+
+============================================== ========== ==============
+Figure                                         ns         Phase steps
+============================================== ========== ==============
+Window of one bit at the IDDRX1F               3.546      14.2
+Skew across the bus, bound                     1.278      5.1
+Eye at that skew                               2.268      9 or 10 pass
+Centring by training, odd and even runs        0.125      0.5 and 1
+Drift after training, allowance (assumed)      0.300      1.2
+Eye of the shortest run that training accepts  1.0 to 1.5 5 pass
+Skew that training always passes               2.296      9.2
+Skew that training always fails                2.546      10.2
+Skew at which no phase passes                  3.546      14.2
+Slack each side at the bound after the drift   0.708      odd run
+                                               0.583      even run
+============================================== ========== ==============
+
+The SDRAM model of the testbench gives each bit its own window of 3.546 ns, spreads the 32 windows over a skew with one bit at each end, and after training moves every window by a slow drift of up to 0.3 ns (2 ps/µs). ``sdram_skew`` trains at five read delays, three at the skew bound and two at 2.2 ns. It requires the chosen phase within one step of the middle of the eye and the passing count within one of the model's, and it reads a capture back with the windows held at +0.3 ns, -0.3 ns or swinging, comparing every SDRAM word with the model's memory. ``sdram_skew_fail`` trains with a skew of 3.8 ns (no phase passes) and 2.935 ns (two pass). It requires bit 1, a pending ARM and a readback of zeros with no command to the SDRAM, and then trains again within the bound.
 
 Timestamps
 ----------
@@ -378,6 +486,7 @@ RX_ER, link drop or clock loss     receiver, recovery   ABORTED (and LINK_DOWN f
 Speed-bridge FIFO full at the SFD  speed bridge         BRIDGE_DROPS
 No rule hit, or no valid bank      rule match           NOT_SELECTED
 Record FIFO full                   record merge         RECORDS_DROPPED, and the drop record
+Tap disabled in TAP_ENABLE         intake filter        DISABLED
 Trace sample, write FIFO full      trace capture        OVERFLOW, and the capture ends
 ================================== ==================== ==========================================
 
@@ -403,35 +512,98 @@ Verification
 
 The model is the reference. Its tests check CRC-32 and SipHash-2-4 against their published values, every parse rule and exception on hand-built frames, and the product's property on every generated case: the mutated copies of one packet give equal digests. The top-level testbench drives the real pins of the image with eight PHY models on drifting clocks, a stalling bridge model and the oscillator, and checks every record that leaves the bridge against the model. The same property, mutated copies on different taps giving equal digests in RTL and model, is the proof of the first release.
 
+Three of the mutation groups carry IPv4 options that routers rewrite (record route, timestamps, and both with addresses). Each of their eight copies is forwarded hop by hop as a router would do it. The TTL drops by one, the router's address or stamp is written at the option pointer and the pointer moves on, a full timestamp option has its overflow count raised, and the header checksum follows. A model test checks that checksum against the incremental update of "Computation of the Internet Checksum via Incremental Update" (equation 3). The copies give equal digests with the default templates and different digests when the IPv4 template keeps the options.
+
+The probe checks of the top-level testbench predict the lowest rule that hits on each capture's own tap, from the tap mask of every rule. The alt bank takes UDP with rule 0 on the even taps and with rule 4 on the odd taps, so a prediction made for another tap fails (planted fault ``probe-tap``).
+
 Register crossing
 ~~~~~~~~~~~~~~~~~
 
-The register crossing also has a bounded model check (``tb/unit/host/formal``, SymbiYosys with the yices SMT solver). It runs outside CI, with ``make -C tb/unit/host formal``. Its harness lets both clocks run freely, so every ratio and phase between them is allowed, and it can reset either end at any time after power-up through the real reset synchronizers. The core side answers each request after a free delay, refused or not. The assertions are these:
+The register crossing also has a bounded model check (``tb/unit/host/formal``, SymbiYosys). ``make formal``, which CI runs, takes its cover task, the depth-52 check with abc bmc3 and the planted copies below. ``make -C tb/unit/host formal`` runs the same depth with the yices SMT solver instead. The harness lets both clocks run freely, so every ratio and phase between them is allowed, and it can reset either end at any time after power-up through the real reset synchronizers. The core side answers each request after a free delay, refused or not. The assertions are these:
 
 - every response belongs to the open request and, unless refused, carries that request's answer,
 - no request is carried out twice, and each reaches the core with its own address, write flag and burst fields,
-- the core sees no request while it is in reset, and the bridge sees no response while it is ready for a new request.
+- the core sees no request while it is in reset, and the bridge sees no response while it is ready for a new request,
+- every request is answered within the response bound below, unless a bridge reset drops it.
 
-Each solver step is one instant of global time at which either clock may change, so the 52 steps allow at most 26 rising edges of each clock. That is enough for power-up and a few requests around two resets of one end, as the cover traces show, but longer runs of resets and requests are not explored. The result is a bounded check and not a proof. Liveness (every request is answered) is not checked here, and the unit testbench checks it with a limit of 4,000 cycles.
+Each leg of the four-phase handshake raises its level at the source edge after the one that takes the request or the answer. The far side acts on the level by the third destination edge after it rises, because the level passes two synchronizer flops and then the state that reacts to it. Only edges after the level rose count.
 
-========= ===== ====================================================================== ========
-Task      Depth Result                                                                 Run time
-========= ===== ====================================================================== ========
-prove_bmc 52    pass, no assertion fails within 52 steps                               6 min
-cover     48    3 of 3 reached: a refusal after the second core reset at step 27, an   5 s
-                answer after the second core reset at step 35, and an answer after the
-                second bridge reset at step 45
-========= ===== ====================================================================== ========
+============================ ==================================================== ===============================================
+Leg                          Level rises                                          Bound
+============================ ==================================================== ===============================================
+request to the core          at the bridge edge after the one that takes          ``reg_request_valid`` by the third core edge
+                             the request                                          after the level
+answer to the bridge         at the core edge after the one that takes            ``response_valid`` by the third bridge edge
+                             ``reg_response_valid``                               after the level
+open request after a core    refusal level at the second core edge after the      issued by the third core edge, or refused with
+reset                        later of the reset release and the request level     ``response_valid`` by the third bridge edge
+                                                                                  after the refusal level
+============================ ==================================================== ===============================================
 
-The run times are those of one solver thread on an otherwise lightly loaded machine. The time per step grows with depth, from under a second below step 30 to 44 s at step 51.
+With no reset, the crossing therefore adds at most four bridge edges and five core edges to the time that the core takes. A request that meets a core reset is issued or refused within three core edges of the later of the release and its level, because the core decides at its second edge out of reset whether an open request is left over. A bridge reset drops the open request, and the bridge waits for its answer before taking a new one. Each of the four bounds is exact in the model, since a copy of the harness with any one of them cut by an edge fails.
 
-The check was run on two planted copies of the crossing as well.
+Each solver step is one instant of global time at which either clock may change, so the 52 steps allow at most 26 rising edges of each clock. That is enough for power-up and a few requests around two resets of one end, as the cover traces show, but longer runs of resets and requests are not explored. The result is a bounded check and not a proof. A request left unanswered beyond the depth is not seen, and the unit testbench also fails a request with no answer after 4,000 cycles.
 
-================================================================= ======================================================
-Copy                                                              Result
-================================================================= ======================================================
-The core takes a request left open by its own reset as a new one  fail at step 34 after 6 s, a request is carried out twice
-Both synchronizers of the crossing cut to one flop                pass, in 9 min
-================================================================= ======================================================
+========= ===== =============================================================================== ===========
+Task      Depth Result                                                                          Run time
+========= ===== =============================================================================== ===========
+quick_bmc 52    pass, no assertion fails within 52 steps (abc bmc3)                             2 min 29 s
+                                                                                                to 2 min 56 s
+prove_bmc 52    pass, no assertion fails within 52 steps (yices)                                9 min 57 s
+cover     48    5 of 5 reached: a refusal after the second core reset at step 27, a response    8 to 9 s
+                by the refusal leg after the second core reset at step 27, an answer after the
+                second core reset at step 35, an answer through the answer leg after one reset
+                of each end at step 40, and an answer after the second bridge reset at step 45
+========= ===== =============================================================================== ===========
 
-The solver has no model of metastability, so the number of synchronizer flops is outside what this check can see. The stage count of ``sync_bits`` is a parameter with a default of two, and no check counts the stages at present.
+The run times are those of one solver thread on a machine running other jobs (load 10 to 13 on 15 cores). Without the response property, abc bmc3 took 3 min 14 s and yices 6 min on a lightly loaded machine. ``make formal`` takes 3 min 37 s in all, the planted copies included.
+
+Each planted copy, listed in ``tb/unit/host/formal/planted.tsv``, must fail its named assertion with abc bmc3.
+
+=================================================================== =================================================
+Copy                                                                Result
+=================================================================== =================================================
+The core takes a request left open by its own reset as a new one    ``carried_out_once`` fails at step 34 after 11 s
+The core drops a request left open by its own reset                 ``response_after_reset`` fails at step 27 after
+                                                                    2 s
+The bridge never raises the level of a write                        ``response_to_core`` fails at step 32 after 7 s
+The harness with one response bound cut by an edge (four copies)    the bound's assertion fails at step 20 (to the
+                                                                    core), 33 (to the bridge), 25 and 26 (refusal)
+Both synchronizers of the crossing cut to one flop (run by hand,    pass, in 9 min
+before the response property)
+=================================================================== =================================================
+
+The copy that drops a request passes the harness without the response property. The solver has no model of metastability, so the number of synchronizer flops is outside what this check can see. The crossing check counts those stages instead, on the synthesized netlist and on every routed seed ("Clock crossings").
+
+Clock gates
+~~~~~~~~~~~
+
+The gate testbench (``make -C tb/unit/gate``) drives the subsystem with frames on all eight taps. On every cycle it checks that each gate follows its terms a cycle late, and that a closed gate leaves its engine without a taken word, a frame, a record, an event, bank use or a probe event while the cycle count steps. It also checks:
+
+- the intake filter against its rule word by word, with DISABLED, BRIDGE_DROPS, FRAMES, BYTES_LO and the outcome counters,
+- STATUS bits 31:24,
+- the template memories of a gated engine after a bank load, and equal digests on a tap that was gated and one that was not,
+- a word offered at a closed gate, link down, receive reset and test_enable,
+- eight records built together while every tap is disabled, and a core reset with every gate closed.
+
+A structural check synthesizes one engine with its gate held closed and its reset held off, and requires every flop but the probe cycle count, and every memory write, to be removed as never enabled. The testbench must reject each of 13 planted copies of the design, and the structural check a copy with one enable removed from a template write.
+
+Seven top-level scenarios (``gate_link``, ``gate_link_busy``, ``gate_enable``, ``gate_enable_busy``, ``gate_midframe``, ``gate_midframe_busy`` and ``gate_probe``) cover link-up, enable, a disable in mid-frame, neighbours under full traffic, and the probe and counters of a gated engine.
+
+Parser alignment rule
+~~~~~~~~~~~~~~~~~~~~~
+
+An assertion (``tb/checks/parser_alignment.sv``) checks both rules of the parser's early bound checks ("Engine"). It is bound into every ``engine_parser`` and runs, with ``--assert``, in the parser and engine unit testbenches and in the top-level testbench. It samples only on cycles where the parser's ``clock_enable`` is high, so a held cycle is never taken for a step. The parser unit run prints how many turns and skip steps were checked and fails if a suite shows no turn. Two planted copies of the parser must stop on the assertion (``make -C tb/unit/engine alignment-planted``, which the ``parser`` target runs first).
+
+================================================================== ============================================================
+Run                                                                Result
+================================================================== ============================================================
+Parser unit, suites mutations, vxlan8472, edge, short              0 mismatches; 185, 37, 6 and 13 turns and 1,002, 190, 24 and
+                                                                   67 skip steps checked
+Copy whose VXLAN turn goes straight to the inner EtherType         stops: the view was turned and the next step is not a skip
+Copy whose skip step decides the tunnel depth                      stops: a skip step set a flag or ended the walk
+Top-level short set                                                no assertion fires
+Top level with the first copy, scenario mutations                  stops at 447.0 µs in the parser of tap 2
+================================================================== ============================================================
+
+The last row was run by hand, with ``RTL_SOURCES`` of ``tb/Makefile`` naming the planted copy, and has no make target. The assertion sees only the frames that the testbenches send, so it is not a proof that no frame can break the rules.
