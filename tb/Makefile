@@ -11,11 +11,12 @@ RTL_SOURCES ?= $(PACKAGES) \
 	$(sort $(wildcard $(ROOT)/sim/ecp5/*.v $(ROOT)/sim/ecp5/*.sv))
 INCLUDES := $(addprefix -I,$(sort $(dir $(wildcard $(ROOT)/rtl/*/*.svh))))
 TB_SOURCES := $(wildcard $(ROOT)/tb/top/*.cpp)
+CHECK_SOURCES := $(ROOT)/tb/checks/parser_alignment.sv
 TB_HEADERS := $(wildcard $(ROOT)/tb/top/*.h)
 MODEL_SOURCES := $(wildcard $(ROOT)/model/ipd/*.py)
 
 # VERILATOR
-VERILATOR_FLAGS := --cc --exe --build --timing --pins-inout-enables --top-module ipd_top $(INCLUDES) \
+VERILATOR_FLAGS := --cc --exe --build --timing --pins-inout-enables --assert --top-module ipd_top $(INCLUDES) \
 	--timescale 1ns/1ps -Wno-fatal --x-assign unique --x-initial unique \
 	-j $(JOBS) --build-jobs $(JOBS) -CFLAGS "-O2 -std=c++17" \
 	-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2"
@@ -24,21 +25,21 @@ OBJ ?= $(BUILD)/obj
 BINARY := $(OBJ)/Vipd_top
 COVERAGE_BINARY := $(BUILD)/coverage/obj/Vipd_top
 
-$(BINARY): $(RTL_SOURCES) $(TB_SOURCES) $(TB_HEADERS)
+$(BINARY): $(RTL_SOURCES) $(CHECK_SOURCES) $(TB_SOURCES) $(TB_HEADERS)
 	@test -n "$(filter %ipd_top.sv,$(RTL_SOURCES))" || { echo "ERROR no ipd_top.sv among the RTL sources"; exit 1; }
 	mkdir -p $(OBJ)
-	verilator $(VERILATOR_FLAGS) --Mdir $(OBJ) -o Vipd_top $(RTL_SOURCES) $(TB_SOURCES) \
+	verilator $(VERILATOR_FLAGS) --Mdir $(OBJ) -o Vipd_top $(RTL_SOURCES) $(CHECK_SOURCES) $(TB_SOURCES) \
 		> $(BUILD)/verilator.log 2>&1 || { tail -40 $(BUILD)/verilator.log; exit 1; }
 	grep -c '%Warning' $(BUILD)/verilator.log | sed 's/^/verilator warnings: /' || true
 
-$(COVERAGE_BINARY): $(RTL_SOURCES) $(TB_SOURCES) $(TB_HEADERS)
+$(COVERAGE_BINARY): $(RTL_SOURCES) $(CHECK_SOURCES) $(TB_SOURCES) $(TB_HEADERS)
 	mkdir -p $(BUILD)/coverage/obj
-	verilator $(VERILATOR_FLAGS) --coverage-line --Mdir $(BUILD)/coverage/obj -o Vipd_top \
-		$(RTL_SOURCES) $(TB_SOURCES) > $(BUILD)/coverage/verilator.log 2>&1 \
+	verilator $(VERILATOR_FLAGS) --coverage-line --coverage-toggle --Mdir $(BUILD)/coverage/obj -o Vipd_top \
+		$(RTL_SOURCES) $(CHECK_SOURCES) $(TB_SOURCES) > $(BUILD)/coverage/verilator.log 2>&1 \
 		|| { tail -40 $(BUILD)/coverage/verilator.log; exit 1; }
 
 # TRAFFIC, BANKS AND EXPECTED RESULTS
-MODEL_SUITES := mutations edge short vxlan8472
+MODEL_SUITES := mutations edge short vxlan8472 stacks
 TB_SUITES := tb_min tb_mix tb_runt
 BANKS := default alt wide vxlan
 
@@ -52,10 +53,20 @@ $(BUILD)/traffic.stamp: $(ROOT)/tb/traffic.py
 	$(PYTHON) $(ROOT)/tb/traffic.py --out $(BUILD)
 	touch $@
 
-frames_path = $(if $(filter $(1),$(TB_SUITES)),$(BUILD)/$(1).frames,$(ROOT)/tests/cases/$(1).frames)
+frames_path = $(if $(filter $(1),$(TB_SUITES)),$(BUILD)/$(1).frames,$(if $(filter stacks,$(1)),$(STACKS),\
+	$(ROOT)/tests/cases/$(1).frames))
+
+# The stacks suite must be what its generator writes today, or its holes may be open again.
+STACKS := $(ROOT)/tests/cases/functional/stacks.frames
+$(BUILD)/stacks.stamp: $(STACKS) $(MODEL_SOURCES)
+	mkdir -p $(BUILD)/stacks
+	cd $(ROOT) && PYTHONPATH=model $(PYTHON) -m ipd.stacks --out $(BUILD)/stacks
+	cmp $(BUILD)/stacks/stacks.frames $(STACKS) || { echo "ERROR $(STACKS) differs from python3 -m ipd.stacks"; exit 1; }
+	touch $@
 
 define expect_rule
-$(BUILD)/$(1).$(2).expect: $(BUILD)/banks.stamp $(BUILD)/traffic.stamp $(call frames_path,$(1)) $(MODEL_SOURCES)
+$(BUILD)/$(1).$(2).expect: $(BUILD)/banks.stamp $(BUILD)/traffic.stamp $(BUILD)/stacks.stamp $(call frames_path,$(1)) \
+		$(MODEL_SOURCES)
 	cd $(ROOT) && PYTHONPATH=model $(PYTHON) -m ipd.expect --bank $(BUILD)/$(2).bank --bank-index 0 \
 		--frames $(call frames_path,$(1)) --out $$@
 endef
@@ -77,7 +88,7 @@ EXPECT_FILES += $(foreach suite,$(TB_SUITES),$(foreach bank,$(BANKS),$(BUILD)/$(
 RUN := $(PYTHON) $(ROOT)/tb/run.py --jobs $(JOBS)
 RUN_ARGUMENTS := --data $(BUILD) --cases $(ROOT)/tests/cases --seed $(SEED)
 
-.PHONY: tb-build tb-data tb-short tb-long tb-coverage tb-run tb-plants
+.PHONY: tb-build tb-data tb-short tb-long tb-coverage tb-functional tb-run tb-plants
 
 tb-build: $(BINARY)
 
@@ -98,12 +109,22 @@ tb-plants: $(BINARY) $(EXPECT_FILES)
 	$(PYTHON) $(ROOT)/tb/top/plants.py --binary $(BINARY) --table $(ROOT)/tb/top/plants.txt --jobs $(JOBS) \
 		--log $(BUILD)/plants -- $(RUN_ARGUMENTS)
 
+# Toggle points would count as lines in the LCOV file, so only line and branch points go into it.
+COVERAGE := $(BUILD)/coverage
 tb-coverage: $(COVERAGE_BINARY) $(EXPECT_FILES)
-	rm -rf $(BUILD)/coverage/data && mkdir -p $(BUILD)/coverage/data
-	$(RUN) --binary $(COVERAGE_BINARY) --set short --timeout 1200 --log $(BUILD)/coverage/logs -- \
-		$(RUN_ARGUMENTS) --coverage $(BUILD)/coverage/data/run; \
+	rm -rf $(COVERAGE)/data && mkdir -p $(COVERAGE)/data
+	$(RUN) --binary $(COVERAGE_BINARY) --set short --timeout 2400 --log $(COVERAGE)/logs -- \
+		$(RUN_ARGUMENTS) --coverage $(COVERAGE)/data/run; \
 	status=$$?; \
-	verilator_coverage --write $(BUILD)/coverage/merged.dat $(BUILD)/coverage/data/*.dat && \
-	verilator_coverage --write-info $(BUILD)/coverage/merged.info $(BUILD)/coverage/merged.dat && \
-	$(PYTHON) $(ROOT)/tb/coverage.py --info $(BUILD)/coverage/merged.info --root $(ROOT) --under rtl \
+	verilator_coverage --write $(COVERAGE)/merged.dat $(COVERAGE)/data/*.dat && \
+	verilator_coverage --filter-type line --write $(COVERAGE)/line.dat $(COVERAGE)/merged.dat && \
+	verilator_coverage --filter-type branch --write $(COVERAGE)/branch.dat $(COVERAGE)/merged.dat && \
+	verilator_coverage --write-info $(COVERAGE)/merged.info $(COVERAGE)/line.dat $(COVERAGE)/branch.dat && \
+	$(PYTHON) $(ROOT)/tb/coverage.py --toggle $(COVERAGE)/merged.dat --scope ipd_top.ipd_top.subsystem --root $(ROOT) && \
+	$(PYTHON) $(ROOT)/tb/coverage.py --info $(COVERAGE)/merged.info --root $(ROOT) --under rtl \
 		--bar 90 && exit $$status
+
+# Functional coverage of the last tb-short and tb-long runs, from the summaries beside their logs
+tb-functional:
+	$(PYTHON) $(ROOT)/tb/functional.py --model $(ROOT)/model --data $(BUILD) --holes $(ROOT)/tb/functional_holes.txt \
+		--set short=$(BUILD)/short --set long=$(BUILD)/long

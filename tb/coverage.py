@@ -26,13 +26,77 @@ def read_info(path):
     return files
 
 
+# Toggle points of a merged Verilator coverage file at or below a hierarchy prefix. Verilator
+# merges a point of several instances into one and puts a wildcard in its hierarchy, so a
+# point shared with logic outside the prefix cannot be told apart and is counted separately.
+def read_toggles(path, scope):
+    files = {}
+    shared = [0, 0]
+    with open(path, encoding="latin-1") as data:
+        lines = data.read().splitlines()
+    if not lines or not lines[0].startswith("# SystemC::Coverage"):
+        raise ValueError(f"{path}: not a Verilator coverage file")
+    for number, line in enumerate(lines[1:], start=2):
+        if not line.startswith("C '") or "' " not in line:
+            raise ValueError(f"{path}:{number}: unparsed line {line[:80]!r}")
+        record, _, count = line[3:].rpartition("' ")
+        fields = dict(item.split("\x02", 1) for item in record.split("\x01") if "\x02" in item)
+        if not count.strip().isdigit() or "t" not in fields:
+            raise ValueError(f"{path}:{number}: unparsed line {line[:80]!r}")
+        hierarchy = fields.get("h", "")
+        if fields["t"] != "toggle":
+            continue
+        if hierarchy == scope or hierarchy.startswith(scope + "."):
+            entry = files.setdefault(fields.get("f", "?"), [0, 0])
+        elif "*" in hierarchy and scope.startswith(hierarchy.split("*")[0]):
+            entry = shared
+        else:
+            continue
+        entry[0] += 1
+        entry[1] += int(count) > 0
+    return files, shared
+
+
+def toggle_summary(path, scope, root, under):
+    try:
+        files, shared = read_toggles(path, scope)
+    except (OSError, ValueError) as error:
+        print(f"ERROR {error}")
+        return 1
+    prefix = os.path.join(os.path.abspath(root), under) + os.sep
+    files = {name: entry for name, entry in files.items()
+             if os.path.abspath(os.path.join(root, name)).startswith(prefix)}
+    if not files:
+        print(f"ERROR no toggle points of files under {under}/ at or below {scope} in {path}")
+        return 1
+    names = {name: os.path.relpath(os.path.abspath(os.path.join(root, name)), root) for name in files}
+    width = max(len(name) for name in names.values())
+    print(f"{'file':<{width}}  toggles     hit  percent")
+    for name, (total, hit) in sorted(files.items(), key=lambda item: names[item[0]]):
+        print(f"{names[name]:<{width}}  {total:7d} {hit:7d}  {100.0 * hit / total:6.1f}")
+    total = sum(entry[0] for entry in files.values())
+    hit = sum(entry[1] for entry in files.values())
+    print(f"{'total':<{width}}  {total:7d} {hit:7d}  {100.0 * hit / total:6.1f}")
+    print(f"toggle coverage below {scope}: {hit} of {total} points, {100.0 * hit / total:.1f}% (no bar)")
+    if shared[0]:
+        print(f"not counted: {shared[0]} points merged with instances outside {scope}, {shared[1]} of them hit")
+    return 0
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Line coverage of the RTL from a merged LCOV file.")
-    parser.add_argument("--info", required=True)
+    parser = argparse.ArgumentParser(description="Line coverage of the RTL from a merged LCOV file, or toggle "
+                                                 "coverage of one hierarchy from a merged coverage file.")
+    parser.add_argument("--info", help="merged LCOV file, for line coverage")
     parser.add_argument("--root", required=True)
     parser.add_argument("--under", default="rtl", help="count files under this folder of the root")
     parser.add_argument("--bar", type=float, default=90.0)
+    parser.add_argument("--toggle", metavar="DAT", help="merged coverage data, for toggle coverage")
+    parser.add_argument("--scope", default="ipd_top.ipd_top.subsystem", help="hierarchy whose toggles are counted")
     args = parser.parse_args()
+    if args.toggle:
+        return toggle_summary(args.toggle, args.scope, args.root, args.under)
+    if not args.info:
+        parser.error("--info or --toggle is needed")
 
     try:
         files = read_info(args.info)

@@ -27,7 +27,10 @@ def scenario_names(binary, wanted):
 
 def run_one(binary, name, arguments, log_dir, timeout):
     log_path = os.path.join(log_dir, name + ".log")
-    command = [binary, "--scenario", name] + arguments
+    summary = os.path.join(log_dir, name + ".functional")
+    if os.path.exists(summary):
+        os.remove(summary)
+    command = [binary, "--scenario", name, "--functional", log_dir] + arguments
     start = time.monotonic()
     try:
         with open(log_path, "w") as log:
@@ -80,14 +83,22 @@ def main():
         return 1
 
     os.makedirs(args.log, exist_ok=True)
+    # The list of scenarios run and their verdicts, which tb/functional.py merges
+    manifest = os.path.join(args.log, "run.txt")
+    if os.path.exists(manifest):
+        os.remove(manifest)
     passed = 0
+    verdicts = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_one, args.binary, name, rest, args.log, args.timeout) for name in names]
-        for future in futures:
+        for name, future in zip(names, futures):
             ok, text = future.result()
             print(text, flush=True)
             passed += ok
             failed += not ok
+            verdicts.append(f"scenario {name} {'PASS' if ok else 'FAIL'}")
+    with open(manifest, "w") as out:
+        out.write(f"set {args.set or 'named'}\n" + "\n".join(verdicts) + "\n")
     print(f"{passed} passed, {failed} failed ({time.monotonic() - start:.0f} s wall)")
     return 1 if failed else 0
 

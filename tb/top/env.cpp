@@ -1,6 +1,7 @@
 #include "env.h"
 
 #include <fstream>
+#include <tuple>
 
 namespace {
 const char* const BANK_NAMES[] = {"default", "alt", "wide", "vxlan"};
@@ -125,11 +126,14 @@ const Suite& Env::suite(const std::string& name) {
   auto it = suites_.find(name);
   if (it != suites_.end()) return *it->second;
   std::string path = options.cases + "/" + name + ".frames";
+  if (!exists(path)) path = options.cases + "/functional/" + name + ".frames";
   if (!exists(path)) path = options.data + "/" + name + ".frames";
   auto loaded = std::make_unique<Suite>(load_suite(options.data, path, name, bank_names_));
   const Suite& result = *loaded;
-  bool proof = name == "mutations" || name == "short" || name == "vxlan8472";
+  bool proof = name == "mutations" || name == "short" || name == "vxlan8472" || name == "stacks";
   suite_ids_[name] = score.add_suite(&result, proof);
+  suite_paths_.resize(size_t(suite_ids_[name]) + 1);
+  suite_paths_[size_t(suite_ids_[name])] = path;
   suites_[name] = std::move(loaded);
   return result;
 }
@@ -264,12 +268,14 @@ void Env::finish() {
   if (s & 0x20) tblog.error("STATUS %08x at the end: record FIFO still in overflow", s);
   std::array<std::vector<uint32_t>, TAPS> counters;
   for (int tap = 0; tap < TAPS; tap++) counters[tap] = read_block(uint16_t(0x0100 + 16 * tap), 16);
+  final_counters = counters;
 
   for (auto& request : host.outstanding)
     if (!request->optional) tblog.error("read of %04x was never answered", request->address);
 
   score.analyse();
   for (int tap = 0; tap < TAPS; tap++) score.check_counters(tap, counters[tap]);
+  finished = true;
 
   // TIMEBASE READS
   uint64_t previous = 0;
@@ -306,7 +312,8 @@ void Env::finish() {
              (unsigned long long)sdram.initializations, (unsigned long long)sdram.restarts);
 }
 
-Env::ResetAccess Env::reset_with_access(uint32_t bits, bool registers_reset, const std::vector<ExtraRead>& extra) {
+Env::ResetAccess Env::reset_with_access(uint32_t bits, bool registers_reset, const std::vector<ExtraRead>& extra,
+                                         const char* state) {
   const int rounds = 3;
   uint32_t drop_resume = read(0x0006), interval = read(0x0005);
   auto reset = write(0x0008, bits);
@@ -324,6 +331,7 @@ Env::ResetAccess Env::reset_with_access(uint32_t bits, bool registers_reset, con
   size_t per_round = accesses.size() / rounds;
   for (size_t i = 0; i + per_round < accesses.size(); i++) accesses[i].request->optional = true;
   sim.run_until([&] { return reset->taken(); }, 400 * US, "the image to take the RESET write");
+  bool reading = trace.readback.active && !trace.readback.finished && trace.readback.received > 0;
 
   ResetAccess result;
   result.sent = reset->consumed;
@@ -356,5 +364,66 @@ Env::ResetAccess Env::reset_with_access(uint32_t bits, bool registers_reset, con
   }
   tblog.info("reset %04x: taken at %.3f us, first answer after it at %.3f us; %d reads lost, %d refused", bits,
              to_us(result.sent), to_us(result.confirmed), lost, refused);
+
+  std::string states = state ? state : "";
+  if (reading) states += states.empty() ? "readback" : ",readback";
+  resets.push_back({bits, states, result.sent, result.confirmed, int(per_round), lost, refused});
   return result;
+}
+
+// FUNCTIONAL COVERAGE SUMMARY
+// Frames are summed by suite, index and what became of them, so that long runs stay small.
+void Env::write_functional(const std::string& path, const std::string& scenario, int errors) {
+  FILE* out = std::fopen(path.c_str(), "w");
+  if (!out) {
+    tblog.error("cannot write the functional coverage summary %s", path.c_str());
+    return;
+  }
+  std::fprintf(out, "scenario %s seed %llu long %d finished %d errors %d\n", scenario.c_str(),
+               (unsigned long long)options.seed, int(options.long_run), int(finished), errors);
+  for (size_t i = 0; i < score.suite_count(); i++)
+    std::fprintf(out, "suite %zu %s %s\n", i, score.suite_at(int(i)).name.c_str(),
+                 i < suite_paths_.size() ? suite_paths_[i].c_str() : "-");
+  for (size_t i = 0; i < score.content_count(); i++)
+    std::fprintf(out, "content %zu %s\n", i, score.content_name(int(i)).c_str());
+
+  using Key = std::tuple<int, int, uint32_t, int, int, int, int, int>;
+  std::map<Key, std::pair<uint64_t, uint32_t>> frames;  // count, taps
+  for (uint64_t id = 0; id < score.frame_count(); id++) {
+    const SentFrame& f = score.frame_at(id);
+    Key key{f.suite, f.index, score.outcomes(f), int(f.fate), int(f.cause), f.record_flags, f.content, int(f.cut)};
+    auto& entry = frames[key];
+    entry.first++;
+    entry.second |= 1u << f.tap;
+  }
+  for (auto& [key, entry] : frames) {
+    auto [suite, index, allowed, fate, cause, flags, content, cut] = key;
+    std::fprintf(out, "frame %d %d %u %d %d %d %d %d %02x %llu\n", suite, index, allowed, fate, cause, flags,
+                 content, cut, entry.second, (unsigned long long)entry.first);
+  }
+
+  for (const ResetEvent& r : resets) {
+    // A frame on the wire, or one started within 2 us, when the reset was taken
+    bool traffic = false;
+    for (uint64_t id = 0; id < score.frame_count() && !traffic; id++) {
+      const SentFrame& f = score.frame_at(id);
+      traffic = f.sfd <= r.sent + 2 * US && (f.end == NEVER ? f.sfd : f.end) + 2 * US >= r.sent;
+    }
+    std::string states = r.state;
+    if (traffic) states += states.empty() ? "traffic" : ",traffic";
+    std::fprintf(out, "reset %04x %s %.3f %.3f %d %d %d\n", r.bits, states.empty() ? "idle" : states.c_str(),
+                 to_us(r.sent), to_us(r.confirmed), r.answered, r.lost, r.refused);
+  }
+
+  for (int tap = 0; tap < TAPS; tap++) {
+    if (final_counters[tap].empty()) continue;
+    std::fprintf(out, "counters %d", tap);
+    for (uint32_t value : final_counters[tap]) std::fprintf(out, " %u", value);
+    std::fprintf(out, "\n");
+  }
+  std::fprintf(out, "records %llu %llu %llu %llu\n", (unsigned long long)score.digest_records,
+               (unsigned long long)score.timebase_records, (unsigned long long)score.drop_records,
+               (unsigned long long)score.dropped_total);
+  std::fprintf(out, "end\n");
+  if (std::fclose(out) != 0) tblog.error("cannot write the functional coverage summary %s", path.c_str());
 }

@@ -16,6 +16,7 @@ struct Options {
   uint64_t seed = 1;
   bool long_run = false;
   std::string coverage;  // coverage data file, empty for none
+  std::string functional;  // folder for the functional coverage summaries, empty for none
   Time sdram_delay = 0;   // read eye delay of the SDRAM model, 0 for one picked by the seed
 };
 
@@ -88,8 +89,12 @@ class Env {
     uint32_t status = 0;
     std::vector<uint32_t> extra;  // the last round's answers to the extra reads
   };
-  ResetAccess reset_with_access(uint32_t bits, bool registers_reset, const std::vector<ExtraRead>& extra = {});
+  // A state that the testbench cannot see by itself (a trace capture running) is named by the caller.
+  ResetAccess reset_with_access(uint32_t bits, bool registers_reset, const std::vector<ExtraRead>& extra = {},
+                                const char* state = nullptr);
   void finish();
+  // What the scenario reached and checked, for tb/functional.py
+  void write_functional(const std::string& path, const std::string& scenario, int errors);
   Time wait_link(int tap, Time timeout);
 
   Options options;
@@ -108,7 +113,18 @@ class Env {
   std::vector<std::pair<Time, Time>> time_windows;  // TIME_LO reads: command taken, response
   std::vector<uint64_t> time_values;
 
+  struct ResetEvent {
+    uint32_t bits;
+    std::string state;
+    Time sent, confirmed;
+    int answered, lost, refused;
+  };
+  std::vector<ResetEvent> resets;
+  std::array<std::vector<uint32_t>, TAPS> final_counters;
+  bool finished = false;
+
  private:
+  std::vector<std::string> suite_paths_;  // by scoreboard suite id
   std::map<std::string, std::unique_ptr<Suite>> suites_;
   std::map<std::string, int> suite_ids_;
   std::map<std::string, Bank> banks_;

@@ -31,7 +31,7 @@ void after_core_reset(Env& env, const Env::ResetAccess& reset) {
   check_core_status(reset.status);
   for (int tap = 0; tap < Env::TAPS; tap++) {
     Time up = env.wait_link(tap, 500 * US);
-    env.score.window(tap, reset.sent, up + 2 * US, LOST);
+    env.score.window(tap, reset.sent, up + 2 * US, LOST, Cause::CoreReset);
   }
 }
 
@@ -55,14 +55,14 @@ void smoke(Env& env) {
 // MUTATED COPIES ON DIFFERENT TAPS
 void mutations(Env& env) {
   env.bring_up("default");
-  const Suite& suite = env.suite("mutations");
-  int suite_id = env.suite_id("mutations");
-  std::map<std::string, std::vector<int>> groups;
-  for (size_t i = 0; i < suite.frames.size(); i++) groups[suite.frames[i].group].push_back(int(i));
   // The short run takes one launch of eight variants from every group.
   size_t per_group = env.options.long_run ? 1000 : Env::TAPS;
 
-  auto launch_all = [&](int first_launch) {
+  auto launch_all = [&](const std::string& name, int first_launch) {
+    const Suite& suite = env.suite(name);
+    int suite_id = env.suite_id(name);
+    std::map<std::string, std::vector<int>> groups;
+    for (size_t i = 0; i < suite.frames.size(); i++) groups[suite.frames[i].group].push_back(int(i));
     Time start = env.sim.now + 2 * US;
     int launch = first_launch;
     size_t rotation = 0;
@@ -89,11 +89,19 @@ void mutations(Env& env) {
     return launch;
   };
 
-  int launches = launch_all(0);
+  // SUITES AND THEIR BANKS
+  // The stacks suite reaches the header stacks that the mutation groups of the short run
+  // leave out, and vxlan8472 needs the bank with that VXLAN port.
+  int launches = launch_all("mutations", 0);
+  launches = launch_all("stacks", launches);
+  env.load_bank("vxlan");
+  env.swap("vxlan");
+  launches = launch_all("vxlan8472", launches);
   if (env.options.long_run) {
     env.load_bank("wide");
     env.swap("wide");
-    launch_all(launches);
+    launches = launch_all("mutations", launches);
+    launch_all("stacks", launches);
   }
   env.finish();
 }
@@ -184,7 +192,7 @@ void reset_domain(Env& env, const char* domain) {
     const int tap = 3;
     auto reset = env.reset_with_access(1u << (8 + tap), false);
     Time up = env.wait_link(tap, 500 * US);
-    env.score.window(tap, reset.sent - 13 * US, up + 2 * US, LOST | ABORTED);
+    env.score.window(tap, reset.sent - 13 * US, up + 2 * US, LOST | ABORTED, Cause::TapReset);
     tblog.info("tap %d back %.3f us after its reset", tap, to_us(up - reset.sent));
   }
   env.sim.run_for(scaled(env, 80 * US));
@@ -212,7 +220,7 @@ void clock_stop(Env& env) {
   env.sim.run_until([&] { return stopped.stop_done(); }, 100 * US, "the clock stop");
   env.sim.run_until([&] { return stopped.clock_running(); }, 100 * US, "the clock to return");
   Time up = env.wait_link(2, 1 * MS);
-  env.score.window(2, stopped.stop_time(), up + 2 * US, LOST);
+  env.score.window(2, stopped.stop_time(), up + 2 * US, LOST, Cause::LinkLoss);
   env.score.expect_link_down(2, 1, 1);
   tblog.info("tap 2 stopped at %.3f us, clock back at %.3f us, link up at %.3f us", to_us(stopped.stop_time()),
              to_us(stopped.restart_time()), to_us(up));
@@ -247,7 +255,7 @@ void speed_change(Env& env) {
   env.sim.run_until([&] { return phy.speed_done() && phy.gigabit(); }, 300 * US, "the switch back");
   Time fast = phy.speed_time();
   Time up = env.wait_link(3, 1 * MS);
-  env.score.window(3, fast, up + 2 * US, LOST);
+  env.score.window(3, fast, up + 2 * US, LOST, Cause::LinkLoss);
   env.score.expect_link_down(3, 1, 1);
   tblog.info("tap 3 at 25 MHz from %.3f to %.3f us, link up at %.3f us", to_us(slow), to_us(fast), to_us(up));
   env.sim.run_for(scaled(env, 60 * US));
@@ -511,7 +519,8 @@ void trace_overflow(Env& env) {
     tblog.error("TRACE_STATUS %08x before the time reset: the capture is not running past its trigger", running);
 
   auto reset = env.reset_with_access(2, false, {trace_read(trace::PRE_DEPTH, s.pre_depth, s.pre_depth),
-                                                trace_read(trace::POST_DEPTH, s.post_depth, s.post_depth)});
+                                                trace_read(trace::POST_DEPTH, s.post_depth, s.post_depth)},
+                                     "capture");
   uint32_t status = env.trace.wait_done(50 * US);
   env.trace.collect(c);
   if (planted("overflow-flag")) status &= ~uint32_t(trace::OVERFLOW);
@@ -698,7 +707,7 @@ void trace_reset_case(Env& env, const char* domain, uint32_t bits) {
       trace_read(trace::PRE_DEPTH, s.pre_depth, core ? 0 : s.pre_depth),
       trace_read(trace::CONTROL, uint32_t(s.engine) << 8, core ? 0 : uint32_t(s.engine) << 8)};
   if (bridge) env.host.allow_loss(true);
-  auto reset = env.reset_with_access(bits, core, extra);
+  auto reset = env.reset_with_access(bits, core, extra, "capture");
   if (core) {
     after_core_reset(env, reset);
     if (reset.extra[0] != 0) tblog.error("TRACE_STATUS %08x after a core reset in mid-capture", reset.extra[0]);

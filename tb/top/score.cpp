@@ -53,21 +53,21 @@ void Scoreboard::swap(int bank, int content, Time sent, Time confirmed) {
 
 void Scoreboard::core_reset(Time sent, Time confirmed) {
   epochs_.push_back({0, -1, sent, confirmed});
-  losses_.push_back({sent, confirmed});
+  losses_.push_back({sent, confirmed, Cause::CoreReset});
   core_resets_.push_back(sent);
   counter_epoch_ = sent;
-  window(-1, sent > COUNT_DELAY ? sent - COUNT_DELAY : 0, confirmed + 2 * US, LOST | BRIDGE_DROP);
+  window(-1, sent > COUNT_DELAY ? sent - COUNT_DELAY : 0, confirmed + 2 * US, LOST | BRIDGE_DROP, Cause::CoreReset);
   intervals_.push_back({sent, 0x01000000u});
 }
 
-void Scoreboard::bridge_reset(Time sent, Time confirmed) { losses_.push_back({sent, confirmed}); }
+void Scoreboard::bridge_reset(Time sent, Time confirmed) { losses_.push_back({sent, confirmed, Cause::BridgeReset}); }
 
-void Scoreboard::window(int tap, Time from, Time to, uint32_t outcomes) {
-  windows_.push_back({tap, from, to, outcomes, false});
+void Scoreboard::window(int tap, Time from, Time to, uint32_t outcomes, Cause cause) {
+  windows_.push_back({tap, from, to, outcomes, false, cause});
 }
 
 void Scoreboard::forced(int tap, Time from, Time to, uint32_t outcomes) {
-  windows_.push_back({tap, from, to, outcomes, true});
+  windows_.push_back({tap, from, to, outcomes, true, Cause::None});
 }
 
 void Scoreboard::timebase_interval(uint32_t ticks, Time from) { intervals_.push_back({from, ticks}); }
@@ -119,6 +119,13 @@ uint32_t Scoreboard::allowed(const SentFrame& frame) const {
   for (const Window& w : windows_)
     if (!w.forced && (w.tap < 0 || w.tap == frame.tap) && frame.sfd >= w.from && frame.sfd <= w.to) set |= w.outcomes;
   return set;
+}
+
+Cause Scoreboard::loss_cause(const SentFrame& frame) const {
+  for (const Window& w : windows_)
+    if ((w.outcomes & LOST) && (w.tap < 0 || w.tap == frame.tap) && frame.sfd >= w.from && frame.sfd <= w.to)
+      return w.cause;
+  return Cause::None;
 }
 
 bool Scoreboard::counted(const SentFrame& frame) const {
@@ -194,24 +201,29 @@ int Scoreboard::analyse() {
   // lost records in flight, and is an error otherwise. Credit left over must fit the
   // frames whose record was optional or lost to a reset.
   std::array<int, TAPS> missing{};
-  auto skip = [&](int tap, const SentFrame& f, Time next_arrival, int& optional) {
+  auto skip = [&](int tap, SentFrame& f, Time next_arrival, int& optional) {
     uint32_t set = allowed(f);
+    f.cause = loss_cause(f);
     if (!(set & DIGEST)) return;
     if (set != DIGEST) {
+      f.fate = Fate::Optional;
       optional++;
       return;
     }
-    if (credit[tap] > 0) {
-      credit[tap]--;
+    if (credit[tap] > 0 || saturated[tap]) {
+      f.fate = Fate::Dropped;
+      credit[tap] -= credit[tap] > 0;
       return;
     }
-    if (saturated[tap]) return;
     for (const Loss& loss : losses_) {
       if (f.sfd < loss.confirmed + 2 * US && next_arrival > loss.sent) {
+        f.fate = Fate::ResetLoss;
+        f.cause = loss.cause;
         optional++;
         return;
       }
     }
+    f.fate = Fate::Missing;
     if (++missing[tap] > 3) {
       tblog.count_error();
       return;
@@ -415,9 +427,21 @@ int Scoreboard::analyse() {
     pointer[tap] = j + 1;
     SentFrame& f = frames_[list[j]];
     f.record = int(i);
+    f.record_flags = int(flags);
+    f.fate = Fate::Wrong;
+    for (int k : epochs_for(f)) {
+      const Epoch& e = epochs_[k];
+      if (e.bank != bank || e.content < 0) continue;
+      const Expect& x = expect(f, e.content);
+      if (x.crc == crc && x.hash == hash && x.length == length && x.flags == flags) {
+        f.content = e.content;
+        f.fate = Fate::Recorded;
+      }
+    }
     uint32_t set = allowed(f);
     const Frame& source = suites_[f.suite]->frames[f.index];
     if (!(set & DIGEST)) {
+      f.fate = Fate::Wrong;
       tblog.error("tap %d: record for frame %s:%d (SFD %.3f us), which must give no record (%s)", tap,
                   suites_[f.suite]->name.c_str(), f.index, to_us(f.sfd), outcome_names(set));
     } else if (!fields_match(f, true)) {

@@ -18,6 +18,20 @@ enum Outcome : uint32_t {
   BRIDGE_DROP = 64,  // dropped whole by a full speed-bridge FIFO
 };
 
+// What a window of lost frames or a loss of records in flight stands for
+enum class Cause : int { None = 0, CoreReset, TapReset, BridgeReset, LinkLoss };
+
+// What became of a frame, as the analysis found it
+enum class Fate : int {
+  NoRecord = 0,   // no record was due
+  Recorded,       // its record matched the model
+  Wrong,          // its record differs from the model
+  Dropped,        // its record was dropped at the record FIFO, as a drop record announced
+  ResetLoss,      // its record was lost in flight to a reset
+  Optional,       // it could give a record or not, and gave none
+  Missing,        // its record never came
+};
+
 struct SentFrame {
   int tap = 0;
   int suite = -1;
@@ -33,6 +47,10 @@ struct SentFrame {
   bool slow = false;
   int launch = -1;
   int record = -1;  // index in the stream, after analysis
+  Fate fate = Fate::NoRecord;
+  Cause cause = Cause::None;  // of the loss, when it had one
+  int record_flags = -1;
+  int content = -1;  // bank content that its record matched
 };
 
 struct Range {
@@ -63,7 +81,7 @@ class Scoreboard {
   void core_reset(Time sent, Time confirmed);
   void bridge_reset(Time sent, Time confirmed);
   // Frames of a tap (or every tap, -1) with an SFD in [from, to] may also have these outcomes.
-  void window(int tap, Time from, Time to, uint32_t outcomes);
+  void window(int tap, Time from, Time to, uint32_t outcomes, Cause cause = Cause::None);
   // Frames of a tap with an SFD in [from, to] have exactly these outcomes.
   void forced(int tap, Time from, Time to, uint32_t outcomes);
   void timebase_interval(uint32_t ticks, Time from);
@@ -81,6 +99,10 @@ class Scoreboard {
   const std::string& content_name(int content) const { return contents_.at(content); }
   std::vector<int> contents_of(const SentFrame& frame) const;  // bank contents the frame may have met
   uint32_t outcomes(const SentFrame& frame) const { return allowed(frame); }
+  Cause loss_cause(const SentFrame& frame) const;  // of the first window that lets the frame be lost
+  size_t frame_count() const { return frames_.size(); }
+  size_t suite_count() const { return suites_.size(); }
+  size_t content_count() const { return contents_.size(); }
 
   // Results
   uint64_t digest_records = 0, timebase_records = 0, drop_records = 0, matched = 0;
@@ -106,9 +128,11 @@ class Scoreboard {
     Time from, to;
     uint32_t outcomes;
     bool forced;
+    Cause cause;
   };
   struct Loss {
     Time sent, confirmed;
+    Cause cause;
   };
 
   std::vector<int> epochs_for(const SentFrame& frame) const;

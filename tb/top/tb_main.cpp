@@ -8,7 +8,8 @@ namespace {
 
 void usage() {
   std::printf("usage: Vipd_top [--scenario a,b,...|short|long] [--long] [--seed N] [--data DIR] [--cases DIR]\n"
-              "                [--coverage FILE] [--sdram-delay PS] [--plant FAULT] [--verbose] [--list]\n");
+              "                [--coverage FILE] [--functional DIR] [--sdram-delay PS] [--plant FAULT] [--verbose]\n"
+              "                [--list]\n");
 }
 
 std::vector<std::string> split(const std::string& text) {
@@ -40,6 +41,7 @@ int main(int argc, char** argv) {
     else if (arg == "--data") options.data = value();
     else if (arg == "--cases") options.cases = value();
     else if (arg == "--coverage") options.coverage = value();
+    else if (arg == "--functional") options.functional = value();
     else if (arg == "--sdram-delay") options.sdram_delay = std::strtoull(value().c_str(), nullptr, 0);
     else if (arg == "--plant") {
       tb_plant = value();
@@ -96,6 +98,8 @@ int main(int argc, char** argv) {
         scenario->run(env);
       } catch (const Abort&) {
       }
+      if (!options.functional.empty())
+        env.write_functional(options.functional + "/" + scenario->name + ".functional", scenario->name, tblog.errors);
       evaluations = env.sim.evaluations;
       simulated = env.sim.now;
     } catch (const Abort&) {

@@ -1,0 +1,406 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import sys
+
+# OUTCOMES, FATES AND CAUSES, as in tb/top/score.h
+NOT_SELECTED, FCS_ERROR, ABORTED, RUNT = 2, 4, 8, 16
+NO_RECORD, RECORDED, DROPPED, RESET_LOSS, OPTIONAL = 0, 1, 3, 4, 5
+CAUSES = ["none", "core", "tap", "bridge", "link"]
+
+# COUNTER OFFSETS
+BRIDGE_DROPS, DISABLED = 10, 12
+
+FLAG_NAMES = ["IPV6", "TUNNEL1", "TUNNEL2", "FRAGMENT", "NO_IP", "TOO_DEEP", "HDR_TRUNC", "TRUNCATED", "IPLEN_BAD",
+              "NO_L4"]
+DOMAINS = {0: "core", 1: "time", 2: "bridge"}
+
+
+# BINS
+def all_bins():
+    bins = []
+    for level in ("outer", "inner"):
+        bins += [f"stack.{level}.vlan.{depth}" for depth in (0, 1, 2)]
+        bins += [f"stack.{level}.vlan.{tpid}" for tpid in ("8100", "88a8")]
+        bins += [f"stack.{level}.mpls.{depth}" for depth in range(5)]
+        bins += [f"stack.{level}.{ip}" for ip in ("ipv4.plain", "ipv4.options", "ipv6.plain", "ipv6.hop",
+                                                  "ipv6.routing", "ipv6.fragment", "ipv6.destination",
+                                                  "ipv6.two_extensions")]
+        bins += [f"stack.{level}.{l4}" for l4 in ("tcp", "udp", "icmp", "icmpv6", "other", "fragment")]
+    bins.append("stack.inner.ethernet")
+    for level in ("first", "second"):
+        bins += [f"tunnel.{level}.{kind}" for kind in ("ipip.4", "ipip.41", "gre.plain", "gre.checksum", "gre.key",
+                                                       "gre.sequence", "gre.ipv4", "gre.ipv6", "gre.ethernet",
+                                                       "vxlan.default", "vxlan.set")]
+    bins += [f"flag.{name}" for name in FLAG_NAMES] + ["flag.none"]
+    bins += ["drop.not_selected", "drop.fcs_error", "drop.aborted", "drop.link_cut", "drop.runt",
+             "drop.speed_bridge", "drop.record_fifo", "drop.drop_record", "drop.tap_disabled", "drop.link_loss",
+             "drop.reset.core", "drop.reset.tap", "drop.reset.bridge"]
+    for domain in ("core", "time", "bridge", "tap"):
+        bins += [f"reset.{domain}.{state}" for state in ("alone", "traffic", "capture", "readback", "first_access")]
+    return bins
+
+
+# HEADER STACK
+# The model's own walk, with each accepted header noted on the way.
+def stack_classes(parser):
+    class Stack(parser._Walk):
+        def __init__(self, frame, vxlan_port):
+            self.calls = []
+            self.networks = []
+            self.tunnels = []
+            self.links = []
+            self.labels = {}  # by level, None past the limit
+            super().__init__(frame, vxlan_port)
+
+        @property
+        def network(self):
+            return self._network
+
+        @network.setter
+        def network(self, value):
+            self._network = value
+            if value is not None:
+                self.networks.append(value)
+
+        def ethernet(self, offset, level):
+            self.calls.append(("ethernet", level))
+            tags, tpids, position = 0, [], offset + 12
+            while position + 2 <= len(self.data) and self.u16(position) in parser.TPIDS and tags <= 2:
+                tpids.append(self.u16(position))
+                tags += 1
+                position += 4
+            ethertype = self.u16(position) if position + 2 <= len(self.data) else None
+            super().ethernet(offset, level)
+            if tags <= 2 and offset + 14 + 4 * tags <= self.frame_end:
+                mpls = self.labels.get(level) if ethertype in parser.MPLS_TYPES else 0
+                self.links.append((level, tpids, mpls))
+
+        def mpls(self, offset, level):
+            self.calls.append(("mpls", level))
+            labels = 0
+            while labels < 5 and offset + 4 * labels + 4 <= len(self.data):
+                labels += 1
+                if self.data[offset + 4 * (labels - 1) + 2] & 1:
+                    break
+            self.labels[level] = labels if labels <= parser.MPLS_LABELS_MAX else None
+            super().mpls(offset, level)
+
+        def ipv4(self, offset, level):
+            self.calls.append(("ipv4", level))
+            super().ipv4(offset, level)
+
+        def ipv6(self, offset, level):
+            self.calls.append(("ipv6", level))
+            super().ipv6(offset, level)
+
+        def transport(self, offset, protocol, level):
+            before = len(self.calls)
+            super().transport(offset, protocol, level)
+            inner = [call for call in self.calls[before:] if call[1] == level + 1]
+            if protocol in (4, 41) and inner:
+                self.tunnels.append((level, f"ipip.{protocol}"))
+            elif protocol == 17 and inner and self.u16(offset + 2) == self.vxlan_port:
+                port = "default" if self.vxlan_port == 4789 else "set"
+                self.tunnels.append((level, f"vxlan.{port}"))
+
+        def gre(self, offset, level):
+            before = len(self.calls)
+            super().gre(offset, level)
+            if not any(call[1] == level + 1 for call in self.calls[before:]):
+                return
+            bits, kind = self.u16(offset), self.u16(offset + 2)
+            fields = [name for bit, name in ((0x8000, "checksum"), (0x2000, "key"), (0x1000, "sequence"))
+                      if bits & bit]
+            for name in fields or ["plain"]:
+                self.tunnels.append((level, f"gre.{name}"))
+            payload = {0x0800: "ipv4", 0x86DD: "ipv6", 0x6558: "ethernet"}[kind]
+            self.tunnels.append((level, f"gre.{payload}"))
+
+    return Stack
+
+
+def classify(parser, stack, frame, vxlan_port):
+    walk = stack(frame, vxlan_port)
+    walk.ethernet(0, 0)
+    hits = set()
+    name = lambda level: "outer" if level == 0 else "inner"
+
+    for level, tpids, mpls in walk.links:
+        hits.add(f"stack.{name(level)}.vlan.{len(tpids)}")
+        hits.update(f"stack.{name(level)}.vlan.{tpid:04x}" for tpid in tpids)
+        if mpls is not None:
+            hits.add(f"stack.{name(level)}.mpls.{mpls}")
+        if level > 0:
+            hits.add("stack.inner.ethernet")
+
+    extension_names = {2: "hop", 3: "routing", 4: "fragment", 5: "destination"}
+    for network in walk.networks:
+        prefix = f"stack.{name(network.level)}"
+        if network.version == 4:
+            hits.add(f"{prefix}.ipv4.{'options' if network.segments[0][1] > 20 else 'plain'}")
+        else:
+            extensions = [extension_names[kind] for kind, _ in network.segments[1:] if kind in extension_names]
+            hits.update(f"{prefix}.ipv6.{kind}" for kind in extensions or ["plain"])
+            if len(extensions) == 2:
+                hits.add(f"{prefix}.ipv6.two_extensions")
+        if network.fragment:
+            hits.add(f"{prefix}.fragment")
+        elif network.transport is not None:
+            kind = {6: "tcp", 7: "udp", 8: "icmp", 9: "icmpv6"}[network.transport[0]]
+            hits.add(f"{prefix}.{kind}")
+        elif network.protocol not in (4, 41, 47, 6, 17, 1, 58) and not walk.flags >> parser.FLAG_TOO_DEEP & 1:
+            hits.add(f"{prefix}.other")
+
+    for level, kind in walk.tunnels:
+        hits.add(f"tunnel.{'first' if level == 0 else 'second'}.{kind}")
+    return hits
+
+
+# SUMMARIES
+class Unparsed(Exception):
+    pass
+
+
+def read_summary(path):
+    if not os.path.exists(path):
+        raise Unparsed(f"{path}: missing")
+    summary = {"suites": {}, "contents": {}, "frames": [], "resets": [], "counters": {}, "records": None}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or not lines[0].startswith("scenario ") or lines[-1] != "end":
+        raise Unparsed(f"{path}: no header line or no end line, so the file is cut short")
+    for number, line in enumerate(lines, start=1):
+        fields = line.split()
+        try:
+            tag = fields[0]
+            if tag == "scenario":
+                values = dict(zip(fields[2::2], fields[3::2]))
+                summary["name"] = fields[1]
+                summary["finished"] = int(values["finished"])
+                summary["errors"] = int(values["errors"])
+            elif tag == "suite" and len(fields) == 4:
+                summary["suites"][int(fields[1])] = (fields[2], fields[3])
+            elif tag == "content" and len(fields) == 3:
+                summary["contents"][int(fields[1])] = fields[2]
+            elif tag == "frame" and len(fields) == 11:
+                numbers = [int(value) for value in fields[1:9]]
+                summary["frames"].append(numbers + [int(fields[9], 16), int(fields[10])])
+            elif tag == "reset" and len(fields) == 8:
+                summary["resets"].append((int(fields[1], 16), fields[2].split(","), int(fields[5])))
+            elif tag == "counters" and len(fields) == 18:
+                summary["counters"][int(fields[1])] = [int(value) for value in fields[2:]]
+            elif tag == "records" and len(fields) == 5:
+                summary["records"] = [int(value) for value in fields[1:]]
+            elif tag != "end":
+                raise ValueError
+        except (ValueError, IndexError, KeyError):
+            raise Unparsed(f"{path}:{number}: unparsed line {line[:80]!r}") from None
+    if summary["records"] is None:
+        raise Unparsed(f"{path}: no records line")
+    return summary
+
+
+def read_manifest(log, wanted):
+    path = os.path.join(log, "run.txt")
+    if not os.path.exists(path):
+        raise Unparsed(f"{path}: missing, so there is no run of this set to report")
+    verdicts = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle.read().splitlines(), start=1):
+            fields = line.split()
+            if len(fields) == 2 and fields[0] == "set":
+                if fields[1] != wanted:
+                    raise Unparsed(f"{path}: a run of the {fields[1]} set, not of the {wanted} set")
+                continue
+            if len(fields) != 3 or fields[0] != "scenario" or fields[2] not in ("PASS", "FAIL"):
+                raise Unparsed(f"{path}:{number}: unparsed line {line!r}")
+            verdicts[fields[1]] = fields[2] == "PASS"
+    if not verdicts:
+        raise Unparsed(f"{path}: no scenario")
+    return verdicts
+
+
+# COUNTING
+class Counter:
+    def __init__(self, model, data):
+        sys.path.insert(0, model)
+        from ipd import cases, config, parser
+        self.parser = parser
+        self.stack = stack_classes(parser)
+        self.cases = cases
+        self.config = config
+        self.data = data
+        self.suites = {}
+        self.ports = {}
+        self.classes = {}
+
+    def port(self, content):
+        if content not in self.ports:
+            path = os.path.join(self.data, content + ".bank")
+            self.ports[content] = self.config.read_bank_file(path).vxlan_port
+        return self.ports[content]
+
+    def frame(self, path, index):
+        if path not in self.suites:
+            self.suites[path] = self.cases.read_frames(path)
+        frames = self.suites[path]
+        if not 0 <= index < len(frames):
+            raise Unparsed(f"{path}: no frame {index}")
+        return frames[index].frame
+
+    def stack_hits(self, path, index, port):
+        key = (path, index, port)
+        if key not in self.classes:
+            self.classes[key] = classify(self.parser, self.stack, self.frame(path, index), port)
+        return self.classes[key]
+
+    def count(self, summary, hits):
+        def add(name, amount=1):
+            hits[name] = hits.get(name, 0) + amount
+
+        for suite, index, allowed, fate, cause, flags, content, cut, taps, count in summary["frames"]:
+            if suite not in summary["suites"]:
+                raise Unparsed(f"{summary['name']}: frame of unknown suite {suite}")
+            path = summary["suites"][suite][1]
+
+            # DIGESTED FRAMES
+            if fate == RECORDED:
+                content_name = summary["contents"].get(content)
+                if content_name is None:
+                    raise Unparsed(f"{summary['name']}: record of unknown content {content}")
+                for name in self.stack_hits(path, index, self.port(content_name)):
+                    add(name, count)
+                for bit, name in enumerate(FLAG_NAMES):
+                    if flags >> bit & 1:
+                        add(f"flag.{name}", count)
+                if flags == 0:
+                    add("flag.none", count)
+
+            # FRAMES AND RECORDS NOT DELIVERED
+            elif fate == DROPPED:
+                add("drop.record_fifo", count)
+            # A frame lost at the intake and a record flushed later look the same from outside.
+            elif fate in (RESET_LOSS, OPTIONAL) and CAUSES[cause] in ("core", "tap", "bridge"):
+                add(f"drop.reset.{CAUSES[cause]}", count)
+            elif fate == OPTIONAL and CAUSES[cause] == "link":
+                add("drop.link_loss", count)
+            elif fate == NO_RECORD:
+                if allowed == NOT_SELECTED:
+                    add("drop.not_selected", count)
+                elif allowed == FCS_ERROR:
+                    add("drop.fcs_error", count)
+                elif allowed == ABORTED:
+                    add("drop.aborted", count)
+                elif cut and allowed & ABORTED:
+                    add("drop.link_cut", count)
+                elif allowed & RUNT and not cut:
+                    add("drop.runt", count)
+
+        # COUNTERS AND DROP RECORDS
+        counters = summary["counters"].values()
+        add("drop.speed_bridge", sum(values[BRIDGE_DROPS] for values in counters))
+        add("drop.tap_disabled", sum(values[DISABLED] for values in counters))
+        add("drop.drop_record", summary["records"][2])
+
+        # RESETS
+        for bits, states, answered in summary["resets"]:
+            domains = [name for bit, name in DOMAINS.items() if bits >> bit & 1] + (["tap"] if bits & 0xFF00 else [])
+            if len(domains) != 1 or (domains == ["tap"] and bin(bits >> 8).count("1") != 1):
+                continue
+            domain = domains[0]
+            add(f"reset.{domain}.alone")
+            if answered:
+                add(f"reset.{domain}.first_access")
+            for state in states:
+                if f"reset.{domain}.{state}" in ALL_BINS:
+                    add(f"reset.{domain}.{state}")
+
+
+ALL_BINS = all_bins()
+
+
+def read_holes(path):
+    holes = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle.read().splitlines(), start=1):
+            fields = line.split(None, 2)
+            if len(fields) != 3 or fields[0] not in ALL_BINS or not set(fields[1].split(",")) <= {"short", "long"}:
+                raise Unparsed(f"{path}:{number}: not a line of bin, sets and reason: {line!r}")
+            if fields[0] in holes:
+                raise Unparsed(f"{path}:{number}: {fields[0]} is listed twice")
+            holes[fields[0]] = (set(fields[1].split(",")), fields[2])
+    return holes
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Functional coverage of testbench sets, from the summaries that "
+                                                 "each scenario writes next to its log.")
+    parser.add_argument("--set", action="append", required=True, metavar="NAME=LOG",
+                        help="a set and its log folder, for example short=build/tb/short (repeatable)")
+    parser.add_argument("--model", required=True, help="folder holding the ipd package")
+    parser.add_argument("--data", required=True, help="folder holding the bank files of the run")
+    parser.add_argument("--holes", required=True, help="known holes: bin, sets and reason on each line")
+    args = parser.parse_args()
+
+    errors = []
+    try:
+        holes = read_holes(args.holes)
+    except (OSError, Unparsed) as error:
+        print(f"ERROR {error}")
+        return 1
+    counter = Counter(args.model, args.data)
+
+    sets = []
+    for text in args.set:
+        name, _, log = text.partition("=")
+        if name not in ("short", "long") or not log:
+            print(f"ERROR --set {text}: expected short=FOLDER or long=FOLDER")
+            return 1
+        hits = {}
+        try:
+            verdicts = read_manifest(log, name)
+            for scenario, passed in sorted(verdicts.items()):
+                summary = read_summary(os.path.join(log, scenario + ".functional"))
+                if not passed or summary["errors"] or not summary["finished"]:
+                    errors.append(f"{name}: scenario {scenario} failed, so nothing it reached is counted")
+                    continue
+                counter.count(summary, hits)
+        except (OSError, ValueError, Unparsed) as error:
+            errors.append(f"{name}: {error}")
+            hits = None
+        sets.append((name, hits))
+
+    # TABLE
+    width = max(len(name) for name in ALL_BINS)
+    print(f"{'bin':<{width}} " + " ".join(f"{name:>9}" for name, _ in sets))
+    for name in ALL_BINS:
+        row = " ".join(f"{'-' if hits is None else hits.get(name, 0):>9}" for _, hits in sets)
+        print(f"{name:<{width}} {row}")
+
+    # HOLES
+    for set_name, hits in sets:
+        if hits is None:
+            continue
+        empty = [name for name in ALL_BINS if not hits.get(name)]
+        print(f"\n{set_name}: {len(ALL_BINS) - len(empty)} of {len(ALL_BINS)} bins hit, {len(empty)} empty")
+        for name in empty:
+            if name in holes and set_name in holes[name][0]:
+                print(f"  hole {name}: {holes[name][1]}")
+            else:
+                print(f"  EMPTY {name}")
+                errors.append(f"{set_name}: bin {name} is empty and not a known hole")
+        for name, (listed, _) in sorted(holes.items()):
+            if set_name in listed and hits.get(name):
+                print(f"  note {name} is listed as a hole of {set_name} but was hit {hits[name]} times")
+
+    for error in errors:
+        print(f"ERROR {error}")
+    print(f"{'FAIL' if errors else 'PASS'} functional coverage of {', '.join(name for name, _ in sets)}: "
+          f"{len(errors)} errors")
+    return 1 if errors else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
