@@ -22,7 +22,7 @@ NEXTPNR_VERSION  := --tool "nextpnr-ecp5 --version"
 
 .PHONY: all ci release clean lint pins model-test tb-short tb-long tb-plants fourstate units tb-netlist synth pack pnr pnr-seeds formal \
         ooc placement-png constraints faults bitstream release-tests release-pnr release-ooc \
-        crossings crossings-netlist crossings-test ooc-seeds
+        crossings crossings-netlist crossings-test ooc-seeds handoff handoff-planted tb-functional
 
 all: lint pins synth pack
 
@@ -33,7 +33,7 @@ ci:
 lint:
 	@mkdir -p $(BUILD)/lint
 	@$(STAMP) --name lint --stamp $(BUILD)/lint/stamp \
-	  --inputs $(RTL) $(HEADERS) $(SIM_MODELS) $(BLACKBOX) flow/verilator.vlt flow/lint.sh \
+	  --inputs $(RTL) $(HEADERS) $(SIM_MODELS) $(BLACKBOX) flow/verilator.vlt flow/lint.sh rtl/ipd_subsystem.f \
 	  --tool "verilator --version" $(YOSYS_VERSION) \
 	  -- bash flow/lint.sh "$(TOP)" "$(INCLUDES)" "$(RTL)" "$(SIM_MODELS)"
 
@@ -68,6 +68,9 @@ tb-long:
 
 tb-plants:
 	$(MAKE) -C tb tb-plants
+
+tb-functional:
+	$(MAKE) -C tb tb-functional
 
 fourstate:
 	$(MAKE) -C tb/fourstate run planted
@@ -106,6 +109,13 @@ pack: synth
 	     --pack-only --threads 1 -q -l $(BUILD)/pack/nextpnr.log
 	python3 tools/pinplan.py --check $(LPF) --netlist $(BUILD)/synth/$(TOP).json
 	python3 flow/pack_report.py $(BUILD)/pack/nextpnr.log
+
+# ASIC HAND-OFF
+handoff:
+	python3 flow/handoff_check.py --build $(BUILD)/handoff
+
+handoff-planted:
+	python3 flow/handoff_planted.py --build $(BUILD)/handoff-planted --clean $(BUILD)/handoff
 
 # CLOCK CROSSINGS
 crossings: crossings-netlist crossings-test
@@ -244,8 +254,8 @@ release:
 	exit $$status
 
 release-tests:
-	$(MAKE) -k lint pins model-test tb-short tb-long tb-plants fourstate units faults formal tb-netlist pack \
-	  crossings-netlist crossings-test
+	$(MAKE) -k lint pins model-test tb-short tb-long tb-functional tb-plants fourstate units faults formal tb-netlist pack \
+	  crossings-netlist crossings-test handoff handoff-planted
 	$(MAKE) -C tb tb-coverage
 
 release-pnr:

@@ -18,6 +18,15 @@ if [ $verilator_status -ne 0 ] || grep -q '^%Warning' $out/verilator.log; then
   status=1
 fi
 
+# SUBSYSTEM ALONE
+verilator --lint-only -Wall --timing --timescale 1ns/1ps -j 2 --top-module ipd_subsystem \
+  flow/verilator.vlt -f rtl/ipd_subsystem.f > $out/verilator_subsystem.log 2>&1
+subsystem_status=$?
+if [ $subsystem_status -ne 0 ] || grep -q '^%Warning' $out/verilator_subsystem.log; then
+  echo "lint: verilator reports problems on ipd_subsystem alone, see $out/verilator_subsystem.log"
+  status=1
+fi
+
 # YOSYS WITH SLANG
 yosys -l $out/yosys.log -p "read_slang --top $top --empty-blackboxes $includes flow/ecp5_blackbox.sv $sources; hierarchy -top $top; check -assert" \
   > /dev/null 2>&1

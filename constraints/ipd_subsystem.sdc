@@ -1,0 +1,42 @@
+# CLOCKS
+create_clock -name clk_core -period 20.000 [get_ports clk_core]
+create_clock -name clk_time -period 8.000 [get_ports clk_time]
+
+# One clock for the outputs of the eight engine gates, which carry clk_core with its own edges
+create_generated_clock -name clk_engine -source [get_ports clk_core] -divide_by 1 \
+  [get_pins {g_tap*.u_engine/gate/gclk}]
+
+# The groups are asynchronous, but -allow_paths keeps the timebase crossing timed, so that
+# its maximum delay below applies. Without it the group would cut that path like a false path.
+set_clock_groups -asynchronous -allow_paths -group {clk_core clk_engine} -group {clk_time}
+
+# CLOCK GATES
+set_clock_gating_check -setup 0.500 -hold 0.200
+
+# CROSSINGS
+# Timebase Gray code, clk_time to clk_core (Specification, "Clock crossings", row 4)
+set_max_delay 8.000 -ignore_clock_latency -from [get_clocks clk_time] \
+  -through [get_pins {u_time_sample/u_sync/d[*]}] -to [get_clocks clk_core]
+
+# CLK_CORE PORTS
+set_input_delay 6.000 -clock clk_core [get_ports {rst_core_n}]
+set_input_delay 6.000 -clock clk_core [get_ports {tap_word tap_valid tap_link_up tap_in_reset tap_link_down_event}]
+set_input_delay 6.000 -clock clk_core [get_ports {reg_request_valid reg_request_write reg_request_address \
+  reg_request_data reg_request_burst_start reg_request_burst_count}]
+set_input_delay 6.000 -clock clk_core [get_ports {rec_free trace_reg_read_data}]
+
+set_output_delay 6.000 -clock clk_core [get_ports {tap_ready}]
+set_output_delay 6.000 -clock clk_core [get_ports {reg_request_ready reg_response_valid reg_response_data \
+  reg_response_refused}]
+set_output_delay 6.000 -clock clk_core [get_ports {rec_data rec_write}]
+set_output_delay 6.000 -clock clk_core [get_ports {reset_core_pulse reset_time_pulse reset_bridge_pulse \
+  reset_tap_pulse}]
+set_output_delay 6.000 -clock clk_core [get_ports {probe record_drop_start trace_reg_write trace_reg_address \
+  trace_reg_write_data}]
+
+# CLK_TIME PORTS
+set_input_delay 2.400 -clock clk_time [get_ports {rst_por_n}]
+set_output_delay 2.400 -clock clk_time [get_ports {time_gray_tap}]
+
+# TEST
+set_case_analysis 0 [get_ports {test_enable}]
