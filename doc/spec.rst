@@ -516,6 +516,23 @@ Three of the mutation groups carry IPv4 options that routers rewrite (record rou
 
 The probe checks of the top-level testbench predict the lowest rule that hits on each capture's own tap, from the tap mask of every rule. The alt bank takes UDP with rule 0 on the even taps and with rule 4 on the odd taps, so a prediction made for another tap fails (planted fault ``probe-tap``).
 
+Functional coverage
+~~~~~~~~~~~~~~~~~~~
+
+Every scenario of the top-level testbench writes a summary beside its log. It lists each frame sent, by suite and index, with what became of it: a record that matched the model (with its flags), no record as the frame's class demands, a record dropped at the record FIFO and announced by a drop record, or a frame or record lost to a reset or a link loss. It also lists each domain reset with the state it met, the tap counters read at the end and the drop records. ``tb/functional.py`` merges the summaries of a set and sorts the digested frames with the model's own parser walk into 115 bins:
+
+- the header stack at the outer and at the inner level: VLAN depth 0 to 2 and each tag type, MPLS depth 0 to 4, IPv4 with and without options, IPv6 alone, with each extension header and with two, and TCP, UDP, ICMP, ICMPv6, another protocol or a non-first fragment,
+- inner Ethernet, and each tunnel at the first and at the second level (IP in IP with protocols 4 and 41, GRE with each optional field and each payload type, VXLAN on the default and on a set port),
+- each record flag, and a record with none,
+- each way a frame or record is not delivered: not selected, bad FCS, aborted, cut by a link drop, runt, speed-bridge drop, record FIFO drop and its drop record, tap disabled, link loss, and loss to a core, tap or bridge reset,
+- each reset domain (core, time, bridge, tap) alone, in mid-traffic, in mid-capture, in mid-readback and with register reads queued right behind it.
+
+``make -C tb tb-functional`` reports the last short and long runs. It fails on a failed scenario, on a missing or unparsed summary and on an empty bin that ``tb/functional_holes.txt`` does not list with its reason. Two bins are listed there, a tap reset in mid-capture and in mid-readback, because the trace reset scenario takes the core, time and bridge domains only.
+
+The stacks suite (``tests/cases/functional/stacks.frames``, written by ``python3 -m ipd.stacks --out tests/cases/functional``) holds five groups of eight mutated copies. They reach the stacks that the first eight variants of each mutation group leave out: inner VLAN tags and MPLS labels, IPv6 extension headers and ICMPv6 behind a tunnel, GRE checksum and sequence fields, and every tunnel at the second level. The mutation scenario sends it after the mutation suite, and then the vxlan8472 suite on the bank with that port. The testbench build checks that the committed file is what the generator writes.
+
+Toggle coverage of the subsystem (``ipd_subsystem`` and below) is reported by ``make -C tb tb-coverage`` beside line coverage, with no bar. Verilator would fold toggle points into lines of the LCOV file, so only line and branch points go into the line figure.
+
 Register crossing
 ~~~~~~~~~~~~~~~~~
 
