@@ -60,9 +60,9 @@ module trace_readback (
   logic [11:0] pair;
   logic        pair_last;                      // pair 4095 in the previous cycle
   logic [1:0]  phase;
-  logic [4:0]  ring_step;                      // 0 even read, 1 odd read, 3 even data, 4 odd data
+  logic [5:0]  ring_step;                      // 0 even read, 1 odd read, 4 even data, 5 odd data
   logic        ring_full;                      // both samples of the pair are loaded
-  logic [47:0] even_sample, odd_sample, ring_data;
+  logic [47:0] even_sample, odd_sample, ring_data_near, ring_data;
 
   logic        ring_emit, zero_emit, read_issue, issue;
   logic        spare_read_valid;
@@ -135,9 +135,9 @@ module trace_readback (
       no_reads <= in_flight == '0 && state != STATE_MEMORY;
 
       ring_step <= ring_step << 1;
-      if (ring_step[3]) even_sample <= ring_data;
-      if (ring_step[4]) odd_sample  <= ring_data;
-      if (ring_step[4]) ring_full   <= 1'b1;
+      if (ring_step[4]) even_sample <= ring_data;
+      if (ring_step[5]) odd_sample  <= ring_data;
+      if (ring_step[5]) ring_full   <= 1'b1;
 
       case (state)
         // The request fields are held by the crossing until the next
@@ -179,7 +179,7 @@ module trace_readback (
           divide_step <= divide_step + 1'b1;
           if (divide_step == 4'd13) begin
             phase     <= partial >= 3'd3 ? 2'(partial - 3'd3) : partial[1:0];
-            ring_step <= 5'b00001;
+            ring_step <= 6'b000001;
             ring_full <= 1'b0;
             state     <= STATE_RING;
           end
@@ -193,7 +193,7 @@ module trace_readback (
             if (phase == 2'd2) begin
               pair      <= pair + 1'b1;
               ring_full <= 1'b0;
-              if (!left_final && !pair_last) ring_step <= 5'b00001;
+              if (!left_final && !pair_last) ring_step <= 6'b000001;
             end
             if (left_final)                      state <= STATE_DRAIN;
             else if (phase == 2'd2 && pair_last) state <= STATE_MEMORY;
@@ -221,8 +221,9 @@ module trace_readback (
   end
 
   // RING READS
-  // The address is registered in front of the RAM, and the RAM output,
-  // slow and spread over many blocks, is registered before any use.
+  // The address is registered in front of the RAM. The RAM output is slow and
+  // spread over 24 blocks, so it is registered twice, and each first register
+  // can sit beside its block.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) ring_read <= 1'b0;
     else        ring_read <= ring_step[0] || ring_step[1];
@@ -230,7 +231,8 @@ module trace_readback (
 
   always_ff @(posedge clk) begin
     ring_read_address <= base + {pair, ring_step[1]};
-    ring_data         <= ring_read_data;
+    ring_data_near    <= ring_read_data;
+    ring_data         <= ring_data_near;
   end
 
   // SDRAM READS
