@@ -46,6 +46,7 @@ pins:
 	python3 tools/pinplan.py --lpf $(BUILD)/pins/ipd.lpf
 	cmp $(BUILD)/pins/ipd.lpf $(LPF) || { echo "pins: $(LPF) differs from what tools/pinplan.py writes"; exit 1; }
 	python3 tools/pinplan.py --check $(LPF)
+	python3 tools/pinplan.py --check-board doc/board.rst
 
 # MODEL AND TESTBENCH
 model-test:
@@ -73,7 +74,7 @@ tb-functional:
 	$(MAKE) -C tb tb-functional
 
 fourstate:
-	$(MAKE) -C tb/fourstate run planted
+	$(MAKE) -C tb/fourstate run planted planted-cell
 
 # NETLIST SMOKE
 tb-netlist: synth

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it. A second round of cases was worked against the plan and the requirements later. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The README lists every row whose test does not pass yet among the known issues.
+The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it. A second round of cases was worked against the plan and the requirements later, and a third against the whole image before release. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The README lists every row whose test does not pass yet among the known issues.
 
 First round
 -----------
@@ -113,3 +113,56 @@ Second round
      - serious
      - The rule key takes addresses, protocol and ports from the innermost digested headers. Outer headers appear only as class bits.
      - rule key tests of the model
+
+Third round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CR-1
+     - Taps 3 to 7 are disabled or have no link. Their engines still clock every flop at 50 MHz, so the ASIC spends the clock power of eight engines on three.
+     - moderate
+     - Each engine runs behind its own ``ipd_clock_gate``, opened from a flop while its tap is enabled and up, a word waits, the engine is busy or a template write passes. TAP_ENABLE disables a tap at a frame boundary, and the dropped frames count in DISABLED.
+     - ``tb gate_link``, ``gate_enable``, ``gate_midframe``, ``gate_probe`` and their ``_busy`` forms; ``tb/unit/gate`` test, hold and planted copies
+   * - CR-2
+     - After configuration WR_N, RD_N and OE_N leave ODDRX1F cells low until the first BR_CLK edge. A bridge that is not held in reset sees a write strobe and can drive BR_DATA against the image.
+     - serious
+     - The strobes and the SDRAM commands, addresses and masks leave output registers of the I/O logic that configuration sets to their inactive levels. The bus enables come out of configuration released, and SD_CLK stays low until the time domain leaves reset. The specification gives every output's level from configuration to reset release, and the board note the pulls that hold them while the device configures.
+     - ``make fourstate``: the run from time zero with BR_CLK and CLK_25M held, and its planted strobe on a reset-low cell
+   * - CR-3
+     - A synchronizer cut to one flop, or with logic between its flops, passes the routed crossing check, which looks only at the first flop.
+     - serious
+     - The crossing check counts each chain's flops on the synthesized netlist and on every routed seed, requires the stated count and nothing else on a stage, and reports the first-to-second stage delay.
+     - ``make crossings-netlist``, ``make crossings-test`` (one-flop and loaded-stage netlists); the crossing check of every routed seed
+   * - CR-4
+     - The readback FIFO and the SDRAM elastic buffer keep their entries in LUT RAM, which nextpnr does not time from its write clock, so rows 20a and 22a have no routed figure. The trace write FIFO was a LUT RAM crossing with no row.
+     - moderate
+     - The elastic buffer entries are flops, timed flop to flop. Rows 13a and 20a take the LUT RAM's write-to-read delay, checked against the device timing data, plus the routed arrival at the read register. A row with no figure fails.
+     - the crossing check of every routed seed; ``make crossings-test``
+   * - CR-5
+     - Every gap the PHY model sends is 12 bytes or more, so rule match's margin is never tested. A receiver can see 8-byte gaps and a shortened preamble, and a frame with the SFD alone was dropped uncounted.
+     - moderate
+     - The PHY model sends 8-byte gaps and preambles of 1 to 8 bytes. The specification states the burst limit and sustained rate from the test, and the receiver takes an SFD straight after idle.
+     - ``tb burst_limit``, ``burst_tap``, ``preamble_lengths``; long set ``burst_scan``, ``burst_spread``
+   * - CR-6
+     - Every DQ bit of the SDRAM model has the same window and nothing drifts after training, so a phase inside one bit's window but outside another's, or a shared eye too small for the drift, goes unseen.
+     - moderate
+     - The models give each bit its own window, skewed within the bound that the specification derives, and drift after training. Training fails below five passing phases, and a failed memory stores no sample and reads back as zero.
+     - ``tb sdram_skew``, ``sdram_skew_fail``; SDRAM unit test and mutant table
+   * - CR-7
+     - The parser's early bound checks hold only if every step that turns the view alignment is followed by a skip. A new header type that breaks this parses wrongly, and nothing would say so.
+     - moderate
+     - An assertion bound into every ``engine_parser`` checks the rule in the unit and top-level testbenches.
+     - ``make -C tb/unit/engine alignment-planted``; parser unit run; top-level short set
+   * - CR-8
+     - A packet with a Record Route or Timestamp option gives a different digest after each router, because the default IPv4 template keeps the options.
+     - serious
+     - The default template clears IPv4 header bytes 20 to 59. IPv6 routing headers stay unmasked, because the destination address changes at each segment endpoint.
+     - model ``test_options``; ``tb mutations`` with the option-rewritten groups

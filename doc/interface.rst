@@ -236,7 +236,7 @@ BR_WR_N       out   LVCMOS33  low to write
 BR_RD_N       out   LVCMOS33  low to read
 BR_OE_N       out   LVCMOS33  low to let the bridge drive DATA and BE
 BR_SIWU_N     out   LVCMOS33  held high
-BR_RESET_N    out   LVCMOS33  bridge reset, low while the image is in board reset
+BR_RESET_N    out   LVCMOS33  bridge reset, follows RESET_N
 ============= ===== ========= ===================================================================
 
 A word moves upstream on every rising edge at which WR_N and TXE_N are both low. A word moves downstream on every rising edge at which OE_N, RD_N and RXF_N are all low. The image lowers OE_N at least one cycle before RD_N, drives DATA only while OE_N is high, and never reads and writes in the same cycle.
@@ -497,7 +497,7 @@ Bridge  The trace words in the readback crossing and in the message being sent a
 Pins
 ----
 
-The image has 160 signal pins. Bank and pin numbers are given in the pin plan of the specification.
+The image has 160 signal pins. Ball, bank, drive, pull and the board's termination of each are given in the board note ("Pins"), and the level of every output from configuration to reset release in the specification ("Power-up").
 
 =================== ===== ======= ========= =======================================================
 Port                Dir   Width   Standard  Use

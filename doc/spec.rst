@@ -96,12 +96,12 @@ SDRAM controller
 
 The SDRAM is 8M × 32 bits in 4 banks of 4096 rows and 512 columns. The controller sees it as 2^23 words addressed by {row, bank, column}, so a sequential stream changes row every 512 words. It issues one command per clk_time cycle, accesses one word per command (burst length one) and keeps one row open. Trace store writes take the memory port ahead of readback reads.
 
-Every SDRAM pin has its own I/O cell. Commands, addresses and masks leave ODDRX1F cells on clk_time, and SD_CLK comes from an ODDRX1F with D0 = 0 and D1 = 1, so it rises half a clk_time cycle after them. DQ is captured by IDDRX1F cells on clk_read, the trained read clock, and crosses to clk_time through an elastic buffer. An ECP5 I/O cell has one clock for its input and output registers, so the DQ cells cannot also hold output registers on clk_time. Write data and its drive enable therefore leave fabric flops on clk_time, and a pre-place script keeps each data flop within three columns of its pin, because the budget needs the data at the pad within 1.930 ns of the clk_time edge. The enable rises a cycle ahead of the data, so its own route does not matter. The timing budget note derives these settings ("SDR SDRAM").
+Every SDRAM pin has its own I/O cell. Commands, addresses and masks leave output registers of the I/O logic on clk_time, and SD_CLK comes from an ODDRX1F with D0 = 0 and D1 = a run flag, so it rises half a clk_time cycle after them and is held low while the time domain is in reset ("Power-up"). DQ is captured by IDDRX1F cells on clk_read, the trained read clock, and crosses to clk_time through an elastic buffer. An ECP5 I/O cell has one clock for its input and output registers, so the DQ cells cannot also hold output registers on clk_time. Write data and its drive enable therefore leave fabric flops on clk_time, and a pre-place script keeps each data flop within three columns of its pin, because the budget needs the data at the pad within 1.930 ns of the clk_time edge. The enable rises a cycle ahead of the data, so its own route does not matter. The timing budget note derives these settings ("SDR SDRAM").
 
 Host link
 ~~~~~~~~~
 
-Every bridge input passes a DELAYG of 33 steps into an IDDRX1F on clk_bridge, and every output leaves an ODDRX1F with both data inputs equal, as the timing budget note sets ("USB FIFO bridge"). The host port therefore sees TXE_N and RXF_N two edges after the bridge drives them, and it follows the block rule of the interface note ("Host link"): it writes at most 64 words (UPSTREAM_BLOCK) per TXE_N low seen after its last write and reads one word per RXF_N low seen after its last read.
+Every bridge input passes a DELAYG of 33 steps into an IDDRX1F on clk_bridge. DATA and BE leave ODDRX1F cells with both data inputs equal, and the strobes leave output registers of the I/O logic that come out of configuration high, as the timing budget note sets ("USB FIFO bridge"). The host port therefore sees TXE_N and RXF_N two edges after the bridge drives them, and it follows the block rule of the interface note ("Host link"): it writes at most 64 words (UPSTREAM_BLOCK) per TXE_N low seen after its last write and reads one word per RXF_N low seen after its last read.
 
 Upstream messages carry records, read responses and trace data. Records go first, and a read response or a trace data message is sent only when no record waits or after at most four records messages in a row.
 
@@ -217,7 +217,9 @@ Core alone                   The engines are flushed, the counters cleared, both
                              their reset values. The SDRAM write FIFO is flushed from both ends. A readback in
                              progress runs to its end. The ring and the SDRAM keep their contents, but no register
                              describes them any more.
-Time logic alone             The timebase count is never cleared, so no sampler sees a jump.
+Time logic alone             The timebase count is never cleared, so no sampler sees a jump. SD_CKE falls at
+                             the next clk_time edge, and SD_CLK gives one more rising edge and then stays low
+                             until the reset ends.
 
                              SDRAM: the controller starts again with the power-up wait, initialization and read
                              training, which writes its pattern at the start of the SDRAM. Nothing refreshes the
@@ -256,6 +258,42 @@ The core side owns the recovery of a tap, because a receive domain without a clo
 - After reset the receiver waits for RX_CTL low before it hunts for a preamble, so it never starts inside a frame.
 
 A link drop with the clock still running ends the frame with RX_DV low before its FCS, which the receiver closes as aborted. The other taps are not affected, because every shared resource downstream drops rather than waits.
+
+Power-up
+--------
+
+Every strobe, command and output enable is inactive from the end of configuration, before any clock edge and before either PLL locks. The bridge strobes and the SDRAM commands, addresses and masks leave output registers of their I/O logic (OREG), whose configuration level is set per register (OUTREG.REGSET). An ODDRX1F has a reset and no set, so it comes out of configuration low, and it is kept only where low is inactive: BR_DATA and BR_BE, whose enables are I/O registers that come out of configuration released, and SD_CLK. The link reset and the SDRAM controller's reset then hold the same levels until the image leaves reset. SD_CLK runs only while the controller asks for CKE, that is while the time domain is out of reset. Its first rising edge comes a cycle and a half after SD_CKE rises, and the controller then holds COMMAND INHIBIT for its 100 µs power-up wait. Note that the SDRAM therefore sees no clock while CKE is low, where a power-up sequence of its class asks for a stable clock first. That would need the core PLL lock at ``sdram_io``, which has no such port. On a time reset SD_CKE falls at the next clk_time edge, and SD_CLK gives one more rising edge with CKE low and then stays low until the reset ends.
+
+BR_RESET_N and TAP_PHY_RST_N follow RESET_N directly, so the bridge and the PHYs are reset for as long as the board holds RESET_N low, but not while the image waits for its PLLs.
+
+=================================== ================ ======================== ======================== ==========================
+Pins                                During           After configuration,     PLLs locked, RESET_N     After reset release
+                                    configuration    PLLs not locked          low
+=================================== ================ ======================== ======================== ==========================
+BR_WR_N, BR_RD_N, BR_OE_N,          high impedance,  high                     high                     driven by the host port
+BR_SIWU_N                           board pull-up
+BR_DATA, BR_BE                      high impedance   high impedance           high impedance           driven only on writes
+BR_RESET_N                          high impedance,  RESET_N                  low                      high
+                                    board pull-down
+TAP_PHY_RST_N                       high impedance,  RESET_N                  low                      high
+                                    board pull-down
+SD_CLK                              high impedance,  low, still               low, still               125 MHz, starting low
+                                    board pull-down
+SD_CKE                              high impedance,  low                      low                      high
+                                    board pull-down
+SD_CS_N                             high impedance,  high                     high                     command
+                                    board pull-up
+SD_RAS_N, SD_CAS_N, SD_WE_N         high impedance   high                     high                     command
+SD_A, SD_BA                         high impedance   low                      low                      address
+SD_DQM                              high impedance,  high                     high                     mask
+                                    board pull-up
+SD_DQ                               high impedance   high impedance           high impedance           driven only on writes
+LED[0]                              high impedance   low until the core PLL   high                     high while locked
+                                                     locks
+LED[1]                              high impedance   low                      low                      high while a tap is up
+=================================== ================ ======================== ======================== ==========================
+
+The state of the pins while the device configures is taken to be high impedance (assumed, the family data sheet was not available), so the board pulls of the board note set those levels. The four-state run samples every output once a nanosecond in the three columns after configuration and fails on any pin off its level. After release it requires SD_CKE to rise and SD_CLK to run. ``budget.py --check`` checks the configuration level of every launch register and bus enable, in the RTL and in the routed design.
 
 ASIC boundary
 -------------

@@ -24,6 +24,7 @@ LVCMOS33 input buffer           0.921 to 0.970    no       as above, PIO LVCMOS3
 LVCMOS33 output buffer          1.819 to 2.193    no       as above, PIO LVCMOS33, PADDO to PAD
 IDDRX1F setup, hold             0.305, 0.197      no       as above, IOLOGIC IDDRX1F, DI
 ODDRX1F clock to output         0.739 to 0.743    no       as above, IOLOGIC ODDRX1F, CLK to IOLDO
+Output register clock to output 1.018             no       as above, IOLOGIC OREG, CLK to IOLDO
 DELAYG range                    0 to 127 steps    no       Project Trellis database, I/O tile bits, DEL_VALUE (7 bits)
 PCLKT pad to DCC                0.250             no       nextpnr 0.11.1, routed, the same on every run
 BR_CLK pad to PLL input         0.250             no       nextpnr 0.11.1, routed, the same on every run
@@ -117,7 +118,7 @@ USB FIFO bridge
 
 The bridge drives CLK, and every signal is sampled on its rising edge. BR_CLK enters on a PLL input pin, and the bridge PLL takes its feedback from its own global buffer, so the tree to the PLL is cancelled and the I/O cells see CLK as it arrives at the PLL input, within the tree offset and the PLL's static phase and jitter.
 
-The budget assumes a bridge of its class with DATA, BE, TXE_N and RXF_N valid 1 to 7 ns after CLK, an input setup of 1 ns and an input hold of 0.5 ns (raised from the class figure of 0 ns), and board traces of 0.3 to 0.8 ns. ``bridge_io`` captures BR_DATA, BR_BE, BR_TXE_N and BR_RXF_N in IDDRX1F cells on clk_bridge behind a DELAYG of 33 steps (``BRIDGE_INPUT_DELAY``) and uses the rising-edge output. Every bridge output leaves an ODDRX1F with both data inputs equal, and the enable of DATA and BE is a register on clk_bridge that nextpnr packs into the I/O logic. BR_RESET_N follows RESET_N and has no timing relation to CLK.
+The budget assumes a bridge of its class with DATA, BE, TXE_N and RXF_N valid 1 to 7 ns after CLK, an input setup of 1 ns and an input hold of 0.5 ns (raised from the class figure of 0 ns), and board traces of 0.3 to 0.8 ns. ``bridge_io`` captures BR_DATA, BR_BE, BR_TXE_N and BR_RXF_N in IDDRX1F cells on clk_bridge behind a DELAYG of 33 steps (``BRIDGE_INPUT_DELAY``) and uses the rising-edge output. DATA and BE leave ODDRX1F cells with both data inputs equal, and the enable of DATA and BE is a register on clk_bridge that nextpnr packs into the I/O logic. WR_N, RD_N, OE_N and SIWU_N leave output registers of the I/O logic, because an ODDRX1F comes out of configuration low and these registers can come out high (the specification, "Power-up"). The outbound budget takes the slower of the two cells for setup and the faster for hold. BR_RESET_N follows RESET_N and has no timing relation to CLK.
 
 Bridge to image, 33 steps, slow corner:
 
@@ -149,13 +150,13 @@ BR_CLK buffer and route to the PLL              -0.769   0.667
 Primary tree against the PLL feedback           -0.300   -0.300   yes
 PLL static phase                                -0.200   -0.200   yes
 PLL jitter                                      -0.100   -0.100   yes
-ODDRX1F and output buffer                       -1.850   1.458
+ODDRX1F or output register, output buffer       -2.023   1.458
 Data trace                                      -0.800   0.300    yes
 Bridge setup and hold                           -1.000   -0.500   yes
-Slack                                           4.182    1.626
+Slack                                           4.008    1.626
 =============================================== ======== ======== ========
 
-The worst of both corners is 0.069 ns setup and 0.052 ns hold inbound, and 2.436 ns setup and 1.626 ns hold outbound. The inbound margin is thin because the bridge's 6 ns output spread leaves a 4 ns eye, and the clock path alone spreads by 1.9 ns.
+The worst of both corners is 0.069 ns setup and 0.052 ns hold inbound, and 2.147 ns setup and 1.626 ns hold outbound. The inbound margin is thin because the bridge's 6 ns output spread leaves a 4 ns eye, and the clock path alone spreads by 1.9 ns.
 
 Inbound margin
 ~~~~~~~~~~~~~~
@@ -169,7 +170,7 @@ The I/O cell capture adds one bridge cycle before the host port sees TXE_N and R
 SDR SDRAM
 ---------
 
-``sdram_interface`` holds the controller, the read clock training, the read crossing and the I/O cells (``sdram_io``). SD_CLK comes from an ODDRX1F on clk_time with D0 = 0 and D1 = 1, so it rises at the falling edge of clk_time, and commands, address and masks launched by ODDRX1F cells at the rising edge meet it half a cycle later. The clock then travels with the data and the tree cancels.
+``sdram_interface`` holds the controller, the read clock training, the read crossing and the I/O cells (``sdram_io``). SD_CLK comes from an ODDRX1F on clk_time with D0 = 0 and D1 = a run flag, so it rises at the falling edge of clk_time, and commands, address and masks launched by output registers of the I/O logic at the rising edge meet it half a cycle later. The run flag holds SD_CLK low until the time domain leaves reset, and the output registers come out of configuration at the levels of the power-up table. The clock then travels with the data and the tree cancels.
 
 The budget assumes a 143 MHz class SDRAM at CAS latency 3 (tAC 5.4 ns, tOH 2.7 ns, tIS 1.5 ns, tIH 0.8 ns), an SD_CLK trace of 0.35 to 0.7 ns and every other trace matched to it within 0.1 ns.
 
@@ -181,11 +182,11 @@ Term                                            Setup    Hold     Assumed
 Half a clk_time cycle to the SD_CLK edge        4.000    4.000
 Falling edge distortion                         -0.100   -0.100   yes
 PLL jitter                                      -0.100   -0.100   yes
-ODDRX1F and output buffer, SD_CLK against data  -0.653   -0.653
+SD_CLK ODDRX1F against output registers         -0.941   -0.388
 clk_time skew between I/O cells                 -0.200   -0.200   yes
 Trace mismatch                                  -0.100   -0.100   yes
 SDRAM setup and hold                            -1.500   -0.800   yes
-Slack                                           1.347    2.047
+Slack                                           1.059    2.312
 =============================================== ======== ======== ========
 
 Write data
@@ -236,6 +237,8 @@ Slack                                           0.708    0.708
 
 The slow corner with the short SD_CLK trace binds. The drift allowance of 0.3 ns after training is assumed, and the input path spread keeps the 0.1 to 0.6 ns range of the I/O cell data path, although a pin without a DELAYG reaches its IDDRX1F without an INDD net that nextpnr reports.
 
+The table shows an odd run of passing phases. Training takes the later of the two middle phases of an even run, so its phase can lie up to a full step (250 ps) from the middle of the eye, and the slack of an even run is 0.583 ns each side. The specification ("SDRAM", "Read skew and drift") derives the skew across the bus from the three bit-to-bit rows of the table and sets the shortest passing run that training accepts.
+
 Settings
 --------
 
@@ -252,10 +255,13 @@ Bridge PLL                100 MHz in, VCO 600 MHz, CLKOP 100 MHz, zero phase, CL
                           CLKOP drives, no dynamic phase, other outputs off
 Bridge inputs             DELAYG of 33 steps into an IDDRX1F on clk_bridge, rising-edge output, on BR_DATA, BR_BE,
                           BR_TXE_N and BR_RXF_N, and no other load on the pin
-Bridge outputs            ODDRX1F with D0 = D1 on clk_bridge on BR_DATA, BR_BE, BR_WR_N, BR_RD_N, BR_OE_N and
-                          BR_SIWU_N, and the DATA and BE enables set by clk_bridge registers alone
-SDRAM clock               ODDRX1F on clk_time with D0 = 0 and D1 = 1
-SDRAM outputs             ODDRX1F on clk_time with D0 = D1 on every pin but DQ
+Bridge outputs            ODDRX1F with D0 = D1 on clk_bridge on BR_DATA and BR_BE, output register of the I/O
+                          logic on clk_bridge on BR_WR_N, BR_RD_N, BR_OE_N and BR_SIWU_N, and the DATA and BE
+                          enables set by clk_bridge registers alone
+SDRAM clock               ODDRX1F on clk_time with D0 = 0 and D1 = 1 or a clk_time run flag
+SDRAM outputs             output register of the I/O logic on clk_time on every pin but DQ and SD_CLK
+Configured levels         each of these launch registers leaves configuration at its level in the power-up
+                          table, and the DATA and BE enables leave it released
 SDRAM write data          fabric flop on clk_time beside its pad (``flow/place_sdram_dq.py`` as the nextpnr
                           ``--pre-place`` script), routed arrival at the pad below 1.930 ns, enable set by
                           clk_time registers alone
@@ -283,7 +289,12 @@ Case                                                             Result
 Integrated RTL, all interfaces, ``--rtl-only``                   pass
 Integrated RTL, BRIDGE_INPUT_DELAY at 34 by the fault operator   fail, 38 inputs, setup 0.039 ns and hold 0.072 ns at 34
 Bridge DELAYG at 30 steps                                        fail, 38 inputs, setup 0.159 ns and hold -0.008 ns at 30
-SD_CKE from a fabric flop                                        fail, not launched by an ODDRX1F
+SD_CKE from a fabric flop                                        fail, not launched by an output register
+Strobes back on ODDRX1F cells                                    fail, 4 pins not launched by an output register
+                                                                 and 4 pins leaving configuration at 0
+SD_RAS_N register with a configuration level of 0                fail, 1 pin leaves configuration at 0
+BR_DATA and BR_BE enables reset to driven                        fail, 36 pins leave configuration enabled
+SD_CLK with D0 taken from the run flag                           fail
 SD_CLK with D0 = D1 = 1                                          fail
 CLKOS2 without dynamic phase, RTL and routed                     fail
 Tap 3 at 45 steps                                                fail, 5 lanes differ
@@ -311,5 +322,5 @@ Not covered
 - nextpnr times the I/O cell data path at 0.6 ns in its report and 0.1 ns in its route model. The tap budget does not depend on it, because the preset covers it, but the bridge and SDRAM budgets use the range.
 - The DQ drive enable and BR_RESET_N are not budgeted. The enable relies on the turnaround cycles of the controller.
 - The bridge inbound margin rests on the class figures of the bridge and on the assumed device terms, and no board measurement has been made.
-- No routed check has run on the integrated image, because its seed 11 run did not finish routing. The routed checks ran on the test image only, and the crossing rows of the trace, readback and read data were matched against the integrated netlist before placement.
+- The routed checks ran on the test image and on the four release seeds of the whole image listed above. The run of the integrated image with the static placer did not finish routing, so no routed case ran on it.
 - The PHY window is taken to hold at each RXC edge, because the class skew figure is given per edge. A PHY that specifies its window against the rising edge alone and its RXC duty cycle apart would need the falling edge budget read again.

@@ -58,6 +58,63 @@ INTERFACE_BANKS = {
 STANDARD_OF_BANK = {0: "LVCMOS33", 1: "LVCMOS33", 2: "LVCMOS33", 3: "LVCMOS25",
                     6: "LVCMOS25", 7: "LVCMOS33", 8: "LVCMOS33"}
 
+# ELECTRICAL PLAN
+# Per port: direction, drive in mA, slew, the pull of the image after
+# configuration, the pull that the board must fit for the configuration time,
+# and the termination that the budgets expect. Outputs and bidirectional pins
+# take the drive and slew at which the timing budget reads the output buffer.
+OUTPUT_DRIVE = "8"
+OUTPUT_SLEW = "SLOW"
+
+INPUTS = ("CLK_25M", "RESET_N", "TAP_RXC", "TAP_RX_CTL", "TAP_RXD", "BR_CLK", "BR_TXE_N", "BR_RXF_N")
+BIDIRECTIONAL = ("BR_DATA", "BR_BE", "SD_DQ")
+
+# port name without index: (image pull, board pull, termination)
+PIN_ELECTRICAL = {
+    "CLK_25M": ("NONE", "none", "series at the oscillator"),
+    "RESET_N": ("NONE", "none", "none"),
+    "LED": ("NONE", "none", "LED resistor"),
+    "TAP_RXC": ("NONE", "none", "series at the PHY"),
+    "TAP_RX_CTL": ("NONE", "none", "series at the PHY"),
+    "TAP_RXD": ("NONE", "none", "series at the PHY"),
+    "TAP_PHY_RST_N": ("NONE", "pull-down", "none"),
+    "BR_CLK": ("NONE", "none", "series at the bridge"),
+    "BR_TXE_N": ("UP", "none", "series at the bridge"),
+    "BR_RXF_N": ("UP", "none", "series at the bridge"),
+    "BR_WR_N": ("NONE", "pull-up", "series at the FPGA"),
+    "BR_RD_N": ("NONE", "pull-up", "series at the FPGA"),
+    "BR_OE_N": ("NONE", "pull-up", "series at the FPGA"),
+    "BR_SIWU_N": ("NONE", "pull-up", "series at the FPGA"),
+    "BR_RESET_N": ("NONE", "pull-down", "none"),
+    "BR_DATA": ("DOWN", "none", "series, placed by the SI check"),
+    "BR_BE": ("DOWN", "none", "series, placed by the SI check"),
+    "SD_CLK": ("NONE", "pull-down", "series at the FPGA"),
+    "SD_CKE": ("NONE", "pull-down", "series at the FPGA"),
+    "SD_CS_N": ("NONE", "pull-up", "series at the FPGA"),
+    "SD_RAS_N": ("NONE", "none", "series at the FPGA"),
+    "SD_CAS_N": ("NONE", "none", "series at the FPGA"),
+    "SD_WE_N": ("NONE", "none", "series at the FPGA"),
+    "SD_A": ("NONE", "none", "series at the FPGA"),
+    "SD_BA": ("NONE", "none", "series at the FPGA"),
+    "SD_DQM": ("NONE", "pull-up", "series at the FPGA"),
+    "SD_DQ": ("DOWN", "none", "series, placed by the SI check"),
+}
+
+
+def base_name(port):
+    return port.split("[", 1)[0]
+
+
+def electrical(port):
+    """Direction and settings of one port, with the LPF settings beyond IO_TYPE."""
+    name = base_name(port)
+    pull, board, termination = PIN_ELECTRICAL[name]
+    direction = "in" if name in INPUTS else "inout" if name in BIDIRECTIONAL else "out"
+    settings = {} if direction == "in" else {"DRIVE": OUTPUT_DRIVE, "SLEWRATE": OUTPUT_SLEW}
+    settings["PULLMODE"] = pull
+    return {"direction": direction, "settings": settings, "board": board, "termination": termination}
+
+
 # ports that are clocks, with their FREQUENCY in MHz
 PORT_CLOCKS = {"CLK_25M": 25.0, "BR_CLK": 100.0}
 PORT_CLOCKS.update({f"TAP_RXC[{n}]": 125.0 for n in range(8)})
@@ -182,8 +239,9 @@ def write_lpf(package, out):
             lines.append("")
             lines.append(f"# {section}")
         standard = STANDARD_OF_BANK[package.bank(pin)]
+        settings = "".join(f" {key}={value}" for key, value in electrical(port)["settings"].items())
         lines.append(f'LOCATE COMP "{port}" SITE "{pin}";')
-        lines.append(f'IOBUF PORT "{port}" IO_TYPE={standard};')
+        lines.append(f'IOBUF PORT "{port}" IO_TYPE={standard}{settings};')
     text = "\n".join(lines) + "\n"
     if out == "-":
         sys.stdout.write(text)
@@ -196,8 +254,13 @@ def check_plan(package):
     assignments = {port: pin for _, port, pin, _, _ in plan()}
     standards = {port: STANDARD_OF_BANK.get(package.bank(pin), "?") if pin in package.pins else "?"
                  for port, pin in assignments.items()}
+    errors = [f"{port}: no electrical plan for {base_name(port)}" for port in assignments
+              if base_name(port) not in PIN_ELECTRICAL]
+    if errors:
+        return errors
     return check_assignments(package, {p: [v] for p, v in assignments.items()},
-                             {p: [v] for p, v in standards.items()}, expected_ports())
+                             {p: [v] for p, v in standards.items()}, expected_ports(),
+                             {p: [electrical(p)["settings"]] for p in assignments})
 
 
 # LPF CHECK
@@ -209,6 +272,7 @@ FREQUENCY = re.compile(r'FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+([0-9.]+)\s*MHz\s*
 
 def parse_lpf(path):
     locates, standards, frequencies, errors = {}, {}, {}, []
+    settings_of = {}
     with open(path) as handle:
         for number, raw in enumerate(handle, 1):
             line = raw.split("#", 1)[0].strip()
@@ -223,13 +287,15 @@ def parse_lpf(path):
                 settings = dict(re.findall(r"(\w+)\s*=\s*(\w+)", match.group(2)))
                 if "IO_TYPE" in settings:
                     standards.setdefault(match.group(1), []).append(settings["IO_TYPE"])
+                settings_of.setdefault(match.group(1), []).append(
+                    {key: value for key, value in settings.items() if key != "IO_TYPE"})
                 continue
             match = FREQUENCY.fullmatch(line)
             if match:
                 frequencies.setdefault((match.group(1), match.group(2)), []).append(float(match.group(3)))
                 continue
             errors.append(f"{path}:{number}: line not understood: {raw.rstrip()}")
-    return locates, standards, frequencies, errors
+    return locates, standards, frequencies, settings_of, errors
 
 
 def netlist_ports(path):
@@ -249,7 +315,7 @@ def netlist_ports(path):
     return ports
 
 
-def check_assignments(package, locates, standards, ports):
+def check_assignments(package, locates, standards, ports, settings_of):
     errors = []
     used = {}
     bank_standard = {}
@@ -286,6 +352,17 @@ def check_assignments(package, locates, standards, ports):
         if types[0] != wanted:
             errors.append(f"{port}: IO_TYPE {types[0]} in bank {bank}, expected {wanted}")
         bank_standard.setdefault(bank, set()).add(types[0])
+        if base_name(port) not in PIN_ELECTRICAL:
+            errors.append(f"{port}: no electrical plan for {base_name(port)}")
+            continue
+        given = {}
+        for line in settings_of.get(port, []):
+            given.update(line)
+        planned = electrical(port)["settings"]
+        if given != planned:
+            shown = " ".join(f"{key}={value}" for key, value in sorted(given.items())) or "none"
+            errors.append(f"{port}: settings {shown}, the plan gives "
+                          f"{' '.join(f'{key}={value}' for key, value in sorted(planned.items()))}")
     for bank, kinds in sorted(bank_standard.items()):
         if len(kinds) > 1:
             errors.append(f"bank {bank}: mixed I/O standards {sorted(kinds)}")
@@ -295,7 +372,7 @@ def check_assignments(package, locates, standards, ports):
 
 
 def check_lpf(package, path, netlist):
-    locates, standards, frequencies, errors = parse_lpf(path)
+    locates, standards, frequencies, settings_of, errors = parse_lpf(path)
     ports = expected_ports()
     if netlist:
         design = netlist_ports(netlist)
@@ -304,7 +381,7 @@ def check_lpf(package, path, netlist):
         errors += [f"{p}: in the pin plan but not a port of the netlist" for p in missing]
         errors += [f"{p}: port of the netlist with no place in the pin plan" for p in extra]
         ports = design
-    errors += check_assignments(package, locates, standards, ports)
+    errors += check_assignments(package, locates, standards, ports, settings_of)
     for port, mhz in PORT_CLOCKS.items():
         if frequencies.get(("PORT", port)) != [mhz]:
             errors.append(f"{port}: FREQUENCY {frequencies.get(('PORT', port))}, expected [{mhz:g}]")
@@ -312,6 +389,75 @@ def check_lpf(package, path, netlist):
         if frequencies.get(("NET", net)) != [mhz]:
             errors.append(f"net {net}: FREQUENCY {frequencies.get(('NET', net))}, expected [{mhz:g}]")
     return errors, len(ports)
+
+
+# BOARD TABLE
+# The pin table of the board note sits between two comment lines, and only
+# the text between them is written or compared.
+BOARD_BEGIN = ".. The pin table below is generated by tools/pinplan.py --board. Edit the plan there, not here."
+BOARD_END = ".. End of the generated pin table."
+VCCIO_OF_STANDARD = {"LVCMOS33": "3.3 V", "LVCMOS25": "2.5 V"}
+
+
+def board_table(package):
+    errors = check_plan(package)
+    if errors:
+        for error in errors:
+            print(f"pinplan: {error}", file=sys.stderr)
+        raise SystemExit(1)
+    header = ["Port", "Ball", "Bank", "VCCIO", "Standard", "Dir", "Drive", "Slew", "Pull", "Board pull",
+              "Termination"]
+    rows = []
+    for _, port, pin, _, _ in plan():
+        plan_of = electrical(port)
+        standard = STANDARD_OF_BANK[package.bank(pin)]
+        settings = plan_of["settings"]
+        rows.append([port, pin, str(package.bank(pin)), VCCIO_OF_STANDARD[standard], standard, plan_of["direction"],
+                     f"{settings['DRIVE']} mA" if "DRIVE" in settings else "",
+                     settings.get("SLEWRATE", "").lower(), settings["PULLMODE"].lower(), plan_of["board"],
+                     plan_of["termination"]])
+    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+
+    def line(cells):
+        return " ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
+    return [BOARD_BEGIN, "", rule, line(header), rule] + [line(row) for row in rows] + [rule, "", BOARD_END]
+
+
+def board_section(path):
+    """Lines before, inside and after the generated block of the board note."""
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    if lines.count(BOARD_BEGIN) != 1 or lines.count(BOARD_END) != 1:
+        raise SystemExit(f"pinplan: {path} must hold the begin and end lines of the pin table once each")
+    begin, end = lines.index(BOARD_BEGIN), lines.index(BOARD_END)
+    if end < begin:
+        raise SystemExit(f"pinplan: the end line of the pin table comes before its begin line in {path}")
+    return lines[:begin], lines[begin:end + 1], lines[end + 1:]
+
+
+def write_board(package, path):
+    before, _, after = board_section(path)
+    with open(path, "w") as handle:
+        handle.write("\n".join(before + board_table(package) + after))
+
+
+def check_board(package, path):
+    _, block, _ = board_section(path)
+    wanted = board_table(package)
+    if block == wanted:
+        print(f"pinplan: PASS, the pin table of {path} is what the plan writes ({len(plan())} pins)")
+        return 0
+    for number, (have, want) in enumerate(zip(block, wanted)):
+        if have != want:
+            print(f"pinplan: table line {number + 1} of {path} differs from the plan")
+            print(f"  in the note: {have}")
+            print(f"  from plan:   {want}")
+            break
+    else:
+        print(f"pinplan: the pin table of {path} has {len(block)} lines, the plan writes {len(wanted)}")
+    print(f"pinplan: FAIL, {path} is not what tools/pinplan.py --board writes")
+    return 1
 
 
 # BANK TABLE
@@ -342,6 +488,8 @@ def main():
     mode.add_argument("--lpf", metavar="OUT", help="write the constraint file")
     mode.add_argument("--check", metavar="LPF", help="check a constraint file")
     mode.add_argument("--table", action="store_true", help="print the bank table")
+    mode.add_argument("--board", metavar="RST", help="write the pin table into the board note")
+    mode.add_argument("--check-board", metavar="RST", help="check the pin table of the board note")
     parser.add_argument("--netlist", help="yosys JSON whose top ports the LPF must cover")
     args = parser.parse_args()
 
@@ -355,6 +503,13 @@ def main():
     if args.table:
         bank_table(package)
         return 0
+    if args.board:
+        write_board(package, args.board)
+        return 0
+    if args.check_board:
+        if not os.path.exists(args.check_board):
+            raise SystemExit(f"pinplan: board note {args.check_board} not found")
+        return check_board(package, args.check_board)
 
     if args.netlist and not os.path.exists(args.netlist):
         raise SystemExit(f"pinplan: netlist {args.netlist} not found")

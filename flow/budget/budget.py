@@ -234,6 +234,13 @@ def bridge_input_rows(budget, figures, ocv):
                ("device", "lvcmos33_input"), ("device", "io_data_path"))
 
 
+def launch_span(figures, cells, ocv):
+    """Clock to pad through the output buffer, over every launch cell named."""
+    buffer = figures.span("device", "lvcmos33_output", scaled=True)
+    spans = [figures.span("device", cell, scaled=True) for cell in cells]
+    return derate((min(span[0] for span in spans) + buffer[0], max(span[1] for span in spans) + buffer[1]), ocv)
+
+
 def bridge_budgets(figures, steps, pll_route, corner):
     figures.corner(corner)
     ocv = figures.low("device", "on_chip_variation")
@@ -248,14 +255,15 @@ def bridge_budgets(figures, steps, pll_route, corner):
     inbound.add("IDDRX1F setup and hold", -figures.high("device", "iddrx1f_setup"),
                 -figures.high("device", "iddrx1f_hold"), ("device", "iddrx1f_setup"), ("device", "iddrx1f_hold"))
 
-    # image to bridge, launched by an ODDRX1F with both data inputs equal
+    # image to bridge, DATA and BE from ODDRX1F cells with both data inputs
+    # equal and the strobes from output registers, so the slower cell sets
+    # setup and the faster one hold
     outbound = Budget(f"image to bridge, {corner} corner")
     outbound.add("CLK period", period, 0.0, ("bridge", "period"))
     bridge_clock_rows(outbound, figures, pll_route, -1)
-    launch = derate(tuple(a + b for a, b in zip(figures.span("device", "oddrx1f_clock_to_out", scaled=True),
-                                                figures.span("device", "lvcmos33_output", scaled=True))), ocv)
-    outbound.add("ODDRX1F and output buffer", -launch[1], launch[0],
-                 ("device", "oddrx1f_clock_to_out"), ("device", "lvcmos33_output"))
+    launch = launch_span(figures, ("oddrx1f_clock_to_out", "oreg_clock_to_out"), ocv)
+    outbound.add("ODDRX1F or output register, output buffer", -launch[1], launch[0],
+                 ("device", "oddrx1f_clock_to_out"), ("device", "oreg_clock_to_out"), ("device", "lvcmos33_output"))
     flight = figures.span("bridge", "data_flight")
     outbound.add("data trace", -flight[1], flight[0], ("bridge", "data_flight"))
     outbound.add("bridge setup and hold", -figures.high("bridge", "input_setup"),
@@ -318,14 +326,12 @@ def derive_bridge_phase(figures):
 
 # SDRAM
 # Every SDRAM pin has its own I/O cell on clk_time. SD_CLK is an ODDRX1F with
-# D0 = 0 and D1 = 1, so it rises at the falling edge of clk_time and the
-# command and write data launched at the rising edge meet it half a cycle on.
-# Times are taken from a rising clk_time edge at the SD_CLK I/O cell.
+# D0 = 0 and D1 = the run flag, so it rises at the falling edge of clk_time, and
+# the commands, launched by output registers at the rising edge, meet it half a
+# cycle on. Times are taken from a rising clk_time edge at the SD_CLK I/O cell.
 
-def sdram_launch(figures):
-    ocv = figures.low("device", "on_chip_variation")
-    return derate(tuple(a + b for a, b in zip(figures.span("device", "oddrx1f_clock_to_out", scaled=True),
-                                              figures.span("device", "lvcmos33_output", scaled=True))), ocv)
+def sdram_launch(figures, cell="oddrx1f_clock_to_out"):
+    return launch_span(figures, (cell,), figures.low("device", "on_chip_variation"))
 
 
 def sdram_write_budget(figures, corner):
@@ -337,9 +343,10 @@ def sdram_write_budget(figures, corner):
     budget.add("falling edge distortion", distortion[0], -distortion[1], ("device", "duty_cycle_distortion"))
     jitter = figures.span("device", "pll_jitter")
     budget.add("PLL jitter", jitter[0], -jitter[1], ("device", "pll_jitter"))
-    launch = sdram_launch(figures)
-    budget.add("ODDRX1F and output buffer, SD_CLK against data", launch[0] - launch[1], launch[0] - launch[1],
-               ("device", "oddrx1f_clock_to_out"), ("device", "lvcmos33_output"))
+    clock = sdram_launch(figures)
+    data = sdram_launch(figures, "oreg_clock_to_out")
+    budget.add("SD_CLK ODDRX1F against output registers", clock[0] - data[1], data[0] - clock[1],
+               ("device", "oddrx1f_clock_to_out"), ("device", "oreg_clock_to_out"), ("device", "lvcmos33_output"))
     skew = figures.span("device", "io_clock_skew")
     budget.add("clk_time skew between I/O cells", -skew[1], skew[0], ("device", "io_clock_skew"))
     mismatch = figures.span("sdram", "trace_mismatch")
@@ -527,7 +534,8 @@ def print_taps(figures, derived):
 
 def print_bridge(figures, steps):
     route = figures.low("device", "pll_input_route")
-    print(f"BRIDGE: inputs behind {steps} DELAYG steps into an IDDRX1F, outputs from an ODDRX1F")
+    print(f"BRIDGE: inputs behind {steps} DELAYG steps into an IDDRX1F, DATA and BE from ODDRX1F cells, "
+          "strobes from output registers")
     pairs = [bridge_budgets(figures, steps, route, corner) for corner in CORNERS]
     binding([pair[0] for pair in pairs]).show(figures)
     binding([pair[1] for pair in pairs]).show(figures)
@@ -830,6 +838,12 @@ def rtl_pins(top, clocks):
                 for bit in cell["connections"][port]:
                     loads.setdefault(bit, []).append((name, cell, port))
     used_by_ports = {bit for port in top["ports"].values() if port["direction"] == "output" for bit in port["bits"]}
+    initial = {}
+    for net in top["netnames"].values():
+        value = net.get("attributes", {}).get("init")
+        if isinstance(value, str) and len(value) == len(net["bits"]):
+            for bit, level in zip(net["bits"], reversed(value)):
+                initial[bit] = level
 
     def bit_text(bit):
         return bit if bit in ("0", "1") else f"net {bit}"
@@ -882,19 +896,40 @@ def rtl_pins(top, clocks):
                 "clock": clocks.get(cell["connections"]["SCLK"][0], f"net {cell['connections']['SCLK'][0]}"),
                 "rise_used": bool(loads.get(rise)) or rise in used_by_ports}
 
+    def configured_level(cell, bit):
+        """Level that configuration leaves in a flop: its asynchronous value, else its initial value."""
+        index = cell["connections"]["Q"].index(bit)
+        if cell["type"] in ("$adff", "$adffe"):
+            value = cell["parameters"]["ARST_VALUE"]
+            value = value if isinstance(value, str) else format(int(value), "b").zfill(index + 1)
+            return int(value[len(value) - 1 - index])
+        if cell["type"] in ("$aldff", "$aldffe") and cell["connections"]["AD"][index] in ("0", "1"):
+            return int(cell["connections"]["AD"][index])
+        return int(initial[bit]) if initial.get(bit) in ("0", "1") else None
+
     def launch_of(bit):
         driver = drivers.get(bit) if bit is not None else None
         if driver is None:
             return {"type": "port" if bit in ports else ("constant" if bit in ("0", "1") else "undriven")}
         cell = top["cells"][driver[0]]
         if cell["type"] == "ODDRX1F":
+            d1 = cell["connections"]["D1"][0]
             return {"type": "ODDRX1F", "cell": driver[0],
                     "clock": clocks.get(cell["connections"]["SCLK"][0], f"net {cell['connections']['SCLK'][0]}"),
-                    "d0": bit_text(cell["connections"]["D0"][0]), "d1": bit_text(cell["connections"]["D1"][0])}
+                    "d0": bit_text(cell["connections"]["D0"][0]), "d1": bit_text(d1),
+                    "d1_clocks": cone_clocks(d1, 0), "level": 0}
         if cell["type"] in FLOPS:
-            return {"type": "flop", "cell": driver[0],
-                    "clock": clocks.get(cell["connections"]["CLK"][0], f"net {cell['connections']['CLK'][0]}")}
+            register = bool(cell.get("attributes", {}).get("syn_useioff"))
+            return {"type": "OREG" if register else "flop", "cell": driver[0],
+                    "clock": clocks.get(cell["connections"]["CLK"][0], f"net {cell['connections']['CLK'][0]}"),
+                    "level": configured_level(cell, bit)}
         return {"type": cell["type"], "cell": driver[0]}
+
+    def enable_level(bit):
+        driver = drivers.get(bit) if bit is not None else None
+        if driver is None or top["cells"][driver[0]]["type"] not in FLOPS:
+            return None
+        return configured_level(top["cells"][driver[0]], bit)
 
     pins = {}
     buffers = {}
@@ -909,7 +944,7 @@ def rtl_pins(top, clocks):
                 pin["input"] = capture_of(connection(buffer, "O"))
                 pin["output"] = launch_of(connection(buffer, "I"))
                 found, others = cone_clocks(connection(buffer, "T"))
-                pin["tristate"] = {"clocks": found, "others": others}
+                pin["tristate"] = {"clocks": found, "others": others, "level": enable_level(connection(buffer, "T"))}
             elif port["direction"] == "input":
                 pin["input"] = capture_of(bit)
             else:
@@ -931,17 +966,27 @@ def routed_pins(arcs, clock_names):
                 "other_loads": pad["input"]["other_loads"]}
         if "output" in pad:
             launch = dict(pad["output"])
-            if launch["type"] in ("IOLOGIC", "SIOLOGIC"):
+            if launch["type"] in ("IOLOGIC", "SIOLOGIC") and "ODDRX1" in launch.get("mode", ""):
                 constants = {"$PACKER_GND_NET": "0", "$PACKER_VCC_NET": "1"}
                 launch.update({"type": "ODDRX1F", "clock": clock_names.get(launch["clock"], launch["clock"]),
                                "d0": constants.get(launch["d0"], f"net {launch['d0']}"),
-                               "d1": constants.get(launch["d1"], f"net {launch['d1']}")})
+                               "d1": constants.get(launch["d1"], f"net {launch['d1']}"),
+                               "d1_clocks": ([clock_names.get(clock, clock) for clock in launch.get("d1_clocks", [])],
+                                             launch.get("d1_others", [])),
+                               "level": 0})
+            elif launch["type"] in ("IOLOGIC", "SIOLOGIC") and launch.get("outreg") in ("SET", "RESET"):
+                launch.update({"type": "OREG", "clock": clock_names.get(launch["clock"], launch["clock"]),
+                               "level": 1 if launch["outreg"] == "SET" else 0})
+            elif launch["type"] in ("IOLOGIC", "SIOLOGIC"):
+                launch["type"] = f"{launch['type']} in mode {launch.get('mode')}"
             elif launch["type"] == "TRELLIS_FF":
                 launch.update({"type": "flop", "clock": clock_names.get(launch["clock"], launch["clock"])})
             pin["output"] = launch
         if "tristate" in pad:
+            regset = pad["tristate"].get("regset")
             pin["tristate"] = {"clocks": [clock_names.get(clock, clock) for clock in pad["tristate"]["clocks"]],
-                               "others": pad["tristate"]["others"]}
+                               "others": pad["tristate"]["others"],
+                               "level": {"SET": 1, "RESET": 0}.get(regset)}
         pins[name] = pin
     return pins
 
@@ -956,6 +1001,19 @@ BRIDGE_BUSES = bus("BR_DATA", 32) + bus("BR_BE", 4)
 SDRAM_OUTPUTS = (["SD_CKE", "SD_CS_N", "SD_RAS_N", "SD_CAS_N", "SD_WE_N"] + bus("SD_A", 12) + bus("SD_BA", 2)
                  + bus("SD_DQM", 4) + bus("SD_DQ", 32))
 SDRAM_INPUTS = bus("SD_DQ", 32)
+BRIDGE_STROBES = ["BR_WR_N", "BR_RD_N", "BR_OE_N", "BR_SIWU_N"]
+SDRAM_COMMANDS = ["SD_CKE", "SD_CS_N", "SD_RAS_N", "SD_CAS_N", "SD_WE_N"] + bus("SD_A", 12) + bus("SD_BA", 2) + bus(
+    "SD_DQM", 4)
+
+# CONFIGURED LEVELS
+# Level in which configuration leaves the register that drives each pin, from
+# the power-up table of the specification, and the bus lanes whose enable
+# register must leave configuration released.
+CONFIGURED = {"BR_WR_N": 1, "BR_RD_N": 1, "BR_OE_N": 1, "BR_SIWU_N": 1, "SD_CLK": 0, "SD_CKE": 0, "SD_CS_N": 1,
+              "SD_RAS_N": 1, "SD_CAS_N": 1, "SD_WE_N": 1}
+CONFIGURED.update({name: 0 for name in bus("SD_A", 12) + bus("SD_BA", 2)})
+CONFIGURED.update({name: 1 for name in bus("SD_DQM", 4)})
+CONFIGURED_RELEASED = BRIDGE_BUSES
 # BR_RESET_N follows RESET_N and has no timing relation to CLK
 ASYNC_OUTPUTS = ["BR_RESET_N"]
 
@@ -1003,6 +1061,8 @@ def check_capture(pins, names, clock, steps, problems, slack_at=None):
 
 
 def check_launch(pins, names, clock, data, problems, fabric_ok=()):
+    """data is equal (ODDRX1F with D0 = D1), clock (ODDRX1F with D0 = 0 and D1 = 1 or a run flag on the
+    clock) or register (an output register of the I/O logic)."""
     for name in names:
         record = pins.get(name, {}).get("output")
         if record is None:
@@ -1012,15 +1072,38 @@ def check_launch(pins, names, clock, data, problems, fabric_ok=()):
             if record["clock"] != clock:
                 problems.setdefault(f"are launched by a fabric flop on {record['clock']}, not {clock}", []).append(name)
             continue
-        if record["type"] != "ODDRX1F":
-            problems.setdefault("are not launched by an ODDRX1F", []).append(name)
+        wanted = "OREG" if data == "register" else "ODDRX1F"
+        if record["type"] != wanted:
+            problems.setdefault("are not launched by an output register of the I/O logic" if wanted == "OREG"
+                                else "are not launched by an ODDRX1F", []).append(name)
             continue
         if record["clock"] != clock:
             problems.setdefault(f"are launched on {record['clock']}, not {clock}", []).append(name)
         if data == "equal" and record["d0"] != record["d1"]:
             problems.setdefault("have an ODDRX1F with D0 and D1 apart", []).append(name)
-        if data == "clock" and (record["d0"], record["d1"]) != ("0", "1"):
-            problems.setdefault(f"have D0 = {record['d0']} and D1 = {record['d1']}, not 0 and 1", []).append(name)
+        if data == "clock":
+            found, others = record.get("d1_clocks", ([], []))
+            flag = record["d1"] not in ("0", "1") and found == [clock] and not others
+            if record["d0"] != "0" or not (record["d1"] == "1" or flag):
+                problems.setdefault(f"have D0 = {record['d0']} and D1 = {record['d1']}, not 0 and 1 or a {clock} "
+                                    f"run flag", []).append(name)
+
+
+def check_configured(pins, problems):
+    """Every pin register leaves configuration at its power-up level."""
+    for name, level in CONFIGURED.items():
+        record = pins.get(name, {}).get("output")
+        if record is None or record.get("type") not in ("OREG", "ODDRX1F"):
+            continue
+        if record.get("level") is None:
+            problems.setdefault("have a launch register with no configured level", []).append(name)
+        elif record["level"] != level:
+            problems.setdefault(f"leave configuration at {record['level']}, the power-up table says {level}",
+                                []).append(name)
+    for name in CONFIGURED_RELEASED:
+        record = pins.get(name, {}).get("tristate")
+        if record is not None and record.get("level") != 1:
+            problems.setdefault("leave configuration with the output enabled", []).append(name)
 
 
 def check_tristate(pins, names, clock, problems):
@@ -1044,8 +1127,10 @@ def check_pins(pins, interfaces, bridge_steps, figures, where, failures):
             slack = bridge_worst(figures, steps, route)
             return slack["input setup"], slack["input hold"]
         unused = check_capture(pins, BRIDGE_INPUTS, "clk_bridge", bridge_steps, problems, slack_at)
-        check_launch(pins, BRIDGE_OUTPUTS, "clk_bridge", "equal", problems)
+        check_launch(pins, BRIDGE_BUSES, "clk_bridge", "equal", problems)
+        check_launch(pins, BRIDGE_STROBES, "clk_bridge", "register", problems)
         check_tristate(pins, BRIDGE_BUSES, "clk_bridge", problems)
+        check_configured({name: pins.get(name, {}) for name in BRIDGE_OUTPUTS}, problems)
         for name in ASYNC_OUTPUTS:
             if name not in pins:
                 problems.setdefault("are missing", []).append(name)
@@ -1058,12 +1143,14 @@ def check_pins(pins, interfaces, bridge_steps, figures, where, failures):
     if "sdram" in interfaces:
         problems = {}
         check_launch(pins, ["SD_CLK"], "clk_time", "clock", problems)
+        check_launch(pins, SDRAM_COMMANDS, "clk_time", "register", problems)
         # DQ captures on clk_read, so its write data may only leave a fabric flop
-        check_launch(pins, SDRAM_OUTPUTS, "clk_time", "equal", problems, fabric_ok=SDRAM_INPUTS)
+        check_launch(pins, SDRAM_INPUTS, "clk_time", "equal", problems, fabric_ok=SDRAM_INPUTS)
         unused = check_capture(pins, SDRAM_INPUTS, "clk_read", 0, problems)
         if unused:
             problems.setdefault("load nothing, so the read data is not captured", []).extend(unused)
         check_tristate(pins, SDRAM_INPUTS, "clk_time", problems)
+        check_configured({name: pins.get(name, {}) for name in ["SD_CLK"] + SDRAM_COMMANDS}, problems)
         print(f"  sdram: SD_CLK, {len(SDRAM_OUTPUTS)} outputs, {len(SDRAM_INPUTS)} inputs, "
               f"{'as the budget sets them' if not problems else str(len(problems)) + ' kinds of difference'}")
         summarize(failures, where, "sdram", problems, len(SDRAM_OUTPUTS) + 1)

@@ -152,7 +152,12 @@ for name, cell in ctx.cells:
         launch = {"cell": str(driver.name), "type": kind}
         if kind in ("IOLOGIC", "SIOLOGIC"):
             nets = port_nets(driver)
-            launch.update({"clock": nets.get("CLK"), "d0": nets.get("TXDATA0"), "d1": nets.get("TXDATA1")})
+            params = parameters(driver)
+            launch.update({"clock": nets.get("CLK"), "d0": nets.get("TXDATA0"), "d1": nets.get("TXDATA1"),
+                           "mode": params.get("MODE", ""), "outreg": params.get("OUTREG.REGSET")})
+            if "TXDATA1" in driver.ports and driver.ports["TXDATA1"].net is not None:
+                clocks, others = register_clocks(driver.ports["TXDATA1"].net, 0)
+                launch.update({"d1_clocks": sorted(clocks), "d1_others": sorted(others)})
         elif kind == "TRELLIS_FF":
             launch["clock"] = port_nets(driver).get("CLK")
         pin["output"] = launch
@@ -163,6 +168,9 @@ for name, cell in ctx.cells:
     if enable is not None:
         clocks, others = register_clocks(enable, 3)
         pin["tristate"] = {"net": str(enable.name), "clocks": sorted(clocks), "others": sorted(others)}
+        source = enable.driver.cell
+        if source is not None and str(source.type) in ("IOLOGIC", "SIOLOGIC"):
+            pin["tristate"]["regset"] = parameters(source).get("TSREG.REGSET")
     pad = cell.ports["B"].net if "B" in cell.ports else None
     pins[str(pad.name) if pad is not None else str(name).replace("$tr_io", "")] = pin
 

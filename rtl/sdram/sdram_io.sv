@@ -1,4 +1,4 @@
-// I/O cells of the SDRAM pins: ODDRX1F launch on clk_time and IDDRX1F capture on clk_read.
+// I/O cells of the SDRAM pins: output registers on clk_time and IDDRX1F capture on clk_read.
 module sdram_io (
   input  logic        clk_time,
   input  logic        clk_read,
@@ -52,15 +52,26 @@ module sdram_io (
   /* verilator lint_off PINCONNECTEMPTY */
 
   // SDRAM CLOCK
-  // D0 = 0 and D1 = 1 make SD_CLK rise at the falling edge of clk_time, half a
-  // cycle after the commands and write data leave their cells.
+  // SD_CLK runs only while the controller asks for CKE, which it does only out
+  // of reset and so only once the core PLL has locked. D1 carries that flag,
+  // so the clock starts and stops low, and the ODDRX1F holds it low from
+  // configuration. The first SD_CLK edge comes a cycle and a half after CKE
+  // reaches its pin, and the power-up wait of the controller then runs on it.
+  // keep stops synthesis from merging this flop into the CKE register, which
+  // could then not be packed into the I/O logic.
+  /* verilator lint_off PROCASSINIT */
+  logic clock_run = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic clock_out;
+
+  (* keep *)
+  always_ff @(posedge clk_time) clock_run <= cke;
 
   ODDRX1F clock_register (
     .SCLK (clk_time),
     .RST  (1'b0),
     .D0   (1'b0),
-    .D1   (1'b1),
+    .D1   (clock_run),
     .Q    (clock_out)
   );
 
@@ -73,23 +84,30 @@ module sdram_io (
   );
 
   // COMMAND, ADDRESS AND MASK
-  logic [OUTPUTS-1:0] pin_data, pin_out;
+  // Every pin leaves an output register of its I/O logic. Each register comes
+  // out of configuration at the value that the controller holds in reset
+  // (OUTREG.REGSET), so CS_N, RAS_N, CAS_N, WE_N and DQM are high and CKE, A
+  // and BA low before the first clock. keep stops synthesis from merging the
+  // registers of pins with the same data, such as the four masks, because
+  // nextpnr packs a register into one I/O logic only.
+  localparam logic [OUTPUTS-1:0] PIN_RESET = {4'b1111, 2'b00, 12'h000, 4'b1111, 1'b0};
+
+  logic [OUTPUTS-1:0] pin_data;
   wire  [OUTPUTS-1:0] pin;
 
   assign pin_data = {mask, bank, address, we_n, cas_n, ras_n, cs_n, cke};
 
   for (genvar lane = 0; lane < OUTPUTS; lane++) begin : output_lane
-    ODDRX1F output_register (
-      .SCLK (clk_time),
-      .RST  (1'b0),
-      .D0   (pin_data[lane]),
-      .D1   (pin_data[lane]),
-      .Q    (pin_out[lane])
-    );
+    /* verilator lint_off PROCASSINIT */
+    logic pin_out = PIN_RESET[lane];
+    /* verilator lint_on PROCASSINIT */
+
+    (* syn_useioff, keep *)
+    always_ff @(posedge clk_time) pin_out <= pin_data[lane];
 
     (* LOC = string'(OUTPUT_SITES[(OUTPUTS - 1 - lane) * 24 +: 24]) *)
     BB output_buffer (
-      .I (pin_out[lane]),
+      .I (pin_out),
       .T (1'b0),
       .O (),
       .B (pin[lane])
@@ -105,8 +123,14 @@ module sdram_io (
   // raised a cycle before the write data, and the controller keeps the bus
   // idle for a cycle after the SDRAM last drives it. The write data path
   // from flop to pad is not timed by nextpnr and is budgeted apart.
+  // The enable is gated by clock_run, so DQ is released from configuration
+  // whatever the controller's enable flop, which has no reset, holds before
+  // its first clock.
   logic [31:0] dq_out;
   logic [31:0] dq_in;
+  logic        dq_drive;
+
+  assign dq_drive = write_drive && clock_run;
 
   always_ff @(posedge clk_time) dq_out <= write_data;
 
@@ -114,7 +138,7 @@ module sdram_io (
     (* LOC = string'(DQ_SITES[(31 - lane) * 24 +: 24]) *)
     BB dq_buffer (
       .I (dq_out[lane]),
-      .T (!write_drive),
+      .T (!dq_drive),
       .O (dq_in[lane]),
       .B (sd_dq[lane])
     );

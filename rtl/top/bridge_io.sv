@@ -44,8 +44,14 @@ module bridge_io #(
   assign {be_in, data_in} = lane_in;
 
   for (genvar lane = 0; lane < 36; lane++) begin : bus_lane
-    logic pad_out, pad_in, delayed, released;
+    logic pad_out, pad_in, delayed;
     logic unused_fall;
+
+    // The enable register comes out of configuration set (TSREG.REGSET), so the
+    // lane is released before the first clock. The initial value states that.
+    /* verilator lint_off PROCASSINIT */
+    logic released = 1'b1;
+    /* verilator lint_on PROCASSINIT */
 
     (* syn_useioff, keep *)
     always_ff @(posedge clk_bridge or negedge rst_link_n) begin
@@ -114,21 +120,36 @@ module bridge_io #(
   end
 
   // STROBES
-  // An ODDRX1F has no set, so WR_N, RD_N and OE_N are low from configuration
-  // until the first bridge clock edge.
-  logic [3:0] strobe_next, strobe_pin;
+  // Each strobe leaves an output register of its I/O logic that configuration
+  // and the link reset both set (OUTREG.REGSET), so no strobe is low before the
+  // host port drives it. An ODDRX1F would come out of configuration low.
+  /* verilator lint_off PROCASSINIT */
+  logic wr_pin = 1'b1;
+  logic rd_pin = 1'b1;
+  logic oe_pin = 1'b1;
+  logic siwu_pin = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
-  assign strobe_next = {siwu_n, oe_n, rd_n, wr_n};
-  assign {br_siwu_n, br_oe_n, br_rd_n, br_wr_n} = strobe_pin;
-
-  for (genvar strobe = 0; strobe < 4; strobe++) begin : strobe_lane
-    ODDRX1F out_cell (
-      .SCLK (clk_bridge),
-      .RST  (1'b0),
-      .D0   (strobe_next[strobe]),
-      .D1   (strobe_next[strobe]),
-      .Q    (strobe_pin[strobe])
-    );
+  // keep holds SIWU_N in its register, although its data input is constant,
+  // and stops synthesis from merging registers with the same data
+  (* syn_useioff, keep *)
+  always_ff @(posedge clk_bridge or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      wr_pin   <= 1'b1;
+      rd_pin   <= 1'b1;
+      oe_pin   <= 1'b1;
+      siwu_pin <= 1'b1;
+    end else begin
+      wr_pin   <= wr_n;
+      rd_pin   <= rd_n;
+      oe_pin   <= oe_n;
+      siwu_pin <= siwu_n;
+    end
   end
+
+  assign br_wr_n   = wr_pin;
+  assign br_rd_n   = rd_pin;
+  assign br_oe_n   = oe_pin;
+  assign br_siwu_n = siwu_pin;
 
 endmodule

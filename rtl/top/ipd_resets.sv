@@ -21,8 +21,14 @@ module ipd_resets (
   logic rst_control_n;
   logic core_request_n, time_request_n, bridge_request_n;
 
-  assign core_board_rst_n = board_reset_n & core_locked;
-  assign bridge_board_rst_n = board_reset_n & bridge_locked;
+  // These run as always_comb, which a simulator evaluates once at time zero
+  // after every flop process has started. The synchronizers then see the
+  // reset fall at time zero and hold every domain in reset from
+  // configuration, as the device does, instead of waiting for a first clock.
+  always_comb begin
+    core_board_rst_n = board_reset_n & core_locked;
+    bridge_board_rst_n = board_reset_n & bridge_locked;
+  end
 
   // REGISTER PULSES
   reset_sync control_sync (

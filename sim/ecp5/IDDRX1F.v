@@ -7,15 +7,16 @@ module IDDRX1F #(
   input      D,
   input      SCLK,
   input      RST,
-  output reg Q0,
-  output reg Q1
+  output reg Q0 = 1'b0,
+  output reg Q1 = 1'b0
 );
 
   // D is taken on both edges of SCLK, and both halves of a cycle are handed
   // over together at the next rising edge: Q0 the rising-edge sample, Q1 the
-  // falling-edge sample that followed it.
-  reg rise_sample;
-  reg fall_sample;
+  // falling-edge sample that followed it. Every flop comes out of
+  // configuration at zero, because the cell has no set.
+  reg rise_sample = 1'b0;
+  reg fall_sample = 1'b0;
 
   always @(posedge SCLK or posedge RST) begin
     if (RST) begin

@@ -14,8 +14,10 @@ module ODDRX1F #(
   // Both inputs are taken at the rising edge of SCLK. D0 drives the pin while
   // SCLK is high and D1 while it is low, so D0 = D1 gives a plain registered
   // output and D0 = 0, D1 = 1 a copy of SCLK delayed by half a cycle.
-  reg first_half;
-  reg second_half;
+  // Both flops come out of configuration at zero, because the cell has a
+  // reset and no set, so Q is low until the first SCLK edge.
+  reg first_half = 1'b0;
+  reg second_half = 1'b0;
 
   always @(posedge SCLK or posedge RST) begin
     if (RST) begin

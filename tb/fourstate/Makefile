@@ -17,9 +17,9 @@ RUN_US   := 200
 SHORT_US := 30
 PLANTS   := SD_CKE BR_OE_N LED BR_DATA TAP_PHY_RST_N
 
-.PHONY: all run planted
+.PHONY: all run planted planted-cell
 
-all: run planted
+all: run planted planted-cell
 
 # BUILD
 # Icarus warns that it cannot limit the sensitivity of an always_comb to a constant
@@ -58,3 +58,31 @@ planted: $(BUILD)/fourstate.vvp
 	  || { echo "planted: wrong report for RESET_N"; exit 1; }; \
 	echo "planted: RESET_N reported"
 	@echo "planted: every fault was reported"
+
+# PLANTED CELL
+# WR_N is put back on a register that configuration and the link reset clear,
+# as an ODDRX1F would be, by the same edit that the fault operator
+# stuck_assignment makes. The run must report WR_N off its power-up level.
+empty      :=
+CELL_LINE  := $(empty)      wr_pin   <= 1'b1;
+CELL_FAULT := $(empty)      wr_pin   <= '0;
+CELL_RTL   := $(patsubst $(ROOT)/rtl/top/bridge_io.sv,$(BUILD)/planted_cell/bridge_io.sv,$(RTL))
+
+$(BUILD)/planted_cell/bridge_io.sv: $(ROOT)/rtl/top/bridge_io.sv
+	@mkdir -p $(dir $@)
+	@test "$$(grep -cxF "$(CELL_LINE)" $<)" = 1 || { echo "planted-cell: the WR_N reset line is not in $< once"; exit 1; }
+	@awk -v line="$(CELL_LINE)" -v fault="$(CELL_FAULT)" '$$0 == line { print fault; next } { print }' $< > $@
+	@test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "planted-cell: the plant did not change exactly one line"; exit 1; }
+
+$(BUILD)/planted_cell/fourstate.vvp: $(CELL_RTL) $(HEADERS) $(SIM_MODELS) $(TB)
+	@iverilog -g2012 -o $@ -s tb_fourstate $(INCLUDES) $(CELL_RTL) $(SIM_MODELS) $(TB) > $(BUILD)/planted_cell/build.log 2>&1 \
+	  || { grep -v 'constant selects in always_' $(BUILD)/planted_cell/build.log; rm -f $@; \
+	       echo "planted-cell: Icarus did not build the image, see $(BUILD)/planted_cell/build.log"; exit 1; }
+
+planted-cell: $(BUILD)/planted_cell/fourstate.vvp
+	@timeout 300 vvp -n $< +run_us=$(SHORT_US) > $(BUILD)/planted_cell/run.log 2>&1 || true; \
+	if grep -qx 'tb_fourstate: pass' $(BUILD)/planted_cell/run.log; then echo "planted-cell: WR_N not reported"; exit 1; fi; \
+	grep -q '^tb_fourstate: level BR_WR_N at ' $(BUILD)/planted_cell/run.log \
+	  || { tail -5 $(BUILD)/planted_cell/run.log; echo "planted-cell: wrong report for WR_N"; exit 1; }; \
+	grep '^tb_fourstate: level BR_WR_N at ' $(BUILD)/planted_cell/run.log | head -1; \
+	echo "planted-cell: WR_N on a reset-low register reported"
