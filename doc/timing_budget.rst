@@ -118,7 +118,7 @@ USB FIFO bridge
 
 The bridge drives CLK, and every signal is sampled on its rising edge. BR_CLK enters on a PLL input pin, and the bridge PLL takes its feedback from its own global buffer, so the tree to the PLL is cancelled and the I/O cells see CLK as it arrives at the PLL input, within the tree offset and the PLL's static phase and jitter.
 
-The budget assumes a bridge of its class with DATA, BE, TXE_N and RXF_N valid 1 to 7 ns after CLK, an input setup of 1 ns and an input hold of 0.5 ns (raised from the class figure of 0 ns), and board traces of 0.3 to 0.8 ns. ``bridge_io`` captures BR_DATA, BR_BE, BR_TXE_N and BR_RXF_N in IDDRX1F cells on clk_bridge behind a DELAYG of 33 steps (``BRIDGE_INPUT_DELAY``) and uses the rising-edge output. DATA and BE leave ODDRX1F cells with both data inputs equal, and the enable of DATA and BE is a register on clk_bridge that nextpnr packs into the I/O logic. WR_N, RD_N, OE_N and SIWU_N leave output registers of the I/O logic, because an ODDRX1F comes out of configuration low and these registers can come out high (the specification, "Power-up"). The outbound budget takes the slower of the two cells for setup and the faster for hold. BR_RESET_N follows RESET_N and has no timing relation to CLK.
+The budget assumes a bridge of its class with DATA, BE, TXE_N and RXF_N valid 1 to 7 ns after CLK, an input setup of 1 ns and an input hold of 0.5 ns (raised from the class figure of 0 ns), and board traces of 0.3 to 0.8 ns. ``bridge_io`` captures BR_DATA, BR_BE, BR_TXE_N and BR_RXF_N in IDDRX1F cells on clk_bridge behind a DELAYG of 33 steps (``BRIDGE_INPUT_DELAY``) and uses the rising-edge output. DATA and BE leave ODDRX1F cells with both data inputs equal, and the enable of DATA and BE is a register on clk_bridge that nextpnr packs into the I/O logic. WR_N, RD_N, OE_N and SIWU_N leave output registers of the I/O logic, because an ODDRX1F comes out of configuration low and these registers can come out high (the specification, "Power-up"). The outbound budget takes the slower of the two cells for setup and the faster for hold. The host port never asserts SIWU_N, so synthesis ties it high and its output register goes. The check accepts a pin tied at its power-up level, because it never switches. BR_RESET_N follows RESET_N and has no timing relation to CLK.
 
 Bridge to image, 33 steps, slow corner:
 

@@ -910,7 +910,11 @@ def rtl_pins(top, clocks):
     def launch_of(bit):
         driver = drivers.get(bit) if bit is not None else None
         if driver is None:
-            return {"type": "port" if bit in ports else ("constant" if bit in ("0", "1") else "undriven")}
+            if bit in ("0", "1"):
+                return {"type": "constant", "value": int(bit)}
+            return {"type": "port" if bit in ports else "undriven"}
+        if driver[0] in ("$PACKER_VCC", "$PACKER_GND"):
+            return {"type": "constant", "value": int(driver[0] == "$PACKER_VCC")}
         cell = top["cells"][driver[0]]
         if cell["type"] == "ODDRX1F":
             d1 = cell["connections"]["D1"][0]
@@ -981,6 +985,8 @@ def routed_pins(arcs, clock_names):
                 launch["type"] = f"{launch['type']} in mode {launch.get('mode')}"
             elif launch["type"] == "TRELLIS_FF":
                 launch.update({"type": "flop", "clock": clock_names.get(launch["clock"], launch["clock"])})
+            elif launch.get("cell") in ("$PACKER_VCC", "$PACKER_GND"):
+                launch.update({"type": "constant", "value": int(launch["cell"] == "$PACKER_VCC")})
             pin["output"] = launch
         if "tristate" in pad:
             regset = pad["tristate"].get("regset")
@@ -1067,6 +1073,9 @@ def check_launch(pins, names, clock, data, problems, fabric_ok=()):
         record = pins.get(name, {}).get("output")
         if record is None:
             problems.setdefault("have no output path", []).append(name)
+            continue
+        # A pin tied to its configured level never switches, so it has no launch to time.
+        if record["type"] == "constant" and record.get("value") == CONFIGURED.get(name):
             continue
         if record["type"] == "flop" and name in fabric_ok:
             if record["clock"] != clock:
