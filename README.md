@@ -6,10 +6,12 @@ Pre-silicon prototype of an eight-tap invariant packet digest subsystem on an LF
 
 | Document | Contents |
 |---|---|
-| `doc/spec.rst` | units, engine pipeline, clocks and crossings, resets, tap recovery, banks, rates and buffers, timestamps, pins and banks, drops, collision figures |
+| `doc/spec.rst` | units, engine pipeline and clock gates, clocks and crossings, resets, power-up levels, ASIC boundary, tap recovery, banks, rates and buffers, timestamps, pins and banks, drops, collision figures, verification |
 | `doc/interface.rst` | the digest definition, frame word stream, records, host link, commands, registers, bank layout, pins |
 | `doc/timing_budget.rst` | the timing budget of each external interface, with every assumed figure marked |
 | `doc/design_review.rst` | the review table, with the test or run that covers each finding |
+| `doc/handoff.rst` | the ASIC hand-off: subsystem ports, clocks, resets, wrappers and their instances, crossings, SDC and its checks |
+| `doc/board.rst` | the board hand-off: every pin with its ball, bank, standard, drive, slew, pull and termination, the power-up levels, and the budget figures the board must confirm |
 | `runs/` | one record per run that decided something |
 
 ## Layout
@@ -21,8 +23,9 @@ Pre-silicon prototype of an eight-tap invariant packet digest subsystem on an LF
 | `rtl/engine`, `rtl/digest`, `rtl/host` | the subsystem: engines, digest, merge, timebase, registers and the subsystem top; the host shell |
 | `rtl/tap`, `rtl/top`, `rtl/sdram`, `rtl/trace` | the prototype shell: receivers and speed bridges, image top, SDRAM controller, trace capture |
 | `sim/ecp5/` | simulation models of the ECP5 cells that the top level uses |
-| `constraints/`, `flow/`, `tools/` | the pin plan and its generator, the flow scripts, the planted-fault tool |
-| `tb/top/`, `tb/unit/`, `tb/netlist/`, `tb/fourstate/` | the top-level testbench; each unit's own testbench; the netlist smoke test; the four-state run of the image |
+| `constraints/`, `flow/`, `tools/` | the pin plan and its generator, the subsystem SDC, the flow scripts and checks, the planted-fault tool |
+| `rtl/ipd_subsystem.f` | the subsystem's file list for the ASIC integration |
+| `tb/top/`, `tb/unit/`, `tb/netlist/`, `tb/fourstate/`, `tb/checks/` | the top-level testbench with its functional coverage; each unit's own testbench; the netlist smoke test; the four-state run of the image; assertions bound into the RTL |
 | `tests/model/`, `tests/cases/`, `tests/faults/` | the model's tests, the generated cases, the planted-fault table |
 
 ## Build and test
@@ -31,23 +34,27 @@ The test command is `make ci`. `.ci/run` installs what it uses and then calls it
 
 | Target | What it does |
 |---|---|
-| `make ci` | lint, pin plan check, model tests, short top-level testbench, unit testbenches, synthesis, pack, planted faults, the register crossing's bounded check |
-| `make lint` | Verilator and read_slang over all RTL |
+| `make ci` | lint, pin plan and board table checks, model tests, short top-level testbench, unit testbenches, the four-state run, synthesis, the crossing check of the netlist and its planted netlists, pack, planted faults, the register crossing's bounded check, the ASIC hand-off checks and their planted breaks |
+| `make lint` | Verilator and read_slang over all RTL, and Verilator over the subsystem's file list alone |
 | `make model-test` | pytest for the bit-exact model |
-| `make tb-short` / `make tb-long` | top-level testbench, short set / full-length runs; `make -C tb tb-coverage` for line coverage |
+| `make tb-short` / `make tb-long` | top-level testbench, short set / full-length runs; `make -C tb tb-coverage` for line and toggle coverage |
+| `make tb-functional` | the functional coverage bins of the last short and long runs |
 | `make tb-plants` | the top-level testbench's own checks, each run once against a planted error in a model or an expectation |
-| `make fourstate` | a 200 µs four-state run of the whole image in Icarus, and its failure on planted unknowns |
-| `make formal` | the bounded check of the register crossing (sby, abc bmc3, depth 52) |
+| `make fourstate` | a 200 µs four-state run of the whole image in Icarus from time zero, with every output checked against its power-up level, and its failure on planted unknowns and on a strobe on a reset-low register |
+| `make formal` | the bounded check of the register crossing (sby, abc bmc3, depth 52), with its response bound, and its planted copies |
+| `make crossings` | the crossing check on the synthesized netlist (rows, stage counts) and on planted netlists |
+| `make handoff` / `make handoff-planted` | the subsystem file list and SDC checked on a generic synthesis and in OpenSTA / each check against a planted break |
 | `make synth` / `make pack` | `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --pack-only` |
 | `make tb-netlist` | the smoke scenario on the synthesized netlist, and its failure on corrupted expected records |
 | `make pnr` / `make pnr-seeds` | full place and route on the committed seed / four seeds side by side |
-| `make ooc-<unit>` | one unit timed alone, out of context (receiver, parser, gather, engine, digest, merge, host, trace, sdram) |
+| `make ooc-<unit>` | one unit timed alone, out of context (receiver, parser, gather, engine, digest, merge, host, trace, sdram); `make ooc-seeds UNIT=<unit>` on all four seeds |
+| `make bitstream` | the bitstream of the committed seed, with its size, SHA-256 and tool versions in `build/bitstream/record.txt` |
 | `make faults` | the planted faults of `tests/faults/table.tsv`, each of which must be caught |
-| `make release` | every result from committed files: the above, the four seeds, out-of-context runs and the placement picture |
+| `make release` | every result from committed files: the above, the long set and its coverage, the four seeds with every check, the bitstream, every unit out of context with the host shell on four seeds, and the placement picture |
 
 Each unit folder under `tb/unit/` has its own `make` targets, listed in its Makefile.
 
-The model is run from the repository root with `PYTHONPATH=model`. `python3 -m ipd.selftest` checks CRC-32 and SipHash-2-4 against their published values, `python3 -m ipd.gen --out tests/cases` rewrites the case suites from fixed seeds, `python3 -m ipd.expect` writes the expected records of a frames file, and `python3 -m ipd.collision --strings 600000` makes the collision figures.
+The model is run from the repository root with `PYTHONPATH=model`. `python3 -m ipd.selftest` checks CRC-32 and SipHash-2-4 against their published values, `python3 -m ipd.gen --out tests/cases` rewrites the case suites from fixed seeds, `python3 -m ipd.stacks --out tests/cases/functional` rewrites the stacks suite, `python3 -m ipd.expect` writes the expected records of a frames file, and `python3 -m ipd.collision --strings 600000` makes the collision figures.
 
 ## Status
 
