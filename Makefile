@@ -254,8 +254,10 @@ release:
 	$(MAKE) placement-png ROUTED=$(BUILD)/pnr-seed-$(SEED)/routed.json || status=1; \
 	exit $$status
 
+# The tests share one testbench build and the functional report reads the long logs, so they
+# run one after another.
 release-tests:
-	$(MAKE) -k lint pins model-test tb-short tb-long tb-functional tb-plants fourstate units faults formal tb-netlist pack \
+	$(MAKE) -j1 -k lint pins model-test tb-short tb-long tb-functional tb-plants fourstate units faults formal tb-netlist pack \
 	  crossings-netlist crossings-test handoff handoff-planted
 	$(MAKE) -C tb tb-coverage
 
