@@ -225,8 +225,8 @@ placement-png:
 	python3 flow/placement_png.py $(ROUTED) $(dir $(ROUTED))placement.png
 
 # BITSTREAM OF THE COMMITTED SEED
-# The USERCODE carries the value of the VERSION register.
-USERCODE := 0x00010000
+# The USERCODE carries the value of the VERSION register, 0x00010000, which ecppack takes in decimal.
+USERCODE := 65536
 
 bitstream: synth
 	@$(MAKE) --no-print-directory pnr-seed-$(SEED)
@@ -234,7 +234,7 @@ bitstream: synth
 	ecppack --compress --usercode $(USERCODE) $(BUILD)/pnr-seed-$(SEED)/$(TOP).config $(BUILD)/bitstream/$(TOP).bit
 	@{ echo "commit    $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ', with uncommitted changes')"; \
 	  echo "seed      $(SEED), checks exit $$(cat $(BUILD)/pnr-seed-$(SEED)/status)"; \
-	  echo "usercode  $(USERCODE)"; \
+	  echo "usercode  $(USERCODE) (0x$$(printf '%08X' $(USERCODE)))"; \
 	  echo "size      $$(stat -c %s $(BUILD)/bitstream/$(TOP).bit) bytes"; \
 	  echo "sha256    $$(sha256sum $(BUILD)/bitstream/$(TOP).bit | cut -d' ' -f1)"; \
 	  echo "yosys     $$(yosys -V)"; \
@@ -262,7 +262,7 @@ release-tests:
 	$(MAKE) -C tb tb-coverage
 
 release-pnr:
-	$(MAKE) -k pnr-seeds bitstream
+	$(MAKE) -j1 -k pnr-seeds bitstream
 
 release-ooc:
 	$(MAKE) -k -j5 ooc; status=$$?; $(MAKE) ooc-seeds UNIT=host || status=1; exit $$status
