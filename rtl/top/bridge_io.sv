@@ -130,8 +130,9 @@ module bridge_io #(
   logic siwu_pin = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
-  // keep holds SIWU_N in its register, although its data input is constant,
-  // and stops synthesis from merging registers with the same data
+  // keep stops synthesis from merging registers with the same data. SIWU_N
+  // has a constant data input, so its register still goes and the pad is tied
+  // high, its power-up level.
   (* syn_useioff, keep *)
   always_ff @(posedge clk_bridge or negedge rst_link_n) begin
     if (!rst_link_n) begin
