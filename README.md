@@ -56,49 +56,68 @@ Each unit folder under `tb/unit/` has its own `make` targets, listed in its Make
 
 The model is run from the repository root with `PYTHONPATH=model`. `python3 -m ipd.selftest` checks CRC-32 and SipHash-2-4 against their published values, `python3 -m ipd.gen --out tests/cases` rewrites the case suites from fixed seeds, `python3 -m ipd.stacks --out tests/cases/functional` rewrites the stacks suite, `python3 -m ipd.expect` writes the expected records of a frames file, and `python3 -m ipd.collision --strings 600000` makes the collision figures.
 
+## Release 1.0
+
+Release 1.0 is commit `fcfc87a`, and the VERSION register (0x00010000) and the bitstream's USERCODE both read 1.0. It contains:
+
+- the whole image of the requirements' table: eight RGMII taps at full width, eight engines behind their own clock gates, rule match, gather, CRC-32 and SipHash-2-4, the record merge, timebase and registers, the host port on the USB FIFO bridge, the trace capture with the SDRAM controller, PLLs and every pin in its I/O cell, with every output at its inactive level from the end of configuration,
+- the bit-exact model with its suites, mutated copies on every tap giving equal digests in model and RTL, IPv4 options masked,
+- the ASIC hand-off (`doc/handoff.rst`: file list, wrappers, SDC and their checks) and the board hand-off (`doc/board.rst`),
+- the release run of that commit (`runs/08-release-1.0.md`) with the bitstream's size and SHA-256.
+
 ## Status
 
-Figures below come from commit `d171f7c`, whose RTL, constraints and flow are those of every later commit, unless a row says otherwise.
+Every figure below comes from the release run of commit `fcfc87a` (`runs/08-release-1.0.md`), from a clean clone into an empty build folder. Later commits change comments, documents, the run records and the planted-fault table only, except where the CI row says otherwise.
 
 | Item | State | Evidence |
 |---|---|---|
-| Digest definition and model | met: 311 model tests pass; every mutated copy in the four suites gives an equal digest | `make model-test` |
-| Whole image | every unit of the requirements' table is in the image: eight taps at full width, engines with probe buses, merge, timebase, registers, host port with the bridge in I/O cells, trace capture, SDRAM controller with a trained read clock, PLLs and all 160 pins | `rtl/top/ipd_top.sv` |
-| Short top-level set | 17 of 17 scenarios pass, the mutated-copy proof, trace capture on every engine, read training over the delay range and per-domain resets in mid-capture and mid-readback included | `make tb-short` |
-| Full-length runs | 20 of 20 pass: eight taps of minimum frames give 11.9 million records a second (241.1 MB/s upstream); with trace readback running, records 241.8 MB/s and trace 58.4 MB/s share the assumed 300 MB/s link with no record dropped; a full 32 MiB capture (112.0 ms, 14,473 refreshes during it) at full traffic reads back whole, every sample checked | `make tb-long` |
-| Testbench checks | each of 44 checks of the top-level testbench fails on its planted error | `make tb-plants` |
-| Line coverage | 98.0% of the RTL's lines against the release bar of 90% | `make -C tb tb-coverage` |
-| Netlist smoke test | passes on the synthesized netlist, 116 of 116 records matched, and fails against corrupted expected records | `make tb-netlist` |
-| Four-state run | 200 µs of the whole image in Icarus, no unknown on any control output after reset in any domain; each of five planted unknowns is reported | `make fourstate` |
-| Unit testbenches | all pass (digest, engine, tap, host, SDRAM, trace) | `make units` |
-| Register crossing | bounded check, not a proof: no assertion fails to depth 52 (abc bmc3, about 3 minutes; 6 minutes with yices), and the planted copy fails at step 34 | `make formal` |
-| Planted faults | 7 of 7 run rows caught (F1 to F3, F7 to F10, one in the pin constraints and one caught by the bridge budget check); F4 is listed as equivalent and F5 and F6 as not building, with their reasons | `make faults`, `tests/faults/table.tsv` |
-| CI | nine stages pass from a clean clone of commit `5ac7814` with an empty HOME in 12 min 22 s | `.ci/run` |
-| Synthesis | 55,098 LUTs (65.9%), 38,070 FFs, 103 EBR, no multipliers, 2 PLLs | `make synth` |
-| Every clock met | all four seeds meet every clock, with every interface budget (taps, bridge, SDRAM), the hold bound, the global clock check (twelve globals) and the crossing check passing; committed seed 11: core 70.1 MHz against 50, time 148.3 against 125, bridge 121.0 against 100, read clock 463.0 against 125, slowest tap 148.5 against 125 | `runs/06-release-seeds.md` |
-| Units alone, out of context | every unit meets one third above its clock on the committed seed except the host shell: receiver 172.0 MHz on rx_clk (166.7) and 101.7 on clk_core (66.7); parser 109.2, gather 101.8, whole engine 103.8, digest core 107.3, merge 101.2 (66.7 each); trace capture 150.2 on clk_core and 193.2 on clk_time (166.7); SDRAM 172.5 on clk_time and 473.3 on clk_read (166.7); host shell 130.2 on clk_bridge against 133.3 on seed 11, and 141.0 to 143.1 on seeds 1, 23 and 37 | `make ooc` |
-| Clock crossings | 1,536 routed paths between clock domains, each matched to a row of the crossing table and within its bound | `flow/crossings.py`, `runs/06-release-seeds.md` |
-| Interface budgets | taps 0.370 ns setup and 0.382 ns hold at worst; bridge inputs in IDDRX1F cells behind DELAYG 33, 0.069 ns setup and 0.052 ns hold on assumed figures; SDRAM write data at the pads 0.897 to 1.379 ns against 1.930; SDRAM reads by training | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
+| Digest definition and model | met: 326 model tests pass; every mutated copy in the suites gives an equal digest, IPv4 options rewritten per hop included | `make model-test` |
+| Whole image | every unit of the requirements' table is in the image: eight taps at full width, eight engines each behind its own clock gate, merge, timebase, registers, host port with the bridge in I/O cells, trace capture, SDRAM controller with a trained read clock, PLLs and all 160 pins, every output inactive from the end of configuration | `rtl/top/ipd_top.sv` |
+| Short top-level set | 29 of 29 scenarios pass: the mutated-copy proof, per-domain resets, trace capture on every engine, read training with skewed and drifting bits, the engine gates, and bursts with 8-byte gaps | `make tb-short` |
+| Full-length runs | 34 of 34 pass: 11.902 million records a second (241.1 MB/s upstream); with trace readback, records 241.8 MB/s and trace 58.4 MB/s with no record dropped; a full capture of 112.0 ms (14,473 refreshes) read back whole; the first loss of a burst of minimum frames with 8-byte gaps at frame 1,407 to 1,422 | `make tb-long` |
+| Functional coverage | the short and the long set each reach 113 of 115 bins of header stack, tunnel, flag, drop cause and reset state; the two holes are listed with their reason | `make tb-functional` |
+| Line coverage | 98.1% of the RTL's lines (2,868 of 2,923) against the release bar of 90%; toggle coverage of the subsystem 71.0% (34,241 of 48,236 points), which has no bar | `make -C tb tb-coverage` |
+| Testbench checks | each of 67 checks of the top-level testbench fails on its planted error | `make tb-plants` |
+| Netlist smoke test | 116 of 116 records matched on the synthesized netlist; fails against corrupted expected records | `make tb-netlist` |
+| Four-state run | from time zero with BR_CLK and CLK_25M still: every output at its power-up level, no unknown on any control output after reset; six planted unknowns and a strobe on a reset-low register are reported | `make fourstate` |
+| Unit testbenches | all pass (digest, engine with the parser alignment assertion, tap, host, SDRAM, trace, gate) | `make units` |
+| Register crossing | bounded check, not a proof: no assertion fails to depth 52 (abc bmc3), the response bound included, and the planted copies fail their assertions | `make formal` |
+| Planted faults | 7 of 7 run rows caught in the release run; F11 (a strobe on a reset-low register), added after it, is caught by the four-state run; F4 is listed as equivalent and F5 and F6 as not building | `make faults`, `tests/faults/table.tsv` |
+| ASIC hand-off | 14 of 14 checks pass on the subsystem's file list and SDC; 15 of 15 planted breaks caught | `make handoff`, `make handoff-planted`, `doc/handoff.rst` |
+| Board hand-off | 160 pins with ball, bank, standard, drive, slew, pull and termination; the table equals what the pin plan writes | `make pins`, `doc/board.rst` |
+| Synthesis | 56,460 LUTs (67.5%), 38,877 FFs, 103 EBR, no multipliers, 2 PLLs | `make synth` |
+| Every clock met | all four seeds meet every clock and the hold bound, with every interface budget, the twelve-global clock check and the crossing check passing; committed seed 11: core 66.9 MHz against 50, time 141.8 against 125, bridge 120.8 against 100, read clock 325.5 against 125, slowest tap 161.0 against 125 | `make pnr-seeds`, `runs/08-release-1.0.md` |
+| Clock crossings | 1,675 routed paths on every seed, each matched to a row of the crossing table and within its bound; every synchronizer counted at two flops in the netlist and on every seed; rows 13a, 20a and 22a with routed figures | `make crossings`, `flow/crossings.py` |
+| Interface budgets | taps 0.370 ns setup and 0.382 ns hold at worst; bridge inputs 0.069 ns setup and 0.052 ns hold, outputs 2.147 and 1.626 ns, on assumed figures; SDRAM write data at the pads 0.897 to 1.517 ns against 1.930; SDRAM reads by training | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
+| Units alone, out of context | every unit meets one third above its clock: receiver 169.5 MHz on rx_clk (166.7) and 96.5 on clk_core (66.7); parser 102.6, gather 98.4, engine 100.3, digest core 108.2, merge 101.2 (66.7 each); trace capture 147.5 on clk_core and 192.6 on clk_time; SDRAM 183.1 on clk_time and 339.4 on clk_read (166.7); host shell 139.3, 143.7, 138.9 and 142.9 on clk_bridge (133.3) on seeds 11, 1, 23 and 37, with its other clocks met | `make ooc`, `make ooc-seeds UNIT=host` |
+| Bitstream | packs from seed 11: 1,534,206 bytes, SHA-256 `af8b5a020d79f1b0debd44c5945567c78014ffd921fdaf5995ce5f21d8c64ced`, USERCODE 0x00010000, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
+| Floorplan | none: every clock keeps its margin on four seeds without a region constraint | `runs/08-release-seed11-placement.png` |
+| CI | thirteen stages, CI_FIGURE | `.ci/run` |
 
 ## Known issues
 
-- The host shell meets 133.3 MHz on clk_bridge out of context on three of four seeds, and 130.2 MHz on the committed seed. Its worst path there runs from the host port's record copy decision into the record FIFO's read pointer, as the trace FIFO's did before it was staged. In the full image the bridge clock closes at 119.7 to 121.0 MHz. The next fix is a read enable from a flop, as for the trace FIFO.
 - The bridge input budget closes by 0.069 ns setup and 0.052 ns hold on assumed figures, with a 33-step DELAYG. A phase-set output of the bridge PLL was computed and gives less margin. A board measurement of the clock tree against the PLL feedback, the DELAYG step and the bridge's output window must confirm it (timing budget note, "USB FIFO bridge").
-- The device figures of the budgets that the family data sheet gives (clock tree, DELAYG step, PLL phase and jitter) were not found, so those terms are assumed and marked as such.
-- An ECP5 I/O cell has one clock, so the SD_DQ cells capture on clk_read and the SDRAM write data leaves fabric flops on clk_time. Its budget closes only because a pre-place script binds each flop beside its pin (0.58 ns setup on the routed seeds).
+- The device figures of the budgets that the family data sheet gives (clock tree, DELAYG step, PLL phase and jitter, the pin state during configuration, the output register's clock to output) were not found, so those terms are assumed and marked as such.
+- An ECP5 I/O cell has one clock, so the SD_DQ cells capture on clk_read and the SDRAM write data leaves fabric flops on clk_time. Its budget closes only because a pre-place script binds each flop beside its pin.
 - The read training takes PHASELOADREG to return CLKOS2 to its static phase, as the simulation model does. Training passes whatever it does, but the phase in TRACE_MEMORY is measured from clk_time only if that holds.
-- The whole image is 55,098 LUTs against the 53,900 of the estimates, and 103 EBR against 122. Several units exceed their rows: rule match and tap counters about 1,236 LUTs a tap against 600 (last measured before the trace and SDRAM units went in), the receiver 980 against 700 alone, and merge, timebase, host port and registers together well above 2,400 LUTs and 8 EBR, because the rule table lands in LUT RAM (about 1,490 LUTs; in EBR it needs 21 blocks, and the static placer stalled on it when timed alone). The trace capture (2,090 LUTs, 24 EBR) and the SDRAM interface (679 LUTs) are within theirs.
-- Rule match takes one start per 32-cycle rotation of the rule table, so an engine sustains a minimum frame every 32.3 cycles against 33.6 on the line, a 4% margin.
-- The parser's bound checks are taken one cycle early from an extra read stage. This relies on every step that changes the view alignment being followed by a skip, which nothing checks, so a new header type that breaks the rule would break the parse.
+- Training can place its phase only on the 250 ps grid, so for an even run of passing phases it lies up to a full step from the middle of the eye, and the read slack at the skew bound is then 0.583 ns each side. The SDRAM read table of the timing budget shows an odd run (0.708 ns), and `flow/budget/budget.py` has no row for the even case. The 0.3 ns drift after training and the 1.278 ns skew bound rest on assumed figures.
+- The whole image is 56,460 LUTs against the 53,900 of the estimates, and 103 EBR against 122. Several units exceed their rows: rule match and tap counters about 1,236 LUTs a tap against 600 (last measured before the trace and SDRAM units went in), the receiver 980 against 700 alone, and merge, timebase, host port and registers together well above 2,400 LUTs and 8 EBR, because the rule table lands in LUT RAM (about 1,490 LUTs; in EBR it needs 21 blocks). The engine gates and the intake filters added about 1,400 LUTs, of which about 800 follow the DISABLED counters and the filters in the flattened subsystem, a share that was not explained.
+- Rule match takes one start per 32-cycle rotation of the rule table, so an engine sustains a minimum frame every 32.0 cycles against 33.6 on the line with 12-byte gaps, a 4.8% margin. With 8-byte gaps and a 2-byte preamble a burst of more than 1,400 frames loses frames in the speed bridge, counted in BRIDGE_DROPS of that tap. With the SFD alone the limit is 1,206 to 1,218 frames, derived and not measured (specification, "Short gaps and preambles").
+- Under 8-byte gaps on all eight taps the engines can give 253 MB/s of records. With a trace readback running beside them, records keep only 249 MB/s of the assumed 300 MB/s link, so the record FIFO can fill and drop records, counted and announced. This is derived and was not run.
+- The parser's bound checks are taken one cycle early from an extra read stage, which relies on every step that turns the view alignment being followed by a skip. An assertion bound into every parser checks this in the unit and top-level testbenches on the frames they send, but the rule is not proved. The top-level run with a planted parser was made by hand and has no make target.
 - A link that drops RX_DV cleanly on a byte boundary without RX_ER is counted as an FCS error, not as aborted, because it cannot be told from a frame end.
 - A core reset holds every tap until its clock monitor has seen one good window, so frames on the wire for 82 to 190 µs after it are not received.
-- After configuration, WR_N, RD_N and OE_N leave their ODDRX1F cells low until the first BR_CLK edge, because those cells have no set. A bridge that is not held in reset over that window could see a stray transfer.
+- BR_RESET_N and TAP_PHY_RST_N follow RESET_N only, so the bridge and the PHYs leave reset while the image still waits for its PLLs. SD_CLK is still until the time domain leaves reset, so the SDRAM sees no clock while CKE is low before its power-up wait, which then runs with the clock.
 - The trace write FIFO cannot be made to overflow through the interface, so the top-level OVERFLOW test uses a time reset, which loses the SDRAM contents. That the post-trigger samples stored before an overflow stay valid is tested in the trace unit testbench only.
-- The SDRAM models give every DQ bit the same data window and no drift after training in the top-level model, so bit-to-bit skew is not exercised. The four-state run has no SDRAM or bridge traffic.
-- In the top-level probe checks, late rule decisions, records and frame errors are required only of frames that end well before the capture ends, and the lowest hit rule is predicted from the rules of tap 0.
-- The register crossing's bounded check has no metastability model, so a synchronizer cut to one flop passes it, and it does not show that every request is answered. No check counts synchronizer stages; the routed crossing check looks only at the first flop.
-- nextpnr does not time LUT RAM from its write clock, so the entry data of the readback FIFO and the SDRAM read buffer (crossing rows 20a and 22a) have no routed figure; their write pointers bound them.
+- The four-state run has no SDRAM or bridge traffic.
+- In the top-level probe checks, late rule decisions, records and frame errors are required only of frames that end well before the capture ends.
+- The register crossing's bounded check has no metastability model, and its response bound is checked only within 52 steps, 26 edges of each clock. The stage count of its synchronizers is checked by the crossing check, not by the bounded check.
+- The crossing figures of rows 13a and 20a rest on an assumed LUT RAM write-to-read delay of 0.75 ns, checked against the 0.717 ns of the Trellis timing data. The first-to-second stage delay of each synchronizer is reported, but the specification gives it no bound.
 - A trace request held in the two cycles after a core reset and refused later has already written its TRACE_CONTROL fields, and when the SDRAM status drops, TRACE_MEMORY bits 18:2 may change a cycle before bits 1:0 clear.
-- The host shell testbench's records-first check reads the port's own `records_waiting`, so it would not see that flag computed wrongly. Two rows of its mutant table plant the same change.
-- IPv4 options and IPv6 routing headers that routers rewrite in flight are not masked by the default templates, so such packets do not give equal digests across hops.
+- The host shell testbench counts a record as waiting only once it has been in the record FIFO for two core and six bridge periods (98.7 ns, against 69.4 ns measured), so a waiting flag late by less than that is not seen. The instant of each decision is still taken from the port's composer.
+- The gating tests do not reach the wake term of a word waiting at a closed gate or test_enable at the top level, and the gate unit testbench compares digests between taps, not with the model. Its planted copies take about six minutes and are not in CI.
+- Functional coverage has two holes, a tap reset in mid-capture and in mid-readback, because the trace reset scenario takes the core, time and bridge domains only. The header-stack bins come from the model's own parser, so a mistake that the model and the RTL share would not show, and the suite `tests/cases/short.frames` is not sent by any scenario.
+- The ASIC hand-off checks read no liberty, so no path of the SDC is timed. The clock gating check figures of the SDC are assumed, and two combinational paths from port to port (the register request into the trace register address, and test_enable into tap_ready) are listed in the hand-off note but not checked by a script.
+- IPv6 routing headers are not masked by the default templates, because the destination address changes at each segment endpoint, and no fixed mask covers that. Such packets do not give equal digests on both sides of a segment endpoint.
 - At 64 bits the hash gives an expected 49.7 colliding pairs in one hour at the full rate of 11.9 million records a second, so host software should compare the CRC, length and time as well.
+- The register access task of the unit testbenches is written three times, in the subsystem, registers and gate testbenches, each bound to its own clock and signals.
