@@ -92,7 +92,7 @@ Every figure below comes from the release run of commit `fcfc87a` (`runs/08-rele
 | Units alone, out of context | every unit meets one third above its clock: receiver 169.5 MHz on rx_clk (166.7) and 96.5 on clk_core (66.7); parser 102.6, gather 98.4, engine 100.3, digest core 108.2, merge 101.2 (66.7 each); trace capture 147.5 on clk_core and 192.6 on clk_time; SDRAM 183.1 on clk_time and 339.4 on clk_read (166.7); host shell 139.3, 143.7, 138.9 and 142.9 on clk_bridge (133.3) on seeds 11, 1, 23 and 37, with its other clocks met | `make ooc`, `make ooc-seeds UNIT=host` |
 | Bitstream | packs from seed 11: 1,534,206 bytes, SHA-256 `af8b5a020d79f1b0debd44c5945567c78014ffd921fdaf5995ce5f21d8c64ced`, USERCODE 0x00010000, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
 | Floorplan | none: every clock keeps its margin on four seeds without a region constraint | `runs/08-release-seed11-placement.png` |
-| CI | thirteen stages, CI_FIGURE | `.ci/run` |
+| CI | thirteen stages pass from a clean clone of commit `b6fbe27` with an empty HOME in 19 min 1 s, close to the twenty minutes that CI aims at | `.ci/run` |
 
 ## Known issues
 
@@ -121,3 +121,4 @@ Every figure below comes from the release run of commit `fcfc87a` (`runs/08-rele
 - IPv6 routing headers are not masked by the default templates, because the destination address changes at each segment endpoint, and no fixed mask covers that. Such packets do not give equal digests on both sides of a segment endpoint.
 - At 64 bits the hash gives an expected 49.7 colliding pairs in one hour at the full rate of 11.9 million records a second, so host software should compare the CRC, length and time as well.
 - The register access task of the unit testbenches is written three times, in the subsystem, registers and gate testbenches, each bound to its own clock and signals.
+- CI takes 19 minutes from a clean clone on this machine, close to its twenty-minute aim. The four-state run, the hand-off checks and their planted breaks added about four minutes.
