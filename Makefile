@@ -22,7 +22,7 @@ NEXTPNR_VERSION  := --tool "nextpnr-ecp5 --version"
 
 .PHONY: all ci release clean lint pins model-test tb-short tb-long tb-plants fourstate units tb-netlist synth pack pnr pnr-seeds formal \
         ooc placement-png constraints faults bitstream release-tests release-pnr release-ooc \
-        crossings crossings-netlist crossings-test ooc-seeds handoff handoff-planted tb-functional
+        crossings crossings-netlist crossings-test ooc-seeds handoff handoff-planted tb-functional growth
 
 all: lint pins synth pack
 
@@ -192,6 +192,17 @@ ooc-%:
 	  -- bash flow/ooc.sh $* $(OOC_TOP_$*) "$(OOC_CLOCKS_$*)"; routed=$$?; \
 	python3 flow/timing_report.py $(BUILD)/ooc/$*/report.json --log $(BUILD)/ooc/$*/nextpnr.log \
 	  --targets $(OOC_CLOCKS_$*); timing=$$?; test $$routed -eq 0 -a $$timing -eq 0
+
+# UNIT GROWTH
+# The parser and the templates, gather and reorder buffer unit against the figures of release 1.0
+GROWTH_BASELINE := runs/09-growth-baseline.json
+
+growth:
+	@mkdir -p $(BUILD)/growth
+	@printf '%s\n' --top digest_engine --empty-blackboxes $(INCLUDES) $(BLACKBOX) $(RTL) > $(BUILD)/growth/sources.f
+	bash flow/growth.sh $(BUILD)/growth
+	python3 flow/growth.py $(BUILD)/growth/stat.txt --json $(BUILD)/growth/growth.json \
+	  $(if $(NO_BASELINE),,--baseline $(GROWTH_BASELINE))
 
 # OUT OF CONTEXT ON FOUR SEEDS
 # One unit on the committed seed and the three others side by side, for example
