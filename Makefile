@@ -189,7 +189,7 @@ ooc-%:
 	  --inputs $(RTL) $(HEADERS) $(BLACKBOX) flow/ooc.sh flow/ooc_clocks.py $(BUILD)/ooc/$*/sources.f \
 	  --outputs $(BUILD)/ooc/$*/report.json \
 	  $(YOSYS_VERSION) $(NEXTPNR_VERSION) \
-	  -- bash flow/ooc.sh $* $(OOC_TOP_$*) "$(OOC_CLOCKS_$*)"; routed=$$?; \
+	  -- env OOC_OUT=$(BUILD)/ooc/$* bash flow/ooc.sh $* $(OOC_TOP_$*) "$(OOC_CLOCKS_$*)"; routed=$$?; \
 	python3 flow/timing_report.py $(BUILD)/ooc/$*/report.json --log $(BUILD)/ooc/$*/nextpnr.log \
 	  --targets $(OOC_CLOCKS_$*); timing=$$?; test $$routed -eq 0 -a $$timing -eq 0
 
