@@ -40,7 +40,7 @@ $(COVERAGE_BINARY): $(RTL_SOURCES) $(CHECK_SOURCES) $(TB_SOURCES) $(TB_HEADERS)
 
 # TRAFFIC, BANKS AND EXPECTED RESULTS
 MODEL_SUITES := mutations edge short vxlan8472 stacks
-TB_SUITES := tb_min tb_mix tb_runt
+TB_SUITES := tb_min tb_mix tb_runt tb_rate
 BANKS := default alt wide vxlan
 
 $(BUILD)/banks.stamp: $(ROOT)/tb/banks.py $(MODEL_SOURCES)

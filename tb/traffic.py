@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import functools
 import random
 import struct
 import zlib
@@ -135,10 +136,94 @@ def runt(rng, good_fcs=True):
     return frame(rng.randbytes(length), pad=False, good_fcs=good_fcs)
 
 
+
+# RATE STACKS
+# Each stack is sent at one length, so a group holds copies that differ only in addresses,
+# ports and payload bytes.
+
+def vxlan(rng, inner, port=4789):
+    header = struct.pack("!II", 0x08000000, rng.randrange(1 << 24) << 8)
+    return ethernet(rng, 0x0800) + ipv4(rng, 17, udp(rng, header + inner, port=port))
+
+
+def geneve(rng, protocol, inner, option_bytes, port=6081):
+    options = b""
+    while len(options) < option_bytes:
+        size = min(16, option_bytes - len(options))
+        options += struct.pack("!HBB", rng.randrange(65536), rng.randrange(128), size // 4 - 1)
+        options += rng.randbytes(size - 4)
+    header = struct.pack("!BBHI", option_bytes // 4, 0, protocol, rng.randrange(1 << 24) << 8)
+    return ethernet(rng, 0x0800) + ipv4(rng, 17, udp(rng, header + options + inner, port=port))
+
+
+def mpls(rng, count):
+    return b"".join(struct.pack("!I", rng.randrange(16, 1 << 20) << 12 | (1 << 8 if n == count - 1 else 0) | 64)
+                    for n in range(count))
+
+
+def timestamps(rng, size):
+    option = struct.pack("!BBII", 8, 10, rng.randrange(1 << 32), rng.randrange(1 << 32))
+    return bytes([1] * (size % 12)) + (bytes([1, 1]) + option) * (size // 12)
+
+
+def sized(build, length):
+    body = build(0)
+    body = build(length - 4 - len(body))
+    if len(body) != length - 4:
+        raise ValueError("a rate stack of %d bytes came out at %d" % (length, len(body) + 4))
+    return frame(body)
+
+
+def rate_stacks(rng):
+    def vxlan_v6_tcp(size):
+        inner = ethernet(rng, 0x86DD) + ipv6(rng, 6, tcp(rng, rng.randbytes(size)))
+        return vxlan(rng, inner)
+
+    def geneve_v4_tcp(size):
+        return geneve(rng, 0x0800, ipv4(rng, 6, tcp(rng, rng.randbytes(size))), 32)
+
+    def tagged_v6_tcp(size):
+        tags = [(0x88A8, rng.randrange(4096)), (0x8100, rng.randrange(4096))]
+        chain = [(0, extension(60, 0)), (60, extension(6, 1))]
+        packet = ipv6(rng, 6, tcp(rng, rng.randbytes(size), options=timestamps(rng, 12)), chain)
+        return ethernet(rng, 0x8847, tags) + mpls(rng, 4) + packet
+
+    # Every header word is walked: IPv4 options or IPv6 extension headers up to the end of the
+    # headers, and no transport header, whose later words the parser does not walk.
+    def longest_walk(size, length):
+        room = min(256, length - 4) - 14
+        room -= room % 4
+        if room <= 60:
+            return ethernet(rng, 0x0800) + ipv4(rng, 253, rng.randbytes(size), options=bytes([1] * (room - 20)))
+        room -= 40
+        tags = [(0x8100, rng.randrange(4096))] if room % 8 else []
+        room -= 4 * len(tags)
+        chain = []
+        if room >= 16:
+            chain = [(0, extension(60, 0)), (60, extension(59, room // 8 - 2))]
+        elif room == 8:
+            chain = [(0, extension(59, 0))]
+        return ethernet(rng, 0x86DD, tags) + ipv6(rng, 59, rng.randbytes(size), chain)
+
+    stacks = [("vxlan_v6_tcp", vxlan_v6_tcp, 128), ("geneve_v4_tcp", geneve_v4_tcp, 126),
+              ("tagged_v6_tcp", tagged_v6_tcp, 138)]
+    for length in (64, 83, 98, 128, 256, 516, 1518):
+        stacks.append(("walk_%d" % length, functools.partial(longest_walk, length=length), length))
+    for name, build, length in stacks:
+        for copy in range(32):
+            yield name, copy, sized(build, length)
+
+
 def write_suite(path, frames):
     with open(path, "w") as out:
         for index, data in enumerate(frames):
             out.write("F %d 0 %s\n" % (index, data.hex()))
+
+
+def write_groups(path, frames):
+    with open(path, "w") as out:
+        for group, variant, data in frames:
+            out.write("F %s %d %s\n" % (group, variant, data.hex()))
 
 
 def main():
@@ -160,6 +245,9 @@ def main():
     runts += [frame(ethernet(rng, 0x0800) + ipv4(rng, 17, udp(rng, rng.randbytes(18))), good_fcs=False)
               for _ in range(64)]
     write_suite(args.out + "/tb_runt.frames", runts)
+
+    # The rate suite has its own generator, so the suites above stay as they were.
+    write_groups(args.out + "/tb_rate.frames", rate_stacks(random.Random(args.seed + 1000)))
 
 
 if __name__ == "__main__":

@@ -15,7 +15,8 @@ bool known_plant(const std::string& name) {
       "gate-status", "gate-link-first", "gate-neighbour", "gate-enable-first", "gate-discard-counted",
       "gate-midframe-record", "gate-disabled-count", "gate-probe-idle", "gate-held-counters", "gate-link-down-count",
       "burst-fifo-depth", "burst-gap", "burst-preamble", "burst-stated", "burst-beyond", "burst-rate", "burst-no-flush",
-      "burst-neighbour", "burst-corrupt", "skew-ignored", "drift-wide", "skew-within"};
+      "burst-neighbour", "burst-corrupt", "skew-ignored", "drift-wide", "skew-within",
+      "rate-corrupt", "rate-no-flush", "rate-spacing", "rate-short-gap", "rate-payload", "rate-fifo-depth"};
   for (const char* known : names)
     if (name == known) return true;
   return false;
