@@ -65,6 +65,16 @@ Release 1.0 is commit `fcfc87a`, and the VERSION register (0x00010000) and the b
 - the ASIC hand-off (`doc/handoff.rst`: file list, wrappers, SDC and their checks) and the board hand-off (`doc/board.rst`),
 - the release run of that commit (`runs/08-release-1.0.md`) with the bitstream's size and SHA-256.
 
+## Release 1.1, in progress
+
+Release 1.1 adds GENEVE as a fourth tunnel type and fixes the engine rate at mid-size frames with long header walks. What is in the repository so far:
+
+- `make growth` measures the header-stack parser and the templates, gather and reorder buffer unit, and judges them against the release 1.0 figures of `runs/09-growth-baseline.md` (parser 1,654 LUTs and no EBR, gather unit 926 LUTs and 3 EBR), which were measured before any RTL change and are not measured again.
+- The long-set scenario `rate_vxlan` sends 128-byte VXLAN frames with inner IPv6 and TCP at line rate on all eight taps. On the RTL of release 1.0 every tap loses 243 of 4,000 frames from frame 762, at 63.98 engine cycles a frame against 59.2 on the line (`runs/10-rate-vxlan-1.0.md`). The RTL of this commit is still that of release 1.0, so the scenario fails in `make tb-long`.
+- `tools/rates.py` derives engine cycles against line time at every frame length from 64 to 1,518 bytes, through the parser, rule match, gather and the two reorder buffer slots. With the release 1.0 rule (`--design 1.0`) it misses at 78 lengths from 118 to 273 bytes, and with the parse result held for rule match it meets every length, the smallest margin being 1.6 cycles at 64 bytes.
+
+Everything else of the release, GENEVE in the model and the RTL above all, is not in this commit (known issues).
+
 ## Status
 
 Every figure below comes from the release run of commit `fcfc87a` (`runs/08-release-1.0.md`), from a clean clone into an empty build folder. Later commits change comments, documents, the run records and the planted-fault table only, except where the CI row says otherwise.
@@ -95,6 +105,9 @@ Every figure below comes from the release run of commit `fcfc87a` (`runs/08-rele
 | CI | thirteen stages pass from a clean clone of commit `b6fbe27` with an empty HOME in 19 min 1 s, close to the twenty minutes that CI aims at | `.ci/run` |
 
 ## Known issues
+
+- Release 1.1 is not done. GENEVE is in neither the model nor the RTL of this commit, the parse result is not yet held for rule match, VERSION and the USERCODE still read 1.0, and the top-level GENEVE scenarios, the new functional coverage bins, the release preflight check, the planted-parser make target and the new planted-fault rows are not written. Work towards them was made outside this commit and is not landed, because it had not passed its tests. A first version of the GENEVE parser measured 1,864 LUTs in `make growth`, 12.7% above the release 1.0 parser against a bound of 10%, so it must be redesigned before it lands.
+- `rate_vxlan` fails on this commit's RTL, losing 243 frames a tap (`runs/10-rate-vxlan-1.0.md`). Sustained 128-byte VXLAN frames with inner IPv6 and TCP, and other stacks whose walk reaches 26 steps at lengths of 118 to 273 bytes, miss line rate until the rate fix lands.
 
 - The bridge input budget closes by 0.069 ns setup and 0.052 ns hold on assumed figures, with a 33-step DELAYG. A phase-set output of the bridge PLL was computed and gives less margin. A board measurement of the clock tree against the PLL feedback, the DELAYG step and the bridge's output window must confirm it (timing budget note, "USB FIFO bridge").
 - The device figures of the budgets that the family data sheet gives (clock tree, DELAYG step, PLL phase and jitter, the pin state during configuration, the output register's clock to output) were not found, so those terms are assumed and marked as such.
