@@ -1,6 +1,7 @@
 #include <algorithm>
 #include <array>
 
+#include "line_runs.h"
 #include "scenarios.h"
 
 namespace {
@@ -29,8 +30,6 @@ constexpr double STATED_RATE = 1e9 / CORE_NS / ROTATION_CYCLES;  // frames a sec
 constexpr double RATE_TOLERANCE = 0.002;
 constexpr double LIMIT_TOLERANCE = 0.01;                 // first loss against the derived range
 
-constexpr uint16_t COUNTERS_BASE = 0x0100;
-
 double arrival_cycles(int gap, int preamble) { return (MIN_FRAME + gap + preamble) * BYTE_NS / CORE_NS; }
 
 // The FIFO takes a frame while 130 words are free, so it holds (2048 - 130) / 18 frames
@@ -56,35 +55,6 @@ bool within_derived(long first_lost) {
 
 // twice the time to empty a full FIFO and both slots
 Time drain_time() { return Time(2 * (double(FIFO_WORDS) / FRAME_WORDS + 2) * ROTATION_CYCLES * CORE_NS) * NS; }
-
-// The scoreboard's own errors can use up the printed quota, so the burst checks get theirs.
-struct PrintedQuota {
-  int saved = tblog.max_printed;
-  void renew() { tblog.max_printed = tblog.errors + saved; }
-  ~PrintedQuota() { tblog.max_printed = saved; }
-};
-
-struct Span {
-  size_t first = 0;
-  size_t count = 0;
-};
-
-using Spans = std::array<Span, TAPS>;
-
-struct TapCounters {
-  uint32_t frames = 0, digested = 0, bridge_drops = 0, records_dropped = 0;
-};
-
-using Snapshot = std::array<TapCounters, TAPS>;
-
-Snapshot read_counters(Env& env) {
-  Snapshot snapshot;
-  for (int tap = 0; tap < TAPS; tap++) {
-    std::vector<uint32_t> values = env.read_block(uint16_t(COUNTERS_BASE + 16 * tap), 16);
-    snapshot[tap] = {values[FRAMES], values[DIGESTED], values[BRIDGE_DROPS], values[RECORDS_DROPPED]};
-  }
-  return snapshot;
-}
 
 // BURSTS
 // Every tap starts its burst at the same time. Frames of tb_min all give a record with
@@ -121,17 +91,7 @@ void wait_burst(Env& env, const Spans& spans) {
   size_t longest = 0;
   for (const Span& span : spans) longest = std::max(longest, span.count);
   Time expected = Time(double(longest) * arrival_cycles(12, 8) * CORE_NS * 1.01) * NS;
-  env.sim.run_until(
-      [&] {
-        for (auto& phy : env.phys)
-          if (!phy->idle()) return false;
-        return true;
-      },
-      expected + 100 * US, "the bursts to leave the PHYs");
-  for (int tap = 0; tap < TAPS; tap++)
-    if (env.score.tap_frames(tap).size() != spans[tap].first + spans[tap].count)
-      tblog.error("tap %d: the PHY sent %zu frames of a burst of %zu", tap,
-                  env.score.tap_frames(tap).size() - spans[tap].first, spans[tap].count);
+  wait_sent(env, spans, expected + 100 * US, "the bursts to leave the PHYs", "a burst of ");
 }
 
 Spans send_burst(Env& env, const std::array<int, TAPS>& lengths, int launch, bool short_spacing = true) {
@@ -151,56 +111,11 @@ void drain_and_flush(Env& env, uint32_t taps = 0xFF) {
   env.sim.run_for(20 * US);
 }
 
-void allow_drops(Env& env, const Spans& spans, int tap) {
-  if (spans[tap].count == 0) return;
-  const SentFrame& first = env.score.frame_at(env.score.tap_frames(tap)[spans[tap].first]);
-  const SentFrame& last = env.score.frame_at(env.score.tap_frames(tap)[spans[tap].first + spans[tap].count - 1]);
-  env.score.window(tap, first.sfd, last.sfd, BRIDGE_DROP);
-}
-
 // CHECKS AFTER THE RUN
 // Frames on the wire must follow each other at exactly the spacing asked for.
 void check_spacing(Env& env, const Spans& spans, const char* burst) {
   double wanted = arrival_cycles(SHORT_GAP, SHORT_PREAMBLE) * CORE_NS * 1000;
-  for (int tap = 0; tap < TAPS; tap++) {
-    const std::vector<uint64_t>& list = env.score.tap_frames(tap);
-    double low = 1e300, high = 0;
-    for (size_t k = spans[tap].first + 1; k < spans[tap].first + spans[tap].count; k++) {
-      double step = double(env.score.frame_at(list[k]).sfd - env.score.frame_at(list[k - 1]).sfd);
-      low = std::min(low, step);
-      high = std::max(high, step);
-    }
-    if (spans[tap].count > 1 && (low < wanted - 1000 || high > wanted + 1000))
-      tblog.error("tap %d, %s: SFD spacing %.3f to %.3f ns, wanted %.1f ns (%d-byte gap, %d-byte preamble)", tap,
-                  burst, low / 1000, high / 1000, wanted / 1000, SHORT_GAP, SHORT_PREAMBLE);
-  }
-}
-
-struct Loss {
-  size_t lost = 0;
-  long first_lost = -1;  // position in the burst
-  double rate = 0;       // frames a second taken after the first loss
-};
-
-Loss burst_loss(Env& env, const Spans& spans, int tap) {
-  const std::vector<uint64_t>& list = env.score.tap_frames(tap);
-  Loss loss;
-  size_t taken_after = 0;
-  for (size_t k = 0; k < spans[tap].count; k++) {
-    const SentFrame& f = env.score.frame_at(list[spans[tap].first + k]);
-    if (f.record < 0) {
-      loss.lost++;
-      if (loss.first_lost < 0) loss.first_lost = long(k);
-    } else if (loss.first_lost >= 0) {
-      taken_after++;
-    }
-  }
-  if (loss.first_lost >= 0) {
-    Time from = env.score.frame_at(list[spans[tap].first + size_t(loss.first_lost)]).sfd;
-    Time to = env.score.frame_at(list[spans[tap].first + spans[tap].count - 1]).sfd;
-    if (to > from) loss.rate = double(taken_after) / (double(to - from) * 1e-12);
-  }
-  return loss;
+  ::check_spacing(env, spans, wanted, 1000, burst, SHORT_GAP, SHORT_PREAMBLE);
 }
 
 void check_limit(const Loss& loss, int tap, const char* burst) {
@@ -303,7 +218,7 @@ void burst_limit(Env& env) {
   long shortest = -1;
   double slowest = 0;
   for (int tap = 0; tap < TAPS; tap++) {
-    Loss loss = burst_loss(env, overload, tap);
+    Loss loss = run_loss(env, overload, tap);
     check_limit(loss, tap, "overload burst");
     check_lossy(env, overload, tap, start, after_overload, "overload burst");
     check_lossless(env, within, tap, after_overload, after_within, "burst at the stated limit");
@@ -355,7 +270,7 @@ void burst_tap(Env& env) {
   check_spacing(env, spans, "one tap past the limit");
   for (int tap = 0; tap < TAPS; tap++) {
     if (tap == loud) {
-      Loss loss = burst_loss(env, spans, tap);
+      Loss loss = run_loss(env, spans, tap);
       check_limit(loss, tap, "one tap past the limit");
       check_lossy(env, spans, tap, before, after, "one tap past the limit");
       tblog.info("tap %d: first loss at frame %ld of %zu, %zu lost, BRIDGE_DROPS %u; %.4f M frames/s taken in"
@@ -482,7 +397,7 @@ void burst_spread(Env& env) {
   long lowest = -1, highest = -1;
   for (const Spans& spans : sent) {
     for (int tap = 0; tap < TAPS; tap++) {
-      Loss loss = burst_loss(env, spans, tap);
+      Loss loss = run_loss(env, spans, tap);
       if (loss.first_lost < 0) {
         tblog.error("tap %d: a burst of %zu frames lost none", tap, spans[tap].count);
         continue;

@@ -2,6 +2,7 @@
 #include <array>
 #include <map>
 
+#include "line_runs.h"
 #include "scenarios.h"
 
 namespace {
@@ -20,7 +21,6 @@ constexpr int ADMIT_WORDS = 130;  // free words needed at the SFD
 
 constexpr double LIMIT_TOLERANCE = 0.01;  // first loss against the derived range
 constexpr double RATE_TOLERANCE = 0.002;
-constexpr uint16_t COUNTERS_BASE = 0x0100;
 
 // STACKS
 // Walks and engine cycles a frame under a backlog as tools/rates.py derives them, with the
@@ -65,35 +65,6 @@ Limit derived_limit(const Stack& s, double engine_cycles) {
   return {true, (backlog - 1) / gain, backlog / gain};
 }
 
-struct Span {
-  size_t first = 0;
-  size_t count = 0;
-};
-
-using Spans = std::array<Span, TAPS>;
-
-struct TapCounters {
-  uint32_t frames = 0, digested = 0, bridge_drops = 0, records_dropped = 0;
-};
-
-using Snapshot = std::array<TapCounters, TAPS>;
-
-Snapshot read_counters(Env& env) {
-  Snapshot snapshot;
-  for (int tap = 0; tap < TAPS; tap++) {
-    std::vector<uint32_t> values = env.read_block(uint16_t(COUNTERS_BASE + 16 * tap), 16);
-    snapshot[tap] = {values[FRAMES], values[DIGESTED], values[BRIDGE_DROPS], values[RECORDS_DROPPED]};
-  }
-  return snapshot;
-}
-
-// The scoreboard's own errors can use up the printed quota, so the rate checks get theirs.
-struct PrintedQuota {
-  int saved = tblog.max_printed;
-  void renew() { tblog.max_printed = tblog.errors + saved; }
-  ~PrintedQuota() { tblog.max_printed = saved; }
-};
-
 std::vector<int> group_frames(Env& env, const char* group) {
   const Suite& suite = env.suite("tb_rate");
   std::vector<int> indices;
@@ -134,17 +105,7 @@ void wait_run(Env& env, const Spans& spans, int length) {
   size_t longest = 0;
   for (const Span& span : spans) longest = std::max(longest, span.count);
   Time expected = Time(double(longest) * line_cycles(length, STANDARD_GAP, STANDARD_PREAMBLE) * CORE_NS * 1.01) * NS;
-  env.sim.run_until(
-      [&] {
-        for (auto& phy : env.phys)
-          if (!phy->idle()) return false;
-        return true;
-      },
-      expected + 100 * US, "the frames to leave the PHYs");
-  for (int tap = 0; tap < TAPS; tap++)
-    if (env.score.tap_frames(tap).size() != spans[tap].first + spans[tap].count)
-      tblog.error("tap %d: the PHY sent %zu frames of %zu", tap, env.score.tap_frames(tap).size() - spans[tap].first,
-                  spans[tap].count);
+  wait_sent(env, spans, expected + 100 * US, "the frames to leave the PHYs", "");
 }
 
 // A frame dropped by the speed bridge is counted in the END of the next frame taken, so
@@ -156,58 +117,10 @@ void drain_and_flush(Env& env, const char* group) {
   env.sim.run_for(20 * US);
 }
 
-void allow_drops(Env& env, const Spans& spans) {
-  for (int tap = 0; tap < TAPS; tap++) {
-    if (spans[tap].count == 0) continue;
-    const std::vector<uint64_t>& list = env.score.tap_frames(tap);
-    const SentFrame& first = env.score.frame_at(list[spans[tap].first]);
-    const SentFrame& last = env.score.frame_at(list[spans[tap].first + spans[tap].count - 1]);
-    env.score.window(tap, first.sfd, last.sfd, BRIDGE_DROP);
-  }
-}
-
 // CHECKS AFTER THE RUN
 void check_spacing(Env& env, const Spans& spans, int length, int gap, int preamble, const char* run) {
   double wanted = line_cycles(length, gap, preamble) * CORE_NS * 1000;
-  for (int tap = 0; tap < TAPS; tap++) {
-    const std::vector<uint64_t>& list = env.score.tap_frames(tap);
-    double low = 1e300, high = 0;
-    for (size_t k = spans[tap].first + 1; k < spans[tap].first + spans[tap].count; k++) {
-      double step = double(env.score.frame_at(list[k]).sfd - env.score.frame_at(list[k - 1]).sfd);
-      low = std::min(low, step);
-      high = std::max(high, step);
-    }
-    if (spans[tap].count > 1 && (low < wanted - 1000 || high > wanted + 1000))
-      tblog.error("tap %d, %s: SFD spacing %.3f to %.3f ns, wanted %.1f ns (%d-byte gap, %d-byte preamble)", tap,
-                  run, low / 1000, high / 1000, wanted / 1000, gap, preamble);
-  }
-}
-
-struct Loss {
-  size_t lost = 0;
-  long first_lost = -1;  // position in the run
-  double rate = 0;       // frames a second taken after the first loss
-};
-
-Loss run_loss(Env& env, const Spans& spans, int tap) {
-  const std::vector<uint64_t>& list = env.score.tap_frames(tap);
-  Loss loss;
-  size_t taken_after = 0;
-  for (size_t k = 0; k < spans[tap].count; k++) {
-    const SentFrame& f = env.score.frame_at(list[spans[tap].first + k]);
-    if (f.record < 0) {
-      loss.lost++;
-      if (loss.first_lost < 0) loss.first_lost = long(k);
-    } else if (loss.first_lost >= 0) {
-      taken_after++;
-    }
-  }
-  if (loss.first_lost >= 0) {
-    Time from = env.score.frame_at(list[spans[tap].first + size_t(loss.first_lost)]).sfd;
-    Time to = env.score.frame_at(list[spans[tap].first + spans[tap].count - 1]).sfd;
-    if (to > from) loss.rate = double(taken_after) / (double(to - from) * 1e-12);
-  }
-  return loss;
+  ::check_spacing(env, spans, wanted, 1000, run, gap, preamble);
 }
 
 double cycles_of(double rate) { return rate > 0 ? 1e9 / CORE_NS / rate : 0.0; }
@@ -317,7 +230,7 @@ std::vector<Sent> send_bursts(Env& env, const std::vector<const char*>& groups) 
     Sent entry{&s, {}, read_counters(env), {}};
     entry.spans = queue_run(env, group, count, SHORT_GAP, SHORT_PREAMBLE, 100 + int(sent.size()));
     wait_run(env, entry.spans, s.length);
-    allow_drops(env, entry.spans);
+    for (int tap = 0; tap < TAPS; tap++) allow_drops(env, entry.spans, tap);
     drain_and_flush(env, group);
     entry.after = read_counters(env);
     sent.push_back(entry);
