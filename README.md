@@ -108,6 +108,7 @@ Every figure below comes from the release run of commit `fcfc87a` (`runs/08-rele
 
 - Release 1.1 is not done. GENEVE is in neither the model nor the RTL of this commit, the parse result is not yet held for rule match, VERSION and the USERCODE still read 1.0, and the top-level GENEVE scenarios, the new functional coverage bins, the release preflight check, the planted-parser make target and the new planted-fault rows are not written. Work towards them was made outside this commit and is not landed, because it had not passed its tests. A first version of the GENEVE parser measured 1,864 LUTs in `make growth`, 12.7% above the release 1.0 parser against a bound of 10%, so it must be redesigned before it lands.
 - `rate_vxlan` fails on this commit's RTL, losing 243 frames a tap (`runs/10-rate-vxlan-1.0.md`). Sustained 128-byte VXLAN frames with inner IPv6 and TCP, and other stacks whose walk reaches 26 steps at lengths of 118 to 273 bytes, miss line rate until the rate fix lands.
+- `rate_geneve` cannot run on this commit, because the testbench has no GENEVE bank until GENEVE lands, so it stops at once and its planted fault `rate-no-flush` is missed.
 
 - The bridge input budget closes by 0.069 ns setup and 0.052 ns hold on assumed figures, with a 33-step DELAYG. A phase-set output of the bridge PLL was computed and gives less margin. A board measurement of the clock tree against the PLL feedback, the DELAYG step and the bridge's output window must confirm it (timing budget note, "USB FIFO bridge").
 - The device figures of the budgets that the family data sheet gives (clock tree, DELAYG step, PLL phase and jitter, the pin state during configuration, the output register's clock to output) were not found, so those terms are assumed and marked as such.
