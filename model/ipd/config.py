@@ -15,6 +15,7 @@ IPV4_HEADER_MAX = 60
 BANK_KEY = 0x000
 BANK_PREFIX = 0x004
 BANK_VXLAN_PORT = 0x005
+BANK_GENEVE = 0x006
 BANK_RULES = 0x100
 BANK_TEMPLATES = 0x300
 RULE_WORDS = 32
@@ -36,6 +37,8 @@ TEMPLATE_ICMPV6 = 9
 DEFAULT_KEY = b"IPD0 default key"
 DEFAULT_PREFIX = 64
 DEFAULT_VXLAN_PORT = 4789
+GENEVE_PORT = 6081  # IANA
+GENEVE_ENABLE_BIT = 16
 
 
 @dataclass
@@ -64,6 +67,8 @@ class Bank:
     vxlan_port: int
     rules: list[Rule] = field(default_factory=list)
     templates: list[bytes] = field(default_factory=list)
+    geneve_port: int = 0
+    geneve_enable: bool = False
 
     def __post_init__(self):
         self.key = bytes(self.key)
@@ -73,6 +78,9 @@ class Bank:
             raise ValueError("prefix length must fit a 32-bit word")
         if not 0 <= self.vxlan_port <= 0xFFFF:
             raise ValueError("VXLAN port must be 16 bits")
+        if not 0 <= self.geneve_port <= 0xFFFF:
+            raise ValueError("GENEVE port must be 16 bits")
+        self.geneve_enable = bool(self.geneve_enable)
         if len(self.rules) > RULES:
             raise ValueError(f"a bank holds at most {RULES} rules")
         self.rules = list(self.rules) + [disabled_rule() for _ in range(RULES - len(self.rules))]
@@ -88,6 +96,11 @@ class Bank:
     def prefix_length(self) -> int:
         # a larger value is stored as 256
         return min(self.prefix, PREFIX_MAX)
+
+    @property
+    def geneve(self) -> int | None:
+        # the port that the parser compares, None while GENEVE is off
+        return self.geneve_port if self.geneve_enable else None
 
 
 def _template(cleared: dict[int, int]) -> bytes:
@@ -135,6 +148,7 @@ def bank_to_words(bank: Bank) -> list[int]:
         words[BANK_KEY + index] = int.from_bytes(bank.key[4 * index:4 * index + 4], "little")
     words[BANK_PREFIX] = bank.prefix_length
     words[BANK_VXLAN_PORT] = bank.vxlan_port
+    words[BANK_GENEVE] = int(bank.geneve_enable) << GENEVE_ENABLE_BIT | bank.geneve_port
 
     for number, rule in enumerate(bank.rules):
         base = BANK_RULES + RULE_WORDS * number
@@ -166,7 +180,9 @@ def bank_from_words(words: list[int]) -> Bank:
     key = b"".join(words[BANK_KEY + index].to_bytes(4, "little") for index in range(4))
     if words[BANK_VXLAN_PORT] >> 16:
         raise ValueError("bank VXLAN port word has bits set above bit 15")
-    _reserved(words, BANK_VXLAN_PORT + 1, BANK_RULES, "after the VXLAN port")
+    if words[BANK_GENEVE] >> (GENEVE_ENABLE_BIT + 1):
+        raise ValueError("bank GENEVE word has bits set above bit 16")
+    _reserved(words, BANK_GENEVE + 1, BANK_RULES, "after the GENEVE word")
 
     rules = []
     for number in range(RULES):
@@ -184,8 +200,10 @@ def bank_from_words(words: list[int]) -> Bank:
         base = BANK_TEMPLATES + 16 * kind
         templates.append(b"".join(words[base + index].to_bytes(4, "big") for index in range(16)))
 
+    geneve = words[BANK_GENEVE]
     return Bank(key=key, prefix=min(words[BANK_PREFIX], PREFIX_MAX), vxlan_port=words[BANK_VXLAN_PORT],
-                rules=rules, templates=templates)
+                rules=rules, templates=templates, geneve_port=geneve & 0xFFFF,
+                geneve_enable=bool(geneve >> GENEVE_ENABLE_BIT & 1))
 
 
 # BANK FILES
@@ -219,11 +237,14 @@ def main(argv=None) -> int:
     parser.add_argument("--key", help="32 hex digits, k[0] first")
     parser.add_argument("--prefix", type=int, default=DEFAULT_PREFIX)
     parser.add_argument("--vxlan-port", type=int, default=DEFAULT_VXLAN_PORT)
+    parser.add_argument("--geneve-port", type=int, help="enable GENEVE on this UDP port (default off)")
     arguments = parser.parse_args(argv)
 
     base = default_bank(bytes.fromhex(arguments.key) if arguments.key else DEFAULT_KEY)
+    geneve_on = arguments.geneve_port is not None
     bank = Bank(key=base.key, prefix=arguments.prefix, vxlan_port=arguments.vxlan_port,
-                rules=base.rules, templates=base.templates)
+                rules=base.rules, templates=base.templates,
+                geneve_port=arguments.geneve_port if geneve_on else 0, geneve_enable=geneve_on)
     write_bank_file(arguments.out, bank)
     return 0
 

@@ -5,14 +5,14 @@ import random
 import sys
 
 from .cases import Case, format_frames, read_frames
-from .config import Bank, default_bank
-from .packet import (Ethernet, Extension, Fragment, Gre, Icmp, Icmpv6, Ipv4, Ipv6, Raw, Tcp, Udp,
+from .config import GENEVE_PORT, Bank, default_bank
+from .packet import (Ethernet, Extension, Fragment, Geneve, Gre, Icmp, Icmpv6, Ipv4, Ipv6, Raw, Tcp, Udp,
                      Vxlan, frame_bytes)
-from .parser import flag_names, flag_value
+from .parser import HEADER_LIMIT, flag_names, flag_value
 from .record import digest, digest_frame, frame_status
 
-SUITES = ("mutations", "vxlan8472", "edge", "short")
-SEEDS = {"mutations": 1, "vxlan8472": 2, "edge": 3, "short": 4}
+SUITES = ("mutations", "vxlan8472", "edge", "short", "geneve", "geneve_shared")
+SEEDS = {"mutations": 1, "vxlan8472": 2, "edge": 3, "short": 4, "geneve": 6, "geneve_shared": 7}
 SIZE_LIMIT = 2_000_000
 EXCEPTIONS = flag_value("NO_IP", "TOO_DEEP", "HDR_TRUNC", "TRUNCATED", "IPLEN_BAD")
 
@@ -21,6 +21,10 @@ def suite_bank(suite: str) -> Bank:
     bank = default_bank()
     if suite == "vxlan8472":
         bank.vxlan_port = 8472
+    elif suite == "geneve":
+        bank.geneve_port, bank.geneve_enable = GENEVE_PORT, True
+    elif suite == "geneve_shared":
+        bank.geneve_port, bank.geneve_enable = bank.vxlan_port, True
     return bank
 
 
@@ -65,6 +69,19 @@ class Maker:
 
     def vxlan(self, inner, port: int, vlans=()) -> Udp:
         return Udp(self.port(), port, Vxlan(self.rng.randrange(1 << 24), self.ethernet(inner, vlans)))
+
+    # Options are TLVs of random class, type and data, up to 124 data bytes each.
+    def geneve_options(self, length: int) -> bytes:
+        options = b""
+        while len(options) < length:
+            data = min(length - len(options) - 4, 124)
+            options += (self.rng.randrange(1 << 16).to_bytes(2, "big") + bytes([self.rng.randrange(256), data // 4])
+                        + self.data(data))
+        return options
+
+    def geneve(self, payload, options: int = 0, port: int = GENEVE_PORT, **fields) -> Udp:
+        return Udp(self.port(), port, Geneve(self.rng.randrange(1 << 24), payload, self.geneve_options(options),
+                                             **fields))
 
     def gre(self, payload, checksum=False, key=False, sequence=False) -> Gre:
         return Gre(payload, checksum=checksum, key=self.rng.randrange(1 << 32) if key else None,
@@ -284,13 +301,14 @@ VXLAN8472_VARIANTS = {
 }
 
 
+# Copies are made one at a time, so that a caller can draw more frames between them.
+def variant_cases(m: Maker, group: str, packet, variants: dict, names):
+    for name in names:
+        yield Case(group, name, frame_bytes(variants[name](m, copy.deepcopy(packet))))
+
+
 def mutation_group(m: Maker, group: str, base: str, variants: dict, names=None) -> list[Case]:
-    packet = BASES[base](m)
-    cases = []
-    for name in names or variants:
-        ethernet = variants[name](m, copy.deepcopy(packet))
-        cases.append(Case(group, name, frame_bytes(ethernet)))
-    return cases
+    return list(variant_cases(m, group, BASES[base](m), variants, names or variants))
 
 
 def _all_variants(base: str) -> dict:
@@ -541,6 +559,261 @@ EDGE_GROUPS = {
 }
 
 
+# GENEVE
+# Bytes in front of the inner header of a GENEVE copy without options, over IPv4
+GENEVE4_INNER = 14 + 20 + 8 + 8
+ETHERNET_BYTES = 14
+
+
+def _header_bytes(packet) -> int:
+    if isinstance(packet, Ipv4):
+        size = 20 + len(packet.options) + -len(packet.options) % 4
+    else:
+        size = 40 + sum(extension.length for extension in packet.extensions)
+    transport = packet.payload
+    if isinstance(transport, Tcp):
+        return size + 20 + len(transport.options) + -len(transport.options) % 4
+    return size + 8
+
+
+# The largest option length that keeps the innermost headers of a GENEVE copy within byte 256
+def limit_options(packet, ethernet: bool) -> int:
+    inner = GENEVE4_INNER + (ETHERNET_BYTES if ethernet else 0)
+    return min(252, (HEADER_LIMIT - inner - _header_bytes(packet)) // 4 * 4)
+
+
+def _geneve(m: Maker, packet, options=0, ethernet=True, outer6=False, vlans=(), labels=(), **fields) -> Ethernet:
+    payload = m.ethernet(packet, vlans, labels) if ethernet else packet
+    outer = m.outer6 if outer6 else m.outer4
+    return m.ethernet(outer(m.geneve(payload, options, **fields)))
+
+
+def _geneve4(m: Maker, packet, options=0, ethernet=True, **fields) -> Ethernet:
+    return _geneve(m, packet, options, ethernet, **fields)
+
+
+def _geneve6(m: Maker, packet, options=0, ethernet=True, **fields) -> Ethernet:
+    return _geneve(m, packet, options, ethernet, outer6=True, **fields)
+
+
+GENEVE_VARIANTS = {
+    "plain": lambda m, p: m.ethernet(p),
+    "ttl": lambda m, p: m.ethernet(_hop(p)),
+    "ttl_low": lambda m, p: m.ethernet(_hop(p, 62)),
+    "dscp_ecn_ttl": lambda m, p: m.ethernet(_hop(_class(p, dscp=10, ecn=1), 3)),
+    "mpls2": lambda m, p: m.ethernet(p, labels=m.labels(2)),
+    "vlan1_mpls2_ttl": lambda m, p: m.ethernet(_hop(p), m.vlans(Q), m.labels(2)),
+    "vxlan4": lambda m, p: m.ethernet(m.outer4(m.vxlan(p, 4789))),
+    "vxlan4_vlan1": lambda m, p: m.ethernet(m.outer4(m.vxlan(p, 4789, m.vlans(Q)))),
+    "vxlan6_dscp_ttl": lambda m, p: m.ethernet(m.outer6(m.vxlan(_hop(_class(p, dscp=34)), 4789))),
+    "geneve4_eth": lambda m, p: _geneve4(m, p),
+    "geneve6_eth_opt8": lambda m, p: _geneve6(m, p, 8),
+    "geneve6_eth_opt64": lambda m, p: _geneve6(m, p, 64),
+    "geneve6_eth_dscp_ttl_opt16": lambda m, p: _geneve6(m, _hop(_class(p, dscp=18)), 16),
+    "geneve4_eth_oc_opt4": lambda m, p: _geneve4(m, p, 4, oam=True, critical=True),
+    "geneve4_eth_vlan2_mpls4_opt20": lambda m, p: _geneve4(m, p, 20, vlans=m.vlans(S, Q), labels=m.labels(4)),
+    "geneve4_ip": lambda m, p: _geneve4(m, p, ethernet=False),
+    "geneve6_ip_opt12": lambda m, p: _geneve6(m, p, 12, ethernet=False),
+    "geneve4_ip_ttl_opt40": lambda m, p: _geneve4(m, _hop(p), 40, ethernet=False),
+    "geneve4_eth_limit": lambda m, p: _geneve4(m, p, limit_options(p, True)),
+    "geneve4_ip_limit": lambda m, p: _geneve4(m, p, limit_options(p, False), ethernet=False),
+    "ipip_geneve": lambda m, p: m.ethernet(m.outer4(m.outer6(m.geneve(m.ethernet(p), 8)))),
+    "geneve_ipip": lambda m, p: m.ethernet(m.outer6(m.geneve(m.outer4(p), 4))),
+    "gre_geneve": lambda m, p: m.ethernet(m.outer6(m.gre(m.outer4(m.geneve(m.ethernet(p))), key=True))),
+    "geneve_gre": lambda m, p: m.ethernet(m.outer4(m.geneve(m.ethernet(m.outer4(m.gre(p))), 12))),
+    "vxlan_geneve": lambda m, p: m.ethernet(m.outer4(m.vxlan(m.outer4(m.geneve(p, 8)), 4789))),
+    "geneve_vxlan": lambda m, p: m.ethernet(m.outer6(m.geneve(m.outer6(m.vxlan(p, 4789))))),
+    "two_geneve": lambda m, p: m.ethernet(m.outer4(m.geneve(m.ethernet(m.outer6(m.geneve(m.ethernet(p), 16)),
+                                                                        m.vlans(Q)), 8))),
+    "mss_clamped": lambda m, p: m.ethernet(_clamp(p)),
+    "mss_clamped_geneve4_ttl": lambda m, p: _geneve4(m, _clamp(_hop(p)), 8),
+    "hop1": lambda m, p: m.ethernet(_forward(m, p)),
+    "hop1_vxlan6": lambda m, p: m.ethernet(m.outer6(m.vxlan(_forward(m, p), 4789))),
+    "hop2_geneve4_eth_opt8": lambda m, p: _geneve4(m, _forward(m, p, 2), 8),
+    "hop3_geneve6_ip_opt24": lambda m, p: _geneve6(m, _forward(m, p, 3), 24, ethernet=False),
+    "hop1_geneve_gre": lambda m, p: m.ethernet(m.outer4(m.geneve(m.ethernet(m.outer4(m.gre(_forward(m, p)))), 12))),
+}
+
+# Eight copies a group, so that the short testbench set launches each group whole on the eight taps
+GENEVE_GROUPS = {
+    "v4_tcp": ["plain", "ttl", "vxlan4", "geneve4_eth", "geneve6_ip_opt12", "geneve4_eth_vlan2_mpls4_opt20",
+               "geneve4_eth_limit", "geneve4_ip_limit"],
+    "v6_tcp": ["plain", "vlan1_mpls2_ttl", "vxlan6_dscp_ttl", "geneve6_eth_opt8", "geneve4_ip", "geneve4_eth_oc_opt4",
+               "geneve4_eth_limit", "geneve4_ip_limit"],
+    "v4_udp": ["plain", "dscp_ecn_ttl", "vxlan4", "geneve4_ip_ttl_opt40", "geneve6_eth_opt64", "ipip_geneve",
+               "geneve_ipip", "two_geneve"],
+    "v6_udp": ["plain", "mpls2", "vxlan4_vlan1", "geneve6_ip_opt12", "gre_geneve", "geneve_gre", "vxlan_geneve",
+               "geneve_vxlan"],
+    "v4_tcp_syn": ["plain", "mss_clamped", "vxlan4", "mss_clamped_geneve4_ttl", "geneve6_ip_opt12", "geneve_vxlan",
+                   "vxlan_geneve", "geneve4_eth_limit"],
+    "v6_icmpv6": ["plain", "vxlan6_dscp_ttl", "geneve4_eth", "gre_geneve", "geneve_ipip", "two_geneve",
+                  "geneve4_eth_vlan2_mpls4_opt20", "geneve4_ip_limit"],
+    "v4_stamp_tcp": ["plain", "hop1", "hop1_vxlan6", "hop2_geneve4_eth_opt8", "hop3_geneve6_ip_opt24",
+                     "hop1_geneve_gre", "geneve4_eth_limit", "geneve4_ip_limit"],
+    "v4_icmp": ["plain", "ttl_low", "vxlan4_vlan1", "geneve4_eth", "geneve4_ip", "ipip_geneve", "geneve_gre",
+                "geneve4_eth_limit"],
+    "v6_hop_destopt_tcp": ["plain", "ttl", "vxlan6_dscp_ttl", "geneve6_eth_dscp_ttl_opt16", "geneve4_ip",
+                           "two_geneve", "geneve4_eth_limit", "geneve4_ip_limit"],
+}
+
+
+# Four bytes of options past the limit, the copy loses its transport header to TOO_DEEP.
+def geneve_group(m: Maker, base: str) -> tuple[list[Case], list[EdgeCase]]:
+    packet = BASES[base](m)
+    cases = []
+    past = []
+    for case in variant_cases(m, base, packet, GENEVE_VARIANTS, GENEVE_GROUPS[base]):
+        cases.append(case)
+        if case.variant.endswith("_limit"):
+            ethernet = "_eth_" in case.variant
+            options = limit_options(packet, ethernet) + 4
+            flags = ["IPV6"] * isinstance(packet, Ipv6) + ["TUNNEL1", "TOO_DEEP", "NO_L4"]
+            frame = frame_bytes(_geneve4(m, copy.deepcopy(packet), options, ethernet))
+            past.append(EdgeCase(f"{base}_{'eth' if ethernet else 'ip'}_opt{options}", frame, flags))
+    return cases, past
+
+
+def _sweep_flags(options: int, ethernet: bool, packet) -> list[str]:
+    ip_start = GENEVE4_INNER + options + (ETHERNET_BYTES if ethernet else 0)
+    ip_size = 20 if isinstance(packet, Ipv4) else 40
+    if ip_start + ip_size > HEADER_LIMIT:
+        return ["TOO_DEEP", "NO_L4"]
+    flags = ["IPV6"] * isinstance(packet, Ipv6) + ["TUNNEL1"]
+    if ip_start + _header_bytes(packet) > HEADER_LIMIT:
+        flags += ["TOO_DEEP", "NO_L4"]
+    return flags
+
+
+def edge_geneve_options(m: Maker) -> list[EdgeCase]:
+    edges = []
+    ethernet_packet = _v4(m, _tcp(m, 40))
+    for options in range(0, 256, 4):
+        frame = frame_bytes(_geneve4(m, copy.deepcopy(ethernet_packet), options))
+        edges.append(EdgeCase(f"eth_v4_tcp_opt{options}", frame, _sweep_flags(options, True, ethernet_packet)))
+
+    for name, packet in (("ip4_tcp", _v4(m, _tcp(m, 40))), ("ip6_tcp", _v6(m, _tcp(m, 40)))):
+        limit = limit_options(packet, False)
+        for options in sorted({0, 4, 64, 128, limit, limit + 4, 252}):
+            frame = frame_bytes(_geneve4(m, copy.deepcopy(packet), options, ethernet=False))
+            edges.append(EdgeCase(f"{name}_opt{options}", frame, _sweep_flags(options, False, packet)))
+    return edges
+
+
+def edge_geneve_type(m: Maker) -> list[EdgeCase]:
+    def header(packet, options=0, **fields):
+        return frame_bytes(_geneve4(m, packet, options, ethernet=False, **fields))
+
+    inner_version_6 = _v4(m, _tcp(m, 20))
+    inner_version_6.version = 6
+    vxlan_header = Udp(m.port(), GENEVE_PORT, Vxlan(m.rng.randrange(1 << 24), m.ethernet(_v4(m, _tcp(m, 20)))))
+    return [
+        EdgeCase("version_1", header(m.ethernet(_v4(m, _tcp(m, 20))), version=1), []),
+        EdgeCase("version_3_ip", header(_v4(m, _tcp(m, 20)), 8, version=3), []),
+        EdgeCase("version_2_ip6", header(_v6(m, _tcp(m, 20)), 4, version=2), []),
+        EdgeCase("type_8847", header(m.ethernet(_v4(m, _tcp(m, 20))), 4, protocol_type=0x8847), []),
+        EdgeCase("type_0806", header(m.data(28), protocol_type=0x0806), []),
+        EdgeCase("vxlan_header_on_geneve_port", frame_bytes(m.ethernet(m.outer4(vxlan_header))), []),
+        EdgeCase("port_6082", header(m.ethernet(_v4(m, _tcp(m, 20))), 8, port=GENEVE_PORT + 1), []),
+        EdgeCase("ethernet_arp", header(m.ethernet(m.data(28), ethertype=0x0806), 8), ["NO_L4"]),
+        EdgeCase("ip_inner_version_6", header(inner_version_6, 4), ["NO_L4"]),
+        EdgeCase("ip6_inner_version_4", frame_bytes(m.ethernet(m.outer6(m.geneve(
+            bytes([0x45]) + m.data(60), protocol_type=0x86DD)))), ["IPV6", "NO_L4"]),
+    ]
+
+
+def edge_geneve_depth(m: Maker) -> list[EdgeCase]:
+    def inner():
+        return _v4(m, _tcp(m, 20))
+
+    deep = ["TUNNEL1", "TUNNEL2", "TOO_DEEP", "NO_L4"]
+    geneve_third = m.outer4(m.outer6(m.outer4(m.geneve(m.ethernet(inner())))))
+    ipip_third = m.outer4(m.geneve(m.ethernet(m.outer6(m.gre(m.outer4(inner()), key=True))), 8))
+    gre_third = m.outer4(m.vxlan(m.outer6(m.geneve(m.ethernet(m.outer4(m.gre(inner()))))), 4789))
+    geneve_twice = m.outer6(m.geneve(m.outer4(m.geneve(m.outer4(m.geneve(inner()))))))
+    third_version_1 = m.outer4(m.outer4(m.outer4(m.geneve(m.ethernet(inner()), version=1))))
+    second_version_1 = m.outer6(m.outer4(m.geneve(m.ethernet(inner()), 8, version=1)))
+    third_cut = m.outer4(m.outer4(m.outer4(m.geneve(m.ethernet(inner())))))
+    return [
+        EdgeCase("geneve_third", frame_bytes(m.ethernet(geneve_third)), deep),
+        EdgeCase("geneve_first_ipip_third", frame_bytes(m.ethernet(ipip_third)), deep),
+        EdgeCase("vxlan_geneve_gre_third", frame_bytes(m.ethernet(gre_third)), deep),
+        EdgeCase("geneve_geneve_third", frame_bytes(m.ethernet(geneve_twice)), deep),
+        EdgeCase("geneve_third_version_1", frame_bytes(m.ethernet(third_version_1)), deep),
+        EdgeCase("geneve_second_version_1", frame_bytes(m.ethernet(second_version_1)), ["TUNNEL1"]),
+        EdgeCase("geneve_third_cut", _cut(m.ethernet(third_cut), 86), deep + ["TRUNCATED"]),
+    ]
+
+
+def edge_geneve_cut(m: Maker) -> list[EdgeCase]:
+    cut = ["IPV6", "HDR_TRUNC", "TRUNCATED", "NO_L4"]
+    big_outers = [m.outer6(m.geneve(m.ethernet(_v4(m, _tcp(m, 20))), version=version)) for version in (0, 1)]
+    for outer in big_outers:
+        outer.extensions = [Extension(0, 96), Extension(60, 96)]
+    return [
+        EdgeCase("fixed_part", _cut(_geneve6(m, _v4(m, _tcp(m, 100)), 16), 66), cut),
+        EdgeCase("fixed_part_version_1", _cut(_geneve6(m, _v4(m, _tcp(m, 100)), 16, version=1), 66), cut),
+        EdgeCase("fixed_part_past_256", frame_bytes(m.ethernet(big_outers[0])), ["IPV6", "TOO_DEEP", "NO_L4"]),
+        EdgeCase("fixed_part_past_256_version_1", frame_bytes(m.ethernet(big_outers[1])),
+                 ["IPV6", "TOO_DEEP", "NO_L4"]),
+        EdgeCase("options", _cut(_geneve6(m, _v4(m, _tcp(m, 100)), 16), 78), cut),
+        EdgeCase("options_version_1", _cut(_geneve6(m, _v4(m, _tcp(m, 100)), 16, version=1), 78),
+                 ["IPV6", "TRUNCATED"]),
+        EdgeCase("options_past_256", frame_bytes(_geneve6(m, _v4(m, _tcp(m, 20)), 200)),
+                 ["IPV6", "TOO_DEEP", "NO_L4"]),
+        EdgeCase("inner_ethernet", _cut(_geneve6(m, _v4(m, _tcp(m, 100)), 16), 92), cut),
+        EdgeCase("inner_ethernet_ipv4", _cut(_geneve6(m, _v4(m, _tcp(m, 100)), 16), 110), cut),
+        EdgeCase("inner_ipv6", _cut(_geneve6(m, _v6(m, _tcp(m, 100)), 16, ethernet=False), 110), cut),
+        EdgeCase("inner_tcp", _cut(_geneve6(m, _v4(m, _tcp(m, 100)), 16, ethernet=False), 116),
+                 ["TUNNEL1", "HDR_TRUNC", "TRUNCATED", "NO_L4"]),
+        EdgeCase("inner_payload", _cut(_geneve6(m, _v4(m, _tcp(m, 100)), 16, ethernet=False), 140),
+                 ["TUNNEL1", "TRUNCATED"]),
+    ]
+
+
+# Cuts inside the fixed part are flagged before the version is read, and the
+# version 1 header that fits is left as UDP transport.
+def edge_geneve_fields(m: Maker) -> list[EdgeCase]:
+    cut = ["IPV6", "HDR_TRUNC", "TRUNCATED", "NO_L4"]
+    fields = [("opt_len", 63), ("flags", 64), ("vni", 68), ("vni_end", 69), ("reserved", 70)]
+    edges = [EdgeCase(f"cut_{name}", _cut(_geneve6(m, _v4(m, _tcp(m, 100)), 16), end), cut)
+             for name, end in fields]
+    edges.append(EdgeCase("cut_reserved_version_1", _cut(_geneve6(m, _v4(m, _tcp(m, 100)), 16, version=1), 70),
+                          ["IPV6", "TRUNCATED"]))
+    return edges
+
+
+GENEVE_EDGE_GROUPS = {
+    "edge_geneve_options": edge_geneve_options,
+    "edge_geneve_type": edge_geneve_type,
+    "edge_geneve_depth": edge_geneve_depth,
+    "edge_geneve_cut": edge_geneve_cut,
+    "edge_geneve_fields": edge_geneve_fields,
+}
+
+
+# The shared bank gives VXLAN and GENEVE one port, so VXLAN decides. Zero option data
+# reads as EtherType 0 where VXLAN expects the inner Ethernet header.
+def edge_geneve_shared(m: Maker) -> list[EdgeCase]:
+    port = suite_bank("geneve_shared").vxlan_port
+    zero_options = bytes([0x01, 0x02, 0x03, 3]) + bytes(12)
+
+    def shared(payload, options=0, **fields):
+        return frame_bytes(m.ethernet(m.outer4(m.geneve(payload, options, port, **fields))))
+
+    with_options = m.geneve(m.ethernet(_v4(m, _tcp(m, 20))), port=port)
+    with_options.data.options = zero_options
+    return [
+        EdgeCase("vxlan", frame_bytes(m.ethernet(m.outer4(m.vxlan(_v4(m, _tcp(m, 20)), port)))), ["TUNNEL1"]),
+        EdgeCase("geneve_eth", shared(m.ethernet(_v4(m, _tcp(m, 20)))), ["TUNNEL1"]),
+        EdgeCase("geneve_eth_options", frame_bytes(m.ethernet(m.outer4(with_options))), ["NO_L4"]),
+        EdgeCase("geneve_ip", shared(_v4(m, _tcp(m, 20))), ["NO_L4"]),
+        EdgeCase("geneve_ip6_outer6", frame_bytes(m.ethernet(m.outer6(m.geneve(_v6(m, _tcp(m, 20)), 0, port)))),
+                 ["IPV6", "NO_L4"]),
+        EdgeCase("geneve_on_6081", frame_bytes(m.ethernet(m.outer4(m.geneve(m.ethernet(_v4(m, _tcp(m, 20))), 8)))),
+                 []),
+    ]
+
+
 # SUITES
 SHORT_MUTATIONS = {
     "v4_tcp": ["plain", "ttl", "vlan1_8100", "vlan2_88a8_8100", "mpls2", "gre4_k", "vxlan4", "ip_in_ip6"],
@@ -591,6 +864,17 @@ def build_suite(suite: str) -> tuple[list[Case], dict]:
         for group, make in EDGE_GROUPS.items():
             add_edges(group, make(m))
         add_edges("edge_vxlan_port", edge_vxlan_port(m, 8472, False))
+    elif suite == "geneve":
+        limits = []
+        for base in GENEVE_GROUPS:
+            group, past = geneve_group(m, base)
+            cases += group
+            limits += past
+        add_edges("edge_geneve_limit", limits)
+        for group, make in GENEVE_EDGE_GROUPS.items():
+            add_edges(group, make(m))
+    elif suite == "geneve_shared":
+        add_edges("edge_geneve_shared", edge_geneve_shared(m))
     elif suite == "short":
         for base, names in SHORT_MUTATIONS.items():
             cases += mutation_group(m, base, base, _all_variants(base), names)
@@ -674,7 +958,7 @@ def main(argv=None) -> int:
 
     failures = []
     total = 0
-    print(f"{'suite':<10} {'groups':>6} {'frames':>6} {'bytes':>8}")
+    print(f"{'suite':<14} {'groups':>6} {'frames':>6} {'bytes':>8}")
     for suite in SUITES:
         cases, expected = build_suite(suite)
         path = os.path.join(arguments.out, f"{suite}.frames")
@@ -687,13 +971,13 @@ def main(argv=None) -> int:
         failures += [f"{suite}: {failure}" for failure in check_groups(path, bank)]
         failures += [f"{suite}: {failure}" for failure in check_edges(cases, expected, bank)]
         failures += [f"{suite}: {failure}" for failure in check_selected(cases, bank)]
-        print(f"{suite:<10} {len(_groups(cases)):>6} {len(cases):>6} {len(text):>8}")
+        print(f"{suite:<14} {len(_groups(cases)):>6} {len(cases):>6} {len(text):>8}")
 
     if total > SIZE_LIMIT:
         failures.append(f"case files total {total} bytes, more than {SIZE_LIMIT}")
     for failure in failures:
         print(f"FAIL {failure}", file=sys.stderr)
-    print(f"{'total':<10} {'':>6} {'':>6} {total:>8}")
+    print(f"{'total':<14} {'':>6} {'':>6} {total:>8}")
     print(f"ipd.gen: {len(failures)} failures")
     return 1 if failures else 0
 

@@ -53,12 +53,12 @@ class Tcp:
 class Udp:
     source_port: int
     destination_port: int
-    data: object = b""  # bytes or Vxlan
+    data: object = b""  # bytes, Vxlan or Geneve
 
     protocol = 17
 
     def encode(self, pseudo) -> bytes:
-        data = self.data.encode() if isinstance(self.data, Vxlan) else self.data
+        data = self.data.encode() if isinstance(self.data, (Vxlan, Geneve)) else self.data
         length = 8 + len(data)
         datagram = u16(self.source_port) + u16(self.destination_port) + u16(length) + b"\x00\x00" + data
         value = checksum16(pseudo(self.protocol, length) + datagram) or 0xFFFF
@@ -100,6 +100,19 @@ class Raw:
 
 
 # TUNNELS
+# The protocol type follows the payload unless a malformed header overrides it.
+def _tunnelled(payload, protocol_type: int | None) -> tuple[int, bytes]:
+    if protocol_type is None:
+        if isinstance(payload, Ipv4):
+            protocol_type = 0x0800
+        elif isinstance(payload, Ipv6):
+            protocol_type = 0x86DD
+        else:
+            protocol_type = 0x6558
+    inner = payload.encode() if hasattr(payload, "encode") else bytes(payload)
+    return protocol_type, inner
+
+
 @dataclass
 class Gre:
     payload: object  # Ipv4, Ipv6 or Ethernet
@@ -112,17 +125,9 @@ class Gre:
     protocol = 47
 
     def encode(self, pseudo) -> bytes:
-        if self.protocol_type is not None:
-            protocol_type = self.protocol_type
-        elif isinstance(self.payload, Ipv4):
-            protocol_type = 0x0800
-        elif isinstance(self.payload, Ipv6):
-            protocol_type = 0x86DD
-        else:
-            protocol_type = 0x6558
+        protocol_type, inner = _tunnelled(self.payload, self.protocol_type)
         bits = ((0x8000 if self.checksum else 0) | (0x2000 if self.key is not None else 0)
                 | (0x1000 if self.sequence is not None else 0) | self.version)
-        inner = self.payload.encode() if hasattr(self.payload, "encode") else bytes(self.payload)
 
         header = u16(bits) + u16(protocol_type)
         if self.checksum:
@@ -144,6 +149,27 @@ class Vxlan:
 
     def encode(self) -> bytes:
         return bytes([0x08, 0, 0, 0]) + u32(self.vni << 8) + self.payload.encode()
+
+
+@dataclass
+class Geneve:
+    vni: int
+    payload: object  # Ethernet, Ipv4 or Ipv6
+    options: bytes = b""  # a multiple of 4 bytes
+    oam: bool = False
+    critical: bool = False
+    version: int = 0
+    protocol_type: int | None = None
+    option_words: int | None = None  # Opt Len override for malformed headers
+
+    def encode(self) -> bytes:
+        if len(self.options) % 4 or len(self.options) > 252:
+            raise ValueError("GENEVE options are 0 to 252 bytes in whole words")
+        protocol_type, inner = _tunnelled(self.payload, self.protocol_type)
+        words = self.option_words if self.option_words is not None else len(self.options) // 4
+        header = (bytes([self.version << 6 | words, self.oam << 7 | self.critical << 6]) + u16(protocol_type)
+                  + u32(self.vni << 8))
+        return header + self.options + inner
 
 
 # NETWORK

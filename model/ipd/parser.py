@@ -39,7 +39,7 @@ TUNNEL_LEVELS_MAX = 2
 
 TPIDS = (0x8100, 0x88A8)
 MPLS_TYPES = (0x8847, 0x8848)
-GRE_TYPES = (0x0800, 0x86DD, 0x6558)
+TUNNEL_TYPES = (0x0800, 0x86DD, 0x6558)  # GRE and GENEVE
 EXTENSION_TEMPLATES = {0: TEMPLATE_HOP, 43: TEMPLATE_ROUTING, 44: TEMPLATE_FRAGMENT, 60: TEMPLATE_DESTOPT}
 IPV4_MAPPED = 0xFFFF << 32
 
@@ -88,10 +88,11 @@ class _Network:
 
 
 class _Walk:
-    def __init__(self, frame: bytes, vxlan_port: int):
+    def __init__(self, frame: bytes, vxlan_port: int, geneve_port: int | None = None):
         self.data = bytes(frame[:WINDOW_BYTES])
         self.frame_end = max(0, min(len(frame), LENGTH_MAX) - 4)
         self.vxlan_port = vxlan_port
+        self.geneve_port = geneve_port
         self.flags = 0
         self.vlan_seen = False
         self.mpls_seen = False
@@ -248,12 +249,14 @@ class _Walk:
         elif protocol == 17:
             if not self.fits(offset, 8):
                 return
-            if self.u16(offset + 2) != self.vxlan_port:
+            port = self.u16(offset + 2)
+            if port == self.vxlan_port:
+                if level == TUNNEL_LEVELS_MAX:
+                    self.too_deep()
+                elif self.fits(offset + 8, 8):
+                    self.ethernet(offset + 16, level + 1)
+            elif port != self.geneve_port or not self.geneve(offset + 8, level):
                 network.transport = (TEMPLATE_UDP, 8, self.u32(offset))
-            elif level == TUNNEL_LEVELS_MAX:
-                self.too_deep()
-            elif self.fits(offset + 8, 8):
-                self.ethernet(offset + 16, level + 1)
 
         elif protocol in (1, 58):
             if self.fits(offset, 8):
@@ -271,30 +274,46 @@ class _Walk:
         elif protocol == 47:
             self.gre(offset, level)
 
+    # A header that is not GENEVE returns False, so that its UDP header is the transport.
+    def geneve(self, offset: int, level: int) -> bool:
+        if level == TUNNEL_LEVELS_MAX:
+            self.too_deep()
+            return True
+        if not self.fits(offset, 8):
+            return True
+        first = self.data[offset]
+        protocol_type = self.u16(offset + 2)
+        if first >> 6 or protocol_type not in TUNNEL_TYPES:
+            return False
+        size = 8 + 4 * (first & 0x3F)
+        if self.fits(offset, size):
+            self.inner(protocol_type, offset + size, level + 1)
+        return True
+
     def gre(self, offset: int, level: int) -> None:
         if not self.fits(offset, 4):
             return
         bits = self.u16(offset)
         protocol_type = self.u16(offset + 2)
-        if bits & 0x4007 or protocol_type not in GRE_TYPES:
+        if bits & 0x4007 or protocol_type not in TUNNEL_TYPES:
             return
         if level == TUNNEL_LEVELS_MAX:
             return self.too_deep()
         size = 4 + 4 * sum(1 for bit in (0x8000, 0x2000, 0x1000) if bits & bit)
-        if not self.fits(offset, size):
-            return
+        if self.fits(offset, size):
+            self.inner(protocol_type, offset + size, level + 1)
 
-        inner = offset + size
+    def inner(self, protocol_type: int, offset: int, level: int) -> None:
         if protocol_type == 0x0800:
-            self.ipv4(inner, level + 1)
+            self.ipv4(offset, level)
         elif protocol_type == 0x86DD:
-            self.ipv6(inner, level + 1)
+            self.ipv6(offset, level)
         else:
-            self.ethernet(inner, level + 1)
+            self.ethernet(offset, level)
 
 
-def parse(frame: bytes, vxlan_port: int) -> ParseResult:
-    walk = _Walk(frame, vxlan_port)
+def parse(frame: bytes, vxlan_port: int, geneve_port: int | None = None) -> ParseResult:
+    walk = _Walk(frame, vxlan_port, geneve_port)
     walk.ethernet(0, 0)
     flags = walk.flags
     frame_end = walk.frame_end

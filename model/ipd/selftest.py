@@ -74,8 +74,17 @@ def bank_layout() -> None:
     other.prefix = 300
     check("prefix stored as 256", bank_from_words(bank_to_words(other)).prefix == 256)
     check("default templates", default_templates() == bank.templates)
+    check("GENEVE word off", words[0x006] == 0)
+    geneve = bank_to_words(bank)
+    geneve[0x006] = 1 << 16 | 6081
+    back = bank_from_words(geneve)
+    check("GENEVE word read", (back.geneve_port, back.geneve_enable, back.geneve) == (6081, True, 6081))
+    check("GENEVE word round trip", bank_to_words(back) == geneve)
     bad = bank_to_words(bank)
-    bad[0x006] = 1
+    bad[0x006] = 1 << 17
+    check("GENEVE word bit 17 refused", raises(lambda: bank_from_words(bad)))
+    bad = bank_to_words(bank)
+    bad[0x007] = 1
     check("reserved bank word refused", raises(lambda: bank_from_words(bad)))
 
 

@@ -118,6 +118,13 @@ def vxlan(payload, vni=0x001234, flags=0x08):
     return struct.pack(">II", flags << 24, vni << 8) + payload
 
 
+def geneve(payload, protocol=0x6558, options=b"", vni=0x00ABCD, version=0, oam=False, critical=False,
+           option_words=None):
+    words = len(options) // 4 if option_words is None else option_words
+    first = (version << 6) | words
+    return struct.pack(">BBHI", first, (oam << 7) | (critical << 6), protocol, vni << 8) + options + payload
+
+
 # BASE PACKETS
 
 def ip4_tcp(**fields):

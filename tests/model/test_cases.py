@@ -10,7 +10,8 @@ from reference import crc32, siphash24
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
-SUITES = ["mutations", "vxlan8472", "edge", "short"]
+SUITES = ["mutations", "vxlan8472", "edge", "short", "geneve", "geneve_shared"]
+GENEVE_ON = 1 << 16
 
 
 def read_cases(path):
@@ -33,6 +34,10 @@ def bank_for(suite):
     words = list(config.bank_to_words(config.default_bank()))
     if suite == "vxlan8472":
         words[5] = 8472
+    elif suite == "geneve":
+        words[6] = GENEVE_ON | 6081
+    elif suite == "geneve_shared":
+        words[6] = GENEVE_ON | 4789
     return config.bank_from_words(words)
 
 
@@ -50,7 +55,7 @@ def group_failures(groups, bank):
             if result is None:
                 failures.append(f"{group}/{variant}: not selected")
                 continue
-            string = gather.digested_string(data, parser.parse(data, bank.vxlan_port), bank)
+            string = gather.digested_string(data, parser.parse(data, bank.vxlan_port, bank.geneve), bank)
             if result.crc != crc32(string):
                 failures.append(f"{group}/{variant}: record CRC differs from the string's CRC")
             digests[variant] = (result.crc, result.hash)
@@ -82,7 +87,7 @@ def test_generator_check_agrees(suite):
     assert list(failures) == []
 
 
-@pytest.mark.parametrize("suite", ["mutations", "vxlan8472", "short"])
+@pytest.mark.parametrize("suite", ["mutations", "vxlan8472", "short", "geneve"])
 def test_groups_hold_distinct_copies(suite):
     groups = read_cases(suite_path(suite))
     mutated = {g: v for g, v in groups.items() if not g.startswith("edge_")}
@@ -92,7 +97,7 @@ def test_groups_hold_distinct_copies(suite):
         assert len(set(frames)) == len(frames), f"{group} repeats a frame"
 
 
-@pytest.mark.parametrize("suite", ["mutations", "vxlan8472"])
+@pytest.mark.parametrize("suite", ["mutations", "vxlan8472", "geneve", "geneve_shared"])
 def test_mutation_frames_carry_a_correct_fcs(suite):
     for group, variants in read_cases(suite_path(suite)).items():
         for variant, data in variants:
@@ -184,7 +189,7 @@ def test_every_frame_digests_its_own_string(suite):
                 assert result is None, f"{group}/{variant}: digest of a frame with a bad FCS"
                 continue
             assert result is not None, f"{group}/{variant}: not selected by the default bank"
-            string = gather.digested_string(data, parser.parse(data, bank.vxlan_port), bank)
+            string = gather.digested_string(data, parser.parse(data, bank.vxlan_port, bank.geneve), bank)
             assert (result.crc, result.hash) == (crc32(string), siphash24(bytes(bank.key), string)), \
                 f"{group}/{variant}"
             assert result.length == min(len(data), 16383), f"{group}/{variant}"

@@ -108,3 +108,51 @@ def test_bank_file_round_trip(tmp_path):
     values = [line for line in lines if line and not line.startswith("#")]
     assert values == [f"{word:08x}" for word in config.bank_to_words(bank)]
     assert config.bank_to_words(config.read_bank_file(str(path))) == config.bank_to_words(bank)
+
+
+# GENEVE WORD 0x006 (Interface, Configuration bank)
+
+def test_geneve_word():
+    bank = make_bank(geneve_port=6081, geneve_enable=True)
+    words = config.bank_to_words(bank)
+    assert words[0x006] == 0x000117C1
+    assert words[0x007:0x100] == [0] * 249
+    back = config.bank_from_words(words)
+    assert (back.geneve_port, back.geneve_enable, back.geneve) == (6081, True, 6081)
+    assert config.bank_to_words(back) == words
+
+
+@pytest.mark.parametrize("word, port, enable", [(0, 0, False), (0x000017C1, 6081, False), (0x00010000, 0, True),
+                                                (0x0001FFFF, 0xFFFF, True)])
+def test_geneve_word_fields(word, port, enable):
+    words = config.bank_to_words(config.default_bank())
+    words[0x006] = word
+    bank = config.bank_from_words(words)
+    assert (bank.geneve_port, bank.geneve_enable) == (port, enable)
+    assert bank.geneve == (port if enable else None)
+
+
+@pytest.mark.parametrize("address, word", [(0x006, 1 << 17), (0x006, 0x80010000), (0x007, 1), (0x0FF, 1)])
+def test_reserved_bits_around_the_geneve_word_are_refused(address, word):
+    words = config.bank_to_words(config.default_bank())
+    words[address] = word
+    with pytest.raises(ValueError):
+        config.bank_from_words(words)
+
+
+def test_geneve_port_is_16_bits():
+    with pytest.raises(ValueError):
+        make_bank(geneve_port=0x10000, geneve_enable=True)
+
+
+def test_default_bank_has_geneve_off():
+    bank = config.default_bank()
+    assert (bank.geneve_port, bank.geneve_enable, bank.geneve) == (0, False, None)
+    assert config.bank_to_words(bank)[0x006] == 0
+
+
+@pytest.mark.parametrize("arguments, word", [([], 0), (["--geneve-port", "6081"], 0x000117C1)])
+def test_bank_command_writes_the_geneve_word(tmp_path, arguments, word):
+    path = tmp_path / "bank.hex"
+    config.main(["--out", str(path)] + arguments)
+    assert config.bank_to_words(config.read_bank_file(str(path)))[0x006] == word
