@@ -8,7 +8,7 @@ module rule_match
   input  logic            rst_n,
   input  logic            clock_enable = 1'b1,
   input  logic            start,
-  input  logic [319:0]    key,
+  input  logic [319:0]    key,              // held from start until done
   input  logic            bank,
   input  rule_broadcast_t rule_delayed,     // the broadcast a cycle late, from a register shared by the engines
   output logic            done,
@@ -28,8 +28,6 @@ module rule_match
   assign rule_value  = rule_delayed.value;
   assign rule_mask   = rule_delayed.mask;
 
-  logic [319:0]    frame_key;
-  logic            frame_bank;
   logic            busy;
   logic [15:0]     seen;
   logic            hit_so_far;
@@ -42,8 +40,8 @@ module rule_match
   (* keep *) logic [159:0] mismatch_low, mismatch_pair;
 
   for (genvar i = 0; i < 160; i++) begin : compare_pair
-    assign mismatch_low[i]  = (frame_key[2*i] ^ rule_value[2*i]) & rule_mask[2*i];
-    assign mismatch_pair[i] = mismatch_low[i] | ((frame_key[2*i+1] ^ rule_value[2*i+1]) & rule_mask[2*i+1]);
+    assign mismatch_low[i]  = (key[2*i] ^ rule_value[2*i]) & rule_mask[2*i];
+    assign mismatch_pair[i] = mismatch_low[i] | ((key[2*i+1] ^ rule_value[2*i+1]) & rule_mask[2*i+1]);
   end
 
   (* keep *) logic rule_equal;
@@ -52,20 +50,13 @@ module rule_match
 
   logic counted, rule_hit, complete, rule_lowest;
 
-  assign counted  = busy && rule_valid && rule_bank == frame_bank;
+  assign counted  = busy && rule_valid && rule_bank == bank;
   assign rule_hit = counted && rule_enable && rule_tap && rule_equal;
   assign complete = counted && (seen | (16'b1 << rule_index)) == 16'hffff;
 
   // A match that started on the time-out sees the rules from the middle of the
   // rotation, so the lowest hit is kept by comparing indices.
   assign rule_lowest = rule_hit && (!hit_so_far || rule_index < lowest_so_far);
-
-  always_ff @(posedge clk) begin
-    if (clock_enable && start) begin
-      frame_key  <= key;
-      frame_bank <= bank;
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -19,6 +19,7 @@ module digest_engine
   input  logic [1:0][127:0]    bank_key,
   input  logic [1:0][8:0]      bank_prefix,
   input  logic [1:0][15:0]     bank_vxlan_port,
+  input  logic [1:0][16:0]     bank_geneve,      // bit 16 enable, port in 15:0
   input  logic                 template_write,
   input  logic [8:0]           template_address,
   input  logic [31:0]          template_data,
@@ -212,6 +213,7 @@ module digest_engine
     .start        (parse_start),
     .frame_end    (head_length < 14'd4 ? 14'd0 : head_length - 14'd4),
     .vxlan_port   (bank_vxlan_port[head_bank]),
+    .geneve       (bank_geneve[head_bank]),
     .prefix       (bank_prefix[head_bank]),
     .read_enable  (parser_read),
     .read_address (parser_address),
@@ -222,11 +224,13 @@ module digest_engine
     .result       (parsed)
   );
 
-  // The parse result goes two ways: the job for the gather and the key for rule match.
-  // The parser is released when both have taken their part.
-  logic job_loaded, key_taken, load_job, match_start, record_step;
+  // The parse result goes two ways: the job for the gather and the key for rule match,
+  // which waits in the hold register for its turn on the rule broadcast. The parser is
+  // released when both have taken their part. Rule match compares against the hold
+  // register itself, so the key stays there until the match is done.
+  logic job_loaded, key_taken, load_job, load_hold, match_start, match_done, record_step;
 
-  assign parser_taken = parser_done && (job_loaded || load_job) && (key_taken || match_start);
+  assign parser_taken = parser_done && (job_loaded || load_job) && (key_taken || load_hold);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,31 +243,45 @@ module digest_engine
       end else begin
         if (load_job)
           job_loaded <= 1'b1;
-        if (match_start)
+        if (load_hold)
           key_taken <= 1'b1;
       end
     end
   end
 
-  // GATHER JOB
+  // HOLD REGISTER AND GATHER JOB
+  logic                hold_valid, hold_bank;
+  logic [319:0]        hold_key;
   logic                job_valid, job_slot, job_bank, job_taken;
   logic [8:0]          job_start, job_payload_bytes;
   logic [9:0]          job_header_bytes;
   segment_t [3:0]      job_segment;
   logic [TAG_BITS-1:0] job_tag;
 
-  assign load_job = parser_done && !job_loaded && !job_valid;
+  assign load_hold = parser_done && !key_taken && (!hold_valid || match_done);
+  assign load_job  = parser_done && !job_loaded && !job_valid;
 
   always_ff @(posedge gclk or negedge rst_n) begin
-    if (!rst_n)
-      job_valid <= 1'b0;
-    else if (clock_enable && load_job)
-      job_valid <= 1'b1;
-    else if (clock_enable && job_taken)
-      job_valid <= 1'b0;
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      job_valid  <= 1'b0;
+    end else if (clock_enable) begin
+      if (load_hold)
+        hold_valid <= 1'b1;
+      else if (match_done)  // rule match reads the key until then
+        hold_valid <= 1'b0;
+      if (load_job)
+        job_valid <= 1'b1;
+      else if (job_taken)
+        job_valid <= 1'b0;
+    end
   end
 
   always_ff @(posedge gclk) begin
+    if (clock_enable && load_hold) begin
+      hold_key  <= parsed.key;
+      hold_bank <= parser_bank;
+    end
     if (clock_enable && load_job) begin
       job_slot          <= parser_slot;
       job_bank          <= parser_bank;
@@ -280,13 +298,13 @@ module digest_engine
   // A start is placed just before rule 0 of the frame's bank comes round on the
   // broadcast, so the match sees its 16 rules at once and the next one can start a
   // rotation later. The wait is bounded in case the broadcast stops.
-  logic       match_busy, match_done, match_hit, hit_valid, hit_value, match_bank;
+  logic       match_busy, match_hit, hit_valid, hit_value, match_bank;
   logic [3:0] match_rule;
   logic [5:0] match_wait;
   logic       match_free, aligned;
 
-  assign match_bank  = parser_bank;
-  assign match_free  = parser_done && !key_taken && !match_busy && !hit_valid;
+  assign match_bank  = hold_bank;
+  assign match_free  = hold_valid && !match_busy && !hit_valid;
   assign aligned     = rule.valid && rule.bank != match_bank && rule.index == 4'd15;
   assign match_start = match_free && (aligned || match_wait == 6'd40);
 
@@ -321,7 +339,7 @@ module digest_engine
     .rst_n        (rst_n),
     .clock_enable (clock_enable),
     .start        (match_start),
-    .key          (parsed.key),
+    .key          (hold_key),
     .bank         (match_bank),
     .rule_delayed (rule_delayed),
     .done         (match_done),
@@ -476,11 +494,13 @@ module digest_engine
 
   // BANK BUSY
   // A frame is in the engine from its START until its record is taken: in a slot, then
-  // in the gather and hash, then in the record register.
+  // in the gather and hash, then in the record register, with its key in the hold
+  // register until rule match takes it.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_busy[b] = (slot_state[0] != SLOT_FREE && slot_bank[0] == b[0])
                      || (slot_state[1] != SLOT_FREE && slot_bank[1] == b[0])
+                     || (hold_valid && hold_bank == b[0])
                      || ((gather_busy || result_valid) && tag_bank == b[0])
                      || (record_valid && record.info.bank == b[0]);
     end
@@ -489,9 +509,9 @@ module digest_engine
   // IDLE
   // The gate may close when nothing behind it changes on the next edge unless a word or
   // a template write arrives. That holds once the engine is out of reset, both slots are
-  // free and none is filling, the parser, rule match, gather, hash and record register
-  // are empty, no counter event is pending and the probe shows no event, which also
-  // leaves its word fields clear. The bound checks of the parser follow their inputs on
+  // free and none is filling, the parser, hold register, rule match, gather, hash and
+  // record register are empty, no counter event is pending and the probe shows no event,
+  // which also leaves its word fields clear. The bound checks of the parser follow their inputs on
   // every edge. They are loaded again before a frame uses them, so they are left out.
   logic events_pending;
 
@@ -500,7 +520,7 @@ module digest_engine
                           || not_selected_waiting != 2'd0;
 
   assign idle = running && !filling && slot_state[0] == SLOT_FREE && slot_state[1] == SLOT_FREE
-                && parser_ready && !job_valid && !match_busy && !hit_valid
+                && parser_ready && !job_valid && !hold_valid && !match_busy && !hit_valid
                 && !gather_busy && !result_valid && !record_valid
                 && !events_pending && probe_event == '0;
 

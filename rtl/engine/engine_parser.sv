@@ -8,6 +8,7 @@ module engine_parser
   input  logic            start,
   input  logic [13:0]     frame_end,
   input  logic [15:0]     vxlan_port,
+  input  logic [16:0]     geneve,           // bit 16 enable, port in 15:0
   input  logic [8:0]      prefix,
   output logic            read_enable,
   output logic [6:0]      read_address,
@@ -29,6 +30,7 @@ module engine_parser
     STEP_EXTENSION,
     STEP_TRANSPORT,   // first word of TCP, UDP, ICMP, ICMPv6 or GRE
     STEP_TCP,
+    STEP_GENEVE,      // first word of a GENEVE header
     STEP_RESOLVE,
     STEP_PREFIX,
     STEP_DONE
@@ -56,6 +58,7 @@ module engine_parser
   logic [13:0] frame_end_q;
   logic [11:0] frame_end_clamped;
   logic [15:0] vxlan_port_q;
+  logic [16:0] geneve_q;
   logic [8:0]  prefix_q;
 
   assign frame_end_clamped = frame_end_q > 14'd4095 ? 12'd4095 : frame_end_q[11:0];
@@ -112,7 +115,6 @@ module engine_parser
 
   // WALK STATE
   logic [5:0]   word_index, word_last;
-  logic [2:0]   skip_count;
   logic [1:0]   tags, extensions, level;
   logic [2:0]   labels;
   logic [7:0]   next_header, extension_kind;
@@ -142,6 +144,7 @@ module engine_parser
   logic [4:0]  gre_bytes;
   logic        gre_usable;
   logic [7:0]  dispatch_value;
+  logic        is_vxlan, is_geneve, geneve_usable;
 
   always_comb begin
     ethertype       = view[15:0];
@@ -154,6 +157,10 @@ module engine_parser
     gre_usable      = !view[30] && view[18:16] == 3'd0
                       && (view[15:0] == 16'h0800 || view[15:0] == 16'h86DD || view[15:0] == 16'h6558);
     dispatch_value  = step == STEP_IPV4 ? protocol : next_header;
+    is_vxlan        = view[15:0] == vxlan_port_q;
+    is_geneve       = geneve_q[16] && view[15:0] == geneve_q[15:0];
+    geneve_usable   = view[31:30] == 2'd0
+                      && (view[15:0] == 16'h0800 || view[15:0] == 16'h86DD || view[15:0] == 16'h6558);
   end
 
   // BOUNDS CHECKS (too deep, cut)
@@ -166,7 +173,7 @@ module engine_parser
   logic [5:0]         ahead_ihl_bytes, ahead_tcp_bytes, ahead_gre_bytes;
   logic [1:0] check_1, check_4, check_8, check_16, check_20, check_30, check_40;
   logic [1:0] check_ihl, check_extension, check_gre, check_gre_ethernet, check_tcp;
-  logic [1:0] check_extension_length;
+  logic [1:0] check_extension_length, check_geneve;
 
   assign next_limit      = walk ? room_limit - 14'sd4 : room_limit;
   assign next_end        = walk ? room_end - 14'sd4 : room_end;
@@ -183,6 +190,11 @@ module engine_parser
   function automatic logic [1:0] overrun(input logic [5:0] need, input logic signed [13:0] limit,
                                          input logic signed [13:0] ending);
     overrun = {beyond(need, limit), beyond(need, ending)};
+  endfunction
+
+  // words x 4 > room, for a GENEVE header of up to 260 bytes
+  function automatic logic beyond_words(input logic [6:0] words, input logic [13:2] room);
+    beyond_words = room[13] || room[12:9] == 4'd0 && words > room[8:2];
   endfunction
 
   // (length + 1) x 8 > room, as an extension header is counted
@@ -205,6 +217,8 @@ module engine_parser
       check_gre              <= overrun(ahead_gre_bytes, next_limit, next_end);
       check_gre_ethernet     <= overrun(ahead_gre_bytes + 6'd14, next_limit, next_end);
       check_tcp              <= overrun(ahead_tcp_bytes, header_room_limit, header_room_end);
+      check_geneve           <= {beyond_words({1'b0, ahead_high[13:8]} + 7'd2, next_limit[13:2]),
+                                 beyond_words({1'b0, ahead_high[13:8]} + 7'd2, next_end[13:2])};
     end
   end
 
@@ -242,8 +256,14 @@ module engine_parser
     transport_ports  = view;
 
     case (step)
+      // The 14 bytes of an Ethernet header end with the view word of its EtherType. The
+      // check matters only behind GENEVE options. Every other Ethernet header was checked
+      // with the header before it, or starts a frame of at least 64 bytes.
       STEP_TYPE:
-        if (is_tpid) begin
+        if (check_4 != 2'b00) begin
+          overrun_seen = check_4;
+          finish       = 1'b1;
+        end else if (is_tpid) begin
           stop_at = offset[8:0] + 9'd2;
           if (tags == 2'd2) begin
             deep   = 1'b1;
@@ -266,8 +286,9 @@ module engine_parser
           finish  = 1'b1;
         end
 
+      // word_index counts every walk step, so a skip ends at a word set when it starts.
       STEP_SKIP:
-        if (skip_count == 3'd1)
+        if (word_index == word_last)
           step_next = after_skip;
 
       STEP_MPLS:
@@ -345,15 +366,19 @@ module engine_parser
             end
           end
 
+          // The VXLAN port is compared first. A GENEVE header is decided a word later.
           LAYER_UDP: begin
             overrun_seen = check_8;
-            if (check_8 == 2'b00 && view[15:0] != vxlan_port_q) begin
+            if (check_8 == 2'b00 && !is_vxlan && !is_geneve) begin
               accept_transport = 1'b1;
             end else if (check_8 == 2'b00 && level == 2'd2) begin
               deep = 1'b1;
             end else if (check_8 == 2'b00) begin
               overrun_seen = check_16;
-              if (check_16 == 2'b00) begin
+              if (check_16 == 2'b00 && !is_vxlan) begin
+                finish    = 1'b0;
+                step_next = STEP_SKIP;
+              end else if (check_16 == 2'b00) begin
                 overrun_seen = check_30;
                 if (check_30 == 2'b00) begin
                   finish    = 1'b0;
@@ -396,6 +421,23 @@ module engine_parser
             transport_ports  = {view[31:16], 16'b0};
           end
         endcase
+      end
+
+      // A GENEVE header that is not decapsulated leaves its UDP header as the transport.
+      STEP_GENEVE: begin
+        finish = 1'b1;
+        if (!geneve_usable) begin
+          accept_transport = 1'b1;
+          transport_ports  = ports_pending;
+        end else begin
+          overrun_seen = check_geneve;
+          if (check_geneve == 2'b00) begin
+            finish    = 1'b0;
+            tunnel    = 1'b1;
+            toggle    = view[15:0] == 16'h6558;
+            step_next = STEP_SKIP;
+          end
+        end
       end
 
       STEP_TCP:
@@ -524,6 +566,7 @@ module engine_parser
       if (step == STEP_IDLE && start) begin
         frame_end_q  <= frame_end;
         vxlan_port_q <= vxlan_port;
+        geneve_q     <= geneve;
         prefix_q     <= prefix;
         align_two    <= 1'b1;
         offset       <= 10'd10;
@@ -579,8 +622,6 @@ module engine_parser
           mpls_seen      <= 1'b1;
           expect_version <= EXPECT_NIBBLE;
         end
-        if (step == STEP_SKIP)
-          skip_count <= skip_count - 3'd1;
 
         // IP headers
         if (accept_ipv4 || accept_ipv6) begin
@@ -646,28 +687,49 @@ module engine_parser
           ports_pending     <= view;
         end
 
+        // GENEVE header two words after its UDP header
+        if (step == STEP_TRANSPORT && layer == LAYER_UDP && !tunnel) begin
+          word_last  <= 6'd1;
+          after_skip <= STEP_GENEVE;
+        end
+
         if (step == STEP_TRANSPORT && tunnel) begin
           tags <= '0;
           if (layer == LAYER_UDP) begin
-            skip_count <= align_two ? 3'd5 : 3'd6;
+            word_last  <= align_two ? 6'd5 : 6'd6;
             after_skip <= STEP_TYPE;
           end else if (view[15:0] == 16'h6558) begin
-            skip_count <= gre_bytes[4:2] + (align_two ? 3'd1 : 3'd2);
+            word_last  <= {3'b0, gre_bytes[4:2]} + (align_two ? 6'd1 : 6'd2);
             after_skip <= STEP_TYPE;
           end else begin
-            skip_count     <= gre_bytes[4:2] - 3'd1;
+            word_last      <= {3'b0, gre_bytes[4:2]} - 6'd1;
             after_skip     <= STEP_IP;
             expect_version <= expect_t'(view[15:0] == 16'h0800 ? EXPECT_IPV4 : EXPECT_IPV6);
           end
         end
-        if (step != STEP_TRANSPORT && tunnel)
+
+        // The options are skipped a view word a cycle. Only a header that passed its check,
+        // and so ends within byte 256, uses word_last, which therefore fits six bits.
+        if (step == STEP_GENEVE) begin
+          tags <= '0;
+          if (view[15:0] == 16'h6558) begin
+            word_last  <= view[29:24] + (align_two ? 6'd5 : 6'd6);
+            after_skip <= STEP_TYPE;
+          end else begin
+            word_last      <= view[29:24] + 6'd3;
+            after_skip     <= STEP_IP;
+            expect_version <= expect_t'(view[15:0] == 16'h0800 ? EXPECT_IPV4 : EXPECT_IPV6);
+          end
+        end
+
+        if (step != STEP_TRANSPORT && step != STEP_GENEVE && tunnel)
           expect_version <= expect_t'(dispatch_value == 8'd4 ? EXPECT_IPV4 : EXPECT_IPV6);
 
         if (accept_transport) begin
           segment_kind[segment_count[1:0]]   <= transport_kind;
           segment_length[segment_count[1:0]] <= transport_words;
           segment_count <= segment_count + 3'd1;
-          payload_start <= (step == STEP_TCP ? header_offset : offset) + {2'b0, transport_words, 2'b00};
+          payload_start <= (step == STEP_TRANSPORT ? offset : header_offset) + {2'b0, transport_words, 2'b00};
           ports         <= transport_ports;
           ip_transport  <= 1'b1;
         end

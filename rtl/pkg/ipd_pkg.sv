@@ -146,7 +146,7 @@ package ipd_pkg;
   localparam int          BANK_WORDS            = 1024;
 
   localparam logic [31:0] ID_VALUE      = 32'h4950_4430;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;  // interface version 1.1
 
   localparam int COUNTER_FRAMES            = 0;
   localparam int COUNTER_BYTES_LO          = 1;
@@ -166,6 +166,7 @@ package ipd_pkg;
   localparam logic [9:0] BANK_KEY        = 10'h000;
   localparam logic [9:0] BANK_PREFIX     = 10'h004;
   localparam logic [9:0] BANK_VXLAN_PORT = 10'h005;
+  localparam logic [9:0] BANK_GENEVE     = 10'h006;  // bit 16 enable, port in 15:0
   localparam logic [9:0] BANK_RULES      = 10'h100;
   localparam logic [9:0] BANK_TEMPLATES  = 10'h300;
 

@@ -10,11 +10,14 @@ SOURCES := $(RTL)/pkg/ipd_pkg.sv $(RTL)/lib/ipd_clock_gate.sv $(RTL)/lib/ipd_sra
 CHECKS := $(ROOT)/tb/checks/parser_alignment.sv
 VERILATOR_FLAGS := --cc --exe --build -j 2 -Wall -Wno-UNUSEDPARAM -O2 --x-assign unique --x-initial unique --assert
 PYTHON := PYTHONPATH=$(ROOT)/model python3
-SUITES := mutations vxlan8472 edge short
+SUITES := mutations vxlan8472 edge short geneve geneve_shared
 TAP := 3
 FIFO_LIMIT := 144
 
-bank_of = $(if $(filter vxlan8472,$(1)),$(BUILD)/bank_8472.txt,$(BUILD)/bank_default.txt)
+SUITE_BANK_vxlan8472     := bank_8472
+SUITE_BANK_geneve        := bank_geneve
+SUITE_BANK_geneve_shared := bank_geneve_shared
+bank_of = $(BUILD)/$(or $(SUITE_BANK_$(1)),bank_default).txt
 
 .PHONY: all lint parser engine banks reset throughput mixed planted alignment-planted ooc
 
@@ -27,7 +30,7 @@ lint:
 
 # EXPECTATIONS
 BANKS := $(BUILD)/bank_default.txt $(BUILD)/bank_8472.txt $(BUILD)/bank_p256.txt $(BUILD)/bank_second.txt \
-  $(BUILD)/bank_rules.txt
+  $(BUILD)/bank_rules.txt $(BUILD)/bank_geneve.txt $(BUILD)/bank_geneve_shared.txt
 
 $(BANKS) &: write_banks.py
 	mkdir -p $(BUILD)
@@ -53,15 +56,26 @@ $(BUILD)/parser/Vparser: $(SOURCES) $(CHECKS) tb_parser.cpp cases.h result_bits.
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/parser --top-module engine_parser \
 	  +define+ALIGNMENT_COUNTS $(RTL)/pkg/ipd_pkg.sv $(RTL)/engine/engine_parser.sv $(CHECKS) tb_parser.cpp -o Vparser
 
-# Every suite holds VXLAN or GRE Ethernet tunnels, so each run must have seen a turn of the view.
+# Every suite holds VXLAN, GRE or GENEVE Ethernet tunnels, so each run must have seen a turn of the view.
 PARSER_RUN = $(BUILD)/parser/Vparser +frames=$(CASES)/$(1).frames +expect=$(BUILD)/$(1).parse \
   +bank=$(call bank_of,$(1))
 
-parser: $(BUILD)/parser/Vparser $(SUITES:%=$(BUILD)/%.parse) alignment-planted
+parser: $(BUILD)/parser/Vparser $(SUITES:%=$(BUILD)/%.parse) $(BUILD)/geneve_bounds.parse alignment-planted
 	@$(foreach s,$(SUITES),$(call PARSER_RUN,$(s)) > $(BUILD)/parser_$(s).log 2>&1; status=$$?; \
 	  cat $(BUILD)/parser_$(s).log; test $$status -eq 0 || exit 1; \
 	  grep -q "parser alignment: [1-9][0-9]* turns" $(BUILD)/parser_$(s).log \
 	    || { echo "parser: no turn of the view was checked on $(s)"; exit 1; };) true
+	$(BUILD)/parser/Vparser +frames=$(BUILD)/geneve_bounds.frames +expect=$(BUILD)/geneve_bounds.parse \
+	  +bank=$(BUILD)/bank_geneve.txt
+
+# GENEVE BOUNDS
+# Frames cut one byte either side of every bound of a GENEVE header and of the inner
+# header behind it, under IPv6 and under VXLAN, so both view alignments meet each bound.
+$(BUILD)/geneve_bounds.frames: geneve_bounds.py
+	$(PYTHON) geneve_bounds.py --out $@
+
+$(BUILD)/geneve_bounds.parse: $(BUILD)/geneve_bounds.frames $(BANKS) parse_expect.py
+	$(PYTHON) parse_expect.py --bank $(BUILD)/bank_geneve.txt --frames $< --out $@
 
 # ALIGNMENT RULE
 # Two copies of the parser break the rule, one in each half, and each must stop on its assertion.

@@ -33,6 +33,7 @@ struct Bank {
     uint32_t words[1024] = {};
     unsigned prefix() const { return words[4] > 256 ? 256 : words[4]; }
     unsigned vxlan_port() const { return words[5] & 0xFFFF; }
+    unsigned geneve() const { return words[6] & 0x1FFFF; }  // bit 16 enable, port in 15:0
 };
 
 [[noreturn]] inline void fail(const std::string &text) {

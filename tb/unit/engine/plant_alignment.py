@@ -7,8 +7,8 @@ PLANTS = {
     # the VXLAN turn goes straight to the inner EtherType, with no skip after it
     "turn": (r"(toggle\s*=\s*1'b1;\s*step_next\s*=\s*)STEP_SKIP;", r"\1STEP_TYPE;"),
     # a skip step decides the tunnel depth, which a second-level tunnel reaches
-    "skip": (r"STEP_SKIP:\n(\s*)if \(skip_count == 3'd1\)\n(\s*)step_next = after_skip;",
-             r"STEP_SKIP: begin\n\1deep = level == 2'd2;\n\1if (skip_count == 3'd1)\n"
+    "skip": (r"STEP_SKIP:\n(\s*)if \(word_index == word_last\)\n(\s*)step_next = after_skip;",
+             r"STEP_SKIP: begin\n\1deep = level == 2'd2;\n\1if (word_index == word_last)\n"
              r"\2step_next = after_skip;\n\1end"),
 }
 

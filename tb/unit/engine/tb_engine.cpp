@@ -123,6 +123,7 @@ int main(int argc, char **argv) {
         for (int w = 0; w < 4; w++) set_bits(top->bank_key, 128 * b + 32 * w, 32, banks[b].words[w]);
         set_field(top->bank_prefix, 9 * b, 9, banks[b].prefix());
         set_field(top->bank_vxlan_port, 16 * b, 16, banks[b].vxlan_port());
+        set_field(top->bank_geneve, 17 * b, 17, banks[b].geneve());
     }
     top->active_bank = 0;
     top->active_valid = 1;

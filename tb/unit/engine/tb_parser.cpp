@@ -53,6 +53,7 @@ int main(int argc, char **argv) {
         unsigned length = f.bytes.size() > 16383 ? 16383 : f.bytes.size();
         top->frame_end = length - 4;
         top->vxlan_port = bank.vxlan_port();
+        top->geneve = bank.geneve();
         top->prefix = bank.prefix();
         top->start = 1;
         tick();

@@ -1,6 +1,7 @@
 import sys
 
 from ipd.config import Rule, default_bank, default_templates, disabled_rule, write_bank_file
+from ipd.gen import suite_bank
 
 TCP_RULE = Rule(value=6 << 24, mask=0xFF << 24)            # key protocol 6
 IPV6_RULE = Rule(value=1 << 16, mask=1 << 16, taps=1 << 3)  # class bit IPv6, tap 3 only
@@ -25,6 +26,10 @@ def main() -> None:
     bank = default_bank()
     bank.vxlan_port = 8472
     write_bank_file(f"{folder}/bank_8472.txt", bank)
+
+    # GENEVE on its own port, and on the VXLAN port, where VXLAN is compared first
+    write_bank_file(f"{folder}/bank_geneve.txt", suite_bank("geneve"))
+    write_bank_file(f"{folder}/bank_geneve_shared.txt", suite_bank("geneve_shared"))
 
     bank = default_bank()
     bank.prefix = 256

@@ -27,6 +27,7 @@ module tb_registers;
   logic [1:0][127:0]     bank_key;
   logic [1:0][8:0]       bank_prefix;
   logic [1:0][15:0]      bank_vxlan_port;
+  logic [1:0][16:0]      bank_geneve;
   logic                  template_write;
   logic [8:0]            template_address;
   logic [31:0]           template_data;
@@ -227,6 +228,8 @@ module tb_registers;
       fail($sformatf("prefix of bank %0d is %0d", bank, bank_prefix[bank]));
     port_word = bank_word(BANK_VXLAN_PORT, seed);
     if (bank_vxlan_port[bank] !== port_word[15:0]) fail($sformatf("VXLAN port of bank %0d", bank));
+    port_word = bank_word(BANK_GENEVE, seed);
+    if (bank_geneve[bank] !== port_word[16:0]) fail($sformatf("GENEVE word of bank %0d", bank));
     for (int t = 0; t < 256; t++)
       if (template_seen[{bank, 8'(t)}] !== bank_word(BANK_TEMPLATES + 10'(t), seed))
         fail($sformatf("template word %0d of bank %0d", t, bank));
@@ -293,7 +296,8 @@ module tb_registers;
     expect_read(REG_TIME_HI, 0, "TIME_HI");
     if (timebase_interval !== 32'h0100_0000 || drop_resume !== 11'd512) fail("merge settings after reset");
     if (active_valid || active_bank) fail("bank outputs after reset");
-    foreach (bank_key[b]) if (bank_key[b] !== '0 || bank_prefix[b] !== '0 || bank_vxlan_port[b] !== '0) fail("bank flops after reset");
+    foreach (bank_key[b]) if (bank_key[b] !== '0 || bank_prefix[b] !== '0 || bank_vxlan_port[b] !== '0
+                         || bank_geneve[b] !== '0) fail("bank flops after reset");
     foreach (pulses_tap[n]) pulses_tap[n] = 0;
     expect_read(REG_TAP_ENABLE, 32'h0000_00FF, "TAP_ENABLE");
     expect_read(16'h001F, 0, "unlisted");
