@@ -39,13 +39,15 @@ $(COVERAGE_BINARY): $(RTL_SOURCES) $(CHECK_SOURCES) $(TB_SOURCES) $(TB_HEADERS)
 		|| { tail -40 $(BUILD)/coverage/verilator.log; exit 1; }
 
 # TRAFFIC, BANKS AND EXPECTED RESULTS
-MODEL_SUITES := mutations edge short vxlan8472 stacks
+MODEL_SUITES := mutations edge short vxlan8472 stacks geneve geneve_shared
 TB_SUITES := tb_min tb_mix tb_runt tb_rate
-BANKS := default alt wide vxlan
+BANKS := default alt wide vxlan geneve geneve_shared
 
 $(BUILD)/banks.stamp: $(ROOT)/tb/banks.py $(MODEL_SOURCES)
 	mkdir -p $(BUILD)
 	$(PYTHON) $(ROOT)/tb/banks.py --model $(ROOT)/model --out $(BUILD)
+	test "$$(cat $(BUILD)/banks.txt)" = "$$(printf '%s\n' $(BANKS))" || \
+		{ echo "ERROR $(BUILD)/banks.txt does not list the banks of BANKS in tb/Makefile"; exit 1; }
 	touch $@
 
 $(BUILD)/traffic.stamp: $(ROOT)/tb/traffic.py
@@ -88,7 +90,7 @@ EXPECT_FILES += $(foreach suite,$(TB_SUITES),$(foreach bank,$(BANKS),$(BUILD)/$(
 RUN := $(PYTHON) $(ROOT)/tb/run.py --jobs $(JOBS)
 RUN_ARGUMENTS := --data $(BUILD) --cases $(ROOT)/tests/cases --seed $(SEED)
 
-.PHONY: tb-build tb-data tb-short tb-long tb-coverage tb-functional tb-run tb-plants
+.PHONY: tb-build tb-data tb-short tb-long tb-coverage tb-functional tb-run tb-plants tb-parser-planted
 
 tb-build: $(BINARY)
 
@@ -124,7 +126,52 @@ tb-coverage: $(COVERAGE_BINARY) $(EXPECT_FILES)
 	$(PYTHON) $(ROOT)/tb/coverage.py --info $(COVERAGE)/merged.info --root $(ROOT) --under rtl \
 		--bar 90 && exit $$status
 
-# Functional coverage of the last tb-short and tb-long runs, from the summaries beside their logs
+# Functional coverage of the last tb-short and tb-long runs, from the summaries beside their logs.
+# FUNCTIONAL_SETS=short reports the short set alone.
+FUNCTIONAL_SETS ?= short long
 tb-functional:
 	$(PYTHON) $(ROOT)/tb/functional.py --model $(ROOT)/model --data $(BUILD) --holes $(ROOT)/tb/functional_holes.txt \
-		--set short=$(BUILD)/short --set long=$(BUILD)/long
+		$(foreach set,$(FUNCTIONAL_SETS),--set $(set)=$(BUILD)/$(set))
+
+# PLANTED PARSER
+# The top level with the first planted copy of the parser, whose VXLAN turn is not followed
+# by a skip. The alignment assertion must stop a scenario with VXLAN frames, and the same
+# build must pass the smoke scenario, which has no tunnel, so that the stop is the plant's.
+PLANTED := $(BUILD)/parser_planted
+PLANTED_BINARY := $(PLANTED)/obj/Vipd_top
+PLANTED_SOURCES := $(patsubst %/engine/engine_parser.sv,$(PLANTED)/engine_parser.sv,$(RTL_SOURCES))
+PLANTED_SCENARIO ?= mutations
+PLANTED_CLEAN_SCENARIO ?= smoke
+ALIGNMENT_MESSAGE := parser alignment: the view was turned and the next step is not a skip
+
+$(PLANTED)/engine_parser.sv: $(ROOT)/rtl/engine/engine_parser.sv $(ROOT)/tb/unit/engine/plant_alignment.py
+	mkdir -p $(PLANTED)
+	$(PYTHON) $(ROOT)/tb/unit/engine/plant_alignment.py --plant turn --source $< --out $@
+	! cmp -s $@ $< || { echo "ERROR the planted copy of the parser is the parser"; rm -f $@; exit 1; }
+
+$(PLANTED_BINARY): $(PLANTED)/engine_parser.sv $(RTL_SOURCES) $(CHECK_SOURCES) $(TB_SOURCES) $(TB_HEADERS)
+	@test "$(words $(filter $(PLANTED)/engine_parser.sv,$(PLANTED_SOURCES)))" = 1 || \
+		{ echo "ERROR the planted parser did not replace engine_parser.sv among the RTL sources"; exit 1; }
+	mkdir -p $(PLANTED)/obj
+	verilator $(VERILATOR_FLAGS) --Mdir $(PLANTED)/obj -o Vipd_top $(PLANTED_SOURCES) $(CHECK_SOURCES) \
+		$(TB_SOURCES) > $(PLANTED)/verilator.log 2>&1 || { tail -40 $(PLANTED)/verilator.log; exit 1; }
+
+tb-parser-planted: $(PLANTED_BINARY) $(EXPECT_FILES)
+	timeout 1800 $(PLANTED_BINARY) --scenario $(PLANTED_CLEAN_SCENARIO) $(RUN_ARGUMENTS) \
+		> $(PLANTED)/$(PLANTED_CLEAN_SCENARIO).log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] || grep -q "$(ALIGNMENT_MESSAGE)" $(PLANTED)/$(PLANTED_CLEAN_SCENARIO).log || \
+		! grep -q "^PASS $(PLANTED_CLEAN_SCENARIO)" $(PLANTED)/$(PLANTED_CLEAN_SCENARIO).log; then \
+		echo "FAIL the planted parser does not pass $(PLANTED_CLEAN_SCENARIO), which has no tunnel (exit status $$status," \
+			"log $(PLANTED)/$(PLANTED_CLEAN_SCENARIO).log)"; exit 1; \
+	fi
+	timeout 1800 $(PLANTED_BINARY) --scenario $(PLANTED_SCENARIO) $(RUN_ARGUMENTS) \
+		> $(PLANTED)/$(PLANTED_SCENARIO).log 2>&1; \
+	status=$$?; \
+	if grep -m1 "$(ALIGNMENT_MESSAGE)" $(PLANTED)/$(PLANTED_SCENARIO).log && [ $$status -ne 0 ] && \
+		! grep -q "^PASS $(PLANTED_SCENARIO)" $(PLANTED)/$(PLANTED_SCENARIO).log; then \
+		echo "PASS the alignment assertion stopped $(PLANTED_SCENARIO) on the planted parser (exit status $$status)"; \
+	else \
+		echo "FAIL the planted parser ran $(PLANTED_SCENARIO) without the alignment message (exit status $$status," \
+			"log $(PLANTED)/$(PLANTED_SCENARIO).log)"; exit 1; \
+	fi

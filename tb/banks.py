@@ -31,7 +31,18 @@ def banks(config):
 
     vxlan = config.Bank(key=bytes(range(0xF0, 0x100)), prefix=config.DEFAULT_PREFIX, vxlan_port=8472,
                         rules=default.rules[:1], templates=config.default_templates())
-    return {"default": default, "alt": alt, "wide": wide, "vxlan": vxlan}
+
+    # The GENEVE banks are the generator's own, so that the groups it checked are the ones sent.
+    # They differ from the default bank in word 0x006 alone.
+    from ipd.gen import suite_bank
+    geneve = suite_bank("geneve")
+    shared = suite_bank("geneve_shared")
+    for name, bank in (("geneve", geneve), ("geneve_shared", shared)):
+        if bank.geneve is None or config.bank_to_words(bank)[:config.BANK_GENEVE] != \
+                config.bank_to_words(default)[:config.BANK_GENEVE]:
+            raise SystemExit(f"ERROR the generator's {name} bank does not enable GENEVE on the default bank")
+    return {"default": default, "alt": alt, "wide": wide, "vxlan": vxlan, "geneve": geneve,
+            "geneve_shared": shared}
 
 
 # One line a frame, with the lowest rule hit on each of the eight taps, -1 for none.
@@ -44,7 +55,7 @@ def lowest_rules(bank_path, frames_path):
     bank = read_bank_file(bank_path)
     lines = []
     for case in read_frames(frames_path):
-        key = parse(case.frame, bank.vxlan_port).key
+        key = parse(case.frame, bank.vxlan_port, bank.geneve).key
         lowest = []
         for tap in range(TAPS):
             hits = [index for index, rule in enumerate(bank.rules) if rule_hits(rule, key, tap)]
@@ -73,8 +84,12 @@ def main():
 
     from ipd import config
 
-    for name, bank in banks(config).items():
+    # The testbench loads the expected results of every bank listed here for every suite.
+    written = banks(config)
+    for name, bank in written.items():
         config.write_bank_file(os.path.join(args.out, name + ".bank"), bank)
+    with open(os.path.join(args.out, "banks.txt"), "w") as out:
+        out.write("\n".join(written) + "\n")
 
 
 if __name__ == "__main__":

@@ -32,7 +32,10 @@ def all_bins():
     for level in ("first", "second"):
         bins += [f"tunnel.{level}.{kind}" for kind in ("ipip.4", "ipip.41", "gre.plain", "gre.checksum", "gre.key",
                                                        "gre.sequence", "gre.ipv4", "gre.ipv6", "gre.ethernet",
-                                                       "vxlan.default", "vxlan.set")]
+                                                       "vxlan.default", "vxlan.set", "geneve")]
+    bins += [f"geneve.type.{kind}" for kind in ("6558", "0800", "86dd", "unknown")] + ["geneve.version"]
+    bins += [f"geneve.options.{size}" for size in ("0", "4", "mid", "limit", "past", "max", "cut")]
+    bins += ["geneve.port_vxlan", "geneve.disabled"]
     bins += [f"flag.{name}" for name in FLAG_NAMES] + ["flag.none"]
     bins += ["drop.not_selected", "drop.fcs_error", "drop.aborted", "drop.link_cut", "drop.runt",
              "drop.speed_bridge", "drop.record_fifo", "drop.drop_record", "drop.tap_disabled", "drop.link_loss",
@@ -46,13 +49,20 @@ def all_bins():
 # The model's own walk, with each accepted header noted on the way.
 def stack_classes(parser):
     class Stack(parser._Walk):
-        def __init__(self, frame, vxlan_port):
+        def __init__(self, frame, vxlan_port, geneve_port=None):
             self.calls = []
             self.networks = []
             self.tunnels = []
             self.links = []
             self.labels = {}  # by level, None past the limit
-            super().__init__(frame, vxlan_port)
+            self.bounds = []  # every bound check: end, within 256, within frame_end
+            self.geneve_hits = set()
+            super().__init__(frame, vxlan_port, geneve_port)
+
+        def fits(self, offset, size):
+            end = offset + size
+            self.bounds.append((end, end <= parser.HEADER_LIMIT, end <= self.frame_end))
+            return super().fits(offset, size)
 
         @property
         def network(self):
@@ -104,6 +114,44 @@ def stack_classes(parser):
             elif protocol == 17 and inner and self.u16(offset + 2) == self.vxlan_port:
                 port = "default" if self.vxlan_port == 4789 else "set"
                 self.tunnels.append((level, f"vxlan.{port}"))
+            if protocol == 17 and self.geneve_port == self.vxlan_port and self.u16(offset + 2) == self.vxlan_port:
+                self.geneve_hits.add("geneve.port_vxlan")
+
+        # The options are at the limit when the last inner header ends within 4 bytes of byte
+        # 256, so that one more option word would put it past.
+        def geneve(self, offset, level):
+            before, first_bound = len(self.calls), len(self.bounds)
+            first = self.data[offset] if offset < len(self.data) else 0
+            taken = super().geneve(offset, level)
+            bounds = self.bounds[first_bound:]
+            if level == parser.TUNNEL_LEVELS_MAX:
+                return taken
+            if not taken:
+                self.geneve_hits.add("geneve.version" if first >> 6 else "geneve.type.unknown")
+                return taken
+            if not bounds or not all(bounds[0][1:]):
+                return taken
+            options = 4 * (first & 0x3F)
+            self.geneve_hits.add(f"geneve.type.{self.u16(offset + 2):04x}")
+            if options in (0, 4):
+                self.geneve_hits.add(f"geneve.options.{options}")
+            if options == 252:
+                self.geneve_hits.add("geneve.options.max")
+            whole = bounds[1] if len(bounds) > 1 else None
+            if whole is None:
+                return taken
+            if not whole[2]:
+                self.geneve_hits.add("geneve.options.cut")
+            if not whole[1] or not all(within for _, within, _ in bounds[2:]):
+                self.geneve_hits.add("geneve.options.past")
+            elif whole[2] and all(ended for _, _, ended in bounds[2:]):
+                if max(end for end, _, _ in bounds) > parser.HEADER_LIMIT - 4:
+                    self.geneve_hits.add("geneve.options.limit")
+                elif 8 <= options <= 248:
+                    self.geneve_hits.add("geneve.options.mid")
+            if any(call[1] == level + 1 for call in self.calls[before:]):
+                self.tunnels.append((level, "geneve"))
+            return taken
 
         def gre(self, offset, level):
             before = len(self.calls)
@@ -121,10 +169,10 @@ def stack_classes(parser):
     return Stack
 
 
-def classify(parser, stack, frame, vxlan_port):
-    walk = stack(frame, vxlan_port)
+def classify(parser, stack, frame, vxlan_port, geneve_port):
+    walk = stack(frame, vxlan_port, geneve_port)
     walk.ethernet(0, 0)
-    hits = set()
+    hits = set(walk.geneve_hits)
     name = lambda level: "outer" if level == 0 else "inner"
 
     for level, tpids, mpls in walk.links:
@@ -238,8 +286,8 @@ class Counter:
 
     def port(self, content):
         if content not in self.ports:
-            path = os.path.join(self.data, content + ".bank")
-            self.ports[content] = self.config.read_bank_file(path).vxlan_port
+            bank = self.config.read_bank_file(os.path.join(self.data, content + ".bank"))
+            self.ports[content] = (bank.vxlan_port, bank.geneve)
         return self.ports[content]
 
     def frame(self, path, index):
@@ -250,10 +298,19 @@ class Counter:
             raise Unparsed(f"{path}: no frame {index}")
         return frames[index].frame
 
-    def stack_hits(self, path, index, port):
-        key = (path, index, port)
+    # A frame on a bank with GENEVE off counts as disabled GENEVE where the IANA port would
+    # decapsulate it.
+    def stack_hits(self, path, index, ports):
+        key = (path, index, ports)
         if key not in self.classes:
-            self.classes[key] = classify(self.parser, self.stack, self.frame(path, index), port)
+            vxlan_port, geneve_port = ports
+            frame = self.frame(path, index)
+            hits = classify(self.parser, self.stack, frame, vxlan_port, geneve_port)
+            if geneve_port is None:
+                enabled = classify(self.parser, self.stack, frame, vxlan_port, self.config.GENEVE_PORT)
+                if any(name.endswith(".geneve") for name in enabled):
+                    hits.add("geneve.disabled")
+            self.classes[key] = hits
         return self.classes[key]
 
     def count(self, summary, hits):

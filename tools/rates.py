@@ -177,7 +177,9 @@ def longest_walks(geneve=True):
 
 # DESIGNS
 # "held" copies the parse result into a holding register for rule match and releases the
-# parser when it is done. "1.0" releases the parser only when its match starts.
+# parser when it is done. Rule match compares against that register, so the next key is
+# loaded when the match before it is done. "1.0" releases the parser only when its match
+# starts.
 def stages(length, walk, string, design):
     """Cycles a frame that each stage needs alone under a backlog, without waits."""
     words = math.ceil(string / 4)
@@ -198,8 +200,8 @@ def engine_cycles(length, walk, string, design, frames=400):
 
     The stages wait on one another: a slot is refilled only after the gather has read it,
     the gather starts only after the previous record has left, and that record waits for
-    a match that starts at the rotation. The worst of four rotation phases is taken, over
-    the frames after the first fifth.
+    a match that starts at the rotation. The worst of four rotation phases is taken, fitted
+    over the frames after the first fifth.
     """
     words = math.ceil(string / 4)
     fill = frame_words(length)
@@ -222,16 +224,26 @@ def engine_cycles(length, walk, string, design, frames=400):
                 matched[n] = ready + (phase - ready) % ROTATION
                 taken[n] = max(job, matched[n])
             else:
-                held[n] = max(done, matched[n - 1] if n else 0)
+                held[n] = max(done, matched[n - 1] + MATCH_TO_DONE if n else 0)
                 ready = max(held[n] + 1, previous_record, previous_match)
                 matched[n] = ready + (phase - ready) % ROTATION
                 taken[n] = max(job, held[n])
             gathered[n] = max(job + 1, previous_record)
             freed[n] = gathered[n] + words + 2
             recorded[n] = max(gathered[n] + 1 + gather, matched[n] + MATCH_TO_DONE + 1)
-        first = frames // 5
-        worst = max(worst, (started[-1] - started[first]) / (frames - 1 - first))
+        worst = max(worst, slope(started[frames // 5:]))
     return worst
+
+
+def slope(times):
+    """Cycles a frame fitted through the start of every frame. The stages settle into a
+    pattern of a few frames (73 and 121 cycles at 256 bytes), and a rate taken from the
+    first and last start alone would be off by part of a pattern."""
+    count = len(times)
+    mean_index = (count - 1) / 2
+    mean_time = sum(times) / count
+    spread = sum((index - mean_index) ** 2 for index in range(count))
+    return sum((index - mean_index) * (time - mean_time) for index, time in enumerate(times)) / spread
 
 
 def string_bytes(length):
@@ -264,6 +276,7 @@ STACKS = {
     "walk_64": (64, "Ethernet, IPv4 with 24 option bytes, protocol 253", 12, 46),
     "walk_83": (83, "Ethernet, IPv6, 8 and 16-byte extensions, no next header", 17, 65),
     "walk_98": (98, "Ethernet, IPv6, 8 and 32-byte extensions, no next header", 21, 80),
+    "walk_123": (123, "Ethernet, IPv6, 8 and 56-byte extensions, no next header", 27, 105),
     "walk_128": (128, "Ethernet, one tag, IPv6, 8 and 56-byte extensions, no next header", 28, 106),
     "walk_256": (256, "Ethernet, one tag, IPv6, 8 and 184-byte extensions, no next header", 60, 234),
     "walk_516": (516, "Ethernet, IPv6, 8 and 192-byte extensions, no next header", 61, 496),
@@ -325,8 +338,10 @@ def main():
             print_row(row)
 
     print("\ncritical lengths, the smallest margin where each stage binds or the stages wait")
+    sent = {length: name for name, (length, _, _, _) in STACKS.items() if name.startswith("walk_")}
     for row in critical(rows):
         print_row(row)
+        print("%5s sent as %s" % ("", sent.get(row[0], "no rate stack")))
 
     print("\nstacks of the rate scenarios")
     for name, (length, text, walk, string) in STACKS.items():

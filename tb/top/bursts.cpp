@@ -8,44 +8,23 @@ namespace {
 
 constexpr int TAPS = Env::TAPS;
 
-// SHORTEST LINE SPACING
-// A receiver at 1000 Mb/s can see gaps of 8 bytes, and a PHY may pass on only part of the
-// preamble. The bursts keep one 0x55 byte ahead of the SFD, the shortest preamble that
-// the receiver still takes.
+// ENGINE
 constexpr int MIN_FRAME = 64;
-constexpr int SHORT_GAP = 8;
-constexpr int SHORT_PREAMBLE = 2;
-constexpr double BYTE_NS = 8;
-constexpr double CORE_NS = 20;
-
-// SPEED BRIDGE AND ENGINE
-constexpr int FIFO_WORDS = 2048;
-constexpr int ADMIT_WORDS = 130;       // free words needed at the SFD
 constexpr int FRAME_WORDS = 18;        // START, 16 DATA, END
 constexpr double ROTATION_CYCLES = 32; // one rule match start per rule table rotation
 
 // Figures of the specification, from the eight-tap run
 constexpr int STATED_BURST = 1400;                       // minimum frames taken without loss
 constexpr double STATED_RATE = 1e9 / CORE_NS / ROTATION_CYCLES;  // frames a second that an engine takes
-constexpr double RATE_TOLERANCE = 0.002;
-constexpr double LIMIT_TOLERANCE = 0.01;                 // first loss against the derived range
 
-double arrival_cycles(int gap, int preamble) { return (MIN_FRAME + gap + preamble) * BYTE_NS / CORE_NS; }
+double arrival_cycles(int gap, int preamble) { return line_cycles(MIN_FRAME, gap, preamble); }
 
-// The FIFO takes a frame while 130 words are free, so it holds (2048 - 130) / 18 frames
-// of backlog, and every frame of a burst adds 1 - 29.6 / 32 of a frame. The engine takes
-// frames at a rule table rotation whose phase against the burst is free, which moves the
-// first loss by up to one frame of backlog. The two reorder buffer slots are left out,
-// because the first frames wait about as long in the engine before its first record leaves.
-struct Limit {
-  double low, high;
-};
-
+// A burst of minimum frames gains 1 - 29.6 / 32 of a frame each. The two reorder buffer
+// slots are left out, because the first frames wait about as long in the engine before
+// its first record leaves.
 Limit derived_limit() {
   double fifo = planted("burst-fifo-depth") ? 2 * FIFO_WORDS : FIFO_WORDS;
-  double backlog = (fifo - ADMIT_WORDS) / FRAME_WORDS;
-  double gain = 1 - arrival_cycles(SHORT_GAP, SHORT_PREAMBLE) / ROTATION_CYCLES;
-  return {(backlog - 1) / gain, backlog / gain};
+  return burst_limit(fifo, FRAME_WORDS, arrival_cycles(SHORT_GAP, SHORT_PREAMBLE), ROTATION_CYCLES);
 }
 
 bool within_derived(long first_lost) {
@@ -60,29 +39,10 @@ Time drain_time() { return Time(2 * (double(FIFO_WORDS) / FRAME_WORDS + 2) * ROT
 // Every tap starts its burst at the same time. Frames of tb_min all give a record with
 // the default bank, so any frame without one was lost.
 Spans queue_burst(Env& env, const std::array<int, TAPS>& lengths, int launch, bool short_spacing = true) {
-  const Suite& suite = env.suite("tb_min");
-  int suite_id = env.suite_id("tb_min");
-  Spans spans;
-  Time start = env.sim.now + 2 * US;
-  for (int tap = 0; tap < TAPS; tap++) {
-    spans[tap] = {env.score.tap_frames(tap).size(), size_t(lengths[tap])};
-    for (int n = 0; n < lengths[tap]; n++) {
-      TxFrame tx;
-      tx.index = int((size_t(tap) * 37 + spans[tap].first + size_t(n)) % suite.frames.size());
-      tx.frame = &suite.frames[tx.index];
-      tx.suite = suite_id;
-      if (short_spacing) {
-        tx.gap = SHORT_GAP;
-        tx.preamble = SHORT_PREAMBLE;
-      }
-      if (n == 0) {
-        tx.not_before = start;
-        tx.launch = launch;
-      }
-      env.phys[tap]->queue.push_back(tx);
-    }
-  }
-  return spans;
+  size_t size = env.suite("tb_min").frames.size();
+  Pick pick = [size](int tap, size_t first, int n) { return (size_t(tap) * 37 + first + size_t(n)) % size; };
+  return queue_frames(env, "tb_min", lengths, pick, short_spacing ? SHORT_GAP : STANDARD_GAP,
+                      short_spacing ? SHORT_PREAMBLE : STANDARD_PREAMBLE, launch);
 }
 
 // The time-out allows for ordinary spacing, so that a PHY that ignores the short gap or
@@ -90,7 +50,7 @@ Spans queue_burst(Env& env, const std::array<int, TAPS>& lengths, int launch, bo
 void wait_burst(Env& env, const Spans& spans) {
   size_t longest = 0;
   for (const Span& span : spans) longest = std::max(longest, span.count);
-  Time expected = Time(double(longest) * arrival_cycles(12, 8) * CORE_NS * 1.01) * NS;
+  Time expected = Time(double(longest) * arrival_cycles(STANDARD_GAP, STANDARD_PREAMBLE) * CORE_NS * 1.01) * NS;
   wait_sent(env, spans, expected + 100 * US, "the bursts to leave the PHYs", "a burst of ");
 }
 
@@ -112,10 +72,9 @@ void drain_and_flush(Env& env, uint32_t taps = 0xFF) {
 }
 
 // CHECKS AFTER THE RUN
-// Frames on the wire must follow each other at exactly the spacing asked for.
 void check_spacing(Env& env, const Spans& spans, const char* burst) {
   double wanted = arrival_cycles(SHORT_GAP, SHORT_PREAMBLE) * CORE_NS * 1000;
-  ::check_spacing(env, spans, wanted, 1000, burst, SHORT_GAP, SHORT_PREAMBLE);
+  ::check_spacing(env, spans, wanted, burst, SHORT_GAP, SHORT_PREAMBLE);
 }
 
 void check_limit(const Loss& loss, int tap, const char* burst) {
@@ -194,7 +153,7 @@ void burst_limit(Env& env) {
   Snapshot start = read_counters(env);
   lengths.fill(int(2 * derived_limit().high));
   Spans overload = send_burst(env, lengths, 0);
-  for (int tap = 0; tap < TAPS; tap++) allow_drops(env, overload, tap);
+  allow_drops(env, overload);
   drain_and_flush(env);
   Snapshot after_overload = read_counters(env);
 
@@ -205,7 +164,7 @@ void burst_limit(Env& env) {
 
   lengths.fill(past);
   Spans beyond = send_burst(env, lengths, 2);
-  for (int tap = 0; tap < TAPS; tap++) allow_drops(env, beyond, tap);
+  allow_drops(env, beyond);
   drain_and_flush(env);
   Snapshot after_beyond = read_counters(env);
 
@@ -225,7 +184,7 @@ void burst_limit(Env& env) {
     check_lossy(env, beyond, tap, after_within, after_beyond, "burst past the limit");
     tblog.info("tap %d: first loss at frame %ld of %zu, %zu lost; %.4f M frames/s taken in overload, %.2f cycles a"
                " frame", tap, loss.first_lost, overload[tap].count, loss.lost, loss.rate / 1e6,
-               loss.rate > 0 ? 1e9 / CORE_NS / loss.rate : 0.0);
+               cycles_of(loss.rate));
     if (shortest < 0 || (loss.first_lost >= 0 && loss.first_lost < shortest)) shortest = loss.first_lost;
     if (slowest == 0 || (loss.rate > 0 && loss.rate < slowest)) slowest = loss.rate;
   }
@@ -233,7 +192,7 @@ void burst_limit(Env& env) {
   tblog.info("longest burst without loss on every tap %ld frames (derived %.0f to %.0f, stated %d); slowest engine"
              " %.4f M frames/s, %.2f cycles a frame; %d-byte gap, %d-byte preamble, %.1f cycles a frame on the line",
              shortest, derived.low, derived.high, STATED_BURST, slowest / 1e6,
-             slowest > 0 ? 1e9 / CORE_NS / slowest : 0.0, SHORT_GAP, SHORT_PREAMBLE,
+             cycles_of(slowest), SHORT_GAP, SHORT_PREAMBLE,
              arrival_cycles(SHORT_GAP, SHORT_PREAMBLE));
 }
 
@@ -302,13 +261,7 @@ void preamble_lengths(Env& env) {
       env.phys[tap]->queue.push_back(tx);
     }
   }
-  env.sim.run_until(
-      [&] {
-        for (auto& phy : env.phys)
-          if (!phy->idle()) return false;
-        return true;
-      },
-      200 * US, "the frames to leave the PHYs");
+  wait_sent(env, spans, 200 * US, "the frames to leave the PHYs", "");
   env.sim.run_for(20 * US);
   env.finish();
   quota.renew();
@@ -323,11 +276,7 @@ void preamble_lengths(Env& env) {
   std::array<int, 9> missing{};
   for (int tap = 0; tap < TAPS; tap++) {
     const std::vector<uint64_t>& list = env.score.tap_frames(tap);
-    if (list.size() < spans[tap].first + spans[tap].count) {
-      tblog.error("tap %d: %zu frames left the PHY, %zu were queued", tap, list.size() - spans[tap].first,
-                  spans[tap].count);
-      continue;
-    }
+    if (list.size() < spans[tap].first + spans[tap].count) continue;  // reported by wait_sent
     for (size_t k = 0; k < spans[tap].count; k++)
       if (env.score.frame_at(list[spans[tap].first + k]).record < 0) missing[8 - k % 8]++;
   }
@@ -349,7 +298,7 @@ void burst_scan(Env& env) {
     std::array<int, TAPS> lengths;
     lengths.fill(length);
     Spans spans = send_burst(env, lengths, launch);
-    for (int tap = 0; tap < TAPS; tap++) allow_drops(env, spans, tap);
+    allow_drops(env, spans);
     drain_and_flush(env);
     Snapshot after = read_counters(env);
     uint32_t lost_taps = 0;
@@ -388,7 +337,7 @@ void burst_spread(Env& env) {
   std::vector<Spans> sent;
   for (int launch = 0; launch < bursts; launch++) {
     sent.push_back(send_burst(env, lengths, launch));
-    for (int tap = 0; tap < TAPS; tap++) allow_drops(env, sent.back(), tap);
+    allow_drops(env, sent.back());
     drain_and_flush(env);
   }
   env.finish();

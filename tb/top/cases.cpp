@@ -1,5 +1,6 @@
 #include "cases.h"
 
+#include <algorithm>
 #include <cctype>
 #include <fstream>
 #include <sstream>
@@ -65,12 +66,37 @@ std::ifstream open(const std::string& path) {
   return in;
 }
 
+// Hands the fields and the line number of every content line to read.
+template <typename Read>
+void read_lines(const std::string& path, Read read) {
+  std::ifstream in = open(path);
+  std::string line;
+  int number = 0;
+  while (std::getline(in, line)) {
+    number++;
+    if (!content_line(line)) continue;
+    std::istringstream fields(line);
+    read(fields, number);
+  }
+}
+
 }  // namespace
 
 uint32_t crc32(const uint8_t* data, size_t length) {
   uint32_t c = 0xFFFFFFFFu;
   for (size_t i = 0; i < length; i++) c = crc_table[(c ^ data[i]) & 0xFF] ^ (c >> 8);
   return c ^ 0xFFFFFFFFu;
+}
+
+Frame flipped(const Frame& frame, size_t offset) {
+  Frame copy = frame;
+  size_t n = copy.bytes.size() - 4;
+  if (offset >= n) tblog.fatal("byte %zu lies outside the %zu data bytes of %s %s", offset, n, frame.group.c_str(),
+                               frame.variant.c_str());
+  copy.bytes[offset] ^= 0x01;
+  uint32_t fcs = crc32(copy.bytes.data(), n);
+  for (int i = 0; i < 4; i++) copy.bytes[n + size_t(i)] = uint8_t(fcs >> (8 * i));
+  return copy;
 }
 
 const Expect& Suite::expected(const std::string& bank, size_t index) const {
@@ -85,13 +111,7 @@ Suite load_suite(const std::string& directory, const std::string& frames_path, c
   suite.name = name;
 
   // FRAMES
-  std::ifstream in = open(frames_path);
-  std::string line;
-  int number = 0;
-  while (std::getline(in, line)) {
-    number++;
-    if (!content_line(line)) continue;
-    std::istringstream fields(line);
+  read_lines(frames_path, [&](std::istringstream& fields, int number) {
     std::string tag, group, variant, hex, extra;
     fields >> tag >> group >> variant >> hex;
     Frame frame;
@@ -105,19 +125,29 @@ Suite load_suite(const std::string& directory, const std::string& frames_path, c
                    uint32_t(frame.bytes[n + 2]) << 16 | uint32_t(frame.bytes[n + 3]) << 24;
     frame.fcs_good = crc32(frame.bytes.data(), n) == fcs;
     suite.frames.push_back(std::move(frame));
-  }
+  });
   if (suite.frames.empty()) tblog.fatal("%s holds no frames", frames_path.c_str());
 
   // EXPECTED RESULTS
-  for (const std::string& bank : banks) {
+  // Banks added after release 1.0 are named only in banks.txt of the data folder.
+  std::string list_path = directory + "/banks.txt";
+  std::vector<std::string> listed;
+  read_lines(list_path, [&](std::istringstream& fields, int number) {
+    std::string bank, extra;
+    fields >> bank;
+    if (!valid_name(bank) || (fields >> extra)) tblog.fatal("%s:%d: unparsed bank name", list_path.c_str(), number);
+    listed.push_back(bank);
+  });
+  std::vector<std::string> all_banks = banks;
+  for (const std::string& bank : banks)
+    if (std::find(listed.begin(), listed.end(), bank) == listed.end())
+      tblog.fatal("%s does not list bank %s", list_path.c_str(), bank.c_str());
+  for (const std::string& bank : listed)
+    if (std::find(all_banks.begin(), all_banks.end(), bank) == all_banks.end()) all_banks.push_back(bank);
+  for (const std::string& bank : all_banks) {
     std::string path = directory + "/" + name + "." + bank + ".expect";
-    std::ifstream expect_in = open(path);
     std::vector<Expect>& list = suite.expect[bank];
-    number = 0;
-    while (std::getline(expect_in, line)) {
-      number++;
-      if (!content_line(line)) continue;
-      std::istringstream fields(line);
+    read_lines(path, [&](std::istringstream& fields, int number) {
       std::string tag, group, variant, selected, crc, hash, flags, length, string_length, extra;
       fields >> tag >> group >> variant >> selected >> crc >> hash >> flags >> length >> string_length;
       uint64_t s, c, h, f, l, sl;
@@ -140,7 +170,7 @@ Suite load_suite(const std::string& directory, const std::string& frames_path, c
       e.length = uint32_t(l);
       e.string_length = uint32_t(sl);
       list.push_back(e);
-    }
+    });
     if (list.size() != suite.frames.size())
       tblog.fatal("%s has %zu lines for %zu frames", path.c_str(), list.size(), suite.frames.size());
   }
@@ -151,33 +181,21 @@ Bank load_bank(const std::string& directory, const std::string& name) {
   Bank bank;
   bank.name = name;
   std::string path = directory + "/" + name + ".bank";
-  std::ifstream in = open(path);
-  std::string line;
-  int number = 0;
-  while (std::getline(in, line)) {
-    number++;
-    if (!content_line(line)) continue;
-    std::istringstream fields(line);
+  read_lines(path, [&](std::istringstream& fields, int number) {
     std::string word, extra;
     fields >> word;
     uint64_t value;
     if (!hex_value(word, 8, value) || (fields >> extra)) tblog.fatal("%s:%d: unparsed bank line", path.c_str(), number);
     bank.words.push_back(uint32_t(value));
-  }
+  });
   if (bank.words.size() != 1024) tblog.fatal("%s holds %zu words, not 1024", path.c_str(), bank.words.size());
   return bank;
 }
 
 std::vector<TapRules> load_rules(const std::string& directory, const Suite& suite, const std::string& bank) {
   std::string path = directory + "/" + suite.name + "." + bank + ".rules";
-  std::ifstream in = open(path);
   std::vector<TapRules> rules;
-  std::string line;
-  int number = 0;
-  while (std::getline(in, line)) {
-    number++;
-    if (!content_line(line)) continue;
-    std::istringstream fields(line);
+  read_lines(path, [&](std::istringstream& fields, int number) {
     std::string tag, group, variant, extra;
     fields >> tag >> group >> variant;
     TapRules lowest;
@@ -196,7 +214,7 @@ std::vector<TapRules> load_rules(const std::string& directory, const Suite& suit
       tblog.fatal("%s:%d: rules line for %s %s does not follow the frames file", path.c_str(), number, group.c_str(),
                   variant.c_str());
     rules.push_back(lowest);
-  }
+  });
   if (rules.size() != suite.frames.size())
     tblog.fatal("%s has %zu lines for %zu frames", path.c_str(), rules.size(), suite.frames.size());
   return rules;

@@ -36,6 +36,8 @@ struct Bank {
 };
 
 uint32_t crc32(const uint8_t* data, size_t length);
+// A copy with bit 0 of one data byte inverted and a good FCS, for planted faults
+Frame flipped(const Frame& frame, size_t offset);
 
 // Every loader fails the scenario on a missing file or an unparsed line.
 Suite load_suite(const std::string& directory, const std::string& frames_path, const std::string& name,

@@ -16,7 +16,13 @@ bool known_plant(const std::string& name) {
       "gate-midframe-record", "gate-disabled-count", "gate-probe-idle", "gate-held-counters", "gate-link-down-count",
       "burst-fifo-depth", "burst-gap", "burst-preamble", "burst-stated", "burst-beyond", "burst-rate", "burst-no-flush",
       "burst-neighbour", "burst-corrupt", "skew-ignored", "drift-wide", "skew-within",
-      "rate-corrupt", "rate-no-flush", "rate-spacing", "rate-short-gap", "rate-payload", "rate-fifo-depth"};
+      "rate-corrupt", "rate-no-flush", "rate-spacing", "rate-short-gap", "rate-payload", "rate-fifo-depth",
+      "rate-overload", "rate-clock-offset", "rate-overload-backlog", "rate-backlog-short",
+      "short-payload", "version-1-0", "tap-reset-strict", "tap-reset-readback", "tap-reset-other", "tap-reset-status",
+      "tap-reset-late", "tap-reset-readback-over", "geneve-inner-byte", "geneve-group-left", "geneve-group-model",
+      "geneve-limit-shift", "geneve-limit-group", "geneve-shadow-word", "geneve-off-same", "geneve-off-word",
+      "geneve-off-model", "geneve-gated-off", "geneve-gated-status", "geneve-gated-neighbour",
+      "geneve-gated-undecided"};
   for (const char* known : names)
     if (name == known) return true;
   return false;

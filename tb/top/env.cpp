@@ -5,6 +5,8 @@
 
 namespace {
 const char* const BANK_NAMES[] = {"default", "alt", "wide", "vxlan"};
+const uint32_t ID = 0x49504430;
+const uint32_t VERSION = 0x00010001;  // interface version 1.1
 
 bool exists(const std::string& path) { return std::ifstream(path).good(); }
 }  // namespace
@@ -194,8 +196,8 @@ void Env::bring_up(const std::string& content, uint32_t taps_up) {
                 "BR_RESET_N and TAP_PHY_RST_N to rise");
   sim.run_for(1 * US);
 
-  expect_value("ID", read(0x0000), 0x49504430);
-  expect_value("VERSION", read(0x0001), 0x00010000);
+  expect_value("ID", read(0x0000), ID);
+  expect_value("VERSION", read(0x0001), planted("version-1-0") ? 0x00010000 : VERSION);
   expect_value("RECORD_FIFO_DEPTH", read(0x0007), 1024);
   expect_value("DROP_RESUME", read(0x0006), 512);
   expect_value("TIMEBASE_INTERVAL", read(0x0005), 0x01000000);
@@ -246,6 +248,16 @@ Time Env::wait_link(int tap, Time timeout) {
     if (sim.now > deadline) tblog.fatal("tap %d did not come back up, STATUS %08x", tap, s);
     sim.run_for(2 * US);
   }
+}
+
+void Env::wait_quiet(Time timeout, const char* what) {
+  sim.run_until(
+      [&] {
+        for (auto& phy : phys)
+          if (!phy->idle()) return false;
+        return true;
+      },
+      timeout, what);
 }
 
 void Env::finish() {
@@ -320,8 +332,8 @@ Env::ResetAccess Env::reset_with_access(uint32_t bits, bool registers_reset, con
   host.reset_requested();
   std::vector<Access> accesses;
   for (int round = 0; round < rounds; round++) {
-    accesses.push_back({queue_read(0x0000), 0x49504430, 0x49504430, true});
-    accesses.push_back({queue_read(0x0001), 0x00010000, 0x00010000, true});
+    accesses.push_back({queue_read(0x0000), ID, ID, true});
+    accesses.push_back({queue_read(0x0001), VERSION, VERSION, true});
     accesses.push_back({queue_read(0x0007), 1024, 1024, true});
     accesses.push_back({queue_read(0x0006), drop_resume, registers_reset ? 512u : drop_resume, true});
     accesses.push_back({queue_read(0x0005), interval, registers_reset ? 0x01000000u : interval, true});

@@ -68,6 +68,7 @@ class Env {
   Feeder& feed(int tap, const std::string& suite_name, bool random = true);
   void feed_all(const std::string& suite_name, uint32_t taps = 0xFF);
   void stop_traffic();
+  void wait_quiet(Time timeout, const char* what);  // until every PHY has sent its queue
   // Requests a domain reset through RESET with rounds of register reads queued right
   // behind it, so that the image takes one in the first cycle it can. Reads taken before
   // the reset may be lost or refused. Every answer is checked against the value before

@@ -4,6 +4,24 @@
 
 namespace {
 constexpr uint16_t COUNTERS_BASE = 0x0100;
+
+// PHY CLOCK (tb/top/phy.cpp)
+constexpr double CLOCK_PPM = 100;        // bound of the offset and of the drift
+constexpr double EDGE_JITTER_PS = 40;
+constexpr double ROUNDING_PS = 2;        // each edge is rounded to 1 ps
+
+double spacing_slack(double wanted_ps) { return wanted_ps * CLOCK_PPM * 1e-6 + 2 * EDGE_JITTER_PS + ROUNDING_PS; }
+}  // namespace
+
+double line_cycles(int length, int gap, int preamble) { return (length + gap + preamble) * BYTE_NS / CORE_NS; }
+
+double cycles_of(double rate) { return rate > 0 ? 1e9 / CORE_NS / rate : 0.0; }
+
+Limit burst_limit(double fifo_words, int frame_words, double line, double engine) {
+  double gain = 1 - line / engine;
+  if (gain <= 0) return {};
+  double backlog = (fifo_words - ADMIT_WORDS) / frame_words;
+  return {true, (backlog - 1) / gain, backlog / gain};
 }
 
 Snapshot read_counters(Env& env) {
@@ -13,6 +31,31 @@ Snapshot read_counters(Env& env) {
     snapshot[tap] = {values[FRAMES], values[DIGESTED], values[BRIDGE_DROPS], values[RECORDS_DROPPED]};
   }
   return snapshot;
+}
+
+Spans queue_frames(Env& env, const std::string& suite_name, const std::array<int, Env::TAPS>& counts,
+                   const Pick& pick, int gap, int preamble, int launch) {
+  const Suite& suite = env.suite(suite_name);
+  int suite_id = env.suite_id(suite_name);
+  Spans spans;
+  Time start = env.sim.now + 2 * US;
+  for (int tap = 0; tap < Env::TAPS; tap++) {
+    spans[tap] = {env.score.tap_frames(tap).size(), size_t(counts[tap])};
+    for (int n = 0; n < counts[tap]; n++) {
+      TxFrame tx;
+      tx.index = int(pick(tap, spans[tap].first, n));
+      tx.frame = &suite.frames.at(size_t(tx.index));
+      tx.suite = suite_id;
+      tx.gap = gap;
+      tx.preamble = preamble;
+      if (n == 0) {
+        tx.not_before = start;
+        tx.launch = launch;
+      }
+      env.phys[tap]->queue.push_back(tx);
+    }
+  }
+  return spans;
 }
 
 Loss run_loss(Env& env, const Spans& spans, int tap) {
@@ -50,8 +93,8 @@ void wait_sent(Env& env, const Spans& spans, Time timeout, const char* what, con
                   env.score.tap_frames(tap).size() - spans[tap].first, of, spans[tap].count);
 }
 
-void check_spacing(Env& env, const Spans& spans, double wanted_ps, double slack_ps, const char* run, int gap,
-                   int preamble) {
+void check_spacing(Env& env, const Spans& spans, double wanted_ps, const char* run, int gap, int preamble) {
+  double slack_ps = spacing_slack(wanted_ps);
   for (int tap = 0; tap < Env::TAPS; tap++) {
     const std::vector<uint64_t>& list = env.score.tap_frames(tap);
     double low = 1e300, high = 0;
@@ -72,4 +115,8 @@ void allow_drops(Env& env, const Spans& spans, int tap) {
   const SentFrame& first = env.score.frame_at(list[spans[tap].first]);
   const SentFrame& last = env.score.frame_at(list[spans[tap].first + spans[tap].count - 1]);
   env.score.window(tap, first.sfd, last.sfd, BRIDGE_DROP);
+}
+
+void allow_drops(Env& env, const Spans& spans) {
+  for (int tap = 0; tap < Env::TAPS; tap++) allow_drops(env, spans, tap);
 }

@@ -1,8 +1,38 @@
 #pragma once
 
 #include <array>
+#include <functional>
 
 #include "env.h"
+
+// LINE AND SPEED BRIDGE
+// A receiver at 1000 Mb/s can see gaps of 8 bytes, and a PHY may pass on only part of the
+// preamble. Short spacing keeps one 0x55 byte ahead of the SFD, the shortest preamble that
+// the receiver still takes.
+constexpr double BYTE_NS = 8;
+constexpr double CORE_NS = 20;
+constexpr int STANDARD_GAP = 12;
+constexpr int STANDARD_PREAMBLE = 8;
+constexpr int SHORT_GAP = 8;
+constexpr int SHORT_PREAMBLE = 2;
+constexpr int FIFO_WORDS = 2048;
+constexpr int ADMIT_WORDS = 130;          // free words needed at the SFD
+constexpr double LIMIT_TOLERANCE = 0.01;  // first loss against the derived range
+constexpr double RATE_TOLERANCE = 0.002;  // engine rate in overload against the derived one
+
+double line_cycles(int length, int gap, int preamble);
+double cycles_of(double rate);  // core cycles a frame at a rate in frames a second
+
+// The FIFO holds (fifo_words - 130) / frame_words frames of backlog, and every frame of a
+// burst adds 1 - line / engine of a frame. The rule table rotation, whose phase against
+// the burst is free, moves the first loss by up to one frame. A burst limit exists only
+// where the engine is slower than the line.
+struct Limit {
+  bool any = false;
+  double low = 0, high = 0;
+};
+
+Limit burst_limit(double fifo_words, int frame_words, double line, double engine);
 
 // RUNS OF FRAMES ON EVERY TAP
 // A span is where one tap's frames of a run stand in the scoreboard's list for that tap.
@@ -12,6 +42,12 @@ struct Span {
 };
 
 using Spans = std::array<Span, Env::TAPS>;
+
+// Every tap starts 2 us from now and sends its frames back to back at one spacing. The
+// pick gives the suite index of frame n of a tap whose span starts at first.
+using Pick = std::function<size_t(int tap, size_t first, int n)>;
+Spans queue_frames(Env& env, const std::string& suite_name, const std::array<int, Env::TAPS>& counts,
+                   const Pick& pick, int gap, int preamble, int launch);
 
 struct TapCounters {
   uint32_t frames = 0, digested = 0, bridge_drops = 0, records_dropped = 0;
@@ -39,8 +75,10 @@ Loss run_loss(Env& env, const Spans& spans, int tap);
 // Waits for every PHY to go idle, then requires each tap to have sent its whole span.
 void wait_sent(Env& env, const Spans& spans, Time timeout, const char* what, const char* of);
 
-// Frames on the wire must follow each other at the spacing asked for, within the slack.
-void check_spacing(Env& env, const Spans& spans, double wanted_ps, double slack_ps, const char* run, int gap,
-                   int preamble);
+// Frames on the wire must follow each other at the spacing asked for. The slack is what
+// the PHY clock allows: its offset and drift stay within 100 ppm, and every edge has up to
+// 40 ps of jitter, so two SFDs can move by 80 ps against each other.
+void check_spacing(Env& env, const Spans& spans, double wanted_ps, const char* run, int gap, int preamble);
 
 void allow_drops(Env& env, const Spans& spans, int tap);
+void allow_drops(Env& env, const Spans& spans);

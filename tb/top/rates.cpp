@@ -4,23 +4,11 @@
 
 #include "line_runs.h"
 #include "scenarios.h"
+#include "trace.h"
 
 namespace {
 
 constexpr int TAPS = Env::TAPS;
-constexpr double BYTE_NS = 8;
-constexpr double CORE_NS = 20;
-constexpr int STANDARD_GAP = 12;
-constexpr int STANDARD_PREAMBLE = 8;
-constexpr int SHORT_GAP = 8;
-constexpr int SHORT_PREAMBLE = 2;
-
-// SPEED BRIDGE
-constexpr int FIFO_WORDS = 2048;
-constexpr int ADMIT_WORDS = 130;  // free words needed at the SFD
-
-constexpr double LIMIT_TOLERANCE = 0.01;  // first loss against the derived range
-constexpr double RATE_TOLERANCE = 0.002;
 
 // STACKS
 // Walks and engine cycles a frame under a backlog as tools/rates.py derives them, with the
@@ -30,14 +18,14 @@ struct Stack {
   const char* group;  // in the tb_rate suite
   int length;
   int walk;              // parser steps
-  double engine_cycles;  // the slowest stage, or the two slots together
+  double engine_cycles;  // the stages waiting on one another included
 };
 
 const Stack STACKS[] = {
-    {"walk_64", 64, 12, 32.00},    {"walk_83", 83, 17, 34.12},      {"walk_98", 98, 21, 42.69},
-    {"walk_128", 128, 28, 49.07},  {"walk_256", 256, 60, 96.92},    {"walk_516", 516, 61, 161.93},
-    {"walk_1518", 1518, 61, 161.93}, {"vxlan_v6_tcp", 128, 27, 42.67}, {"geneve_v4_tcp", 126, 27, 42.68},
-    {"tagged_v6_tcp", 138, 27, 48.60},
+    {"walk_64", 64, 12, 32.00},      {"walk_83", 83, 17, 34.13},        {"walk_98", 98, 21, 42.67},
+    {"walk_123", 123, 27, 48.00},    {"walk_128", 128, 28, 49.07},      {"walk_256", 256, 60, 97.00},
+    {"walk_516", 516, 61, 162.00},   {"walk_1518", 1518, 61, 162.00},   {"vxlan_v6_tcp", 128, 27, 42.67},
+    {"geneve_v4_tcp", 126, 27, 42.67}, {"tagged_v6_tcp", 138, 27, 48.59},
 };
 
 const Stack& stack(const std::string& group) {
@@ -46,23 +34,11 @@ const Stack& stack(const std::string& group) {
   tblog.fatal("no rate stack %s", group.c_str());
 }
 
-double line_cycles(int length, int gap, int preamble) { return (length + gap + preamble) * BYTE_NS / CORE_NS; }
-
 int frame_words(int length) { return std::min((length + 3) / 4, 128) + 2; }  // START, data up to 512 bytes, END
 
-struct Limit {
-  bool any = false;
-  double low = 0, high = 0;
-};
-
-// The FIFO holds (2048 - 130) / words frames of backlog, and every frame of a burst adds
-// 1 - line / engine of a frame. The rotation phase moves the first loss by up to one frame.
-Limit derived_limit(const Stack& s, double engine_cycles) {
+Limit derived_limit(const Stack& s) {
   double fifo = planted("rate-fifo-depth") ? 2 * FIFO_WORDS : FIFO_WORDS;
-  double gain = 1 - line_cycles(s.length, SHORT_GAP, SHORT_PREAMBLE) / engine_cycles;
-  if (gain <= 0) return {};
-  double backlog = (fifo - ADMIT_WORDS) / frame_words(s.length);
-  return {true, (backlog - 1) / gain, backlog / gain};
+  return burst_limit(fifo, frame_words(s.length), line_cycles(s.length, SHORT_GAP, SHORT_PREAMBLE), s.engine_cycles);
 }
 
 std::vector<int> group_frames(Env& env, const char* group) {
@@ -75,30 +51,12 @@ std::vector<int> group_frames(Env& env, const char* group) {
 }
 
 // TRAFFIC
-// Every tap starts at the same time and sends its frames back to back at one spacing.
 Spans queue_run(Env& env, const char* group, int count, int gap, int preamble, int launch) {
   std::vector<int> indices = group_frames(env, group);
-  const Suite& suite = env.suite("tb_rate");
-  int suite_id = env.suite_id("tb_rate");
-  Spans spans;
-  Time start = env.sim.now + 2 * US;
-  for (int tap = 0; tap < TAPS; tap++) {
-    spans[tap] = {env.score.tap_frames(tap).size(), size_t(count)};
-    for (int n = 0; n < count; n++) {
-      TxFrame tx;
-      tx.index = indices[size_t(tap * 5 + n) % indices.size()];
-      tx.frame = &suite.frames[size_t(tx.index)];
-      tx.suite = suite_id;
-      tx.gap = gap;
-      tx.preamble = preamble;
-      if (n == 0) {
-        tx.not_before = start;
-        tx.launch = launch;
-      }
-      env.phys[tap]->queue.push_back(tx);
-    }
-  }
-  return spans;
+  std::array<int, TAPS> counts;
+  counts.fill(count);
+  Pick pick = [&](int tap, size_t, int n) { return size_t(indices[size_t(tap * 5 + n) % indices.size()]); };
+  return queue_frames(env, "tb_rate", counts, pick, gap, preamble, launch);
 }
 
 void wait_run(Env& env, const Spans& spans, int length) {
@@ -120,10 +78,8 @@ void drain_and_flush(Env& env, const char* group) {
 // CHECKS AFTER THE RUN
 void check_spacing(Env& env, const Spans& spans, int length, int gap, int preamble, const char* run) {
   double wanted = line_cycles(length, gap, preamble) * CORE_NS * 1000;
-  ::check_spacing(env, spans, wanted, 1000, run, gap, preamble);
+  ::check_spacing(env, spans, wanted, run, gap, preamble);
 }
-
-double cycles_of(double rate) { return rate > 0 ? 1e9 / CORE_NS / rate : 0.0; }
 
 // Every frame gives its record, and the counters agree. The flush frame is counted too.
 void check_lossless(Env& env, const Spans& spans, const Snapshot& before, const Snapshot& after, const char* run) {
@@ -155,6 +111,13 @@ struct Sent {
   Snapshot before, after;
 };
 
+void close_run(Env& env, Sent& entry, bool drops_allowed) {
+  wait_run(env, entry.spans, entry.stack->length);
+  if (drops_allowed) allow_drops(env, entry.spans);
+  drain_and_flush(env, entry.stack->group);
+  entry.after = read_counters(env);
+}
+
 // SUSTAINED LINE RATE
 // Thousands of frames of one stack on every tap at the standard gap and preamble, one stack
 // after another. The engine must take every frame.
@@ -171,6 +134,13 @@ std::vector<Sent> send_sustained(Env& env, const std::vector<Run>& runs) {
     int count = env.options.long_run || short_spacing ? run.count : run.count / 10;
     int gap = short_spacing ? SHORT_GAP : planted("rate-spacing") ? STANDARD_GAP - 1 : STANDARD_GAP;
     int preamble = short_spacing ? SHORT_PREAMBLE : STANDARD_PREAMBLE;
+    // A tap clock held 150 ppm fast moves the SFDs of 1518-byte frames by 1.8 ns, past
+    // the 100 ppm that the PHY model keeps to.
+    if (planted("rate-clock-offset") && std::string(run.group) == "walk_1518") {
+      env.phys[4]->clock.set_drift(0, 0);
+      env.phys[4]->clock.set_offset(150);
+    }
+
     Sent entry{&s, {}, read_counters(env), {}};
     entry.spans = queue_run(env, run.group, count, gap, preamble, int(sent.size()));
 
@@ -195,9 +165,7 @@ std::vector<Sent> send_sustained(Env& env, const std::vector<Run>& runs) {
       victim.frame = &broken;
     }
 
-    wait_run(env, entry.spans, s.length);
-    drain_and_flush(env, run.group);
-    entry.after = read_counters(env);
+    close_run(env, entry, false);
     sent.push_back(entry);
   }
   return sent;
@@ -209,9 +177,23 @@ void check_sustained(Env& env, const std::vector<Sent>& sent) {
     check_spacing(env, entry.spans, s.length, STANDARD_GAP, STANDARD_PREAMBLE, s.group);
     check_lossless(env, entry.spans, entry.before, entry.after, s.group);
     double line = line_cycles(s.length, STANDARD_GAP, STANDARD_PREAMBLE);
-    tblog.info("%s: %d-byte frames, %d walk steps, %zu frames on each of %d taps, %.1f cycles a frame on the line,"
-               " %.1f derived for the engine, margin %.1f cycles",
-               s.group, s.length, s.walk, entry.spans[0].count, TAPS, line, s.engine_cycles, line - s.engine_cycles);
+
+    // core cycles from the first SFD of the run to the last, a frame
+    double low = 1e300, high = 0;
+    for (int tap = 0; tap < TAPS; tap++) {
+      const Span& span = entry.spans[size_t(tap)];
+      if (span.count < 2) continue;
+      const std::vector<uint64_t>& list = env.score.tap_frames(tap);
+      double cycles = double(env.score.frame_at(list[span.first + span.count - 1]).sfd -
+                             env.score.frame_at(list[span.first]).sfd) /
+                      (double(span.count - 1) * CORE_NS * 1000);
+      low = std::min(low, cycles);
+      high = std::max(high, cycles);
+    }
+    tblog.info("%s: %d-byte frames, %d walk steps, %zu frames on each of %d taps, taken at %.3f to %.3f cycles a"
+               " frame; %.1f on the line, %.2f derived for the engine, margin %.2f cycles",
+               s.group, s.length, s.walk, entry.spans[0].count, TAPS, low, high, line, s.engine_cycles,
+               line - s.engine_cycles);
   }
 }
 
@@ -223,16 +205,13 @@ std::vector<Sent> send_bursts(Env& env, const std::vector<const char*>& groups) 
   std::vector<Sent> sent;
   for (const char* group : groups) {
     const Stack& s = stack(group);
-    Limit limit = derived_limit(s, s.engine_cycles);
+    Limit limit = derived_limit(s);
     int count = s.length > 256 ? 500 : 3000;
     if (!env.options.long_run) count /= 10;
     if (limit.any) count = int(2 * limit.high);
     Sent entry{&s, {}, read_counters(env), {}};
     entry.spans = queue_run(env, group, count, SHORT_GAP, SHORT_PREAMBLE, 100 + int(sent.size()));
-    wait_run(env, entry.spans, s.length);
-    for (int tap = 0; tap < TAPS; tap++) allow_drops(env, entry.spans, tap);
-    drain_and_flush(env, group);
-    entry.after = read_counters(env);
+    close_run(env, entry, true);
     sent.push_back(entry);
   }
   return sent;
@@ -243,7 +222,7 @@ void check_bursts(Env& env, const std::vector<Sent>& sent) {
     const Stack& s = *entry.stack;
     const Spans& spans = entry.spans;
     double line = line_cycles(s.length, SHORT_GAP, SHORT_PREAMBLE);
-    Limit limit = derived_limit(s, s.engine_cycles);
+    Limit limit = derived_limit(s);
     long shortest = -1;
     double slowest = 0;
     check_spacing(env, spans, s.length, SHORT_GAP, SHORT_PREAMBLE, s.group);
@@ -275,9 +254,9 @@ void check_bursts(Env& env, const std::vector<Sent>& sent) {
       if (loss.first_lost < limit.low * (1 - LIMIT_TOLERANCE) || loss.first_lost > limit.high * (1 + LIMIT_TOLERANCE))
         tblog.error("tap %d, %s: first loss at frame %ld, derived limit %.0f to %.0f frames", tap, s.group,
                     loss.first_lost, limit.low, limit.high);
-      if (cycles > s.engine_cycles * (1 + RATE_TOLERANCE) || cycles < s.engine_cycles * (1 - RATE_TOLERANCE))
-        tblog.error("tap %d, %s: %.2f cycles a frame in overload, derived %.1f", tap, s.group, cycles,
-                    s.engine_cycles);
+      double engine = s.engine_cycles * (planted("rate-overload") ? 1.01 : 1.0);
+      if (cycles > engine * (1 + RATE_TOLERANCE) || cycles < engine * (1 - RATE_TOLERANCE))
+        tblog.error("tap %d, %s: %.2f cycles a frame in overload, derived %.2f", tap, s.group, cycles, engine);
       if (shortest < 0 || loss.first_lost < shortest) shortest = loss.first_lost;
       slowest = std::max(slowest, cycles);
     }
@@ -291,64 +270,140 @@ void check_bursts(Env& env, const std::vector<Sent>& sent) {
   }
 }
 
+// ENGINE IN OVERLOAD
+// The line outruns an engine only with 64-byte frames, so the other stacks are measured
+// behind a backlog: a burst of walk_64 past its limit leaves the speed-bridge FIFO full,
+// and the stack follows at 8-byte gaps. While the engine works through the 64-byte frames
+// the FIFO fills with the stack, which it then takes at its own rate until the line has
+// caught up. The records leaving one engine are timed on the trace probe, a sample a core
+// cycle, from the END of the first frame of the stack taken.
+constexpr int TRACED_TAP = 3;
+constexpr int FRAMES_IN_FLIGHT = 4;  // records of the walk_64 frames left in the engine
+constexpr int MEASURED_LEAST = 30;
+
+struct Overload {
+  const Stack* stack;
+  int frames = 0;  // records timed
+  double cycles = 0;
+};
+
+// Frames of the stack that the engine takes from its backlog, with a third left as margin
+int backlog_frames(const Stack& s) {
+  const Stack& primer = stack("walk_64");
+  double usable = FIFO_WORDS - ADMIT_WORDS;
+  double line = line_cycles(s.length, SHORT_GAP, SHORT_PREAMBLE);
+  double primer_cycles = usable / frame_words(primer.length) * primer.engine_cycles;
+  double waiting = std::min(usable / frame_words(s.length), primer_cycles / line);
+  double gain = 1 - s.engine_cycles / line;
+  return gain <= 0 ? 600 : std::min(600, int(2.0 / 3 * waiting / gain));
+}
+
+Overload measure_overload(Env& env, const Stack& s, int launch) {
+  Overload result{&s};
+  int frames = backlog_frames(s);
+  if (frames < MEASURED_LEAST) {
+    tblog.info("%s: backlog of about %d frames behind walk_64, too short to time", s.group, frames);
+    return result;
+  }
+
+  trace::Setup setup;
+  setup.engine = TRACED_TAP;
+  setup.sources = trace::PATTERN;
+  setup.mask = trace::WORD_TAKEN | 3ull << 32 | 0x3FFF;
+  setup.value = trace::WORD_TAKEN | 2ull << 32 | uint64_t(s.length);  // END of the stack's length
+  setup.post_depth = uint32_t((frames + FRAMES_IN_FLIGHT) * s.engine_cycles);
+  if (planted("rate-backlog-short")) setup.post_depth = uint32_t(10 * s.engine_cycles);
+  trace::Capture capture = env.trace.start(std::string("engine in overload on ") + s.group, setup);
+
+  Limit primer = derived_limit(stack("walk_64"));
+  Spans first = queue_run(env, "walk_64", int(primer.high * 1.05) + 20, SHORT_GAP, SHORT_PREAMBLE, launch);
+  Spans then = queue_run(env, s.group, frames + 200, SHORT_GAP, SHORT_PREAMBLE, -1);
+  Spans both = first;
+  for (int tap = 0; tap < TAPS; tap++) both[size_t(tap)].count += then[size_t(tap)].count;
+  Time sending = Time((first[0].count * line_cycles(64, SHORT_GAP, SHORT_PREAMBLE) +
+                       then[0].count * line_cycles(s.length, SHORT_GAP, SHORT_PREAMBLE)) * CORE_NS) * NS;
+  wait_sent(env, both, sending * 2 + 100 * US, "the frames to leave the PHYs", "");
+  allow_drops(env, both);
+  env.trace.complete(capture, 200 * US, 20 * MS);
+  drain_and_flush(env, s.group);
+
+  std::vector<size_t> passed;
+  const std::vector<uint64_t>& samples = env.trace.captures.back().samples;
+  for (size_t k = env.trace.captures.back().trigger; k < samples.size(); k++)
+    if (samples[k] & trace::RECORD_PASSED) passed.push_back(k);
+  if (passed.size() < size_t(FRAMES_IN_FLIGHT + MEASURED_LEAST)) {
+    tblog.error("%s: %zu records in the overload capture, %d wanted", s.group, passed.size(),
+                FRAMES_IN_FLIGHT + MEASURED_LEAST);
+    return result;
+  }
+  // Records leave in a pattern that repeats every few frames (64, 32 and 32 cycles for
+  // GENEVE), so the rate is the slope of a line fitted through every record. The first
+  // and last record alone would be off by up to a pattern over the window.
+  double n = 0, sx = 0, sy = 0, sxx = 0, sxy = 0;
+  for (size_t k = FRAMES_IN_FLIGHT; k < passed.size(); k++) {
+    double x = double(k), y = double(passed[k]);
+    n += 1;
+    sx += x;
+    sy += y;
+    sxx += x * x;
+    sxy += x * y;
+  }
+  result.frames = int(n);
+  result.cycles = (n * sxy - sx * sy) / (n * sxx - sx * sx);
+  return result;
+}
+
+void check_overload(const std::vector<Overload>& measured) {
+  for (const Overload& m : measured) {
+    if (m.frames == 0) continue;
+    const Stack& s = *m.stack;
+    bool off = planted("rate-overload") || planted("rate-overload-backlog");
+    double engine = s.engine_cycles * (off ? 1.01 : 1.0);
+    tblog.info("tap %d, %s: %.2f cycles a frame over %d records behind a backlog, derived %.2f", TRACED_TAP, s.group,
+               m.cycles, m.frames, s.engine_cycles);
+    if (m.cycles > engine * (1 + RATE_TOLERANCE) || m.cycles < engine * (1 - RATE_TOLERANCE))
+      tblog.error("tap %d, %s: %.2f cycles a frame in overload, derived %.2f", TRACED_TAP, s.group, m.cycles, engine);
+  }
+}
+
 // SCENARIOS
-void rate_vxlan(Env& env) {
+// Sustained runs one stack after another, then the bursts and the timed backlogs
+void rate_runs(Env& env, const char* bank, const std::vector<Run>& runs, const std::vector<const char*>& bursts) {
   PrintedQuota quota;
-  env.bring_up("default");
-  std::vector<Sent> sent = send_sustained(env, {{"vxlan_v6_tcp", 4000}});
+  env.bring_up(bank);
+  std::vector<Sent> sustained = send_sustained(env, runs);
+  std::vector<Sent> short_gaps = send_bursts(env, bursts);
+  std::vector<Overload> measured;
+  if (!bursts.empty()) env.trace.wait_memory_ready(400 * US);
+  for (const char* group : bursts)
+    if (!derived_limit(stack(group)).any)
+      measured.push_back(measure_overload(env, stack(group), 200 + int(measured.size())));
   env.finish();
   quota.renew();
-  check_sustained(env, sent);
+  check_sustained(env, sustained);
+  check_bursts(env, short_gaps);
+  check_overload(measured);
 }
 
-void rate_tagged(Env& env) {
-  PrintedQuota quota;
-  env.bring_up("default");
-  std::vector<Sent> sent = send_sustained(env, {{"tagged_v6_tcp", 8000}});
-  env.finish();
-  quota.renew();
-  check_sustained(env, sent);
-}
+void rate_vxlan(Env& env) { rate_runs(env, "default", {{"vxlan_v6_tcp", 4000}}, {}); }
 
-void rate_geneve(Env& env) {
-  PrintedQuota quota;
-  env.bring_up("geneve");
-  std::vector<Sent> sent = send_sustained(env, {{"geneve_v4_tcp", 4000}});
-  std::vector<Sent> bursts = send_bursts(env, {"geneve_v4_tcp"});
-  env.finish();
-  quota.renew();
-  check_sustained(env, sent);
-  check_bursts(env, bursts);
-}
+void rate_tagged(Env& env) { rate_runs(env, "default", {{"tagged_v6_tcp", 8000}}, {}); }
+
+void rate_geneve(Env& env) { rate_runs(env, "geneve", {{"geneve_v4_tcp", 4000}}, {"geneve_v4_tcp"}); }
 
 // The longest walk and the longest string at P = 256, at the critical lengths first
 void rate_walk(Env& env) {
-  PrintedQuota quota;
-  env.bring_up("wide");
-  std::vector<Sent> sent = send_sustained(env, {{"walk_64", 4000}, {"walk_98", 4000}, {"walk_83", 4000}});
-  env.finish();
-  quota.renew();
-  check_sustained(env, sent);
+  rate_runs(env, "wide", {{"walk_64", 4000}, {"walk_98", 4000}, {"walk_123", 4000}, {"walk_83", 4000}}, {});
 }
 
 void rate_walk_long(Env& env) {
-  PrintedQuota quota;
-  env.bring_up("wide");
-  std::vector<Sent> sent =
-      send_sustained(env, {{"walk_128", 3000}, {"walk_256", 2000}, {"walk_516", 1000}, {"walk_1518", 500}});
-  env.finish();
-  quota.renew();
-  check_sustained(env, sent);
+  rate_runs(env, "wide", {{"walk_128", 3000}, {"walk_256", 2000}, {"walk_516", 1000}, {"walk_1518", 500}}, {});
 }
 
 void rate_bursts(Env& env) {
-  PrintedQuota quota;
-  env.bring_up("wide");
-  std::vector<Sent> sent = send_bursts(env, {"walk_64", "walk_83", "walk_98", "vxlan_v6_tcp", "tagged_v6_tcp", "walk_128",
-                                             "walk_256", "walk_516", "walk_1518"});
-  env.finish();
-  quota.renew();
-  check_bursts(env, sent);
+  rate_runs(env, "wide", {},
+            {"walk_64", "walk_83", "walk_98", "walk_123", "vxlan_v6_tcp", "tagged_v6_tcp", "walk_128", "walk_256",
+             "walk_516", "walk_1518"});
 }
 
 const ScenarioRegistration registrations[] = {

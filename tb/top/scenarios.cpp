@@ -2,6 +2,68 @@
 
 #include <algorithm>
 #include <array>
+#include <map>
+
+// LAUNCHES
+// Up to eight variants of a group reach the pins together, one on each tap, and the taps
+// turn from one group to the next.
+std::vector<Launch> group_launches(const Suite& suite, size_t per_group) {
+  std::map<std::string, std::vector<int>> groups;
+  for (size_t i = 0; i < suite.frames.size(); i++) groups[suite.frames[i].group].push_back(int(i));
+  std::vector<Launch> launches;
+  size_t rotation = 0;
+  for (auto& [group, variants] : groups) {
+    rotation++;
+    for (size_t first = 0; first < variants.size() && first < per_group; first += Env::TAPS) {
+      Launch launch;
+      for (size_t v = first; v < variants.size() && v < first + Env::TAPS; v++)
+        launch.push_back({int((rotation + v) % Env::TAPS), variants[v]});
+      launches.push_back(launch);
+    }
+  }
+  return launches;
+}
+
+int send_launches(Env& env, const std::string& name, const std::vector<Launch>& launches, int first_launch,
+                  const std::map<int, Frame>& replaced) {
+  const Suite& suite = env.suite(name);
+  int suite_id = env.suite_id(name);
+  Time start = env.sim.now + 2 * US;
+  int number = first_launch;
+  for (const Launch& launch : launches) {
+    size_t longest = 0;
+    for (auto [tap, index] : launch) {
+      auto found = replaced.find(index);
+      const Frame& frame = found == replaced.end() ? suite.frames[size_t(index)] : found->second;
+      longest = std::max(longest, frame.bytes.size());
+      TxFrame tx;
+      tx.frame = &frame;
+      tx.suite = suite_id;
+      tx.index = index;
+      tx.not_before = start;
+      tx.launch = number;
+      env.phys[size_t(tap)]->queue.push_back(tx);
+    }
+    start += Time((longest + 8 + 24) * 8 * 1.001 * NS) + 100 * NS;
+    number++;
+  }
+  env.sim.run_until([&] { return env.sim.now > start; }, start - env.sim.now + 10 * US, "the launches");
+  return number;
+}
+
+int launch_groups(Env& env, const std::string& name, int first_launch, size_t per_group,
+                  const std::map<int, Frame>& replaced) {
+  return send_launches(env, name, group_launches(env.suite(name), per_group), first_launch, replaced);
+}
+
+void trace_traffic(Env& env) {
+  for (int tap = 0; tap < Env::TAPS; tap++) {
+    Feeder& f = env.feed(tap, tap % 2 ? "tb_min" : "tb_mix");
+    f.error_chance = 0.05;
+    f.gap_low = 12;
+    f.gap_high = 40;
+  }
+}
 
 namespace {
 
@@ -57,36 +119,8 @@ void mutations(Env& env) {
   env.bring_up("default");
   // The short run takes one launch of eight variants from every group.
   size_t per_group = env.options.long_run ? 1000 : Env::TAPS;
-
   auto launch_all = [&](const std::string& name, int first_launch) {
-    const Suite& suite = env.suite(name);
-    int suite_id = env.suite_id(name);
-    std::map<std::string, std::vector<int>> groups;
-    for (size_t i = 0; i < suite.frames.size(); i++) groups[suite.frames[i].group].push_back(int(i));
-    Time start = env.sim.now + 2 * US;
-    int launch = first_launch;
-    size_t rotation = 0;
-    for (auto& [group, variants] : groups) {
-      rotation++;
-      for (size_t first = 0; first < variants.size() && first < per_group; first += Env::TAPS) {
-        size_t longest = 0;
-        for (size_t v = first; v < variants.size() && v < first + Env::TAPS; v++) {
-          const Frame& frame = suite.frames[variants[v]];
-          longest = std::max(longest, frame.bytes.size());
-          TxFrame tx;
-          tx.frame = &frame;
-          tx.suite = suite_id;
-          tx.index = variants[v];
-          tx.not_before = start;
-          tx.launch = launch;
-          env.phys[(rotation + v) % Env::TAPS]->queue.push_back(tx);
-        }
-        start += Time((longest + 8 + 24) * 8 * 1.001 * NS) + 100 * NS;
-        launch++;
-      }
-    }
-    env.sim.run_until([&] { return env.sim.now > start; }, start - env.sim.now + 10 * US, "the launches");
-    return launch;
+    return launch_groups(env, name, first_launch, per_group);
   };
 
   // SUITES AND THEIR BANKS
@@ -119,18 +153,29 @@ void edge(Env& env) {
       tx.index = int(i);
       env.phys[i % Env::TAPS]->queue.push_back(tx);
     }
-    env.sim.run_until(
-        [&] {
-          for (auto& phy : env.phys)
-            if (!phy->idle()) return false;
-          return true;
-        },
-        5 * MS, "the edge frames");
+    env.wait_quiet(5 * MS, "the edge frames");
   };
   send_all();
   env.load_bank("wide");
   env.swap("wide");
   send_all();
+  env.finish();
+}
+
+// SHORT SUITE
+// The suite holds the short mutation groups and edge cases of the model, each group
+// launched across the taps, with a 1,522-byte frame and two runts among the edges.
+void short_suite(Env& env) {
+  env.bring_up("default");
+  std::map<int, Frame> replaced;
+  if (planted("short-payload")) {
+    const Suite& suite = env.suite("short");
+    replaced.emplace(0, flipped(suite.frames[0], suite.frames[0].bytes.size() - 5));
+  }
+  int launches = launch_groups(env, "short", 0, 1000, replaced);
+  env.load_bank("wide");
+  env.swap("wide");
+  launch_groups(env, "short", launches, 1000);
   env.finish();
 }
 
@@ -424,14 +469,24 @@ constexpr int ALT_IPV6_RULE = 1;
 
 Time capture_time(uint32_t samples) { return Time(samples) * CORE_CYCLE; }
 
-void trace_traffic(Env& env) {
-  for (int tap = 0; tap < Env::TAPS; tap++) {
-    Feeder& f = env.feed(tap, tap % 2 ? "tb_min" : "tb_mix");
-    f.error_chance = 0.05;
-    f.gap_low = 12;
-    f.gap_high = 40;
-  }
+// Minimum frames on every tap and the SDRAM trained
+void trace_bring_up(Env& env, int gap_high = 12) {
+  env.bring_up("default");
+  env.feed_all("tb_min");
+  for (auto& f : env.feeders) f.gap_high = gap_high;
+  env.trace.wait_memory_ready(400 * US);
 }
+
+// A capture of one engine, with FORCE written together with ARM
+Setup forced(int engine, uint32_t pre_depth, uint32_t post_depth) {
+  Setup s;
+  s.engine = engine;
+  s.force = true;
+  s.pre_depth = pre_depth;
+  s.post_depth = post_depth;
+  return s;
+}
+
 
 // One trace register read queued behind a reset request, for Env::reset_with_access.
 Env::ExtraRead trace_read(uint16_t address, uint32_t before, uint32_t after, bool exact = true) {
@@ -496,23 +551,10 @@ void trace_engines(Env& env) {
 // reset therefore stands in, and by the interface it loses the SDRAM contents, so
 // only the ring part of the capture can be checked afterwards.
 void trace_overflow(Env& env) {
-  env.bring_up("default");
-  env.feed_all("tb_min");
-  env.trace.wait_memory_ready(400 * US);
+  trace_bring_up(env);
 
-  Setup s;
-  s.engine = 3;
-  s.force = true;
-  s.pre_depth = 1500;
-  s.post_depth = 100000;
-  trace::Capture c;
-  c.name = "overflow";
-  c.setup = s;
-  c.tap = s.engine;
-  env.trace.setup(s);
-  auto mark = env.trace.arm(s);
-  env.sim.run_until([&] { return mark->taken(); }, 400 * US, "the image to take the ARM write");
-  c.armed = mark->consumed;
+  Setup s = forced(3, 1500, 100000);
+  trace::Capture c = env.trace.start("overflow", s);
   env.sim.run_for(capture_time(s.pre_depth) + 30 * US);
   uint32_t running = env.trace.status();
   if ((running & (trace::CAPTURING | trace::TRIGGERED)) != (trace::CAPTURING | trace::TRIGGERED))
@@ -570,14 +612,7 @@ void trace_overflow(Env& env) {
   input.sources = trace::INPUT;
   input.pre_depth = 200;
   input.post_depth = 3000;
-  trace::Capture d;
-  d.name = "on the record FIFO overflow";
-  d.setup = input;
-  d.tap = input.engine;
-  env.trace.setup(input);
-  auto armed = env.trace.arm(input);
-  env.sim.run_until([&] { return armed->taken(); }, 400 * US, "the image to take the ARM write");
-  d.armed = armed->consumed;
+  trace::Capture d = env.trace.start("on the record FIFO overflow", input);
   env.sim.run_for(20 * US);
   uint32_t waiting = env.trace.status();
   if ((waiting & (trace::CAPTURING | trace::TRIGGERED)) != trace::CAPTURING)
@@ -654,11 +689,7 @@ void sdram_training(Env& env) {
       tblog.info("retrained %.1f us after the time reset", to_us(env.sim.now - start));
     }
     check_training(env, fixed, always);
-    Setup s;
-    s.engine = int(i % Env::TAPS);
-    s.force = true;
-    s.pre_depth = 40;
-    s.post_depth = 2501;
+    Setup s = forced(int(i % Env::TAPS), 40, 2501);
     env.trace.keep(env.trace.run("at " + std::to_string(delays[i]) + " ps", s, 200 * US));
   }
   // The specification raises CKE when the reset ends and holds INHIBIT through the whole
@@ -678,25 +709,60 @@ void sdram_training(Env& env) {
   env.trace.check_kept();
 }
 
+// READBACK WITH A RESET IN IT
+// A reference readback of a whole capture, then the same words read again up to a third,
+// where the caller takes its reset.
+struct Reread {
+  trace::Capture reference;
+  trace::Readback saved;
+  uint32_t first = 0, count = 0;
+};
+
+Reread reread(Env& env, const std::string& name, const Setup& setup, bool plant_word, bool gaps_allowed,
+              bool cut_allowed) {
+  Reread r;
+  r.reference = env.trace.run(name + " readback reference", setup, 400 * US);
+  env.trace.keep(r.reference);
+  r.first = 3 * ((trace::RING - r.reference.pre_count) / 2);
+  r.count = trace::RING_WORDS + (3 * r.reference.post_count + 1) / 2 - r.first;
+  r.saved = env.trace.readback;
+  if (plant_word) r.saved.words[r.count / 2] ^= 1;
+  env.trace.start_readback(r.first, r.count);
+  env.trace.readback.gaps_allowed = gaps_allowed;
+  env.trace.readback.cut_allowed = cut_allowed;
+  env.sim.run_until([&] { return env.trace.readback.received > r.count / 3; }, 400 * US, "a third of the readback");
+  return r;
+}
+
+// Returns the number of words missing, which only a bridge or time reset may lose.
+uint64_t compare_reread(Env& env, const Reread& r, const char* domain, bool whole) {
+  uint64_t wrong = 0, missing = 0;
+  for (uint32_t a = r.first; a < r.first + r.count; a++) {
+    if (!env.trace.readback.has(a)) {
+      missing++;
+      continue;
+    }
+    if (env.trace.readback.word(a) != r.saved.word(a) && ++wrong <= 3)
+      tblog.error("%s reset in mid-readback: word %06x reads %08x, the reference read %08x", domain, a,
+                  env.trace.readback.word(a), r.saved.word(a));
+  }
+  if (wrong > 3) tblog.error("%s reset in mid-readback: %llu words differ from the reference", domain,
+                             (unsigned long long)wrong);
+  tblog.info("%s reset in mid-readback: %llu of %u words missing, %llu gaps", domain, (unsigned long long)missing,
+             r.count, (unsigned long long)env.trace.readback.gaps);
+  if (whole && missing)
+    tblog.error("%s reset in mid-readback: %llu words missing", domain, (unsigned long long)missing);
+  return missing;
+}
+
 // Each domain reset alone, first in mid-capture and then in mid-readback.
 void trace_reset_case(Env& env, const char* domain, uint32_t bits) {
   std::string name = domain;
   bool core = name == "core", time = name == "time", bridge = name == "bridge";
 
   // MID-CAPTURE
-  Setup s;
-  s.engine = core ? 1 : time ? 4 : 6;
-  s.force = true;
-  s.pre_depth = 200;
-  s.post_depth = 12000;
-  trace::Capture c;
-  c.name = name + " reset in mid-capture";
-  c.setup = s;
-  c.tap = s.engine;
-  env.trace.setup(s);
-  auto mark = env.trace.arm(s);
-  env.sim.run_until([&] { return mark->taken(); }, 400 * US, "the image to take the ARM write");
-  c.armed = mark->consumed;
+  Setup s = forced(core ? 1 : time ? 4 : 6, 200, 12000);
+  trace::Capture c = env.trace.start(name + " reset in mid-capture", s);
   env.sim.run_for(capture_time(s.pre_depth) + 40 * US);
 
   uint32_t running = trace::CAPTURING | trace::TRIGGERED;
@@ -738,14 +804,7 @@ void trace_reset_case(Env& env, const char* domain, uint32_t bits) {
     uint32_t memory = env.trace.memory();
     Setup quick = s;
     quick.post_depth = 800;
-    trace::Capture next;
-    next.name = "armed during training";
-    next.setup = quick;
-    next.tap = quick.engine;
-    env.trace.setup(quick);
-    auto again = env.trace.arm(quick);
-    env.sim.run_until([&] { return again->taken(); }, 400 * US, "the image to take the ARM write");
-    next.armed = again->consumed;
+    trace::Capture next = env.trace.start("armed during training", quick);
     int polls = 0;
     while (!(memory & trace::READY)) {
       uint32_t value = env.trace.status();
@@ -757,34 +816,18 @@ void trace_reset_case(Env& env, const char* domain, uint32_t bits) {
       if (++polls > 60) tblog.fatal("TRACE_MEMORY %08x: no retraining after a time reset", memory);
     }
     if (polls == 0) tblog.error("TRACE_MEMORY %08x: training had ended before ARM could be tested", memory);
-    env.trace.wait_done(200 * US);
-    env.trace.collect(next);
-    env.trace.read_samples(next, 200 * US);
-    env.trace.check_capture(next);
-    env.trace.keep(next);
+    env.trace.complete(next, 200 * US, 200 * US);
   } else {
     env.score.bridge_reset(reset.sent, reset.confirmed);
-    env.trace.wait_done(capture_time(s.post_depth) + 200 * US);
-    env.trace.collect(c);
-    env.trace.read_samples(c, 600 * US);
-    env.trace.check_capture(c);
-    env.trace.keep(c);
+    env.trace.complete(c, capture_time(s.post_depth) + 200 * US, 600 * US);
   }
 
   // MID-READBACK
-  // A reference readback without a reset, then the same one with the reset in it.
   Setup r = s;
   r.post_depth = 6000;
-  trace::Capture reference = env.trace.run(name + " readback reference", r, 400 * US);
-  env.trace.keep(reference);
-  uint32_t first = 3 * ((trace::RING - reference.pre_count) / 2);
-  uint32_t count = trace::RING_WORDS + (3 * reference.post_count + 1) / 2 - first;
-  trace::Readback saved = env.trace.readback;
-  if (planted("reference-word")) saved.words[count / 2] ^= 1;
-  env.trace.start_readback(first, count);
-  env.trace.readback.gaps_allowed = bridge;
-  env.trace.readback.cut_allowed = time;
-  env.sim.run_until([&] { return env.trace.readback.received > count / 3; }, 400 * US, "a third of the readback");
+  Reread again = reread(env, name, r, planted("reference-word"), bridge, time);
+  const trace::Capture& reference = again.reference;
+  uint32_t count = again.count;
   if (bridge) env.host.allow_loss(true);
   extra = {trace_read(trace::STATUS, trace::TRIGGERED | trace::DONE | trace::READING,
                       core ? 0 : trace::TRIGGERED | trace::DONE | trace::READING, false),
@@ -806,21 +849,7 @@ void trace_reset_case(Env& env, const char* domain, uint32_t bits) {
   } else {
     env.trace.wait_readback(600 * US);
   }
-  uint64_t wrong = 0, missing = 0;
-  for (uint32_t a = first; a < first + count; a++) {
-    if (!env.trace.readback.has(a)) {
-      missing++;
-      continue;
-    }
-    if (env.trace.readback.word(a) != saved.word(a) && ++wrong <= 3)
-      tblog.error("%s reset in mid-readback: word %06x reads %08x, the reference read %08x", domain, a,
-                  env.trace.readback.word(a), saved.word(a));
-  }
-  if (wrong > 3) tblog.error("%s reset in mid-readback: %llu words differ from the reference", domain,
-                             (unsigned long long)wrong);
-  tblog.info("%s reset in mid-readback: %llu of %u words missing, %llu gaps", domain, (unsigned long long)missing,
-             count, (unsigned long long)env.trace.readback.gaps);
-  if (core && missing) tblog.error("core reset in mid-readback: %llu words missing", (unsigned long long)missing);
+  uint64_t missing = compare_reread(env, again, domain, core);
   if (bridge && missing > 2 * 64 + 64)
     tblog.error("bridge reset in mid-readback lost %llu words, more than a message and the crossing hold",
                 (unsigned long long)missing);
@@ -849,10 +878,7 @@ void trace_reset_case(Env& env, const char* domain, uint32_t bits) {
 }
 
 void trace_resets(Env& env) {
-  env.bring_up("default");
-  env.feed_all("tb_min");
-  for (auto& f : env.feeders) f.gap_high = 40;
-  env.trace.wait_memory_ready(400 * US);
+  trace_bring_up(env, 40);
   trace_reset_case(env, "core", 1);
   trace_reset_case(env, "time", 2);
   trace_reset_case(env, "bridge", 4);
@@ -861,25 +887,79 @@ void trace_resets(Env& env) {
   env.trace.check_kept();
 }
 
+// A tap reset is no trace domain, so the capture and the readback must come through
+// whole. The engine of the reset tap loses the frames of the reset window, the frame open
+// at its engine ends with an aborted END, and its words start again with a START.
+void trace_tap_resets(Env& env) {
+  const int tap = 3, neighbour = 6;
+  const uint32_t bits = 1u << (8 + tap);
+  trace_bring_up(env, 40);
+  auto back = [&](const Env::ResetAccess& reset) {
+    Time up = env.wait_link(tap, 500 * US);
+    env.score.window(tap, reset.sent - 13 * US, up + 2 * US, LOST | ABORTED, Cause::TapReset);
+    tblog.info("tap %d back %.3f us after its reset", tap, to_us(up - reset.sent));
+    return up;
+  };
+
+  // MID-CAPTURE OF ITS OWN ENGINE
+  Setup s = forced(tap, 200, 12000);
+  trace::Capture c = env.trace.start("tap reset in mid-capture", s);
+  env.sim.run_for(capture_time(s.pre_depth) + 40 * US);
+
+  uint32_t running = trace::CAPTURING | trace::TRIGGERED;
+  uint32_t capture_bits = planted("tap-reset-other") ? 1u << (8 + neighbour) : bits;
+  auto reset = env.reset_with_access(capture_bits, false,
+                                     {trace_read(trace::STATUS, running, running, false),
+                                      trace_read(trace::POST_DEPTH, s.post_depth, s.post_depth),
+                                      trace_read(trace::PRE_DEPTH, s.pre_depth, s.pre_depth),
+                                      trace_read(trace::CONTROL, uint32_t(tap) << 8, uint32_t(tap) << 8)},
+                                     "capture");
+  if (planted("tap-reset-other"))
+    env.score.window(neighbour, reset.sent - 13 * US, env.wait_link(neighbour, 500 * US) + 2 * US, LOST | ABORTED,
+                     Cause::TapReset);
+  if (planted("tap-reset-status")) reset.extra[0] |= trace::DONE;
+  if ((reset.extra[0] & (running | trace::DONE | trace::OVERFLOW)) != running)
+    tblog.error("TRACE_STATUS %08x after a tap reset in mid-capture, expected the capture still running",
+                reset.extra[0]);
+  Time up = back(reset);
+  if (planted("tap-reset-late")) up += capture_time(s.post_depth);
+  if (up > c.armed + capture_time(s.pre_depth + s.post_depth) - 40 * US)
+    tblog.error("tap %d came back at %.3f us, too late for its frames to show in the capture", tap, to_us(up));
+  env.trace.complete(c, capture_time(s.post_depth) + 200 * US, 600 * US);
+
+  // MID-READBACK OF A NEIGHBOUR'S CAPTURE
+  Setup r = s;
+  r.engine = neighbour;
+  r.post_depth = 6000;
+  Reread again = reread(env, "tap reset", r, planted("tap-reset-readback"), false, false);
+  const trace::Capture& reference = again.reference;
+  uint32_t reading = trace::TRIGGERED | trace::DONE | trace::READING;
+  if (planted("tap-reset-readback-over")) env.trace.wait_readback(600 * US);
+  reset = env.reset_with_access(bits, false,
+                                {trace_read(trace::STATUS, reading, reading, false),
+                                 trace_read(trace::POST_COUNT, reference.post_count, reference.post_count),
+                                 trace_read(trace::PRE_COUNT, reference.pre_count, reference.pre_count)});
+  if (env.resets.back().state.find("readback") == std::string::npos)
+    tblog.error("the readback had ended or not started when the tap reset was taken");
+  back(reset);
+  env.trace.wait_readback(600 * US);
+  compare_reread(env, again, "tap", true);
+
+  env.sim.run_for(20 * US);
+  env.finish();
+  env.trace.check_kept();
+  tblog.info("probe of tap %d across its reset: %llu frames lost, %llu ended by an aborted END", tap,
+             (unsigned long long)env.trace.frames_lost, (unsigned long long)env.trace.frames_cut);
+  if (env.trace.frames_lost + env.trace.frames_cut == 0)
+    tblog.error("the capture of tap %d shows no frame lost to its reset, so the reset missed the capture", tap);
+}
+
 // LONG TRACE RUNS
 void trace_full(Env& env) {
-  env.bring_up("default");
-  env.feed_all("tb_min");
-  env.trace.wait_memory_ready(400 * US);
-  Setup s;
-  s.engine = 5;
-  s.force = true;
-  s.pre_depth = trace::RING;
-  s.post_depth = trace::POST_LIMIT;
-  trace::Capture c;
-  c.name = "full";
-  c.setup = s;
-  c.tap = s.engine;
-  env.trace.setup(s);
+  trace_bring_up(env);
+  Setup s = forced(5, trace::RING, trace::POST_LIMIT);
   uint64_t refreshes = env.sdram.refreshes;
-  auto mark = env.trace.arm(s);
-  env.sim.run_until([&] { return mark->taken(); }, 400 * US, "the image to take the ARM write");
-  c.armed = mark->consumed;
+  trace::Capture c = env.trace.start("full", s);
   env.sim.run_for(capture_time(trace::RING + trace::POST_LIMIT) - 500 * US);
   env.trace.wait_done(2 * MS);
   env.trace.collect(c);
@@ -898,19 +978,8 @@ void trace_rate(Env& env) {
   env.bridge.upstream_rate = 0.75;
   env.feed_all("tb_min");
   env.trace.wait_memory_ready(400 * US);
-  Setup s;
-  s.engine = 2;
-  s.force = true;
-  s.pre_depth = trace::RING;
-  s.post_depth = 40000;
-  trace::Capture c;
-  c.name = "rate";
-  c.setup = s;
-  c.tap = s.engine;
-  env.trace.setup(s);
-  auto mark = env.trace.arm(s);
-  env.sim.run_until([&] { return mark->taken(); }, 400 * US, "the image to take the ARM write");
-  c.armed = mark->consumed;
+  Setup s = forced(2, trace::RING, 40000);
+  trace::Capture c = env.trace.start("rate", s);
   env.trace.wait_done(capture_time(trace::RING + s.post_depth) + 200 * US);
   env.trace.collect(c);
 
@@ -942,6 +1011,7 @@ const std::vector<Scenario>& scenarios() {
       {"smoke", smoke, Set::Named},
       {"mutations", mutations, Set::Short},
       {"edge", edge, Set::Short},
+      {"short_suite", short_suite, Set::Short},
       {"short_mix", short_mix, Set::Short},
       {"reset_core", [](Env& env) { reset_domain(env, "core"); }, Set::Short},
       {"reset_time", [](Env& env) { reset_domain(env, "time"); }, Set::Short},
@@ -958,6 +1028,7 @@ const std::vector<Scenario>& scenarios() {
       {"trace_overflow", trace_overflow, Set::Short},
       {"sdram_training", sdram_training, Set::Short},
       {"trace_resets", trace_resets, Set::Short},
+      {"trace_tap_resets", trace_tap_resets, Set::Short},
       {"trace_full", trace_full, Set::Long},
       {"trace_rate", trace_rate, Set::Long},
   };

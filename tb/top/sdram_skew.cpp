@@ -7,15 +7,6 @@ namespace {
 using trace::Capture;
 using trace::Setup;
 
-void traffic(Env& env) {
-  for (int tap = 0; tap < Env::TAPS; tap++) {
-    Feeder& f = env.feed(tap, tap % 2 ? "tb_min" : "tb_mix");
-    f.error_chance = 0.05;
-    f.gap_low = 12;
-    f.gap_high = 40;
-  }
-}
-
 // Polls TRACE_MEMORY until training has passed or failed.
 uint32_t wait_training(Env& env, Time timeout) {
   Time end = env.sim.now + timeout;
@@ -92,7 +83,7 @@ void sdram_skew(Env& env) {
       {Sdram::DELAY_LOW + 2011, 2200, 14, -limit},
   };
   env.bring_up("default");
-  traffic(env);
+  trace_traffic(env);
   env.trace.wait_memory_ready(400 * US);
   for (size_t i = 0; i < runs.size(); i++) {
     const Run& run = runs[i];
@@ -168,7 +159,7 @@ void sdram_skew_fail(Env& env) {
   Time skew = Sdram::BIT_WINDOW + 254;
   env.sdram.set_skew(skew, 21);
   env.bring_up("default");
-  traffic(env);
+  trace_traffic(env);
   expect_failure(env, "power-up", skew);
 
   uint64_t reads = env.sdram.reads, writes = env.sdram.writes;

@@ -273,7 +273,7 @@ void Host::read_samples(Capture& c, Time timeout) {
   }
 }
 
-Capture Host::run(const std::string& name, const Setup& setup_wanted, Time timeout) {
+Capture Host::start(const std::string& name, const Setup& setup_wanted) {
   Capture c;
   c.name = name;
   c.setup = setup_wanted;
@@ -282,11 +282,24 @@ Capture Host::run(const std::string& name, const Setup& setup_wanted, Time timeo
   auto mark = arm(setup_wanted);
   env_.sim.run_until([&] { return mark->taken(); }, 400 * US, "the image to take the ARM write");
   c.armed = mark->consumed;
+  return c;
+}
+
+Capture Host::run(const std::string& name, const Setup& setup_wanted, Time timeout) {
+  Capture c = start(name, setup_wanted);
   wait_done(timeout);
   collect(c);
   read_samples(c, 200 * US + Time(c.post_count) * 100 * NS);
   check_capture(c);
   return c;
+}
+
+void Host::complete(Capture& capture, Time timeout, Time read_timeout) {
+  wait_done(timeout);
+  collect(capture);
+  read_samples(capture, read_timeout);
+  check_capture(capture);
+  keep(capture);
 }
 
 // CHECKS OF ONE CAPTURE
@@ -525,10 +538,25 @@ int Host::check_probe(const Capture& c) {
       break;
     }
     Expected e = expected(p++);
+    uint32_t outcomes = score.outcomes(score.frame_at(e.id));
     size_t k = 0;
-    bool bad = false;
+    bool bad = false, lost = false, cut = false;
     for (; k < e.words.size() && index < taken.size(); k++, index++) {
       if (same(e, k, taken[index].word)) continue;
+
+      // A reset of the tap loses the frames in its window whole, and the frame open at the
+      // engine ends with an aborted END.
+      uint64_t word = taken[index].word;
+      bool aborted_end = (word >> 32) == 2 && (word >> 17 & 1);
+      if (!planted("tap-reset-strict") && k == 0 && (outcomes & LOST)) {
+        lost = true;
+        break;
+      }
+      if (!planted("tap-reset-strict") && k > 0 && (outcomes & ABORTED) && aborted_end) {
+        cut = true;
+        index++;
+        break;
+      }
       tblog.error("trace %s: sample %zu takes %s, frame %llu (%u bytes) word %zu is %s", c.name.c_str(),
                   taken[index].sample, show(taken[index].word).c_str(), (unsigned long long)e.id,
                   score.frame_at(e.id).length, k, show(e.words[k]).c_str());
@@ -536,7 +564,18 @@ int Host::check_probe(const Capture& c) {
       break;
     }
     if (bad) break;
-    if (k < e.words.size()) break;
+    if (lost) {
+      frames_lost++;
+      continue;
+    }
+    if (cut) {
+      e.errored = true;
+      e.decides = e.record = false;
+      e.decision = ANY;
+      frames_cut++;
+    } else if (k < e.words.size()) {
+      break;
+    }
     e.end_sample = taken[index - 1].sample;
     frames.push_back(e);
     frames_checked++;

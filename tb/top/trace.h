@@ -88,8 +88,12 @@ class Host {
   void wait_readback(Time timeout);
   void read_samples(Capture& capture, Time timeout);
 
+  // Set up and armed, with the time the ARM write was taken
+  Capture start(const std::string& name, const Setup& setup);
   // A whole capture: set up, arm, wait for its end, read it back and check it.
   Capture run(const std::string& name, const Setup& setup, Time timeout);
+  // The rest of a started capture: wait for its end, read it back, check and keep it.
+  void complete(Capture& capture, Time timeout, Time read_timeout);
 
   int check_capture(const Capture& capture);
   // After Env::finish, when every record is matched to its frame.
@@ -101,6 +105,7 @@ class Host {
   uint64_t stray_messages = 0;
   std::vector<Capture> captures;
   uint64_t samples_checked = 0, frames_checked = 0, decisions_checked = 0, records_checked = 0;
+  uint64_t frames_lost = 0, frames_cut = 0;  // in a reset window of the tap, seen by check_probe
 
  private:
   const std::vector<TapRules>& rules(int suite, int content);

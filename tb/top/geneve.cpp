@@ -1,0 +1,357 @@
+#include <map>
+#include <set>
+
+#include "scenarios.h"
+
+namespace {
+
+constexpr uint16_t BANK = 0x1000, BANK_GENEVE = 0x006;
+constexpr uint32_t GENEVE_ENABLE = 1u << 16;
+constexpr uint32_t TOO_DEEP = 1u << 5;
+constexpr int SHOWN = 5;  // errors of one kind printed before a total
+
+struct Digest {
+  uint32_t crc = 0;
+  uint64_t hash = 0;
+  uint32_t flags = 0;
+  bool operator==(const Digest& other) const {
+    return crc == other.crc && hash == other.hash && flags == other.flags;
+  }
+  bool operator!=(const Digest& other) const { return !(*this == other); }
+};
+
+Digest recorded(Env& env, const SentFrame& frame) {
+  const auto& w = env.score.record_at(size_t(frame.record)).words;
+  return {w[0], uint64_t(w[2]) << 32 | w[1], (w[4] >> 14) & 0x3FF};
+}
+
+Digest modelled(const Suite& suite, const std::string& content, int index) {
+  const Expect& x = suite.expected(content, size_t(index));
+  return {x.crc, x.hash, x.flags};
+}
+
+std::string show(const Digest& d) {
+  char text[64];
+  std::snprintf(text, sizeof text, "crc %08x hash %016llx flags %03x", d.crc, (unsigned long long)d.hash, d.flags);
+  return text;
+}
+
+std::string name_of(const Frame& frame) { return frame.group + " " + frame.variant; }
+
+// The GENEVE word must read back from the shadow bank before the swap makes it active.
+void load_and_swap(Env& env, const std::string& content) {
+  env.load_bank(content);
+  uint32_t wanted = env.bank(content).words[BANK_GENEVE];
+  if (!(wanted & GENEVE_ENABLE)) tblog.fatal("bank %s has word 0x006 %08x, GENEVE off", content.c_str(), wanted);
+  if (planted("geneve-shadow-word")) wanted ^= 1;
+  env.expect_value(("shadow bank word 0x006 of " + content).c_str(), env.read(BANK + BANK_GENEVE), wanted);
+  env.swap(content);
+}
+
+int frame_index(const Suite& suite, const std::string& group, const std::string& variant) {
+  for (size_t i = 0; i < suite.frames.size(); i++)
+    if (suite.frames[i].group == group && suite.frames[i].variant == variant) return int(i);
+  tblog.fatal("suite %s has no frame %s %s", suite.name.c_str(), group.c_str(), variant.c_str());
+}
+
+// Last copy of each frame of a suite that was sent
+std::map<int, const SentFrame*> last_sent(Env& env, const std::string& name) {
+  int id = env.suite_id(name);
+  std::map<int, const SentFrame*> sent;
+  for (uint64_t frame_id = 0; frame_id < env.score.frame_count(); frame_id++) {
+    const SentFrame& f = env.score.frame_at(frame_id);
+    if (f.suite == id) sent[f.index] = &f;
+  }
+  return sent;
+}
+
+// MUTATION GROUPS
+// Every variant of every group goes out once, the variants of a group each on its own
+// tap. Within a group the copies that the model digests without TOO_DEEP give one
+// digest, the model's. Edge groups hold cases that differ on purpose.
+void check_groups(Env& env, const std::string& name, const std::string& content) {
+  struct Group {
+    std::set<int> variants, sent, taps;
+    std::set<std::pair<uint32_t, uint64_t>> rtl, model;
+    int copies = 0;
+  };
+  const Suite& suite = env.suite(name);
+  int id = env.suite_id(name);
+  std::map<std::string, Group> groups;
+  for (size_t i = 0; i < suite.frames.size(); i++)
+    if (suite.frames[i].group.rfind("edge_", 0) != 0) groups[suite.frames[i].group].variants.insert(int(i));
+
+  uint32_t taps = 0;
+  int excluded = 0, unrecorded = 0;
+  for (uint64_t frame_id = 0; frame_id < env.score.frame_count(); frame_id++) {
+    const SentFrame& f = env.score.frame_at(frame_id);
+    if (f.suite != id) continue;
+    const Frame& frame = suite.frames[size_t(f.index)];
+    auto found = groups.find(frame.group);
+    if (found == groups.end()) continue;
+    Group& group = found->second;
+    group.sent.insert(f.index);
+    group.taps.insert(f.tap);
+    taps |= 1u << f.tap;
+
+    const Expect& x = suite.expected(content, size_t(f.index));
+    if (!x.selected || (x.flags & TOO_DEEP)) {
+      excluded++;
+      continue;
+    }
+    group.model.insert({x.crc ^ (planted("geneve-group-model") ? 1u : 0u), x.hash});
+    if (f.record < 0) {
+      if (++unrecorded <= SHOWN)
+        tblog.error("%s %s on tap %d gave no record, and the model digests it", name.c_str(), name_of(frame).c_str(),
+                    f.tap);
+      continue;
+    }
+    Digest d = recorded(env, f);
+    group.rtl.insert({d.crc, d.hash});
+    group.copies++;
+  }
+  if (unrecorded > SHOWN) tblog.error("%s: %d copies in all gave no record", name.c_str(), unrecorded);
+
+  for (auto& [label, group] : groups) {
+    const char* g = label.c_str();
+    size_t spread = std::min(group.variants.size(), size_t(Env::TAPS));
+    if (group.sent != group.variants || group.taps.size() != spread)
+      tblog.error("group %s of %s: %zu of %zu variants sent, on %zu taps", g, name.c_str(), group.sent.size(),
+                  group.variants.size(), group.taps.size());
+    if (group.copies < 2) {
+      tblog.error("group %s of %s, bank %s: %d copies gave a record, too few to compare", g, name.c_str(),
+                  content.c_str(), group.copies);
+      continue;
+    }
+    if (group.rtl.size() > 1)
+      tblog.error("group %s of %s, bank %s: the RTL gives %zu different digests for %d mutated copies", g,
+                  name.c_str(), content.c_str(), group.rtl.size(), group.copies);
+    if (group.model.size() > 1)
+      tblog.error("group %s of %s, bank %s: the model gives %zu different digests for %d mutated copies", g,
+                  name.c_str(), content.c_str(), group.model.size(), group.copies);
+    if (group.rtl.size() == 1 && group.model.size() == 1 && group.rtl != group.model)
+      tblog.error("group %s of %s, bank %s: the RTL gives crc %08x hash %016llx, the model crc %08x hash %016llx",
+                  g, name.c_str(), content.c_str(), group.rtl.begin()->first,
+                  (unsigned long long)group.rtl.begin()->second, group.model.begin()->first,
+                  (unsigned long long)group.model.begin()->second);
+  }
+  if (taps != 0xFF) tblog.error("%s reached taps %02x only", name.c_str(), taps);
+  tblog.info("%s on bank %s: %zu groups on taps %02x, each with one digest, %d copies left out as TOO_DEEP or not"
+             " selected", name.c_str(), content.c_str(), groups.size(), taps, excluded);
+}
+
+// BYTE-256 LIMIT
+// The largest option length that keeps the inner headers within byte 256 gives a normal
+// record, and one option word more gives TOO_DEEP.
+struct Limit {
+  const char* stack;
+  int fits, past;  // option bytes
+};
+const Limit LIMITS[] = {{"eth_v4_tcp", 152, 156}, {"ip4_tcp", 164, 168}, {"ip6_tcp", 144, 148}};
+
+void check_limits(Env& env, const std::string& content) {
+  const Suite& suite = env.suite("geneve");
+  std::map<int, const SentFrame*> sent = last_sent(env, "geneve");
+  int checked = 0;
+  auto check = [&](int index, bool deep) {
+    const Frame& frame = suite.frames[size_t(index)];
+    const Expect& x = suite.expected(content, size_t(index));
+    if (bool(x.flags & TOO_DEEP) != deep)
+      tblog.error("%s: the model gives flags %03x, %s TOO_DEEP", name_of(frame).c_str(), x.flags,
+                  deep ? "without" : "with");
+    auto found = sent.find(index);
+    if (found == sent.end() || found->second->record < 0) {
+      tblog.error("%s was not sent or gave no record", name_of(frame).c_str());
+      return;
+    }
+    int flags = found->second->record_flags;
+    if (bool(flags & TOO_DEEP) != deep)
+      tblog.error("%s: the record has flags %03x, %s TOO_DEEP", name_of(frame).c_str(), unsigned(flags),
+                  deep ? "without" : "with");
+    checked++;
+  };
+
+  // STATED LIMITS BEHIND AN OUTER IPV4 HEADER
+  int shift = planted("geneve-limit-shift") ? 4 : 0;
+  for (const Limit& limit : LIMITS) {
+    std::string stack = limit.stack;
+    check(frame_index(suite, "edge_geneve_options", stack + "_opt" + std::to_string(limit.fits - shift)), false);
+    check(frame_index(suite, "edge_geneve_options", stack + "_opt" + std::to_string(limit.past - shift)), true);
+  }
+
+  // LIMIT OF EACH GROUP'S OWN PACKET
+  int group_cases = 0;
+  for (size_t i = 0; i < suite.frames.size(); i++) {
+    const Frame& frame = suite.frames[i];
+    bool past = frame.group == "edge_geneve_limit";
+    bool at = frame.variant.size() > 6 && frame.variant.compare(frame.variant.size() - 6, 6, "_limit") == 0;
+    if (!past && !at) continue;
+    check(int(i), past != planted("geneve-limit-group"));
+    group_cases++;
+  }
+  if (!group_cases) tblog.error("the geneve suite holds no case at the limit of a group's packet");
+  tblog.info("byte-256 limit: %d cases checked in the model and the RTL, %d of them at the limit of a group's packet",
+             checked, group_cases);
+}
+
+// SCENARIOS
+
+// The geneve suite on all taps, then the frames whose port the bank gives to both tunnels.
+void geneve(Env& env) {
+  env.bring_up("default");
+  load_and_swap(env, "geneve");
+  const Suite& suite = env.suite("geneve");
+  std::map<int, Frame> replaced;
+  if (planted("geneve-inner-byte")) {
+    int index = frame_index(suite, "v4_tcp", "geneve4_eth");
+    replaced.emplace(index, flipped(suite.frames[size_t(index)], suite.frames[size_t(index)].bytes.size() - 5));
+  }
+  std::vector<Launch> launches = group_launches(suite, 1000);
+  if (planted("geneve-group-left")) launches.back().pop_back();
+  int next = send_launches(env, "geneve", launches, 0, replaced);
+  load_and_swap(env, "geneve_shared");
+  launch_groups(env, "geneve_shared", next, 1000);
+  env.finish();
+  check_groups(env, "geneve", "geneve");
+  check_limits(env, "geneve");
+}
+
+// GENEVE frames on a bank with word 0x006 at zero give the records of release 1.0, and
+// the same frames on the GENEVE bank differ exactly where the model says they do.
+void geneve_off(Env& env) {
+  env.bring_up("default");
+  uint32_t word = env.bank("default").words[BANK_GENEVE];
+  if (word) tblog.fatal("the default bank has word 0x006 %08x, not zero", word);
+  int half = launch_groups(env, "geneve", 0, 1000);
+  if (planted("geneve-off-word")) {
+    env.load_bank("default");
+    env.swap("default");
+  } else {
+    load_and_swap(env, "geneve");
+  }
+  launch_groups(env, "geneve", half, 1000);
+  env.finish();
+
+  // RECORDS BY HALF
+  const Suite& suite = env.suite("geneve");
+  int id = env.suite_id("geneve");
+  std::map<int, Digest> off, on;
+  for (uint64_t frame_id = 0; frame_id < env.score.frame_count(); frame_id++) {
+    const SentFrame& f = env.score.frame_at(frame_id);
+    if (f.suite == id && f.record >= 0) (f.launch < half ? off : on)[f.index] = recorded(env, f);
+  }
+
+  // AGAINST RELEASE 1.0 AND EACH OTHER
+  const std::string old_model = planted("geneve-off-model") ? "geneve" : "default";
+  int compared = 0, differing = 0, unrecorded = 0, unlike_old = 0, unlike_model = 0;
+  for (size_t i = 0; i < suite.frames.size(); i++) {
+    int index = int(i);
+    const Frame& frame = suite.frames[i];
+    if (!off.count(index) || !on.count(index)) {
+      if (++unrecorded <= SHOWN)
+        tblog.error("frame %s gave no record with GENEVE %s", name_of(frame).c_str(), off.count(index) ? "on" : "off");
+      continue;
+    }
+    Digest old = modelled(suite, old_model, index);
+    if (off[index] != old && ++unlike_old <= SHOWN)
+      tblog.error("frame %s with word 0x006 at zero gives %s, the model with bank %s %s", name_of(frame).c_str(),
+                  show(off[index]).c_str(), old_model.c_str(), show(old).c_str());
+    bool model_same = modelled(suite, "default", index) ==
+                      modelled(suite, planted("geneve-off-same") ? "default" : "geneve", index);
+    bool rtl_same = off[index] == on[index];
+    compared++;
+    differing += !rtl_same;
+    if (rtl_same != model_same && ++unlike_model <= SHOWN)
+      tblog.error("frame %s: the records with GENEVE off and on are %s (%s, %s), the model's are %s",
+                  name_of(frame).c_str(), rtl_same ? "equal" : "different", show(off[index]).c_str(),
+                  show(on[index]).c_str(), model_same ? "equal" : "different");
+  }
+  if (unrecorded > SHOWN) tblog.error("geneve suite: %d frames in all gave no record in one half", unrecorded);
+  if (unlike_old > SHOWN)
+    tblog.error("geneve suite: %d records in all with word 0x006 at zero differ from the model", unlike_old);
+  if (unlike_model > SHOWN)
+    tblog.error("geneve suite: %d frames in all differ from the model between GENEVE off and on", unlike_model);
+  tblog.info("geneve suite: %d frames compared with GENEVE off and on, %d records differ", compared, differing);
+  if (!differing) tblog.error("no frame gives a different record with GENEVE on, so the word was not seen");
+}
+
+// Tap 5 is down with its engine gated while the GENEVE bank is swapped in. Once it is
+// up, its records of the geneve suite must be those of the other taps and of the model.
+void geneve_gated(Env& env) {
+  const int down = 5;
+  const uint32_t others = 0xFF & ~(1u << down);
+  env.bring_up("default", planted("geneve-gated-status") ? 0xFF : others);
+  env.score.expect_link_down(down, 0, 1);
+  for (int tap = 0; tap < Env::TAPS; tap++)
+    if (tap != down) env.feed(tap, "tb_min");
+  env.sim.run_for(10 * US);
+
+  // SWAP WITH THE ENGINE GATED
+  auto gated = [&](const char* when) {
+    uint32_t status = env.status();
+    if ((status >> (24 + down) & 1) || (status >> (8 + down) & 1))
+      tblog.error("STATUS %08x %s: tap %d is not down with its engine gated", status, when, down);
+  };
+  gated("before the swap");
+  load_and_swap(env, "geneve");
+  gated("after the swap");
+  for (Feeder& f : env.feeders) f.active = false;
+  env.wait_quiet(100 * US, "the taps to fall quiet");
+
+  // TAP UP
+  env.phys[down]->keep_down(false);
+  Time up = env.wait_link(down, 1 * MS);
+  uint32_t status = env.status();
+  if (!(status >> (24 + down) & 1)) tblog.error("STATUS %08x: tap %d is up and its engine still gated", status, down);
+  tblog.info("tap %d up at %.3f us", down, to_us(up));
+
+  // EVERY FRAME ON EVERY TAP
+  const Suite& suite = env.suite("geneve");
+  int id = env.suite_id("geneve");
+  std::vector<Launch> launches;
+  for (size_t i = 0; i < suite.frames.size(); i++) {
+    Launch launch;
+    for (int tap = 0; tap < Env::TAPS; tap++) launch.push_back({tap, int(i)});
+    launches.push_back(launch);
+  }
+  send_launches(env, "geneve", launches, 0);
+  env.finish();
+
+  // TAP 5 AGAINST THE MODEL AND ITS NEIGHBOURS
+  std::map<int, std::map<int, Digest>> records;  // by index, then tap
+  for (uint64_t frame_id = 0; frame_id < env.score.frame_count(); frame_id++) {
+    const SentFrame& f = env.score.frame_at(frame_id);
+    if (f.suite == id && f.record >= 0) records[f.index][f.tap] = recorded(env, f);
+  }
+  const std::string content = planted("geneve-gated-off") ? "default" : "geneve";
+  int wrong = 0, differ = 0, decided = 0;
+  for (size_t i = 0; i < suite.frames.size(); i++) {
+    const Frame& frame = suite.frames[i];
+    auto& taps = records[int(i)];
+    if (taps.size() != size_t(Env::TAPS))
+      tblog.error("frame %s: %zu taps of 8 gave a record", name_of(frame).c_str(), taps.size());
+    if (!taps.count(down)) continue;
+    Digest mine = taps[down], model = modelled(suite, content, int(i));
+    if (mine != model && ++wrong <= SHOWN)
+      tblog.error("tap %d: frame %s gives %s, the model with bank %s %s", down, name_of(frame).c_str(),
+                  show(mine).c_str(), content.c_str(), show(model).c_str());
+    if (planted("geneve-gated-neighbour")) mine.crc ^= 1;
+    for (auto& [tap, other] : taps)
+      if (tap != down && other != mine && ++differ <= SHOWN)
+        tblog.error("frame %s: tap %d gives %s, tap %d %s", name_of(frame).c_str(), down, show(mine).c_str(), tap,
+                    show(other).c_str());
+    decided += modelled(suite, planted("geneve-gated-undecided") ? "geneve" : "default", int(i)) !=
+               modelled(suite, "geneve", int(i));
+  }
+  if (wrong > SHOWN) tblog.error("tap %d: %d records in all differ from the model", down, wrong);
+  if (differ > SHOWN) tblog.error("tap %d: %d records in all differ from those of other taps", down, differ);
+  tblog.info("tap %d: %zu frames compared with the model and seven taps, %d of them digested differently with"
+             " GENEVE off", down, suite.frames.size(), decided);
+  if (!decided) tblog.error("no frame of the suite depends on the GENEVE word, so the check shows nothing");
+}
+
+ScenarioRegistration geneve_groups("geneve", geneve, Set::Short);
+ScenarioRegistration geneve_disabled("geneve_off", geneve_off, Set::Short);
+ScenarioRegistration geneve_while_gated("geneve_gated", geneve_gated, Set::Short);
+
+}  // namespace
