@@ -22,7 +22,8 @@ NEXTPNR_VERSION  := --tool "nextpnr-ecp5 --version"
 
 .PHONY: all ci release clean lint pins model-test tb-short tb-long tb-plants fourstate units tb-netlist synth pack pnr pnr-seeds formal \
         ooc placement-png constraints faults bitstream release-tests release-pnr release-ooc \
-        crossings crossings-netlist crossings-test ooc-seeds handoff handoff-planted tb-functional growth
+        crossings crossings-netlist crossings-test ooc-seeds handoff handoff-planted tb-functional growth \
+        preflight preflight-planted faults-baseline tb-coverage tb-parser-planted gate-planted model-plants
 
 all: lint pins synth pack
 
@@ -52,6 +53,10 @@ pins:
 model-test:
 	PYTHONPATH=model python3 -m pytest -q tests/model
 
+# Each planted fault of the model and the case generator must fail its named tests.
+model-plants:
+	python3 tests/model/plants.py
+
 tb-short:
 	$(MAKE) -C tb tb-short
 
@@ -64,6 +69,9 @@ units:
 	$(MAKE) -C tb/unit/trace test
 	$(MAKE) -C tb/unit/gate test hold
 
+gate-planted:
+	$(MAKE) -C tb/unit/gate planted
+
 tb-long:
 	$(MAKE) -C tb tb-long
 
@@ -72,6 +80,12 @@ tb-plants:
 
 tb-functional:
 	$(MAKE) -C tb tb-functional
+
+tb-coverage:
+	$(MAKE) -C tb tb-coverage
+
+tb-parser-planted:
+	$(MAKE) -C tb tb-parser-planted
 
 fourstate:
 	$(MAKE) -C tb/fourstate run planted planted-cell
@@ -86,17 +100,22 @@ formal:
 
 # PLANTED FAULTS
 faults:
-	python3 tools/faults.py run
+	python3 tools/faults.py run --jobs 4
+
+# Each check of the table must pass on the tree without a fault, or its catches mean nothing.
+faults-baseline:
+	python3 tools/faults.py baseline
 
 # SYNTHESIS
 synth:
 	@mkdir -p $(BUILD)/synth
 	@printf '%s\n' --top $(TOP) --empty-blackboxes $(INCLUDES) $(BLACKBOX) $(RTL) > $(BUILD)/synth/sources.f
 	@$(STAMP) --name synth --stamp $(BUILD)/synth/stamp \
-	  --inputs $(RTL) $(HEADERS) $(BLACKBOX) flow/synth.ys $(BUILD)/synth/sources.f \
+	  --inputs $(RTL) $(HEADERS) $(BLACKBOX) $(BUILD)/synth/sources.f \
 	  --outputs $(BUILD)/synth/$(TOP).json $(BUILD)/synth/utilization.txt \
 	  $(YOSYS_VERSION) \
-	  -- yosys -q -l $(BUILD)/synth/yosys.log -s flow/synth.ys
+	  -- yosys -q -l $(BUILD)/synth/yosys.log -p "read_slang -f $(BUILD)/synth/sources.f; hierarchy -top $(TOP); \
+	     synth_ecp5 -nowidelut -top $(TOP) -json $(BUILD)/synth/$(TOP).json; tee -q -o $(BUILD)/synth/utilization.txt stat"
 	python3 flow/utilization.py $(BUILD)/synth/utilization.txt
 
 # PACK
@@ -139,7 +158,7 @@ pnr-run:
 	    flow/budget/lock_tap_clocks.py flow/place_sdram_dq.py \
 	  --outputs $(SEED_DIR)/report.json $(SEED_DIR)/$(TOP).config $(SEED_DIR)/clock_routes.json \
 	  $(NEXTPNR_VERSION) \
-	  -- bash flow/pnr.sh $(SEED_DIR) $(RUN_SEED) $(THREADS); routed=$$?; \
+	  -- bash flow/pnr.sh $(SEED_DIR) $(RUN_SEED) $(THREADS) $(BUILD)/synth/$(TOP).json; routed=$$?; \
 	python3 flow/timing_report.py $(SEED_DIR)/report.json --log $(SEED_DIR)/nextpnr.log; timing=$$?; \
 	python3 flow/budget/budget.py --check --routed $(SEED_DIR)/routed.json \
 	  --report $(SEED_DIR)/report.json; budget=$$?; \
@@ -236,10 +255,13 @@ placement-png:
 	python3 flow/placement_png.py $(ROUTED) $(dir $(ROUTED))placement.png
 
 # BITSTREAM OF THE COMMITTED SEED
-# The USERCODE carries the value of the VERSION register, 0x00010000, which ecppack takes in decimal.
-USERCODE := 65536
+# The USERCODE carries the value of the VERSION register, 0x00010001, which ecppack takes in decimal.
+USERCODE := 65537
 
 bitstream: synth
+	@version=$$(sed -n "s/.*VERSION_VALUE *= *32'h\([0-9a-fA-F_]*\);.*/\1/p" rtl/pkg/ipd_pkg.sv | tr -d _); \
+	test "$$(printf '%d' 0x$$version 2>/dev/null)" = "$(USERCODE)" || \
+	  { echo "bitstream: USERCODE $(USERCODE) is not VERSION_VALUE 0x$$version of rtl/pkg/ipd_pkg.sv"; exit 1; }
 	@$(MAKE) --no-print-directory pnr-seed-$(SEED)
 	@mkdir -p $(BUILD)/bitstream
 	ecppack --compress --usercode $(USERCODE) $(BUILD)/pnr-seed-$(SEED)/$(TOP).config $(BUILD)/bitstream/$(TOP).bit
@@ -254,29 +276,81 @@ bitstream: synth
 	@test "$$(cat $(BUILD)/pnr-seed-$(SEED)/status)" = 0 || \
 	  { echo "bitstream: seed $(SEED) failed a check, see $(BUILD)/pnr-seed-$(SEED).out"; exit 1; }
 
+# RELEASE STAGES
+# Each group runs its stages in this order. CI runs some of them, and the preflight check
+# requires every CI stage to be listed here as well.
+RELEASE_SYNTH   := synth
+RELEASE_TESTS   := preflight-planted lint pins model-test model-plants tb-short tb-long tb-functional tb-plants tb-parser-planted fourstate units \
+                   gate-planted faults faults-baseline formal tb-netlist pack crossings handoff handoff-planted tb-coverage
+RELEASE_PNR     := pnr-seeds bitstream
+RELEASE_OOC     := ooc ooc-seeds growth
+RELEASE_PICTURE := placement-png
+
+# PREFLIGHT
+preflight:
+	python3 tools/preflight.py --build $(BUILD) --ci flow/ci.sh \
+	  --targets $(RELEASE_SYNTH) $(RELEASE_TESTS) $(RELEASE_PNR) $(RELEASE_OOC) $(RELEASE_PICTURE) \
+	  tb:tb-coverage tb:tb-parser-planted tb/unit/gate:planted
+
+preflight-planted:
+	python3 tools/preflight.py --planted --ci flow/ci.sh \
+	  --targets $(RELEASE_SYNTH) $(RELEASE_TESTS) $(RELEASE_PNR) $(RELEASE_OOC) $(RELEASE_PICTURE)
+
 # EVERYTHING FROM COMMITTED FILES
-# Three groups run side by side: the tests in order, the four seeds with the bitstream, and the
-# out-of-context units.
+# After synthesis three groups run side by side: the tests one after another, the four seeds
+# with the bitstream, and the out-of-context units with the growth figures. Each stage runs in
+# a make of its own even when one before it failed, and its result goes into the summary of
+# its group. The release fails if any stage failed or any group did not report every stage.
+SUMMARIES := $(BUILD)/release/summary
+
+define run_stages
+mkdir -p $(SUMMARIES); summary=$(SUMMARIES)/$(1).txt; : > $$summary; status=0; \
+for stage in $(3); do \
+  echo "==== release $(1): $$stage"; \
+  start=$$(date +%s); \
+  $(MAKE) --no-print-directory $(2) $$stage; code=$$?; \
+  if [ $$code -eq 0 ]; then result=pass; else result=FAIL; status=1; fi; \
+  printf '%-10s %-18s %-5s %6d s\n' $(1) $$stage $$result $$(( $$(date +%s) - start )) >> $$summary; \
+done; \
+echo "==== release $(1): summary"; cat $$summary; exit $$status
+endef
+
+RELEASE_GROUPS := synthesis:$(words $(RELEASE_SYNTH)) tests:$(words $(RELEASE_TESTS)) pnr:$(words $(RELEASE_PNR)) \
+                  ooc:$(words $(RELEASE_OOC)) picture:$(words $(RELEASE_PICTURE))
+
 release:
+	@$(MAKE) --no-print-directory preflight
 	rm -rf $(BUILD)/lint $(BUILD)/pins $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/pnr-seed-* $(BUILD)/ooc \
-	  $(BUILD)/bitstream $(BUILD)/tb $(BUILD)/crossings-test $(BUILD)/ooc-seeds
-	$(MAKE) synth
-	$(MAKE) -k -j3 release-tests release-pnr release-ooc; status=$$?; \
-	$(MAKE) placement-png ROUTED=$(BUILD)/pnr-seed-$(SEED)/routed.json || status=1; \
-	exit $$status
+	  $(BUILD)/bitstream $(BUILD)/tb $(BUILD)/crossings-test $(BUILD)/ooc-seeds $(BUILD)/growth $(BUILD)/release \
+	  $(BUILD)/digest $(BUILD)/engine $(BUILD)/tap $(BUILD)/host $(BUILD)/sdram $(BUILD)/trace $(BUILD)/gate \
+	  $(BUILD)/fourstate $(BUILD)/netlist $(BUILD)/handoff $(BUILD)/handoff-planted
+	@mkdir -p $(SUMMARIES) && date +%s > $(SUMMARIES)/started
+	-@$(call run_stages,synthesis,-j1,$(RELEASE_SYNTH))
+	-@$(MAKE) --no-print-directory -k -j3 release-tests release-pnr release-ooc
+	-@$(call run_stages,picture,ROUTED=$(BUILD)/pnr-seed-$(SEED)/routed.json,$(RELEASE_PICTURE))
+	@echo "==== release: summary"; status=0; \
+	for group in $(RELEASE_GROUPS); do \
+	  name=$${group%:*}; wanted=$${group#*:}; \
+	  reported=$$(cat $(SUMMARIES)/$$name.txt 2>/dev/null | wc -l); \
+	  cat $(SUMMARIES)/$$name.txt 2>/dev/null; \
+	  if [ $$reported -ne $$wanted ]; then \
+	    echo "$$name: $$reported of $$wanted stages reported, the group did not finish"; status=1; \
+	  fi; \
+	done; \
+	passed=$$(cat $(SUMMARIES)/*.txt | grep -c ' pass '); failed=$$(cat $(SUMMARIES)/*.txt | grep -c ' FAIL '); \
+	echo "release: $$passed passed, $$failed failed, $$(( $$(date +%s) - $$(cat $(SUMMARIES)/started) )) s"; \
+	test $$failed -eq 0 -a $$status -eq 0
 
 # The tests share one testbench build and the functional report reads the long logs, so they
 # run one after another.
 release-tests:
-	$(MAKE) -j1 -k lint pins model-test tb-short tb-long tb-functional tb-plants fourstate units faults formal tb-netlist pack \
-	  crossings-netlist crossings-test handoff handoff-planted
-	$(MAKE) -C tb tb-coverage
+	@$(call run_stages,tests,-j1 -k,$(RELEASE_TESTS))
 
 release-pnr:
-	$(MAKE) -j1 -k pnr-seeds bitstream
+	@$(call run_stages,pnr,-j1 -k,$(RELEASE_PNR))
 
 release-ooc:
-	$(MAKE) -k -j5 ooc; status=$$?; $(MAKE) ooc-seeds UNIT=host || status=1; exit $$status
+	@$(call run_stages,ooc,-k -j5 UNIT=host,$(RELEASE_OOC))
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/pins $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/pnr-seed-* $(BUILD)/ooc \

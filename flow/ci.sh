@@ -1,6 +1,6 @@
 #!/bin/bash
 set -u
-stages=(lint pins model-test tb-short units fourstate synth crossings pack faults formal handoff handoff-planted)
+stages=(preflight-planted lint pins model-test tb-short units synth crossings pack faults handoff)
 passed=0
 failed=0
 summary=()

@@ -2,6 +2,7 @@
 """Planted faults: draw lines, apply one operator each in a copy of the tree, and require a check to catch it."""
 
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -14,7 +15,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "faults", "table.tsv")
-FIELDS = ["id", "file", "operator", "line", "check", "status"]
+FIELDS = ["id", "file", "operator", "line", "check", "status", "origin"]
 
 # OPERATORS
 # Each takes a source line and returns the faulty line, or None where it does not apply.
@@ -150,7 +151,21 @@ def candidate_lines(path, operators):
     return found
 
 
+# Lines that the working tree adds or rewrites against a commit, as git diff shows them
+def changed_lines(path, commit):
+    result = subprocess.run(["git", "diff", "-U0", "--no-color", commit, "--", path], cwd=ROOT,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"faults: git diff {commit} -- {path} failed: {result.stderr.strip()}")
+    return {line[1:] for line in result.stdout.split("\n") if line.startswith("+") and not line.startswith("+++")}
+
+
 def draw(args):
+    if args.changed:
+        result = subprocess.run(["git", "rev-parse", "--short", args.changed], cwd=ROOT, capture_output=True, text=True)
+        if result.returncode != 0:
+            sys.exit(f"faults: no commit {args.changed}")
+        args.changed_commit = result.stdout.strip()
     rows = read_table() if os.path.exists(TABLE) else []
     rng = random.Random(args.seed)
     next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
@@ -160,6 +175,9 @@ def draw(args):
         if args.operator:
             operators = [name for name in operators if name in args.operator]
         candidates = candidate_lines(path, operators)
+        if args.changed:
+            added = changed_lines(path, args.changed)
+            candidates = [c for c in candidates if c[0] in added]
         if args.match:
             candidates = [c for c in candidates if re.search(args.match, c[0])]
         taken = {(row["file"], row["line"]) for row in rows}
@@ -167,8 +185,15 @@ def draw(args):
         if not candidates:
             sys.exit(f"faults: no line in {path} takes an operator")
         line, operator = rng.choice(candidates)
+        origin = f"drawn, seed {args.seed}"
+        if args.changed:
+            origin += f", lines changed since {args.changed_commit}"
+        if args.match:
+            origin += f", match {args.match}"
+        if args.operator:
+            origin += f", operators {' '.join(args.operator)}"
         rows.append({"id": f"F{next_id}", "file": path, "operator": operator,
-                     "line": line, "check": check})
+                     "line": line, "check": check, "origin": origin})
         next_id += 1
     write_table(rows)
 
@@ -177,13 +202,27 @@ def read_table(path=TABLE):
     with open(path, newline="") as handle:
         reader = csv.DictReader((line for line in handle if not line.startswith("#")),
                                 delimiter="\t", quoting=csv.QUOTE_NONE, escapechar="\\")
-        return list(reader)
+        rows = list(reader)
+        header = reader.fieldnames
+    if header != FIELDS:
+        sys.exit(f"faults: {path} has the columns {header}, not {FIELDS}")
+    seen = set()
+    for number, row in enumerate(rows, start=1):
+        if None in row or any(row[name] is None for name in FIELDS):
+            sys.exit(f"faults: row {number} of {path} does not have the {len(FIELDS)} columns {', '.join(FIELDS)}")
+        if row["id"] in seen or not re.fullmatch(r"F\d+", row["id"]):
+            sys.exit(f"faults: row {number} of {path} has a repeated or malformed id {row['id']}")
+        if row["operator"] not in OPERATORS:
+            sys.exit(f"faults: row {row['id']} names no known operator: {row['operator']}")
+        seen.add(row["id"])
+    return rows
 
 
 def write_table(rows):
     os.makedirs(os.path.dirname(TABLE), exist_ok=True)
     with open(TABLE, "w", newline="") as handle:
-        handle.write("# planted faults, drawn by tools/faults.py draw; rows are only ever added\n")
+        handle.write("# planted faults, drawn by tools/faults.py draw unless the origin says otherwise; "
+                     "rows are only ever added\n")
         writer = csv.DictWriter(handle, FIELDS, delimiter="\t", quoting=csv.QUOTE_NONE,
                                 escapechar="\\", lineterminator="\n")
         writer.writeheader()
@@ -216,16 +255,26 @@ def copy_tree(tree):
     os.makedirs(os.path.join(tree, "build"))
 
 
-def run_row(row, keep):
+def run_row(row, keep, planted=True):
     scratch = tempfile.mkdtemp(prefix=f"fault-{row['id']}-", dir=os.environ.get("TMPDIR", "/tmp"))
     tree = os.path.join(scratch, "tree")
     copy_tree(tree)
-    faulty = plant(tree, row)
+    faulty = plant(tree, row) if planted else row["line"]
+    # A make above this one would hand its BUILD to the check through MAKEFLAGS, and the check
+    # would then build the faulty copy into that folder and leave it there for later runs.
+    environment = {name: value for name, value in os.environ.items()
+                   if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEFILES", "BUILD")}
     started = time.time()
-    result = subprocess.run(row["check"], shell=True, cwd=tree, capture_output=True, text=True)
+    result = subprocess.run(row["check"], shell=True, cwd=tree, capture_output=True, text=True, env=environment)
     elapsed = time.time() - started
     if not keep:
         shutil.rmtree(scratch, ignore_errors=True)
+
+    # The shell gives 126 and 127 when the check's own command is missing or cannot run,
+    # which must not count as a catch.
+    if result.returncode in (126, 127):
+        raise RuntimeError(f"{row['id']}: the check did not run (exit {result.returncode}): "
+                           f"{result.stderr.strip()[-300:]}")
     return result.returncode, faulty, elapsed, result.stdout[-2000:] + result.stderr[-2000:]
 
 
@@ -235,6 +284,12 @@ def run(args):
         sys.exit("faults: fewer than three rows to run in the table")
     if args.only:
         rows = [row for row in rows if row["id"] in args.only]
+        if not rows:
+            sys.exit(f"faults: no row {' '.join(args.only)} in the table")
+    # Rows run side by side, each in its own copy of the tree, and report in table order.
+    runnable = [row for row in rows if not row.get("status")]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {row["id"]: pool.submit(run_row, row, args.keep) for row in runnable}
     caught = missed = listed = 0
     for row in rows:
         if row.get("status"):
@@ -244,7 +299,7 @@ def run(args):
             listed += 1
             continue
         try:
-            code, faulty, elapsed, tail = run_row(row, args.keep)
+            code, faulty, elapsed, tail = futures[row["id"]].result()
         except RuntimeError as error:
             print(f"{row['id']} ERROR {error}")
             missed += 1
@@ -260,6 +315,36 @@ def run(args):
     return 0 if missed == 0 else 1
 
 
+# BASELINE
+# A check that fails on the tree without its fault would count every row as caught, so each
+# check of the rows to run must pass once on an unchanged copy.
+
+
+def baseline(args):
+    rows = [row for row in read_table(args.table) if not row.get("status")]
+    if args.only:
+        rows = [row for row in rows if row["id"] in args.only]
+    if not rows:
+        sys.exit("faults: no row to take a check from")
+    checks = {}
+    for row in rows:
+        checks.setdefault(row["check"], []).append(row["id"])
+    failed = 0
+    for check, ids in checks.items():
+        try:
+            code, _, elapsed, tail = run_row(dict(rows[0], id="base", check=check), args.keep, planted=False)
+        except RuntimeError as error:
+            code, elapsed, tail = None, 0, str(error)
+        if code == 0:
+            print(f"baseline pass in {elapsed:.0f} s: {check} ({' '.join(ids)})")
+        else:
+            failed += 1
+            print(f"baseline FAIL, exit {code}, in {elapsed:.0f} s: {check} ({' '.join(ids)})")
+            print(tail)
+    print(f"faults baseline: {len(checks) - failed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="command", required=True)
@@ -267,15 +352,23 @@ def main():
     p_draw.add_argument("--seed", type=int, required=True)
     p_draw.add_argument("--match", help="draw only among lines that match this regular expression")
     p_draw.add_argument("--operator", nargs="*", help="draw only among these operators")
+    p_draw.add_argument("--changed", metavar="COMMIT", help="draw only among lines changed since this commit")
     p_draw.add_argument("source", nargs="+", help="FILE:CHECK:rtl|constraints")
     p_run = sub.add_parser("run")
     p_run.add_argument("--only", nargs="*")
+    p_run.add_argument("--jobs", type=int, default=1, help="rows run side by side")
     p_run.add_argument("--keep", action="store_true")
     p_run.add_argument("--table", default=TABLE)
+    p_base = sub.add_parser("baseline")
+    p_base.add_argument("--only", nargs="*")
+    p_base.add_argument("--keep", action="store_true")
+    p_base.add_argument("--table", default=TABLE)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
         return 0
+    if args.command == "baseline":
+        return baseline(args)
     return run(args)
 
 
