@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it. A second round of cases was worked against the plan and the requirements later, and a third against the whole image before release. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The README lists every row whose test does not pass yet among the known issues.
+The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it. A second round of cases was worked against the plan and the requirements later, and a third against the whole image before release. A fourth round was worked against the plan of release 1.1, which adds GENEVE and holds the parse result for rule match. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The README lists every row whose test does not pass yet among the known issues.
 
 First round
 -----------
@@ -166,3 +166,36 @@ Third round
      - serious
      - The default template clears IPv4 header bytes 20 to 59. IPv6 routing headers stay unmasked, because the destination address changes at each segment endpoint.
      - model ``test_options``; ``tb mutations`` with the option-rewritten groups
+
+Fourth round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - GR-1
+     - A 128-byte VXLAN frame with inner IPv6 and TCP needs 27 walk steps. The parser is released only when rule match starts, once per 32-cycle rotation, so the frame costs 64 core cycles against 59.2 of line time, and a sustained stream fills the speed bridge and loses frames. A 126-byte GENEVE frame with 32 bytes of options, and plain stacks with tags, labels, extension headers and TCP options, fail the same way. Release 1.0 has the fault already.
+     - serious
+     - The parse result is copied into a hold register for rule match when the parse is done, and the parser is released then. The specification derives engine cycles against line time at every frame length from 64 to 1,518 bytes, for the longest walk and with P = 256, through every stage.
+     - ``tb rate_vxlan``, ``rate_geneve``, ``rate_tagged``, ``rate_walk``, ``rate_walk_long`` (long set, eight taps at line rate, no frame lost) and ``rate_bursts`` (8-byte gaps: burst limit, and engine cycles a frame in overload against the derivation); ``tools/rates.py``
+   * - GR-2
+     - Host software loads one bank with GENEVE on into a 1.0 and a 1.1 adapter. For a GENEVE frame the 1.0 adapter digests the outer IPv4 and UDP headers and the 1.1 adapter the inner headers, and no record says why.
+     - moderate
+     - GENEVE is off in the default bank, and a bank with word 0x006 at zero gives the records of release 1.0. Enabling it is a setting of the whole deployment, made only where every adapter reads VERSION 1.1 or later, as the interface note says.
+     - model ``test_release_1_0_records`` in ``tests/model/test_geneve.py``; ``tb geneve_off``
+   * - GR-3
+     - Tap 5 is down and its engine clock is stopped while the host loads a bank with GENEVE on and swaps. When tap 5 comes up, an engine that kept its own copy of the GENEVE word parses GENEVE frames as plain UDP while the other seven decapsulate them.
+     - moderate
+     - The register unit holds the GENEVE word once per bank beside the VXLAN port, and each parser takes the word of its frame's bank when the frame starts.
+     - ``tb geneve_gated``
+   * - GR-4
+     - With inner Ethernet, IPv4 and a 20-byte TCP header behind outer IPv4, 160 bytes of options put the end of TCP at byte 264. The GENEVE copy is TOO_DEEP with NO_L4 and an unmasked payload start, while its VXLAN copy is digested normally. From 176 bytes of options the inner IPv4 header itself ends past byte 256.
+     - moderate
+     - Equal digests are promised only where both copies' inner headers end within byte 256. The interface note states the limit with its option lengths, and the case generator expects TOO_DEEP beyond it.
+     - model ``test_copies_at_the_limit_and_past_it``, ``test_largest_option_length`` and ``test_option_lengths``; ``tb geneve``

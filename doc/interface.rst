@@ -23,11 +23,12 @@ Byte offsets count from the first byte of the destination address. The frame dat
 3. IPv4. Version 4 and IHL of 5 or more, else not IP. The header is IHL × 4 bytes. The IP end is its start plus the total length. A fragment offset other than zero makes the packet a non-first fragment.
 4. IPv6. Version 6, else not IP. The header is 40 bytes. The IP end is its start plus 40 plus the payload length, or ``frame_end`` when the payload length is zero. Up to two extension headers follow: hop-by-hop (0), routing (43), fragment (44, always 8 bytes) and destination options (60), each (hdr_ext_len + 1) × 8 bytes. A fragment header with a non-zero offset makes the packet a non-first fragment.
 5. Transport, by the final next-header or protocol value: TCP (6, data offset × 4 bytes, at least 20), UDP (17, 8 bytes), ICMP (1, 8 bytes), ICMPv6 (58, 8 bytes). A TCP data offset below 5 is treated as an unknown transport.
-6. Tunnels. Three kinds are decapsulated, each one *level*. After a tunnel the parser starts again on the inner header.
+6. Tunnels. Four kinds are decapsulated, each one *level*. After a tunnel the parser starts again on the inner header.
 
    - IP in IP: protocol 4 (inner IPv4) or 41 (inner IPv6), in IPv4 or IPv6.
    - GRE: protocol 47, version 0 and routing bit clear. The header is 4 bytes plus 4 for each of the checksum, key and sequence bits. The protocol type 0x0800 or 0x86DD gives an inner IP header, 0x6558 an inner Ethernet header (step 1, with its own two VLAN tags), anything else leaves GRE as an unknown transport.
    - VXLAN: UDP with destination port equal to the bank's VXLAN port. The 8-byte UDP header and the 8-byte VXLAN header are followed by an inner Ethernet header (step 1).
+   - GENEVE: UDP with destination port equal to the bank's GENEVE port, while the bank enables GENEVE (bank word 0x006). The VXLAN port is compared first, so a bank that gives both the same port decapsulates VXLAN only. The GENEVE header is 8 bytes plus Opt Len × 4 bytes of options (0 to 252). The version must be 0. Protocol type 0x6558 gives an inner Ethernet header (step 1, with its own two VLAN tags and four MPLS labels), and 0x0800 and 0x86DD an inner IP header. A header with another version or protocol type is not decapsulated, and the UDP header is then the transport as for any other port. The O and C bits, the VNI and the options are not examined.
 
    A non-first fragment is never decapsulated.
 
@@ -65,12 +66,13 @@ Parse details
 The rules above leave some choices, which the model fixes as follows.
 
 - ``frame_end`` is the END length, saturated at 16383, less 4, and never below zero.
-- At each header the parser checks, in this order: the count limit (a third VLAN tag, fifth MPLS label, third extension header or third tunnel level is too deep without being read), that the fixed part ends within 256 and within ``frame_end``, the identity fields (version, IHL, TCP data offset, GRE version, routing bit and type), and that the whole header ends within both bounds. A header that ends past 256 sets TOO_DEEP, and one that ends past ``frame_end`` sets HDR_TRUNC. Both can be set.
-- The fixed parts are Ethernet 14 bytes, a VLAN tag with the type after it 6, an MPLS label 4 (and 1 more byte after the bottom label for the version nibble), IPv4 20, IPv6 40, an extension header 8, TCP 20, UDP, ICMP and ICMPv6 8, GRE 4 and VXLAN 8.
+- At each header the parser checks, in this order: the count limit (a third VLAN tag, fifth MPLS label, third extension header or third tunnel level is too deep without being read), that the fixed part ends within 256 and within ``frame_end``, the identity fields (version, IHL, TCP data offset, GRE version, routing bit and type, GENEVE version and protocol type), and that the whole header ends within both bounds. A header that ends past 256 sets TOO_DEEP, and one that ends past ``frame_end`` sets HDR_TRUNC. Both can be set.
+- The fixed parts are Ethernet 14 bytes, a VLAN tag with the type after it 6, an MPLS label 4 (and 1 more byte after the bottom label for the version nibble), IPv4 20, IPv6 40, an extension header 8, TCP 20, UDP, ICMP and ICMPv6 8, GRE 4, VXLAN 8 and GENEVE 8.
 - The not-IP offset ``s`` is the start of the header that was not accepted: a third or cut VLAN tag (offset 20 for a third tag), a fifth or cut MPLS label, or a cut or rejected IP header. After an unknown EtherType it is the byte after the EtherType, and after the bottom label with an unknown nibble the byte after that label. The not-IP string ignores P, and TRUNCATED and IPLEN_BAD are never set on it.
 - The VLAN and MPLS limits apply to each Ethernet header, so an inner Ethernet header gets its own two tags and four labels. The extension header limit applies to each IPv6 header. Tunnel levels count per frame.
 - When anything after the innermost accepted IP header fails (a cut, too-deep or unknown transport, or a tunnel that gives no accepted inner IP header), the payload starts right after that IP header and its accepted extension headers. Tunnel headers are never digested as headers, so ``header_bytes`` is always a multiple of 4.
 - UDP to the bank's VXLAN port is always a tunnel, at every level, and the VXLAN flags are not checked.
+- UDP to the enabled GENEVE port at the third level is too deep before its header is read, whatever its version or type. At the first two levels a GENEVE header is taken as UDP transport only when its fixed part is whole and its version or protocol type is refused. A cut or too-deep fixed part, or options that end past 256 or past ``frame_end``, leave no transport, as a cut VXLAN header does. A refused header with cut options is therefore plain UDP with TRUNCATED.
 - TUNNEL1, TUNNEL2 and the tunnelled class bit give the level of the innermost accepted IP header.
 - NO_L4 is set whenever the string holds no transport header, so FRAGMENT and NO_IP always come with NO_L4.
 - ``ip_end``, IPLEN_BAD and TRUNCATED refer to the innermost IP header only. IPLEN_BAD is set when the IP end lies before the payload start.
@@ -78,6 +80,24 @@ The rules above leave some choices, which the model fixes as follows.
 - The key protocol is the last protocol or next-header value read. Ports come only from a digested transport header, and for ICMP bits 15:0 of word 8 are zero. The VLAN and MPLS class bits are set if any tag or label was accepted anywhere in the frame.
 - ICMP and ICMPv6 are recognised in either IP version. In GRE only the C, K and S bits add 4 bytes each. MPLS over GRE (0x8847) is an unknown transport.
 - Runts and frames with a bad FCS give no record. A digested frame never has an empty string.
+
+GENEVE options and byte 256
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Long options push the inner headers towards byte 256, where the too-deep rule applies as for any other header. A GENEVE copy of a packet gives the digest of its plain or VXLAN copy only while its inner headers, transport header included, end within byte 256. Past that the copy is flagged TOO_DEEP and NO_L4 and its payload starts after the inner IP header, unmasked. Once the inner IP header itself ends past 256, the outer IP header is the innermost one. Host software must not expect equal digests beyond this limit.
+
+Behind an untagged outer Ethernet header and an outer IPv4 header without options, the inner headers start at byte 50 + Opt Len × 4, and 20 bytes later behind an outer IPv6 header without extension headers. The table gives the largest option lengths in bytes for a 20-byte TCP header.
+
+=========================== ============== ============== ============== ==============
+Inner headers               Outer IPv4                    Outer IPv6
+--------------------------- ----------------------------- -----------------------------
+\                           digested whole inner IP kept  digested whole inner IP kept
+=========================== ============== ============== ============== ==============
+Ethernet, IPv4, TCP         152            172            132            152
+Ethernet, IPv6, TCP         132            152            112            132
+IPv4, TCP                   164            184            144            164
+IPv6, TCP                   144            164            124            144
+=========================== ============== ============== ============== ==============
 
 Templates
 ~~~~~~~~~
@@ -286,7 +306,7 @@ Addresses are word addresses. Reads of unlisted addresses return 0 and writes to
 Address Name               Access Reset        Contents
 ======= ================== ====== ============ ===============================================================
 0x0000  ID                 RO     0x49504430   ASCII "IPD0"
-0x0001  VERSION            RO     0x00010000   interface version 1.0
+0x0001  VERSION            RO     0x00010001   interface version 1.1
 0x0002  SWAP               WO     0            write bit 0 set to request a bank swap
 0x0003  STATUS             RO     below        0 active bank; 1 active bank valid; 2 swap pending; 3 shadow bank
                                                loaded; 4 refused (sticky); 5 record FIFO in overflow;
@@ -355,13 +375,24 @@ Offset          Contents
 0x000 - 0x003   key: word i holds k[4i] to k[4i+3], k[4i] in bits 7:0
 0x004           prefix length P, 0 to 256; a larger value is stored as 256
 0x005           VXLAN UDP port in bits 15:0
-0x006 - 0x0FF   reserved, written as zero
+0x006           GENEVE UDP port in bits 15:0, GENEVE enable in bit 16, bits 31:17 written as zero
+0x007 - 0x0FF   reserved, written as zero
 0x100 - 0x2FF   rules: rule r at 0x100 + 32r, words 0-9 value, words 10-19 mask, word 20 control
                 (bits 7:0 tap mask, bit 31 enable), words 21-31 reserved
 0x300 - 0x3FF   templates: type t at 0x300 + 16t, word w as in the template section
 =============== =============================================================================================
 
-A core reset marks both banks invalid and not loaded, because the bank memories have no defined contents after reset. The shadow bank becomes *loaded* after one write command that starts at 0x1000 with a count of 1024. Writes of fewer words change the shadow bank but do not make it loaded. The default configuration is the one the model exports (``ipd.config.default_bank`` in the model): default templates, port 4789, P = 64, and one enabled rule with a zero mask on every tap.
+A core reset marks both banks invalid and not loaded, because the bank memories have no defined contents after reset. The shadow bank becomes *loaded* after one write command that starts at 0x1000 with a count of 1024. Writes of fewer words change the shadow bank but do not make it loaded. The default configuration is the one the model exports (``ipd.config.default_bank`` in the model): default templates, VXLAN port 4789, GENEVE off (word 0x006 zero), P = 64, and one enabled rule with a zero mask on every tap.
+
+GENEVE in a deployment
+~~~~~~~~~~~~~~~~~~~~~~
+
+A release 1.0 bank writes word 0x006 as zero, so it parses exactly as before. Enabling GENEVE changes the digest of every UDP frame to the GENEVE port, because its inner headers are then digested in place of the outer IP and UDP headers, and an adapter of release 1.0 never does that. GENEVE is therefore a setting of the whole deployment, like the key:
+
+- every adapter whose records are compared must hold the same word 0x006,
+- host software enables GENEVE only where every adapter reads VERSION 0x00010001 (1.1) or later.
+
+The bitstream USERCODE carries the VERSION value, so an image can be checked before it is loaded.
 
 Swap
 ~~~~

@@ -38,8 +38,8 @@ Engine
 Each engine is a pipeline of five steps, with two frames in flight.
 
 1. Intake takes the frame word stream from the speed bridge and writes the first 512 bytes of the frame into one of two reorder buffer slots. The frame takes the active bank at its START word.
-2. The parser walks the header stack one header per step and produces the parse result: the digested byte range, the header segments with their template types, the flags and the 320-bit rule key.
-3. Rule match compares the key against the 16 rules of the frame's bank as they pass on the rule broadcast. The rule table steps through its 32 entries (16 per bank) once every 32 cycles, so a match ends at most 32 cycles after it starts, plus the pipeline.
+2. The parser walks the header stack one header per step and produces the parse result: the digested byte range, the header segments with their template types, the flags and the 320-bit rule key. When the parse is done, the gather job goes to the job register and the key and bank to the hold register, and the parser is released for the next frame once both are loaded.
+3. Rule match compares the key in the hold register against the 16 rules of the frame's bank as they pass on the rule broadcast. The rule table steps through its 32 entries (16 per bank) once every 32 cycles, so a match ends at most 32 cycles after it starts, plus the pipeline.
 4. The gather crossbar reads the digested range from the slot, rotates it by its byte offset, applies the template of each header word and streams 32-bit words to the digest core.
 5. The digest core computes CRC-32 at 32 bits a cycle and SipHash-2-4 at one SipRound a cycle, so the two rounds of an 8-byte block match the 4 bytes a cycle of the gather. The record builder adds tap, bank, flags, length and timestamp once the frame's END has confirmed the FCS.
 
@@ -47,10 +47,21 @@ Because every header in the digested string is a multiple of 4 bytes long and th
 
 The default templates clear what routers rewrite in flight, the IPv4 options included (interface note, "Templates"). IPv6 routing headers are digested unmasked, because the destination address changes at each segment endpoint and no fixed mask covers that, so such a packet gives different digests on the two sides of a segment endpoint.
 
-The parser takes the bound checks of a view word one cycle early, from the ahead stage of the read stream and the room that a four-byte step leaves. A step that turns the view alignment (after a VXLAN header, or a GRE header that carries Ethernet) therefore leaves flags that were formed for the old alignment. The parser relies on two rules, which an assertion checks ("Parser alignment rule"):
+Rule match starts only when the rule table comes round to the frame's bank, once every 32 cycles. The hold register lets the parser walk the next frame during that wait, so a long walk and the wait for the rule table overlap instead of adding up. Rule match has no key register of its own and compares straight from the hold register, so a key stays there until its match is done and the next key is loaded in that cycle. This costs no rate, because a match cannot start before the previous one is done anyway, and it saves 320 flip-flops an engine. A key in the hold register keeps its bank busy for a swap, and the engine is not idle while one is held.
+
+The parser takes the bound checks of a view word one cycle early, from the ahead stage of the read stream and the room that a four-byte step leaves. A step that turns the view alignment (after a VXLAN header, or a GRE or GENEVE header that carries Ethernet) therefore leaves flags that were formed for the old alignment. The parser relies on two rules, which an assertion checks ("Parser alignment rule"):
 
 - every step that turns the view is followed by a skip step,
 - a skip step sets no flag and never ends the walk.
+
+GENEVE is parsed on the same read stream as the other tunnels.
+
+- The UDP step compares the destination port with the VXLAN port first and then, if the frame's bank enables GENEVE, with the GENEVE port. For GENEVE it checks the UDP header and the 8-byte fixed part together against byte 256 and ``frame_end``, and at the third level it flags TOO_DEEP without reading further.
+- A skip of one word brings the first GENEVE word into the view. That step checks the version and protocol type, and the whole header with its options against both bounds, from Opt Len. A refused header leaves the UDP header as the transport.
+- The options are then skipped one view word a cycle, without a jump of the read address. An inner IP header keeps the view alignment. An inner Ethernet header turns it, and the skip that follows the turn covers the alignment rule.
+- Behind options the inner Ethernet header can be the first header to cross byte 256 or ``frame_end``, so the EtherType step checks its 14 bytes. Every other Ethernet header was checked with the header before it, or starts a frame of at least 64 bytes.
+
+Each parser takes the VXLAN port and the GENEVE word of its frame's bank from the register unit when the frame starts, as it takes P. An engine whose clock was stopped during a bank load therefore parses its next frame with the new word (GR-3).
 
 Every engine also registers a 48-bit probe bus that shows what it did in each cycle, so the long wires to the trace unit start at flops next to the engine.
 
@@ -59,7 +70,7 @@ Engine clock gates
 
 Each engine runs on its own gated clk_core from one ``ipd_clock_gate`` inside ``digest_engine``, so an engine whose tap is disabled or down stops once it has nothing left to do. In the ASIC the wrapper holds an integrated clock gate cell, and the enable output that it hands to the flops is tied high. In this image the wrapper passes clk_core through and hands the enable to every flop and memory port behind the gate, which then behave as on a stopped clock.
 
-Behind the gate are the intake slots, the reorder buffer, the parser, rule match, the gather with its template memory, the digest core, the record builder and the probe register. The probe cycle count (bits 47:44) stays on clk_core, because it numbers core cycles whether the engine runs or not. The intake filters, the tap counters, the registers, the rule table and its broadcast register, the template write register, the record merge, the timebase sample and the gate flops run on the ungated clk_core.
+Behind the gate are the intake slots, the reorder buffer, the parser, the hold register, rule match, the gather with its template memory, the digest core, the record builder and the probe register. The probe cycle count (bits 47:44) stays on clk_core, because it numbers core cycles whether the engine runs or not. The intake filters, the tap counters, the registers, the rule table and its broadcast register, the template write register, the record merge, the timebase sample and the gate flops run on the ungated clk_core.
 
 The gate flop of engine n is set by a core reset. On every clk_core edge it takes the OR of these terms:
 
@@ -69,7 +80,7 @@ The gate flop of engine n is set by a core reset. On every clk_core edge it take
 - a template write is on the broadcast,
 - test_enable is high.
 
-The gate therefore opens one cycle after any term rises and closes one cycle after the last one falls. The engine is idle when it is out of reset, both reorder slots are free and none is being filled, the parser, rule match, gather, hash and record register are empty, no counter event is pending and the probe register shows no event. Nothing behind the gate then changes on an edge unless a word or a template write arrives. The bound checks of the parser are the exception, because they follow their inputs on every edge. They are loaded again before a frame uses them, so they are left out of the idle condition.
+The gate therefore opens one cycle after any term rises and closes one cycle after the last one falls. The engine is idle when it is out of reset, both reorder slots are free and none is being filled, the parser, the hold register, rule match, gather, hash and record register are empty, no counter event is pending and the probe register shows no event. Nothing behind the gate then changes on an edge unless a word or a template write arrives. The bound checks of the parser are the exception, because they follow their inputs on every edge. They are loaded again before a frame uses them, so they are left out of the idle condition.
 
 - The engine holds in_ready low while its gate is closed. A word that arrives at a closed gate waits in the speed-bridge FIFO for the one cycle that the gate takes to open, so no word is lost.
 - Template writes reach the engines through a register on clk_core, one cycle after the broadcast that opens the gates, so a gated engine has its gate open when the write reaches its template memory.
@@ -336,7 +347,7 @@ The engine gates step the clk_core tree load when they open. The largest step is
 Configuration banks
 -------------------
 
-Templates, rules, the hash key, the prefix length and the VXLAN port are held in two banks. The host writes the shadow bank and requests a swap, so a changed mask needs no rebuild. The register unit keeps the master copy of both banks in EBR for readback and broadcasts every bank write: templates into each engine's template RAM, rules into the rule table, and the key, P and VXLAN port into flops per bank.
+Templates, rules, the hash key, the prefix length, the VXLAN port and the GENEVE word are held in two banks. The host writes the shadow bank and requests a swap, so a changed mask needs no rebuild. The register unit keeps the master copy of both banks in EBR for readback and broadcasts every bank write: templates into each engine's template RAM and rules into the rule table. The key, P, the VXLAN port and the GENEVE word stay in flops per bank in the register unit, which every engine reads, so no engine holds a copy that a stopped clock could leave stale. GENEVE adds no template type, because the GENEVE header is never digested, and the template RAM keeps its 16 types.
 
 The bank is a property of the frame, never of the engine. The intake tags each frame with the active bank at its START word, and the tag travels with the frame to the record. An engine with no frame in flight, or with its tap down, therefore switches at once. Each engine reports which banks its frames carry, and the swap stays pending until no engine holds a frame of the old bank. Writes to the bank space before then are refused and flagged, because they would change the configuration of frames still in flight.
 
@@ -355,6 +366,96 @@ Rates and buffers
 - When the record FIFO is full, records are dropped and counted per tap, and storing resumes only when DROP_RESUME entries (512 by default) are free. Without that margin a host that takes 10 million records a second against 11.9 million arriving would receive almost only drop records, because each freed entry would take a new drop record and the next digest record would find the FIFO full again. With it, the host receives one drop record for every gap of at least 512 records.
 - Frames shorter than 64 bytes arrive up to every 9.6 core cycles. The receiver passes them as a lone END with the runt bit, so they cost one intake cycle and no parse.
 - Trace needs 48 bits × 50 MHz = 300 MB/s. The SDRAM gives 125 MHz × 32 bits = 500 MB/s, or 350 MB/s at 70% efficiency. Its 32 MiB hold 111.8 ms of post-trigger trace.
+
+Engine rate at every frame length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An engine must take every frame that the line can bring at the standard 12-byte gap and 8-byte preamble, whatever its length and header stack. A frame of L bytes arrives every (L + 20) × 8 ns, which is 0.4 × (L + 20) core cycles. We derive the engine's cycles a frame for the longest walk that a frame of each length from 64 to 1,518 bytes can need, with P = 256, and compare them with that line time. ``tools/rates.py`` does the derivation and exits with an error if any length misses.
+
+The longest walk of a length is found by enumerating every header stack that the parser accepts and that ends within byte 256 and the frame: up to two tags, four labels, two IPv6 extension headers, two tunnel levels of any type, GENEVE with 0 to 252 option bytes, and the transport headers. A walk step is one view word, so a stack whose words are all walked (IPv4 options, IPv6 extension headers) is the worst for its length. The digested string is taken as the headers from byte 14 to byte 256 followed by P bytes of payload, at most the frame less its Ethernet header and FCS.
+
+Each stage has its own figure, the cycles that it needs for a frame when frames wait for it:
+
+- Intake takes START, the data words (at most 128, the first 512 bytes) and END, one a cycle.
+- The parser spends the start, the slot read, the ahead stage and the view stage before the first step, and RESOLVE and PREFIX after the last, so done rises walk + 6 cycles after start. It returns to idle on the cycle after the result is taken and can start again then, so it needs walk + 7 cycles a frame.
+- Rule match starts only on the cycle before rule 0 of the frame's bank comes round on the broadcast, once per 32-entry rotation, and done rises 18 cycles later. It needs 32 cycles a frame.
+- The gather fetches one word more than it sends, because the rotation reads ahead, and the digest core takes a word a cycle with two SipRounds per 8-byte block. The length byte goes into the last block, so a string of S bytes needs 2 × ⌈(S + 1) / 8⌉ cycles, and the finalization rounds, REPORT, done and the result add 11.
+- A reorder buffer slot is held from START until the gather has fetched its last word: the intake words, walk + 6 cycles of parse and the string's words plus 3 cycles of gather. The two slots together give half of that a frame.
+
+The stages also wait on one another. A slot is filled again only after the gather has read it, the gather starts only after the previous record has left, and that record waits for its own match. Rule match cannot start while the previous frame's hit waits for its record, so the match of a frame starts at the first rotation after the previous record has left, and its record leaves 19 cycles after the match starts at the earliest. ``tools/rates.py`` therefore steps the start and end cycle of every stage for 400 frames of one length under a backlog, at four phases of the rotation, and takes the worst. The stages settle into a pattern of a few frames (64, 32 and 32 cycles for the GENEVE stack, 73 and 121 at 256 bytes), so the rate is the slope of a line fitted through the frame starts after the first fifth. A rate from the first and last start alone is off by part of a pattern, 0.08 cycles at 256 bytes. Where the engine figure lies above every stage alone, the frame is bound by the wait from record to rotation to record, shown as "waits".
+
+Hold register
+^^^^^^^^^^^^^
+
+In release 1.0 the parser was released only when its frame's match started, so a frame cost its walk plus about 7 cycles, rounded up to the next rotation. Walks of 26 to 57 steps cost 64 cycles, and 22 lengths from 118 to 139 bytes missed line rate, the worst by 8.8 cycles at 118 bytes (``tools/rates.py --design 1.0``). The parse result is now copied into a hold register when the parse is done. The hold register keeps the key and bank until their match is done, and the parser is released as soon as the gather job and the hold register have both taken their part. The parser then needs walk + 7 cycles, and the rotation costs only rule match its 32. The hold register is counted in the bank busy flags, so a swap waits for a key that it holds.
+
+Critical lengths
+^^^^^^^^^^^^^^^^
+
+With the hold register every length from 64 to 1,518 bytes meets line rate. The table gives, for each figure that binds somewhere, the length of its smallest margin. Cycles are core cycles of 20 ns. From 260 bytes on the walk stays at 61 steps and the string grows to at most 498 bytes, while the line time grows by 0.4 cycles a byte, so the margin only grows.
+
+====== ==== ====== ====== ===== ====== ===== ====== ====== ====== ======= ==========
+Length Walk String Parser Match Gather Slots Engine Bound  Line   Margin  Stack sent
+====== ==== ====== ====== ===== ====== ===== ====== ====== ====== ======= ==========
+64     12   46     19     32    23     25.5  32.00  match  33.6   1.60    walk_64
+98     21   80     28     32    33     38.5  42.67  waits  47.2   4.53    walk_98
+123    27   105    34     32    39     48.0  48.00  slots  57.2   9.20    walk_123
+====== ==== ====== ====== ===== ====== ===== ====== ====== ====== ======= ==========
+
+With 8-byte gaps and a 2-byte preamble the line time is 4.0 cycles shorter at every length. Only 64-byte frames then outrun the engine (burst limit under "Short gaps and preambles"), and 98 bytes keep the smallest margin, 0.53 cycles.
+
+Measured rates
+^^^^^^^^^^^^^^
+
+The long-set scenarios of ``tb/top/rates.cpp`` send each stack on all eight taps at once, from the ``tb_rate`` suite of ``tb/traffic.py``. Every frame of a run must give its record, BRIDGE_DROPS must not rise, and FRAMES and DIGESTED must rise by the frames sent. The SFD spacing on the wire is checked against the gap and preamble asked for, within the tap clock's 100 ppm and 80 ps of edge jitter. The named stacks are the worst of their kind at their length:
+
+- ``vxlan_v6_tcp``: 128 bytes of Ethernet, IPv4, UDP to 4789, VXLAN, Ethernet, IPv6 and TCP, a walk of 27 steps.
+- ``geneve_v4_tcp``: 126 bytes of Ethernet, IPv4, UDP to 6081, GENEVE with 32 option bytes, IPv4 and TCP, a walk of 27 steps, on the bank ``geneve``.
+- ``tagged_v6_tcp``: 138 bytes of Ethernet, two tags, four labels, IPv6 with 8 and 16-byte extension headers and TCP with 12 option bytes, a walk of 27 steps.
+- ``walk_<length>``: the longest walk of the length, IPv4 options or IPv6 extension headers up to the end of the headers, with P = 256 from the bank ``wide``.
+
+The figures below come from seed 1. Every tap took its frames at the line's spacing, within 0.01 cycles, and no run lost a frame.
+
+============== ====== ==== ============== ==== =========== ============== ======
+Stack          Length Walk Frames per tap Lost Line cycles Engine derived Margin
+============== ====== ==== ============== ==== =========== ============== ======
+walk_64        64     12   4,000          0    33.6        32.00          1.60
+walk_98        98     21   4,000          0    47.2        42.67          4.53
+walk_123       123    27   4,000          0    57.2        48.00          9.20
+walk_83        83     17   4,000          0    41.2        34.13          7.07
+vxlan_v6_tcp   128    27   4,000          0    59.2        42.67          16.53
+geneve_v4_tcp  126    27   4,000          0    58.4        42.67          15.73
+tagged_v6_tcp  138    27   8,000          0    63.2        48.59          14.61
+walk_128       128    28   3,000          0    59.2        49.07          10.13
+walk_256       256    60   2,000          0    110.4       97.00          13.40
+walk_516       516    61   1,000          0    214.4       162.00         52.40
+walk_1518      1518   61   500            0    615.2       162.00         453.20
+============== ====== ==== ============== ==== =========== ============== ======
+
+Short gaps and overload
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``rate_bursts`` and ``rate_geneve`` send every stack again with 8-byte gaps and 2-byte preambles, 3,000 frames a tap (500 from 516 bytes up), or twice the derived limit where there is one. A stack with a derived limit must first lose a frame within 1% of it and must then be taken within 0.2% of its derived engine figure. A stack without one must lose nothing.
+
+Only 64-byte frames outrun the engine on the line, so the other stacks are measured behind a backlog. A burst of ``walk_64`` past its limit leaves the speed-bridge FIFO full, and the stack follows at once with 8-byte gaps. While the engine works through the 64-byte frames the FIFO fills with the stack, which the engine then takes at its own rate until the line catches up. A trace capture of engine 3 starts at the END of the first frame of the stack and times every record that leaves, a sample a core cycle. The first four records belong to 64-byte frames still in the engine and are left out. The capture covers two thirds of the derived backlog, at most 600 frames, and the rate is the slope fitted through the record times. It must lie within 0.2% of the derived figure. At 1,518 bytes the FIFO holds about 5 frames of the stack when the 64-byte frames are done, too few to time. That stack has the walk and string of 516 bytes, and so the same figure.
+
+============= =========== ============== ============== ============== ===============
+Stack         Line cycles Derived limit  First loss     Engine derived Engine measured
+============= =========== ============== ============== ============== ===============
+walk_64       29.6        1,407 to 1,421 1,414 to 1,416 32.00          31.98
+walk_83       37.2        none           none in 3,000  34.13          34.13 (601)
+walk_98       43.2        none           none in 3,000  42.67          42.67 (600)
+walk_123      53.2        none           none in 3,000  48.00          48.00 (396)
+vxlan_v6_tcp  55.2        none           none in 3,000  42.67          42.66 (165)
+geneve_v4_tcp 54.4        none           none in 3,000  42.67          42.66 (174)
+tagged_v6_tcp 59.2        none           none in 3,000  48.59          48.60 (192)
+walk_128      55.2        none           none in 3,000  49.07          49.07 (338)
+walk_256      106.4       none           none in 3,000  97.00          97.00 (218)
+walk_516      210.4       none           none in 500    162.00         162.00 (41)
+walk_1518     611.2       none           none in 500    162.00         not timed
+============= =========== ============== ============== ============== ===============
+
+The first loss is taken over all eight taps, and the engine figure of ``walk_64`` from the frames taken after it. The number of records timed is given in parentheses. The rule of release 1.0 was measured the same way: ``rate_vxlan`` on the release 1.0 RTL took 63.98 cycles a frame after its first loss at frame 762, against 64.0 derived.
 
 Short gaps and preambles
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -552,20 +653,25 @@ The model is the reference. Its tests check CRC-32 and SipHash-2-4 against their
 
 Three of the mutation groups carry IPv4 options that routers rewrite (record route, timestamps, and both with addresses). Each of their eight copies is forwarded hop by hop as a router would do it. The TTL drops by one, the router's address or stamp is written at the option pointer and the pointer moves on, a full timestamp option has its overflow count raised, and the header checksum follows. A model test checks that checksum against the incremental update of "Computation of the Internet Checksum via Incremental Update" (equation 3). The copies give equal digests with the default templates and different digests when the IPv4 template keeps the options.
 
+The geneve suite (``tests/cases/geneve.frames``) holds nine groups of eight copies on a bank with GENEVE on port 6081. Each group moves one packet between a plain, a VXLAN and several GENEVE encapsulations, with a new VNI and new option contents in every GENEVE copy. Across the groups GENEVE stands at the first and the second level, under and over IP in IP, GRE, VXLAN and GENEVE. Seven groups also hold copies at the largest option length that keeps their inner headers within byte 256, 11 copies in all, and the edge cases hold the same packets with 4 bytes more of options, which the generator expects as TOO_DEEP. The edge groups sweep every option length from 0 to 252, each protocol type, unknown types and versions, the third level, a cut in each field of the header and cuts in the options and the inner headers. The geneve_shared suite gives GENEVE and VXLAN one port.
+
+The model tests also hold the records of release 1.0. Every suite, the GENEVE ones included, gives on a bank with word 0x006 at zero the records whose SHA-256 was taken with the release 1.0 model (``test_release_1_0_records``). ``python3 tests/model/plants.py`` plants 29 faults, one at a time, in copies of the model and the case generator, and fails unless each makes its named GENEVE tests fail and every GENEVE test fails under at least one fault.
+
 The probe checks of the top-level testbench predict the lowest rule that hits on each capture's own tap, from the tap mask of every rule. The alt bank takes UDP with rule 0 on the even taps and with rule 4 on the odd taps, so a prediction made for another tap fails (planted fault ``probe-tap``).
 
 Functional coverage
 ~~~~~~~~~~~~~~~~~~~
 
-Every scenario of the top-level testbench writes a summary beside its log. It lists each frame sent, by suite and index, with what became of it: a record that matched the model (with its flags), no record as the frame's class demands, a record dropped at the record FIFO and announced by a drop record, or a frame or record lost to a reset or a link loss. It also lists each domain reset with the state it met, the tap counters read at the end and the drop records. ``tb/functional.py`` merges the summaries of a set and sorts the digested frames with the model's own parser walk into 115 bins:
+Every scenario of the top-level testbench writes a summary beside its log. It lists each frame sent, by suite and index, with what became of it: a record that matched the model (with its flags), no record as the frame's class demands, a record dropped at the record FIFO and announced by a drop record, or a frame or record lost to a reset or a link loss. It also lists each domain reset with the state it met, the tap counters read at the end and the drop records. ``tb/functional.py`` merges the summaries of a set and sorts the digested frames with the model's own parser walk into 131 bins:
 
 - the header stack at the outer and at the inner level: VLAN depth 0 to 2 and each tag type, MPLS depth 0 to 4, IPv4 with and without options, IPv6 alone, with each extension header and with two, and TCP, UDP, ICMP, ICMPv6, another protocol or a non-first fragment,
-- inner Ethernet, and each tunnel at the first and at the second level (IP in IP with protocols 4 and 41, GRE with each optional field and each payload type, VXLAN on the default and on a set port),
+- inner Ethernet, and each tunnel at the first and at the second level (IP in IP with protocols 4 and 41, GRE with each optional field and each payload type, VXLAN on the default and on a set port, GENEVE),
+- GENEVE with each protocol type, an unknown type and another version, options of 0, 4 and 252 bytes and of a middle length, options whose inner headers end in the last word before byte 256 or pass it, cut options, and GENEVE on the VXLAN port and on a bank with GENEVE off,
 - each record flag, and a record with none,
 - each way a frame or record is not delivered: not selected, bad FCS, aborted, cut by a link drop, runt, speed-bridge drop, record FIFO drop and its drop record, tap disabled, link loss, and loss to a core, tap or bridge reset,
 - each reset domain (core, time, bridge, tap) alone, in mid-traffic, in mid-capture, in mid-readback and with register reads queued right behind it.
 
-``make -C tb tb-functional`` reports the last short and long runs. It fails on a failed scenario, on a missing or unparsed summary and on an empty bin that ``tb/functional_holes.txt`` does not list with its reason. Two bins are listed there, a tap reset in mid-capture and in mid-readback, because the trace reset scenario takes the core, time and bridge domains only.
+``make -C tb tb-functional`` reports the last short and long runs. It fails on a failed scenario, on a missing or unparsed summary and on an empty bin that ``tb/functional_holes.txt`` does not list with its reason. The file lists no bin at present.
 
 The stacks suite (``tests/cases/functional/stacks.frames``, written by ``python3 -m ipd.stacks --out tests/cases/functional``) holds five groups of eight mutated copies. They reach the stacks that the first eight variants of each mutation group leave out: inner VLAN tags and MPLS labels, IPv6 extension headers and ICMPv6 behind a tunnel, GRE checksum and sequence fields, and every tunnel at the second level. The mutation scenario sends it after the mutation suite, and then the vxlan8472 suite on the bank with that port. The testbench build checks that the committed file is what the generator writes.
 
@@ -653,8 +759,8 @@ An assertion (``tb/checks/parser_alignment.sv``) checks both rules of the parser
 ================================================================== ============================================================
 Run                                                                Result
 ================================================================== ============================================================
-Parser unit, suites mutations, vxlan8472, edge, short              0 mismatches; 185, 37, 6 and 13 turns and 1,002, 190, 24 and
-                                                                   67 skip steps checked
+Parser unit, suites mutations, vxlan8472, edge, short, geneve,     0 mismatches; 185, 37, 6, 13, 107 and 5 turns and 1,002, 190,
+geneve_shared                                                      24, 67, 3,042 and 25 skip steps checked
 Copy whose VXLAN turn goes straight to the inner EtherType         stops: the view was turned and the next step is not a skip
 Copy whose skip step decides the tunnel depth                      stops: a skip step set a flag or ended the walk
 Top-level short set                                                no assertion fires
