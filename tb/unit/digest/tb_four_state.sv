@@ -21,6 +21,7 @@ module tb_four_state;
 
   // RULE MATCH
   logic            match_start, match_bank, match_done, match_hit;
+  logic            matching = 1'b0;
   logic [319:0]    match_key;
   rule_broadcast_t rule;
 
@@ -115,9 +116,18 @@ module tb_four_state;
         rule = 'x;
         rule.valid = 1'b0;
       end
-      match_start = ($urandom % 40) == 0;
-      match_key = match_start ? '0 : 'x;
-      match_bank = match_start ? 1'($urandom % 2) : 1'bx;
+      // The key and bank stay put from a start until its done, and are unknown otherwise.
+      if (match_done)
+        matching = 1'b0;
+      match_start = !matching && ($urandom % 40) == 0;
+      if (match_start) begin
+        matching = 1'b1;
+        match_key = '0;
+        match_bank = 1'($urandom % 2);
+      end else if (!matching) begin
+        match_key = 'x;
+        match_bank = 1'bx;
+      end
 
       // counter events and reads
       events = ($urandom % 4) == 0 ? tap_events_t'($urandom) : '0;
