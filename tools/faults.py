@@ -8,6 +8,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import tempfile
@@ -16,6 +17,7 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "faults", "table.tsv")
 FIELDS = ["id", "file", "operator", "line", "check", "status", "origin"]
+CHECK_TIMEOUT = 1800  # seconds
 
 # OPERATORS
 # Each takes a source line and returns the faulty line, or None where it does not apply.
@@ -264,8 +266,19 @@ def run_row(row, keep, planted=True):
     # would then build the faulty copy into that folder and leave it there for later runs.
     environment = {name: value for name, value in os.environ.items()
                    if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEFILES", "BUILD")}
+    # A check that hangs is stopped with its whole process group and counts as not run.
     started = time.time()
-    result = subprocess.run(row["check"], shell=True, cwd=tree, capture_output=True, text=True, env=environment)
+    process = subprocess.Popen(row["check"], shell=True, cwd=tree, stdout=subprocess.PIPE, stderr=subprocess.PIPE,
+                               text=True, env=environment, start_new_session=True)
+    try:
+        stdout, stderr = process.communicate(timeout=CHECK_TIMEOUT)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
+        if not keep:
+            shutil.rmtree(scratch, ignore_errors=True)
+        raise RuntimeError(f"{row['id']}: the check did not finish within {CHECK_TIMEOUT} s")
+    result = subprocess.CompletedProcess(row["check"], process.returncode, stdout, stderr)
     elapsed = time.time() - started
     if not keep:
         shutil.rmtree(scratch, ignore_errors=True)

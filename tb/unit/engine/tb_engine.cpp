@@ -485,7 +485,8 @@ int main(int argc, char **argv) {
         } else {
             idle_cycles = 0;
         }
-        if (cycle > 200000000) fail("time-out");
+        // The longest run takes about 530,000 cycles, so a hung engine stops within a minute.
+        if (cycle > 20000000) fail("time-out");
     }
 
     // SUMMARY
