@@ -212,7 +212,7 @@ int main(int argc, char **argv) {
     std::deque<int> in_intake;
     size_t next_record = 0, next_parse = 0;
     unsigned ready_delay = 0, fifo_peak = 0;
-    uint64_t cycle = 0, busy_low_in_flight = 0;
+    uint64_t cycle = 0, busy_low_in_flight = 0, last_progress = 0;
 
     // PROBE
     // The probe after each edge must show exactly what the engine did at that edge. The
@@ -485,8 +485,11 @@ int main(int argc, char **argv) {
         } else {
             idle_cycles = 0;
         }
-        // The longest run takes about 530,000 cycles, so a hung engine stops within a minute.
-        if (cycle > 20000000) fail("time-out");
+        // A hung engine leaves the whole stream waiting, and the backlog count above then
+        // walks all of it every cycle, so a stall is stopped long before the time-out.
+        if (took || record_taken || !offer) last_progress = cycle;
+        if (cycle - last_progress > 100000) fail("no word taken and no record given for 100,000 cycles");
+        if (cycle > 200000000) fail("time-out");
     }
 
     // SUMMARY
