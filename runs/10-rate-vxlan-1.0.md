@@ -26,4 +26,4 @@ Taps 1 to 7 give the same figures. The 30,064 records that were delivered all ma
 
 The parser is released only when rule match starts, and a match starts once per 32-cycle rotation of the rule table. The walk of 27 steps plus about 7 cycles misses the next rotation, so each frame costs 64 cycles, and the speed-bridge FIFO gains 1 - 59.2 / 64 = 0.075 frames a frame. It holds (2048 - 130) / 34 = 56.4 frames of this length, so the first loss is derived at about frame 741 to 752, plus about two frames held in the reorder buffer slots, against 762 measured. After the first loss (4000 - 762) x 0.075 = 243 frames are lost, as measured.
 
-`python3 tools/rates.py --design 1.0` derives the same rule at every frame length and misses at 78 lengths from 118 to 273 bytes, the worst by 8.8 cycles at 118 bytes. With the parse result held for rule match and the parser released when the parse is done, `python3 tools/rates.py` finds every length from 64 to 1,518 bytes within line rate, the smallest margin being 1.6 cycles at 64 bytes (rule match). From 84 bytes up the two reorder buffer slots then bind, not max(32, walk + 7). That fix is not in this commit, and `rate_vxlan` still fails on its RTL.
+`python3 tools/rates.py --design 1.0` derives the same rule at every frame length and misses at 22 lengths from 118 to 139 bytes, the worst by 8.8 cycles at 118 bytes. (This record first gave 78 lengths from 118 to 273 bytes, which the committed script does not print; 22 is what it prints and what the rule gives.) With the parse result held for rule match and the parser released when the parse is done, `python3 tools/rates.py` finds every length from 64 to 1,518 bytes within line rate, the smallest margin being 1.6 cycles at 64 bytes (rule match). From 84 bytes up the two reorder buffer slots then bind, not max(32, walk + 7). That fix is not in this commit, and `rate_vxlan` still fails on its RTL.
