@@ -73,15 +73,17 @@ build: $(BINARY)
 
 # TRAFFIC, BANKS AND EXPECTED RECORDS
 # The smoke scenario sends tb_min on every tap. The testbench loads the expected records
-# of a suite for all four bank contents.
+# of a suite for every bank content that tb/banks.py writes.
 DATA := $(BUILD)/data
-BANKS := default alt wide vxlan
+BANKS := default alt wide vxlan geneve geneve_shared
 MODEL_SOURCES := $(wildcard $(ROOT)/model/ipd/*.py)
 EXPECT_FILES := $(foreach bank,$(BANKS),$(DATA)/tb_min.$(bank).expect)
 
 $(DATA)/banks.stamp: $(ROOT)/tb/banks.py $(MODEL_SOURCES)
 	mkdir -p $(DATA)
 	$(PYTHON) $(ROOT)/tb/banks.py --model $(ROOT)/model --out $(DATA)
+	test "$$(cat $(DATA)/banks.txt)" = "$$(printf '%s\n' $(BANKS))" || \
+		{ echo "ERROR $(DATA)/banks.txt does not list the banks of BANKS in tb/netlist/Makefile"; exit 1; }
 	touch $@
 
 $(DATA)/tb_min.frames: $(ROOT)/tb/traffic.py
@@ -117,7 +119,7 @@ NEGATIVE := $(BUILD)/negative
 
 smoke-negative: $(BINARY) $(EXPECT_FILES)
 	rm -rf $(NEGATIVE) && mkdir -p $(NEGATIVE)/data
-	cp $(DATA)/*.bank $(DATA)/tb_min.* $(NEGATIVE)/data/
+	cp $(DATA)/*.bank $(DATA)/banks.txt $(DATA)/tb_min.* $(NEGATIVE)/data/
 	sed -i -E '0~2s/^(E [^ ]+ [^ ]+ [^ ]+ )[0-9a-f]{8} /\100000000 /' $(NEGATIVE)/data/tb_min.default.expect
 	test $$(grep -c '^E [^ ]* [^ ]* [^ ]* 00000000 ' $(NEGATIVE)/data/tb_min.default.expect) -ge 128
 	if $(PYTHON) $(ROOT)/tb/run.py --binary $(BINARY) --scenario smoke --jobs 1 --timeout $(TIMEOUT) \
