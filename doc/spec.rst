@@ -414,7 +414,7 @@ The long-set scenarios of ``tb/top/rates.cpp`` send each stack on all eight taps
 - ``tagged_v6_tcp``: 138 bytes of Ethernet, two tags, four labels, IPv6 with 8 and 16-byte extension headers and TCP with 12 option bytes, a walk of 27 steps.
 - ``walk_<length>``: the longest walk of the length, IPv4 options or IPv6 extension headers up to the end of the headers, with P = 256 from the bank ``wide``.
 
-The figures below come from seed 1. Every tap took its frames at the line's spacing, within 0.01 cycles, and no run lost a frame.
+The figures below and those of the next table come from the long set of the release 1.1 run (``runs/12-release-1.1.md``), seed 1. Every tap took its frames at the line's spacing, within 0.01 cycles, and no run lost a frame.
 
 ============== ====== ==== ============== ==== =========== ============== ======
 Stack          Length Walk Frames per tap Lost Line cycles Engine derived Margin

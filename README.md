@@ -30,16 +30,18 @@ Pre-silicon prototype of an eight-tap invariant packet digest subsystem on an LF
 
 ## Build and test
 
-The test command is `make ci`. `.ci/run` installs what it uses and then calls it. Everything else needs yosys with read_slang, nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog, g++ and Python 3 with pytest.
+The test command is `make ci`. `.ci/run` installs what it uses, runs `make preflight` and then calls it. The tools that the flow needs are listed below, and `make preflight` checks every one of them before anything runs.
 
 | Target | What it does |
 |---|---|
-| `make ci` | lint, pin plan and board table checks, model tests, short top-level testbench, unit testbenches, the four-state run, synthesis, the crossing check of the netlist and its planted netlists, pack, planted faults, the register crossing's bounded check, the ASIC hand-off checks and their planted breaks |
+| `make ci` | the preflight check and its planted inputs, lint, pin plan and board table checks, model tests, short top-level testbench, unit testbenches, synthesis, the crossing check of the netlist and its planted netlists, pack, planted faults and the ASIC hand-off checks |
+| `make preflight` / `make preflight-planted` | every tool, Python module and make target of the release, and every CI stage against the release lists / the same check on four broken inputs, each of which must fail |
 | `make lint` | Verilator and read_slang over all RTL, and Verilator over the subsystem's file list alone |
-| `make model-test` | pytest for the bit-exact model |
-| `make tb-short` / `make tb-long` | top-level testbench, short set / full-length runs; `make -C tb tb-coverage` for line and toggle coverage |
+| `make model-test` / `make model-plants` | pytest for the bit-exact model / 29 planted faults in copies of the model and generator, each of which must fail its named tests |
+| `make tb-short` / `make tb-long` | top-level testbench, short set / full-length runs; `make tb-coverage` for line and toggle coverage |
 | `make tb-functional` | the functional coverage bins of the last short and long runs |
 | `make tb-plants` | the top-level testbench's own checks, each run once against a planted error in a model or an expectation |
+| `make tb-parser-planted` | the top level with a planted parser whose VXLAN turn is not followed by a skip, which must stop on the parser alignment assertion |
 | `make fourstate` | a 200 µs four-state run of the whole image in Icarus from time zero, with every output checked against its power-up level, and its failure on planted unknowns and on a strobe on a reset-low register |
 | `make formal` | the bounded check of the register crossing (sby, abc bmc3, depth 52), with its response bound, and its planted copies |
 | `make crossings` | the crossing check on the synthesized netlist (rows, stage counts) and on planted netlists |
@@ -48,13 +50,53 @@ The test command is `make ci`. `.ci/run` installs what it uses and then calls it
 | `make tb-netlist` | the smoke scenario on the synthesized netlist, and its failure on corrupted expected records |
 | `make pnr` / `make pnr-seeds` | full place and route on the committed seed / four seeds side by side |
 | `make ooc-<unit>` | one unit timed alone, out of context (receiver, parser, gather, engine, digest, merge, host, trace, sdram); `make ooc-seeds UNIT=<unit>` on all four seeds |
+| `make growth` | the header-stack parser and the templates, gather and reorder buffer unit against their release 1.0 sizes in `runs/09-growth-baseline.json`, failing above a tenth |
 | `make bitstream` | the bitstream of the committed seed, with its size, SHA-256 and tool versions in `build/bitstream/record.txt` |
-| `make faults` | the planted faults of `tests/faults/table.tsv`, each of which must be caught |
-| `make release` | every result from committed files: the above, the long set and its coverage, the four seeds with every check, the bitstream, every unit out of context with the host shell on four seeds, and the placement picture |
+| `make faults` / `make faults-baseline` | the planted faults of `tests/faults/table.tsv`, four at a time, each of which must be caught / each check passing on the tree without its fault |
+| `make release` | every result from committed files, listed below, ending with a table of every stage |
 
 Each unit folder under `tb/unit/` has its own `make` targets, listed in its Makefile.
 
-The model is run from the repository root with `PYTHONPATH=model`. `python3 -m ipd.selftest` checks CRC-32 and SipHash-2-4 against their published values, `python3 -m ipd.gen --out tests/cases` rewrites the case suites from fixed seeds, `python3 -m ipd.stacks --out tests/cases/functional` rewrites the stacks suite, `python3 -m ipd.expect` writes the expected records of a frames file, and `python3 -m ipd.collision --strings 600000` makes the collision figures.
+The model is run from the repository root with `PYTHONPATH=model`. `python3 -m ipd.selftest` checks CRC-32 and SipHash-2-4 against their published values, `python3 -m ipd.gen --out tests/cases` rewrites the case suites from fixed seeds, `python3 -m ipd.stacks --out tests/cases/functional` rewrites the stacks suite, `python3 -m ipd.expect` writes the expected records of a frames file, and `python3 -m ipd.collision --strings 600000` makes the collision figures. `python3 tools/rates.py` derives engine cycles against line time at every frame length.
+
+### Where each check runs
+
+CI runs the checks that fit in about twenty minutes. The release runs every CI stage again from an empty build folder, together with the long runs. `make preflight` compares the two lists and fails if a CI stage is missing from the release.
+
+| Stage | CI | Release |
+|---|---|---|
+| `preflight-planted` (the preflight check on missing tools, a missing module, a dropped stage and an unknown target) | yes | yes |
+| `lint`, `pins`, `model-test`, `tb-short`, `units`, `synth`, `crossings`, `pack`, `faults`, `handoff` | yes | yes |
+| `fourstate`, `formal`, `handoff-planted` | no, moved to the release to keep CI near twenty minutes | yes |
+| `model-plants` | no | yes |
+| `tb-long`, `tb-functional`, `tb-plants`, `tb-parser-planted`, `gate-planted`, `tb-netlist`, `tb-coverage` | no | yes |
+| `faults-baseline` (every check of the planted-fault table passes on the tree without its fault) | no | yes |
+| `pnr-seeds`, `bitstream` | no | yes |
+| `ooc`, `ooc-seeds UNIT=host`, `growth` | no | yes |
+| `placement-png` | no | yes |
+
+The four-state testbench still builds in CI, because the check of planted fault F11 is a short four-state run.
+
+`make release` first runs `make preflight`, which stops within seconds and names every missing tool, module or make target. It then runs synthesis, then three groups side by side (the tests in order, the four seeds with the bitstream, the units out of context with the growth figures), and last the placement picture. Every stage runs in a make of its own, so a failed stage does not stop the stages after it. The release ends with a table of every stage with its result and time, and it fails if any stage failed or a group did not report every stage. The summaries are kept in `build/release/summary/`. The release must be run with the default `BUILD=build`, because the lint script and the netlist testbench write `build/` of the checkout directly. For a release into another folder, `build` is made a link to it.
+
+### Tools and modules
+
+The release needs the tools below on PATH. `tools/preflight.py` checks each of them, and also that yosys has `read_slang`, that nextpnr-ecp5 runs Python scripts, that g++ compiles C++17 and that the Trellis database is in `/usr/local/share/trellis/database`. The versions are those that `make preflight` reports on the machine that runs the flow. The Debian 13 packages were looked up only and not tried, and several are older than the flow needs.
+
+| Tool | Used by | Version run | Debian 13 package |
+|---|---|---|---|
+| `make`, `bash`, coreutils, `awk`, `sed`, `grep`, `cmp`, `diff`, `timeout` | every target | GNU Make 4.4.1 | `make`, `bash`, `coreutils`, `gawk`, `sed`, `grep`, `diffutils` |
+| `g++` | every Verilator build | 12.4.0 | `g++` |
+| `git` | commit line of the bitstream record | 2.47.3 | `git` |
+| `verilator`, `verilator_coverage` | lint, every Verilator testbench, line coverage | 5.046 | `verilator` (5.032) |
+| `iverilog`, `vvp` | four-state runs, PLL phase test | 13.0 | `iverilog` (12.0) |
+| `yosys` with `read_slang`, `yosys-abc`, `yosys-config` | lint, synthesis, out of context, hand-off, netlist cell models | 0.69+post | `yosys` (0.52, without `read_slang`, which comes from the yosys-slang plugin) |
+| `sby`, `yosys-smtbmc`, `yices-smt2` | bounded check of the register crossing | SBY 0.68, Yices 2.7.0 | none |
+| `nextpnr-ecp5` with Python | pack, place and route, out of context, budget check | 0.11.1 | `nextpnr-ecp5` (0.7) |
+| `ecppack` and the Trellis database | bitstream, device data of the budget and crossing checks | 1.4-12-ge821bcb | `fpga-trellis`, `fpga-trellis-database` |
+| `sta` (OpenSTA) | SDC check of the hand-off | 3.1.0 | `opensta` (a 2019 snapshot) |
+
+Python 3.10 or later is needed. The only module from outside the standard library is pytest (pip `pytest`, Debian `python3-pytest`), for `make model-test`. The placement picture is written with the standard library alone, so Pillow is not needed.
 
 ## Release 1.0
 
@@ -65,60 +107,64 @@ Release 1.0 is commit `fcfc87a`, and the VERSION register (0x00010000) and the b
 - the ASIC hand-off (`doc/handoff.rst`: file list, wrappers, SDC and their checks) and the board hand-off (`doc/board.rst`),
 - the release run of that commit (`runs/08-release-1.0.md`) with the bitstream's size and SHA-256.
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 adds GENEVE as a fourth tunnel type and fixes the engine rate at mid-size frames with long header walks. What is in the repository so far:
+Release 1.1 adds GENEVE as a fourth tunnel type and fixes the engine rate at mid-size frames with long header walks, which release 1.0 missed (`runs/10-rate-vxlan-1.0.md`). It is the RTL, model, constraints and flow of commit `9578887`, whose release run is `runs/12-release-1.1.md`, and the VERSION register (0x00010001) and the bitstream's USERCODE (65537) both read 1.1. Later commits change no RTL. They give the netlist testbench the GENEVE banks, whose absence failed that run's netlist smoke test, add two planted-fault rows and add the run records. The release contains:
 
-- `make growth` measures the header-stack parser and the templates, gather and reorder buffer unit, and judges them against the release 1.0 figures of `runs/09-growth-baseline.md` (parser 1,654 LUTs and no EBR, gather unit 926 LUTs and 3 EBR), which were measured before any RTL change and are not measured again.
-- The long-set scenario `rate_vxlan` sends 128-byte VXLAN frames with inner IPv6 and TCP at line rate on all eight taps. On the RTL of release 1.0 every tap loses 243 of 4,000 frames from frame 762, at 63.98 engine cycles a frame against 59.2 on the line (`runs/10-rate-vxlan-1.0.md`). The RTL of this commit is still that of release 1.0, so the scenario fails in `make tb-long`.
-- `tools/rates.py` derives engine cycles against line time at every frame length from 64 to 1,518 bytes, through the parser, rule match, gather and the two reorder buffer slots. With the release 1.0 rule (`--design 1.0`) it misses at 78 lengths from 118 to 273 bytes, and with the parse result held for rule match it meets every length, the smallest margin being 1.6 cycles at 64 bytes.
+- GENEVE in the model and the parser: recognised by the port and enable of bank word 0x006 after the VXLAN port, version 0, protocol types 0x6558, 0x0800 and 0x86DD, options skipped a view word a cycle, and the byte-256 limit, with GENEVE off in the default bank (interface note, "GENEVE in a deployment"),
+- the GENEVE word held once per bank in the register unit and taken by each parser when its frame starts,
+- the hold register between the parser and rule match, from which rule match compares, so the parser is released when its parse is done, and every frame length from 64 to 1,518 bytes meets line rate (specification, "Engine rate at every frame length"),
+- the GENEVE suites, top-level scenarios and coverage bins, and the release preflight check and stage summary.
 
-Everything else of the release, GENEVE in the model and the RTL above all, is not in this commit (known issues).
+Growth against release 1.0, measured by `make growth` with the flow of `runs/09-growth-baseline.md`:
+
+| Unit | LUT before | LUT after | Growth | EBR before | EBR after |
+|---|---|---|---|---|---|
+| Header-stack parser | 1,654 | 1,796 | +8.6% | 0 | 0 |
+| Templates, gather and reorder buffer | 926 | 947 | +2.3% | 3 | 3 |
 
 ## Status
 
-Every figure below comes from the release run of commit `fcfc87a` (`runs/08-release-1.0.md`), from a clean clone into an empty build folder. Later commits change comments, documents, the run records and the planted-fault table only, except where the CI row says otherwise.
+Every figure below comes from the release run of commit `9578887` (`runs/12-release-1.1.md`), from a clean clone into an empty build folder, except where a row names another run. That run passed 28 of its 29 stages. The netlist smoke test failed because its testbench lacked the GENEVE banks. Commit `c471548` adds them, and the stage passes when run again on that commit in the same checkout. Besides that fix, later commits change the planted-fault table, the run records, one sentence of the specification that names this run, and the README only.
 
 | Item | State | Evidence |
 |---|---|---|
-| Digest definition and model | met: 326 model tests pass; every mutated copy in the suites gives an equal digest, IPv4 options rewritten per hop included | `make model-test` |
+| Digest definition and model | met: 644 model tests pass; every mutated copy in the suites gives an equal digest, IPv4 options rewritten per hop included, and every GENEVE group moves its packet between plain, VXLAN and GENEVE with one digest within byte 256 and TOO_DEEP beyond it; a bank with word 0x006 at zero gives the records of the release 1.0 model on every suite; each of 29 planted model faults is caught | `make model-test`, `make model-plants` |
 | Whole image | every unit of the requirements' table is in the image: eight taps at full width, eight engines each behind its own clock gate, merge, timebase, registers, host port with the bridge in I/O cells, trace capture, SDRAM controller with a trained read clock, PLLs and all 160 pins, every output inactive from the end of configuration | `rtl/top/ipd_top.sv` |
-| Short top-level set | 29 of 29 scenarios pass: the mutated-copy proof, per-domain resets, trace capture on every engine, read training with skewed and drifting bits, the engine gates, and bursts with 8-byte gaps | `make tb-short` |
-| Full-length runs | 34 of 34 pass: 11.902 million records a second (241.1 MB/s upstream); with trace readback, records 241.8 MB/s and trace 58.4 MB/s with no record dropped; a full capture of 112.0 ms (14,473 refreshes) read back whole; the first loss of a burst of minimum frames with 8-byte gaps at frame 1,407 to 1,422 | `make tb-long` |
-| Functional coverage | the short and the long set each reach 113 of 115 bins of header stack, tunnel, flag, drop cause and reset state; the two holes are listed with their reason | `make tb-functional` |
-| Line coverage | 98.1% of the RTL's lines (2,868 of 2,923) against the release bar of 90%; toggle coverage of the subsystem 71.0% (34,241 of 48,236 points), which has no bar | `make -C tb tb-coverage` |
-| Testbench checks | each of 67 checks of the top-level testbench fails on its planted error | `make tb-plants` |
-| Netlist smoke test | 116 of 116 records matched on the synthesized netlist; fails against corrupted expected records | `make tb-netlist` |
+| Short top-level set | 34 of 34 scenarios pass: the mutated-copy proof with the GENEVE groups on all eight taps, a bank with GENEVE off giving the release 1.0 records, GENEVE enabled while a tap is down, per-domain resets, a tap reset in mid-capture and in mid-readback, trace capture on every engine, read training with skewed and drifting bits, the engine gates, and bursts with 8-byte gaps | `make tb-short` |
+| Full-length runs | 45 of 45 pass: 11.904 million records a second (241.2 MB/s upstream); with trace readback, records 241.8 MB/s and trace 58.4 MB/s with no record dropped; a full capture of 112.0 ms (14,473 refreshes) read back whole; the worst stacks at line rate on all eight taps with no frame lost (128-byte VXLAN with inner IPv6 and TCP, 126-byte GENEVE with 32 option bytes, 138 bytes with two tags, four labels, two IPv6 extension headers and TCP options, and the longest walks at 64, 83, 98, 123, 128, 256, 516 and 1,518 bytes with P = 256); the first loss of a burst of minimum frames with 8-byte gaps at frame 1,414 to 1,416, and no loss at any other length | `make tb-long` |
+| Engine rate | met: every length from 64 to 1,518 bytes is derived within line rate, the smallest margins 1.6 cycles at 64 bytes (rule match), 4.5 at 98 bytes and 9.2 at 123 bytes; the engine's cycles a frame measured in overload equal the derivation within 0.01 cycles on every stack but the 1,518-byte one | `python3 tools/rates.py`, specification "Engine rate at every frame length" |
+| Functional coverage | the short and the long set each reach 131 of 131 bins of header stack, tunnel, GENEVE, flag, drop cause and reset state | `make tb-functional` |
+| Line coverage | 98.1% of the RTL's lines (2,912 of 2,967) against the release bar of 90%; toggle coverage of the subsystem 70.7% (34,693 of 49,088 points), which has no bar | `make tb-coverage` |
+| Testbench checks | each of 98 checks of the top-level testbench fails on its planted error; the top level with a planted parser stops on the alignment assertion | `make tb-plants`, `make tb-parser-planted` |
+| Netlist smoke test | 116 of 116 records matched on the synthesized netlist; fails against corrupted expected records (the release run failed this stage, and the figures are from its run again on `c471548` in the same checkout) | `make tb-netlist` |
 | Four-state run | from time zero with BR_CLK and CLK_25M still: every output at its power-up level, no unknown on any control output after reset; six planted unknowns and a strobe on a reset-low register are reported | `make fourstate` |
-| Unit testbenches | all pass (digest, engine with the parser alignment assertion, tap, host, SDRAM, trace, gate) | `make units` |
+| Unit testbenches | all pass (digest, engine with the parser alignment assertion on every GENEVE case and on 1,458 frames cut around every GENEVE bound, tap, host, SDRAM, trace, gate), and the gate unit's planted copies are caught | `make units`, `make gate-planted` |
 | Register crossing | bounded check, not a proof: no assertion fails to depth 52 (abc bmc3), the response bound included, and the planted copies fail their assertions | `make formal` |
-| Planted faults | 7 of 7 run rows caught in the release run; F11 (a strobe on a reset-low register), added after it, is caught by the four-state run; F4 is listed as equivalent and F5 and F6 as not building | `make faults`, `tests/faults/table.tsv` |
+| Planted faults | 14 of 14 run rows caught in the release run (F1 to F17), each check passing on the tree without its fault; F4 is listed as equivalent and F5 and F6 as not building. F18 (equivalent) and F19, drawn after the run, were run alone: F19 is caught by the short top-level set and by no unit testbench | `make faults`, `make faults-baseline`, `tests/faults/table.tsv` |
 | ASIC hand-off | 14 of 14 checks pass on the subsystem's file list and SDC; 15 of 15 planted breaks caught | `make handoff`, `make handoff-planted`, `doc/handoff.rst` |
 | Board hand-off | 160 pins with ball, bank, standard, drive, slew, pull and termination; the table equals what the pin plan writes | `make pins`, `doc/board.rst` |
-| Synthesis | 56,460 LUTs (67.5%), 38,877 FFs, 103 EBR, no multipliers, 2 PLLs | `make synth` |
-| Every clock met | all four seeds meet every clock and the hold bound, with every interface budget, the twelve-global clock check and the crossing check passing; committed seed 11: core 66.9 MHz against 50, time 141.8 against 125, bridge 120.8 against 100, read clock 325.5 against 125, slowest tap 161.0 against 125 | `make pnr-seeds`, `runs/08-release-1.0.md` |
-| Clock crossings | 1,675 routed paths on every seed, each matched to a row of the crossing table and within its bound; every synchronizer counted at two flops in the netlist and on every seed; rows 13a, 20a and 22a with routed figures | `make crossings`, `flow/crossings.py` |
-| Interface budgets | taps 0.370 ns setup and 0.382 ns hold at worst; bridge inputs 0.069 ns setup and 0.052 ns hold, outputs 2.147 and 1.626 ns, on assumed figures; SDRAM write data at the pads 0.897 to 1.517 ns against 1.930; SDRAM reads by training | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
-| Units alone, out of context | every unit meets one third above its clock: receiver 169.5 MHz on rx_clk (166.7) and 96.5 on clk_core (66.7); parser 102.6, gather 98.4, engine 100.3, digest core 108.2, merge 101.2 (66.7 each); trace capture 147.5 on clk_core and 192.6 on clk_time; SDRAM 183.1 on clk_time and 339.4 on clk_read (166.7); host shell 139.3, 143.7, 138.9 and 142.9 on clk_bridge (133.3) on seeds 11, 1, 23 and 37, with its other clocks met | `make ooc`, `make ooc-seeds UNIT=host` |
-| Bitstream | packs from seed 11: 1,534,206 bytes, SHA-256 `af8b5a020d79f1b0debd44c5945567c78014ffd921fdaf5995ce5f21d8c64ced`, USERCODE 0x00010000, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
-| Floorplan | none: every clock keeps its margin on four seeds without a region constraint | `runs/08-release-seed11-placement.png` |
-| CI | thirteen stages pass from a clean clone of commit `b6fbe27` with an empty HOME in 19 min 1 s, close to the twenty minutes that CI aims at | `.ci/run` |
+| Synthesis | 57,631 LUTs (68.9%), 39,079 FFs, 103 EBR, no multipliers, 2 PLLs | `make synth` |
+| Growth | parser 1,796 LUTs against 1,654 (+8.6%) and no EBR; templates, gather and reorder buffer 947 LUTs against 926 (+2.3%) and 3 EBR against 3; the bound is a tenth | `make growth`, `runs/09-growth-baseline.md` |
+| Every clock met | all four seeds meet every clock and the hold bound (+0.558 ns), with every interface budget, the twelve-global clock check and the crossing check passing; committed seed 11: core 68.5 MHz against 50, time 141.9 against 125, bridge 119.0 against 100, read clock 343.6 against 125, slowest tap 152.2 against 125 | `make pnr-seeds`, `runs/12-release-1.1.md` |
+| Clock crossings | 1,675 routed paths on every seed, each matched to a row of the crossing table and within its bound; every synchronizer counted at two flops in the netlist and on every seed | `make crossings`, `flow/crossings.py` |
+| Interface budgets | taps 0.370 ns setup and 0.393 ns hold at worst; bridge inputs 0.069 ns setup and 0.052 ns hold on assumed figures; SDRAM write data at the pads 0.897 to 1.379 ns against 1.930; SDRAM reads by training | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
+| Units alone, out of context | every unit meets one third above its clock: receiver 169.5 MHz on rx_clk (166.7) and 96.5 on clk_core (66.7); parser 98.1, gather 98.4, engine 103.8, digest core 108.2, merge 101.2 (66.7 each); trace capture 147.5 on clk_core and 192.6 on clk_time; SDRAM 183.1 on clk_time and 339.4 on clk_read (166.7); host shell 139.3, 143.7, 138.9 and 142.9 on clk_bridge (133.3) on seeds 11, 1, 23 and 37, with its other clocks met | `make ooc`, `make ooc-seeds UNIT=host` |
+| Bitstream | packs from seed 11: 1,542,696 bytes, SHA-256 `002565df62e05c015e6cc0441cdf6a4a93ba433d527f6873160eb4f00a5b678f`, USERCODE 0x00010001, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
+| Floorplan | none: every clock keeps its margin on four seeds without a region constraint | `runs/12-release-seed11-placement.png` |
+| CI | eleven stages pass from a clean clone of commit `0ac542c` with an empty HOME in 19 min 33 s, and from one of `9578887` in 19 min 59 s, each measured while a release ran on the same machine | `.ci/run` |
 
 ## Known issues
-
-- Release 1.1 is not done. GENEVE is in neither the model nor the RTL of this commit, the parse result is not yet held for rule match, VERSION and the USERCODE still read 1.0, and the top-level GENEVE scenarios, the new functional coverage bins, the release preflight check, the planted-parser make target and the new planted-fault rows are not written. Work towards them was made outside this commit and is not landed, because it had not passed its tests. A first version of the GENEVE parser measured 1,864 LUTs in `make growth`, 12.7% above the release 1.0 parser against a bound of 10%, so it must be redesigned before it lands.
-- `rate_vxlan` fails on this commit's RTL, losing 243 frames a tap (`runs/10-rate-vxlan-1.0.md`). Sustained 128-byte VXLAN frames with inner IPv6 and TCP, and other stacks whose walk reaches 26 steps at lengths of 118 to 273 bytes, miss line rate until the rate fix lands.
-- `rate_geneve` cannot run on this commit, because the testbench has no GENEVE bank until GENEVE lands, so it stops at once and its planted fault `rate-no-flush` is missed.
 
 - The bridge input budget closes by 0.069 ns setup and 0.052 ns hold on assumed figures, with a 33-step DELAYG. A phase-set output of the bridge PLL was computed and gives less margin. A board measurement of the clock tree against the PLL feedback, the DELAYG step and the bridge's output window must confirm it (timing budget note, "USB FIFO bridge").
 - The device figures of the budgets that the family data sheet gives (clock tree, DELAYG step, PLL phase and jitter, the pin state during configuration, the output register's clock to output) were not found, so those terms are assumed and marked as such.
 - An ECP5 I/O cell has one clock, so the SD_DQ cells capture on clk_read and the SDRAM write data leaves fabric flops on clk_time. Its budget closes only because a pre-place script binds each flop beside its pin.
 - The read training takes PHASELOADREG to return CLKOS2 to its static phase, as the simulation model does. Training passes whatever it does, but the phase in TRACE_MEMORY is measured from clk_time only if that holds.
 - Training can place its phase only on the 250 ps grid, so for an even run of passing phases it lies up to a full step from the middle of the eye, and the read slack at the skew bound is then 0.583 ns each side. The SDRAM read table of the timing budget shows an odd run (0.708 ns), and `flow/budget/budget.py` has no row for the even case. The 0.3 ns drift after training and the 1.278 ns skew bound rest on assumed figures.
-- The whole image is 56,460 LUTs against the 53,900 of the estimates, and 103 EBR against 122. Several units exceed their rows: rule match and tap counters about 1,236 LUTs a tap against 600 (last measured before the trace and SDRAM units went in), the receiver 980 against 700 alone, and merge, timebase, host port and registers together well above 2,400 LUTs and 8 EBR, because the rule table lands in LUT RAM (about 1,490 LUTs; in EBR it needs 21 blocks). The engine gates and the intake filters added about 1,400 LUTs, of which about 800 follow the DISABLED counters and the filters in the flattened subsystem, a share that was not explained.
-- Rule match takes one start per 32-cycle rotation of the rule table, so an engine sustains a minimum frame every 32.0 cycles against 33.6 on the line with 12-byte gaps, a 4.8% margin. With 8-byte gaps and a 2-byte preamble a burst of more than 1,400 frames loses frames in the speed bridge, counted in BRIDGE_DROPS of that tap. With the SFD alone the limit is 1,206 to 1,218 frames, derived and not measured (specification, "Short gaps and preambles").
+- The whole image is 57,631 LUTs against the 53,900 of the estimates, and 103 EBR against 122 (56,460 LUTs in release 1.0). Several units exceed their rows: rule match and tap counters about 1,236 LUTs a tap against 600 (last measured before the trace and SDRAM units went in), the receiver 980 against 700 alone, and merge, timebase, host port and registers together well above 2,400 LUTs and 8 EBR, because the rule table lands in LUT RAM (about 1,490 LUTs; in EBR it needs 21 blocks). The engine gates and the intake filters added about 1,400 LUTs, of which about 800 follow the DISABLED counters and the filters in the flattened subsystem, a share that was not explained.
+- Rule match takes one start per 32-cycle rotation of the rule table, so an engine sustains a minimum frame every 32.0 cycles against 33.6 on the line with 12-byte gaps, a 4.8% margin, the smallest of any frame length. With 8-byte gaps and a 2-byte preamble a burst of more than 1,400 frames loses frames in the speed bridge (first loss at frame 1,414 to 1,416 against 1,407 to 1,421 derived), counted in BRIDGE_DROPS of that tap. No other length loses a frame under 8-byte gaps. With the SFD alone the limit is 1,206 to 1,218 frames, derived and not measured (specification, "Short gaps and preambles").
 - Under 8-byte gaps on all eight taps the engines can give 253 MB/s of records. With a trace readback running beside them, records keep only 249 MB/s of the assumed 300 MB/s link, so the record FIFO can fill and drop records, counted and announced. This is derived and was not run.
-- The parser's bound checks are taken one cycle early from an extra read stage, which relies on every step that turns the view alignment being followed by a skip. An assertion bound into every parser checks this in the unit and top-level testbenches on the frames they send, but the rule is not proved. The top-level run with a planted parser was made by hand and has no make target.
+- The parser's bound checks are taken one cycle early from an extra read stage, which relies on every step that turns the view alignment being followed by a skip. An assertion bound into every parser checks this in the unit and top-level testbenches on the frames they send (1,458 GENEVE frames cut around every bound among them), but the rule is not proved.
 - A link that drops RX_DV cleanly on a byte boundary without RX_ER is counted as an FCS error, not as aborted, because it cannot be told from a frame end.
 - A core reset holds every tap until its clock monitor has seen one good window, so frames on the wire for 82 to 190 µs after it are not received.
 - BR_RESET_N and TAP_PHY_RST_N follow RESET_N only, so the bridge and the PHYs leave reset while the image still waits for its PLLs. SD_CLK is still until the time domain leaves reset, so the SDRAM sees no clock while CKE is low before its power-up wait, which then runs with the clock.
@@ -130,9 +176,17 @@ Every figure below comes from the release run of commit `fcfc87a` (`runs/08-rele
 - A trace request held in the two cycles after a core reset and refused later has already written its TRACE_CONTROL fields, and when the SDRAM status drops, TRACE_MEMORY bits 18:2 may change a cycle before bits 1:0 clear.
 - The host shell testbench counts a record as waiting only once it has been in the record FIFO for two core and six bridge periods (98.7 ns, against 69.4 ns measured), so a waiting flag late by less than that is not seen. The instant of each decision is still taken from the port's composer.
 - The gating tests do not reach the wake term of a word waiting at a closed gate or test_enable at the top level, and the gate unit testbench compares digests between taps, not with the model. Its planted copies take about six minutes and are not in CI.
-- Functional coverage has two holes, a tap reset in mid-capture and in mid-readback, because the trace reset scenario takes the core, time and bridge domains only. The header-stack bins come from the model's own parser, so a mistake that the model and the RTL share would not show, and the suite `tests/cases/short.frames` is not sent by any scenario.
+- The header-stack bins of functional coverage come from the model's own parser, so a mistake that the model and the RTL share would not show. A bin that `tb/functional_holes.txt` lists but a run hits is only noted, not failed.
 - The ASIC hand-off checks read no liberty, so no path of the SDC is timed. The clock gating check figures of the SDC are assumed, and two combinational paths from port to port (the register request into the trace register address, and test_enable into tap_ready) are listed in the hand-off note but not checked by a script.
 - IPv6 routing headers are not masked by the default templates, because the destination address changes at each segment endpoint, and no fixed mask covers that. Such packets do not give equal digests on both sides of a segment endpoint.
 - At 64 bits the hash gives an expected 49.7 colliding pairs in one hour at the full rate of 11.9 million records a second, so host software should compare the CRC, length and time as well.
+- The release run of commit `9578887` failed its netlist smoke test, because the netlist testbench lacked the GENEVE banks. After the fix of `c471548` that stage was run again in the same checkout, not in a new release run from a clean clone.
+- The top-level GENEVE cases at the byte-256 limit sit behind an untagged outer Ethernet header and outer IPv4 only. The limits behind outer tags, labels and an outer IPv6 header are derived in the interface note and tested in the model, not sent at the top level.
+- The engine rate of 1,518-byte frames is not measured in overload, because a full speed-bridge FIFO holds only about 5 of them once the 64-byte frames ahead are taken. Its walk and string are those of 516 bytes, whose rate is measured. The rate scenarios were timed on seed 1 and on engine 3 only.
+- The derived figures of the rate stacks are typed into `tb/top/rates.cpp` from `python3 tools/rates.py`, and the PHY model's clock bounds (100 ppm and 80 ps of edge jitter) into `tb/top/line_runs.cpp` from `tb/top/phy.cpp`. No check compares them.
+- Several top-level plants only corrupt an expected value or a value read (`geneve-group-model`, `geneve-gated-neighbour`, `geneve-gated-undecided`, `tap-reset-late`, `tap-reset-status`), so they show that the comparison is live rather than that a fault in the design is found. Some checks of the GENEVE scenarios have no plant of their own: too few copies to compare, taps not reached, a frame not sent, a group without a case at its limit, an engine still gated after its tap came up.
+- Of the planted-fault rows drawn on the changed lines of release 1.1, F15, F16 and F17, whose checks are the short top-level set, are also caught by the engine or gate unit testbenches. F18 is equivalent. F19, drawn with the operator restricted to the one that changes a declared value, sets VERSION to 1.0 and is caught by the short top-level set and by none of the unit testbenches. F18 and F19 were drawn after the release run, so they were run alone (`runs/12-release-1.1.md`).
+- The checks of the preflight script and the strict parse of the fault table were each seen to fail on inputs made by hand and on the four planted inputs of `make preflight-planted`, but `make faults` still counts any nonzero exit of a check as a catch, and a check that runs past 30 minutes as not run.
+- The release must run with `BUILD=build`, because the lint script and the netlist testbench write `build/` of the checkout directly. `make preflight` refuses another folder.
+- The parser's LUT count in `make growth` moves by a few LUTs between synthesis runs of the same RTL in different checkouts (1,788 to 1,796 were seen), because the other modules of the engine change the netlist that ABC maps. The figure of the release run is the one given.
 - The register access task of the unit testbenches is written three times, in the subsystem, registers and gate testbenches, each bound to its own clock and signals.
-- CI takes 19 minutes from a clean clone on this machine, close to its twenty-minute aim. The four-state run, the hand-off checks and their planted breaks added about four minutes.
