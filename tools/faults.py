@@ -259,36 +259,35 @@ def copy_tree(tree):
 
 def run_row(row, keep, planted=True):
     scratch = tempfile.mkdtemp(prefix=f"fault-{row['id']}-", dir=os.environ.get("TMPDIR", "/tmp"))
-    tree = os.path.join(scratch, "tree")
-    copy_tree(tree)
-    faulty = plant(tree, row) if planted else row["line"]
-    # A make above this one would hand its BUILD to the check through MAKEFLAGS, and the check
-    # would then build the faulty copy into that folder and leave it there for later runs.
-    environment = {name: value for name, value in os.environ.items()
-                   if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEFILES", "BUILD")}
-    # A check that hangs is stopped with its whole process group and counts as not run.
-    started = time.time()
-    process = subprocess.Popen(row["check"], shell=True, cwd=tree, stdout=subprocess.PIPE, stderr=subprocess.PIPE,
-                               text=True, env=environment, start_new_session=True)
     try:
-        stdout, stderr = process.communicate(timeout=CHECK_TIMEOUT)
-    except subprocess.TimeoutExpired:
-        os.killpg(process.pid, signal.SIGKILL)
-        process.communicate()
+        tree = os.path.join(scratch, "tree")
+        copy_tree(tree)
+        faulty = plant(tree, row) if planted else row["line"]
+        # A make above this one would hand its BUILD to the check through MAKEFLAGS, and the check
+        # would then build the faulty copy into that folder and leave it there for later runs.
+        environment = {name: value for name, value in os.environ.items()
+                       if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEFILES", "BUILD")}
+        # A check that hangs is stopped with its whole process group and counts as not run.
+        started = time.time()
+        process = subprocess.Popen(row["check"], shell=True, cwd=tree, stdout=subprocess.PIPE,
+                                   stderr=subprocess.PIPE, text=True, env=environment, start_new_session=True)
+        try:
+            stdout, stderr = process.communicate(timeout=CHECK_TIMEOUT)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.communicate()
+            raise RuntimeError(f"{row['id']}: the check did not finish within {CHECK_TIMEOUT} s")
+        elapsed = time.time() - started
+    finally:
         if not keep:
             shutil.rmtree(scratch, ignore_errors=True)
-        raise RuntimeError(f"{row['id']}: the check did not finish within {CHECK_TIMEOUT} s")
-    result = subprocess.CompletedProcess(row["check"], process.returncode, stdout, stderr)
-    elapsed = time.time() - started
-    if not keep:
-        shutil.rmtree(scratch, ignore_errors=True)
 
     # The shell gives 126 and 127 when the check's own command is missing or cannot run,
     # which must not count as a catch.
-    if result.returncode in (126, 127):
-        raise RuntimeError(f"{row['id']}: the check did not run (exit {result.returncode}): "
-                           f"{result.stderr.strip()[-300:]}")
-    return result.returncode, faulty, elapsed, result.stdout[-2000:] + result.stderr[-2000:]
+    if process.returncode in (126, 127):
+        raise RuntimeError(f"{row['id']}: the check did not run (exit {process.returncode}): "
+                           f"{stderr.strip()[-300:]}")
+    return process.returncode, faulty, elapsed, stdout[-2000:] + stderr[-2000:]
 
 
 def run(args):
