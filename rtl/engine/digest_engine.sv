@@ -495,7 +495,7 @@ module digest_engine
   // BANK BUSY
   // A frame is in the engine from its START until its record is taken: in a slot, then
   // in the gather and hash, then in the record register, with its key in the hold
-  // register until rule match takes it.
+  // register until its match is done.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_busy[b] = (slot_state[0] != SLOT_FREE && slot_bank[0] == b[0])
@@ -511,8 +511,9 @@ module digest_engine
   // a template write arrives. That holds once the engine is out of reset, both slots are
   // free and none is filling, the parser, hold register, rule match, gather, hash and
   // record register are empty, no counter event is pending and the probe shows no event,
-  // which also leaves its word fields clear. The bound checks of the parser follow their inputs on
-  // every edge. They are loaded again before a frame uses them, so they are left out.
+  // which also leaves its word fields clear. The bound checks of the parser follow their
+  // inputs on every edge. They are loaded again before a frame uses them, so they are
+  // left out.
   logic events_pending;
 
   assign events_pending = events.frame || events.digested || events.not_selected || events.fcs_error

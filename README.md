@@ -109,7 +109,7 @@ Release 1.0 is commit `fcfc87a`, and the VERSION register (0x00010000) and the b
 
 ## Release 1.1
 
-Release 1.1 adds GENEVE as a fourth tunnel type and fixes the engine rate at mid-size frames with long header walks, which release 1.0 missed (`runs/10-rate-vxlan-1.0.md`). It is the RTL, model, constraints and flow of commit `9578887`, whose release run is `runs/12-release-1.1.md`, and the VERSION register (0x00010001) and the bitstream's USERCODE (65537) both read 1.1. Later commits change no RTL. They give the netlist testbench the GENEVE banks, whose absence failed that run's netlist smoke test, add two planted-fault rows and add the run records. The release contains:
+Release 1.1 adds GENEVE as a fourth tunnel type and fixes the engine rate at mid-size frames with long header walks, which release 1.0 missed (`runs/10-rate-vxlan-1.0.md`). It is the RTL, model, constraints and flow of commit `9578887`, whose release run is `runs/12-release-1.1.md`, and the VERSION register (0x00010001) and the bitstream's USERCODE (65537) both read 1.1. Later commits change no RTL logic, only two comments of the engine. They give the netlist testbench the GENEVE banks, whose absence failed that run's netlist smoke test, add two planted-fault rows and add the run records. The release contains:
 
 - GENEVE in the model and the parser: recognised by the port and enable of bank word 0x006 after the VXLAN port, version 0, protocol types 0x6558, 0x0800 and 0x86DD, options skipped a view word a cycle, and the byte-256 limit, with GENEVE off in the default bank (interface note, "GENEVE in a deployment"),
 - the GENEVE word held once per bank in the register unit and taken by each parser when its frame starts,
@@ -125,7 +125,7 @@ Growth against release 1.0, measured by `make growth` with the flow of `runs/09-
 
 ## Status
 
-Every figure below comes from the release run of commit `9578887` (`runs/12-release-1.1.md`), from a clean clone into an empty build folder, except where a row names another run. That run passed 28 of its 29 stages. The netlist smoke test failed because its testbench lacked the GENEVE banks. Commit `c471548` adds them, and the stage passes when run again on that commit in the same checkout. Besides that fix, later commits change the planted-fault table, the run records, one sentence of the specification that names this run, and the README only.
+Every figure below comes from the release run of commit `9578887` (`runs/12-release-1.1.md`), from a clean clone into an empty build folder, except where a row names another run. That run passed 28 of its 29 stages. The netlist smoke test failed because its testbench lacked the GENEVE banks. Commit `c471548` adds them, and the stage passes when run again on that commit in the same checkout. Besides that fix, later commits change the planted-fault table and the clean-up of `tools/faults.py`, two comments of the engine, the run records, one sentence of the specification that names this run, and the README only.
 
 | Item | State | Evidence |
 |---|---|---|
