@@ -213,15 +213,17 @@ ooc-%:
 	  --targets $(OOC_CLOCKS_$*); timing=$$?; test $$routed -eq 0 -a $$timing -eq 0
 
 # UNIT GROWTH
-# The parser and the templates, gather and reorder buffer unit against the figures of release 1.0
-GROWTH_BASELINE := runs/09-growth-baseline.json
+# The parser and the templates, gather and reorder buffer unit against release 1.0, bound to a
+# tenth, and the rule table, rule match, engine, record merge and host port against release 1.1
+GROWTH_BOUNDED  := runs/09-growth-baseline.json
+GROWTH_REPORTED := runs/15-sizes-release-1.1.json
 
 growth:
 	@mkdir -p $(BUILD)/growth
-	@printf '%s\n' --top digest_engine --empty-blackboxes $(INCLUDES) $(BLACKBOX) $(RTL) > $(BUILD)/growth/sources.f
+	@printf '%s\n' --empty-blackboxes $(INCLUDES) $(BLACKBOX) $(RTL) > $(BUILD)/growth/sources.f
 	bash flow/growth.sh $(BUILD)/growth
-	python3 flow/growth.py $(BUILD)/growth/stat.txt --json $(BUILD)/growth/growth.json \
-	  $(if $(NO_BASELINE),,--baseline $(GROWTH_BASELINE))
+	python3 flow/growth.py $(BUILD)/growth --json $(BUILD)/growth/growth.json \
+	  $(if $(NO_BASELINE),,--bounded $(GROWTH_BOUNDED) --reported $(GROWTH_REPORTED))
 
 # OUT OF CONTEXT ON FOUR SEEDS
 # One unit on the committed seed and the three others side by side, for example

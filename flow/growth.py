@@ -1,88 +1,161 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
 
+# Each unit is the sum of modules from the synthesis runs of flow/growth.sh. A part names a
+# module (the top of its run, or a kept module, which yosys names after its instance path
+# as well) or, with "*", every module of the run.
+#
 # The header-stack parser is engine_parser. The templates, gather crossbar and reorder
 # buffer unit is engine_gather without its digest core, plus the cells of digest_engine
 # itself, which hold the reorder buffer slots, the parse queue, the job and hold registers
-# and the record register. Rule match and the digest core belong to other units.
+# and the record register. The engine is digest_engine with everything under it.
 UNITS = {
-    "parser": ["engine_parser"],
-    "gather": ["engine_gather", "digest_engine"],
+    "parser": [("engine", "engine_parser")],
+    "gather": [("engine", "engine_gather"), ("engine", "digest_engine")],
+    "rule_table": [("rule_table", "rule_table")],
+    "rule_match": [("engine", "rule_match")],
+    "engine": [("engine", "*")],
+    "merge": [("record_merge", "record_merge")],
+    "host_port": [("host_shell", "host_port")],
+    "merge_host": [("record_merge", "record_merge"), ("host_shell", "host_port")],
+    "record_fifo": [("host_shell", "async_fifo$host_shell.u_record_fifo")],
 }
-OTHERS = ["digest_core", "rule_match", "record_builder", "ipd_clock_gate", "ipd_sram_sdp"]
+RUNS = ("engine", "rule_table", "record_merge", "host_shell")
+
+# parser and gather may grow by a tenth over release 1.0; the others are reported only
+BOUNDED = ("parser", "gather")
 GROWTH_LIMIT = 0.10
+KINDS = ("LUT", "FF", "EBR")
+
+COUNTED = {"LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD"}
+IGNORED = {"$scopeinfo", "PFUMX", "L6MUX21", "wires", "ports", "cells", "submodules"}
 
 
 def module_cells(text):
-    modules = {}
+    blocks = {}
     for block in text.split("=== ")[1:]:
         name, _, body = block.partition(" ===")
         name = name.strip()
-        if name == "design hierarchy":
-            continue
-        base = name.split("$")[0]
-        cells = {cell: int(count) for count, cell in re.findall(r"^\s+(\d+)\s+([A-Z][\w]*)\s*$", body, re.M)}
-        if not cells:
-            raise ValueError(f"no cell counts for module {name}")
-        entry = modules.setdefault(base, {"LUT": 0, "FF": 0, "EBR": 0})
-        entry["LUT"] += cells.get("LUT4", 0) + 2 * cells.get("CCU2C", 0) + 2 * cells.get("TRELLIS_DPR16X4", 0)
-        entry["FF"] += cells.get("TRELLIS_FF", 0)
-        entry["EBR"] += cells.get("DP16KD", 0)
-        known = {"LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD"}
-        unknown = [cell for cell in cells if cell not in known and not cell.startswith(tuple(OTHERS))
-                   and cell not in ("PFUMX", "L6MUX21")]
+        if name != "design hierarchy":
+            blocks[name] = body
+    if not blocks:
+        raise ValueError("no module statistics")
+
+    modules = {}
+    for name, body in blocks.items():
+        cells = {cell: int(count) for count, cell in re.findall(r"^\s+(\d+)\s+(\S+)\s*$", body, re.M)}
+        cells = {cell: count for cell, count in cells.items() if cell not in IGNORED and cell not in blocks}
+        unknown = sorted(set(cells) - COUNTED)
         if unknown:
             raise ValueError(f"module {name} has cells that are not counted: {', '.join(unknown)}")
+        if not cells:
+            raise ValueError(f"no cell counts for module {name}")
+        modules[name] = {
+            "LUT": cells.get("LUT4", 0) + 2 * cells.get("CCU2C", 0) + 2 * cells.get("TRELLIS_DPR16X4", 0),
+            "FF": cells.get("TRELLIS_FF", 0),
+            "EBR": cells.get("DP16KD", 0),
+        }
     return modules
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Unit sizes of the digest engine, and their growth.")
-    parser.add_argument("stat")
-    parser.add_argument("--json", required=True)
-    parser.add_argument("--baseline", help="figures of the release that the growth is judged against")
-    args = parser.parse_args()
+def unit_size(unit, runs):
+    total = dict.fromkeys(KINDS, 0)
+    for run, part in UNITS[unit]:
+        modules = runs[run]
+        if part == "*":
+            chosen = list(modules)
+        else:
+            chosen = [name for name in modules if name == part or name.split("$")[0] == part]
+        if len(chosen) != (len(modules) if part == "*" else 1):
+            raise ValueError(f"unit {unit}: {len(chosen)} modules match {part} in the {run} run, "
+                             f"expected one ({', '.join(sorted(modules))})")
+        for name in chosen:
+            for kind in KINDS:
+                total[kind] += modules[name][kind]
+    return total
 
+
+def growth_text(before, after):
+    if before == 0:
+        return "   n/a" if after else "  0.0%"
+    return f"{(after - before) / before:>+6.1%}"
+
+
+def compare(title, units, baseline_path, names, bounded):
     try:
-        modules = module_cells(open(args.stat).read())
-    except (OSError, ValueError) as error:
-        print(f"growth: {error}")
-        return 1
-    for name in ["engine_parser", "engine_gather", "digest_engine"] + OTHERS[:2]:
-        if name not in modules:
-            print(f"growth: module {name} is missing from {args.stat}")
-            return 1
-
-    units = {}
-    for unit, parts in UNITS.items():
-        units[unit] = {kind: sum(modules[m][kind] for m in parts) for kind in ("LUT", "FF", "EBR")}
-    result = {"modules": modules, "units": units}
-    json.dump(result, open(args.json, "w"), indent=2, sort_keys=True)
-
-    print(f"{'unit':<8}{'LUT':>7}{'FF':>7}{'EBR':>5}")
-    for unit, sizes in units.items():
-        print(f"{unit:<8}{sizes['LUT']:>7}{sizes['FF']:>7}{sizes['EBR']:>5}")
-    if not args.baseline:
-        return 0
-
-    try:
-        baseline = json.load(open(args.baseline))["units"]
+        baseline = json.load(open(baseline_path))["units"]
     except (OSError, ValueError, KeyError) as error:
-        print(f"growth: cannot read the baseline {args.baseline}: {error}")
+        print(f"growth: cannot read the baseline {baseline_path}: {error}")
         return 1
     status = 0
-    print(f"\n{'unit':<8}{'kind':<5}{'before':>8}{'after':>8}{'growth':>9}  limit {GROWTH_LIMIT:.0%}")
-    for unit in UNITS:
-        for kind in ("LUT", "EBR"):
-            before, after = baseline[unit][kind], units[unit][kind]
-            growth = (after - before) / before if before else (0.0 if after == 0 else float("inf"))
-            verdict = "ok" if after <= before * (1 + GROWTH_LIMIT) else "OVER"
-            if verdict != "ok":
+    print(f"\n{title} ({baseline_path})")
+    print(f"{'unit':<12}{'kind':<5}{'before':>8}{'after':>8}{'growth':>8}  result")
+    for unit in names:
+        if unit not in baseline:
+            print(f"{unit:<12}FAIL, not in the baseline")
+            status = 1
+            continue
+        for kind in (("LUT", "EBR") if bounded else KINDS):
+            if kind not in baseline[unit]:
+                print(f"{unit:<12}{kind:<5}FAIL, not in the baseline")
                 status = 1
-            print(f"{unit:<8}{kind:<5}{before:>8}{after:>8}{growth:>+9.1%}  {verdict}")
+                continue
+            before, after = baseline[unit][kind], units[unit][kind]
+            if bounded:
+                verdict = "ok" if after <= before * (1 + GROWTH_LIMIT) else "OVER"
+            else:
+                verdict = "reported"
+            if verdict == "OVER":
+                status = 1
+            print(f"{unit:<12}{kind:<5}{before:>8}{after:>8}{growth_text(before, after):>8}  {verdict}")
+    return status
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Unit sizes of the engine, rule table, merge and host port, "
+                                                 "and their growth.")
+    parser.add_argument("folder", help="folder holding the statistics that flow/growth.sh writes")
+    parser.add_argument("--json", required=True)
+    parser.add_argument("--bounded", help="release 1.0 figures; the parser and gather may grow a tenth over them")
+    parser.add_argument("--reported", help="release 1.1 figures; every unit's growth over them is reported")
+    args = parser.parse_args()
+
+    runs = {}
+    units = {}
+    try:
+        for run in RUNS:
+            path = os.path.join(args.folder, f"{run}.stat")
+            try:
+                text = open(path).read()
+            except OSError as error:
+                raise ValueError(f"the {run} run gave no statistics: {error}") from error
+            try:
+                runs[run] = module_cells(text)
+            except ValueError as error:
+                raise ValueError(f"{path}: {error}") from error
+        for unit in UNITS:
+            units[unit] = unit_size(unit, runs)
+    except ValueError as error:
+        print(f"growth: {error}")
+        print("growth: FAIL, a unit cannot be measured")
+        return 1
+    json.dump({"runs": runs, "units": units}, open(args.json, "w"), indent=2, sort_keys=True)
+
+    print(f"{'unit':<12}{'LUT':>7}{'FF':>7}{'EBR':>5}")
+    for unit, sizes in units.items():
+        print(f"{unit:<12}{sizes['LUT']:>7}{sizes['FF']:>7}{sizes['EBR']:>5}")
+
+    status = 0
+    if args.bounded:
+        status |= compare(f"against release 1.0, at most {GROWTH_LIMIT:.0%} in LUT and EBR", units,
+                          args.bounded, BOUNDED, True)
+    if args.reported:
+        status |= compare("against release 1.1, reported only", units, args.reported, list(UNITS), False)
+    print(f"\ngrowth: {'FAIL' if status else 'PASS'}")
     return status
 
 
