@@ -232,12 +232,18 @@ Drift after training                            -0.300   -0.300   yes
 Phase step of the read clock, half              -0.125   -0.125
 IDDRX1F setup and hold                          -0.305   -0.197
 Centring by training                            0.054    -0.054
-Slack                                           0.708    0.708
+Slack, odd run                                  0.708    0.708
+Even run, the other half of the phase step      -0.125   -0.125
+Slack, even run                                 0.583    0.583
 =============================================== ======== ======== ========
 
 The slow corner with the short SD_CLK trace binds. The drift allowance of 0.3 ns after training is assumed, and the input path spread keeps the 0.1 to 0.6 ns range of the I/O cell data path, although a pin without a DELAYG reaches its IDDRX1F without an INDD net that nextpnr reports.
 
-The table shows an odd run of passing phases. Training takes the later of the two middle phases of an even run, so its phase can lie up to a full step (250 ps) from the middle of the eye, and the slack of an even run is 0.583 ns each side. The specification ("SDRAM", "Read skew and drift") derives the skew across the bus from the three bit-to-bit rows of the table and sets the shortest passing run that training accepts.
+Training can place its phase only on the 250 ps grid. For an odd run of passing phases it takes the middle phase, which lies within half a step of the middle of the eye. For an even run it takes the later of the two middle phases, which can lie a full step from the middle, so the even-run row takes the second half step from each side and leaves 0.583 ns. The check uses the worse of the two runs.
+
+An even run can in fact only put the phase late, which costs hold alone, and its setup slack is then at least 0.833 ns. We still take the step from both sides, so that the budget does not rest on the direction in which a PHASEDIR step moves clk_read on the die.
+
+The three rows that differ from bit to bit (trace mismatch, input path spread and read clock skew, 0.639 ns a side) bound the skew across the bus to 1.278 ns, and both slacks hold at that bound. The specification ("SDRAM", "Read skew and drift") derives the eye from them and sets the shortest passing run that training accepts.
 
 Settings
 --------
@@ -278,6 +284,7 @@ Check
 - It reads the routed design (``--routed``, the JSON that nextpnr writes) by loading it into nextpnr with ``flow/budget/clock_arcs.py``, or takes ``--arcs`` written by that script (output file named by ``IPD_CLOCK_ARCS``). Each TAP_RXC must reach exactly one DCC, whose global net drives at least five I/O cells at 0 ns, and the routed pad to DCC delay enters the tap budget. The BR_CLK route to the PLL enters the bridge budget. Every PLL output of the plan must reach a global buffer.
 - It reads the nextpnr report (``--report``, written with ``--detailed-timing-report``) for a 125 MHz constraint on every tap clock, for the INDD to DI path of the 40 tap and 38 bridge inputs, which must lie within the figure's range, and for the arrival of every DQ write flop at its pad. The report holds no clock arcs, so it cannot replace the routed JSON.
 - It compares the characterised figures with the installed Trellis database.
+- It takes the trained read budget of an odd and of an even run of passing phases at both corners and both SD_CLK trace lengths, and fails if the worse of them leaves a negative setup or hold slack.
 
 ``--interfaces`` limits the check to some of taps, bridge and sdram, and the rest then print as not checked. ``--rtl-only`` checks the RTL alone and prints that no routes and no report were read. A check of a routed run without ``--rtl-only`` fails if the routed design or the report is missing.
 
@@ -312,6 +319,10 @@ Report alone, no routed JSON                                     fail, no clock 
 Routed JSON without a report                                     fail
 Report without detailed net timings                              fail
 IDDRX1F hold changed in the figures                              fail, differs from the Trellis database
+Read clock skew between I/O cells at 0.85 ns, ``--rtl-only``     fail, even run -0.067 ns each side, odd run 0.058 ns
+                                                                 (the check passed this input before the even-run row)
+Drift after training at 0.95 ns in the figures, ``--rtl-only``   fail, even run -0.067 ns each side, odd run 0.058 ns
+Whole image, routed seed 11, with the even-run row               pass, odd run 0.708 ns, even run 0.583 ns
 ================================================================ ==========================================================
 
 Not covered
@@ -320,6 +331,7 @@ Not covered
 - The tree, the DELAYG step, the PLL phase and jitter, the edge distortion, the skew of a fabric flop against an I/O cell and the fast corner are assumed. A data sheet figure or a measurement on a board should replace each before release, and the tap budgets should be read again with the real preset accuracy.
 - The IDDRX1F setup and hold of the falling edge are taken equal to those of the rising edge, because the Trellis database lists the rising edge only. The SIOLOGIC of a top or bottom pin is taken to time as the IOLOGIC.
 - nextpnr times the I/O cell data path at 0.6 ns in its report and 0.1 ns in its route model. The tap budget does not depend on it, because the preset covers it, but the bridge and SDRAM budgets use the range.
+- The command and address budget of the SDRAM (image to SDRAM) is printed, but ``--check`` does not test its slack.
 - The DQ drive enable and BR_RESET_N are not budgeted. The enable relies on the turnaround cycles of the controller.
 - The bridge inbound margin rests on the class figures of the bridge and on the assumed device terms, and no board measurement has been made.
 - The routed checks ran on the test image and on the four release seeds of the whole image listed above. The run of the integrated image with the static placer did not finish routing, so no routed case ran on it.

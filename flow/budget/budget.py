@@ -444,12 +444,13 @@ def worst_of_pairs(pairs):
     return min(pair[0] for pair in pairs), min(pair[1] for pair in pairs)
 
 
-def sdram_trained_budget(figures, corner, flight):
+def sdram_trained_budget(figures, corner, flight, run="odd"):
     """Read window of one die and one board, with the read clock trained to its centre."""
     figures.corner(corner)
     ocv = figures.low("device", "on_chip_variation")
     period = figures.low("sdram", "period")
-    budget = Budget(f"SDRAM to image, trained read clock, {corner} corner, SD_CLK trace {flight:.2f} ns")
+    budget = Budget(f"SDRAM to image, trained read clock, {run} run of passing phases, {corner} corner, "
+                    f"SD_CLK trace {flight:.2f} ns")
     budget.add("data valid at the SDRAM, one cycle + tOH - tAC",
                (period + figures.low("sdram", "output_hold") - figures.high("sdram", "access_time")) / 2,
                (period + figures.low("sdram", "output_hold") - figures.high("sdram", "access_time")) / 2,
@@ -478,15 +479,40 @@ def sdram_trained_budget(figures, corner, flight):
     budget.add("IDDRX1F setup and hold", -figures.high("device", "iddrx1f_setup"),
                -figures.high("device", "iddrx1f_hold"), ("device", "iddrx1f_setup"), ("device", "iddrx1f_hold"))
     # the trained clock sits in the middle, so each side gets half the margin left
-    even = (budget.setup - budget.hold) / 2
-    budget.add("centring by training", -even, even)
+    split = (budget.setup - budget.hold) / 2
+    budget.add("centring by training", -split, split)
+    # Training takes the later middle phase of an even run, so the phase may lie a whole
+    # step from the middle of the eye. The second half step is taken on both sides.
+    if run == "even":
+        budget.add("even run, the other half of the phase step", -step / 2, -step / 2, ("sdram", "vco"))
     figures.corner("slow")
     return budget
 
 
-def sdram_trained_budgets(figures):
-    return [sdram_trained_budget(figures, corner, flight)
+SDRAM_RUNS = ("odd", "even")
+
+
+def sdram_trained_budgets(figures, run="odd"):
+    return [sdram_trained_budget(figures, corner, flight, run)
             for corner in CORNERS for flight in figures.span("sdram", "clock_flight")]
+
+
+def sdram_read_worst(figures):
+    """Worst setup and hold of the trained read over both corners and traces, for each run and for both."""
+    slacks = {run: worst_of(sdram_trained_budgets(figures, run)) for run in SDRAM_RUNS}
+    slacks["both"] = (min(slacks[run][0] for run in SDRAM_RUNS), min(slacks[run][1] for run in SDRAM_RUNS))
+    return slacks
+
+
+def check_sdram_read(figures, failures):
+    slacks = sdram_read_worst(figures)
+    for run in SDRAM_RUNS:
+        print(f"  sdram: trained read, {run} run of passing phases, setup {slacks[run][0]:.3f} ns, "
+              f"hold {slacks[run][1]:.3f} ns")
+    setup, hold = slacks["both"]
+    if min(setup, hold) < 0:
+        failures.add(f"sdram: trained read slack, worse of odd and even runs, setup {setup:.3f} ns, "
+                     f"hold {hold:.3f} ns")
 
 
 def sdram_phase(figures, capture):
@@ -567,7 +593,8 @@ def print_sdram(figures):
     coarse, fine = sdram_phase(figures, capture)
     print(f"SDRAM read with a fixed read clock {capture % figures.low('sdram', 'period'):.3f} ns behind clk_time "
           f"(CPHASE = DIV - 1 + {coarse}, FPHASE = {fine}), both corners: setup {setup:.3f} ns, hold {hold:.3f} ns")
-    binding(sdram_trained_budgets(figures)).show(figures)
+    for run in SDRAM_RUNS:
+        binding(sdram_trained_budgets(figures, run)).show(figures)
     print()
 
 
@@ -1396,6 +1423,8 @@ def main():
     if skipped:
         print(f"NOT CHECKED: {', '.join(skipped)}")
     check_characterised(figures, failures)
+    if "sdram" in interfaces:
+        check_sdram_read(figures, failures)
 
     try:
         top = elaborate(args.rtl_dir, args.top_dir)
