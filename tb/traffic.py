@@ -207,7 +207,9 @@ def rate_stacks(rng):
 
     stacks = [("vxlan_v6_tcp", vxlan_v6_tcp, 128), ("geneve_v4_tcp", geneve_v4_tcp, 126),
               ("tagged_v6_tcp", tagged_v6_tcp, 138)]
-    for length in (64, 83, 98, 123, 128, 256, 516, 1518):
+    # The lengths after 1518 came later for the short-gap runs. They are drawn last, so the
+    # stacks before them keep their bytes.
+    for length in (64, 83, 98, 123, 128, 256, 516, 1518, 66, 68, 69, 70, 100):
         stacks.append(("walk_%d" % length, functools.partial(longest_walk, length=length), length))
     for name, build, length in stacks:
         for copy in range(32):

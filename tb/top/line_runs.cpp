@@ -15,6 +15,8 @@ double spacing_slack(double wanted_ps) { return wanted_ps * CLOCK_PPM * 1e-6 + 2
 
 double line_cycles(int length, int gap, int preamble) { return (length + gap + preamble) * BYTE_NS / CORE_NS; }
 
+int frame_words(int length) { return std::min((length + 3) / 4, 128) + 2; }
+
 double cycles_of(double rate) { return rate > 0 ? 1e9 / CORE_NS / rate : 0.0; }
 
 Limit burst_limit(double fifo_words, int frame_words, double line, double engine) {
@@ -56,6 +58,25 @@ Spans queue_frames(Env& env, const std::string& suite_name, const std::array<int
     }
   }
   return spans;
+}
+
+Spans queue_stack(Env& env, const std::string& group, int count, int gap, int preamble, int launch) {
+  const Suite& suite = env.suite("tb_rate");
+  std::vector<size_t> indices;
+  for (size_t i = 0; i < suite.frames.size(); i++)
+    if (suite.frames[i].group == group) indices.push_back(i);
+  if (indices.empty()) tblog.fatal("tb_rate holds no frame of group %s", group.c_str());
+  std::array<int, Env::TAPS> counts;
+  counts.fill(count);
+  Pick pick = [&](int tap, size_t, int n) { return indices[size_t(tap * 5 + n) % indices.size()]; };
+  return queue_frames(env, "tb_rate", counts, pick, gap, preamble, launch);
+}
+
+void wait_stack(Env& env, const Spans& spans, int length) {
+  size_t longest = 0;
+  for (const Span& span : spans) longest = std::max(longest, span.count);
+  Time expected = Time(double(longest) * line_cycles(length, STANDARD_GAP, STANDARD_PREAMBLE) * CORE_NS * 1.01) * NS;
+  wait_sent(env, spans, expected + 100 * US, "the frames to leave the PHYs", "");
 }
 
 Loss run_loss(Env& env, const Spans& spans, int tap) {

@@ -14,57 +14,28 @@ constexpr int TAPS = Env::TAPS;
 // Walks and engine cycles a frame under a backlog as tools/rates.py derives them, with the
 // parse result held for rule match. A stack whose engine is faster than the line at 8-byte
 // gaps has no burst limit.
-struct Stack {
-  const char* group;  // in the tb_rate suite
-  int length;
-  int walk;              // parser steps
-  double engine_cycles;  // the stages waiting on one another included
-};
-
 const Stack STACKS[] = {
     {"walk_64", 64, 12, 32.00},      {"walk_83", 83, 17, 34.13},        {"walk_98", 98, 21, 42.67},
     {"walk_123", 123, 27, 48.00},    {"walk_128", 128, 28, 49.07},      {"walk_256", 256, 60, 97.00},
     {"walk_516", 516, 61, 162.00},   {"walk_1518", 1518, 61, 162.00},   {"vxlan_v6_tcp", 128, 27, 42.67},
-    {"geneve_v4_tcp", 126, 27, 42.67}, {"tagged_v6_tcp", 138, 27, 48.59},
+    {"geneve_v4_tcp", 126, 27, 42.67}, {"tagged_v6_tcp", 138, 27, 48.59}, {"walk_66", 66, 13, 32.00},
+    {"walk_68", 68, 13, 32.00},      {"walk_69", 69, 13, 32.00},        {"walk_70", 70, 14, 32.00},
+    {"walk_100", 100, 21, 42.67},
 };
 
-const Stack& stack(const std::string& group) {
-  for (const Stack& s : STACKS)
-    if (group == s.group) return s;
-  tblog.fatal("no rate stack %s", group.c_str());
-}
-
-int frame_words(int length) { return std::min((length + 3) / 4, 128) + 2; }  // START, data up to 512 bytes, END
+const Stack& stack(const std::string& group) { return rate_stack(group); }
 
 Limit derived_limit(const Stack& s) {
   double fifo = planted("rate-fifo-depth") ? 2 * FIFO_WORDS : FIFO_WORDS;
   return burst_limit(fifo, frame_words(s.length), line_cycles(s.length, SHORT_GAP, SHORT_PREAMBLE), s.engine_cycles);
 }
 
-std::vector<int> group_frames(Env& env, const char* group) {
-  const Suite& suite = env.suite("tb_rate");
-  std::vector<int> indices;
-  for (size_t i = 0; i < suite.frames.size(); i++)
-    if (suite.frames[i].group == group) indices.push_back(int(i));
-  if (indices.empty()) tblog.fatal("tb_rate holds no frame of group %s", group);
-  return indices;
-}
-
 // TRAFFIC
 Spans queue_run(Env& env, const char* group, int count, int gap, int preamble, int launch) {
-  std::vector<int> indices = group_frames(env, group);
-  std::array<int, TAPS> counts;
-  counts.fill(count);
-  Pick pick = [&](int tap, size_t, int n) { return size_t(indices[size_t(tap * 5 + n) % indices.size()]); };
-  return queue_frames(env, "tb_rate", counts, pick, gap, preamble, launch);
+  return queue_stack(env, group, count, gap, preamble, launch);
 }
 
-void wait_run(Env& env, const Spans& spans, int length) {
-  size_t longest = 0;
-  for (const Span& span : spans) longest = std::max(longest, span.count);
-  Time expected = Time(double(longest) * line_cycles(length, STANDARD_GAP, STANDARD_PREAMBLE) * CORE_NS * 1.01) * NS;
-  wait_sent(env, spans, expected + 100 * US, "the frames to leave the PHYs", "");
-}
+void wait_run(Env& env, const Spans& spans, int length) { wait_stack(env, spans, length); }
 
 // A frame dropped by the speed bridge is counted in the END of the next frame taken, so
 // one frame at ordinary spacing follows every run once the FIFO has drained.
@@ -413,3 +384,9 @@ const ScenarioRegistration registrations[] = {
 };
 
 }  // namespace
+
+const Stack& rate_stack(const std::string& group) {
+  for (const Stack& s : STACKS)
+    if (group == s.group) return s;
+  tblog.fatal("no rate stack %s", group.c_str());
+}
