@@ -66,7 +66,7 @@ module ipd_subsystem
 
   // REGISTERS AND RULES
 
-  logic                  active_bank, active_valid;
+  logic                  active_bank, active_valid, swap_pending;
   logic [1:0][127:0]     bank_key;
   logic [1:0][8:0]       bank_prefix;
   logic [1:0][15:0]      bank_vxlan_port;
@@ -118,6 +118,7 @@ module ipd_subsystem
     .counter_data            (counter_data),
     .active_bank             (active_bank),
     .active_valid            (active_valid),
+    .swap_pending            (swap_pending),
     .bank_key                (bank_key),
     .bank_prefix             (bank_prefix),
     .bank_vxlan_port         (bank_vxlan_port),
@@ -147,6 +148,8 @@ module ipd_subsystem
     .rule_write   (rule_write),
     .rule_address (rule_address),
     .rule_data    (rule_data),
+    .active_bank  (active_bank),
+    .swap_pending (swap_pending),
     .rule         (rule)
   );
 

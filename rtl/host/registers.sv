@@ -33,6 +33,7 @@ module registers
   // BANKS
   output logic                  active_bank,
   output logic                  active_valid,
+  output logic                  swap_pending,         // until no engine holds a frame of the old bank
   output logic [1:0][127:0]     bank_key,
   output logic [1:0][8:0]       bank_prefix,
   output logic [1:0][15:0]      bank_vxlan_port,
@@ -91,7 +92,6 @@ module registers
   assign is_trace     = reg_request_address[15:4] == REG_TRACE[15:4];
   assign bank_offset  = reg_request_address[9:0];
 
-  logic       swap_pending;
   logic [1:0] bank_loaded;
   logic       shadow_bank;
 

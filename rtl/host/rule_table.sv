@@ -7,6 +7,8 @@ module rule_table
   input  logic            rule_write,
   input  logic [9:0]      rule_address,     // {bank, rule, word}
   input  logic [31:0]     rule_data,
+  input  logic            active_bank,
+  input  logic            swap_pending,
   output rule_broadcast_t rule
 );
 
@@ -78,6 +80,13 @@ module rule_table
   );
 
   // ROTOR
+  // Only the active bank is sent while no swap is pending, so a match takes 16 cycles.
+  // While one is pending the banks take turns, 16 entries each, because frames of the
+  // old bank are still in flight. The bank of the next 16 entries is chosen as entry 15
+  // is read.
+  logic next_bank;
+
+  assign next_bank = swap_pending ? !entry[4] : active_bank;
 
   // Rows whose control word was never written since reset broadcast as disabled,
   // because the RAM has no defined contents after reset.
@@ -99,7 +108,7 @@ module rule_table
       rule_enable      <= 1'b0;
     end else begin
       if (write && write_word == 5'(CONTROL_WORD)) control_written[write_row] <= 1'b1;
-      entry            <= entry + 5'd1;
+      entry            <= entry[3:0] == 4'd15 ? {next_bank, 4'd0} : entry + 5'd1;
       entry_read       <= entry;
       entry_read_valid <= 1'b1;
       rule_valid       <= entry_read_valid;

@@ -104,7 +104,8 @@ package ipd_pkg;
   } parse_result_t;
 
   // RULE BROADCAST
-  // The rule table steps through bank 0 rules 0 to 15, then bank 1, one entry a cycle.
+  // The rule table sends rules 0 to 15 of one bank, one entry a cycle, then chooses the
+  // bank of the next 16.
   typedef struct packed {
     logic                valid;
     logic                bank;

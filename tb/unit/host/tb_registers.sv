@@ -5,6 +5,9 @@ module tb_registers;
 
   int errors = 0;
 
+  localparam int ROTOR_SPACING      = 20;
+  localparam int SWAP_SETTLE_CYCLES = 8;
+
   logic clk = 0, rst_n = 1;
   always #10 clk = !clk;
 
@@ -23,7 +26,7 @@ module tb_registers;
   logic [3:0]            counter_offset;
   logic [7:0]            counter_strobe;
   logic [7:0][31:0]      counter_data;
-  logic                  active_bank, active_valid;
+  logic                  active_bank, active_valid, swap_pending;
   logic [1:0][127:0]     bank_key;
   logic [1:0][8:0]       bank_prefix;
   logic [1:0][15:0]      bank_vxlan_port;
@@ -47,7 +50,7 @@ module tb_registers;
   registers dut (.*);
 
   rule_table u_rules (
-    .clk, .rst_n, .rule_write, .rule_address, .rule_data, .rule
+    .clk, .rst_n, .rule_write, .rule_address, .rule_data, .active_bank, .swap_pending, .rule
   );
 
   task automatic fail(input string message);
@@ -235,19 +238,63 @@ module tb_registers;
         fail($sformatf("template word %0d of bank %0d", t, bank));
   endtask
 
-  // The rotor must show every rule of both banks in order, one a cycle.
+  // ROTOR
+  // Rules come in blocks of 16, indices 0 to 15 in order, one a cycle. The rotor reads an
+  // entry two edges before it is on the broadcast, and it picks the bank of the next block
+  // as it reads entry 15: the active bank while no swap is pending, else the other bank
+  // than the block before.
+  logic [1:0] active_history, pending_history;   // [1] two cycles back
+  int         blocks_active = 0, blocks_alternate = 0;
+  int         decisions_on_swap = 0, decisions_on_clear = 0;
+  int         expected_index = -1, expected_bank = -1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected_index = -1;
+      expected_bank  = -1;
+    end else begin
+      #1;
+      if (rule.valid) begin
+        if (expected_index >= 0 && (int'(rule.index) != expected_index || int'(rule.bank) != expected_bank))
+          fail($sformatf("rotor sent bank %0d rule %0d, expected bank %0d rule %0d", rule.bank, rule.index,
+                         expected_bank, expected_index));
+        if (rule.index == 4'd15) begin
+          expected_index = 0;
+          expected_bank  = pending_history[1] ? int'(!rule.bank) : int'(active_history[1]);
+          if (pending_history[1]) blocks_alternate++;
+          else                    blocks_active++;
+          if (active_history[1] != active_history[0] || pending_history[1] && !pending_history[0])
+            decisions_on_swap++;
+          if (!pending_history[1] && pending_history[0]) decisions_on_clear++;
+        end else begin
+          expected_index = expected_index < 0 ? -1 : expected_index + 1;
+          expected_bank  = expected_index < 0 ? -1 : int'(rule.bank);
+        end
+      end
+      active_history  = {active_history[0], active_bank};
+      pending_history = {pending_history[0], swap_pending};
+    end
+  end
+
+  task automatic wait_rule_index(input int index);
+    do begin
+      @(posedge clk);
+      #2;
+    end while (rule.index != 4'(index));
+  endtask
+
+  // The bank's rules must be on the broadcast as written.
   task automatic check_rotor(input logic bank, input int seed, input logic expect_enabled);
-    int next_entry = -1;
+    int shown = 0;
     for (int cycle = 0; cycle < 40; cycle++) begin
       @(posedge clk);
-      #1;
+      #2;
       if (!rule.valid) fail("rule broadcast not valid");
-      if (next_entry >= 0 && {rule.bank, rule.index} != 5'(next_entry)) fail("rotor out of order");
-      next_entry = ({rule.bank, rule.index} + 1) % 32;
       if (rule.bank == bank) begin
         int r;
         logic [9:0] base;
         logic [31:0] control;
+        shown++;
         r    = int'(rule.index);
         base = BANK_RULES + 10'(32 * r);
         if (expect_enabled) begin
@@ -265,8 +312,8 @@ module tb_registers;
         end
       end
     end
+    if (shown < 16) fail($sformatf("only %0d rules of bank %0d shown in 40 cycles", shown, bank));
   endtask
-
 
   initial begin
     reset_core();
@@ -417,12 +464,13 @@ module tb_registers;
       expect_read(REG_BANK + 16'(i), word, "shadow bank");
     end
     check_bank_outputs(1, 1);
-    check_rotor(1, 1, 1);
     check_rotor(0, 0, 0);
     bank_busy = 2'b01;
     write(REG_SWAP, 1);
     if (active_bank !== 1 || active_valid !== 1) fail("active bank after swap");
     expect_read(REG_STATUS, status_bits(1, 1, 1, 0, 0), "STATUS while the swap is pending");
+    check_rotor(1, 1, 1);
+    check_rotor(0, 0, 0);
     write(REG_BANK + 16'd5, 32'h1111, 1);
     write(REG_SWAP, 1, 1);
     expect_read(REG_STATUS, status_bits(1, 1, 1, 0, 1), "STATUS after refused writes");
@@ -440,22 +488,44 @@ module tb_registers;
     expect_read(REG_BANK + 16'd7, bank_word(7, 2), "shadow bank 0");
     check_bank_outputs(0, 2);
     check_bank_outputs(1, 1);
+    check_rotor(1, 1, 1);
+    bank_busy = 2'b10;
+    write(REG_SWAP, 1);
     check_rotor(0, 2, 1);
     check_rotor(1, 1, 1);
-    write(REG_SWAP, 1);
-    repeat (12) @(posedge clk);
+    bank_busy = 2'b00;
+    repeat (4) @(posedge clk);
+    check_rotor(0, 2, 1);
     expect_read(REG_STATUS, status_bits(0, 1, 0, 1, 0), "STATUS after the second swap");
     write(REG_SWAP, 1);
     repeat (12) @(posedge clk);
     expect_read(REG_STATUS, status_bits(1, 1, 0, 1, 0), "STATUS after swapping back");
-    expect_read(REG_BANK + 16'd7, bank_word(7, 2), "shadow bank after swapping back");
+
+    // ROTOR AROUND A SWAP
+    // Each swap is accepted, and its old bank freed, at a different point of the rotor, so
+    // that both changes meet the read of entry 15 in some round.
+    for (int phase = 0; phase < 16; phase++) begin
+      logic old_bank;
+      old_bank = active_bank;
+      repeat (ROTOR_SPACING) @(posedge clk);
+      bank_busy = 2'(1 << old_bank);
+      wait_rule_index(phase);
+      write(REG_SWAP, 1);
+      if (active_bank === old_bank) fail("swap of the rotor round refused");
+      repeat (SWAP_SETTLE_CYCLES + 16) @(posedge clk);
+      wait_rule_index((phase * 5) % 16);
+      bank_busy = 0;
+      repeat (8) @(posedge clk);
+      if (swap_pending) fail("swap still pending after its old bank was freed");
+    end
+    check_rotor(active_bank, active_bank ? 1 : 2, 1);
+    expect_read(REG_BANK + 16'(7), bank_word(7, active_bank ? 2 : 1), "shadow bank after the swaps");
 
     // CORE RESET INVALIDATES BOTH BANKS
     reset_core();
     if (active_valid || active_bank) fail("bank outputs after core reset");
     expect_read(REG_STATUS, 0, "STATUS after core reset");
     check_rotor(0, 0, 0);
-    check_rotor(1, 0, 0);
     write(REG_SWAP, 1, 1);
     expect_read(REG_STATUS, status_bits(0, 0, 0, 0, 1), "swap refused after core reset");
     expect_read(REG_TIMEBASE_INTERVAL, 32'h0100_0000, "TIMEBASE_INTERVAL after core reset");
@@ -466,6 +536,11 @@ module tb_registers;
     expect_read(REG_STATUS, 0, "STATUS after a load cut by core reset");
 
     if (rule_writes < 2 * 16 * 21) fail($sformatf("only %0d rule writes seen", rule_writes));
+    if (blocks_active == 0 || blocks_alternate == 0 || decisions_on_swap == 0 || decisions_on_clear == 0)
+      fail($sformatf("rotor blocks %0d active only, %0d alternating, %0d decided on a swap, %0d on its clear",
+                     blocks_active, blocks_alternate, decisions_on_swap, decisions_on_clear));
+    $display("rotor blocks %0d active only, %0d alternating, %0d decided on a swap, %0d on its clear",
+             blocks_active, blocks_alternate, decisions_on_swap, decisions_on_clear);
     $display("rule table writes %0d, counter reads %0d, trace writes %0d", rule_writes, counter_reads, trace_writes);
     $display("tb_registers: %0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     if (errors != 0) $fatal(1, "tb_registers failed");
