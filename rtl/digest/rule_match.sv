@@ -54,8 +54,8 @@ module rule_match
   assign rule_hit = counted && rule_enable && rule_tap && rule_equal;
   assign complete = counted && (seen | (16'b1 << rule_index)) == 16'hffff;
 
-  // A match that started on the time-out sees the rules from the middle of the
-  // rotation, so the lowest hit is kept by comparing indices.
+  // A match can start at any entry of the broadcast, so the lowest hit is kept by
+  // comparing indices.
   assign rule_lowest = rule_hit && (!hit_so_far || rule_index < lowest_so_far);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -23,9 +23,6 @@ module digest_engine
   input  logic                 template_write,
   input  logic [8:0]           template_address,
   input  logic [31:0]          template_data,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  rule_broadcast_t      rule,             // only its position in the rotation is used here
-  /* verilator lint_on UNUSEDSIGNAL */
   input  rule_broadcast_t      rule_delayed,     // the broadcast a cycle late, on ungated clk
   output logic [1:0]           bank_busy,
   output record_t              record,
@@ -295,23 +292,17 @@ module digest_engine
   end
 
   // RULE MATCH
-  // A start is placed just before rule 0 of the frame's bank comes round on the
-  // broadcast, so the match sees its 16 rules at once and the next one can start a
-  // rotation later. The wait is bounded in case the broadcast stops.
+  // A match starts as soon as a key is held and rule match is free, at whichever entry is
+  // on the broadcast, and is done once each of the 16 rules of its bank has passed.
   logic       match_busy, match_hit, hit_valid, hit_value, match_bank;
   logic [3:0] match_rule;
-  logic [5:0] match_wait;
-  logic       match_free, aligned;
 
   assign match_bank  = hold_bank;
-  assign match_free  = hold_valid && !match_busy && !hit_valid;
-  assign aligned     = rule.valid && rule.bank != match_bank && rule.index == 4'd15;
-  assign match_start = match_free && (aligned || match_wait == 6'd40);
+  assign match_start = hold_valid && !match_busy && !hit_valid;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       match_busy <= 1'b0;
-      match_wait <= '0;
       hit_valid  <= 1'b0;
       hit_value  <= 1'b0;
     end else if (clock_enable) begin
@@ -319,11 +310,6 @@ module digest_engine
         match_busy <= 1'b1;
       else if (match_done)
         match_busy <= 1'b0;
-
-      if (match_start || !match_free)
-        match_wait <= '0;
-      else
-        match_wait <= match_wait + 6'd1;
 
       if (match_done) begin
         hit_valid <= 1'b1;

@@ -263,7 +263,6 @@ module ipd_subsystem
       .template_write   (engine_template_write),
       .template_address (engine_template_address),
       .template_data    (engine_template_data),
-      .rule             (rule),
       .rule_delayed     (rule_delayed),
       .bank_busy        (engine_bank_busy[n]),
       .record           (engine_record[n]),

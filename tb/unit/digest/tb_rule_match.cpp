@@ -108,6 +108,19 @@ int main(int argc, char** argv) {
   int rotor = int(draw(32));
   bool pause_mode = false;
 
+  // ROTOR MODES
+  // The rotor either alternates the banks, 16 entries each, as while a swap is pending,
+  // or sends only the active bank, where every frame is of that bank and a match without
+  // a pause must be done exactly 17 cycles after its start.
+  bool single_bank = false;
+  int active = 0;
+  long single_frames = 0, single_late = 0;
+  long start_index_hits[16] = {};
+  long out_of_order = 0;
+  int first_index = 0;
+  unsigned hit_set = 0;
+  bool own_block = false;  // single bank, and the entry on the broadcast at start is of that bank
+
   while (checked < frames && errors < 10) {
     cycle++;
 
@@ -117,6 +130,8 @@ int main(int argc, char** argv) {
       for (auto& bank : table)
         for (auto& rule : bank) randomize(rule);
       pause_mode = draw(4) == 0;
+      single_bank = draw(2) == 0;
+      active = int(draw(2));
     }
 
     // ROTOR
@@ -133,7 +148,10 @@ int main(int argc, char** argv) {
       put(top->rule_delayed, 320 + 32 * i, 32, slot.value[i]);
       put(top->rule_delayed, 32 * i, 32, slot.mask[i]);
     }
-    if (!pause) rotor = (rotor + 1) % 32;
+    if (!pause) {
+      if (slot_index != 15) rotor++;
+      else rotor = 16 * (single_bank ? active : 1 - slot_bank);
+    }
     bool paused_now = pause;
 
     // RESULT
@@ -146,6 +164,10 @@ int main(int argc, char** argv) {
         long latency = cycle - started;
         if (!paused_during) worst = std::max(worst, latency);
         if (!paused_during && latency > 34) late++;
+        if (own_block && !paused_during) {
+          single_frames++;
+          if (latency != 17) single_late++;
+        }
         if (bool(top->hit) != expected) {
           std::fprintf(stderr, "tb_rule_match: frame %ld bank %d: hit %d, expected %d\n", checked, frame_bank,
                        int(top->hit), int(expected));
@@ -157,6 +179,12 @@ int main(int argc, char** argv) {
           errors++;
         }
         rule_hits_not_zero += expected_rule != 0;
+        if (expected && own_block && !paused_during) {
+          start_index_hits[first_index]++;
+          for (int r = expected_rule + 1; r < 16; r++)
+            if ((hit_set >> r & 1) && (r - first_index + 16) % 16 < (expected_rule - first_index + 16) % 16)
+              out_of_order++;
+        }
         hit_count += expected;
         checked++;
         in_flight = false;
@@ -168,17 +196,21 @@ int main(int argc, char** argv) {
     bool start_now = !in_flight && gap-- <= 0;
     top->start = start_now;
     if (start_now) {
-      frame_bank = int(draw(2));
+      frame_bank = single_bank ? active : int(draw(2));
+      first_index = (slot_index + 1) % 16;
+      own_block = single_bank && slot_bank == active;
       Key key = draw(4) == 0 ? random_key() : table[frame_bank][draw(16)].value;
       for (int i = 0, n = int(draw(4)); i < n; i++) key[draw(10)] ^= 1u << draw(32);
       for (int i = 0; i < 10; i++) put(top->key, 32 * i, 32, key[i]);
       top->bank = uint8_t(frame_bank);
       expected = false;
       expected_rule = 0;
+      hit_set = 0;
       for (int r = 15; r >= 0; r--) {
         if (hits(table[frame_bank][r], key)) {
           expected = true;
           expected_rule = r;
+          hit_set |= 1u << r;
         }
       }
       if (plant && checked == frames / 2) expected = !expected;
@@ -209,8 +241,13 @@ int main(int argc, char** argv) {
   std::printf("tb_rule_match: TAP %d, %ld frames checked, %ld hits (%ld on a rule other than 0), %ld errors, "
               "worst done %ld cycles after start, %ld later than 34\n",
               TAP, checked, hit_count, rule_hits_not_zero, errors, worst, late);
+  long start_indices_missed = 0;
+  for (long count : start_index_hits) start_indices_missed += count == 0;
+  std::printf("tb_rule_match: one bank on the broadcast: %ld frames, %ld not done 17 cycles after start, "
+              "%d start entries without a hit, %ld frames whose lower hit came after a higher one\n",
+              single_frames, single_late, int(start_indices_missed), out_of_order);
   bool pass = errors == 0 && checked == frames && late == 0 && hit_count > 0 && hit_count < checked
-              && rule_hits_not_zero > 0;
+              && rule_hits_not_zero > 0 && single_late == 0 && start_indices_missed == 0 && out_of_order > 0;
   std::printf("tb_rule_match: %s\n", pass ? "PASS" : "FAIL");
   top->final();
   return pass ? 0 : 1;

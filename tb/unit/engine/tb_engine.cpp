@@ -1,6 +1,7 @@
 #include <deque>
 #include <memory>
 #include <random>
+#include <type_traits>
 
 #include "Vdigest_engine.h"
 #include "Vdigest_engine___024root.h"
@@ -183,25 +184,43 @@ int main(int argc, char **argv) {
     build_stream(300);
 
     // RULES
-    // The rotor steps through bank 0 rules 0 to 15, then bank 1, one a cycle.
+    // The rotor sends 16 rules of one bank and then picks the bank of the next 16: the
+    // active bank, or the other one while a swap is pending. A swap stays pending for
+    // eight cycles after active_bank changes and then until no frame of the other bank
+    // is busy, as in the register unit. rule_delayed is the shared register of the
+    // subsystem, one edge behind the broadcast.
     unsigned rotor = random() % 32;
-    // rule_delayed is the shared register of the subsystem, one edge behind the broadcast.
+    unsigned settle = 0, last_active = 0;
+    bool swap_pending = false;
+    std::remove_reference_t<decltype(top->rule_delayed)> broadcast{};
     auto drive_rule = [&]() {
-        top->rule_delayed = top->rule;
+        top->rule_delayed = broadcast;
         unsigned index = rotor % 16;
         unsigned base = 0x100 + 32 * index;
         const Bank &rule_bank = banks[rotor / 16];
         for (unsigned w = 0; w < 10; w++) {
-            set_bits(top->rule, 320 + 32 * (9 - w), 32, rule_bank.words[base + w]);
-            set_bits(top->rule, 32 * (9 - w), 32, rule_bank.words[base + 10 + w]);
+            set_bits(broadcast, 320 + 32 * (9 - w), 32, rule_bank.words[base + w]);
+            set_bits(broadcast, 32 * (9 - w), 32, rule_bank.words[base + 10 + w]);
         }
         uint32_t control = rule_bank.words[base + 20];
-        set_bits(top->rule, 640, 8, control & 0xFF);
-        set_bits(top->rule, 648, 1, control >> 31);
-        set_bits(top->rule, 649, 4, index);
-        set_bits(top->rule, 653, 1, rotor / 16);
-        set_bits(top->rule, 654, 1, 1);
-        rotor = (rotor + 1) % 32;
+        set_bits(broadcast, 640, 8, control & 0xFF);
+        set_bits(broadcast, 648, 1, control >> 31);
+        set_bits(broadcast, 649, 4, index);
+        set_bits(broadcast, 653, 1, rotor / 16);
+        set_bits(broadcast, 654, 1, 1);
+        if (index == 15) rotor = 16 * (swap_pending ? 1 - rotor / 16 : top->active_bank);
+        else rotor++;
+    };
+    auto step_swap = [&]() {
+        if (top->active_bank != last_active) {
+            swap_pending = true;
+            settle = 8;
+            last_active = top->active_bank;
+        } else if (settle) {
+            settle--;
+        } else if (swap_pending && !(top->bank_busy >> (1 - top->active_bank) & 1)) {
+            swap_pending = false;
+        }
     };
 
     // COUNTS
@@ -429,6 +448,7 @@ int main(int argc, char **argv) {
         runts += event_bits >> 9 & 1;
         exceptions += event_bits >> 8 & 1;
 
+        step_swap();
         top->clk = 1;
         top->eval();
         cycle++;

@@ -42,7 +42,6 @@ module engine_held
     .template_write   (template_write),
     .template_address (template_address),
     .template_data    (template_data),
-    .rule             (rule),
     .rule_delayed     (rule),
     .bank_busy        (bank_busy),
     .record           (record),
