@@ -294,31 +294,56 @@ module digest_engine
   // RULE MATCH
   // A match starts as soon as a key is held and rule match is free, at whichever entry is
   // on the broadcast, and is done once each of the 16 rules of its bank has passed.
-  logic       match_busy, match_hit, hit_valid, hit_value, match_bank;
+  logic       match_busy, match_hit, match_bank;
   logic [3:0] match_rule;
+  logic [1:0] hit_entry_valid, hit_entry_value;
 
   assign match_bank  = hold_bank;
-  assign match_start = hold_valid && !match_busy && !hit_valid;
+  assign match_start = hold_valid && !match_busy && !(&hit_entry_valid);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n)
+      match_busy <= 1'b0;
+    else if (clock_enable && match_start)
+      match_busy <= 1'b1;
+    else if (clock_enable && match_done)
+      match_busy <= 1'b0;
+  end
+
+  // HIT ENTRIES
+  // A finished match leaves its hit in one of two entries, so the next match can start
+  // while the record before is still in the gather, hash or record register. Matches and
+  // record steps both go in frame order, so the entry at hit_read is always that of the
+  // frame at the gather result. A match starts only while an entry is free, and no entry
+  // is filled during a match but by its own done, so an entry is never written before
+  // its record step has read it. The entries fill and empty in turn, so hit_valid is low
+  // only while both are empty.
+  logic       hit_write, hit_read;
+  logic       hit_valid, hit_value;
+
+  assign hit_valid = hit_entry_valid[hit_read];
+  assign hit_value = hit_entry_value[hit_read];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      match_busy <= 1'b0;
-      hit_valid  <= 1'b0;
-      hit_value  <= 1'b0;
+      hit_entry_valid <= '0;
+      hit_write       <= 1'b0;
+      hit_read        <= 1'b0;
     end else if (clock_enable) begin
-      if (match_start)
-        match_busy <= 1'b1;
-      else if (match_done)
-        match_busy <= 1'b0;
-
       if (match_done) begin
-        hit_valid <= 1'b1;
-        hit_value <= match_hit;
-      end else if (record_step) begin
-        hit_valid <= 1'b0;
+        hit_entry_valid[hit_write] <= 1'b1;
+        hit_write                  <= !hit_write;
+      end
+      if (record_step) begin
+        hit_entry_valid[hit_read] <= 1'b0;
+        hit_read                  <= !hit_read;
       end
     end
   end
+
+  always_ff @(posedge gclk)
+    if (clock_enable && match_done)
+      hit_entry_value[hit_write] <= match_hit;
 
   rule_match #(.TAP(TAP)) match (
     .clk          (gclk),
@@ -481,7 +506,8 @@ module digest_engine
   // BANK BUSY
   // A frame is in the engine from its START until its record is taken: in a slot, then
   // in the gather and hash, then in the record register, with its key in the hold
-  // register until its match is done.
+  // register until its match is done. Its hit entry needs no term of its own, because the
+  // frame is in its slot or the gather until the record step reads the entry.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_busy[b] = (slot_state[0] != SLOT_FREE && slot_bank[0] == b[0])
@@ -495,11 +521,11 @@ module digest_engine
   // IDLE
   // The gate may close when nothing behind it changes on the next edge unless a word or
   // a template write arrives. That holds once the engine is out of reset, both slots are
-  // free and none is filling, the parser, hold register, rule match, gather, hash and
-  // record register are empty, no counter event is pending and the probe shows no event,
-  // which also leaves its word fields clear. The bound checks of the parser follow their
-  // inputs on every edge. They are loaded again before a frame uses them, so they are
-  // left out.
+  // free and none is filling, the parser, hold register, rule match, hit entries, gather,
+  // hash and record register are empty, no counter event is pending and the probe shows
+  // no event, which also leaves its word fields clear. The bound checks of the parser
+  // follow their inputs on every edge. They are loaded again before a frame uses them,
+  // so they are left out.
   logic events_pending;
 
   assign events_pending = events.frame || events.digested || events.not_selected || events.fcs_error

@@ -6,8 +6,10 @@ CASES := $(ROOT)/tests/cases
 SOURCES := $(RTL)/pkg/ipd_pkg.sv $(RTL)/lib/ipd_clock_gate.sv $(RTL)/lib/ipd_sram_sdp.sv $(RTL)/digest/digest_core.sv \
   $(RTL)/digest/rule_match.sv $(RTL)/digest/record_builder.sv $(RTL)/engine/engine_parser.sv \
   $(RTL)/engine/engine_gather.sv $(RTL)/engine/digest_engine.sv
-# The parser's alignment rule is bound into every parser build, and --assert runs it.
+# The parser's alignment rule is bound into every parser build and the hit entry rules into
+# every engine build, and --assert runs them.
 CHECKS := $(ROOT)/tb/checks/parser_alignment.sv
+ENGINE_CHECKS := $(CHECKS) $(ROOT)/tb/checks/hit_entries.sv
 VERILATOR_FLAGS := --cc --exe --build -j 2 -Wall -Wno-UNUSEDPARAM -O2 --x-assign unique --x-initial unique --assert
 PYTHON := PYTHONPATH=$(ROOT)/model python3
 SUITES := mutations vxlan8472 edge short geneve geneve_shared
@@ -25,7 +27,7 @@ all: lint parser engine banks reset throughput mixed planted alignment-planted
 
 # LINT
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module digest_engine $(SOURCES) $(CHECKS)
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module digest_engine $(SOURCES) $(ENGINE_CHECKS)
 	yosys -q -p 'read_slang $(SOURCES); hierarchy -top digest_engine'
 
 # EXPECTATIONS
@@ -99,9 +101,9 @@ alignment-planted: $(BUILD)/plant_turn/Vparser $(BUILD)/plant_skip/Vparser $(BUI
 	@echo "planted: both breaks of the alignment rule were reported"
 
 # ENGINE
-$(BUILD)/engine/Vengine: $(SOURCES) $(CHECKS) tb_engine.cpp cases.h result_bits.h
+$(BUILD)/engine/Vengine: $(SOURCES) $(ENGINE_CHECKS) tb_engine.cpp cases.h result_bits.h
 	verilator $(VERILATOR_FLAGS) --public-flat-rw --Mdir $(BUILD)/engine --top-module digest_engine \
-	  -GTAP=$(TAP) -CFLAGS -DTAP=$(TAP) $(SOURCES) $(CHECKS) tb_engine.cpp -o Vengine
+	  +define+HIT_ENTRY_COUNTS -GTAP=$(TAP) -CFLAGS -DTAP=$(TAP) $(SOURCES) $(ENGINE_CHECKS) tb_engine.cpp -o Vengine
 
 ENGINE_RUN = $(BUILD)/engine/Vengine +frames=$(CASES)/$(1).frames +expect=$(BUILD)/$(1).expect \
   +parse=$(BUILD)/$(1).parse +bank=$(call bank_of,$(1))
@@ -117,6 +119,10 @@ engine: $(BUILD)/engine/Vengine $(SUITES:%=$(BUILD)/%.expect) $(SUITES:%=$(BUILD
 	  $(call ENGINE_RUN,$(s)) +mode=burst +seed=3 &&) true
 	$(call RULES_RUN,mutations) +mode=stall +seed=12 +aborted_every=13
 	$(call RULES_RUN,short) +mode=burst +seed=13
+	$(call RULES_RUN,short) +mode=burst +seed=14 +ready_stall=300 > $(BUILD)/hit_entries.log 2>&1; status=$$?; \
+	  cat $(BUILD)/hit_entries.log; test $$status -eq 0 || exit 1; \
+	  grep -q "hit entries: [1-9][0-9]* cycles with both full, [1-9][0-9]* matches done beside a waiting hit" \
+	    $(BUILD)/hit_entries.log || { echo "engine: the hit entries never filled with a match waiting"; exit 1; }
 
 # Frames alternate between the banks, which differ in key, P, rules and one template.
 banks: $(BUILD)/engine/Vengine $(BUILD)/mutations.expect $(BUILD)/mutations.parse \
@@ -134,7 +140,9 @@ reset: $(BUILD)/engine/Vengine $(BUILD)/short.expect $(BUILD)/short.parse
 	  $(call ENGINE_RUN,short) +mode=burst +seed=$(c) +reset_at=$(c) &&) true
 
 # MINIMUM FRAMES
-# Every case cut to 64 bytes keeps as much of its stack as a minimum frame holds.
+# Every case cut to 64 bytes keeps as much of its stack as a minimum frame holds. They run
+# at the standard gap and preamble, at an 8-byte gap with a 2-byte preamble, and at an
+# 8-byte gap with the SFD alone.
 $(BUILD)/minimum.frames: minimum_frames.py $(CASES)/mutations.frames $(CASES)/edge.frames
 	$(PYTHON) minimum_frames.py --out $@ $(CASES)/mutations.frames $(CASES)/edge.frames
 
@@ -149,6 +157,8 @@ MINIMUM_RUN = $(BUILD)/engine/Vengine +frames=$(BUILD)/minimum.frames +expect=$(
 
 throughput: $(BUILD)/engine/Vengine $(BUILD)/minimum.expect $(BUILD)/minimum.parse
 	$(MINIMUM_RUN) +mode=line +repeat=20 +seed=4 +fifo_limit=$(FIFO_LIMIT)
+	$(MINIMUM_RUN) +mode=line +repeat=20 +seed=6 +overhead=10 +fifo_limit=$(FIFO_LIMIT)
+	$(MINIMUM_RUN) +mode=line +repeat=20 +seed=7 +overhead=9 +fifo_limit=$(FIFO_LIMIT)
 	$(MINIMUM_RUN) +mode=burst +seed=5
 
 # MIXED FRAMES
@@ -165,6 +175,8 @@ $(BUILD)/mixed.parse: $(BUILD)/mixed.frames $(BANKS) parse_expect.py
 mixed: $(BUILD)/engine/Vengine $(BUILD)/mixed.expect $(BUILD)/mixed.parse
 	$(BUILD)/engine/Vengine +frames=$(BUILD)/mixed.frames +expect=$(BUILD)/mixed.expect \
 	  +parse=$(BUILD)/mixed.parse +bank=$(BUILD)/bank_p256.txt +mode=line +seed=9 +fifo_limit=$(FIFO_LIMIT)
+	$(BUILD)/engine/Vengine +frames=$(BUILD)/mixed.frames +expect=$(BUILD)/mixed.expect \
+	  +parse=$(BUILD)/mixed.parse +bank=$(BUILD)/bank_p256.txt +mode=line +seed=10 +overhead=9 +fifo_limit=$(FIFO_LIMIT)
 
 # PLANTED FAULTS
 # Each probe check is run with its own expectation put off on purpose and must fail with

@@ -106,6 +106,10 @@ int main(int argc, char **argv) {
     unsigned invalid_every = std::stoul(plusarg(argc, argv, "invalid_every", "0"));
     unsigned minimum_only = std::stoul(plusarg(argc, argv, "minimum_only", "0"));
     unsigned fifo_limit = std::stoul(plusarg(argc, argv, "fifo_limit", "0"));
+    unsigned ready_stall = std::stoul(plusarg(argc, argv, "ready_stall", "0"));
+    // bytes of gap and preamble between frames on the line: 12 and 8 by default, down to
+    // 8 and the SFD alone
+    unsigned overhead = std::stoul(plusarg(argc, argv, "overhead", "20"));
     uint64_t reset_at = std::stoull(plusarg(argc, argv, "reset_at", "0"));
     std::mt19937 random(std::stoul(plusarg(argc, argv, "seed", "1")));
     std::string plant = plusarg(argc, argv, "plant", "");
@@ -168,7 +172,7 @@ int main(int argc, char **argv) {
                                | drop_count << 20;
                 fifo.push_back({2, end, time + byte_time * f.size(), tag});
                 expected.push_back(e);
-                time += byte_time * (f.size() + 20);
+                time += byte_time * (f.size() + overhead);
                 stamp += 97;
             }
         }
@@ -360,7 +364,9 @@ int main(int argc, char **argv) {
             if (ready_delay) ready_delay--;
         } else {
             top->record_ready = 0;
-            ready_delay = random() % 8;
+            // A long stall now and then backs frames up behind the record register, so
+            // that both hit entries fill while a third key waits for its match.
+            ready_delay = ready_stall && random() % 8 == 0 ? ready_stall : random() % 8;
         }
         top->eval();
 
