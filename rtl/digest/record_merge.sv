@@ -9,10 +9,10 @@ module record_merge
   output logic [7:0]        in_ready,
   input  logic [47:0]       time_now,
   input  logic [31:0]       timebase_interval,
-  input  logic [10:0]       drop_resume,
+  input  logic [11:0]       drop_resume,
   output record_t           out_record,
   output logic              out_write,
-  input  logic [10:0]       out_free,
+  input  logic [11:0]       out_free,
   output logic [7:0]        record_dropped,
   output logic              drop_start,       // with the first record_dropped of a gap
   output logic              overflow
@@ -63,17 +63,17 @@ module record_merge
   assign in_ready      = drop_all ? in_valid : grant[7:0];
 
   // FREE SPACE
-  logic [11:0] free_seen;
-  logic [10:0] resume_level;
+  logic [12:0] free_seen;
+  logic [11:0] resume_level;
 
   always_comb begin
     free_seen = {1'b0, out_free};
     for (int i = 0; i < FREE_LAG; i++)
-      free_seen -= 12'(issued[i]);
-    if (drop_resume < 11'd3)
-      resume_level = 11'd3;
-    else if (drop_resume > 11'(RECORD_FIFO_DEPTH))
-      resume_level = 11'(RECORD_FIFO_DEPTH);
+      free_seen -= 13'(issued[i]);
+    if (drop_resume < 12'd3)
+      resume_level = 12'd3;
+    else if (drop_resume > 12'(RECORD_FIFO_DEPTH))
+      resume_level = 12'(RECORD_FIFO_DEPTH);
     else
       resume_level = drop_resume;
   end
@@ -85,8 +85,8 @@ module record_merge
       resume <= 1'b0;
     end else begin
       issued <= {issued[FREE_LAG-2:0], issue};
-      room   <= !free_seen[11] && free_seen >= (issue ? 12'd3 : 12'd2);
-      resume <= !free_seen[11] && !issue && free_seen >= {1'b0, resume_level};
+      room   <= !free_seen[12] && free_seen >= (issue ? 13'd3 : 13'd2);
+      resume <= !free_seen[12] && !issue && free_seen >= {1'b0, resume_level};
     end
   end
 

@@ -58,6 +58,7 @@ module host_port
   localparam int RECORD_WORDS   = RECORD_BITS / 32;
   localparam int HOLD_LOG2      = 7;    // wait for more records or trace before a short message
   localparam int TRACE_WORDS    = 64;   // trace words in a full message
+  localparam int RECORDS_IN_ROW = 16;   // records messages before a waiting read response or trace
 
   assign br_be_out = 4'b1111;
   assign br_siwu_n = 1'b1;
@@ -579,8 +580,8 @@ module host_port
 
   // MESSAGE COMPOSER
   // Records go first. A read response or trace data goes out when no record is
-  // waiting, or after four records messages in a row. When both wait, they take
-  // turns.
+  // waiting, or after RECORDS_IN_ROW records messages in a row. When both wait,
+  // they take turns.
 
   typedef enum logic [2:0] {
     COMPOSE_IDLE,
@@ -607,7 +608,7 @@ module host_port
   logic               send_trace;
   logic               send_records;
   logic               trace_turn;       // trace goes next if a read response waits too
-  logic [2:0]         records_in_row;
+  logic [4:0]         records_in_row;
   logic [HOLD_LOG2:0] hold_count;
   logic [12:0]        compose_remaining;
   logic               issue;
@@ -621,7 +622,7 @@ module host_port
   assign records_waiting = records_held || (record_valid && !record_flush);
   assign trace_pending   = slot_full[send_slot];
   assign other_pending   = response_pending || trace_pending;
-  assign send_other      = other_pending && (!records_waiting || records_in_row == 3'd4);
+  assign send_other      = other_pending && (!records_waiting || records_in_row == 5'(RECORDS_IN_ROW));
   assign send_trace      = trace_pending && (!response_pending || trace_turn);
   assign send_records    = staged_records != 0 &&
                            (other_pending || staged_records >= 5'(RECORDS_PER_MESSAGE) || hold_count[HOLD_LOG2]);
@@ -712,7 +713,7 @@ module host_port
         COMPOSE_IDLE:
           if (message_start) begin
             compose_remaining <= 13'(message_words);
-            if (other_pending && records_in_row != 3'd4) records_in_row <= records_in_row + 3'd1;
+            if (other_pending && records_in_row != 5'(RECORDS_IN_ROW)) records_in_row <= records_in_row + 5'd1;
             compose_state     <= COMPOSE_RECORDS;
           end else if (issue && send_trace) begin
             compose_remaining <= 13'(slot_count[send_slot]);

@@ -29,7 +29,7 @@ module host_shell
   input  logic        reg_response_refused,
   input  record_t     rec_data,
   input  logic        rec_write,
-  output logic [10:0] rec_free,
+  output logic [11:0] rec_free,
 
   output logic        reg_request_burst_start,
   output logic [12:0] reg_request_burst_count,
@@ -49,7 +49,7 @@ module host_shell
   logic    record_valid, record_read, record_flush;
   logic    unused_record_ready;
 
-  async_fifo #(.WIDTH(RECORD_BITS), .DEPTH_LOG2(10)) u_record_fifo (
+  async_fifo #(.WIDTH(RECORD_BITS), .DEPTH_LOG2($clog2(RECORD_FIFO_DEPTH))) u_record_fifo (
     .wr_clk      (clk_core),
     .wr_rst_n    (rst_core_n),
     .wr_en       (rec_write),

@@ -26,7 +26,7 @@ module ipd_subsystem
 
   output record_t               rec_data,
   output logic                  rec_write,
-  input  logic [10:0]           rec_free,
+  input  logic [11:0]           rec_free,
 
   output logic                  reset_core_pulse,
   output logic                  reset_time_pulse,
@@ -79,7 +79,7 @@ module ipd_subsystem
   logic [31:0]           rule_data;
   rule_broadcast_t       rule;
   logic [31:0]           timebase_interval;
-  logic [10:0]           drop_resume;
+  logic [11:0]           drop_resume;
   logic                  record_overflow;
   logic [7:0][1:0]       engine_bank_busy;
   logic [1:0]            bank_busy;

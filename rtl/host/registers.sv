@@ -50,7 +50,7 @@ module registers
 
   // MERGE SETTINGS
   output logic [31:0]           timebase_interval,
-  output logic [10:0]           drop_resume,
+  output logic [11:0]           drop_resume,
 
   // DOMAIN RESETS
   output logic                  reset_core_pulse,
@@ -68,7 +68,7 @@ module registers
   localparam logic [31:0] INTERVAL_MIN  = 32'h0000_0400;
   localparam logic [31:0] INTERVAL_MAX  = 32'h4000_0000;
   localparam logic [31:0] INTERVAL_INIT = 32'h0100_0000;
-  localparam logic [10:0] RESUME_INIT   = 11'd512;
+  localparam logic [11:0] RESUME_INIT   = 12'd512;
   localparam logic [31:0] RESUME_MIN    = 32'd3;     // room for the drop record and the writes in flight
   localparam int          SWAP_SETTLE   = 8;     // engines show bank_busy for a START that met the swap by then
   localparam logic [15:0] REG_TRACE     = 16'h0020;  // 16 trace capture registers
@@ -250,9 +250,9 @@ module registers
             timebase_interval <= reg_request_data < INTERVAL_MIN ? INTERVAL_MIN :
                                  reg_request_data > INTERVAL_MAX ? INTERVAL_MAX : reg_request_data;
           REG_DROP_RESUME:
-            drop_resume <= reg_request_data < RESUME_MIN ? 11'(RESUME_MIN) :
-                           reg_request_data > 32'(RECORD_FIFO_DEPTH) ? 11'(RECORD_FIFO_DEPTH) :
-                           reg_request_data[10:0];
+            drop_resume <= reg_request_data < RESUME_MIN ? 12'(RESUME_MIN) :
+                           reg_request_data > 32'(RECORD_FIFO_DEPTH) ? 12'(RECORD_FIFO_DEPTH) :
+                           reg_request_data[11:0];
           REG_TAP_ENABLE:
             tap_enable <= reg_request_data[7:0];
           REG_RESET: begin

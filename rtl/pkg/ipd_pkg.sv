@@ -14,7 +14,7 @@ package ipd_pkg;
   localparam int FRAME_WORDS_MAX = 130;  // START, 128 DATA, END
   localparam int LENGTH_MAX      = 16383;
   localparam int TIME_BITS       = 48;
-  localparam int RECORD_FIFO_DEPTH = 1024;
+  localparam int RECORD_FIFO_DEPTH = 2048;
 
   // FRAME WORD STREAM
   typedef enum logic [1:0] {

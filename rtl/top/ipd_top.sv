@@ -143,7 +143,7 @@ module ipd_top (
   logic [12:0] reg_request_burst_count;
   record_t     rec_data;
   logic        rec_write;
-  logic [10:0] rec_free;
+  logic [11:0] rec_free;
   logic [TAPS-1:0][47:0] probe;
   logic        record_drop_start;
   logic        trace_reg_write;

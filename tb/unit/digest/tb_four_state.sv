@@ -47,7 +47,7 @@ module tb_four_state;
   logic [7:0]         in_valid, in_ready, record_dropped;
   record_t            out_record;
   logic               out_write, overflow;
-  logic [10:0]        out_free;
+  logic [11:0]        out_free;
   int                 fill = 0;
 
   timebase u_timebase (.clk_time (clk_time), .rst_por_n (rst_por_n), .time_gray (time_gray), .time_gray_tap (time_gray_tap));
@@ -55,7 +55,7 @@ module tb_four_state;
 
   record_merge u_merge (
     .clk (clk), .rst_n (rst_n), .in_record (in_record), .in_valid (in_valid), .in_ready (in_ready),
-    .time_now (time_now), .timebase_interval (32'd1024), .drop_resume (11'd16), .out_record (out_record),
+    .time_now (time_now), .timebase_interval (32'd1024), .drop_resume (12'd16), .out_record (out_record),
     .out_write (out_write), .out_free (out_free), .record_dropped (record_dropped), .overflow (overflow));
 
   assign record_dropped_one = record_dropped[3];
@@ -73,7 +73,7 @@ module tb_four_state;
     start = 1'b0; data_valid = 1'b0; data_last = 1'b0; data = 'x; data_bytes = 'x; key = 'x;
     match_start = 1'b0; match_key = 'x; match_bank = 1'bx; rule = 'x; rule.valid = 1'b0;
     events = '0; link_down_event = 1'b0; read_strobe = 1'b0; read_offset = 'x;
-    in_valid = '0; in_record = 'x; out_free = 11'd0;
+    in_valid = '0; in_record = 'x; out_free = 12'd0;
     #25 rst_por_n = 1'b1;
     #40 rst_n = 1'b1;
     #1000000 $fatal(1, "tb_four_state: FAIL, time-out");
@@ -150,7 +150,7 @@ module tb_four_state;
         fill = fill + 1;
       if (fill > 0 && ($urandom % 3) == 0)
         fill = fill - 1;
-      out_free = 11'(64 - fill);
+      out_free = 12'(64 - fill);
     end
   end
 

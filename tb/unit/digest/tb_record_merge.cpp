@@ -14,7 +14,7 @@
 
 namespace {
 
-constexpr int DEPTH = 1024;
+constexpr int DEPTH = 2048;
 constexpr uint64_t TIME_MASK = (1ull << 48) - 1;
 
 using Record = std::array<uint32_t, 5>;  // word 0 first
@@ -42,7 +42,9 @@ const Phase PHASES[] = {
     {"reader back, resume at 100", 40000, 2, 2, 1u << 12, 100, false},
     {"core reset, then eight at once", 20000, 2, 1, 5, 512, true},
     {"slow reader, resume level 0", 40000, 2, 4, 1u << 16, 0, false},
-    {"slow reader, resume level above depth", 60000, 2, 2, 1u << 16, 2000, false},
+    {"slow reader, resume level above depth", 60000, 2, 2, 1u << 16, 5000, false},
+    {"slow reader, resume level at depth", 60000, 2, 2, 1u << 16, 2048, false},
+    {"slow reader, resume level above the old depth", 60000, 2, 2, 1u << 16, 1500, false},
     {"line rate, slow reader, long interval", 60000, 1, 9, 0xffffffffu, 512, false},
 };
 

@@ -22,7 +22,7 @@ module tb_gate;
   logic [31:0]       reg_response_data;
   record_t           rec_data;
   logic              rec_write;
-  logic [10:0]       rec_free = 11'd1024;
+  logic [11:0]       rec_free = 12'd2048;
   logic              reset_core_pulse, reset_time_pulse, reset_bridge_pulse;
   logic [7:0]        reset_tap_pulse;
   logic              reg_request_burst_start = 0;

@@ -7,6 +7,7 @@ module tb_host_shell;
   localparam int          UPSTREAM_BLOCK = 64;
   localparam int          UPSTREAM_QUEUE = 4;      // words of the port's upstream queue
   localparam int          TRACE_SPACING  = 18;     // readback n uses trace words from n << TRACE_SPACING
+  localparam int          RECORDS_IN_ROW = 16;     // records messages before a waiting read response or trace
 
   real bridge_period = 10.0;
   real core_period   = 19.37;
@@ -64,7 +65,7 @@ module tb_host_shell;
   logic [31:0] reg_response_data;
   record_t     rec_data;
   logic        rec_write;
-  logic [10:0] rec_free;
+  logic [11:0] rec_free;
   logic [31:0] trace_data;
   logic [23:0] trace_address;
   logic        trace_last, trace_valid = 0, trace_ready;
@@ -240,7 +241,7 @@ module tb_host_shell;
   logic [31:0] record_sequence = 1;
   logic        records_on = 1;
   real         record_credit = 0.0;
-  int          record_fifo_low = 1024;     // fewest free entries seen while the rate is measured
+  int          record_fifo_low = RECORD_FIFO_DEPTH;  // fewest free entries seen while the rate is measured
   bit          record_fifo_full = 0;
 
   typedef struct {
@@ -276,7 +277,7 @@ module tb_host_shell;
       end
       if (int'(rec_free) < record_fifo_low) record_fifo_low = int'(rec_free);
       if (records_on && offer) begin
-        if (rec_free > 11'(rec_write)) begin
+        if (rec_free > 12'(rec_write)) begin
           rec_write       <= 1;
           rec_data        <= make_record(record_sequence);
           record_sequence <= record_sequence + 1;
@@ -648,7 +649,7 @@ module tb_host_shell;
       if (dut.u_port.issue && dut.u_port.compose_state == 0 && !dut.u_port.message_start) begin
         other_decision_t decision;
         other_messages++;
-        if (records_messages_while_waiting > 4)
+        if (records_messages_while_waiting > RECORDS_IN_ROW)
           fail($sformatf("read response or trace data waited for %0d records messages", records_messages_while_waiting));
         decision.newest_waiting   = newest_visible;
         decision.records_messages = records_messages_while_waiting;
@@ -669,7 +670,7 @@ module tb_host_shell;
     end
     decision = other_decisions.pop_front();
     if (decision.newest_waiting > last_record) other_with_records_waiting++;
-    if (decision.newest_waiting > last_record && decision.records_messages < 4)
+    if (decision.newest_waiting > last_record && decision.records_messages < RECORDS_IN_ROW)
       fail($sformatf("read response or trace data sent after %0d records messages with records waiting (record %0d, %0d sent)",
                      decision.records_messages, decision.newest_waiting, last_record));
   endtask
@@ -918,7 +919,7 @@ module tb_host_shell;
     // the host stops reading: records back up into the record FIFO
     txe_stall = 100;
     wait_bridge(40000);
-    if (rec_free > 11'd8) fail($sformatf("record FIFO did not fill while upstream stalled (%0d free)", rec_free));
+    if (rec_free > 12'd8) fail($sformatf("record FIFO did not fill while upstream stalled (%0d free)", rec_free));
     txe_stall = 30;
     records_on = 0;
     drain(400000, "upstream stall");
@@ -956,7 +957,8 @@ module tb_host_shell;
     end
 
     // Records at the full rate, read responses and a readback together, against a
-    // bridge that passes 300 MB/s to the host.
+    // bridge that passes 300 MB/s to the host. The full rate is eight taps of minimum
+    // frames at an 8-byte gap with the SFD alone, 73 bytes on the line each.
     begin
       int   words_before, records_before, trace_before, response_before;
       real  seconds, record_words_rate, trace_words_rate, response_words_rate, link_rate;
@@ -964,7 +966,7 @@ module tb_host_shell;
       rxf_stall    = 0;
       trace_rate   = full_trace;
       drain_rate   = full_drain;
-      record_mrate = 8.0e9 / 672.0 * 1.0e-6;
+      record_mrate = 8.0e9 / 584.0 * 1.0e-6;
       records_on   = 1;
       start_readback(40000);
       wait_bridge(5000);
@@ -972,7 +974,7 @@ module tb_host_shell;
       records_before  = records_received;
       trace_before    = trace_words_received;
       response_before = response_words_received;
-      record_fifo_low = 1024;
+      record_fifo_low = RECORD_FIFO_DEPTH;
       for (int cycle = 0; cycle < rate_cycles; cycle += 100) begin
         if (read_expect.size() < 2) send_read(16'($urandom_range(0, 16'h7000)), 16);
         wait_bridge(100);
@@ -986,7 +988,7 @@ module tb_host_shell;
                link_rate, record_words_rate, record_words_rate * 81.0 / 16.0 * 4.0, response_words_rate,
                trace_words_rate, record_fifo_low);
       if (record_words_rate < 0.98 * record_mrate) fail("records below the full rate");
-      if (record_fifo_low < 512) fail("record FIFO more than half full at the full record rate");
+      if (record_fifo_low < RECORD_FIFO_DEPTH / 2) fail("record FIFO more than half full at the full record rate");
       if (link_rate < 0.99 * 400.0 * full_drain) fail("upstream below what the bridge passes on");
       if (trace_words_rate < 10.0 || response_words_rate < 1.0) fail("read responses or trace starved at the full record rate");
       record_mrate = 0.0;

@@ -21,7 +21,7 @@ module tb_ipd_subsystem;
   logic [31:0]       reg_response_data;
   record_t           rec_data;
   logic              rec_write;
-  logic [10:0]       rec_free = 11'd1024;
+  logic [11:0]       rec_free = 12'd2048;
   logic              reset_core_pulse, reset_time_pulse, reset_bridge_pulse;
   logic [7:0]        reset_tap_pulse;
   logic              reg_request_burst_start = 0;
@@ -323,7 +323,7 @@ module tb_ipd_subsystem;
       if (probe_drops[n] != drops) fail($sformatf("tap %0d probe shows %0d drops, expected %0d", n, probe_drops[n], drops));
     end
     if (drop_starts != 1) fail($sformatf("%0d record_drop_start pulses for one gap", drop_starts));
-    rec_free = 11'd1024;
+    rec_free = 12'd2048;
     repeat (50) @(posedge clk_core);
     if (records.size() == 0 || records[0].info.kind != RECORD_DROP) fail("no drop record after the gap");
     records.delete();

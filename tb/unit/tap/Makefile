@@ -29,7 +29,7 @@ lint:
 
 # MEMORY MAPPING
 sram-map:
-	./sram_map.sh $(BUILD)/sram sram_map_512x36:1 sram_map_2048x36:4 sram_map_1024x160:9
+	./sram_map.sh $(BUILD)/sram sram_map_512x36:1 sram_map_2048x36:4 sram_map_2048x160:18
 
 # ASYNC FIFO
 # depth, write period, read period, seed

@@ -17,13 +17,13 @@ module sram_map_2048x36 (
   ipd_sram_sdp_2clk #(.WIDTH(36), .DEPTH_LOG2(11)) memory (.*);
 endmodule
 
-module sram_map_1024x160 (
+module sram_map_2048x160 (
   input  logic         wr_clk, rd_clk, wr_en, rd_en,
-  input  logic [9:0]   wr_address, rd_address,
+  input  logic [10:0]  wr_address, rd_address,
   input  logic [159:0] wr_data,
   output logic [159:0] rd_data
 );
-  ipd_sram_sdp_2clk #(.WIDTH(160), .DEPTH_LOG2(10)) memory (.*);
+  ipd_sram_sdp_2clk #(.WIDTH(160), .DEPTH_LOG2(11)) memory (.*);
 endmodule
 
 module sram_map_16x36 (
