@@ -71,6 +71,7 @@ module registers
   localparam logic [11:0] RESUME_INIT   = 12'd512;
   localparam logic [31:0] RESUME_MIN    = 32'd3;     // room for the drop record and the writes in flight
   localparam int          SWAP_SETTLE   = 8;     // engines show bank_busy for a START that met the swap by then
+  localparam int          SWAP_SPACING  = 8192;  // core cycles from the clear of a swap to the next one accepted
   localparam logic [15:0] REG_TRACE     = 16'h0020;  // 16 trace capture registers
 
   // REQUEST DECODE
@@ -92,20 +93,25 @@ module registers
   assign is_trace     = reg_request_address[15:4] == REG_TRACE[15:4];
   assign bank_offset  = reg_request_address[9:0];
 
-  logic [1:0] bank_loaded;
-  logic       shadow_bank;
+  logic [1:0]  bank_loaded;
+  logic        shadow_bank;
+  logic [$clog2(SWAP_SPACING)-1:0] spacing_count;
 
   assign shadow_bank  = !active_bank;
   assign bank_store   = accept && reg_request_write && is_bank && !swap_pending;
   assign bank_refused = accept && reg_request_write && is_bank && swap_pending;
   assign swap_request = accept && reg_request_write && reg_request_address == REG_SWAP && reg_request_data[0];
-  assign swap_refused = swap_request && (swap_pending || !bank_loaded[shadow_bank]);
+  assign swap_refused = swap_request && (swap_pending || spacing_count != '0 || !bank_loaded[shadow_bank]);
 
   // A prefix length above the limit is stored as the limit, in the copy too.
   assign store_data = bank_offset == BANK_PREFIX && reg_request_data > 32'(PREFIX_MAX) ?
                       32'(PREFIX_MAX) : reg_request_data;
 
   // SWAP AND STATUS
+  // Swaps back to back would keep the rotor sending both banks, so a swap is refused
+  // until SWAP_SPACING cycles after the previous one cleared. The count starts one short,
+  // because a request is decided in the cycle before the edge that accepts it. A core
+  // reset clears it, so the first swap after a reset is not held back.
 
   logic       refused_flag;
   logic [2:0] settle_count;
@@ -117,6 +123,7 @@ module registers
       active_valid   <= 1'b0;
       swap_pending   <= 1'b0;
       settle_count   <= '0;
+      spacing_count  <= '0;
       bank_busy_seen <= '0;
       refused_flag   <= 1'b0;
     end else begin
@@ -128,9 +135,15 @@ module registers
         swap_pending <= 1'b1;
         settle_count <= 3'(SWAP_SETTLE - 1);
       end else if (swap_pending) begin
-        if (settle_count != 0)               settle_count <= settle_count - 3'd1;
-        else if (!bank_busy_seen[shadow_bank]) swap_pending <= 1'b0;
+        if (settle_count != 0) begin
+          settle_count <= settle_count - 3'd1;
+        end else if (!bank_busy_seen[shadow_bank]) begin
+          swap_pending  <= 1'b0;
+          spacing_count <= $bits(spacing_count)'(SWAP_SPACING - 1);
+        end
       end
+
+      if (!swap_pending && spacing_count != '0) spacing_count <= spacing_count - 1'b1;
 
       if (swap_refused || bank_refused) refused_flag <= 1'b1;
       else if (accept && reg_request_write && reg_request_address == REG_STATUS_CLEAR && reg_request_data[4])

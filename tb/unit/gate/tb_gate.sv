@@ -262,6 +262,8 @@ module tb_gate;
       if (10'(i) == BANK_TEMPLATES + 10'(16 * TEMPLATE_IPV4)) word = ipv4_word0;
       access(1, REG_BANK + 16'(i), word, i == 0, BANK_WORDS);
     end
+    // A swap is refused until the spacing after the previous one has run out.
+    while (dut.u_registers.spacing_count != 0) @(posedge clk_core);
     access(1, REG_SWAP, 1);
     check(!refused, "swap refused");
   endtask

@@ -5,8 +5,8 @@ module tb_registers;
 
   int errors = 0;
 
-  localparam int ROTOR_SPACING      = 20;
   localparam int SWAP_SETTLE_CYCLES = 8;
+  localparam int SWAP_SPACING       = 8192;
 
   logic clk = 0, rst_n = 1;
   always #10 clk = !clk;
@@ -276,6 +276,22 @@ module tb_registers;
     end
   end
 
+  // Waits for a pending swap to clear and returns n - 1 edges after the edge where it
+  // cleared, so that an access started then is accepted n edges after it.
+  int cleared_at = 0, cycle_count = 0;
+
+  always @(posedge clk) cycle_count++;
+
+  task automatic after_swap_clear(input int n);
+    if (!swap_pending) fail("no swap pending to wait for");
+    do begin
+      @(posedge clk);
+      #1;
+    end while (swap_pending);
+    cleared_at = cycle_count;
+    repeat (n - 1) @(posedge clk);
+  endtask
+
   task automatic wait_rule_index(input int index);
     do begin
       @(posedge clk);
@@ -493,23 +509,36 @@ module tb_registers;
     write(REG_STATUS_CLEAR, 32'h10);
     bank_busy = 0;
 
-    // LOAD BANK 0, SWAP, SWAP BACK
+    // LOAD BANK 0, SWAP SPACING
+    // A swap is refused until SWAP_SPACING cycles after the previous one cleared, counted
+    // from the edge where swap_pending fell to the edge that accepts the request.
     load_bank(2);
     expect_read(REG_BANK + 16'd7, bank_word(7, 2), "shadow bank 0");
     check_bank_outputs(0, 2);
     check_bank_outputs(1, 1);
     check_rotor(1, 1, 1);
+    repeat (SWAP_SPACING) @(posedge clk);
     bank_busy = 2'b10;
     write(REG_SWAP, 1);
     check_rotor(0, 2, 1);
     check_rotor(1, 1, 1);
     bank_busy = 2'b00;
-    repeat (4) @(posedge clk);
+    after_swap_clear(SWAP_SPACING - 1);
+    write(REG_SWAP, 1, 1);
+    if (active_bank !== 0) fail("swap accepted one cycle before its spacing ended");
+    expect_read(REG_STATUS, status_bits(0, 1, 0, 1, 1), "STATUS after a swap refused for its spacing");
+    write(REG_STATUS_CLEAR, 32'h10);
     check_rotor(0, 2, 1);
-    expect_read(REG_STATUS, status_bits(0, 1, 0, 1, 0), "STATUS after the second swap");
+    bank_busy = 2'b01;
     write(REG_SWAP, 1);
+    if (active_bank !== 1) fail("swap refused after its spacing");
+    repeat (20) @(posedge clk);
+    bank_busy = 2'b00;
+    after_swap_clear(SWAP_SPACING);
+    write(REG_SWAP, 1);
+    if (active_bank !== 0) fail("swap refused on the last cycle of its spacing");
     repeat (12) @(posedge clk);
-    expect_read(REG_STATUS, status_bits(1, 1, 0, 1, 0), "STATUS after swapping back");
+    expect_read(REG_STATUS, status_bits(0, 1, 0, 1, 0), "STATUS after a swap at its spacing");
 
     // ROTOR AROUND A SWAP
     // Each swap is accepted, and its old bank freed, at a different point of the rotor, so
@@ -517,7 +546,7 @@ module tb_registers;
     for (int phase = 0; phase < 16; phase++) begin
       logic old_bank;
       old_bank = active_bank;
-      repeat (ROTOR_SPACING) @(posedge clk);
+      repeat (SWAP_SPACING) @(posedge clk);
       bank_busy = 2'(1 << old_bank);
       wait_rule_index(phase);
       write(REG_SWAP, 1);
@@ -544,6 +573,21 @@ module tb_registers;
     write(REG_STATUS_CLEAR, 32'h10);
     load_bank(3, BANK_WORDS, -1, 0, 600);
     expect_read(REG_STATUS, 0, "STATUS after a load cut by core reset");
+
+    // A core reset forgets the last swap, so the first swap after it is accepted however
+    // soon it comes.
+    load_bank(4);
+    bank_busy = 2'b00;
+    write(REG_SWAP, 1);
+    after_swap_clear(2);
+    reset_core();
+    load_bank(5);
+    if (cycle_count - cleared_at >= SWAP_SPACING)
+      fail($sformatf("the swap after a core reset came %0d cycles after the last clear", cycle_count - cleared_at));
+    write(REG_SWAP, 1);
+    if (active_valid !== 1 || active_bank !== 1) fail("first swap after a core reset refused");
+    $display("first swap after a core reset accepted %0d cycles after the previous swap cleared",
+             cycle_count - cleared_at);
 
     if (rule_writes < 2 * 16 * 21) fail($sformatf("only %0d rule writes seen", rule_writes));
     if (blocks_active == 0 || blocks_alternate == 0 || decisions_on_swap == 0 || decisions_on_clear == 0)
