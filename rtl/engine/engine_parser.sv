@@ -142,7 +142,9 @@ module engine_parser
   logic [5:0]  ihl_bytes;
   logic [9:0]  extension_bytes;
   logic [4:0]  gre_bytes;
+  logic        inner_type_known;   // IPv4, IPv6 or Ethernet inside GRE or GENEVE
   logic        gre_usable;
+  logic [5:0]  tunnel_words;       // GRE or GENEVE header words from the view word on
   logic [7:0]  dispatch_value;
   logic        is_vxlan, is_geneve, geneve_usable;
 
@@ -154,13 +156,13 @@ module engine_parser
     ihl_bytes       = {view[27:24], 2'b00};
     extension_bytes = extension_kind == 8'd44 ? 10'd8 : 10'({view[23:16], 3'b000} + 11'd8);
     gre_bytes       = 5'd4 + {2'b0, view[31], 2'b00} + {2'b0, view[29], 2'b00} + {2'b0, view[28], 2'b00};
-    gre_usable      = !view[30] && view[18:16] == 3'd0
-                      && (view[15:0] == 16'h0800 || view[15:0] == 16'h86DD || view[15:0] == 16'h6558);
+    inner_type_known = view[15:0] == 16'h0800 || view[15:0] == 16'h86DD || view[15:0] == 16'h6558;
+    gre_usable      = !view[30] && view[18:16] == 3'd0 && inner_type_known;
     dispatch_value  = step == STEP_IPV4 ? protocol : next_header;
     is_vxlan        = view[15:0] == vxlan_port_q;
     is_geneve       = geneve_q[16] && view[15:0] == geneve_q[15:0];
-    geneve_usable   = view[31:30] == 2'd0
-                      && (view[15:0] == 16'h0800 || view[15:0] == 16'h86DD || view[15:0] == 16'h6558);
+    geneve_usable   = view[31:30] == 2'd0 && inner_type_known;
+    tunnel_words    = step == STEP_GENEVE ? view[29:24] + 6'd4 : {3'b0, gre_bytes[4:2]};
   end
 
   // BOUNDS CHECKS (too deep, cut)
@@ -693,30 +695,25 @@ module engine_parser
           after_skip <= STEP_GENEVE;
         end
 
-        if (step == STEP_TRANSPORT && tunnel) begin
+        // VXLAN, GRE and GENEVE headers
+        if (step == STEP_TRANSPORT && tunnel || step == STEP_GENEVE) begin
           tags <= '0;
-          if (layer == LAYER_UDP) begin
+          if (step == STEP_TRANSPORT && layer == LAYER_UDP) begin
             word_last  <= align_two ? 6'd5 : 6'd6;
             after_skip <= STEP_TYPE;
-          end else if (view[15:0] == 16'h6558) begin
-            word_last  <= {3'b0, gre_bytes[4:2]} + (align_two ? 6'd1 : 6'd2);
-            after_skip <= STEP_TYPE;
-          end else begin
-            word_last      <= {3'b0, gre_bytes[4:2]} - 6'd1;
-            after_skip     <= STEP_IP;
-            expect_version <= expect_t'(view[15:0] == 16'h0800 ? EXPECT_IPV4 : EXPECT_IPV6);
           end
         end
 
-        // The options are skipped a view word a cycle. Only a header that passed its check,
-        // and so ends within byte 256, uses word_last, which therefore fits six bits.
-        if (step == STEP_GENEVE) begin
-          tags <= '0;
+        // GRE and GENEVE name the inner header by its type, and it follows tunnel_words
+        // words from the view word on. The GENEVE options are skipped a view word a cycle.
+        // Only a GENEVE header that passed its check, and so ends within byte 256, uses
+        // word_last, which therefore fits six bits.
+        if (step == STEP_TRANSPORT && tunnel && layer != LAYER_UDP || step == STEP_GENEVE) begin
           if (view[15:0] == 16'h6558) begin
-            word_last  <= view[29:24] + (align_two ? 6'd5 : 6'd6);
+            word_last  <= tunnel_words + (align_two ? 6'd1 : 6'd2);
             after_skip <= STEP_TYPE;
           end else begin
-            word_last      <= view[29:24] + 6'd3;
+            word_last      <= tunnel_words - 6'd1;
             after_skip     <= STEP_IP;
             expect_version <= expect_t'(view[15:0] == 16'h0800 ? EXPECT_IPV4 : EXPECT_IPV6);
           end
