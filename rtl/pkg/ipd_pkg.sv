@@ -147,7 +147,7 @@ package ipd_pkg;
   localparam int          BANK_WORDS            = 1024;
 
   localparam logic [31:0] ID_VALUE      = 32'h4950_4430;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;  // interface version 1.1
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0002;  // interface version 1.2
 
   localparam int COUNTER_FRAMES            = 0;
   localparam int COUNTER_BYTES_LO          = 1;
