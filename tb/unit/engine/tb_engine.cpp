@@ -1,6 +1,7 @@
 #include <deque>
 #include <memory>
 #include <random>
+#include <type_traits>
 
 #include "Vdigest_engine.h"
 #include "Vdigest_engine___024root.h"
@@ -105,6 +106,10 @@ int main(int argc, char **argv) {
     unsigned invalid_every = std::stoul(plusarg(argc, argv, "invalid_every", "0"));
     unsigned minimum_only = std::stoul(plusarg(argc, argv, "minimum_only", "0"));
     unsigned fifo_limit = std::stoul(plusarg(argc, argv, "fifo_limit", "0"));
+    unsigned ready_stall = std::stoul(plusarg(argc, argv, "ready_stall", "0"));
+    // bytes of gap and preamble between frames on the line: 12 and 8 by default, down to
+    // 8 and the SFD alone
+    unsigned overhead = std::stoul(plusarg(argc, argv, "overhead", "20"));
     uint64_t reset_at = std::stoull(plusarg(argc, argv, "reset_at", "0"));
     std::mt19937 random(std::stoul(plusarg(argc, argv, "seed", "1")));
     std::string plant = plusarg(argc, argv, "plant", "");
@@ -167,7 +172,7 @@ int main(int argc, char **argv) {
                                | drop_count << 20;
                 fifo.push_back({2, end, time + byte_time * f.size(), tag});
                 expected.push_back(e);
-                time += byte_time * (f.size() + 20);
+                time += byte_time * (f.size() + overhead);
                 stamp += 97;
             }
         }
@@ -183,25 +188,43 @@ int main(int argc, char **argv) {
     build_stream(300);
 
     // RULES
-    // The rotor steps through bank 0 rules 0 to 15, then bank 1, one a cycle.
+    // The rotor sends 16 rules of one bank and then picks the bank of the next 16: the
+    // active bank, or the other one while a swap is pending. A swap stays pending for
+    // eight cycles after active_bank changes and then until no frame of the other bank
+    // is busy, as in the register unit. rule_delayed is the shared register of the
+    // subsystem, one edge behind the broadcast.
     unsigned rotor = random() % 32;
-    // rule_delayed is the shared register of the subsystem, one edge behind the broadcast.
+    unsigned settle = 0, last_active = 0;
+    bool swap_pending = false;
+    std::remove_reference_t<decltype(top->rule_delayed)> broadcast{};
     auto drive_rule = [&]() {
-        top->rule_delayed = top->rule;
+        top->rule_delayed = broadcast;
         unsigned index = rotor % 16;
         unsigned base = 0x100 + 32 * index;
         const Bank &rule_bank = banks[rotor / 16];
         for (unsigned w = 0; w < 10; w++) {
-            set_bits(top->rule, 320 + 32 * (9 - w), 32, rule_bank.words[base + w]);
-            set_bits(top->rule, 32 * (9 - w), 32, rule_bank.words[base + 10 + w]);
+            set_bits(broadcast, 320 + 32 * (9 - w), 32, rule_bank.words[base + w]);
+            set_bits(broadcast, 32 * (9 - w), 32, rule_bank.words[base + 10 + w]);
         }
         uint32_t control = rule_bank.words[base + 20];
-        set_bits(top->rule, 640, 8, control & 0xFF);
-        set_bits(top->rule, 648, 1, control >> 31);
-        set_bits(top->rule, 649, 4, index);
-        set_bits(top->rule, 653, 1, rotor / 16);
-        set_bits(top->rule, 654, 1, 1);
-        rotor = (rotor + 1) % 32;
+        set_bits(broadcast, 640, 8, control & 0xFF);
+        set_bits(broadcast, 648, 1, control >> 31);
+        set_bits(broadcast, 649, 4, index);
+        set_bits(broadcast, 653, 1, rotor / 16);
+        set_bits(broadcast, 654, 1, 1);
+        if (index == 15) rotor = 16 * (swap_pending ? 1 - rotor / 16 : top->active_bank);
+        else rotor++;
+    };
+    auto step_swap = [&]() {
+        if (top->active_bank != last_active) {
+            swap_pending = true;
+            settle = 8;
+            last_active = top->active_bank;
+        } else if (settle) {
+            settle--;
+        } else if (swap_pending && !(top->bank_busy >> (1 - top->active_bank) & 1)) {
+            swap_pending = false;
+        }
     };
 
     // COUNTS
@@ -341,7 +364,9 @@ int main(int argc, char **argv) {
             if (ready_delay) ready_delay--;
         } else {
             top->record_ready = 0;
-            ready_delay = random() % 8;
+            // A long stall now and then backs frames up behind the record register, so
+            // that both hit entries fill while a third key waits for its match.
+            ready_delay = ready_stall && random() % 8 == 0 ? ready_stall : random() % 8;
         }
         top->eval();
 
@@ -429,6 +454,7 @@ int main(int argc, char **argv) {
         runts += event_bits >> 9 & 1;
         exceptions += event_bits >> 8 & 1;
 
+        step_swap();
         top->clk = 1;
         top->eval();
         cycle++;

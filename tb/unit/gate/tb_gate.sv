@@ -22,7 +22,7 @@ module tb_gate;
   logic [31:0]       reg_response_data;
   record_t           rec_data;
   logic              rec_write;
-  logic [10:0]       rec_free = 11'd1024;
+  logic [11:0]       rec_free = 12'd2048;
   logic              reset_core_pulse, reset_time_pulse, reset_bridge_pulse;
   logic [7:0]        reset_tap_pulse;
   logic              reg_request_burst_start = 0;
@@ -262,6 +262,8 @@ module tb_gate;
       if (10'(i) == BANK_TEMPLATES + 10'(16 * TEMPLATE_IPV4)) word = ipv4_word0;
       access(1, REG_BANK + 16'(i), word, i == 0, BANK_WORDS);
     end
+    // A swap is refused until the spacing after the previous one has run out.
+    while (dut.u_registers.spacing_count != 0) @(posedge clk_core);
     access(1, REG_SWAP, 1);
     check(!refused, "swap refused");
   endtask
