@@ -72,6 +72,25 @@ units:
 gate-planted:
 	$(MAKE) -C tb/unit/gate planted
 
+# RATES
+# Release 1.1 must miss line time at the short gaps (exit 3), and each planted table must be
+# refused (exit 4) with the message named on its first line.
+.PHONY: rates-check
+rates-check:
+	python3 tools/rates.py --check
+	@python3 tools/rates.py --check --design 1.1 > /dev/null; code=$$?; \
+	test $$code -eq 3 || { echo "rates-check: design 1.1 gave exit $$code, not a miss of line time"; exit 1; }; \
+	echo "rates-check: design 1.1 misses line time, as it must"
+	@for table in tests/cases/rates/*.cpp; do \
+	  expect=$$(sed -n '1s|^// expect: ||p' $$table); \
+	  output=$$(python3 tools/rates.py --check-tb $$table); code=$$?; \
+	  if [ $$code -ne 4 ] || [ -z "$$expect" ] || ! printf '%s\n' "$$output" | grep -qF "$$expect"; then \
+	    echo "rates-check: $$table gave exit $$code without \"$$expect\""; exit 1; \
+	  fi; \
+	  echo "rates-check: $$table refused ($$expect)"; \
+	done
+	python3 tools/rates.py --check-tb tb/top/rates.cpp
+
 tb-long:
 	$(MAKE) -C tb tb-long
 

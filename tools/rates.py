@@ -2,6 +2,7 @@
 import argparse
 import functools
 import math
+import re
 import sys
 
 # LINE
@@ -11,7 +12,15 @@ STANDARD_GAP = 12
 STANDARD_PREAMBLE = 8
 SHORTEST = 64
 LONGEST = 1518
+LENGTH_LIMIT = 16383  # END length saturates here
 FCS = 4
+TAPS = 8
+
+CASES = (
+    ("standard", STANDARD_GAP, STANDARD_PREAMBLE),
+    ("gap 8, preamble 2", 8, 2),
+    ("gap 8, SFD alone", 8, 1),
+)
 
 # SPEED BRIDGE (rtl/tap/speed_bridge.sv, FRAME_WORDS_MAX of rtl/pkg/ipd_pkg.sv)
 FIFO_WORDS = 2048
@@ -38,11 +47,20 @@ PREFIX = 256          # P, bounded by PREFIX_MAX of the model
 # so the next start can follow a cycle later.
 PARSE_TO_DONE = 6
 
-# Rule match (rule_match, rule_table): a match starts only on the cycle before rule 0 of
-# the frame's bank comes round on the broadcast, once per 32-entry rotation, and done
-# rises 18 cycles later. The hit is seen a cycle after done, and a match cannot start
-# while the previous frame's hit waits for its record.
+# Rule match (rule_match, rule_table): the broadcast reaches rule match two cycles after
+# a start, one rule a cycle, and done rises the cycle after the 16th rule of the frame's
+# bank, 18 cycles after the start when the rules come without a break. The next match
+# can start the cycle after done, and the hit is seen then.
+#
+# In releases 1.0 and 1.1 the rotor sends both banks in turn, 32 entries, and a match
+# starts only on the cycle before rule 0 of its bank, once per rotation. It cannot start
+# while the previous frame's hit waits for its record. From release 1.2 the rotor sends
+# the active bank alone while no swap is pending, a match starts at any entry, and the
+# hit waits beside the frame's slot. While a swap is pending the rotor alternates 16
+# entries of each bank, so a match that does not start on rule 0 of its bank sees the
+# rest of its rules after the 16 of the other bank.
 ROTATION = 32
+BLOCK = 16
 MATCH_TO_DONE = 18
 
 # Gather and digest (engine_gather, digest_core): the job is loaded on the cycle of done
@@ -51,10 +69,37 @@ MATCH_TO_DONE = 18
 # the slot is free on the cycle after the last fetch. Two SipRounds per 8-byte block keep
 # the pace of the words. The length byte goes into the last block, so a string of a whole
 # number of blocks needs one more. After the last block come four finalization rounds,
-# REPORT, done and result_valid.
+# REPORT, done and result_valid. The record step takes the result, and the gather takes
+# its next job a cycle later.
 ROUNDS_PER_BLOCK = 2
 GATHER_FIXED = 11
+RECORD_STEP = 2
 SLOTS = 2
+
+# SWAP (rtl/host/registers.sv)
+# The record leaves the record register for the merge, the busy flag of its bank drops,
+# the register unit samples it and clears swap_pending, one cycle each after the record
+# step. The rotor then finishes the block that it is sending, at most 16 entries, and
+# its last rule reaches rule match two cycles later.
+SWAP_SETTLE = 8
+BUSY_LAG = 4
+ROTOR_LAG = BLOCK + 2
+SWAP_SPACING = {"1.0": 0, "1.1": 0, "1.2": 8192}
+
+# HOST LINK (rtl/host/host_port.sv, interface note "Host link")
+LINK_MB_S = 300            # assumed
+HOST_STALL_US = 80         # assumed
+RECORD_WORDS = 5
+RECORDS_PER_MESSAGE = 16
+TRACE_MESSAGE_WORDS = 66   # header, address word and 64 trace words
+CAPTURE_WORDS = 8400896    # ring and SDRAM, the whole readback
+RELEASES = {
+    # records messages in a row before a waiting response or trace message, record FIFO entries
+    "1.0": (4, 1024),
+    "1.1": (4, 1024),
+    "1.2": (16, 2048),
+}
+DROP_RESUME = 512
 
 
 def line_cycles(length, gap=STANDARD_GAP, preamble=STANDARD_PREAMBLE):
@@ -176,74 +221,126 @@ def longest_walks(geneve=True):
 
 
 # DESIGNS
-# "held" copies the parse result into a holding register for rule match and releases the
-# parser when it is done. Rule match compares against that register, so the next key is
-# loaded when the match before it is done. "1.0" releases the parser only when its match
-# starts.
-def stages(length, walk, string, design):
+# "1.0" releases the parser only when its match starts. "1.1" copies the parse result into
+# a hold register for rule match and releases the parser when it is done. Rule match
+# compares against that register, so the next key is loaded when the match before it is
+# done. "1.2" broadcasts the active bank alone, starts a match at any entry and keeps the
+# hit beside the frame's slot.
+DESIGNS = ("1.2", "1.1", "1.0")
+FRAMES = 400
+
+
+def stages(length, walk, string, design, alternating=False):
     """Cycles a frame that each stage needs alone under a backlog, without waits."""
     words = math.ceil(string / 4)
     parser = walk + PARSE_TO_DONE + 1
     if design == "1.0":
         parser = math.ceil(parser / ROTATION) * ROTATION
+    steady = design == "1.2" and not alternating
     return {
         "intake": frame_words(length),
         "parser": parser,
-        "match": ROTATION,
-        "gather": gather_cycles(string),
+        "match": MATCH_TO_DONE + 1 if steady else ROTATION,
+        "gather": gather_cycles(string) + RECORD_STEP,
         "slots": (frame_words(length) + walk + PARSE_TO_DONE + words + 3) / SLOTS,
     }
 
 
-def engine_cycles(length, walk, string, design, frames=400):
-    """Cycles a frame under a backlog, from the start and end cycles of every stage.
+def match_done(start, phase, alternating):
+    """Cycle of done for a match of release 1.2 that starts at a given cycle."""
+    if not alternating:
+        return start + MATCH_TO_DONE
+    position = start + 2 - phase
+    block, index = divmod(position, BLOCK)
+    if block % 2 == 0 and index == 0:
+        last = position + BLOCK - 1
+    elif block % 2 == 0:
+        last = (block + 2) * BLOCK + index - 1
+    else:
+        last = (block + 2) * BLOCK - 1
+    return last + phase + 1
 
-    The stages wait on one another: a slot is refilled only after the gather has read it,
-    the gather starts only after the previous record has left, and that record waits for
-    a match that starts at the rotation. The worst of four rotation phases is taken, fitted
-    over the frames after the first fifth.
+
+def step_frames(length, walk, string, design, phase=0, alternating=False):
+    """Start and end cycles of every stage for frames of one length under a backlog.
+
+    A slot is refilled only after the gather has read it, and the gather starts only
+    after the previous record has left. Up to release 1.1 that record waits for a match
+    that starts at the rotation, and the next match waits for that record.
     """
     words = math.ceil(string / 4)
     fill = frame_words(length)
     gather = gather_cycles(string)
-    worst = 0.0
-    for phase in range(0, ROTATION, 8):
-        never = -10 ** 9
-        started, ended, taken, held, matched, gathered, freed, recorded = ([never] * frames for _ in range(8))
-        for n in range(frames):
-            free = freed[n - 2] if n >= 2 else 0
-            started[n] = max(ended[n - 1] + 1 if n else 0, free)
-            ended[n] = started[n] + fill - 1
-            parse = max(ended[n] + 1, taken[n - 1] + 1 if n else 0)
-            done = parse + walk + PARSE_TO_DONE
-            job = max(done, gathered[n - 1] + 2 if n else 0)
-            previous_record = recorded[n - 1] + 1 if n else 0
-            previous_match = matched[n - 1] + MATCH_TO_DONE + 1 if n else 0
-            if design == "1.0":
-                ready = max(done, previous_record, previous_match)
-                matched[n] = ready + (phase - ready) % ROTATION
-                taken[n] = max(job, matched[n])
-            else:
-                held[n] = max(done, matched[n - 1] + MATCH_TO_DONE if n else 0)
-                ready = max(held[n] + 1, previous_record, previous_match)
-                matched[n] = ready + (phase - ready) % ROTATION
-                taken[n] = max(job, held[n])
-            gathered[n] = max(job + 1, previous_record)
-            freed[n] = gathered[n] + words + 2
-            recorded[n] = max(gathered[n] + 1 + gather, matched[n] + MATCH_TO_DONE + 1)
-        worst = max(worst, slope(started[frames // 5:]))
-    return worst
+    never = -10 ** 9
+    started, ended, taken, matched, finished, gathered, freed, recorded = (
+        [never] * FRAMES for _ in range(8))
+    for n in range(FRAMES):
+        first = n == 0
+        started[n] = max(0 if first else ended[n - 1] + 1, freed[n - 2] if n >= 2 else 0)
+        ended[n] = started[n] + fill - 1
+        parse = max(ended[n] + 1, 0 if first else taken[n - 1] + 1)
+        done = parse + walk + PARSE_TO_DONE
+        job = max(done, 0 if first else gathered[n - 1] + 2)
+        previous_record = 0 if first else recorded[n - 1] + 1
+        previous_match = 0 if first else finished[n - 1] + 1
+
+        if design == "1.0":
+            ready = max(done, previous_record, previous_match)
+            matched[n] = ready + (phase - ready) % ROTATION
+            taken[n] = max(job, matched[n])
+            finished[n] = matched[n] + MATCH_TO_DONE
+        elif design == "1.1":
+            held = max(done, 0 if first else finished[n - 1])
+            ready = max(held + 1, previous_record, previous_match)
+            matched[n] = ready + (phase - ready) % ROTATION
+            taken[n] = max(job, held)
+            finished[n] = matched[n] + MATCH_TO_DONE
+        else:
+            held = max(done, 0 if first else finished[n - 1])
+            matched[n] = max(held + 1, previous_match)
+            taken[n] = max(job, held)
+            finished[n] = match_done(matched[n], phase, alternating)
+
+        gathered[n] = max(job + 1, previous_record)
+        freed[n] = gathered[n] + words + 2
+        recorded[n] = max(gathered[n] + 1 + gather, finished[n] + 1)
+    return started, finished, recorded
 
 
 def slope(times):
     """Cycles a frame fitted through the start of every frame. The stages settle into a
-    pattern of a few frames (73 and 121 cycles at 256 bytes), and a rate taken from the
-    first and last start alone would be off by part of a pattern."""
+    pattern of a few frames (73 and 121 cycles at 256 bytes in release 1.1), and a rate
+    taken from the first and last start alone would be off by part of a pattern."""
     count = len(times)
     mean_index = (count - 1) / 2
     mean_time = sum(times) / count
     spread = sum((index - mean_index) ** 2 for index in range(count))
     return sum((index - mean_index) * (time - mean_time) for index, time in enumerate(times)) / spread
+
+
+def phases(design, alternating):
+    if design == "1.2" and not alternating:
+        return (0,)
+    return range(0, ROTATION, 8)
+
+
+@functools.lru_cache(maxsize=None)
+def simulate(length, walk, string, design, alternating=False):
+    """Engine cycles a frame at the worst rotation phase, fitted over the frames after the
+    first fifth. For release 1.2 also the least cycles from the record of frame n leaving
+    to the hit of frame n + 2 being written beside the same slot."""
+    worst, slack = 0.0, None
+    for phase in phases(design, alternating):
+        started, finished, recorded = step_frames(length, walk, string, design, phase, alternating)
+        worst = max(worst, slope(started[FRAMES // 5:]))
+        if design == "1.2":
+            least = min(finished[n] - recorded[n - 2] for n in range(2, FRAMES))
+            slack = least if slack is None else min(slack, least)
+    return round(worst, 4), slack
+
+
+def engine_cycles(length, walk, string, design, alternating=False):
+    return simulate(length, walk, string, design, alternating)[0]
 
 
 def string_bytes(length):
@@ -257,30 +354,27 @@ def binding(figures, engine):
     return stage if engine <= figures[stage] + 0.05 else "waits"
 
 
-def evaluate(design, gap, preamble, geneve=True):
+@functools.lru_cache(maxsize=None)
+def evaluate(design, geneve=True, alternating=False):
+    """Per length: walk, string, stage figures, engine cycles and the stage that binds."""
     walks = longest_walks(geneve)
     rows = []
     for length in range(SHORTEST, LONGEST + 1):
         walk = walks[min(HEADER_LIMIT, length - FCS)]
         string = string_bytes(length)
-        figures = stages(length, walk, string, design)
-        engine = engine_cycles(length, walk, string, design)
-        line = line_cycles(length, gap, preamble)
-        rows.append((length, walk, string, figures, engine, binding(figures, engine), line, line - engine))
+        figures = stages(length, walk, string, design, alternating)
+        engine = engine_cycles(length, walk, string, design, alternating)
+        rows.append((length, walk, string, figures, engine, binding(figures, engine)))
     return rows
+
+
+def margins(rows, gap, preamble):
+    return [line_cycles(row[0], gap, preamble) - row[4] for row in rows]
 
 
 # NAMED STACKS
 # The stacks of the top-level rate scenarios, walked header by header with the same rules.
 STACKS = {
-    "walk_64": (64, "Ethernet, IPv4 with 24 option bytes, protocol 253", 12, 46),
-    "walk_83": (83, "Ethernet, IPv6, 8 and 16-byte extensions, no next header", 17, 65),
-    "walk_98": (98, "Ethernet, IPv6, 8 and 32-byte extensions, no next header", 21, 80),
-    "walk_123": (123, "Ethernet, IPv6, 8 and 56-byte extensions, no next header", 27, 105),
-    "walk_128": (128, "Ethernet, one tag, IPv6, 8 and 56-byte extensions, no next header", 28, 106),
-    "walk_256": (256, "Ethernet, one tag, IPv6, 8 and 184-byte extensions, no next header", 60, 234),
-    "walk_516": (516, "Ethernet, IPv6, 8 and 192-byte extensions, no next header", 61, 496),
-    "walk_1518": (1518, "Ethernet, IPv6, 8 and 192-byte extensions, no next header", 61, 496),
     "vxlan_v6_tcp": (128, "Ethernet, IPv4, UDP 4789, VXLAN, Ethernet, IPv6, TCP",
                      1 + 5 + 1 + 5 + 1 + 10 + 4, 60),
     "geneve_v4_tcp": (126, "Ethernet, IPv4, UDP 6081, GENEVE with 32 option bytes, IPv4, TCP",
@@ -288,6 +382,36 @@ STACKS = {
     "tagged_v6_tcp": (138, "Ethernet, two tags, four labels, IPv6, 8 and 16-byte extensions, TCP with 12 option bytes",
                       3 + 4 + 10 + 2 + 4 + 4, 96),
 }
+WALK_LENGTHS = (64, 83, 98, 123, 128, 256, 516, 1518)
+
+
+def walk_stack(length):
+    """The walk_<length> stack of the tb_rate suite (tb/traffic.py): every header word is
+    walked, through IPv4 options or IPv6 extension headers up to the end of the headers."""
+    room = min(HEADER_LIMIT, length - FCS) - 14
+    room -= room % 4
+    if room <= 60:
+        text = "Ethernet, IPv4 with %d option bytes, protocol 253" % (room - 20)
+        tags, header = 0, room
+    else:
+        extensions = room - 40
+        tags = 1 if extensions % 8 else 0
+        extensions -= 4 * tags
+        text = "Ethernet, %sIPv6, 8 and %d-byte extensions, no next header" % (
+            "one tag, " if tags else "", extensions - 8)
+        header = 40 + extensions
+    walk = 1 + tags + header // 4
+    string = header + min(PREFIX, length - FCS - 14 - 4 * tags - header)
+    return length, text, walk, string
+
+
+def stack(name):
+    if name in STACKS:
+        return STACKS[name]
+    found = re.fullmatch(r"walk_(\d+)", name)
+    if found and SHORTEST <= int(found.group(1)) <= LONGEST:
+        return walk_stack(int(found.group(1)))
+    return None
 
 
 def burst_limit(length, engine, gap, preamble):
@@ -299,71 +423,373 @@ def burst_limit(length, engine, gap, preamble):
 
 
 def critical(rows):
-    """The length of the smallest margin for each stage that binds somewhere."""
+    """For each figure that binds somewhere, the lengths of its smallest margin. The line
+    time differs between the cases by a constant, so the lengths are the same in each."""
+    margin = margins(rows, STANDARD_GAP, STANDARD_PREAMBLE)
+    least = {}
+    for row, value in zip(rows, margin):
+        least[row[5]] = min(least.get(row[5], value), value)
     chosen = {}
-    for row in rows:
-        if row[5] not in chosen or row[7] < chosen[row[5]][7]:
-            chosen[row[5]] = row
-    return sorted(chosen.values(), key=lambda r: r[7])
+    for row, value in zip(rows, margin):
+        if value <= least[row[5]] + 0.005:
+            chosen.setdefault(row[5], []).append(row)
+    return sorted(chosen.items(), key=lambda item: least[item[0]])
 
 
-def print_row(row):
-    length, walk, string, figures, engine, bound, line, margin = row
-    print("%5d %5d %6d %7.1f %7.1f %6.1f %7.1f %7.1f %7.2f %-7s %7.1f %7.2f" % (
+# RECORD LINK
+def records_per_us(gap, preamble):
+    return TAPS / (line_cycles(SHORTEST, gap, preamble) * CORE_NS / 1000)
+
+
+def message_words(records):
+    return 1 + RECORD_WORDS * records
+
+
+def record_link(design):
+    link_words = LINK_MB_S / 4                                        # words a µs
+    full = message_words(RECORDS_PER_MESSAGE)
+    framed = full * 4 / RECORDS_PER_MESSAGE
+    print("\nRECORD LINK, eight taps of minimum frames, against the assumed %d MB/s" % LINK_MB_S)
+    print("A records message of %d records is %d words, %.2f bytes a record." % (
+        RECORDS_PER_MESSAGE, full, framed))
+    print("%-20s %12s %9s %7s" % ("case", "records/s", "MB/s", "link"))
+    for name, gap, preamble in CASES:
+        rate = records_per_us(gap, preamble)
+        print("%-20s %10.2f M %9.1f %6.1f%%" % (name, rate, rate * framed, 100 * rate * framed / LINK_MB_S))
+
+    print("\nBeside a trace readback: a trace message of %d words after at most N records messages" %
+          TRACE_MESSAGE_WORDS)
+    print("%-8s %3s %8s %9s %11s   %s" % ("release", "N", "records", "MB/s", "records/s", "per case"))
+    releases = ("1.1", "1.2") if design == "1.2" else (design,)
+    for release in releases:
+        in_a_row = RELEASES[release][0]
+        share = in_a_row * full / (in_a_row * full + TRACE_MESSAGE_WORDS)
+        capacity = share * link_words * 4 / framed
+        verdicts = []
+        for name, gap, preamble in CASES:
+            lost = records_per_us(gap, preamble) - capacity
+            verdicts.append("%s %s" % (name, "keeps up" if lost <= 0 else "drops %.2f M/s" % lost))
+        print("%-8s %3d %7.1f%% %9.1f %9.2f M   %s" % (
+            release, in_a_row, 100 * share, share * LINK_MB_S, capacity, ", ".join(verdicts)))
+
+    messages = math.ceil(CAPTURE_WORDS / 64)
+    alone = CAPTURE_WORDS * TRACE_MESSAGE_WORDS / 64 / link_words / 1e6
+    print("\nReadback of a whole capture, %d trace words in %d messages: %.2f s with no records" % (
+        CAPTURE_WORDS, messages, alone))
+    for release in releases:
+        in_a_row = RELEASES[release][0]
+        bound = messages * (in_a_row * full + TRACE_MESSAGE_WORDS) / link_words / 1e6
+        parts = []
+        for name, gap, preamble in CASES:
+            rate = records_per_us(gap, preamble)
+            # Every records message goes out with whatever is staged, so at a steady record
+            # rate the cycle of N records messages and one trace message settles where the
+            # records sent equal the records that arrive.
+            cycle = (in_a_row + TRACE_MESSAGE_WORDS) / (link_words - RECORD_WORDS * rate)
+            if link_words <= RECORD_WORDS * rate or rate * cycle > in_a_row * RECORDS_PER_MESSAGE:
+                cycle = (in_a_row * full + TRACE_MESSAGE_WORDS) / link_words
+            parts.append("%s %.2f s" % (name, messages * cycle / 1e6))
+        print("  %s: at most %.2f s with every records message full; at the full rate %s" % (
+            release, bound, ", ".join(parts)))
+
+    print("\nRegister read: the response waits for the message in progress and then at most")
+    for release in releases:
+        in_a_row = RELEASES[release][0]
+        alone = in_a_row * full / link_words
+        beside = (2 * in_a_row * full + TRACE_MESSAGE_WORDS) / link_words
+        print("  %s: %d records messages (%.1f µs), or %d and a trace message during a readback (%.1f µs)" % (
+            release, in_a_row, alone, 2 * in_a_row, beside))
+
+    drain = link_words * 4 / framed
+    print("\nHost stall of %d µs (assumed), then the link at %.2f M records/s, DROP_RESUME %d" % (
+        HOST_STALL_US, drain, DROP_RESUME))
+    print("%-8s %7s %-20s %8s %10s %10s %10s %8s" % (
+        "release", "entries", "case", "arrive", "full after", "covers", "resumes", "lost"))
+    for release in releases:
+        depth = RELEASES[release][1]
+        usable = depth - 1                                            # one kept for the drop record
+        for name, gap, preamble in CASES:
+            rate = records_per_us(gap, preamble)
+            full_after = usable / rate
+            if full_after >= HOST_STALL_US:
+                resumes, lost = "-", "0"
+            else:
+                resume = DROP_RESUME / drain
+                resumes = "%.1f µs" % resume
+                lost = "%.0f" % (rate * (HOST_STALL_US - full_after + resume))
+            print("%-8s %7d %-20s %8.0f %7.1f µs %7.1f µs %10s %8s" % (
+                release, depth, name, rate * HOST_STALL_US, full_after, full_after, resumes, lost))
+
+
+# SWAP SPACING
+def pending_cycles(length, walk, string):
+    """A frame of the old bank takes its START as the swap is accepted and arrives at line
+    rate. Its match meets the alternating rotor. Cycles from the swap until swap_pending
+    clears, and until the rotor sends the active bank alone again."""
+    ended = math.ceil(length * BYTE_NS / CORE_NS)
+    done = ended + 1 + walk + PARSE_TO_DONE
+    recorded = max(done + 2 + gather_cycles(string), done + 1 + MATCH_TO_DONE + BLOCK + 1)
+    pending = max(recorded + BUSY_LAG, SWAP_SETTLE)
+    return pending, pending + ROTOR_LAG
+
+
+def swap_average(steady, alternate, pending, alternating, spacing, gap, preamble):
+    """Over one swap and the spacing after it: the least margin of the average cycles a
+    frame, the largest backlog that one alternation leaves against the room in the FIFO,
+    and the shortest spacing that keeps every length within line time."""
+    period = pending + spacing
+    least, backlog, needed = None, None, (0, None)
+    for row, other in zip(steady, alternate):
+        length, engine, slow = row[0], row[4], other[4]
+        line = line_cycles(length, gap, preamble)
+        average = period / (alternating / slow + (period - alternating) / engine)
+        if least is None or line - average < least[0]:
+            least = (line - average, length, engine, slow, average, line)
+        grown = alternating * (1 / line - 1 / slow)
+        room = (FIFO_WORDS - ADMIT_WORDS) / frame_words(length)
+        if backlog is None or grown / room > backlog[0] / backlog[1]:
+            backlog = (grown, room, length)
+        need = (pending / line - alternating / slow - (pending - alternating) / engine) / (1 / engine - 1 / line)
+        if need > needed[0]:
+            needed = (need, length)
+    return least, backlog, needed
+
+
+def swap_spacing(design, geneve):
+    spacing = SWAP_SPACING[design]
+    walks = longest_walks(geneve)
+    worst = max(range(SHORTEST, LONGEST + 1),
+                key=lambda length: pending_cycles(length, walks[min(HEADER_LIMIT, length - FCS)],
+                                                  string_bytes(length)))
+    pending, alternating = pending_cycles(worst, walks[min(HEADER_LIMIT, worst - FCS)], string_bytes(worst))
+    print("\nSWAP SPACING, design %s" % design)
+    print("A %d-byte frame of the old bank keeps the swap pending %d cycles, and the rotor alternates %d." % (
+        worst, pending, alternating))
+    if design != "1.2":
+        print("The rotor sends both banks at all times, so a swap costs no rate.")
+        return
+
+    steady = evaluate(design, geneve)
+    alternate = evaluate(design, geneve, True)
+    print("With a swap refused until %d cycles after the previous one cleared, the rotor alternates "
+          "%.1f%% of the time at most." % (spacing, 100 * alternating / (pending + spacing)))
+    print("%-20s %6s %7s %8s %7s %7s %7s   %s" % (
+        "case", "length", "steady", "rotating", "average", "line", "margin", "largest backlog, frames"))
+    shortest = (0, None, None)
+    for name, gap, preamble in CASES:
+        least, backlog, needed = swap_average(steady, alternate, pending, alternating, spacing, gap, preamble)
+        margin, length, engine, slow, average, line = least
+        grown, room, at = backlog
+        print("%-20s %6d %7.2f %8.2f %7.2f %7.1f %7.2f   %s" % (
+            name, length, engine, slow, average, line, margin,
+            "none" if grown <= 0 else "%.1f of %.0f at %d bytes" % (grown, room, at)))
+        if needed[0] > shortest[0]:
+            shortest = needed + (name,)
+    if shortest[1] is None:
+        print("Every length keeps line time with swaps back to back.")
+    else:
+        print("The shortest spacing that keeps the average within line time is %.0f cycles (%d bytes, %s)." %
+              shortest)
+
+    engine = alternate[0][4]
+    limits = ["%s after %.0f to %.0f frames" % ((name,) + burst_limit(SHORTEST, engine, gap, preamble))
+              for name, gap, preamble in CASES if burst_limit(SHORTEST, engine, gap, preamble)]
+    if limits:
+        print("Without the spacing the rotor can alternate all the time. %d-byte frames then take %.2f cycles "
+              "and are lost with %s." % (SHORTEST, engine, " and ".join(limits)))
+
+    pending, alternating = pending_cycles(LENGTH_LIMIT, walks[HEADER_LIMIT], string_bytes(LENGTH_LIMIT))
+    name, gap, preamble = CASES[-1]
+    least, backlog, _ = swap_average(steady, alternate, pending, alternating, spacing, gap, preamble)
+    print("A frame at the %d-byte length limit keeps the swap pending %d cycles, and the rotor alternates %.1f%% "
+          "of the time. With %s the average keeps %.2f cycles at %d bytes, and the backlog reaches %.1f of %.0f "
+          "frames." % (LENGTH_LIMIT, pending, 100 * alternating / (pending + spacing), name, least[0], least[1],
+                       backlog[0], backlog[1]))
+
+
+# TESTBENCH TABLE
+ROW = re.compile(r'\{\s*"([^"]*)"\s*,\s*(-?\d+)\s*,\s*(-?\d+)\s*,\s*(-?\d+(?:\.\d+)?)\s*\}\s*,?')
+
+
+def check_testbench(path, design):
+    """Exit 4 unless every row of the STACKS table parses and equals the derivation."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        print("FAIL cannot read %s: %s" % (path, error))
+        return 4
+    table = re.search(r"\bStack\s+STACKS\s*\[\s*\]\s*=\s*\{(.*?)\n\s*\};", text, re.S)
+    if not table:
+        print("FAIL no STACKS table in %s" % path)
+        return 4
+
+    body = re.sub(r"//[^\n]*", "", table.group(1))
+    rows = ROW.findall(body)
+    left = ROW.sub("", body).strip()
+    if left:
+        print("FAIL unparsed text in the STACKS table: %r" % left[:120])
+    if not rows:
+        print("FAIL the STACKS table has no row")
+        return 4
+
+    print("design %s, %s" % (design, path))
+    wrong_rows = 0
+    for name, length, walk, cycles in rows:
+        found = stack(name)
+        if found is None:
+            print("FAIL %-14s no derivation for this stack" % name)
+            wrong_rows += 1
+            continue
+        derived_length, _, derived_walk, string = found
+        engine = engine_cycles(derived_length, derived_walk, string, design)
+        wrong = []
+        if int(length) != derived_length:
+            wrong.append("length %s against %d" % (length, derived_length))
+        if int(walk) != derived_walk:
+            wrong.append("walk %s against %d" % (walk, derived_walk))
+        if "%.2f" % float(cycles) != "%.2f" % engine:
+            wrong.append("engine %s against %.2f" % (cycles, engine))
+        if wrong:
+            print("FAIL %-14s %s" % (name, ", ".join(wrong)))
+            wrong_rows += 1
+        else:
+            print("ok   %-14s %4d bytes, walk %2d, engine %.2f" % (name, derived_length, derived_walk, engine))
+
+    sent = {name for name, _, _, _ in rows}
+    for stage, chosen in critical(evaluate(design)):
+        for row in chosen:
+            if "walk_%d" % row[0] not in sent:
+                print("note: no row walk_%d for the critical length of %s" % (row[0], stage))
+    print("%d of %d rows agree with the derivation" % (len(rows) - wrong_rows, len(rows)))
+    if wrong_rows or left:
+        print("FAIL the STACKS table of %s does not follow design %s" % (path, design))
+        return 4
+    return 0
+
+
+# OUTPUT
+def print_row(row, cases):
+    length, walk, string, figures, engine, bound = row
+    text = "%5d %5d %6d %7.1f %7.1f %6.1f %7.1f %7.1f %7.2f %-7s" % (
         length, walk, string, figures["intake"], figures["parser"], figures["match"], figures["gather"],
-        figures["slots"], engine, bound, line, margin))
+        figures["slots"], engine, bound)
+    for _, gap, preamble in cases:
+        line = line_cycles(length, gap, preamble)
+        text += " %7.1f %7.2f" % (line, line - engine)
+    print(text)
+
+
+def print_header(cases):
+    text = "%5s %5s %6s %7s %7s %6s %7s %7s %7s %-7s" % (
+        "bytes", "walk", "string", "intake", "parser", "match", "gather", "slots", "engine", "bound")
+    for _, gap, preamble in cases:
+        text += " %7s %7s" % ("line", "margin")
+    print(text)
+
+
+def line_check(rows, cases):
+    """Every length within line time in every case. Returns the lines that miss."""
+    misses = []
+    for name, gap, preamble in cases:
+        margin = margins(rows, gap, preamble)
+        index = min(range(len(rows)), key=lambda i: margin[i])
+        row = rows[index]
+        print("%-20s smallest margin %5.2f cycles at %4d bytes (%s), engine %.2f against line %.1f" % (
+            name, margin[index], row[0], row[5], row[4], line_cycles(row[0], gap, preamble)))
+        for row, value in zip(rows, margin):
+            if value < 0:
+                misses.append("MISS %s: %d bytes, engine %.2f cycles against line %.1f" % (
+                    name, row[0], row[4], line_cycles(row[0], gap, preamble)))
+    return misses
 
 
 def main():
     parser = argparse.ArgumentParser(description="Engine cycles against line time at every frame length.")
-    parser.add_argument("--design", choices=("held", "1.0"), default="held",
-                        help="held: parse result held for rule match; 1.0: parser held until the match starts")
-    parser.add_argument("--gap", type=int, default=STANDARD_GAP)
-    parser.add_argument("--preamble", type=int, default=STANDARD_PREAMBLE)
+    parser.add_argument("--design", choices=DESIGNS, default="1.2",
+                        help="1.2: active bank broadcast and hit beside the slot; 1.1: parse result held for "
+                             "rule match; 1.0: parser held until the match starts")
+    parser.add_argument("--gap", type=int, help="one case of this gap in place of the three")
+    parser.add_argument("--preamble", type=int, help="with --gap, the preamble with the SFD")
     parser.add_argument("--no-geneve", action="store_true", help="walks of release 1.0 stacks only")
     parser.add_argument("--all", action="store_true", help="print every length")
+    parser.add_argument("--check", action="store_true", help="only the check of every length against line time")
+    parser.add_argument("--check-tb", metavar="FILE", help="compare the STACKS table of a testbench file")
     args = parser.parse_args()
-    if args.gap < 8 or not 1 <= args.preamble <= 8:
-        parser.error("the gap is at least 8 bytes and the preamble 1 to 8 bytes with the SFD")
 
-    rows = evaluate(args.design, args.gap, args.preamble, not args.no_geneve)
-    shown = set(range(64, 161, 4)) | set(range(160, 257, 16)) | set(range(256, LONGEST, 128)) | {LONGEST}
-    print("design %s, %d-byte gap, %d-byte preamble, P = %d, cycles of %d ns" % (
-        args.design, args.gap, args.preamble, PREFIX, CORE_NS))
-    print("%5s %5s %6s %7s %7s %6s %7s %7s %7s %-7s %7s %7s" % (
-        "bytes", "walk", "string", "intake", "parser", "match", "gather", "slots", "engine", "bound", "line",
-        "margin"))
+    if args.check_tb:
+        return check_testbench(args.check_tb, args.design)
+
+    cases = CASES
+    if args.gap is not None or args.preamble is not None:
+        gap = STANDARD_GAP if args.gap is None else args.gap
+        preamble = STANDARD_PREAMBLE if args.preamble is None else args.preamble
+        if gap < 8 or not 1 <= preamble <= 8:
+            parser.error("the gap is at least 8 bytes and the preamble 1 to 8 bytes with the SFD")
+        cases = (("gap %d, preamble %d" % (gap, preamble), gap, preamble),)
+
+    rows = evaluate(args.design, not args.no_geneve)
+    print("design %s, P = %d, cycles of %d ns" % (args.design, PREFIX, CORE_NS))
+    if args.check:
+        misses = line_check(rows, cases)
+        for miss in misses:
+            print(miss)
+        print("%d lengths from %d to %d bytes in %d cases: %s" % (
+            len(rows), SHORTEST, LONGEST, len(cases), "%d misses" % len(misses) if misses else "all within line time"))
+        return 3 if misses else 0
+
+    shown = set(range(64, 161, 4)) | set(range(160, 257, 16)) | set(range(256, LONGEST, 128)) | {66, 69, LONGEST}
+    print("cases: " + ", ".join("%s (%d and %d bytes)" % case for case in cases))
+    print_header(cases)
     for row in rows:
         if args.all or row[0] in shown:
-            print_row(row)
+            print_row(row, cases)
 
-    print("\ncritical lengths, the smallest margin where each stage binds or the stages wait")
-    sent = {length: name for name, (length, _, _, _) in STACKS.items() if name.startswith("walk_")}
-    for row in critical(rows):
-        print_row(row)
-        print("%5s sent as %s" % ("", sent.get(row[0], "no rate stack")))
+    print("\nCRITICAL LENGTHS, the smallest margin where each stage binds or the stages wait, the same lengths "
+          "in every case")
+    print_header(cases)
+    lengths = set(WALK_LENGTHS)
+    for stage, chosen in critical(rows):
+        for row in chosen:
+            print_row(row, cases)
+            lengths.add(row[0])
+    print("long set: " + ", ".join("walk_%d (%s)" % (row[0], stage) for stage, chosen in critical(rows)
+                                   for row in chosen))
 
-    print("\nstacks of the rate scenarios")
-    for name, (length, text, walk, string) in STACKS.items():
+    if args.design == "1.2":
+        least = min(simulate(row[0], row[1], row[2], "1.2", alternating)[1]
+                    for row in rows for alternating in (False, True))
+        print("\nThe hit of frame n + 2 is written beside the slot at least %d cycles after the record of "
+              "frame n left." % least)
+
+    print("\nSTACKS OF THE RATE SCENARIOS")
+    named = [(name,) + STACKS[name] for name in STACKS]
+    named += [("walk_%d" % length,) + walk_stack(length) for length in sorted(lengths)]
+    for name, length, text, walk, string in named:
         figures = stages(length, walk, string, args.design)
         engine = engine_cycles(length, walk, string, args.design)
-        line = line_cycles(length, args.gap, args.preamble)
-        limit = burst_limit(length, engine, 8, 2)
-        print("%-14s %4d bytes, walk %2d, %3d-byte string: parser %.0f, gather %.0f, slots %.1f, engine %.2f "
-              "(%s), line %.1f, margin %.1f; 8-byte gap and 2-byte preamble: %s" % (
-                  name, length, walk, string, figures["parser"], figures["gather"], figures["slots"], engine,
-                  binding(figures, engine), line, line - engine,
-                  "no limit" if limit is None else "first loss at frame %.0f to %.0f" % limit))
+        parts = []
+        for case_name, gap, preamble in cases:
+            line = line_cycles(length, gap, preamble)
+            limit = burst_limit(length, engine, gap, preamble)
+            parts.append("%s %.1f (%s)" % (case_name, line, "margin %.2f" % (line - engine) if limit is None
+                                           else "first loss at frame %.0f to %.0f" % limit))
+        print("%-14s %4d bytes, walk %2d, %3d-byte string: parser %.0f, gather %.0f, slots %.1f, engine %.2f (%s)" % (
+            name, length, walk, string, figures["parser"], figures["gather"], figures["slots"], engine,
+            binding(figures, engine)))
         print("%-14s %s" % ("", text))
+        print("%-14s line %s" % ("", "; ".join(parts)))
 
-    misses = [row for row in rows if row[7] < 0]
-    worst = min(rows, key=lambda r: r[7])
-    print("\nsmallest margin %.1f cycles at %d bytes (%s)" % (worst[7], worst[0], worst[5]))
+    record_link(args.design)
+    swap_spacing(args.design, not args.no_geneve)
+
+    print("\nLINE TIME")
+    misses = line_check(rows, cases)
+    for miss in misses:
+        print(miss)
     if misses:
-        print("MISS: %d lengths from %d to %d bytes miss line rate, the worst by %.1f cycles at %d bytes" % (
-            len(misses), misses[0][0], misses[-1][0], -worst[7], worst[0]))
-        return 1
-    print("every length from %d to %d bytes meets line rate" % (SHORTEST, LONGEST))
+        return 3
+    print("every length from %d to %d bytes is within line time in every case" % (SHORTEST, LONGEST))
     return 0
 
 

@@ -1,0 +1,3 @@
+// expect: has no row
+const Stack STACKS[] = {
+};
