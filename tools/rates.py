@@ -47,21 +47,21 @@ PREFIX = 256          # P, bounded by PREFIX_MAX of the model
 # so the next start can follow a cycle later.
 PARSE_TO_DONE = 6
 
-# Rule match (rule_match, rule_table): the broadcast reaches rule match two cycles after
-# a start, one rule a cycle, and done rises the cycle after the 16th rule of the frame's
-# bank, 18 cycles after the start when the rules come without a break. The next match
-# can start the cycle after done, and the hit is seen then.
+# Rule match (rule_match, rule_table): the broadcast reaches rule match one rule a cycle,
+# and a match counts the rules of its bank from the cycle after its start. Done rises the
+# cycle after the 16th, and the next match can start the cycle after done.
 #
-# In releases 1.0 and 1.1 the rotor sends both banks in turn, 32 entries, and a match
-# starts only on the cycle before rule 0 of its bank, once per rotation. It cannot start
-# while the previous frame's hit waits for its record. From release 1.2 the rotor sends
-# the active bank alone while no swap is pending, a match starts at any entry, and the
-# hit waits beside the frame's slot. While a swap is pending the rotor alternates 16
-# entries of each bank, so a match that does not start on rule 0 of its bank sees the
-# rest of its rules after the 16 of the other bank.
+# In releases 1.0 and 1.1 the rotor sends both banks in turn, 32 entries. A match starts
+# only on the cycle before the last rule of the other bank reaches rule match, once per
+# rotation, so done rises 18 cycles after the start. It cannot start while the previous
+# frame's hit waits for its record. From release 1.2 the rotor sends the active bank alone
+# while no swap is pending, and a match starts at any entry, so done rises 17 cycles after
+# the start. The hit waits beside the frame's slot. While a swap is pending the rotor
+# alternates 16 entries of each bank, and a match that does not start on rule 0 of its
+# bank sees the rest of its rules after the 16 of the other bank.
 ROTATION = 32
 BLOCK = 16
-MATCH_TO_DONE = 18
+MATCH_TO_DONE = 18   # releases 1.0 and 1.1
 
 # Gather and digest (engine_gather, digest_core): the job is loaded on the cycle of done
 # and taken by the gather on the next, once the previous record has left. The gather
@@ -240,19 +240,17 @@ def stages(length, walk, string, design, alternating=False):
     return {
         "intake": frame_words(length),
         "parser": parser,
-        "match": MATCH_TO_DONE + 1 if steady else ROTATION,
+        "match": match_done(0) + 1 if steady else ROTATION,
         "gather": gather_cycles(string) + RECORD_STEP,
         "slots": (frame_words(length) + walk + PARSE_TO_DONE + words + 3) / SLOTS,
     }
 
 
-def match_done(start, phase, alternating):
+def match_done(start, phase=0, alternating=False):
     """Cycle of done for a match of release 1.2 that starts at a given cycle."""
-    if not alternating:
-        return start + MATCH_TO_DONE
-    position = start + 2 - phase
+    position = start + 1 - phase
     block, index = divmod(position, BLOCK)
-    if block % 2 == 0 and index == 0:
+    if not alternating or block % 2 == 0 and index == 0:
         last = position + BLOCK - 1
     elif block % 2 == 0:
         last = (block + 2) * BLOCK + index - 1
@@ -528,7 +526,8 @@ def pending_cycles(length, walk, string):
     clears, and until the rotor sends the active bank alone again."""
     ended = math.ceil(length * BYTE_NS / CORE_NS)
     done = ended + 1 + walk + PARSE_TO_DONE
-    recorded = max(done + 2 + gather_cycles(string), done + 1 + MATCH_TO_DONE + BLOCK + 1)
+    slowest = max(match_done(0, phase, True) for phase in range(ROTATION))
+    recorded = max(done + 2 + gather_cycles(string), done + 1 + slowest + 1)
     pending = max(recorded + BUSY_LAG, SWAP_SETTLE)
     return pending, pending + ROTOR_LAG
 
