@@ -39,7 +39,7 @@ Each engine is a pipeline of five steps, with two frames in flight.
 
 1. Intake takes the frame word stream from the speed bridge and writes the first 512 bytes of the frame into one of two reorder buffer slots. The frame takes the active bank at its START word.
 2. The parser walks the header stack one header per step and produces the parse result: the digested byte range, the header segments with their template types, the flags and the 320-bit rule key. When the parse is done, the gather job goes to the job register and the key and bank to the hold register, and the parser is released for the next frame once both are loaded.
-3. Rule match compares the key in the hold register against the 16 rules of the frame's bank as they pass on the rule broadcast. The rule table steps through its 32 entries (16 per bank) once every 32 cycles, so a match ends at most 32 cycles after it starts, plus the pipeline.
+3. Rule match compares the key in the hold register against the 16 rules of the frame's bank as they pass on the rule broadcast, one a cycle. A match starts as soon as a key is held and rule match is free, at whichever entry is on the broadcast, and it is done once each rule of its bank has passed. While no swap is pending the broadcast carries the active bank alone, so a match is done 17 cycles after its start. The hit and the lowest rule that hit then wait beside the frame's reorder slot until its record leaves.
 4. The gather crossbar reads the digested range from the slot, rotates it by its byte offset, applies the template of each header word and streams 32-bit words to the digest core.
 5. The digest core computes CRC-32 at 32 bits a cycle and SipHash-2-4 at one SipRound a cycle, so the two rounds of an 8-byte block match the 4 bytes a cycle of the gather. The record builder adds tap, bank, flags, length and timestamp once the frame's END has confirmed the FCS.
 
@@ -47,7 +47,11 @@ Because every header in the digested string is a multiple of 4 bytes long and th
 
 The default templates clear what routers rewrite in flight, the IPv4 options included (interface note, "Templates"). IPv6 routing headers are digested unmasked, because the destination address changes at each segment endpoint and no fixed mask covers that, so such a packet gives different digests on the two sides of a segment endpoint.
 
-Rule match starts only when the rule table comes round to the frame's bank, once every 32 cycles. The hold register lets the parser walk the next frame during that wait, so a long walk and the wait for the rule table overlap instead of adding up. Rule match has no key register of its own and compares straight from the hold register, so a key stays there until its match is done and the next key is loaded in that cycle. This costs no rate, because a match cannot start before the previous one is done anyway, and it saves 320 flip-flops an engine. A key in the hold register keeps its bank busy for a swap, and the engine is not idle while one is held.
+Rule match has no key register of its own and compares straight from the hold register, so a key stays there until its match is done, and the next key is loaded in that cycle. Its match starts a cycle later, so back-to-back matches are 18 cycles apart. This saves 320 flip-flops an engine and costs no rate, because a match cannot start before the previous one is done anyway. A match can start at any entry of the broadcast, so the lowest rule that hit is kept by comparing indices.
+
+A finished match does not hold rule match until its record leaves. Its hit waits in one of two hit entries, one beside each reorder slot, and the record takes the hit of its own frame, so records still leave in frame order and carry the same flags as before. A slot can be filled again before the record of its previous frame has left. The match that writes the same hit entry next is done at least 44 cycles after that record left, at every length and with the rotor in either mode (derived, "Engine rate at every frame length"), so two entries are enough.
+
+A key in the hold register keeps its bank busy for a swap, and the engine is not idle while one is held.
 
 The parser takes the bound checks of a view word one cycle early, from the ahead stage of the read stream and the room that a four-byte step leaves. A step that turns the view alignment (after a VXLAN header, or a GRE or GENEVE header that carries Ethernet) therefore leaves flags that were formed for the old alignment. The parser relies on two rules, which an assertion checks ("Parser alignment rule"):
 
@@ -114,7 +118,7 @@ Host link
 
 Every bridge input passes a DELAYG of 33 steps into an IDDRX1F on clk_bridge. DATA and BE leave ODDRX1F cells with both data inputs equal, and the strobes leave output registers of the I/O logic that come out of configuration high, as the timing budget note sets ("USB FIFO bridge"). The host port therefore sees TXE_N and RXF_N two edges after the bridge drives them, and it follows the block rule of the interface note ("Host link"): it writes at most 64 words (UPSTREAM_BLOCK) per TXE_N low seen after its last write and reads one word per RXF_N low seen after its last read.
 
-Upstream messages carry records, read responses and trace data. Records go first, and a read response or a trace data message is sent only when no record waits or after at most four records messages in a row.
+Upstream messages carry records, read responses and trace data. Records go first, and a read response or a trace data message is sent only when no record waits or after at most 16 records messages in a row ("Host link share").
 
 The host port reads both FIFOs of the host shell with read enables from flops, so that no decision of the port reaches a FIFO enable in the cycle in which it is made. It reads the trace FIFO whenever its own two-entry trace queue has room. It decides the read of the record FIFO one cycle ahead, at the fourth word of a record's copy, because a record that has started is copied on five consecutive cycles. A copy can be cut short only by a flush of the FIFO, and the read left over from it then has no effect.
 
@@ -330,7 +334,7 @@ clk_time   time_gray_tap                                                    Gray
 
 No port sits on a divided clock, and every port is timed against clk_core or clk_time as listed.
 
-- The subsystem has no clock divider and needs none. Its slow steps, such as the 32-cycle walk of the rule table and the SipRounds, are clock enables on clk_core flops, so they need no clock of their own. The one other clock, clk_time, arrives at the boundary as a clock in its own right.
+- The subsystem has no clock divider and needs none. Its slow steps, such as the rule broadcast and the SipRounds, are clock enables on clk_core flops, so they need no clock of their own. The one other clock, clk_time, arrives at the boundary as a clock in its own right.
 - Each engine runs on a gated clk_core from its own ``ipd_clock_gate`` ("Engine clock gates"). The gates stay inside the boundary, and every port stays on clk_core. Two ports are fed from flops behind a gate: the probe bus, launched by the probe registers of the engines, and tap_ready, which passes through logic from the slot state of each engine.
 - The ASIC times these two ports by declaring each gated clock as a generated clock of clk_core at the output of its gate cell, with division one and the same edges. Clock tree synthesis balances the gated branches against the ungated clk_core sinks, so a path from a flop behind a gate starts at the clk_core edge plus the insertion delay of its branch, gate cell included. The ports are then timed against clk_core at the boundary, and no further clock is given there.
 - test_enable is a static scan-mode input, tied low in the image. It opens every gate, in the gate cell and through the gate flop, so that every engine flop is clocked during scan shift and capture.
@@ -351,6 +355,15 @@ Templates, rules, the hash key, the prefix length, the VXLAN port and the GENEVE
 
 The bank is a property of the frame, never of the engine. The intake tags each frame with the active bank at its START word, and the tag travels with the frame to the record. An engine with no frame in flight, or with its tap down, therefore switches at once. Each engine reports which banks its frames carry, and the swap stays pending until no engine holds a frame of the old bank. Writes to the bank space before then are refused and flagged, because they would change the configuration of frames still in flight.
 
+Rules reach the engines on one broadcast from the rule table, one entry a cycle. The rotor sends the 16 rules of one bank and chooses the bank of the next 16 as it reads entry 15, from the active bank and swap_pending of that cycle.
+
+- While no swap is pending it sends the active bank alone, so a match of the active bank sees its 16 rules in 16 cycles.
+- While a swap is pending (from the swap until no engine flags the old bank busy) it alternates the two banks, 16 entries each, because frames of the old bank are still in flight. A match then takes up to 33 cycles, or 32 cycles a frame back to back.
+
+A frame whose START met the swap holds the old bank, and the old bank stays busy until its record leaves, so its rules keep coming round. When swap_pending clears, the rotor finishes the block that it is sending, and rule match sees the active bank alone at most 18 cycles later. The broadcast format, the shared broadcast register and the write hold of the rule table are those of release 1.1. Rule writes go to the shadow bank, which is not broadcast while no swap is pending.
+
+The register unit refuses a swap until 8,192 core cycles (164 µs) after the previous swap cleared, as it refuses one while a swap is pending. Without that spacing a host that swaps back and forth keeps the rotor alternating, and minimum frames at an 8-byte gap are lost again (LR-3). The spacing is derived under "Swap spacing".
+
 A core reset marks both banks invalid. The bank memories have no defined contents after a reset in the ASIC, and the EBR initial contents of this image must not hide that, so no frame is digested until the host has loaded a whole bank with one 1024-word write command and swapped to it. Frames arriving before that are counted as NOT_SELECTED.
 
 Rates and buffers
@@ -361,16 +374,23 @@ Rates and buffers
 - The speed-bridge FIFO is 2048 words (4 EBR). A frame takes at most 130 words, so the FIFO holds 15 full windows or 113 minimum frames. A frame is admitted only if 130 words are free at its SFD, so no partial frame reaches the parser.
 - The digested string is at most 512 bytes, 128 words, which the digest core takes in about 136 cycles. A 512-byte string needs a frame of at least 530 bytes, which arrives every 220 cycles.
 - Eight taps of minimum frames give 8 × 10^9 / 672 = 11.9 million records a second, 238 MB/s. The merge stores up to one record per core cycle, 50 million a second.
-- Upstream, a message of 16 records is 81 words, 20.25 bytes a record, so records need 241 MB/s at the full rate against the assumed 300 MB/s of the host link. Register responses and trace readback use the rest, with records first.
-- The record FIFO is derived from an assumed host stall of 80 µs (assumed figure), which at 11.9 million records a second is 952 records. We round up to 1024 entries of 160 bits (9 EBR), which cover 86 µs.
-- When the record FIFO is full, records are dropped and counted per tap, and storing resumes only when DROP_RESUME entries (512 by default) are free. Without that margin a host that takes 10 million records a second against 11.9 million arriving would receive almost only drop records, because each freed entry would take a new drop record and the next digest record would find the FIFO full again. With it, the host receives one drop record for every gap of at least 512 records.
+- With 8-byte gaps eight taps of minimum frames give 13.51 million records a second with a 2-byte preamble and 13.70 million with the SFD alone ("Short gaps and preambles").
+- Upstream, a records message of 16 records is a header word and 80 words, 20.25 bytes a record. Records therefore need 241 MB/s with 12-byte gaps, and 273.6 and 277.4 MB/s with 8-byte gaps, against the assumed 300 MB/s of the host link. Register responses and trace readback use the rest, with records first ("Host link share").
+- The record FIFO is derived from an assumed host stall of 80 µs (assumed figure) at the highest record rate, 13.70 million a second, which makes 1,096 records. We round up to 2,048 entries of 160 bits (18 EBR of 2,048 × 9 bits), which cover 149 µs at that rate. One entry is kept for the drop record. Release 1.1 had 1,024 entries (9 EBR), sized for 11.9 million records a second. At 13.70 million that FIFO is full after 74.7 µs of the stall, and storing resumes 34.6 µs after the stall ends, so about 546 records are lost (LR-1).
+- When the record FIFO is full, records are dropped and counted per tap, and storing resumes only when DROP_RESUME entries (512 by default, 3 to 2,048) are free. Without that margin a host that takes 10 million records a second against 11.9 million arriving would receive almost only drop records, because each freed entry would take a new drop record and the next digest record would find the FIFO full again. With it, the host receives one drop record for every gap of at least 512 records.
 - Frames shorter than 64 bytes arrive up to every 9.6 core cycles. The receiver passes them as a lone END with the runt bit, so they cost one intake cycle and no parse.
 - Trace needs 48 bits × 50 MHz = 300 MB/s. The SDRAM gives 125 MHz × 32 bits = 500 MB/s, or 350 MB/s at 70% efficiency. Its 32 MiB hold 111.8 ms of post-trigger trace.
 
 Engine rate at every frame length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An engine must take every frame that the line can bring at the standard 12-byte gap and 8-byte preamble, whatever its length and header stack. A frame of L bytes arrives every (L + 20) × 8 ns, which is 0.4 × (L + 20) core cycles. We derive the engine's cycles a frame for the longest walk that a frame of each length from 64 to 1,518 bytes can need, with P = 256, and compare them with that line time. ``tools/rates.py`` does the derivation and exits with an error if any length misses.
+An engine must take every frame that the line can bring, whatever its length and header stack, down to the shortest gap and preamble that a receiver can see ("Short gaps and preambles"). A frame of L bytes arrives every (L + gap + preamble) × 8 ns, the preamble counted with its SFD, which is 0.4 × (L + gap + preamble) core cycles. We derive the engine's cycles a frame for the longest walk that a frame of each length from 64 to 1,518 bytes can need, with P = 256, and compare them with the line time in three cases:
+
+- the standard 12-byte gap and 8-byte preamble,
+- an 8-byte gap with a 2-byte preamble,
+- an 8-byte gap with the SFD alone.
+
+``python3 tools/rates.py`` does the derivation for this release, and ``--design 1.1`` and ``--design 1.0`` for the earlier ones. ``make rates-check`` fails if any length misses line time in any case, requires the release 1.1 design to miss, and compares the rate table of the top-level testbench (``tb/top/rates.cpp``) with the derivation.
 
 The longest walk of a length is found by enumerating every header stack that the parser accepts and that ends within byte 256 and the frame: up to two tags, four labels, two IPv6 extension headers, two tunnel levels of any type, GENEVE with 0 to 252 option bytes, and the transport headers. A walk step is one view word, so a stack whose words are all walked (IPv4 options, IPv6 extension headers) is the worst for its length. The digested string is taken as the headers from byte 14 to byte 256 followed by P bytes of payload, at most the frame less its Ethernet header and FCS.
 
@@ -378,31 +398,35 @@ Each stage has its own figure, the cycles that it needs for a frame when frames 
 
 - Intake takes START, the data words (at most 128, the first 512 bytes) and END, one a cycle.
 - The parser spends the start, the slot read, the ahead stage and the view stage before the first step, and RESOLVE and PREFIX after the last, so done rises walk + 6 cycles after start. It returns to idle on the cycle after the result is taken and can start again then, so it needs walk + 7 cycles a frame.
-- Rule match starts only on the cycle before rule 0 of the frame's bank comes round on the broadcast, once per 32-entry rotation, and done rises 18 cycles later. It needs 32 cycles a frame.
-- The gather fetches one word more than it sends, because the rotation reads ahead, and the digest core takes a word a cycle with two SipRounds per 8-byte block. The length byte goes into the last block, so a string of S bytes needs 2 × ⌈(S + 1) / 8⌉ cycles, and the finalization rounds, REPORT, done and the result add 11.
+- Rule match is done 17 cycles after its start while the rotor sends the active bank alone, and the next match can start a cycle later. It needs 18 cycles a frame.
+- The gather fetches one word more than it sends, because the rotation reads ahead, and the digest core takes a word a cycle with two SipRounds per 8-byte block. The length byte goes into the last block, so a string of S bytes needs 2 × ⌈(S + 1) / 8⌉ cycles, and the finalization rounds, REPORT, done and the result add 11. The gather takes its next job two cycles after the record step has taken the result, so it needs 2 × ⌈(S + 1) / 8⌉ + 13 cycles a frame.
 - A reorder buffer slot is held from START until the gather has fetched its last word: the intake words, walk + 6 cycles of parse and the string's words plus 3 cycles of gather. The two slots together give half of that a frame.
 
-The stages also wait on one another. A slot is filled again only after the gather has read it, the gather starts only after the previous record has left, and that record waits for its own match. Rule match cannot start while the previous frame's hit waits for its record, so the match of a frame starts at the first rotation after the previous record has left, and its record leaves 19 cycles after the match starts at the earliest. ``tools/rates.py`` therefore steps the start and end cycle of every stage for 400 frames of one length under a backlog, at four phases of the rotation, and takes the worst. The stages settle into a pattern of a few frames (64, 32 and 32 cycles for the GENEVE stack, 73 and 121 at 256 bytes), so the rate is the slope of a line fitted through the frame starts after the first fifth. A rate from the first and last start alone is off by part of a pattern, 0.08 cycles at 256 bytes. Where the engine figure lies above every stage alone, the frame is bound by the wait from record to rotation to record, shown as "waits".
-
-Hold register
-^^^^^^^^^^^^^
-
-In release 1.0 the parser was released only when its frame's match started, so a frame cost its walk plus about 7 cycles, rounded up to the next rotation. Walks of 26 to 57 steps cost 64 cycles, and 22 lengths from 118 to 139 bytes missed line rate, the worst by 8.8 cycles at 118 bytes (``tools/rates.py --design 1.0``). The parse result is now copied into a hold register when the parse is done. The hold register keeps the key and bank until their match is done, and the parser is released as soon as the gather job and the hold register have both taken their part. The parser then needs walk + 7 cycles, and the rotation costs only rule match its 32. The hold register is counted in the bank busy flags, so a swap waits for a key that it holds.
+The stages also wait on one another. A slot is filled again only after the gather has read it, and the gather starts only after the previous record has left. A match waits only for the previous match and for its key, because the hit waits beside the slot. ``tools/rates.py`` steps the start and end cycle of every stage for 400 frames of one length under a backlog and fits the rate through the frame starts after the first fifth. The stages settle into a pattern of a few frames, so a rate from the first and last start alone would be off by part of a pattern. Where the engine figure lies above every stage alone, the stages wait on one another and the bound is shown as "waits". In this release no length waits. The slots bind at every length but 66 to 68 bytes, where the gather binds.
 
 Critical lengths
 ^^^^^^^^^^^^^^^^
 
-With the hold register every length from 64 to 1,518 bytes meets line rate. The table gives, for each figure that binds somewhere, the length of its smallest margin. Cycles are core cycles of 20 ns. From 260 bytes on the walk stays at 61 steps and the string grows to at most 498 bytes, while the line time grows by 0.4 cycles a byte, so the margin only grows.
+Every length from 64 to 1,518 bytes is within line time in all three cases. The table gives, for each figure that binds somewhere, the length of its smallest margin, and 64 bytes beside them. The line time differs between the cases by a constant, so the critical lengths are the same in each. Cycles are core cycles of 20 ns.
 
-====== ==== ====== ====== ===== ====== ===== ====== ====== ====== ======= ==========
-Length Walk String Parser Match Gather Slots Engine Bound  Line   Margin  Stack sent
-====== ==== ====== ====== ===== ====== ===== ====== ====== ====== ======= ==========
-64     12   46     19     32    23     25.5  32.00  match  33.6   1.60    walk_64
-98     21   80     28     32    33     38.5  42.67  waits  47.2   4.53    walk_98
-123    27   105    34     32    39     48.0  48.00  slots  57.2   9.20    walk_123
-====== ==== ====== ====== ===== ====== ===== ====== ====== ====== ======= ==========
+====== ==== ====== ====== ===== ====== ===== ====== ====== ============= ============= =============
+Length Walk String Parser Match Gather Slots Engine Bound  Margin, 12-   Margin, 8-    Margin, 8-
+                                                           byte gap      byte gap, 2-  byte gap, SFD
+                                                                         byte preamble alone
+====== ==== ====== ====== ===== ====== ===== ====== ====== ============= ============= =============
+64     12   46     19     18    25     25.5  25.50  slots  8.10          4.10          3.70
+66     13   48     20     18    27     26.5  27.00  gather 7.40          3.40          3.00
+71     14   53     21     18    27     28.5  28.50  slots  7.90          3.90          3.50
+====== ==== ====== ====== ===== ====== ===== ====== ====== ============= ============= =============
 
-With 8-byte gaps and a 2-byte preamble the line time is 4.0 cycles shorter at every length. Only 64-byte frames then outrun the engine (burst limit under "Short gaps and preambles"), and 98 bytes keep the smallest margin, 0.53 cycles.
+The smallest margin of each case lies at 66 bytes, where the gather waits for the previous record: 7.40 cycles at the standard gap, 3.40 with a 2-byte preamble and 3.00 with the SFD alone. From 71 bytes on the slots bind, and the margin only grows, because the line time grows by 0.4 cycles a byte and the slot figure by 0.375 at most. The long set sends ``walk_66`` and ``walk_71`` for these lengths, beside the stacks below.
+
+Hold register and rule broadcast
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In release 1.0 the parser was released only when its frame's match started, so a frame cost its walk plus about 7 cycles, rounded up to the next 32-cycle rotation of the rule table. Walks of 26 to 57 steps cost 64 cycles, and 22 lengths from 118 to 139 bytes missed line rate at the standard gap, the worst by 8.8 cycles at 118 bytes (``--design 1.0``). Release 1.1 added the hold register, which released the parser as soon as the gather job and the hold register had taken their parts.
+
+In release 1.1 a match still started only once per rotation, and not while the previous frame's hit waited for its record, so rule match needed 32 cycles a frame. Every length met line time at the standard gap, the smallest margin being 1.60 cycles at 64 bytes (rule match). With 8-byte gaps the rotation bound the short frames: 64 to 69 bytes missed line time with a 2-byte preamble and 64 to 70 bytes with the SFD alone, the worst by 2.40 and 2.80 cycles at 64 bytes (``--design 1.1``). This release removes the rotation from the rate. The rotor sends the active bank alone, a match starts at any entry, and its hit waits beside the slot, so rule match needs 18 cycles a frame and binds at no length.
 
 Measured rates
 ^^^^^^^^^^^^^^
@@ -414,72 +438,63 @@ The long-set scenarios of ``tb/top/rates.cpp`` send each stack on all eight taps
 - ``tagged_v6_tcp``: 138 bytes of Ethernet, two tags, four labels, IPv6 with 8 and 16-byte extension headers and TCP with 12 option bytes, a walk of 27 steps.
 - ``walk_<length>``: the longest walk of the length, IPv4 options or IPv6 extension headers up to the end of the headers, with P = 256 from the bank ``wide``.
 
-The figures below and those of the next table come from the long set of the release 1.1 run (``runs/12-release-1.1.md``), seed 1. Every tap took its frames at the line's spacing, within 0.01 cycles, and no run lost a frame.
+The figures of this release are derived and have not been measured yet. The measured column holds the release 1.1 figures, taken on the release 1.1 design in the long set of its release run (seed 1, engine 3), where every stack also ran at the standard gap on all eight taps without losing a frame. They were measured behind a backlog, as the engine's cycles a frame in overload, and the number of records timed is given in parentheses.
 
-============== ====== ==== ============== ==== =========== ============== ======
-Stack          Length Walk Frames per tap Lost Line cycles Engine derived Margin
-============== ====== ==== ============== ==== =========== ============== ======
-walk_64        64     12   4,000          0    33.6        32.00          1.60
-walk_98        98     21   4,000          0    47.2        42.67          4.53
-walk_123       123    27   4,000          0    57.2        48.00          9.20
-walk_83        83     17   4,000          0    41.2        34.13          7.07
-vxlan_v6_tcp   128    27   4,000          0    59.2        42.67          16.53
-geneve_v4_tcp  126    27   4,000          0    58.4        42.67          15.73
-tagged_v6_tcp  138    27   8,000          0    63.2        48.59          14.61
-walk_128       128    28   3,000          0    59.2        49.07          10.13
-walk_256       256    60   2,000          0    110.4       97.00          13.40
-walk_516       516    61   1,000          0    214.4       162.00         52.40
-walk_1518      1518   61   500            0    615.2       162.00         453.20
-============== ====== ==== ============== ==== =========== ============== ======
+============== ====== ==== ============ ============ ============ ============= ======
+Stack          Length Walk Release 1.1  Release 1.1  Release 1.2  Line, 8-byte  Margin
+                           derived      measured     derived      gap, SFD
+                                                                  alone
+============== ====== ==== ============ ============ ============ ============= ======
+walk_64        64     12   32.00        31.98        25.50        29.2          3.70
+walk_66        66     13   32.00        not sent     27.00        30.0          3.00
+walk_71        71     14   32.00        not sent     28.50        32.0          3.50
+walk_83        83     17   34.13        34.13 (601)  33.00        36.8          3.80
+walk_98        98     21   42.67        42.67 (600)  38.50        42.8          4.30
+walk_123       123    27   48.00        48.00 (396)  48.00        52.8          4.80
+walk_128       128    28   49.07        49.07 (338)  49.00        54.8          5.80
+vxlan_v6_tcp   128    27   42.67        42.66 (165)  42.50        54.8          12.30
+geneve_v4_tcp  126    27   42.67        42.66 (174)  40.00        54.0          14.00
+tagged_v6_tcp  138    27   48.59        48.60 (192)  48.50        58.8          10.30
+walk_256       256    60   97.00        97.00 (218)  97.00        106.0         9.00
+walk_516       516    61   162.00       162.00 (41)  162.00       210.0         48.00
+walk_1518      1518   61   162.00       not timed    162.00       610.8         448.80
+============== ====== ==== ============ ============ ============ ============= ======
 
-Short gaps and overload
-^^^^^^^^^^^^^^^^^^^^^^^
-
-``rate_bursts`` and ``rate_geneve`` send every stack again with 8-byte gaps and 2-byte preambles, 3,000 frames a tap (500 from 516 bytes up), or twice the derived limit where there is one. A stack with a derived limit must first lose a frame within 1% of it and must then be taken within 0.2% of its derived engine figure. A stack without one must lose nothing.
-
-Only 64-byte frames outrun the engine on the line, so the other stacks are measured behind a backlog. A burst of ``walk_64`` past its limit leaves the speed-bridge FIFO full, and the stack follows at once with 8-byte gaps. While the engine works through the 64-byte frames the FIFO fills with the stack, which the engine then takes at its own rate until the line catches up. A trace capture of engine 3 starts at the END of the first frame of the stack and times every record that leaves, a sample a core cycle. The first four records belong to 64-byte frames still in the engine and are left out. The capture covers two thirds of the derived backlog, at most 600 frames, and the rate is the slope fitted through the record times. It must lie within 0.2% of the derived figure. At 1,518 bytes the FIFO holds about 5 frames of the stack when the 64-byte frames are done, too few to time. That stack has the walk and string of 516 bytes, and so the same figure.
-
-============= =========== ============== ============== ============== ===============
-Stack         Line cycles Derived limit  First loss     Engine derived Engine measured
-============= =========== ============== ============== ============== ===============
-walk_64       29.6        1,407 to 1,421 1,414 to 1,416 32.00          31.98
-walk_83       37.2        none           none in 3,000  34.13          34.13 (601)
-walk_98       43.2        none           none in 3,000  42.67          42.67 (600)
-walk_123      53.2        none           none in 3,000  48.00          48.00 (396)
-vxlan_v6_tcp  55.2        none           none in 3,000  42.67          42.66 (165)
-geneve_v4_tcp 54.4        none           none in 3,000  42.67          42.66 (174)
-tagged_v6_tcp 59.2        none           none in 3,000  48.59          48.60 (192)
-walk_128      55.2        none           none in 3,000  49.07          49.07 (338)
-walk_256      106.4       none           none in 3,000  97.00          97.00 (218)
-walk_516      210.4       none           none in 500    162.00         162.00 (41)
-walk_1518     611.2       none           none in 500    162.00         not timed
-============= =========== ============== ============== ============== ===============
-
-The first loss is taken over all eight taps, and the engine figure of ``walk_64`` from the frames taken after it. The number of records timed is given in parentheses. The rule of release 1.0 was measured the same way: ``rate_vxlan`` on the release 1.0 RTL took 63.98 cycles a frame after its first loss at frame 762, against 64.0 derived.
+In release 1.1 the stack ``walk_64`` outran the engine at 8-byte gaps, and a burst of it past its limit left the speed-bridge FIFO full, so every other stack was timed behind that backlog. In this release no stack outruns the engine at either short case, so the burst-limit scenarios expect no loss, and the release 1.1 figures of burst limits and overload stay in the run record of that release. The long set sends sustained 8-byte-gap traffic with 2-byte preambles and with the SFD alone on all eight taps, at the critical lengths and with the worst stacks (``gap8_runs``), and requires every record with no frame lost. ``make rates-check`` holds the derived column of the testbench's table to ``tools/rates.py``.
 
 Short gaps and preambles
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A receiver at 1000 Mb/s can see inter-frame gaps as short as 8 bytes, and frames that have lost part of their preamble on the way (IEEE 802.3, the inter-frame gap notes and the GMII receive rules). The receiver takes a frame after any preamble of 0 to 7 bytes of 0x55, so an SFD straight after idle starts a frame. A minimum frame with an 8-byte gap and a 2-byte preamble (one 0x55 byte and the SFD) takes 74 byte times, 592 ns, which is 29.6 core cycles. With the SFD alone it takes 73 byte times, 29.2 cycles, and with the whole preamble 80 byte times, 32.0 cycles.
 
-Under a backlog the engine takes one minimum frame per 32-cycle rotation of the rule table, because rule match starts once a rotation. That is 1.5625 million frames a second per tap, and 12.5 million records a second (253 MB/s upstream) for eight taps.
+Under a backlog the engine takes a minimum frame in 25.5 cycles, bound by the two reorder slots, and every length keeps line time in both short cases ("Critical lengths"). The smallest margin is 3.40 cycles with a 2-byte preamble and 3.00 cycles with the SFD alone, both at 66 bytes, where the gather waits for the previous record. A burst of any length therefore leaves at most a few frames in the speed-bridge FIFO, and no burst limit applies.
 
-A burst at 29.6 cycles a frame therefore adds 1 - 29.6 / 32 = 0.075 frames to the speed-bridge FIFO for every frame. The FIFO admits a frame while 130 of its 2048 words are free, so it holds (2048 - 130) / 18 = 106.6 minimum frames of backlog, and a burst of 106.6 / 0.075 = 1,421 frames fills it. The phase of the rotation against the start of the burst is free and moves the first loss by up to one frame of backlog, so the derived limit is 1,407 to 1,421 frames. With the SFD alone the same steps give 106.6 / (1 - 29.2 / 32) = 1,218 frames, or 1,206 to 1,218 with the phase. The two reorder buffer slots are left out, because the first frames of a burst wait about as long in the engine before its first record leaves.
+============================================= =========================== =========================== ======================
+Figure, minimum frames on all eight taps      8-byte gap, 2-byte preamble 8-byte gap, SFD alone       12-byte gap, 8-byte
+                                                                                                      preamble
+============================================= =========================== =========================== ======================
+Line time, cycles                             29.6                        29.2                        33.6
+Engine, release 1.2, cycles                   25.5                        25.5                        25.5
+Records a second, eight taps                  13.51 million               13.70 million               11.90 million
+Upstream with framing                         273.6 MB/s                  277.4 MB/s                  241.1 MB/s
+Share of the assumed 300 MB/s link            91.2%                       92.5%                       80.4%
+============================================= =========================== =========================== ======================
 
-=============================================== ============== ================ ======
-Figure                                          Derived        Measured         Stated
-=============================================== ============== ================ ======
-Longest burst without loss, 2-byte preamble     1,407 to 1,421 1,407 to 1,422   1,400
-Longest burst without loss, SFD alone           1,206 to 1,218 not measured     none
-Sustained rate per tap, million frames a second 1.5625         1.5627 to 1.5637 1.5625
-Core cycles a frame                             32.0           31.98 to 32.00   32.0
-=============================================== ============== ================ ======
+All figures of the table are derived. The downstream consequences are worked out under "Rates and buffers" (the record FIFO) and "Host link share" (readback and register reads).
 
-The bursts are of minimum frames with 8-byte gaps on all eight taps at once. The measured figures come from the top-level testbench with a 2-byte preamble: ``burst_limit`` on seeds 1 to 6 (first loss at 1,410 to 1,416 frames on 48 tap bursts, and the rate over the overload that follows) and ``burst_spread`` on seed 1 (1,407 to 1,422 on 128 tap bursts). ``burst_limit`` also requires every record of a 1,400-frame burst on every tap. The figure for the SFD alone is derived only.
+Release 1.1 took one minimum frame per 32-cycle rotation of the rule table, 1.5625 million frames a second per tap. A burst at 29.6 cycles a frame added 1 - 29.6 / 32 = 0.075 frames to the speed-bridge FIFO for every frame. The FIFO admits a frame while 130 of its 2048 words are free, so it holds (2048 - 130) / 18 = 106.6 minimum frames of backlog, and a burst of about 1,421 frames filled it. The phase of the rotation moved the first loss by up to one frame of backlog. These are the figures of the release 1.1 run, kept for comparison.
 
-- Past the limit the FIFO admits frames only as fast as the engine takes them. The rest are dropped whole and counted in BRIDGE_DROPS of their own tap, with the END of the next frame admitted, so a drop at the end of a burst shows once the next frame arrives. The other taps are not disturbed, because each has its own FIFO and engine. ``burst_tap`` runs one tap past the limit while the other seven run bursts of 1,400 frames, and requires every record of the seven.
-- With the line idle, a full FIFO drains in 106.6 × 32 cycles, 68 µs. Under minimum frames at 33.6 cycles it drains by 1 - 32 / 33.6 = 0.048 frames a frame, which takes about 2,240 frames, 1.5 ms.
-- With 8-byte gaps and the whole preamble, the line and the engine both take 32.0 cycles a frame. The FIFO then fills only by the offset between the tap clock and the core clock. At 100 ppm that takes about a million frames (0.7 s) of unbroken 8-byte gaps.
+================================================ ============== ================ =======================
+Figure, release 1.1                              Derived        Measured         Release 1.2, derived
+================================================ ============== ================ =======================
+Longest burst without loss, 2-byte preamble      1,407 to 1,421 1,407 to 1,422   no limit
+Longest burst without loss, SFD alone            1,206 to 1,218 not measured     no limit
+Core cycles a minimum frame                      32.0           31.98 to 32.00   25.5
+================================================ ============== ================ =======================
+
+The release 1.1 measurements came from ``burst_limit`` on seeds 1 to 6 and ``burst_spread`` on seed 1, with a 2-byte preamble. Release 1.1 also stated that only 64-byte frames outran its engine at an 8-byte gap. The derivation shows 64 to 69 bytes with a 2-byte preamble and 64 to 70 bytes with the SFD alone, because the rotation held every short frame at 32 cycles, above its line time up to those lengths. The burst scenarios sent 64-byte frames only, so the other lengths were not measured.
+
+- Frames dropped at a full speed-bridge FIFO are dropped whole and counted in BRIDGE_DROPS of their own tap, with the END of the next frame admitted. The other taps are not disturbed, because each has its own FIFO and engine.
 - ``preamble_lengths`` sends every preamble from the whole 8 bytes down to the SFD alone, 12 frames of each on every tap with 8-byte gaps, and requires a record for every frame and FRAMES equal to the frames sent.
 
 Trace write FIFO
@@ -508,12 +523,50 @@ Row changes cost 7 cycles in 519 and a refresh 16 cycles in 962, so a sequential
 Host link share
 ~~~~~~~~~~~~~~~
 
-The link carries records, register responses and trace readback, with records first (DR-9). A trace data message carries 64 trace words in 66, with its header and address word.
+The link carries records, register responses and trace readback, with records first (DR-9). A trace data message carries 64 trace words in 66, with its header and address word. A read response or a trace data message goes out when no record waits, or after at most 16 records messages in a row. When a response and a trace message both wait, they take turns.
 
-- At the full record rate, records take 241 of the assumed 300 MB/s. Trace readback gets the remaining 59 MB/s, which is 57 MB/s of trace words, 14.3 million words or 9.5 million samples a second. A whole capture of 8,400,896 trace words (33.6 MB) then takes 0.59 s. With no records it takes 0.12 s at 291 MB/s of trace words.
-- When records wait without a break, the rule of at most four records messages in a row still sends a response or a trace message in every fifth slot. Four records messages are 324 words against at most 66 for trace, so records keep 83% of the link, 249 MB/s, above the 241 MB/s they need at the full rate. Under 8-byte gaps the engines can give up to 253 MB/s of records ("Short gaps and preambles"), so a readback that runs through such an overload on every tap can fill the record FIFO, and the records beyond it are then dropped and counted.
-- A read response of 4,096 words holds records back for 55 µs at 300 MB/s, which the record FIFO's 86 µs covers.
+- Records need 241.1 MB/s with 12-byte gaps, and 273.6 and 277.4 MB/s with 8-byte gaps ("Short gaps and preambles"), against the assumed 300 MB/s.
+- When records wait without a break, 16 full records messages (1,296 words) go out for every trace message of 66 words. Records then keep 95.2% of the link, 285.5 MB/s or 14.10 million records a second, above the 13.70 million of eight taps at the shortest gap. The limit of release 1.1 was four messages (324 words), which left records 83.1% of the link, 249.2 MB/s or 12.31 million a second, so a readback under 8-byte-gap traffic lost 1.2 to 1.4 million records a second (LR-2).
+- While a trace message waits, a records message takes whatever records are staged, so beside a readback the messages hold fewer than 16 records and the framing costs more than 20.25 bytes a record. At a steady record rate the cycle of 16 records messages and one trace message settles where the records sent equal the records that arrive. The table gives the time of a whole readback of 8,400,896 trace words (33.6 MB) under minimum frames on all eight taps. With every records message full it takes 2.38 s at most (0.68 s in release 1.1).
+
+================================ =============== ================== ============= ============================
+Records beside the readback      Records a       Records a message  Readback      Readback, release 1.1
+                                 second
+================================ =============== ================== ============= ============================
+none                             0               none               0.12 s        0.12 s
+12-byte gap                      11.90 million   3.9                0.70 s        0.59 s
+8-byte gap, 2-byte preamble      13.51 million   9.3                1.45 s        0.68 s, records lost
+8-byte gap, SFD alone            13.70 million   10.8               1.65 s        0.68 s, records lost
+================================ =============== ================== ============= ============================
+
+- A register read waits for the message in progress and then for at most 16 records messages, 1,296 words or 17.3 µs at the assumed 300 MB/s (4.3 µs in release 1.1). While a readback runs, a trace message can take its turn before the response, so a read then waits for at most 32 records messages and one trace message, 2,658 words or 35.4 µs (9.5 µs in release 1.1).
+- A read response of 4,096 words holds records back for 54.6 µs at 300 MB/s, which is 748 records at 13.70 million a second, well inside the record FIFO.
 - Inside the image the host link is the limit. The SDRAM returns one word per clk_time cycle within a row, 500 MB/s, and the readback FIFO passes one word per bridge cycle, 400 MB/s.
+
+All these figures are derived (``python3 tools/rates.py``, "RECORD LINK"). ``gap8_readback`` runs a whole trace readback under 8-byte-gap traffic on every tap and requires every record and the whole capture, and ``gap8_host_stall`` stalls the host for 80 µs under the same traffic and requires every record.
+
+Swap spacing
+~~~~~~~~~~~~
+
+While a swap is pending the rotor alternates the banks, so a match of the active bank waits for the 16 entries of the old bank, and back-to-back matches take 32 cycles. That is more than the 29.2 cycles of a minimum frame with the SFD alone, so the time that the rotor alternates must stay short against the time that it does not.
+
+The swap stays pending until the last frame of the old bank has left. The longest case is a 1,518-byte frame with the longest walk whose START met the swap. It arrives at line rate, so its END is taken 608 cycles after its START. The parse of 61 steps is done 68 cycles later, and the gather of its 498-byte string brings its record step 139 cycles after that, 815 cycles after the swap. The busy flag, its sample in the register unit and swap_pending clear 4 cycles later, at 819. The rotor then finishes its block, so rule match sees alternating entries for at most 837 cycles after the swap.
+
+The register unit refuses a swap until 8,192 cycles after the previous swap cleared. From one swap to the next at least 819 + 8,192 = 9,011 cycles pass, and the rotor alternates for at most 837 of them, 9.3% of the time. Averaged over that period the engine needs at most 27.40 cycles a frame, at 66 bytes, where it takes 27.00 cycles while the rotor sends one bank and 32.00 while it alternates.
+
+===================================== ============================== ===================================
+Case                                  Smallest margin of the average Largest backlog of one alternation
+===================================== ============================== ===================================
+12-byte gap, 8-byte preamble          7.00 cycles at 66 bytes        none
+8-byte gap, 2-byte preamble           3.00 cycles at 66 bytes        2.1 of 107 frames at 64 bytes
+8-byte gap, SFD alone                 2.60 cycles at 66 bytes        2.5 of 107 frames at 64 bytes
+===================================== ============================== ===================================
+
+The backlog is what one alternation adds to the speed-bridge FIFO at worst, against the frames of that length that the FIFO has room for. The shortest spacing that keeps every length within line time on average is 523 cycles, so 8,192 leaves room for longer frames of the old bank. A frame at the 16,383-byte length limit keeps a swap pending for 6,765 cycles, and the rotor then alternates 45.4% of the time. With the SFD alone the average still keeps 0.94 cycles of margin at 66 bytes, and the backlog reaches 20 of 107 frames.
+
+Without the spacing, a host that swaps back and forth has each swap accepted a few cycles after the previous one clears, and the rotor alternates nearly all the time. Minimum frames then take 32 cycles, and they are lost after 1,407 to 1,421 frames with a 2-byte preamble and after 1,206 to 1,218 with the SFD alone (LR-3).
+
+These figures are derived (``python3 tools/rates.py``, "SWAP SPACING"). ``gap8_swaps`` repeats swaps as fast as the host can under 8-byte-gap traffic on every tap, with frames of both banks in flight, and requires every record with its own bank's rule decision, the refusals counted and no frame lost. ``swap_return`` makes a single swap under 8-byte-gap traffic and follows the rotor back to the active bank alone and the first match after it.
 
 SDRAM
 -----

@@ -486,9 +486,12 @@ def record_link(design):
             cycle = (in_a_row + TRACE_MESSAGE_WORDS) / (link_words - RECORD_WORDS * rate)
             if link_words <= RECORD_WORDS * rate or rate * cycle > in_a_row * RECORDS_PER_MESSAGE:
                 cycle = (in_a_row * full + TRACE_MESSAGE_WORDS) / link_words
-            parts.append("%s %.2f s" % (name, messages * cycle / 1e6))
-        print("  %s: at most %.2f s with every records message full; at the full rate %s" % (
-            release, bound, ", ".join(parts)))
+            carried = min(rate * cycle, in_a_row * RECORDS_PER_MESSAGE) / in_a_row
+            parts.append("%s %.2f s (%.1f records a message, %.2f bytes a record)" % (
+                name, messages * cycle / 1e6, carried, message_words(carried) * 4 / carried))
+        print("  %s: at most %.2f s with every records message full; at the full rate" % (release, bound))
+        for part in parts:
+            print("      " + part)
 
     print("\nRegister read: the response waits for the message in progress and then at most")
     for release in releases:
@@ -501,8 +504,7 @@ def record_link(design):
     drain = link_words * 4 / framed
     print("\nHost stall of %d µs (assumed), then the link at %.2f M records/s, DROP_RESUME %d" % (
         HOST_STALL_US, drain, DROP_RESUME))
-    print("%-8s %7s %-20s %8s %10s %10s %10s %8s" % (
-        "release", "entries", "case", "arrive", "full after", "covers", "resumes", "lost"))
+    print("%-8s %7s %-20s %8s %10s %10s %8s" % ("release", "entries", "case", "arrive", "full after", "resumes", "lost"))
     for release in releases:
         depth = RELEASES[release][1]
         usable = depth - 1                                            # one kept for the drop record
@@ -515,8 +517,8 @@ def record_link(design):
                 resume = DROP_RESUME / drain
                 resumes = "%.1f µs" % resume
                 lost = "%.0f" % (rate * (HOST_STALL_US - full_after + resume))
-            print("%-8s %7d %-20s %8.0f %7.1f µs %7.1f µs %10s %8s" % (
-                release, depth, name, rate * HOST_STALL_US, full_after, full_after, resumes, lost))
+            print("%-8s %7d %-20s %8.0f %7.1f µs %10s %8s" % (
+                release, depth, name, rate * HOST_STALL_US, full_after, resumes, lost))
 
 
 # SWAP SPACING
