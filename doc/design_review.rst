@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it. A second round of cases was worked against the plan and the requirements later, and a third against the whole image before release. A fourth round was worked against the plan of release 1.1, which adds GENEVE and holds the parse result for rule match. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The README lists every row whose test does not pass yet among the known issues.
+The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it. A second round of cases was worked against the plan and the requirements later, and a third against the whole image before release. A fourth round was worked against the plan of release 1.1, which adds GENEVE and holds the parse result for rule match. A fifth round was worked against the plan of release 1.2, which takes the rotation of the rule table out of the engine's rate so that every tap keeps line rate down to an 8-byte gap and the SFD alone. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The README lists every row whose test does not pass yet among the known issues.
 
 First round
 -----------
@@ -63,7 +63,7 @@ First round
    * - DR-10
      - 512 records cover 43 µs and a gap is invisible to the host.
      - minor
-     - The record FIFO depth is derived from an assumed 80 µs host stall (1024 entries), and a drop record with per-tap counts marks each gap.
+     - The record FIFO depth is derived from an assumed 80 µs host stall (1024 entries, 2,048 from release 1.2 after LR-1), and a drop record with per-tap counts marks each gap.
      - ``tb overflow``; ``record_merge`` unit test
    * - DR-11
      - 4-byte runts every 9.6 cycles overload the engines, and a full speed-bridge FIFO has no defined behaviour.
@@ -199,3 +199,33 @@ Fourth round
      - moderate
      - Equal digests are promised only where both copies' inner headers end within byte 256. The interface note states the limit with its option lengths, and the case generator expects TOO_DEEP beyond it.
      - model ``test_copies_at_the_limit_and_past_it``, ``test_largest_option_length`` and ``test_option_lengths``; ``tb geneve``
+
+Fifth round
+-----------
+
+The round found no fault in the rotor, the match or the bank tagging. Its three rows lie downstream of the engine or in the host's use of the swap. The engine rate at the short gaps is covered by ``tb gap8_runs`` (long set, sustained 8-byte-gap traffic with 2-byte preambles and with the SFD alone on all eight taps, at the critical lengths and with the worst stacks, no frame lost) and by ``make rates-check``. The long-set scenarios of this round have not been run on release 1.2 yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - LR-1
+     - Eight taps of 64-byte frames at an 8-byte gap with the SFD alone give 13.70 million records a second. An 80 µs host stall brings 1,096 records against the 1,023 that the 1,024-entry record FIFO can take, so it is full after 74.7 µs. Storing resumes only when 512 entries are free, 34.6 µs after the stall ends, and about 546 records are lost against none in the stated budget.
+     - serious
+     - The record FIFO has 2,048 entries (18 EBR), which cover 149 µs at that rate. RECORD_FIFO_DEPTH, the free count and the DROP_RESUME range (3 to 2,048) widen with it.
+     - ``tb gap8_host_stall`` (long set, an 80 µs host stall under 8-byte-gap traffic on every tap, every record required); ``tools/rates.py``, host stall
+   * - LR-2
+     - The same traffic needs 273.6 MB/s of records with framing, 277.4 with the SFD alone. At most four records messages in a row (324 words) against a 66-word trace message leave records 83.1% of the 300 MB/s link, 249.2 MB/s, so a trace readback loses 1.2 to 1.4 million records a second for its 0.68 s.
+     - serious
+     - At most 16 records messages in a row, which leave records 95.2% of the link, 285.5 MB/s. A readback under full record load then takes up to 2.4 s, and a register read can wait for 16 records messages, or 32 and a trace message while a readback runs, as the interface note states.
+     - ``tb gap8_readback`` (long set, a whole trace readback under 8-byte-gap traffic on every tap, every record and the whole capture required); ``tools/rates.py``, record link
+   * - LR-3
+     - A swap does not clear the loaded flag of the banks, so a host that swaps back and forth has each swap taken a few cycles after the previous one clears. The rotor then alternates the banks nearly all the time, matches take 32 cycles a frame, and 64-byte frames at 29.2 cycles fill the speed-bridge FIFO and are lost after about 1,200 frames.
+     - moderate
+     - A swap is refused until 8,192 core cycles after the previous swap cleared. The rotor then alternates for at most 9.3% of the time, and the engine averages at most 27.4 cycles a frame, 2.6 inside line time with the SFD alone.
+     - ``tb gap8_swaps`` (long set, swaps as fast as the host can under 8-byte-gap traffic on every tap with frames of both banks in flight, every record with its own bank's rule decision, the refusals counted, no frame lost); ``tb swap_return`` (a single swap under 8-byte-gap traffic, the rotor back to the active bank alone and the first match after it); ``tools/rates.py``, swap spacing

@@ -237,7 +237,7 @@ Word Bits    Field
 4    27:0    zero
 ==== ======= ===========================================================================
 
-When the record FIFO is full, every further record is dropped and counted. Storing resumes only once DROP_RESUME entries are free. The first entry written then is one drop record with the counts of the gap, and digest records follow. One entry is always kept free for the drop record. DROP_RESUME is used within 3 to 1024.
+When the record FIFO is full, every further record is dropped and counted. Storing resumes only once DROP_RESUME entries are free. The first entry written then is one drop record with the counts of the gap, and digest records follow. One entry is always kept free for the drop record. DROP_RESUME is used within 3 to 2,048 (RECORD_FIFO_DEPTH).
 
 Host link
 ---------
@@ -282,7 +282,18 @@ Bits    Field
 15:0    payload length in words
 ======= =====================================================
 
-A records message holds 1 to 16 whole records (5 to 80 words). A read response holds the address of the first word, then the words read. A trace data message holds the trace word address of its first word in bits 23:0 of its first payload word, then 1 to 64 trace words in order (2 to 65 payload words). Records go first: a read response or trace data is sent only when no record is waiting, or after at most 4 records messages in a row.
+A records message holds 1 to 16 whole records (5 to 80 words). A read response holds the address of the first word, then the words read. A trace data message holds the trace word address of its first word in bits 23:0 of its first payload word, then 1 to 64 trace words in order (2 to 65 payload words). 
+Order of upstream messages
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Records go first. A read response or a trace data message is sent only when no record is waiting, or after at most 16 records messages in a row. When a read response and a trace data message both wait, they take turns, and the one that did not go last goes first. While a read response or trace data message waits, a records message carries the records staged at its start, 1 to 16, so beside a readback the records messages are often shorter than 16 records. A message is never cut by another.
+
+- A register read is answered after the message in progress and at most 16 records messages, 1,296 words or 17.3 µs at the assumed 300 MB/s of the host. While a readback runs, a trace data message may take its turn first, and the response then waits for at most 32 records messages and one trace data message, 2,658 words or 35.4 µs. Host software must allow for this latency under full record load (release 1.1 sent at most 4 records messages in a row, 4.3 and 9.5 µs).
+- Beside a readback, 16 full records messages for each trace data message of 66 words leave records 95.2% of the link, 14.10 million records a second, more than eight taps of minimum frames give at an 8-byte gap with the SFD alone (13.70 million). A readback therefore does not make records drop at any legal gap, as long as the host takes the link at the assumed rate.
+- A readback under full record load takes longer than alone. A whole capture takes 0.12 s with no records, 1.65 s beside minimum frames at an 8-byte gap with the SFD alone on all eight taps, and 2.38 s at most, when every records message is full.
+- A read response of 4,096 words holds records back for 54.6 µs, about 750 records at the highest record rate, which the record FIFO holds. Long reads queued back to back under full record load take the link from records, one 4,098-word response for every 16 records messages, so the record FIFO fills and drops records. Host software should not poll with long reads under full record load.
+
+The specification derives these figures ("Host link share").
 
 Downstream commands
 ~~~~~~~~~~~~~~~~~~~
@@ -306,7 +317,7 @@ Addresses are word addresses. Reads of unlisted addresses return 0 and writes to
 Address Name               Access Reset        Contents
 ======= ================== ====== ============ ===============================================================
 0x0000  ID                 RO     0x49504430   ASCII "IPD0"
-0x0001  VERSION            RO     0x00010001   interface version 1.1
+0x0001  VERSION            RO     0x00010002   interface version 1.2
 0x0002  SWAP               WO     0            write bit 0 set to request a bank swap
 0x0003  STATUS             RO     below        0 active bank; 1 active bank valid; 2 swap pending; 3 shadow bank
                                                loaded; 4 refused (sticky); 5 record FIFO in overflow;
@@ -315,7 +326,7 @@ Address Name               Access Reset        Contents
 0x0004  STATUS_CLEAR       W1C    0            bit 4 clears the refused flag
 0x0005  TIMEBASE_INTERVAL  RW     0x01000000   ticks between timebase records, 2^10 to 2^30
 0x0006  DROP_RESUME        RW     512          free record FIFO entries needed to resume after an overflow
-0x0007  RECORD_FIFO_DEPTH  RO     1024         record FIFO entries
+0x0007  RECORD_FIFO_DEPTH  RO     2048         record FIFO entries
 0x0008  RESET              WO     0            write 1 to pulse a domain reset: bit 0 core, bit 1 time logic,
                                                bit 2 bridge, bits 15:8 tap receive domains
 0x0009  TAP_ENABLE         RW     0x000000FF   bit n enables tap n; bits 31:8 read as 0
@@ -392,12 +403,16 @@ A release 1.0 bank writes word 0x006 as zero, so it parses exactly as before. En
 - every adapter whose records are compared must hold the same word 0x006,
 - host software enables GENEVE only where every adapter reads VERSION 0x00010001 (1.1) or later.
 
-The bitstream USERCODE carries the VERSION value, so an image can be checked before it is loaded.
+The bitstream USERCODE carries the VERSION value, 0x00010002 (65538) for release 1.2, so an image can be checked before it is loaded.
 
 Swap
 ~~~~
 
-A write of 1 to SWAP makes the shadow bank active and valid, and the active bank the shadow, provided the shadow bank is loaded and no swap is pending. Otherwise the request is refused and STATUS bit 4 is set. From the swap on, each frame is tagged with the new bank at its START word, and frames already tagged keep their bank to the record. STATUS bit 2 stays set until no frame tagged with the old bank is left in any engine. Writes to the bank space while the swap is pending are refused, not stored, and set STATUS bit 4.
+A write of 1 to SWAP makes the shadow bank active and valid, and the active bank the shadow, provided that the shadow bank is loaded, no swap is pending and the swap spacing has run out. Otherwise the request is refused, STATUS bit 4 is set and nothing else changes. From the swap on, each frame is tagged with the new bank at its START word, and frames already tagged keep their bank to the record. STATUS bit 2 stays set until no frame tagged with the old bank is left in any engine. Writes to the bank space while the swap is pending are refused, not stored, and set STATUS bit 4.
+
+The swap spacing runs for 8,192 core cycles (164 µs) from the cycle in which the previous swap cleared, that is in which STATUS bit 2 fell. A swap during the spacing is refused like any other, and STATUS bit 4 is the only sign of it. Bank writes during the spacing are stored as usual, because no frame uses the shadow bank then. A host that swaps again soon after a swap therefore reads STATUS until bit 2 is clear, waits at least 164 µs, writes SWAP, and reads STATUS bits 0 and 4 to see whether the swap was taken. The spacing keeps the rule broadcast from alternating the banks for more than about 9% of the time, which the engines need at 8-byte gaps (specification, "Swap spacing"). No spacing runs after a core reset, so the first swap after the bank load is taken at once.
+
+While a swap is pending the rule broadcast alternates the two banks, 16 rules each, and a match then takes up to 33 core cycles instead of 17. Records, flags and counters are the same as without the swap, and only the time at which a record leaves changes.
 
 While the active bank is not valid, frames are counted as NOT_SELECTED and give no record.
 
@@ -408,6 +423,9 @@ Ordering
 - A register write and a swap request cannot meet, because commands are carried out one at a time in the order received.
 - A counter read that meets an increment returns either value.
 - A frame whose START word and a swap meet in the same core cycle takes the bank that was active before the swap.
+- A swap request during the swap spacing, or while a swap is pending, is refused and sets STATUS bit 4. The active bank, the frames in flight and the rule broadcast are not changed.
+- A swap that is taken while frames are in flight leaves frames of both banks in the engines: in the reorder slots, the hold register, rule match, the gather and the record register. Each frame keeps the bank it took at its START to its record, with that bank's rules, templates, key, P and ports. Rule match finds the rules of either bank, because the broadcast alternates the banks until the last frame of the old bank has left, and no engine waits for the swap.
+- A bank write while a swap is pending is refused and sets STATUS bit 4. A bank write during the swap spacing is stored.
 - A frame whose START word meets a TAP_ENABLE write in the same core cycle is passed or dropped by the value before the write.
 
 Trace capture
@@ -505,7 +523,7 @@ Trace words         Contents
 
 Only the last PRE_COUNT ring samples belong to the capture, so the pre-trigger part starts at sample 8192 - PRE_COUNT. A readback of it starts at the sample pair that holds that sample, trace word 3 x floor((8192 - PRE_COUNT) / 2). The post-trigger part ends after POST_COUNT samples, and an odd last sample is followed by 16 zero bits. Words past the end of the SDRAM read as 0.
 
-A write to READ_COUNT starts a readback of READ_COUNT words from READ_ADDRESS. The words are sent in trace data messages of up to 64 words, each carrying its first word address, and the last message of the readback has status 1. A readback does not hold up records, and it uses what the host link has left.
+A write to READ_COUNT starts a readback of READ_COUNT words from READ_ADDRESS. The words are sent in trace data messages of up to 64 words, each carrying its first word address, and the last message of the readback has status 1. A readback does not hold up records, and it uses what the host link has left, so under full record load it takes longer ("Order of upstream messages").
 
 Resets
 ~~~~~~
