@@ -483,9 +483,9 @@ def record_link(design):
             # Every records message goes out with whatever is staged, so at a steady record
             # rate the cycle of N records messages and one trace message settles where the
             # records sent equal the records that arrive.
-            cycle = (in_a_row + TRACE_MESSAGE_WORDS) / (link_words - RECORD_WORDS * rate)
-            if link_words <= RECORD_WORDS * rate or rate * cycle > in_a_row * RECORDS_PER_MESSAGE:
-                cycle = (in_a_row * full + TRACE_MESSAGE_WORDS) / link_words
+            cycle = (in_a_row * full + TRACE_MESSAGE_WORDS) / link_words
+            if link_words > RECORD_WORDS * rate:
+                cycle = min(cycle, (in_a_row + TRACE_MESSAGE_WORDS) / (link_words - RECORD_WORDS * rate))
             carried = min(rate * cycle, in_a_row * RECORDS_PER_MESSAGE) / in_a_row
             parts.append("%s %.2f s (%.1f records a message, %.2f bytes a record)" % (
                 name, messages * cycle / 1e6, carried, message_words(carried) * 4 / carried))
