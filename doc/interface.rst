@@ -410,7 +410,7 @@ Swap
 
 A write of 1 to SWAP makes the shadow bank active and valid, and the active bank the shadow, provided that the shadow bank is loaded, no swap is pending and the swap spacing has run out. Otherwise the request is refused, STATUS bit 4 is set and nothing else changes. From the swap on, each frame is tagged with the new bank at its START word, and frames already tagged keep their bank to the record. STATUS bit 2 stays set until no frame tagged with the old bank is left in any engine. Writes to the bank space while the swap is pending are refused, not stored, and set STATUS bit 4.
 
-The swap spacing runs for 8,192 core cycles (164 µs) from the cycle in which the previous swap cleared, that is in which STATUS bit 2 fell. A swap during the spacing is refused like any other, and STATUS bit 4 is the only sign of it. Bank writes during the spacing are stored as usual, because no frame uses the shadow bank then. A host that swaps again soon after a swap therefore reads STATUS until bit 2 is clear, waits at least 164 µs, writes SWAP, and reads STATUS bits 0 and 4 to see whether the swap was taken. The spacing keeps the rule broadcast from alternating the banks for more than about 9% of the time, which the engines need at 8-byte gaps (specification, "Swap spacing"). No spacing runs after a core reset, so the first swap after the bank load is taken at once.
+The swap spacing runs for 8,192 core cycles (164 µs) from the clk_core edge at which the previous swap cleared, that is at which STATUS bit 2 fell. A swap is taken only if the edge that accepts it comes at least 8,192 edges after that one. A swap during the spacing is refused like any other, and STATUS bit 4 is the only sign of it, because a write gives no response. Bank writes during the spacing are stored as usual, because no frame uses the shadow bank then. A host that swaps again soon after a swap therefore reads STATUS until bit 2 is clear, waits at least 164 µs, writes SWAP, and reads STATUS bits 0 and 4 to see whether the swap was taken. The spacing keeps the rule broadcast from alternating the banks for more than about 9% of the time, which the engines need at 8-byte gaps (specification, "Swap spacing"). No spacing runs after a core reset, so the first swap after the bank load is taken at once.
 
 While a swap is pending the rule broadcast alternates the two banks, 16 rules each, and a match then takes up to 33 core cycles instead of 17. Records, flags and counters are the same as without the swap, and only the time at which a record leaves changes.
 

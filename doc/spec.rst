@@ -39,7 +39,7 @@ Each engine is a pipeline of five steps, with two frames in flight.
 
 1. Intake takes the frame word stream from the speed bridge and writes the first 512 bytes of the frame into one of two reorder buffer slots. The frame takes the active bank at its START word.
 2. The parser walks the header stack one header per step and produces the parse result: the digested byte range, the header segments with their template types, the flags and the 320-bit rule key. When the parse is done, the gather job goes to the job register and the key and bank to the hold register, and the parser is released for the next frame once both are loaded.
-3. Rule match compares the key in the hold register against the 16 rules of the frame's bank as they pass on the rule broadcast, one a cycle. A match starts as soon as a key is held and rule match is free, at whichever entry is on the broadcast, and it is done once each rule of its bank has passed. While no swap is pending the broadcast carries the active bank alone, so a match is done 17 cycles after its start. The hit and the lowest rule that hit then wait beside the frame's reorder slot until its record leaves.
+3. Rule match compares the key in the hold register against the 16 rules of the frame's bank as they pass on the rule broadcast, one a cycle. A match starts as soon as a key is held and rule match is free, at whichever entry is on the broadcast, and it is done once each rule of its bank has passed. While no swap is pending the broadcast carries the active bank alone, so a match is done 17 cycles after its start. The hit and the lowest rule that hit then wait in a hit entry until the frame's record leaves.
 4. The gather crossbar reads the digested range from the slot, rotates it by its byte offset, applies the template of each header word and streams 32-bit words to the digest core.
 5. The digest core computes CRC-32 at 32 bits a cycle and SipHash-2-4 at one SipRound a cycle, so the two rounds of an 8-byte block match the 4 bytes a cycle of the gather. The record builder adds tap, bank, flags, length and timestamp once the frame's END has confirmed the FCS.
 
@@ -49,7 +49,7 @@ The default templates clear what routers rewrite in flight, the IPv4 options inc
 
 Rule match has no key register of its own and compares straight from the hold register, so a key stays there until its match is done, and the next key is loaded in that cycle. Its match starts a cycle later, so back-to-back matches are 18 cycles apart. This saves 320 flip-flops an engine and costs no rate, because a match cannot start before the previous one is done anyway. A match can start at any entry of the broadcast, so the lowest rule that hit is kept by comparing indices.
 
-A finished match does not hold rule match until its record leaves. Its hit waits in one of two hit entries, one beside each reorder slot, and the record takes the hit of its own frame, so records still leave in frame order and carry the same flags as before. A slot can be filled again before the record of its previous frame has left. The match that writes the same hit entry next is done at least 44 cycles after that record left, at every length and with the rotor in either mode (derived, "Engine rate at every frame length"), so two entries are enough.
+A finished match does not hold rule match until its record leaves. Its hit waits in one of two hit entries beside the gather, which the matches fill and the record steps read in turn. Matches and records both go in frame order, so the entry that the record step reads always belongs to the frame at the gather result, and records carry the same flags as before. A match starts only while an entry is free, so an entry is never written before its record step has read it. Two entries are enough for the rate. At every length, and with the rotor in either mode, a match could start at least 26 cycles earlier as far as the entries go (derived, "Engine rate at every frame length"), so the condition never holds a match back.
 
 A key in the hold register keeps its bank busy for a swap, and the engine is not idle while one is held.
 
@@ -360,7 +360,7 @@ Rules reach the engines on one broadcast from the rule table, one entry a cycle.
 - While no swap is pending it sends the active bank alone, so a match of the active bank sees its 16 rules in 16 cycles.
 - While a swap is pending (from the swap until no engine flags the old bank busy) it alternates the two banks, 16 entries each, because frames of the old bank are still in flight. A match then takes up to 33 cycles, or 32 cycles a frame back to back.
 
-A frame whose START met the swap holds the old bank, and the old bank stays busy until its record leaves, so its rules keep coming round. When swap_pending clears, the rotor finishes the block that it is sending, and rule match sees the active bank alone at most 18 cycles later. The broadcast format, the shared broadcast register and the write hold of the rule table are those of release 1.1. Rule writes go to the shadow bank, which is not broadcast while no swap is pending.
+A frame whose START met the swap holds the old bank, and the old bank stays busy until its record leaves, so its rules keep coming round. When swap_pending clears, the rotor finishes the block that it is sending, so entries of the old bank can reach rule match for 19 cycles more. The broadcast format, the shared broadcast register and the write hold of the rule table are those of release 1.1. Rule writes go to the shadow bank, which is not broadcast while no swap is pending.
 
 The register unit refuses a swap until 8,192 core cycles (164 µs) after the previous swap cleared, as it refuses one while a swap is pending. Without that spacing a host that swaps back and forth keeps the rotor alternating, and minimum frames at an 8-byte gap are lost again (LR-3). The spacing is derived under "Swap spacing".
 
@@ -402,7 +402,7 @@ Each stage has its own figure, the cycles that it needs for a frame when frames 
 - The gather fetches one word more than it sends, because the rotation reads ahead, and the digest core takes a word a cycle with two SipRounds per 8-byte block. The length byte goes into the last block, so a string of S bytes needs 2 × ⌈(S + 1) / 8⌉ cycles, and the finalization rounds, REPORT, done and the result add 11. The gather takes its next job two cycles after the record step has taken the result, so it needs 2 × ⌈(S + 1) / 8⌉ + 13 cycles a frame.
 - A reorder buffer slot is held from START until the gather has fetched its last word: the intake words, walk + 6 cycles of parse and the string's words plus 3 cycles of gather. The two slots together give half of that a frame.
 
-The stages also wait on one another. A slot is filled again only after the gather has read it, and the gather starts only after the previous record has left. A match waits only for the previous match and for its key, because the hit waits beside the slot. ``tools/rates.py`` steps the start and end cycle of every stage for 400 frames of one length under a backlog and fits the rate through the frame starts after the first fifth. The stages settle into a pattern of a few frames, so a rate from the first and last start alone would be off by part of a pattern. Where the engine figure lies above every stage alone, the stages wait on one another and the bound is shown as "waits". In this release no length waits. The slots bind at every length but 66 to 68 bytes, where the gather binds.
+The stages also wait on one another. A slot is filled again only after the gather has read it, and the gather starts only after the previous record has left. A match waits only for the previous match, for its key and for a free hit entry, and it no longer waits for a record. ``tools/rates.py`` steps the start and end cycle of every stage for 400 frames of one length under a backlog and fits the rate through the frame starts after the first fifth. The stages settle into a pattern of a few frames, so a rate from the first and last start alone would be off by part of a pattern. Where the engine figure lies above every stage alone, the stages wait on one another and the bound is shown as "waits". In this release no length waits. The slots bind at every length but 66 to 68 bytes, where the gather binds.
 
 Critical lengths
 ^^^^^^^^^^^^^^^^
@@ -426,7 +426,7 @@ Hold register and rule broadcast
 
 In release 1.0 the parser was released only when its frame's match started, so a frame cost its walk plus about 7 cycles, rounded up to the next 32-cycle rotation of the rule table. Walks of 26 to 57 steps cost 64 cycles, and 22 lengths from 118 to 139 bytes missed line rate at the standard gap, the worst by 8.8 cycles at 118 bytes (``--design 1.0``). Release 1.1 added the hold register, which released the parser as soon as the gather job and the hold register had taken their parts.
 
-In release 1.1 a match still started only once per rotation, and not while the previous frame's hit waited for its record, so rule match needed 32 cycles a frame. Every length met line time at the standard gap, the smallest margin being 1.60 cycles at 64 bytes (rule match). With 8-byte gaps the rotation bound the short frames: 64 to 69 bytes missed line time with a 2-byte preamble and 64 to 70 bytes with the SFD alone, the worst by 2.40 and 2.80 cycles at 64 bytes (``--design 1.1``). This release removes the rotation from the rate. The rotor sends the active bank alone, a match starts at any entry, and its hit waits beside the slot, so rule match needs 18 cycles a frame and binds at no length.
+In release 1.1 a match still started only once per rotation, and not while the previous frame's hit waited for its record, so rule match needed 32 cycles a frame. Every length met line time at the standard gap, the smallest margin being 1.60 cycles at 64 bytes (rule match). With 8-byte gaps the rotation bound the short frames: 64 to 69 bytes missed line time with a 2-byte preamble and 64 to 70 bytes with the SFD alone, the worst by 2.40 and 2.80 cycles at 64 bytes (``--design 1.1``). This release removes the rotation from the rate. The rotor sends the active bank alone, a match starts at any entry, and its hit waits in a hit entry, so rule match needs 18 cycles a frame and binds at no length.
 
 Measured rates
 ^^^^^^^^^^^^^^
@@ -550,9 +550,9 @@ Swap spacing
 
 While a swap is pending the rotor alternates the banks, so a match of the active bank waits for the 16 entries of the old bank, and back-to-back matches take 32 cycles. That is more than the 29.2 cycles of a minimum frame with the SFD alone, so the time that the rotor alternates must stay short against the time that it does not.
 
-The swap stays pending until the last frame of the old bank has left. The longest case is a 1,518-byte frame with the longest walk whose START met the swap. It arrives at line rate, so its END is taken 608 cycles after its START. The parse of 61 steps is done 68 cycles later, and the gather of its 498-byte string brings its record step 139 cycles after that, 815 cycles after the swap. The busy flag, its sample in the register unit and swap_pending clear 4 cycles later, at 819. The rotor then finishes its block, so rule match sees alternating entries for at most 837 cycles after the swap.
+The swap stays pending until the last frame of the old bank has left. The longest case is a 1,518-byte frame with the longest walk whose START met the swap. It arrives at line rate, so its END is taken 608 cycles after its START. The parse of 61 steps is done 68 cycles later, and the gather of its 498-byte string brings its record step 139 cycles after that, 815 cycles after the swap. The record can wait 7 cycles while the merge serves the other taps, and the busy flag, its sample in the register unit and swap_pending then take 4 cycles, so the swap clears 826 cycles after it was taken. The rotor then finishes its block, so rule match sees alternating entries for at most 845 cycles after the swap.
 
-The register unit refuses a swap until 8,192 cycles after the previous swap cleared. From one swap to the next at least 819 + 8,192 = 9,011 cycles pass, and the rotor alternates for at most 837 of them, 9.3% of the time. Averaged over that period the engine needs at most 27.40 cycles a frame, at 66 bytes, where it takes 27.00 cycles while the rotor sends one bank and 32.00 while it alternates.
+The register unit refuses a swap until 8,192 cycles after the previous swap cleared. From one swap to the next at least 826 + 8,192 = 9,018 cycles pass, and the rotor alternates for at most 845 of them, 9.4% of the time. Averaged over that period the engine needs at most 27.40 cycles a frame, at 66 bytes, where it takes 27.00 cycles while the rotor sends one bank and 32.00 while it alternates.
 
 ===================================== ============================== ===================================
 Case                                  Smallest margin of the average Largest backlog of one alternation
@@ -562,7 +562,7 @@ Case                                  Smallest margin of the average Largest bac
 8-byte gap, SFD alone                 2.60 cycles at 66 bytes        2.5 of 107 frames at 64 bytes
 ===================================== ============================== ===================================
 
-The backlog is what one alternation adds to the speed-bridge FIFO at worst, against the frames of that length that the FIFO has room for. The shortest spacing that keeps every length within line time on average is 523 cycles, so 8,192 leaves room for longer frames of the old bank. A frame at the 16,383-byte length limit keeps a swap pending for 6,765 cycles, and the rotor then alternates 45.4% of the time. With the SFD alone the average still keeps 0.94 cycles of margin at 66 bytes, and the backlog reaches 20 of 107 frames.
+The backlog is what one alternation adds to the speed-bridge FIFO at worst, against the frames of that length that the FIFO has room for. The shortest spacing that keeps every length within line time on average is 529 cycles, so 8,192 leaves room for longer frames of the old bank. A frame at the 16,383-byte length limit keeps a swap pending for 6,772 cycles, and the rotor then alternates 45.4% of the time. With the SFD alone the average still keeps 0.94 cycles of margin at 66 bytes, and the backlog reaches 20 of 107 frames.
 
 Without the spacing, a host that swaps back and forth has each swap accepted a few cycles after the previous one clears, and the rotor alternates nearly all the time. Minimum frames then take 32 cycles, and they are lost after 1,407 to 1,421 frames with a 2-byte preamble and after 1,206 to 1,218 with the SFD alone (LR-3).
 

@@ -56,9 +56,10 @@ PARSE_TO_DONE = 6
 # rotation, so done rises 18 cycles after the start. It cannot start while the previous
 # frame's hit waits for its record. From release 1.2 the rotor sends the active bank alone
 # while no swap is pending, and a match starts at any entry, so done rises 17 cycles after
-# the start. The hit waits beside the frame's slot. While a swap is pending the rotor
-# alternates 16 entries of each bank, and a match that does not start on rule 0 of its
-# bank sees the rest of its rules after the 16 of the other bank.
+# the start. The hit waits in one of two entries that the record steps read in frame
+# order, and a match starts only while an entry is free. While a swap is pending the
+# rotor alternates 16 entries of each bank, and a match that does not start on rule 0 of
+# its bank sees the rest of its rules after the 16 of the other bank.
 ROTATION = 32
 BLOCK = 16
 MATCH_TO_DONE = 18   # releases 1.0 and 1.1
@@ -79,11 +80,12 @@ SLOTS = 2
 # SWAP (rtl/host/registers.sv)
 # The record leaves the record register for the merge, the busy flag of its bank drops,
 # the register unit samples it and clears swap_pending, one cycle each after the record
-# step. The rotor then finishes the block that it is sending, at most 16 entries, and
-# its last rule reaches rule match two cycles later.
+# step. The merge takes one record a cycle from the eight taps in turn, so the record can
+# wait 7 cycles more. The rotor then finishes the block that it is sending, at most 16
+# entries, and an entry reaches rule match three cycles after the rotor picks it.
 SWAP_SETTLE = 8
-BUSY_LAG = 4
-ROTOR_LAG = BLOCK + 2
+BUSY_LAG = 4 + 7
+ROTOR_LAG = BLOCK + 3
 SWAP_SPACING = {"1.0": 0, "1.1": 0, "1.2": 8192}
 
 # HOST LINK (rtl/host/host_port.sv, interface note "Host link")
@@ -295,14 +297,14 @@ def step_frames(length, walk, string, design, phase=0, alternating=False):
             finished[n] = matched[n] + MATCH_TO_DONE
         else:
             held = max(done, 0 if first else finished[n - 1])
-            matched[n] = max(held + 1, previous_match)
+            matched[n] = max(held + 1, previous_match, recorded[n - 2] + 1 if n >= 2 else 0)
             taken[n] = max(job, held)
             finished[n] = match_done(matched[n], phase, alternating)
 
         gathered[n] = max(job + 1, previous_record)
         freed[n] = gathered[n] + words + 2
         recorded[n] = max(gathered[n] + 1 + gather, finished[n] + 1)
-    return started, finished, recorded
+    return started, matched, recorded
 
 
 def slope(times):
@@ -325,14 +327,14 @@ def phases(design, alternating):
 @functools.lru_cache(maxsize=None)
 def simulate(length, walk, string, design, alternating=False):
     """Engine cycles a frame at the worst rotation phase, fitted over the frames after the
-    first fifth. For release 1.2 also the least cycles from the record of frame n leaving
-    to the hit of frame n + 2 being written beside the same slot."""
+    first fifth. For release 1.2 also the fewest cycles that a match waits beyond the free
+    hit entry, the record step of the frame two ahead."""
     worst, slack = 0.0, None
     for phase in phases(design, alternating):
-        started, finished, recorded = step_frames(length, walk, string, design, phase, alternating)
+        started, matched, recorded = step_frames(length, walk, string, design, phase, alternating)
         worst = max(worst, slope(started[FRAMES // 5:]))
         if design == "1.2":
-            least = min(finished[n] - recorded[n - 2] for n in range(2, FRAMES))
+            least = min(matched[n] - recorded[n - 2] - 1 for n in range(2, FRAMES))
             slack = least if slack is None else min(slack, least)
     return round(worst, 4), slack
 
@@ -760,8 +762,8 @@ def main():
     if args.design == "1.2":
         least = min(simulate(row[0], row[1], row[2], "1.2", alternating)[1]
                     for row in rows for alternating in (False, True))
-        print("\nThe hit of frame n + 2 is written beside the slot at least %d cycles after the record of "
-              "frame n left." % least)
+        print("\nA match starts at least %d cycles after the record step that frees its hit entry, so the "
+              "free-entry condition never holds a match back." % least)
 
     print("\nSTACKS OF THE RATE SCENARIOS")
     named = [(name,) + STACKS[name] for name in STACKS]
