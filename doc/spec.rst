@@ -526,7 +526,7 @@ Host link share
 The link carries records, register responses and trace readback, with records first (DR-9). A trace data message carries 64 trace words in 66, with its header and address word. A read response or a trace data message goes out when no record waits, or after at most 16 records messages in a row. When a response and a trace message both wait, they take turns.
 
 - Records need 241.1 MB/s with 12-byte gaps, and 273.6 and 277.4 MB/s with 8-byte gaps ("Short gaps and preambles"), against the assumed 300 MB/s.
-- When records wait without a break, 16 full records messages (1,296 words) go out for every trace message of 66 words. Records then keep 95.2% of the link, 285.5 MB/s or 14.10 million records a second, above the 13.70 million of eight taps at the shortest gap. The limit of release 1.1 was four messages (324 words), which left records 83.1% of the link, 249.2 MB/s or 12.31 million a second, so a readback under 8-byte-gap traffic lost 1.2 to 1.4 million records a second (LR-2).
+- When records wait without a break, 16 full records messages (1,296 words) go out for every trace message of 66 words. Records then keep 95.2% of the link, 285.5 MB/s or 14.10 million records a second, above the 13.70 million of eight taps at the shortest gap. The limit follows from this share. N records messages against one trace message leave records N × 81 / (N × 81 + 66) of the link, so 10 messages carry exactly 13.70 million records a second and 11 carry more. We take 16, which leaves 0.40 million records a second of margin and keeps the wait of a register read near 17 µs. The limit of release 1.1 was four messages (324 words), which left records 83.1% of the link, 249.2 MB/s or 12.31 million a second, so a readback under 8-byte-gap traffic lost 1.2 to 1.4 million records a second (LR-2).
 - While a trace message waits, a records message takes whatever records are staged, so beside a readback the messages hold fewer than 16 records and the framing costs more than 20.25 bytes a record. At a steady record rate the cycle of 16 records messages and one trace message settles where the records sent equal the records that arrive. The table gives the time of a whole readback of 8,400,896 trace words (33.6 MB) under minimum frames on all eight taps. With every records message full it takes 2.38 s at most (0.68 s in release 1.1).
 
 ================================ =============== ================== ============= ============================

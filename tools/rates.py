@@ -472,6 +472,12 @@ def record_link(design):
         print("%-8s %3d %7.1f%% %9.1f %9.2f M   %s" % (
             release, in_a_row, 100 * share, share * LINK_MB_S, capacity, ", ".join(verdicts)))
 
+    highest = max(records_per_us(gap, preamble) for _, gap, preamble in CASES)
+    fewest = next(count for count in range(1, 65)
+                  if count * full / (count * full + TRACE_MESSAGE_WORDS) * link_words * 4 / framed > highest + 0.005)
+    print("The fewest records messages in a row that carry more than %.2f M records/s beside a readback: %d" % (
+        highest, fewest))
+
     messages = math.ceil(CAPTURE_WORDS / 64)
     alone = CAPTURE_WORDS * TRACE_MESSAGE_WORDS / 64 / link_words / 1e6
     print("\nReadback of a whole capture, %d trace words in %d messages: %.2f s with no records" % (
