@@ -282,7 +282,7 @@ Bits    Field
 15:0    payload length in words
 ======= =====================================================
 
-A records message holds 1 to 16 whole records (5 to 80 words). A read response holds the address of the first word, then the words read. A trace data message holds the trace word address of its first word in bits 23:0 of its first payload word, then 1 to 64 trace words in order (2 to 65 payload words). 
+A records message holds 1 to 16 whole records (5 to 80 words). A read response holds the address of the first word, then the words read. A trace data message holds the trace word address of its first word in bits 23:0 of its first payload word, then 1 to 64 trace words in order (2 to 65 payload words).
 Order of upstream messages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
