@@ -98,6 +98,13 @@ tb-netlist: synth
 formal:
 	$(MAKE) -C tb/unit/host formal TASKS="cover quick_bmc"
 
+# PROOF OF THE PARSER ALIGNMENT RULE
+# abc pdr and k-induction beside a bounded check, then the planted parsers. Each task stops
+# after an hour, and the guard below after three.
+.PHONY: parser-proof
+parser-proof:
+	timeout 10800 python3 tb/formal/parser/prove.py --root . --build $(BUILD)/parser-proof
+
 # PLANTED FAULTS
 faults:
 	python3 tools/faults.py run --jobs 4
@@ -285,6 +292,7 @@ RELEASE_TESTS   := preflight-planted lint pins model-test model-plants tb-short 
 RELEASE_PNR     := pnr-seeds bitstream
 RELEASE_OOC     := ooc ooc-seeds growth
 RELEASE_PICTURE := placement-png
+RELEASE_TESTS   += parser-proof
 
 # PREFLIGHT
 preflight:
