@@ -100,7 +100,7 @@ formal:
 
 # PROOF OF THE PARSER ALIGNMENT RULE
 # abc pdr and k-induction beside a bounded check, then the planted parsers. Each task stops
-# after an hour, and the guard below after three.
+# after an hour, and the whole target after three.
 .PHONY: parser-proof
 parser-proof:
 	timeout 10800 python3 tb/formal/parser/prove.py --root . --build $(BUILD)/parser-proof

@@ -24,12 +24,19 @@ The reset in the first step is the only assumption. Without it the step register
 
 | Task | Engine | Depth | Result | Run time |
 |---|---|---|---|---|
-| `prove_pdr` | abc pdr | unbounded | proved | 2 s |
-| `prove_kind` | smtbmc yices, k-induction | base case 8, induction closes at 1 | proved | 1 s |
-| `bmc` | smtbmc yices | 80 steps | no assertion fails | 2 min 40 s |
-| `cover` | smtbmc yices | 40 steps | 4 of 4 reached | 4 s |
+| `prove_pdr` | abc pdr | unbounded | proved | 3 s |
+| `prove_kind` | smtbmc yices, k-induction | base case 8, induction closes at 1 | proved | 2 s |
+| `bmc` | smtbmc yices | 80 steps | no assertion fails | 2 min 44 s |
+| `cover` | smtbmc yices | 40 steps | 4 of 4 reached | 5 s |
 
-abc pdr needs no help. k-induction fails at every depth on the checker alone, because the checker samples only on enabled cycles. A run of held cycles repeats one state, so the induction step can start from a held state that no run reaches, and the solver finds such a state at any depth. `parser_lemmas.sv` is therefore bound into the parser for this task only. It asserts on every cycle, held or not, that the read stages fill in order, that a walking parser is reading, and that a turn seen by the checker's history is followed by a walking skip step. With these the rule is inductive in one step. The lemmas are proved along with the rule, so they add no assumption.
+We ran the proof on the parser of release 1.1 and again after its GRE and GENEVE steps came to share the list of inner types and the setting of the skip to the inner header. Both parsers gave the same results, and the covers and planted copies gave the same steps, except that abc pdr failed the `skip` copy at step 19 in one run on the first parser.
+
+| Parser | `prove_pdr` | `prove_kind` | `bmc`, 80 steps | Load |
+|---|---|---|---|---|
+| release 1.1 | proved, 2 s | proved, 1 s | pass, 160 s | about 6 |
+| shared inner types and skip | proved, 3 s | proved, 2 s | pass, 164 s | about 15 |
+
+abc pdr needs no help. k-induction is undecided on the checker alone (tried at depths 8 and 20), because the checker samples only on enabled cycles. A run of held cycles repeats one state, so the induction step can start from a held state that no run reaches, whatever its length. `parser_lemmas.sv` is therefore bound into the parser for this task only. It asserts on every cycle, held or not, that the read stages fill in order, that a walking parser is reading, and that a turn seen by the checker's history is followed by a walking skip step. With these the rule is inductive in one step. The lemmas are proved along with the rule, so they add no assumption.
 
 The bounded task runs beside the proofs, so a depth is known even when a proof does not finish. Eighty steps hold a reset, a frame start, the three read stages and a whole walk to byte 256 (about 62 view words from offset 10) with its resolve and done steps.
 
@@ -55,7 +62,7 @@ The `turn` trace is a frame with EtherType 0x0800, an IPv4 header with protocol 
 
 ## Running
 
-`make parser-proof` from the top runs `prove.py`, which writes a copy of `parser_proof.sby` for the parser and for each planted copy into `build/parser-proof`, runs the 10 sby tasks with at most three solver processes at once, and prints the result of each. It fails unless both proofs pass, the bounded task reaches its depth, every cover is reached and every planted copy is caught as above. A task that times out, is stopped or gives no result is a failure, and the report then gives the depth that the bounded task reached. Each task stops after an hour (`timeout` in `parser_proof.sby`, or `--timeout`), and the make target stops the script after three hours. The release runs the target, and CI does not. It takes about 2 min 40 s, set by the bounded task, on a machine with a load of 5 to 7.
+`make parser-proof` from the top runs `prove.py`, which writes a copy of `parser_proof.sby` for the parser and for each planted copy into `build/parser-proof`, runs the 10 sby tasks with at most three solver processes at once, and prints the result of each. It fails unless both proofs pass, the bounded task reaches its depth, every cover is reached and every planted copy is caught as above. A task that times out, is stopped or gives no result is a failure, and the report then gives the depth that the bounded task reached. Each task stops after an hour (`timeout` in `parser_proof.sby`, or `--timeout`), and the make target stops the script after three hours. The release runs the target, and CI does not. It takes about 2 min 45 s, set by the bounded task.
 
 The check was seen to fail on bad input in these ways, besides the planted copies:
 
