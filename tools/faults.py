@@ -52,16 +52,60 @@ def swap_logic(line):
     return None
 
 
+# Comments and strings are blanked so that no literal is taken from them.
+def code_of(line):
+    code = re.sub(r'"(?:[^"\\]|\\.)*"', lambda m: " " * len(m.group(0)), line)
+    code = re.sub(r"/\*.*?\*/", lambda m: " " * len(m.group(0)), code)
+    cut = code.find("//")
+    return code if cut < 0 else code[:cut] + " " * (len(code) - cut)
+
+
+LITERAL = re.compile(r"(?<![\w$'])(?P<width>\d[\d_]*)?\s*'(?P<signed>[sS]?)(?P<base>[dDhHbBoO])\s*"
+                     r"(?P<digits>[0-9a-fA-FxXzZ?_]+)"
+                     r"|(?<![\w$'.])(?P<number>\d[\d_]*)(?![\w.]|\s*'|\s*\{)")
+RADIX = {"d": (10, "d"), "h": (16, "x"), "b": (2, "b"), "o": (8, "o")}
+
+
+def bracket_depth(code, position):
+    return code.count("[", 0, position) - code.count("]", 0, position)
+
+
+def based_value(match):
+    radix, form = RADIX[match.group("base").lower()]
+    digits = match.group("digits")
+    clean = digits.replace("_", "")
+    try:
+        value = int(clean, radix)
+    except ValueError:
+        return None  # x, z or a digit outside the base
+    width = int(match.group("width").replace("_", "")) if match.group("width") else 32
+    value = value + 1 if value + 1 < 1 << width else value - 1
+    text = format(value, form)
+    if radix != 10:
+        text = text.rjust(len(clean), "0")
+    if any(c.isupper() for c in clean):
+        text = text.upper()
+    if "_" in digits and len(text) == len(clean):
+        grouped = iter(text)
+        text = "".join(c if c == "_" else next(grouped) for c in digits)
+    return text
+
+
+# A sized literal keeps its width and takes the next value (6'd2 to 6'd3), or the one below
+# where the next does not fit. Numbers inside a range or select, and replication counts,
+# are widths, so they are never changed.
 def constant_off_by_one(line):
-    match = re.search(r"(\d+'[dh])([0-9a-fA-F_]+)\b|(?<![\w'.])(\d+)(?![\w'.])", line)
-    if not match or line.lstrip().startswith("//"):
-        return None
-    if match.group(3):
-        return line[: match.start(3)] + str(int(match.group(3)) + 1) + line[match.end(3):]
-    base = 16 if match.group(1).endswith("h") else 10
-    value = int(match.group(2).replace("_", ""), base) + 1
-    text = format(value, "x" if base == 16 else "d")
-    return line[: match.start(2)] + text + line[match.end(2):]
+    code = code_of(line)
+    for match in LITERAL.finditer(code):
+        if bracket_depth(code, match.start()) > 0:
+            continue
+        if match.group("number"):
+            value = int(match.group("number").replace("_", "")) + 1
+            return line[: match.start("number")] + str(value) + line[match.end("number"):]
+        text = based_value(match)
+        if text is not None:
+            return line[: match.start("digits")] + text + line[match.end("digits"):]
+    return None
 
 
 def shorten_by_one(line):
