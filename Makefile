@@ -23,7 +23,7 @@ NEXTPNR_VERSION  := --tool "nextpnr-ecp5 --version"
 .PHONY: all ci release clean lint pins model-test tb-short tb-long tb-plants fourstate units tb-netlist synth pack pnr pnr-seeds formal \
         ooc placement-png constraints faults bitstream release-tests release-pnr release-ooc \
         crossings crossings-netlist crossings-test ooc-seeds handoff handoff-planted tb-functional growth \
-        preflight preflight-planted faults-baseline tb-coverage tb-parser-planted gate-planted model-plants
+        preflight preflight-planted faults-baseline faults-planted tb-coverage tb-parser-planted gate-planted model-plants
 
 all: lint pins synth pack
 
@@ -99,12 +99,19 @@ formal:
 	$(MAKE) -C tb/unit/host formal TASKS="cover quick_bmc"
 
 # PLANTED FAULTS
-faults:
-	python3 tools/faults.py run --jobs 4
+# The tool is first run on its own planted inputs, so that no catch is counted by a tool
+# that takes a check which did not run for one that failed.
+FAULT_JOBS := 4
+
+faults: faults-planted
+	python3 tools/faults.py run --jobs $(FAULT_JOBS) --logs $(BUILD)/faults
 
 # Each check of the table must pass on the tree without a fault, or its catches mean nothing.
 faults-baseline:
-	python3 tools/faults.py baseline
+	python3 tools/faults.py baseline --logs $(BUILD)/faults
+
+faults-planted:
+	python3 -m pytest -q -p no:cacheprovider tests/faults
 
 # SYNTHESIS
 synth:
