@@ -74,7 +74,8 @@ def test_constant_keeps_the_width():
 
 
 # VERDICTS
-# Each excerpt is typed from what the check printed on a real failure of a planted row.
+# Each excerpt has the form that its check prints, copied from a failing run of a planted row
+# where one was seen, and otherwise from the message in the check's source.
 
 DIGEST_FAIL = """tb_digest_core: 10 of 2055 strings checked, 10 errors, 129 cycles, 0 resets
 tb_digest_core: FAIL
