@@ -21,7 +21,7 @@ YOSYS_VERSION    := --tool "yosys -V"
 NEXTPNR_VERSION  := --tool "nextpnr-ecp5 --version"
 
 .PHONY: all ci release clean lint pins model-test tb-short tb-long tb-plants fourstate units tb-netlist synth pack pnr pnr-seeds formal \
-        ooc placement-png constraints faults bitstream release-tests release-pnr release-ooc \
+        ooc placement-png constraints faults bitstream release-tests release-checks release-pnr release-ooc \
         crossings crossings-netlist crossings-test ooc-seeds handoff handoff-planted tb-functional growth \
         preflight preflight-planted faults-baseline faults-planted tb-coverage tb-parser-planted gate-planted model-plants
 
@@ -313,28 +313,32 @@ bitstream: synth
 
 # RELEASE STAGES
 # Each group runs its stages in this order. CI runs some of them, and the preflight check
-# requires every CI stage to be listed here as well.
+# requires every CI stage to be listed here as well. The testbench stages share one
+# testbench build and the functional report reads the short and long logs, so they form one
+# group. The other checks build in folders of their own and run beside it.
 RELEASE_SYNTH   := synth
-RELEASE_TESTS   := preflight-planted lint pins model-test model-plants tb-short tb-long tb-functional tb-plants tb-parser-planted fourstate units \
-                   gate-planted faults faults-baseline formal tb-netlist pack crossings handoff handoff-planted tb-coverage
+RELEASE_TESTS   := tb-short tb-long tb-functional tb-plants tb-parser-planted tb-coverage tb-netlist
+RELEASE_CHECKS  := preflight-planted lint pins rates-check model-test model-plants units gate-planted fourstate formal \
+                   parser-proof faults faults-baseline pack crossings handoff handoff-planted
 RELEASE_PNR     := pnr-seeds bitstream
 RELEASE_OOC     := ooc ooc-seeds growth
 RELEASE_PICTURE := placement-png
-RELEASE_TESTS   += parser-proof
+RELEASE_JOBS    := 4   # testbench scenarios side by side in the release
 
 # PREFLIGHT
 preflight:
 	python3 tools/preflight.py --build $(BUILD) --ci flow/ci.sh \
-	  --targets $(RELEASE_SYNTH) $(RELEASE_TESTS) $(RELEASE_PNR) $(RELEASE_OOC) $(RELEASE_PICTURE) \
+	  --targets $(RELEASE_SYNTH) $(RELEASE_TESTS) $(RELEASE_CHECKS) $(RELEASE_PNR) $(RELEASE_OOC) $(RELEASE_PICTURE) \
 	  tb:tb-coverage tb:tb-parser-planted tb/unit/gate:planted
 
 preflight-planted:
 	python3 tools/preflight.py --planted --ci flow/ci.sh \
-	  --targets $(RELEASE_SYNTH) $(RELEASE_TESTS) $(RELEASE_PNR) $(RELEASE_OOC) $(RELEASE_PICTURE)
+	  --targets $(RELEASE_SYNTH) $(RELEASE_TESTS) $(RELEASE_CHECKS) $(RELEASE_PNR) $(RELEASE_OOC) $(RELEASE_PICTURE)
 
 # EVERYTHING FROM COMMITTED FILES
-# After synthesis three groups run side by side: the tests one after another, the four seeds
-# with the bitstream, and the out-of-context units with the growth figures. Each stage runs in
+# After synthesis four groups run side by side: the testbench stages, the other checks, the
+# four seeds with the bitstream, and the out-of-context units with the growth figures. Each
+# group runs its stages one after another. Each stage runs in
 # a make of its own even when one before it failed, and its result goes into the summary of
 # its group. The release fails if any stage failed or any group did not report every stage.
 SUMMARIES := $(BUILD)/release/summary
@@ -351,7 +355,7 @@ done; \
 echo "==== release $(1): summary"; cat $$summary; exit $$status
 endef
 
-RELEASE_GROUPS := synthesis:$(words $(RELEASE_SYNTH)) tests:$(words $(RELEASE_TESTS)) pnr:$(words $(RELEASE_PNR)) \
+RELEASE_GROUPS := synthesis:$(words $(RELEASE_SYNTH)) tests:$(words $(RELEASE_TESTS)) checks:$(words $(RELEASE_CHECKS)) pnr:$(words $(RELEASE_PNR)) \
                   ooc:$(words $(RELEASE_OOC)) picture:$(words $(RELEASE_PICTURE))
 
 release:
@@ -359,10 +363,11 @@ release:
 	rm -rf $(BUILD)/lint $(BUILD)/pins $(BUILD)/synth $(BUILD)/pack $(BUILD)/pnr $(BUILD)/pnr-seed-* $(BUILD)/ooc \
 	  $(BUILD)/bitstream $(BUILD)/tb $(BUILD)/crossings-test $(BUILD)/ooc-seeds $(BUILD)/growth $(BUILD)/release \
 	  $(BUILD)/digest $(BUILD)/engine $(BUILD)/tap $(BUILD)/host $(BUILD)/sdram $(BUILD)/trace $(BUILD)/gate \
-	  $(BUILD)/fourstate $(BUILD)/netlist $(BUILD)/handoff $(BUILD)/handoff-planted
+	  $(BUILD)/fourstate $(BUILD)/netlist $(BUILD)/handoff $(BUILD)/handoff-planted $(BUILD)/parser-proof \
+	  $(BUILD)/faults
 	@mkdir -p $(SUMMARIES) && date +%s > $(SUMMARIES)/started
 	-@$(call run_stages,synthesis,-j1,$(RELEASE_SYNTH))
-	-@$(MAKE) --no-print-directory -k -j3 release-tests release-pnr release-ooc
+	-@$(MAKE) --no-print-directory -k -j4 release-tests release-checks release-pnr release-ooc
 	-@$(call run_stages,picture,ROUTED=$(BUILD)/pnr-seed-$(SEED)/routed.json,$(RELEASE_PICTURE))
 	@echo "==== release: summary"; status=0; \
 	for group in $(RELEASE_GROUPS); do \
@@ -377,10 +382,11 @@ release:
 	echo "release: $$passed passed, $$failed failed, $$(( $$(date +%s) - $$(cat $(SUMMARIES)/started) )) s"; \
 	test $$failed -eq 0 -a $$status -eq 0
 
-# The tests share one testbench build and the functional report reads the long logs, so they
-# run one after another.
 release-tests:
-	@$(call run_stages,tests,-j1 -k,$(RELEASE_TESTS))
+	@$(call run_stages,tests,-j1 -k JOBS=$(RELEASE_JOBS),$(RELEASE_TESTS))
+
+release-checks:
+	@$(call run_stages,checks,-j1 -k,$(RELEASE_CHECKS))
 
 release-pnr:
 	@$(call run_stages,pnr,-j1 -k,$(RELEASE_PNR))

@@ -1,6 +1,6 @@
 #!/bin/bash
 set -u
-stages=(preflight-planted lint pins model-test tb-short units synth crossings pack faults handoff)
+stages=(preflight-planted lint pins rates-check model-test tb-short units synth crossings pack faults handoff)
 passed=0
 failed=0
 summary=()
