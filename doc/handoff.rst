@@ -46,7 +46,7 @@ reg_response_data       out   32       clk_core  read data
 reg_response_refused    out   1        clk_core  the access was refused
 rec_data                out   160      clk_core  record, word 0 in bits 31:0, as in the interface note ("Record")
 rec_write               out   1        clk_core  write rec_data to the record FIFO
-rec_free                in    11       clk_core  free entries of the record FIFO
+rec_free                in    12       clk_core  free entries of the record FIFO
 reset_core_pulse        out   1        clk_core  core reset requested through RESET
 reset_time_pulse        out   1        clk_core  time logic reset requested through RESET
 reset_bridge_pulse      out   1        clk_core  bridge reset requested through RESET
@@ -168,14 +168,14 @@ The tables below are written by ``python3 flow/handoff_check.py --write-table`` 
    ====================== ============== ================== ======== ====================================
    Instance               Wrapper        Parameters         Clock    Load
    ====================== ============== ================== ======== ====================================
-   g_tap[0].u_engine/gate ipd_clock_gate none               clk_core 2774 flop bits, 3 wrapper clock pins
-   g_tap[1].u_engine/gate ipd_clock_gate none               clk_core 2774 flop bits, 3 wrapper clock pins
-   g_tap[2].u_engine/gate ipd_clock_gate none               clk_core 2774 flop bits, 3 wrapper clock pins
-   g_tap[3].u_engine/gate ipd_clock_gate none               clk_core 2774 flop bits, 3 wrapper clock pins
-   g_tap[4].u_engine/gate ipd_clock_gate none               clk_core 2774 flop bits, 3 wrapper clock pins
-   g_tap[5].u_engine/gate ipd_clock_gate none               clk_core 2774 flop bits, 3 wrapper clock pins
-   g_tap[6].u_engine/gate ipd_clock_gate none               clk_core 2774 flop bits, 3 wrapper clock pins
-   g_tap[7].u_engine/gate ipd_clock_gate none               clk_core 2774 flop bits, 3 wrapper clock pins
+   g_tap[0].u_engine/gate ipd_clock_gate none               clk_core 2772 flop bits, 3 wrapper clock pins
+   g_tap[1].u_engine/gate ipd_clock_gate none               clk_core 2772 flop bits, 3 wrapper clock pins
+   g_tap[2].u_engine/gate ipd_clock_gate none               clk_core 2772 flop bits, 3 wrapper clock pins
+   g_tap[3].u_engine/gate ipd_clock_gate none               clk_core 2772 flop bits, 3 wrapper clock pins
+   g_tap[4].u_engine/gate ipd_clock_gate none               clk_core 2772 flop bits, 3 wrapper clock pins
+   g_tap[5].u_engine/gate ipd_clock_gate none               clk_core 2772 flop bits, 3 wrapper clock pins
+   g_tap[6].u_engine/gate ipd_clock_gate none               clk_core 2772 flop bits, 3 wrapper clock pins
+   g_tap[7].u_engine/gate ipd_clock_gate none               clk_core 2772 flop bits, 3 wrapper clock pins
    u_time_sample/u_sync   sync_bits      WIDTH 48, STAGES 2 clk_core -
    ====================== ============== ================== ======== ====================================
 
@@ -282,7 +282,7 @@ port_delay    rec_free left out of the port delays                             s
 gate_clock    the generated clock on the gate of engine 0 only                 sdc
 false_path    a false path in place of the crossing bound                      sdc
 table         one word count changed in the SRAM table of this note            table
-port_width    rec_free given as 12 bits in the port table of this note         ports
+port_width    rec_free given as 13 bits in the port table of this note         ports
 ============= ================================================================ ====================================
 
 Limits
