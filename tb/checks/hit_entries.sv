@@ -1,7 +1,10 @@
-// Checks that the hit entries of an engine are filled and read in turn and never overwritten.
+// Checks that the hit entries of an engine are never overwritten and its gate stays open during a match.
 module hit_entries (
   input logic       clk,
+  input logic       clk_free,       // the clock ahead of the engine gate
   input logic       enable,         // the engine's flops update on this cycle
+  input logic       gate_open,      // gate_enable or test_enable
+  input logic       match_busy,
   input logic       match_done,
   input logic       record_step,
   input logic [1:0] entry_valid,
@@ -32,6 +35,13 @@ module hit_entries (
     end
   end
 
+  // The gate is checked on every edge of the free clock, because a closed gate stops the
+  // engine's own.
+  always @(posedge clk_free) begin
+    assert (!match_busy || gate_open)
+      else $error("hit entries: the engine gate closed during a match");
+  end
+
   // COUNTS
   // A run in which a match never finished beside a waiting hit, or both entries were never
   // full, did not reach the case that the entries exist for.
@@ -44,7 +54,10 @@ endmodule
 
 bind digest_engine hit_entries hit_check (
   .clk           (gclk),
+  .clk_free      (clk),
   .enable        (clock_enable),
+  .gate_open     (gate_open),
+  .match_busy    (match_busy),
   .match_done    (match_done),
   .record_step   (record_step),
   .entry_valid   (hit_entry_valid),

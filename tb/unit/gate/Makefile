@@ -21,9 +21,13 @@ TIMEOUT   := timeout 1800
 all: test hold planted
 
 # SUBSYSTEM TESTBENCH
-$(BUILD)/obj/Vtb_gate: $(SUBSYSTEM) $(HERE)/tb_gate.sv
+# The hit entry and gate rules of every engine are bound in, and --assert runs them.
+CHECKS := $(ROOT)/tb/checks/hit_entries.sv
+
+$(BUILD)/obj/Vtb_gate: $(SUBSYSTEM) $(CHECKS) $(HERE)/tb_gate.sv
 	@mkdir -p $(BUILD)/obj
-	$(VERILATOR) --top-module tb_gate -Mdir $(BUILD)/obj $(SUBSYSTEM) $(HERE)/tb_gate.sv > $(BUILD)/build.log 2>&1 \
+	$(VERILATOR) --assert --top-module tb_gate -Mdir $(BUILD)/obj $(SUBSYSTEM) $(CHECKS) $(HERE)/tb_gate.sv \
+	  > $(BUILD)/build.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/build.log; exit 1; }
 
 test: $(BUILD)/obj/Vtb_gate
