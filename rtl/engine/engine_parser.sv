@@ -144,7 +144,8 @@ module engine_parser
   logic [4:0]  gre_bytes;
   logic        inner_type_known;   // IPv4, IPv6 or Ethernet inside GRE or GENEVE
   logic        gre_usable;
-  logic [5:0]  tunnel_words;       // GRE or GENEVE header words from the view word on
+  logic [5:0]  tunnel_words;       // GRE header words, or GENEVE option words
+  logic [5:0]  tunnel_extra;       // added to tunnel_words for the last word of the skip
   logic [7:0]  dispatch_value;
   logic        is_vxlan, is_geneve, geneve_usable;
 
@@ -162,7 +163,9 @@ module engine_parser
     is_vxlan        = view[15:0] == vxlan_port_q;
     is_geneve       = geneve_q[16] && view[15:0] == geneve_q[15:0];
     geneve_usable   = view[31:30] == 2'd0 && inner_type_known;
-    tunnel_words    = step == STEP_GENEVE ? view[29:24] + 6'd4 : {3'b0, gre_bytes[4:2]};
+    tunnel_words    = step == STEP_GENEVE ? view[29:24] : {3'b0, gre_bytes[4:2]};
+    tunnel_extra    = step == STEP_GENEVE ? (view[15:0] == 16'h6558 ? (align_two ? 6'd5 : 6'd6) : 6'd3)
+                                          : (view[15:0] == 16'h6558 ? (align_two ? 6'd1 : 6'd2) : 6'd63);
   end
 
   // BOUNDS CHECKS (too deep, cut)
@@ -704,16 +707,15 @@ module engine_parser
           end
         end
 
-        // GRE and GENEVE name the inner header by its type, and it follows tunnel_words
-        // words from the view word on. The GENEVE options are skipped a view word a cycle.
-        // Only a GENEVE header that passed its check, and so ends within byte 256, uses
-        // word_last, which therefore fits six bits.
+        // GRE and GENEVE name the inner header by its type. The GENEVE options are skipped a
+        // view word a cycle. Only a GENEVE header that passed its check, and so ends within
+        // byte 256, uses word_last, which therefore fits six bits. The offsets of the skip
+        // are constants, so they are chosen before the one add.
         if (step == STEP_TRANSPORT && tunnel && layer != LAYER_UDP || step == STEP_GENEVE) begin
+          word_last <= tunnel_words + tunnel_extra;
           if (view[15:0] == 16'h6558) begin
-            word_last  <= tunnel_words + (align_two ? 6'd1 : 6'd2);
             after_skip <= STEP_TYPE;
           end else begin
-            word_last      <= tunnel_words - 6'd1;
             after_skip     <= STEP_IP;
             expect_version <= expect_t'(view[15:0] == 16'h0800 ? EXPECT_IPV4 : EXPECT_IPV6);
           end
