@@ -248,8 +248,8 @@ ooc-%:
 # UNIT GROWTH
 # The parser and the templates, gather and reorder buffer unit against release 1.0, bound to a
 # tenth, and the rule table, rule match, engine, record merge and host port against release 1.1
-GROWTH_BOUNDED  := runs/09-growth-baseline.json
-GROWTH_REPORTED := runs/15-sizes-release-1.1.json
+GROWTH_BOUNDED  := runs/16-growth-release-1.0.json
+GROWTH_REPORTED := runs/16-growth-release-1.1.json
 
 growth:
 	@mkdir -p $(BUILD)/growth

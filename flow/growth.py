@@ -9,12 +9,15 @@ import sys
 # module (the top of its run, or a kept module, which yosys names after its instance path
 # as well) or, with "*", every module of the run.
 #
-# The header-stack parser is engine_parser. The templates, gather crossbar and reorder
+# The header-stack parser is engine_parser alone as the top. Kept inside the engine, the same
+# parser RTL maps to up to 53 more LUTs when other modules of the engine change, so that
+# figure is only reported (parser_in_engine). The templates, gather crossbar and reorder
 # buffer unit is engine_gather without its digest core, plus the cells of digest_engine
 # itself, which hold the reorder buffer slots, the parse queue, the job and hold registers
 # and the record register. The engine is digest_engine with everything under it.
 UNITS = {
-    "parser": [("engine", "engine_parser")],
+    "parser": [("engine_parser", "engine_parser")],
+    "parser_in_engine": [("engine", "engine_parser")],
     "gather": [("engine", "engine_gather"), ("engine", "digest_engine")],
     "rule_table": [("rule_table", "rule_table")],
     "rule_match": [("engine", "rule_match")],
@@ -24,7 +27,7 @@ UNITS = {
     "merge_host": [("record_merge", "record_merge"), ("host_shell", "host_port")],
     "record_fifo": [("host_shell", "async_fifo$host_shell.u_record_fifo")],
 }
-RUNS = ("engine", "rule_table", "record_merge", "host_shell")
+RUNS = ("engine", "engine_parser", "rule_table", "record_merge", "host_shell")
 
 # parser and gather may grow by a tenth over release 1.0; the others are reported only
 BOUNDED = ("parser", "gather")
