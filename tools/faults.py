@@ -336,6 +336,10 @@ VERDICTS = {
                   "the testbench has no vectors"),
                  (r"^tb_\w+: (unknown option|time precision)", "the testbench was called wrongly")],
         follow=r"^delay \d+ ps: FAIL, see (?P<log>\S+)$"),
+    # Unit testbenches of the host side that end on a count of passed and failed runs
+    "host": Verdict(
+        passes=r"^tb_\w+: 1 passed, 0 failed$",
+        fails=[r"^tb_\w+: 0 passed, 1 failed$", r"^ERROR \d"]),
     "parser": Verdict(
         passes=r"^parser: \d+ frames checked, 0 mismatches",
         fails=[r"^MISMATCH ", r"^FAIL: (parser hangs on |time-out$)", r"^parser: no turn of the view was checked",
