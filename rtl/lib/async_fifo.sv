@@ -159,7 +159,7 @@ module async_fifo #(
 
   read_state_t read_state, read_next;
   logic        write_hold_seen, write_hold, write_hold_last;
-  pointer_t    wr_gray_seen, wr_binary_seen;
+  pointer_t    wr_gray_seen;
   pointer_t    rd_binary;
   logic        empty, fetch, drain;
 
@@ -171,21 +171,42 @@ module async_fifo #(
     .clk(rd_clk), .rst_n(rd_rst_n), .d(wr_gray), .q(wr_gray_seen)
   );
 
-  // The hold bit and the pointer take the same path, so a pointer that
+  // The hold bit and the empty flag take the same path, so a pointer that
   // changed before the hold bit is never seen later than one cycle after it.
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       write_hold      <= 1'b0;
       write_hold_last <= 1'b0;
-      wr_binary_seen  <= '0;
     end else begin
       write_hold      <= write_hold_seen;
       write_hold_last <= write_hold;
-      wr_binary_seen  <= to_binary(wr_gray_seen);
     end
   end
 
-  assign empty = wr_binary_seen == rd_binary;
+  // EMPTY FLAG
+  // The flag is registered, with the compare taken for each way the read pointer can
+  // move, so that a read only selects the result. Compared after the read, the
+  // pointer compare and the fetch that fans out to every block of a deep FIFO formed
+  // one path and missed clk_bridge with 2,048 records. The flag is defined from the
+  // first edge after a read-side reset, and the reader uses it only from READ_FLUSH on,
+  // several cycles later.
+  pointer_t wr_binary_seen;
+  logic     step;
+
+  assign wr_binary_seen = to_binary(wr_gray_seen);
+  assign step           = fetch || drain;
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n)
+      empty <= 1'b1;
+    else if (read_state == READ_CLOSED)
+      empty <= wr_binary_seen == to_binary(rd_gray);
+    else if (step)
+      empty <= wr_binary_seen == rd_binary + 1'b1;
+    else
+      empty <= wr_binary_seen == rd_binary;
+  end
+
   assign fetch = read_state == READ_OPEN && !write_hold && !empty && (!rd_valid || rd_en);
   assign drain = read_state == READ_FLUSH && !empty;
 
@@ -223,7 +244,7 @@ module async_fifo #(
     end else if (read_state == READ_CLOSED) begin
       rd_binary <= to_binary(rd_gray);
     end else begin
-      rd_binary <= rd_binary + pointer_t'(fetch || drain);
+      rd_binary <= rd_binary + pointer_t'(step);
       rd_gray   <= to_gray(rd_binary);
     end
   end

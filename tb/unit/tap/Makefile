@@ -41,7 +41,7 @@ fifo-%:
 	@mkdir -p $(BUILD)/fifo
 	@set -- $(subst -, ,$*); \
 	$(SIM) --top-module async_fifo_tb -GDEPTH_LOG2=$$1 -GWR_PERIOD=$$2 -GRD_PERIOD=$$3 -GSEED=$$4 \
-	  $(LIB) async_fifo_tb.sv -Mdir $(BUILD)/fifo/$* > $(BUILD)/fifo/$*.build.log 2>&1 \
+	  $(LIB) $(ROOT)/tb/checks/fifo_empty.sv async_fifo_tb.sv -Mdir $(BUILD)/fifo/$* > $(BUILD)/fifo/$*.build.log 2>&1 \
 	  || { echo "fifo $*: build failed, see $(BUILD)/fifo/$*.build.log"; exit 1; }
 	@timeout 600 $(BUILD)/fifo/$*/Vasync_fifo_tb > $(BUILD)/fifo/$*.log 2>&1; \
 	grep -v '^-' $(BUILD)/fifo/$*.log; grep -q '^PASS async_fifo_tb' $(BUILD)/fifo/$*.log
