@@ -283,20 +283,27 @@ module tb_registers;
   always @(posedge clk) cycle_count++;
 
   task automatic after_swap_clear(input int n);
+    int cycles = 0;
     if (!swap_pending) fail("no swap pending to wait for");
     do begin
       @(posedge clk);
       #1;
-    end while (swap_pending);
+      cycles++;
+    end while (swap_pending && cycles < 10000);
+    if (swap_pending) fail("swap still pending 10,000 cycles later");
     cleared_at = cycle_count;
     repeat (n - 1) @(posedge clk);
   endtask
 
+  // Every index comes round within 32 cycles of a working rotor.
   task automatic wait_rule_index(input int index);
+    int cycles = 0;
     do begin
       @(posedge clk);
       #2;
-    end while (rule.index != 4'(index));
+      cycles++;
+    end while (rule.index != 4'(index) && cycles < 64);
+    if (rule.index != 4'(index)) fail($sformatf("rule %0d not on the broadcast within 64 cycles", index));
   endtask
 
   // The bank's rules must be on the broadcast as written.
@@ -539,6 +546,28 @@ module tb_registers;
     if (active_bank !== 0) fail("swap refused on the last cycle of its spacing");
     repeat (12) @(posedge clk);
     expect_read(REG_STATUS, status_bits(0, 1, 0, 1, 0), "STATUS after a swap at its spacing");
+
+    // A START THAT MEETS THE SWAP
+    // An engine shows bank_busy for a frame whose START met the swap a few cycles after
+    // the swap was taken, so the old bank must not be taken as free before then.
+    begin
+      logic old_bank;
+      old_bank = active_bank;
+      repeat (SWAP_SPACING) @(posedge clk);
+      fork
+        write(REG_SWAP, 1);
+        begin
+          wait (active_bank !== old_bank);
+          repeat (3) @(posedge clk);
+          bank_busy = 2'(1 << old_bank);
+        end
+      join
+      repeat (20) @(posedge clk);
+      if (!swap_pending) fail("swap cleared before the busy flag of a START that met it");
+      bank_busy = 0;
+      repeat (8) @(posedge clk);
+      if (swap_pending) fail("swap still pending after the START that met it left");
+    end
 
     // ROTOR AROUND A SWAP
     // Each swap is accepted, and its old bank freed, at a different point of the rotor, so
