@@ -34,14 +34,16 @@ The test command is `make ci`. `.ci/run` installs what it uses, runs `make prefl
 
 | Target | What it does |
 |---|---|
-| `make ci` | the preflight check and its planted inputs, lint, pin plan and board table checks, model tests, short top-level testbench, unit testbenches, synthesis, the crossing check of the netlist and its planted netlists, pack, planted faults and the ASIC hand-off checks |
+| `make ci` | the preflight check and its planted inputs, lint, pin plan and board table checks, the rate check, model tests, short top-level testbench, unit testbenches, synthesis, the crossing check of the netlist and its planted netlists, pack, planted faults and the ASIC hand-off checks |
 | `make preflight` / `make preflight-planted` | every tool, Python module and make target of the release, and every CI stage against the release lists / the same check on four broken inputs, each of which must fail |
 | `make lint` | Verilator and read_slang over all RTL, and Verilator over the subsystem's file list alone |
+| `make rates-check` | the engine rate of every length from 64 to 1,518 bytes within line time at the standard gap, at an 8-byte gap with a 2-byte preamble and at an 8-byte gap with the SFD alone; the same check failing on the release 1.1 design; the rate table of the top-level testbench against the derivation, and its refusal of seven planted tables |
 | `make model-test` / `make model-plants` | pytest for the bit-exact model / 29 planted faults in copies of the model and generator, each of which must fail its named tests |
 | `make tb-short` / `make tb-long` | top-level testbench, short set / full-length runs; `make tb-coverage` for line and toggle coverage |
 | `make tb-functional` | the functional coverage bins of the last short and long runs |
 | `make tb-plants` | the top-level testbench's own checks, each run once against a planted error in a model or an expectation |
 | `make tb-parser-planted` | the top level with a planted parser whose VXLAN turn is not followed by a skip, which must stop on the parser alignment assertion |
+| `make parser-proof` | the parser alignment rule proved on `engine_parser` with every input free (abc pdr and k-induction), a bounded check beside it, and both planted parsers failing it with a counterexample |
 | `make fourstate` | a 200 µs four-state run of the whole image in Icarus from time zero, with every output checked against its power-up level, and its failure on planted unknowns and on a strobe on a reset-low register |
 | `make formal` | the bounded check of the register crossing (sby, abc bmc3, depth 52), with its response bound, and its planted copies |
 | `make crossings` | the crossing check on the synthesized netlist (rows, stage counts) and on planted netlists |
@@ -50,9 +52,10 @@ The test command is `make ci`. `.ci/run` installs what it uses, runs `make prefl
 | `make tb-netlist` | the smoke scenario on the synthesized netlist, and its failure on corrupted expected records |
 | `make pnr` / `make pnr-seeds` | full place and route on the committed seed / four seeds side by side |
 | `make ooc-<unit>` | one unit timed alone, out of context (receiver, parser, gather, engine, digest, merge, host, trace, sdram); `make ooc-seeds UNIT=<unit>` on all four seeds |
-| `make growth` | the header-stack parser and the templates, gather and reorder buffer unit against their release 1.0 sizes in `runs/09-growth-baseline.json`, failing above a tenth |
+| `make growth` | the header-stack parser (synthesized alone) and the templates, gather and reorder buffer unit against their release 1.0 sizes in `runs/16-growth-release-1.0.json`, failing above a tenth, and the rule table, rule match, engine, record merge, host port and record FIFO against release 1.1 (`runs/16-growth-release-1.1.json`), reported only |
 | `make bitstream` | the bitstream of the committed seed, with its size, SHA-256 and tool versions in `build/bitstream/record.txt` |
-| `make faults` / `make faults-baseline` | the planted faults of `tests/faults/table.tsv`, four at a time, each of which must be caught / each check passing on the tree without its fault |
+| `make faults` / `make faults-baseline` | the planted faults of `tests/faults/table.tsv`, four at a time, each of which must be caught by its check's own failure report, a build failure, crash, missing file or time-out counting as not run and failing the target / each check passing on the tree without its fault |
+| `make faults-planted` | the fault tool on planted rows and stand-in checks, one for each outcome (caught, missed, not building, crashing, timed out, check missing, line gone, no verdict, listed); `make faults` runs it first |
 | `make release` | every result from committed files, listed below, ending with a table of every stage |
 
 Each unit folder under `tb/unit/` has its own `make` targets, listed in its Makefile.
@@ -66,8 +69,9 @@ CI runs the checks that fit in about twenty minutes. The release runs every CI s
 | Stage | CI | Release |
 |---|---|---|
 | `preflight-planted` (the preflight check on missing tools, a missing module, a dropped stage and an unknown target) | yes | yes |
-| `lint`, `pins`, `model-test`, `tb-short`, `units`, `synth`, `crossings`, `pack`, `faults`, `handoff` | yes | yes |
+| `lint`, `pins`, `rates-check`, `model-test`, `tb-short`, `units`, `synth`, `crossings`, `pack`, `faults` (with `faults-planted`), `handoff` | yes | yes |
 | `fourstate`, `formal`, `handoff-planted` | no, moved to the release to keep CI near twenty minutes | yes |
+| `parser-proof` | no | yes |
 | `model-plants` | no | yes |
 | `tb-long`, `tb-functional`, `tb-plants`, `tb-parser-planted`, `gate-planted`, `tb-netlist`, `tb-coverage` | no | yes |
 | `faults-baseline` (every check of the planted-fault table passes on the tree without its fault) | no | yes |
@@ -77,7 +81,7 @@ CI runs the checks that fit in about twenty minutes. The release runs every CI s
 
 The four-state testbench still builds in CI, because the check of planted fault F11 is a short four-state run.
 
-`make release` first runs `make preflight`, which stops within seconds and names every missing tool, module or make target. It then runs synthesis, then three groups side by side (the tests in order, the four seeds with the bitstream, the units out of context with the growth figures), and last the placement picture. Every stage runs in a make of its own, so a failed stage does not stop the stages after it. The release ends with a table of every stage with its result and time, and it fails if any stage failed or a group did not report every stage. The summaries are kept in `build/release/summary/`. The release must be run with the default `BUILD=build`, because the lint script and the netlist testbench write `build/` of the checkout directly. For a release into another folder, `build` is made a link to it.
+`make release` first runs `make preflight`, which stops within seconds and names every missing tool, module or make target. It then runs synthesis, then four groups side by side (the testbench stages with four scenarios at a time, the other checks, the four seeds with the bitstream, the units out of context with the growth figures), each group one stage after another, and last the placement picture. Every stage runs in a make of its own, so a failed stage does not stop the stages after it. The release ends with a table of every stage with its result and time, and it fails if any stage failed or a group did not report every stage. The summaries are kept in `build/release/summary/`. The release must be run with the default `BUILD=build`, because the lint script and the netlist testbench write `build/` of the checkout directly. For a release into another folder, `build` is made a link to it.
 
 ### Tools and modules
 
@@ -160,11 +164,10 @@ Every figure below comes from the release run of commit `9578887` (`runs/12-rele
 - The device figures of the budgets that the family data sheet gives (clock tree, DELAYG step, PLL phase and jitter, the pin state during configuration, the output register's clock to output) were not found, so those terms are assumed and marked as such.
 - An ECP5 I/O cell has one clock, so the SD_DQ cells capture on clk_read and the SDRAM write data leaves fabric flops on clk_time. Its budget closes only because a pre-place script binds each flop beside its pin.
 - The read training takes PHASELOADREG to return CLKOS2 to its static phase, as the simulation model does. Training passes whatever it does, but the phase in TRACE_MEMORY is measured from clk_time only if that holds.
-- Training can place its phase only on the 250 ps grid, so for an even run of passing phases it lies up to a full step from the middle of the eye, and the read slack at the skew bound is then 0.583 ns each side. The SDRAM read table of the timing budget shows an odd run (0.708 ns), and `flow/budget/budget.py` has no row for the even case. The 0.3 ns drift after training and the 1.278 ns skew bound rest on assumed figures.
+- Training can place its phase only on the 250 ps grid, so for an even run of passing phases it lies up to a full step from the middle of the eye, and the read slack at the skew bound is then 0.583 ns each side, against 0.708 ns for an odd run. `flow/budget/budget.py --check` applies the worse of the two. The 0.3 ns drift after training and the 1.278 ns skew bound rest on assumed figures, and the check does not test the slack of the SDRAM command and address budget, which it prints.
 - The whole image is 57,631 LUTs against the 53,900 of the estimates, and 103 EBR against 122 (56,460 LUTs in release 1.0). Several units exceed their rows: rule match and tap counters about 1,236 LUTs a tap against 600 (last measured before the trace and SDRAM units went in), the receiver 980 against 700 alone, and merge, timebase, host port and registers together well above 2,400 LUTs and 8 EBR, because the rule table lands in LUT RAM (about 1,490 LUTs; in EBR it needs 21 blocks). The engine gates and the intake filters added about 1,400 LUTs, of which about 800 follow the DISABLED counters and the filters in the flattened subsystem, a share that was not explained.
 - Rule match takes one start per 32-cycle rotation of the rule table, so an engine sustains a minimum frame every 32.0 cycles against 33.6 on the line with 12-byte gaps, a 4.8% margin, the smallest of any frame length. With 8-byte gaps and a 2-byte preamble a burst of more than 1,400 frames loses frames in the speed bridge (first loss at frame 1,414 to 1,416 against 1,407 to 1,421 derived), counted in BRIDGE_DROPS of that tap. No other length loses a frame under 8-byte gaps. With the SFD alone the limit is 1,206 to 1,218 frames, derived and not measured (specification, "Short gaps and preambles").
 - Under 8-byte gaps on all eight taps the engines can give 253 MB/s of records. With a trace readback running beside them, records keep only 249 MB/s of the assumed 300 MB/s link, so the record FIFO can fill and drop records, counted and announced. This is derived and was not run.
-- The parser's bound checks are taken one cycle early from an extra read stage, which relies on every step that turns the view alignment being followed by a skip. An assertion bound into every parser checks this in the unit and top-level testbenches on the frames they send (1,458 GENEVE frames cut around every bound among them), but the rule is not proved.
 - A link that drops RX_DV cleanly on a byte boundary without RX_ER is counted as an FCS error, not as aborted, because it cannot be told from a frame end.
 - A core reset holds every tap until its clock monitor has seen one good window, so frames on the wire for 82 to 190 µs after it are not received.
 - BR_RESET_N and TAP_PHY_RST_N follow RESET_N only, so the bridge and the PHYs leave reset while the image still waits for its PLLs. SD_CLK is still until the time domain leaves reset, so the SDRAM sees no clock while CKE is low before its power-up wait, which then runs with the clock.
@@ -180,13 +183,14 @@ Every figure below comes from the release run of commit `9578887` (`runs/12-rele
 - The ASIC hand-off checks read no liberty, so no path of the SDC is timed. The clock gating check figures of the SDC are assumed, and two combinational paths from port to port (the register request into the trace register address, and test_enable into tap_ready) are listed in the hand-off note but not checked by a script.
 - IPv6 routing headers are not masked by the default templates, because the destination address changes at each segment endpoint, and no fixed mask covers that. Such packets do not give equal digests on both sides of a segment endpoint.
 - At 64 bits the hash gives an expected 49.7 colliding pairs in one hour at the full rate of 11.9 million records a second, so host software should compare the CRC, length and time as well.
-- The release run of commit `9578887` failed its netlist smoke test, because the netlist testbench lacked the GENEVE banks. After the fix of `c471548` that stage was run again in the same checkout, not in a new release run from a clean clone.
 - The top-level GENEVE cases at the byte-256 limit sit behind an untagged outer Ethernet header and outer IPv4 only. The limits behind outer tags, labels and an outer IPv6 header are derived in the interface note and tested in the model, not sent at the top level.
 - The engine rate of 1,518-byte frames is not measured in overload, because a full speed-bridge FIFO holds only about 5 of them once the 64-byte frames ahead are taken. Its walk and string are those of 516 bytes, whose rate is measured. The rate scenarios were timed on seed 1 and on engine 3 only.
-- The derived figures of the rate stacks are typed into `tb/top/rates.cpp` from `python3 tools/rates.py`, and the PHY model's clock bounds (100 ppm and 80 ps of edge jitter) into `tb/top/line_runs.cpp` from `tb/top/phy.cpp`. No check compares them.
 - Several top-level plants only corrupt an expected value or a value read (`geneve-group-model`, `geneve-gated-neighbour`, `geneve-gated-undecided`, `tap-reset-late`, `tap-reset-status`), so they show that the comparison is live rather than that a fault in the design is found. Some checks of the GENEVE scenarios have no plant of their own: too few copies to compare, taps not reached, a frame not sent, a group without a case at its limit, an engine still gated after its tap came up.
 - Of the planted-fault rows drawn on the changed lines of release 1.1, F15, F16 and F17, whose checks are the short top-level set, are also caught by the engine or gate unit testbenches. F18 is equivalent. F19, drawn with the operator restricted to the one that changes a declared value, sets VERSION to 1.0 and is caught by the short top-level set and by none of the unit testbenches. F18 and F19 were drawn after the release run, so they were run alone (`runs/12-release-1.1.md`).
-- The checks of the preflight script and the strict parse of the fault table were each seen to fail on inputs made by hand and on the four planted inputs of `make preflight-planted`, but `make faults` still counts any nonzero exit of a check as a catch, and a check that runs past 30 minutes as not run.
 - The release must run with `BUILD=build`, because the lint script and the netlist testbench write `build/` of the checkout directly. `make preflight` refuses another folder.
-- The parser's LUT count in `make growth` moves by a few LUTs between synthesis runs of the same RTL in different checkouts (1,788 to 1,796 were seen), because the other modules of the engine change the netlist that ABC maps. The figure of the release run is the one given.
 - The register access task of the unit testbenches is written three times, in the subsystem, registers and gate testbenches, each bound to its own clock and signals.
+- The parser alignment rule is proved by `make parser-proof` on the RTL as yosys reads it with `read_slang`, while every simulation uses Verilator, so a difference between the two readers would not be seen. The reset is modelled as synchronous, so a reset pulse between two clock edges is not covered, and the k-induction task needs three lemmas that name signals inside the bound checker. Only the two rules are proved: the early flags and the parser's outputs still rest on the testbenches.
+- A planted fault counts as caught only on its check's own failure report, but where a check sends a run's output to a log of its own (the parser suites), a signal leaves only an exit status, so a suite that reported mismatches and then crashed would still count as caught. The stall limits of the engine and register testbenches count as failures of their own. F5 and F18 keep the status that the old literal operator gave them: with the value-only operator F5 is caught by the trace testbench and F18 by the short top-level set, run alone.
+- Of the rows drawn on the lines that release 1.2 changed, F20 (the rotor's bank decision moved to entry 14) first hung the register unit testbench in a wait for a rule index until its time-out, and F23 (the swap's settle wait cut to nothing) passed it. The testbench now bounds its waits and raises an old-bank busy flag three cycles after a swap; both rows are caught.
+- `make growth` bounds the parser synthesized alone (1,786 LUTs, +8.2% over release 1.0). Kept inside the engine, as release 1.1 measured it, the same parser maps to 1,820 LUTs (+10.0%), because the engine's other modules change the mapping around it (`runs/16-growth-parser-alone.md`).
+- A refused swap is shown only by the refused flag of STATUS. No register shows that the swap spacing of 8,192 cycles is still running.
