@@ -4,13 +4,11 @@
 
 namespace {
 constexpr uint16_t COUNTERS_BASE = 0x0100;
+constexpr double ROUNDING_PS = 2;  // each edge is rounded to 1 ps
 
-// PHY CLOCK (tb/top/phy.cpp)
-constexpr double CLOCK_PPM = 100;        // bound of the offset and of the drift
-constexpr double EDGE_JITTER_PS = 40;
-constexpr double ROUNDING_PS = 2;        // each edge is rounded to 1 ps
-
-double spacing_slack(double wanted_ps) { return wanted_ps * CLOCK_PPM * 1e-6 + 2 * EDGE_JITTER_PS + ROUNDING_PS; }
+double spacing_slack(double wanted_ps) {
+  return wanted_ps * PHY_CLOCK_PPM * 1e-6 + 2 * PHY_EDGE_JITTER_PS + ROUNDING_PS;
+}
 }  // namespace
 
 double line_cycles(int length, int gap, int preamble) { return (length + gap + preamble) * BYTE_NS / CORE_NS; }

@@ -93,9 +93,8 @@ Loss run_loss(Env& env, const Spans& spans, int tap);
 // Waits for every PHY to go idle, then requires each tap to have sent its whole span.
 void wait_sent(Env& env, const Spans& spans, Time timeout, const char* what, const char* of);
 
-// Frames on the wire must follow each other at the spacing asked for. The slack is what
-// the PHY clock allows: its offset and drift stay within 100 ppm, and every edge has up to
-// 40 ps of jitter, so two SFDs can move by 80 ps against each other.
+// Frames on the wire must follow each other at the spacing asked for, within what the PHY
+// clock allows (PHY_CLOCK_PPM and twice PHY_EDGE_JITTER_PS).
 void check_spacing(Env& env, const Spans& spans, double wanted_ps, const char* run, int gap, int preamble);
 
 void allow_drops(Env& env, const Spans& spans, int tap);

@@ -10,10 +10,10 @@ constexpr uint8_t STATUS_DOWN = 0x0;
 
 Phy::Phy(Sim& sim, int tap_number, uint64_t seed)
     : clock(GIGABIT_PERIOD, seed), tap(tap_number), sim_(sim), rng_(seed ^ 0x9e3779b97f4a7c15ull) {
-  std::uniform_real_distribution<double> offset(-100.0, 100.0);
+  std::uniform_real_distribution<double> offset(-PHY_CLOCK_PPM, PHY_CLOCK_PPM);
   clock.set_offset(offset(rng_));
-  clock.set_drift(100.0, 0.5);
-  clock.set_jitter(40);
+  clock.set_drift(PHY_CLOCK_PPM, PHY_DRIFT_PPM_PER_US);
+  clock.set_jitter(PHY_EDGE_JITTER_PS);
   events_.push_back({100 * NS, Kind::Poll});
   next = events_.front().t;
 }

@@ -6,6 +6,13 @@
 #include "cases.h"
 #include "sim.h"
 
+// PHY CLOCK
+// The offset and the drift of every PHY clock stay within 100 ppm, and each edge has up to
+// 40 ps of jitter, so two SFDs can move by 80 ps against each other.
+constexpr double PHY_CLOCK_PPM = 100;
+constexpr double PHY_DRIFT_PPM_PER_US = 0.5;
+constexpr double PHY_EDGE_JITTER_PS = 40;
+
 struct TxFrame {
   const Frame* frame = nullptr;
   int suite = -1;
