@@ -16,6 +16,12 @@ FLAG_NAMES = ["IPV6", "TUNNEL1", "TUNNEL2", "FRAGMENT", "NO_IP", "TOO_DEEP", "HD
               "NO_L4"]
 DOMAINS = {0: "core", 1: "time", 2: "bridge"}
 
+# SPACING
+# Recorded frames by the gap ahead of them and their preamble, SFD included
+SPACINGS = {"standard": lambda gap, preamble: gap >= 12 and preamble == 8,
+            "gap8_preamble2": lambda gap, preamble: gap == 8 and preamble == 2,
+            "gap8_sfd": lambda gap, preamble: gap == 8 and preamble == 1}
+
 
 # BINS
 def all_bins():
@@ -42,6 +48,7 @@ def all_bins():
              "drop.reset.core", "drop.reset.tap", "drop.reset.bridge"]
     for domain in ("core", "time", "bridge", "tap"):
         bins += [f"reset.{domain}.{state}" for state in ("alone", "traffic", "capture", "readback", "first_access")]
+    bins += [f"spacing.{name}" for name in SPACINGS]
     return bins
 
 
@@ -214,7 +221,8 @@ class Unparsed(Exception):
 def read_summary(path):
     if not os.path.exists(path):
         raise Unparsed(f"{path}: missing")
-    summary = {"suites": {}, "contents": {}, "frames": [], "resets": [], "counters": {}, "records": None}
+    summary = {"suites": {}, "contents": {}, "frames": [], "resets": [], "counters": {}, "records": None,
+               "spacing": []}
     with open(path) as handle:
         lines = handle.read().splitlines()
     if not lines or not lines[0].startswith("scenario ") or lines[-1] != "end":
@@ -241,6 +249,8 @@ def read_summary(path):
                 summary["counters"][int(fields[1])] = [int(value) for value in fields[2:]]
             elif tag == "records" and len(fields) == 5:
                 summary["records"] = [int(value) for value in fields[1:]]
+            elif tag == "spacing" and len(fields) == 5:
+                summary["spacing"].append([int(value) for value in fields[1:]])
             elif tag != "end":
                 raise ValueError
         except (ValueError, IndexError, KeyError):
@@ -360,6 +370,12 @@ class Counter:
         add("drop.speed_bridge", sum(values[BRIDGE_DROPS] for values in counters))
         add("drop.tap_disabled", sum(values[DISABLED] for values in counters))
         add("drop.drop_record", summary["records"][2])
+
+        # GAPS AND PREAMBLES
+        for gap, preamble, sent, recorded in summary["spacing"]:
+            for name, matches in SPACINGS.items():
+                if matches(gap, preamble):
+                    add(f"spacing.{name}", recorded)
 
         # RESETS
         for bits, states, answered in summary["resets"]:

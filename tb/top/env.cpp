@@ -74,7 +74,10 @@ Env::Env(const Options& opts)
       f.rx_error = info.tx->error_at >= 0 && info.tx->error_at < int(f.length);
       f.slow = info.slow;
       f.launch = info.tx->launch;
-      return score.sent(f);
+      uint64_t id = score.sent(f);
+      if (spacing.size() <= id) spacing.resize(id + 1);
+      spacing[id] = {info.gap, info.tx->preamble};
+      return id;
     };
     phy.on_cut = [this](uint64_t id, uint32_t bytes, bool clean, Time when) {
       SentFrame& f = score.frame(id);
@@ -413,6 +416,17 @@ void Env::write_functional(const std::string& path, const std::string& scenario,
     std::fprintf(out, "frame %d %d %u %d %d %d %d %d %02x %llu\n", suite, index, allowed, fate, cause, flags,
                  content, cut, entry.second, (unsigned long long)entry.first);
   }
+
+  // Frames sent and recorded by the gap ahead of them, 12 bytes and more together, and preamble
+  std::map<std::pair<int, int>, std::pair<uint64_t, uint64_t>> spaced;
+  for (uint64_t id = 0; id < score.frame_count() && id < spacing.size(); id++) {
+    auto& entry = spaced[{std::min(spacing[id].first, 12), spacing[id].second}];
+    entry.first++;
+    entry.second += score.frame_at(id).fate == Fate::Recorded;
+  }
+  for (auto& [key, entry] : spaced)
+    std::fprintf(out, "spacing %d %d %llu %llu\n", key.first, key.second, (unsigned long long)entry.first,
+                 (unsigned long long)entry.second);
 
   for (const ResetEvent& r : resets) {
     // A frame on the wire, or one started within 2 us, when the reset was taken

@@ -111,6 +111,7 @@ class Env {
   std::string active_content;
   int active_bank = 0;
   uint32_t taps_expected_up = 0xFF;
+  std::vector<std::pair<int, int>> spacing;  // gap ahead of each frame sent and its preamble, by frame id
   std::vector<std::pair<Time, Time>> time_windows;  // TIME_LO reads: command taken, response
   std::vector<uint64_t> time_values;
 

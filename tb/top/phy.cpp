@@ -120,6 +120,7 @@ Phy::Symbol Phy::next_byte(Time rise) {
           if (current_.preamble < 1 || current_.preamble > 8)
             tblog.fatal("tap %d: a preamble of %d bytes", tap, current_.preamble);
           if (planted("burst-preamble")) current_.preamble = 8;
+          gap_before_ = idle_bytes_ - 1;
           line_ = Line::Preamble;
           position_ = 0;
           return next_byte(rise);
@@ -140,7 +141,7 @@ Phy::Symbol Phy::next_byte(Time rise) {
       position_ = 0;
       frames_started++;
       in_frame_ = true;
-      if (on_sfd) current_id_ = on_sfd(SentInfo{tap, &current_, rise, !gigabit_});
+      if (on_sfd) current_id_ = on_sfd(SentInfo{tap, &current_, rise, !gigabit_, gap_before_});
       return s;
 
     case Line::Data: {

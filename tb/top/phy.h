@@ -30,6 +30,7 @@ struct SentInfo {
   const TxFrame* tx;
   Time sfd;
   bool slow;  // sent at 100 Mb/s timing
+  int gap;    // idle bytes ahead of the preamble
 };
 
 // RGMII PHY with its internal receive clock delay, so data changes half way between RXC edges
@@ -109,6 +110,7 @@ class Phy : public Agent {
   Line line_ = Line::Idle;
   int idle_bytes_ = 0;
   int idle_needed_ = 64;
+  int gap_before_ = 0;
   int position_ = 0;
   int tail_ = 0;
   Time down_until_ = 0;
