@@ -175,3 +175,30 @@ tb-parser-planted: $(PLANTED_BINARY) $(EXPECT_FILES)
 		echo "FAIL the planted parser ran $(PLANTED_SCENARIO) without the alignment message (exit status $$status," \
 			"log $(PLANTED)/$(PLANTED_SCENARIO).log)"; exit 1; \
 	fi
+
+# ENGINE IN OVERLOAD
+# No legal spacing outruns an engine, so the overload runs give one tap a PHY clock half as
+# fast again, in a build whose clock monitor takes it. The monitor's tolerance is the only
+# change to the RTL, and the planted errors of plants_overload.txt must each fail their run.
+OVERLOAD := $(BUILD)/overload
+OVERLOAD_BINARY := $(OVERLOAD)/obj/Vipd_top
+OVERLOAD_SOURCES := $(patsubst %/tap/clock_monitor.sv,$(OVERLOAD)/clock_monitor.sv,$(RTL_SOURCES))
+
+$(OVERLOAD)/clock_monitor.sv: $(ROOT)/rtl/tap/clock_monitor.sv
+	mkdir -p $(OVERLOAD)
+	sed 's/\(parameter int TOLERANCE *= *\)6,/\16000,/' $< > $@
+	! cmp -s $@ $< || { echo "ERROR the clock monitor's tolerance was not widened"; rm -f $@; exit 1; }
+
+$(OVERLOAD_BINARY): $(OVERLOAD)/clock_monitor.sv $(RTL_SOURCES) $(CHECK_SOURCES) $(TB_SOURCES) $(TB_HEADERS)
+	@test "$(words $(filter $(OVERLOAD)/clock_monitor.sv,$(OVERLOAD_SOURCES)))" = 1 || \
+		{ echo "ERROR the widened clock monitor did not replace clock_monitor.sv among the RTL sources"; exit 1; }
+	mkdir -p $(OVERLOAD)/obj
+	verilator $(VERILATOR_FLAGS) -CFLAGS -DTB_WIDE_MONITOR --Mdir $(OVERLOAD)/obj -o Vipd_top $(OVERLOAD_SOURCES) \
+		$(CHECK_SOURCES) $(TB_SOURCES) > $(OVERLOAD)/verilator.log 2>&1 || { tail -40 $(OVERLOAD)/verilator.log; exit 1; }
+
+.PHONY: tb-overload
+tb-overload: $(OVERLOAD_BINARY) $(EXPECT_FILES)
+	$(RUN) --binary $(OVERLOAD_BINARY) --scenario rate_overload --scenario rate_overload_geneve --timeout 3600 \
+		--log $(OVERLOAD)/runs -- $(RUN_ARGUMENTS)
+	$(PYTHON) $(ROOT)/tb/top/plants.py --binary $(OVERLOAD_BINARY) --table $(ROOT)/tb/top/plants_overload.txt \
+		--jobs $(JOBS) --log $(OVERLOAD)/plants -- $(RUN_ARGUMENTS)

@@ -209,7 +209,7 @@ def rate_stacks(rng):
               ("tagged_v6_tcp", tagged_v6_tcp, 138)]
     # The lengths after 1518 came later for the short-gap runs. They are drawn last, so the
     # stacks before them keep their bytes.
-    for length in (64, 83, 98, 123, 128, 256, 516, 1518, 66, 68, 69, 70, 100):
+    for length in (64, 83, 98, 123, 128, 256, 516, 1518, 66, 68, 69, 70, 100, 71):
         stacks.append(("walk_%d" % length, functools.partial(longest_walk, length=length), length))
     for name, build, length in stacks:
         for copy in range(32):

@@ -10,39 +10,35 @@ constexpr int TAPS = Env::TAPS;
 
 // ENGINE
 constexpr int MIN_FRAME = 64;
-constexpr int FRAME_WORDS = 18;        // START, 16 DATA, END
-constexpr double ROTATION_CYCLES = 32; // one rule match start per rule table rotation
+constexpr int FRAME_WORDS = 18;  // START, 16 DATA, END
+constexpr int BURST = 3000;      // frames, about twice the release 1.1 limit with either preamble
 
-// Figures of the specification, from the eight-tap run
-constexpr int STATED_BURST = 1400;                       // minimum frames taken without loss
-constexpr double STATED_RATE = 1e9 / CORE_NS / ROTATION_CYCLES;  // frames a second that an engine takes
+// A minimum frame costs the engine at most what the longest walk of 64 bytes costs. Release
+// 1.1 took 32.0 cycles, one rule table rotation, which is slower than the line at an 8-byte
+// gap, and the planted figure brings that back.
+double engine_cycles() { return planted("burst-engine") ? 32.0 : rate_stack("walk_64").engine_cycles; }
 
 double arrival_cycles(int gap, int preamble) { return line_cycles(MIN_FRAME, gap, preamble); }
 
-// A burst of minimum frames gains 1 - 29.6 / 32 of a frame each. The two reorder buffer
-// slots are left out, because the first frames wait about as long in the engine before
-// its first record leaves.
-Limit derived_limit() {
-  double fifo = planted("burst-fifo-depth") ? 2 * FIFO_WORDS : FIFO_WORDS;
-  return burst_limit(fifo, FRAME_WORDS, arrival_cycles(SHORT_GAP, SHORT_PREAMBLE), ROTATION_CYCLES);
-}
-
-bool within_derived(long first_lost) {
-  Limit limit = derived_limit();
-  return first_lost >= limit.low * (1 - LIMIT_TOLERANCE) && first_lost <= limit.high * (1 + LIMIT_TOLERANCE);
+// Where the engine is slower than the line, a burst of minimum frames gains 1 - line / engine
+// of a frame each. The two reorder buffer slots are left out, because the first frames wait
+// about as long in the engine before its first record leaves.
+Limit derived_limit(int preamble) {
+  return burst_limit(FIFO_WORDS, FRAME_WORDS, arrival_cycles(SHORT_GAP, preamble), engine_cycles());
 }
 
 // twice the time to empty a full FIFO and both slots
-Time drain_time() { return Time(2 * (double(FIFO_WORDS) / FRAME_WORDS + 2) * ROTATION_CYCLES * CORE_NS) * NS; }
+Time drain_time() { return Time(2 * (double(FIFO_WORDS) / FRAME_WORDS + 2) * engine_cycles() * CORE_NS) * NS; }
+
+const char* preamble_name(int preamble) { return preamble == SFD_ALONE ? "the SFD alone" : "a 2-byte preamble"; }
 
 // BURSTS
 // Every tap starts its burst at the same time. Frames of tb_min all give a record with
 // the default bank, so any frame without one was lost.
-Spans queue_burst(Env& env, const std::array<int, TAPS>& lengths, int launch, bool short_spacing = true) {
+Spans queue_burst(Env& env, const std::array<int, TAPS>& lengths, int launch, int gap, int preamble) {
   size_t size = env.suite("tb_min").frames.size();
   Pick pick = [size](int tap, size_t first, int n) { return (size_t(tap) * 37 + first + size_t(n)) % size; };
-  return queue_frames(env, "tb_min", lengths, pick, short_spacing ? SHORT_GAP : STANDARD_GAP,
-                      short_spacing ? SHORT_PREAMBLE : STANDARD_PREAMBLE, launch);
+  return queue_frames(env, "tb_min", lengths, pick, gap, preamble, launch);
 }
 
 // The time-out allows for ordinary spacing, so that a PHY that ignores the short gap or
@@ -54,81 +50,104 @@ void wait_burst(Env& env, const Spans& spans) {
   wait_sent(env, spans, expected + 100 * US, "the bursts to leave the PHYs", "a burst of ");
 }
 
-Spans send_burst(Env& env, const std::array<int, TAPS>& lengths, int launch, bool short_spacing = true) {
-  Spans spans = queue_burst(env, lengths, launch, short_spacing);
+Spans send_burst(Env& env, const std::array<int, TAPS>& lengths, int launch, int preamble) {
+  Spans spans = queue_burst(env, lengths, launch, SHORT_GAP, preamble);
   wait_burst(env, spans);
   return spans;
 }
 
 // A frame dropped by the speed bridge is counted in the END of the next frame taken, so
 // one ordinary frame follows every burst once the FIFO has drained.
-void drain_and_flush(Env& env, uint32_t taps = 0xFF) {
+void drain_and_flush(Env& env) {
   env.sim.run_for(drain_time());
-  if (planted("burst-no-flush")) taps = 0;
-  std::array<int, TAPS> lengths{};
-  for (int tap = 0; tap < TAPS; tap++) lengths[tap] = (taps >> tap) & 1;
-  send_burst(env, lengths, -1, false);
+  std::array<int, TAPS> lengths;
+  lengths.fill(planted("burst-no-flush") ? 0 : 1);
+  Spans flush = queue_burst(env, lengths, -1, STANDARD_GAP, STANDARD_PREAMBLE);
+  wait_burst(env, flush);
   env.sim.run_for(20 * US);
 }
 
+// A burst on every tap with the counters around it
+struct Burst {
+  std::string name;
+  int preamble;
+  Spans spans;
+  Snapshot before, after;
+};
+
+Burst run_burst(Env& env, const std::string& name, const std::array<int, TAPS>& lengths, int launch, int preamble) {
+  Burst burst{name, preamble, {}, read_counters(env), {}};
+  burst.spans = send_burst(env, lengths, launch, preamble);
+  allow_drops(env, burst.spans);  // counted by check_burst
+  drain_and_flush(env);
+  burst.after = read_counters(env);
+  return burst;
+}
+
 // CHECKS AFTER THE RUN
-void check_spacing(Env& env, const Spans& spans, const char* burst) {
-  double wanted = arrival_cycles(SHORT_GAP, SHORT_PREAMBLE) * CORE_NS * 1000;
-  ::check_spacing(env, spans, wanted, burst, SHORT_GAP, SHORT_PREAMBLE);
+void check_spacing(Env& env, const Burst& burst) {
+  double wanted = arrival_cycles(SHORT_GAP, burst.preamble) * CORE_NS * 1000;
+  ::check_spacing(env, burst.spans, wanted, burst.name.c_str(), SHORT_GAP, burst.preamble);
 }
 
-void check_limit(const Loss& loss, int tap, const char* burst) {
-  Limit derived = derived_limit();
-  if (loss.first_lost < 0) {
-    tblog.error("tap %d, %s: no frame lost, derived limit %.0f to %.0f frames", tap, burst, derived.low,
-                derived.high);
-    return;
-  }
-  if (loss.first_lost < STATED_BURST)
-    tblog.error("tap %d, %s: first loss at frame %ld, before the stated %d", tap, burst, loss.first_lost,
-                STATED_BURST);
-  if (!within_derived(loss.first_lost))
-    tblog.error("tap %d, %s: first loss at frame %ld, derived limit %.0f to %.0f frames", tap, burst,
-                loss.first_lost, derived.low, derived.high);
-  double floor = STATED_RATE * (1 - RATE_TOLERANCE) * (planted("burst-rate") ? 1.05 : 1.0);
-  if (loss.rate < floor)
-    tblog.error("tap %d, %s: the engine took %.4f M frames/s in overload, stated %.4f M", tap, burst,
-                loss.rate / 1e6, floor / 1e6);
-}
-
-// Every frame of a burst gives its record, and the counters agree.
-void check_lossless(Env& env, const Spans& spans, int tap, const Snapshot& before, const Snapshot& after,
-                    const char* burst) {
+// Every frame gives its record, and the counters agree.
+void check_lossless(Env& env, const Burst& burst, int tap) {
+  const char* name = burst.name.c_str();
+  const Span& span = burst.spans[tap];
   const std::vector<uint64_t>& list = env.score.tap_frames(tap);
   size_t missing = 0;
-  for (size_t k = 0; k < spans[tap].count; k++) {
-    const SentFrame& f = env.score.frame_at(list[spans[tap].first + k]);
+  for (size_t k = 0; k < span.count; k++) {
+    const SentFrame& f = env.score.frame_at(list[span.first + k]);
     if (f.record >= 0) continue;
-    if (++missing <= 3) tblog.error("tap %d, %s: frame %zu of %zu gave no record", tap, burst, k, spans[tap].count);
+    if (++missing <= 3) tblog.error("tap %d, %s: frame %zu of %zu gave no record", tap, name, k, span.count);
   }
-  if (missing > 3) tblog.error("tap %d, %s: %zu frames in all gave no record", tap, burst, missing);
-  uint32_t drops = after[tap].bridge_drops - before[tap].bridge_drops;
-  if (drops) tblog.error("tap %d, %s: BRIDGE_DROPS rose by %u within the limit", tap, burst, drops);
+  if (missing > 3) tblog.error("tap %d, %s: %zu frames in all gave no record", tap, name, missing);
+  uint32_t drops = burst.after[tap].bridge_drops - burst.before[tap].bridge_drops;
+  uint32_t frames = burst.after[tap].frames - burst.before[tap].frames;
+  uint32_t digested = burst.after[tap].digested - burst.before[tap].digested;
+  if (drops) tblog.error("tap %d, %s: BRIDGE_DROPS rose by %u", tap, name, drops);
+  if (frames != span.count + 1 || digested != span.count + 1)
+    tblog.error("tap %d, %s: FRAMES rose by %u and DIGESTED by %u for %zu frames and the flush frame", tap, name,
+                frames, digested, span.count);
 }
 
-// Drops show in BRIDGE_DROPS of their own tap, and every other frame is counted and digested.
-void check_lossy(Env& env, const Spans& spans, int tap, const Snapshot& before, const Snapshot& after,
-                 const char* burst) {
-  const std::vector<uint64_t>& list = env.score.tap_frames(tap);
-  size_t recorded = 0;
-  for (size_t k = 0; k < spans[tap].count; k++)
-    recorded += env.score.frame_at(list[spans[tap].first + k]).record >= 0;
-  uint32_t drops = after[tap].bridge_drops - before[tap].bridge_drops;
-  uint32_t frames = after[tap].frames - before[tap].frames;
-  uint32_t digested = after[tap].digested - before[tap].digested;
-  size_t flush = 1;  // the frame sent after the burst
-  if (drops == 0) tblog.error("tap %d, %s: BRIDGE_DROPS did not rise past the limit", tap, burst);
-  if (drops != spans[tap].count - recorded)
-    tblog.error("tap %d, %s: BRIDGE_DROPS rose by %u, %zu frames of %zu gave no record", tap, burst, drops,
-                spans[tap].count - recorded, spans[tap].count);
-  if (frames + drops != spans[tap].count + flush || digested != recorded + flush)
-    tblog.error("tap %d, %s: FRAMES rose by %u and DIGESTED by %u, with %u bridge drops for %zu frames", tap, burst,
-                frames, digested, drops, spans[tap].count + flush);
+// Past a derived limit the first loss must fall within it, the engine must go on at its
+// derived rate, and every drop shows in BRIDGE_DROPS of its own tap.
+void check_lossy(Env& env, const Burst& burst, int tap, const Limit& limit) {
+  const char* name = burst.name.c_str();
+  const Span& span = burst.spans[tap];
+  Loss loss = run_loss(env, burst.spans, tap);
+  uint32_t drops = burst.after[tap].bridge_drops - burst.before[tap].bridge_drops;
+  uint32_t frames = burst.after[tap].frames - burst.before[tap].frames;
+  uint32_t digested = burst.after[tap].digested - burst.before[tap].digested;
+  if (loss.first_lost < 0) {
+    tblog.error("tap %d, %s: no frame lost, derived limit %.0f to %.0f frames", tap, name, limit.low, limit.high);
+    return;
+  }
+  if (loss.first_lost < limit.low * (1 - LIMIT_TOLERANCE) || loss.first_lost > limit.high * (1 + LIMIT_TOLERANCE))
+    tblog.error("tap %d, %s: first loss at frame %ld, derived limit %.0f to %.0f frames", tap, name, loss.first_lost,
+                limit.low, limit.high);
+  double cycles = cycles_of(loss.rate);
+  if (cycles > engine_cycles() * (1 + RATE_TOLERANCE) || cycles < engine_cycles() * (1 - RATE_TOLERANCE))
+    tblog.error("tap %d, %s: %.2f cycles a frame in overload, derived %.2f", tap, name, cycles, engine_cycles());
+  if (drops != loss.lost)
+    tblog.error("tap %d, %s: BRIDGE_DROPS rose by %u, %zu frames gave no record", tap, name, drops, loss.lost);
+  if (frames + drops != span.count + 1 || digested != span.count - loss.lost + 1)
+    tblog.error("tap %d, %s: FRAMES rose by %u and DIGESTED by %u, with %u bridge drops for %zu frames", tap, name,
+                frames, digested, drops, span.count + 1);
+}
+
+// Returns the first loss on the tap, -1 for none.
+long check_burst(Env& env, const Burst& burst, int tap) {
+  Limit limit = derived_limit(burst.preamble);
+  Loss loss = run_loss(env, burst.spans, tap);
+  tblog.info("tap %d, %s: %zu frames, %zu lost, first at frame %ld", tap, burst.name.c_str(), burst.spans[tap].count,
+             loss.lost, loss.first_lost);
+  if (limit.any)
+    check_lossy(env, burst, tap, limit);
+  else
+    check_lossless(env, burst, tap);
+  return loss.first_lost;
 }
 
 void check_no_record_drops(Env& env, const Snapshot& counters) {
@@ -138,76 +157,49 @@ void check_no_record_drops(Env& env, const Snapshot& counters) {
   if (env.score.drop_records) tblog.error("%llu drop records", (unsigned long long)env.score.drop_records);
 }
 
+void report_limit(int preamble) {
+  Limit limit = derived_limit(preamble);
+  double line = arrival_cycles(SHORT_GAP, preamble);
+  if (limit.any)
+    tblog.info("8-byte gap and %s: %.1f cycles a frame on the line, %.2f in the engine, derived limit %.0f to %.0f"
+               " frames", preamble_name(preamble), line, engine_cycles(), limit.low, limit.high);
+  else
+    tblog.info("8-byte gap and %s: %.1f cycles a frame on the line, %.2f in the engine, so no burst limit",
+               preamble_name(preamble), line, engine_cycles());
+}
+
 // SCENARIOS
 
-// Eight taps at once: one burst far past the limit to find the first loss and the
-// sustained rate, then one burst of the stated length and one past the limit.
+// Eight taps at once, one long burst with each short preamble.
 void burst_limit(Env& env) {
   PrintedQuota quota;
   env.bring_up("default");
-  int past = int(derived_limit().high * (1 + 2 * LIMIT_TOLERANCE)) + 20;
-  int stated = STATED_BURST + (planted("burst-stated") ? STATED_BURST / 20 : 0);
-  if (planted("burst-beyond")) past = STATED_BURST;
   std::array<int, TAPS> lengths;
-
-  Snapshot start = read_counters(env);
-  lengths.fill(int(2 * derived_limit().high));
-  Spans overload = send_burst(env, lengths, 0);
-  allow_drops(env, overload);
-  drain_and_flush(env);
-  Snapshot after_overload = read_counters(env);
-
-  lengths.fill(stated);
-  Spans within = send_burst(env, lengths, 1);
-  drain_and_flush(env);
-  Snapshot after_within = read_counters(env);
-
-  lengths.fill(past);
-  Spans beyond = send_burst(env, lengths, 2);
-  allow_drops(env, beyond);
-  drain_and_flush(env);
-  Snapshot after_beyond = read_counters(env);
-
+  lengths.fill(BURST);
+  std::vector<Burst> bursts;
+  bursts.push_back(run_burst(env, "burst with a 2-byte preamble", lengths, 0, SHORT_PREAMBLE));
+  bursts.push_back(run_burst(env, "burst with the SFD alone", lengths, 1, SFD_ALONE));
   env.finish();
   quota.renew();
-  check_no_record_drops(env, after_beyond);
-  check_spacing(env, overload, "overload burst");
-  check_spacing(env, within, "burst at the stated limit");
-  check_spacing(env, beyond, "burst past the limit");
-  long shortest = -1;
-  double slowest = 0;
-  for (int tap = 0; tap < TAPS; tap++) {
-    Loss loss = run_loss(env, overload, tap);
-    check_limit(loss, tap, "overload burst");
-    check_lossy(env, overload, tap, start, after_overload, "overload burst");
-    check_lossless(env, within, tap, after_overload, after_within, "burst at the stated limit");
-    check_lossy(env, beyond, tap, after_within, after_beyond, "burst past the limit");
-    tblog.info("tap %d: first loss at frame %ld of %zu, %zu lost; %.4f M frames/s taken in overload, %.2f cycles a"
-               " frame", tap, loss.first_lost, overload[tap].count, loss.lost, loss.rate / 1e6,
-               cycles_of(loss.rate));
-    if (shortest < 0 || (loss.first_lost >= 0 && loss.first_lost < shortest)) shortest = loss.first_lost;
-    if (slowest == 0 || (loss.rate > 0 && loss.rate < slowest)) slowest = loss.rate;
+  check_no_record_drops(env, bursts.back().after);
+  for (const Burst& burst : bursts) {
+    report_limit(burst.preamble);
+    check_spacing(env, burst);
+    for (int tap = 0; tap < TAPS; tap++) check_burst(env, burst, tap);
   }
-  Limit derived = derived_limit();
-  tblog.info("longest burst without loss on every tap %ld frames (derived %.0f to %.0f, stated %d); slowest engine"
-             " %.4f M frames/s, %.2f cycles a frame; %d-byte gap, %d-byte preamble, %.1f cycles a frame on the line",
-             shortest, derived.low, derived.high, STATED_BURST, slowest / 1e6,
-             cycles_of(slowest), SHORT_GAP, SHORT_PREAMBLE,
-             arrival_cycles(SHORT_GAP, SHORT_PREAMBLE));
 }
 
-// One tap past the limit while the other seven stay within it.
+// One tap with a much longer burst than the other seven, which must not disturb them.
 void burst_tap(Env& env) {
   PrintedQuota quota;
   const int loud = 5;
   env.bring_up("default");
   std::array<int, TAPS> lengths;
-  lengths.fill(STATED_BURST);
-  lengths[loud] = int(1.6 * derived_limit().high);
-  if (planted("burst-neighbour")) lengths[(loud + 1) % TAPS] = lengths[loud];
+  lengths.fill(BURST / 2);
+  lengths[loud] = 2 * BURST;
 
-  Snapshot before = read_counters(env);
-  Spans spans = queue_burst(env, lengths, 0);
+  Burst burst{"one tap with a longer burst", SFD_ALONE, {}, read_counters(env), {}};
+  burst.spans = queue_burst(env, lengths, 0, SHORT_GAP, SFD_ALONE);
 
   // A frame changed on the wire but not in the scoreboard stands for a lost record.
   Frame broken;
@@ -218,27 +210,17 @@ void burst_tap(Env& env) {
     victim.frame = &broken;
   }
 
-  wait_burst(env, spans);
-  allow_drops(env, spans, loud);
+  wait_burst(env, burst.spans);
+  allow_drops(env, burst.spans);
   drain_and_flush(env);
-  Snapshot after = read_counters(env);
+  burst.after = read_counters(env);
 
   env.finish();
   quota.renew();
-  check_no_record_drops(env, after);
-  check_spacing(env, spans, "one tap past the limit");
-  for (int tap = 0; tap < TAPS; tap++) {
-    if (tap == loud) {
-      Loss loss = run_loss(env, spans, tap);
-      check_limit(loss, tap, "one tap past the limit");
-      check_lossy(env, spans, tap, before, after, "one tap past the limit");
-      tblog.info("tap %d: first loss at frame %ld of %zu, %zu lost, BRIDGE_DROPS %u; %.4f M frames/s taken in"
-                 " overload", tap, loss.first_lost, spans[tap].count, loss.lost, after[tap].bridge_drops,
-                 loss.rate / 1e6);
-    } else {
-      check_lossless(env, spans, tap, before, after, "beside a tap past the limit");
-    }
-  }
+  check_no_record_drops(env, burst.after);
+  report_limit(SFD_ALONE);
+  check_spacing(env, burst);
+  for (int tap = 0; tap < TAPS; tap++) check_burst(env, burst, tap);
 }
 
 // Every preamble length from 8 bytes down to the SFD alone, with 8-byte gaps.
@@ -286,82 +268,89 @@ void preamble_lengths(Env& env) {
                   TAPS * per_length);
 }
 
-// Bursts of growing length on all taps, each followed by a drain, until one loses a frame.
+// Bursts of growing length on all taps, each after the FIFO has drained, with each short
+// preamble. Where a limit is derived the scan ends at the first burst that loses, which must
+// lie within it, and otherwise every burst up to about twice the release 1.1 limit must be
+// lossless.
 void burst_scan(Env& env) {
   PrintedQuota quota;
   env.bring_up("default");
-  const int step = 2;
-  int length = int(derived_limit().low * (1 - LIMIT_TOLERANCE)) / step * step;
-  int longest_clean = -1, first_lossy = -1;
-  Snapshot before = read_counters(env);
-  for (int launch = 0; first_lossy < 0; launch++) {
-    std::array<int, TAPS> lengths;
-    lengths.fill(length);
-    Spans spans = send_burst(env, lengths, launch);
-    allow_drops(env, spans);
-    drain_and_flush(env);
-    Snapshot after = read_counters(env);
-    uint32_t lost_taps = 0;
-    for (int tap = 0; tap < TAPS; tap++)
-      if (after[tap].bridge_drops != before[tap].bridge_drops) lost_taps |= 1u << tap;
-    tblog.info("burst of %d frames: taps with a loss %02x", length, lost_taps);
-    if (lost_taps)
-      first_lossy = length;
-    else
-      longest_clean = length;
-    if (length > derived_limit().high * (1 + 2 * LIMIT_TOLERANCE)) {
-      tblog.error("no loss in bursts up to %d frames, derived limit %.0f to %.0f", length, derived_limit().low,
-                  derived_limit().high);
-      break;
+  std::vector<Burst> bursts;
+  std::vector<bool> lossy;
+  int launch = 0;
+  for (int preamble : {SHORT_PREAMBLE, SFD_ALONE}) {
+    Limit limit = derived_limit(preamble);
+    int step = limit.any ? 2 : 600;
+    int length = limit.any ? int(limit.low * (1 - LIMIT_TOLERANCE)) / step * step : 1200;
+    int last = limit.any ? int(limit.high * (1 + 2 * LIMIT_TOLERANCE)) : BURST;
+    for (; length <= last; length += step) {
+      std::array<int, TAPS> lengths;
+      lengths.fill(length);
+      char name[64];
+      std::snprintf(name, sizeof name, "burst of %d with %s", length, preamble_name(preamble));
+      bursts.push_back(run_burst(env, name, lengths, launch++, preamble));
+      uint32_t lost_taps = 0;
+      for (int tap = 0; tap < TAPS; tap++)
+        if (bursts.back().after[tap].bridge_drops != bursts.back().before[tap].bridge_drops) lost_taps |= 1u << tap;
+      tblog.info("%s: taps with a loss %02x", name, lost_taps);
+      lossy.push_back(lost_taps != 0);
+      if (limit.any && lost_taps) break;
     }
-    before = after;
-    length += step;
+    if (limit.any && !lossy.back())
+      tblog.error("no loss in bursts up to %d frames with %s, derived limit %.0f to %.0f", length - step,
+                  preamble_name(preamble), limit.low, limit.high);
   }
   env.finish();
   quota.renew();
-  tblog.info("longest burst without loss %d frames, first with a loss %d (steps of %d)", longest_clean, first_lossy,
-             step);
-  if (longest_clean < 0 && first_lossy >= 0)
-    tblog.error("the first burst of %d frames already lost frames", first_lossy);
-  if (first_lossy >= 0 && first_lossy <= STATED_BURST)
-    tblog.error("a burst of %d frames lost frames, the stated limit is %d", first_lossy, STATED_BURST);
+  check_no_record_drops(env, bursts.back().after);
+  for (int preamble : {SHORT_PREAMBLE, SFD_ALONE}) report_limit(preamble);
+  for (size_t k = 0; k < bursts.size(); k++) {
+    check_spacing(env, bursts[k]);
+    for (int tap = 0; tap < TAPS; tap++) {
+      if (lossy[k] && derived_limit(bursts[k].preamble).any)
+        check_burst(env, bursts[k], tap);
+      else
+        check_lossless(env, bursts[k], tap);
+    }
+  }
 }
 
-// Repeated bursts past the limit on all taps, each met by the rule table at its own phase.
+// Repeated bursts on all taps, each meeting the rule table and the engines at its own
+// phase, half with each short preamble.
 void burst_spread(Env& env) {
   PrintedQuota quota;
   env.bring_up("default");
-  const int bursts = 16;
-  std::array<int, TAPS> lengths;
-  lengths.fill(int(derived_limit().high * (1 + 2 * LIMIT_TOLERANCE)) + 20);
-  std::vector<Spans> sent;
-  for (int launch = 0; launch < bursts; launch++) {
-    sent.push_back(send_burst(env, lengths, launch));
-    allow_drops(env, sent.back());
-    drain_and_flush(env);
+  const int count = 16;
+  std::vector<Burst> bursts;
+  for (int launch = 0; launch < count; launch++) {
+    int preamble = launch % 2 ? SFD_ALONE : SHORT_PREAMBLE;
+    Limit limit = derived_limit(preamble);
+    std::array<int, TAPS> lengths;
+    lengths.fill(limit.any ? int(limit.high * (1 + 2 * LIMIT_TOLERANCE)) + 20 : BURST / 2);
+    char name[64];
+    std::snprintf(name, sizeof name, "burst %d with %s", launch, preamble_name(preamble));
+    bursts.push_back(run_burst(env, name, lengths, launch, preamble));
   }
   env.finish();
   quota.renew();
-
-  long lowest = -1, highest = -1;
-  for (const Spans& spans : sent) {
+  check_no_record_drops(env, bursts.back().after);
+  std::array<long, 2> lowest{-1, -1}, highest{-1, -1};
+  for (const Burst& burst : bursts) {
+    check_spacing(env, burst);
+    int kind = burst.preamble == SFD_ALONE;
     for (int tap = 0; tap < TAPS; tap++) {
-      Loss loss = run_loss(env, spans, tap);
-      if (loss.first_lost < 0) {
-        tblog.error("tap %d: a burst of %zu frames lost none", tap, spans[tap].count);
-        continue;
-      }
-      if (lowest < 0 || loss.first_lost < lowest) lowest = loss.first_lost;
-      highest = std::max(highest, loss.first_lost);
+      long first = check_burst(env, burst, tap);
+      if (first < 0) continue;
+      if (lowest[kind] < 0 || first < lowest[kind]) lowest[kind] = first;
+      highest[kind] = std::max(highest[kind], first);
     }
   }
-  tblog.info("%d bursts of %d frames on %d taps: first loss at frame %ld to %ld (derived %.0f to %.0f)", bursts,
-             lengths[0], TAPS, lowest, highest, derived_limit().low, derived_limit().high);
-  if (lowest >= 0 && lowest < STATED_BURST)
-    tblog.error("first loss at frame %ld, before the stated %d", lowest, STATED_BURST);
-  if (lowest >= 0 && (!within_derived(lowest) || !within_derived(highest)))
-    tblog.error("first loss at frame %ld to %ld, derived limit %.0f to %.0f frames", lowest, highest,
-                derived_limit().low, derived_limit().high);
+  for (int preamble : {SHORT_PREAMBLE, SFD_ALONE}) {
+    int kind = preamble == SFD_ALONE;
+    report_limit(preamble);
+    tblog.info("%d bursts with %s on %d taps: first loss at frame %ld to %ld (-1 for none)", count / 2,
+               preamble_name(preamble), TAPS, lowest[kind], highest[kind]);
+  }
 }
 
 const ScenarioRegistration registrations[] = {

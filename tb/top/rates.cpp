@@ -11,23 +11,25 @@ namespace {
 constexpr int TAPS = Env::TAPS;
 
 // STACKS
-// Walks and engine cycles a frame under a backlog as tools/rates.py derives them, with the
-// parse result held for rule match. A stack whose engine is faster than the line at 8-byte
-// gaps has no burst limit.
+// Walks and engine cycles a frame under a backlog as tools/rates.py derives them for this
+// release: the rule broadcast of the active bank alone, a match started at any entry, and
+// its hit kept beside the frame's slot. walk_66 and walk_71 are the critical lengths, where
+// the gather and the two slots bind.
 const Stack STACKS[] = {
-    {"walk_64", 64, 12, 32.00},      {"walk_83", 83, 17, 34.13},        {"walk_98", 98, 21, 42.67},
-    {"walk_123", 123, 27, 48.00},    {"walk_128", 128, 28, 49.07},      {"walk_256", 256, 60, 97.00},
-    {"walk_516", 516, 61, 162.00},   {"walk_1518", 1518, 61, 162.00},   {"vxlan_v6_tcp", 128, 27, 42.67},
-    {"geneve_v4_tcp", 126, 27, 42.67}, {"tagged_v6_tcp", 138, 27, 48.59}, {"walk_66", 66, 13, 32.00},
-    {"walk_68", 68, 13, 32.00},      {"walk_69", 69, 13, 32.00},        {"walk_70", 70, 14, 32.00},
-    {"walk_100", 100, 21, 42.67},
+    {"walk_64", 64, 12, 25.50},      {"walk_83", 83, 17, 33.00},        {"walk_98", 98, 21, 38.50},
+    {"walk_123", 123, 27, 48.00},    {"walk_128", 128, 28, 49.00},      {"walk_256", 256, 60, 97.00},
+    {"walk_516", 516, 61, 162.00},   {"walk_1518", 1518, 61, 162.00},   {"vxlan_v6_tcp", 128, 27, 42.50},
+    {"geneve_v4_tcp", 126, 27, 40.00}, {"tagged_v6_tcp", 138, 27, 48.50}, {"walk_66", 66, 13, 27.00},
+    {"walk_68", 68, 13, 27.00},      {"walk_69", 69, 13, 27.50},        {"walk_70", 70, 14, 28.00},
+    {"walk_100", 100, 21, 39.00},    {"walk_71", 71, 14, 28.50},
 };
 
 const Stack& stack(const std::string& group) { return rate_stack(group); }
 
+// The planted figure is the rotation of release 1.1, under which walk_64 loses at an 8-byte gap.
 Limit derived_limit(const Stack& s) {
-  double fifo = planted("rate-fifo-depth") ? 2 * FIFO_WORDS : FIFO_WORDS;
-  return burst_limit(fifo, frame_words(s.length), line_cycles(s.length, SHORT_GAP, SHORT_PREAMBLE), s.engine_cycles);
+  double engine = planted("rate-engine-1.1") && std::string(s.group) == "walk_64" ? 32.0 : s.engine_cycles;
+  return burst_limit(FIFO_WORDS, frame_words(s.length), line_cycles(s.length, SHORT_GAP, SHORT_PREAMBLE), engine);
 }
 
 // TRAFFIC
@@ -242,14 +244,15 @@ void check_bursts(Env& env, const std::vector<Sent>& sent) {
 }
 
 // ENGINE IN OVERLOAD
-// The line outruns an engine only with 64-byte frames, so the other stacks are measured
-// behind a backlog: a burst of walk_64 past its limit leaves the speed-bridge FIFO full,
-// and the stack follows at 8-byte gaps. While the engine works through the 64-byte frames
-// the FIFO fills with the stack, which it then takes at its own rate until the line has
-// caught up. The records leaving one engine are timed on the trace probe, a sample a core
-// cycle, from the END of the first frame of the stack taken.
+// No legal spacing outruns an engine of this release, so the engine is timed with the PHY of
+// one tap running half as fast again, in the build of make -C tb tb-overload, whose clock
+// monitor takes that clock. Every stack but the 1,518-byte one then arrives faster than the
+// engine takes it, the speed-bridge FIFO fills, and the records leaving the engine are timed
+// on the trace probe, a sample a core cycle, from the END of the first frame of the stack.
 constexpr int TRACED_TAP = 3;
-constexpr int FRAMES_IN_FLIGHT = 4;  // records of the walk_64 frames left in the engine
+constexpr double FAST_LINE = 1.5;    // PHY clock against its 125 MHz
+constexpr int FRAMES_IN_FLIGHT = 4;  // records left out while the pipeline fills
+constexpr int TIMED = 600;           // records fitted
 constexpr int MEASURED_LEAST = 30;
 
 struct Overload {
@@ -258,22 +261,14 @@ struct Overload {
   double cycles = 0;
 };
 
-// Frames of the stack that the engine takes from its backlog, with a third left as margin
-int backlog_frames(const Stack& s) {
-  const Stack& primer = stack("walk_64");
-  double usable = FIFO_WORDS - ADMIT_WORDS;
-  double line = line_cycles(s.length, SHORT_GAP, SHORT_PREAMBLE);
-  double primer_cycles = usable / frame_words(primer.length) * primer.engine_cycles;
-  double waiting = std::min(usable / frame_words(s.length), primer_cycles / line);
-  double gain = 1 - s.engine_cycles / line;
-  return gain <= 0 ? 600 : std::min(600, int(2.0 / 3 * waiting / gain));
-}
+double fast_line_cycles(const Stack& s) { return line_cycles(s.length, SHORT_GAP, SFD_ALONE) / FAST_LINE; }
 
 Overload measure_overload(Env& env, const Stack& s, int launch) {
   Overload result{&s};
-  int frames = backlog_frames(s);
-  if (frames < MEASURED_LEAST) {
-    tblog.info("%s: backlog of about %d frames behind walk_64, too short to time", s.group, frames);
+  double line = fast_line_cycles(s);
+  if (line > 0.95 * s.engine_cycles) {
+    tblog.info("%s: %.1f cycles a frame on the fast line against %.2f in the engine, too few to time", s.group, line,
+               s.engine_cycles);
     return result;
   }
 
@@ -282,19 +277,23 @@ Overload measure_overload(Env& env, const Stack& s, int launch) {
   setup.sources = trace::PATTERN;
   setup.mask = trace::WORD_TAKEN | 3ull << 32 | 0x3FFF;
   setup.value = trace::WORD_TAKEN | 2ull << 32 | uint64_t(s.length);  // END of the stack's length
-  setup.post_depth = uint32_t((frames + FRAMES_IN_FLIGHT) * s.engine_cycles);
+  setup.post_depth = uint32_t((TIMED + FRAMES_IN_FLIGHT + 2) * s.engine_cycles);
   if (planted("rate-backlog-short")) setup.post_depth = uint32_t(10 * s.engine_cycles);
   trace::Capture capture = env.trace.start(std::string("engine in overload on ") + s.group, setup);
 
-  Limit primer = derived_limit(stack("walk_64"));
-  Spans first = queue_run(env, "walk_64", int(primer.high * 1.05) + 20, SHORT_GAP, SHORT_PREAMBLE, launch);
-  Spans then = queue_run(env, s.group, frames + 200, SHORT_GAP, SHORT_PREAMBLE, -1);
-  Spans both = first;
-  for (int tap = 0; tap < TAPS; tap++) both[size_t(tap)].count += then[size_t(tap)].count;
-  Time sending = Time((first[0].count * line_cycles(64, SHORT_GAP, SHORT_PREAMBLE) +
-                       then[0].count * line_cycles(s.length, SHORT_GAP, SHORT_PREAMBLE)) * CORE_NS) * NS;
-  wait_sent(env, both, sending * 2 + 100 * US, "the frames to leave the PHYs", "");
-  allow_drops(env, both);
+  // Frames keep arriving until the capture has ended.
+  std::array<int, TAPS> counts{};
+  counts[TRACED_TAP] = int(setup.post_depth / line) + 50;
+  if (planted("rate-overload-backlog")) counts[TRACED_TAP] = int(setup.post_depth / (2 * s.engine_cycles));
+  const Suite& suite = env.suite("tb_rate");
+  std::vector<size_t> indices;
+  for (size_t i = 0; i < suite.frames.size(); i++)
+    if (suite.frames[i].group == s.group) indices.push_back(i);
+  Pick pick = [&](int, size_t, int n) { return indices[size_t(n) % indices.size()]; };
+  Spans spans = queue_frames(env, "tb_rate", counts, pick, SHORT_GAP, SFD_ALONE, launch);
+  Time sending = Time(counts[TRACED_TAP] * line_cycles(s.length, STANDARD_GAP, STANDARD_PREAMBLE) * CORE_NS) * NS;
+  wait_sent(env, spans, sending + 100 * US, "the frames to leave the PHY", "");
+  allow_drops(env, spans);
   env.trace.complete(capture, 200 * US, 20 * MS);
   drain_and_flush(env, s.group);
 
@@ -307,9 +306,9 @@ Overload measure_overload(Env& env, const Stack& s, int launch) {
                 FRAMES_IN_FLIGHT + MEASURED_LEAST);
     return result;
   }
-  // Records leave in a pattern that repeats every few frames (64, 32 and 32 cycles for
-  // GENEVE), so the rate is the slope of a line fitted through every record. The first
-  // and last record alone would be off by up to a pattern over the window.
+  // Records leave in a pattern that repeats every few frames, so the rate is the slope of
+  // a line fitted through every record. The first and last record alone would be off by up
+  // to a pattern over the window.
   double n = 0, sx = 0, sy = 0, sxx = 0, sxy = 0;
   for (size_t k = FRAMES_IN_FLIGHT; k < passed.size(); k++) {
     double x = double(k), y = double(passed[k]);
@@ -328,32 +327,45 @@ void check_overload(const std::vector<Overload>& measured) {
   for (const Overload& m : measured) {
     if (m.frames == 0) continue;
     const Stack& s = *m.stack;
-    bool off = planted("rate-overload") || planted("rate-overload-backlog");
-    double engine = s.engine_cycles * (off ? 1.01 : 1.0);
-    tblog.info("tap %d, %s: %.2f cycles a frame over %d records behind a backlog, derived %.2f", TRACED_TAP, s.group,
-               m.cycles, m.frames, s.engine_cycles);
+    double engine = s.engine_cycles * (planted("rate-overload") ? 1.01 : 1.0);
+    tblog.info("tap %d, %s: %.2f cycles a frame over %d records behind a backlog, derived %.2f, %.1f on the fast"
+               " line", TRACED_TAP, s.group, m.cycles, m.frames, s.engine_cycles, fast_line_cycles(s));
     if (m.cycles > engine * (1 + RATE_TOLERANCE) || m.cycles < engine * (1 - RATE_TOLERANCE))
       tblog.error("tap %d, %s: %.2f cycles a frame in overload, derived %.2f", TRACED_TAP, s.group, m.cycles, engine);
   }
 }
 
+void overload_runs(Env& env, const char* bank, const std::vector<const char*>& groups) {
+#ifndef TB_WIDE_MONITOR
+  tblog.fatal("the overload runs need the build of make -C tb tb-overload, whose clock monitor takes a fast tap");
+#endif
+  PrintedQuota quota;
+  Phy& phy = *env.phys[TRACED_TAP];
+  phy.clock.set_drift(0, 0);
+  phy.clock.set_offset(1e6 * (1 - 1 / FAST_LINE));
+  env.bring_up(bank);
+  env.trace.wait_memory_ready(400 * US);
+  std::vector<Overload> measured;
+  for (const char* group : groups) measured.push_back(measure_overload(env, stack(group), 200 + int(measured.size())));
+  env.finish();
+  quota.renew();
+  check_overload(measured);
+  for (const Overload& m : measured)
+    if (m.frames == 0 && fast_line_cycles(*m.stack) <= 0.95 * m.stack->engine_cycles)
+      tblog.error("%s: not timed", m.stack->group);
+}
+
 // SCENARIOS
-// Sustained runs one stack after another, then the bursts and the timed backlogs
+// Sustained runs one stack after another, then the bursts
 void rate_runs(Env& env, const char* bank, const std::vector<Run>& runs, const std::vector<const char*>& bursts) {
   PrintedQuota quota;
   env.bring_up(bank);
   std::vector<Sent> sustained = send_sustained(env, runs);
   std::vector<Sent> short_gaps = send_bursts(env, bursts);
-  std::vector<Overload> measured;
-  if (!bursts.empty()) env.trace.wait_memory_ready(400 * US);
-  for (const char* group : bursts)
-    if (!derived_limit(stack(group)).any)
-      measured.push_back(measure_overload(env, stack(group), 200 + int(measured.size())));
   env.finish();
   quota.renew();
   check_sustained(env, sustained);
   check_bursts(env, short_gaps);
-  check_overload(measured);
 }
 
 void rate_vxlan(Env& env) { rate_runs(env, "default", {{"vxlan_v6_tcp", 4000}}, {}); }
@@ -364,7 +376,10 @@ void rate_geneve(Env& env) { rate_runs(env, "geneve", {{"geneve_v4_tcp", 4000}},
 
 // The longest walk and the longest string at P = 256, at the critical lengths first
 void rate_walk(Env& env) {
-  rate_runs(env, "wide", {{"walk_64", 4000}, {"walk_98", 4000}, {"walk_123", 4000}, {"walk_83", 4000}}, {});
+  rate_runs(env, "wide",
+            {{"walk_66", 4000}, {"walk_71", 4000}, {"walk_64", 4000}, {"walk_98", 4000}, {"walk_123", 4000},
+             {"walk_83", 4000}},
+            {});
 }
 
 void rate_walk_long(Env& env) {
@@ -373,14 +388,23 @@ void rate_walk_long(Env& env) {
 
 void rate_bursts(Env& env) {
   rate_runs(env, "wide", {},
-            {"walk_64", "walk_83", "walk_98", "walk_123", "vxlan_v6_tcp", "tagged_v6_tcp", "walk_128", "walk_256",
-             "walk_516", "walk_1518"});
+            {"walk_64", "walk_66", "walk_71", "walk_83", "walk_98", "walk_123", "vxlan_v6_tcp", "tagged_v6_tcp",
+             "walk_128", "walk_256", "walk_516", "walk_1518"});
 }
+
+void rate_overload(Env& env) {
+  overload_runs(env, "wide",
+                {"walk_64", "walk_66", "walk_71", "walk_83", "walk_98", "walk_123", "vxlan_v6_tcp", "tagged_v6_tcp",
+                 "walk_128", "walk_256", "walk_516", "walk_1518"});
+}
+
+void rate_overload_geneve(Env& env) { overload_runs(env, "geneve", {"geneve_v4_tcp"}); }
 
 const ScenarioRegistration registrations[] = {
     {"rate_vxlan", rate_vxlan, Set::Long},   {"rate_geneve", rate_geneve, Set::Long},
     {"rate_tagged", rate_tagged, Set::Long}, {"rate_walk", rate_walk, Set::Long},
     {"rate_walk_long", rate_walk_long, Set::Long}, {"rate_bursts", rate_bursts, Set::Long},
+    {"rate_overload", rate_overload, Set::Named}, {"rate_overload_geneve", rate_overload_geneve, Set::Named},
 };
 
 }  // namespace
