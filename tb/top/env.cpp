@@ -34,6 +34,7 @@ bool Feeder::next(TxFrame& out) {
   out.index = index;
   std::uniform_int_distribution<int> gap(gap_low, gap_high);
   out.gap = gap(rng);
+  out.preamble = preamble;
   std::uniform_real_distribution<double> chance(0, 1);
   int length = int(out.frame->bytes.size());
   if (error_chance > 0 && length >= 64 && chance(rng) < error_chance) {

@@ -31,6 +31,7 @@ struct Feeder {
   bool active = true;
   double error_chance = 0;  // RX_ER inside the frame
   int gap_low = 12, gap_high = 12;
+  int preamble = 8;  // with the SFD
   std::mt19937_64 rng{1};
   size_t position = 0;
   uint64_t given = 0;

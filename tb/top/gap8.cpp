@@ -11,10 +11,12 @@ constexpr int TAPS = Env::TAPS;
 
 // SUSTAINED RUNS AT AN 8-BYTE GAP
 // The longest walk of each length on every tap, at the shortest legal gap, with a 2-byte
-// preamble and with the SFD alone. Where release 1.1 has a burst limit (64 to 70 bytes) a
-// run is about twice that limit, so the loss it derives shows well inside the run. At 98
-// and 100 bytes, which keep a margin, 8,000 frames fill the speed bridge if the engine
-// falls 0.4 cycles a frame behind the line.
+// preamble and with the SFD alone. Release 1.1 has a burst limit from 64 to 70 bytes, and a
+// run there is about twice that limit, so the loss it derives shows well inside the run. At
+// 98 and 100 bytes, which kept the smallest margins of release 1.1, and at 71 bytes, 8,000
+// frames fill the speed bridge if the engine falls 0.4 cycles a frame behind the line. The
+// critical lengths of this release are 66 bytes, where the gather binds, and 71 bytes,
+// where the two slots do.
 struct Case {
   const char* name;  // the case run alone
   const char* group;
@@ -29,6 +31,7 @@ const Case CASES[] = {
     {"gap8_runs_69_2", "walk_69", SHORT_PREAMBLE, 16000},  {"gap8_runs_70_1", "walk_70", SFD_ALONE, 16000},
     {"gap8_runs_98_2", "walk_98", SHORT_PREAMBLE, 8000},   {"gap8_runs_98_1", "walk_98", SFD_ALONE, 8000},
     {"gap8_runs_100_2", "walk_100", SHORT_PREAMBLE, 8000}, {"gap8_runs_100_1", "walk_100", SFD_ALONE, 8000},
+    {"gap8_runs_71_2", "walk_71", SHORT_PREAMBLE, 8000},   {"gap8_runs_71_1", "walk_71", SFD_ALONE, 8000},
 };
 
 constexpr size_t CASE_COUNT = sizeof CASES / sizeof CASES[0];
@@ -52,6 +55,16 @@ void drain_and_flush(Env& env, const char* group) {
 Run send_case(Env& env, const Case& spec, int launch) {
   Run run{&spec, &rate_stack(spec.group), {}, read_counters(env), {}};
   run.spans = queue_stack(env, spec.group, spec.frames, SHORT_GAP, spec.preamble, launch);
+
+  // A frame changed on the wire but not in the scoreboard stands for a lost one.
+  static Frame broken;
+  if (planted("gap8-corrupt")) {
+    TxFrame& victim = env.phys[2]->queue[size_t(spec.frames / 2)];
+    broken = *victim.frame;
+    broken.bytes[40] ^= 0x08;
+    victim.frame = &broken;
+  }
+
   wait_stack(env, run.spans, run.stack->length);
 
   // Losses are counted by check_case, so the scoreboard lets them pass.
@@ -124,6 +137,196 @@ void gap8_runs(Env& env) {
   run_cases(env, cases);
 }
 
+// MINIMUM FRAMES ON EVERY TAP
+// Eight taps of 64-byte frames at an 8-byte gap with the SFD alone give 13.70 million
+// records a second, the most that the record path must carry.
+void feed_shortest(Env& env) {
+  env.feed_all("tb_min");
+  for (Feeder& feeder : env.feeders) {
+    feeder.gap_low = feeder.gap_high = SHORT_GAP;
+    feeder.preamble = SFD_ALONE;
+  }
+}
+
+Spans sent_since(Env& env, const std::array<size_t, TAPS>& first) {
+  Spans spans;
+  for (int tap = 0; tap < TAPS; tap++) spans[tap] = {first[tap], env.score.tap_frames(tap).size() - first[tap]};
+  return spans;
+}
+
+std::array<size_t, TAPS> frames_so_far(Env& env) {
+  std::array<size_t, TAPS> sizes;
+  for (int tap = 0; tap < TAPS; tap++) sizes[tap] = env.score.tap_frames(tap).size();
+  return sizes;
+}
+
+// Every frame of the traffic gave its record, nothing was dropped on the way, and the
+// traffic kept to its spacing.
+void check_delivered(Env& env, const Spans& spans, const Snapshot& before, const char* run) {
+  check_spacing(env, spans, line_cycles(64, SHORT_GAP, SFD_ALONE) * CORE_NS * 1000, run, SHORT_GAP, SFD_ALONE);
+  for (int tap = 0; tap < TAPS; tap++) {
+    Loss loss = run_loss(env, spans, tap);
+    const std::vector<uint32_t>& counters = env.final_counters[tap];
+    uint32_t drops = counters[BRIDGE_DROPS] - before[tap].bridge_drops;
+    uint32_t frames = counters[FRAMES] - before[tap].frames;
+    tblog.info("tap %d, %s: %zu frames, %zu without a record, RECORDS_DROPPED %u, BRIDGE_DROPS %u", tap, run,
+               spans[tap].count, loss.lost, counters[RECORDS_DROPPED], drops);
+    if (loss.lost)
+      tblog.error("tap %d, %s: %zu of %zu frames gave no record, the first at frame %ld", tap, run, loss.lost,
+                  spans[tap].count, loss.first_lost);
+    if (counters[RECORDS_DROPPED]) tblog.error("tap %d, %s: RECORDS_DROPPED is %u", tap, run, counters[RECORDS_DROPPED]);
+    if (drops) tblog.error("tap %d, %s: BRIDGE_DROPS rose by %u", tap, run, drops);
+    if (frames != spans[tap].count)
+      tblog.error("tap %d, %s: FRAMES rose by %u for %zu frames", tap, run, frames, spans[tap].count);
+  }
+  if (env.score.drop_records) tblog.error("%s: %llu drop records", run, (unsigned long long)env.score.drop_records);
+}
+
+// How long records waited between the SFD of their frame and their arrival at the host
+struct Waits {
+  double longest_us = 0;
+  Time last_late = 0;  // arrival of the last record that waited more than LATE
+};
+
+constexpr Time LATE = 20 * US;
+
+Waits record_waits(Env& env, const Spans& spans) {
+  Waits waits;
+  for (int tap = 0; tap < TAPS; tap++) {
+    const std::vector<uint64_t>& list = env.score.tap_frames(tap);
+    for (size_t k = spans[tap].first; k < spans[tap].first + spans[tap].count; k++) {
+      const SentFrame& f = env.score.frame_at(list[k]);
+      if (f.record < 0) continue;
+      Time arrival = env.score.record_at(size_t(f.record)).arrival;
+      waits.longest_us = std::max(waits.longest_us, to_us(arrival - f.sfd));
+      if (arrival - f.sfd > LATE) waits.last_late = std::max(waits.last_late, arrival);
+    }
+  }
+  return waits;
+}
+
+// HOST STALL
+// The host stops taking upstream words for 80 us (the assumed stall) while every tap runs
+// at full rate. That brings 1,096 records, which the 2,048-entry record FIFO must hold. The
+// link then runs at the assumed 300 MB/s, of which the records need 277.4 MB/s, so the
+// backlog drains in about 1 ms, and the traffic goes on for 1.5 ms after the stall.
+constexpr Time HOST_STALL = 80 * US;
+constexpr Time STALL_LEAD = 40 * US;
+constexpr Time STALL_TAIL = 1500 * US;
+
+void gap8_host_stall(Env& env) {
+  PrintedQuota quota;
+  env.bring_up("default");
+  env.bridge.upstream_rate = 0.75;
+  Snapshot before = read_counters(env);
+  std::array<size_t, TAPS> first = frames_so_far(env);
+  feed_shortest(env);
+  env.sim.run_for(STALL_LEAD);
+
+  // The image finishes the block it has begun, so the stall starts at its last word.
+  env.bridge.hold_txe = true;
+  Time stall_asked = env.sim.now;
+  env.sim.run_for(planted("stall-long") ? 2 * HOST_STALL : HOST_STALL);
+  env.bridge.hold_txe = false;
+  Time stall_end = env.sim.now;
+  env.sim.run_for(STALL_TAIL);
+  Time traffic_end = env.sim.now;
+  env.stop_traffic();
+  env.finish();
+  quota.renew();
+
+  Spans spans = sent_since(env, first);
+  check_delivered(env, spans, before, "host stall");
+
+  // The stall as the record stream shows it, and the frames that arrived meanwhile
+  std::vector<Time> arrivals, sfds;
+  for (int tap = 0; tap < TAPS; tap++)
+    for (size_t k = spans[tap].first; k < spans[tap].first + spans[tap].count; k++) {
+      const SentFrame& f = env.score.frame_at(env.score.tap_frames(tap)[k]);
+      sfds.push_back(f.sfd);
+      if (f.record >= 0) arrivals.push_back(env.score.record_at(size_t(f.record)).arrival);
+    }
+  Time last_before = 0, first_after = NEVER;
+  for (Time arrival : arrivals) {
+    if (arrival <= stall_asked + 2 * US) last_before = std::max(last_before, arrival);
+    if (arrival >= stall_end) first_after = std::min(first_after, arrival);
+  }
+  uint64_t made = 0;
+  for (Time sfd : sfds) made += sfd >= last_before && sfd < first_after;
+  Waits waits = record_waits(env, spans);
+  double gap_us = first_after == NEVER ? 0 : to_us(first_after - last_before);
+  tblog.info("host stall: no record for %.1f us, %llu frames arrived meanwhile; records waited up to %.1f us, the last"
+             " that waited over %.0f us arrived %.1f us after the stall", gap_us, (unsigned long long)made,
+             waits.longest_us, to_us(LATE), waits.last_late > stall_end ? to_us(waits.last_late - stall_end) : 0.0);
+  // The block that the image has begun when the host stops may end up to 64 words later.
+  if (gap_us < to_us(HOST_STALL) - 2)
+    tblog.error("host stall: the record stream paused only %.1f us, %.0f us asked", gap_us, to_us(HOST_STALL));
+  if (waits.last_late + 100 * US > traffic_end)
+    tblog.error("host stall: records still waited over %.0f us within 100 us of the end of the traffic",
+                to_us(LATE));
+}
+
+// READBACK UNDER FULL RECORD LOAD
+// The records of this traffic need 277.4 MB/s of the assumed 300 MB/s link. With at most
+// four records messages (324 words) ahead of each 66-word trace message, as in release 1.1,
+// records would keep 83.1% of the link, 249.2 MB/s, and the record FIFO would gain 1.39
+// million records a second, so 2,047 usable entries would fill in 1.5 ms. The engines of
+// release 1.1 give 12.5 million records a second (253 MB/s), which fill its 1,022 usable
+// entries in 1,022 / 0.19 M = 5.3 ms. Meanwhile the readback gets 66 of every 390 words,
+// 12.3 million trace words a second, so it must hold more than 5.3 ms x 12.3 M = 65,000
+// words. The capture read back is the 8,192 ring samples and 80,000 post-trigger samples,
+// 132,288 words, twice that. Beside records that do not fill the link it takes about
+// 25 ms at the 22 MB/s that they leave.
+constexpr uint32_t READBACK_POST = 80000;
+constexpr int READBACK_ENGINE = 6;
+
+void gap8_readback(Env& env) {
+  PrintedQuota quota;
+  env.bring_up("default");
+  env.bridge.upstream_rate = 0.75;
+  env.trace.wait_memory_ready(400 * US);
+  Snapshot before = read_counters(env);
+  std::array<size_t, TAPS> first = frames_so_far(env);
+  feed_shortest(env);
+  env.sim.run_for(20 * US);
+
+  trace::Setup setup;
+  setup.engine = READBACK_ENGINE;
+  setup.force = true;
+  setup.pre_depth = trace::RING;
+  setup.post_depth = planted("readback-short") ? 2000 : READBACK_POST;
+  trace::Capture capture = env.trace.start("readback under full record load", setup);
+  env.trace.wait_done(Time(double(trace::RING + setup.post_depth) * CORE_NS) * NS + 200 * US);
+  env.trace.collect(capture);
+
+  uint64_t records = env.host.records, record_bytes = env.host.record_bytes, trace_bytes = env.host.trace_bytes;
+  Time start = env.sim.now;
+  env.trace.read_samples(capture, 80 * MS);
+  double seconds = double(env.trace.readback.last_word - start) * 1e-12;
+  uint64_t words = env.trace.readback.count;
+  double record_rate = double(env.host.record_bytes - record_bytes) / seconds;
+  double trace_rate = double(env.host.trace_bytes - trace_bytes) / seconds;
+  tblog.info("readback of %llu trace words in %.2f ms beside %.3f M records/s: records %.1f MB/s, trace %.1f MB/s",
+             (unsigned long long)words, seconds * 1e3, double(env.host.records - records) / seconds / 1e6,
+             record_rate / 1e6, trace_rate / 1e6);
+  env.sim.run_for(20 * US);
+  env.stop_traffic();
+  env.trace.check_capture(capture);
+  env.trace.keep(capture);
+  env.finish();
+  quota.renew();
+
+  Spans spans = sent_since(env, first);
+  check_delivered(env, spans, before, "readback");
+  env.trace.check_kept();
+  Waits waits = record_waits(env, spans);
+  tblog.info("readback: records waited up to %.1f us", waits.longest_us);
+
+  // The readback must outlast what the old message rule would have survived.
+  uint32_t wanted = 3 * (trace::RING + READBACK_POST) / 2;
+  if (words < wanted) tblog.error("readback: %llu trace words read back, %u wanted", (unsigned long long)words, wanted);
+}
+
 template <size_t N>
 void gap8_case(Env& env) {
   run_cases(env, {&CASES[N]});
@@ -134,7 +337,11 @@ std::vector<ScenarioRegistration> register_cases(std::index_sequence<N...>) {
   return {ScenarioRegistration(CASES[N].name, gap8_case<N>, Set::Named)...};
 }
 
-const ScenarioRegistration registration{"gap8_runs", gap8_runs, Set::Long};
+const ScenarioRegistration registrations[] = {
+    {"gap8_runs", gap8_runs, Set::Long},
+    {"gap8_host_stall", gap8_host_stall, Set::Long},
+    {"gap8_readback", gap8_readback, Set::Long},
+};
 const std::vector<ScenarioRegistration> case_registrations = register_cases(std::make_index_sequence<CASE_COUNT>());
 
 }  // namespace
