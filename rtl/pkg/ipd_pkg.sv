@@ -14,7 +14,7 @@ package ipd_pkg;
   localparam int FRAME_WORDS_MAX = 130;  // START, 128 DATA, END
   localparam int LENGTH_MAX      = 16383;
   localparam int TIME_BITS       = 48;
-  localparam int RECORD_FIFO_DEPTH = 1024;
+  localparam int RECORD_FIFO_DEPTH = 2048;
 
   // FRAME WORD STREAM
   typedef enum logic [1:0] {
@@ -104,7 +104,8 @@ package ipd_pkg;
   } parse_result_t;
 
   // RULE BROADCAST
-  // The rule table steps through bank 0 rules 0 to 15, then bank 1, one entry a cycle.
+  // The rule table sends rules 0 to 15 of one bank, one entry a cycle, then chooses the
+  // bank of the next 16.
   typedef struct packed {
     logic                valid;
     logic                bank;
