@@ -256,9 +256,9 @@ void Host::header(uint32_t word, Time when) {
         // The image may take about 250 ns a word to gather a long read.
         Time grace = 5 * US + Time(request->count) * 500 * NS;
         if (request->consumed != NEVER && request->answered == NEVER && when > request->consumed + grace) {
-          if (++request->starved == 5)
-            tblog.error("host link: read of %04x waits behind more than 4 records messages in a row",
-                        request->address);
+          if (++request->starved == RECORDS_IN_ROW + 1)
+            tblog.error("host link: read of %04x waits behind more than %d records messages in a row",
+                        request->address, RECORDS_IN_ROW);
         }
       }
       return;

@@ -94,6 +94,8 @@ class Host {
  public:
   explicit Host(Bridge& bridge);
 
+  static constexpr int RECORDS_IN_ROW = 16;  // records messages before a waiting response or trace
+
   std::shared_ptr<Mark> write(uint16_t address, const std::vector<uint32_t>& words);
   std::shared_ptr<ReadRequest> read(uint16_t address, int count = 1);
   void raw(uint32_t word);  // a downstream word outside any command

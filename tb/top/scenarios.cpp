@@ -399,7 +399,7 @@ void overflow(Env& env) {
   env.feed_all("tb_min");
   env.sim.run_for(20 * US);
   env.bridge.hold_txe = true;
-  env.sim.run_for(160 * US);
+  env.sim.run_for(320 * US);  // 3,800 records against the 2,048 of the record FIFO
   env.bridge.hold_txe = false;
   uint32_t s = env.status();
   tblog.info("STATUS %08x after the stall", s);
@@ -618,7 +618,7 @@ void trace_overflow(Env& env) {
   if ((waiting & (trace::CAPTURING | trace::TRIGGERED)) != trace::CAPTURING)
     tblog.error("TRACE_STATUS %08x before any record was dropped, expected armed and not triggered", waiting);
   env.bridge.hold_txe = true;
-  env.sim.run_for(160 * US);
+  env.sim.run_for(640 * US);  // the trace traffic fills the 2,048 entries in about 350 us
   env.bridge.hold_txe = false;
   env.trace.wait_done(400 * US);
   env.trace.collect(d);
