@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <array>
+#include <memory>
 #include <utility>
 
 #include "line_runs.h"
@@ -279,6 +280,52 @@ void gap8_host_stall(Env& env) {
 // 25 ms at the 22 MB/s that they leave.
 constexpr uint32_t READBACK_POST = 80000;
 constexpr int READBACK_ENGINE = 6;
+constexpr Time POLL_INTERVAL = 50 * US;
+
+// STATUS reads queued at a fixed interval, so that reads meet the readback and the records,
+// and one host stall of 40 us, 2 ms into the readback. The stall leaves about 550 records
+// waiting, which drain in about 1.4 ms at the 95.2% of the link that records keep while
+// they wait without a break. Meanwhile a read can wait behind 16 records messages, a trace
+// message and 16 more, and the host model flags more than 16 in a row.
+constexpr Time READBACK_STALL_AT = 2 * MS;
+constexpr Time READBACK_STALL = 40 * US;
+
+class ReadbackEvents : public Agent {
+ public:
+  explicit ReadbackEvents(Env& env) : env_(env) { env.sim.add(this); }
+  void start() {
+    next_read_ = env_.sim.now + POLL_INTERVAL;
+    stall_from = env_.sim.now + READBACK_STALL_AT;
+    stall_to = stall_from + READBACK_STALL;
+    plan();
+  }
+  void stop() {
+    next_read_ = NEVER;
+    env_.bridge.hold_txe = false;
+    plan();
+  }
+  void fire(Time now) override {
+    if (now >= next_read_) {
+      reads.push_back(env_.queue_read(0x0003));
+      next_read_ = now + POLL_INTERVAL;
+    }
+    if (now == stall_from) env_.bridge.hold_txe = true;
+    if (now == stall_to) env_.bridge.hold_txe = false;
+    plan();
+  }
+  std::vector<std::shared_ptr<ReadRequest>> reads;
+  Time stall_from = NEVER, stall_to = NEVER;
+
+ private:
+  void plan() {
+    next = next_read_;
+    Time now = env_.sim.now;
+    if (stall_from > now) next = std::min(next, stall_from);
+    if (stall_to > now) next = std::min(next, stall_to);
+  }
+  Env& env_;
+  Time next_read_ = NEVER;
+};
 
 void gap8_readback(Env& env) {
   PrintedQuota quota;
@@ -299,9 +346,16 @@ void gap8_readback(Env& env) {
   env.trace.wait_done(Time(double(trace::RING + setup.post_depth) * CORE_NS) * NS + 200 * US);
   env.trace.collect(capture);
 
+  // The agent is added to the simulation for good, so it must outlive the scenario.
+  static std::vector<std::unique_ptr<ReadbackEvents>> agents;
+  agents.push_back(std::make_unique<ReadbackEvents>(env));
+  ReadbackEvents& events = *agents.back();
+
   uint64_t records = env.host.records, record_bytes = env.host.record_bytes, trace_bytes = env.host.trace_bytes;
   Time start = env.sim.now;
+  events.start();
   env.trace.read_samples(capture, 80 * MS);
+  events.stop();
   double seconds = double(env.trace.readback.last_word - start) * 1e-12;
   uint64_t words = env.trace.readback.count;
   double record_rate = double(env.host.record_bytes - record_bytes) / seconds;
@@ -320,7 +374,19 @@ void gap8_readback(Env& env) {
   check_delivered(env, spans, before, "readback");
   env.trace.check_kept();
   Waits waits = record_waits(env, spans);
-  tblog.info("readback: records waited up to %.1f us", waits.longest_us);
+  double longest_read = 0;
+  for (const auto& read : events.reads)
+    if (read->answered != NEVER && read->consumed != NEVER)
+      longest_read = std::max(longest_read, to_us(read->answered - read->consumed));
+  Time readback_end = env.trace.readback.last_word;
+  tblog.info("readback: records waited up to %.1f us, the last that waited over %.0f us arrived %.1f us after the"
+             " %.0f us stall; %zu STATUS reads, answered within %.1f us of being taken", waits.longest_us, to_us(LATE),
+             waits.last_late > events.stall_to ? to_us(waits.last_late - events.stall_to) : 0.0,
+             to_us(READBACK_STALL), events.reads.size(), longest_read);
+  if (events.stall_to > readback_end)
+    tblog.error("readback: the readback ended at %.1f us, before the host stall did", to_us(readback_end));
+  if (waits.last_late + 100 * US > readback_end)
+    tblog.error("readback: records still waited over %.0f us within 100 us of the end of the readback", to_us(LATE));
 
   // The readback must outlast what the old message rule would have survived.
   uint32_t wanted = 3 * (trace::RING + READBACK_POST) / 2;

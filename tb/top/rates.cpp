@@ -284,7 +284,6 @@ Overload measure_overload(Env& env, const Stack& s, int launch) {
   // Frames keep arriving until the capture has ended.
   std::array<int, TAPS> counts{};
   counts[TRACED_TAP] = int(setup.post_depth / line) + 50;
-  if (planted("rate-overload-backlog")) counts[TRACED_TAP] = int(setup.post_depth / (2 * s.engine_cycles));
   const Suite& suite = env.suite("tb_rate");
   std::vector<size_t> indices;
   for (size_t i = 0; i < suite.frames.size(); i++)
@@ -340,9 +339,13 @@ void overload_runs(Env& env, const char* bank, const std::vector<const char*>& g
   tblog.fatal("the overload runs need the build of make -C tb tb-overload, whose clock monitor takes a fast tap");
 #endif
   PrintedQuota quota;
+
+  // Planted, the tap keeps its own clock, so no backlog builds and the records follow the line.
   Phy& phy = *env.phys[TRACED_TAP];
-  phy.clock.set_drift(0, 0);
-  phy.clock.set_offset(1e6 * (1 - 1 / FAST_LINE));
+  if (!planted("rate-overload-backlog")) {
+    phy.clock.set_drift(0, 0);
+    phy.clock.set_offset(1e6 * (1 - 1 / FAST_LINE));
+  }
   env.bring_up(bank);
   env.trace.wait_memory_ready(400 * US);
   std::vector<Overload> measured;
