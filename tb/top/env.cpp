@@ -4,9 +4,10 @@
 #include <tuple>
 
 namespace {
+const uint32_t RECORD_FIFO_DEPTH = 2048;
 const char* const BANK_NAMES[] = {"default", "alt", "wide", "vxlan"};
 const uint32_t ID = 0x49504430;
-const uint32_t VERSION = 0x00010001;  // interface version 1.1
+const uint32_t VERSION = 0x00010002;  // interface version 1.2
 
 bool exists(const std::string& path) { return std::ifstream(path).good(); }
 }  // namespace
@@ -34,6 +35,7 @@ bool Feeder::next(TxFrame& out) {
   out.index = index;
   std::uniform_int_distribution<int> gap(gap_low, gap_high);
   out.gap = gap(rng);
+  out.preamble = preamble;
   std::uniform_real_distribution<double> chance(0, 1);
   int length = int(out.frame->bytes.size());
   if (error_chance > 0 && length >= 64 && chance(rng) < error_chance) {
@@ -74,7 +76,10 @@ Env::Env(const Options& opts)
       f.rx_error = info.tx->error_at >= 0 && info.tx->error_at < int(f.length);
       f.slow = info.slow;
       f.launch = info.tx->launch;
-      return score.sent(f);
+      uint64_t id = score.sent(f);
+      if (spacing.size() <= id) spacing.resize(id + 1);
+      spacing[id] = {info.gap, info.tx->preamble};
+      return id;
     };
     phy.on_cut = [this](uint64_t id, uint32_t bytes, bool clean, Time when) {
       SentFrame& f = score.frame(id);
@@ -198,7 +203,7 @@ void Env::bring_up(const std::string& content, uint32_t taps_up) {
 
   expect_value("ID", read(0x0000), ID);
   expect_value("VERSION", read(0x0001), planted("version-1-0") ? 0x00010000 : VERSION);
-  expect_value("RECORD_FIFO_DEPTH", read(0x0007), 1024);
+  expect_value("RECORD_FIFO_DEPTH", read(0x0007), RECORD_FIFO_DEPTH);
   expect_value("DROP_RESUME", read(0x0006), 512);
   expect_value("TIMEBASE_INTERVAL", read(0x0005), 0x01000000);
   uint32_t s = status();
@@ -334,7 +339,7 @@ Env::ResetAccess Env::reset_with_access(uint32_t bits, bool registers_reset, con
   for (int round = 0; round < rounds; round++) {
     accesses.push_back({queue_read(0x0000), ID, ID, true});
     accesses.push_back({queue_read(0x0001), VERSION, VERSION, true});
-    accesses.push_back({queue_read(0x0007), 1024, 1024, true});
+    accesses.push_back({queue_read(0x0007), RECORD_FIFO_DEPTH, RECORD_FIFO_DEPTH, true});
     accesses.push_back({queue_read(0x0006), drop_resume, registers_reset ? 512u : drop_resume, true});
     accesses.push_back({queue_read(0x0005), interval, registers_reset ? 0x01000000u : interval, true});
     for (const ExtraRead& x : extra) accesses.push_back({queue_read(x.address), x.before, x.after, x.exact});
@@ -413,6 +418,17 @@ void Env::write_functional(const std::string& path, const std::string& scenario,
     std::fprintf(out, "frame %d %d %u %d %d %d %d %d %02x %llu\n", suite, index, allowed, fate, cause, flags,
                  content, cut, entry.second, (unsigned long long)entry.first);
   }
+
+  // Frames sent and recorded by the gap ahead of them, 12 bytes and more together, and preamble
+  std::map<std::pair<int, int>, std::pair<uint64_t, uint64_t>> spaced;
+  for (uint64_t id = 0; id < score.frame_count() && id < spacing.size(); id++) {
+    auto& entry = spaced[{std::min(spacing[id].first, 12), spacing[id].second}];
+    entry.first++;
+    entry.second += score.frame_at(id).fate == Fate::Recorded;
+  }
+  for (auto& [key, entry] : spaced)
+    std::fprintf(out, "spacing %d %d %llu %llu\n", key.first, key.second, (unsigned long long)entry.first,
+                 (unsigned long long)entry.second);
 
   for (const ResetEvent& r : resets) {
     // A frame on the wire, or one started within 2 us, when the reset was taken

@@ -31,6 +31,7 @@ struct Feeder {
   bool active = true;
   double error_chance = 0;  // RX_ER inside the frame
   int gap_low = 12, gap_high = 12;
+  int preamble = 8;  // with the SFD
   std::mt19937_64 rng{1};
   size_t position = 0;
   uint64_t given = 0;
@@ -111,6 +112,7 @@ class Env {
   std::string active_content;
   int active_bank = 0;
   uint32_t taps_expected_up = 0xFF;
+  std::vector<std::pair<int, int>> spacing;  // gap ahead of each frame sent and its preamble, by frame id
   std::vector<std::pair<Time, Time>> time_windows;  // TIME_LO reads: command taken, response
   std::vector<uint64_t> time_values;
 

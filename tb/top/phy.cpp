@@ -10,10 +10,10 @@ constexpr uint8_t STATUS_DOWN = 0x0;
 
 Phy::Phy(Sim& sim, int tap_number, uint64_t seed)
     : clock(GIGABIT_PERIOD, seed), tap(tap_number), sim_(sim), rng_(seed ^ 0x9e3779b97f4a7c15ull) {
-  std::uniform_real_distribution<double> offset(-100.0, 100.0);
+  std::uniform_real_distribution<double> offset(-PHY_CLOCK_PPM, PHY_CLOCK_PPM);
   clock.set_offset(offset(rng_));
-  clock.set_drift(100.0, 0.5);
-  clock.set_jitter(40);
+  clock.set_drift(PHY_CLOCK_PPM, PHY_DRIFT_PPM_PER_US);
+  clock.set_jitter(PHY_EDGE_JITTER_PS);
   events_.push_back({100 * NS, Kind::Poll});
   next = events_.front().t;
 }
@@ -120,6 +120,7 @@ Phy::Symbol Phy::next_byte(Time rise) {
           if (current_.preamble < 1 || current_.preamble > 8)
             tblog.fatal("tap %d: a preamble of %d bytes", tap, current_.preamble);
           if (planted("burst-preamble")) current_.preamble = 8;
+          gap_before_ = idle_bytes_ - 1;
           line_ = Line::Preamble;
           position_ = 0;
           return next_byte(rise);
@@ -140,7 +141,7 @@ Phy::Symbol Phy::next_byte(Time rise) {
       position_ = 0;
       frames_started++;
       in_frame_ = true;
-      if (on_sfd) current_id_ = on_sfd(SentInfo{tap, &current_, rise, !gigabit_});
+      if (on_sfd) current_id_ = on_sfd(SentInfo{tap, &current_, rise, !gigabit_, gap_before_});
       return s;
 
     case Line::Data: {

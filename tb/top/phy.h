@@ -6,6 +6,13 @@
 #include "cases.h"
 #include "sim.h"
 
+// PHY CLOCK
+// The offset and the drift of every PHY clock stay within 100 ppm, and each edge has up to
+// 40 ps of jitter, so two SFDs can move by 80 ps against each other.
+constexpr double PHY_CLOCK_PPM = 100;
+constexpr double PHY_DRIFT_PPM_PER_US = 0.5;
+constexpr double PHY_EDGE_JITTER_PS = 40;
+
 struct TxFrame {
   const Frame* frame = nullptr;
   int suite = -1;
@@ -23,6 +30,7 @@ struct SentInfo {
   const TxFrame* tx;
   Time sfd;
   bool slow;  // sent at 100 Mb/s timing
+  int gap;    // idle bytes ahead of the preamble
 };
 
 // RGMII PHY with its internal receive clock delay, so data changes half way between RXC edges
@@ -102,6 +110,7 @@ class Phy : public Agent {
   Line line_ = Line::Idle;
   int idle_bytes_ = 0;
   int idle_needed_ = 64;
+  int gap_before_ = 0;
   int position_ = 0;
   int tail_ = 0;
   Time down_until_ = 0;
