@@ -11,8 +11,8 @@ from .packet import (Ethernet, Extension, Fragment, Geneve, Gre, Icmp, Icmpv6, I
 from .parser import HEADER_LIMIT, flag_names, flag_value
 from .record import digest, digest_frame, frame_status
 
-SUITES = ("mutations", "vxlan8472", "edge", "short", "geneve", "geneve_shared")
-SEEDS = {"mutations": 1, "vxlan8472": 2, "edge": 3, "short": 4, "geneve": 6, "geneve_shared": 7}
+SUITES = ("mutations", "vxlan8472", "edge", "short", "geneve", "geneve_shared", "geneve_outer")
+SEEDS = {"mutations": 1, "vxlan8472": 2, "edge": 3, "short": 4, "geneve": 6, "geneve_shared": 7, "geneve_outer": 8}
 SIZE_LIMIT = 2_000_000
 EXCEPTIONS = flag_value("NO_IP", "TOO_DEEP", "HDR_TRUNC", "TRUNCATED", "IPLEN_BAD")
 
@@ -21,7 +21,7 @@ def suite_bank(suite: str) -> Bank:
     bank = default_bank()
     if suite == "vxlan8472":
         bank.vxlan_port = 8472
-    elif suite == "geneve":
+    elif suite in ("geneve", "geneve_outer"):
         bank.geneve_port, bank.geneve_enable = GENEVE_PORT, True
     elif suite == "geneve_shared":
         bank.geneve_port, bank.geneve_enable = bank.vxlan_port, True
@@ -814,6 +814,75 @@ def edge_geneve_shared(m: Maker) -> list[EdgeCase]:
     ]
 
 
+# GENEVE BEHIND OUTER TAGS, LABELS AND IPV6
+# Each outer stack is its VLAN TPIDs, its MPLS label count and whether the outer IP header
+# is IPv6. Every tag and label moves the byte-256 limits down by 4 bytes, and outer IPv6 by 20.
+GENEVE_OUTERS = {
+    "v4": ((), 0, False),
+    "vlan1_v4": ((Q,), 0, False),
+    "vlan2_v4": ((S, Q), 0, False),
+    "mpls1_v4": ((), 1, False),
+    "mpls4_v4": ((), 4, False),
+    "v6": ((), 0, True),
+    "vlan2_mpls4_v6": ((S, Q), 4, True),
+}
+
+# Inner Ethernet or not, and the inner IP version
+GENEVE_OUTER_BASES = {"eth_v4_tcp": (True, 4), "eth_v6_tcp": (True, 6), "ip4_tcp": (False, 4),
+                      "ip6_tcp": (False, 6)}
+
+
+def outer_front(outer: str, ethernet: bool) -> int:
+    tpids, labels, outer6 = GENEVE_OUTERS[outer]
+    ip = 40 if outer6 else 20
+    return 14 + 4 * len(tpids) + 4 * labels + ip + 8 + 8 + (ETHERNET_BYTES if ethernet else 0)
+
+
+# The largest option lengths that keep the inner transport header, and the inner IP
+# header alone, within byte 256
+def outer_limits(outer: str, ethernet: bool, packet) -> tuple[int, int]:
+    front = outer_front(outer, ethernet)
+    ip_size = 20 if isinstance(packet, Ipv4) else 40
+    return (HEADER_LIMIT - front - _header_bytes(packet)) // 4 * 4, (HEADER_LIMIT - front - ip_size) // 4 * 4
+
+
+def _outer_flags(outer: str, ethernet: bool, packet, options: int) -> list[str]:
+    ip_start = outer_front(outer, ethernet) + options
+    ip_size = 20 if isinstance(packet, Ipv4) else 40
+    if ip_start + ip_size > HEADER_LIMIT:
+        return ["IPV6"] * GENEVE_OUTERS[outer][2] + ["TOO_DEEP", "NO_L4"]
+    flags = ["IPV6"] * isinstance(packet, Ipv6) + ["TUNNEL1"]
+    if ip_start + _header_bytes(packet) > HEADER_LIMIT:
+        flags += ["TOO_DEEP", "NO_L4"]
+    return flags
+
+
+def _geneve_outer(m: Maker, packet, outer: str, options: int, ethernet: bool) -> Ethernet:
+    tpids, labels, outer6 = GENEVE_OUTERS[outer]
+    payload = m.ethernet(packet) if ethernet else packet
+    wrap = m.outer6 if outer6 else m.outer4
+    return m.ethernet(wrap(m.geneve(payload, options)), m.vlans(*tpids), m.labels(labels))
+
+
+# The group holds the plain packet and its GENEVE copy at the transport limit behind each
+# outer stack. The edges hold one option word past it, the inner IP limit and one word past that.
+def geneve_outer_group(m: Maker, base: str) -> tuple[list[Case], list[EdgeCase]]:
+    ethernet, version = GENEVE_OUTER_BASES[base]
+    packet = _v4(m, _tcp(m, 40)) if version == 4 else _v6(m, _tcp(m, 40))
+    group = f"outer_{base}"
+    cases = [Case(group, "plain", frame_bytes(m.ethernet(copy.deepcopy(packet))))]
+    edges = []
+    for outer in GENEVE_OUTERS:
+        whole, kept = outer_limits(outer, ethernet, packet)
+        frame = frame_bytes(_geneve_outer(m, copy.deepcopy(packet), outer, whole, ethernet))
+        cases.append(Case(group, f"{outer}_opt{whole}", frame))
+        for options in (whole + 4, kept, kept + 4):
+            frame = frame_bytes(_geneve_outer(m, copy.deepcopy(packet), outer, options, ethernet))
+            edges.append(EdgeCase(f"{base}_{outer}_opt{options}", frame,
+                                  _outer_flags(outer, ethernet, packet, options)))
+    return cases, edges
+
+
 # SUITES
 SHORT_MUTATIONS = {
     "v4_tcp": ["plain", "ttl", "vlan1_8100", "vlan2_88a8_8100", "mpls2", "gre4_k", "vxlan4", "ip_in_ip6"],
@@ -875,6 +944,13 @@ def build_suite(suite: str) -> tuple[list[Case], dict]:
             add_edges(group, make(m))
     elif suite == "geneve_shared":
         add_edges("edge_geneve_shared", edge_geneve_shared(m))
+    elif suite == "geneve_outer":
+        edges = []
+        for base in GENEVE_OUTER_BASES:
+            group, past = geneve_outer_group(m, base)
+            cases += group
+            edges += past
+        add_edges("edge_geneve_outer", edges)
     elif suite == "short":
         for base, names in SHORT_MUTATIONS.items():
             cases += mutation_group(m, base, base, _all_variants(base), names)

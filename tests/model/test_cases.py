@@ -10,7 +10,7 @@ from reference import crc32, siphash24
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
-SUITES = ["mutations", "vxlan8472", "edge", "short", "geneve", "geneve_shared"]
+SUITES = ["mutations", "vxlan8472", "edge", "short", "geneve", "geneve_shared", "geneve_outer"]
 GENEVE_ON = 1 << 16
 
 
@@ -34,7 +34,7 @@ def bank_for(suite):
     words = list(config.bank_to_words(config.default_bank()))
     if suite == "vxlan8472":
         words[5] = 8472
-    elif suite == "geneve":
+    elif suite in ("geneve", "geneve_outer"):
         words[6] = GENEVE_ON | 6081
     elif suite == "geneve_shared":
         words[6] = GENEVE_ON | 4789
@@ -87,7 +87,7 @@ def test_generator_check_agrees(suite):
     assert list(failures) == []
 
 
-@pytest.mark.parametrize("suite", ["mutations", "vxlan8472", "short", "geneve"])
+@pytest.mark.parametrize("suite", ["mutations", "vxlan8472", "short", "geneve", "geneve_outer"])
 def test_groups_hold_distinct_copies(suite):
     groups = read_cases(suite_path(suite))
     mutated = {g: v for g, v in groups.items() if not g.startswith("edge_")}
@@ -97,7 +97,7 @@ def test_groups_hold_distinct_copies(suite):
         assert len(set(frames)) == len(frames), f"{group} repeats a frame"
 
 
-@pytest.mark.parametrize("suite", ["mutations", "vxlan8472", "geneve", "geneve_shared"])
+@pytest.mark.parametrize("suite", ["mutations", "vxlan8472", "geneve", "geneve_shared", "geneve_outer"])
 def test_mutation_frames_carry_a_correct_fcs(suite):
     for group, variants in read_cases(suite_path(suite)).items():
         for variant, data in variants:

@@ -7,8 +7,8 @@ from pathlib import Path
 import pytest
 
 from ipd import cases, config, expect, gen, parser, record
-from packets import (OUTER4_DST, OUTER4_SRC, OUTER6_DST, OUTER6_SRC, ethernet, extension, frame, geneve, gre, h,
-                     ip4_tcp, ip6_tcp, ipv4, ipv6, mpls, udp, vxlan)
+from packets import (OUTER4_DST, OUTER4_SRC, OUTER6_DST, OUTER6_SRC, PAYLOAD8, ethernet, extension, frame, geneve,
+                     gre, h, ip4_tcp, ip6_tcp, ipv4, ipv6, mpls, udp, vxlan)
 from support import (HDR_TRUNC, IPV6, NO_L4, TOO_DEEP, TRUNCATED, TUNNEL1, TUNNEL2, check, flag_text, make_bank,
                      run)
 from test_parser import IP4_MASKED, IP4_TCP_RAW, IP4_TCP_STRING, IP6_TCP_STRING
@@ -338,7 +338,7 @@ def mutation_groups(name):
 
 def suite_bank(name):
     words = config.bank_to_words(config.default_bank())
-    words[6] = 1 << 16 | (GENEVE_PORT if name == "geneve" else 4789)
+    words[6] = 1 << 16 | (GENEVE_PORT if name in ("geneve", "geneve_outer") else 4789)
     return config.bank_from_words(words)
 
 
@@ -347,6 +347,7 @@ def test_suite_header_and_size():
     assert lines[0] == cases.GENERATED_LINE
     assert len(suite_cases("geneve")) <= 200
     assert len(suite_cases("geneve_shared")) <= 10
+    assert len(suite_cases("geneve_outer")) <= 120
 
 
 def test_every_group_gives_one_digest_and_moves_through_geneve():
@@ -494,7 +495,7 @@ def test_suite_puts_geneve_under_and_over_every_tunnel():
     assert third_levels == {0, 1, 2}
 
 
-@pytest.mark.parametrize("name", ["geneve", "geneve_shared"])
+@pytest.mark.parametrize("name", ["geneve", "geneve_shared", "geneve_outer"])
 def test_suite_edges_match_the_generator(name):
     built, expected = gen.build_suite(name)
     assert [(case.group, case.variant, case.frame) for case in built] == \
@@ -514,6 +515,90 @@ def test_generator_groups_fail_on_a_bank_without_geneve():
     assert gen.check_groups(str(CASES / "geneve.frames"), config.default_bank())
 
 
+# OUTER TAGS, LABELS AND IPV6 (GENEVE options and byte 256)
+# The largest option lengths of the interface note's table for a 20-byte TCP header, transport
+# digested whole and inner IP kept, behind an untagged outer Ethernet header
+NOTE_LIMITS = {
+    ("eth_v4_tcp", "v4"): (152, 172), ("eth_v6_tcp", "v4"): (132, 152), ("ip4_tcp", "v4"): (164, 184),
+    ("ip6_tcp", "v4"): (144, 164), ("eth_v4_tcp", "v6"): (132, 152), ("eth_v6_tcp", "v6"): (112, 132),
+    ("ip4_tcp", "v6"): (144, 164), ("ip6_tcp", "v6"): (124, 144),
+}
+
+
+def outer_frame(base, outer, options):
+    tpids, labels, outer6 = gen.GENEVE_OUTERS[outer]
+    ethernet_inner, version = gen.GENEVE_OUTER_BASES[base]
+    inner = ip4_tcp() if version == 4 else ip6_tcp()
+    protocol = 0x6558 if ethernet_inner else (0x0800 if version == 4 else 0x86DD)
+    if ethernet_inner:
+        inner = ethernet(0x0800 if version == 4 else 0x86DD, inner)
+    tunnel = udp(geneve(inner, protocol, option_bytes(options)), sport=0xC000, dport=GENEVE_PORT)
+    if outer6:
+        network, ethertype = ipv6(17, tunnel, src=OUTER6_SRC, dst=OUTER6_DST), 0x86DD
+    else:
+        network, ethertype = ipv4(17, tunnel, src=OUTER4_SRC, dst=OUTER4_DST), 0x0800
+    if labels:
+        network, ethertype = mpls([100 + label for label in range(labels)], network), 0x8847
+    return frame(ethernet(ethertype, network, tags=tpids))
+
+
+# The model alone finds both limits by walking every option length.
+def model_limits(base, outer):
+    whole = kept = None
+    for options in range(0, 253, 4):
+        flags = run(outer_frame(base, outer, options), GENEVE_BANK)[1].flags
+        if not flags & TOO_DEEP:
+            whole = options
+        if flags & TUNNEL1:
+            kept = options
+    return whole, kept
+
+
+@pytest.mark.parametrize("base", list(gen.GENEVE_OUTER_BASES))
+def test_outer_limits_follow_the_interface_note(base):
+    ethernet_inner, version = gen.GENEVE_OUTER_BASES[base]
+    limits = {outer: model_limits(base, outer) for outer in gen.GENEVE_OUTERS}
+    for outer in ("v4", "v6"):
+        assert limits[outer] == NOTE_LIMITS[(base, outer)], outer
+    moved = {"vlan1_v4": ("v4", 4), "vlan2_v4": ("v4", 8), "mpls1_v4": ("v4", 4), "mpls4_v4": ("v4", 16),
+             "vlan2_mpls4_v6": ("v6", 24)}
+    for outer, (reference, by) in moved.items():
+        assert limits[outer] == tuple(limit - by for limit in limits[reference]), outer
+
+    # The generator's own arithmetic gives the same limits.
+    maker = gen.Maker(0)
+    packet = gen._v4(maker, gen._tcp(maker, 8)) if version == 4 else gen._v6(maker, gen._tcp(maker, 8))
+    for outer, limit in limits.items():
+        assert gen.outer_limits(outer, ethernet_inner, packet) == limit, outer
+
+
+def test_outer_copies_at_the_limit_and_past_it():
+    bank = suite_bank("geneve_outer")
+    groups = mutation_groups("geneve_outer")
+    edges = {case.variant: case for case in suite_cases("geneve_outer") if case.group == "edge_geneve_outer"}
+    assert set(groups) == {f"outer_{base}" for base in gen.GENEVE_OUTER_BASES}
+    seen = set()
+    for base in gen.GENEVE_OUTER_BASES:
+        members = {case.variant: case for case in groups[f"outer_{base}"]}
+        plain = record.digest(members.pop("plain").frame, bank)
+        assert plain.result.level == 0
+        for outer in gen.GENEVE_OUTERS:
+            whole, kept = model_limits(base, outer)
+            copy = members.pop(f"{outer}_opt{whole}")
+            inside = record.digest(copy.frame, bank)
+            assert (inside.crc, inside.hash) == (plain.crc, plain.hash), f"{base}/{outer}"
+            assert inside.result.level == 1 and 252 < inside.result.payload_start <= 256, f"{base}/{outer}"
+            for options, level in ((whole + 4, 1), (kept, 1), (kept + 4, 0)):
+                name = f"{base}_{outer}_opt{options}"
+                beyond = record.digest(edges[name].frame, bank)
+                assert beyond.result.flags & TOO_DEEP and beyond.result.flags & NO_L4, name
+                assert beyond.result.level == level, name
+                assert (beyond.crc, beyond.hash) != (plain.crc, plain.hash), name
+                seen.add(name)
+        assert not members, f"{base}: {sorted(members)}"
+    assert seen == set(edges)
+
+
 # RELEASE 1.0 RECORDS (a bank with word 0x006 at zero)
 # Each value is sha256sum of the output of `PYTHONPATH=model python3 -m ipd.expect --bank default.bank
 # --bank-index 0 --frames <suite>` run in a checkout of release 1.0, default.bank written by its ipd.config.
@@ -525,6 +610,7 @@ RELEASE_1_0 = {
     "functional/stacks": "74edfeb46bd37a3cfbc32df1909a02d2ad50dbb7342b519536532bd1af811e11",
     "geneve": "aae1bdd44a77b22d74fc276d541c84ab921fc911899389de647f4ad98705d488",
     "geneve_shared": "47e7b521c839048bb2416c3ffdf7d3a47c0cc7e281d0f7ddb02ecbd9dce15c45",
+    "geneve_outer": "1bb12f5dc8090ba08adf47380444d83783d302fcdd37e656a840d2d217462a21",
 }
 
 
