@@ -22,7 +22,8 @@ bool known_plant(const std::string& name) {
       "tap-reset-late", "tap-reset-readback-over", "geneve-inner-byte", "geneve-group-left", "geneve-group-model",
       "geneve-limit-shift", "geneve-limit-group", "geneve-shadow-word", "geneve-off-same", "geneve-off-word",
       "geneve-off-model", "geneve-gated-off", "geneve-gated-status", "geneve-gated-neighbour",
-      "geneve-gated-undecided"};
+      "geneve-gated-undecided", "geneve-group-few", "geneve-group-taps", "geneve-frame-unsent",
+      "geneve-limit-unsent", "geneve-outer-past"};
   for (const char* known : names)
     if (name == known) return true;
   return false;

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <map>
 #include <set>
 
@@ -65,6 +66,37 @@ std::map<int, const SentFrame*> last_sent(Env& env, const std::string& name) {
   return sent;
 }
 
+// Every frame of the list goes out on all eight taps at once. A replaced frame goes out
+// in its place on the one tap named.
+struct TapReplacement {
+  int tap = -1, index = -1;
+  Frame frame;
+};
+
+int send_on_every_tap(Env& env, const std::string& name, const std::vector<int>& indices, int first_launch,
+                      const TapReplacement& replaced = {}) {
+  const Suite& suite = env.suite(name);
+  int suite_id = env.suite_id(name);
+  Time start = env.sim.now + 2 * US;
+  int number = first_launch;
+  for (int index : indices) {
+    const Frame& frame = suite.frames[size_t(index)];
+    for (int tap = 0; tap < Env::TAPS; tap++) {
+      TxFrame tx;
+      tx.frame = tap == replaced.tap && index == replaced.index ? &replaced.frame : &frame;
+      tx.suite = suite_id;
+      tx.index = index;
+      tx.not_before = start;
+      tx.launch = number;
+      env.phys[size_t(tap)]->queue.push_back(tx);
+    }
+    start += Time((frame.bytes.size() + 8 + 24) * 8 * 1.001 * NS) + 100 * NS;
+    number++;
+  }
+  env.sim.run_until([&] { return env.sim.now > start; }, start - env.sim.now + 10 * US, "the frames on every tap");
+  return number;
+}
+
 // MUTATION GROUPS
 // Every variant of every group goes out once, the variants of a group each on its own
 // tap. Within a group the copies that the model digests without TOO_DEEP give one
@@ -99,7 +131,7 @@ void check_groups(Env& env, const std::string& name, const std::string& content)
       excluded++;
       continue;
     }
-    group.model.insert({x.crc ^ (planted("geneve-group-model") ? 1u : 0u), x.hash});
+    group.model.insert({x.crc, x.hash});
     if (f.record < 0) {
       if (++unrecorded <= SHOWN)
         tblog.error("%s %s on tap %d gave no record, and the model digests it", name.c_str(), name_of(frame).c_str(),
@@ -181,22 +213,101 @@ void check_limits(Env& env, const std::string& content) {
 
   // LIMIT OF EACH GROUP'S OWN PACKET
   int group_cases = 0;
-  for (size_t i = 0; i < suite.frames.size(); i++) {
-    const Frame& frame = suite.frames[i];
+  for (auto& [index, frame_sent] : sent) {
+    const Frame& frame = suite.frames[size_t(index)];
     bool past = frame.group == "edge_geneve_limit";
     bool at = frame.variant.size() > 6 && frame.variant.compare(frame.variant.size() - 6, 6, "_limit") == 0;
     if (!past && !at) continue;
-    check(int(i), past != planted("geneve-limit-group"));
+    check(index, past != planted("geneve-limit-group"));
     group_cases++;
   }
-  if (!group_cases) tblog.error("the geneve suite holds no case at the limit of a group's packet");
+  if (!group_cases) tblog.error("no case at the limit of a group's packet was sent");
   tblog.info("byte-256 limit: %d cases checked in the model and the RTL, %d of them at the limit of a group's packet",
              checked, group_cases);
 }
 
+// BYTE-256 LIMIT BEHIND OUTER TAGS, LABELS AND IPV6
+// The copies of a group stand at the transport limit behind their outer stack and must be
+// digested whole. The edges stand one option word past it, at the inner IP limit and one
+// word past that, and must be TOO_DEEP. Every case goes out on every tap.
+void check_outer_limits(Env& env, const std::string& content) {
+  const Suite& suite = env.suite("geneve_outer");
+  int id = env.suite_id("geneve_outer");
+  std::map<int, uint32_t> taps, deep_taps;  // by index, taps with a record and those with TOO_DEEP
+  for (uint64_t frame_id = 0; frame_id < env.score.frame_count(); frame_id++) {
+    const SentFrame& f = env.score.frame_at(frame_id);
+    if (f.suite != id || f.record < 0) continue;
+    taps[f.index] |= 1u << f.tap;
+    if (f.record_flags & TOO_DEEP) deep_taps[f.index] |= 1u << f.tap;
+  }
+
+  int inside = 0, beyond = 0, wrong = 0;
+  std::set<std::string> stacks_inside, stacks_beyond;
+  for (size_t i = 0; i < suite.frames.size(); i++) {
+    const Frame& frame = suite.frames[i];
+    if (frame.variant == "plain") continue;
+    bool deep = frame.group == "edge_geneve_outer";
+    const Expect& x = suite.expected(content, i);
+    if (bool(x.flags & TOO_DEEP) != deep && ++wrong <= SHOWN)
+      tblog.error("%s: the model gives flags %03x, %s TOO_DEEP", name_of(frame).c_str(), x.flags,
+                  deep ? "without" : "with");
+    uint32_t reached = taps[int(i)], flagged = deep_taps[int(i)];
+    if (reached != 0xFF) {
+      if (++wrong <= SHOWN)
+        tblog.error("%s gave a record on taps %02x, not on all eight", name_of(frame).c_str(), reached);
+      continue;
+    }
+    if (flagged != (deep ? 0xFFu : 0u) && ++wrong <= SHOWN)
+      tblog.error("%s: the records of taps %02x have TOO_DEEP, %s expected", name_of(frame).c_str(), flagged,
+                  deep ? "every tap" : "none");
+    // base and outer stack, as in eth_v4_tcp_vlan2_v4
+    std::string stack = frame.variant.substr(0, frame.variant.rfind("_opt"));
+    if (!deep) stack = frame.group.substr(frame.group.find('_') + 1) + "_" + stack;
+    (deep ? stacks_beyond : stacks_inside).insert(stack);
+    (deep ? beyond : inside)++;
+  }
+  if (wrong > SHOWN) tblog.error("geneve_outer: %d cases in all broke the byte-256 limit", wrong);
+  if (stacks_inside != stacks_beyond || stacks_inside.empty())
+    tblog.error("geneve_outer: %zu stacks reached within the limit and %zu beyond it, not the same ones",
+                stacks_inside.size(), stacks_beyond.size());
+  tblog.info("byte-256 limit behind outer stacks: %d cases digested whole and %d TOO_DEEP on every tap, %zu inner"
+             " and outer stacks", inside, beyond, stacks_inside.size());
+}
+
 // SCENARIOS
 
-// The geneve suite on all taps, then the frames whose port the bank gives to both tunnels.
+// Planted faults that leave frames of the geneve suite out of its launches
+void plant_launches(const Suite& suite, std::vector<Launch>& launches) {
+  auto drop = [&](auto unwanted) {
+    for (Launch& launch : launches)
+      launch.erase(std::remove_if(launch.begin(), launch.end(), unwanted), launch.end());
+  };
+  auto frame = [&](const std::pair<int, int>& item) -> const Frame& { return suite.frames[size_t(item.second)]; };
+  if (planted("geneve-group-left")) launches.back().pop_back();
+  if (planted("geneve-group-few")) {
+    bool kept = false;
+    drop([&](const std::pair<int, int>& item) {
+      if (frame(item).group != "v4_tcp") return false;
+      bool unwanted = kept;
+      kept = true;
+      return unwanted;
+    });
+  }
+  if (planted("geneve-group-taps")) drop([](const std::pair<int, int>& item) { return item.first == 7; });
+  if (planted("geneve-frame-unsent"))
+    drop([&](const std::pair<int, int>& item) {
+      return name_of(frame(item)) == "edge_geneve_options eth_v4_tcp_opt152";
+    });
+  if (planted("geneve-limit-unsent"))
+    drop([&](const std::pair<int, int>& item) {
+      const Frame& f = frame(item);
+      bool at = f.variant.size() > 6 && f.variant.compare(f.variant.size() - 6, 6, "_limit") == 0;
+      return f.group == "edge_geneve_limit" || at;
+    });
+}
+
+// The geneve suite on all taps, then the cases behind outer stacks each on every tap,
+// then the frames whose port the bank gives to both tunnels.
 void geneve(Env& env) {
   env.bring_up("default");
   load_and_swap(env, "geneve");
@@ -206,14 +317,34 @@ void geneve(Env& env) {
     int index = frame_index(suite, "v4_tcp", "geneve4_eth");
     replaced.emplace(index, flipped(suite.frames[size_t(index)], suite.frames[size_t(index)].bytes.size() - 5));
   }
+  // The same inner byte changed in every copy of a group still gives one digest, but not the model's.
+  if (planted("geneve-group-model"))
+    for (size_t i = 0; i < suite.frames.size(); i++)
+      if (suite.frames[i].group == "v4_tcp")
+        replaced.emplace(int(i), flipped(suite.frames[i], suite.frames[i].bytes.size() - 5));
   std::vector<Launch> launches = group_launches(suite, 1000);
-  if (planted("geneve-group-left")) launches.back().pop_back();
+  plant_launches(suite, launches);
   int next = send_launches(env, "geneve", launches, 0, replaced);
+
+  // OUTER STACKS
+  const Suite& outer = env.suite("geneve_outer");
+  std::vector<int> every(outer.frames.size());
+  for (size_t i = 0; i < every.size(); i++) every[i] = int(i);
+  TapReplacement past;
+  if (planted("geneve-outer-past")) {
+    past.tap = 2;
+    past.index = frame_index(outer, "outer_ip4_tcp", "v6_opt144");
+    past.frame = outer.frames[size_t(frame_index(outer, "edge_geneve_outer", "ip4_tcp_v6_opt148"))];
+  }
+  next = send_on_every_tap(env, "geneve_outer", every, next, past);
+
   load_and_swap(env, "geneve_shared");
   launch_groups(env, "geneve_shared", next, 1000);
   env.finish();
   check_groups(env, "geneve", "geneve");
+  check_groups(env, "geneve_outer", "geneve");
   check_limits(env, "geneve");
+  check_outer_limits(env, "geneve");
 }
 
 // GENEVE frames on a bank with word 0x006 at zero give the records of release 1.0, and
@@ -308,13 +439,18 @@ void geneve_gated(Env& env) {
   // EVERY FRAME ON EVERY TAP
   const Suite& suite = env.suite("geneve");
   int id = env.suite_id("geneve");
-  std::vector<Launch> launches;
-  for (size_t i = 0; i < suite.frames.size(); i++) {
-    Launch launch;
-    for (int tap = 0; tap < Env::TAPS; tap++) launch.push_back({tap, int(i)});
-    launches.push_back(launch);
+  std::vector<int> indices;
+  for (size_t i = 0; i < suite.frames.size(); i++)
+    if (!planted("geneve-gated-undecided") || modelled(suite, "default", int(i)) == modelled(suite, "geneve", int(i)))
+      indices.push_back(int(i));
+  TapReplacement changed;
+  if (planted("geneve-gated-neighbour")) {
+    changed.tap = down;
+    changed.index = frame_index(suite, "v4_tcp", "geneve4_eth");
+    const Frame& original = suite.frames[size_t(changed.index)];
+    changed.frame = flipped(original, original.bytes.size() - 5);
   }
-  send_launches(env, "geneve", launches, 0);
+  send_on_every_tap(env, "geneve", indices, 0, changed);
   env.finish();
 
   // TAP 5 AGAINST THE MODEL AND ITS NEIGHBOURS
@@ -325,29 +461,28 @@ void geneve_gated(Env& env) {
   }
   const std::string content = planted("geneve-gated-off") ? "default" : "geneve";
   int wrong = 0, differ = 0, decided = 0;
-  for (size_t i = 0; i < suite.frames.size(); i++) {
-    const Frame& frame = suite.frames[i];
-    auto& taps = records[int(i)];
+  for (int index : indices) {
+    const Frame& frame = suite.frames[size_t(index)];
+    auto& taps = records[index];
     if (taps.size() != size_t(Env::TAPS))
       tblog.error("frame %s: %zu taps of 8 gave a record", name_of(frame).c_str(), taps.size());
     if (!taps.count(down)) continue;
-    Digest mine = taps[down], model = modelled(suite, content, int(i));
+    Digest mine = taps[down], model = modelled(suite, content, index);
     if (mine != model && ++wrong <= SHOWN)
       tblog.error("tap %d: frame %s gives %s, the model with bank %s %s", down, name_of(frame).c_str(),
                   show(mine).c_str(), content.c_str(), show(model).c_str());
-    if (planted("geneve-gated-neighbour")) mine.crc ^= 1;
     for (auto& [tap, other] : taps)
       if (tap != down && other != mine && ++differ <= SHOWN)
         tblog.error("frame %s: tap %d gives %s, tap %d %s", name_of(frame).c_str(), down, show(mine).c_str(), tap,
                     show(other).c_str());
-    decided += modelled(suite, planted("geneve-gated-undecided") ? "geneve" : "default", int(i)) !=
-               modelled(suite, "geneve", int(i));
+    decided += modelled(suite, "default", index) != modelled(suite, "geneve", index);
   }
   if (wrong > SHOWN) tblog.error("tap %d: %d records in all differ from the model", down, wrong);
   if (differ > SHOWN) tblog.error("tap %d: %d records in all differ from those of other taps", down, differ);
   tblog.info("tap %d: %zu frames compared with the model and seven taps, %d of them digested differently with"
-             " GENEVE off", down, suite.frames.size(), decided);
-  if (!decided) tblog.error("no frame of the suite depends on the GENEVE word, so the check shows nothing");
+             " GENEVE off", down, indices.size(), decided);
+  if (!decided) tblog.error("no frame that tap %d digested depends on the GENEVE word, so the check shows nothing",
+                            down);
 }
 
 ScenarioRegistration geneve_groups("geneve", geneve, Set::Short);

@@ -908,6 +908,7 @@ void trace_tap_resets(Env& env) {
 
   uint32_t running = trace::CAPTURING | trace::TRIGGERED;
   uint32_t capture_bits = planted("tap-reset-other") ? 1u << (8 + neighbour) : bits;
+  if (planted("tap-reset-status")) capture_bits |= 2;  // a time reset ends the capture
   auto reset = env.reset_with_access(capture_bits, false,
                                      {trace_read(trace::STATUS, running, running, false),
                                       trace_read(trace::POST_DEPTH, s.post_depth, s.post_depth),
@@ -917,12 +918,15 @@ void trace_tap_resets(Env& env) {
   if (planted("tap-reset-other"))
     env.score.window(neighbour, reset.sent - 13 * US, env.wait_link(neighbour, 500 * US) + 2 * US, LOST | ABORTED,
                      Cause::TapReset);
-  if (planted("tap-reset-status")) reset.extra[0] |= trace::DONE;
   if ((reset.extra[0] & (running | trace::DONE | trace::OVERFLOW)) != running)
     tblog.error("TRACE_STATUS %08x after a tap reset in mid-capture, expected the capture still running",
                 reset.extra[0]);
+  if (planted("tap-reset-late")) {  // the PHY gives no clock for a whole capture after the reset
+    env.phys[tap]->keep_down(true);
+    env.sim.run_for(capture_time(s.post_depth));
+    env.phys[tap]->keep_down(false);
+  }
   Time up = back(reset);
-  if (planted("tap-reset-late")) up += capture_time(s.post_depth);
   if (up > c.armed + capture_time(s.pre_depth + s.post_depth) - 40 * US)
     tblog.error("tap %d came back at %.3f us, too late for its frames to show in the capture", tap, to_us(up));
   env.trace.complete(c, capture_time(s.post_depth) + 200 * US, 600 * US);
