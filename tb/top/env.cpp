@@ -6,7 +6,7 @@
 namespace {
 const char* const BANK_NAMES[] = {"default", "alt", "wide", "vxlan"};
 const uint32_t ID = 0x49504430;
-const uint32_t VERSION = 0x00010001;  // interface version 1.1
+const uint32_t VERSION = 0x00010002;  // interface version 1.2
 
 bool exists(const std::string& path) { return std::ifstream(path).good(); }
 }  // namespace
