@@ -26,7 +26,7 @@ module ipd_subsystem
 
   output record_t               rec_data,
   output logic                  rec_write,
-  input  logic [10:0]           rec_free,
+  input  logic [11:0]           rec_free,
 
   output logic                  reset_core_pulse,
   output logic                  reset_time_pulse,
@@ -66,7 +66,7 @@ module ipd_subsystem
 
   // REGISTERS AND RULES
 
-  logic                  active_bank, active_valid;
+  logic                  active_bank, active_valid, swap_pending;
   logic [1:0][127:0]     bank_key;
   logic [1:0][8:0]       bank_prefix;
   logic [1:0][15:0]      bank_vxlan_port;
@@ -79,7 +79,7 @@ module ipd_subsystem
   logic [31:0]           rule_data;
   rule_broadcast_t       rule;
   logic [31:0]           timebase_interval;
-  logic [10:0]           drop_resume;
+  logic [11:0]           drop_resume;
   logic                  record_overflow;
   logic [7:0][1:0]       engine_bank_busy;
   logic [1:0]            bank_busy;
@@ -118,6 +118,7 @@ module ipd_subsystem
     .counter_data            (counter_data),
     .active_bank             (active_bank),
     .active_valid            (active_valid),
+    .swap_pending            (swap_pending),
     .bank_key                (bank_key),
     .bank_prefix             (bank_prefix),
     .bank_vxlan_port         (bank_vxlan_port),
@@ -147,6 +148,8 @@ module ipd_subsystem
     .rule_write   (rule_write),
     .rule_address (rule_address),
     .rule_data    (rule_data),
+    .active_bank  (active_bank),
+    .swap_pending (swap_pending),
     .rule         (rule)
   );
 
@@ -260,7 +263,6 @@ module ipd_subsystem
       .template_write   (engine_template_write),
       .template_address (engine_template_address),
       .template_data    (engine_template_data),
-      .rule             (rule),
       .rule_delayed     (rule_delayed),
       .bank_busy        (engine_bank_busy[n]),
       .record           (engine_record[n]),

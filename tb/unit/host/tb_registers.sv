@@ -5,6 +5,9 @@ module tb_registers;
 
   int errors = 0;
 
+  localparam int SWAP_SETTLE_CYCLES = 8;
+  localparam int SWAP_SPACING       = 8192;
+
   logic clk = 0, rst_n = 1;
   always #10 clk = !clk;
 
@@ -23,7 +26,7 @@ module tb_registers;
   logic [3:0]            counter_offset;
   logic [7:0]            counter_strobe;
   logic [7:0][31:0]      counter_data;
-  logic                  active_bank, active_valid;
+  logic                  active_bank, active_valid, swap_pending;
   logic [1:0][127:0]     bank_key;
   logic [1:0][8:0]       bank_prefix;
   logic [1:0][15:0]      bank_vxlan_port;
@@ -35,7 +38,7 @@ module tb_registers;
   logic [9:0]            rule_address;
   logic [31:0]           rule_data;
   logic [31:0]           timebase_interval;
-  logic [10:0]           drop_resume;
+  logic [11:0]           drop_resume;
   logic                  reset_core_pulse, reset_time_pulse, reset_bridge_pulse;
   logic [7:0]            reset_tap_pulse;
   rule_broadcast_t       rule;
@@ -47,7 +50,7 @@ module tb_registers;
   registers dut (.*);
 
   rule_table u_rules (
-    .clk, .rst_n, .rule_write, .rule_address, .rule_data, .rule
+    .clk, .rst_n, .rule_write, .rule_address, .rule_data, .active_bank, .swap_pending, .rule
   );
 
   task automatic fail(input string message);
@@ -235,19 +238,79 @@ module tb_registers;
         fail($sformatf("template word %0d of bank %0d", t, bank));
   endtask
 
-  // The rotor must show every rule of both banks in order, one a cycle.
-  task automatic check_rotor(input logic bank, input int seed, input logic expect_enabled);
-    int next_entry = -1;
-    for (int cycle = 0; cycle < 40; cycle++) begin
+  // ROTOR
+  // Rules come in blocks of 16, indices 0 to 15 in order, one a cycle. The rotor reads an
+  // entry two edges before it is on the broadcast, and it picks the bank of the next block
+  // as it reads entry 15: the active bank while no swap is pending, else the other bank
+  // than the block before.
+  logic [1:0] active_history, pending_history;   // [1] two cycles back
+  int         blocks_active = 0, blocks_alternate = 0;
+  int         decisions_on_swap = 0, decisions_on_clear = 0;
+  int         expected_index = -1, expected_bank = -1;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected_index = -1;
+      expected_bank  = -1;
+    end else begin
+      #1;
+      if (rule.valid) begin
+        if (expected_index >= 0 && (int'(rule.index) != expected_index || int'(rule.bank) != expected_bank))
+          fail($sformatf("rotor sent bank %0d rule %0d, expected bank %0d rule %0d", rule.bank, rule.index,
+                         expected_bank, expected_index));
+        if (rule.index == 4'd15) begin
+          expected_index = 0;
+          expected_bank  = pending_history[1] ? int'(!rule.bank) : int'(active_history[1]);
+          if (pending_history[1]) blocks_alternate++;
+          else                    blocks_active++;
+          if (active_history[1] != active_history[0] || pending_history[1] && !pending_history[0])
+            decisions_on_swap++;
+          if (!pending_history[1] && pending_history[0]) decisions_on_clear++;
+        end else begin
+          expected_index = expected_index < 0 ? -1 : expected_index + 1;
+          expected_bank  = expected_index < 0 ? -1 : int'(rule.bank);
+        end
+      end
+      active_history  = {active_history[0], active_bank};
+      pending_history = {pending_history[0], swap_pending};
+    end
+  end
+
+  // Waits for a pending swap to clear and returns n - 1 edges after the edge where it
+  // cleared, so that an access started then is accepted n edges after it.
+  int cleared_at = 0, cycle_count = 0;
+
+  always @(posedge clk) cycle_count++;
+
+  task automatic after_swap_clear(input int n);
+    if (!swap_pending) fail("no swap pending to wait for");
+    do begin
       @(posedge clk);
       #1;
+    end while (swap_pending);
+    cleared_at = cycle_count;
+    repeat (n - 1) @(posedge clk);
+  endtask
+
+  task automatic wait_rule_index(input int index);
+    do begin
+      @(posedge clk);
+      #2;
+    end while (rule.index != 4'(index));
+  endtask
+
+  // The bank's rules must be on the broadcast as written.
+  task automatic check_rotor(input logic bank, input int seed, input logic expect_enabled);
+    int shown = 0;
+    for (int cycle = 0; cycle < 40; cycle++) begin
+      @(posedge clk);
+      #2;
       if (!rule.valid) fail("rule broadcast not valid");
-      if (next_entry >= 0 && {rule.bank, rule.index} != 5'(next_entry)) fail("rotor out of order");
-      next_entry = ({rule.bank, rule.index} + 1) % 32;
       if (rule.bank == bank) begin
         int r;
         logic [9:0] base;
         logic [31:0] control;
+        shown++;
         r    = int'(rule.index);
         base = BANK_RULES + 10'(32 * r);
         if (expect_enabled) begin
@@ -265,8 +328,8 @@ module tb_registers;
         end
       end
     end
+    if (shown < 16) fail($sformatf("only %0d rules of bank %0d shown in 40 cycles", shown, bank));
   endtask
-
 
   initial begin
     reset_core();
@@ -291,10 +354,10 @@ module tb_registers;
     expect_read(REG_STATUS_CLEAR, 0, "STATUS_CLEAR");
     expect_read(REG_TIMEBASE_INTERVAL, 32'h0100_0000, "TIMEBASE_INTERVAL");
     expect_read(REG_DROP_RESUME, 512, "DROP_RESUME");
-    expect_read(REG_RECORD_FIFO_DEPTH, 1024, "RECORD_FIFO_DEPTH");
+    expect_read(REG_RECORD_FIFO_DEPTH, 2048, "RECORD_FIFO_DEPTH");
     expect_read(REG_RESET, 0, "RESET");
     expect_read(REG_TIME_HI, 0, "TIME_HI");
-    if (timebase_interval !== 32'h0100_0000 || drop_resume !== 11'd512) fail("merge settings after reset");
+    if (timebase_interval !== 32'h0100_0000 || drop_resume !== 12'd512) fail("merge settings after reset");
     if (active_valid || active_bank) fail("bank outputs after reset");
     foreach (bank_key[b]) if (bank_key[b] !== '0 || bank_prefix[b] !== '0 || bank_vxlan_port[b] !== '0
                          || bank_geneve[b] !== '0) fail("bank flops after reset");
@@ -370,16 +433,26 @@ module tb_registers;
     expect_read(REG_DROP_RESUME, 700, "DROP_RESUME");
     write(REG_DROP_RESUME, 0);
     expect_read(REG_DROP_RESUME, 3, "DROP_RESUME clamped low");
-    write(REG_DROP_RESUME, 5000);
-    expect_read(REG_DROP_RESUME, 1024, "DROP_RESUME clamped high");
-    if (drop_resume !== 11'd1024) fail("drop_resume output");
+    write(REG_DROP_RESUME, 3);
+    expect_read(REG_DROP_RESUME, 3, "DROP_RESUME at its low limit");
+    write(REG_DROP_RESUME, 2);
+    expect_read(REG_DROP_RESUME, 3, "DROP_RESUME one below its low limit");
+    write(REG_DROP_RESUME, 1500);
+    expect_read(REG_DROP_RESUME, 1500, "DROP_RESUME above the release 1.1 depth");
+    write(REG_DROP_RESUME, 2048);
+    expect_read(REG_DROP_RESUME, 2048, "DROP_RESUME at its high limit");
+    write(REG_DROP_RESUME, 2049);
+    expect_read(REG_DROP_RESUME, 2048, "DROP_RESUME one above its high limit");
+    write(REG_DROP_RESUME, 32'h0000_1800);
+    expect_read(REG_DROP_RESUME, 2048, "DROP_RESUME clamped high");
+    if (drop_resume !== 12'd2048) fail("drop_resume output");
     write(REG_ID, 32'h1234_5678);
     write(REG_VERSION, 32'h1234_5678);
     write(REG_RECORD_FIFO_DEPTH, 5);
     write(16'h0123, 32'hFFFF_FFFF);
     expect_read(REG_ID, ID_VALUE, "ID after a write");
     expect_read(REG_VERSION, VERSION_VALUE, "VERSION after a write");
-    expect_read(REG_RECORD_FIFO_DEPTH, 1024, "RECORD_FIFO_DEPTH after a write");
+    expect_read(REG_RECORD_FIFO_DEPTH, 2048, "RECORD_FIFO_DEPTH after a write");
 
     // RESET pulses
     write(REG_RESET, 32'h0000_A507);
@@ -417,12 +490,13 @@ module tb_registers;
       expect_read(REG_BANK + 16'(i), word, "shadow bank");
     end
     check_bank_outputs(1, 1);
-    check_rotor(1, 1, 1);
     check_rotor(0, 0, 0);
     bank_busy = 2'b01;
     write(REG_SWAP, 1);
     if (active_bank !== 1 || active_valid !== 1) fail("active bank after swap");
     expect_read(REG_STATUS, status_bits(1, 1, 1, 0, 0), "STATUS while the swap is pending");
+    check_rotor(1, 1, 1);
+    check_rotor(0, 0, 0);
     write(REG_BANK + 16'd5, 32'h1111, 1);
     write(REG_SWAP, 1, 1);
     expect_read(REG_STATUS, status_bits(1, 1, 1, 0, 1), "STATUS after refused writes");
@@ -435,27 +509,62 @@ module tb_registers;
     write(REG_STATUS_CLEAR, 32'h10);
     bank_busy = 0;
 
-    // LOAD BANK 0, SWAP, SWAP BACK
+    // LOAD BANK 0, SWAP SPACING
+    // A swap is refused until SWAP_SPACING cycles after the previous one cleared, counted
+    // from the edge where swap_pending fell to the edge that accepts the request.
     load_bank(2);
     expect_read(REG_BANK + 16'd7, bank_word(7, 2), "shadow bank 0");
     check_bank_outputs(0, 2);
     check_bank_outputs(1, 1);
+    check_rotor(1, 1, 1);
+    repeat (SWAP_SPACING) @(posedge clk);
+    bank_busy = 2'b10;
+    write(REG_SWAP, 1);
     check_rotor(0, 2, 1);
     check_rotor(1, 1, 1);
+    bank_busy = 2'b00;
+    after_swap_clear(SWAP_SPACING - 1);
+    write(REG_SWAP, 1, 1);
+    if (active_bank !== 0) fail("swap accepted one cycle before its spacing ended");
+    expect_read(REG_STATUS, status_bits(0, 1, 0, 1, 1), "STATUS after a swap refused for its spacing");
+    write(REG_STATUS_CLEAR, 32'h10);
+    check_rotor(0, 2, 1);
+    bank_busy = 2'b01;
     write(REG_SWAP, 1);
-    repeat (12) @(posedge clk);
-    expect_read(REG_STATUS, status_bits(0, 1, 0, 1, 0), "STATUS after the second swap");
+    if (active_bank !== 1) fail("swap refused after its spacing");
+    repeat (20) @(posedge clk);
+    bank_busy = 2'b00;
+    after_swap_clear(SWAP_SPACING);
     write(REG_SWAP, 1);
+    if (active_bank !== 0) fail("swap refused on the last cycle of its spacing");
     repeat (12) @(posedge clk);
-    expect_read(REG_STATUS, status_bits(1, 1, 0, 1, 0), "STATUS after swapping back");
-    expect_read(REG_BANK + 16'd7, bank_word(7, 2), "shadow bank after swapping back");
+    expect_read(REG_STATUS, status_bits(0, 1, 0, 1, 0), "STATUS after a swap at its spacing");
+
+    // ROTOR AROUND A SWAP
+    // Each swap is accepted, and its old bank freed, at a different point of the rotor, so
+    // that both changes meet the read of entry 15 in some round.
+    for (int phase = 0; phase < 16; phase++) begin
+      logic old_bank;
+      old_bank = active_bank;
+      repeat (SWAP_SPACING) @(posedge clk);
+      bank_busy = 2'(1 << old_bank);
+      wait_rule_index(phase);
+      write(REG_SWAP, 1);
+      if (active_bank === old_bank) fail("swap of the rotor round refused");
+      repeat (SWAP_SETTLE_CYCLES + 16) @(posedge clk);
+      wait_rule_index((phase * 5) % 16);
+      bank_busy = 0;
+      repeat (8) @(posedge clk);
+      if (swap_pending) fail("swap still pending after its old bank was freed");
+    end
+    check_rotor(active_bank, active_bank ? 1 : 2, 1);
+    expect_read(REG_BANK + 16'(7), bank_word(7, active_bank ? 2 : 1), "shadow bank after the swaps");
 
     // CORE RESET INVALIDATES BOTH BANKS
     reset_core();
     if (active_valid || active_bank) fail("bank outputs after core reset");
     expect_read(REG_STATUS, 0, "STATUS after core reset");
     check_rotor(0, 0, 0);
-    check_rotor(1, 0, 0);
     write(REG_SWAP, 1, 1);
     expect_read(REG_STATUS, status_bits(0, 0, 0, 0, 1), "swap refused after core reset");
     expect_read(REG_TIMEBASE_INTERVAL, 32'h0100_0000, "TIMEBASE_INTERVAL after core reset");
@@ -465,7 +574,27 @@ module tb_registers;
     load_bank(3, BANK_WORDS, -1, 0, 600);
     expect_read(REG_STATUS, 0, "STATUS after a load cut by core reset");
 
+    // A core reset forgets the last swap, so the first swap after it is accepted however
+    // soon it comes.
+    load_bank(4);
+    bank_busy = 2'b00;
+    write(REG_SWAP, 1);
+    after_swap_clear(2);
+    reset_core();
+    load_bank(5);
+    if (cycle_count - cleared_at >= SWAP_SPACING)
+      fail($sformatf("the swap after a core reset came %0d cycles after the last clear", cycle_count - cleared_at));
+    write(REG_SWAP, 1);
+    if (active_valid !== 1 || active_bank !== 1) fail("first swap after a core reset refused");
+    $display("first swap after a core reset accepted %0d cycles after the previous swap cleared",
+             cycle_count - cleared_at);
+
     if (rule_writes < 2 * 16 * 21) fail($sformatf("only %0d rule writes seen", rule_writes));
+    if (blocks_active == 0 || blocks_alternate == 0 || decisions_on_swap == 0 || decisions_on_clear == 0)
+      fail($sformatf("rotor blocks %0d active only, %0d alternating, %0d decided on a swap, %0d on its clear",
+                     blocks_active, blocks_alternate, decisions_on_swap, decisions_on_clear));
+    $display("rotor blocks %0d active only, %0d alternating, %0d decided on a swap, %0d on its clear",
+             blocks_active, blocks_alternate, decisions_on_swap, decisions_on_clear);
     $display("rule table writes %0d, counter reads %0d, trace writes %0d", rule_writes, counter_reads, trace_writes);
     $display("tb_registers: %0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     if (errors != 0) $fatal(1, "tb_registers failed");
