@@ -11,7 +11,7 @@ RTL_SOURCES ?= $(PACKAGES) \
 	$(sort $(wildcard $(ROOT)/sim/ecp5/*.v $(ROOT)/sim/ecp5/*.sv))
 INCLUDES := $(addprefix -I,$(sort $(dir $(wildcard $(ROOT)/rtl/*/*.svh))))
 TB_SOURCES := $(wildcard $(ROOT)/tb/top/*.cpp)
-CHECK_SOURCES := $(ROOT)/tb/checks/parser_alignment.sv
+CHECK_SOURCES := $(sort $(wildcard $(ROOT)/tb/checks/*.sv))
 TB_HEADERS := $(wildcard $(ROOT)/tb/top/*.h)
 MODEL_SOURCES := $(wildcard $(ROOT)/model/ipd/*.py)
 

@@ -16,6 +16,12 @@ FLAG_NAMES = ["IPV6", "TUNNEL1", "TUNNEL2", "FRAGMENT", "NO_IP", "TOO_DEEP", "HD
               "NO_L4"]
 DOMAINS = {0: "core", 1: "time", 2: "bridge"}
 
+# RULE MATCH AND SWAPS
+# Matches by the rotor mode at their start, and swap requests refused, by cause
+ROTOR_MODES = ("active", "alternating")
+SWAP_REFUSALS = {"refused_spacing": "refused.spacing", "refused_pending": "refused.pending",
+                 "refused_not_loaded": "refused.not_loaded"}
+
 
 # BINS
 def all_bins():
@@ -37,6 +43,7 @@ def all_bins():
     bins += [f"geneve.options.{size}" for size in ("0", "4", "mid", "limit", "past", "max", "cut")]
     bins += ["geneve.port_vxlan", "geneve.disabled"]
     bins += [f"flag.{name}" for name in FLAG_NAMES] + ["flag.none"]
+    bins += [f"rotor.{mode}" for mode in ROTOR_MODES] + [f"swap.{outcome}" for outcome in SWAP_REFUSALS.values()]
     bins += ["drop.not_selected", "drop.fcs_error", "drop.aborted", "drop.link_cut", "drop.runt",
              "drop.speed_bridge", "drop.record_fifo", "drop.drop_record", "drop.tap_disabled", "drop.link_loss",
              "drop.reset.core", "drop.reset.tap", "drop.reset.bridge"]
@@ -237,6 +244,10 @@ def read_summary(path):
                 summary["frames"].append(numbers + [int(fields[9], 16), int(fields[10])])
             elif tag == "reset" and len(fields) == 8:
                 summary["resets"].append((int(fields[1], 16), fields[2].split(","), int(fields[5])))
+            elif tag == "rotor" and len(fields) == 3 and fields[1] in ROTOR_MODES:
+                summary.setdefault("rotor", {})[fields[1]] = int(fields[2])
+            elif tag == "swap" and len(fields) == 3 and fields[1] in ("accepted", *SWAP_REFUSALS):
+                summary.setdefault("swap", {})[fields[1]] = int(fields[2])
             elif tag == "counters" and len(fields) == 18:
                 summary["counters"][int(fields[1])] = [int(value) for value in fields[2:]]
             elif tag == "records" and len(fields) == 5:
@@ -354,6 +365,13 @@ class Counter:
                     add("drop.link_cut", count)
                 elif allowed & RUNT and not cut:
                     add("drop.runt", count)
+
+        # RULE MATCH AND SWAPS
+        for mode, count in summary.get("rotor", {}).items():
+            add(f"rotor.{mode}", count)
+        for outcome, count in summary.get("swap", {}).items():
+            if outcome in SWAP_REFUSALS:
+                add(f"swap.{SWAP_REFUSALS[outcome]}", count)
 
         # COUNTERS AND DROP RECORDS
         counters = summary["counters"].values()

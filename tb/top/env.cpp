@@ -1,4 +1,5 @@
 #include "env.h"
+#include "watch.h"
 
 #include <fstream>
 #include <tuple>
@@ -34,6 +35,7 @@ bool Feeder::next(TxFrame& out) {
   out.index = index;
   std::uniform_int_distribution<int> gap(gap_low, gap_high);
   out.gap = gap(rng);
+  out.preamble = preamble;
   std::uniform_real_distribution<double> chance(0, 1);
   int length = int(out.frame->bytes.size());
   if (error_chance > 0 && length >= 64 && chance(rng) < error_chance) {
@@ -53,6 +55,7 @@ Env::Env(const Options& opts)
       host(bridge),
       sdram(sim, opts.sdram_delay ? opts.sdram_delay : default_sdram_delay(opts.seed)),
       trace(*this) {
+  watch().clear();
   sim.add(&oscillator);
   sim.add(&bridge);
   sim.add(&sdram);
@@ -163,8 +166,14 @@ void Env::wait_status(uint32_t mask, uint32_t value, Time timeout, const char* w
   }
 }
 
+void Env::wait_swap_spacing() {
+  const Time spacing = Time(8192 * 20 * 1.001) * NS + 2 * US;
+  if (swap_cleared) sim.run_until([&] { return sim.now >= swap_cleared + spacing; }, spacing, "the swap spacing");
+}
+
 void Env::swap(const std::string& content) {
   wait_status(0x4, 0x0, 200 * US, "no swap pending");
+  wait_swap_spacing();
   uint32_t before = status();
   if (!(before & 0x8)) tblog.error("STATUS %08x: shadow bank not loaded before a swap", before);
   int shadow = (before & 1) ^ 1;
@@ -179,6 +188,7 @@ void Env::swap(const std::string& content) {
   active_bank = shadow;
   active_content = content;
   wait_status(0x4, 0x0, 200 * US, "the swap to complete");
+  swap_cleared = sim.now;
 }
 
 // PHASES
@@ -198,7 +208,7 @@ void Env::bring_up(const std::string& content, uint32_t taps_up) {
 
   expect_value("ID", read(0x0000), ID);
   expect_value("VERSION", read(0x0001), planted("version-1-0") ? 0x00010000 : VERSION);
-  expect_value("RECORD_FIFO_DEPTH", read(0x0007), 1024);
+  expect_value("RECORD_FIFO_DEPTH", read(0x0007), 2048);
   expect_value("DROP_RESUME", read(0x0006), 512);
   expect_value("TIMEBASE_INTERVAL", read(0x0005), 0x01000000);
   uint32_t s = status();
@@ -334,7 +344,7 @@ Env::ResetAccess Env::reset_with_access(uint32_t bits, bool registers_reset, con
   for (int round = 0; round < rounds; round++) {
     accesses.push_back({queue_read(0x0000), ID, ID, true});
     accesses.push_back({queue_read(0x0001), VERSION, VERSION, true});
-    accesses.push_back({queue_read(0x0007), 1024, 1024, true});
+    accesses.push_back({queue_read(0x0007), 2048, 2048, true});
     accesses.push_back({queue_read(0x0006), drop_resume, registers_reset ? 512u : drop_resume, true});
     accesses.push_back({queue_read(0x0005), interval, registers_reset ? 0x01000000u : interval, true});
     for (const ExtraRead& x : extra) accesses.push_back({queue_read(x.address), x.before, x.after, x.exact});
@@ -343,6 +353,7 @@ Env::ResetAccess Env::reset_with_access(uint32_t bits, bool registers_reset, con
   size_t per_round = accesses.size() / rounds;
   for (size_t i = 0; i + per_round < accesses.size(); i++) accesses[i].request->optional = true;
   sim.run_until([&] { return reset->taken(); }, 400 * US, "the image to take the RESET write");
+  if (bits & 1) swap_cleared = 0;
   bool reading = trace.readback.active && !trace.readback.finished && trace.readback.received > 0;
 
   ResetAccess result;
@@ -426,6 +437,14 @@ void Env::write_functional(const std::string& path, const std::string& scenario,
     std::fprintf(out, "reset %04x %s %.3f %.3f %d %d %d\n", r.bits, states.empty() ? "idle" : states.c_str(),
                  to_us(r.sent), to_us(r.confirmed), r.answered, r.lost, r.refused);
   }
+
+  // Rule matches by rotor mode at their start, and swap requests by outcome
+  const DesignWatch& w = watch();
+  std::fprintf(out, "rotor active %llu\nrotor alternating %llu\n", (unsigned long long)w.match_starts(false),
+               (unsigned long long)w.match_starts(true));
+  const char* const outcomes[] = {"accepted", "refused_spacing", "refused_pending", "refused_not_loaded"};
+  for (int k = 0; k < 4; k++)
+    std::fprintf(out, "swap %s %llu\n", outcomes[k], (unsigned long long)w.swap_count(SwapOutcome(k)));
 
   for (int tap = 0; tap < TAPS; tap++) {
     if (final_counters[tap].empty()) continue;

@@ -31,6 +31,7 @@ struct Feeder {
   bool active = true;
   double error_chance = 0;  // RX_ER inside the frame
   int gap_low = 12, gap_high = 12;
+  int preamble = 8;  // with the SFD
   std::mt19937_64 rng{1};
   size_t position = 0;
   uint64_t given = 0;
@@ -60,6 +61,9 @@ class Env {
   const Bank& bank(const std::string& name);
   void load_bank(const std::string& name, int words = 1024);
   void swap(const std::string& content);  // load must have happened; waits until the swap is done
+  // A swap is refused until 8,192 core cycles after the previous one cleared.
+  void wait_swap_spacing();
+  Time swap_cleared = 0;  // STATUS first showed the last swap done, 0 for none since a core reset
   uint32_t status() { return read(0x0003); }
   void wait_status(uint32_t mask, uint32_t value, Time timeout, const char* what);
 

@@ -335,6 +335,7 @@ void swap(Env& env) {
     uint32_t before = env.status();
     if (!(before & 0x8)) tblog.error("STATUS %08x: shadow bank not loaded before a swap", before);
     int shadow = (before & 1) ^ 1;
+    env.wait_swap_spacing();
     auto request = env.write(SWAP, 1);
     env.write(BANK, 0xDEADBEEF);
     env.sim.run_until([&] { return request->taken(); }, 400 * US, "the image to take the SWAP write");
@@ -345,6 +346,7 @@ void swap(Env& env) {
     env.active_bank = shadow;
     env.active_content = content;
     env.wait_status(0x4, 0x0, 200 * US, "the swap to complete");
+    env.swap_cleared = env.sim.now;
 
     uint32_t key0 = env.read(BANK), status = env.status();
     uint32_t old0 = env.bank(previous).words[0];
