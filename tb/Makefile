@@ -107,9 +107,11 @@ tb-run: $(BINARY) $(EXPECT_FILES)
 	$(RUN) --binary $(BINARY) --scenario $(SCENARIO) --timeout 14400 --log $(BUILD)/named -- $(RUN_ARGUMENTS)
 
 # Every planted fault of tb/top/plants.txt must fail its scenario with the message given.
+# The planted copies of the RTL in tb/top/rtl_plants.tsv are each built as a binary of their own.
 tb-plants: $(BINARY) $(EXPECT_FILES)
 	$(PYTHON) $(ROOT)/tb/top/plants.py --binary $(BINARY) --table $(ROOT)/tb/top/plants.txt --jobs $(JOBS) \
-		--log $(BUILD)/plants -- $(RUN_ARGUMENTS)
+		--rtl-table $(ROOT)/tb/top/rtl_plants.tsv --rtl-sources "$(RTL_SOURCES)" --rtl-build $(BUILD)/rtl_plants \
+		--root $(ROOT) --log $(BUILD)/plants -- $(RUN_ARGUMENTS)
 
 # Toggle points would count as lines in the LCOV file, so only line and branch points go into it.
 COVERAGE := $(BUILD)/coverage

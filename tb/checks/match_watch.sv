@@ -19,6 +19,7 @@ module match_watch
   import "DPI-C" function void watch_match_done(input int tap, input int hit, input int rule, input int cycles);
   import "DPI-C" function void watch_engine_reset(input int tap);
   import "DPI-C" function void watch_gate(input int tap, input int open);
+  import "DPI-C" function void watch_error(input string kind, input string text);
 
   // Its own 16 rules, at most 16 of the other bank between them while a swap is pending,
   // and the two stages of the broadcast and the compare
@@ -51,14 +52,16 @@ module match_watch
     if (rst_n) begin
       if (clock_enable != enable_before) watch_gate(TAP, int'(clock_enable));
       assert (clock_enable || !busy)
-        else $error("rule match %0d: the engine gate closed during a match", TAP);
+        else watch_error("match gate", $sformatf("rule match %0d: the engine gate closed during a match", TAP));
       if (clock_enable && start) begin
-        assert (!busy) else $error("rule match %0d: a match started while one was running", TAP);
+        assert (!busy)
+          else watch_error("match start", $sformatf("rule match %0d: a match started while one was running", TAP));
         watch_match_start(TAP, int'(bank), rule_delayed.valid ? int'(rule_delayed.index) : -1);
       end
       if (clock_enable && busy && !done)
         assert (cycles < LONGEST)
-          else $error("rule match %0d: a match of bank %0d has run %0d cycles", TAP, bank, cycles + 1);
+          else watch_error("match length", $sformatf("rule match %0d: a match of bank %0d has run %0d cycles", TAP,
+                                                     bank, cycles + 1));
       if (clock_enable && done && busy) watch_match_done(TAP, int'(hit), int'(hit_rule), int'(cycles + 1));
     end
   end

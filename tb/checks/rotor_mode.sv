@@ -11,6 +11,7 @@ module rotor_mode
 
   import "DPI-C" function void watch_rotor_block(input int bank, input int alternating);
   import "DPI-C" function void watch_swap_pending(input int level);
+  import "DPI-C" function void watch_error(input string kind, input string text);
 
   // HISTORY
   // The bank of the next 16 entries is chosen a few cycles before the first of them leaves
@@ -54,18 +55,19 @@ module rotor_mode
 
       if (rule.valid && last_valid) begin
         assert (rule.index == last_index + 4'd1)
-          else $error("rotor: entry %0d follows entry %0d", rule.index, last_index);
+          else watch_error("rotor order", $sformatf("rotor: entry %0d follows entry %0d", rule.index, last_index));
         assert (rule.index == 4'd0 || rule.bank == block_bank)
-          else $error("rotor: the bank changed at entry %0d", rule.index);
+          else watch_error("rotor order", $sformatf("rotor: the bank changed at entry %0d", rule.index));
       end
 
       if (rule.valid && rule.index == 4'd0) begin
         if (seen_block) watch_rotor_block(int'(rule.bank), int'(alternating));
         assert (!seen_block || pending_history != '0 || rule.bank == active_history[0])
-          else $error("rotor: bank %0d is sent while no swap is pending and bank %0d is active", rule.bank,
-                      active_history[0]);
+          else watch_error("rotor idle", $sformatf("rotor: bank %0d is sent while no swap is pending, bank %0d active",
+                                                   rule.bank, active_history[0]));
         assert (!seen_block || pending_history != '1 || alternating)
-          else $error("rotor: bank %0d is sent twice in a row while a swap is pending", rule.bank);
+          else watch_error("rotor swap", $sformatf("rotor: bank %0d is sent twice in a row while a swap is pending",
+                                                   rule.bank));
       end
     end
   end

@@ -15,6 +15,7 @@ module swap_spacing
 );
 
   import "DPI-C" function void watch_swap_request(input int outcome, input int since);
+  import "DPI-C" function void watch_error(input string kind, input string text);
 
   localparam int SPACING = 8192;  // core cycles from a clear to the next swap accepted
   localparam int SLACK   = 2;     // cycles either side of the spacing left to the design
@@ -54,10 +55,12 @@ module swap_spacing
   // OUTCOME
   // The swap of a request taken in one cycle shows in the next as a new active bank. A
   // request within SLACK cycles of the spacing may go either way.
-  logic accepted, near_edge;
-  int   outcome;
+  logic  accepted, near_edge;
+  int    outcome;
+  string verdict;
 
   assign accepted  = active_bank != bank_before;
+  assign verdict   = accepted ? "accepted" : "refused";
   assign outcome   = accepted ? ACCEPTED : wanted == ACCEPTED ? REFUSED_SPACING : wanted;
   assign near_edge = since_request != 32'hFFFF_FFFF && since_request + SLACK >= SPACING
                      && since_request < SPACING + SLACK;
@@ -66,8 +69,8 @@ module swap_spacing
     if (rst_n && requested) begin
       watch_swap_request(outcome, int'(since_request));
       assert (accepted == (wanted == ACCEPTED) || (near_edge && wanted inside {ACCEPTED, REFUSED_SPACING}))
-        else $error("swap spacing: a swap request %0d cycles after the last clear was %s, expected %s",
-                    since_request, accepted ? "accepted" : "refused", wanted.name());
+        else watch_error("swap spacing", $sformatf("swap spacing: a request %0d cycles after the clear was %s, not %s",
+                                                   since_request, verdict, wanted.name()));
     end
   end
 

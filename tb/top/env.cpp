@@ -5,6 +5,7 @@
 #include <tuple>
 
 namespace {
+const uint32_t RECORD_FIFO_DEPTH = 2048;
 const char* const BANK_NAMES[] = {"default", "alt", "wide", "vxlan"};
 const uint32_t ID = 0x49504430;
 const uint32_t VERSION = 0x00010002;  // interface version 1.2
@@ -208,7 +209,7 @@ void Env::bring_up(const std::string& content, uint32_t taps_up) {
 
   expect_value("ID", read(0x0000), ID);
   expect_value("VERSION", read(0x0001), planted("version-1-0") ? 0x00010000 : VERSION);
-  expect_value("RECORD_FIFO_DEPTH", read(0x0007), 2048);
+  expect_value("RECORD_FIFO_DEPTH", read(0x0007), RECORD_FIFO_DEPTH);
   expect_value("DROP_RESUME", read(0x0006), 512);
   expect_value("TIMEBASE_INTERVAL", read(0x0005), 0x01000000);
   uint32_t s = status();
@@ -344,7 +345,7 @@ Env::ResetAccess Env::reset_with_access(uint32_t bits, bool registers_reset, con
   for (int round = 0; round < rounds; round++) {
     accesses.push_back({queue_read(0x0000), ID, ID, true});
     accesses.push_back({queue_read(0x0001), VERSION, VERSION, true});
-    accesses.push_back({queue_read(0x0007), 2048, 2048, true});
+    accesses.push_back({queue_read(0x0007), RECORD_FIFO_DEPTH, RECORD_FIFO_DEPTH, true});
     accesses.push_back({queue_read(0x0006), drop_resume, registers_reset ? 512u : drop_resume, true});
     accesses.push_back({queue_read(0x0005), interval, registers_reset ? 0x01000000u : interval, true});
     for (const ExtraRead& x : extra) accesses.push_back({queue_read(x.address), x.before, x.after, x.exact});

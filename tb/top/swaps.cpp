@@ -1,5 +1,6 @@
 #include <algorithm>
 
+#include "line_runs.h"
 #include "mode_checks.h"
 #include "scenarios.h"
 
@@ -17,6 +18,10 @@ constexpr double CLOCK_TOLERANCE = 100e-6;
 // and the other one alt, which takes only UDP and IPv6. A frame of tb_min that is TCP or
 // ICMP is therefore selected by one bank and not the other.
 std::array<std::string, 2> load_both(Env& env) {
+  if (planted("swap-same-rules")) {
+    env.load_bank("default");
+    return {"default", "default"};
+  }
   env.load_bank("alt");
   std::array<std::string, 2> contents;
   contents[size_t(env.active_bank)] = "default";
@@ -26,6 +31,7 @@ std::array<std::string, 2> load_both(Env& env) {
 
 // 8-byte gaps on every tap, with 2-byte preambles on the even taps and the SFD alone on the odd ones
 void short_gap_traffic(Env& env, const std::string& even, const std::string& odd) {
+  if (planted("swap-idle")) return;
   for (int tap = 0; tap < Env::TAPS; tap++) {
     Feeder& feeder = env.feed(tap, tap % 2 ? odd : even);
     feeder.gap_low = feeder.gap_high = 8;
@@ -44,8 +50,8 @@ struct Attempt {
   bool accepted = false;
 };
 
-Attempt request_swap(Env& env, const std::array<std::string, 2>& contents) {
-  auto write = env.write(SWAP, 1);
+Attempt request_swap(Env& env, const std::array<std::string, 2>& contents, bool request = true) {
+  auto write = env.write(SWAP, request ? 1 : 0);
   auto read = env.queue_read(STATUS);
   env.wait_answer(read);
   Attempt a{write->consumed, read->consumed, read->answered, read->data[0], false};
@@ -171,17 +177,23 @@ void gap8_swaps(Env& env) {
   env.sim.run_for(20 * US);
 
   Time from = env.sim.now, end = from + (env.options.long_run ? 1500 : 400) * US;
+  if (planted("swap-loop-short")) end = from + 50 * US;
   size_t first_request = watch().swaps.size();
   uint64_t blocks_before = watch().active_blocks + watch().alternating_blocks;
   uint64_t alternating_before = watch().alternating_blocks;
   std::vector<Attempt> attempts;
-  while (env.sim.now < end) attempts.push_back(request_swap(env, contents));
+  while (env.sim.now < end) {
+    bool request = !planted("swap-write-zero") || attempts.size() != 3;  // a SWAP write of 0 asks for nothing
+    attempts.push_back(request_swap(env, contents, request));
+  }
   uint64_t blocks = watch().active_blocks + watch().alternating_blocks - blocks_before;
   uint64_t alternating = watch().alternating_blocks - alternating_before;
 
   // Both banks must be idle again, so that the last swap clears.
   env.wait_status(PENDING, 0, 200 * US, "the last swap to clear");
+  PrintedQuota quota;
   env.finish();
+  quota.renew();
 
   HostSwaps host = check_host_spacing(attempts);
   compare_with_design(host, first_request);
@@ -223,6 +235,7 @@ void swap_return(Env& env) {
   // SWAP, AND A SECOND REQUEST WHILE IT IS PENDING
   Time swapped = env.sim.now;
   auto first = env.write(SWAP, 1);
+  if (planted("swap-second-late")) env.wait_status(PENDING, 0, 200 * US, "the swap to clear");
   env.write(SWAP, 1);
   auto read = env.queue_read(STATUS);
   env.wait_answer(read);
@@ -245,7 +258,9 @@ void swap_return(Env& env) {
   Attempt third = request_swap(env, contents);
   if (third.accepted) tblog.error("a swap requested right after the previous one cleared was accepted");
   env.sim.run_for(20 * US);
+  PrintedQuota quota;
   env.finish();
+  quota.renew();
 
   // REFUSALS SEEN BY THE DESIGN
   const std::vector<SwapRequest>& seen = watch().swaps;
@@ -264,8 +279,7 @@ void swap_return(Env& env) {
   for (auto& [time, level] : w.pending)
     if (!level && time > swapped) cleared = time;
   const RotorBlock& last = w.blocks.back();
-  bool alternated = std::any_of(w.blocks.begin(), w.blocks.end(),
-                                [&](const RotorBlock& b) { return b.alternating && b.time > swapped; });
+  bool alternated = cleared && w.alternated_between(swapped, cleared);
   tblog.info("swap pending from %.3f us to %.3f us; the rotor sends bank %d alone from %.3f us", to_us(swapped),
              to_us(cleared), last.bank, to_us(last.time));
   if (!cleared || !alternated) tblog.error("the rotor never sent both banks while the swap was pending");

@@ -13,6 +13,16 @@ const MatchEvent* DesignWatch::match_at(int tap, Time t) const {
   return nullptr;
 }
 
+bool DesignWatch::alternated_between(Time from, Time to) const {
+  bool at_from = false;
+  for (const RotorBlock& block : blocks) {
+    if (block.time > to) break;
+    if (block.time < from) at_from = block.alternating;
+    else if (block.alternating) return true;
+  }
+  return at_from;
+}
+
 uint64_t DesignWatch::match_starts(bool alternating) const {
   uint64_t count = 0;
   for (const auto& list : matches)
@@ -90,12 +100,30 @@ void watch_end(int tap, int good) {
   if (!starts.empty() && starts.back().end == 0) starts.back().end = good ? 1 : 2;
 }
 
+// The tap watch sees a reset a cycle after it rose, so a match that an engine reset cut
+// in that cycle counts as met, at the time it was cut.
 void watch_tap_reset(int tap, int level) {
   DesignWatch& w = watch();
-  w.tap_resets[tap].push_back({tblog.now, bool(level), w.matching(tap)});
+  const std::vector<MatchEvent>& matches = w.matches[tap];
+  bool cut = level && !matches.empty() && matches.back().reset && matches.back().done + 40 * NS >= tblog.now;
+  Time when = cut ? matches.back().done : tblog.now;
+  w.tap_resets[tap].push_back({when, bool(level), w.matching(tap) || cut});
 }
 
 void watch_tap_enable(int tap, int level) {
   DesignWatch& w = watch();
   w.tap_enables[tap].push_back({tblog.now, bool(level), w.matching(tap)});
+}
+
+// A checker that fails keeps failing on every later cycle, so only the first three of
+// each kind are printed. The rest are counted without using up the printed quota.
+void watch_error(const char* kind, const char* text) {
+  uint64_t count = ++watch().failures[kind];
+  if (count <= 3) {
+    tblog.error("%s", text);
+  } else {
+    tblog.count_error();
+    tblog.max_printed++;
+    if (count == 4) tblog.info("further failures of the %s check are counted, not printed", kind);
+  }
 }

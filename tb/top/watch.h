@@ -2,6 +2,7 @@
 
 #include <array>
 #include <cstdint>
+#include <map>
 #include <string>
 #include <vector>
 
@@ -60,8 +61,10 @@ class DesignWatch {
   std::array<std::vector<MatchEvent>, TAPS> matches;
   std::array<std::vector<StartEvent>, TAPS> starts;
   std::array<std::vector<TapEvent>, TAPS> tap_resets, tap_enables, engine_resets, gates;
+  std::map<std::string, uint64_t> failures;  // checker failures by kind
 
   bool rotor_alternating() const { return !blocks.empty() && blocks.back().alternating; }
+  bool alternated_between(Time from, Time to) const;  // the rotor sent both banks at some time in [from, to]
   bool matching(int tap) const { return !matches[tap].empty() && matches[tap].back().done == NEVER; }
   // The match of a tap that was running at a time, or nullptr
   const MatchEvent* match_at(int tap, Time t) const;
