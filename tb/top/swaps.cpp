@@ -6,7 +6,7 @@
 
 namespace {
 
-constexpr uint16_t SWAP = 0x0002, STATUS = 0x0003, STATUS_CLEAR = 0x0004, COUNTER_BLOCK = 0x0100;
+constexpr uint16_t SWAP = 0x0002, STATUS = 0x0003, STATUS_CLEAR = 0x0004;
 constexpr uint32_t ACTIVE = 0x1, PENDING = 0x4, REFUSED = 0x10;
 constexpr int SHOWN = 5;
 
@@ -31,7 +31,7 @@ std::array<std::string, 2> load_both(Env& env) {
 
 // 8-byte gaps on every tap, with 2-byte preambles on the even taps and the SFD alone on the odd ones
 void short_gap_traffic(Env& env, const std::string& even, const std::string& odd) {
-  if (planted("swap-idle")) return;
+  if (planted("swap-idle") || planted("return-idle")) return;
   for (int tap = 0; tap < Env::TAPS; tap++) {
     Feeder& feeder = env.feed(tap, tap % 2 ? odd : even);
     feeder.gap_low = feeder.gap_high = 8;
@@ -278,6 +278,7 @@ void swap_return(Env& env) {
   Time cleared = 0;
   for (auto& [time, level] : w.pending)
     if (!level && time > swapped) cleared = time;
+  if (w.blocks.empty()) tblog.fatal("the rotor reported no block");
   const RotorBlock& last = w.blocks.back();
   bool alternated = cleared && w.alternated_between(swapped, cleared);
   tblog.info("swap pending from %.3f us to %.3f us; the rotor sends bank %d alone from %.3f us", to_us(swapped),
