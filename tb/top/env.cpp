@@ -1,4 +1,5 @@
 #include "env.h"
+#include "watch.h"
 
 #include <fstream>
 #include <tuple>
@@ -55,6 +56,7 @@ Env::Env(const Options& opts)
       host(bridge),
       sdram(sim, opts.sdram_delay ? opts.sdram_delay : default_sdram_delay(opts.seed)),
       trace(*this) {
+  watch().clear();
   sim.add(&oscillator);
   sim.add(&bridge);
   sim.add(&sdram);
@@ -168,8 +170,14 @@ void Env::wait_status(uint32_t mask, uint32_t value, Time timeout, const char* w
   }
 }
 
+void Env::wait_swap_spacing() {
+  const Time spacing = Time(8192 * 20 * 1.001) * NS + 2 * US;
+  if (swap_cleared) sim.run_until([&] { return sim.now >= swap_cleared + spacing; }, spacing, "the swap spacing");
+}
+
 void Env::swap(const std::string& content) {
   wait_status(0x4, 0x0, 200 * US, "no swap pending");
+  wait_swap_spacing();
   uint32_t before = status();
   if (!(before & 0x8)) tblog.error("STATUS %08x: shadow bank not loaded before a swap", before);
   int shadow = (before & 1) ^ 1;
@@ -184,6 +192,7 @@ void Env::swap(const std::string& content) {
   active_bank = shadow;
   active_content = content;
   wait_status(0x4, 0x0, 200 * US, "the swap to complete");
+  swap_cleared = sim.now;
 }
 
 // PHASES
@@ -348,6 +357,7 @@ Env::ResetAccess Env::reset_with_access(uint32_t bits, bool registers_reset, con
   size_t per_round = accesses.size() / rounds;
   for (size_t i = 0; i + per_round < accesses.size(); i++) accesses[i].request->optional = true;
   sim.run_until([&] { return reset->taken(); }, 400 * US, "the image to take the RESET write");
+  if (bits & 1) swap_cleared = 0;
   bool reading = trace.readback.active && !trace.readback.finished && trace.readback.received > 0;
 
   ResetAccess result;
@@ -442,6 +452,14 @@ void Env::write_functional(const std::string& path, const std::string& scenario,
     std::fprintf(out, "reset %04x %s %.3f %.3f %d %d %d\n", r.bits, states.empty() ? "idle" : states.c_str(),
                  to_us(r.sent), to_us(r.confirmed), r.answered, r.lost, r.refused);
   }
+
+  // Rule matches by rotor mode at their start, and swap requests by outcome
+  const DesignWatch& w = watch();
+  std::fprintf(out, "rotor active %llu\nrotor alternating %llu\n", (unsigned long long)w.match_starts(false),
+               (unsigned long long)w.match_starts(true));
+  const char* const outcomes[] = {"accepted", "refused_spacing", "refused_pending", "refused_not_loaded"};
+  for (int k = 0; k < 4; k++)
+    std::fprintf(out, "swap %s %llu\n", outcomes[k], (unsigned long long)w.swap_count(SwapOutcome(k)));
 
   for (int tap = 0; tap < TAPS; tap++) {
     if (final_counters[tap].empty()) continue;

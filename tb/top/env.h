@@ -61,6 +61,9 @@ class Env {
   const Bank& bank(const std::string& name);
   void load_bank(const std::string& name, int words = 1024);
   void swap(const std::string& content);  // load must have happened; waits until the swap is done
+  // A swap is refused until 8,192 core cycles after the previous one cleared.
+  void wait_swap_spacing();
+  Time swap_cleared = 0;  // STATUS first showed the last swap done, 0 for none since a core reset
   uint32_t status() { return read(0x0003); }
   void wait_status(uint32_t mask, uint32_t value, Time timeout, const char* what);
 
