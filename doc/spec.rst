@@ -706,7 +706,7 @@ The model is the reference. Its tests check CRC-32 and SipHash-2-4 against their
 
 Three of the mutation groups carry IPv4 options that routers rewrite (record route, timestamps, and both with addresses). Each of their eight copies is forwarded hop by hop as a router would do it. The TTL drops by one, the router's address or stamp is written at the option pointer and the pointer moves on, a full timestamp option has its overflow count raised, and the header checksum follows. A model test checks that checksum against the incremental update of "Computation of the Internet Checksum via Incremental Update" (equation 3). The copies give equal digests with the default templates and different digests when the IPv4 template keeps the options.
 
-The geneve suite (``tests/cases/geneve.frames``) holds nine groups of eight copies on a bank with GENEVE on port 6081. Each group moves one packet between a plain, a VXLAN and several GENEVE encapsulations, with a new VNI and new option contents in every GENEVE copy. Across the groups GENEVE stands at the first and the second level, under and over IP in IP, GRE, VXLAN and GENEVE. Seven groups also hold copies at the largest option length that keeps their inner headers within byte 256, 11 copies in all, and the edge cases hold the same packets with 4 bytes more of options, which the generator expects as TOO_DEEP. The edge groups sweep every option length from 0 to 252, each protocol type, unknown types and versions, the third level, a cut in each field of the header and cuts in the options and the inner headers. The geneve_shared suite gives GENEVE and VXLAN one port.
+The geneve suite (``tests/cases/geneve.frames``) holds nine groups of eight copies on a bank with GENEVE on port 6081. Each group moves one packet between a plain, a VXLAN and several GENEVE encapsulations, with a new VNI and new option contents in every GENEVE copy. Across the groups GENEVE stands at the first and the second level, under and over IP in IP, GRE, VXLAN and GENEVE. Seven groups also hold copies at the largest option length that keeps their inner headers within byte 256, 11 copies in all, and the edge cases hold the same packets with 4 bytes more of options, which the generator expects as TOO_DEEP. The edge groups sweep every option length from 0 to 252, each protocol type, unknown types and versions, the third level, a cut in each field of the header and cuts in the options and the inner headers. The geneve_shared suite gives GENEVE and VXLAN one port. The geneve_outer suite (116 frames) sends four inner stacks behind seven outer stacks (plain IPv4, one or two VLAN tags, one or four MPLS labels, IPv6, and two tags with four labels and IPv6), each at the last option length that keeps the whole inner header within byte 256, one option word past it, the last length that keeps the inner IP header, and one word past that.
 
 The model tests also hold the records of release 1.0. Every suite, the GENEVE ones included, gives on a bank with word 0x006 at zero the records whose SHA-256 was taken with the release 1.0 model (``test_release_1_0_records``). ``python3 tests/model/plants.py`` plants 29 faults, one at a time, in copies of the model and the case generator, and fails unless each makes its named GENEVE tests fail and every GENEVE test fails under at least one fault.
 
@@ -715,16 +715,19 @@ The probe checks of the top-level testbench predict the lowest rule that hits on
 Functional coverage
 ~~~~~~~~~~~~~~~~~~~
 
-Every scenario of the top-level testbench writes a summary beside its log. It lists each frame sent, by suite and index, with what became of it: a record that matched the model (with its flags), no record as the frame's class demands, a record dropped at the record FIFO and announced by a drop record, or a frame or record lost to a reset or a link loss. It also lists each domain reset with the state it met, the tap counters read at the end and the drop records. ``tb/functional.py`` merges the summaries of a set and sorts the digested frames with the model's own parser walk into 131 bins:
+Every scenario of the top-level testbench writes a summary beside its log. It lists each frame sent, by suite and index, with what became of it: a record that matched the model (with its flags), no record as the frame's class demands, a record dropped at the record FIFO and announced by a drop record, or a frame or record lost to a reset or a link loss. It also lists each domain reset with the state it met, the tap counters read at the end and the drop records. ``tb/functional.py`` merges the summaries of a set and sorts the digested frames with the model's own parser walk, and the design's own reports, into 139 bins:
 
 - the header stack at the outer and at the inner level: VLAN depth 0 to 2 and each tag type, MPLS depth 0 to 4, IPv4 with and without options, IPv6 alone, with each extension header and with two, and TCP, UDP, ICMP, ICMPv6, another protocol or a non-first fragment,
 - inner Ethernet, and each tunnel at the first and at the second level (IP in IP with protocols 4 and 41, GRE with each optional field and each payload type, VXLAN on the default and on a set port, GENEVE),
 - GENEVE with each protocol type, an unknown type and another version, options of 0, 4 and 252 bytes and of a middle length, options whose inner headers end in the last word before byte 256 or pass it, cut options, and GENEVE on the VXLAN port and on a bank with GENEVE off,
 - each record flag, and a record with none,
 - each way a frame or record is not delivered: not selected, bad FCS, aborted, cut by a link drop, runt, speed-bridge drop, record FIFO drop and its drop record, tap disabled, link loss, and loss to a core, tap or bridge reset,
-- each reset domain (core, time, bridge, tap) alone, in mid-traffic, in mid-capture, in mid-readback and with register reads queued right behind it.
+- each reset domain (core, time, bridge, tap) alone, in mid-traffic, in mid-capture, in mid-readback and with register reads queued right behind it,
+- recorded frames by their spacing: the standard gap and preamble, an 8-byte gap with a 2-byte preamble, and an 8-byte gap with the SFD alone,
+- matches by the rotor's mode at their start (the active bank alone, or both banks in turn), reported by a checker bound into the rule table,
+- swap requests refused for the swap spacing, while a swap is pending, and with the shadow bank not loaded.
 
-``make -C tb tb-functional`` reports the last short and long runs. It fails on a failed scenario, on a missing or unparsed summary and on an empty bin that ``tb/functional_holes.txt`` does not list with its reason. The file lists no bin at present.
+``make -C tb tb-functional`` reports the last short and long runs. It fails on a failed scenario, on a missing or unparsed summary and on an empty bin that ``tb/functional_holes.txt`` does not list with its reason. The file lists one bin, the speed-bridge drop, which no legal spacing reaches with the engines of release 1.2. The overload runs of ``make -C tb tb-overload`` fill the speed bridge with a tap clock half as fast again, outside the sets.
 
 The stacks suite (``tests/cases/functional/stacks.frames``, written by ``python3 -m ipd.stacks --out tests/cases/functional``) holds five groups of eight mutated copies. They reach the stacks that the first eight variants of each mutation group leave out: inner VLAN tags and MPLS labels, IPv6 extension headers and ICMPv6 behind a tunnel, GRE checksum and sequence fields, and every tunnel at the second level. The mutation scenario sends it after the mutation suite, and then the vxlan8472 suite on the bank with that port. The testbench build checks that the committed file is what the generator writes.
 
