@@ -18,7 +18,7 @@ bool known_plant(const std::string& name) {
       "skew-within",
       "rate-corrupt", "rate-no-flush", "rate-spacing", "rate-short-gap", "rate-payload", "rate-engine-1.1",
       "rate-overload", "rate-clock-offset", "rate-overload-backlog", "rate-backlog-short",
-      "gap8-corrupt", "stall-long", "readback-short",
+      "gap8-corrupt", "stall-long", "readback-short", "overload-neighbour",
       "short-payload", "version-1-0", "tap-reset-strict", "tap-reset-readback", "tap-reset-other", "tap-reset-status",
       "tap-reset-late", "tap-reset-readback-over", "geneve-inner-byte", "geneve-group-left", "geneve-group-model",
       "geneve-limit-shift", "geneve-limit-group", "geneve-shadow-word", "geneve-off-same", "geneve-off-word",

@@ -259,12 +259,16 @@ struct Overload {
   const Stack* stack;
   int frames = 0;  // records timed
   double cycles = 0;
+  bool neighbours = false;  // the other taps sent the stack at their own clocks
+  Spans spans;
+  Snapshot before, after;
 };
 
 double fast_line_cycles(const Stack& s) { return line_cycles(s.length, SHORT_GAP, SFD_ALONE) / FAST_LINE; }
 
-Overload measure_overload(Env& env, const Stack& s, int launch) {
+Overload measure_overload(Env& env, const Stack& s, int launch, bool neighbours) {
   Overload result{&s};
+  result.neighbours = neighbours;
   double line = fast_line_cycles(s);
   if (line > 0.95 * s.engine_cycles) {
     tblog.info("%s: %.1f cycles a frame on the fast line against %.2f in the engine, too few to time", s.group, line,
@@ -281,20 +285,24 @@ Overload measure_overload(Env& env, const Stack& s, int launch) {
   if (planted("rate-backlog-short")) setup.post_depth = uint32_t(10 * s.engine_cycles);
   trace::Capture capture = env.trace.start(std::string("engine in overload on ") + s.group, setup);
 
-  // Frames keep arriving until the capture has ended.
+  // Frames keep arriving until the capture has ended. Neighbours send as many frames at
+  // the same spacing on their own clocks.
   std::array<int, TAPS> counts{};
   counts[TRACED_TAP] = int(setup.post_depth / line) + 50;
+  if (neighbours) counts.fill(counts[TRACED_TAP]);
   const Suite& suite = env.suite("tb_rate");
   std::vector<size_t> indices;
   for (size_t i = 0; i < suite.frames.size(); i++)
     if (suite.frames[i].group == s.group) indices.push_back(i);
-  Pick pick = [&](int, size_t, int n) { return indices[size_t(n) % indices.size()]; };
-  Spans spans = queue_frames(env, "tb_rate", counts, pick, SHORT_GAP, SFD_ALONE, launch);
+  Pick pick = [&](int tap, size_t, int n) { return indices[size_t(tap * 5 + n) % indices.size()]; };
+  result.before = read_counters(env);
+  result.spans = queue_frames(env, "tb_rate", counts, pick, SHORT_GAP, SFD_ALONE, launch);
   Time sending = Time(counts[TRACED_TAP] * line_cycles(s.length, STANDARD_GAP, STANDARD_PREAMBLE) * CORE_NS) * NS;
-  wait_sent(env, spans, sending + 100 * US, "the frames to leave the PHY", "");
-  allow_drops(env, spans);
+  wait_sent(env, result.spans, sending + 100 * US, "the frames to leave the PHYs", "");
+  allow_drops(env, result.spans, TRACED_TAP);
   env.trace.complete(capture, 200 * US, 20 * MS);
   drain_and_flush(env, s.group);
+  result.after = read_counters(env);
 
   std::vector<size_t> passed;
   const std::vector<uint64_t>& samples = env.trace.captures.back().samples;
@@ -334,7 +342,26 @@ void check_overload(const std::vector<Overload>& measured) {
   }
 }
 
-void overload_runs(Env& env, const char* bank, const std::vector<const char*>& groups) {
+// The tap in overload drops frames in its own speed bridge and nowhere else, and the other
+// seven, at an 8-byte gap on their own clocks, lose nothing beside it.
+void check_neighbours(Env& env, const Overload& m) {
+  if (!m.neighbours || m.spans[TRACED_TAP].count == 0) return;
+  const char* group = m.stack->group;
+  uint32_t loud = m.after[TRACED_TAP].bridge_drops - m.before[TRACED_TAP].bridge_drops;
+  tblog.info("tap %d, %s: BRIDGE_DROPS rose by %u in overload", TRACED_TAP, group, loud);
+  if (loud == 0) tblog.error("tap %d, %s: no frame dropped in overload, so the neighbours were not tested", TRACED_TAP,
+                             group);
+  for (int tap = 0; tap < TAPS; tap++) {
+    if (tap == TRACED_TAP) continue;
+    Loss loss = run_loss(env, m.spans, tap);
+    uint32_t drops = m.after[tap].bridge_drops - m.before[tap].bridge_drops;
+    if (loss.lost || drops)
+      tblog.error("tap %d, %s: %zu of %zu frames lost and BRIDGE_DROPS rose by %u beside tap %d in overload", tap,
+                  group, loss.lost, m.spans[tap].count, drops, TRACED_TAP);
+  }
+}
+
+void overload_runs(Env& env, const char* bank, const std::vector<const char*>& groups, bool neighbours) {
 #ifndef TB_WIDE_MONITOR
   tblog.fatal("the overload runs need the build of make -C tb tb-overload, whose clock monitor takes a fast tap");
 #endif
@@ -346,13 +373,21 @@ void overload_runs(Env& env, const char* bank, const std::vector<const char*>& g
     phy.clock.set_drift(0, 0);
     phy.clock.set_offset(1e6 * (1 - 1 / FAST_LINE));
   }
+
+  // Planted, a neighbour runs fast too and loses frames of its own.
+  if (planted("overload-neighbour")) {
+    env.phys[TRACED_TAP + 1]->clock.set_drift(0, 0);
+    env.phys[TRACED_TAP + 1]->clock.set_offset(1e6 * (1 - 1 / FAST_LINE));
+  }
   env.bring_up(bank);
   env.trace.wait_memory_ready(400 * US);
   std::vector<Overload> measured;
-  for (const char* group : groups) measured.push_back(measure_overload(env, stack(group), 200 + int(measured.size())));
+  for (const char* group : groups)
+    measured.push_back(measure_overload(env, stack(group), 200 + int(measured.size()), neighbours));
   env.finish();
   quota.renew();
   check_overload(measured);
+  for (const Overload& m : measured) check_neighbours(env, m);
   for (const Overload& m : measured)
     if (m.frames == 0 && fast_line_cycles(*m.stack) <= 0.95 * m.stack->engine_cycles)
       tblog.error("%s: not timed", m.stack->group);
@@ -398,10 +433,12 @@ void rate_bursts(Env& env) {
 void rate_overload(Env& env) {
   overload_runs(env, "wide",
                 {"walk_64", "walk_66", "walk_71", "walk_83", "walk_98", "walk_123", "vxlan_v6_tcp", "tagged_v6_tcp",
-                 "walk_128", "walk_256", "walk_516", "walk_1518"});
+                 "walk_128", "walk_256", "walk_516", "walk_1518"},
+                false);
 }
 
-void rate_overload_geneve(Env& env) { overload_runs(env, "geneve", {"geneve_v4_tcp"}); }
+// With the seven other taps busy beside the one in overload
+void rate_overload_geneve(Env& env) { overload_runs(env, "geneve", {"geneve_v4_tcp"}, true); }
 
 const ScenarioRegistration registrations[] = {
     {"rate_vxlan", rate_vxlan, Set::Long},   {"rate_geneve", rate_geneve, Set::Long},
