@@ -282,21 +282,24 @@ constexpr uint32_t READBACK_POST = 80000;
 constexpr int READBACK_ENGINE = 6;
 constexpr Time POLL_INTERVAL = 50 * US;
 
-// STATUS reads queued at a fixed interval, so that reads meet the readback and the records,
-// and one host stall of 40 us, 2 ms into the readback. The stall leaves about 550 records
+// One host stall of 40 us, 2 ms into the readback, and STATUS reads queued at a fixed
+// interval from 0.5 ms before the stall to 2 ms after it. The stall leaves about 550 records
 // waiting, which drain in about 1.4 ms at the 95.2% of the link that records keep while
 // they wait without a break. Meanwhile a read can wait behind 16 records messages, a trace
-// message and 16 more, and the host model flags more than 16 in a row.
+// message and 16 more, and the host model flags more than 16 in a row. The reads are kept
+// to that window because each response takes the turn of a trace message, which would
+// leave records more of the link than the derivation above gives them.
 constexpr Time READBACK_STALL_AT = 2 * MS;
 constexpr Time READBACK_STALL = 40 * US;
+constexpr Time POLL_BEFORE = 500 * US, POLL_AFTER = 2 * MS;
 
 class ReadbackEvents : public Agent {
  public:
   explicit ReadbackEvents(Env& env) : env_(env) { env.sim.add(this); }
   void start() {
-    next_read_ = env_.sim.now + POLL_INTERVAL;
     stall_from = env_.sim.now + READBACK_STALL_AT;
     stall_to = stall_from + READBACK_STALL;
+    next_read_ = stall_from - POLL_BEFORE;
     plan();
   }
   void stop() {
@@ -307,7 +310,7 @@ class ReadbackEvents : public Agent {
   void fire(Time now) override {
     if (now >= next_read_) {
       reads.push_back(env_.queue_read(0x0003));
-      next_read_ = now + POLL_INTERVAL;
+      next_read_ = now + POLL_INTERVAL < stall_to + POLL_AFTER ? now + POLL_INTERVAL : NEVER;
     }
     if (now == stall_from) env_.bridge.hold_txe = true;
     if (now == stall_to) env_.bridge.hold_txe = false;
