@@ -20,7 +20,7 @@ BLACKBOX   := flow/ecp5_blackbox.sv
 YOSYS_VERSION    := --tool "yosys -V"
 NEXTPNR_VERSION  := --tool "nextpnr-ecp5 --version"
 
-.PHONY: all ci release clean lint pins model-test tb-short tb-long tb-plants fourstate units tb-netlist synth pack pnr pnr-seeds formal \
+.PHONY: all ci release clean lint pins model-test tb-short tb-long tb-plants tb-overload fourstate units tb-netlist synth pack pnr pnr-seeds formal \
         ooc placement-png constraints faults bitstream release-tests release-checks release-pnr release-ooc \
         crossings crossings-netlist crossings-test ooc-seeds handoff handoff-planted tb-functional growth \
         preflight preflight-planted faults-baseline faults-planted tb-coverage tb-parser-planted gate-planted model-plants
@@ -96,6 +96,10 @@ tb-long:
 
 tb-plants:
 	$(MAKE) -C tb tb-plants
+
+# The engine timed behind a tap clock half as fast again, in a build with a widened clock monitor
+tb-overload:
+	$(MAKE) -C tb tb-overload
 
 tb-functional:
 	$(MAKE) -C tb tb-functional
@@ -317,7 +321,7 @@ bitstream: synth
 # testbench build and the functional report reads the short and long logs, so they form one
 # group. The other checks build in folders of their own and run beside it.
 RELEASE_SYNTH   := synth
-RELEASE_TESTS   := tb-short tb-long tb-functional tb-plants tb-parser-planted tb-coverage tb-netlist
+RELEASE_TESTS   := tb-short tb-long tb-functional tb-overload tb-plants tb-parser-planted tb-coverage tb-netlist
 RELEASE_CHECKS  := preflight-planted lint pins rates-check model-test model-plants units gate-planted fourstate formal \
                    parser-proof faults faults-baseline pack crossings handoff handoff-planted
 RELEASE_PNR     := pnr-seeds bitstream

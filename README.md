@@ -40,6 +40,7 @@ The test command is `make ci`. `.ci/run` installs what it uses, runs `make prefl
 | `make rates-check` | the engine rate of every length from 64 to 1,518 bytes within line time at the standard gap, at an 8-byte gap with a 2-byte preamble and at an 8-byte gap with the SFD alone; the same check failing on the release 1.1 design; the rate table of the top-level testbench against the derivation, and its refusal of seven planted tables |
 | `make model-test` / `make model-plants` | pytest for the bit-exact model / 29 planted faults in copies of the model and generator, each of which must fail its named tests |
 | `make tb-short` / `make tb-long` | top-level testbench, short set / full-length runs; `make tb-coverage` for line and toggle coverage |
+| `make tb-overload` | the engine's cycles a frame timed in overload against the derivation, behind a tap clock half as fast again, in a build whose clock monitor accepts that clock, with its planted checks |
 | `make tb-functional` | the functional coverage bins of the last short and long runs |
 | `make tb-plants` | the top-level testbench's own checks, each run once against a planted error in a model or an expectation |
 | `make tb-parser-planted` | the top level with a planted parser whose VXLAN turn is not followed by a skip, which must stop on the parser alignment assertion |
@@ -73,7 +74,7 @@ CI runs the checks that fit in about twenty minutes. The release runs every CI s
 | `fourstate`, `formal`, `handoff-planted` | no, moved to the release to keep CI near twenty minutes | yes |
 | `parser-proof` | no | yes |
 | `model-plants` | no | yes |
-| `tb-long`, `tb-functional`, `tb-plants`, `tb-parser-planted`, `gate-planted`, `tb-netlist`, `tb-coverage` | no | yes |
+| `tb-long`, `tb-functional`, `tb-overload`, `tb-plants`, `tb-parser-planted`, `gate-planted`, `tb-netlist`, `tb-coverage` | no | yes |
 | `faults-baseline` (every check of the planted-fault table passes on the tree without its fault) | no | yes |
 | `pnr-seeds`, `bitstream` | no | yes |
 | `ooc`, `ooc-seeds UNIT=host`, `growth` | no | yes |
