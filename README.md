@@ -167,8 +167,8 @@ Every figure below comes from the release run of commit `9578887` (`runs/12-rele
 - The read training takes PHASELOADREG to return CLKOS2 to its static phase, as the simulation model does. Training passes whatever it does, but the phase in TRACE_MEMORY is measured from clk_time only if that holds.
 - Training can place its phase only on the 250 ps grid, so for an even run of passing phases it lies up to a full step from the middle of the eye, and the read slack at the skew bound is then 0.583 ns each side, against 0.708 ns for an odd run. `flow/budget/budget.py --check` applies the worse of the two. The 0.3 ns drift after training and the 1.278 ns skew bound rest on assumed figures, and the check does not test the slack of the SDRAM command and address budget, which it prints.
 - The whole image is 57,631 LUTs against the 53,900 of the estimates, and 103 EBR against 122 (56,460 LUTs in release 1.0). Several units exceed their rows: rule match and tap counters about 1,236 LUTs a tap against 600 (last measured before the trace and SDRAM units went in), the receiver 980 against 700 alone, and merge, timebase, host port and registers together well above 2,400 LUTs and 8 EBR, because the rule table lands in LUT RAM (about 1,490 LUTs; in EBR it needs 21 blocks). The engine gates and the intake filters added about 1,400 LUTs, of which about 800 follow the DISABLED counters and the filters in the flattened subsystem, a share that was not explained.
-- Rule match takes one start per 32-cycle rotation of the rule table, so an engine sustains a minimum frame every 32.0 cycles against 33.6 on the line with 12-byte gaps, a 4.8% margin, the smallest of any frame length. With 8-byte gaps and a 2-byte preamble a burst of more than 1,400 frames loses frames in the speed bridge (first loss at frame 1,414 to 1,416 against 1,407 to 1,421 derived), counted in BRIDGE_DROPS of that tap. No other length loses a frame under 8-byte gaps. With the SFD alone the limit is 1,206 to 1,218 frames, derived and not measured (specification, "Short gaps and preambles").
-- Under 8-byte gaps on all eight taps the engines can give 253 MB/s of records. With a trace readback running beside them, records keep only 249 MB/s of the assumed 300 MB/s link, so the record FIFO can fill and drop records, counted and announced. This is derived and was not run.
+- No legal spacing outruns an engine of release 1.2, so the speed-bridge drop bin of functional coverage is a listed hole in both sets, and tap isolation under speed-bridge drops is tested only in the overload build of `make tb-overload`. That build widens the tap clock monitor's tolerance and runs one tap's clock half as fast again, which is outside the specification, and it times engine 3 only, on seed 1. The 1,518-byte stack is not timed in it. The burst plants that checked the release 1.1 loss figures went with those figures, and several of the new rate plants (`burst-engine`, `rate-engine-1.1`, `readback-short`, `stall-long`) change an expected value or the stimulus, not the design.
+- Beside a trace readback, records messages carry only the records staged when a trace message waits, so at the shortest gap about 10.8 records go into a message, and a readback under full record load takes about 2.3 s (0.70 s at the standard gap, against 0.59 s in release 1.1). A register read can then wait up to 35.4 µs (9.5 µs in release 1.1), and long register reads queued back to back under full record load can still fill the record FIFO, counted and announced. `gap8_readback` keeps its register reads to a window around its host stall, because reads all through the readback take trace messages' turns and hid release 1.1's record drops. These figures are derived, except the readback of `gap8_readback` (132,288 trace words under 8-byte-gap traffic, records at 279.2 MB/s, none dropped).
 - A link that drops RX_DV cleanly on a byte boundary without RX_ER is counted as an FCS error, not as aborted, because it cannot be told from a frame end.
 - A core reset holds every tap until its clock monitor has seen one good window, so frames on the wire for 82 to 190 µs after it are not received.
 - BR_RESET_N and TAP_PHY_RST_N follow RESET_N only, so the bridge and the PHYs leave reset while the image still waits for its PLLs. SD_CLK is still until the time domain leaves reset, so the SDRAM sees no clock while CKE is low before its power-up wait, which then runs with the clock.
@@ -184,10 +184,8 @@ Every figure below comes from the release run of commit `9578887` (`runs/12-rele
 - The ASIC hand-off checks read no liberty, so no path of the SDC is timed. The clock gating check figures of the SDC are assumed, and two combinational paths from port to port (the register request into the trace register address, and test_enable into tap_ready) are listed in the hand-off note but not checked by a script.
 - IPv6 routing headers are not masked by the default templates, because the destination address changes at each segment endpoint, and no fixed mask covers that. Such packets do not give equal digests on both sides of a segment endpoint.
 - At 64 bits the hash gives an expected 49.7 colliding pairs in one hour at the full rate of 11.9 million records a second, so host software should compare the CRC, length and time as well.
-- The top-level GENEVE cases at the byte-256 limit sit behind an untagged outer Ethernet header and outer IPv4 only. The limits behind outer tags, labels and an outer IPv6 header are derived in the interface note and tested in the model, not sent at the top level.
-- The engine rate of 1,518-byte frames is not measured in overload, because a full speed-bridge FIFO holds only about 5 of them once the 64-byte frames ahead are taken. Its walk and string are those of 516 bytes, whose rate is measured. The rate scenarios were timed on seed 1 and on engine 3 only.
-- Several top-level plants only corrupt an expected value or a value read (`geneve-group-model`, `geneve-gated-neighbour`, `geneve-gated-undecided`, `tap-reset-late`, `tap-reset-status`), so they show that the comparison is live rather than that a fault in the design is found. Some checks of the GENEVE scenarios have no plant of their own: too few copies to compare, taps not reached, a frame not sent, a group without a case at its limit, an engine still gated after its tap came up.
-- Of the planted-fault rows drawn on the changed lines of release 1.1, F15, F16 and F17, whose checks are the short top-level set, are also caught by the engine or gate unit testbenches. F18 is equivalent. F19, drawn with the operator restricted to the one that changes a declared value, sets VERSION to 1.0 and is caught by the short top-level set and by none of the unit testbenches. F18 and F19 were drawn after the release run, so they were run alone (`runs/12-release-1.1.md`).
+- The top-level plants of the GENEVE and tap-reset checks now change what is sent, and ten planted copies of the RTL are built by `make tb-plants`. Some checks of the swap and match scenarios were not seen to fail on a bad input: the count of matches against parsed frames, a START word matching no frame sent, no match after a gate opened, no speed-bridge drop in the three match scenarios, and the separate classes of refusal (pending against bank not loaded). The rotor checker judges a block only while the swap state and active bank have held for 6 cycles, so the exact cycle of the bank decision is checked only by the register unit testbench, and the limit of 10% on the time the rotor alternates in `gap8_swaps` rounds the specification's derived 9.4%.
+- Of the planted-fault rows drawn on the changed lines of release 1.1, F15, F16 and F17, whose checks are the short top-level set, are also caught by the engine or gate unit testbenches. F19 sets VERSION one less and is caught by the short top-level set and by none of the unit testbenches; its row follows the version line to 1.2.
 - The release must run with `BUILD=build`, because the lint script and the netlist testbench write `build/` of the checkout directly. `make preflight` refuses another folder.
 - The register access task of the unit testbenches is written three times, in the subsystem, registers and gate testbenches, each bound to its own clock and signals.
 - The parser alignment rule is proved by `make parser-proof` on the RTL as yosys reads it with `read_slang`, while every simulation uses Verilator, so a difference between the two readers would not be seen. The reset is modelled as synchronous, so a reset pulse between two clock edges is not covered, and the k-induction task needs three lemmas that name signals inside the bound checker. Only the two rules are proved: the early flags and the parser's outputs still rest on the testbenches.
