@@ -1,6 +1,10 @@
 #include "watch.h"
 
+// The netlist smoke test builds the image without the checkers of tb/checks, so Verilator
+// writes no DPI header there and nothing calls the functions below.
+#if __has_include("Vipd_top__Dpi.h")
 #include "Vipd_top__Dpi.h"
+#endif
 
 DesignWatch& watch() {
   static DesignWatch instance;
