@@ -1,5 +1,6 @@
 #!/bin/bash
 set -u
+export JOBS=4  # top-level scenarios side by side
 stages=(preflight-planted lint pins rates-check model-test tb-short units synth crossings pack faults handoff)
 passed=0
 failed=0

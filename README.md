@@ -128,36 +128,62 @@ Growth against release 1.0, measured by `make growth` with the flow of `runs/09-
 | Header-stack parser | 1,654 | 1,796 | +8.6% | 0 | 0 |
 | Templates, gather and reorder buffer | 926 | 947 | +2.3% | 3 | 3 |
 
+## Release 1.2, not yet claimed
+
+Release 1.2 keeps every tap at line rate down to an 8-byte inter-frame gap with the SFD alone, where release 1.1 lost minimum frames after a burst of about 1,400 (`runs/13-gap8-release-1.1.md`). The VERSION register reads 0x00010002 and the bitstream's USERCODE 65538. It contains:
+
+- the rule broadcast of the active bank alone while no swap is pending, both banks in turn while one is, with the bank chosen as entry 15 is read,
+- rule match started at whichever entry is on the broadcast, with its hit kept in one of two entries in frame order, so the next match need not wait for the previous record,
+- the record FIFO of 2,048 entries (18 EBR), at most 16 records messages in a row, and a swap refused until 8,192 core cycles after the previous swap cleared (review rows LR-1 to LR-3),
+- the shared inner-type list and skip of the GRE and GENEVE steps of the parser, and the empty flag of the asynchronous FIFO registered (`runs/17-record-fifo-bridge-seeds.md`),
+- the derivation of three spacings in `tools/rates.py` with its CI check, the proof of the parser alignment rule, the fault tool's own-verdict rule, the outer-stack GENEVE limits, and the swap, rotor, match-reset, host-stall and readback scenarios.
+
+The release run of commit `14788e1` (`runs/18-release-1.2-candidate.md`), from a clean clone into an empty build folder, failed two stages. The testbench plants reported three release 1.1 overload rows missed, which a merge of two testbench branches had brought back, and commit `73a2a58` removes them. The netlist smoke test did not build, because the netlist build compiles the testbench's design watch without the checkers of `tb/checks` that give it its DPI header, and commit `6146ff5` includes that header only where it exists. Both stages pass when run again on those commits in the working checkout. Release 1.2 is claimed only from a release run from a clean clone in which every stage passes, and that run has not been made.
+
+Growth, measured by `make growth` (`runs/16-growth-parser-alone.md`); the parser and gather rows are bound to a tenth over release 1.0, the others are reported against release 1.1 (`runs/15-sizes-release-1.1.md`):
+
+| Unit | Release 1.0 | Release 1.1 | Release 1.2 | Growth | EBR 1.1 | EBR 1.2 |
+|---|---|---|---|---|---|---|
+| Header-stack parser, alone | 1,650 | 1,795 | 1,786 | +8.2% over 1.0 | 0 | 0 |
+| Templates, gather and reorder buffer | 926 | 947 | 940 | +1.5% over 1.0 | 3 | 3 |
+| Rule table | | 1,486 | 1,488 | +0.1% | 0 | 0 |
+| Rule match | | 492 | 492 | 0.0% | 0 | 0 |
+| Engine, the sum of its modules | | 4,616 | 4,642 | +0.6% | 3 | 3 |
+| Record merge and host port | | 2,827 | 2,824 | -0.1% | 10 | 10 |
+| Record FIFO | | 174 | 232 | +33.3% | 9 | 18 |
+
 ## Status
 
-Every figure below comes from the release run of commit `9578887` (`runs/12-release-1.1.md`), from a clean clone into an empty build folder, except where a row names another run. That run passed 28 of its 29 stages. The netlist smoke test failed because its testbench lacked the GENEVE banks. Commit `c471548` adds them, and the stage passes when run again on that commit in the same checkout. Besides that fix, later commits change the planted-fault table and the clean-up of `tools/faults.py`, two comments of the engine, the run records, one sentence of the specification that names this run, and the README only.
+Release 1.1 (commit `9578887`, `runs/12-release-1.1.md`) is the last release claimed. Every figure below comes from the release run of the release 1.2 candidate, commit `14788e1` (`runs/18-release-1.2-candidate.md`), from a clean clone into an empty build folder, except where a row names another run. Two of its stages failed, the testbench plants and the netlist smoke test. Commit `73a2a58` mends the first and `6146ff5` the second, and both stages pass when run again on those commits in the working checkout, not in a clean clone. Later commits change no RTL, constraints or flow, only those two testbench files, the run records and the README.
 
 | Item | State | Evidence |
 |---|---|---|
-| Digest definition and model | met: 644 model tests pass; every mutated copy in the suites gives an equal digest, IPv4 options rewritten per hop included, and every GENEVE group moves its packet between plain, VXLAN and GENEVE with one digest within byte 256 and TOO_DEEP beyond it; a bank with word 0x006 at zero gives the records of the release 1.0 model on every suite; each of 29 planted model faults is caught | `make model-test`, `make model-plants` |
+| Digest definition and model | met: 657 model tests pass; every mutated copy in the suites gives an equal digest, IPv4 options rewritten per hop included, every GENEVE group moves its packet between plain, VXLAN and GENEVE with one digest within byte 256 and TOO_DEEP beyond it, behind outer tags, labels and IPv6 too; a bank with word 0x006 at zero gives the records of the release 1.0 model on every suite; each of 31 planted model faults is caught | `make model-test`, `make model-plants` |
 | Whole image | every unit of the requirements' table is in the image: eight taps at full width, eight engines each behind its own clock gate, merge, timebase, registers, host port with the bridge in I/O cells, trace capture, SDRAM controller with a trained read clock, PLLs and all 160 pins, every output inactive from the end of configuration | `rtl/top/ipd_top.sv` |
-| Short top-level set | 34 of 34 scenarios pass: the mutated-copy proof with the GENEVE groups on all eight taps, a bank with GENEVE off giving the release 1.0 records, GENEVE enabled while a tap is down, per-domain resets, a tap reset in mid-capture and in mid-readback, trace capture on every engine, read training with skewed and drifting bits, the engine gates, and bursts with 8-byte gaps | `make tb-short` |
-| Full-length runs | 45 of 45 pass: 11.904 million records a second (241.2 MB/s upstream); with trace readback, records 241.8 MB/s and trace 58.4 MB/s with no record dropped; a full capture of 112.0 ms (14,473 refreshes) read back whole; the worst stacks at line rate on all eight taps with no frame lost (128-byte VXLAN with inner IPv6 and TCP, 126-byte GENEVE with 32 option bytes, 138 bytes with two tags, four labels, two IPv6 extension headers and TCP options, and the longest walks at 64, 83, 98, 123, 128, 256, 516 and 1,518 bytes with P = 256); the first loss of a burst of minimum frames with 8-byte gaps at frame 1,414 to 1,416, and no loss at any other length | `make tb-long` |
-| Engine rate | met: every length from 64 to 1,518 bytes is derived within line rate, the smallest margins 1.6 cycles at 64 bytes (rule match), 4.5 at 98 bytes and 9.2 at 123 bytes; the engine's cycles a frame measured in overload equal the derivation within 0.01 cycles on every stack but the 1,518-byte one | `python3 tools/rates.py`, specification "Engine rate at every frame length" |
-| Functional coverage | the short and the long set each reach 131 of 131 bins of header stack, tunnel, GENEVE, flag, drop cause and reset state | `make tb-functional` |
-| Line coverage | 98.1% of the RTL's lines (2,912 of 2,967) against the release bar of 90%; toggle coverage of the subsystem 70.7% (34,693 of 49,088 points), which has no bar | `make tb-coverage` |
-| Testbench checks | each of 98 checks of the top-level testbench fails on its planted error; the top level with a planted parser stops on the alignment assertion | `make tb-plants`, `make tb-parser-planted` |
-| Netlist smoke test | 116 of 116 records matched on the synthesized netlist; fails against corrupted expected records (the release run failed this stage, and the figures are from its run again on `c471548` in the same checkout) | `make tb-netlist` |
+| Engine rate | met: every length from 64 to 1,518 bytes is derived within line time at the standard gap and preamble (smallest margin 7.40 cycles), at an 8-byte gap with a 2-byte preamble (3.40) and at an 8-byte gap with the SFD alone (3.00), each at 66 bytes where the gather waits for the previous record; `make rates-check` fails on the release 1.1 design and on seven planted testbench tables | `python3 tools/rates.py`, `make rates-check`, specification "Engine rate at every frame length" |
+| Short top-level set | 38 of 38 scenarios pass, among them the mutated-copy proof with the GENEVE groups and the outer-stack GENEVE limits on all eight taps, a single swap under 8-byte gaps with the rotor back on the active bank alone, and a tap reset, a core reset and a tap disable each during a match | `make tb-short` |
+| Full-length runs | 53 of 53 pass: sustained 8-byte-gap traffic with 2-byte preambles and with the SFD alone at 64, 66, 68, 69, 70, 71, 98 and 100 bytes on all eight taps with no frame lost (release 1.1 lost from 64 to 70 bytes, `runs/13-gap8-release-1.1.md`); bursts of minimum frames at every length with no loss; an 80 µs host stall under 8-byte-gap traffic on every tap with every record delivered (LR-1); a trace readback of 132,288 words beside 13.705 million records a second, records at 279.2 MB/s, none dropped (LR-2); swaps as fast as the host can under 8-byte gaps, every frame with its own bank's decision, the refusals counted and no frame lost (LR-3) | `make tb-long`, `runs/14-gap8-release-1.2.md` |
+| Engine in overload | the engine's cycles a frame equal the derivation on every timed stack (25.50 at 64 bytes to 162.00 at 516), behind a tap clock half as fast again in a build with a widened clock monitor; 4 of 4 of its plants caught | `make tb-overload` |
+| Functional coverage | the short and the long set each reach 138 of 139 bins, the new ones of spacing, rotor mode at match start and swap refusal among them; the speed-bridge drop is a listed hole, because no legal spacing fills the speed bridge any more | `make tb-functional` |
+| Line coverage | 98.1% of the RTL's lines (2,918 of 2,975) against the release bar of 90%; toggle coverage of the subsystem 70.7% (34,728 of 49,130 points), which has no bar | `make tb-coverage` |
+| Testbench checks | the release run caught 127 of 130 planted faults; the three missed were release 1.1 rows brought back by a merge, and `73a2a58` removes them, after which 127 of 127 are caught, ten planted copies of the RTL among them; the top level with a planted parser stops on the alignment assertion | `make tb-plants`, `make tb-parser-planted` |
+| Netlist smoke test | the release run's build stopped on the DPI header of the design watch, which the netlist build has no checkers to write; on commit `6146ff5` in the working checkout, 116 of 116 records matched on the synthesized netlist, and the test fails against corrupted expected records | `make tb-netlist` |
+| Parser alignment rule | proved on `engine_parser` with every input free by abc pdr and by k-induction, 80 of 80 bounded steps beside it; both planted parsers fail with a counterexample | `make parser-proof` |
 | Four-state run | from time zero with BR_CLK and CLK_25M still: every output at its power-up level, no unknown on any control output after reset; six planted unknowns and a strobe on a reset-low register are reported | `make fourstate` |
-| Unit testbenches | all pass (digest, engine with the parser alignment assertion on every GENEVE case and on 1,458 frames cut around every GENEVE bound, tap, host, SDRAM, trace, gate), and the gate unit's planted copies are caught | `make units`, `make gate-planted` |
+| Unit testbenches | all pass, with the rotor's bank decision, the match from any entry, the hit entries, 16 records messages in a row and the swap spacing; the gate unit's planted copies are caught | `make units`, `make gate-planted` |
 | Register crossing | bounded check, not a proof: no assertion fails to depth 52 (abc bmc3), the response bound included, and the planted copies fail their assertions | `make formal` |
-| Planted faults | 14 of 14 run rows caught in the release run (F1 to F17), each check passing on the tree without its fault; F4 is listed as equivalent and F5 and F6 as not building. F18 (equivalent) and F19, drawn after the run, were run alone: F19 is caught by the short top-level set and by no unit testbench | `make faults`, `make faults-baseline`, `tests/faults/table.tsv` |
+| Planted faults | 19 of 19 run rows caught, each by its check's own failure report, and each check passing on the tree without its fault; F4, F5, F6 and F18 listed; F20 to F23 drawn on the lines that release 1.2 changed (rotor, hit entries, records in a row, swap settle) | `make faults`, `make faults-baseline`, `make faults-planted`, `tests/faults/table.tsv` |
 | ASIC hand-off | 14 of 14 checks pass on the subsystem's file list and SDC; 15 of 15 planted breaks caught | `make handoff`, `make handoff-planted`, `doc/handoff.rst` |
 | Board hand-off | 160 pins with ball, bank, standard, drive, slew, pull and termination; the table equals what the pin plan writes | `make pins`, `doc/board.rst` |
-| Synthesis | 57,631 LUTs (68.9%), 39,079 FFs, 103 EBR, no multipliers, 2 PLLs | `make synth` |
-| Growth | parser 1,796 LUTs against 1,654 (+8.6%) and no EBR; templates, gather and reorder buffer 947 LUTs against 926 (+2.3%) and 3 EBR against 3; the bound is a tenth | `make growth`, `runs/09-growth-baseline.md` |
-| Every clock met | all four seeds meet every clock and the hold bound (+0.558 ns), with every interface budget, the twelve-global clock check and the crossing check passing; committed seed 11: core 68.5 MHz against 50, time 141.9 against 125, bridge 119.0 against 100, read clock 343.6 against 125, slowest tap 152.2 against 125 | `make pnr-seeds`, `runs/12-release-1.1.md` |
-| Clock crossings | 1,675 routed paths on every seed, each matched to a row of the crossing table and within its bound; every synchronizer counted at two flops in the netlist and on every seed | `make crossings`, `flow/crossings.py` |
-| Interface budgets | taps 0.370 ns setup and 0.393 ns hold at worst; bridge inputs 0.069 ns setup and 0.052 ns hold on assumed figures; SDRAM write data at the pads 0.897 to 1.379 ns against 1.930; SDRAM reads by training | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
-| Units alone, out of context | every unit meets one third above its clock: receiver 169.5 MHz on rx_clk (166.7) and 96.5 on clk_core (66.7); parser 98.1, gather 98.4, engine 103.8, digest core 108.2, merge 101.2 (66.7 each); trace capture 147.5 on clk_core and 192.6 on clk_time; SDRAM 183.1 on clk_time and 339.4 on clk_read (166.7); host shell 139.3, 143.7, 138.9 and 142.9 on clk_bridge (133.3) on seeds 11, 1, 23 and 37, with its other clocks met | `make ooc`, `make ooc-seeds UNIT=host` |
-| Bitstream | packs from seed 11: 1,542,696 bytes, SHA-256 `002565df62e05c015e6cc0441cdf6a4a93ba433d527f6873160eb4f00a5b678f`, USERCODE 0x00010001, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
-| Floorplan | none: every clock keeps its margin on four seeds without a region constraint | `runs/12-release-seed11-placement.png` |
-| CI | eleven stages pass from a clean clone of commit `0ac542c` with an empty HOME in 19 min 33 s, and from one of `9578887` in 19 min 59 s, each measured while a release ran on the same machine | `.ci/run` |
+| Synthesis | 58,070 LUTs (69.4%), 38,990 FFs, 112 EBR, no multipliers, 2 PLLs | `make synth` |
+| Growth | parser alone 1,786 LUTs against 1,650 (+8.2%); templates, gather and reorder buffer 940 against 926 (+1.5%); the bound is a tenth; the record FIFO is 18 EBR against 9 | `make growth`, `runs/16-growth-parser-alone.md` |
+| Every clock met | all four seeds meet every clock and the hold bound (+0.371 ns), with every interface budget, the twelve-global clock check and the crossing check passing; committed seed 11: core 60.5 MHz against 50, time 160.5 against 125, bridge 113.2 against 100, read clock 318.1 against 125, slowest tap 152.7 against 125; routing took 40 to 94 minutes a seed | `make pnr-seeds`, `runs/18-release-1.2-candidate.md` |
+| Clock crossings | 1,681 routed paths on every reported seed, each matched to a row of the crossing table and within its bound; every synchronizer counted at two flops in the netlist and on every seed | `make crossings`, `flow/crossings.py` |
+| Interface budgets | taps 0.370 ns setup and 0.382 ns hold at worst; bridge inputs 0.069 ns setup and 0.052 ns hold on assumed figures; SDRAM write data at the pads 0.897 to 1.379 ns against 1.930; SDRAM reads by training, with 0.583 ns each side at the skew bound for an even run of passing phases, the case that the check now applies | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
+| Units alone, out of context | every unit meets one third above its clock: receiver 180.0 MHz on rx_clk (166.7) and 95.9 on clk_core (66.7); parser 103.9, gather 98.4, engine 99.9, digest core 108.2, merge 105.9 (66.7 each); trace capture 150.3 on clk_core and 175.9 on clk_time; SDRAM 183.1 on clk_time and 339.4 on clk_read (166.7); host shell 136.6, 145.1, 135.7 and 140.2 on clk_bridge (133.3) on seeds 11, 1, 23 and 37 | `make ooc`, `make ooc-seeds UNIT=host` |
+| Bitstream | packs from seed 11: 1,577,128 bytes, SHA-256 `3dcf9cc963c0f28be1cd9c7db0169f57d4a76402db48cde1dfac7ba88c0f344d`, USERCODE 0x00010002, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
+| CI | twelve stages pass from a clean clone of commit `1e0edbb` with an empty HOME, in 32 min 12 s, measured while a release run and other runs shared the machine | `.ci/run` |
+| Floorplan | none: every clock keeps its margin on four seeds without a region constraint | `runs/18-release-seed11-placement.png` |
 
 ## Known issues
 
@@ -166,7 +192,7 @@ Every figure below comes from the release run of commit `9578887` (`runs/12-rele
 - An ECP5 I/O cell has one clock, so the SD_DQ cells capture on clk_read and the SDRAM write data leaves fabric flops on clk_time. Its budget closes only because a pre-place script binds each flop beside its pin.
 - The read training takes PHASELOADREG to return CLKOS2 to its static phase, as the simulation model does. Training passes whatever it does, but the phase in TRACE_MEMORY is measured from clk_time only if that holds.
 - Training can place its phase only on the 250 ps grid, so for an even run of passing phases it lies up to a full step from the middle of the eye, and the read slack at the skew bound is then 0.583 ns each side, against 0.708 ns for an odd run. `flow/budget/budget.py --check` applies the worse of the two. The 0.3 ns drift after training and the 1.278 ns skew bound rest on assumed figures, and the check does not test the slack of the SDRAM command and address budget, which it prints.
-- The whole image is 57,631 LUTs against the 53,900 of the estimates, and 103 EBR against 122 (56,460 LUTs in release 1.0). Several units exceed their rows: rule match and tap counters about 1,236 LUTs a tap against 600 (last measured before the trace and SDRAM units went in), the receiver 980 against 700 alone, and merge, timebase, host port and registers together well above 2,400 LUTs and 8 EBR, because the rule table lands in LUT RAM (about 1,490 LUTs; in EBR it needs 21 blocks). The engine gates and the intake filters added about 1,400 LUTs, of which about 800 follow the DISABLED counters and the filters in the flattened subsystem, a share that was not explained.
+- The whole image is 58,070 LUTs against the 53,900 of the estimates, and 112 EBR against 122 (57,631 LUTs in release 1.1 and 56,460 in release 1.0). Several units exceed their rows: rule match and tap counters about 1,236 LUTs a tap against 600 (last measured before the trace and SDRAM units went in), the receiver 980 against 700 alone, and merge, timebase, host port and registers together well above 2,400 LUTs and 8 EBR, because the rule table lands in LUT RAM (about 1,490 LUTs; in EBR it needs 21 blocks). The engine gates and the intake filters added about 1,400 LUTs, of which about 800 follow the DISABLED counters and the filters in the flattened subsystem, a share that was not explained.
 - No legal spacing outruns an engine of release 1.2, so the speed-bridge drop bin of functional coverage is a listed hole in both sets, and tap isolation under speed-bridge drops is tested only in the overload build of `make tb-overload`. That build widens the tap clock monitor's tolerance and runs one tap's clock half as fast again, which is outside the specification, and it times engine 3 only, on seed 1. The 1,518-byte stack is not timed in it. The burst plants that checked the release 1.1 loss figures went with those figures, and several of the new rate plants (`burst-engine`, `rate-engine-1.1`, `readback-short`, `stall-long`) change an expected value or the stimulus, not the design.
 - Beside a trace readback, records messages carry only the records staged when a trace message waits, so at the shortest gap about 10.8 records go into a message, and a readback under full record load takes about 2.3 s (0.70 s at the standard gap, against 0.59 s in release 1.1). A register read can then wait up to 35.4 µs (9.5 µs in release 1.1), and long register reads queued back to back under full record load can still fill the record FIFO, counted and announced. `gap8_readback` keeps its register reads to a window around its host stall, because reads all through the readback take trace messages' turns and hid release 1.1's record drops. These figures are derived, except the readback of `gap8_readback` (132,288 trace words under 8-byte-gap traffic, records at 279.2 MB/s, none dropped).
 - A link that drops RX_DV cleanly on a byte boundary without RX_ER is counted as an FCS error, not as aborted, because it cannot be told from a frame end.
@@ -193,3 +219,6 @@ Every figure below comes from the release run of commit `9578887` (`runs/12-rele
 - Of the rows drawn on the lines that release 1.2 changed, F20 (the rotor's bank decision moved to entry 14) first hung the register unit testbench in a wait for a rule index until its time-out, and F23 (the swap's settle wait cut to nothing) passed it. The testbench now bounds its waits and raises an old-bank busy flag three cycles after a swap; both rows are caught.
 - `make growth` bounds the parser synthesized alone (1,786 LUTs, +8.2% over release 1.0). Kept inside the engine, as release 1.1 measured it, the same parser maps to 1,820 LUTs (+10.0%), because the engine's other modules change the mapping around it (`runs/16-growth-parser-alone.md`).
 - A refused swap is shown only by the refused flag of STATUS. No register shows that the swap spacing of 8,192 cycles is still running.
+- Routing the release 1.2 image took 40 to 94 minutes a seed (seed 37 the longest), against 38 to 42 in release 1.1, so the four seeds of a release take about 1 h 50 min side by side. The cause was not found. Every seed meets its clocks, and clk_bridge has 13% margin at worst (113.2 MHz on seed 11).
+- CI took 32 min 12 s from a clean clone while a release ran on the same machine, against the aim of about twenty minutes; its top-level stage now runs four scenarios at a time. It was not timed on an idle machine.
+- Release 1.2 is not claimed: its release run from a clean clone of `14788e1` failed the testbench plants and the netlist smoke test, both mended afterwards and run again only in the working checkout (`runs/18-release-1.2-candidate.md`).

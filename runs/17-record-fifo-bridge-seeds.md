@@ -24,4 +24,4 @@ The same four seeds on commit `8bc3691`, which has the RTL of the release candid
 | 1 | 65.5 | 150.5 | 121.0 | 368.3 | pass |
 | 23 | 64.4 | 157.1 | 114.9 | 327.1 | pass |
 
-Figures are MHz after routing against 50, 125, 100 and 125 MHz. Routing of seed 11 took 2,938 s, against 2,375 s in release 1.1. The placement picture of seed 11 after the fix is `17-record-fifo-seed11-placement.png`. The routed design of the failing seed 11 run was removed before the fixed run, so no picture of it is kept. The host shell out of context on the fixed RTL met 136.6, 145.1, 135.7 and 140.2 MHz on clk_bridge (133.3) on seeds 11, 1, 23 and 37.
+Figures are MHz after routing against 50, 125, 100 and 125 MHz. Routing of seed 11 took 2,938 s, against 2,375 s in release 1.1. Seed 11 after the fix gave exactly the design and figures of the release run of `14788e1`, which has the same RTL, constraints and flow, so its picture is `18-release-seed11-placement.png`. The routed design of the failing seed 11 run was removed before the fixed run, so no picture of it is kept. The host shell out of context on the fixed RTL met 136.6, 145.1, 135.7 and 140.2 MHz on clk_bridge (133.3) on seeds 11, 1, 23 and 37.
