@@ -182,7 +182,7 @@ Release 1.1 (commit `9578887`, `runs/12-release-1.1.md`) is the last release cla
 | Interface budgets | taps 0.370 ns setup and 0.382 ns hold at worst; bridge inputs 0.069 ns setup and 0.052 ns hold on assumed figures; SDRAM write data at the pads 0.897 to 1.379 ns against 1.930; SDRAM reads by training, with 0.583 ns each side at the skew bound for an even run of passing phases, the case that the check now applies | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
 | Units alone, out of context | every unit meets one third above its clock: receiver 180.0 MHz on rx_clk (166.7) and 95.9 on clk_core (66.7); parser 103.9, gather 98.4, engine 99.9, digest core 108.2, merge 105.9 (66.7 each); trace capture 150.3 on clk_core and 175.9 on clk_time; SDRAM 183.1 on clk_time and 339.4 on clk_read (166.7); host shell 136.6, 145.1, 135.7 and 140.2 on clk_bridge (133.3) on seeds 11, 1, 23 and 37 | `make ooc`, `make ooc-seeds UNIT=host` |
 | Bitstream | packs from seed 11: 1,577,128 bytes, SHA-256 `3dcf9cc963c0f28be1cd9c7db0169f57d4a76402db48cde1dfac7ba88c0f344d`, USERCODE 0x00010002, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
-| CI | twelve stages pass from a clean clone of commit `1e0edbb` with an empty HOME, in 32 min 12 s, measured while a release run and other runs shared the machine | `.ci/run` |
+| CI | twelve stages pass from a clean clone of commit `098a64e` with an empty HOME in 30 min (faults 662 s, units 465 s, synthesis 291 s, tb-short 235 s), and from one of `1e0edbb` in 32 min while a release run shared the machine | `.ci/run` |
 | Floorplan | none: every clock keeps its margin on four seeds without a region constraint | `runs/18-release-seed11-placement.png` |
 
 ## Known issues
@@ -220,5 +220,5 @@ Release 1.1 (commit `9578887`, `runs/12-release-1.1.md`) is the last release cla
 - `make growth` bounds the parser synthesized alone (1,786 LUTs, +8.2% over release 1.0). Kept inside the engine, as release 1.1 measured it, the same parser maps to 1,820 LUTs (+10.0%), because the engine's other modules change the mapping around it (`runs/16-growth-parser-alone.md`).
 - A refused swap is shown only by the refused flag of STATUS. No register shows that the swap spacing of 8,192 cycles is still running.
 - Routing the release 1.2 image took 40 to 94 minutes a seed (seed 37 the longest), against 38 to 42 in release 1.1, so the four seeds of a release take about 1 h 50 min side by side. The cause was not found. Every seed meets its clocks, and clk_bridge has 13% margin at worst (113.2 MHz on seed 11).
-- CI took 32 min 12 s from a clean clone while a release ran on the same machine, against the aim of about twenty minutes; its top-level stage now runs four scenarios at a time. It was not timed on an idle machine.
+- CI takes about 30 minutes from a clean clone (commit `098a64e`, with no other run on the machine), against the aim of about twenty. The planted faults (662 s, 23 rows) and the unit testbenches (465 s) take most of it. Its top-level stage runs four scenarios at a time.
 - Release 1.2 is not claimed: its release run from a clean clone of `14788e1` failed the testbench plants and the netlist smoke test, both mended afterwards and run again only in the working checkout (`runs/18-release-1.2-candidate.md`).
