@@ -64,6 +64,15 @@ void expect_no_drops(Env& env) {
   }
 }
 
+// Every engine's rule decisions and START banks against the model, and no frame lost in a
+// speed bridge
+void check_every_engine(Env& env, const StartMap& map) {
+  std::array<std::string, 2> contents = bank_contents(env);
+  for (int tap = 0; tap < Env::TAPS; tap++) check_match_decisions(env, tap, contents, map);
+  check_start_banks(env, contents, map);
+  expect_no_drops(env);
+}
+
 // SCENARIOS
 
 // Tap 3's receive domain is reset until the reset meets a match of its engine. The
@@ -98,10 +107,7 @@ void match_tap_reset(Env& env) {
 
   StartMap map = map_starts(env);
   expect_recorded_match(env, map, tap, when, "tap reset");
-  std::array<std::string, 2> contents = bank_contents(env);
-  for (int other = 0; other < Env::TAPS; other++) check_match_decisions(env, other, contents, map);
-  check_start_banks(env, contents, map);
-  expect_no_drops(env);
+  check_every_engine(env, map);
 }
 
 // A core reset until one meets a match on some engine. The match is lost with the engine's
@@ -144,10 +150,7 @@ void match_core_reset(Env& env) {
     for (const MatchEvent& m : list) reset_matches += m.reset;
   tblog.info("%llu matches were cut by a core reset", (unsigned long long)reset_matches);
   StartMap map = map_starts(env);
-  std::array<std::string, 2> contents = bank_contents(env);
-  for (int tap = 0; tap < Env::TAPS; tap++) check_match_decisions(env, tap, contents, map);
-  check_start_banks(env, contents, map);
-  expect_no_drops(env);
+  check_every_engine(env, map);
 }
 
 // TAP_ENABLE of tap 5 is cleared until the write meets a match of its engine. The gate
@@ -226,10 +229,7 @@ void match_gate(Env& env) {
     tblog.info("tap %d: gate opened at %.3f us while %d other engines were in a match; its first match started %.3f us"
                " later at entry %d", tap, to_us(opened), others, to_us(first->start - opened), first->entry);
   }
-  std::array<std::string, 2> contents = bank_contents(env);
-  for (int other = 0; other < Env::TAPS; other++) check_match_decisions(env, other, contents, map);
-  check_start_banks(env, contents, map);
-  expect_no_drops(env);
+  check_every_engine(env, map);
 }
 
 ScenarioRegistration tap_reset("match_tap_reset", match_tap_reset, Set::Short);
