@@ -128,9 +128,9 @@ Growth against release 1.0, measured by `make growth` with the flow of `runs/09-
 | Header-stack parser | 1,654 | 1,796 | +8.6% | 0 | 0 |
 | Templates, gather and reorder buffer | 926 | 947 | +2.3% | 3 | 3 |
 
-## Release 1.2, not yet claimed
+## Release 1.2
 
-Release 1.2 keeps every tap at line rate down to an 8-byte inter-frame gap with the SFD alone, where release 1.1 lost minimum frames after a burst of about 1,400 (`runs/13-gap8-release-1.1.md`). The VERSION register reads 0x00010002 and the bitstream's USERCODE 65538. It contains:
+Release 1.2 keeps every tap at line rate down to an 8-byte inter-frame gap with the SFD alone, where release 1.1 lost minimum frames after a burst of about 1,400 (`runs/13-gap8-release-1.1.md`). It is the RTL, model, constraints and flow of commit `9191291`, whose release run, from a clean clone into an empty build folder, passed all 32 stages (`runs/19-release-1.2.md`). The VERSION register reads 0x00010002 and the bitstream's USERCODE 65538. It contains:
 
 - the rule broadcast of the active bank alone while no swap is pending, both banks in turn while one is, with the bank chosen as entry 15 is read,
 - rule match started at whichever entry is on the broadcast, with its hit kept in one of two entries in frame order, so the next match need not wait for the previous record,
@@ -138,7 +138,7 @@ Release 1.2 keeps every tap at line rate down to an 8-byte inter-frame gap with 
 - the shared inner-type list and skip of the GRE and GENEVE steps of the parser, and the empty flag of the asynchronous FIFO registered (`runs/17-record-fifo-bridge-seeds.md`),
 - the derivation of three spacings in `tools/rates.py` with its CI check, the proof of the parser alignment rule, the fault tool's own-verdict rule, the outer-stack GENEVE limits, and the swap, rotor, match-reset, host-stall and readback scenarios.
 
-The release run of commit `14788e1` (`runs/18-release-1.2-candidate.md`), from a clean clone into an empty build folder, failed two stages. The testbench plants reported three release 1.1 overload rows missed, which a merge of two testbench branches had brought back, and commit `73a2a58` removes them. The netlist smoke test did not build, because the netlist build compiles the testbench's design watch without the checkers of `tb/checks` that give it its DPI header, and commit `6146ff5` includes that header only where it exists. Both stages pass when run again on those commits in the working checkout. Release 1.2 is claimed only from a release run from a clean clone in which every stage passes, and that run has not been made.
+The release run of the candidate, commit `14788e1` (`runs/18-release-1.2-candidate.md`), failed two stages: the testbench plants, where a merge of two testbench branches had brought back three release 1.1 overload rows, and the netlist smoke test, whose build compiled the testbench's design watch without the checkers that give it its DPI header. Commits `73a2a58` and `6146ff5` mend them, and the release run of `9191291` passed both.
 
 Growth, measured by `make growth` (`runs/16-growth-parser-alone.md`); the parser and gather rows are bound to a tenth over release 1.0, the others are reported against release 1.1 (`runs/15-sizes-release-1.1.md`):
 
@@ -154,7 +154,7 @@ Growth, measured by `make growth` (`runs/16-growth-parser-alone.md`); the parser
 
 ## Status
 
-Release 1.1 (commit `9578887`, `runs/12-release-1.1.md`) is the last release claimed. Every figure below comes from the release run of the release 1.2 candidate, commit `14788e1` (`runs/18-release-1.2-candidate.md`), from a clean clone into an empty build folder, except where a row names another run. Two of its stages failed, the testbench plants and the netlist smoke test. Commit `73a2a58` mends the first and `6146ff5` the second, and both stages pass when run again on those commits in the working checkout, not in a clean clone. Later commits change no RTL, constraints or flow, only those two testbench files, the run records and the README.
+Release 1.2 (commit `9191291`, `runs/19-release-1.2.md`) is the last release claimed. Every figure below comes from its release run, from a clean clone into an empty build folder, in which all 32 stages passed, except where a row names another run. Later commits change only the run records and the README.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -166,8 +166,8 @@ Release 1.1 (commit `9578887`, `runs/12-release-1.1.md`) is the last release cla
 | Engine in overload | the engine's cycles a frame equal the derivation on every timed stack (25.50 at 64 bytes to 162.00 at 516), behind a tap clock half as fast again in a build with a widened clock monitor; 4 of 4 of its plants caught | `make tb-overload` |
 | Functional coverage | the short and the long set each reach 138 of 139 bins, the new ones of spacing, rotor mode at match start and swap refusal among them; the speed-bridge drop is a listed hole, because no legal spacing fills the speed bridge any more | `make tb-functional` |
 | Line coverage | 98.1% of the RTL's lines (2,918 of 2,975) against the release bar of 90%; toggle coverage of the subsystem 70.7% (34,728 of 49,130 points), which has no bar | `make tb-coverage` |
-| Testbench checks | the release run caught 127 of 130 planted faults; the three missed were release 1.1 rows brought back by a merge, and `73a2a58` removes them, after which 127 of 127 are caught, ten planted copies of the RTL among them; the top level with a planted parser stops on the alignment assertion | `make tb-plants`, `make tb-parser-planted` |
-| Netlist smoke test | the release run's build stopped on the DPI header of the design watch, which the netlist build has no checkers to write; on commit `6146ff5` in the working checkout, 116 of 116 records matched on the synthesized netlist, and the test fails against corrupted expected records | `make tb-netlist` |
+| Testbench checks | 127 of 127 planted faults caught, ten planted copies of the RTL among them (the candidate run missed three release 1.1 rows that a merge had brought back, since removed); the top level with a planted parser stops on the alignment assertion | `make tb-plants`, `make tb-parser-planted` |
+| Netlist smoke test | 116 of 116 records matched on the synthesized netlist, and the test fails against corrupted expected records (the candidate run's build stopped on the design watch's DPI header, since mended) | `make tb-netlist` |
 | Parser alignment rule | proved on `engine_parser` with every input free by abc pdr and by k-induction, 80 of 80 bounded steps beside it; both planted parsers fail with a counterexample | `make parser-proof` |
 | Four-state run | from time zero with BR_CLK and CLK_25M still: every output at its power-up level, no unknown on any control output after reset; six planted unknowns and a strobe on a reset-low register are reported | `make fourstate` |
 | Unit testbenches | all pass, with the rotor's bank decision, the match from any entry, the hit entries, 16 records messages in a row and the swap spacing; the gate unit's planted copies are caught | `make units`, `make gate-planted` |
@@ -177,13 +177,13 @@ Release 1.1 (commit `9578887`, `runs/12-release-1.1.md`) is the last release cla
 | Board hand-off | 160 pins with ball, bank, standard, drive, slew, pull and termination; the table equals what the pin plan writes | `make pins`, `doc/board.rst` |
 | Synthesis | 58,070 LUTs (69.4%), 38,990 FFs, 112 EBR, no multipliers, 2 PLLs | `make synth` |
 | Growth | parser alone 1,786 LUTs against 1,650 (+8.2%); templates, gather and reorder buffer 940 against 926 (+1.5%); the bound is a tenth; the record FIFO is 18 EBR against 9 | `make growth`, `runs/16-growth-parser-alone.md` |
-| Every clock met | all four seeds meet every clock and the hold bound (+0.371 ns), with every interface budget, the twelve-global clock check and the crossing check passing; committed seed 11: core 60.5 MHz against 50, time 160.5 against 125, bridge 113.2 against 100, read clock 318.1 against 125, slowest tap 152.7 against 125; routing took 40 to 94 minutes a seed | `make pnr-seeds`, `runs/18-release-1.2-candidate.md` |
+| Every clock met | all four seeds meet every clock and the hold bound (+0.371 ns), with every interface budget, the twelve-global clock check and the crossing check passing; committed seed 11: core 60.5 MHz against 50, time 160.5 against 125, bridge 113.2 against 100, read clock 318.1 against 125, slowest tap 152.7 against 125; routing took 32 to 73 minutes a seed | `make pnr-seeds`, `runs/19-release-1.2.md` |
 | Clock crossings | 1,681 routed paths on every reported seed, each matched to a row of the crossing table and within its bound; every synchronizer counted at two flops in the netlist and on every seed | `make crossings`, `flow/crossings.py` |
 | Interface budgets | taps 0.370 ns setup and 0.382 ns hold at worst; bridge inputs 0.069 ns setup and 0.052 ns hold on assumed figures; SDRAM write data at the pads 0.897 to 1.379 ns against 1.930; SDRAM reads by training, with 0.583 ns each side at the skew bound for an even run of passing phases, the case that the check now applies | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
 | Units alone, out of context | every unit meets one third above its clock: receiver 180.0 MHz on rx_clk (166.7) and 95.9 on clk_core (66.7); parser 103.9, gather 98.4, engine 99.9, digest core 108.2, merge 105.9 (66.7 each); trace capture 150.3 on clk_core and 175.9 on clk_time; SDRAM 183.1 on clk_time and 339.4 on clk_read (166.7); host shell 136.6, 145.1, 135.7 and 140.2 on clk_bridge (133.3) on seeds 11, 1, 23 and 37 | `make ooc`, `make ooc-seeds UNIT=host` |
-| Bitstream | packs from seed 11: 1,577,128 bytes, SHA-256 `3dcf9cc963c0f28be1cd9c7db0169f57d4a76402db48cde1dfac7ba88c0f344d`, USERCODE 0x00010002, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
+| Bitstream | packs from seed 11 of commit `9191291`: 1,577,128 bytes, SHA-256 `3dcf9cc963c0f28be1cd9c7db0169f57d4a76402db48cde1dfac7ba88c0f344d`, USERCODE 0x00010002, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
 | CI | twelve stages pass from a clean clone of commit `098a64e` with an empty HOME in 30 min (faults 662 s, units 465 s, synthesis 291 s, tb-short 235 s), and from one of `1e0edbb` in 32 min while a release run shared the machine | `.ci/run` |
-| Floorplan | none: every clock keeps its margin on four seeds without a region constraint | `runs/18-release-seed11-placement.png` |
+| Floorplan | none: every clock keeps its margin on four seeds without a region constraint | `runs/19-release-seed11-placement.png` |
 
 ## Known issues
 
@@ -219,6 +219,5 @@ Release 1.1 (commit `9578887`, `runs/12-release-1.1.md`) is the last release cla
 - Of the rows drawn on the lines that release 1.2 changed, F20 (the rotor's bank decision moved to entry 14) first hung the register unit testbench in a wait for a rule index until its time-out, and F23 (the swap's settle wait cut to nothing) passed it. The testbench now bounds its waits and raises an old-bank busy flag three cycles after a swap; both rows are caught.
 - `make growth` bounds the parser synthesized alone (1,786 LUTs, +8.2% over release 1.0). Kept inside the engine, as release 1.1 measured it, the same parser maps to 1,820 LUTs (+10.0%), because the engine's other modules change the mapping around it (`runs/16-growth-parser-alone.md`).
 - A refused swap is shown only by the refused flag of STATUS. No register shows that the swap spacing of 8,192 cycles is still running.
-- Routing the release 1.2 image took 40 to 94 minutes a seed (seed 37 the longest), against 38 to 42 in release 1.1, so the four seeds of a release take about 1 h 50 min side by side. The cause was not found. Every seed meets its clocks, and clk_bridge has 13% margin at worst (113.2 MHz on seed 11).
+- Routing the release 1.2 image took 32 to 73 minutes a seed in its release run and 40 to 94 minutes in the candidate run, for the same netlist and seeds with the same results (seed 37 the longest both times), against 38 to 42 minutes in release 1.1, so the four seeds of a release take up to about 1 h 50 min side by side. Why some seeds take twice as long as others was not found. Every seed meets its clocks, and clk_bridge has 13% margin at worst (113.2 MHz on seed 11).
 - CI takes about 30 minutes from a clean clone (commit `098a64e`, with no other run on the machine), against the aim of about twenty. The planted faults (662 s, 23 rows) and the unit testbenches (465 s) take most of it. Its top-level stage runs four scenarios at a time.
-- Release 1.2 is not claimed: its release run from a clean clone of `14788e1` failed the testbench plants and the netlist smoke test, both mended afterwards and run again only in the working checkout (`runs/18-release-1.2-candidate.md`).
