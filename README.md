@@ -182,7 +182,7 @@ Release 1.2 (commit `9191291`, `runs/19-release-1.2.md`) is the last release cla
 | Interface budgets | taps 0.370 ns setup and 0.382 ns hold at worst; bridge inputs 0.069 ns setup and 0.052 ns hold on assumed figures; SDRAM write data at the pads 0.897 to 1.379 ns against 1.930; SDRAM reads by training, with 0.583 ns each side at the skew bound for an even run of passing phases, the case that the check now applies | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
 | Units alone, out of context | every unit meets one third above its clock: receiver 180.0 MHz on rx_clk (166.7) and 95.9 on clk_core (66.7); parser 103.9, gather 98.4, engine 99.9, digest core 108.2, merge 105.9 (66.7 each); trace capture 150.3 on clk_core and 175.9 on clk_time; SDRAM 183.1 on clk_time and 339.4 on clk_read (166.7); host shell 136.6, 145.1, 135.7 and 140.2 on clk_bridge (133.3) on seeds 11, 1, 23 and 37 | `make ooc`, `make ooc-seeds UNIT=host` |
 | Bitstream | packs from seed 11 of commit `9191291`: 1,577,128 bytes, SHA-256 `3dcf9cc963c0f28be1cd9c7db0169f57d4a76402db48cde1dfac7ba88c0f344d`, USERCODE 0x00010002, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
-| CI | twelve stages pass from a clean clone of commit `098a64e` with an empty HOME in 30 min (faults 662 s, units 465 s, synthesis 291 s, tb-short 235 s), and from one of `1e0edbb` in 32 min while a release run shared the machine | `.ci/run` |
+| CI | twelve stages pass from a clean clone of commit `7abff91` with an empty HOME in 24 min (faults 626 s, units 316 s, synthesis 209 s, tb-short 168 s), with no other run on the machine; from one of `098a64e` they took 30 min | `.ci/run` |
 | Floorplan | none: every clock keeps its margin on four seeds without a region constraint | `runs/19-release-seed11-placement.png` |
 
 ## Known issues
@@ -220,4 +220,4 @@ Release 1.2 (commit `9191291`, `runs/19-release-1.2.md`) is the last release cla
 - `make growth` bounds the parser synthesized alone (1,786 LUTs, +8.2% over release 1.0). Kept inside the engine, as release 1.1 measured it, the same parser maps to 1,820 LUTs (+10.0%), because the engine's other modules change the mapping around it (`runs/16-growth-parser-alone.md`).
 - A refused swap is shown only by the refused flag of STATUS. No register shows that the swap spacing of 8,192 cycles is still running.
 - Routing the release 1.2 image took 32 to 73 minutes a seed in its release run and 40 to 94 minutes in the candidate run, for the same netlist and seeds with the same results (seed 37 the longest both times), against 38 to 42 minutes in release 1.1, so the four seeds of a release take up to about 1 h 50 min side by side. Why some seeds take twice as long as others was not found. Every seed meets its clocks, and clk_bridge has 13% margin at worst (113.2 MHz on seed 11).
-- CI takes about 30 minutes from a clean clone (commit `098a64e`, with no other run on the machine), against the aim of about twenty. The planted faults (662 s, 23 rows) and the unit testbenches (465 s) take most of it. Its top-level stage runs four scenarios at a time.
+- CI takes 24 to 30 minutes from a clean clone (24 min on commit `7abff91` and 30 min on `098a64e`, each with no other run on the machine), against the aim of about twenty. The planted faults (626 s, 23 rows) and the unit testbenches (316 s) take most of it. Its top-level stage runs four scenarios at a time.
