@@ -1,7 +1,8 @@
 #include "watch.h"
 
 // The netlist smoke test builds the image without the checkers of tb/checks, so Verilator
-// writes no DPI header there and nothing calls the functions below.
+// writes no DPI header there and nothing calls the watch_* functions below, which the
+// checkers reach through DPI.
 #if __has_include("Vipd_top__Dpi.h")
 #include "Vipd_top__Dpi.h"
 #endif

@@ -154,7 +154,7 @@ Growth, measured by `make growth` (`runs/16-growth-parser-alone.md`); the parser
 
 ## Status
 
-Release 1.2 (commit `9191291`, `runs/19-release-1.2.md`) is the last release claimed. Every figure below comes from its release run, from a clean clone into an empty build folder, in which all 32 stages passed, except where a row names another run. Later commits change only the run records and the README.
+Release 1.2 (commit `9191291`, `runs/19-release-1.2.md`) is the last release claimed. Every figure below comes from its release run, from a clean clone into an empty build folder, in which all 32 stages passed, except where a row names another run. Later commits change only the run records, the README and one comment of the testbench's design watch.
 
 | Item | State | Evidence |
 |---|---|---|
