@@ -19,18 +19,21 @@ Parsing
 Byte offsets count from the first byte of the destination address. The frame data end (``frame_end``) is the frame length less the 4 FCS bytes. The parser walks the stack from offset 0.
 
 1. Ethernet header of 14 bytes. Up to two VLAN tags (TPID 0x8100 or 0x88A8, 4 bytes each) follow the source address. Then the EtherType decides: 0x0800 IPv4, 0x86DD IPv6, 0x8847 or 0x8848 MPLS, anything else is not IP.
-2. MPLS. Up to four labels of 4 bytes. After the label with the bottom-of-stack bit, the first nibble decides: 4 is IPv4, 6 is IPv6, anything else is not IP.
+2. MPLS. Up to four labels of 4 bytes. After the label with the bottom-of-stack bit, the first nibble decides: 4 is IPv4, 6 is IPv6, 0 is a pseudowire control word while the bank enables pseudowires (step 6), anything else is not IP.
 3. IPv4. Version 4 and IHL of 5 or more, else not IP. The header is IHL × 4 bytes. The IP end is its start plus the total length. A fragment offset other than zero makes the packet a non-first fragment.
 4. IPv6. Version 6, else not IP. The header is 40 bytes. The IP end is its start plus 40 plus the payload length, or ``frame_end`` when the payload length is zero. Up to two extension headers follow: hop-by-hop (0), routing (43), fragment (44, always 8 bytes) and destination options (60), each (hdr_ext_len + 1) × 8 bytes. A fragment header with a non-zero offset makes the packet a non-first fragment.
-5. Transport, by the final next-header or protocol value: TCP (6, data offset × 4 bytes, at least 20), UDP (17, 8 bytes), ICMP (1, 8 bytes), ICMPv6 (58, 8 bytes). A TCP data offset below 5 is treated as an unknown transport.
-6. Tunnels. Four kinds are decapsulated, each one *level*. After a tunnel the parser starts again on the inner header.
+5. Transport, by the final next-header or protocol value: TCP (6, data offset × 4 bytes, at least 20), UDP (17, 8 bytes), ICMP (1, 8 bytes), ICMPv6 (58, 8 bytes). A TCP data offset below 5 is treated as an unknown transport. The tunnel protocols of step 6 (4, 41, 47, and 143 while enabled) are not transports.
+6. Tunnels. Seven kinds are decapsulated, each one *level*. After a tunnel the parser starts again on the inner header. The last three are the carrier services, each enabled by one bit of bank word 0x007.
 
    - IP in IP: protocol 4 (inner IPv4) or 41 (inner IPv6), in IPv4 or IPv6.
-   - GRE: protocol 47, version 0 and routing bit clear. The header is 4 bytes plus 4 for each of the checksum, key and sequence bits. The protocol type 0x0800 or 0x86DD gives an inner IP header, 0x6558 an inner Ethernet header (step 1, with its own two VLAN tags), anything else leaves GRE as an unknown transport.
+   - GRE: protocol 47, version 0 and routing bit clear. The header is 4 bytes plus 4 for each of the checksum, key and sequence bits. The protocol type 0x0800 or 0x86DD gives an inner IP header, 0x6558 an inner Ethernet header (step 1, with its own two VLAN tags), 0x8847 or 0x8848 an MPLS stack while the bank enables MPLS over GRE (below), anything else leaves GRE as an unknown transport.
    - VXLAN: UDP with destination port equal to the bank's VXLAN port. The 8-byte UDP header and the 8-byte VXLAN header are followed by an inner Ethernet header (step 1).
    - GENEVE: UDP with destination port equal to the bank's GENEVE port, while the bank enables GENEVE (bank word 0x006). The VXLAN port is compared first, so a bank that gives both the same port decapsulates VXLAN only. The GENEVE header is 8 bytes plus Opt Len × 4 bytes of options (0 to 252). The version must be 0. Protocol type 0x6558 gives an inner Ethernet header (step 1, with its own two VLAN tags and four MPLS labels), and 0x0800 and 0x86DD an inner IP header. A header with another version or protocol type is not decapsulated, and the UDP header is then the transport as for any other port. The O and C bits, the VNI and the options are not examined.
+   - Pseudowire (bank word 0x007 bit 0): after the bottom MPLS label, a first nibble of 0 is a 4-byte control word, followed by an inner Ethernet header (step 1, with its own two VLAN tags and four MPLS labels). The control word's other bits (flags, length, sequence number) are not examined. A nibble of 1 (associated channel) is not IP.
+   - Ethernet over IP (bit 1): protocol or next header 143, in IPv4 or IPv6 and after up to two extension headers, gives an inner Ethernet header (step 1) right after the IP header. This is the layer-2 service of SRv6, usually behind a segment routing header.
+   - MPLS over GRE (bit 2): GRE protocol type 0x8847 or 0x8848 gives an MPLS stack (step 2, with its own four labels), whose bottom label leads to IPv4, IPv6, or a pseudowire while bit 0 is set too. GENEVE defines no MPLS protocol type, so a GENEVE header with type 0x8847 or 0x8848 is not decapsulated.
 
-   A non-first fragment is never decapsulated.
+   A non-first fragment is never decapsulated. A bank with word 0x007 at zero parses exactly as release 1.2 does.
 
 The parser keeps the *innermost IP header*: the last IPv4 or IPv6 header it accepted. A header is accepted only if it ends at or before byte 256 of the frame and at or before ``frame_end``.
 
@@ -68,8 +71,10 @@ The rules above leave some choices, which the model fixes as follows.
 - ``frame_end`` is the END length, saturated at 16383, less 4, and never below zero.
 - At each header the parser checks, in this order: the count limit (a third VLAN tag, fifth MPLS label, third extension header or third tunnel level is too deep without being read), that the fixed part ends within 256 and within ``frame_end``, the identity fields (version, IHL, TCP data offset, GRE version, routing bit and type, GENEVE version and protocol type), and that the whole header ends within both bounds. A header that ends past 256 sets TOO_DEEP, and one that ends past ``frame_end`` sets HDR_TRUNC. Both can be set.
 - The fixed parts are Ethernet 14 bytes, a VLAN tag with the type after it 6, an MPLS label 4 (and 1 more byte after the bottom label for the version nibble), IPv4 20, IPv6 40, an extension header 8, TCP 20, UDP, ICMP and ICMPv6 8, GRE 4, VXLAN 8 and GENEVE 8.
-- The not-IP offset ``s`` is the start of the header that was not accepted: a third or cut VLAN tag (offset 20 for a third tag), a fifth or cut MPLS label, or a cut or rejected IP header. After an unknown EtherType it is the byte after the EtherType, and after the bottom label with an unknown nibble the byte after that label. The not-IP string ignores P, and TRUNCATED and IPLEN_BAD are never set on it.
-- The VLAN and MPLS limits apply to each Ethernet header, so an inner Ethernet header gets its own two tags and four labels. The extension header limit applies to each IPv6 header. Tunnel levels count per frame.
+- The control word and the 14 bytes of the inner Ethernet header are checked together, as 18 bytes, at the control word. Protocol 143 checks the 14 bytes of its inner Ethernet header at the offset after the IP header. A GRE header with type 0x6558 checks its inner Ethernet header with it, in the same way. A GRE header with an MPLS type checks only itself, and each label after it is checked as in step 2.
+- At the control word the checks run in this order: the nibble's byte within both bounds, the nibble and the enable bit, the tunnel level (a third level is too deep), and the 18 bytes. Protocol 143 checks the enable bit, the level and then the 14 bytes. MPLS over GRE checks the GRE header as for the other types, then the level, then the whole GRE header.
+- The not-IP offset ``s`` is the start of the header that was not accepted: a third or cut VLAN tag (offset 20 for a third tag), a fifth or cut MPLS label, or a cut or rejected IP header. After an unknown EtherType it is the byte after the EtherType, and after the bottom label with an unknown nibble the byte after that label. A cut or too-deep inner Ethernet header gives the start of the header that carried it (the control word, GRE, VXLAN or GENEVE header), so a pseudowire that is cut, too deep or not enabled gives the byte after the bottom label in every case. The not-IP string ignores P, and TRUNCATED and IPLEN_BAD are never set on it.
+- The VLAN and MPLS limits apply to each Ethernet header, so an inner Ethernet header gets its own two tags and four labels, and the MPLS stack after a GRE header gets its own four labels. The extension header limit applies to each IPv6 header. Tunnel levels count per frame, so a pseudowire in a pseudowire is the second level and a third is too deep.
 - When anything after the innermost accepted IP header fails (a cut, too-deep or unknown transport, or a tunnel that gives no accepted inner IP header), the payload starts right after that IP header and its accepted extension headers. Tunnel headers are never digested as headers, so ``header_bytes`` is always a multiple of 4.
 - UDP to the bank's VXLAN port is always a tunnel, at every level, and the VXLAN flags are not checked.
 - UDP to the enabled GENEVE port at the third level is too deep before its header is read, whatever its version or type. At the first two levels a GENEVE header is taken as UDP transport only when its fixed part is whole and its version or protocol type is refused. A cut or too-deep fixed part, or options that end past 256 or past ``frame_end``, leave no transport, as a cut VXLAN header does. A refused header with cut options is therefore plain UDP with TRUNCATED.
@@ -78,7 +83,7 @@ The rules above leave some choices, which the model fixes as follows.
 - ``ip_end``, IPLEN_BAD and TRUNCATED refer to the innermost IP header only. IPLEN_BAD is set when the IP end lies before the payload start.
 - Extension headers follow IPv6 only, in any order, and may repeat. In IPv4, protocols 0, 43, 44 and 60 are unknown transports, as are other next-header values such as 50, 51 and 59. In a non-first fragment the headers end with the fragment header.
 - The key protocol is the last protocol or next-header value read. Ports come only from a digested transport header, and for ICMP bits 15:0 of word 8 are zero. The VLAN and MPLS class bits are set if any tag or label was accepted anywhere in the frame.
-- ICMP and ICMPv6 are recognised in either IP version. In GRE only the C, K and S bits add 4 bytes each. MPLS over GRE (0x8847) is an unknown transport.
+- ICMP and ICMPv6 are recognised in either IP version. In GRE only the C, K and S bits add 4 bytes each. While the bank does not enable MPLS over GRE, a GRE header with type 0x8847 or 0x8848 is an unknown transport, and protocol 143 is an unknown transport while Ethernet over IP is off.
 - Runts and frames with a bad FCS give no record. A digested frame never has an empty string.
 
 GENEVE options and byte 256
@@ -98,6 +103,29 @@ Ethernet, IPv6, TCP         132            152            112            132
 IPv4, TCP                   164            184            144            164
 IPv6, TCP                   144            164            124            144
 =========================== ============== ============== ============== ==============
+
+Carrier services
+~~~~~~~~~~~~~~~~
+
+A customer's IP packet gives the digest of its plain copy in a pseudowire, in Ethernet over IP and in MPLS over GRE, at either level, while the inner headers, transport header included, end within byte 256. Tunnel headers are never digested when an inner IP header is accepted: the labels, the control word, the outer IPv6 header with its segment routing header, GRE and the inner Ethernet header are left out.
+
+The services have two limits that host software must know.
+
+- Bit 0 means that every Ethernet pseudowire of the deployment carries a control word. A pseudowire without one is not recognised as such. A customer frame whose destination address begins with nibble 0 (00:1B:21 or 01:00:5E, say) is then taken as a control word and an Ethernet header 4 bytes later, and gives a wrong parse: an untagged customer frame after a single label on an untagged outer header becomes not IP from byte 36 (the customer's bytes 16 and 17 taken as the EtherType), where release 1.2 gives not IP from byte 18. A bank sets bit 0 only where the control word is used throughout.
+- A customer frame that is not IP (an ARP, say) gives the not-IP string of its plain copy only in a pseudowire directly over MPLS on Ethernet, because no IP header is then accepted and the string starts after the innermost EtherType. Behind an outer IP header (Ethernet over IP, MPLS over GRE, and VXLAN and GENEVE as in release 1.2) the outer IP header is the innermost accepted one, so such a frame is digested from the outer IP header, its extension headers included, and its digest changes at each segment endpoint.
+
+The table gives the largest offset of the tunnel's own header (the control word, the inner Ethernet header of protocol 143, the GRE header with no optional fields and one label) at which the inner headers, with a 20-byte TCP header and no options, are digested whole, and at which the inner IP header is still kept. One byte further they are not.
+
+=========================== ============== ============== =========================== ============== ==============
+Pseudowire, control word at                                 MPLS over GRE, GRE header at
+--------------------------------------------------------- ---------------------------------------------------------
+Inner headers               digested whole inner IP kept  Inner headers               digested whole inner IP kept
+=========================== ============== ============== =========================== ============== ==============
+Ethernet, IPv4, TCP         198            218            label, IPv4, TCP            208            228
+Ethernet, IPv6, TCP         178            198            label, IPv6, TCP            188            208
+=========================== ============== ============== =========================== ============== ==============
+
+Ethernet over IP follows the pseudowire column plus 4 bytes, because its inner Ethernet header takes the place of the one after the control word: an inner Ethernet header at offset 202 or below is digested whole with IPv4 and TCP, and at 182 or below with IPv6 and TCP, and the inner IP header is kept at 222 and 202 or below. Behind an untagged outer Ethernet header, a control word lies at 14 + 4 × labels and a GRE header behind IPv4 without options at 34, so neither limit is reached at the first level. Behind an outer IPv6 header with a segment routing header of n segments (8 + 16n bytes) and no other extension header, the inner Ethernet header of protocol 143 starts at 62 + 16n. Inner IPv4 and TCP are then digested whole up to 8 segments, and inner IPv6 and TCP up to 7, and the inner IP header is kept up to 10 and 8 segments.
 
 Templates
 ~~~~~~~~~
@@ -317,7 +345,7 @@ Addresses are word addresses. Reads of unlisted addresses return 0 and writes to
 Address Name               Access Reset        Contents
 ======= ================== ====== ============ ===============================================================
 0x0000  ID                 RO     0x49504430   ASCII "IPD0"
-0x0001  VERSION            RO     0x00010002   interface version 1.2
+0x0001  VERSION            RO     0x00010003   interface version 1.3
 0x0002  SWAP               WO     0            write bit 0 set to request a bank swap
 0x0003  STATUS             RO     below        0 active bank; 1 active bank valid; 2 swap pending; 3 shadow bank
                                                loaded; 4 refused (sticky); 5 record FIFO in overflow;
@@ -387,23 +415,25 @@ Offset          Contents
 0x004           prefix length P, 0 to 256; a larger value is stored as 256
 0x005           VXLAN UDP port in bits 15:0
 0x006           GENEVE UDP port in bits 15:0, GENEVE enable in bit 16, bits 31:17 written as zero
-0x007 - 0x0FF   reserved, written as zero
+0x007           carrier services: bit 0 pseudowire, bit 1 Ethernet over IP, bit 2 MPLS over GRE, bits 31:3
+                written as zero
+0x008 - 0x0FF   reserved, written as zero
 0x100 - 0x2FF   rules: rule r at 0x100 + 32r, words 0-9 value, words 10-19 mask, word 20 control
                 (bits 7:0 tap mask, bit 31 enable), words 21-31 reserved
 0x300 - 0x3FF   templates: type t at 0x300 + 16t, word w as in the template section
 =============== =============================================================================================
 
-A core reset marks both banks invalid and not loaded, because the bank memories have no defined contents after reset. The shadow bank becomes *loaded* after one write command that starts at 0x1000 with a count of 1024. Writes of fewer words change the shadow bank but do not make it loaded. The default configuration is the one the model exports (``ipd.config.default_bank`` in the model): default templates, VXLAN port 4789, GENEVE off (word 0x006 zero), P = 64, and one enabled rule with a zero mask on every tap.
+A core reset marks both banks invalid and not loaded, because the bank memories have no defined contents after reset. The shadow bank becomes *loaded* after one write command that starts at 0x1000 with a count of 1024. Writes of fewer words change the shadow bank but do not make it loaded. The default configuration is the one the model exports (``ipd.config.default_bank`` in the model): default templates, VXLAN port 4789, GENEVE off (word 0x006 zero), carrier services off (word 0x007 zero), P = 64, and one enabled rule with a zero mask on every tap.
 
-GENEVE in a deployment
-~~~~~~~~~~~~~~~~~~~~~~
+Tunnel kinds in a deployment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A release 1.0 bank writes word 0x006 as zero, so it parses exactly as before. Enabling GENEVE changes the digest of every UDP frame to the GENEVE port, because its inner headers are then digested in place of the outer IP and UDP headers, and an adapter of release 1.0 never does that. GENEVE is therefore a setting of the whole deployment, like the key:
+A release 1.0 bank writes words 0x006 and 0x007 as zero, and a release 1.1 or 1.2 bank writes word 0x007 as zero, so each parses exactly as its own release did. Enabling GENEVE or a carrier service changes the digest of every frame that it decapsulates, because the inner headers are then digested in place of the outer ones, and an adapter of an earlier release never does that. Words 0x006 and 0x007 are therefore settings of the whole deployment, like the key:
 
-- every adapter whose records are compared must hold the same word 0x006,
-- host software enables GENEVE only where every adapter reads VERSION 0x00010001 (1.1) or later.
+- every adapter whose records are compared must hold the same words 0x006 and 0x007,
+- host software enables GENEVE only where every adapter reads VERSION 0x00010001 (1.1) or later, and a carrier service only where every adapter reads 0x00010003 (1.3) or later.
 
-The bitstream USERCODE carries the VERSION value, 0x00010002 (65538) for release 1.2, so an image can be checked before it is loaded.
+The bitstream USERCODE carries the VERSION value, 0x00010003 (65539) for release 1.3, so an image can be checked before it is loaded.
 
 Swap
 ~~~~
