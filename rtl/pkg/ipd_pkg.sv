@@ -147,7 +147,7 @@ package ipd_pkg;
   localparam int          BANK_WORDS            = 1024;
 
   localparam logic [31:0] ID_VALUE      = 32'h4950_4430;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0002;  // interface version 1.2
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0003;  // interface version 1.3
 
   localparam int COUNTER_FRAMES            = 0;
   localparam int COUNTER_BYTES_LO          = 1;
@@ -168,8 +168,15 @@ package ipd_pkg;
   localparam logic [9:0] BANK_PREFIX     = 10'h004;
   localparam logic [9:0] BANK_VXLAN_PORT = 10'h005;
   localparam logic [9:0] BANK_GENEVE     = 10'h006;  // bit 16 enable, port in 15:0
+  localparam logic [9:0] BANK_SERVICES   = 10'h007;  // carrier services, bits 2:0
   localparam logic [9:0] BANK_RULES      = 10'h100;
   localparam logic [9:0] BANK_TEMPLATES  = 10'h300;
+
+  // CARRIER SERVICES
+  localparam int SERVICE_PSEUDOWIRE  = 0;
+  localparam int SERVICE_ETHERNET_IP = 1;
+  localparam int SERVICE_MPLS_GRE    = 2;
+  localparam int SERVICES            = 3;
 
   // HOST LINK
   localparam logic [7:0] MESSAGE_SYNC          = 8'hA5;
