@@ -20,6 +20,7 @@ module digest_engine
   input  logic [1:0][8:0]      bank_prefix,
   input  logic [1:0][15:0]     bank_vxlan_port,
   input  logic [1:0][16:0]     bank_geneve,      // bit 16 enable, port in 15:0
+  input  logic [1:0][SERVICES-1:0] bank_services,
   input  logic                 template_write,
   input  logic [8:0]           template_address,
   input  logic [31:0]          template_data,
@@ -211,6 +212,7 @@ module digest_engine
     .frame_end    (head_length < 14'd4 ? 14'd0 : head_length - 14'd4),
     .vxlan_port   (bank_vxlan_port[head_bank]),
     .geneve       (bank_geneve[head_bank]),
+    .services     (bank_services[head_bank]),
     .prefix       (bank_prefix[head_bank]),
     .read_enable  (parser_read),
     .read_address (parser_address),

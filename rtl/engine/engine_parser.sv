@@ -9,6 +9,7 @@ module engine_parser
   input  logic [13:0]     frame_end,
   input  logic [15:0]     vxlan_port,
   input  logic [16:0]     geneve,           // bit 16 enable, port in 15:0
+  input  logic [SERVICES-1:0] services,
   input  logic [8:0]      prefix,
   output logic            read_enable,
   output logic [6:0]      read_address,
@@ -59,6 +60,7 @@ module engine_parser
   logic [11:0] frame_end_clamped;
   logic [15:0] vxlan_port_q;
   logic [16:0] geneve_q;
+  logic [SERVICES-1:0] services_q;
   logic [8:0]  prefix_q;
 
   assign frame_end_clamped = frame_end_q > 14'd4095 ? 12'd4095 : frame_end_q[11:0];
@@ -572,6 +574,7 @@ module engine_parser
         frame_end_q  <= frame_end;
         vxlan_port_q <= vxlan_port;
         geneve_q     <= geneve;
+        services_q   <= services;
         prefix_q     <= prefix;
         align_two    <= 1'b1;
         offset       <= 10'd10;

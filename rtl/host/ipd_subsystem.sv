@@ -71,6 +71,7 @@ module ipd_subsystem
   logic [1:0][8:0]       bank_prefix;
   logic [1:0][15:0]      bank_vxlan_port;
   logic [1:0][16:0]      bank_geneve;
+  logic [1:0][SERVICES-1:0] bank_services;
   logic                  template_write;
   logic [8:0]            template_address;
   logic [31:0]           template_data;
@@ -123,6 +124,7 @@ module ipd_subsystem
     .bank_prefix             (bank_prefix),
     .bank_vxlan_port         (bank_vxlan_port),
     .bank_geneve             (bank_geneve),
+    .bank_services           (bank_services),
     .template_write          (template_write),
     .template_address        (template_address),
     .template_data           (template_data),
@@ -260,6 +262,7 @@ module ipd_subsystem
       .bank_prefix      (bank_prefix),
       .bank_vxlan_port  (bank_vxlan_port),
       .bank_geneve      (bank_geneve),
+      .bank_services    (bank_services),
       .template_write   (engine_template_write),
       .template_address (engine_template_address),
       .template_data    (engine_template_data),

@@ -38,6 +38,7 @@ module registers
   output logic [1:0][8:0]       bank_prefix,
   output logic [1:0][15:0]      bank_vxlan_port,
   output logic [1:0][16:0]      bank_geneve,          // bit 16 enable, port in 15:0
+  output logic [1:0][SERVICES-1:0] bank_services,
   output logic                  template_write,
   output logic [8:0]            template_address,
   output logic [31:0]           template_data,
@@ -182,6 +183,7 @@ module registers
   logic [8:0]  prefix [2];
   logic [15:0] vxlan_port [2];
   logic [16:0] geneve [2];
+  logic [SERVICES-1:0] services [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,12 +192,14 @@ module registers
         prefix[b]     <= '0;
         vxlan_port[b] <= '0;
         geneve[b]     <= '0;
+        services[b]   <= '0;
       end
     end else if (bank_store) begin
       if (bank_offset[9:2] == BANK_KEY[9:2]) key_word[shadow_bank][bank_offset[1:0]] <= store_data;
       if (bank_offset == BANK_PREFIX)        prefix[shadow_bank]                     <= store_data[8:0];
       if (bank_offset == BANK_VXLAN_PORT)    vxlan_port[shadow_bank]                 <= store_data[15:0];
       if (bank_offset == BANK_GENEVE)        geneve[shadow_bank]                     <= store_data[16:0];
+      if (bank_offset == BANK_SERVICES)      services[shadow_bank]                   <= store_data[SERVICES-1:0];
     end
   end
 
@@ -204,6 +208,7 @@ module registers
     assign bank_prefix[b]     = prefix[b];
     assign bank_vxlan_port[b] = vxlan_port[b];
     assign bank_geneve[b]     = geneve[b];
+    assign bank_services[b]   = services[b];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -31,6 +31,7 @@ module tb_registers;
   logic [1:0][8:0]       bank_prefix;
   logic [1:0][15:0]      bank_vxlan_port;
   logic [1:0][16:0]      bank_geneve;
+  logic [1:0][SERVICES-1:0] bank_services;
   logic                  template_write;
   logic [8:0]            template_address;
   logic [31:0]           template_data;
