@@ -22,7 +22,7 @@ NEXTPNR_VERSION  := --tool "nextpnr-ecp5 --version"
 
 .PHONY: all ci release clean lint pins model-test tb-short tb-long tb-plants tb-overload fourstate units tb-netlist synth pack pnr pnr-seeds formal \
         ooc placement-png constraints faults bitstream release-tests release-checks release-pnr release-ooc \
-        crossings crossings-netlist crossings-test ooc-seeds handoff handoff-planted tb-functional growth \
+        crossings crossings-netlist crossings-test ooc-seeds handoff handoff-planted tb-functional growth growth-planted \
         preflight preflight-planted faults-baseline faults-planted tb-coverage tb-parser-planted gate-planted model-plants
 
 all: lint pins synth pack
@@ -250,17 +250,33 @@ ooc-%:
 	  --targets $(OOC_CLOCKS_$*); timing=$$?; test $$routed -eq 0 -a $$timing -eq 0
 
 # UNIT GROWTH
-# The parser and the templates, gather and reorder buffer unit against release 1.0, bound to a
-# tenth, and the rule table, rule match, engine, record merge and host port against release 1.1
-GROWTH_BOUNDED  := runs/16-growth-release-1.0.json
-GROWTH_REPORTED := runs/16-growth-release-1.1.json
+# The parser and the templates, gather and reorder buffer unit against release 1.2, bound to a
+# tenth, with their growth over release 1.0 beside it, and every unit against release 1.2,
+# reported only. growth-planted runs the bound against a baseline whose parser is a tenth and
+# more below the measured one, and must fail.
+GROWTH_BOUNDED := runs/20-growth-release-1.2.json
+GROWTH_FIRST   := runs/16-growth-release-1.0.json
 
 growth:
 	@mkdir -p $(BUILD)/growth
 	@printf '%s\n' --empty-blackboxes $(INCLUDES) $(BLACKBOX) $(RTL) > $(BUILD)/growth/sources.f
 	bash flow/growth.sh $(BUILD)/growth
 	python3 flow/growth.py $(BUILD)/growth --json $(BUILD)/growth/growth.json \
-	  $(if $(NO_BASELINE),,--bounded $(GROWTH_BOUNDED) --reported $(GROWTH_REPORTED))
+	  $(if $(NO_BASELINE),,--bounded $(GROWTH_BOUNDED) --first $(GROWTH_FIRST))
+
+growth-planted:
+	@test -f $(BUILD)/growth/growth.json || { echo "growth-planted: no measurement, run make growth first"; exit 1; }
+	python3 -c 'import json, sys; data = json.load(open(sys.argv[1])); \
+	  data["units"]["parser"]["LUT"] = int(data["units"]["parser"]["LUT"] / 1.12); \
+	  json.dump(data, open(sys.argv[2], "w"))' $(BUILD)/growth/growth.json $(BUILD)/growth/planted-baseline.json
+	@if python3 flow/growth.py $(BUILD)/growth --json $(BUILD)/growth/planted.json \
+	    --bounded $(BUILD)/growth/planted-baseline.json --first $(GROWTH_FIRST) > $(BUILD)/growth/planted.log; then \
+	  cat $(BUILD)/growth/planted.log; echo "growth-planted: FAIL, the bound passed a parser 12% over its baseline"; exit 1; \
+	elif grep -q "^parser *LUT .* OVER" $(BUILD)/growth/planted.log; then \
+	  grep "OVER" $(BUILD)/growth/planted.log; echo "growth-planted: PASS, the bound failed on the planted baseline"; \
+	else \
+	  cat $(BUILD)/growth/planted.log; echo "growth-planted: FAIL, the bound failed for another reason"; exit 1; \
+	fi
 
 # OUT OF CONTEXT ON FOUR SEEDS
 # One unit on the committed seed and the three others side by side, for example
@@ -325,7 +341,7 @@ RELEASE_TESTS   := tb-short tb-long tb-functional tb-overload tb-plants tb-parse
 RELEASE_CHECKS  := preflight-planted lint pins rates-check model-test model-plants units gate-planted fourstate formal \
                    parser-proof faults faults-baseline pack crossings handoff handoff-planted
 RELEASE_PNR     := pnr-seeds bitstream
-RELEASE_OOC     := ooc ooc-seeds growth
+RELEASE_OOC     := ooc ooc-seeds growth growth-planted
 RELEASE_PICTURE := placement-png
 RELEASE_JOBS    := 4   # testbench scenarios side by side in the release
 

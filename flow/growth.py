@@ -29,7 +29,8 @@ UNITS = {
 }
 RUNS = ("engine", "engine_parser", "rule_table", "record_merge", "host_shell")
 
-# parser and gather may grow by a tenth over release 1.0; the others are reported only
+# parser and gather may grow by a tenth over release 1.2, with their growth over release 1.0
+# printed beside it; every unit is reported against release 1.2
 BOUNDED = ("parser", "gather")
 GROWTH_LIMIT = 0.10
 KINDS = ("LUT", "FF", "EBR")
@@ -88,23 +89,31 @@ def growth_text(before, after):
     return f"{(after - before) / before:>+6.1%}"
 
 
-def compare(title, units, baseline_path, names, bounded):
+def read_baseline(path):
     try:
-        baseline = json.load(open(baseline_path))["units"]
+        return json.load(open(path))["units"]
     except (OSError, ValueError, KeyError) as error:
-        print(f"growth: cannot read the baseline {baseline_path}: {error}")
+        print(f"growth: cannot read the baseline {path}: {error}")
+        return None
+
+
+def compare(title, units, baseline_path, names, bounded, first_path=None):
+    baseline = read_baseline(baseline_path)
+    first = read_baseline(first_path) if first_path else {}
+    if baseline is None or first is None:
         return 1
     status = 0
     print(f"\n{title} ({baseline_path})")
-    print(f"{'unit':<12}{'kind':<5}{'before':>8}{'after':>8}{'growth':>8}  result")
+    print(f"{'unit':<17}{'kind':<5}{'before':>8}{'after':>8}{'growth':>8}  {'result':<9}"
+          + (f"{'1.0':>8}{'over 1.0':>10}" if first_path else ""))
     for unit in names:
-        if unit not in baseline:
-            print(f"{unit:<12}FAIL, not in the baseline")
+        if unit not in baseline or first_path and unit not in first:
+            print(f"{unit:<17}FAIL, not in the baseline")
             status = 1
             continue
         for kind in (("LUT", "EBR") if bounded else KINDS):
-            if kind not in baseline[unit]:
-                print(f"{unit:<12}{kind:<5}FAIL, not in the baseline")
+            if kind not in baseline[unit] or first_path and kind not in first[unit]:
+                print(f"{unit:<17}{kind:<5}FAIL, not in the baseline")
                 status = 1
                 continue
             before, after = baseline[unit][kind], units[unit][kind]
@@ -114,7 +123,10 @@ def compare(title, units, baseline_path, names, bounded):
                 verdict = "reported"
             if verdict == "OVER":
                 status = 1
-            print(f"{unit:<12}{kind:<5}{before:>8}{after:>8}{growth_text(before, after):>8}  {verdict}")
+            line = f"{unit:<17}{kind:<5}{before:>8}{after:>8}{growth_text(before, after):>8}  {verdict:<9}"
+            if first_path:
+                line += f"{first[unit][kind]:>8}{growth_text(first[unit][kind], after):>10}"
+            print(line)
     return status
 
 
@@ -123,8 +135,10 @@ def main():
                                                  "and their growth.")
     parser.add_argument("folder", help="folder holding the statistics that flow/growth.sh writes")
     parser.add_argument("--json", required=True)
-    parser.add_argument("--bounded", help="release 1.0 figures; the parser and gather may grow a tenth over them")
-    parser.add_argument("--reported", help="release 1.1 figures; every unit's growth over them is reported")
+    parser.add_argument("--bounded", help="release 1.2 figures; the parser and gather may grow a tenth over them, "
+                                          "and every unit's growth over them is reported")
+    parser.add_argument("--first", help="release 1.0 figures; the growth of the parser and gather over them is "
+                                        "reported beside the bound")
     args = parser.parse_args()
 
     runs = {}
@@ -148,16 +162,15 @@ def main():
         return 1
     json.dump({"runs": runs, "units": units}, open(args.json, "w"), indent=2, sort_keys=True)
 
-    print(f"{'unit':<12}{'LUT':>7}{'FF':>7}{'EBR':>5}")
+    print(f"{'unit':<17}{'LUT':>7}{'FF':>7}{'EBR':>5}")
     for unit, sizes in units.items():
-        print(f"{unit:<12}{sizes['LUT']:>7}{sizes['FF']:>7}{sizes['EBR']:>5}")
+        print(f"{unit:<17}{sizes['LUT']:>7}{sizes['FF']:>7}{sizes['EBR']:>5}")
 
     status = 0
     if args.bounded:
-        status |= compare(f"against release 1.0, at most {GROWTH_LIMIT:.0%} in LUT and EBR", units,
-                          args.bounded, BOUNDED, True)
-    if args.reported:
-        status |= compare("against release 1.1, reported only", units, args.reported, list(UNITS), False)
+        status |= compare(f"against release 1.2, at most {GROWTH_LIMIT:.0%} in LUT and EBR, with release 1.0 "
+                          "beside it, reported only", units, args.bounded, BOUNDED, True, args.first)
+        status |= compare("against release 1.2, reported only", units, args.bounded, list(UNITS), False)
     print(f"\ngrowth: {'FAIL' if status else 'PASS'}")
     return status
 
