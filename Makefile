@@ -60,14 +60,22 @@ model-plants:
 tb-short:
 	$(MAKE) -C tb tb-short
 
+# The unit groups build in folders of their own, so four run side by side, each group's
+# output kept together.
+UNIT_GROUPS := digest engine tap host sdram trace gate
+UNIT_TARGETS_digest := test
+UNIT_TARGETS_engine := parser engine
+UNIT_TARGETS_tap    := test
+UNIT_TARGETS_host   := all
+UNIT_TARGETS_sdram  := test
+UNIT_TARGETS_trace  := test
+UNIT_TARGETS_gate   := test hold
+
 units:
-	$(MAKE) -C tb/unit/digest test
-	$(MAKE) -C tb/unit/engine parser engine
-	$(MAKE) -C tb/unit/tap test
-	$(MAKE) -C tb/unit/host all
-	$(MAKE) -C tb/unit/sdram test
-	$(MAKE) -C tb/unit/trace test
-	$(MAKE) -C tb/unit/gate test hold
+	$(MAKE) --no-print-directory -k -j4 --output-sync=recurse $(addprefix unit-,$(UNIT_GROUPS))
+
+unit-%:
+	$(MAKE) -C tb/unit/$* $(UNIT_TARGETS_$*)
 
 gate-planted:
 	$(MAKE) -C tb/unit/gate planted
@@ -131,10 +139,15 @@ parser-proof:
 # PLANTED FAULTS
 # The tool is first run on its own planted inputs, so that no catch is counted by a tool
 # that takes a check which did not run for one that failed.
+# CI runs the rows of FAULTS_CI (FAULT_SET=ci), among them F3 in the constraints, and the
+# release runs every row.
 FAULT_JOBS := 4
+FAULT_SET  ?= all
+FAULTS_CI  := F1 F3 F10 F12 F13 F20 F21 F22 F23
 
 faults: faults-planted
-	python3 tools/faults.py run --jobs $(FAULT_JOBS) --logs $(BUILD)/faults
+	python3 tools/faults.py run --jobs $(FAULT_JOBS) --logs $(BUILD)/faults \
+	  $(if $(filter ci,$(FAULT_SET)),--only $(FAULTS_CI),$(if $(filter all,$(FAULT_SET)),,$(error FAULT_SET is ci or all)))
 
 # Each check of the table must pass on the tree without a fault, or its catches mean nothing.
 faults-baseline:

@@ -549,9 +549,12 @@ def run(args):
     if len([row for row in rows if not row["status"]]) < 3:
         sys.exit("faults: fewer than three rows to run in the table")
     if args.only:
+        absent = sorted(set(args.only) - {row["id"] for row in rows})
+        if absent:
+            sys.exit(f"faults: no row {' '.join(absent)} in the table")
         rows = [row for row in rows if row["id"] in args.only]
-        if not rows:
-            sys.exit(f"faults: no row {' '.join(args.only)} in the table")
+        if len([row for row in rows if not row["status"]]) < 3:
+            sys.exit("faults: fewer than three rows to run among those chosen")
 
     # Rows run side by side, each in its own copy of the tree, and report in table order.
     runnable = [row for row in rows if not row["status"]]
