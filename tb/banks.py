@@ -55,7 +55,7 @@ def lowest_rules(bank_path, frames_path):
     bank = read_bank_file(bank_path)
     lines = []
     for case in read_frames(frames_path):
-        key = parse(case.frame, bank.vxlan_port, bank.geneve).key
+        key = parse(case.frame, bank.vxlan_port, bank.geneve, bank.services).key
         lowest = []
         for tap in range(TAPS):
             hits = [index for index, rule in enumerate(bank.rules) if rule_hits(rule, key, tap)]

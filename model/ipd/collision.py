@@ -69,7 +69,7 @@ def main(argv=None) -> int:
         if flow in flows:
             continue
         flows.add(flow)
-        strings.add(digested_string(frame, parse(frame, bank.vxlan_port, bank.geneve), bank))
+        strings.add(digested_string(frame, parse(frame, bank.vxlan_port, bank.geneve, bank.services), bank))
 
     # DIGESTS
     crcs = []

@@ -16,6 +16,7 @@ BANK_KEY = 0x000
 BANK_PREFIX = 0x004
 BANK_VXLAN_PORT = 0x005
 BANK_GENEVE = 0x006
+BANK_SERVICES = 0x007
 BANK_RULES = 0x100
 BANK_TEMPLATES = 0x300
 RULE_WORDS = 32
@@ -39,6 +40,12 @@ DEFAULT_PREFIX = 64
 DEFAULT_VXLAN_PORT = 4789
 GENEVE_PORT = 6081  # IANA
 GENEVE_ENABLE_BIT = 16
+
+# CARRIER SERVICES (bank word 0x007)
+SERVICE_PSEUDOWIRE = 1
+SERVICE_ETHERNET_IP = 2
+SERVICE_MPLS_GRE = 4
+SERVICES_ALL = 7
 
 
 @dataclass
@@ -69,6 +76,7 @@ class Bank:
     templates: list[bytes] = field(default_factory=list)
     geneve_port: int = 0
     geneve_enable: bool = False
+    services: int = 0
 
     def __post_init__(self):
         self.key = bytes(self.key)
@@ -81,6 +89,8 @@ class Bank:
         if not 0 <= self.geneve_port <= 0xFFFF:
             raise ValueError("GENEVE port must be 16 bits")
         self.geneve_enable = bool(self.geneve_enable)
+        if not 0 <= self.services <= SERVICES_ALL:
+            raise ValueError(f"carrier services must be 3 bits, got {self.services}")
         if len(self.rules) > RULES:
             raise ValueError(f"a bank holds at most {RULES} rules")
         self.rules = list(self.rules) + [disabled_rule() for _ in range(RULES - len(self.rules))]
@@ -149,6 +159,7 @@ def bank_to_words(bank: Bank) -> list[int]:
     words[BANK_PREFIX] = bank.prefix_length
     words[BANK_VXLAN_PORT] = bank.vxlan_port
     words[BANK_GENEVE] = int(bank.geneve_enable) << GENEVE_ENABLE_BIT | bank.geneve_port
+    words[BANK_SERVICES] = bank.services
 
     for number, rule in enumerate(bank.rules):
         base = BANK_RULES + RULE_WORDS * number
@@ -182,7 +193,9 @@ def bank_from_words(words: list[int]) -> Bank:
         raise ValueError("bank VXLAN port word has bits set above bit 15")
     if words[BANK_GENEVE] >> (GENEVE_ENABLE_BIT + 1):
         raise ValueError("bank GENEVE word has bits set above bit 16")
-    _reserved(words, BANK_GENEVE + 1, BANK_RULES, "after the GENEVE word")
+    if words[BANK_SERVICES] & ~SERVICES_ALL:
+        raise ValueError("bank carrier services word has bits set above bit 2")
+    _reserved(words, BANK_SERVICES + 1, BANK_RULES, "after the carrier services word")
 
     rules = []
     for number in range(RULES):
@@ -203,7 +216,7 @@ def bank_from_words(words: list[int]) -> Bank:
     geneve = words[BANK_GENEVE]
     return Bank(key=key, prefix=min(words[BANK_PREFIX], PREFIX_MAX), vxlan_port=words[BANK_VXLAN_PORT],
                 rules=rules, templates=templates, geneve_port=geneve & 0xFFFF,
-                geneve_enable=bool(geneve >> GENEVE_ENABLE_BIT & 1))
+                geneve_enable=bool(geneve >> GENEVE_ENABLE_BIT & 1), services=words[BANK_SERVICES])
 
 
 # BANK FILES
@@ -238,13 +251,18 @@ def main(argv=None) -> int:
     parser.add_argument("--prefix", type=int, default=DEFAULT_PREFIX)
     parser.add_argument("--vxlan-port", type=int, default=DEFAULT_VXLAN_PORT)
     parser.add_argument("--geneve-port", type=int, help="enable GENEVE on this UDP port (default off)")
+    parser.add_argument("--services", type=int, default=0,
+                        help="carrier services word: 1 pseudowire, 2 Ethernet over IP, 4 MPLS over GRE (default 0)")
     arguments = parser.parse_args(argv)
+    if not 0 <= arguments.services <= SERVICES_ALL:
+        parser.error(f"--services must be 0 to {SERVICES_ALL}")
 
     base = default_bank(bytes.fromhex(arguments.key) if arguments.key else DEFAULT_KEY)
     geneve_on = arguments.geneve_port is not None
     bank = Bank(key=base.key, prefix=arguments.prefix, vxlan_port=arguments.vxlan_port,
                 rules=base.rules, templates=base.templates,
-                geneve_port=arguments.geneve_port if geneve_on else 0, geneve_enable=geneve_on)
+                geneve_port=arguments.geneve_port if geneve_on else 0, geneve_enable=geneve_on,
+                services=arguments.services)
     write_bank_file(arguments.out, bank)
     return 0
 

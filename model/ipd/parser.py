@@ -1,8 +1,8 @@
 from dataclasses import dataclass
 
-from .config import (PREFIX_MAX, TEMPLATE_DESTOPT, TEMPLATE_FRAGMENT, TEMPLATE_HOP, TEMPLATE_ICMP,
-                     TEMPLATE_ICMPV6, TEMPLATE_IPV4, TEMPLATE_IPV6, TEMPLATE_ROUTING, TEMPLATE_TCP,
-                     TEMPLATE_UDP)
+from .config import (PREFIX_MAX, SERVICE_ETHERNET_IP, SERVICE_MPLS_GRE, SERVICE_PSEUDOWIRE, TEMPLATE_DESTOPT,
+                     TEMPLATE_FRAGMENT, TEMPLATE_HOP, TEMPLATE_ICMP, TEMPLATE_ICMPV6, TEMPLATE_IPV4, TEMPLATE_IPV6,
+                     TEMPLATE_ROUTING, TEMPLATE_TCP, TEMPLATE_UDP)
 
 # FLAG BITS
 FLAG_IPV6 = 0
@@ -40,6 +40,8 @@ TUNNEL_LEVELS_MAX = 2
 TPIDS = (0x8100, 0x88A8)
 MPLS_TYPES = (0x8847, 0x8848)
 TUNNEL_TYPES = (0x0800, 0x86DD, 0x6558)  # GRE and GENEVE
+ETHERNET_OVER_IP = 143
+CONTROL_WORD = 4
 EXTENSION_TEMPLATES = {0: TEMPLATE_HOP, 43: TEMPLATE_ROUTING, 44: TEMPLATE_FRAGMENT, 60: TEMPLATE_DESTOPT}
 IPV4_MAPPED = 0xFFFF << 32
 
@@ -88,11 +90,12 @@ class _Network:
 
 
 class _Walk:
-    def __init__(self, frame: bytes, vxlan_port: int, geneve_port: int | None = None):
+    def __init__(self, frame: bytes, vxlan_port: int, geneve_port: int | None = None, services: int = 0):
         self.data = bytes(frame[:WINDOW_BYTES])
         self.frame_end = max(0, min(len(frame), LENGTH_MAX) - 4)
         self.vxlan_port = vxlan_port
         self.geneve_port = geneve_port
+        self.services = services
         self.flags = 0
         self.vlan_seen = False
         self.mpls_seen = False
@@ -173,8 +176,20 @@ class _Walk:
             self.ipv4(offset, level)
         elif version == 6:
             self.ipv6(offset, level)
+        elif version == 0 and self.services & SERVICE_PSEUDOWIRE:
+            self.pseudowire(offset, level)
         else:
             self.stop(offset)
+
+    # The control word and the inner Ethernet header are checked together, so that a cut
+    # inner header stops at the control word.
+    def pseudowire(self, offset: int, level: int) -> None:
+        if level == TUNNEL_LEVELS_MAX:
+            self.too_deep()
+            return self.stop(offset)
+        if not self.fits(offset, CONTROL_WORD + 14):
+            return self.stop(offset)
+        self.ethernet(offset + CONTROL_WORD, level + 1)
 
     # NETWORK LAYER
     def ipv4(self, offset: int, level: int) -> None:
@@ -274,6 +289,12 @@ class _Walk:
         elif protocol == 47:
             self.gre(offset, level)
 
+        elif protocol == ETHERNET_OVER_IP and self.services & SERVICE_ETHERNET_IP:
+            if level == TUNNEL_LEVELS_MAX:
+                self.too_deep()
+            elif self.fits(offset, 14):
+                self.ethernet(offset, level + 1)
+
     # A header that is not GENEVE returns False, so that its UDP header is the transport.
     def geneve(self, offset: int, level: int) -> bool:
         if level == TUNNEL_LEVELS_MAX:
@@ -295,7 +316,7 @@ class _Walk:
             return
         bits = self.u16(offset)
         protocol_type = self.u16(offset + 2)
-        if bits & 0x4007 or protocol_type not in TUNNEL_TYPES:
+        if bits & 0x4007 or not self.gre_usable(protocol_type):
             return
         if level == TUNNEL_LEVELS_MAX:
             return self.too_deep()
@@ -303,17 +324,25 @@ class _Walk:
         if self.fits(offset, size):
             self.inner(protocol_type, offset + size, level + 1)
 
+    # GENEVE defines no MPLS protocol type, so only GRE takes one.
+    def gre_usable(self, protocol_type: int) -> bool:
+        if protocol_type in MPLS_TYPES:
+            return bool(self.services & SERVICE_MPLS_GRE)
+        return protocol_type in TUNNEL_TYPES
+
     def inner(self, protocol_type: int, offset: int, level: int) -> None:
         if protocol_type == 0x0800:
             self.ipv4(offset, level)
         elif protocol_type == 0x86DD:
             self.ipv6(offset, level)
+        elif protocol_type in MPLS_TYPES:
+            self.mpls(offset, level)
         else:
             self.ethernet(offset, level)
 
 
-def parse(frame: bytes, vxlan_port: int, geneve_port: int | None = None) -> ParseResult:
-    walk = _Walk(frame, vxlan_port, geneve_port)
+def parse(frame: bytes, vxlan_port: int, geneve_port: int | None = None, services: int = 0) -> ParseResult:
+    walk = _Walk(frame, vxlan_port, geneve_port, services)
     walk.ethernet(0, 0)
     flags = walk.flags
     frame_end = walk.frame_end

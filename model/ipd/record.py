@@ -123,7 +123,7 @@ def frame_status(frame: bytes) -> str:
 
 
 def digest(frame: bytes, bank: Bank) -> Digest:
-    result = parse(frame, bank.vxlan_port, bank.geneve)
+    result = parse(frame, bank.vxlan_port, bank.geneve, bank.services)
     string = digested_string(frame, result, bank)
     return Digest(result=result, string=string, crc=crc32(string), hash=siphash24(bank.key, string))
 
@@ -132,7 +132,7 @@ def digest_frame(frame: bytes, bank: Bank, bank_index: int, tap: int,
                  timestamp: int) -> DigestRecord | None:
     if frame_status(frame) != "good":
         return None
-    result = parse(frame, bank.vxlan_port, bank.geneve)
+    result = parse(frame, bank.vxlan_port, bank.geneve, bank.services)
     if not match(result.key, bank, tap):
         return None
     string = digested_string(frame, result, bank)

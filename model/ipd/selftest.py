@@ -83,8 +83,16 @@ def bank_layout() -> None:
     bad = bank_to_words(bank)
     bad[0x006] = 1 << 17
     check("GENEVE word bit 17 refused", raises(lambda: bank_from_words(bad)))
+    check("services word off", words[0x007] == 0)
+    services = bank_to_words(bank)
+    services[0x007] = 5
+    back = bank_from_words(services)
+    check("services word read", back.services == 5 and bank_to_words(back) == services)
     bad = bank_to_words(bank)
-    bad[0x007] = 1
+    bad[0x007] = 8
+    check("services word bit 3 refused", raises(lambda: bank_from_words(bad)))
+    bad = bank_to_words(bank)
+    bad[0x008] = 1
     check("reserved bank word refused", raises(lambda: bank_from_words(bad)))
 
 

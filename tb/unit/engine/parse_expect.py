@@ -10,7 +10,7 @@ def parse_line(case, bank) -> str:
     status = frame_status(case.frame)
     if status == "runt":
         return f"P {case.group} {case.variant} runt"
-    result = parse(case.frame, bank.vxlan_port, bank.geneve)
+    result = parse(case.frame, bank.vxlan_port, bank.geneve, bank.services)
     payload = result.prefix_bytes(bank.prefix_length)
     segments = list(result.segments) + [(0, 0)] * (4 - len(result.segments))
     fields = " ".join(f"{kind} {size // 4}" for kind, size in segments)
