@@ -5,14 +5,18 @@ import random
 import sys
 
 from .cases import Case, format_frames, read_frames
-from .config import GENEVE_PORT, Bank, default_bank
-from .packet import (Ethernet, Extension, Fragment, Geneve, Gre, Icmp, Icmpv6, Ipv4, Ipv6, Raw, Tcp, Udp,
-                     Vxlan, frame_bytes)
+from .config import (GENEVE_PORT, SERVICE_ETHERNET_IP, SERVICE_MPLS_GRE, SERVICE_PSEUDOWIRE, SERVICES_ALL, Bank,
+                     default_bank)
+from .packet import (Ethernet, Extension, Fragment, Geneve, Gre, Icmp, Icmpv6, Ipv4, Ipv6, Mpls, Pseudowire, Raw,
+                     SegmentRouting, Tcp, Udp, Vxlan, frame_bytes)
 from .parser import HEADER_LIMIT, flag_names, flag_value
 from .record import digest, digest_frame, frame_status
 
-SUITES = ("mutations", "vxlan8472", "edge", "short", "geneve", "geneve_shared", "geneve_outer")
-SEEDS = {"mutations": 1, "vxlan8472": 2, "edge": 3, "short": 4, "geneve": 6, "geneve_shared": 7, "geneve_outer": 8}
+SUITES = ("mutations", "vxlan8472", "edge", "short", "geneve", "geneve_shared", "geneve_outer", "carrier",
+          "carrier_edge", "carrier_off", "carrier_off_pw", "carrier_off_eoip", "carrier_off_mog")
+SEEDS = {"mutations": 1, "vxlan8472": 2, "edge": 3, "short": 4, "geneve": 6, "geneve_shared": 7, "geneve_outer": 8,
+         "carrier": 9, "carrier_edge": 10, "carrier_off": 11, "carrier_off_pw": 12, "carrier_off_eoip": 13,
+         "carrier_off_mog": 14}
 SIZE_LIMIT = 2_000_000
 EXCEPTIONS = flag_value("NO_IP", "TOO_DEEP", "HDR_TRUNC", "TRUNCATED", "IPLEN_BAD")
 
@@ -25,6 +29,9 @@ def suite_bank(suite: str) -> Bank:
         bank.geneve_port, bank.geneve_enable = GENEVE_PORT, True
     elif suite == "geneve_shared":
         bank.geneve_port, bank.geneve_enable = bank.vxlan_port, True
+    elif suite in CARRIER_SERVICES:
+        bank.geneve_port, bank.geneve_enable = GENEVE_PORT, True
+        bank.services = CARRIER_SERVICES[suite]
     return bank
 
 
@@ -86,6 +93,29 @@ class Maker:
     def gre(self, payload, checksum=False, key=False, sequence=False) -> Gre:
         return Gre(payload, checksum=checksum, key=self.rng.randrange(1 << 32) if key else None,
                    sequence=self.rng.randrange(1 << 32) if sequence else None)
+
+    # CARRIER SERVICES
+    def control_word(self, customer) -> Pseudowire:
+        return Pseudowire(customer, sequence=self.rng.randrange(1 << 16))
+
+    # The customer frame behind a control word, over MPLS on Ethernet
+    def pseudowire(self, customer, labels: int = 1, vlans=()) -> Ethernet:
+        return self.ethernet(self.control_word(customer), vlans, self.labels(labels))
+
+    # The destination address is the active segment, entry Segments Left of the list.
+    def segment_routing(self, payload, segments: int, extensions=()) -> Ipv6:
+        addresses = [self.v6() for _ in range(segments)]
+        left = self.rng.randrange(segments)
+        packet = self.outer6(payload)
+        packet.destination = addresses[left]
+        packet.extensions = list(extensions) + [SegmentRouting(addresses, left, self.rng.randrange(1 << 16))]
+        return packet
+
+    def mpls_gre(self, payload, labels: int = 1, multicast=False, **fields) -> Gre:
+        gre = self.gre(Mpls(self.labels(labels), payload), **fields)
+        if multicast:
+            gre.protocol_type = 0x8848
+        return gre
 
 
 # BASE PACKETS
@@ -321,12 +351,18 @@ def _all_variants(base: str) -> dict:
 
 
 # EDGE CASES
+# An edge may also name the offset where its string starts, and another variant of its group
+# whose digest it must give (same_as) or must not give (unlike).
 class EdgeCase:
-    def __init__(self, variant: str, frame: bytes, flags: tuple = (), selected: bool = True):
+    def __init__(self, variant: str, frame: bytes, flags: tuple = (), selected: bool = True, start: int | None = None,
+                 same_as: str | None = None, unlike: str | None = None):
         self.variant = variant
         self.frame = frame
         self.flags = flag_value(*flags)
         self.selected = selected
+        self.start = start
+        self.same_as = same_as
+        self.unlike = unlike
 
 
 def _cut(ethernet, frame_end: int) -> bytes:
@@ -883,6 +919,547 @@ def geneve_outer_group(m: Maker, base: str) -> tuple[list[Case], list[EdgeCase]]
     return cases, edges
 
 
+# CARRIER SERVICES
+# Word 0x007 of each carrier suite's bank, which is otherwise the default bank (VXLAN on 4789) with
+# GENEVE on at port 6081
+CARRIER_SERVICES = {"carrier": SERVICES_ALL, "carrier_edge": SERVICES_ALL, "carrier_off": 0,
+                    "carrier_off_pw": SERVICES_ALL & ~SERVICE_PSEUDOWIRE,
+                    "carrier_off_eoip": SERVICES_ALL & ~SERVICE_ETHERNET_IP,
+                    "carrier_off_mog": SERVICES_ALL & ~SERVICE_MPLS_GRE}
+
+
+def _vxlan_carrying(m: Maker, ethernet: Ethernet) -> Udp:
+    return Udp(m.port(), 4789, Vxlan(m.rng.randrange(1 << 24), ethernet))
+
+
+# A customer ARP keeps the 18 bytes of padding that it had on its own wire.
+def _arp(m: Maker) -> bytes:
+    return m.data(28) + bytes(18)
+
+
+CARRIER_VARIANTS = {
+    "plain": VARIANTS["plain"],
+    "ttl": VARIANTS["ttl"],
+    "ttl_low": VARIANTS["ttl_low"],
+    "dscp": VARIANTS["dscp"],
+    "dscp_ecn_ttl": VARIANTS["dscp_ecn_ttl"],
+    "vlan2_mpls4_ttl": VARIANTS["vlan2_mpls4_ttl"],
+    "ip_in_ip6": VARIANTS["ip_in_ip6"],
+    "gre6_k": VARIANTS["gre6_k"],
+    "vxlan4": VARIANTS["vxlan4"],
+    "geneve4_eth": GENEVE_VARIANTS["geneve4_eth"],
+    "mss_clamped": SYN_VARIANTS["mss_clamped"],
+    "hop1": OPTION_VARIANTS["hop1"],
+    "hop10_full": OPTION_VARIANTS["hop10_full"],
+
+    # pseudowire
+    "pw_mpls1": lambda m, p: m.pseudowire(m.ethernet(p)),
+    "pw_mpls2_ttl": lambda m, p: m.pseudowire(m.ethernet(_hop(p)), 2),
+    "pw_vlan2_mpls4": lambda m, p: m.pseudowire(m.ethernet(p), 4, m.vlans(S, Q)),
+    "pw_mpls3_inner_vlan2": lambda m, p: m.pseudowire(m.ethernet(p, m.vlans(S, Q)), 3),
+    "pw_vlan1_mpls2_inner_mpls4": lambda m, p: m.pseudowire(m.ethernet(p, labels=m.labels(4)), 2, m.vlans(Q)),
+
+    # Ethernet over IP
+    "eoip4": lambda m, p: m.ethernet(m.outer4(m.ethernet(p))),
+    "eoip4_inner_vlan1_ttl": lambda m, p: m.ethernet(m.outer4(m.ethernet(_hop(p), m.vlans(Q)))),
+    "eoip6": lambda m, p: m.ethernet(m.outer6(m.ethernet(p))),
+    "eoip6_srh1": lambda m, p: m.ethernet(m.segment_routing(m.ethernet(p), 1)),
+    "eoip6_srh3": lambda m, p: m.ethernet(m.segment_routing(m.ethernet(p), 3)),
+    "eoip6_srh5_dscp": lambda m, p: m.ethernet(m.segment_routing(m.ethernet(_class(p, dscp=46)), 5)),
+    "eoip6_hop_srh2": lambda m, p: m.ethernet(m.segment_routing(m.ethernet(p), 2, [Extension(0, 8)])),
+    "eoip6_srh2_vlan1_mpls2": lambda m, p: m.ethernet(m.segment_routing(m.ethernet(p), 2), m.vlans(Q), m.labels(2)),
+    "eoip6_srh4_vlan2": lambda m, p: m.ethernet(m.segment_routing(m.ethernet(p), 4), m.vlans(S, Q)),
+
+    # MPLS over GRE
+    "mog4": lambda m, p: m.ethernet(m.outer4(m.mpls_gre(p))),
+    "mog4_k_mpls2": lambda m, p: m.ethernet(m.outer4(m.mpls_gre(p, 2, key=True))),
+    "mog4_mpls4_ttl": lambda m, p: m.ethernet(m.outer4(m.mpls_gre(_hop(p), 4))),
+    "mog6": lambda m, p: m.ethernet(m.outer6(m.mpls_gre(p))),
+    "mog6_cks_8848": lambda m, p: m.ethernet(m.outer6(m.mpls_gre(p, 2, True, checksum=True, key=True,
+                                                                 sequence=True))),
+    "mog4_vlan2_mpls3": lambda m, p: m.ethernet(m.outer4(m.mpls_gre(p)), m.vlans(S, Q), m.labels(3)),
+    "mog4_pw": lambda m, p: m.ethernet(m.outer4(m.mpls_gre(m.control_word(m.ethernet(p)), 2))),
+    "mog6_pw_inner_vlan1": lambda m, p: m.ethernet(m.outer6(m.mpls_gre(m.control_word(m.ethernet(p, m.vlans(Q))),
+                                                                       key=True))),
+
+    # new kinds inside old ones
+    "vxlan4_pw": lambda m, p: m.ethernet(m.outer4(_vxlan_carrying(m, m.pseudowire(m.ethernet(p), 2)))),
+    "geneve6_pw": lambda m, p: m.ethernet(m.outer6(m.geneve(m.pseudowire(m.ethernet(p)), 8))),
+    "gre4_eth_pw": lambda m, p: m.ethernet(m.outer4(m.gre(m.pseudowire(m.ethernet(p), 2), key=True))),
+    "ipip_eoip6": lambda m, p: m.ethernet(m.outer4(m.segment_routing(m.ethernet(p), 2))),
+    "gre4_eoip6": lambda m, p: m.ethernet(m.outer4(m.gre(m.segment_routing(m.ethernet(p), 1), sequence=True))),
+    "vxlan4_eoip4": lambda m, p: m.ethernet(m.outer4(m.vxlan(m.outer4(m.ethernet(p)), 4789))),
+    "geneve4_eoip6": lambda m, p: m.ethernet(m.outer4(m.geneve(m.segment_routing(m.ethernet(p), 2), 4))),
+    "ipip_mog": lambda m, p: m.ethernet(m.outer6(m.outer4(m.mpls_gre(p)))),
+    "vxlan6_mog": lambda m, p: m.ethernet(m.outer6(m.vxlan(m.outer4(m.mpls_gre(p, 2)), 4789))),
+    "geneve4_mog6": lambda m, p: m.ethernet(m.outer4(m.geneve(m.ethernet(m.outer6(m.mpls_gre(p))), 12))),
+    "gre4_eth_mog4": lambda m, p: m.ethernet(m.outer4(m.gre(m.ethernet(m.outer4(m.mpls_gre(p)))))),
+
+    # old kinds inside new ones
+    "pw_ipip": lambda m, p: m.pseudowire(m.ethernet(m.outer4(p))),
+    "pw_gre6": lambda m, p: m.pseudowire(m.ethernet(m.outer6(m.gre(p, key=True))), 2),
+    "pw_vxlan4": lambda m, p: m.pseudowire(m.ethernet(m.outer4(m.vxlan(p, 4789)))),
+    "pw_geneve4": lambda m, p: m.pseudowire(m.ethernet(m.outer4(m.geneve(m.ethernet(p), 8))), 2),
+    "eoip6_ipip": lambda m, p: m.ethernet(m.segment_routing(m.ethernet(m.outer4(p)), 2)),
+    "eoip6_gre4_eth": lambda m, p: m.ethernet(m.segment_routing(m.ethernet(m.outer4(m.gre(m.ethernet(p)))), 1)),
+    "eoip4_vxlan6": lambda m, p: m.ethernet(m.outer4(m.ethernet(m.outer6(m.vxlan(p, 4789))))),
+    "eoip6_geneve4_ip": lambda m, p: m.ethernet(m.segment_routing(m.ethernet(m.outer4(m.geneve(p, 4))), 1)),
+    "mog4_ipip": lambda m, p: m.ethernet(m.outer4(m.mpls_gre(m.outer6(p)))),
+    "mog6_gre4": lambda m, p: m.ethernet(m.outer6(m.mpls_gre(m.outer4(m.gre(p))))),
+    "mog4_vxlan4": lambda m, p: m.ethernet(m.outer4(m.mpls_gre(m.outer4(m.vxlan(p, 4789)), 2))),
+    "mog4_geneve6": lambda m, p: m.ethernet(m.outer4(m.mpls_gre(m.outer6(m.geneve(m.ethernet(p), 4))))),
+
+    # new kinds inside new ones
+    "pw_pw": lambda m, p: m.pseudowire(m.pseudowire(m.ethernet(p)), 2),
+    "pw_eoip6": lambda m, p: m.pseudowire(m.ethernet(m.segment_routing(m.ethernet(p), 2))),
+    "pw_mog4": lambda m, p: m.pseudowire(m.ethernet(m.outer4(m.mpls_gre(p))), 2),
+    "eoip6_pw": lambda m, p: m.ethernet(m.segment_routing(m.pseudowire(m.ethernet(p), 2), 2)),
+    "eoip4_eoip6": lambda m, p: m.ethernet(m.outer4(m.ethernet(m.segment_routing(m.ethernet(p), 1)))),
+    "eoip6_mog4": lambda m, p: m.ethernet(m.segment_routing(m.ethernet(m.outer4(m.mpls_gre(p))), 1)),
+    "mog6_eoip6": lambda m, p: m.ethernet(m.outer6(m.mpls_gre(m.segment_routing(m.ethernet(p), 1)))),
+    "mog4_mog6": lambda m, p: m.ethernet(m.outer4(m.mpls_gre(m.outer6(m.mpls_gre(p))))),
+
+    # hops of a packet with options, and clamped MSS
+    "hop1_pw_mpls2": lambda m, p: m.pseudowire(m.ethernet(_forward(m, p)), 2),
+    "hop2_eoip6_srh3": lambda m, p: m.ethernet(m.segment_routing(m.ethernet(_forward(m, p, 2)), 3)),
+    "hop3_mog4": lambda m, p: m.ethernet(m.outer4(m.mpls_gre(_forward(m, p, 3)))),
+    "hop1_mog6_pw": lambda m, p: m.ethernet(m.outer6(m.mpls_gre(m.control_word(m.ethernet(_forward(m, p)))))),
+    "hop1_pw_pw": lambda m, p: m.pseudowire(m.pseudowire(m.ethernet(_forward(m, p))), 2),
+    "hop2_vxlan4_pw": lambda m, p: m.ethernet(m.outer4(_vxlan_carrying(m, m.pseudowire(m.ethernet(_forward(m, p, 2)))))),
+    "hop1_eoip4": lambda m, p: m.ethernet(m.outer4(m.ethernet(_forward(m, p)))),
+    "hop2_mog6_cks": lambda m, p: m.ethernet(m.outer6(m.mpls_gre(_forward(m, p, 2), checksum=True, key=True,
+                                                                 sequence=True))),
+    "hop1_pw_eoip6": lambda m, p: m.pseudowire(m.ethernet(m.segment_routing(m.ethernet(_forward(m, p)), 1))),
+    "hop2_eoip6_pw": lambda m, p: m.ethernet(m.segment_routing(m.pseudowire(m.ethernet(_forward(m, p, 2))), 1)),
+    "hop1_mog4_mog6": lambda m, p: m.ethernet(m.outer4(m.mpls_gre(m.outer6(m.mpls_gre(_forward(m, p)))))),
+    "mss_clamped_pw_mpls2": lambda m, p: m.pseudowire(m.ethernet(_clamp(p)), 2),
+    "mss_clamped_eoip6_srh2_ttl": lambda m, p: m.ethernet(m.segment_routing(m.ethernet(_clamp(_hop(p))), 2)),
+    "mss_clamped_mog4_ttl": lambda m, p: m.ethernet(m.outer4(m.mpls_gre(_clamp(_hop(p)), key=True))),
+}
+
+# Eight copies a group, so that the short testbench set launches each group whole on the eight taps
+CARRIER_GROUPS = {
+    "v4_tcp": ["plain", "ttl", "pw_mpls1", "eoip4", "eoip6_srh3", "mog4", "mog6_pw_inner_vlan1", "pw_pw"],
+    "v6_tcp": ["plain", "vlan2_mpls4_ttl", "pw_vlan2_mpls4", "eoip6_hop_srh2", "mog6_cks_8848", "mog4_pw",
+               "geneve6_pw", "eoip6_pw"],
+    "v4_udp": ["plain", "dscp_ecn_ttl", "pw_mpls2_ttl", "eoip6", "mog4_k_mpls2", "ipip_eoip6", "gre4_eth_pw",
+               "mog4_mog6"],
+    "v6_udp": ["plain", "vxlan4", "pw_mpls3_inner_vlan2", "eoip6_srh2_vlan1_mpls2", "mog6", "ipip_mog", "pw_ipip",
+               "eoip4_eoip6"],
+    "v4_icmp": ["plain", "ttl_low", "pw_vlan1_mpls2_inner_mpls4", "eoip4_inner_vlan1_ttl", "mog4_vlan2_mpls3",
+                "vxlan4_eoip4", "pw_gre6", "eoip6_mog4"],
+    "v6_icmpv6": ["plain", "gre6_k", "pw_mpls1", "eoip6_srh4_vlan2", "mog4_mpls4_ttl", "geneve4_eoip6", "pw_vxlan4",
+                  "mog6_eoip6"],
+    "v4_tcp_syn": ["plain", "mss_clamped", "mss_clamped_pw_mpls2", "eoip6_srh1", "mss_clamped_mog4_ttl", "vxlan6_mog",
+                   "eoip6_ipip", "pw_mog4"],
+    "v6_tcp_syn": ["plain", "mss_clamped", "geneve4_eth", "mss_clamped_eoip6_srh2_ttl", "mog6_pw_inner_vlan1",
+                   "pw_pw", "eoip6_pw", "mog4_geneve6"],
+    "v6_hop_destopt_tcp": ["plain", "ttl", "pw_vlan2_mpls4", "eoip6_srh5_dscp", "mog4_pw", "gre4_eoip6",
+                           "eoip6_gre4_eth", "mog6_gre4"],
+    "v6_routing_tcp": ["plain", "ip_in_ip6", "pw_geneve4", "eoip6_geneve4_ip", "geneve4_mog6", "mog4_ipip",
+                       "vxlan4_pw", "pw_eoip6"],
+    "v4_options_udp": ["plain", "dscp", "gre4_eth_mog4", "mog4_vxlan4", "eoip4_vxlan6", "pw_mpls1", "eoip6_srh3",
+                       "mog6_pw_inner_vlan1"],
+    "v6_fragment_udp": ["plain", "ttl", "pw_vlan1_mpls2_inner_mpls4", "eoip6_srh1", "mog6", "pw_mog4", "eoip6_mog4",
+                        "mog4_pw"],
+    "v4_stamp_tcp": ["plain", "hop1", "hop1_pw_mpls2", "hop2_eoip6_srh3", "hop3_mog4", "hop1_mog6_pw", "hop1_pw_pw",
+                     "hop2_vxlan4_pw"],
+    "v4_route_stamp_icmp": ["plain", "hop10_full", "hop1_eoip4", "hop2_mog6_cks", "hop1_pw_eoip6", "hop2_eoip6_pw",
+                            "hop1_mog4_mog6", "hop1_pw_mpls2"],
+}
+
+
+# BYTE 256 BEHIND EACH NEW KIND
+# Each filler word moves the inner headers 4 bytes back. It is a VLAN tag for an odd word, and
+# otherwise destination options, segments and a hop-by-hop header beside a segment routing header,
+# or GENEVE options. A maker returns the frame and the IP header that is left innermost once the
+# inner one is lost.
+def _options_filled(m: Maker, outer: Ipv6, words: int) -> Ethernet:
+    size = 8 * (words // 2)
+    outer.extensions = [Extension(60, size)] if size else []
+    return m.ethernet(outer, m.vlans(Q) if words % 2 else [])
+
+
+def _segments_filled(m: Maker, payload, words: int) -> Ethernet:
+    size = 8 * (words // 2)
+    outer = m.segment_routing(payload, 1 + size // 16, [Extension(0, 8)] if size % 16 else [])
+    return m.ethernet(outer, m.vlans(Q) if words % 2 else [])
+
+
+def _limit_pw_mog6(m, p, words):
+    carrier = m.outer6(m.mpls_gre(m.control_word(m.ethernet(p))))
+    return _options_filled(m, carrier, words), carrier
+
+
+def _limit_pw_geneve4(m, p, words):
+    carrier = m.outer4(m.geneve(m.pseudowire(m.ethernet(p)), 4 * words))
+    return m.ethernet(carrier), carrier
+
+
+def _limit_eoip6(m, p, words):
+    frame = _segments_filled(m, m.ethernet(p), words)
+    return frame, frame.payload
+
+
+def _limit_eoip_geneve4(m, p, words):
+    carrier = m.outer4(m.ethernet(p))
+    return m.ethernet(m.outer4(m.geneve(carrier, 4 * words))), carrier
+
+
+def _limit_mog6(m, p, words):
+    carrier = m.outer6(m.mpls_gre(p))
+    return _options_filled(m, carrier, words), carrier
+
+
+def _limit_mog_geneve4(m, p, words):
+    carrier = m.outer4(m.mpls_gre(p))
+    return m.ethernet(m.outer4(m.geneve(m.ethernet(carrier), 4 * words))), carrier
+
+
+def _limit_mog_eoip6(m, p, words):
+    carrier = m.outer4(m.mpls_gre(p))
+    return _segments_filled(m, m.ethernet(carrier), words), carrier
+
+
+# Maker, level of the inner IP header, level of the IP header that carries it
+CARRIER_LIMITS = {
+    "pw_mog6": (_limit_pw_mog6, 2, 0),
+    "pw_geneve4": (_limit_pw_geneve4, 2, 0),
+    "eoip6_srh": (_limit_eoip6, 1, 0),
+    "eoip_geneve4": (_limit_eoip_geneve4, 2, 1),
+    "mog6": (_limit_mog6, 1, 0),
+    "mog_geneve4": (_limit_mog_geneve4, 2, 1),
+    "mog_eoip6": (_limit_mog_eoip6, 2, 1),
+}
+CARRIER_LIMIT_BASES = ("v4_tcp", "v6_tcp")
+
+
+def _placed(frame: bytes, header) -> int:
+    start = frame.find(header.encode())
+    if start < 0:
+        raise ValueError("a header of a limit copy is not found in its frame")
+    return start
+
+
+def _level_flags(packet, level: int) -> list[str]:
+    return ["IPV6"] * isinstance(packet, Ipv6) + ["TUNNEL1"] * (level >= 1) + ["TUNNEL2"] * (level >= 2)
+
+
+# The offsets come from where the builder put the headers, not from the parser. With an odd
+# count of Ethernet headers in front, the inner headers end 2 bytes short of a word, so the
+# last copy that is digested whole ends at 254.
+def carrier_limit_group(m: Maker, base: str) -> tuple[list[Case], list[EdgeCase]]:
+    packet = _v4(m, _tcp(m, 40)) if base == "v4_tcp" else _v6(m, _tcp(m, 40))
+    ip_size = 20 if isinstance(packet, Ipv4) else 40
+    group = f"limit_{base}"
+    cases = [Case(group, "plain", frame_bytes(m.ethernet(copy.deepcopy(packet))))]
+    edges = []
+    for kind, (make, level, carrier_level) in CARRIER_LIMITS.items():
+        probe, _ = make(Maker(0), copy.deepcopy(packet), 0)
+        start = _placed(frame_bytes(probe), packet)
+        whole = (HEADER_LIMIT - start - _header_bytes(packet)) // 4
+        kept = (HEADER_LIMIT - start - ip_size) // 4
+        for words, past in ((whole, False), (whole + 1, True), (kept, True), (kept + 1, True)):
+            ethernet, carrier = make(m, copy.deepcopy(packet), words)
+            frame = frame_bytes(ethernet)
+            inner = _placed(frame, packet)
+            if inner != start + 4 * words:
+                raise ValueError(f"{kind}: filler word {words} puts the inner IP header at {inner}")
+            end = inner + (_header_bytes(packet) if words <= whole + 1 else ip_size)
+            if not past:
+                cases.append(Case(group, f"{kind}_end{end}", frame))
+            elif words <= kept:
+                edges.append(EdgeCase(f"{base}_{kind}{'' if words == whole + 1 else '_ip'}_end{end}", frame,
+                                      _level_flags(packet, level) + ["TOO_DEEP", "NO_L4"], start=inner))
+            else:
+                edges.append(EdgeCase(f"{base}_{kind}_ip_end{end}", frame,
+                                      _level_flags(carrier, carrier_level) + ["TOO_DEEP", "NO_L4"],
+                                      start=_placed(frame, carrier)))
+    return cases, edges
+
+
+# CARRIER EDGE CASES
+def edge_carrier_arp(m: Maker) -> list[EdgeCase]:
+    arp = _arp(m)
+
+    def customer(vlans=()):
+        return m.ethernet(arp, vlans, ethertype=0x0806)
+
+    first = m.segment_routing(customer(), 2)
+    first.extensions[-1].left = 1
+    first.destination = first.extensions[-1].segments[1]
+    following = copy.deepcopy(first)
+    following.extensions[-1].left = 0
+    following.destination = following.extensions[-1].segments[0]
+    following.hop_limit -= 1
+    not_ip = ["NO_IP", "NO_L4"]
+    return [
+        EdgeCase("plain", frame_bytes(customer()), not_ip, start=14),
+        EdgeCase("pw_mpls1", frame_bytes(m.pseudowire(customer())), not_ip, start=36, same_as="plain"),
+        EdgeCase("pw_vlan2_mpls4", frame_bytes(m.pseudowire(customer(), 4, m.vlans(S, Q))), not_ip, start=56,
+                 same_as="plain"),
+        EdgeCase("pw_pw", frame_bytes(m.pseudowire(m.pseudowire(customer()), 2)), not_ip, start=62, same_as="plain"),
+        EdgeCase("pw_inner_vlan1", frame_bytes(m.pseudowire(customer(m.vlans(Q)))), not_ip, start=40,
+                 same_as="plain"),
+        EdgeCase("mog4_pw", frame_bytes(m.ethernet(m.outer4(m.mpls_gre(m.control_word(customer()))))), ["NO_L4"],
+                 start=14, unlike="plain"),
+        EdgeCase("vxlan4_pw", frame_bytes(m.ethernet(m.outer4(_vxlan_carrying(m, m.pseudowire(customer()))))),
+                 ["NO_L4"], start=14, unlike="plain"),
+        EdgeCase("eoip4", frame_bytes(m.ethernet(m.outer4(customer()))), ["NO_L4"], start=14, unlike="plain"),
+        EdgeCase("eoip6_srh2_left1", frame_bytes(m.ethernet(first)), ["IPV6", "NO_L4"], start=14, unlike="plain"),
+        EdgeCase("eoip6_srh2_left0", frame_bytes(m.ethernet(following)), ["IPV6", "NO_L4"], start=14,
+                 unlike="eoip6_srh2_left1"),
+    ]
+
+
+def edge_carrier_nibble(m: Maker) -> list[EdgeCase]:
+    def channel(nibble=1):
+        return Pseudowire(m.data(44), sequence=0x0007, nibble=nibble)
+
+    return [
+        EdgeCase("ach_mpls1", frame_bytes(m.ethernet(channel(), labels=m.labels(1))), ["NO_IP", "NO_L4"], start=18),
+        EdgeCase("ach_vlan2_mpls4", frame_bytes(m.ethernet(channel(), m.vlans(S, Q), m.labels(4))),
+                 ["NO_IP", "NO_L4"], start=38),
+        EdgeCase("ach_in_pw", frame_bytes(m.pseudowire(m.ethernet(channel(), labels=m.labels(1)))),
+                 ["NO_IP", "NO_L4"], start=40),
+        EdgeCase("ach_mog4", frame_bytes(m.ethernet(m.outer4(m.mpls_gre(channel())))), ["NO_L4"], start=14),
+        EdgeCase("nibble5_mpls2", frame_bytes(m.ethernet(channel(5), labels=m.labels(2))), ["NO_IP", "NO_L4"],
+                 start=22),
+        EdgeCase("nibble2_mog6", frame_bytes(m.ethernet(m.outer6(m.mpls_gre(channel(2), 3)))), ["IPV6", "NO_L4"],
+                 start=14),
+    ]
+
+
+# A pseudowire without a control word. A destination address that begins with nibble 0 is
+# taken as a control word, and the customer's bytes 16 and 17 as the EtherType.
+def edge_carrier_no_control_word(m: Maker) -> list[EdgeCase]:
+    def customer(first: bytes, vlans=()):
+        return Ethernet(first + m.data(6 - len(first)), m.mac(), _v4(m, _tcp(m, 40)), vlans=list(vlans))
+
+    def carried(ethernet):
+        return frame_bytes(m.ethernet(Pseudowire(ethernet, control_word=False), labels=m.labels(1)))
+
+    return [
+        EdgeCase("nibble0_mpls1", carried(customer(bytes([0x00, 0x1B, 0x21]))), ["NO_IP", "NO_L4"], start=36),
+        EdgeCase("nibble0_multicast_mpls1", carried(customer(bytes([0x01, 0x00, 0x5E, 0x01]))), ["NO_IP", "NO_L4"],
+                 start=36),
+        EdgeCase("nibble0_mpls1_inner_vlan1", carried(customer(bytes([0x00, 0x1B, 0x21]), m.vlans(Q))), ["TUNNEL1"],
+                 start=36),
+        EdgeCase("nibble5_mpls1", carried(customer(bytes([0x52]))), ["NO_IP", "NO_L4"], start=18),
+    ]
+
+
+def edge_carrier_depth(m: Maker) -> list[EdgeCase]:
+    def inner():
+        return _v4(m, _tcp(m, 20))
+
+    deep = ["TUNNEL1", "TUNNEL2", "TOO_DEEP", "NO_L4"]
+    return [
+        EdgeCase("pw_pw_pw", frame_bytes(m.pseudowire(m.pseudowire(m.pseudowire(m.ethernet(inner()))))),
+                 ["NO_IP", "TOO_DEEP", "NO_L4"], start=62),
+        EdgeCase("vxlan_gre_eth_pw", frame_bytes(m.ethernet(m.outer4(m.vxlan(m.outer4(m.gre(
+            m.pseudowire(m.ethernet(inner())))), 4789)))), ["TUNNEL1", "TOO_DEEP", "NO_L4"], start=64),
+        EdgeCase("mog_pw_pw", frame_bytes(m.ethernet(m.outer4(m.mpls_gre(m.control_word(
+            m.pseudowire(m.ethernet(inner()))))))), ["TOO_DEEP", "NO_L4"], start=14),
+        EdgeCase("ipip_ipip_eoip", frame_bytes(m.ethernet(m.outer4(m.outer4(m.outer6(m.ethernet(inner())))))),
+                 ["IPV6"] + deep, start=54),
+        EdgeCase("eoip_eoip_eoip", frame_bytes(m.ethernet(m.segment_routing(m.ethernet(m.outer4(m.ethernet(
+            m.outer6(m.ethernet(inner()))))), 1))), ["IPV6"] + deep, start=126),
+        EdgeCase("pw_eoip_mog", frame_bytes(m.pseudowire(m.ethernet(m.outer4(m.ethernet(m.outer4(
+            m.mpls_gre(inner()))))))), deep, start=70),
+        EdgeCase("mog_mog_mog", frame_bytes(m.ethernet(m.outer4(m.mpls_gre(m.outer4(m.mpls_gre(m.outer6(
+            m.mpls_gre(inner())))))))), ["IPV6"] + deep, start=70),
+        EdgeCase("geneve_ipip_mog", frame_bytes(m.ethernet(m.outer4(m.geneve(m.outer6(m.outer4(m.mpls_gre(inner())))))
+                                                           )), deep, start=90),
+        EdgeCase("pw_inner_vlan3", frame_bytes(m.pseudowire(m.ethernet(inner(), m.vlans(S, Q, Q)))),
+                 ["NO_IP", "TOO_DEEP", "NO_L4"], start=42),
+        EdgeCase("pw_inner_mpls5", frame_bytes(m.pseudowire(m.ethernet(inner(), labels=m.labels(5)))),
+                 ["NO_IP", "TOO_DEEP", "NO_L4"], start=52),
+        EdgeCase("mog_mpls5", frame_bytes(m.ethernet(m.outer4(m.mpls_gre(inner(), 5)))), ["TOO_DEEP", "NO_L4"],
+                 start=14),
+    ]
+
+
+# A control word or inner Ethernet header cut at the first level directly over MPLS on Ethernet
+# always falls in a runt, so those two give no record.
+def edge_carrier_cut(m: Maker) -> list[EdgeCase]:
+    def inner():
+        return _v4(m, _tcp(m, 100))
+
+    cut_outer = ["HDR_TRUNC", "TRUNCATED", "NO_L4"]
+    not_ip = ["NO_IP", "HDR_TRUNC", "NO_L4"]
+    options_outer = Ipv4(m.v4(), m.v4(), m.ethernet(inner()), ttl=m.rng.randrange(2, 256),
+                         options=ROUTER_ALERT * 10)
+    return [
+        EdgeCase("control_word_first", _cut(m.pseudowire(m.ethernet(inner()), 4, m.vlans(S, Q)), 40), not_ip,
+                 selected=False, start=38),
+        EdgeCase("control_word_second", _cut(m.pseudowire(m.pseudowire(m.ethernet(inner()), 4, m.vlans(S, Q)), 4,
+                                                          m.vlans(S, Q)), 82), not_ip, start=80),
+        EdgeCase("control_word_mog6", _cut(m.ethernet(m.outer6(m.mpls_gre(m.control_word(m.ethernet(inner()))))), 64),
+                 ["IPV6"] + cut_outer, start=14),
+        EdgeCase("inner_ethernet_pw_first", _cut(m.pseudowire(m.ethernet(inner()), 4, m.vlans(S, Q)), 50), not_ip,
+                 selected=False, start=38),
+        EdgeCase("inner_ethernet_pw_second", _cut(m.pseudowire(m.pseudowire(m.ethernet(inner())), 2), 60), not_ip,
+                 start=44),
+        EdgeCase("inner_ethernet_mog6_pw", _cut(m.ethernet(m.outer6(m.mpls_gre(m.control_word(m.ethernet(inner()))))),
+                                                70), ["IPV6"] + cut_outer, start=14),
+        EdgeCase("inner_ethernet_eoip4_first", _cut(m.ethernet(options_outer), 80), cut_outer, start=14),
+        EdgeCase("inner_ethernet_eoip6_first", _cut(m.ethernet(m.segment_routing(m.ethernet(inner()), 1)), 84),
+                 ["IPV6"] + cut_outer, start=14),
+        EdgeCase("inner_ethernet_eoip_second", _cut(m.ethernet(m.outer4(m.vxlan(m.outer6(m.ethernet(inner())),
+                                                                                4789))), 110),
+                 ["IPV6", "TUNNEL1"] + cut_outer, start=64),
+        EdgeCase("inner_ethernet_gre_first", _cut(m.ethernet(m.outer6(m.gre(m.ethernet(inner())))), 64),
+                 ["IPV6"] + cut_outer, start=14),
+        EdgeCase("inner_ethernet_gre_second", _cut(m.pseudowire(m.ethernet(m.outer4(m.gre(m.ethernet(inner()))))), 66),
+                 ["TUNNEL1"] + cut_outer, start=36),
+        EdgeCase("inner_ethernet_vxlan_first", _cut(m.ethernet(m.outer6(m.vxlan(inner(), 4789))), 76),
+                 ["IPV6"] + cut_outer, start=14),
+        EdgeCase("inner_ethernet_vxlan_second", _cut(m.ethernet(m.outer4(m.mpls_gre(m.outer6(m.vxlan(inner(),
+                                                                                                  4789))))), 104),
+                 ["IPV6", "TUNNEL1"] + cut_outer, start=42),
+        EdgeCase("inner_ethernet_geneve_first", _cut(m.ethernet(m.outer4(m.geneve(m.ethernet(inner()), 8))), 64),
+                 cut_outer, start=14),
+        EdgeCase("inner_ethernet_geneve_second", _cut(m.ethernet(m.segment_routing(m.ethernet(m.outer4(m.geneve(
+            m.ethernet(inner()), 4))), 1)), 140), ["TUNNEL1"] + cut_outer, start=92),
+        EdgeCase("labels_after_gre_first", _cut(m.ethernet(m.outer6(m.mpls_gre(inner(), 2))), 64),
+                 ["IPV6"] + cut_outer, start=14),
+        EdgeCase("nibble_after_gre_first", _cut(m.ethernet(m.outer6(m.mpls_gre(inner()))), 62),
+                 ["IPV6"] + cut_outer, start=14),
+        EdgeCase("labels_after_gre_second", _cut(m.ethernet(m.outer4(m.vxlan(m.outer4(m.mpls_gre(inner(), 3)),
+                                                                             4789))), 94),
+                 ["TUNNEL1"] + cut_outer, start=64),
+    ]
+
+
+def edge_carrier_types(m: Maker) -> list[EdgeCase]:
+    def inner():
+        return _v4(m, _tcp(m, 20))
+
+    gre_version_1 = m.mpls_gre(inner())
+    gre_version_1.version = 1
+    fragment4 = m.outer4(m.ethernet(inner()))
+    fragment4.fragment_offset = 100
+    return [
+        EdgeCase("geneve_type_8847", frame_bytes(m.ethernet(m.outer4(m.geneve(Mpls(m.labels(1), inner()))))), [],
+                 start=14),
+        EdgeCase("geneve_type_8847_outer6", frame_bytes(m.ethernet(m.outer6(m.geneve(Mpls(m.labels(2), inner()),
+                                                                                    8)))), ["IPV6"], start=14),
+        EdgeCase("gre_8847_version_1", frame_bytes(m.ethernet(m.outer4(gre_version_1))), ["NO_L4"], start=14),
+        EdgeCase("eoip4_non_first_fragment", frame_bytes(m.ethernet(fragment4)), ["FRAGMENT", "NO_L4"], start=14),
+        EdgeCase("eoip6_non_first_fragment", frame_bytes(m.ethernet(m.segment_routing(m.ethernet(inner()), 1, [
+            Fragment(20, True, m.rng.randrange(1 << 32))]))), ["IPV6", "FRAGMENT", "NO_L4"], start=14),
+        EdgeCase("eoip6_three_extensions", frame_bytes(m.ethernet(m.segment_routing(m.ethernet(inner()), 1, [
+            Extension(0, 8), Extension(60, 8)]))), ["IPV6", "TOO_DEEP", "NO_L4"], start=14),
+    ]
+
+
+CARRIER_EDGE_GROUPS = {
+    "edge_carrier_arp": edge_carrier_arp,
+    "edge_carrier_nibble": edge_carrier_nibble,
+    "edge_carrier_no_control_word": edge_carrier_no_control_word,
+    "edge_carrier_depth": edge_carrier_depth,
+    "edge_carrier_cut": edge_carrier_cut,
+    "edge_carrier_types": edge_carrier_types,
+}
+
+
+# BANKS WITH A SERVICE OFF
+# The groups hold copies through the kinds that stay on. Each edge is a copy through the kind
+# that is off, with the flags and start of the release 1.2 parse: not IP after the bottom
+# label, or the outer IP header with an unknown transport.
+OFF_GROUPS = {
+    "carrier_off": {
+        "v4_tcp": ["plain", "ttl", "vxlan4", "geneve4_eth", "gre6_k", "ip_in_ip6", "vlan2_mpls4_ttl", "dscp"],
+    },
+    "carrier_off_pw": {
+        "v4_tcp": ["plain", "eoip4", "eoip6_srh3", "mog4", "mog6_cks_8848", "eoip6_mog4", "mog6_eoip6",
+                   "vxlan4_eoip4"],
+        "v6_udp": ["plain", "eoip6_hop_srh2", "mog4_k_mpls2", "ipip_mog", "geneve4_eoip6", "mog4_mog6", "eoip4_eoip6",
+                   "mog4_vlan2_mpls3"],
+    },
+    "carrier_off_eoip": {
+        "v4_tcp": ["plain", "pw_mpls1", "pw_vlan2_mpls4", "mog4", "mog4_pw", "pw_pw", "pw_mog4", "mog4_mog6"],
+        "v6_udp": ["plain", "pw_mpls3_inner_vlan2", "mog6", "mog6_pw_inner_vlan1", "vxlan4_pw", "geneve6_pw",
+                   "gre4_eth_pw", "ipip_mog"],
+    },
+    "carrier_off_mog": {
+        "v4_tcp": ["plain", "pw_mpls1", "eoip4", "eoip6_srh3", "pw_pw", "pw_eoip6", "eoip6_pw", "eoip4_eoip6"],
+        "v6_udp": ["plain", "pw_vlan2_mpls4", "eoip6_hop_srh2", "eoip6_srh2_vlan1_mpls2", "vxlan4_pw",
+                   "geneve4_eoip6", "ipip_eoip6", "pw_mpls3_inner_vlan2"],
+    },
+}
+
+# Variant, flags and string start of a copy of v4_tcp through a kind that is off
+PW_OFF = [
+    ("pw_mpls1", ["NO_IP", "NO_L4"], 18),
+    ("pw_vlan2_mpls4", ["NO_IP", "NO_L4"], 38),
+    ("pw_pw", ["NO_IP", "NO_L4"], 22),
+    ("pw_eoip6", ["NO_IP", "NO_L4"], 18),
+    ("pw_mog4", ["NO_IP", "NO_L4"], 22),
+    ("vxlan4_pw", ["NO_L4"], 14),
+    ("geneve6_pw", ["IPV6", "NO_L4"], 14),
+]
+PW_BEHIND_IP_OFF = [
+    ("mog4_pw", ["NO_L4"], 14),
+    ("mog6_pw_inner_vlan1", ["IPV6", "NO_L4"], 14),
+    ("eoip6_pw", ["IPV6", "NO_L4"], 14),
+]
+EOIP_OFF = [
+    ("eoip4", ["NO_L4"], 14),
+    ("eoip6_srh3", ["IPV6", "NO_L4"], 14),
+    ("eoip6_hop_srh2", ["IPV6", "NO_L4"], 14),
+    ("eoip6_srh2_vlan1_mpls2", ["IPV6", "NO_L4"], 26),
+    ("eoip6_pw", ["IPV6", "NO_L4"], 14),
+    ("eoip6_mog4", ["IPV6", "NO_L4"], 14),
+    ("ipip_eoip6", ["IPV6", "TUNNEL1", "NO_L4"], 34),
+    ("vxlan4_eoip4", ["TUNNEL1", "NO_L4"], 64),
+]
+EOIP_BEHIND_ON = [
+    ("pw_eoip6", ["IPV6", "TUNNEL1", "NO_L4"], 36),
+    ("mog6_eoip6", ["IPV6", "TUNNEL1", "NO_L4"], 62),
+]
+MOG_OFF = [
+    ("mog4", ["NO_L4"], 14),
+    ("mog6", ["IPV6", "NO_L4"], 14),
+    ("mog4_vlan2_mpls3", ["NO_L4"], 34),
+    ("mog4_pw", ["NO_L4"], 14),
+    ("mog6_cks_8848", ["IPV6", "NO_L4"], 14),
+    ("mog4_mog6", ["NO_L4"], 14),
+    ("ipip_mog", ["TUNNEL1", "NO_L4"], 54),
+    ("vxlan6_mog", ["TUNNEL1", "NO_L4"], 84),
+    ("geneve4_mog6", ["IPV6", "TUNNEL1", "NO_L4"], 76),
+]
+MOG_BEHIND_ON = [
+    ("pw_mog4", ["TUNNEL1", "NO_L4"], 40),
+    ("eoip6_mog4", ["TUNNEL1", "NO_L4"], 92),
+]
+# With every service off, a copy that appears twice below has the same expectation in both places.
+OFF_EDGES = {
+    "carrier_off": PW_OFF + PW_BEHIND_IP_OFF + EOIP_OFF + MOG_OFF,
+    "carrier_off_pw": PW_OFF + PW_BEHIND_IP_OFF,
+    "carrier_off_eoip": EOIP_OFF + EOIP_BEHIND_ON,
+    "carrier_off_mog": MOG_OFF + MOG_BEHIND_ON,
+}
+
+
+# The pseudowire without a control word and the ARP in a pseudowire stop after the bottom label
+# while pseudowires are off.
+def edge_carrier_off(m: Maker, suite: str) -> list[EdgeCase]:
+    edges = []
+    for variant, flags, start in OFF_EDGES[suite]:
+        if variant not in {edge.variant for edge in edges}:
+            ethernet = CARRIER_VARIANTS[variant](m, BASES["v4_tcp"](m))
+            edges.append(EdgeCase(variant, frame_bytes(ethernet), flags, start=start))
+    if not CARRIER_SERVICES[suite] & SERVICE_PSEUDOWIRE:
+        customer = Ethernet(bytes([0x00, 0x1B, 0x21]) + m.data(3), m.mac(), _v4(m, _tcp(m, 40)))
+        edges.append(EdgeCase("no_control_word_nibble0", frame_bytes(m.ethernet(
+            Pseudowire(customer, control_word=False), labels=m.labels(1))), ["NO_IP", "NO_L4"], start=18))
+        edges.append(EdgeCase("arp_pw_mpls1", frame_bytes(m.pseudowire(m.ethernet(_arp(m), ethertype=0x0806))),
+                              ["NO_IP", "NO_L4"], start=18))
+    return edges
+
+
 # SUITES
 SHORT_MUTATIONS = {
     "v4_tcp": ["plain", "ttl", "vlan1_8100", "vlan2_88a8_8100", "mpls2", "gre4_k", "vxlan4", "ip_in_ip6"],
@@ -951,6 +1528,22 @@ def build_suite(suite: str) -> tuple[list[Case], dict]:
             cases += group
             edges += past
         add_edges("edge_geneve_outer", edges)
+    elif suite == "carrier":
+        for base, names in CARRIER_GROUPS.items():
+            cases += mutation_group(m, base, base, CARRIER_VARIANTS, names)
+    elif suite == "carrier_edge":
+        limits = []
+        for base in CARRIER_LIMIT_BASES:
+            group, past = carrier_limit_group(m, base)
+            cases += group
+            limits += past
+        add_edges("edge_carrier_limit", limits)
+        for group, make in CARRIER_EDGE_GROUPS.items():
+            add_edges(group, make(m))
+    elif suite in OFF_GROUPS:
+        for base, names in OFF_GROUPS[suite].items():
+            cases += mutation_group(m, base, base, CARRIER_VARIANTS, names)
+        add_edges("edge_carrier_off", edge_carrier_off(m, suite))
     elif suite == "short":
         for base, names in SHORT_MUTATIONS.items():
             cases += mutation_group(m, base, base, _all_variants(base), names)
@@ -1007,15 +1600,32 @@ def check_groups(path, bank: Bank) -> list[str]:
 
 def check_edges(cases: list[Case], expected: dict, bank: Bank) -> list[str]:
     failures = []
+    digests = {}
     for case in cases:
         edge = expected.get((case.group, case.variant))
         if edge is None:
             continue
-        flags = digest(case.frame, bank).result.flags
+        details = digest(case.frame, bank)
+        digests[(case.group, case.variant)] = (details.crc, details.hash)
+        flags = details.result.flags
         selected = digest_frame(case.frame, bank, 0, 0, 0) is not None
         if flags != edge.flags or selected != edge.selected:
             failures.append(f"{case.group}/{case.variant}: flags {flag_names(flags)} selected {selected}, "
                             f"intended {flag_names(edge.flags)} selected {edge.selected}")
+        if edge.start is not None and details.result.start != edge.start:
+            failures.append(f"{case.group}/{case.variant}: string starts at {details.result.start}, "
+                            f"intended {edge.start}")
+
+    # DIGESTS AGAINST OTHER VARIANTS
+    for (group, variant), own in digests.items():
+        edge = expected[(group, variant)]
+        for other, equal in ((edge.same_as, True), (edge.unlike, False)):
+            if other is None:
+                continue
+            if (group, other) not in digests:
+                failures.append(f"{group}/{variant}: no edge {other} in the group to compare with")
+            elif (digests[(group, other)] == own) != equal:
+                failures.append(f"{group}/{variant}: digest {'differs from' if equal else 'equals'} that of {other}")
     return failures
 
 
@@ -1034,7 +1644,7 @@ def main(argv=None) -> int:
 
     failures = []
     total = 0
-    print(f"{'suite':<14} {'groups':>6} {'frames':>6} {'bytes':>8}")
+    print(f"{'suite':<16} {'groups':>6} {'frames':>6} {'bytes':>8}")
     for suite in SUITES:
         cases, expected = build_suite(suite)
         path = os.path.join(arguments.out, f"{suite}.frames")
@@ -1047,13 +1657,13 @@ def main(argv=None) -> int:
         failures += [f"{suite}: {failure}" for failure in check_groups(path, bank)]
         failures += [f"{suite}: {failure}" for failure in check_edges(cases, expected, bank)]
         failures += [f"{suite}: {failure}" for failure in check_selected(cases, bank)]
-        print(f"{suite:<14} {len(_groups(cases)):>6} {len(cases):>6} {len(text):>8}")
+        print(f"{suite:<16} {len(_groups(cases)):>6} {len(cases):>6} {len(text):>8}")
 
     if total > SIZE_LIMIT:
         failures.append(f"case files total {total} bytes, more than {SIZE_LIMIT}")
     for failure in failures:
         print(f"FAIL {failure}", file=sys.stderr)
-    print(f"{'total':<14} {'':>6} {'':>6} {total:>8}")
+    print(f"{'total':<16} {'':>6} {'':>6} {total:>8}")
     print(f"ipd.gen: {len(failures)} failures")
     return 1 if failures else 0
 

@@ -100,6 +100,40 @@ class Raw:
 
 
 # TUNNELS
+def label_stack(labels: list, ttl: int = 64) -> bytes:
+    return b"".join(u32(label << 12 | int(index == len(labels) - 1) << 8 | ttl) for index, label in enumerate(labels))
+
+
+def _encoded(payload) -> bytes:
+    return payload.encode() if hasattr(payload, "encode") else bytes(payload)
+
+
+# The first nibble is 0 for a control word and 1 for an associated channel header, whose
+# channel type then takes the place of the sequence number.
+@dataclass
+class Pseudowire:
+    payload: object  # Ethernet, or bytes after the control word
+    sequence: int = 0
+    flags: int = 0
+    control_word: bool = True
+    nibble: int = 0
+
+    def encode(self) -> bytes:
+        if not self.control_word:
+            return _encoded(self.payload)
+        return bytes([self.nibble << 4 | self.flags, 0]) + u16(self.sequence) + _encoded(self.payload)
+
+
+@dataclass
+class Mpls:
+    labels: list  # outermost first
+    payload: object  # Ipv4, Ipv6, Pseudowire or bytes
+    ttl: int = 64
+
+    def encode(self) -> bytes:
+        return label_stack(self.labels, self.ttl) + _encoded(self.payload)
+
+
 # The protocol type follows the payload unless a malformed header overrides it.
 def _tunnelled(payload, protocol_type: int | None) -> tuple[int, bytes]:
     if protocol_type is None:
@@ -107,6 +141,8 @@ def _tunnelled(payload, protocol_type: int | None) -> tuple[int, bytes]:
             protocol_type = 0x0800
         elif isinstance(payload, Ipv6):
             protocol_type = 0x86DD
+        elif isinstance(payload, Mpls):
+            protocol_type = 0x8847
         else:
             protocol_type = 0x6558
     inner = payload.encode() if hasattr(payload, "encode") else bytes(payload)
@@ -115,7 +151,7 @@ def _tunnelled(payload, protocol_type: int | None) -> tuple[int, bytes]:
 
 @dataclass
 class Gre:
-    payload: object  # Ipv4, Ipv6 or Ethernet
+    payload: object  # Ipv4, Ipv6, Ethernet or Mpls
     checksum: bool = False
     key: int | None = None
     sequence: int | None = None
@@ -178,6 +214,8 @@ def _carried(payload, pseudo) -> tuple[int, bytes]:
         return 4, payload.encode()
     if isinstance(payload, Ipv6):
         return 41, payload.encode()
+    if isinstance(payload, Ethernet):
+        return 143, payload.encode()
     return payload.protocol, payload.encode(pseudo)
 
 
@@ -193,6 +231,25 @@ class Extension:
         else:
             body = bytes([1, body_length - 2]) + b"\x00" * (body_length - 2)  # one PadN option
         return bytes([next_header, self.length // 8 - 1]) + body
+
+
+# Segment list entry 0 is the last segment, and the destination address of the IPv6 header
+# is entry Segments Left.
+@dataclass
+class SegmentRouting:
+    segments: list  # 128-bit addresses
+    left: int = 0
+    tag: int = 0
+    next_type = 43
+
+    @property
+    def length(self) -> int:
+        return 8 + 16 * len(self.segments)
+
+    def encode(self, next_header: int) -> bytes:
+        count = len(self.segments)
+        return (bytes([next_header, 2 * count, 4, self.left, count - 1, 0]) + u16(self.tag)
+                + b"".join(segment.to_bytes(16, "big") for segment in self.segments))
 
 
 @dataclass
@@ -271,7 +328,7 @@ class Ipv6:
 class Ethernet:
     destination: bytes
     source: bytes
-    payload: object  # Ipv4, Ipv6 or bytes with ethertype
+    payload: object  # Ipv4, Ipv6, Pseudowire (with labels) or bytes with ethertype
     vlans: list = field(default_factory=list)  # (tpid, tci), outermost first
     labels: list = field(default_factory=list)  # MPLS labels, outermost first
     ethertype: int | None = None
@@ -281,14 +338,12 @@ class Ethernet:
             body, ethertype = self.payload.encode(), 0x0800
         elif isinstance(self.payload, Ipv6):
             body, ethertype = self.payload.encode(), 0x86DD
+        elif isinstance(self.payload, Pseudowire):
+            body, ethertype = self.payload.encode(), None
         else:
             body, ethertype = bytes(self.payload), None
         if self.labels:
-            stack = b""
-            for index, label in enumerate(self.labels):
-                bottom = index == len(self.labels) - 1
-                stack += u32(label << 12 | int(bottom) << 8 | 64)
-            body, ethertype = stack + body, 0x8847
+            body, ethertype = label_stack(self.labels) + body, 0x8847
         if self.ethertype is not None:
             ethertype = self.ethertype
         if ethertype is None:
