@@ -111,8 +111,8 @@ A customer's IP packet gives the digest of its plain copy in a pseudowire, in Et
 
 The services have two limits that host software must know.
 
-- Bit 0 means that every Ethernet pseudowire of the deployment carries a control word. A pseudowire without one is not recognised as such. A customer frame whose destination address begins with nibble 0 (00:1B:21 or 01:00:5E, say) is then taken as a control word and an Ethernet header 4 bytes later, and gives a wrong parse: an untagged customer frame after a single label on an untagged outer header becomes not IP from byte 36 (the customer's bytes 16 and 17 taken as the EtherType), where release 1.2 gives not IP from byte 18. A bank sets bit 0 only where the control word is used throughout.
-- A customer frame that is not IP (an ARP, say) gives the not-IP string of its plain copy only in a pseudowire directly over MPLS on Ethernet, because no IP header is then accepted and the string starts after the innermost EtherType. Behind an outer IP header (Ethernet over IP, MPLS over GRE, and VXLAN and GENEVE as in release 1.2) the outer IP header is the innermost accepted one, so such a frame is digested from the outer IP header, its extension headers included, and its digest changes at each segment endpoint.
+- Bit 0 means that every Ethernet pseudowire of the deployment carries a control word. A pseudowire without one is not recognised as such. A customer frame whose destination address begins with nibble 0 (00:1B:21 or 01:00:5E, say) is then taken as a control word and an Ethernet header 4 bytes later. An untagged customer frame after a single label on an untagged outer header becomes not IP from byte 36 (the customer's bytes 16 and 17 taken as the EtherType), where release 1.2 gives not IP from byte 18. A customer frame with one VLAN tag has its own EtherType read in place of the tag's, so its IP header is found and digested, with TUNNEL1 set. A bank sets bit 0 only where the control word is used throughout.
+- A customer frame that is not IP (an ARP, say) gives the not-IP string of its plain copy only in a pseudowire directly over MPLS on Ethernet, because no IP header is then accepted and the string starts after the innermost EtherType. The two strings are equal only where both copies hold 64 bytes after that EtherType, so a short ARP must carry its padding into the pseudowire. Behind an outer IP header (Ethernet over IP, MPLS over GRE, and VXLAN and GENEVE as in release 1.2) the outer IP header is the innermost accepted one, so such a frame is digested from the outer IP header, its extension headers included, and its digest changes at each segment endpoint.
 
 The table gives the largest offset of the tunnel's own header (the control word, the inner Ethernet header of protocol 143, the GRE header with no optional fields and one label) at which the inner headers, with a 20-byte TCP header and no options, are digested whole, and at which the inner IP header is still kept. One byte further they are not.
 
@@ -125,7 +125,7 @@ Ethernet, IPv4, TCP         198            218            label, IPv4, TCP      
 Ethernet, IPv6, TCP         178            198            label, IPv6, TCP            188            208
 =========================== ============== ============== =========================== ============== ==============
 
-Ethernet over IP follows the pseudowire column plus 4 bytes, because its inner Ethernet header takes the place of the one after the control word: an inner Ethernet header at offset 202 or below is digested whole with IPv4 and TCP, and at 182 or below with IPv6 and TCP, and the inner IP header is kept at 222 and 202 or below. Behind an untagged outer Ethernet header, a control word lies at 14 + 4 × labels and a GRE header behind IPv4 without options at 34, so neither limit is reached at the first level. Behind an outer IPv6 header with a segment routing header of n segments (8 + 16n bytes) and no other extension header, the inner Ethernet header of protocol 143 starts at 62 + 16n. Inner IPv4 and TCP are then digested whole up to 8 segments, and inner IPv6 and TCP up to 7, and the inner IP header is kept up to 10 and 8 segments.
+The figures are bounds on the offset. A header behind an odd number of Ethernet headers starts 2 bytes past a word boundary, so a GRE header directly behind the outer Ethernet and IP headers reaches at most 206 and 186 (226 and 206 for the inner IP header kept). Ethernet over IP follows the pseudowire column plus 4 bytes, because its inner Ethernet header takes the place of the one after the control word: an inner Ethernet header at offset 202 or below is digested whole with IPv4 and TCP, and at 182 or below with IPv6 and TCP, and the inner IP header is kept at 222 and 202 or below. Behind an untagged outer Ethernet header, a control word lies at 14 + 4 × labels and a GRE header behind IPv4 without options at 34, so neither limit is reached at the first level. Behind an outer IPv6 header with a segment routing header of n segments (8 + 16n bytes) and no other extension header, the inner Ethernet header of protocol 143 starts at 62 + 16n. Inner IPv4 and TCP are then digested whole up to 8 segments, and inner IPv6 and TCP up to 7, and the inner IP header is kept up to 10 and 8 segments.
 
 Templates
 ~~~~~~~~~
