@@ -48,7 +48,8 @@ module engine_parser
     LAYER_UDP,
     LAYER_ICMP,
     LAYER_ICMPV6,
-    LAYER_GRE
+    LAYER_GRE,
+    LAYER_ETHERNET    // protocol 143
   } layer_t;
 
   step_t   step, after_skip;
@@ -145,7 +146,7 @@ module engine_parser
   logic [9:0]  extension_bytes;
   logic [4:0]  gre_bytes;
   logic        inner_type_known;   // IPv4, IPv6 or Ethernet inside GRE or GENEVE
-  logic        gre_usable;
+  logic        gre_usable, pseudowire;
   logic [5:0]  tunnel_words;       // GRE header words, or GENEVE option words
   logic [5:0]  tunnel_extra;       // added to tunnel_words for the last word of the skip
   logic [7:0]  dispatch_value;
@@ -160,7 +161,9 @@ module engine_parser
     extension_bytes = extension_kind == 8'd44 ? 10'd8 : 10'({view[23:16], 3'b000} + 11'd8);
     gre_bytes       = 5'd4 + {2'b0, view[31], 2'b00} + {2'b0, view[29], 2'b00} + {2'b0, view[28], 2'b00};
     inner_type_known = view[15:0] == 16'h0800 || view[15:0] == 16'h86DD || view[15:0] == 16'h6558;
-    gre_usable      = !view[30] && view[18:16] == 3'd0 && inner_type_known;
+    gre_usable      = !view[30] && view[18:16] == 3'd0
+                      && (inner_type_known || is_mpls_type && services_q[SERVICE_MPLS_GRE]);
+    pseudowire      = nibble == 4'd0 && services_q[SERVICE_PSEUDOWIRE];
     dispatch_value  = step == STEP_IPV4 ? protocol : next_header;
     is_vxlan        = view[15:0] == vxlan_port_q;
     is_geneve       = geneve_q[16] && view[15:0] == geneve_q[15:0];
@@ -178,7 +181,7 @@ module engine_parser
   // step are never used.
   logic signed [13:0] next_limit, next_end;
   logic [5:0]         ahead_ihl_bytes, ahead_tcp_bytes, ahead_gre_bytes;
-  logic [1:0] check_1, check_4, check_8, check_16, check_20, check_30, check_40;
+  logic [1:0] check_1, check_4, check_8, check_14, check_16, check_18, check_20, check_30, check_40;
   logic [1:0] check_ihl, check_extension, check_gre, check_gre_ethernet, check_tcp;
   logic [1:0] check_extension_length, check_geneve;
 
@@ -214,7 +217,9 @@ module engine_parser
       check_1                <= overrun(6'd1, next_limit, next_end);
       check_4                <= overrun(6'd4, next_limit, next_end);
       check_8                <= overrun(6'd8, next_limit, next_end);
+      check_14               <= overrun(6'd14, next_limit, next_end);
       check_16               <= overrun(6'd16, next_limit, next_end);
+      check_18               <= overrun(6'd18, next_limit, next_end);
       check_20               <= overrun(6'd20, next_limit, next_end);
       check_30               <= overrun(6'd30, next_limit, next_end);
       check_40               <= overrun(6'd40, next_limit, next_end);
@@ -239,6 +244,7 @@ module engine_parser
   logic       finish, deep, stop, toggle, dispatched, tunnel;
   logic [1:0] overrun_seen;
   logic [8:0] stop_at;
+  logic       accept_tag, accept_label;
   logic       accept_ipv4, accept_ipv6, accept_extension, accept_transport;
   logic [3:0] transport_kind;
   logic [5:0] transport_words;
@@ -254,6 +260,8 @@ module engine_parser
     dispatched       = 1'b0;
     tunnel           = 1'b0;
     overrun_seen     = 2'b00;
+    accept_tag       = 1'b0;
+    accept_label     = 1'b0;
     accept_ipv4      = 1'b0;
     accept_ipv6      = 1'b0;
     accept_extension = 1'b0;
@@ -278,6 +286,7 @@ module engine_parser
             finish = 1'b1;
           end else begin
             overrun_seen = check_8;
+            accept_tag   = check_8 == 2'b00;
             if (check_8 != 2'b00) begin
               stop   = 1'b1;
               finish = 1'b1;
@@ -305,6 +314,7 @@ module engine_parser
           finish = 1'b1;
         end else begin
           overrun_seen = check_4;
+          accept_label = check_4 == 2'b00;
           if (check_4 != 2'b00) begin
             stop   = 1'b1;
             finish = 1'b1;
@@ -318,6 +328,19 @@ module engine_parser
         finish = 1'b1;
         if (expect_version == EXPECT_NIBBLE && check_1 != 2'b00) begin
           overrun_seen = check_1;
+        end else if (expect_version == EXPECT_NIBBLE && pseudowire) begin
+          if (level == 2'd2) begin
+            deep = 1'b1;
+          end else begin
+            overrun_seen = check_18;
+            if (check_18 == 2'b00) begin
+              stop      = 1'b0;
+              finish    = 1'b0;
+              tunnel    = 1'b1;
+              toggle    = 1'b1;
+              step_next = STEP_SKIP;
+            end
+          end
         end else if (expect_version == EXPECT_IPV4 || expect_version == EXPECT_NIBBLE && nibble == 4'd4) begin
           overrun_seen = check_20;
           if (check_20 == 2'b00 && nibble == 4'd4 && view[27:24] >= 4'd5) begin
@@ -415,11 +438,24 @@ module engine_parser
                 end else if (check_gre == 2'b00) begin
                   finish    = 1'b0;
                   tunnel    = 1'b1;
-                  step_next = step_t'(gre_bytes == 5'd4 ? STEP_IP : STEP_SKIP);
+                  step_next = step_t'(gre_bytes != 5'd4 ? STEP_SKIP : is_mpls_type ? STEP_MPLS : STEP_IP);
                 end
               end
             end
           end
+
+          LAYER_ETHERNET:
+            if (level == 2'd2) begin
+              deep = 1'b1;
+            end else begin
+              overrun_seen = check_14;
+              if (check_14 == 2'b00) begin
+                finish    = 1'b0;
+                tunnel    = 1'b1;
+                toggle    = 1'b1;
+                step_next = STEP_SKIP;
+              end
+            end
 
           default: begin
             overrun_seen     = check_8;
@@ -483,6 +519,13 @@ module engine_parser
           dispatched = 1'b1;
           step_next  = STEP_TRANSPORT;
         end
+        8'd143:
+          if (services_q[SERVICE_ETHERNET_IP]) begin
+            dispatched = 1'b1;
+            step_next  = STEP_TRANSPORT;
+          end else begin
+            finish = 1'b1;
+          end
         8'd4, 8'd41:
           if (level == 2'd2) begin
             deep   = 1'b1;
@@ -512,7 +555,8 @@ module engine_parser
       8'd17:   layer_of = LAYER_UDP;
       8'd1:    layer_of = LAYER_ICMP;
       8'd58:   layer_of = LAYER_ICMPV6;
-      default: layer_of = LAYER_GRE;
+      8'd47:   layer_of = LAYER_GRE;
+      default: layer_of = LAYER_ETHERNET;
     endcase
   endfunction
 
@@ -617,15 +661,13 @@ module engine_parser
           level <= level + 2'd1;
 
         // link layer
-        if (step == STEP_TYPE && is_tpid) begin
+        if (accept_tag) begin
           tags      <= tags + 2'd1;
           vlan_seen <= 1'b1;
         end
         if (step == STEP_TYPE)
           expect_version <= expect_t'(ethertype == 16'h86DD ? EXPECT_IPV6 : EXPECT_IPV4);
-        if (step == STEP_TYPE && is_mpls_type)
-          labels <= '0;
-        if (step == STEP_MPLS) begin
+        if (accept_label) begin
           labels         <= labels + 3'd1;
           mpls_seen      <= 1'b1;
           expect_version <= EXPECT_NIBBLE;
@@ -701,30 +743,40 @@ module engine_parser
           after_skip <= STEP_GENEVE;
         end
 
-        // VXLAN, GRE and GENEVE headers
-        if (step == STEP_TRANSPORT && tunnel || step == STEP_GENEVE) begin
-          tags <= '0;
+        // Every tunnel starts a new Ethernet header or label stack.
+        if (tunnel) begin
+          tags   <= '0;
+          labels <= '0;
           if (step == STEP_TRANSPORT && layer == LAYER_UDP) begin
             word_last  <= align_two ? 6'd5 : 6'd6;
             after_skip <= STEP_TYPE;
           end
         end
 
+        // Ethernet after a control word, or after an IP header as protocol 143
+        if (step == STEP_IP && tunnel || step == STEP_TRANSPORT && layer == LAYER_ETHERNET) begin
+          word_index <= 6'd1;
+          word_last  <= step == STEP_IP ? (align_two ? 6'd2 : 6'd3) : (align_two ? 6'd1 : 6'd2);
+          after_skip <= STEP_TYPE;
+        end
+
         // GRE and GENEVE name the inner header by its type. The GENEVE options are skipped a
         // view word a cycle. Only a GENEVE header that passed its check, and so ends within
         // byte 256, uses word_last, which therefore fits six bits. The offsets of the skip
         // are constants, so they are chosen before the one add.
-        if (step == STEP_TRANSPORT && tunnel && layer != LAYER_UDP || step == STEP_GENEVE) begin
+        if (step == STEP_TRANSPORT && tunnel && layer == LAYER_GRE || step == STEP_GENEVE) begin
           word_last <= tunnel_words + tunnel_extra;
           if (view[15:0] == 16'h6558) begin
             after_skip <= STEP_TYPE;
+          end else if (is_mpls_type) begin
+            after_skip <= STEP_MPLS;
           end else begin
             after_skip     <= STEP_IP;
             expect_version <= expect_t'(view[15:0] == 16'h0800 ? EXPECT_IPV4 : EXPECT_IPV6);
           end
         end
 
-        if (step != STEP_TRANSPORT && step != STEP_GENEVE && tunnel)
+        if (dispatched && tunnel)
           expect_version <= expect_t'(dispatch_value == 8'd4 ? EXPECT_IPV4 : EXPECT_IPV6);
 
         if (accept_transport) begin
