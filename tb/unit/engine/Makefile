@@ -32,7 +32,7 @@ lint:
 
 # EXPECTATIONS
 BANKS := $(BUILD)/bank_default.txt $(BUILD)/bank_8472.txt $(BUILD)/bank_p256.txt $(BUILD)/bank_second.txt \
-  $(BUILD)/bank_rules.txt $(BUILD)/bank_geneve.txt $(BUILD)/bank_geneve_shared.txt
+  $(BUILD)/bank_rules.txt $(BUILD)/bank_geneve.txt $(BUILD)/bank_geneve_shared.txt $(BUILD)/bank_services.txt
 
 $(BANKS) &: write_banks.py
 	mkdir -p $(BUILD)
@@ -62,13 +62,18 @@ $(BUILD)/parser/Vparser: $(SOURCES) $(CHECKS) tb_parser.cpp cases.h result_bits.
 PARSER_RUN = $(BUILD)/parser/Vparser +frames=$(CASES)/$(1).frames +expect=$(BUILD)/$(1).parse \
   +bank=$(call bank_of,$(1))
 
-parser: $(BUILD)/parser/Vparser $(SUITES:%=$(BUILD)/%.parse) $(BUILD)/geneve_bounds.parse alignment-planted
+parser: $(BUILD)/parser/Vparser $(SUITES:%=$(BUILD)/%.parse) $(BUILD)/geneve_bounds.parse \
+  $(BUILD)/carrier_bounds.parse $(BUILD)/carrier_bounds.off.parse alignment-planted
 	@$(foreach s,$(SUITES),$(call PARSER_RUN,$(s)) > $(BUILD)/parser_$(s).log 2>&1; status=$$?; \
 	  cat $(BUILD)/parser_$(s).log; test $$status -eq 0 || exit 1; \
 	  grep -q "parser alignment: [1-9][0-9]* turns" $(BUILD)/parser_$(s).log \
 	    || { echo "parser: no turn of the view was checked on $(s)"; exit 1; };) true
 	$(BUILD)/parser/Vparser +frames=$(BUILD)/geneve_bounds.frames +expect=$(BUILD)/geneve_bounds.parse \
 	  +bank=$(BUILD)/bank_geneve.txt
+	$(BUILD)/parser/Vparser +frames=$(BUILD)/carrier_bounds.frames +expect=$(BUILD)/carrier_bounds.parse \
+	  +bank=$(BUILD)/bank_services.txt
+	$(BUILD)/parser/Vparser +frames=$(BUILD)/carrier_bounds.frames +expect=$(BUILD)/carrier_bounds.off.parse \
+	  +bank=$(BUILD)/bank_default.txt
 
 # GENEVE BOUNDS
 # Frames cut one byte either side of every bound of a GENEVE header and of the inner
@@ -79,8 +84,22 @@ $(BUILD)/geneve_bounds.frames: geneve_bounds.py
 $(BUILD)/geneve_bounds.parse: $(BUILD)/geneve_bounds.frames $(BANKS) parse_expect.py
 	$(PYTHON) parse_expect.py --bank $(BUILD)/bank_geneve.txt --frames $< --out $@
 
+# CARRIER BOUNDS
+# Frames cut one byte either side of every bound of a control word, of the Ethernet header
+# of protocol 143 and of the labels after GRE, at both view alignments and at byte 256. They
+# run with every carrier service on, and again with all off.
+$(BUILD)/carrier_bounds.frames: carrier_bounds.py
+	$(PYTHON) carrier_bounds.py --out $@
+
+$(BUILD)/carrier_bounds.parse: $(BUILD)/carrier_bounds.frames $(BANKS) parse_expect.py
+	$(PYTHON) parse_expect.py --bank $(BUILD)/bank_services.txt --frames $< --out $@
+
+$(BUILD)/carrier_bounds.off.parse: $(BUILD)/carrier_bounds.frames $(BANKS) parse_expect.py
+	$(PYTHON) parse_expect.py --bank $(BUILD)/bank_default.txt --frames $< --out $@
+
 # ALIGNMENT RULE
-# Two copies of the parser break the rule, one in each half, and each must stop on its assertion.
+# Copies of the parser break the rule, one in each half and one at each new turn, and each
+# must stop on its assertion.
 $(BUILD)/plant_%/engine_parser.sv: $(RTL)/engine/engine_parser.sv plant_alignment.py
 	mkdir -p $(dir $@)
 	python3 plant_alignment.py --plant $* --source $< --out $@
@@ -92,13 +111,20 @@ $(BUILD)/plant_%/Vparser: $(BUILD)/plant_%/engine_parser.sv $(CHECKS) tb_parser.
 ALIGNMENT_LOG := $(BUILD)/alignment_planted.log
 ALIGNMENT_RUN = $(BUILD)/plant_$(1)/Vparser +frames=$(CASES)/vxlan8472.frames +expect=$(BUILD)/vxlan8472.parse \
   +bank=$(BUILD)/bank_8472.txt
+CARRIER_RUN = $(BUILD)/plant_$(1)/Vparser +frames=$(BUILD)/carrier_bounds.frames \
+  +expect=$(BUILD)/carrier_bounds.parse +bank=$(BUILD)/bank_services.txt
 
-alignment-planted: $(BUILD)/plant_turn/Vparser $(BUILD)/plant_skip/Vparser $(BUILD)/vxlan8472.parse
+alignment-planted: $(BUILD)/plant_turn/Vparser $(BUILD)/plant_skip/Vparser $(BUILD)/plant_control_word/Vparser \
+  $(BUILD)/plant_ethernet_ip/Vparser $(BUILD)/vxlan8472.parse $(BUILD)/carrier_bounds.parse
 	@$(call expect_failure_in,$(ALIGNMENT_LOG),$(call ALIGNMENT_RUN,turn),turn,next step is not a skip)
 	@grep -m1 "parser alignment" $(ALIGNMENT_LOG)
 	@$(call expect_failure_in,$(ALIGNMENT_LOG),$(call ALIGNMENT_RUN,skip),skip,a skip step set a flag)
 	@grep -m1 "parser alignment" $(ALIGNMENT_LOG)
-	@echo "planted: both breaks of the alignment rule were reported"
+	@$(call expect_failure_in,$(ALIGNMENT_LOG),$(call CARRIER_RUN,control_word),control_word,next step is not a skip)
+	@grep -m1 "parser alignment" $(ALIGNMENT_LOG)
+	@$(call expect_failure_in,$(ALIGNMENT_LOG),$(call CARRIER_RUN,ethernet_ip),ethernet_ip,next step is not a skip)
+	@grep -m1 "parser alignment" $(ALIGNMENT_LOG)
+	@echo "planted: all four breaks of the alignment rule were reported"
 
 # ENGINE
 $(BUILD)/engine/Vengine: $(SOURCES) $(ENGINE_CHECKS) tb_engine.cpp cases.h result_bits.h

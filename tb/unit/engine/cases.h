@@ -34,6 +34,7 @@ struct Bank {
     unsigned prefix() const { return words[4] > 256 ? 256 : words[4]; }
     unsigned vxlan_port() const { return words[5] & 0xFFFF; }
     unsigned geneve() const { return words[6] & 0x1FFFF; }  // bit 16 enable, port in 15:0
+    unsigned services() const { return words[7] & 0x7; }
 };
 
 [[noreturn]] inline void fail(const std::string &text) {

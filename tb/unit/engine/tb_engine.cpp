@@ -129,6 +129,7 @@ int main(int argc, char **argv) {
         set_field(top->bank_prefix, 9 * b, 9, banks[b].prefix());
         set_field(top->bank_vxlan_port, 16 * b, 16, banks[b].vxlan_port());
         set_field(top->bank_geneve, 17 * b, 17, banks[b].geneve());
+        set_field(top->bank_services, 3 * b, 3, banks[b].services());
     }
     top->active_bank = 0;
     top->active_valid = 1;

@@ -54,6 +54,7 @@ int main(int argc, char **argv) {
         top->frame_end = length - 4;
         top->vxlan_port = bank.vxlan_port();
         top->geneve = bank.geneve();
+        top->services = bank.services();
         top->prefix = bank.prefix();
         top->start = 1;
         tick();

@@ -1,6 +1,6 @@
 import sys
 
-from ipd.config import Rule, default_bank, default_templates, disabled_rule, write_bank_file
+from ipd.config import SERVICES_ALL, Rule, default_bank, default_templates, disabled_rule, write_bank_file
 from ipd.gen import suite_bank
 
 TCP_RULE = Rule(value=6 << 24, mask=0xFF << 24)            # key protocol 6
@@ -30,6 +30,11 @@ def main() -> None:
     # GENEVE on its own port, and on the VXLAN port, where VXLAN is compared first
     write_bank_file(f"{folder}/bank_geneve.txt", suite_bank("geneve"))
     write_bank_file(f"{folder}/bank_geneve_shared.txt", suite_bank("geneve_shared"))
+
+    # every carrier service on
+    bank = default_bank()
+    bank.services = SERVICES_ALL
+    write_bank_file(f"{folder}/bank_services.txt", bank)
 
     bank = default_bank()
     bank.prefix = 256
