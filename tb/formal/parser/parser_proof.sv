@@ -9,6 +9,7 @@ module parser_proof
   input logic [13:0] frame_end,
   input logic [15:0] vxlan_port,
   input logic [16:0] geneve,
+  input logic [SERVICES-1:0] services,
   input logic [8:0]  prefix,
   input logic [31:0] read_data,
   input logic        result_taken

@@ -14,6 +14,8 @@ CONFIG = os.path.join(HERE, "parser_proof.sby")
 PLANTS = {
     "turn": "next step is not a skip",
     "skip": "a skip step set a flag",
+    "control_word": "next step is not a skip",
+    "ethernet_ip": "next step is not a skip",
 }
 
 # smtbmc runs a prove task as two solver processes, base case and induction.
@@ -101,7 +103,10 @@ class Run:
         return {
             "status": "KILLED" if self.killed else done.group(1) if done else "NO RESULT",
             "failed": re.findall(r"failed assertion (\S+) at (\S+?):(\d+)\.\d+-(\d+)\.\d+(?: step (\d+))?", output),
-            "reached": re.findall(r"reached cover statement \S*?(\w+) at \S+ step (\d+)", output),
+            # The summary names at most five covers, so the engine's own lines are read as well.
+            "reached": re.findall(r"reached cover statement \S*?(\w+) at \S+ step (\d+)", output)
+                       + [(name, step) for step, name in
+                          re.findall(r"Reached cover statement in step (\d+) at \S+ \S*?(\w+)$", output, re.M)],
             "trace": re.findall(r"counterexample trace(?: \[\w+\])?: (\S+)", output),
             "last_step": int(steps[-1]) if steps else None,
         }
@@ -200,7 +205,7 @@ def main():
     reached = dict(result["reached"])
     print(f"  {'cover':10} {result['status']:9} {run.elapsed:7.0f} s")
     for name in covers:
-        print(f"    {name:12} {'step ' + reached[name] if name in reached else 'NOT REACHED'}")
+        print(f"    {name:18} {'step ' + reached[name] if name in reached else 'NOT REACHED'}")
     missing = [name for name in covers if name not in reached]
     if result["status"] != "PASS" or missing or not covers:
         problems.append(f"cover: {result['status']}, not reached: {', '.join(missing) or 'none'}")
@@ -212,15 +217,15 @@ def main():
             run, result = results[(plant, task)]
             hits = failed_on(result, os.path.basename(checker), line)
             if result["status"] == "FAIL" and hits and result["trace"]:
-                print(f"  {plant:5} {task:10} caught: '{message}' fails at step {hits[0][4]}, "
+                print(f"  {plant:12} {task:10} caught: '{message}' fails at step {hits[0][4]}, "
                       f"{run.elapsed:.0f} s, trace {result['trace'][0]}")
             else:
                 shown = ", ".join(f"{os.path.basename(f[1])}:{f[2]}" for f in result["failed"]) or "none"
-                print(f"  {plant:5} {task:10} MISSED: {result['status']} after {run.elapsed:.0f} s, "
+                print(f"  {plant:12} {task:10} MISSED: {result['status']} after {run.elapsed:.0f} s, "
                       f"failed {shown}, '{message}' expected")
                 problems.append(f"{plant} copy not caught by {task}")
         run, result = results[(plant, "prove_kind")]
-        print(f"  {plant:5} {'prove_kind':10} {result['status']} after {run.elapsed:.0f} s (must not pass)")
+        print(f"  {plant:12} {'prove_kind':10} {result['status']} after {run.elapsed:.0f} s (must not pass)")
         if result["status"] == "PASS":
             problems.append(f"{plant} copy proved by prove_kind")
 
@@ -232,7 +237,8 @@ def main():
         for problem in problems:
             print(f"  {problem}")
         return 1
-    print("prove: pass, the alignment rule is proved by abc pdr and by k-induction, and both planted copies fail it")
+    print(f"prove: pass, the alignment rule is proved by abc pdr and by k-induction, and all {len(PLANTS)} planted "
+          "copies fail it")
     return 0
 
 
