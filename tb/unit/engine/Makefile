@@ -12,13 +12,15 @@ CHECKS := $(ROOT)/tb/checks/parser_alignment.sv
 ENGINE_CHECKS := $(CHECKS) $(ROOT)/tb/checks/hit_entries.sv
 VERILATOR_FLAGS := --cc --exe --build -j 2 -Wall -Wno-UNUSEDPARAM -O2 --x-assign unique --x-initial unique --assert
 PYTHON := PYTHONPATH=$(ROOT)/model python3
-SUITES := mutations vxlan8472 edge short geneve geneve_shared
+CARRIER_SUITES := carrier carrier_edge carrier_off carrier_off_pw carrier_off_eoip carrier_off_mog
+SUITES := mutations vxlan8472 edge short geneve geneve_shared $(CARRIER_SUITES)
 TAP := 3
 FIFO_LIMIT := 144
 
 SUITE_BANK_vxlan8472     := bank_8472
 SUITE_BANK_geneve        := bank_geneve
 SUITE_BANK_geneve_shared := bank_geneve_shared
+$(foreach s,$(CARRIER_SUITES),$(eval SUITE_BANK_$(s) := bank_$(s)))
 bank_of = $(BUILD)/$(or $(SUITE_BANK_$(1)),bank_default).txt
 
 .PHONY: all lint parser engine banks reset throughput mixed planted alignment-planted ooc
@@ -32,11 +34,12 @@ lint:
 
 # EXPECTATIONS
 BANKS := $(BUILD)/bank_default.txt $(BUILD)/bank_8472.txt $(BUILD)/bank_p256.txt $(BUILD)/bank_second.txt \
-  $(BUILD)/bank_rules.txt $(BUILD)/bank_geneve.txt $(BUILD)/bank_geneve_shared.txt $(BUILD)/bank_services.txt
+  $(BUILD)/bank_rules.txt $(BUILD)/bank_geneve.txt $(BUILD)/bank_geneve_shared.txt $(BUILD)/bank_services.txt \
+  $(CARRIER_SUITES:%=$(BUILD)/bank_%.txt)
 
 $(BANKS) &: write_banks.py
 	mkdir -p $(BUILD)
-	$(PYTHON) write_banks.py $(BUILD)
+	$(PYTHON) write_banks.py $(BUILD) $(CARRIER_SUITES)
 
 $(BUILD)/%.expect: $(CASES)/%.frames $(BANKS)
 	$(PYTHON) -m ipd.expect --bank $(call bank_of,$*) --bank-index 0 --tap $(TAP) --frames $< --out $@
@@ -178,14 +181,27 @@ $(BUILD)/minimum.expect: $(BUILD)/minimum.frames $(BANKS)
 $(BUILD)/minimum.parse: $(BUILD)/minimum.frames $(BANKS) parse_expect.py
 	$(PYTHON) parse_expect.py --bank $(BUILD)/bank_default.txt --frames $< --out $@
 
-MINIMUM_RUN = $(BUILD)/engine/Vengine +frames=$(BUILD)/minimum.frames +expect=$(BUILD)/minimum.expect \
-  +parse=$(BUILD)/minimum.parse +bank=$(BUILD)/bank_default.txt
+# The carrier cases are cut the same way and parsed with every service on.
+$(BUILD)/minimum_carrier.frames: minimum_frames.py $(CASES)/carrier.frames $(CASES)/carrier_edge.frames
+	$(PYTHON) minimum_frames.py --out $@ $(CASES)/carrier.frames $(CASES)/carrier_edge.frames
 
-throughput: $(BUILD)/engine/Vengine $(BUILD)/minimum.expect $(BUILD)/minimum.parse
+$(BUILD)/minimum_carrier.expect: $(BUILD)/minimum_carrier.frames $(BANKS)
+	$(PYTHON) -m ipd.expect --bank $(BUILD)/bank_carrier.txt --bank-index 0 --tap $(TAP) --frames $< --out $@
+
+$(BUILD)/minimum_carrier.parse: $(BUILD)/minimum_carrier.frames $(BANKS) parse_expect.py
+	$(PYTHON) parse_expect.py --bank $(BUILD)/bank_carrier.txt --frames $< --out $@
+
+MINIMUM_RUN = $(BUILD)/engine/Vengine +frames=$(BUILD)/minimum$(2).frames +expect=$(BUILD)/minimum$(2).expect \
+  +parse=$(BUILD)/minimum$(2).parse +bank=$(BUILD)/bank_$(or $(3),default).txt
+
+throughput: $(BUILD)/engine/Vengine $(BUILD)/minimum.expect $(BUILD)/minimum.parse $(BUILD)/minimum_carrier.expect \
+  $(BUILD)/minimum_carrier.parse
 	$(MINIMUM_RUN) +mode=line +repeat=20 +seed=4 +fifo_limit=$(FIFO_LIMIT)
 	$(MINIMUM_RUN) +mode=line +repeat=20 +seed=6 +overhead=10 +fifo_limit=$(FIFO_LIMIT)
 	$(MINIMUM_RUN) +mode=line +repeat=20 +seed=7 +overhead=9 +fifo_limit=$(FIFO_LIMIT)
 	$(MINIMUM_RUN) +mode=burst +seed=5
+	$(call MINIMUM_RUN,,_carrier,carrier) +mode=line +repeat=20 +seed=15 +overhead=9 +fifo_limit=$(FIFO_LIMIT)
+	$(call MINIMUM_RUN,,_carrier,carrier) +mode=burst +seed=16
 
 # MIXED FRAMES
 # 1518-byte and 64-byte frames with deep stacks at the line rate, P = 256.

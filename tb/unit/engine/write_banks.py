@@ -20,7 +20,7 @@ SPREAD_RULES = {
 
 
 def main() -> None:
-    folder = sys.argv[1]
+    folder, suites = sys.argv[1], sys.argv[2:]
     write_bank_file(f"{folder}/bank_default.txt", default_bank())
 
     bank = default_bank()
@@ -30,6 +30,10 @@ def main() -> None:
     # GENEVE on its own port, and on the VXLAN port, where VXLAN is compared first
     write_bank_file(f"{folder}/bank_geneve.txt", suite_bank("geneve"))
     write_bank_file(f"{folder}/bank_geneve_shared.txt", suite_bank("geneve_shared"))
+
+    # the carrier suites, each under its own services word
+    for suite in suites:
+        write_bank_file(f"{folder}/bank_{suite}.txt", suite_bank(suite))
 
     # every carrier service on
     bank = default_bank()
