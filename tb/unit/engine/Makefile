@@ -61,7 +61,8 @@ $(BUILD)/parser/Vparser: $(SOURCES) $(CHECKS) tb_parser.cpp cases.h result_bits.
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/parser --top-module engine_parser \
 	  +define+ALIGNMENT_COUNTS $(RTL)/pkg/ipd_pkg.sv $(RTL)/engine/engine_parser.sv $(CHECKS) tb_parser.cpp -o Vparser
 
-# Every suite holds VXLAN, GRE or GENEVE Ethernet tunnels, so each run must have seen a turn of the view.
+# Every suite holds VXLAN, GRE, GENEVE or carrier tunnels to Ethernet, so each run must have seen a turn
+# of the view.
 PARSER_RUN = $(BUILD)/parser/Vparser +frames=$(CASES)/$(1).frames +expect=$(BUILD)/$(1).parse \
   +bank=$(call bank_of,$(1))
 
@@ -191,8 +192,8 @@ $(BUILD)/minimum_carrier.expect: $(BUILD)/minimum_carrier.frames $(BANKS)
 $(BUILD)/minimum_carrier.parse: $(BUILD)/minimum_carrier.frames $(BANKS) parse_expect.py
 	$(PYTHON) parse_expect.py --bank $(BUILD)/bank_carrier.txt --frames $< --out $@
 
-MINIMUM_RUN = $(BUILD)/engine/Vengine +frames=$(BUILD)/minimum$(2).frames +expect=$(BUILD)/minimum$(2).expect \
-  +parse=$(BUILD)/minimum$(2).parse +bank=$(BUILD)/bank_$(or $(3),default).txt
+MINIMUM_RUN = $(BUILD)/engine/Vengine +frames=$(BUILD)/minimum$(1).frames +expect=$(BUILD)/minimum$(1).expect \
+  +parse=$(BUILD)/minimum$(1).parse +bank=$(BUILD)/bank_$(or $(2),default).txt
 
 throughput: $(BUILD)/engine/Vengine $(BUILD)/minimum.expect $(BUILD)/minimum.parse $(BUILD)/minimum_carrier.expect \
   $(BUILD)/minimum_carrier.parse
@@ -200,8 +201,8 @@ throughput: $(BUILD)/engine/Vengine $(BUILD)/minimum.expect $(BUILD)/minimum.par
 	$(MINIMUM_RUN) +mode=line +repeat=20 +seed=6 +overhead=10 +fifo_limit=$(FIFO_LIMIT)
 	$(MINIMUM_RUN) +mode=line +repeat=20 +seed=7 +overhead=9 +fifo_limit=$(FIFO_LIMIT)
 	$(MINIMUM_RUN) +mode=burst +seed=5
-	$(call MINIMUM_RUN,,_carrier,carrier) +mode=line +repeat=20 +seed=15 +overhead=9 +fifo_limit=$(FIFO_LIMIT)
-	$(call MINIMUM_RUN,,_carrier,carrier) +mode=burst +seed=16
+	$(call MINIMUM_RUN,_carrier,carrier) +mode=line +repeat=20 +seed=15 +overhead=9 +fifo_limit=$(FIFO_LIMIT)
+	$(call MINIMUM_RUN,_carrier,carrier) +mode=burst +seed=16
 
 # MIXED FRAMES
 # 1518-byte and 64-byte frames with deep stacks at the line rate, P = 256.

@@ -33,7 +33,10 @@ def main() -> None:
 
     # the carrier suites, each under its own services word
     for suite in suites:
-        write_bank_file(f"{folder}/bank_{suite}.txt", suite_bank(suite))
+        bank = suite_bank(suite)
+        if bank == default_bank():
+            sys.exit(f"write_banks: the model gives suite {suite} the default bank")
+        write_bank_file(f"{folder}/bank_{suite}.txt", bank)
 
     # every carrier service on
     bank = default_bank()
