@@ -25,7 +25,8 @@ bool known_plant(const std::string& name) {
       "geneve-off-model", "geneve-gated-off", "geneve-gated-status", "geneve-gated-neighbour",
       "geneve-gated-undecided", "geneve-group-few", "geneve-group-taps", "geneve-frame-unsent",
       "geneve-limit-unsent", "geneve-outer-past", "swap-write-zero", "swap-loop-short", "swap-idle",
-      "swap-same-rules", "swap-second-late", "return-idle", "match-idle-tap", "match-idle-core", "match-idle-gate"};
+      "swap-same-rules", "swap-second-late", "return-idle", "match-idle-tap", "match-idle-core", "match-idle-gate",
+      "match-gate-quiet"};
   for (const char* known : names)
     if (name == known) return true;
   return false;

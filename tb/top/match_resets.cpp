@@ -185,6 +185,7 @@ void match_gate(Env& env) {
     Change off = set_enable(env, ALL_TAPS & ~(1u << tap));
     const TapEvent* disable = first_event(w.tap_enables[tap], enables, false);
     if (!disable) tblog.fatal("tap %d: the design showed no TAP_ENABLE change after the write", tap);
+    if (planted("match-gate-quiet") && disable->matching) env.feeders[size_t(tap)].active = false;
     env.sim.run_until([&] { return first_event(w.gates[tap], gates, false) != nullptr; }, 40 * US,
                       "the engine gate to close");
     closed = first_event(w.gates[tap], gates, false)->time;

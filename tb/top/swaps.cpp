@@ -267,11 +267,17 @@ void swap_return(Env& env) {
   std::vector<SwapOutcome> wanted = {SwapOutcome::Accepted, SwapOutcome::RefusedPending, SwapOutcome::RefusedSpacing};
   std::vector<SwapOutcome> outcomes;
   for (size_t i = first_request; i < seen.size(); i++) outcomes.push_back(seen[i].outcome);
-  if (outcomes != wanted)
+  if (outcomes != wanted) {
+    const char* const names[] = {"accepted", "refused for spacing", "refused while pending",
+                                 "refused with the bank not loaded"};
+    std::string seen_list;
+    for (SwapOutcome outcome : outcomes)
+      seen_list += (seen_list.empty() ? "" : ", ") + std::string(names[int(outcome)]);
     tblog.error("the design saw %zu swap requests, not one accepted, one refused while pending and one refused for"
-                " spacing", outcomes.size());
-  else
+                " spacing (%s)", outcomes.size(), seen_list.c_str());
+  } else {
     tblog.info("third request %lld cycles after the clear, refused for spacing", (long long)seen.back().since);
+  }
 
   // ROTOR BACK TO THE ACTIVE BANK
   const DesignWatch& w = watch();
