@@ -25,7 +25,7 @@ bank_of = $(BUILD)/$(or $(SUITE_BANK_$(1)),bank_default).txt
 
 .PHONY: all lint parser engine banks reset throughput mixed planted alignment-planted ooc
 
-all: lint parser engine banks reset throughput mixed planted alignment-planted
+all: lint parser engine banks reset throughput mixed planted
 
 # LINT
 lint:
@@ -66,8 +66,10 @@ $(BUILD)/parser/Vparser: $(SOURCES) $(CHECKS) tb_parser.cpp cases.h result_bits.
 PARSER_RUN = $(BUILD)/parser/Vparser +frames=$(CASES)/$(1).frames +expect=$(BUILD)/$(1).parse \
   +bank=$(call bank_of,$(1))
 
+# The planted alignment breaks come last, because they change the parser's text, and a
+# planted fault on those lines must first meet the suites.
 parser: $(BUILD)/parser/Vparser $(SUITES:%=$(BUILD)/%.parse) $(BUILD)/geneve_bounds.parse \
-  $(BUILD)/carrier_bounds.parse $(BUILD)/carrier_bounds.off.parse alignment-planted
+  $(BUILD)/carrier_bounds.parse $(BUILD)/carrier_bounds.off.parse
 	@$(foreach s,$(SUITES),$(call PARSER_RUN,$(s)) > $(BUILD)/parser_$(s).log 2>&1; status=$$?; \
 	  cat $(BUILD)/parser_$(s).log; test $$status -eq 0 || exit 1; \
 	  grep -q "parser alignment: [1-9][0-9]* turns" $(BUILD)/parser_$(s).log \
@@ -78,6 +80,7 @@ parser: $(BUILD)/parser/Vparser $(SUITES:%=$(BUILD)/%.parse) $(BUILD)/geneve_bou
 	  +bank=$(BUILD)/bank_services.txt
 	$(BUILD)/parser/Vparser +frames=$(BUILD)/carrier_bounds.frames +expect=$(BUILD)/carrier_bounds.off.parse \
 	  +bank=$(BUILD)/bank_default.txt
+	@$(MAKE) --no-print-directory alignment-planted
 
 # GENEVE BOUNDS
 # Frames cut one byte either side of every bound of a GENEVE header and of the inner
