@@ -349,7 +349,8 @@ Address Name               Access Reset        Contents
 0x0002  SWAP               WO     0            write bit 0 set to request a bank swap
 0x0003  STATUS             RO     below        0 active bank; 1 active bank valid; 2 swap pending; 3 shadow bank
                                                loaded; 4 refused (sticky); 5 record FIFO in overflow;
-                                               15:8 tap link up; 23:16 tap receive domain in reset;
+                                               6 swap spacing running; 15:8 tap link up;
+                                               23:16 tap receive domain in reset;
                                                31:24 engine clock running (gate of engine n open)
 0x0004  STATUS_CLEAR       W1C    0            bit 4 clears the refused flag
 0x0005  TIMEBASE_INTERVAL  RW     0x01000000   ticks between timebase records, 2^10 to 2^30
@@ -440,7 +441,7 @@ Swap
 
 A write of 1 to SWAP makes the shadow bank active and valid, and the active bank the shadow, provided that the shadow bank is loaded, no swap is pending and the swap spacing has run out. Otherwise the request is refused, STATUS bit 4 is set and nothing else changes. From the swap on, each frame is tagged with the new bank at its START word, and frames already tagged keep their bank to the record. STATUS bit 2 stays set until no frame tagged with the old bank is left in any engine. Writes to the bank space while the swap is pending are refused, not stored, and set STATUS bit 4.
 
-The swap spacing runs for 8,192 core cycles (164 µs) from the clk_core edge at which the previous swap cleared, that is at which STATUS bit 2 fell. A swap is taken only if the edge that accepts it comes at least 8,192 edges after that one. A swap during the spacing is refused like any other, and STATUS bit 4 is the only sign of it, because a write gives no response. Bank writes during the spacing are stored as usual, because no frame uses the shadow bank then. A host that swaps again soon after a swap therefore reads STATUS until bit 2 is clear, waits at least 164 µs, writes SWAP, and reads STATUS bits 0 and 4 to see whether the swap was taken. The spacing keeps the rule broadcast from alternating the banks for more than about 9% of the time, which the engines need at 8-byte gaps (specification, "Swap spacing"). No spacing runs after a core reset, so the first swap after the bank load is taken at once.
+The swap spacing runs for 8,192 core cycles (164 µs) from the clk_core edge at which the previous swap cleared, that is at which STATUS bit 2 fell. A swap is taken only if the edge that accepts it comes at least 8,192 edges after that one. STATUS bit 6 shows the spacing. A STATUS read accepted at an edge shows bit 6 set exactly when a swap accepted at that edge would be refused for the spacing, which is at each of the 8,191 edges after the one at which bit 2 fell. A swap accepted at the first edge at which bit 6 reads 0 is taken. A swap during the spacing is refused like any other and sets STATUS bit 4, because a write gives no response. Bank writes during the spacing are stored as usual, because no frame uses the shadow bank then. A host that swaps again soon after a swap therefore reads STATUS until bits 2 and 6 are clear, writes SWAP, and reads STATUS bits 0 and 4 to see whether the swap was taken. The spacing keeps the rule broadcast from alternating the banks for more than about 9% of the time, which the engines need at 8-byte gaps (specification, "Swap spacing"). No spacing runs after a core reset, so bit 6 reads 0 and the first swap after the bank load is taken at once.
 
 While a swap is pending the rule broadcast alternates the two banks, 16 rules each, and a match then takes up to 33 core cycles instead of 17. Records, flags and counters are the same as without the swap, and only the time at which a record leaves changes.
 

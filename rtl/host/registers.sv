@@ -97,8 +97,10 @@ module registers
   logic [1:0]  bank_loaded;
   logic        shadow_bank;
   logic [$clog2(SWAP_SPACING)-1:0] spacing_count;
+  logic        spacing_running;                      // STATUS bit 6
 
-  assign shadow_bank  = !active_bank;
+  assign shadow_bank     = !active_bank;
+  assign spacing_running = spacing_count != '0;
   assign bank_store   = accept && reg_request_write && is_bank && !swap_pending;
   assign bank_refused = accept && reg_request_write && is_bank && swap_pending;
   assign swap_request = accept && reg_request_write && reg_request_address == REG_SWAP && reg_request_data[0];
@@ -335,9 +337,9 @@ module registers
       case (reg_request_address)
         REG_ID:                plain_data = ID_VALUE;
         REG_VERSION:           plain_data = VERSION_VALUE;
-        REG_STATUS:            plain_data = {engine_running, tap_in_reset, tap_link_up, 2'b0, record_overflow,
-                                             refused_flag, bank_loaded[shadow_bank], swap_pending, active_valid,
-                                             active_bank};
+        REG_STATUS:            plain_data = {engine_running, tap_in_reset, tap_link_up, 1'b0, spacing_running,
+                                             record_overflow, refused_flag, bank_loaded[shadow_bank], swap_pending,
+                                             active_valid, active_bank};
         REG_TIMEBASE_INTERVAL: plain_data = timebase_interval;
         REG_DROP_RESUME:       plain_data = 32'(drop_resume);
         REG_RECORD_FIFO_DEPTH: plain_data = 32'(RECORD_FIFO_DEPTH);

@@ -151,8 +151,13 @@ module tb_registers;
 
   // REGISTER ACCESS
 
+  int cycle_count = 0;
+
+  always @(posedge clk) cycle_count++;
+
   logic [31:0] read_data;
   logic        refused;
+  int          accepted_at;                  // edge that accepted the last access
 
   // Stimulus changes a little after a clock edge, so the design always samples
   // settled values.
@@ -170,6 +175,7 @@ module tb_registers;
     while (!reg_request_ready) @(negedge clk);
     @(posedge clk);
     #1 reg_request_valid = 0;
+    accepted_at = cycle_count;
     reg_request_address = ~address;
     reg_request_data    = ~data;
     while (!reg_response_valid) begin
@@ -220,8 +226,10 @@ module tb_registers;
     end
   endtask
 
-  function automatic logic [31:0] status_bits(input logic bank, valid, pending, loaded, refused_flag);
-    return {8'b0, tap_in_reset, tap_link_up, 2'b0, record_overflow, refused_flag, loaded, pending, valid, bank};
+  function automatic logic [31:0] status_bits(input logic bank, valid, pending, loaded, refused_flag,
+                                              input logic spacing = 1'b0);
+    return {8'b0, tap_in_reset, tap_link_up, 1'b0, spacing, record_overflow, refused_flag, loaded, pending, valid,
+            bank};
   endfunction
 
   task automatic check_bank_outputs(input logic bank, input int seed);
@@ -234,6 +242,8 @@ module tb_registers;
     if (bank_vxlan_port[bank] !== port_word[15:0]) fail($sformatf("VXLAN port of bank %0d", bank));
     port_word = bank_word(BANK_GENEVE, seed);
     if (bank_geneve[bank] !== port_word[16:0]) fail($sformatf("GENEVE word of bank %0d", bank));
+    port_word = bank_word(BANK_SERVICES, seed);
+    if (bank_services[bank] !== port_word[SERVICES-1:0]) fail($sformatf("services word of bank %0d", bank));
     for (int t = 0; t < 256; t++)
       if (template_seen[{bank, 8'(t)}] !== bank_word(BANK_TEMPLATES + 10'(t), seed))
         fail($sformatf("template word %0d of bank %0d", t, bank));
@@ -279,9 +289,7 @@ module tb_registers;
 
   // Waits for a pending swap to clear and returns n - 1 edges after the edge where it
   // cleared, so that an access started then is accepted n edges after it.
-  int cleared_at = 0, cycle_count = 0;
-
-  always @(posedge clk) cycle_count++;
+  int cleared_at = 0;
 
   task automatic after_swap_clear(input int n);
     int cycles = 0;
@@ -294,6 +302,38 @@ module tb_registers;
     if (swap_pending) fail("swap still pending 10,000 cycles later");
     cleared_at = cycle_count;
     repeat (n - 1) @(posedge clk);
+  endtask
+
+  // The edge at which the last swap cleared.
+  int   clear_edge = -1;
+  logic pending_before = 0;
+
+  always @(posedge clk) begin
+    #1;
+    if (rst_n && pending_before && !swap_pending) clear_edge = cycle_count;
+    pending_before = swap_pending;
+  end
+
+  // Swaps once the previous swap has cleared and its spacing has run out. The old bank
+  // stays busy, so the swap stays pending until bank_busy is cleared.
+  task automatic take_swap();
+    logic old_bank;
+    int   waited = 0;
+    while (swap_pending && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (SWAP_SPACING) @(posedge clk);
+    old_bank = active_bank;
+    bank_busy = 2'(1 << old_bank);
+    write(REG_SWAP, 1);
+    if (active_bank === old_bank || !swap_pending) fail("swap after the spacing refused");
+  endtask
+
+  task automatic check_services(input logic bank, input logic [SERVICES-1:0] value, other, input string when);
+    if (bank_services[bank] !== value || bank_services[!bank] !== other)
+      fail($sformatf("bank word 0x007 after %s: bank %0d holds %b and bank %0d %b, expected %b and %b", when, bank,
+                     bank_services[bank], !bank, bank_services[!bank], value, other));
   endtask
 
   // Every index comes round within 32 cycles of a working rotor.
@@ -368,7 +408,7 @@ module tb_registers;
     if (timebase_interval !== 32'h0100_0000 || drop_resume !== 12'd512) fail("merge settings after reset");
     if (active_valid || active_bank) fail("bank outputs after reset");
     foreach (bank_key[b]) if (bank_key[b] !== '0 || bank_prefix[b] !== '0 || bank_vxlan_port[b] !== '0
-                         || bank_geneve[b] !== '0) fail("bank flops after reset");
+                         || bank_geneve[b] !== '0 || bank_services[b] !== '0) fail("bank flops after reset");
     foreach (pulses_tap[n]) pulses_tap[n] = 0;
     expect_read(REG_TAP_ENABLE, 32'h0000_00FF, "TAP_ENABLE");
     expect_read(16'h001F, 0, "unlisted");
@@ -509,11 +549,13 @@ module tb_registers;
     write(REG_SWAP, 1, 1);
     expect_read(REG_STATUS, status_bits(1, 1, 1, 0, 1), "STATUS after refused writes");
     if (bank_vxlan_port[0] !== 0) fail("refused bank write was stored");
+    write(REG_BANK + 16'(BANK_SERVICES), 32'h7, 1);
+    if (bank_services !== '0) fail("refused write of bank word 0x007 was stored");
     repeat (50) @(posedge clk);
     expect_read(REG_STATUS, status_bits(1, 1, 1, 0, 1), "STATUS while bank 0 is busy");
     bank_busy = 2'b10;
     repeat (4) @(posedge clk);
-    expect_read(REG_STATUS, status_bits(1, 1, 0, 0, 1), "STATUS after the swap");
+    expect_read(REG_STATUS, status_bits(1, 1, 0, 0, 1, 1), "STATUS after the swap");
     write(REG_STATUS_CLEAR, 32'h10);
     bank_busy = 0;
 
@@ -546,7 +588,70 @@ module tb_registers;
     write(REG_SWAP, 1);
     if (active_bank !== 0) fail("swap refused on the last cycle of its spacing");
     repeat (12) @(posedge clk);
-    expect_read(REG_STATUS, status_bits(0, 1, 0, 1, 0), "STATUS after a swap at its spacing");
+    expect_read(REG_STATUS, status_bits(0, 1, 0, 1, 0, 1), "STATUS after a swap at its spacing");
+
+    // SPACING IN STATUS
+    // STATUS is read every third edge across the clear of a swap, one edge later in each
+    // round, so that some read is accepted at every edge around the clear and the end of
+    // the spacing. Bit 6 must read 1 at exactly the edges where a swap would be refused
+    // for the spacing, which starts at the edge where bit 2 falls.
+    begin
+      bit seen_offset [int];
+      int needed [4] = '{0, 1, SWAP_SPACING - 1, SWAP_SPACING};
+      int fall = 0, reads = 0;
+      for (int round = 0; round < 3; round++) begin
+        logic [31:0] status_read [$];
+        int          status_edge [$];
+        status_read.delete();
+        status_edge.delete();
+        take_swap();
+        fork
+          begin
+            repeat (10 + round) @(posedge clk);
+            bank_busy = 0;
+          end
+          do begin
+            access(0, REG_STATUS, 0);
+            status_read.push_back(read_data);
+            status_edge.push_back(accepted_at);
+          end while (swap_pending || accepted_at < clear_edge + SWAP_SPACING + 3);
+        join
+        foreach (status_read[i]) begin
+          int   offset;
+          logic spacing;
+          offset  = status_edge[i] - clear_edge;
+          spacing = offset > 0 && offset < SWAP_SPACING;
+          seen_offset[offset] = 1;
+          reads++;
+          if (status_read[i] !== status_bits(active_bank, 1, offset <= 0, 1, 0, spacing))
+            fail($sformatf("STATUS %h read at %0d edges from the swap clear, expected bit 2 %b and bit 6 %b",
+                           status_read[i], offset, offset <= 0, spacing));
+          if (offset > 0 && !status_read[i][6] && (fall == 0 || offset < fall)) fall = offset;
+        end
+      end
+      foreach (needed[k])
+        if (!seen_offset.exists(needed[k])) fail($sformatf("no STATUS read at %0d edges from a swap clear", needed[k]));
+      $display("STATUS bit 6 read at %0d edges from a swap clear, first read as 0 at %0d edges", reads, fall);
+
+      // A swap at the edge where bit 6 first reads 0 is taken, and one an edge earlier
+      // is refused.
+      take_swap();
+      bank_busy = 0;
+      after_swap_clear(fall - 1);
+      write(REG_SWAP, 1, 1);
+      if (swap_pending) fail("swap taken while STATUS bit 6 reads 1");
+      write(REG_STATUS_CLEAR, 32'h10);
+      take_swap();
+      bank_busy = 0;
+      after_swap_clear(fall);
+      begin
+        logic old_bank;
+        old_bank = active_bank;
+        write(REG_SWAP, 1);
+        if (active_bank === old_bank || !swap_pending) fail("swap refused at the edge where STATUS bit 6 falls");
+      end
+      repeat (12) @(posedge clk);
+    end
 
     // A START THAT MEETS THE SWAP
     // An engine shows bank_busy for a frame whose START met the swap a few cycles after
@@ -590,9 +695,50 @@ module tb_registers;
     check_rotor(active_bank, active_bank ? 1 : 2, 1);
     expect_read(REG_BANK + 16'(7), bank_word(7, active_bank ? 2 : 1), "shadow bank after the swaps");
 
+    // BANK WORD 0x007
+    // A write stores bits 2:0 in the shadow bank alone, each bank keeps its own value
+    // across swaps, and a write while a swap is pending is refused.
+    begin
+      logic                first, second;
+      logic [SERVICES-1:0] kept;
+      bank_busy = 0;
+      repeat (12) @(posedge clk);
+      first  = !active_bank;
+      second = active_bank;
+      kept   = bank_services[second];
+      if (kept !== bank_word(BANK_SERVICES, second ? 1 : 2) % 8) fail("bank word 0x007 of the bank load");
+      write(REG_BANK + 16'(BANK_SERVICES), 32'hFFFF_FFF5);
+      check_services(first, 3'b101, kept, "a write to the shadow bank");
+      expect_read(REG_BANK + 16'(BANK_SERVICES), 32'hFFFF_FFF5, "shadow bank word 0x007");
+      write(REG_BANK + 16'(BANK_SERVICES), 32'h0000_0002);
+      check_services(first, 3'b010, kept, "a second write to the shadow bank");
+
+      take_swap();
+      check_services(first, 3'b010, kept, "the swap");
+      write(REG_BANK + 16'(BANK_SERVICES), 32'h0000_0004, 1);
+      check_services(first, 3'b010, kept, "a write while the swap is pending");
+      expect_read(REG_BANK + 16'(BANK_SERVICES), bank_word(BANK_SERVICES, second ? 1 : 2),
+                  "shadow bank word 0x007 after a refused write");
+      expect_read(REG_STATUS, status_bits(first, 1, 1, 1, 1), "STATUS after a refused write of word 0x007");
+      write(REG_STATUS_CLEAR, 32'h10);
+      bank_busy = 0;
+      repeat (12) @(posedge clk);
+
+      write(REG_BANK + 16'(BANK_SERVICES), 32'h0000_0006);
+      check_services(second, 3'b110, 3'b010, "a write to the other shadow bank");
+      take_swap();
+      bank_busy = 0;
+      check_services(second, 3'b110, 3'b010, "the swap back");
+      take_swap();
+      bank_busy = 0;
+      check_services(second, 3'b110, 3'b010, "a third swap");
+      repeat (12) @(posedge clk);
+    end
+
     // CORE RESET INVALIDATES BOTH BANKS
     reset_core();
     if (active_valid || active_bank) fail("bank outputs after core reset");
+    if (bank_services !== '0) fail("bank word 0x007 kept over a core reset");
     expect_read(REG_STATUS, 0, "STATUS after core reset");
     check_rotor(0, 0, 0);
     write(REG_SWAP, 1, 1);
@@ -610,7 +756,10 @@ module tb_registers;
     bank_busy = 2'b00;
     write(REG_SWAP, 1);
     after_swap_clear(2);
+    access(0, REG_STATUS, 0);
+    if (!read_data[6]) fail($sformatf("STATUS %h in the swap spacing", read_data));
     reset_core();
+    expect_read(REG_STATUS, 0, "STATUS after a core reset in the swap spacing");
     load_bank(5);
     if (cycle_count - cleared_at >= SWAP_SPACING)
       fail($sformatf("the swap after a core reset came %0d cycles after the last clear", cycle_count - cleared_at));
