@@ -536,7 +536,7 @@ Bits    TRACE_MEMORY
 18:16   read latency less 8, in time clock cycles from the READ command to the data at the controller
 ======= ==============================================================================================
 
-Bits 18:2 are valid while bit 0 or bit 1 is set.
+Bits 18:2 read as 0 while bits 1:0 are 0, and otherwise hold the values with which training ended. A read therefore never mixes two states of the SDRAM controller: across the time reset that clears the status, it gives either the whole status before the reset or 0.
 
 While bit 1 is set, no sample reaches the SDRAM. An ARM stays pending (TRACE_STATUS bit 0) until STOP withdraws it, and no trigger is taken. A readback runs to its end, and every trace word from 12288 on reads as 0. Only a time reset trains again.
 
@@ -563,8 +563,10 @@ Resets
 Domain  Effect on trace
 ======= =========================================================================================================
 Core    The capture in progress ends without a done flag, and the trace registers take their reset values. The
-        SDRAM write FIFO is reset as a unit with the time side. A readback in progress runs to its end. The ring
-        and the SDRAM keep their contents, but the capture is not described any more.
+        SDRAM write FIFO is reset as a unit with the time side. A readback in progress runs to its end. A trace
+        register write in the first two core cycles after the reset is carried out in the third, once the state
+        of that readback is known, so an ARM or readback request in it is refused, with no field written, while
+        the readback runs. The ring and the SDRAM keep their contents, but the capture is not described any more.
 Time    The SDRAM controller starts again with the power-up wait, initialization and read training, which write
         the training pattern at the start of the SDRAM, and the SDRAM is not refreshed during the reset, so its
         contents are lost. A capture in progress ends with OVERFLOW set. A readback in progress ends, and its last

@@ -158,8 +158,9 @@ module trace_capture (
   );
 
   // Bits 18:2 of the memory status change only while bits 1:0 are both
-  // clear, and are read only while one is set, so every bit crosses alone
-  // and no bus synchronizer is needed.
+  // clear, or all at once with them at a time reset. The control holds
+  // bits 18:2 while a flag is set and shows them only then, so every bit
+  // crosses alone and no bus synchronizer is needed.
   sync_bits #(.WIDTH(19)) memory_status_sync (
     .clk(clk_core), .rst_n(rst_core_n), .d(memory_status), .q(memory_status_seen)
   );

@@ -78,37 +78,59 @@ module trace_control #(
 
   // COMMANDS
   // For two cycles after a reset the synchronized readback state is not yet
-  // known, so ARM and readback requests are held and decided once it is. A
-  // capture also waits for the write FIFO and the SDRAM to be ready, which
-  // after a time reset takes the SDRAM power-up wait. A refused request
-  // drops the rest of its write too, so a refused ARM cannot change the
-  // engine or the sources of the capture that is running.
-  logic       control_write, status_write, count_write, control_taken, count_taken;
-  logic       arm, stop, force_trigger, read_request_valid, request_blocked;
-  logic [1:0] settle;
-  logic       settled, arm_asked, arm_force, read_asked, busy_seen, memory_up;
-  logic [1:0] arm_age;
-  logic       begin_capture, read_refused, arm_accepted, read_accepted;
+  // known, so a write that comes then is held whole and carried out once it
+  // is. A refused request drops the rest of its write, so a refused ARM
+  // cannot change the engine or the sources of a capture. The register unit
+  // sends at most one access in three cycles, so one held write is enough.
+  // A capture also waits for the write FIFO and the SDRAM to be ready,
+  // which after a time reset takes the SDRAM power-up wait.
+  logic        write_held;
+  logic [3:0]  held_address;
+  logic [31:0] held_data;
+  logic        command_write;
+  logic [3:0]  command_address;
+  logic [31:0] command_data;
+  logic        control_write, status_write, count_write, control_taken, count_taken;
+  logic        arm, stop, force_trigger, read_request_valid, request_blocked;
+  logic [1:0]  settle;
+  logic        settled, arm_asked, arm_force, read_asked, busy_seen, memory_up;
+  logic [1:0]  arm_age;
+  logic        begin_capture, arm_accepted, read_accepted;
 
-  assign control_write      = reg_write && reg_address == TRACE_CONTROL;
-  assign status_write       = reg_write && reg_address == TRACE_STATUS;
-  assign count_write        = reg_write && reg_address == TRACE_READ_COUNT;
+  assign command_write      = settled && (write_held || reg_write);
+  assign command_address    = write_held ? held_address : reg_address;
+  assign command_data       = write_held ? held_data : reg_write_data;
+  assign control_write      = command_write && command_address == TRACE_CONTROL;
+  assign status_write       = command_write && command_address == TRACE_STATUS;
+  assign count_write        = command_write && command_address == TRACE_READ_COUNT;
   assign settled            = settle[1];
   assign busy_seen          = settled && (read_crossing_busy || readback_busy);
   assign reading            = read_asked || busy_seen;
   assign request_blocked    = state != STATE_IDLE || arm_asked || read_asked || busy_seen;
-  assign control_taken      = control_write && !(reg_write_data[0] && request_blocked);
-  assign count_taken        = count_write && !(reg_write_data[23:0] != '0 && request_blocked);
-  assign arm                = control_write && reg_write_data[0];
-  assign stop               = control_taken && reg_write_data[1];
-  assign force_trigger      = control_taken && reg_write_data[2];
-  assign read_request_valid = count_write && reg_write_data[23:0] != '0;
+  assign control_taken      = control_write && !(command_data[0] && request_blocked);
+  assign count_taken        = count_write && !(command_data[23:0] != '0 && request_blocked);
+  assign arm                = control_write && command_data[0];
+  assign stop               = control_taken && command_data[1];
+  assign force_trigger      = control_taken && command_data[2];
+  assign read_request_valid = count_write && command_data[23:0] != '0;
   assign begin_capture      = arm_asked && arm_age == 2'(ARM_WAIT) && settled && !read_crossing_busy &&
                               !readback_busy && fifo_ready && memory_up;
   assign read_start         = read_asked && settled && !read_crossing_busy && !readback_busy;
-  assign read_refused       = settled && !read_crossing_busy && readback_busy;
   assign arm_accepted       = arm && !request_blocked;
   assign read_accepted      = read_request_valid && !request_blocked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                     write_held <= 1'b0;
+    else if (!settled && reg_write) write_held <= 1'b1;
+    else if (settled)               write_held <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!settled && reg_write) begin
+      held_address <= reg_address;
+      held_data    <= reg_write_data;
+    end
+  end
 
   // The engine written with ARM passes the probe mux and the sample stage
   // before it shows, so the capture waits as long, and its first ring
@@ -130,14 +152,11 @@ module trace_control #(
       if (arm_accepted) begin
         arm_asked <= 1'b1;
         arm_force <= force_trigger;
-      end else if (arm_asked && (begin_capture || read_refused || stop)) begin
+      end else if (arm_asked && (begin_capture || stop)) begin
         arm_asked <= 1'b0;
       end
-      if (read_accepted) begin
-        read_asked <= 1'b1;
-      end else if (read_asked && (read_start || read_refused)) begin
-        read_asked <= 1'b0;
-      end
+      if (read_accepted)   read_asked <= 1'b1;
+      else if (read_start) read_asked <= 1'b0;
     end
   end
 
@@ -283,16 +302,29 @@ module trace_control #(
 
   // MEMORY STATUS
   // Bits 1:0 rise one cycle after the bits they qualify, which may have
-  // crossed one cycle later than them.
-  logic [1:0] memory_flags, memory_flags_last;
+  // crossed one cycle later than them. A time reset clears every bit at
+  // once, and the others may then cross a cycle ahead of bits 1:0, so they
+  // are held from the second cycle with a flag set and read as 0 while both
+  // flags are clear.
+  logic [1:0]  memory_flags, memory_flags_last;
+  logic        memory_held;
+  logic [16:0] memory_fields, memory_fields_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) memory_flags_last <= '0;
-    else        memory_flags_last <= memory_status[1:0];
+    if (!rst_n) begin
+      memory_flags_last  <= '0;
+      memory_held        <= 1'b0;
+      memory_fields_held <= '0;
+    end else begin
+      memory_flags_last <= memory_status[1:0];
+      memory_held       <= memory_flags != '0;
+      if (!memory_held) memory_fields_held <= memory_status[18:2];
+    end
   end
 
-  assign memory_flags = memory_status[1:0] & memory_flags_last;
-  assign memory_up    = memory_flags[0];
+  assign memory_flags  = memory_status[1:0] & memory_flags_last;
+  assign memory_up     = memory_flags[0];
+  assign memory_fields = memory_flags == '0 ? '0 : memory_held ? memory_fields_held : memory_status[18:2];
 
   // REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -309,29 +341,28 @@ module trace_control #(
       refused        <= 1'b0;
     end else begin
       if (control_taken) begin
-        pattern_enable <= reg_write_data[4];
-        input_enable   <= reg_write_data[5];
-        probe_select   <= reg_write_data[10:8];
+        pattern_enable <= command_data[4];
+        input_enable   <= command_data[5];
+        probe_select   <= command_data[10:8];
       end
-      if (count_taken) read_count <= reg_write_data[23:0];
+      if (count_taken) read_count <= command_data[23:0];
 
-      if (reg_write) begin
-        case (reg_address)
-          TRACE_TRIGGER_MASK_LO:  mask[31:0]   <= reg_write_data;
-          TRACE_TRIGGER_MASK_HI:  mask[47:32]  <= reg_write_data[15:0];
-          TRACE_TRIGGER_VALUE_LO: value[31:0]  <= reg_write_data;
-          TRACE_TRIGGER_VALUE_HI: value[47:32] <= reg_write_data[15:0];
-          TRACE_POST_DEPTH:       post_depth   <= reg_write_data[31:0] > 32'(POST_MAX) ? POST_MAX
-                                                                                        : reg_write_data[22:0];
-          TRACE_READ_ADDRESS:     read_address <= reg_write_data[23:0];
-          TRACE_PRE_DEPTH:        pre_depth    <= reg_write_data[31:0] > 32'(RING_SAMPLES) ? 14'(RING_SAMPLES)
-                                                                                            : reg_write_data[13:0];
+      if (command_write) begin
+        case (command_address)
+          TRACE_TRIGGER_MASK_LO:  mask[31:0]   <= command_data;
+          TRACE_TRIGGER_MASK_HI:  mask[47:32]  <= command_data[15:0];
+          TRACE_TRIGGER_VALUE_LO: value[31:0]  <= command_data;
+          TRACE_TRIGGER_VALUE_HI: value[47:32] <= command_data[15:0];
+          TRACE_POST_DEPTH:       post_depth   <= command_data > 32'(POST_MAX) ? POST_MAX : command_data[22:0];
+          TRACE_READ_ADDRESS:     read_address <= command_data[23:0];
+          TRACE_PRE_DEPTH:        pre_depth    <= command_data > 32'(RING_SAMPLES) ? 14'(RING_SAMPLES)
+                                                                                 : command_data[13:0];
           default: ;
         endcase
       end
 
-      if (status_write && reg_write_data[5]) refused <= 1'b0;
-      if ((arm || read_request_valid) && request_blocked || (arm_asked || read_asked) && read_refused) refused <= 1'b1;
+      if (status_write && command_data[5]) refused <= 1'b0;
+      if ((arm || read_request_valid) && request_blocked) refused <= 1'b1;
     end
   end
 
@@ -354,7 +385,7 @@ module trace_control #(
         TRACE_READ_COUNT:       reg_read_data <= {8'd0, read_count};
         TRACE_FIFO_PEAK:        reg_read_data <= 32'(FIFO_DEPTH) - 32'(fifo_low);
         TRACE_PRE_DEPTH:        reg_read_data <= {18'd0, pre_depth};
-        TRACE_MEMORY:           reg_read_data <= {13'd0, memory_status[18:2], memory_flags};
+        TRACE_MEMORY:           reg_read_data <= {13'd0, memory_fields, memory_flags};
         default:                reg_read_data <= '0;
       endcase
     end

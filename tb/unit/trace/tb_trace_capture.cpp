@@ -382,6 +382,36 @@ int main(int argc, char** argv) {
     bench.check_status(bench.read(STATUS), ARMED | TRIGGERED, 0, "STOP with the SDRAM not ready");
     bench.top->training_failed = 0;
     bench.run(4);
+
+    // A time reset clears every bit of the status at once, and the fields may cross a
+    // cycle ahead of bits 1:0. The harness shows that by clearing the fields a core cycle
+    // before the reset. Read on every cycle, TRACE_MEMORY must give the whole status of
+    // before the drop or of after it, and the same across the rise after training.
+    uint32_t ready = MEMORY_DETAILS | 1;
+    std::vector<uint32_t> reads;
+    bench.top->memory_details = 0;
+    bench.core_cycle();
+    bench.reset_time(3);
+    for (int i = 0; i < 12; i++) reads.push_back(bench.read(MEMORY));
+    bench.top->memory_details = MEMORY_DETAILS >> 2;
+    while (reads.size() < 60000 && reads.back() != ready) reads.push_back(bench.read(MEMORY));
+    for (int i = 0; i < 4; i++) reads.push_back(bench.read(MEMORY));
+    size_t before = 0, down = 0, after = 0;
+    for (uint32_t value : reads) {
+      if (value != ready && value != 0) {
+        char text[120];
+        std::snprintf(text, sizeof text, "TRACE_MEMORY reads %08x across a drop, neither %08x nor 0", value, ready);
+        bench.fail(text);
+      }
+      if (value == ready) (down == 0 ? before : after)++;
+      else down++;
+    }
+    std::printf("memory drop: TRACE_MEMORY read %zu times before the drop, %zu times down and %zu times after\n",
+                before, down, after);
+    if (before == 0 || down == 0 || after < 4)
+      bench.fail("TRACE_MEMORY read " + std::to_string(before) + " times before the drop, " + std::to_string(down) +
+                 " times down and " + std::to_string(after) + " times after");
+    bench.wait_initialized();
   }
 
   // FULL-LENGTH CAPTURE
@@ -624,7 +654,8 @@ int main(int argc, char** argv) {
 
   // CORE RESET IN MID-CAPTURE
   // ARM lands in the first cycle after the reset, while the write FIFO is
-  // still relinking, and the capture must wait for it.
+  // still relinking, and the capture must wait for it. The write is carried
+  // out in the third cycle, before the register unit could read again.
   if (enabled("core_reset")) {
     bench.write(PRE_DEPTH, 100);
     bench.write(POST_DEPTH, 1000000);
@@ -634,6 +665,7 @@ int main(int argc, char** argv) {
     while (!bench.top->rst_core_n) bench.core_cycle();
     bench.forget();
     bench.write(CONTROL, 4 << 8 | ARM | FORCE);
+    bench.run(2);
     bench.check_status(bench.read(STATUS), 0x3F & ~TRIGGERED, ARMED, "status after a core reset");
     if (bench.read(PRE_DEPTH) != 0) bench.fail("pre depth after a core reset");
     if (bench.read(MEMORY) != (MEMORY_DETAILS | 1)) bench.fail("TRACE_MEMORY after a core reset");
@@ -715,6 +747,46 @@ int main(int argc, char** argv) {
       }
     }
     bench.ready_percent = 100;
+
+    // A request written in either of the two cycles after a core reset waits until the
+    // readback state has crossed. During a readback it is then refused, and none of the
+    // fields of its write is stored. With no readback it is taken.
+    for (int variant = 0; variant < 4; variant++) {
+      bool control = variant < 2, running = variant < 3;
+      if (running) {
+        bench.ready_percent = 30;
+        bench.write(READ_ADDRESS, RING_WORDS);
+        bench.write(READ_COUNT, 20000);
+        bench.run(2000);
+      }
+      bench.received.clear();
+      bench.reset_core(3);
+      while (!bench.top->rst_core_n) bench.core_cycle();
+      if (variant == 1 || variant == 3) {
+        uint32_t first = bench.read(STATUS);
+        if (!running) bench.check_status(first, 0x3F, 0, "status in the first cycle after a core reset");
+      }
+      if (control) bench.write(CONTROL, 6 << 8 | INPUT | PATTERN | ARM | FORCE);
+      else bench.write(READ_COUNT, 77);
+      bench.run(4);
+      const char* what = control ? "ARM" : "readback request";
+      std::string when = std::string(what) + " in cycle " + std::to_string(variant % 2) + " after a core reset";
+      if (running) {
+        bench.check_status(bench.read(STATUS), ARMED | READING | REFUSED, READING | REFUSED,
+                           (when + " during a readback").c_str());
+        if (bench.read(CONTROL) != 0) bench.fail("a refused " + when + " changed TRACE_CONTROL");
+        if (bench.read(READ_COUNT) != 0) bench.fail("a refused " + when + " changed READ_COUNT");
+        bench.ready_percent = 100;
+        bench.wait_status(READING, 0, 200000, "the readback across a core reset");
+        bench.write(STATUS, REFUSED);
+      } else {
+        if (bench.read(READ_COUNT) != 77) bench.fail("a " + when + " did not set READ_COUNT");
+        bench.wait_status(READING, 0, 200000, "the readback after a core reset");
+        bench.check_status(bench.read(STATUS), 0x3F, 0, when.c_str());
+        if (bench.received.size() != 77)
+          bench.fail("a " + when + " read back " + std::to_string(bench.received.size()) + " words");
+      }
+    }
   }
 
   bench.run(1000);
