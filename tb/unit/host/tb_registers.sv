@@ -632,6 +632,7 @@ module tb_registers;
       foreach (needed[k])
         if (!seen_offset.exists(needed[k])) fail($sformatf("no STATUS read at %0d edges from a swap clear", needed[k]));
       $display("STATUS bit 6 read at %0d edges from a swap clear, first read as 0 at %0d edges", reads, fall);
+      if (fall == 0) fail("STATUS bit 6 never read 0 after a swap clear");
 
       // A swap at the edge where bit 6 first reads 0 is taken, and one an edge earlier
       // is refused.
