@@ -125,6 +125,32 @@ def geneve(payload, protocol=0x6558, options=b"", vni=0x00ABCD, version=0, oam=F
     return struct.pack(">BBHI", first, (oam << 7) | (critical << 6), protocol, vni << 8) + options + payload
 
 
+# CARRIER SERVICES
+
+def control_word(payload, word=0):
+    assert word >> 28 == 0
+    return struct.pack(">I", word) + payload
+
+
+def pseudowire(customer, labels=(100,), word=0):
+    return mpls(list(labels), control_word(customer, word))
+
+
+def mpls_gre(payload, labels=(300,), protocol=0x8847, **fields):
+    return gre(protocol, mpls(list(labels), payload), **fields)
+
+
+# Segment routing header (routing type 4), 8 + 16n bytes for n segments
+def routing_header(next_header, segments, payload, left=None):
+    left = len(segments) - 1 if left is None else left
+    fixed = struct.pack(">BBBBBBH", next_header, 2 * len(segments), 4, left, len(segments) - 1, 0, 0)
+    return fixed + b"".join(segments) + payload
+
+
+def segment(number):
+    return OUTER6_DST[:14] + struct.pack(">H", number)
+
+
 # BASE PACKETS
 
 def ip4_tcp(**fields):

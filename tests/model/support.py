@@ -26,18 +26,19 @@ def idle_rules(count):
 
 
 def make_bank(prefix=64, vxlan_port=4789, rules=None, templates=None, key=KEY, geneve_port=0,
-              geneve_enable=False):
+              geneve_enable=False, services=0):
     if rules is None:
         rules = [config.Rule(0, 0)] + idle_rules(15)
     if templates is None:
         templates = config.default_templates()
     return config.Bank(key=key, prefix=prefix, vxlan_port=vxlan_port, rules=list(rules),
-                       templates=list(templates), geneve_port=geneve_port, geneve_enable=geneve_enable)
+                       templates=list(templates), geneve_port=geneve_port, geneve_enable=geneve_enable,
+                       services=services)
 
 
 def run(frame, bank=None):
     bank = make_bank() if bank is None else bank
-    result = parser.parse(frame, bank.vxlan_port, bank.geneve)
+    result = parser.parse(frame, bank.vxlan_port, bank.geneve, services=bank.services)
     return gather.digested_string(frame, result, bank), result
 
 

@@ -132,7 +132,7 @@ def test_geneve_word_fields(word, port, enable):
     assert bank.geneve == (port if enable else None)
 
 
-@pytest.mark.parametrize("address, word", [(0x006, 1 << 17), (0x006, 0x80010000), (0x007, 1), (0x0FF, 1)])
+@pytest.mark.parametrize("address, word", [(0x006, 1 << 17), (0x006, 0x80010000), (0x008, 1), (0x0FF, 1)])
 def test_reserved_bits_around_the_geneve_word_are_refused(address, word):
     words = config.bank_to_words(config.default_bank())
     words[address] = word
@@ -156,3 +156,53 @@ def test_bank_command_writes_the_geneve_word(tmp_path, arguments, word):
     path = tmp_path / "bank.hex"
     config.main(["--out", str(path)] + arguments)
     assert config.bank_to_words(config.read_bank_file(str(path)))[0x006] == word
+
+
+# CARRIER SERVICES WORD 0x007 (Interface, Configuration bank)
+
+def test_services_constants():
+    assert config.BANK_SERVICES == 0x007
+    assert (config.SERVICE_PSEUDOWIRE, config.SERVICE_ETHERNET_IP, config.SERVICE_MPLS_GRE) == (1, 2, 4)
+    assert config.SERVICES_ALL == 7
+
+
+@pytest.mark.parametrize("services", range(8))
+def test_services_word_round_trip(services):
+    bank = make_bank(geneve_port=6081, geneve_enable=True, services=services)
+    words = config.bank_to_words(bank)
+    assert words[0x005:0x009] == [4789, 0x000117C1, services, 0]
+    back = config.bank_from_words(words)
+    assert (back.services, back.geneve) == (services, 6081)
+    assert config.bank_to_words(back) == words
+
+
+@pytest.mark.parametrize("word", [0x8, 0xF, 0x10, 1 << 31, 0xFFFFFFF8, 0xFFFFFFFF])
+def test_services_bits_31_to_3_are_refused(word):
+    words = config.bank_to_words(config.default_bank())
+    words[0x007] = word
+    with pytest.raises(ValueError):
+        config.bank_from_words(words)
+
+
+def test_default_bank_has_services_off():
+    bank = config.default_bank()
+    assert bank.services == 0
+    assert config.bank_to_words(bank)[0x007] == 0
+    assert make_bank().services == 0
+
+
+@pytest.mark.parametrize("address", [0x008, 0x009, 0x0FF])
+def test_words_after_the_services_word_stay_reserved(address):
+    words = config.bank_to_words(make_bank(services=7))
+    words[address] = 1
+    with pytest.raises(ValueError):
+        config.bank_from_words(words)
+
+
+@pytest.mark.parametrize("arguments, geneve, services", [([], 0, 0), (["--services", "5"], 0, 5),
+                                                        (["--services", "7", "--geneve-port", "6081"], 0x000117C1, 7),
+                                                        (["--geneve-port", "6081"], 0x000117C1, 0)])
+def test_bank_command_writes_the_services_word(tmp_path, arguments, geneve, services):
+    path = tmp_path / "bank.hex"
+    config.main(["--out", str(path)] + arguments)
+    assert config.bank_to_words(config.read_bank_file(str(path)))[0x006:0x008] == [geneve, services]
