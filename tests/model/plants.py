@@ -8,14 +8,16 @@ import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-TESTS = "tests/model/test_geneve.py"
+TESTS = ["tests/model/test_geneve.py", "tests/model/test_carrier.py", "tests/model/test_config.py"]
 PARSER = "model/ipd/parser.py"
 CONFIG = "model/ipd/config.py"
 GEN = "model/ipd/gen.py"
+RECORD = "model/ipd/record.py"
 
 # PLANTS
-# Each row is a name, a file, its text and the planted text, whether the suites are written
-# again from the planted generator, and the tests that must fail.
+# Each row is a name, a file, its text and the planted text (or two tuples of texts, replaced
+# in pairs), whether the suites are written again from the planted generator, and the tests
+# that must fail.
 INNER_CALL = ("        if self.fits(offset, size):\n            self.inner(protocol_type, offset + size, level + 1)\n"
               "        return True\n")
 
@@ -154,40 +156,243 @@ PLANTS = [
      "    for options in range(0, 256, 4):\n",
      "    for options in list(range(0, 256, 4)) * 2:\n", True,
      ["test_suite_header_and_size"]),
+
+    # CARRIER SERVICES
+    ("pw-level-unchecked", PARSER,
+     "    def pseudowire(self, offset: int, level: int) -> None:\n        if level == TUNNEL_LEVELS_MAX:\n",
+     "    def pseudowire(self, offset: int, level: int) -> None:\n        if level > TUNNEL_LEVELS_MAX:\n", False,
+     ["test_third_pseudowire_is_too_deep", "test_order_control_word_level_before_the_18_bytes",
+      "test_third_level_of_a_new_kind_is_too_deep", "test_order_control_word_enable_before_the_level"]),
+    ("pw-too-deep-stops-at-inner-ethernet", PARSER,
+     "            self.too_deep()\n            return self.stop(offset)\n        if not self.fits(offset, CONTROL_WORD + 14):\n",
+     "            self.too_deep()\n            return self.stop(offset + CONTROL_WORD)\n"
+     "        if not self.fits(offset, CONTROL_WORD + 14):\n", False,
+     ["test_third_pseudowire_is_too_deep", "test_order_control_word_level_before_the_18_bytes"]),
+    ("pw-level-after-18-bytes", PARSER,
+     "        if level == TUNNEL_LEVELS_MAX:\n            self.too_deep()\n            return self.stop(offset)\n"
+     "        if not self.fits(offset, CONTROL_WORD + 14):\n            return self.stop(offset)\n",
+     "        if not self.fits(offset, CONTROL_WORD + 14):\n            return self.stop(offset)\n"
+     "        if level == TUNNEL_LEVELS_MAX:\n            self.too_deep()\n            return self.stop(offset)\n", False,
+     ["test_order_control_word_level_before_the_18_bytes"]),
+    ("pw-14-bytes", PARSER,
+     "        if not self.fits(offset, CONTROL_WORD + 14):\n",
+     "        if not self.fits(offset, 14):\n", False,
+     ["test_cut_second_pseudowire_stops_at_its_control_word",
+      "test_cut_in_the_second_control_word_and_its_ethernet_header"]),
+    ("pw-cut-stops-at-inner-ethernet", PARSER,
+     "        if not self.fits(offset, CONTROL_WORD + 14):\n            return self.stop(offset)\n",
+     "        if not self.fits(offset, CONTROL_WORD + 14):\n            return self.stop(offset + CONTROL_WORD)\n", False,
+     ["test_cut_second_pseudowire_stops_at_its_control_word",
+      "test_cut_in_the_second_control_word_and_its_ethernet_header"]),
+    ("control-word-8-bytes", PARSER,
+     "CONTROL_WORD = 4\n",
+     "CONTROL_WORD = 8\n", False,
+     ["test_copy_digests_as_the_plain_copy", "test_byte_256_limit", "test_records_of_copies_equal_the_plain_record"]),
+    ("pw-level-kept", PARSER,
+     "        self.ethernet(offset + CONTROL_WORD, level + 1)\n",
+     "        self.ethernet(offset + CONTROL_WORD, level)\n", False,
+     ["test_copy_digests_as_the_plain_copy", "test_pseudowire_in_a_pseudowire", "test_key_class_bits",
+      "test_each_kind_on", "test_pseudowire_string_by_hand"]),
+    ("pw-enable-ignored", PARSER,
+     "        elif version == 0 and self.services & SERVICE_PSEUDOWIRE:\n",
+     "        elif version == 0:\n", False,
+     ["test_pseudowire_off_is_not_ip_after_the_bottom_label", "test_pseudowire_without_control_word",
+      "test_mpls_over_gre_alone_leaves_a_pseudowire_not_ip", "test_order_control_word_enable_before_the_level",
+      "test_release_1_2_records"]),
+    ("nibble-1-as-control-word", PARSER,
+     "        elif version == 0 and self.services & SERVICE_PSEUDOWIRE:\n",
+     "        elif version in (0, 1) and self.services & SERVICE_PSEUDOWIRE:\n", False,
+     ["test_other_nibbles_are_not_ip", "test_associated_channel_in_a_pseudowire_is_not_ip"]),
+    ("pw-level-before-enable", PARSER,
+     "        elif version == 0 and self.services & SERVICE_PSEUDOWIRE:\n",
+     "        elif version == 0 and (self.services & SERVICE_PSEUDOWIRE or level == TUNNEL_LEVELS_MAX):\n", False,
+     ["test_order_control_word_enable_before_the_level"]),
+    ("pw-level-before-nibble", PARSER,
+     "        version = self.data[offset] >> 4\n        if version == 4:\n",
+     "        version = self.data[offset] >> 4\n"
+     "        if level == TUNNEL_LEVELS_MAX and self.services & SERVICE_PSEUDOWIRE and version not in (4, 6):\n"
+     "            self.too_deep()\n            return self.stop(offset)\n        if version == 4:\n", False,
+     ["test_order_control_word_nibble_before_the_level"]),
+    ("pw-level-before-nibble-byte", PARSER,
+     "        if not self.fits(offset, 1):\n            return self.stop(offset)\n        version =",
+     "        if level == TUNNEL_LEVELS_MAX and self.services & SERVICE_PSEUDOWIRE and offset >= self.frame_end:\n"
+     "            self.too_deep()\n            return self.stop(offset)\n"
+     "        if not self.fits(offset, 1):\n            return self.stop(offset)\n        version =", False,
+     ["test_order_control_word_nibble_byte_before_the_level"]),
+    ("nibble-byte-cut-stops-at-the-label", PARSER,
+     "        if not self.fits(offset, 1):\n            return self.stop(offset)\n        version =",
+     "        if not self.fits(offset, 1):\n            return self.stop(offset - 4)\n        version =", False,
+     ["test_cut_at_the_nibble_byte_leaves_an_empty_string"]),
+    ("ethernet-ip-enable-ignored", PARSER,
+     "        elif protocol == ETHERNET_OVER_IP and self.services & SERVICE_ETHERNET_IP:\n",
+     "        elif protocol == ETHERNET_OVER_IP:\n", False,
+     ["test_ethernet_over_ip_off_is_an_unknown_transport",
+      "test_order_ethernet_over_ip_enable_and_level_before_the_14_bytes"]),
+    ("ethernet-ip-level-unchecked", PARSER,
+     "            if level == TUNNEL_LEVELS_MAX:\n                self.too_deep()\n            elif self.fits(offset, 14):\n",
+     "            if level > TUNNEL_LEVELS_MAX:\n                self.too_deep()\n            elif self.fits(offset, 14):\n",
+     False, ["test_third_level_of_a_new_kind_is_too_deep",
+             "test_order_ethernet_over_ip_enable_and_level_before_the_14_bytes"]),
+    ("ethernet-ip-14-bytes-before-level", PARSER,
+     "            if level == TUNNEL_LEVELS_MAX:\n                self.too_deep()\n            elif self.fits(offset, 14):\n",
+     "            if not self.fits(offset, 14):\n                pass\n            elif level == TUNNEL_LEVELS_MAX:\n"
+     "                self.too_deep()\n            else:\n", False,
+     ["test_order_ethernet_over_ip_enable_and_level_before_the_14_bytes"]),
+    ("ethernet-ip-cut-unflagged", PARSER,
+     "            elif self.fits(offset, 14):\n                self.ethernet(offset, level + 1)\n",
+     "            elif offset + 14 <= min(self.frame_end, HEADER_LIMIT):\n                self.ethernet(offset, level + 1)\n",
+     False, ["test_cut_inner_ethernet_header"]),
+    ("ethernet-ip-skipped", PARSER,
+     "            elif self.fits(offset, 14):\n                self.ethernet(offset, level + 1)\n",
+     "            elif self.fits(offset, 14):\n                self.ethernet(offset + 4, level + 1)\n", False,
+     ["test_copy_digests_as_the_plain_copy", "test_srv6_copies_along_the_path", "test_each_kind_on",
+      "test_byte_256_limit", "test_srv6_segment_counts", "test_ethernet_over_ip_after_two_extension_headers"]),
+    ("fragment-decapsulated", PARSER,
+     "        if not network.fragment:\n            self.transport(offset + size, network.protocol, level)\n",
+     "        if not network.fragment or network.protocol in (47, 143):\n"
+     "            self.transport(offset + size, network.protocol, level)\n", False,
+     ["test_non_first_fragment_is_not_decapsulated"]),
+    ("mpls-gre-enable-ignored", PARSER,
+     "            return bool(self.services & SERVICE_MPLS_GRE)\n",
+     "            return True\n", False,
+     ["test_mpls_over_gre_off_is_an_unknown_transport",
+      "test_order_mpls_over_gre_fixed_part_and_identity_before_the_level"]),
+    ("mpls-gre-8848-refused", PARSER,
+     "        if protocol_type in MPLS_TYPES:\n            return bool(self.services & SERVICE_MPLS_GRE)\n",
+     "        if protocol_type == 0x8847:\n            return bool(self.services & SERVICE_MPLS_GRE)\n", False,
+     ["test_copy_digests_as_the_plain_copy"]),
+    ("mpls-gre-routing-bit-unchecked", PARSER,
+     "        if bits & 0x4007 or not self.gre_usable(protocol_type):\n",
+     "        if bits & (0x0007 if protocol_type in MPLS_TYPES else 0x4007) or not self.gre_usable(protocol_type):\n",
+     False, ["test_gre_with_routing_bit_and_an_mpls_type_is_not_decapsulated",
+             "test_order_mpls_over_gre_fixed_part_and_identity_before_the_level"]),
+    ("mpls-gre-level-unchecked", PARSER,
+     "        if level == TUNNEL_LEVELS_MAX:\n            return self.too_deep()\n",
+     "        if level == TUNNEL_LEVELS_MAX and protocol_type not in MPLS_TYPES:\n            return self.too_deep()\n",
+     False, ["test_third_level_of_a_new_kind_is_too_deep", "test_order_mpls_over_gre_level_before_the_whole_header"]),
+    ("mpls-gre-level-kept", PARSER,
+     "        elif protocol_type in MPLS_TYPES:\n            self.mpls(offset, level)\n",
+     "        elif protocol_type in MPLS_TYPES:\n            self.mpls(offset, level - 1)\n", False,
+     ["test_copy_digests_as_the_plain_copy", "test_key_class_bits", "test_records_of_copies_equal_the_plain_record"]),
+    ("mpls-gre-first-label-cut-unflagged", PARSER,
+     "        elif protocol_type in MPLS_TYPES:\n            self.mpls(offset, level)\n",
+     "        elif protocol_type in MPLS_TYPES:\n            if offset + 4 <= self.frame_end:\n"
+     "                self.mpls(offset, level)\n", False,
+     ["test_cut_in_the_labels_after_gre", "test_cut_in_the_labels_after_gre_at_the_second_level"]),
+    ("mpls-gre-labels-share-the-outer-count", PARSER,
+     ("    def mpls(self, offset: int, level: int) -> None:\n        labels = 0\n",
+      "            labels += 1\n            self.mpls_seen = True\n",
+      "        elif protocol_type in MPLS_TYPES:\n            self.mpls(offset, level)\n"),
+     ("    def mpls(self, offset: int, level: int, labels: int = 0) -> None:\n",
+      "            labels += 1\n            self.labels = labels\n            self.mpls_seen = True\n",
+      "        elif protocol_type in MPLS_TYPES:\n            self.mpls(offset, level, getattr(self, 'labels', 0))\n"),
+     False, ["test_labels_after_gre_have_their_own_count", "test_copy_digests_as_the_plain_copy"]),
+    ("label-limit-5", PARSER,
+     "MPLS_LABELS_MAX = 4\n",
+     "MPLS_LABELS_MAX = 5\n", False,
+     ["test_fifth_label_after_gre_is_too_deep", "test_inner_ethernet_of_a_pseudowire_gets_its_own_tags_and_labels"]),
+    ("extension-limit-3", PARSER,
+     "EXTENSIONS_MAX = 2\n",
+     "EXTENSIONS_MAX = 3\n", False,
+     ["test_ethernet_over_ip_after_two_extension_headers"]),
+    ("geneve-takes-mpls", PARSER,
+     "        if first >> 6 or protocol_type not in TUNNEL_TYPES:\n",
+     "        if first >> 6 or not self.gre_usable(protocol_type):\n", False,
+     ["test_geneve_with_an_mpls_type_is_plain_udp"]),
+    # The plan's first claim for a non-IP customer frame: the outer IP header is dropped
+    # and the customer's not-IP string is digested.
+    ("customer-not-ip-string", PARSER,
+     "    def stop(self, offset: int) -> None:\n        if self.network is None:\n            self.stopped_at = offset\n",
+     "    def stop(self, offset: int) -> None:\n        if self.network is None or self.services:\n"
+     "            self.network = None\n            self.stopped_at = offset\n", False,
+     ["test_arp_behind_an_outer_ip_header_gives_the_outer_string", "test_arp_in_srv6_changes_at_each_segment_endpoint",
+      "test_cut_inner_ethernet_header"]),
+    ("digest-ignores-services", RECORD,
+     "    result = parse(frame, bank.vxlan_port, bank.geneve, bank.services)\n    string = digested_string",
+     "    result = parse(frame, bank.vxlan_port, bank.geneve)\n    string = digested_string", False,
+     ["test_copy_digests_as_the_plain_copy", "test_arp_in_a_pseudowire_gives_the_plain_string",
+      "test_long_non_ip_frame_in_a_pseudowire_gives_the_plain_string", "test_srv6_copies_along_the_path"]),
+    ("record-ignores-services", RECORD,
+     "    result = parse(frame, bank.vxlan_port, bank.geneve, bank.services)\n    if not match",
+     "    result = parse(frame, bank.vxlan_port, bank.geneve)\n    if not match", False,
+     ["test_records_of_copies_equal_the_plain_record"]),
+    ("services-word-unwritten", CONFIG,
+     "    words[BANK_SERVICES] = bank.services\n",
+     "", False,
+     ["test_services_word_round_trip", "test_bank_command_writes_the_services_word"]),
+    ("services-bit-3-accepted", CONFIG,
+     ("        if not 0 <= self.services <= SERVICES_ALL:\n",
+      "    if words[BANK_SERVICES] & ~SERVICES_ALL:\n"),
+     ("        if not 0 <= self.services <= 0xF:\n",
+      "    if words[BANK_SERVICES] & ~0xF:\n"), False,
+     ["test_services_bits_31_to_3_are_refused"]),
+    ("word-8-taken", CONFIG,
+     "    _reserved(words, BANK_SERVICES + 1, BANK_RULES,",
+     "    _reserved(words, BANK_SERVICES + 2, BANK_RULES,", False,
+     ["test_words_after_the_services_word_stay_reserved"]),
+    ("default-bank-services-on", CONFIG,
+     "                rules=[Rule(0, 0, taps=0xFF, enable=True)], templates=default_templates())\n",
+     "                rules=[Rule(0, 0, taps=0xFF, enable=True)], templates=default_templates(),\n"
+     "                services=SERVICES_ALL)\n", False,
+     ["test_default_bank_has_services_off", "test_release_1_2_records"]),
+    ("command-services-on", CONFIG,
+     "    parser.add_argument(\"--services\", type=int, default=0,\n",
+     "    parser.add_argument(\"--services\", type=int, default=SERVICES_ALL,\n", False,
+     ["test_bank_command_writes_the_services_word", "test_release_1_2_records_through_the_command"]),
+    ("service-bits-swapped", CONFIG,
+     "SERVICE_ETHERNET_IP = 2\nSERVICE_MPLS_GRE = 4\n",
+     "SERVICE_ETHERNET_IP = 4\nSERVICE_MPLS_GRE = 2\n", False,
+     ["test_services_constants", "test_ethernet_over_ip_off_is_an_unknown_transport",
+      "test_mpls_over_gre_off_is_an_unknown_transport"]),
 ]
 
 
 # RUN
-def planted_tree(plant, folder: Path) -> None:
-    name, path, text, planted, written, _ = plant
+def planted_tree(plant, folder: Path, tree: Path) -> None:
+    name, path, texts, planted_texts, written, _ = plant
     for part in ("model", "tests/model", "tests/cases"):
-        shutil.copytree(ROOT / part, folder / part, ignore=shutil.ignore_patterns("__pycache__", "*.sv", "*.tsv"))
+        source_tree = ROOT if part == "tests/model" else tree
+        shutil.copytree(source_tree / part, folder / part, ignore=shutil.ignore_patterns("__pycache__", "*.sv", "*.tsv"))
     source = (folder / path).read_text()
-    if source.count(text) != 1:
-        raise ValueError(f"{name}: the planted text is found {source.count(text)} times in {path}")
-    (folder / path).write_text(source.replace(text, planted))
+    if isinstance(texts, str):
+        texts, planted_texts = (texts,), (planted_texts,)
+    for text, planted in zip(texts, planted_texts, strict=True):
+        if source.count(text) != 1:
+            raise ValueError(f"{name}: the planted text is found {source.count(text)} times in {path}")
+        source = source.replace(text, planted)
+    (folder / path).write_text(source)
     if written:
         subprocess.run([sys.executable, "-m", "ipd.gen", "--out", "tests/cases"], cwd=folder,
                        env=dict(os.environ, PYTHONPATH=str(folder / "model")), capture_output=True, timeout=600)
 
 
 def failed_tests(folder: Path) -> set[str]:
-    run = subprocess.run([sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "-rfE", TESTS],
+    run = subprocess.run([sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "-rfE", *TESTS],
                          cwd=folder, env=dict(os.environ, PYTHONPATH=str(folder / "model")), capture_output=True,
                          text=True, timeout=900)
     summary = run.stdout.strip().splitlines()[-1:] or [""]
     if run.returncode not in (0, 1) or "error" in summary[0]:
         raise RuntimeError(f"pytest exit {run.returncode}: {summary[0]}")
-    return {match.group(1) for match in re.finditer(rf"^FAILED {TESTS}::(\w+)", run.stdout, re.MULTILINE)}
+    return {match.group(1) for match in re.finditer(r"^FAILED tests/model/\w+\.py::(\w+)", run.stdout, re.MULTILINE)}
 
 
+# Every test of the GENEVE and carrier files, and the services tests of the bank, must fail on a plant.
 def all_tests() -> set[str]:
-    return set(re.findall(r"^def (test_\w+)", (ROOT / TESTS).read_text(), re.MULTILINE))
+    names = []
+    for path in TESTS:
+        found = re.findall(r"^def (test_\w+)", (ROOT / path).read_text(), re.MULTILINE)
+        names += [name for name in found if not path.endswith("test_config.py") or "services" in name]
+    duplicates = sorted({name for name in names if names.count(name) > 1})
+    if duplicates:
+        raise ValueError(f"test names used in two files: {', '.join(duplicates)}")
+    return set(names)
 
 
 def main(argv=None) -> int:
-    parser = argparse.ArgumentParser(description="Run each planted model fault against the GENEVE tests.")
+    parser = argparse.ArgumentParser(description="Run each planted model fault against the GENEVE and carrier tests.")
     parser.add_argument("--only", help="run the plant of this name alone")
+    parser.add_argument("--tree", type=Path, default=ROOT,
+                        help="checkout whose model and case files are planted (default this one)")
     arguments = parser.parse_args(argv)
 
     failures = []
@@ -199,7 +404,7 @@ def main(argv=None) -> int:
             continue
         with tempfile.TemporaryDirectory(prefix="plant-") as folder:
             try:
-                planted_tree(plant, Path(folder))
+                planted_tree(plant, Path(folder), arguments.tree.resolve())
                 failed = failed_tests(Path(folder))
             except (ValueError, RuntimeError, subprocess.TimeoutExpired) as error:
                 failures.append(f"{name}: {error}")

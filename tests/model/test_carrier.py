@@ -240,6 +240,14 @@ def test_copy_digests_as_the_plain_copy(base, name):
     assert copy.result.key >> 17 & 1
 
 
+# The record path takes the bank's services, as the digest does.
+def test_records_of_copies_equal_the_plain_record():
+    plain = record.digest_frame(frame(ethernet(0x0800, ip4_tcp())), CARRIER_BANK, 1, 3, 77)
+    for name in ("pw", "eth_ip6", "mpls_gre4"):
+        copy = record.digest_frame(frame(FIRST_LEVEL[name](0x0800, ip4_tcp())), CARRIER_BANK, 1, 3, 77)
+        assert (copy.crc, copy.hash, copy.flags) == (plain.crc, plain.hash, plain.flags | TUNNEL1), name
+
+
 @pytest.mark.parametrize("base, expected", [("v4_tcp", IP4_TCP_STRING), ("v6_tcp", IP6_TCP_STRING)])
 def test_pseudowire_string_by_hand(base, expected):
     ethertype, make = CUSTOMERS[base]
@@ -401,7 +409,7 @@ THIRD_LEVEL = {
 
 
 @pytest.mark.parametrize("name", list(THIRD_LEVEL))
-def test_third_level_is_too_deep(name):
+def test_third_level_of_a_new_kind_is_too_deep(name):
     make, flags, start, headers_end = THIRD_LEVEL[name]
     data = frame(make())
     assert outcome(data) == outer(flags | TOO_DEEP | NO_L4, data, start, headers_end)
@@ -792,12 +800,12 @@ def test_release_1_2_records(suite):
 
 
 def test_release_1_2_records_through_the_command(tmp_path):
-    bank_file = tmp_path / "geneve.bank"
-    out = tmp_path / "geneve.expect"
+    bank_file = tmp_path / "edge.bank"
+    out = tmp_path / "edge.expect"
     environment = dict(os.environ, PYTHONPATH=str(TREE / "model"))
-    subprocess.run([sys.executable, "-m", "ipd.config", "--out", str(bank_file), "--geneve-port", str(GENEVE_PORT)],
-                   cwd=TREE, env=environment, check=True, timeout=120)
+    subprocess.run([sys.executable, "-m", "ipd.config", "--out", str(bank_file)], cwd=TREE, env=environment,
+                   check=True, timeout=120)
     subprocess.run([sys.executable, "-m", "ipd.expect", "--bank", str(bank_file), "--bank-index", "0",
-                    "--frames", str(CASES / "geneve.frames"), "--out", str(out)], cwd=TREE, env=environment,
+                    "--frames", str(CASES / "edge.frames"), "--out", str(out)], cwd=TREE, env=environment,
                    check=True, timeout=300)
-    assert hashlib.sha256(out.read_bytes()).hexdigest() == RELEASE_1_2["geneve"][2]
+    assert hashlib.sha256(out.read_bytes()).hexdigest() == RELEASE_1_2["edge"][2]
