@@ -11,8 +11,8 @@ from ipd import cases, config, expect, gen, record
 from packets import (OUTER4_DST, OUTER4_SRC, OUTER6_DST, OUTER6_SRC, PAYLOAD8, control_word, ethernet,
                      extension, frame, geneve, gre, h, ip4_tcp, ip6_tcp, ipv4, ipv6, mpls, mpls_gre, pseudowire,
                      routing_header, segment, udp, vxlan)
-from support import (FRAGMENT, HDR_TRUNC, IPV6, NO_IP, NO_L4, TOO_DEEP, TRUNCATED, TUNNEL1, TUNNEL2, flag_text, make_bank,
-                     run)
+from support import (FRAGMENT, HDR_TRUNC, IPLEN_BAD, IPV6, NO_IP, NO_L4, TOO_DEEP, TRUNCATED, TUNNEL1, TUNNEL2,
+                     flag_text, make_bank, run)
 from test_parser import ARP, IP4_MASKED, IP4_TCP_RAW, IP4_TCP_STRING, IP6_MASKED, IP6_TCP_STRING
 
 # The tree whose model is under test, with its own case files
@@ -757,18 +757,70 @@ def test_srv6_segment_counts(version, count):
 
 # CARRIER SUITES
 
+CARRIER_SUITES = {"carrier": SERVICES_ALL, "carrier_edge": SERVICES_ALL, "carrier_off": 0,
+                  "carrier_off_pw": SERVICES_ALL & ~PSEUDOWIRE, "carrier_off_eoip": SERVICES_ALL & ~ETHERNET_IP,
+                  "carrier_off_mog": SERVICES_ALL & ~MPLS_GRE}
+
+
 def suite_cases(name):
     path = CASES / f"{name}.frames"
     assert path.is_file(), f"missing case file {path}"
     return cases.read_frames(path)
 
 
+def mutation_groups(name):
+    groups = {}
+    for case in suite_cases(name):
+        if not case.group.startswith("edge_"):
+            groups.setdefault(case.group, []).append(case)
+    return groups
+
+
+@pytest.mark.parametrize("name", list(CARRIER_SUITES))
+def test_carrier_suite_banks(name):
+    words = config.bank_to_words(gen.suite_bank(name))
+    assert words[5:8] == [4789, 1 << 16 | GENEVE_PORT, CARRIER_SUITES[name]]
+
+
+# Each group gives one digest under the carrier bank, and each of its new kinds is found by
+# clearing its bit alone and seeing the string move.
+def test_every_carrier_group_gives_one_digest_and_moves_through_each_kind():
+    groups = mutation_groups("carrier")
+    assert len(groups) >= 10
+    for group, members in groups.items():
+        assert len(members) == 8, group
+        digests = set()
+        kinds = set()
+        levels = set()
+        for case in members:
+            details = record.digest(case.frame, CARRIER_BANK)
+            assert not details.result.flags & (NO_IP | TOO_DEEP | HDR_TRUNC | TRUNCATED | IPLEN_BAD), \
+                f"{group}/{case.variant}"
+            digests.add((details.crc, details.hash))
+            levels.add(details.result.level)
+            for bit in (PSEUDOWIRE, ETHERNET_IP, MPLS_GRE):
+                if record.digest(case.frame, carrier_bank(SERVICES_ALL & ~bit)).result.start != details.result.start:
+                    kinds.add(bit)
+        assert len(digests) == 1, f"{group}: {len(digests)} digests"
+        assert kinds == {PSEUDOWIRE, ETHERNET_IP, MPLS_GRE}, group
+        assert levels == {0, 1, 2}, group
+
+
+@pytest.mark.parametrize("name", list(CARRIER_SUITES))
+def test_carrier_suite_matches_the_generator(name):
+    built, expected = gen.build_suite(name)
+    assert [(case.group, case.variant, case.frame) for case in built] == \
+        [(case.group, case.variant, case.frame) for case in suite_cases(name)]
+    assert gen.check_edges(built, expected, gen.suite_bank(name)) == []
+    assert gen.check_groups(str(CASES / f"{name}.frames"), gen.suite_bank(name)) == []
+
+
 # RELEASE 1.2 RECORDS (a bank with word 0x007 at zero)
 # Each value is sha256sum of the output of `PYTHONPATH=model python3 -m ipd.expect --bank <suite>.bank
 # --bank-index 0 --frames <suite>.frames` run on the model of release 1.2. The bank is the suite's bank
 # of release 1.2 (ipd.gen.suite_bank, default for functional/stacks), written by its ipd.config, and
-# for a carrier suite its bank of this release with word 0x007 cleared. The words 0x005 and 0x006 of
-# each bank are given beside it.
+# for a carrier suite (functional/carrier_stacks included) the bank of the carrier suite with word
+# 0x007 cleared. The words 0x005 and 0x006 of each bank are given beside it.
 RELEASE_1_2 = {
     "mutations": (4789, 0, "7d2c6d8dab3ff9460c1d8c99d5cb75a505c9604708bd434bb150aefea91c082c"),
     "vxlan8472": (8472, 0, "8f146440ff76d60f4549ed7f3ad33cedfd79a45185eb7a199a8c697fd9ddeb2a"),
@@ -778,6 +830,13 @@ RELEASE_1_2 = {
     "geneve": (4789, 0x117C1, "8a1eb57f7b838ea50c58bf1964c889d2c55633ca80674fb0b7c999a17a7474ee"),
     "geneve_shared": (4789, 0x112B5, "47e7b521c839048bb2416c3ffdf7d3a47c0cc7e281d0f7ddb02ecbd9dce15c45"),
     "geneve_outer": (4789, 0x117C1, "70fea81c3a4425d30ca32808887af3b6f5a6ae47dde19e2707e464a29bb9077a"),
+    "carrier": (4789, 0x117C1, "eb8ff2032288fd3de5acc772e0a39d322f5bf2d2f0ad8aaa668c258daf1be1ec"),
+    "carrier_edge": (4789, 0x117C1, "bb7d9c960d76e7ab37ac18eb0f826e6271916ede86c1e74f71a55a814e78afcb"),
+    "carrier_off": (4789, 0x117C1, "996bd8db94e5e4c368e03b2df9cb9f99537c88e32aa24ff34c3355f3ebdda4a4"),
+    "carrier_off_pw": (4789, 0x117C1, "771a60173f7680ce9ca643a5d0f3a2c7a863ee4907a098436045f8cf84db1f5f"),
+    "carrier_off_eoip": (4789, 0x117C1, "fc985acc4f54e5ee1b43d4bd00fc7a5447a10f87ba85cb1abe3be26afd63a69b"),
+    "carrier_off_mog": (4789, 0x117C1, "a0884283e0771a22112f4d0f833b899ab428a1d6d3c33146e22816a994760526"),
+    "functional/carrier_stacks": (4789, 0x117C1, "dee9f338f109d0066066fae8f92f385c7b2f11c81435c060aee1e75fbc5e6d71"),
 }
 
 
@@ -800,12 +859,18 @@ def test_release_1_2_records(suite):
 
 
 def test_release_1_2_records_through_the_command(tmp_path):
-    bank_file = tmp_path / "edge.bank"
-    out = tmp_path / "edge.expect"
+    bank_file = tmp_path / "carrier.bank"
+    out = tmp_path / "carrier.expect"
     environment = dict(os.environ, PYTHONPATH=str(TREE / "model"))
-    subprocess.run([sys.executable, "-m", "ipd.config", "--out", str(bank_file)], cwd=TREE, env=environment,
-                   check=True, timeout=120)
+    subprocess.run([sys.executable, "-m", "ipd.config", "--out", str(bank_file), "--geneve-port", str(GENEVE_PORT)],
+                   cwd=TREE, env=environment, check=True, timeout=120)
     subprocess.run([sys.executable, "-m", "ipd.expect", "--bank", str(bank_file), "--bank-index", "0",
-                    "--frames", str(CASES / "edge.frames"), "--out", str(out)], cwd=TREE, env=environment,
+                    "--frames", str(CASES / "carrier.frames"), "--out", str(out)], cwd=TREE, env=environment,
                    check=True, timeout=300)
-    assert hashlib.sha256(out.read_bytes()).hexdigest() == RELEASE_1_2["edge"][2]
+    assert hashlib.sha256(out.read_bytes()).hexdigest() == RELEASE_1_2["carrier"][2]
+
+
+@pytest.mark.parametrize("name", [name for name, services in CARRIER_SUITES.items() if services])
+def test_carrier_banks_change_the_carrier_records(name):
+    assert expect_fingerprint(name, gen.suite_bank(name)) != RELEASE_1_2[name][2]
+    assert expect_fingerprint("mutations", gen.suite_bank(name)) == RELEASE_1_2["mutations"][2]
