@@ -84,7 +84,7 @@ The rules above leave some choices, which the model fixes as follows.
 - Extension headers follow IPv6 only, in any order, and may repeat. In IPv4, protocols 0, 43, 44 and 60 are unknown transports, as are other next-header values such as 50, 51 and 59. In a non-first fragment the headers end with the fragment header.
 - The key protocol is the last protocol or next-header value read. Ports come only from a digested transport header, and for ICMP bits 15:0 of word 8 are zero. The VLAN and MPLS class bits are set if any tag or label was accepted anywhere in the frame.
 - ICMP and ICMPv6 are recognised in either IP version. In GRE only the C, K and S bits add 4 bytes each. While the bank does not enable MPLS over GRE, a GRE header with type 0x8847 or 0x8848 is an unknown transport, and protocol 143 is an unknown transport while Ethernet over IP is off.
-- Runts and frames with a bad FCS give no record. A digested frame never has an empty string.
+- Runts and frames with a bad FCS give no record. A digested frame has an empty string only where a not-IP walk stops exactly at ``frame_end``, which a pseudowire in a pseudowire reaches when the frame ends right after its second bottom label. Its CRC-32 is then 0x00000000 and its SipHash-2-4 that of the empty string.
 
 GENEVE options and byte 256
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -53,7 +53,7 @@ A finished match does not hold rule match until its record leaves. Its hit waits
 
 A key in the hold register keeps its bank busy for a swap, and the engine is not idle while one is held.
 
-The parser takes the bound checks of a view word one cycle early, from the ahead stage of the read stream and the room that a four-byte step leaves. A step that turns the view alignment (after a VXLAN header, or a GRE or GENEVE header that carries Ethernet) therefore leaves flags that were formed for the old alignment. The parser relies on two rules, which an assertion checks ("Parser alignment rule"):
+The parser takes the bound checks of a view word one cycle early, from the ahead stage of the read stream and the room that a four-byte step leaves. A step that turns the view alignment (after a VXLAN header, a GRE or GENEVE header that carries Ethernet, a pseudowire control word, or protocol 143 before its inner Ethernet header) therefore leaves flags that were formed for the old alignment. The parser relies on two rules, which an assertion checks ("Parser alignment rule"):
 
 - every step that turns the view is followed by a skip step,
 - a skip step sets no flag and never ends the walk.
@@ -206,7 +206,7 @@ nextpnr does not time a LUT RAM from its write clock, so rows 13a and 20a are bu
 
 The ring (row 15) is written on clk_core and read on clk_time through the two ports of its EBR. Its figure is the statement that no routed path joins the clocks, which the check confirms on every EBR of the ring: each port input sees only its own clock, each output reaches only registers on the clock of its port, and the report holds no path into the ring from the other clock. The refusal rules of the trace registers keep a read and a write of the ring apart in time. The record FIFO keeps its entries in EBR, and the write FIFO and the readback FIFO keep theirs in LUT RAM.
 
-The memory status (row 18) is a quasi-static bus. Bits 18:2 change only during training, while bits 1:0 are both clear, and then stay fixed until the next time reset. Each bit has its own two flops, and the core takes bit 0 or 1 only once it has been seen set in two core cycles running. The bits that it qualifies have then had one more core period to arrive, which holds while their skew stays below 20 ns. A time reset clears the status at once, so a read in the core cycle in which it clears can still return bit 0 set over bits 18:2 that are already zero.
+The memory status (row 18) is a quasi-static bus. Bits 18:2 change only during training, while bits 1:0 are both clear, and then stay fixed until the next time reset. Each bit has its own two flops, and the core takes bit 0 or 1 only once it has been seen set in two core cycles running. The bits that it qualifies have then had one more core period to arrive, which holds while their skew stays below 20 ns. A time reset clears the status at once, and the flops of bits 18:2 can see it a core edge before those of bits 1:0. The core therefore holds bits 18:2 from the second cycle with bit 0 or 1 set and reads them as zero while both are clear, so a read returns either the whole status of before the reset or zero.
 
 The elastic buffer (row 22) is written on every clk_read cycle and read on every clk_time cycle. Both clocks run at 125 MHz from one VCO, so the fill stays constant while the phase stands still. The controller restarts the buffer after every phase change, resetting both ends, and the reader then starts two synchronizer cycles after the first write and reads every cycle without looking at the writer again. An entry is read 2 to 3 clk_time cycles after it is written and overwritten 1 to 2 cycles after it is read, at every phase, so the entry data has a bound of two clk_time periods. The four entries are flops, so nextpnr times row 22a from clk_read to clk_time like any other flop-to-flop path. Training measures the read latency at the phase that it sets, after the last restart.
 
@@ -221,7 +221,7 @@ Reset                        Effect
 Board (RESET_N or PLL lock)  Every domain below, the PHY resets, BR_RESET_N, and the bridge pin stage with its block
                              count.
 Core alone                   The engines are flushed, the counters cleared, both banks made invalid and not loaded,
-                             STATUS bits 5:0 cleared, TAP_ENABLE set to 0xFF and every engine gate opened. The
+                             STATUS bits 6:0 cleared, TAP_ENABLE set to 0xFF and every engine gate opened. The
                              speed-bridge FIFOs and the record FIFO are flushed from both ends, the register crossing
                              realigns from the bridge side, and downstream commands wait in the bridge until the
                              reset ends. Every tap relinks after one good clock monitor window, so frames on the wire
@@ -810,15 +810,21 @@ Seven top-level scenarios (``gate_link``, ``gate_link_busy``, ``gate_enable``, `
 Parser alignment rule
 ~~~~~~~~~~~~~~~~~~~~~
 
-An assertion (``tb/checks/parser_alignment.sv``) checks both rules of the parser's early bound checks ("Engine"). It is bound into every ``engine_parser`` and runs, with ``--assert``, in the parser and engine unit testbenches and in the top-level testbench. It samples only on cycles where the parser's ``clock_enable`` is high, so a held cycle is never taken for a step. The parser unit run prints how many turns and skip steps were checked and fails if a suite shows no turn. Two planted copies of the parser must stop on the assertion (``make -C tb/unit/engine alignment-planted``, which the ``parser`` target runs first).
+An assertion (``tb/checks/parser_alignment.sv``) checks both rules of the parser's early bound checks ("Engine"). It is bound into every ``engine_parser`` and runs, with ``--assert``, in the parser and engine unit testbenches and in the top-level testbench. It samples only on cycles where the parser's ``clock_enable`` is high, so a held cycle is never taken for a step. The parser unit run prints how many turns and skip steps were checked and fails if a suite shows no turn. Four planted copies of the parser must stop on the assertion (``make -C tb/unit/engine alignment-planted``, which the ``parser`` target runs after its suites).
 
 ================================================================== ============================================================
 Run                                                                Result
 ================================================================== ============================================================
 Parser unit, suites mutations, vxlan8472, edge, short, geneve,     0 mismatches; 185, 37, 6, 13, 107 and 5 turns and 1,002, 190,
 geneve_shared                                                      24, 67, 3,042 and 25 skip steps checked
+Parser unit, suites carrier, carrier_edge, carrier_off,            0 mismatches; 88, 90, 7, 13, 16 and 23 turns and 225, 1,015,
+carrier_off_pw, carrier_off_eoip, carrier_off_mog                  38, 36, 48 and 54 skip steps checked
+Parser unit, carrier frames cut around every new bound, with the   0 mismatches; 3,244 and 844 turns and 8,575 and 4,178 skip
+services on and off (3,676 frames)                                 steps checked
 Copy whose VXLAN turn goes straight to the inner EtherType         stops: the view was turned and the next step is not a skip
 Copy whose skip step decides the tunnel depth                      stops: a skip step set a flag or ended the walk
+Copy whose control word turn goes straight to the inner EtherType  stops: the view was turned and the next step is not a skip
+Copy whose protocol 143 turn goes straight to the inner EtherType  stops: the view was turned and the next step is not a skip
 Top-level short set                                                no assertion fires
 Top level with the first copy, scenario mutations                  stops at 447.0 µs in the parser of tap 2
 ================================================================== ============================================================

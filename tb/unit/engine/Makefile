@@ -141,12 +141,24 @@ $(BUILD)/engine/Vengine: $(SOURCES) $(ENGINE_CHECKS) tb_engine.cpp cases.h resul
 ENGINE_RUN = $(BUILD)/engine/Vengine +frames=$(CASES)/$(1).frames +expect=$(BUILD)/$(1).expect \
   +parse=$(BUILD)/$(1).parse +bank=$(call bank_of,$(1))
 
+# A not-IP string that starts at frame_end is empty, which only a pseudowire in a pseudowire
+# cut at its second nibble byte reaches.
+EMPTY_FRAMES := $(CASES)/engine/carrier_empty.frames
+
+$(BUILD)/carrier_empty.expect: $(EMPTY_FRAMES) $(BANKS)
+	$(PYTHON) -m ipd.expect --bank $(BUILD)/bank_services.txt --bank-index 0 --tap $(TAP) --frames $< --out $@
+
+$(BUILD)/carrier_empty.parse: $(EMPTY_FRAMES) $(BANKS) parse_expect.py
+	$(PYTHON) parse_expect.py --bank $(BUILD)/bank_services.txt --frames $< --out $@
+
 # The rules bank hits on several rule numbers and misses some frames, for the probe.
 RULES_RUN = $(BUILD)/engine/Vengine +frames=$(CASES)/$(1).frames +expect=$(BUILD)/$(1).rules.expect \
   +parse=$(BUILD)/$(1).parse +bank=$(BUILD)/bank_rules.txt
 
 engine: $(BUILD)/engine/Vengine $(SUITES:%=$(BUILD)/%.expect) $(SUITES:%=$(BUILD)/%.parse) \
-  $(BUILD)/mutations.rules.expect $(BUILD)/short.rules.expect
+  $(BUILD)/mutations.rules.expect $(BUILD)/short.rules.expect $(BUILD)/carrier_empty.expect $(BUILD)/carrier_empty.parse
+	$(BUILD)/engine/Vengine +frames=$(EMPTY_FRAMES) +expect=$(BUILD)/carrier_empty.expect \
+	  +parse=$(BUILD)/carrier_empty.parse +bank=$(BUILD)/bank_services.txt +mode=line +seed=1
 	$(foreach s,$(SUITES),$(call ENGINE_RUN,$(s)) +mode=line +seed=1 && \
 	  $(call ENGINE_RUN,$(s)) +mode=stall +seed=2 +invalid_every=7 +aborted_every=11 +drops=1 && \
 	  $(call ENGINE_RUN,$(s)) +mode=burst +seed=3 &&) true
