@@ -79,10 +79,14 @@ PLANTED_shell := \
 	"+full_trace=1|read responses or trace starved" \
 	"+reset_grace=1|while the bridge domain is in reset"
 
-.PHONY: planted-shell mutants-shell
+.PHONY: planted-shell mutants-shell mutants-registers
 planted-shell: shell
 	@bash $(ROOT)/tb/unit/run_planted.sh $(BUILD)/shell/V$(TOP_shell) $(BUILD)/shell/planted.log $(PLANTED_shell)
 
 mutants-shell:
 	python3 $(ROOT)/tb/unit/mutants.py --table $(HERE)/mutants.tsv --root $(ROOT) --build $(BUILD)/mutants --top $(TOP_shell) \
 	  --sources $(SOURCES_shell) $(HERE)/$(TOP_shell).sv
+
+mutants-registers:
+	python3 $(ROOT)/tb/unit/mutants.py --table $(HERE)/mutants_registers.tsv --root $(ROOT) --build $(BUILD)/mutants-registers \
+	  --top $(TOP_registers) --sources $(SOURCES_registers) $(HERE)/$(TOP_registers).sv
