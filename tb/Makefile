@@ -39,9 +39,10 @@ $(COVERAGE_BINARY): $(RTL_SOURCES) $(CHECK_SOURCES) $(TB_SOURCES) $(TB_HEADERS)
 		|| { tail -40 $(BUILD)/coverage/verilator.log; exit 1; }
 
 # TRAFFIC, BANKS AND EXPECTED RESULTS
-MODEL_SUITES := mutations edge short vxlan8472 stacks geneve geneve_shared geneve_outer
+MODEL_SUITES := mutations edge short vxlan8472 stacks geneve geneve_shared geneve_outer carrier carrier_edge \
+	carrier_stacks carrier_off carrier_off_pw carrier_off_eoip carrier_off_mog
 TB_SUITES := tb_min tb_mix tb_runt tb_rate
-BANKS := default alt wide vxlan geneve geneve_shared
+BANKS := default alt wide vxlan geneve geneve_shared carrier carrier_off carrier_off_pw carrier_off_eoip carrier_off_mog
 
 $(BUILD)/banks.stamp: $(ROOT)/tb/banks.py $(MODEL_SOURCES)
 	mkdir -p $(BUILD)
@@ -55,15 +56,17 @@ $(BUILD)/traffic.stamp: $(ROOT)/tb/traffic.py
 	$(PYTHON) $(ROOT)/tb/traffic.py --out $(BUILD)
 	touch $@
 
-frames_path = $(if $(filter $(1),$(TB_SUITES)),$(BUILD)/$(1).frames,$(if $(filter stacks,$(1)),$(STACKS),\
-	$(ROOT)/tests/cases/$(1).frames))
+frames_path = $(if $(filter $(1),$(TB_SUITES)),$(BUILD)/$(1).frames,$(if $(filter stacks carrier_stacks,$(1)),\
+	$(ROOT)/tests/cases/functional/$(1).frames,$(ROOT)/tests/cases/$(1).frames))
 
-# The stacks suite must be what its generator writes today, or its holes may be open again.
-STACKS := $(ROOT)/tests/cases/functional/stacks.frames
+# The stacks suites must be what their generator writes today, or their holes may be open again.
+STACKS := $(ROOT)/tests/cases/functional/stacks.frames $(ROOT)/tests/cases/functional/carrier_stacks.frames
 $(BUILD)/stacks.stamp: $(STACKS) $(MODEL_SOURCES)
 	mkdir -p $(BUILD)/stacks
 	cd $(ROOT) && PYTHONPATH=model $(PYTHON) -m ipd.stacks --out $(BUILD)/stacks
-	cmp $(BUILD)/stacks/stacks.frames $(STACKS) || { echo "ERROR $(STACKS) differs from python3 -m ipd.stacks"; exit 1; }
+	for file in $(STACKS); do \
+		cmp $(BUILD)/stacks/$$(basename $$file) $$file || { echo "ERROR $$file differs from python3 -m ipd.stacks"; exit 1; }; \
+	done
 	touch $@
 
 define expect_rule

@@ -6,6 +6,9 @@ import sys
 
 TAPS = 8
 
+# Word 0x007 of each carrier bank: bit 0 pseudowire, bit 1 Ethernet over IP, bit 2 MPLS over GRE
+CARRIER_BANKS = {"carrier": 7, "carrier_off": 0, "carrier_off_pw": 6, "carrier_off_eoip": 5, "carrier_off_mog": 3}
+
 
 def banks(config):
     default = config.default_bank()
@@ -41,8 +44,19 @@ def banks(config):
         if bank.geneve is None or config.bank_to_words(bank)[:config.BANK_GENEVE] != \
                 config.bank_to_words(default)[:config.BANK_GENEVE]:
             raise SystemExit(f"ERROR the generator's {name} bank does not enable GENEVE on the default bank")
+
+    # The carrier banks are the generator's too. Each is the GENEVE bank with word 0x007 set
+    # to the services of its suite, so the carrier and carrier_off banks differ in that word alone.
+    carrier = {name: suite_bank(name) for name in CARRIER_BANKS}
+    for name, bank in carrier.items():
+        words = config.bank_to_words(bank)
+        expected = config.bank_to_words(geneve)
+        expected[config.BANK_SERVICES] = CARRIER_BANKS[name]
+        if words != expected:
+            raise SystemExit(f"ERROR the generator's {name} bank is not the GENEVE bank with word 0x007 "
+                             f"{CARRIER_BANKS[name]}")
     return {"default": default, "alt": alt, "wide": wide, "vxlan": vxlan, "geneve": geneve,
-            "geneve_shared": shared}
+            "geneve_shared": shared, **carrier}
 
 
 # One line a frame, with the lowest rule hit on each of the eight taps, -1 for none.
@@ -55,7 +69,7 @@ def lowest_rules(bank_path, frames_path):
     bank = read_bank_file(bank_path)
     lines = []
     for case in read_frames(frames_path):
-        key = parse(case.frame, bank.vxlan_port, bank.geneve).key
+        key = parse(case.frame, bank.vxlan_port, bank.geneve, bank.services).key
         lowest = []
         for tap in range(TAPS):
             hits = [index for index, rule in enumerate(bank.rules) if rule_hits(rule, key, tap)]
