@@ -22,6 +22,11 @@ SPACINGS = {"standard": lambda gap, preamble: gap >= 12 and preamble == 8,
             "gap8_preamble2": lambda gap, preamble: gap == 8 and preamble == 2,
             "gap8_sfd": lambda gap, preamble: gap == 8 and preamble == 1}
 
+# CARRIER SERVICES
+# Bits of bank word 0x007 by the tunnel kind they enable
+CARRIER_KINDS = {"pseudowire": 1, "ethernet_ip": 2, "mpls_gre": 4}
+ETHERNET_OVER_IP = 143
+
 # RULE MATCH AND SWAPS
 # Matches by the rotor mode at their start, and swap requests refused, by cause
 ROTOR_MODES = ("active", "alternating")
@@ -48,6 +53,13 @@ def all_bins():
     bins += [f"geneve.type.{kind}" for kind in ("6558", "0800", "86dd", "unknown")] + ["geneve.version"]
     bins += [f"geneve.options.{size}" for size in ("0", "4", "mid", "limit", "past", "max", "cut")]
     bins += ["geneve.port_vxlan", "geneve.disabled"]
+    for level in ("first", "second"):
+        bins += [f"tunnel.{level}.{kind}" for kind in CARRIER_KINDS]
+        bins += [f"carrier.cut.{kind}.{level}" for kind in ("pseudowire", "ethernet_ip")]
+    bins += [f"carrier.disabled.{kind}" for kind in CARRIER_KINDS]
+    bins += [f"carrier.third_level.{kind}" for kind in CARRIER_KINDS]
+    bins += ["carrier.nibble1", "carrier.not_ip.pseudowire", "carrier.outer_ip.pseudowire",
+             "carrier.outer_ip.ethernet_ip", "carrier.no_control_word"]
     bins += [f"flag.{name}" for name in FLAG_NAMES] + ["flag.none"]
     bins += [f"rotor.{mode}" for mode in ROTOR_MODES] + [f"swap.{outcome}" for outcome in SWAP_REFUSALS.values()]
     bins += ["drop.not_selected", "drop.fcs_error", "drop.aborted", "drop.link_cut", "drop.runt",
@@ -63,7 +75,7 @@ def all_bins():
 # The model's own walk, with each accepted header noted on the way.
 def stack_classes(parser):
     class Stack(parser._Walk):
-        def __init__(self, frame, vxlan_port, geneve_port=None):
+        def __init__(self, frame, vxlan_port, geneve_port=None, services=0):
             self.calls = []
             self.networks = []
             self.tunnels = []
@@ -71,7 +83,9 @@ def stack_classes(parser):
             self.labels = {}  # by level, None past the limit
             self.bounds = []  # every bound check: end, within 256, within frame_end
             self.geneve_hits = set()
-            super().__init__(frame, vxlan_port, geneve_port)
+            self.carrier_hits = set()
+            self.unknown_types = set()  # levels whose Ethernet header ended in a type that is not IP or MPLS
+            super().__init__(frame, vxlan_port, geneve_port, services)
 
         def fits(self, offset, size):
             end = offset + size
@@ -97,6 +111,9 @@ def stack_classes(parser):
                 position += 4
             ethertype = self.u16(position) if position + 2 <= len(self.data) else None
             super().ethernet(offset, level)
+            known = (0x0800, 0x86DD, *parser.MPLS_TYPES, *parser.TPIDS)
+            if tags <= 2 and position + 2 <= self.frame_end and ethertype not in known:
+                self.unknown_types.add(level)
             if tags <= 2 and offset + 14 + 4 * tags <= self.frame_end:
                 mpls = self.labels.get(level) if ethertype in parser.MPLS_TYPES else 0
                 self.links.append((level, tpids, mpls))
@@ -109,6 +126,10 @@ def stack_classes(parser):
                 if self.data[offset + 4 * (labels - 1) + 2] & 1:
                     break
             self.labels[level] = labels if labels <= parser.MPLS_LABELS_MAX else None
+            after = offset + 4 * labels
+            if (labels <= parser.MPLS_LABELS_MAX and after < min(self.frame_end, parser.HEADER_LIMIT)
+                    and self.data[after] >> 4 == 1 and self.services & CARRIER_KINDS["pseudowire"]):
+                self.carrier_hits.add("carrier.nibble1")
             super().mpls(offset, level)
 
         def ipv4(self, offset, level):
@@ -120,9 +141,11 @@ def stack_classes(parser):
             super().ipv6(offset, level)
 
         def transport(self, offset, protocol, level):
-            before = len(self.calls)
+            before, first_bound = len(self.calls), len(self.bounds)
             super().transport(offset, protocol, level)
             inner = [call for call in self.calls[before:] if call[1] == level + 1]
+            if protocol == ETHERNET_OVER_IP and self.services & CARRIER_KINDS["ethernet_ip"]:
+                self.carrier_tunnel("ethernet_ip", level, bool(inner), self.bounds[first_bound:first_bound + 1])
             if protocol in (4, 41) and inner:
                 self.tunnels.append((level, f"ipip.{protocol}"))
             elif protocol == 17 and inner and self.u16(offset + 2) == self.vxlan_port:
@@ -170,23 +193,49 @@ def stack_classes(parser):
         def gre(self, offset, level):
             before = len(self.calls)
             super().gre(offset, level)
+            bits, kind = self.u16(offset), self.u16(offset + 2)
+            mpls = kind in parser.MPLS_TYPES and self.services & CARRIER_KINDS["mpls_gre"]
+            if mpls and level == parser.TUNNEL_LEVELS_MAX and not bits & 0x4007 and offset + 4 <= self.frame_end:
+                self.carrier_hits.add("carrier.third_level.mpls_gre")
             if not any(call[1] == level + 1 for call in self.calls[before:]):
                 return
-            bits, kind = self.u16(offset), self.u16(offset + 2)
             fields = [name for bit, name in ((0x8000, "checksum"), (0x2000, "key"), (0x1000, "sequence"))
                       if bits & bit]
             for name in fields or ["plain"]:
                 self.tunnels.append((level, f"gre.{name}"))
-            payload = {0x0800: "ipv4", 0x86DD: "ipv6", 0x6558: "ethernet"}[kind]
-            self.tunnels.append((level, f"gre.{payload}"))
+            if mpls:
+                self.tunnels.append((level, "mpls_gre"))
+            else:
+                payload = {0x0800: "ipv4", 0x86DD: "ipv6", 0x6558: "ethernet"}[kind]
+                self.tunnels.append((level, f"gre.{payload}"))
+
+        # A customer frame sent without a control word shows an IP EtherType where the
+        # control word step reads the inner source address.
+        def pseudowire(self, offset, level):
+            before, first_bound = len(self.calls), len(self.bounds)
+            super().pseudowire(offset, level)
+            inner = any(call[1] == level + 1 for call in self.calls[before:])
+            self.carrier_tunnel("pseudowire", level, inner, self.bounds[first_bound:first_bound + 1])
+            if inner and self.u16(offset + 12) in (0x0800, 0x86DD):
+                self.carrier_hits.add("carrier.no_control_word")
+                self.unknown_types.discard(level + 1)
+
+        # The first bound checked is the one of the tunnel header with its inner Ethernet header.
+        def carrier_tunnel(self, kind, level, inner, bounds):
+            if level == parser.TUNNEL_LEVELS_MAX:
+                self.carrier_hits.add(f"carrier.third_level.{kind}")
+            elif inner:
+                self.tunnels.append((level, kind))
+            elif bounds and bounds[0][1] and not bounds[0][2]:
+                self.carrier_hits.add(f"carrier.cut.{kind}.{'first' if level == 0 else 'second'}")
 
     return Stack
 
 
-def classify(parser, stack, frame, vxlan_port, geneve_port):
-    walk = stack(frame, vxlan_port, geneve_port)
+def classify(parser, stack, frame, vxlan_port, geneve_port, services=0):
+    walk = stack(frame, vxlan_port, geneve_port, services)
     walk.ethernet(0, 0)
-    hits = set(walk.geneve_hits)
+    hits = set(walk.geneve_hits) | walk.carrier_hits
     name = lambda level: "outer" if level == 0 else "inner"
 
     for level, tpids, mpls in walk.links:
@@ -213,10 +262,21 @@ def classify(parser, stack, frame, vxlan_port, geneve_port):
             kind = {6: "tcp", 7: "udp", 8: "icmp", 9: "icmpv6"}[network.transport[0]]
             hits.add(f"{prefix}.{kind}")
         elif network.protocol not in (4, 41, 47, 6, 17, 1, 58) and not walk.flags >> parser.FLAG_TOO_DEEP & 1:
-            hits.add(f"{prefix}.other")
+            if network.protocol != ETHERNET_OVER_IP or not services & CARRIER_KINDS["ethernet_ip"]:
+                hits.add(f"{prefix}.other")
 
     for level, kind in walk.tunnels:
         hits.add(f"tunnel.{'first' if level == 0 else 'second'}.{kind}")
+
+    # A customer frame that is not IP, decapsulated by a carrier service, is digested
+    # from the outer IP header where there is one, and as not IP after its own EtherType
+    # where there is none.
+    for level, kind in walk.tunnels:
+        if kind in ("pseudowire", "ethernet_ip") and level + 1 in walk.unknown_types:
+            if walk.network is None and kind == "pseudowire":
+                hits.add("carrier.not_ip.pseudowire")
+            elif walk.network is not None and walk.network.level <= level:
+                hits.add(f"carrier.outer_ip.{kind}")
     return hits
 
 
@@ -308,7 +368,7 @@ class Counter:
     def port(self, content):
         if content not in self.ports:
             bank = self.config.read_bank_file(os.path.join(self.data, content + ".bank"))
-            self.ports[content] = (bank.vxlan_port, bank.geneve)
+            self.ports[content] = (bank.vxlan_port, bank.geneve, bank.services)
         return self.ports[content]
 
     def frame(self, path, index):
@@ -320,17 +380,24 @@ class Counter:
         return frames[index].frame
 
     # A frame on a bank with GENEVE off counts as disabled GENEVE where the IANA port would
-    # decapsulate it.
+    # decapsulate it, and a frame on a bank with a carrier service off counts as that service
+    # disabled where the service would decapsulate it.
     def stack_hits(self, path, index, ports):
         key = (path, index, ports)
         if key not in self.classes:
-            vxlan_port, geneve_port = ports
+            vxlan_port, geneve_port, services = ports
             frame = self.frame(path, index)
-            hits = classify(self.parser, self.stack, frame, vxlan_port, geneve_port)
+            hits = classify(self.parser, self.stack, frame, vxlan_port, geneve_port, services)
             if geneve_port is None:
-                enabled = classify(self.parser, self.stack, frame, vxlan_port, self.config.GENEVE_PORT)
+                enabled = classify(self.parser, self.stack, frame, vxlan_port, self.config.GENEVE_PORT, services)
                 if any(name.endswith(".geneve") for name in enabled):
                     hits.add("geneve.disabled")
+            for kind, bit in CARRIER_KINDS.items():
+                if services & bit:
+                    continue
+                enabled = classify(self.parser, self.stack, frame, vxlan_port, geneve_port, services | bit)
+                if any(name.endswith("." + kind) and name.startswith("tunnel.") for name in enabled):
+                    hits.add(f"carrier.disabled.{kind}")
             self.classes[key] = hits
         return self.classes[key]
 

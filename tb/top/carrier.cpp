@@ -342,7 +342,9 @@ void carrier(Env& env) {
     past.frame = edges.frames[size_t(frame_index(edges, "limit_v4_tcp", "pw_mog6_end256"))];
   }
   send_on_every_tap(env, "carrier_edge", group_frames(edges, LIMIT_EDGES), next, past);
+  PrintedQuota quota;
   env.finish();
+  quota.renew();
   for (const char* name : PROOF_SUITES) check_groups(env, name, "carrier");
   check_limits(env, "carrier");
 }
@@ -363,7 +365,9 @@ void carrier_off(Env& env) {
     load_and_swap(env, "carrier", ALL_SERVICES);
   int next = half;
   for (const char* name : OFF_SUITES) next = launch_suite(env, name, next, true);
+  PrintedQuota quota;
   env.finish();
+  quota.renew();
 
   // AGAINST RELEASE 1.2 AND EACH OTHER
   const std::string old_model = planted("carrier-off-model") ? "carrier" : "carrier_off";
@@ -423,7 +427,9 @@ void carrier_partial(Env& env) {
     next = launch_suite(env, "carrier", next, true);
     spans.push_back({first, next});
   }
+  PrintedQuota quota;
   env.finish();
+  quota.renew();
 
   const Suite& suite = env.suite("carrier");
   for (size_t k = 0; k < spans.size(); k++) {
@@ -548,7 +554,9 @@ void carrier_review(Env& env) {
   int half = send_on_every_tap(env, "carrier_edge", indices, 0, changed);
   load_and_swap(env, "carrier", ALL_SERVICES);
   send_on_every_tap(env, "carrier_edge", indices, half, changed);
+  PrintedQuota quota;
   env.finish();
+  quota.renew();
 
   // EVERY TAP, BOTH BANKS
   const std::array<std::string, 2> contents = {"carrier_off", "carrier"};
