@@ -53,9 +53,11 @@ def all_bins():
     bins += [f"geneve.type.{kind}" for kind in ("6558", "0800", "86dd", "unknown")] + ["geneve.version"]
     bins += [f"geneve.options.{size}" for size in ("0", "4", "mid", "limit", "past", "max", "cut")]
     bins += ["geneve.port_vxlan", "geneve.disabled"]
+    # A control word directly over MPLS on Ethernet starts at byte 38 at most, so a frame
+    # that cuts it or its inner Ethernet header is a runt and has no cut bin.
     for level in ("first", "second"):
         bins += [f"tunnel.{level}.{kind}" for kind in CARRIER_KINDS]
-        bins += [f"carrier.cut.{kind}.{level}" for kind in ("pseudowire", "ethernet_ip")]
+    bins += ["carrier.cut.ethernet_ip.first", "carrier.cut.ethernet_ip.second", "carrier.cut.pseudowire.second"]
     bins += [f"carrier.disabled.{kind}" for kind in CARRIER_KINDS]
     bins += [f"carrier.third_level.{kind}" for kind in CARRIER_KINDS]
     bins += ["carrier.nibble1", "carrier.not_ip.pseudowire", "carrier.outer_ip.pseudowire",
