@@ -341,7 +341,17 @@ void carrier(Env& env) {
     past.index = group_frames(edges, LIMIT_EDGES).front();
     past.frame = edges.frames[size_t(frame_index(edges, "limit_v4_tcp", "pw_mog6_end256"))];
   }
-  send_on_every_tap(env, "carrier_edge", group_frames(edges, LIMIT_EDGES), next, past);
+  next = send_on_every_tap(env, "carrier_edge", group_frames(edges, LIMIT_EDGES), next, past);
+
+  // The long run sends every copy of every group on every tap as well.
+  if (env.options.long_run)
+    for (const char* name : PROOF_SUITES) {
+      const Suite& suite = env.suite(name);
+      std::vector<int> copies;
+      for (size_t i = 0; i < suite.frames.size(); i++)
+        if (!is_edge(suite.frames[i])) copies.push_back(int(i));
+      next = send_on_every_tap(env, name, copies, next);
+    }
   PrintedQuota quota;
   env.finish();
   quota.renew();
@@ -459,8 +469,8 @@ void carrier_partial(Env& env) {
 }
 
 // Carrier frames on every tap with 8-byte gaps while a swap turns word 0x007 on, and a
-// second swap turns it off again. Each frame must give the record of the bank it took
-// at START.
+// second swap turns it off again, four times over in the long run. Each frame must give
+// the record of the bank it took at START.
 void carrier_swap(Env& env) {
   env.bring_up("carrier_off");
   std::array<std::string, 2> contents;
@@ -494,8 +504,10 @@ void carrier_swap(Env& env) {
     windows.push_back({asked, env.sim.now});
     env.sim.run_for(20 * US);
   };
-  swap_to("carrier", ALL_SERVICES);
-  swap_to("carrier_off", 0);
+  for (int round = 0; round < (env.options.long_run ? 4 : 1); round++) {
+    swap_to("carrier", ALL_SERVICES);
+    swap_to("carrier_off", 0);
+  }
   for (Feeder& feeder : env.feeders) feeder.active = false;
   env.wait_quiet(100 * US, "the taps to fall quiet");
   PrintedQuota quota;
