@@ -19,6 +19,9 @@ constexpr int SHOWN = 5;  // errors of one kind printed before a total
 const char* const PROOF_SUITES[] = {"carrier", "carrier_edge", "carrier_stacks"};
 const char* const LIMIT_EDGES = "edge_carrier_limit";
 
+// Suites sent with word 0x007 at zero and at 7
+const char* const OFF_SUITES[] = {"carrier", "carrier_edge", "carrier_stacks", "carrier_off"};
+
 // Each suite of copies with one service off, named as its bank, and that bank's word 0x007
 const std::pair<const char*, uint32_t> PARTIAL_SUITES[] = {
     {"carrier_off_pw", 6}, {"carrier_off_eoip", 5}, {"carrier_off_mog", 3}};
@@ -362,8 +365,6 @@ void carrier(Env& env) {
 // The carrier suites on a bank with word 0x007 at zero give the records of release 1.2,
 // which the model gives with every service off, and the same frames on the carrier bank
 // differ exactly where the model says they do. The two banks differ in word 0x007 alone.
-const char* const OFF_SUITES[] = {"carrier", "carrier_edge", "carrier_stacks", "carrier_off"};
-
 void carrier_off(Env& env) {
   env.bring_up("default");
   load_and_swap(env, "carrier_off", 0);
