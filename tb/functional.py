@@ -197,7 +197,8 @@ def stack_classes(parser):
             super().gre(offset, level)
             bits, kind = self.u16(offset), self.u16(offset + 2)
             mpls = kind in parser.MPLS_TYPES and self.services & CARRIER_KINDS["mpls_gre"]
-            if mpls and level == parser.TUNNEL_LEVELS_MAX and not bits & 0x4007 and offset + 4 <= self.frame_end:
+            within = offset + 4 <= min(self.frame_end, parser.HEADER_LIMIT)
+            if mpls and level == parser.TUNNEL_LEVELS_MAX and not bits & 0x4007 and within:
                 self.carrier_hits.add("carrier.third_level.mpls_gre")
             if not any(call[1] == level + 1 for call in self.calls[before:]):
                 return
