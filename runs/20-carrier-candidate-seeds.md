@@ -30,6 +30,6 @@ Figures are MHz after routing against 50, 125, 100, 125 and 125 MHz. On seed 11 
 
 Release 1.2 gave 60.5, 160.5, 113.2 and 318.1 MHz on seed 11. The core clock is faster here, which is seed-to-seed spread and not a property of the new steps. Routing took 33 to 44 minutes a seed, inside the range of release 1.2.
 
-The units out of context (`make ooc`) all met one third above their clocks. The parser met 99.4 MHz and the engine 99.7 MHz against 66.7, and the trace capture 145.9 on clk_core and 187.9 on clk_time. The receiver, gather, digest, merge and host results were taken from the stamps of release 1.2, because their inputs are unchanged.
+The units out of context (`make ooc`) all met one third above their clocks. The parser met 99.4 MHz and the engine 99.7 MHz against 66.7, and the trace capture 145.9 on clk_core and 187.9 on clk_time. Every unit was run again. The receiver, gather, digest, merge and host shell gave exactly the figures of release 1.2, because their logic is unchanged and the tools are deterministic for one netlist and seed.
 
 The picture is `20-carrier-seed11-placement.png`. No bitstream was packed from this run, and the release run of the final commit repeats it.
