@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it. A second round of cases was worked against the plan and the requirements later, and a third against the whole image before release. A fourth round was worked against the plan of release 1.1, which adds GENEVE and holds the parse result for rule match. A fifth round was worked against the plan of release 1.2, which takes the rotation of the rule table out of the engine's rate so that every tap keeps line rate down to an 8-byte gap and the SFD alone. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The README lists every row whose test does not pass yet among the known issues.
+The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it. A second round of cases was worked against the plan and the requirements later, and a third against the whole image before release. A fourth round was worked against the plan of release 1.1, which adds GENEVE and holds the parse result for rule match. A fifth round was worked against the plan of release 1.2, which takes the rotation of the rule table out of the engine's rate so that every tap keeps line rate down to an 8-byte gap and the SFD alone. A sixth round was worked against the plan of release 1.3, which decapsulates Ethernet pseudowires, Ethernet over IP and MPLS over GRE. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The README lists every row whose test does not pass yet among the known issues.
 
 First round
 -----------
@@ -229,3 +229,38 @@ The round found no fault in the rotor, the match or the bank tagging. Its three 
      - moderate
      - A swap is refused until 8,192 core cycles after the previous swap cleared. The rotor then alternates for at most 9.4% of the time, and the engine averages at most 27.4 cycles a frame, 2.6 inside line time with the SFD alone.
      - ``tb gap8_swaps`` (long set, swaps as fast as the host can under 8-byte-gap traffic on every tap with frames of both banks in flight, every record with its own bank's rule decision, the refusals counted, no frame lost); ``tb swap_return`` (a single swap under 8-byte-gap traffic, the rotor back to the active bank alone and the first match after it); ``tools/rates.py``, swap spacing
+
+Sixth round
+-----------
+
+The round found the digest of IP packets equal across the three new encapsulations at both levels, the records of release 1.2 kept with bank word 0x007 at zero, and the alignment turns where the plan put them. Extending the walk enumeration with the new kinds changed no longest walk up to byte 256. Its four rows are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CS-1
+     - An ARP in a pseudowire over MPLS over GRE over IPv4, or in an SRv6 layer-2 service with two segments. No inner IP header is accepted, so the outer IP header is the innermost one, and the string holds it, its unmasked routing header and P bytes after it. The plan had claimed the not-IP string of the plain copy for every new kind.
+     - serious
+     - The fallback rule of release 1.2 stays for every tunnel kind. The plain copy's not-IP string is claimed only for a pseudowire directly over MPLS on Ethernet, and the interface note ("Carrier services") states the limit behind an outer IP header.
+     - model ``test_arp_in_a_pseudowire_gives_the_plain_string``, ``test_long_non_ip_frame_in_a_pseudowire_gives_the_plain_string``, ``test_arp_behind_an_outer_ip_header_gives_the_outer_string`` and ``test_arp_in_srv6_changes_at_each_segment_endpoint``; ``tb carrier_review``, group ``edge_carrier_arp``
+   * - CS-2
+     - ``make growth`` bounded the parser at a tenth over release 1.0, 1,815 LUTs, and the release 1.2 parser was 1,786. A parser of 1,850 LUTs lies inside a tenth over release 1.2 but fails that bound, and rebasing the bound silently would hide the growth since release 1.0.
+     - serious
+     - The tenth of the requirements is GENEVE's, met at +8.2% and kept in the README. This release is bound at a tenth over the committed release 1.2 baseline (``runs/20-growth-release-1.2.json``), and the growth over release 1.0 is printed beside it and stated in the README.
+     - ``make growth``; ``make growth-planted`` (the bound fails on a baseline 12% below the measured parser)
+   * - CS-3
+     - An untagged customer frame to 00:1B:21 after the bottom label, with no control word, is taken as a control word at bytes 18 to 21 and an Ethernet header at 22, whose EtherType is the IPv4 total length. It becomes not IP from byte 36, where release 1.2 gives byte 18.
+     - minor
+     - Bit 0 of word 0x007 means that every pseudowire of the deployment carries a control word, and the interface note states what happens otherwise, a tagged customer frame included.
+     - model ``test_pseudowire_without_control_word``; ``tb carrier_review``, group ``edge_carrier_no_control_word``
+   * - CS-4
+     - A 64-byte frame with a pseudowire in a pseudowire, the second control word at bytes 44 to 47 and its Ethernet header cut at byte 60. With the control word checked alone, the EtherType step, whose cut path relies on the header before it having checked the 14 bytes, leaves the stop offset at 0, and the string holds the outer addresses and labels.
+     - minor
+     - The control word step checks the control word and the 14 bytes of the inner Ethernet header together, and protocol 143 checks its 14 bytes, as GRE does. The not-IP offset of a cut inner Ethernet header is the start of the header that carried it.
+     - model ``test_cut_second_pseudowire_stops_at_its_control_word``, ``test_cut_in_the_second_control_word_and_its_ethernet_header`` and ``test_cut_inner_ethernet_header``; ``make -C tb/unit/engine parser`` (carrier frames cut one byte either side of every new bound); ``make parser-proof``; ``tb carrier_review``, group ``edge_carrier_cut``
