@@ -11,7 +11,7 @@ CORE_NS = 20
 STANDARD_GAP = 12
 STANDARD_PREAMBLE = 8
 SHORTEST = 64
-LONGEST = 1518
+LONGEST_FRAME = 1518
 LENGTH_LIMIT = 16383  # END length saturates here
 FCS = 4
 TAPS = 8
@@ -118,108 +118,210 @@ def gather_cycles(string):
 
 # WALK
 # Each function gives, for the headers from one point on, every end of the header stack
-# with the most parser steps that reach it. A step is one cycle of the walk. Steps follow
-# the step machine of engine_parser: one view word a step, except that a tunnel step which
-# turns the view alignment moves by 2 or 6 bytes and is followed by skip steps.
+# with the most parser steps that reach it and one stack that takes them. A step is one
+# cycle of the walk. Steps follow the step machine of engine_parser: one view word a step,
+# except that a tunnel step which turns the view alignment moves by 2 or 6 bytes and is
+# followed by skip steps.
+#
+# The step that ends a walk on a failed check or a count limit is a walk step too. After
+# any header that the walk goes on from, the next step can fail, so a stack that ends at
+# byte x can take one step more at x. Behind GENEVE options nothing checks the inner
+# Ethernet header before its EtherType step, so the skips run to that step even when the
+# frame ends with the options.
 
-def merge(target, source, steps=0):
-    for end, count in source.items():
-        if count + steps > target.get(end, -1):
-            target[end] = count + steps
+GENEVE = "GENEVE"
+PSEUDOWIRE = "pseudowire"
+ETHERNET_OVER_IP = "Ethernet over IP"
+MPLS_OVER_GRE = "MPLS over GRE"
+CARRIER = (PSEUDOWIRE, ETHERNET_OVER_IP, MPLS_OVER_GRE)
+KINDS = {
+    "1.0": frozenset(),
+    "1.2": frozenset({GENEVE}),
+    "1.3": frozenset({GENEVE} | set(CARRIER)),
+}
+
+
+def merge(target, source, steps=0, headers=()):
+    """Keeps the most steps for each end, and of equal walks the stack of fewest headers."""
+    for end, (count, stack) in source.items():
+        if end not in target or (count + steps, -len(headers + stack)) > (target[end][0], -len(target[end][1])):
+            target[end] = (count + steps, headers + stack)
     return target
 
 
+def ending(target, end, steps, headers, need):
+    """A walk that ends here. It counts only once the stack holds the tunnel asked for."""
+    if need is None:
+        merge(target, {end: (steps, headers)})
+    return target
+
+
+def met(need, kind, level):
+    return None if need == (kind, level) else need
+
+
+def skips_after_turn(offset, aligned_two, aligned_zero):
+    return aligned_two if offset % 4 == 2 else aligned_zero
+
+
 @functools.lru_cache(maxsize=None)
-def ethertype_word(offset, level, tags, geneve):
-    """STEP_TYPE at a view word whose low half is the EtherType."""
+def ethertype_word(offset, level, tags, kinds, need):
+    """STEP_TYPE at a view word whose low half is the EtherType, checked by the header before."""
     result = {}
     if offset + 4 > HEADER_LIMIT:
         return result
-    result[offset + 4] = 1  # another EtherType ends the walk
+    ending(result, offset + 4, 1, ("other type",), need)  # also a third or cut tag
     if tags < MAX_TAGS:
-        merge(result, ethertype_word(offset + 4, level, tags + 1, geneve), 1)
-    merge(result, ip_header(offset + 4, level, geneve), 1)
-    merge(result, mpls_label(offset + 4, level, 0, geneve), 1)
+        merge(result, ethertype_word(offset + 4, level, tags + 1, kinds, need), 1, ("tag",))
+    merge(result, ip_header(offset + 4, level, kinds, need), 1)
+    merge(result, mpls_label(offset + 4, level, 0, kinds, need), 1)
     return result
 
 
 @functools.lru_cache(maxsize=None)
-def mpls_label(offset, level, labels, geneve):
+def mpls_label(offset, level, labels, kinds, need):
     result = {}
+    if offset > HEADER_LIMIT:
+        return result
+    ending(result, offset, 1, ("fifth or cut label",), need)
     if labels >= MAX_LABELS or offset + 4 > HEADER_LIMIT:
         return result
-    merge(result, ip_header(offset + 4, level, geneve), 1)
-    merge(result, mpls_label(offset + 4, level, labels + 1, geneve), 1)
+    merge(result, mpls_label(offset + 4, level, labels + 1, kinds, need), 1, ("label",))
+    merge(result, ip_header(offset + 4, level, kinds, need), 1, ("label",))
+    if PSEUDOWIRE in kinds and level < MAX_LEVEL:
+        merge(result, control_word(offset + 4, level, kinds, need), 1, ("label",))
     return result
 
 
 @functools.lru_cache(maxsize=None)
-def ip_header(offset, level, geneve):
+def control_word(offset, level, kinds, need):
+    """The nibble step reads the control word, checks it with the 14 bytes of the inner
+    Ethernet header and turns the view. A failed check is the failed IP step."""
+    result = {}
+    if offset + 18 > HEADER_LIMIT:
+        return result
+    steps = 1 + skips_after_turn(offset, 2, 3)
+    inner = ethertype_word(offset + 14, level + 1, 0, kinds, met(need, PSEUDOWIRE, level + 1))
+    return merge(result, inner, steps, ("control word", "Ethernet"))
+
+
+@functools.lru_cache(maxsize=None)
+def ip_header(offset, level, kinds, need):
     """STEP_IP and the words of the IPv4 or IPv6 header, one a step."""
     result = {}
+    if offset > HEADER_LIMIT:
+        return result
+    ending(result, offset, 1, ("cut or refused IP header",), need)
     for ihl in range(5, 16):
         if offset + 4 * ihl <= HEADER_LIMIT:
-            merge(result, after_ip(offset + 4 * ihl, level, 0, False, geneve), ihl)
+            merge(result, after_ip(offset + 4 * ihl, level, 0, False, kinds, need), ihl,
+                  ("IPv4" if ihl == 5 else "IPv4 with %d option bytes" % (4 * ihl - 20),))
     if offset + 40 <= HEADER_LIMIT:
-        merge(result, after_ip(offset + 40, level, 0, True, geneve), 10)
+        merge(result, after_ip(offset + 40, level, 0, True, kinds, need), 10, ("IPv6",))
     return result
 
 
 @functools.lru_cache(maxsize=None)
-def after_ip(offset, level, extensions, six, geneve):
+def after_ip(offset, level, extensions, six, kinds, need):
     """The dispatch at the last word of an IP or extension header takes no step of its own."""
-    result = {offset: 0}  # a protocol that the parser does not walk
+    result = {}
+    ending(result, offset, 0, ("other protocol",), need)  # also a third extension header
     if six and extensions < MAX_EXTENSIONS:
+        ending(result, offset, 1, ("cut extension header",), need)
         for size in range(8, HEADER_LIMIT - offset + 1, 8):
-            merge(result, after_ip(offset + size, level, extensions + 1, True, geneve), size // 4)
-    merge(result, transport(offset, level, geneve))
+            merge(result, after_ip(offset + size, level, extensions + 1, True, kinds, need), size // 4,
+                  ("%d-byte extension" % size,))
+    merge(result, transport(offset, level, kinds, need))
     if level < MAX_LEVEL:
-        merge(result, ip_header(offset, level + 1, geneve))
+        merge(result, ip_header(offset, level + 1, kinds, need))
+        if ETHERNET_OVER_IP in kinds:
+            merge(result, ethernet_over_ip(offset, level, kinds, need))
     return result
 
 
 @functools.lru_cache(maxsize=None)
-def transport(offset, level, geneve):
+def ethernet_over_ip(offset, level, kinds, need):
+    """Protocol 143: the transport step at the inner Ethernet header checks its 14 bytes and
+    turns the view. A failed check is the failed transport step."""
     result = {}
+    if offset + 14 > HEADER_LIMIT:
+        return result
+    steps = 1 + skips_after_turn(offset, 1, 2)
+    inner = ethertype_word(offset + 10, level + 1, 0, kinds, met(need, ETHERNET_OVER_IP, level + 1))
+    return merge(result, inner, steps, ("protocol 143", "Ethernet"))
+
+
+@functools.lru_cache(maxsize=None)
+def transport(offset, level, kinds, need):
+    result = {}
+    if offset > HEADER_LIMIT:
+        return result
     two = offset % 4 == 2
+
+    # a cut header, a refused GRE header, or a tunnel at the third level
+    ending(result, offset, 1, ("cut or refused transport header",), need)
 
     # TCP: STEP_TRANSPORT and words 1 to 3, whatever the options
     for words in range(5, 16):
         if offset + 4 * words <= HEADER_LIMIT:
-            merge(result, {offset + 4 * words: 4})
+            ending(result, offset + 4 * words, 4, ("TCP",), need)
 
     # UDP, ICMP and ICMPv6 end on their first word
     if offset + 8 <= HEADER_LIMIT:
-        merge(result, {offset + 8: 1})
+        ending(result, offset + 8, 1, ("UDP",), need)
     if level >= MAX_LEVEL:
         return result
 
     # VXLAN: the UDP step turns the view, and skips reach the inner EtherType word
-    merge(result, ethertype_word(offset + 26, level + 1, 0, geneve), 1 + (5 if two else 6))
+    merge(result, ethertype_word(offset + 26, level + 1, 0, kinds, need), 1 + (5 if two else 6),
+          ("UDP", "VXLAN", "Ethernet"))
 
-    # GRE with 0, 1, 2 or 3 optional words
+    # GRE with 0, 1, 2 or 3 optional words, then skips to the inner header
     for size in (4, 8, 12, 16):
-        merge(result, ip_header(offset + size, level + 1, geneve), size // 4)
-        merge(result, ethertype_word(offset + size + 10, level + 1, 0, geneve),
-              1 + size // 4 + (1 if two else 2))
+        gre = ("GRE" if size == 4 else "GRE with %d optional bytes" % (size - 4),)
+        merge(result, ip_header(offset + size, level + 1, kinds, need), size // 4, gre)
+        merge(result, ethertype_word(offset + size + 10, level + 1, 0, kinds, need),
+              1 + size // 4 + (1 if two else 2), gre + ("Ethernet",))
+        if MPLS_OVER_GRE in kinds and offset + size <= HEADER_LIMIT:
+            merge(result, mpls_label(offset + size, level + 1, 0, kinds, met(need, MPLS_OVER_GRE, level + 1)),
+                  size // 4, gre)
 
-    # GENEVE: UDP, the fixed part and the options one word a step
-    if geneve:
+    # GENEVE: UDP, a skip, the fixed part and the options one word a step. A refused header
+    # leaves the UDP header as the transport.
+    if GENEVE in kinds and offset + 16 <= HEADER_LIMIT:
+        ending(result, offset + 16, 3, ("UDP", "refused GENEVE"), need)
         for options in range(0, 253, 4):
-            merge(result, ip_header(offset + 16 + options, level + 1, geneve), 4 + options // 4)
-            merge(result, ethertype_word(offset + 26 + options, level + 1, 0, geneve),
-                  1 + (5 if two else 6) + options // 4)
+            end = offset + 16 + options
+            if end > HEADER_LIMIT:
+                break
+            geneve = ("UDP", "GENEVE" if options == 0 else "GENEVE with %d option bytes" % options)
+            merge(result, ip_header(end, level + 1, kinds, need), 4 + options // 4, geneve)
+            steps = 1 + (5 if two else 6) + options // 4
+            merge(result, ethertype_word(end + 10, level + 1, 0, kinds, need), steps, geneve + ("Ethernet",))
+            ending(result, end, steps + 1, geneve + ("cut Ethernet",), need)
     return result
 
 
-def longest_walks(geneve=True):
-    """Most steps for a header stack that ends at or before each byte."""
-    ends = ethertype_word(FIRST_OFFSET, 0, 0, geneve)
-    best, running = [], 0
+def walk_ends(kinds, need=None):
+    """Most steps and one stack for every end of a header stack."""
+    return merge({}, ethertype_word(FIRST_OFFSET, 0, 0, kinds, need), 0, ("Ethernet",))
+
+
+@functools.lru_cache(maxsize=None)
+def longest_stacks(kinds, need=None):
+    """Most steps, and a stack that takes them, for a header stack that ends at or before
+    each byte. A length that no stack of the kind asked for reaches holds (0, None)."""
+    ends = walk_ends(kinds, need)
+    best, running = [], (0, None)
     for end in range(HEADER_LIMIT + 1):
-        running = max(running, ends.get(end, 0))
+        if end in ends and ends[end][0] > running[0]:
+            running = ends[end]
         best.append(running)
     return best
+
+
+def longest_walks(kinds):
+    return [steps for steps, _ in longest_stacks(kinds)]
 
 
 # DESIGNS
@@ -355,11 +457,11 @@ def binding(figures, engine):
 
 
 @functools.lru_cache(maxsize=None)
-def evaluate(design, geneve=True, alternating=False):
+def evaluate(design, kinds=KINDS["1.3"], alternating=False):
     """Per length: walk, string, stage figures, engine cycles and the stage that binds."""
-    walks = longest_walks(geneve)
+    walks = longest_walks(kinds)
     rows = []
-    for length in range(SHORTEST, LONGEST + 1):
+    for length in range(SHORTEST, LONGEST_FRAME + 1):
         walk = walks[min(HEADER_LIMIT, length - FCS)]
         string = string_bytes(length)
         figures = stages(length, walk, string, design, alternating)
@@ -405,13 +507,49 @@ def walk_stack(length):
     return length, text, walk, string
 
 
+# The longest stacks of GENEVE and of each carrier service at their critical lengths, with
+# the tunnel that each must hold. The frame ends right after the last header that the walk
+# accepts, or one byte into the inner Ethernet header behind GENEVE, so the last step fails.
+# The string is the innermost IP header and its payload to the frame end, or the one byte of
+# a not-IP string.
+LONGEST = {
+    "geneve_cut_67": (67, "Ethernet, IPv4, UDP 6081, GENEVE with 12 option bytes, 1 byte of Ethernet",
+                      1 + 5 + 1 + 5 + 3 + 1, 49, None),
+    "pw_geneve_cut_77": (77, "Ethernet, label, control word, Ethernet, IPv4, UDP 6081, GENEVE, 1 byte of Ethernet",
+                         1 + 1 + 3 + 1 + 5 + 1 + 6 + 1, 37, (PSEUDOWIRE, 1)),
+    "eoip_geneve_cut_89": (89, "Ethernet, IPv4 to protocol 143, Ethernet, IPv4, UDP 6081, GENEVE, 1 byte of Ethernet",
+                           1 + 5 + 2 + 1 + 5 + 1 + 6 + 1, 37, (ETHERNET_OVER_IP, 1)),
+    "gre_mpls_geneve_cut_83": (83, "Ethernet, IPv4, GRE 0x8847, label, IPv4, UDP 6081, GENEVE, 1 byte of Ethernet",
+                               1 + 5 + 1 + 1 + 5 + 1 + 5 + 1, 37, (MPLS_OVER_GRE, 1)),
+    "pw_pw_cut_67": (67, "Ethernet, tag, label, control word, Ethernet, label, control word, Ethernet to IPv4, "
+                         "1 byte of IPv4", 1 + 1 + 1 + 3 + 1 + 1 + 4 + 1 + 1, 1, (PSEUDOWIRE, 2)),
+    "pw_eoip_cut_75": (75, "Ethernet, label, control word, Ethernet, IPv4 to protocol 143, Ethernet to IPv4, "
+                           "1 byte of IPv4", 1 + 1 + 3 + 1 + 5 + 3 + 1 + 1, 35, (ETHERNET_OVER_IP, 2)),
+    "ip_gre_mpls_cut_67": (67, "Ethernet, IPv4, IPv4, GRE 0x8847 with a key, 1 byte of a label",
+                           1 + 5 + 5 + 2 + 1, 29, (MPLS_OVER_GRE, 2)),
+}
+
+
 def stack(name):
     if name in STACKS:
         return STACKS[name]
+    if name in LONGEST:
+        return LONGEST[name][:4]
     found = re.fullmatch(r"walk_(\d+)", name)
-    if found and SHORTEST <= int(found.group(1)) <= LONGEST:
+    if found and SHORTEST <= int(found.group(1)) <= LONGEST_FRAME:
         return walk_stack(int(found.group(1)))
     return None
+
+
+def longest_mismatches(kinds):
+    """Each stack of LONGEST must take the longest walk of the stacks that hold its tunnel."""
+    wrong = []
+    for name, (length, _, walk, _, need) in LONGEST.items():
+        derived = longest_stacks(kinds, need)[min(HEADER_LIMIT, length - FCS)]
+        if walk != derived[0]:
+            wrong.append("%s takes %d steps, the longest such walk at %d bytes takes %d (%s)" % (
+                name, walk, length, derived[0], ", ".join(derived[1] or ("none",))))
+    return wrong
 
 
 def burst_limit(length, engine, gap, preamble):
@@ -564,10 +702,10 @@ def swap_average(steady, alternate, pending, alternating, spacing, gap, preamble
     return least, backlog, needed
 
 
-def swap_spacing(design, geneve):
+def swap_spacing(design, kinds):
     spacing = SWAP_SPACING[design]
-    walks = longest_walks(geneve)
-    worst = max(range(SHORTEST, LONGEST + 1),
+    walks = longest_walks(kinds)
+    worst = max(range(SHORTEST, LONGEST_FRAME + 1),
                 key=lambda length: pending_cycles(length, walks[min(HEADER_LIMIT, length - FCS)],
                                                   string_bytes(length)))
     pending, alternating = pending_cycles(worst, walks[min(HEADER_LIMIT, worst - FCS)], string_bytes(worst))
@@ -578,8 +716,8 @@ def swap_spacing(design, geneve):
         print("The rotor sends both banks at all times, so a swap costs no rate.")
         return
 
-    steady = evaluate(design, geneve)
-    alternate = evaluate(design, geneve, True)
+    steady = evaluate(design, kinds)
+    alternate = evaluate(design, kinds, True)
     print("With a swap refused until %d cycles after the previous one cleared, the rotor alternates "
           "%.1f%% of the time at most." % (spacing, 100 * alternating / (pending + spacing)))
     print("%-20s %6s %7s %8s %7s %7s %7s   %s" % (
@@ -647,7 +785,7 @@ def check_testbench(path, design):
     for name, length, walk, cycles in rows:
         found = stack(name)
         if found is None:
-            print("FAIL %-14s no derivation for this stack" % name)
+            print("FAIL %-22s no derivation for this stack" % name)
             wrong_rows += 1
             continue
         derived_length, _, derived_walk, string = found
@@ -660,18 +798,26 @@ def check_testbench(path, design):
         if "%.2f" % float(cycles) != "%.2f" % engine:
             wrong.append("engine %s against %.2f" % (cycles, engine))
         if wrong:
-            print("FAIL %-14s %s" % (name, ", ".join(wrong)))
+            print("FAIL %-22s %s" % (name, ", ".join(wrong)))
             wrong_rows += 1
         else:
-            print("ok   %-14s %4d bytes, walk %2d, engine %.2f" % (name, derived_length, derived_walk, engine))
+            print("ok   %-22s %4d bytes, walk %2d, engine %.2f" % (name, derived_length, derived_walk, engine))
 
+    # The long set must send the longest stacks, and the longest walk of each critical length.
     sent = {name for name, _, _, _ in rows}
+    missing = 0
+    for name in LONGEST:
+        if name not in sent:
+            print("FAIL no row for the longest stack %s" % name)
+            missing += 1
     for stage, chosen in critical(evaluate(design)):
         for row in chosen:
-            if "walk_%d" % row[0] not in sent:
-                print("note: no row walk_%d for the critical length of %s" % (row[0], stage))
+            if not any(int(length) == row[0] and int(walk) == row[1] for _, length, walk, _ in rows):
+                print("FAIL no row with the longest walk (%d steps) at %d bytes, where %s binds" % (
+                    row[1], row[0], stage))
+                missing += 1
     print("%d of %d rows agree with the derivation" % (len(rows) - wrong_rows, len(rows)))
-    if wrong_rows or left:
+    if wrong_rows or left or missing:
         print("FAIL the STACKS table of %s does not follow design %s" % (path, design))
         return 4
     return 0
@@ -697,20 +843,64 @@ def print_header(cases):
     print(text)
 
 
-def line_check(rows, cases):
+def line_check(rows, cases, kinds):
     """Every length within line time in every case. Returns the lines that miss."""
     misses = []
+    stacks = longest_stacks(kinds)
     for name, gap, preamble in cases:
         margin = margins(rows, gap, preamble)
         index = min(range(len(rows)), key=lambda i: margin[i])
         row = rows[index]
         print("%-20s smallest margin %5.2f cycles at %4d bytes (%s), engine %.2f against line %.1f" % (
             name, margin[index], row[0], row[5], row[4], line_cycles(row[0], gap, preamble)))
+        for other, value in zip(rows, margin):
+            if value <= margin[index] + 0.005:
+                print("%-20s   %4d bytes, walk %d: %s" % (
+                    "", other[0], other[1], ", ".join(stacks[min(HEADER_LIMIT, other[0] - FCS)][1])))
         for row, value in zip(rows, margin):
             if value < 0:
                 misses.append("MISS %s: %d bytes, engine %.2f cycles against line %.1f" % (
                     name, row[0], row[4], line_cycles(row[0], gap, preamble)))
     return misses
+
+
+# CARRIER STACKS
+def carrier_report(design, kinds, cases):
+    """The longest walk of the stacks that hold each carrier service at each level, and
+    what the services change against the stacks of release 1.2."""
+    name, gap, preamble = cases[-1]
+    rows = evaluate(design, kinds)
+    print("\nCARRIER STACKS, every kind enabled; the smallest margin with %s of the stacks that hold each service, "
+          "with the figures of the longest walk and string of the length" % name)
+    for kind in CARRIER:
+        for level in (1, 2):
+            stacks = longest_stacks(kinds, (kind, level))
+            least = None
+            for row in rows:
+                steps, stack = stacks[min(HEADER_LIMIT, row[0] - FCS)]
+                if stack is None:
+                    continue
+                engine = engine_cycles(row[0], steps, row[2], design)
+                margin = line_cycles(row[0], gap, preamble) - engine
+                if least is None or margin < least[0] - 0.005:
+                    least = (margin, row[0], steps, row[1], stack)
+            first = next(end for end in range(HEADER_LIMIT + 1) if stacks[end][1])
+            print("%s, level %d (from %d bytes of headers): %.2f cycles at %d bytes, walk %d of the longest %d: %s" % (
+                kind, level, first, least[0], least[1], least[2], least[3], ", ".join(least[4])))
+
+    before = longest_walks(KINDS["1.2"])
+    after = longest_walks(kinds)
+    grown = [length for length in range(SHORTEST, LONGEST_FRAME + 1)
+             if after[min(HEADER_LIMIT, length - FCS)] != before[min(HEADER_LIMIT, length - FCS)]]
+    most = max((after[end] - before[end] for end in range(HEADER_LIMIT + 1)), default=0)
+    print("Against the release 1.2 stacks the services lengthen the longest walk by at most %d step at %d lengths%s." % (
+        most, len(grown), (" (%s bytes)" % ", ".join(str(length) for length in grown)) if grown else ""))
+    old = evaluate(design, KINDS["1.2"])
+    for case_name, case_gap, case_preamble in cases:
+        least_old = min(margins(old, case_gap, case_preamble))
+        least_new = min(margins(rows, case_gap, case_preamble))
+        print("%-20s smallest margin %.2f cycles with the release 1.2 stacks, %.2f with every kind" % (
+            case_name, least_old, least_new))
 
 
 def main():
@@ -720,7 +910,8 @@ def main():
                              "rule match; 1.0: parser held until the match starts")
     parser.add_argument("--gap", type=int, help="one case of this gap in place of the three")
     parser.add_argument("--preamble", type=int, help="with --gap, the preamble with the SFD")
-    parser.add_argument("--no-geneve", action="store_true", help="walks of release 1.0 stacks only")
+    parser.add_argument("--stacks", choices=sorted(KINDS), default="1.3",
+                        help="tunnel kinds of the walks: 1.3 every kind, 1.2 no carrier service, 1.0 no GENEVE")
     parser.add_argument("--all", action="store_true", help="print every length")
     parser.add_argument("--check", action="store_true", help="only the check of every length against line time")
     parser.add_argument("--check-tb", metavar="FILE", help="compare the STACKS table of a testbench file")
@@ -737,17 +928,20 @@ def main():
             parser.error("the gap is at least 8 bytes and the preamble 1 to 8 bytes with the SFD")
         cases = (("gap %d, preamble %d" % (gap, preamble), gap, preamble),)
 
-    rows = evaluate(args.design, not args.no_geneve)
+    rows = evaluate(args.design, KINDS[args.stacks])
     print("design %s, P = %d, cycles of %d ns" % (args.design, PREFIX, CORE_NS))
+    wrong = longest_mismatches(KINDS["1.3"])
+    for text in wrong:
+        print("FAIL " + text)
     if args.check:
-        misses = line_check(rows, cases)
+        misses = line_check(rows, cases, KINDS[args.stacks])
         for miss in misses:
             print(miss)
         print("%d lengths from %d to %d bytes in %d cases: %s" % (
-            len(rows), SHORTEST, LONGEST, len(cases), "%d misses" % len(misses) if misses else "all within line time"))
-        return 3 if misses else 0
+            len(rows), SHORTEST, LONGEST_FRAME, len(cases), "%d misses" % len(misses) if misses else "all within line time"))
+        return 3 if misses else 5 if wrong else 0
 
-    shown = set(range(64, 161, 4)) | set(range(160, 257, 16)) | set(range(256, LONGEST, 128)) | {66, 69, LONGEST}
+    shown = set(range(64, 161, 4)) | set(range(160, 257, 16)) | set(range(256, LONGEST_FRAME, 128)) | {66, 69, LONGEST_FRAME}
     print("cases: " + ", ".join("%s (%d and %d bytes)" % case for case in cases))
     print_header(cases)
     for row in rows:
@@ -757,13 +951,16 @@ def main():
     print("\nCRITICAL LENGTHS, the smallest margin where each stage binds or the stages wait, the same lengths "
           "in every case")
     print_header(cases)
-    lengths = set(WALK_LENGTHS)
+    kinds = KINDS[args.stacks]
     for stage, chosen in critical(rows):
         for row in chosen:
             print_row(row, cases)
-            lengths.add(row[0])
-    print("long set: " + ", ".join("walk_%d (%s)" % (row[0], stage) for stage, chosen in critical(rows)
-                                   for row in chosen))
+    for stage, chosen in critical(rows):
+        for row in chosen:
+            print("%d bytes, walk %d: %s" % (row[0], row[1],
+                                             ", ".join(longest_stacks(kinds)[min(HEADER_LIMIT, row[0] - FCS)][1])))
+    if set(CARRIER) <= kinds:
+        carrier_report(args.design, kinds, cases)
 
     if args.design == "1.2":
         least = min(simulate(row[0], row[1], row[2], "1.2", alternating)[1]
@@ -773,7 +970,8 @@ def main():
 
     print("\nSTACKS OF THE RATE SCENARIOS")
     named = [(name,) + STACKS[name] for name in STACKS]
-    named += [("walk_%d" % length,) + walk_stack(length) for length in sorted(lengths)]
+    named += [(name,) + LONGEST[name][:4] for name in LONGEST]
+    named += [("walk_%d" % length,) + walk_stack(length) for length in WALK_LENGTHS]
     for name, length, text, walk, string in named:
         figures = stages(length, walk, string, args.design)
         engine = engine_cycles(length, walk, string, args.design)
@@ -783,22 +981,22 @@ def main():
             limit = burst_limit(length, engine, gap, preamble)
             parts.append("%s %.1f (%s)" % (case_name, line, "margin %.2f" % (line - engine) if limit is None
                                            else "first loss at frame %.0f to %.0f" % limit))
-        print("%-14s %4d bytes, walk %2d, %3d-byte string: parser %.0f, gather %.0f, slots %.1f, engine %.2f (%s)" % (
+        print("%-22s %4d bytes, walk %2d, %3d-byte string: parser %.0f, gather %.0f, slots %.1f, engine %.2f (%s)" % (
             name, length, walk, string, figures["parser"], figures["gather"], figures["slots"], engine,
             binding(figures, engine)))
-        print("%-14s %s" % ("", text))
-        print("%-14s line %s" % ("", "; ".join(parts)))
+        print("%-22s %s" % ("", text))
+        print("%-22s line %s" % ("", "; ".join(parts)))
 
     record_link(args.design)
-    swap_spacing(args.design, not args.no_geneve)
+    swap_spacing(args.design, KINDS[args.stacks])
 
     print("\nLINE TIME")
-    misses = line_check(rows, cases)
+    misses = line_check(rows, cases, KINDS[args.stacks])
     for miss in misses:
         print(miss)
     if misses:
         return 3
-    print("every length from %d to %d bytes is within line time in every case" % (SHORTEST, LONGEST))
+    print("every length from %d to %d bytes is within line time in every case" % (SHORTEST, LONGEST_FRAME))
     return 0
 
 

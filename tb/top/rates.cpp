@@ -13,8 +13,9 @@ constexpr int TAPS = Env::TAPS;
 // STACKS
 // Walks and engine cycles a frame under a backlog as tools/rates.py derives them for this
 // release: the rule broadcast of the active bank alone, a match started at any entry, and
-// its hit kept beside the frame's slot. walk_66 and walk_71 are the critical lengths, where
-// the gather and the two slots bind.
+// its hit kept beside the frame's slot. The walk_<length> stacks walk every header word.
+// The longest walks end on a step that fails, behind GENEVE options on the inner EtherType
+// step, and geneve_cut_67 and pw_geneve_cut_77 hold the longest walk of the critical lengths.
 const Stack STACKS[] = {
     {"walk_64", 64, 12, 25.50},      {"walk_83", 83, 17, 33.00},        {"walk_98", 98, 21, 38.50},
     {"walk_123", 123, 27, 48.00},    {"walk_128", 128, 28, 49.00},      {"walk_256", 256, 60, 97.00},
@@ -22,6 +23,10 @@ const Stack STACKS[] = {
     {"geneve_v4_tcp", 126, 27, 40.00}, {"tagged_v6_tcp", 138, 27, 48.50}, {"walk_66", 66, 13, 27.00},
     {"walk_68", 68, 13, 27.00},      {"walk_69", 69, 13, 27.50},        {"walk_70", 70, 14, 28.00},
     {"walk_100", 100, 21, 39.00},    {"walk_71", 71, 14, 28.50},
+    {"geneve_cut_67", 67, 16, 28.50},          {"pw_geneve_cut_77", 77, 19, 30.00},
+    {"eoip_geneve_cut_89", 89, 22, 33.00},     {"gre_mpls_geneve_cut_83", 83, 20, 31.00},
+    {"pw_pw_cut_67", 67, 14, 21.50},           {"pw_eoip_cut_75", 75, 16, 27.50},
+    {"ip_gre_mpls_cut_67", 67, 14, 25.00},
 };
 
 const Stack& stack(const std::string& group) { return rate_stack(group); }
