@@ -49,7 +49,7 @@ The default templates clear what routers rewrite in flight, the IPv4 options inc
 
 Rule match has no key register of its own and compares straight from the hold register, so a key stays there until its match is done, and the next key is loaded in that cycle. Its match starts a cycle later, so back-to-back matches are 18 cycles apart. This saves 320 flip-flops an engine and costs no rate, because a match cannot start before the previous one is done anyway. A match can start at any entry of the broadcast, so the lowest rule that hit is kept by comparing indices.
 
-A finished match does not hold rule match until its record leaves. Its hit waits in one of two hit entries beside the gather, which the matches fill and the record steps read in turn. Matches and records both go in frame order, so the entry that the record step reads always belongs to the frame at the gather result, and records carry the same flags as before. A match starts only while an entry is free, so an entry is never written before its record step has read it. Two entries are enough for the rate. At every length, and with the rotor in either mode, a match could start at least 26 cycles earlier as far as the entries go (derived, "Engine rate at every frame length"), so the condition never holds a match back.
+A finished match does not hold rule match until its record leaves. Its hit waits in one of two hit entries beside the gather, which the matches fill and the record steps read in turn. Matches and records both go in frame order, so the entry that the record step reads always belongs to the frame at the gather result, and records carry the same flags as before. A match starts only while an entry is free, so an entry is never written before its record step has read it. Two entries are enough for the rate. At every length, and with the rotor in either mode, a match could start at least 29 cycles earlier as far as the entries go (derived, "Engine rate at every frame length"), so the condition never holds a match back.
 
 A key in the hold register keeps its bank busy for a swap, and the engine is not idle while one is held.
 
@@ -392,7 +392,11 @@ An engine must take every frame that the line can bring, whatever its length and
 
 ``python3 tools/rates.py`` does the derivation for this release, and ``--design 1.1`` and ``--design 1.0`` for the earlier ones. ``make rates-check`` fails if any length misses line time in any case, requires the release 1.1 design to miss, and compares the rate table of the top-level testbench (``tb/top/rates.cpp``) with the derivation.
 
-The longest walk of a length is found by enumerating every header stack that the parser accepts and that ends within byte 256 and the frame: up to two tags, four labels, two IPv6 extension headers, two tunnel levels of any type, GENEVE with 0 to 252 option bytes, and the transport headers. A walk step is one view word, so a stack whose words are all walked (IPv4 options, IPv6 extension headers) is the worst for its length. The digested string is taken as the headers from byte 14 to byte 256 followed by P bytes of payload, at most the frame less its Ethernet header and FCS.
+The longest walk of a length is found by enumerating every header stack that the parser walks and that ends within byte 256 and the frame, with every tunnel kind enabled: up to two tags, four labels, two IPv6 extension headers, two tunnel levels of any kind, GENEVE with 0 to 252 option bytes, and the transport headers. A walk step is one view word, a skip word included. The digested string is taken as the headers from byte 14 to byte 256 followed by P bytes of payload, at most the frame less its Ethernet header and FCS.
+
+The step that ends a walk is a walk step too. After any header that the walk goes on from, the parser reads the next word and checks it, so a frame that ends with an accepted header still takes one step at its end. Behind GENEVE options nothing checks the inner Ethernet header before its EtherType step, because the GENEVE step checks only its own header. A frame that ends with the options therefore takes the 5 or 6 skips to the EtherType step and stops there. Such a cut GENEVE header is the longest walk of most lengths, three or four steps longer than a stack whose words are all walked (IPv4 options, IPv6 extension headers). Release 1.2 counted neither the last step nor these skips, and put the smallest margin at 3.00 cycles at 66 bytes with the SFD alone.
+
+The carrier stacks are enumerated with the others, at the first and at the second level. The control word step and the protocol 143 step turn the view, as a VXLAN header does, and are followed by 2 or 3 and by 1 or 2 skips. A GRE header with an MPLS type keeps the alignment and skips its optional words, and each label after it is one step. A pseudowire is the shortest way to a first turn, so a GENEVE header behind it turns the view back with 6 skips where a first-level GENEVE header needs 5. The longest walk therefore grows by one step at 76, 77, 80, 81, 84, 85, 88 and 89 bytes, and no smallest margin changes ("CARRIER STACKS" in the output of ``tools/rates.py``, and ``--stacks 1.2`` for the stacks of release 1.2).
 
 Each stage has its own figure, the cycles that it needs for a frame when frames wait for it:
 
@@ -402,24 +406,24 @@ Each stage has its own figure, the cycles that it needs for a frame when frames 
 - The gather fetches one word more than it sends, because the rotation reads ahead, and the digest core takes a word a cycle with two SipRounds per 8-byte block. The length byte goes into the last block, so a string of S bytes needs 2 × ⌈(S + 1) / 8⌉ cycles, and the finalization rounds, REPORT, done and the result add 11. The gather takes its next job two cycles after the record step has taken the result, so it needs 2 × ⌈(S + 1) / 8⌉ + 13 cycles a frame.
 - A reorder buffer slot is held from START until the gather has fetched its last word: the intake words, walk + 6 cycles of parse and the string's words plus 3 cycles of gather. The two slots together give half of that a frame.
 
-The stages also wait on one another. A slot is filled again only after the gather has read it, and the gather starts only after the previous record has left. A match waits only for the previous match, for its key and for a free hit entry, and it no longer waits for a record. ``tools/rates.py`` steps the start and end cycle of every stage for 400 frames of one length under a backlog and fits the rate through the frame starts after the first fifth. The stages settle into a pattern of a few frames, so a rate from the first and last start alone would be off by part of a pattern. Where the engine figure lies above every stage alone, the stages wait on one another and the bound is shown as "waits". In this release no length waits. The slots bind at every length but 66 to 68 bytes, where the gather binds.
+The stages also wait on one another. A slot is filled again only after the gather has read it, and the gather starts only after the previous record has left. A match waits only for the previous match, for its key and for a free hit entry, and it no longer waits for a record. ``tools/rates.py`` steps the start and end cycle of every stage for 400 frames of one length under a backlog and fits the rate through the frame starts after the first fifth. The stages settle into a pattern of a few frames, so a rate from the first and last start alone would be off by part of a pattern. Where the engine figure lies above every stage alone, the stages wait on one another and the bound is shown as "waits". In this release no length waits, and the slots bind at every length.
 
 Critical lengths
 ^^^^^^^^^^^^^^^^
 
-Every length from 64 to 1,518 bytes is within line time in all three cases. The table gives, for each figure that binds somewhere, the length of its smallest margin, and 64 bytes beside them. The line time differs between the cases by a constant, so the critical lengths are the same in each. Cycles are core cycles of 20 ns.
+Every length from 64 to 1,518 bytes is within line time in all three cases. The table gives the lengths of the smallest margin, and 64 bytes beside them. The line time differs between the cases by a constant, so the critical lengths are the same in each. Cycles are core cycles of 20 ns.
 
 ====== ==== ====== ====== ===== ====== ===== ====== ====== ============= ============= =============
 Length Walk String Parser Match Gather Slots Engine Bound  Margin, 12-   Margin, 8-    Margin, 8-
                                                            byte gap      byte gap, 2-  byte gap, SFD
                                                                          byte preamble alone
 ====== ==== ====== ====== ===== ====== ===== ====== ====== ============= ============= =============
-64     12   46     19     18    25     25.5  25.50  slots  8.10          4.10          3.70
-66     13   48     20     18    27     26.5  27.00  gather 7.40          3.40          3.00
-71     14   53     21     18    27     28.5  28.50  slots  7.90          3.90          3.50
+64     15   46     22     18    25     27.0  27.00  slots  6.60          2.60          2.20
+67     16   49     23     18    27     28.5  28.50  slots  6.30          2.30          1.90
+77     19   59     26     18    29     32.5  32.50  slots  6.30          2.30          1.90
 ====== ==== ====== ====== ===== ====== ===== ====== ====== ============= ============= =============
 
-The smallest margin of each case lies at 66 bytes, where the gather waits for the previous record: 7.40 cycles at the standard gap, 3.40 with a 2-byte preamble and 3.00 with the SFD alone. From 71 bytes on the slots bind, and the margin only grows, because the line time grows by 0.4 cycles a byte and the slot figure by 0.375 at most. The long set sends ``walk_66`` and ``walk_71`` for these lengths, beside the stacks below.
+The smallest margin of each case lies at 67 and 77 bytes: 6.30 cycles at the standard gap, 2.30 with a 2-byte preamble and 1.90 with the SFD alone. At 67 bytes the longest walk is a GENEVE header with 12 option bytes and one byte of its inner Ethernet header (16 steps), and at 77 bytes a pseudowire with a GENEVE header behind it, cut in the same way (19 steps). After 77 bytes the smallest margin grows by about 0.1 cycles every four bytes, to 2.50 cycles at 101 bytes and 6.50 at 256, because the line time grows by 0.4 cycles a byte and the slot figure by 0.375 at most. The long set sends these stacks, named in the next section.
 
 Hold register and rule broadcast
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -436,7 +440,7 @@ The long-set scenarios of ``tb/top/rates.cpp`` send each stack on all eight taps
 - ``vxlan_v6_tcp``: 128 bytes of Ethernet, IPv4, UDP to 4789, VXLAN, Ethernet, IPv6 and TCP, a walk of 27 steps.
 - ``geneve_v4_tcp``: 126 bytes of Ethernet, IPv4, UDP to 6081, GENEVE with 32 option bytes, IPv4 and TCP, a walk of 27 steps, on the bank ``geneve``.
 - ``tagged_v6_tcp``: 138 bytes of Ethernet, two tags, four labels, IPv6 with 8 and 16-byte extension headers and TCP with 12 option bytes, a walk of 27 steps.
-- ``walk_<length>``: the longest walk of the length, IPv4 options or IPv6 extension headers up to the end of the headers, with P = 256 from the bank ``wide``.
+- ``walk_<length>``: every header word walked, IPv4 options or IPv6 extension headers up to the end of the headers, with P = 256 from the bank ``wide``. The last step of these stacks does not fail, so their walk is three or four steps shorter than the longest of the length.
 
 The figures of this release are derived and have not been measured yet. The measured column holds the release 1.1 figures, taken on the release 1.1 design in the long set of its release run (seed 1, engine 3), where every stack also ran at the standard gap on all eight taps without losing a frame. They were measured behind a backlog, as the engine's cycles a frame in overload, and the number of records timed is given in parentheses.
 
@@ -460,21 +464,46 @@ walk_516       516    61   162.00       162.00 (41)  162.00       210.0         
 walk_1518      1518   61   162.00       not timed    162.00       610.8         448.80
 ============== ====== ==== ============ ============ ============ ============= ======
 
-In release 1.1 the stack ``walk_64`` outran the engine at 8-byte gaps, and a burst of it past its limit left the speed-bridge FIFO full, so every other stack was timed behind that backlog. In this release no stack outruns the engine at either short case, so the burst-limit scenarios expect no loss, and the release 1.1 figures of burst limits and overload stay in the run record of that release. The long set sends sustained 8-byte-gap traffic with 2-byte preambles and with the SFD alone on all eight taps, at the critical lengths and with the worst stacks (``gap8_runs``), and requires every record with no frame lost. ``make rates-check`` holds the derived column of the testbench's table to ``tools/rates.py``.
+In release 1.1 the stack ``walk_64`` outran the engine at 8-byte gaps, and a burst of it past its limit left the speed-bridge FIFO full, so every other stack was timed behind that backlog. In this release no stack outruns the engine at either short case, so the burst-limit scenarios expect no loss, and the release 1.1 figures of burst limits and overload stay in the run record of that release. The long set sends sustained 8-byte-gap traffic with 2-byte preambles and with the SFD alone on all eight taps with the ``walk_<length>`` stacks (``gap8_runs``), and requires every record with no frame lost. ``make rates-check`` holds the derived column of the testbench's table to ``tools/rates.py``.
+
+The longest stacks end on a step that fails. They are the longest walk at the critical lengths, and for each carrier service at each level the longest walk of the stacks that hold it, at the length of its smallest margin:
+
+- ``geneve_cut_67``: Ethernet, IPv4, UDP to 6081, GENEVE with 12 option bytes and one byte of its inner Ethernet header.
+- ``pw_geneve_cut_77``: Ethernet, a label, a control word, Ethernet, IPv4, UDP to 6081, GENEVE and one byte of its inner Ethernet header.
+- ``gre_mpls_geneve_cut_83``: Ethernet, IPv4, GRE with type 0x8847, a label, IPv4, UDP to 6081, GENEVE and one byte of its inner Ethernet header.
+- ``eoip_geneve_cut_89``: Ethernet, IPv4 with protocol 143, Ethernet, IPv4, UDP to 6081, GENEVE and one byte of its inner Ethernet header.
+- ``pw_pw_cut_67``: Ethernet, a tag, a label, a control word, Ethernet, a label, a control word, Ethernet to IPv4 and one byte of the IPv4 header.
+- ``pw_eoip_cut_75``: Ethernet, a label, a control word, Ethernet, IPv4 with protocol 143, Ethernet to IPv4 and one byte of the IPv4 header.
+- ``ip_gre_mpls_cut_67``: Ethernet, IPv4 in IPv4, GRE with a key and type 0x8847, and one byte of a label.
+
+The string of a carrier stack is its inner IP header with the payload after it, shorter than the string that the derivation takes for the length, so these stacks keep more margin than the critical lengths. ``make rates-check`` requires a row in the testbench's table for each of them, and for the longest walk of each critical length. ``gap8_longest`` sends each stack on all eight taps at an 8-byte gap with the SFD alone, 8,000 frames of the first four and 4,000 of the others, on the bank ``carrier_wide`` (P = 256, GENEVE on port 6081 and bank word 0x007 at 7). It requires every record to equal the model's and no frame to be lost.
+
+====================== ====== ==== ====== ====== ================= ======
+Stack                  Length Walk String Engine Line, 8-byte gap, Margin
+                                                 SFD alone
+====================== ====== ==== ====== ====== ================= ======
+geneve_cut_67          67     16   49     28.50  30.4              1.90
+pw_geneve_cut_77       77     19   37     30.00  34.4              4.40
+gre_mpls_geneve_cut_83 83     20   37     31.00  36.8              5.80
+eoip_geneve_cut_89     89     22   37     33.00  39.2              6.20
+pw_pw_cut_67           67     14   1      21.50  30.4              8.90
+pw_eoip_cut_75         75     16   35     27.50  33.6              6.10
+ip_gre_mpls_cut_67     67     14   29     25.00  30.4              5.40
+====================== ====== ==== ====== ====== ================= ======
 
 Short gaps and preambles
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A receiver at 1000 Mb/s can see inter-frame gaps as short as 8 bytes, and frames that have lost part of their preamble on the way (IEEE 802.3, the inter-frame gap notes and the GMII receive rules). The receiver takes a frame after any preamble of 0 to 7 bytes of 0x55, so an SFD straight after idle starts a frame. A minimum frame with an 8-byte gap and a 2-byte preamble (one 0x55 byte and the SFD) takes 74 byte times, 592 ns, which is 29.6 core cycles. With the SFD alone it takes 73 byte times, 29.2 cycles, and with the whole preamble 80 byte times, 32.0 cycles.
 
-Under a backlog the engine takes a minimum frame in 25.5 cycles, bound by the two reorder slots, and every length keeps line time in both short cases ("Critical lengths"). The smallest margin is 3.40 cycles with a 2-byte preamble and 3.00 cycles with the SFD alone, both at 66 bytes, where the gather waits for the previous record. A burst of any length therefore leaves at most a few frames in the speed-bridge FIFO, and no burst limit applies.
+Under a backlog the engine takes a minimum frame in 27.0 cycles, bound by the two reorder slots, and every length keeps line time in both short cases ("Critical lengths"). The smallest margin is 2.30 cycles with a 2-byte preamble and 1.90 cycles with the SFD alone, both at 67 and 77 bytes, where the slots bind. A burst of any length therefore leaves at most a few frames in the speed-bridge FIFO, and no burst limit applies.
 
 ============================================= =========================== =========================== ======================
 Figure, minimum frames on all eight taps      8-byte gap, 2-byte preamble 8-byte gap, SFD alone       12-byte gap, 8-byte
                                                                                                       preamble
 ============================================= =========================== =========================== ======================
 Line time, cycles                             29.6                        29.2                        33.6
-Engine, release 1.2, cycles                   25.5                        25.5                        25.5
+Engine, cycles                                27.0                        27.0                        27.0
 Records a second, eight taps                  13.51 million               13.70 million               11.90 million
 Upstream with framing                         273.6 MB/s                  277.4 MB/s                  241.1 MB/s
 Share of the assumed 300 MB/s link            91.2%                       92.5%                       80.4%
@@ -489,7 +518,7 @@ Figure, release 1.1                              Derived        Measured        
 ================================================ ============== ================ =======================
 Longest burst without loss, 2-byte preamble      1,407 to 1,421 1,407 to 1,422   no limit
 Longest burst without loss, SFD alone            1,206 to 1,218 not measured     no limit
-Core cycles a minimum frame                      32.0           31.98 to 32.00   25.5
+Core cycles a minimum frame                      32.0           31.98 to 32.00   27.0
 ================================================ ============== ================ =======================
 
 The release 1.1 measurements came from ``burst_limit`` on seeds 1 to 6 and ``burst_spread`` on seed 1, with a 2-byte preamble. Release 1.1 also stated that only 64-byte frames outran its engine at an 8-byte gap. The derivation shows 64 to 69 bytes with a 2-byte preamble and 64 to 70 bytes with the SFD alone, because the rotation held every short frame at 32 cycles, above its line time up to those lengths. The burst scenarios sent 64-byte frames only, so the other lengths were not measured.
@@ -550,19 +579,19 @@ Swap spacing
 
 While a swap is pending the rotor alternates the banks, so a match of the active bank waits for the 16 entries of the old bank, and back-to-back matches take 32 cycles. That is more than the 29.2 cycles of a minimum frame with the SFD alone, so the time that the rotor alternates must stay short against the time that it does not.
 
-The swap stays pending until the last frame of the old bank has left. The longest case is a 1,518-byte frame with the longest walk whose START met the swap. It arrives at line rate, so its END is taken 608 cycles after its START. The parse of 61 steps is done 68 cycles later, and the gather of its 498-byte string brings its record step 139 cycles after that, 815 cycles after the swap. The record can wait 7 cycles while the merge serves the other taps, and the busy flag, its sample in the register unit and swap_pending then take 4 cycles, so the swap clears 826 cycles after it was taken. The rotor then finishes its block, so rule match sees alternating entries for at most 845 cycles after the swap.
+The swap stays pending until the last frame of the old bank has left. The longest case is a 1,518-byte frame with the longest walk whose START met the swap. It arrives at line rate, so its END is taken 608 cycles after its START. The parse of 65 steps is done 72 cycles later, and the gather of its 498-byte string brings its record step 139 cycles after that, 819 cycles after the swap. The record can wait 7 cycles while the merge serves the other taps, and the busy flag, its sample in the register unit and swap_pending then take 4 cycles, so the swap clears 830 cycles after it was taken. The rotor then finishes its block, so rule match sees alternating entries for at most 849 cycles after the swap.
 
-The register unit refuses a swap until 8,192 cycles after the previous swap cleared. From one swap to the next at least 826 + 8,192 = 9,018 cycles pass, and the rotor alternates for at most 845 of them, 9.4% of the time. Averaged over that period the engine needs at most 27.40 cycles a frame, at 66 bytes, where it takes 27.00 cycles while the rotor sends one bank and 32.00 while it alternates.
+The register unit refuses a swap until 8,192 cycles after the previous swap cleared. From one swap to the next at least 830 + 8,192 = 9,022 cycles pass, and the rotor alternates for at most 849 of them, 9.4% of the time. Averaged over that period the engine needs at most 28.80 cycles a frame, at 67 bytes, where it takes 28.50 cycles while the rotor sends one bank and 32.00 while it alternates.
 
 ===================================== ============================== ===================================
 Case                                  Smallest margin of the average Largest backlog of one alternation
 ===================================== ============================== ===================================
-12-byte gap, 8-byte preamble          7.00 cycles at 66 bytes        none
-8-byte gap, 2-byte preamble           3.00 cycles at 66 bytes        2.1 of 107 frames at 64 bytes
-8-byte gap, SFD alone                 2.60 cycles at 66 bytes        2.5 of 107 frames at 64 bytes
+12-byte gap, 8-byte preamble          6.00 cycles at 67 bytes        none
+8-byte gap, 2-byte preamble           2.00 cycles at 67 bytes        2.2 of 107 frames at 64 bytes
+8-byte gap, SFD alone                 1.60 cycles at 67 bytes        2.5 of 107 frames at 64 bytes
 ===================================== ============================== ===================================
 
-The backlog is what one alternation adds to the speed-bridge FIFO at worst, against the frames of that length that the FIFO has room for. The shortest spacing that keeps every length within line time on average is 529 cycles, so 8,192 leaves room for longer frames of the old bank. A frame at the 16,383-byte length limit keeps a swap pending for 6,772 cycles, and the rotor then alternates 45.4% of the time. With the SFD alone the average still keeps 0.94 cycles of margin at 66 bytes, and the backlog reaches 20 of 107 frames.
+The backlog is what one alternation adds to the speed-bridge FIFO at worst, against the frames of that length that the FIFO has room for. The shortest spacing that keeps every length within line time on average is 931 cycles, so 8,192 leaves room for longer frames of the old bank. A frame at the 16,383-byte length limit keeps a swap pending for 6,776 cycles, and the rotor then alternates 45.4% of the time. With the SFD alone the average still keeps 0.14 cycles of margin at 64 bytes, and the backlog reaches 20 of 107 frames.
 
 Without the spacing, a host that swaps back and forth has each swap accepted a few cycles after the previous one clears, and the rotor alternates nearly all the time. Minimum frames then take 32 cycles, and they are lost after 1,407 to 1,421 frames with a 2-byte preamble and after 1,206 to 1,218 with the SFD alone (LR-3).
 

@@ -146,19 +146,27 @@ def vxlan(rng, inner, port=4789):
     return ethernet(rng, 0x0800) + ipv4(rng, 17, udp(rng, header + inner, port=port))
 
 
-def geneve(rng, protocol, inner, option_bytes, port=6081):
+def geneve_header(rng, protocol, option_bytes):
     options = b""
     while len(options) < option_bytes:
         size = min(16, option_bytes - len(options))
         options += struct.pack("!HBB", rng.randrange(65536), rng.randrange(128), size // 4 - 1)
         options += rng.randbytes(size - 4)
-    header = struct.pack("!BBHI", option_bytes // 4, 0, protocol, rng.randrange(1 << 24) << 8)
-    return ethernet(rng, 0x0800) + ipv4(rng, 17, udp(rng, header + options + inner, port=port))
+    return struct.pack("!BBHI", option_bytes // 4, 0, protocol, rng.randrange(1 << 24) << 8) + options
+
+
+def geneve(rng, protocol, inner, option_bytes, port=6081):
+    header = geneve_header(rng, protocol, option_bytes)
+    return ethernet(rng, 0x0800) + ipv4(rng, 17, udp(rng, header + inner, port=port))
 
 
 def mpls(rng, count):
     return b"".join(struct.pack("!I", rng.randrange(16, 1 << 20) << 12 | (1 << 8 if n == count - 1 else 0) | 64)
                     for n in range(count))
+
+
+def control_word(rng):
+    return struct.pack("!I", rng.randrange(1 << 16))
 
 
 def timestamps(rng, size):
@@ -212,6 +220,49 @@ def rate_stacks(rng):
     for length in (64, 83, 98, 123, 128, 256, 516, 1518, 66, 68, 69, 70, 100, 71):
         stacks.append(("walk_%d" % length, functools.partial(longest_walk, length=length), length))
     for name, build, length in stacks:
+        for copy in range(32):
+            yield name, copy, sized(build, length)
+
+    # The longest walks end on a step that fails: the frame ends size bytes into the header
+    # that the last step reads. Behind GENEVE that is the inner Ethernet header.
+    def behind_geneve(size, option_bytes=0):
+        return udp(rng, geneve_header(rng, 0x6558, option_bytes) + ethernet(rng, 0x0800)[:size], port=6081)
+
+    def geneve_cut(size):
+        return ethernet(rng, 0x0800) + ipv4(rng, 17, behind_geneve(size, 12))
+
+    def pw_geneve_cut(size):
+        inner = ethernet(rng, 0x0800) + ipv4(rng, 17, behind_geneve(size))
+        return ethernet(rng, 0x8847) + mpls(rng, 1) + control_word(rng) + inner
+
+    def gre_mpls_geneve_cut(size):
+        inner = mpls(rng, 1) + ipv4(rng, 17, behind_geneve(size))
+        return ethernet(rng, 0x0800) + ipv4(rng, 47, struct.pack("!HH", 0, 0x8847) + inner)
+
+    def eoip_geneve_cut(size):
+        inner = ethernet(rng, 0x0800) + ipv4(rng, 17, behind_geneve(size))
+        return ethernet(rng, 0x0800) + ipv4(rng, 143, inner)
+
+    def pw_pw_cut(size):
+        inner = ethernet(rng, 0x0800) + ipv4(rng, 253, b"")[:size]
+        second = ethernet(rng, 0x8847) + mpls(rng, 1) + control_word(rng) + inner
+        tags = [(0x8100, rng.randrange(4096))]
+        return ethernet(rng, 0x8847, tags) + mpls(rng, 1) + control_word(rng) + second
+
+    def pw_eoip_cut(size):
+        inner = ethernet(rng, 0x0800) + ipv4(rng, 253, b"")[:size]
+        outer = ethernet(rng, 0x8847) + mpls(rng, 1) + control_word(rng)
+        return outer + ethernet(rng, 0x0800) + ipv4(rng, 143, inner)
+
+    def ip_gre_mpls_cut(size):
+        gre = struct.pack("!HHI", 0x2000, 0x8847, rng.randrange(1 << 32)) + mpls(rng, 1)[:size]
+        return ethernet(rng, 0x0800) + ipv4(rng, 4, ipv4(rng, 47, gre))
+
+    longest = [("geneve_cut_67", geneve_cut, 67), ("pw_geneve_cut_77", pw_geneve_cut, 77),
+               ("gre_mpls_geneve_cut_83", gre_mpls_geneve_cut, 83), ("eoip_geneve_cut_89", eoip_geneve_cut, 89),
+               ("pw_pw_cut_67", pw_pw_cut, 67), ("pw_eoip_cut_75", pw_eoip_cut, 75),
+               ("ip_gre_mpls_cut_67", ip_gre_mpls_cut, 67)]
+    for name, build, length in longest:
         for copy in range(32):
             yield name, copy, sized(build, length)
 

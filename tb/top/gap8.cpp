@@ -11,13 +11,11 @@ namespace {
 constexpr int TAPS = Env::TAPS;
 
 // SUSTAINED RUNS AT AN 8-BYTE GAP
-// The longest walk of each length on every tap, at the shortest legal gap, with a 2-byte
+// Stacks that walk every header word, on every tap, at the shortest legal gap, with a 2-byte
 // preamble and with the SFD alone. Release 1.1 has a burst limit from 64 to 70 bytes, and a
 // run there is about twice that limit, so the loss it derives shows well inside the run. At
 // 98 and 100 bytes, which kept the smallest margins of release 1.1, and at 71 bytes, 8,000
-// frames fill the speed bridge if the engine falls 0.4 cycles a frame behind the line. The
-// critical lengths of this release are 66 bytes, where the gather binds, and 71 bytes,
-// where the two slots do.
+// frames fill the speed bridge if the engine falls 0.4 cycles a frame behind the line.
 struct Case {
   const char* name;  // the case run alone
   const char* group;
@@ -36,6 +34,25 @@ const Case CASES[] = {
 };
 
 constexpr size_t CASE_COUNT = sizeof CASES / sizeof CASES[0];
+
+// LONGEST STACKS
+// The longest walks end on a step that fails. These are the longest of the critical lengths
+// and of each carrier service at each level, at the length of its smallest margin, sent on
+// a bank that enables every tunnel kind with P = 256.
+const Case LONGEST[] = {
+    {"gap8_longest_geneve_67", "geneve_cut_67", SFD_ALONE, 8000},
+    {"gap8_longest_pw_77", "pw_geneve_cut_77", SFD_ALONE, 8000},
+    {"gap8_longest_gre_mpls_83", "gre_mpls_geneve_cut_83", SFD_ALONE, 8000},
+    {"gap8_longest_eoip_89", "eoip_geneve_cut_89", SFD_ALONE, 8000},
+    {"gap8_longest_pw_pw_67", "pw_pw_cut_67", SFD_ALONE, 4000},
+    {"gap8_longest_pw_eoip_75", "pw_eoip_cut_75", SFD_ALONE, 4000},
+    {"gap8_longest_ip_gre_mpls_67", "ip_gre_mpls_cut_67", SFD_ALONE, 4000},
+};
+
+constexpr size_t LONGEST_COUNT = sizeof LONGEST / sizeof LONGEST[0];
+constexpr const char* EVERY_KIND = "carrier_wide";
+constexpr uint16_t BANK = 0x1000, BANK_GENEVE = 0x006, BANK_SERVICES = 0x007;
+constexpr uint32_t GENEVE_ENABLE = 1u << 16, EVERY_SERVICE = 7;
 
 struct Run {
   const Case* spec;
@@ -121,9 +138,22 @@ void check_case(Env& env, const Run& run) {
 }
 
 // SCENARIOS
-void run_cases(Env& env, const std::vector<const Case*>& cases) {
+// The tunnel words must read back from the shadow bank before the swap makes it active.
+void swap_to_every_kind(Env& env) {
+  env.load_bank(EVERY_KIND);
+  const std::vector<uint32_t>& words = env.bank(EVERY_KIND).words;
+  if (!(words[BANK_GENEVE] & GENEVE_ENABLE) || words[BANK_SERVICES] != EVERY_SERVICE)
+    tblog.fatal("bank %s has words 0x006 %08x and 0x007 %08x, not every tunnel kind", EVERY_KIND,
+                words[BANK_GENEVE], words[BANK_SERVICES]);
+  env.expect_value("shadow bank word 0x006", env.read(BANK + BANK_GENEVE), words[BANK_GENEVE]);
+  env.expect_value("shadow bank word 0x007", env.read(BANK + BANK_SERVICES), EVERY_SERVICE);
+  env.swap(EVERY_KIND);
+}
+
+void run_cases(Env& env, const std::vector<const Case*>& cases, bool every_kind = false) {
   PrintedQuota quota;
   env.bring_up("wide");
+  if (every_kind) swap_to_every_kind(env);
   std::vector<Run> runs;
   for (const Case* spec : cases) runs.push_back(send_case(env, *spec, 300 + int(runs.size())));
   env.finish();
@@ -136,6 +166,12 @@ void gap8_runs(Env& env) {
   std::vector<const Case*> cases;
   for (const Case& spec : CASES) cases.push_back(&spec);
   run_cases(env, cases);
+}
+
+void gap8_longest(Env& env) {
+  std::vector<const Case*> cases;
+  for (const Case& spec : LONGEST) cases.push_back(&spec);
+  run_cases(env, cases, true);
 }
 
 // MINIMUM FRAMES ON EVERY TAP
@@ -401,16 +437,29 @@ void gap8_case(Env& env) {
   run_cases(env, {&CASES[N]});
 }
 
+template <size_t N>
+void longest_case(Env& env) {
+  run_cases(env, {&LONGEST[N]}, true);
+}
+
 template <size_t... N>
 std::vector<ScenarioRegistration> register_cases(std::index_sequence<N...>) {
   return {ScenarioRegistration(CASES[N].name, gap8_case<N>, Set::Named)...};
 }
 
+template <size_t... N>
+std::vector<ScenarioRegistration> register_longest(std::index_sequence<N...>) {
+  return {ScenarioRegistration(LONGEST[N].name, longest_case<N>, Set::Named)...};
+}
+
 const ScenarioRegistration registrations[] = {
     {"gap8_runs", gap8_runs, Set::Long},
+    {"gap8_longest", gap8_longest, Set::Long},
     {"gap8_host_stall", gap8_host_stall, Set::Long},
     {"gap8_readback", gap8_readback, Set::Long},
 };
 const std::vector<ScenarioRegistration> case_registrations = register_cases(std::make_index_sequence<CASE_COUNT>());
+const std::vector<ScenarioRegistration> longest_registrations =
+    register_longest(std::make_index_sequence<LONGEST_COUNT>());
 
 }  // namespace
