@@ -45,7 +45,7 @@ def banks(config):
     # Every tunnel kind with P = 256, for the longest walks of the rate runs
     carrier_wide = config.Bank(key=b"wide prefix key!", prefix=300, vxlan_port=config.DEFAULT_VXLAN_PORT,
                                rules=default.rules[:1], templates=config.default_templates(),
-                               geneve_port=config.GENEVE_PORT, geneve_enable=True, services=7)
+                               geneve_port=config.GENEVE_PORT, geneve_enable=True, services=config.SERVICES_ALL)
     return {"default": default, "alt": alt, "wide": wide, "vxlan": vxlan, "geneve": geneve,
             "geneve_shared": shared, "carrier_wide": carrier_wide}
 
@@ -60,7 +60,7 @@ def lowest_rules(bank_path, frames_path):
     bank = read_bank_file(bank_path)
     lines = []
     for case in read_frames(frames_path):
-        key = parse(case.frame, bank.vxlan_port, bank.geneve, services=bank.services).key
+        key = parse(case.frame, bank.vxlan_port, bank.geneve, bank.services).key
         lowest = []
         for tap in range(TAPS):
             hits = [index for index, rule in enumerate(bank.rules) if rule_hits(rule, key, tap)]
