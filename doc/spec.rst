@@ -476,7 +476,7 @@ The longest stacks end on a step that fails. They are the longest walk at the cr
 - ``pw_eoip_cut_75``: Ethernet, a label, a control word, Ethernet, IPv4 with protocol 143, Ethernet to IPv4 and one byte of the IPv4 header.
 - ``ip_gre_mpls_cut_67``: Ethernet, IPv4 in IPv4, GRE with a key and type 0x8847, and one byte of a label.
 
-The string of a carrier stack is its inner IP header with the payload after it, shorter than the string that the derivation takes for the length, so these stacks keep more margin than the critical lengths. ``make rates-check`` requires a row in the testbench's table for each of them, and for the longest walk of each critical length. ``gap8_longest`` sends each stack on all eight taps at an 8-byte gap with the SFD alone, 8,000 frames of the first four and 4,000 of the others, on the bank ``carrier_wide`` (P = 256, GENEVE on port 6081 and bank word 0x007 at 7). It requires every record to equal the model's and no frame to be lost.
+The string of a carrier stack is its inner IP header with the payload after it, shorter than the string that the derivation takes for the length, so these stacks keep more margin than the critical lengths. ``make rates-check`` requires a row in the testbench's table for each of them, and for the longest walk of each critical length. ``gap8_longest`` sends each stack on all eight taps at an 8-byte gap with the SFD alone, 8,000 frames of the first four and 4,000 of the others, on the bank ``carrier`` (GENEVE on port 6081 and bank word 0x007 at 7). No payload of these stacks reaches the 64 bytes of P in that bank, so their strings are those of P = 256. It requires every record to equal the model's and no frame to be lost.
 
 ====================== ====== ==== ====== ====== ================= ======
 Stack                  Length Walk String Engine Line, 8-byte gap, Margin

@@ -41,7 +41,7 @@ $(COVERAGE_BINARY): $(RTL_SOURCES) $(CHECK_SOURCES) $(TB_SOURCES) $(TB_HEADERS)
 # TRAFFIC, BANKS AND EXPECTED RESULTS
 MODEL_SUITES := mutations edge short vxlan8472 stacks geneve geneve_shared geneve_outer
 TB_SUITES := tb_min tb_mix tb_runt tb_rate
-BANKS := default alt wide vxlan geneve geneve_shared carrier_wide
+BANKS := default alt wide vxlan geneve geneve_shared
 
 $(BUILD)/banks.stamp: $(ROOT)/tb/banks.py $(MODEL_SOURCES)
 	mkdir -p $(BUILD)

@@ -41,13 +41,8 @@ def banks(config):
         if bank.geneve is None or config.bank_to_words(bank)[:config.BANK_GENEVE] != \
                 config.bank_to_words(default)[:config.BANK_GENEVE]:
             raise SystemExit(f"ERROR the generator's {name} bank does not enable GENEVE on the default bank")
-
-    # Every tunnel kind with P = 256, for the longest walks of the rate runs
-    carrier_wide = config.Bank(key=b"wide prefix key!", prefix=300, vxlan_port=config.DEFAULT_VXLAN_PORT,
-                               rules=default.rules[:1], templates=config.default_templates(),
-                               geneve_port=config.GENEVE_PORT, geneve_enable=True, services=config.SERVICES_ALL)
     return {"default": default, "alt": alt, "wide": wide, "vxlan": vxlan, "geneve": geneve,
-            "geneve_shared": shared, "carrier_wide": carrier_wide}
+            "geneve_shared": shared}
 
 
 # One line a frame, with the lowest rule hit on each of the eight taps, -1 for none.
@@ -60,7 +55,7 @@ def lowest_rules(bank_path, frames_path):
     bank = read_bank_file(bank_path)
     lines = []
     for case in read_frames(frames_path):
-        key = parse(case.frame, bank.vxlan_port, bank.geneve, bank.services).key
+        key = parse(case.frame, bank.vxlan_port, bank.geneve).key
         lowest = []
         for tap in range(TAPS):
             hits = [index for index, rule in enumerate(bank.rules) if rule_hits(rule, key, tap)]

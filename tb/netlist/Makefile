@@ -75,7 +75,7 @@ build: $(BINARY)
 # The smoke scenario sends tb_min on every tap. The testbench loads the expected records
 # of a suite for every bank content that tb/banks.py writes.
 DATA := $(BUILD)/data
-BANKS := default alt wide vxlan geneve geneve_shared carrier_wide
+BANKS := default alt wide vxlan geneve geneve_shared
 MODEL_SOURCES := $(wildcard $(ROOT)/model/ipd/*.py)
 EXPECT_FILES := $(foreach bank,$(BANKS),$(DATA)/tb_min.$(bank).expect)
 

@@ -38,7 +38,8 @@ constexpr size_t CASE_COUNT = sizeof CASES / sizeof CASES[0];
 // LONGEST STACKS
 // The longest walks end on a step that fails. These are the longest of the critical lengths
 // and of each carrier service at each level, at the length of its smallest margin, sent on
-// a bank that enables every tunnel kind with P = 256.
+// the bank that enables every tunnel kind. No payload reaches its P of 64 bytes, so the
+// strings are those of P = 256.
 const Case LONGEST[] = {
     {"gap8_longest_geneve_67", "geneve_cut_67", SFD_ALONE, 8000},
     {"gap8_longest_pw_77", "pw_geneve_cut_77", SFD_ALONE, 8000},
@@ -50,7 +51,7 @@ const Case LONGEST[] = {
 };
 
 constexpr size_t LONGEST_COUNT = sizeof LONGEST / sizeof LONGEST[0];
-constexpr const char* EVERY_KIND = "carrier_wide";
+constexpr const char* EVERY_KIND = "carrier";
 constexpr uint16_t BANK = 0x1000, BANK_GENEVE = 0x006, BANK_SERVICES = 0x007;
 constexpr uint32_t GENEVE_ENABLE = 1u << 16, EVERY_SERVICE = 7;
 
