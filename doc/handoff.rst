@@ -168,14 +168,14 @@ The tables below are written by ``python3 flow/handoff_check.py --write-table`` 
    ====================== ============== ================== ======== ====================================
    Instance               Wrapper        Parameters         Clock    Load
    ====================== ============== ================== ======== ====================================
-   g_tap[0].u_engine/gate ipd_clock_gate none               clk_core 2772 flop bits, 3 wrapper clock pins
-   g_tap[1].u_engine/gate ipd_clock_gate none               clk_core 2772 flop bits, 3 wrapper clock pins
-   g_tap[2].u_engine/gate ipd_clock_gate none               clk_core 2772 flop bits, 3 wrapper clock pins
-   g_tap[3].u_engine/gate ipd_clock_gate none               clk_core 2772 flop bits, 3 wrapper clock pins
-   g_tap[4].u_engine/gate ipd_clock_gate none               clk_core 2772 flop bits, 3 wrapper clock pins
-   g_tap[5].u_engine/gate ipd_clock_gate none               clk_core 2772 flop bits, 3 wrapper clock pins
-   g_tap[6].u_engine/gate ipd_clock_gate none               clk_core 2772 flop bits, 3 wrapper clock pins
-   g_tap[7].u_engine/gate ipd_clock_gate none               clk_core 2772 flop bits, 3 wrapper clock pins
+   g_tap[0].u_engine/gate ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
+   g_tap[1].u_engine/gate ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
+   g_tap[2].u_engine/gate ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
+   g_tap[3].u_engine/gate ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
+   g_tap[4].u_engine/gate ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
+   g_tap[5].u_engine/gate ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
+   g_tap[6].u_engine/gate ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
+   g_tap[7].u_engine/gate ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
    u_time_sample/u_sync   sync_bits      WIDTH 48, STAGES 2 clk_core -
    ====================== ============== ================== ======== ====================================
 

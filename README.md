@@ -237,21 +237,27 @@ Release 1.2 (commit `9191291`, `runs/19-release-1.2.md`) is the last release cla
 - In the top-level probe checks, late rule decisions, records and frame errors are required only of frames that end well before the capture ends.
 - The register crossing's bounded check has no metastability model, and its response bound is checked only within 52 steps, 26 edges of each clock. The stage count of its synchronizers is checked by the crossing check, not by the bounded check.
 - The crossing figures of rows 13a and 20a rest on an assumed LUT RAM write-to-read delay of 0.75 ns, checked against the 0.717 ns of the Trellis timing data. The first-to-second stage delay of each synchronizer is reported, but the specification gives it no bound.
-- A trace request held in the two cycles after a core reset and refused later has already written its TRACE_CONTROL fields, and when the SDRAM status drops, TRACE_MEMORY bits 18:2 may change a cycle before bits 1:0 clear.
+- TRACE_MEMORY reads zero in bits 18:2 until bit 0 or bit 1 has been set for a cycle, so the phase no longer shows while training steps through it. A trace write in the two cycles after a core reset is carried out in the third, which holds only because the register unit sends at most one access in three cycles; a testbench that drives the trace unit directly faster than that would lose a write.
 - The host shell testbench counts a record as waiting only once it has been in the record FIFO for two core and six bridge periods (98.7 ns, against 69.4 ns measured), so a waiting flag late by less than that is not seen. The instant of each decision is still taken from the port's composer.
 - The gating tests do not reach the wake term of a word waiting at a closed gate or test_enable at the top level, and the gate unit testbench compares digests between taps, not with the model. Its planted copies take about six minutes and are not in CI.
 - The header-stack bins of functional coverage come from the model's own parser, so a mistake that the model and the RTL share would not show. A bin that `tb/functional_holes.txt` lists but a run hits is only noted, not failed.
 - The ASIC hand-off checks read no liberty, so no path of the SDC is timed. The clock gating check figures of the SDC are assumed, and two combinational paths from port to port (the register request into the trace register address, and test_enable into tap_ready) are listed in the hand-off note but not checked by a script.
 - IPv6 routing headers are not masked by the default templates, because the destination address changes at each segment endpoint, and no fixed mask covers that. Such packets do not give equal digests on both sides of a segment endpoint.
 - At 64 bits the hash gives an expected 49.7 colliding pairs in one hour at the full rate of 11.9 million records a second, so host software should compare the CRC, length and time as well.
-- The top-level plants of the GENEVE and tap-reset checks now change what is sent, and ten planted copies of the RTL are built by `make tb-plants`. Some checks of the swap and match scenarios were not seen to fail on a bad input: the count of matches against parsed frames, a START word matching no frame sent, no match after a gate opened, no speed-bridge drop in the three match scenarios, and the separate classes of refusal (pending against bank not loaded). The rotor checker judges a block only while the swap state and active bank have held for 6 cycles, so the exact cycle of the bank decision is checked only by the register unit testbench, and the limit of 10% on the time the rotor alternates in `gap8_swaps` rounds the specification's derived 9.4%.
+- The top-level plants of the GENEVE and tap-reset checks change what is sent, and the planted copies of the RTL are built by `make tb-plants`. Every check of the swap and match scenarios has now been seen to fail on a plant, but the speed-bridge drop plants throttle the engine far below line rate (one frame at a time, or a word every other cycle), because the scenarios send too little traffic to fill the 2,048-word FIFO otherwise, and only the refusal-class and gate plants fail their own check alone. The refusal classes are checked only in the fixed three-request sequence of `swap_return`, and `gap8_swaps` compares only the counts. The rotor checker judges a block only while the swap state and active bank have held for 6 cycles, so the exact cycle of the bank decision is checked only by the register unit testbench, and the limit of 10% on the time the rotor alternates in `gap8_swaps` rounds the specification's derived 9.4%.
 - Of the planted-fault rows drawn on the changed lines of release 1.1, F15, F16 and F17, whose checks are the short top-level set, are also caught by the engine or gate unit testbenches. F19 sets VERSION one less and is caught by the short top-level set and by none of the unit testbenches; its row follows the version line to 1.2.
 - The release must run with `BUILD=build`, because the lint script and the netlist testbench write `build/` of the checkout directly. `make preflight` refuses another folder.
 - The register access task of the unit testbenches is written three times, in the subsystem, registers and gate testbenches, each bound to its own clock and signals.
 - The parser alignment rule is proved by `make parser-proof` on the RTL as yosys reads it with `read_slang`, while every simulation uses Verilator, so a difference between the two readers would not be seen. The reset is modelled as synchronous, so a reset pulse between two clock edges is not covered, and the k-induction task needs three lemmas that name signals inside the bound checker. Only the two rules are proved: the early flags and the parser's outputs still rest on the testbenches.
 - A planted fault counts as caught only on its check's own failure report, but where a check sends a run's output to a log of its own (the parser suites), a signal leaves only an exit status, so a suite that reported mismatches and then crashed would still count as caught. The stall limits of the engine and register testbenches count as failures of their own. F5 and F18 keep the status that the old literal operator gave them: with the value-only operator F5 is caught by the trace testbench and F18 by the short top-level set, run alone.
 - Of the rows drawn on the lines that release 1.2 changed, F20 (the rotor's bank decision moved to entry 14) first hung the register unit testbench in a wait for a rule index until its time-out, and F23 (the swap's settle wait cut to nothing) passed it. The testbench now bounds its waits and raises an old-bank busy flag three cycles after a swap; both rows are caught.
-- `make growth` bounds the parser synthesized alone (1,786 LUTs, +8.2% over release 1.0). Kept inside the engine, as release 1.1 measured it, the same parser maps to 1,820 LUTs (+10.0%), because the engine's other modules change the mapping around it (`runs/16-growth-parser-alone.md`).
-- A refused swap is shown only by the refused flag of STATUS. No register shows that the swap spacing of 8,192 cycles is still running.
+- `make growth` bounds the parser synthesized alone at a tenth over release 1.2 (1,847 against 1,786 LUTs, +3.4%). Over release 1.0 it is now +11.9%, which is reported only, because the tenth of the requirements belongs to GENEVE and was met at +8.2% (review row CS-2). The parser's LUT count moves by about 30 between netlists that differ only in an unused port, and inside the engine it maps differently again (`runs/16-growth-parser-alone.md`).
+- The rate derivation of release 1.2 counted neither the failing step that ends a walk nor the skips that follow GENEVE options up to the inner EtherType, so its stated margins (3.00 cycles at 66 bytes with the SFD alone) were high. The corrected derivation gives 1.90 cycles at 67 and 77 bytes, and the RTL parser takes exactly the corrected walk on every enumerated longest stack. The `walk_<length>` stacks of `gap8_runs` are not the longest walks of their lengths, and `gap8_longest` sends the longest. The swap spacing keeps 0.14 cycles of margin at the 16,383-byte length limit, against 0.94 on the old count.
 - Routing the release 1.2 image took 32 to 73 minutes a seed in its release run and 40 to 94 minutes in the candidate run, for the same netlist and seeds with the same results (seed 37 the longest both times), against 38 to 42 minutes in release 1.1, so the four seeds of a release take up to about 1 h 50 min side by side. Why some seeds take twice as long as others was not found. Every seed meets its clocks, and clk_bridge has 13% margin at worst (113.2 MHz on seed 11).
 - CI takes 24 to 30 minutes from a clean clone (24 min on commit `7abff91` and 30 min on `098a64e`, each with no other run on the machine), against the aim of about twenty. The planted faults (626 s, 23 rows) and the unit testbenches (316 s) take most of it. Its top-level stage runs four scenarios at a time.
+- The release 1.2 parser set the VLAN or MPLS class bit of the rule key for a tag or label that was cut, where the model does not. The carrier-service parser counts a tag or label only once it is accepted, and matches the model, but no committed case cuts an inner tag behind VXLAN, so that change is checked only through the pseudowire and protocol 143 cases.
+- A pseudowire directly over MPLS on Ethernet cannot be cut in a frame of 64 bytes or more, so its cut cases are tested only at the second level, and at the top level such a frame is a runt. Inner headers that follow an odd number of Ethernet headers end at 254 or 258, never at 256, so those limits are tested at 254 and 258.
+- The 14-byte check of protocol 143 and the inner Ethernet check of GRE type 0x6558 change no record, because an outer IP header is always accepted there and the inner EtherType step sets the same flags, so planted fault F30 is listed as equivalent. F52 (a stop recorded at an accepted control word) is equivalent too.
+- A pseudowire in a pseudowire cut right after its second bottom label gives an empty not-IP string, the one digested frame with an empty string; the engine unit testbench runs it (`tests/cases/engine/carrier_empty.frames`).
+- The not-IP start offsets and ARP pairs of `carrier_review` are a table in `tb/top/carrier.cpp` written from the interface note, and must follow any change to the model's cases. The CS-3 coverage bin is found by a heuristic that can fire on a random address and misses the tagged case. `carrier_swap` has about 40 frames a run in flight at a swap.
+- The planted copies of the register unit (`make -C tb/unit/host mutants-registers`), the host shell (`mutants-shell`) and the trace unit (`make -C tb/unit/trace mutants`) are run by hand, in neither CI nor the release.
