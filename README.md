@@ -186,7 +186,8 @@ Release 1.2 (commit `9191291`, `runs/19-release-1.2.md`) is the last release cla
 | Every clock met | all four seeds meet every clock, the hold bound (+0.558 ns on seed 11), every interface budget, the global clock check and the crossing check; seed 11: core 65.3 MHz, time 152.0, bridge 120.3, read clock 273.9, slowest tap 157.8 | `runs/20-carrier-candidate-seeds.md` |
 | Units alone | every unit one third above its clock; parser 99.4 MHz and engine 99.7 against 66.7 | `make ooc` |
 | Longest stacks at line rate | `gap8_longest`: the seven longest stacks of the critical lengths and of each carrier service at each level, on all eight taps at an 8-byte gap with the SFD alone, 352,056 records equal to the model and no frame lost (run on a merge of the branches before they landed, not yet on this tree) | `make tb-long` |
-| Not yet run on release 1.3 | the release run from a clean clone, with the long set, coverage, tb-plants, the netlist test, the four-state run, the host shell on four seeds, the bitstream and CI from a clean clone | |
+| CI | twelve stages pass from a clean clone of commit `890a86b` with an empty HOME in 18 min 42 s beside a release run (faults 61 s with nine rows, units 212 s, synthesis 361 s, tb-short 268 s); 15 min 19 s on `f28ba49` with no other run | `.ci/run` |
+| Not yet run on release 1.3 | the release run from a clean clone, with the long set, coverage, tb-plants, the netlist test, the four-state run, the host shell on four seeds and the bitstream | |
 
 
 
@@ -254,7 +255,7 @@ Release 1.2 (commit `9191291`, `runs/19-release-1.2.md`) is the last release cla
 - `make growth` bounds the parser synthesized alone at a tenth over release 1.2 (1,847 against 1,786 LUTs, +3.4%). Over release 1.0 it is now +11.9%, which is reported only, because the tenth of the requirements belongs to GENEVE and was met at +8.2% (review row CS-2). The parser's LUT count moves by about 30 between netlists that differ only in an unused port, and inside the engine it maps differently again (`runs/16-growth-parser-alone.md`).
 - The rate derivation of release 1.2 counted neither the failing step that ends a walk nor the skips that follow GENEVE options up to the inner EtherType, so its stated margins (3.00 cycles at 66 bytes with the SFD alone) were high. The corrected derivation gives 1.90 cycles at 67 and 77 bytes, and the RTL parser takes exactly the corrected walk on every enumerated longest stack. The `walk_<length>` stacks of `gap8_runs` are not the longest walks of their lengths, and `gap8_longest` sends the longest. The swap spacing keeps 0.14 cycles of margin at the 16,383-byte length limit, against 0.94 on the old count.
 - Routing the release 1.2 image took 32 to 73 minutes a seed in its release run and 40 to 94 minutes in the candidate run, for the same netlist and seeds with the same results (seed 37 the longest both times), against 38 to 42 minutes in release 1.1, so the four seeds of a release take up to about 1 h 50 min side by side. Why some seeds take twice as long as others was not found. Every seed meets its clocks, and clk_bridge has 13% margin at worst (113.2 MHz on seed 11).
-- CI takes 24 to 30 minutes from a clean clone (24 min on commit `7abff91` and 30 min on `098a64e`, each with no other run on the machine), against the aim of about twenty. The planted faults (626 s, 23 rows) and the unit testbenches (316 s) take most of it. Its top-level stage runs four scenarios at a time.
+- CI takes 15 to 19 minutes from a clean clone, against the aim of about twenty (15 min 19 s on commit `f28ba49` with no other run on the machine, whose hand-off stage then failed on its instance table, since rewritten; 18 min 42 s on `890a86b`, all twelve stages passing, beside a release run). Synthesis (about 5 min), the short top-level set (3.5 to 4.5 min) and the unit testbenches (about 3 min) take most of it. The other planted-fault rows run in the release.
 - The release 1.2 parser set the VLAN or MPLS class bit of the rule key for a tag or label that was cut, where the model does not. The carrier-service parser counts a tag or label only once it is accepted, and matches the model, but no committed case cuts an inner tag behind VXLAN, so that change is checked only through the pseudowire and protocol 143 cases.
 - A pseudowire directly over MPLS on Ethernet cannot be cut in a frame of 64 bytes or more, so its cut cases are tested only at the second level, and at the top level such a frame is a runt. Inner headers that follow an odd number of Ethernet headers end at 254 or 258, never at 256, so those limits are tested at 254 and 258.
 - The 14-byte check of protocol 143 and the inner Ethernet check of GRE type 0x6558 change no record, because an outer IP header is always accepted there and the inner EtherType step sets the same flags, so planted fault F30 is listed as equivalent. F52 (a stop recorded at an accepted control word) is equivalent too.
