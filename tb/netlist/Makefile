@@ -75,7 +75,7 @@ build: $(BINARY)
 # The smoke scenario sends tb_min on every tap. The testbench loads the expected records
 # of a suite for every bank content that tb/banks.py writes.
 DATA := $(BUILD)/data
-BANKS := default alt wide vxlan geneve geneve_shared
+BANKS := default alt wide vxlan geneve geneve_shared carrier carrier_off carrier_off_pw carrier_off_eoip carrier_off_mog
 MODEL_SOURCES := $(wildcard $(ROOT)/model/ipd/*.py)
 EXPECT_FILES := $(foreach bank,$(BANKS),$(DATA)/tb_min.$(bank).expect)
 

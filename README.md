@@ -155,6 +155,8 @@ Growth, measured by `make growth` (`runs/16-growth-parser-alone.md`); the parser
 
 ## Release 1.3, not yet claimed
 
+The release run of commit `890a86b` passed 32 of its 33 stages and failed the netlist smoke test, whose Makefile lacked the carrier banks (`runs/21-release-1.3-candidate.md`). The banks are added and the release run must be repeated on the final commit before release 1.3 is claimed.
+
 Release 1.3 decapsulates the three encapsulations that carrier networks use for their layer-2 and MPLS services, so that a packet digested at the customer edge and inside the provider network gives one digest: an Ethernet pseudowire over MPLS with a control word, Ethernet over IP (protocol 143, the SRv6 layer-2 service) and MPLS over GRE. Each is one tunnel level and is enabled by one bit of bank word 0x007, and a bank with that word at zero gives exactly the records of release 1.2 (interface note, "Parsing", "Carrier services" and "Tunnel kinds in a deployment"). The VERSION register reads 0x00010003 and the bitstream's USERCODE 65539. It contains:
 
 - the three steps in the model and the parser, each turn of the view followed by a skip and the alignment rule proved on the new parser, the parser's copy of word 0x007 taken at START with the GENEVE word, and the carrier suites, their edge cases and the review rows CS-1 to CS-4,
@@ -172,7 +174,7 @@ The parser's figure moves by about 30 LUTs between netlists that differ only in 
 
 ## Status
 
-Release 1.2 (commit `9191291`, `runs/19-release-1.2.md`) is the last release claimed. The first table gives what the carrier-service work of release 1.3 has shown so far, on the RTL of commit `4406734` and the tests of the commits after it, and what it has not. The second table gives the release 1.2 figures, from its release run, from a clean clone into an empty build folder, in which all 32 stages passed, except where a row names another run. Those figures do not cover the release 1.3 changes.
+Release 1.2 (commit `9191291`, `runs/19-release-1.2.md`) is the last release claimed. The first table gives what the carrier-service work of release 1.3 has shown so far, on the RTL of commit `4406734` (unchanged since) and the tests of the commits after it, with the release run of `890a86b`, and what it has not. The second table gives the release 1.2 figures, from its release run, from a clean clone into an empty build folder, in which all 32 stages passed, except where a row names another run. Those figures do not cover the release 1.3 changes.
 
 | Item, release 1.3 | State | Evidence |
 |---|---|---|
@@ -187,7 +189,8 @@ Release 1.2 (commit `9191291`, `runs/19-release-1.2.md`) is the last release cla
 | Units alone | every unit one third above its clock; parser 99.4 MHz and engine 99.7 against 66.7 | `make ooc` |
 | Longest stacks at line rate | `gap8_longest`: the seven longest stacks of the critical lengths and of each carrier service at each level, on all eight taps at an 8-byte gap with the SFD alone, 352,056 records equal to the model and no frame lost (run on a merge of the branches before they landed, not yet on this tree) | `make tb-long` |
 | CI | twelve stages pass from a clean clone of commit `890a86b` with an empty HOME in 18 min 42 s beside a release run (faults 61 s with nine rows, units 212 s, synthesis 361 s, tb-short 268 s); 15 min 19 s on `f28ba49` with no other run | `.ci/run` |
-| Not yet run on release 1.3 | the release run from a clean clone, with the long set, coverage, tb-plants, the netlist test, the four-state run, the host shell on four seeds and the bitstream | |
+| Release run | from a clean clone of `890a86b`: 32 of 33 stages pass, the netlist smoke test failed before it ran on a bank list its Makefile had not been given (since added); long set 59 of 59, tb-plants 150 of 150, line coverage 98.2%, 49 planted faults caught and 8 listed, the four seeds as above with hold +0.371 ns at worst, bitstream 1,581,554 bytes, SHA-256 `60c6ce4e…cdf6e` | `runs/21-release-1.3-candidate.md` |
+| Not yet run on release 1.3 | a release run in which every stage passes, so release 1.3 is not claimed | |
 
 
 
@@ -262,3 +265,4 @@ Release 1.2 (commit `9191291`, `runs/19-release-1.2.md`) is the last release cla
 - A pseudowire in a pseudowire cut right after its second bottom label gives an empty not-IP string, the one digested frame with an empty string; the engine unit testbench runs it (`tests/cases/engine/carrier_empty.frames`).
 - The not-IP start offsets and ARP pairs of `carrier_review` are a table in `tb/top/carrier.cpp` written from the interface note, and must follow any change to the model's cases. The CS-3 coverage bin is found by a heuristic that can fire on a random address and misses the tagged case. `carrier_swap` has about 40 frames a run in flight at a swap.
 - The planted copies of the register unit (`make -C tb/unit/host mutants-registers`), the host shell (`mutants-shell`) and the trace unit (`make -C tb/unit/trace mutants`) are run by hand, in neither CI nor the release.
+- Release 1.3 is not claimed: its release run failed the netlist smoke test on a bank list (`runs/21-release-1.3-candidate.md`), which is fixed, and the release run has not been repeated. The netlist test is not part of CI, which is how the list was missed.
