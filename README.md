@@ -190,6 +190,7 @@ Release 1.2 (commit `9191291`, `runs/19-release-1.2.md`) is the last release cla
 | Longest stacks at line rate | `gap8_longest`: the seven longest stacks of the critical lengths and of each carrier service at each level, on all eight taps at an 8-byte gap with the SFD alone, 352,056 records equal to the model and no frame lost (run on a merge of the branches before they landed, not yet on this tree) | `make tb-long` |
 | CI | twelve stages pass from a clean clone of commit `890a86b` with an empty HOME in 18 min 42 s beside a release run (faults 61 s with nine rows, units 212 s, synthesis 361 s, tb-short 268 s); 15 min 19 s on `f28ba49` with no other run | `.ci/run` |
 | Release run | from a clean clone of `890a86b`: 32 of 33 stages pass, the netlist smoke test failed before it ran on a bank list its Makefile had not been given (since added); long set 59 of 59, tb-plants 150 of 150, line coverage 98.2%, 49 planted faults caught and 8 listed, the four seeds as above with hold +0.371 ns at worst, bitstream 1,581,554 bytes, SHA-256 `60c6ce4e…cdf6e` | `runs/21-release-1.3-candidate.md` |
+| Netlist smoke test | after the fix, 116 of 116 records matched on the synthesized netlist of the release RTL in the working checkout, and the test fails against corrupted expected records | `make tb-netlist` |
 | Not yet run on release 1.3 | a release run in which every stage passes, so release 1.3 is not claimed | |
 
 
