@@ -80,6 +80,16 @@ unit-%:
 gate-planted:
 	$(MAKE) -C tb/unit/gate planted
 
+# Each row of a unit's mutant table is a copy of one source with a planted fault, which that
+# unit's testbench must report. The five tables build in folders of their own and run side by side.
+UNIT_MUTANTS := digest:mutants host:mutants-shell host:mutants-registers sdram:mutants trace:mutants
+.PHONY: unit-mutants
+unit-mutants:
+	$(MAKE) --no-print-directory -k -j5 --output-sync=recurse $(addprefix unit-mutants-,$(subst :,@,$(UNIT_MUTANTS)))
+
+unit-mutants-%:
+	$(MAKE) -C tb/unit/$(firstword $(subst @, ,$*)) $(lastword $(subst @, ,$*))
+
 # RATES
 # Release 1.1 must miss line time at the short gaps (exit 3), and each planted table must be
 # refused (exit 4) with the message named on its first line.
@@ -124,6 +134,13 @@ fourstate:
 # NETLIST SMOKE
 tb-netlist: synth
 	$(MAKE) -C tb/netlist smoke smoke-negative
+
+# The expected records of the netlist smoke test, for every bank of tb/banks.mk, without
+# the netlist, so that CI reads tb/netlist/Makefile and checks its bank list. The folder is
+# its own, because the release runs this beside tb-netlist.
+.PHONY: netlist-data
+netlist-data:
+	$(MAKE) -C tb/netlist data BUILD=$(abspath $(BUILD))/netlist-data
 
 # BOUNDED CHECK OF THE REGISTER CROSSING
 formal:
@@ -351,8 +368,8 @@ bitstream: synth
 # group. The other checks build in folders of their own and run beside it.
 RELEASE_SYNTH   := synth
 RELEASE_TESTS   := tb-short tb-long tb-functional tb-overload tb-plants tb-parser-planted tb-coverage tb-netlist
-RELEASE_CHECKS  := preflight-planted lint pins rates-check model-test model-plants units gate-planted fourstate formal \
-                   parser-proof faults faults-baseline pack crossings handoff handoff-planted
+RELEASE_CHECKS  := preflight-planted lint pins rates-check model-test model-plants units unit-mutants gate-planted fourstate \
+                   formal parser-proof faults faults-baseline pack crossings handoff handoff-planted netlist-data
 RELEASE_PNR     := pnr-seeds bitstream
 RELEASE_OOC     := ooc ooc-seeds growth growth-planted
 RELEASE_PICTURE := placement-png
@@ -397,7 +414,7 @@ release:
 	  $(BUILD)/bitstream $(BUILD)/tb $(BUILD)/crossings-test $(BUILD)/ooc-seeds $(BUILD)/growth $(BUILD)/release \
 	  $(BUILD)/digest $(BUILD)/engine $(BUILD)/tap $(BUILD)/host $(BUILD)/sdram $(BUILD)/trace $(BUILD)/gate \
 	  $(BUILD)/fourstate $(BUILD)/netlist $(BUILD)/handoff $(BUILD)/handoff-planted $(BUILD)/parser-proof \
-	  $(BUILD)/faults
+	  $(BUILD)/faults $(BUILD)/netlist-data
 	@mkdir -p $(SUMMARIES) && date +%s > $(SUMMARIES)/started
 	-@$(call run_stages,synthesis,-j1,$(RELEASE_SYNTH))
 	-@$(MAKE) --no-print-directory -k -j4 release-tests release-checks release-pnr release-ooc

@@ -249,7 +249,7 @@ Word Bits    Field
 4    27:0    zero
 ==== ======= ======================================================
 
-The timebase is a 48-bit count of 8 ns ticks of the 125 MHz time clock. It runs from power-up and is never cleared or loaded. A timebase record is written after every core reset, ahead of the first digest record, and then whenever TIMEBASE_INTERVAL ticks have passed since the last one. A new interval applies at once. A timebase record that falls due while records are being dropped is written within the first nine entries after the drop record. The host extends a 32-bit timestamp ``t`` to the value nearest the time T of the closest timebase record, ``T + ((t - T) mod 2^32)`` taken as a signed 32-bit difference, which is exact while records lie within 2^31 ticks (17 s) of that record.
+The timebase is a 48-bit count of 8 ns ticks of the 125 MHz time clock. It runs from power-up and is never cleared or loaded. A timebase record is written after every core reset, ahead of the first digest record, and then whenever TIMEBASE_INTERVAL ticks have passed since the last one. A new interval applies at once. A timebase record that falls due while records are being dropped is written within the first nine entries after the drop record, provided that the FIFO does not fill again first. The merge serves the eight taps ahead of the timebase after a drop record, so with DROP_RESUME below 16, a load that fills the FIFO again within those entries can hold the timebase record back until the overload ends; in the record merge unit testbench, with all eight taps loaded and one record read every fourth cycle, it happened at DROP_RESUME 3 and 6 to 8, at 9 to 11 when the merge saw the FIFO level without delay, and not at 12, 13, 16 or 24, and its committed phases check 3 (held back, counted) and 16 (written before the next gap). A host that needs timebase records through a long overload keeps DROP_RESUME at 16 or more. The host extends a 32-bit timestamp ``t`` to the value nearest the time T of the closest timebase record, ``T + ((t - T) mod 2^32)`` taken as a signed 32-bit difference, which is exact while records lie within 2^31 ticks (17 s) of that record.
 
 Drop record (type 2)
 ~~~~~~~~~~~~~~~~~~~~

@@ -2,7 +2,7 @@
 set -u
 export JOBS=4  # top-level scenarios side by side
 export FAULT_SET=ci  # the release runs every planted fault
-stages=(preflight-planted lint pins rates-check model-test tb-short units synth crossings pack faults handoff)
+stages=(preflight-planted lint pins rates-check model-test tb-short units netlist-data synth crossings pack faults handoff)
 passed=0
 failed=0
 summary=()

@@ -42,13 +42,13 @@ $(COVERAGE_BINARY): $(RTL_SOURCES) $(CHECK_SOURCES) $(TB_SOURCES) $(TB_HEADERS)
 MODEL_SUITES := mutations edge short vxlan8472 stacks geneve geneve_shared geneve_outer carrier carrier_edge \
 	carrier_stacks carrier_off carrier_off_pw carrier_off_eoip carrier_off_mog
 TB_SUITES := tb_min tb_mix tb_runt tb_rate
-BANKS := default alt wide vxlan geneve geneve_shared carrier carrier_off carrier_off_pw carrier_off_eoip carrier_off_mog
+include $(ROOT)/tb/banks.mk
 
-$(BUILD)/banks.stamp: $(ROOT)/tb/banks.py $(MODEL_SOURCES)
+$(BUILD)/banks.stamp: $(ROOT)/tb/banks.py $(ROOT)/tb/banks.mk $(MODEL_SOURCES)
 	mkdir -p $(BUILD)
 	$(PYTHON) $(ROOT)/tb/banks.py --model $(ROOT)/model --out $(BUILD)
 	test "$$(cat $(BUILD)/banks.txt)" = "$$(printf '%s\n' $(BANKS))" || \
-		{ echo "ERROR $(BUILD)/banks.txt does not list the banks of BANKS in tb/Makefile"; exit 1; }
+		{ echo "ERROR $(BUILD)/banks.txt does not list the banks of tb/banks.mk"; exit 1; }
 	touch $@
 
 $(BUILD)/traffic.stamp: $(ROOT)/tb/traffic.py

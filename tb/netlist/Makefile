@@ -75,15 +75,15 @@ build: $(BINARY)
 # The smoke scenario sends tb_min on every tap. The testbench loads the expected records
 # of a suite for every bank content that tb/banks.py writes.
 DATA := $(BUILD)/data
-BANKS := default alt wide vxlan geneve geneve_shared carrier carrier_off carrier_off_pw carrier_off_eoip carrier_off_mog
+include $(ROOT)/tb/banks.mk
 MODEL_SOURCES := $(wildcard $(ROOT)/model/ipd/*.py)
 EXPECT_FILES := $(foreach bank,$(BANKS),$(DATA)/tb_min.$(bank).expect)
 
-$(DATA)/banks.stamp: $(ROOT)/tb/banks.py $(MODEL_SOURCES)
+$(DATA)/banks.stamp: $(ROOT)/tb/banks.py $(ROOT)/tb/banks.mk $(MODEL_SOURCES)
 	mkdir -p $(DATA)
 	$(PYTHON) $(ROOT)/tb/banks.py --model $(ROOT)/model --out $(DATA)
 	test "$$(cat $(DATA)/banks.txt)" = "$$(printf '%s\n' $(BANKS))" || \
-		{ echo "ERROR $(DATA)/banks.txt does not list the banks of BANKS in tb/netlist/Makefile"; exit 1; }
+		{ echo "ERROR $(DATA)/banks.txt does not list the banks of tb/banks.mk"; exit 1; }
 	touch $@
 
 $(DATA)/tb_min.frames: $(ROOT)/tb/traffic.py

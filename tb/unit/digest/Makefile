@@ -128,4 +128,4 @@ four_state: $(BUILD)/four_state
 
 # RTL MUTANTS
 mutants: $(BUILD)/digest_vectors.txt
-	python3 mutants.py
+	python3 mutants.py $(BUILD)

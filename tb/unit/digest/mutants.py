@@ -5,7 +5,6 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
-WORK = ROOT / "build" / "digest" / "mutant"
 FLAGS = "--cc --exe --build -j 2 -Wall -Wno-fatal -Wno-UNUSEDPARAM"
 
 # name, file, original text, mutated text, make target
@@ -16,17 +15,19 @@ MUTANTS = [
     ("crc_fold", "digest_core.sv", "shifted = {16'b0, register[31:16]}", "shifted = {16'b0, register[30:15]}",
      "digest_core"),
     ("tap_ignored", "rule_match.sv", "rule_enable && rule_tap", "rule_enable", "rule_match"),
-    ("bank_ignored", "rule_match.sv", "busy && rule_valid && rule_bank == frame_bank", "busy && rule_valid",
+    ("bank_ignored", "rule_match.sv", "busy && rule_valid && rule_bank == bank", "busy && rule_valid",
      "rule_match"),
     ("high_latch", "tap_counters.sv", "if (read_offset == 4'(COUNTER_BYTES_LO))",
      "if (read_offset == 4'(COUNTER_BYTES_HI))", "tap_counters"),
-    ("bridge_add", "tap_counters.sv", "32'(events.bridge_drops)", "32'(events.bridge_drops[6:0])", "tap_counters"),
+    ("bridge_add", "tap_counters.sv", "events.frame ? events.bridge_drops : 8'd0",
+     "events.frame ? {1'b0, events.bridge_drops[6:0]} : 8'd0", "tap_counters"),
     ("headroom", "record_merge.sv", "(issue ? 13'd3 : 13'd2)", "(issue ? 13'd2 : 13'd1)", "record_merge"),
     ("saturation", "record_merge.sv", "tap_drops[i] != 8'hff", "1'b1", "record_merge"),
     ("resume_level", "record_merge.sv", "free_seen >= {1'b0, resume_level}",
      "free_seen >= {1'b0, resume_level} - 13'd8", "record_merge"),
     ("pointer", "record_merge.sv", "pointer <= i == 8 ? 4'd0 : 4'(i + 1);", "pointer <= 4'(i);", "record_merge"),
-    ("lost_timebase", "record_merge.sv", "overflow && !resume && timebase_due", "1'b0", "record_merge"),
+    ("lost_timebase", "record_merge.sv", "if (write_first || grant[8]) begin",
+     "if (write_first || grant[8] || write_drop) begin", "record_merge"),
     ("gray_to_binary", "timebase_sample.sv", "binary[i] = ^(gray >> i);",
      "binary[i] = ^(gray >> (i + 1)) ^ gray[0];", "timebase"),
     ("gray_out", "timebase.sv", "count ^ (count >> 1)", "count ^ (count >> 2)", "timebase"),
@@ -34,10 +35,14 @@ MUTANTS = [
 
 
 def main():
-    vectors = ROOT / "build" / "digest" / "digest_vectors.txt"
+    # the build folder of the digest unit, which holds the vectors that make mutants writes
+    build = Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "build" / "digest"
+    vectors = build / "digest_vectors.txt"
+    if not vectors.exists():
+        sys.exit(f"mutants: no vectors at {vectors}; make mutants writes them")
     missed = 0
     for name, file, original, mutated, target in MUTANTS:
-        work = WORK / name
+        work = build / "mutant" / name
         shutil.rmtree(work, ignore_errors=True)
         (work / "rtl").mkdir(parents=True)
         for source in (ROOT / "rtl" / "digest").glob("*.sv"):
@@ -49,8 +54,7 @@ def main():
             missed += 1
             continue
         path.write_text(text.replace(original, mutated))
-        if vectors.exists():
-            shutil.copy(vectors, work)
+        shutil.copy(vectors, work)
         run = subprocess.run(["make", "-s", f"DIGEST={work / 'rtl'}", f"BUILD={work}", f"VERILATOR_FLAGS={FLAGS}",
                               target], cwd=HERE, capture_output=True, text=True)
         (work / "log").write_text(run.stdout + run.stderr)

@@ -42,6 +42,7 @@ const Phase PHASES[] = {
     {"reader back, resume at 100", 40000, 2, 2, 1u << 12, 100, false},
     {"core reset, then eight at once", 20000, 2, 1, 5, 512, true},
     {"slow reader, resume level 0", 40000, 2, 4, 1u << 16, 0, false},
+    {"slow reader, resume level 16, short interval", 40000, 2, 4, 1u << 12, 16, false},
     {"slow reader, resume level above depth", 60000, 2, 2, 1u << 16, 5000, false},
     {"slow reader, resume level at depth", 60000, 2, 2, 1u << 16, 2048, false},
     {"slow reader, resume level above the old depth", 60000, 2, 2, 1u << 16, 1500, false},
@@ -102,6 +103,8 @@ int main(int argc, char** argv) {
   long digest_records = 0, timebase_records = 0, drop_records = 0, dropped = 0, worst_wait = 0;
   long digest_overload = 0, drop_overload = 0, writes = 0, handshakes = 0;
   long late_timebase = 0, saturated_gaps = 0, startup_waits = 0;
+  long due_in_gap = 0, due_in_gap_written = 0;  // gaps in which a timebase record fell due
+  long starved_gaps = 0;  // of them, gaps followed by another before the timebase record, DROP_RESUME below 16
 
   long cycle = 0;
   auto reset = [&](int cycles) {
@@ -135,7 +138,8 @@ int main(int argc, char** argv) {
     long phase_start = cycle;
     long phase_late = late_timebase;
     long phase_dropped = dropped;
-    last_timebase_valid = false;
+    // The last timebase record stays the reference across a change of interval, since a new
+    // interval applies at once, counted from it. Only a core reset forgets it.
     lost_pending = false;
     next_at.fill(cycle);
     while (cycle < phase_end) {
@@ -208,6 +212,7 @@ int main(int argc, char** argv) {
           }
           if (lost_pending && ((stamped - lost_due) & TIME_MASK) >= (1ull << 47))
             fail(cycle, "timebase record stamped before it fell due");
+          if (lost_pending) due_in_gap_written++;
           lost_pending = false;
           last_timebase = stamped;
           last_timebase_valid = true;
@@ -232,8 +237,14 @@ int main(int argc, char** argv) {
             uint64_t due = (last_timebase + std::clamp(phase.interval, 1u << 10, 1u << 30)) & TIME_MASK;
             uint64_t before = (decision_time - due) & TIME_MASK;
             if (before > 8 && before < (1ull << 47)) {
+              // Below a DROP_RESUME of 16 a load that fills the FIFO again within a round keeps a
+              // due timebase record waiting until the overload ends, as the interface note states.
+              if (lost_pending && phase.drop_resume >= 16)
+                fail(cycle, "timebase record due in a gap not written before the next drop record");
+              if (lost_pending && phase.drop_resume < 16) starved_gaps++;
               lost_pending = true;
               lost_due = due;
+              due_in_gap++;
               after_drop = 0;
             }
           }
@@ -310,7 +321,11 @@ int main(int argc, char** argv) {
   std::printf("tb_record_merge: under overload %ld digest records and %ld drop records written, "
               "%ld tap counts saturated\n",
               digest_overload, drop_overload, saturated_gaps);
+  std::printf("tb_record_merge: %ld gaps in which a timebase record fell due, %ld of them followed by it, "
+              "%ld followed by another gap first (DROP_RESUME below 16)\n",
+              due_in_gap, due_in_gap_written, starved_gaps);
   bool pass = errors == 0 && drop_records > 10 && timebase_records > 10 && saturated_gaps > 0 &&
+              due_in_gap - starved_gaps > 10 &&
               digest_overload > 20 * drop_overload && worst_wait <= 8;
   std::printf("tb_record_merge: %ld errors, %s\n", errors, pass ? "PASS" : "FAIL");
   top->final();

@@ -71,10 +71,12 @@ CI runs the checks that fit in about twenty minutes. The release runs every CI s
 |---|---|---|
 | `preflight-planted` (the preflight check on missing tools, a missing module, a dropped stage and an unknown target) | yes | yes |
 | `lint`, `pins`, `rates-check`, `model-test`, `tb-short`, `units` (four unit groups at a time), `synth`, `crossings`, `pack`, `handoff` | yes | yes |
+| `netlist-data` (the expected records of the netlist smoke test for every bank of `tb/banks.mk`, which the top-level testbench and the netlist smoke test share, checked against the banks that `tb/banks.py` writes) | yes | yes |
 | `faults` (with `faults-planted`) | the nine rows of `FAULTS_CI`: F1, F3 (constraints), F10, F12, F13 and F20 to F23 | every row |
 | `fourstate`, `formal`, `handoff-planted` | no, moved to the release to keep CI near twenty minutes | yes |
 | `parser-proof` | no | yes |
 | `model-plants` | no | yes |
+| `unit-mutants` (the planted copies of the digest, host shell, register, SDRAM and trace units, five tables side by side, about ten minutes) | no | yes |
 | `tb-long`, `tb-functional`, `tb-overload`, `tb-plants`, `tb-parser-planted`, `gate-planted`, `tb-netlist`, `tb-coverage` | no | yes |
 | `faults-baseline` (every check of the planted-fault table passes on the tree without its fault) | no | yes |
 | `pnr-seeds`, `bitstream` | no | yes |
