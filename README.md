@@ -46,11 +46,13 @@ The test command is `make ci`. `.ci/run` installs what it uses, runs `make prefl
 | `make tb-parser-planted` | the top level with a planted parser whose VXLAN turn is not followed by a skip, which must stop on the parser alignment assertion |
 | `make parser-proof` | the parser alignment rule proved on `engine_parser` with every input free (abc pdr and k-induction), a bounded check beside it, and all four planted parsers failing it with a counterexample |
 | `make fourstate` | a 200 µs four-state run of the whole image in Icarus from time zero, with every output checked against its power-up level, and its failure on planted unknowns and on a strobe on a reset-low register |
+| `make units` / `make unit-mutants` | every unit testbench, four unit groups at a time / the mutant tables of the digest, host shell, register, SDRAM and trace units, each planted copy of which its unit's testbench must report |
 | `make formal` | the bounded check of the register crossing (sby, abc bmc3, depth 52), with its response bound, and its planted copies |
 | `make crossings` | the crossing check on the synthesized netlist (rows, stage counts) and on planted netlists |
 | `make handoff` / `make handoff-planted` | the subsystem file list and SDC checked on a generic synthesis and in OpenSTA / each check against a planted break |
 | `make synth` / `make pack` | `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --pack-only` |
 | `make tb-netlist` | the smoke scenario on the synthesized netlist, and its failure on corrupted expected records |
+| `make netlist-data` | the netlist smoke test's expected records for every bank of `tb/banks.mk`, with the check of that list against `tb/banks.py`, without a netlist |
 | `make pnr` / `make pnr-seeds` | full place and route on the committed seed / four seeds side by side |
 | `make ooc-<unit>` | one unit timed alone, out of context (receiver, parser, gather, engine, digest, merge, host, trace, sdram); `make ooc-seeds UNIT=<unit>` on all four seeds |
 | `make growth` / `make growth-planted` | the header-stack parser (synthesized alone) and the templates, gather and reorder buffer unit against their release 1.2 sizes in `runs/20-growth-release-1.2.json`, failing above a tenth, with their growth over release 1.0 (`runs/16-growth-release-1.0.json`) printed beside it, reported only, and every unit against release 1.2, reported only / the same bound against a planted baseline 12% below the measured parser, which must fail |
@@ -155,15 +157,16 @@ Growth, measured by `make growth` (`runs/16-growth-parser-alone.md`); the parser
 | Record merge and host port | | 2,827 | 2,824 | -0.1% | 10 | 10 |
 | Record FIFO | | 174 | 232 | +33.3% | 9 | 18 |
 
-## Release 1.3, not yet claimed
+## Release 1.3
 
-The release run of commit `890a86b` passed 32 of its 33 stages and failed the netlist smoke test, whose Makefile lacked the carrier banks (`runs/21-release-1.3-candidate.md`). The banks are added and the release run must be repeated on the final commit before release 1.3 is claimed.
-
-Release 1.3 decapsulates the three encapsulations that carrier networks use for their layer-2 and MPLS services, so that a packet digested at the customer edge and inside the provider network gives one digest: an Ethernet pseudowire over MPLS with a control word, Ethernet over IP (protocol 143, the SRv6 layer-2 service) and MPLS over GRE. Each is one tunnel level and is enabled by one bit of bank word 0x007, and a bank with that word at zero gives exactly the records of release 1.2 (interface note, "Parsing", "Carrier services" and "Tunnel kinds in a deployment"). The VERSION register reads 0x00010003 and the bitstream's USERCODE 65539. It contains:
+Release 1.3 decapsulates the three encapsulations that carrier networks use for their layer-2 and MPLS services, so that a packet digested at the customer edge and inside the provider network gives one digest: an Ethernet pseudowire over MPLS with a control word, Ethernet over IP (protocol 143, the SRv6 layer-2 service) and MPLS over GRE. Each is one tunnel level and is enabled by one bit of bank word 0x007, and a bank with that word at zero gives exactly the records of release 1.2 (interface note, "Parsing", "Carrier services" and "Tunnel kinds in a deployment"). It is the RTL, model, constraints and flow of commit `3098617`, whose release run, from a clean clone into an empty build folder, passed all 35 stages (`runs/22-release-1.3.md`). The VERSION register reads 0x00010003 and the bitstream's USERCODE 65539. It contains:
 
 - the three steps in the model and the parser, each turn of the view followed by a skip and the alignment rule proved on the new parser, the parser's copy of word 0x007 taken at START with the GENEVE word, and the carrier suites, their edge cases and the review rows CS-1 to CS-4,
 - STATUS bit 6, which shows that the swap spacing is running, TRACE_MEMORY read whole or as zero across a time reset, and a trace write in the two cycles after a core reset carried out in the third, so that a refused request writes no field,
 - the planted checks of the swap and match scenarios that had not been seen to fail, the fault rows F24 to F57 drawn on the lines that this release changed, and CI cut to nine planted-fault rows with the unit groups four at a time.
+- one bank list for the top-level testbench and the netlist smoke test, checked in CI, and the unit mutant tables in the release; the record merge testbench now checks that a timebase record due in a gap follows the drop record, and the interface note states when it cannot ("Timebase record", DROP_RESUME below 16).
+
+The release run of the candidate, commit `890a86b` (`runs/21-release-1.3-candidate.md`), passed 32 of its 33 stages and failed the netlist smoke test, whose Makefile lacked the carrier banks. The banks were added, both testbenches now take them from one list, and the release run of `3098617` passed that stage.
 
 Growth, measured by `make growth`; the parser and gather rows are bound to a tenth over release 1.2 (`runs/20-growth-release-1.2.json`, measured with the flow of `runs/16-growth-parser-alone.md` on the RTL of `9191291`), and their growth over release 1.0 is reported only. GENEVE's figure against release 1.0, +8.2% for the parser, stays the result of the tunnel-type bound of the requirements (release 1.2 above).
 
@@ -176,55 +179,36 @@ The parser's figure moves by about 30 LUTs between netlists that differ only in 
 
 ## Status
 
-Release 1.2 (commit `9191291`, `runs/19-release-1.2.md`) is the last release claimed. The first table gives what the carrier-service work of release 1.3 has shown so far, on the RTL of commit `4406734` (unchanged since) and the tests of the commits after it, with the release run of `890a86b`, and what it has not. The second table gives the release 1.2 figures, from its release run, from a clean clone into an empty build folder, in which all 32 stages passed, except where a row names another run. Those figures do not cover the release 1.3 changes.
-
-| Item, release 1.3 | State | Evidence |
-|---|---|---|
-| Model | 1,040 model tests pass: every carrier group gives one digest over the plain copy and every old and new encapsulation at both levels; each enable bit off, nibble 1, a pseudowire in a pseudowire, the third level, the cuts and the byte-256 limit of each kind give the note's results; word 0x007 at zero gives the records of the release 1.2 model on all 15 suites; 69 of 69 planted model faults caught | `make model-test`, `make model-plants` |
-| Parser unit | every suite and 3,676 frames cut one byte either side of every new bound match the model, with the services on and off; four planted alignment breaks caught; 6 planted copies of the register unit caught | `make -C tb/unit/engine all`, `make -C tb/unit/host mutants-registers` |
-| Parser alignment rule | proved on the new parser by abc pdr and k-induction, 80 of 80 bounded steps, seven covers reached; all four planted parsers fail with a counterexample | `make parser-proof` |
-| Short top-level set | 43 of 43 pass, among them `carrier` (the mutated-copy proof of the carrier groups on all eight taps), `carrier_off`, `carrier_partial`, `carrier_swap` (word 0x007 swapped on and off under 8-byte-gap traffic on every tap) and `carrier_review` (CS-1, CS-3, CS-4) | `make tb-short` |
-| Planted faults | F24 to F57 drawn on the lines that this release changed: 30 caught, F27 and F50 do not build, F30 and F52 are equivalent and listed | `make faults` |
-| Growth | parser alone 1,847 LUTs, +3.4% over release 1.2 (+11.9% over release 1.0, reported only); templates, gather and reorder buffer 942, +0.2% | `make growth`, `make growth-planted` |
-| Synthesis | 58,518 LUTs (70.0%), 39,107 FFs, 112 EBR | `make synth` |
-| Every clock met | all four seeds meet every clock, the hold bound (+0.558 ns on seed 11), every interface budget, the global clock check and the crossing check; seed 11: core 65.3 MHz, time 152.0, bridge 120.3, read clock 273.9, slowest tap 157.8 | `runs/20-carrier-candidate-seeds.md` |
-| Units alone | every unit one third above its clock; parser 99.4 MHz and engine 99.7 against 66.7 | `make ooc` |
-| Longest stacks at line rate | `gap8_longest`: the seven longest stacks of the critical lengths and of each carrier service at each level, on all eight taps at an 8-byte gap with the SFD alone, 352,056 records equal to the model and no frame lost (run on a merge of the branches before they landed, not yet on this tree) | `make tb-long` |
-| CI | twelve stages pass from a clean clone of commit `890a86b` with an empty HOME in 18 min 42 s beside a release run (faults 61 s with nine rows, units 212 s, synthesis 361 s, tb-short 268 s); 15 min 19 s on `f28ba49` with no other run | `.ci/run` |
-| Release run | from a clean clone of `890a86b`: 32 of 33 stages pass, the netlist smoke test failed before it ran on a bank list its Makefile had not been given (since added); long set 59 of 59, tb-plants 150 of 150, line coverage 98.2%, 49 planted faults caught and 8 listed, the four seeds as above with hold +0.371 ns at worst, bitstream 1,581,554 bytes, SHA-256 `60c6ce4e…cdf6e` | `runs/21-release-1.3-candidate.md` |
-| Netlist smoke test | after the fix, 116 of 116 records matched on the synthesized netlist of the release RTL in the working checkout, and the test fails against corrupted expected records | `make tb-netlist` |
-| Not yet run on release 1.3 | a release run in which every stage passes, so release 1.3 is not claimed | |
-
-
+Release 1.3 is claimed. The figures below come from its release run, of commit `3098617` from a clean clone into an empty build folder, in which all 35 stages passed (`runs/22-release-1.3.md`), except where a row names another run. Later commits change only this file and the run records.
 
 | Item | State | Evidence |
 |---|---|---|
-| Digest definition and model | met: 657 model tests pass; every mutated copy in the suites gives an equal digest, IPv4 options rewritten per hop included, every GENEVE group moves its packet between plain, VXLAN and GENEVE with one digest within byte 256 and TOO_DEEP beyond it, behind outer tags, labels and IPv6 too; a bank with word 0x006 at zero gives the records of the release 1.0 model on every suite; each of 31 planted model faults is caught | `make model-test`, `make model-plants` |
+| Digest definition and model | met: 1,040 model tests pass; every mutated copy in the suites gives an equal digest, IPv4 options rewritten per hop included; every GENEVE group moves its packet between plain, VXLAN and GENEVE, and every carrier group between the plain copy and every old and new encapsulation at the first and the second level, behind tags, labels and both IP versions, with one digest; each enable bit off, nibble 1, a pseudowire in a pseudowire, a third level, the cuts and the byte-256 limit of each kind give the interface note's results; a bank with word 0x007 at zero gives the records of the release 1.2 model on all 15 suites, and one with word 0x006 at zero those of release 1.0; 69 of 69 planted model faults caught | `make model-test`, `make model-plants` |
 | Whole image | every unit of the requirements' table is in the image: eight taps at full width, eight engines each behind its own clock gate, merge, timebase, registers, host port with the bridge in I/O cells, trace capture, SDRAM controller with a trained read clock, PLLs and all 160 pins, every output inactive from the end of configuration | `rtl/top/ipd_top.sv` |
-| Engine rate | met, on the corrected derivation: every length from 64 to 1,518 bytes is within line time at the standard gap and preamble (smallest margin 6.30 cycles), at an 8-byte gap with a 2-byte preamble (2.30) and at an 8-byte gap with the SFD alone (1.90), at 67 bytes, a GENEVE header cut after one byte of its inner Ethernet header, on the stacks of release 1.2 and with the carrier services too. Release 1.2 stated 7.40, 3.40 and 3.00 at 66 bytes, because its derivation counted neither the failing last step of a walk nor the skips behind GENEVE options; the RTL parser takes exactly the corrected walk on every enumerated longest stack | `python3 tools/rates.py`, `make rates-check`, specification "Engine rate at every frame length" |
-| Short top-level set | 38 of 38 scenarios pass, among them the mutated-copy proof with the GENEVE groups and the outer-stack GENEVE limits on all eight taps, a single swap under 8-byte gaps with the rotor back on the active bank alone, and a tap reset, a core reset and a tap disable each during a match | `make tb-short` |
-| Full-length runs | 53 of 53 pass: sustained 8-byte-gap traffic with 2-byte preambles and with the SFD alone at 64, 66, 68, 69, 70, 71, 98 and 100 bytes on all eight taps with no frame lost (release 1.1 lost from 64 to 70 bytes, `runs/13-gap8-release-1.1.md`); bursts of minimum frames at every length with no loss; an 80 µs host stall under 8-byte-gap traffic on every tap with every record delivered (LR-1); a trace readback of 132,288 words beside 13.705 million records a second, records at 279.2 MB/s, none dropped (LR-2); swaps as fast as the host can under 8-byte gaps, every frame with its own bank's decision, the refusals counted and no frame lost (LR-3) | `make tb-long`, `runs/14-gap8-release-1.2.md` |
-| Engine in overload | the engine's cycles a frame equal the derivation on every timed stack (25.50 at 64 bytes to 162.00 at 516), behind a tap clock half as fast again in a build with a widened clock monitor; 4 of 4 of its plants caught | `make tb-overload` |
-| Functional coverage | the short and the long set each reach 138 of 139 bins, the new ones of spacing, rotor mode at match start and swap refusal among them; the speed-bridge drop is a listed hole, because no legal spacing fills the speed bridge any more | `make tb-functional` |
-| Line coverage | 98.1% of the RTL's lines (2,918 of 2,975) against the release bar of 90%; toggle coverage of the subsystem 70.7% (34,728 of 49,130 points), which has no bar | `make tb-coverage` |
-| Testbench checks | 127 of 127 planted faults caught, ten planted copies of the RTL among them (the candidate run missed three release 1.1 rows that a merge had brought back, since removed); the top level with a planted parser stops on the alignment assertion | `make tb-plants`, `make tb-parser-planted` |
-| Netlist smoke test | 116 of 116 records matched on the synthesized netlist, and the test fails against corrupted expected records (the candidate run's build stopped on the design watch's DPI header, since mended) | `make tb-netlist` |
-| Parser alignment rule | proved on `engine_parser` with every input free by abc pdr and by k-induction, 80 of 80 bounded steps beside it; both planted parsers fail with a counterexample | `make parser-proof` |
-| Four-state run | from time zero with BR_CLK and CLK_25M still: every output at its power-up level, no unknown on any control output after reset; six planted unknowns and a strobe on a reset-low register are reported | `make fourstate` |
-| Unit testbenches | all pass, with the rotor's bank decision, the match from any entry, the hit entries, 16 records messages in a row and the swap spacing; the gate unit's planted copies are caught | `make units`, `make gate-planted` |
+| Engine rate | met: every length from 64 to 1,518 bytes is within line time with every tunnel kind enabled, at the standard gap and preamble (smallest margin 6.30 cycles), at an 8-byte gap with a 2-byte preamble (2.30) and at an 8-byte gap with the SFD alone (1.90), at 67 and 77 bytes; the RTL parser takes exactly the derived walk on every enumerated longest stack | `python3 tools/rates.py`, `make rates-check`, specification "Engine rate at every frame length" |
+| Short top-level set | 43 of 43 pass, among them `carrier` (the mutated-copy proof of the carrier groups on all eight taps, equal digests in RTL and model), `carrier_off`, `carrier_partial`, `carrier_swap` (word 0x007 swapped on and off under 8-byte-gap traffic on every tap, each frame parsed with the word of the bank it took at START) and `carrier_review` (CS-1, CS-3, CS-4) | `make tb-short` |
+| Full-length runs | 59 of 59 pass: `gap8_longest` sends the longest stacks of the critical lengths and of each carrier service at each level on all eight taps at an 8-byte gap with the SFD alone and loses no frame; sustained 8-byte-gap traffic with 2-byte preambles and with the SFD alone at 64, 66, 68, 69, 70, 71, 98 and 100 bytes on all eight taps with no frame lost; an 80 µs host stall with every record delivered (LR-1); a trace readback beside full record load with none dropped (LR-2); swaps as fast as the host can, every frame with its own bank's decision (LR-3) | `make tb-long` |
+| Engine in overload | the engine's cycles a frame equal the derivation on every timed stack, behind a tap clock half as fast again in a build with a widened clock monitor; 4 of 4 of its plants caught | `make tb-overload` |
+| Functional coverage | the short and the long set each reach 158 of 159 bins, each carrier kind at each level, each enable bit off and each CS case among them; the speed-bridge drop is a listed hole, because no legal spacing fills the speed bridge | `make tb-functional` |
+| Line coverage | 98.2% of the RTL's lines (2,978 of 3,033) against the release bar of 90%; toggle coverage of the subsystem 70.8% (34,895 of 49,290 points), which has no bar | `make tb-coverage` |
+| Testbench checks | 150 of 150 planted faults caught, among them a plant for each swap and match check of release 1.2 that had not been seen to fail; the top level with a planted parser stops on the alignment assertion | `make tb-plants`, `make tb-parser-planted` |
+| Netlist smoke test | 116 of 116 records matched on the synthesized netlist, and the test fails against corrupted expected records | `make tb-netlist` |
+| Parser alignment rule | proved on the carrier-service parser by abc pdr and k-induction, beside a bounded check; all four planted parsers, two of them dropping the skip after a new turn, fail with a counterexample | `make parser-proof` |
+| Four-state run | from time zero with BR_CLK and CLK_25M still: every output at its power-up level, no unknown on any control output after reset; the planted unknowns are reported | `make fourstate` |
+| Unit testbenches | all pass; the parser unit matches the model on every suite and on 3,676 frames cut one byte either side of every new bound, with the services on and off; the mutant tables catch 14 of 14 digest, 28 host shell (one listed), 6 register, 35 SDRAM and 27 trace copies, and the gate unit's 13 planted copies are caught | `make units`, `make unit-mutants`, `make gate-planted` |
 | Register crossing | bounded check, not a proof: no assertion fails to depth 52 (abc bmc3), the response bound included, and the planted copies fail their assertions | `make formal` |
-| Planted faults | 19 of 19 run rows caught, each by its check's own failure report, and each check passing on the tree without its fault; F4, F5, F6 and F18 listed; F20 to F23 drawn on the lines that release 1.2 changed (rotor, hit entries, records in a row, swap settle) | `make faults`, `make faults-baseline`, `make faults-planted`, `tests/faults/table.tsv` |
+| Planted faults | 49 run rows caught, each by its check's own failure report, and each check passing on the tree without its fault; F4, F5, F6, F18, F27, F30, F50 and F52 listed; F24 to F57 drawn on the lines that this release changed, the pseudowire, protocol 143 and MPLS-over-GRE steps among them | `make faults`, `make faults-baseline`, `tests/faults/table.tsv` |
 | ASIC hand-off | 14 of 14 checks pass on the subsystem's file list and SDC; 15 of 15 planted breaks caught | `make handoff`, `make handoff-planted`, `doc/handoff.rst` |
 | Board hand-off | 160 pins with ball, bank, standard, drive, slew, pull and termination; the table equals what the pin plan writes | `make pins`, `doc/board.rst` |
-| Synthesis | 58,070 LUTs (69.4%), 38,990 FFs, 112 EBR, no multipliers, 2 PLLs | `make synth` |
-| Growth | parser alone 1,786 LUTs against 1,650 (+8.2%); templates, gather and reorder buffer 940 against 926 (+1.5%); the bound is a tenth; the record FIFO is 18 EBR against 9 | `make growth`, `runs/16-growth-parser-alone.md` |
-| Every clock met | all four seeds meet every clock and the hold bound (+0.371 ns), with every interface budget, the twelve-global clock check and the crossing check passing; committed seed 11: core 60.5 MHz against 50, time 160.5 against 125, bridge 113.2 against 100, read clock 318.1 against 125, slowest tap 152.7 against 125; routing took 32 to 73 minutes a seed | `make pnr-seeds`, `runs/19-release-1.2.md` |
-| Clock crossings | 1,681 routed paths on every reported seed, each matched to a row of the crossing table and within its bound; every synchronizer counted at two flops in the netlist and on every seed | `make crossings`, `flow/crossings.py` |
-| Interface budgets | taps 0.370 ns setup and 0.382 ns hold at worst; bridge inputs 0.069 ns setup and 0.052 ns hold on assumed figures; SDRAM write data at the pads 0.897 to 1.379 ns against 1.930; SDRAM reads by training, with 0.583 ns each side at the skew bound for an even run of passing phases, the case that the check now applies | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
-| Units alone, out of context | every unit meets one third above its clock: receiver 180.0 MHz on rx_clk (166.7) and 95.9 on clk_core (66.7); parser 103.9, gather 98.4, engine 99.9, digest core 108.2, merge 105.9 (66.7 each); trace capture 150.3 on clk_core and 175.9 on clk_time; SDRAM 183.1 on clk_time and 339.4 on clk_read (166.7); host shell 136.6, 145.1, 135.7 and 140.2 on clk_bridge (133.3) on seeds 11, 1, 23 and 37 | `make ooc`, `make ooc-seeds UNIT=host` |
-| Bitstream | packs from seed 11 of commit `9191291`: 1,577,128 bytes, SHA-256 `3dcf9cc963c0f28be1cd9c7db0169f57d4a76402db48cde1dfac7ba88c0f344d`, USERCODE 0x00010002, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
-| CI | twelve stages pass from a clean clone of commit `7abff91` with an empty HOME in 24 min (faults 626 s, units 316 s, synthesis 209 s, tb-short 168 s), with no other run on the machine; from one of `098a64e` they took 30 min | `.ci/run` |
-| Floorplan | none: every clock keeps its margin on four seeds without a region constraint | `runs/19-release-seed11-placement.png` |
+| Synthesis | 58,518 LUTs (70.0%), 39,107 FFs, 112 EBR, no multipliers, 2 PLLs; release 1.2: 58,070, 38,990 and 112 | `make synth` |
+| Growth | parser alone 1,847 LUTs, +3.4% over release 1.2 (+11.9% over release 1.0, reported only); templates, gather and reorder buffer 942, +0.2%; the bound is a tenth over release 1.2; changed units against release 1.2 in `runs/22-release-1.3.md` | `make growth`, `make growth-planted` |
+| Every clock met | all four seeds meet every clock and the hold bound (+0.371 ns at worst, seed 23), with every interface budget, the twelve-global clock check and the crossing check; committed seed 11: core 65.3 MHz against 50, time 152.0 against 125, bridge 120.3 against 100, read clock 273.9 against 125, slowest tap 157.8 against 125; routing took 39 to 50 minutes a seed | `make pnr-seeds`, `runs/22-release-1.3.md` |
+| Clock crossings | 1,681 routed paths on every seed, each matched to a row of the crossing table and within its bound; every synchronizer counted at two flops in the netlist and on every seed | `make crossings`, `flow/crossings.py` |
+| Interface budgets | taps 0.370 ns setup and 0.382 ns hold at worst; bridge inputs 0.069 ns setup and 0.052 ns hold on assumed figures; SDRAM write data at the pads 0.897 to 1.571 ns against 1.930; SDRAM reads by training, with 0.583 ns each side at the skew bound for an even run of passing phases | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
+| Units alone, out of context | every unit meets one third above its clock: receiver 180.0 MHz on rx_clk (166.7) and 95.9 on clk_core (66.7); parser 99.4, gather 98.4, engine 99.7, digest core 108.2, merge 105.9 (66.7 each); trace capture 145.9 on clk_core and 187.9 on clk_time; SDRAM 183.1 on clk_time and 339.4 on clk_read (166.7); host shell 136.6, 145.1, 135.7 and 140.2 on clk_bridge (133.3) on seeds 11, 1, 23 and 37 | `make ooc`, `make ooc-seeds UNIT=host` |
+| Bitstream | packs from seed 11 of commit `3098617`: 1,581,554 bytes, SHA-256 `60c6ce4edcf6ba4fc445b600c27fb45432a6f0205d3284fa3bb11a8da45cdf6e`, USERCODE 0x00010003, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
+| CI | thirteen stages pass from a clean clone of commit `3098617` with an empty HOME in 18 min 35 s, apt and pip included, beside the release run (tb-short 233 s, units 164 s, synthesis 340 s, faults 50 s with nine rows) | `.ci/run` |
+| Floorplan | none: every clock keeps its margin on four seeds without a region constraint | `runs/22-release-1.3-seed11-placement.png` |
 
 ## Known issues
 
@@ -233,10 +217,11 @@ Release 1.2 (commit `9191291`, `runs/19-release-1.2.md`) is the last release cla
 - An ECP5 I/O cell has one clock, so the SD_DQ cells capture on clk_read and the SDRAM write data leaves fabric flops on clk_time. Its budget closes only because a pre-place script binds each flop beside its pin.
 - The read training takes PHASELOADREG to return CLKOS2 to its static phase, as the simulation model does. Training passes whatever it does, but the phase in TRACE_MEMORY is measured from clk_time only if that holds.
 - Training can place its phase only on the 250 ps grid, so for an even run of passing phases it lies up to a full step from the middle of the eye, and the read slack at the skew bound is then 0.583 ns each side, against 0.708 ns for an odd run. `flow/budget/budget.py --check` applies the worse of the two. The 0.3 ns drift after training and the 1.278 ns skew bound rest on assumed figures, and the check does not test the slack of the SDRAM command and address budget, which it prints.
-- The whole image is 58,070 LUTs against the 53,900 of the estimates, and 112 EBR against 122 (57,631 LUTs in release 1.1 and 56,460 in release 1.0). Several units exceed their rows: rule match and tap counters about 1,236 LUTs a tap against 600 (last measured before the trace and SDRAM units went in), the receiver 980 against 700 alone, and merge, timebase, host port and registers together well above 2,400 LUTs and 8 EBR, because the rule table lands in LUT RAM (about 1,490 LUTs; in EBR it needs 21 blocks). The engine gates and the intake filters added about 1,400 LUTs, of which about 800 follow the DISABLED counters and the filters in the flattened subsystem, a share that was not explained.
+- The whole image is 58,518 LUTs against the 53,900 of the estimates, and 112 EBR against 122 (58,070 LUTs in release 1.2, 57,631 in release 1.1 and 56,460 in release 1.0). Several units exceed their rows: rule match and tap counters about 1,236 LUTs a tap against 600 (last measured before the trace and SDRAM units went in), the receiver 980 against 700 alone, and merge, timebase, host port and registers together well above 2,400 LUTs and 8 EBR, because the rule table lands in LUT RAM (about 1,490 LUTs; in EBR it needs 21 blocks). The engine gates and the intake filters added about 1,400 LUTs, of which about 800 follow the DISABLED counters and the filters in the flattened subsystem, a share that was not explained.
 - No legal spacing outruns an engine of release 1.2, so the speed-bridge drop bin of functional coverage is a listed hole in both sets, and tap isolation under speed-bridge drops is tested only in the overload build of `make tb-overload`. That build widens the tap clock monitor's tolerance and runs one tap's clock half as fast again, which is outside the specification, and it times engine 3 only, on seed 1. The 1,518-byte stack is not timed in it. The burst plants that checked the release 1.1 loss figures went with those figures, and several of the new rate plants (`burst-engine`, `rate-engine-1.1`, `readback-short`, `stall-long`) change an expected value or the stimulus, not the design.
 - Beside a trace readback, records messages carry only the records staged when a trace message waits, so at the shortest gap about 10.8 records go into a message, and a readback under full record load takes about 2.3 s (0.70 s at the standard gap, against 0.59 s in release 1.1). A register read can then wait up to 35.4 µs (9.5 µs in release 1.1), and long register reads queued back to back under full record load can still fill the record FIFO, counted and announced. `gap8_readback` keeps its register reads to a window around its host stall, because reads all through the readback take trace messages' turns and hid release 1.1's record drops. These figures are derived, except the readback of `gap8_readback` (132,288 trace words under 8-byte-gap traffic, records at 279.2 MB/s, none dropped).
 - A link that drops RX_DV cleanly on a byte boundary without RX_ER is counted as an FCS error, not as aborted, because it cannot be told from a frame end.
+- A timebase record that falls due while records are dropped waits behind the eight taps after the drop record. With DROP_RESUME below 16, a load that fills the record FIFO again within those entries can hold it back until the overload ends, so a host that extends timestamps through a long overload must keep DROP_RESUME at 16 or more (the default is 512). The record merge testbench showed it at 3 and 6 to 11 and not at 12, 13, 16 or 24; its committed phases run 3 and 16. The merge could grant a due timebase record first after a drop record, but that adds a cycle to a tap's worst wait, on which the swap spacing derivation rests, so the RTL was not changed in this release.
 - A core reset holds every tap until its clock monitor has seen one good window, so frames on the wire for 82 to 190 µs after it are not received.
 - BR_RESET_N and TAP_PHY_RST_N follow RESET_N only, so the bridge and the PHYs leave reset while the image still waits for its PLLs. SD_CLK is still until the time domain leaves reset, so the SDRAM sees no clock while CKE is low before its power-up wait, which then runs with the clock.
 - The trace write FIFO cannot be made to overflow through the interface, so the top-level OVERFLOW test uses a time reset, which loses the SDRAM contents. That the post-trigger samples stored before an overflow stay valid is tested in the trace unit testbench only.
@@ -260,12 +245,10 @@ Release 1.2 (commit `9191291`, `runs/19-release-1.2.md`) is the last release cla
 - Of the rows drawn on the lines that release 1.2 changed, F20 (the rotor's bank decision moved to entry 14) first hung the register unit testbench in a wait for a rule index until its time-out, and F23 (the swap's settle wait cut to nothing) passed it. The testbench now bounds its waits and raises an old-bank busy flag three cycles after a swap; both rows are caught.
 - `make growth` bounds the parser synthesized alone at a tenth over release 1.2 (1,847 against 1,786 LUTs, +3.4%). Over release 1.0 it is now +11.9%, which is reported only, because the tenth of the requirements belongs to GENEVE and was met at +8.2% (review row CS-2). The parser's LUT count moves by about 30 between netlists that differ only in an unused port, and inside the engine it maps differently again (`runs/16-growth-parser-alone.md`).
 - The rate derivation of release 1.2 counted neither the failing step that ends a walk nor the skips that follow GENEVE options up to the inner EtherType, so its stated margins (3.00 cycles at 66 bytes with the SFD alone) were high. The corrected derivation gives 1.90 cycles at 67 and 77 bytes, and the RTL parser takes exactly the corrected walk on every enumerated longest stack. The `walk_<length>` stacks of `gap8_runs` are not the longest walks of their lengths, and `gap8_longest` sends the longest. The swap spacing keeps 0.14 cycles of margin at the 16,383-byte length limit, against 0.94 on the old count.
-- Routing the release 1.2 image took 32 to 73 minutes a seed in its release run and 40 to 94 minutes in the candidate run, for the same netlist and seeds with the same results (seed 37 the longest both times), against 38 to 42 minutes in release 1.1, so the four seeds of a release take up to about 1 h 50 min side by side. Why some seeds take twice as long as others was not found. Every seed meets its clocks, and clk_bridge has 13% margin at worst (113.2 MHz on seed 11).
-- CI takes 15 to 19 minutes from a clean clone, against the aim of about twenty (15 min 19 s on commit `f28ba49` with no other run on the machine, whose hand-off stage then failed on its instance table, since rewritten; 18 min 42 s on `890a86b`, all twelve stages passing, beside a release run). Synthesis (about 5 min), the short top-level set (3.5 to 4.5 min) and the unit testbenches (about 3 min) take most of it. The other planted-fault rows run in the release.
+- Routing the release 1.3 image took 39 to 50 minutes a seed in its release run and 45 to 56 minutes in the candidate run, for the same netlist and seeds, and the release 1.2 image 32 to 94 minutes, so the four seeds of a release take up to about 1 h 50 min side by side. Why some seeds take much longer than others was not found. Every seed meets its clocks, and clk_bridge has 14% margin at worst (114.4 MHz on seed 1).
+- CI takes 15 to 19 minutes from a clean clone, against the aim of about twenty: 18 min 35 s for the thirteen stages of commit `3098617` beside a release run, and 15 min 19 s for an earlier commit with no other run on the machine. Synthesis (about 5 min), the short top-level set (about 4 min) and the unit testbenches (about 3 min) take most of it. The other planted-fault rows, the unit mutant tables and the netlist smoke run itself, which needs its own netlist build of about ten minutes, run in the release only; CI checks the smoke test's bank list and expected records.
 - The release 1.2 parser set the VLAN or MPLS class bit of the rule key for a tag or label that was cut, where the model does not. The carrier-service parser counts a tag or label only once it is accepted, and matches the model, but no committed case cuts an inner tag behind VXLAN, so that change is checked only through the pseudowire and protocol 143 cases.
 - A pseudowire directly over MPLS on Ethernet cannot be cut in a frame of 64 bytes or more, so its cut cases are tested only at the second level, and at the top level such a frame is a runt. Inner headers that follow an odd number of Ethernet headers end at 254 or 258, never at 256, so those limits are tested at 254 and 258.
 - The 14-byte check of protocol 143 and the inner Ethernet check of GRE type 0x6558 change no record, because an outer IP header is always accepted there and the inner EtherType step sets the same flags, so planted fault F30 is listed as equivalent. F52 (a stop recorded at an accepted control word) is equivalent too.
 - A pseudowire in a pseudowire cut right after its second bottom label gives an empty not-IP string, the one digested frame with an empty string; the engine unit testbench runs it (`tests/cases/engine/carrier_empty.frames`).
 - The not-IP start offsets and ARP pairs of `carrier_review` are a table in `tb/top/carrier.cpp` written from the interface note, and must follow any change to the model's cases. The CS-3 coverage bin is found by a heuristic that can fire on a random address and misses the tagged case. `carrier_swap` has about 40 frames a run in flight at a swap.
-- The planted copies of the register unit (`make -C tb/unit/host mutants-registers`), the host shell (`mutants-shell`) and the trace unit (`make -C tb/unit/trace mutants`) are run by hand, in neither CI nor the release.
-- Release 1.3 is not claimed: its release run failed the netlist smoke test on a bank list (`runs/21-release-1.3-candidate.md`), which is fixed, and the release run has not been repeated. The netlist test is not part of CI, which is how the list was missed.
