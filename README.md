@@ -163,7 +163,7 @@ Release 1.3 decapsulates the three encapsulations that carrier networks use for 
 
 - the three steps in the model and the parser, each turn of the view followed by a skip and the alignment rule proved on the new parser, the parser's copy of word 0x007 taken at START with the GENEVE word, and the carrier suites, their edge cases and the review rows CS-1 to CS-4,
 - STATUS bit 6, which shows that the swap spacing is running, TRACE_MEMORY read whole or as zero across a time reset, and a trace write in the two cycles after a core reset carried out in the third, so that a refused request writes no field,
-- the planted checks of the swap and match scenarios that had not been seen to fail, the fault rows F24 to F57 drawn on the lines that this release changed, and CI cut to nine planted-fault rows with the unit groups four at a time.
+- the planted checks of the swap and match scenarios that had not been seen to fail, the fault rows F24 to F57 drawn on the lines that this release changed, and CI cut to nine planted-fault rows with the unit groups four at a time,
 - one bank list for the top-level testbench and the netlist smoke test, checked in CI, and the unit mutant tables in the release; the record merge testbench now checks that a timebase record due in a gap follows the drop record, and the interface note states when it cannot ("Timebase record", DROP_RESUME below 16).
 
 The release run of the candidate, commit `890a86b` (`runs/21-release-1.3-candidate.md`), passed 32 of its 33 stages and failed the netlist smoke test, whose Makefile lacked the carrier banks. The banks were added, both testbenches now take them from one list, and the release run of `3098617` passed that stage.
