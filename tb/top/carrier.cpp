@@ -12,9 +12,8 @@ namespace {
 
 constexpr uint16_t BANK = 0x1000, BANK_SERVICES = 0x007;
 constexpr uint32_t ALL_SERVICES = 0x7;
-constexpr uint32_t NO_IP = 1u << 4, TOO_DEEP = 1u << 5, HDR_TRUNC = 1u << 6;
+constexpr uint32_t NO_IP = 1u << 4, HDR_TRUNC = 1u << 6;
 constexpr size_t NOT_IP_BYTES = 64;
-constexpr int SHOWN = 5;  // errors of one kind printed before a total
 
 // Suites whose groups are mutated copies on the carrier bank
 const char* const PROOF_SUITES[] = {"carrier", "carrier_edge", "carrier_stacks"};

@@ -4,13 +4,6 @@
 
 #include "copies.h"
 
-namespace {
-
-constexpr uint32_t TOO_DEEP = 1u << 5;
-constexpr int SHOWN = 5;  // errors of one kind printed before a total
-
-}  // namespace
-
 Digest recorded(Env& env, const SentFrame& frame) {
   const auto& w = env.score.record_at(size_t(frame.record)).words;
   return {w[0], uint64_t(w[2]) << 32 | w[1], (w[4] >> 14) & 0x3FF};

@@ -4,6 +4,11 @@
 
 #include "env.h"
 
+// The TOO_DEEP flag of a record, and how many errors of one kind a check prints before
+// it gives a total.
+inline constexpr uint32_t TOO_DEEP = 1u << 5;
+inline constexpr int SHOWN = 5;
+
 // DIGESTS OF MUTATED COPIES
 // The digest and flags of a record, as the RTL gave them or as the model expects them.
 struct Digest {

@@ -9,8 +9,6 @@ namespace {
 
 constexpr uint16_t BANK = 0x1000, BANK_GENEVE = 0x006;
 constexpr uint32_t GENEVE_ENABLE = 1u << 16;
-constexpr uint32_t TOO_DEEP = 1u << 5;
-constexpr int SHOWN = 5;  // errors of one kind printed before a total
 
 // The GENEVE word must read back from the shadow bank before the swap makes it active.
 void load_and_swap(Env& env, const std::string& content) {
