@@ -16,6 +16,9 @@ namespace {
 
 constexpr int DEPTH = 2048;
 constexpr uint64_t TIME_MASK = (1ull << 48) - 1;
+// Below this DROP_RESUME a load that fills the FIFO again within a round can keep a due
+// timebase record waiting until the overload ends, as the interface note states.
+constexpr uint32_t TIMEBASE_RESUME = 16;
 
 using Record = std::array<uint32_t, 5>;  // word 0 first
 
@@ -104,7 +107,7 @@ int main(int argc, char** argv) {
   long digest_overload = 0, drop_overload = 0, writes = 0, handshakes = 0;
   long late_timebase = 0, saturated_gaps = 0, startup_waits = 0;
   long due_in_gap = 0, due_in_gap_written = 0;  // gaps in which a timebase record fell due
-  long starved_gaps = 0;  // of them, gaps followed by another before the timebase record, DROP_RESUME below 16
+  long starved_gaps = 0;  // of them, gaps followed by another before the timebase record, DROP_RESUME below TIMEBASE_RESUME
 
   long cycle = 0;
   auto reset = [&](int cycles) {
@@ -237,11 +240,10 @@ int main(int argc, char** argv) {
             uint64_t due = (last_timebase + std::clamp(phase.interval, 1u << 10, 1u << 30)) & TIME_MASK;
             uint64_t before = (decision_time - due) & TIME_MASK;
             if (before > 8 && before < (1ull << 47)) {
-              // Below a DROP_RESUME of 16 a load that fills the FIFO again within a round keeps a
-              // due timebase record waiting until the overload ends, as the interface note states.
-              if (lost_pending && phase.drop_resume >= 16)
+              if (lost_pending && phase.drop_resume >= TIMEBASE_RESUME)
                 fail(cycle, "timebase record due in a gap not written before the next drop record");
-              if (lost_pending && phase.drop_resume < 16) starved_gaps++;
+              else if (lost_pending)
+                starved_gaps++;
               lost_pending = true;
               lost_due = due;
               due_in_gap++;
@@ -322,8 +324,8 @@ int main(int argc, char** argv) {
               "%ld tap counts saturated\n",
               digest_overload, drop_overload, saturated_gaps);
   std::printf("tb_record_merge: %ld gaps in which a timebase record fell due, %ld of them followed by it, "
-              "%ld followed by another gap first (DROP_RESUME below 16)\n",
-              due_in_gap, due_in_gap_written, starved_gaps);
+              "%ld followed by another gap first (DROP_RESUME below %u)\n",
+              due_in_gap, due_in_gap_written, starved_gaps, TIMEBASE_RESUME);
   bool pass = errors == 0 && drop_records > 10 && timebase_records > 10 && saturated_gaps > 0 &&
               due_in_gap - starved_gaps > 10 &&
               digest_overload > 20 * drop_overload && worst_wait <= 8;
