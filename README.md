@@ -179,7 +179,7 @@ The parser's figure moves by about 30 LUTs between netlists that differ only in 
 
 ## Status
 
-Release 1.3 is claimed. The figures below come from its release run, of commit `3098617` from a clean clone into an empty build folder, in which all 35 stages passed (`runs/22-release-1.3.md`), except where a row names another run. Later commits change only this file and the run records.
+Release 1.3 is claimed. The figures below come from its release run, of commit `3098617` from a clean clone into an empty build folder, in which all 35 stages passed (`runs/22-release-1.3.md`), except where a row names another run. Later commits change this file and the run records, and two testbench files without changing a check: the TOO_DEEP flag and the error print limit of the top-level scenarios are declared once in `tb/top/copies.h`, and the DROP_RESUME bound of the record merge testbench is named once. After them `make tb-short` passed 43 of 43, `make tb-plants` caught 150 of 150 and the record merge testbench gave the same counts, with its lost-timebase mutant still caught.
 
 | Item | State | Evidence |
 |---|---|---|
