@@ -207,7 +207,7 @@ Release 1.3 is claimed. The figures below come from its release run, of commit `
 | Interface budgets | taps 0.370 ns setup and 0.382 ns hold at worst; bridge inputs 0.069 ns setup and 0.052 ns hold on assumed figures; SDRAM write data at the pads 0.897 to 1.571 ns against 1.930; SDRAM reads by training, with 0.583 ns each side at the skew bound for an even run of passing phases | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
 | Units alone, out of context | every unit meets one third above its clock: receiver 180.0 MHz on rx_clk (166.7) and 95.9 on clk_core (66.7); parser 99.4, gather 98.4, engine 99.7, digest core 108.2, merge 105.9 (66.7 each); trace capture 145.9 on clk_core and 187.9 on clk_time; SDRAM 183.1 on clk_time and 339.4 on clk_read (166.7); host shell 136.6, 145.1, 135.7 and 140.2 on clk_bridge (133.3) on seeds 11, 1, 23 and 37 | `make ooc`, `make ooc-seeds UNIT=host` |
 | Bitstream | packs from seed 11 of commit `3098617`: 1,581,554 bytes, SHA-256 `60c6ce4edcf6ba4fc445b600c27fb45432a6f0205d3284fa3bb11a8da45cdf6e`, USERCODE 0x00010003, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
-| CI | thirteen stages pass from a clean clone of commit `abcde91` with an empty HOME in 14 min 25 s, apt and pip included, with no other run on the machine (tb-short 210 s, units 163 s, synthesis 248 s, faults 36 s with nine rows); 18 min 35 s from one of `3098617` beside the release run | `.ci/run` |
+| CI | thirteen stages pass from a clean clone of commit `aef4376` with an empty HOME in 14 min 33 s, apt and pip included, with no other run on the machine (tb-short 205 s, units 153 s, synthesis 298 s, faults 48 s with nine rows); 14 min 25 s from one of `abcde91`, and 18 min 35 s from one of `3098617` beside the release run | `.ci/run` |
 | Floorplan | none: every clock keeps its margin on four seeds without a region constraint | `runs/22-release-1.3-seed11-placement.png` |
 
 ## Known issues
@@ -246,7 +246,7 @@ Release 1.3 is claimed. The figures below come from its release run, of commit `
 - `make growth` bounds the parser synthesized alone at a tenth over release 1.2 (1,847 against 1,786 LUTs, +3.4%). Over release 1.0 it is now +11.9%, which is reported only, because the tenth of the requirements belongs to GENEVE and was met at +8.2% (review row CS-2). The parser's LUT count moves by about 30 between netlists that differ only in an unused port, and inside the engine it maps differently again (`runs/16-growth-parser-alone.md`).
 - The rate derivation of release 1.2 counted neither the failing step that ends a walk nor the skips that follow GENEVE options up to the inner EtherType, so its stated margins (3.00 cycles at 66 bytes with the SFD alone) were high. The corrected derivation gives 1.90 cycles at 67 and 77 bytes, and the RTL parser takes exactly the corrected walk on every enumerated longest stack. The `walk_<length>` stacks of `gap8_runs` are not the longest walks of their lengths, and `gap8_longest` sends the longest. The swap spacing keeps 0.14 cycles of margin at the 16,383-byte length limit, against 0.94 on the old count.
 - Routing the release 1.3 image took 39 to 50 minutes a seed in its release run and 45 to 56 minutes in the candidate run, for the same netlist and seeds, and the release 1.2 image 32 to 94 minutes, so the four seeds of a release take up to about 1 h 50 min side by side. Why some seeds take much longer than others was not found. Every seed meets its clocks, and clk_bridge has 14% margin at worst (114.4 MHz on seed 1).
-- CI takes 14 to 19 minutes from a clean clone, against the aim of about twenty: 14 min 25 s for the thirteen stages of commit `abcde91` with no other run on the machine, and 18 min 35 s for those of `3098617` beside a release run. Synthesis (about 5 min), the short top-level set (about 4 min) and the unit testbenches (about 3 min) take most of it. The other planted-fault rows, the unit mutant tables and the netlist smoke run itself, which needs its own netlist build of about ten minutes, run in the release only; CI checks the smoke test's bank list and expected records.
+- CI takes 14 to 19 minutes from a clean clone, against the aim of about twenty: 14 min 25 s and 14 min 33 s for the thirteen stages of commits `abcde91` and `aef4376` with no other run on the machine, and 18 min 35 s for those of `3098617` beside a release run. Synthesis (about 5 min), the short top-level set (about 4 min) and the unit testbenches (about 3 min) take most of it. The other planted-fault rows, the unit mutant tables and the netlist smoke run itself, which needs its own netlist build of about ten minutes, run in the release only; CI checks the smoke test's bank list and expected records.
 - The release 1.2 parser set the VLAN or MPLS class bit of the rule key for a tag or label that was cut, where the model does not. The carrier-service parser counts a tag or label only once it is accepted, and matches the model, but no committed case cuts an inner tag behind VXLAN, so that change is checked only through the pseudowire and protocol 143 cases.
 - A pseudowire directly over MPLS on Ethernet cannot be cut in a frame of 64 bytes or more, so its cut cases are tested only at the second level, and at the top level such a frame is a runt. Inner headers that follow an odd number of Ethernet headers end at 254 or 258, never at 256, so those limits are tested at 254 and 258.
 - The 14-byte check of protocol 143 and the inner Ethernet check of GRE type 0x6558 change no record, because an outer IP header is always accepted there and the inner EtherType step sets the same flags, so planted fault F30 is listed as equivalent. F52 (a stop recorded at an accepted control word) is equivalent too.
