@@ -249,7 +249,7 @@ Word Bits    Field
 4    27:0    zero
 ==== ======= ======================================================
 
-The timebase is a 48-bit count of 8 ns ticks of the 125 MHz time clock. It runs from power-up and is never cleared or loaded. A timebase record is written after every core reset, ahead of the first digest record, and then whenever TIMEBASE_INTERVAL ticks have passed since the last one. A new interval applies at once. A timebase record that falls due while records are being dropped is written within the first nine entries after the drop record, provided that the FIFO does not fill again first. The merge serves the eight taps ahead of the timebase after a drop record, so with DROP_RESUME below 16, a load that fills the FIFO again within those entries can hold the timebase record back until the overload ends; in the record merge unit testbench, with all eight taps loaded and one record read every fourth cycle, it happened at DROP_RESUME 3 and 6 to 8, at 9 to 11 when the merge saw the FIFO level without delay, and not at 12, 13, 16 or 24, and its committed phases check 3 (held back, counted) and 16 (written before the next gap). A host that needs timebase records through a long overload keeps DROP_RESUME at 16 or more. The host extends a 32-bit timestamp ``t`` to the value nearest the time T of the closest timebase record, ``T + ((t - T) mod 2^32)`` taken as a signed 32-bit difference, which is exact while records lie within 2^31 ticks (17 s) of that record.
+The timebase is a 48-bit count of 8 ns ticks of the 125 MHz time clock. It runs from power-up and is never cleared, loaded or steered. A timebase record is written after every core reset, ahead of the first digest record, and then whenever TIMEBASE_INTERVAL ticks have passed since the last one. A new interval applies at once. A timebase record that falls due while records are being dropped stays due, and it is written right after the drop record ("Record merge"). The host extends a 32-bit timestamp ``t`` to the value nearest the time T of the closest timebase record, ``T + ((t - T) mod 2^32)`` taken as a signed 32-bit difference, which is exact while records lie within 2^31 ticks (17 s) of that record.
 
 Drop record (type 2)
 ~~~~~~~~~~~~~~~~~~~~
@@ -265,7 +265,36 @@ Word Bits    Field
 4    27:0    zero
 ==== ======= ===========================================================================
 
-When the record FIFO is full, every further record is dropped and counted. Storing resumes only once DROP_RESUME entries are free. The first entry written then is one drop record with the counts of the gap, and digest records follow. One entry is always kept free for the drop record. DROP_RESUME is used within 3 to 2,048 (RECORD_FIFO_DEPTH).
+When the record FIFO is full, every further digest record is dropped and counted. Storing resumes only once DROP_RESUME entries are free. The first entry written then is one drop record with the counts of the gap. One entry is always kept free for the drop record. DROP_RESUME is used within 4 to 2,048 (RECORD_FIFO_DEPTH). Timebase and PPS records are never dropped. They wait in their own slots of the merge.
+
+PPS record (type 3)
+~~~~~~~~~~~~~~~~~~~
+
+==== ======= ======================================================================================
+Word Bits    Field
+==== ======= ======================================================================================
+0    31:0    accepted-edge count, counted from power-up and including this edge
+1    15:0    capture bits 47:32
+1    31:16   zero
+2    31:0    ticks since the previous accepted edge, zero for the first edge after power-up or a
+             PPS timeout
+3    31:0    capture bits 31:0
+4    31:28   3
+4    27:0    zero
+==== ======= ======================================================================================
+
+Each PPS edge that the time side accepts gives one PPS record ("PPS input"). The capture is the timebase value at the filtered edge, so the record carries its own time in word 3 like every other record, and the host extends it in the same way. The accepted-edge count wraps at 2^32. A gap in it shows that an accepted edge gave no record, because its record was still crossing to the core when the next edge came or was lost to a core reset.
+
+Record merge
+~~~~~~~~~~~~
+
+The merge writes one entry a clk_core cycle into the record FIFO. Its requesters are the records of taps 0 to 7, the timebase record and the PPS record, served in that order as a round robin that starts after the last one served. Each holds one record, and a tap's record waits in the engine's record register.
+
+- While records flow, a record waits for at most the nine other requesters, 9 cycles.
+- After a drop record the round robin starts again at the timebase record. A timebase or PPS record that is due when the drop record is written is therefore the second or third entry after it, for every DROP_RESUME from 4 to 2,048, because the FIFO has at least three free entries for the drop record and the two that follow. A tap's record can then wait for the drop record, the timebase record, the PPS record and seven taps, 10 cycles, which is the worst wait of a tap.
+- After a core reset the first entry is a timebase record. A PPS record that arrives before it waits behind it.
+
+The specification derives the swap spacing from this worst wait ("Swap spacing").
 
 Host link
 ---------
@@ -345,22 +374,31 @@ Addresses are word addresses. Reads of unlisted addresses return 0 and writes to
 Address Name               Access Reset        Contents
 ======= ================== ====== ============ ===============================================================
 0x0000  ID                 RO     0x49504430   ASCII "IPD0"
-0x0001  VERSION            RO     0x00010003   interface version 1.3
+0x0001  VERSION            RO     0x00010004   interface version 1.4
 0x0002  SWAP               WO     0            write bit 0 set to request a bank swap
 0x0003  STATUS             RO     below        0 active bank; 1 active bank valid; 2 swap pending; 3 shadow bank
                                                loaded; 4 refused (sticky); 5 record FIFO in overflow;
-                                               6 swap spacing running; 15:8 tap link up;
+                                               6 swap spacing running; 7 PPS lost; 15:8 tap link up;
                                                23:16 tap receive domain in reset;
                                                31:24 engine clock running (gate of engine n open)
 0x0004  STATUS_CLEAR       W1C    0            bit 4 clears the refused flag
 0x0005  TIMEBASE_INTERVAL  RW     0x01000000   ticks between timebase records, 2^10 to 2^30
-0x0006  DROP_RESUME        RW     512          free record FIFO entries needed to resume after an overflow
+0x0006  DROP_RESUME        RW     512          free record FIFO entries needed to resume after an overflow,
+                                               4 to 2,048
 0x0007  RECORD_FIFO_DEPTH  RO     2048         record FIFO entries
 0x0008  RESET              WO     0            write 1 to pulse a domain reset: bit 0 core, bit 1 time logic,
                                                bit 2 bridge, bits 15:8 tap receive domains
 0x0009  TAP_ENABLE         RW     0x000000FF   bit n enables tap n; bits 31:8 read as 0
 0x0010  TIME_LO            RO     n/a          timebase bits 31:0, sampled when TIME_LO is read
 0x0011  TIME_HI            RO     n/a          timebase bits 47:32 of that sample
+0x0012  PPS_CAPTURE_LO     RO     0            capture bits 31:0 of the last PPS record that the merge took
+0x0013  PPS_CAPTURE_HI     RO     0            capture bits 47:32, latched when PPS_CAPTURE_LO is read
+0x0014  PPS_PERIOD         RW     125000000    expected ticks between PPS edges, 2^12 to 2^30
+0x0015  PPS_WINDOW         RW     12500        ticks either side of PPS_PERIOD in which an edge is accepted,
+                                               2^4 to 2^28
+0x0016  PPS_TIMEOUT        RW     137500000    ticks without an accepted edge that set PPS lost, 2^12 to 2^31
+0x0017  PPS_EDGES          RO     n/a          accepted PPS edges since power-up
+0x0018  PPS_REFUSED        RO     n/a          refused PPS edges since power-up
 0x0020  TRACE              mixed  below        16 trace capture registers, 0x0020 to 0x002F
 0x0100  TAP_COUNTERS       RO     0            16 words per tap, tap n at 0x0100 + 16n (below)
 0x1000  BANK               RW     undefined    the shadow bank, 1024 words (below)
@@ -388,9 +426,10 @@ Offset Name               Counts
 11     LINK_DOWN          link-down events from the clock monitor
 12     DISABLED           frames dropped whole because their tap was disabled, a lone END
                           (runt) counted as one frame
+13     SAMPLED_OUT        selected frames that gave no record because of sampling ("Sampling")
 ====== ================== ================================================================
 
-Each frame that reaches the core is counted either in FRAMES, BYTES and exactly one of DIGESTED, NOT_SELECTED, FCS_ERRORS, ABORTED and RUNTS, or, if it was dropped because its tap was disabled, in DISABLED alone. The bridge drops carried by the END of a frame dropped for a disabled tap are still added to BRIDGE_DROPS.
+Each frame that reaches the core is counted either in FRAMES, BYTES and exactly one of DIGESTED, NOT_SELECTED, SAMPLED_OUT, FCS_ERRORS, ABORTED and RUNTS, or, if it was dropped because its tap was disabled, in DISABLED alone. The bridge drops carried by the END of a frame dropped for a disabled tap are still added to BRIDGE_DROPS.
 
 Tap enable
 ~~~~~~~~~~
@@ -418,23 +457,33 @@ Offset          Contents
 0x006           GENEVE UDP port in bits 15:0, GENEVE enable in bit 16, bits 31:17 written as zero
 0x007           carrier services: bit 0 pseudowire, bit 1 Ethernet over IP, bit 2 MPLS over GRE, bits 31:3
                 written as zero
-0x008 - 0x0FF   reserved, written as zero
+0x008           sampling threshold T ("Sampling"), 0 keeps every selected frame
+0x009 - 0x0FF   reserved, written as zero
 0x100 - 0x2FF   rules: rule r at 0x100 + 32r, words 0-9 value, words 10-19 mask, word 20 control
-                (bits 7:0 tap mask, bit 31 enable), words 21-31 reserved
+                (bits 7:0 tap mask, bit 30 exempt from sampling, bit 31 enable), words 21-31 reserved
 0x300 - 0x3FF   templates: type t at 0x300 + 16t, word w as in the template section
 =============== =============================================================================================
 
-A core reset marks both banks invalid and not loaded, because the bank memories have no defined contents after reset. The shadow bank becomes *loaded* after one write command that starts at 0x1000 with a count of 1024. Writes of fewer words change the shadow bank but do not make it loaded. The default configuration is the one the model exports (``ipd.config.default_bank`` in the model): default templates, VXLAN port 4789, GENEVE off (word 0x006 zero), carrier services off (word 0x007 zero), P = 64, and one enabled rule with a zero mask on every tap.
+A core reset marks both banks invalid and not loaded, because the bank memories have no defined contents after reset. The shadow bank becomes *loaded* after one write command that starts at 0x1000 with a count of 1024. Writes of fewer words change the shadow bank but do not make it loaded. The default configuration is the one the model exports (``ipd.config.default_bank`` in the model): default templates, VXLAN port 4789, GENEVE off (word 0x006 zero), carrier services off (word 0x007 zero), sampling off (word 0x008 zero), P = 64, and one enabled rule with a zero mask on every tap, not exempt.
 
-Tunnel kinds in a deployment
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Sampling
+~~~~~~~~
 
-A release 1.0 bank writes words 0x006 and 0x007 as zero, and a release 1.1 or 1.2 bank writes word 0x007 as zero, so each parses exactly as its own release did. Enabling GENEVE or a carrier service changes the digest of every frame that it decapsulates, because the inner headers are then digested in place of the outer ones, and an adapter of an earlier release never does that. Words 0x006 and 0x007 are therefore settings of the whole deployment, like the key:
+A frame that a rule selects gives a record only if bits 63:32 of its SipHash-2-4 result, record word 2, are at least the threshold T of bank word 0x008, or if it is exempt. A frame is exempt if any enabled rule that hit it on its tap has bit 30 of its control word set. A selected frame that fails the test is counted in SAMPLED_OUT and gives no record. Because the test reads only the digest and the bank, every adapter with the same bank keeps the same packets on every tap, and the copies of one packet on different taps are kept or sampled out together.
 
-- every adapter whose records are compared must hold the same words 0x006 and 0x007,
-- host software enables GENEVE only where every adapter reads VERSION 0x00010001 (1.1) or later, and a carrier service only where every adapter reads 0x00010003 (1.3) or later.
+- T = 0 keeps every selected frame. Each step of T samples out 2^-32 of the selected frames that are not exempt, so the kept fraction is 1 - T / 2^32.
+- Every kept record that is not exempt has word 2 at or above T, which raises the chance that two kept records collide. The specification gives the collision figures of kept records ("Collision figures").
+- T is a word of the frame's bank, so a swap changes it at a frame boundary as it changes the key. Each frame is tested with the T of the bank that it took at its START word.
 
-The bitstream USERCODE carries the VERSION value, 0x00010003 (65539) for release 1.3, so an image can be checked before it is loaded.
+Settings of a deployment
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A release 1.0 bank writes words 0x006 to 0x008 and rule control bit 30 as zero, a release 1.1 or 1.2 bank words 0x007 and 0x008 and bit 30, and a release 1.3 bank word 0x008 and bit 30, so each gives exactly the records of its own release. Enabling GENEVE or a carrier service changes the digest of every frame that it decapsulates, because the inner headers are then digested in place of the outer ones, and a threshold or an exemption changes which frames give records. Words 0x006 to 0x008 and the exemption bits are therefore settings of the whole deployment, like the key:
+
+- every adapter whose records are compared must hold the same words 0x006 to 0x008 and the same exemption bits on rules that select the same frames,
+- host software enables GENEVE only where every adapter reads VERSION 0x00010001 (1.1) or later, a carrier service only where every adapter reads 0x00010003 (1.3) or later, and sampling or an exemption only where every adapter reads 0x00010004 (1.4) or later.
+
+The bitstream USERCODE carries the VERSION value, 0x00010004 (65540) for release 1.4, so an image can be checked before it is loaded.
 
 Swap
 ~~~~
@@ -458,6 +507,79 @@ Ordering
 - A swap that is taken while frames are in flight leaves frames of both banks in the engines: in the reorder slots, the hold register, rule match, the gather and the record register. Each frame keeps the bank it took at its START to its record, with that bank's rules, templates, key, P and ports. Rule match finds the rules of either bank, because the broadcast alternates the banks until the last frame of the old bank has left, and no engine waits for the swap.
 - A bank write while a swap is pending is refused and sets STATUS bit 4. A bank write during the swap spacing is stored.
 - A frame whose START word meets a TAP_ENABLE write in the same core cycle is passed or dropped by the value before the write.
+
+PPS input
+---------
+
+The PPS pin takes the pulse-per-second output of a time source. Each adapter captures the rising edges of the pulse against its own timebase and sends them as PPS records, and host software maps every timestamp onto the seconds of the source ("Alignment"). The timebase itself is never steered.
+
+Capture
+~~~~~~~
+
+The pin is brought into clk_time by a two-flop synchronizer and then filtered. The filtered level follows the synchronized input only after the input has held its new level for 16 consecutive ticks (PPS_FILTER), so a pulse or a gap shorter than 16 ticks (128 ns) is not seen. The capture is the timebase value at the tick at which the filtered level rises, which is 16 to 17 ticks after the first clk_time edge that samples the pin high.
+
+Both latencies below are referred to the pins. Host software subtracts them before it compares a capture with a timestamp.
+
+=============== ============ ========================================================================================
+Constant        Value        Meaning
+=============== ============ ========================================================================================
+PPS_LATENCY     16.5 ticks   a PPS rising edge that reaches the pin at timebase value x is captured as x + 16 to
+                             x + 17, 16.5 on average
+TAP_LATENCY     -1.5 ticks   the SFD timestamp of a frame is the timebase value at the rising RXC edge that follows
+                             the SFD byte at the pins, less 1 to 2 ticks, 1.5 on average
+=============== ============ ========================================================================================
+
+Acceptance
+~~~~~~~~~~
+
+The time side keeps the ticks since the last accepted edge. A filtered edge is accepted or refused as follows:
+
+- While PPS is lost, the edge is accepted. PPS is lost from power-up until the first accepted edge, and again once PPS_TIMEOUT ticks have passed without an accepted edge.
+- Otherwise the edge is accepted only if it comes within PPS_WINDOW ticks either side of PPS_PERIOD ticks after the last accepted edge, and refused if not. The window's lower end is zero if PPS_WINDOW exceeds PPS_PERIOD.
+
+An accepted edge clears PPS lost (STATUS bit 7) and counts in PPS_EDGES, and a refused edge counts in PPS_REFUSED. Both counts run from power-up and wrap at 2^32. The defaults suit a 1 s source on a timebase within ±100 ppm: a window of 100 µs and a timeout of 1.1 s. A glitch that outlasts the filter between two true edges is refused, and so is the true edge after it only if the glitch was accepted, which it cannot be while an edge is expected.
+
+PPS_PERIOD, PPS_WINDOW and PPS_TIMEOUT are written on clk_core and used on clk_time. The register unit sends all three together to the time side as held data with a handshake, after every write to one of them and after every core reset, and the time side starts to use the new set on one tick, so an edge is judged with either the old set or the new one, never a mix. A write is taken by the time side within 12 core cycles when no other transfer is open. Writes are clamped to the ranges of the register table, and reads return the clamped value. Each crossing is safe at every setting, because the limits cross whole and the counts change at most once in 32 ticks, twice the filter. The floors keep the handshake of a record, which frees the time side about 0.2 µs after the edge while the merge slot is empty, well inside the shortest period, so a source at a period of 2^12 ticks (32.8 µs) with a window below half of it gives a record for every accepted edge while records flow. A testbench can therefore run the PPS at a short period.
+
+Records and registers
+~~~~~~~~~~~~~~~~~~~~~
+
+Each accepted edge gives one PPS record ("PPS record (type 3)"). The capture, the ticks since the previous accepted edge and the edge count cross from clk_time to clk_core as held data with a handshake, and the merge takes them into its PPS slot only while the slot is empty. An accepted edge that comes while the previous record is still crossing or waiting for the slot gives no record, and the host sees a gap in the edge count. A PPS record is never dropped by a full record FIFO. It waits in its slot and is written after the drop record ("Record merge").
+
+PPS_CAPTURE_LO returns bits 31:0 of the capture of the last PPS record that the merge took since the last core reset, 0 before the first, and a read of it latches bits 47:32 into PPS_CAPTURE_HI, as TIME_LO does. PPS_EDGES and PPS_REFUSED cross to clk_core as Gray counts and are at most four core cycles old when read. STATUS bit 7 crosses on two flops.
+
+Resets
+~~~~~~
+
+The PPS path runs on clk_time under the power-on reset, like the timebase.
+
+====================== ================================================================================================
+Reset                  Effect on the PPS path
+====================== ================================================================================================
+Power-on               Everything is cleared: PPS is lost, both counts are zero and the time side uses the default
+                       limits.
+Time logic             None. The timebase, the capture, the acceptance state, the counts and the time side of both
+                       crossings run on. An edge in the first tick after a time reset ends is judged as any other.
+Core                   The limit registers return to their defaults, and the register unit sends them to the time
+                       side, which keeps its last set until they arrive. PPS_CAPTURE_LO and PPS_CAPTURE_HI read 0.
+                       A PPS record waiting in the merge slot is lost, and the edge count, which is not reset, shows
+                       the gap in the next PPS record. A record whose handshake is open when the reset ends is taken
+                       again after it, so a record that the host had already received can arrive a second time with
+                       the same edge count. Host software ignores a PPS record whose count equals that of the one
+                       before. After the reset the first PPS record follows the first timebase record.
+====================== ================================================================================================
+
+Alignment
+~~~~~~~~~
+
+Host software maps each timestamp onto the seconds of the PPS source with the PPS records of the same adapter. The model's ``ipd.align`` module is the reference.
+
+1. Extend every timestamp and capture to 48 bits, drop repeated PPS records, and refer both to the pins: an edge at ``E = capture - PPS_LATENCY`` and a frame at ``x = timestamp - TAP_LATENCY``.
+2. For each pair of consecutive accepted edges, the number of seconds between them is ``n = round((E2 - E1) / N)``, where N is the nominal ticks of one period, 125,000,000 for a 1 s source. An interval whose length differs from n × N by more than n × PPS_WINDOW is not used, and the times in it are not aligned. A missed or refused pulse therefore never shifts the count.
+3. The first accepted edge is second 0, and each later edge adds its n. A time x between edges E1 and E2 is at ``S1 + n × (x - E1) / (E2 - E1)`` seconds, where S1 is the second of E1.
+4. A time in an interval of more than one second is marked as held over, because the oscillator may have drifted unseen within it, and no bound is promised for it. A time before the first or after the last accepted edge is extrapolated at the rate of the nearest interval and also marked as held over.
+
+The PPS records name each second only relative to the first accepted edge. Host software labels one edge with its UTC second from another source, for example the time source's own message. With one PPS source wired to both, frames that reach the taps of two adapters at the same instant get aligned times within 50 ns of each other, outside held-over intervals, provided that the board meets its PPS terms ("Time alignment" in the specification, and the board note).
 
 Trace capture
 -------------
@@ -579,13 +701,14 @@ Bridge  The trace words in the readback crossing and in the message being sent a
 Pins
 ----
 
-The image has 160 signal pins. Ball, bank, drive, pull and the board's termination of each are given in the board note ("Pins"), and the level of every output from configuration to reset release in the specification ("Power-up").
+The image has 161 signal pins. Ball, bank, drive, pull and the board's termination of each are given in the board note ("Pins"), and the level of every output from configuration to reset release in the specification ("Power-up").
 
 =================== ===== ======= ========= =======================================================
 Port                Dir   Width   Standard  Use
 =================== ===== ======= ========= =======================================================
 CLK_25M             in    1       LVCMOS33  board oscillator
 RESET_N             in    1       LVCMOS33  board reset, low active
+PPS                 in    1       LVCMOS33  pulse per second of a time source, rising edge on time
 LED                 out   2       LVCMOS33  0 core PLL locked, 1 any tap link up
 TAP_RXC             in    8       LVCMOS25  RGMII receive clock of tap n in bit n
 TAP_RX_CTL          in    8       LVCMOS25  RGMII RX_CTL

@@ -1,4 +1,4 @@
-// Merge the records of eight engines, timebase records and drop records into the record FIFO.
+// Merge the records of eight engines, timebase, PPS and drop records into the record FIFO.
 module record_merge
   import ipd_pkg::*;
 (
@@ -10,6 +10,11 @@ module record_merge
   input  logic [47:0]       time_now,
   input  logic [31:0]       timebase_interval,
   input  logic [11:0]       drop_resume,
+  input  logic              pps_write,        // a PPS record for the slot
+  input  logic [47:0]       pps_capture,
+  input  logic [31:0]       pps_interval,
+  input  logic [31:0]       pps_count,
+  output logic              pps_free,
   output record_t           out_record,
   output logic              out_write,
   input  logic [11:0]       out_free,
@@ -24,6 +29,10 @@ module record_merge
   localparam int START_DELAY   = 3;  // cycles until time_now is valid after reset
   localparam int INTERVAL_MIN  = 1 << 10;
   localparam int INTERVAL_MAX  = 1 << 30;
+  localparam int RESUME_MIN    = 4;  // the drop record and the timebase and PPS records after it
+  localparam int REQUESTERS    = 10;
+  localparam int TIMEBASE      = 8;
+  localparam int PPS           = 9;
 
   // STATE
   logic [FREE_LAG-1:0] issued;       // writes decided in the last FREE_LAG cycles
@@ -33,29 +42,32 @@ module record_merge
   logic                first_pending;
   logic                timebase_due;
   logic [47:0]         last_timebase;  // time of the last timebase record written or lost
-  logic [3:0]          pointer;      // round-robin start, 8 is the timebase
+  logic [3:0]          pointer;      // round-robin start, 8 is the timebase, 9 the PPS slot
+  logic                pps_due;
+  logic [47:0]         pps_capture_held;
+  logic [31:0]         pps_interval_held, pps_count_held;
   logic [7:0][7:0]     tap_drops;
   logic [31:0]         total_drops;
 
   // DECISION
   logic       starting, drop_all, write_drop, write_first, write_granted;
-  logic [8:0] request, grant;
+  logic [REQUESTERS-1:0] request, grant;
   logic       issue;
 
   assign starting    = start_count != 2'(START_DELAY);
   assign drop_all    = overflow ? !resume : !room && !starting;
   assign write_drop  = overflow && resume;
   assign write_first = !overflow && room && first_pending && !starting;
-  assign request     = {timebase_due, in_valid};
+  assign request     = {pps_due, timebase_due, in_valid};
 
   // round robin from pointer
   always_comb begin
-    logic [17:0] doubled, masked;
-    logic [8:0]  pick;
-    doubled = {request, request} & ({9'h1ff, 9'h1ff} << pointer);
+    logic [2*REQUESTERS-1:0] doubled, masked;
+    logic [REQUESTERS-1:0]   pick;
+    doubled = {request, request} & ({2*REQUESTERS{1'b1}} << pointer);
     masked  = doubled & -doubled;
-    pick    = masked[8:0] | masked[17:9];
-    grant   = (!overflow && room && !first_pending) ? pick : 9'b0;
+    pick    = masked[REQUESTERS-1:0] | masked[2*REQUESTERS-1:REQUESTERS];
+    grant   = (!overflow && room && !first_pending) ? pick : '0;
   end
 
   assign write_granted = |grant;
@@ -70,8 +82,8 @@ module record_merge
     free_seen = {1'b0, out_free};
     for (int i = 0; i < FREE_LAG; i++)
       free_seen -= 13'(issued[i]);
-    if (drop_resume < 12'd3)
-      resume_level = 12'd3;
+    if (drop_resume < 12'(RESUME_MIN))
+      resume_level = 12'(RESUME_MIN);
     else if (drop_resume > 12'(RECORD_FIFO_DEPTH))
       resume_level = 12'(RECORD_FIFO_DEPTH);
     else
@@ -119,7 +131,7 @@ module record_merge
 
       // A timebase record that falls due in a gap stays due, so it follows the drop
       // record within one round and the host never extends across a long gap blind.
-      if (write_first || grant[8]) begin
+      if (write_first || grant[TIMEBASE]) begin
         last_timebase <= time_now;
         timebase_due  <= 1'b0;
       end else begin
@@ -127,6 +139,26 @@ module record_merge
       end
     end
   end
+
+  // PPS SLOT
+  // The slot is filled only while it is empty, so the crossing holds the next record.
+  assign pps_free = !pps_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pps_due <= 1'b0;
+    else if (pps_write)
+      pps_due <= 1'b1;
+    else if (grant[PPS])
+      pps_due <= 1'b0;
+  end
+
+  always_ff @(posedge clk)
+    if (pps_write) begin
+      pps_capture_held  <= pps_capture;
+      pps_interval_held <= pps_interval;
+      pps_count_held    <= pps_count;
+    end
 
   // ARBITRATION AND OVERFLOW
   logic [7:0]  dropped;
@@ -147,12 +179,16 @@ module record_merge
       record_dropped <= dropped;
       drop_start     <= !overflow && |dropped;
 
-      if (write_drop || write_first)
+      // After a drop record the timebase and PPS records go first, so a due one is never
+      // held back by a load that fills the FIFO again.
+      if (write_drop)
+        pointer <= 4'(TIMEBASE);
+      else if (write_first)
         pointer <= '0;
       else
-        for (int i = 0; i < 9; i++)
+        for (int i = 0; i < REQUESTERS; i++)
           if (grant[i])
-            pointer <= i == 8 ? 4'd0 : 4'(i + 1);
+            pointer <= i == REQUESTERS - 1 ? 4'd0 : 4'(i + 1);
 
       if (write_drop)
         overflow <= 1'b0;
@@ -187,6 +223,11 @@ module record_merge
       special_record.info.kind = RECORD_DROP;
       special_record.crc       = tap_drops[3:0];
       special_record.hash      = {total_drops, tap_drops[7:4]};
+    end else if (grant[PPS]) begin
+      special_record.info.kind = RECORD_PPS;
+      special_record.crc       = pps_count_held;
+      special_record.hash      = {pps_interval_held, 16'b0, pps_capture_held[47:32]};
+      special_record.timestamp = pps_capture_held[31:0];
     end else begin
       special_record.info.kind = RECORD_TIMEBASE;
       special_record.crc       = time_now[31:0];

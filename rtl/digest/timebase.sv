@@ -2,11 +2,10 @@
 module timebase (
   input  logic        clk_time,
   input  logic        rst_por_n,
+  output logic [47:0] count,          // binary, for the PPS capture in the same domain
   output logic [47:0] time_gray,
   output logic [31:0] time_gray_tap   // Gray code of bits 31:0 alone, for the receive domains
 );
-
-  logic [47:0] count;
 
   always_ff @(posedge clk_time or negedge rst_por_n) begin
     if (!rst_por_n) begin

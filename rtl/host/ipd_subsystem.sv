@@ -6,6 +6,7 @@ module ipd_subsystem
   input  logic                  rst_core_n,
   input  logic                  clk_time,
   input  logic                  rst_por_n,
+  input  logic                  pps,                    // asynchronous, from the PPS pin
   input  logic                  test_enable,            // scan mode, opens every engine gate
   input  frame_word_t [7:0]     tap_word,
   input  logic [7:0]            tap_valid,
@@ -48,11 +49,12 @@ module ipd_subsystem
 
   logic [47:0] time_now;
 
-  logic [47:0] time_gray;
+  logic [47:0] time_gray, time_count;
 
   timebase u_timebase (
     .clk_time      (clk_time),
     .rst_por_n     (rst_por_n),
+    .count         (time_count),
     .time_gray     (time_gray),
     .time_gray_tap (time_gray_tap)
   );
@@ -72,6 +74,7 @@ module ipd_subsystem
   logic [1:0][15:0]      bank_vxlan_port;
   logic [1:0][16:0]      bank_geneve;
   logic [1:0][SERVICES-1:0] bank_services;
+  logic [1:0][31:0]      bank_threshold;
   logic                  template_write;
   logic [8:0]            template_address;
   logic [31:0]           template_data;
@@ -89,6 +92,11 @@ module ipd_subsystem
   logic [7:0][31:0]      counter_data;
   logic [7:0]            tap_enable;
   logic [7:0]            engine_running;
+  logic [31:0]           pps_period, pps_window, pps_timeout;
+  logic                  pps_limits_write;
+  logic                  pps_lost;
+  logic [31:0]           pps_edges, pps_refused;
+  logic [47:0]           pps_last_capture;
 
   always_comb begin
     bank_busy = '0;
@@ -114,6 +122,10 @@ module ipd_subsystem
     .record_overflow         (record_overflow),
     .bank_busy               (bank_busy),
     .time_now                (time_now),
+    .pps_lost                (pps_lost),
+    .pps_capture             (pps_last_capture),
+    .pps_edges               (pps_edges),
+    .pps_refused             (pps_refused),
     .counter_offset          (counter_offset),
     .counter_strobe          (counter_strobe),
     .counter_data            (counter_data),
@@ -125,6 +137,7 @@ module ipd_subsystem
     .bank_vxlan_port         (bank_vxlan_port),
     .bank_geneve             (bank_geneve),
     .bank_services           (bank_services),
+    .bank_threshold          (bank_threshold),
     .template_write          (template_write),
     .template_address        (template_address),
     .template_data           (template_data),
@@ -134,6 +147,10 @@ module ipd_subsystem
     .tap_enable              (tap_enable),
     .timebase_interval       (timebase_interval),
     .drop_resume             (drop_resume),
+    .pps_period              (pps_period),
+    .pps_window              (pps_window),
+    .pps_timeout             (pps_timeout),
+    .pps_limits_write        (pps_limits_write),
     .reset_core_pulse        (reset_core_pulse),
     .reset_time_pulse        (reset_time_pulse),
     .reset_bridge_pulse      (reset_bridge_pulse),
@@ -263,6 +280,7 @@ module ipd_subsystem
       .bank_vxlan_port  (bank_vxlan_port),
       .bank_geneve      (bank_geneve),
       .bank_services    (bank_services),
+      .bank_threshold   (bank_threshold),
       .template_write   (engine_template_write),
       .template_address (engine_template_address),
       .template_data    (engine_template_data),
@@ -290,6 +308,40 @@ module ipd_subsystem
     );
   end
 
+  // PPS
+
+  logic        pps_write, pps_free;
+  logic [47:0] pps_capture;
+  logic [31:0] pps_interval, pps_count;
+
+  pps_capture u_pps (
+    .clk_time        (clk_time),
+    .rst_por_n       (rst_por_n),
+    .pps             (pps),
+    .time_count      (time_count),
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .period          (pps_period),
+    .window          (pps_window),
+    .timeout         (pps_timeout),
+    .limits_write    (pps_limits_write),
+    .record_write    (pps_write),
+    .record_capture  (pps_capture),
+    .record_interval (pps_interval),
+    .record_count    (pps_count),
+    .record_free     (pps_free),
+    .lost            (pps_lost),
+    .edges           (pps_edges),
+    .refused         (pps_refused)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)
+      pps_last_capture <= '0;
+    else if (pps_write)
+      pps_last_capture <= pps_capture;
+  end
+
   // RECORD MERGE
 
   logic drop_start;
@@ -303,6 +355,11 @@ module ipd_subsystem
     .time_now          (time_now),
     .timebase_interval (timebase_interval),
     .drop_resume       (drop_resume),
+    .pps_write         (pps_write),
+    .pps_capture       (pps_capture),
+    .pps_interval      (pps_interval),
+    .pps_count         (pps_count),
+    .pps_free          (pps_free),
     .out_record        (rec_data),
     .out_write         (rec_write),
     .out_free          (rec_free),

@@ -24,6 +24,10 @@ module registers
   input  logic                  record_overflow,
   input  logic [1:0]            bank_busy,            // any engine
   input  logic [47:0]           time_now,
+  input  logic                  pps_lost,
+  input  logic [47:0]           pps_capture,          // of the last PPS record the merge took
+  input  logic [31:0]           pps_edges,
+  input  logic [31:0]           pps_refused,
 
   // COUNTER READ PORT
   output logic [3:0]            counter_offset,
@@ -39,6 +43,7 @@ module registers
   output logic [1:0][15:0]      bank_vxlan_port,
   output logic [1:0][16:0]      bank_geneve,          // bit 16 enable, port in 15:0
   output logic [1:0][SERVICES-1:0] bank_services,
+  output logic [1:0][31:0]      bank_threshold,
   output logic                  template_write,
   output logic [8:0]            template_address,
   output logic [31:0]           template_data,
@@ -52,6 +57,12 @@ module registers
   // MERGE SETTINGS
   output logic [31:0]           timebase_interval,
   output logic [11:0]           drop_resume,
+
+  // PPS LIMITS
+  output logic [31:0]           pps_period,
+  output logic [31:0]           pps_window,
+  output logic [31:0]           pps_timeout,
+  output logic                  pps_limits_write,     // a limit was written
 
   // DOMAIN RESETS
   output logic                  reset_core_pulse,
@@ -70,7 +81,16 @@ module registers
   localparam logic [31:0] INTERVAL_MAX  = 32'h4000_0000;
   localparam logic [31:0] INTERVAL_INIT = 32'h0100_0000;
   localparam logic [11:0] RESUME_INIT   = 12'd512;
-  localparam logic [31:0] RESUME_MIN    = 32'd3;     // room for the drop record and the writes in flight
+  localparam logic [31:0] RESUME_MIN    = 32'd4;     // the drop record and a timebase and PPS record after it
+  localparam logic [31:0] PERIOD_INIT   = 32'd125_000_000;
+  localparam logic [31:0] PERIOD_MIN    = 32'h0000_1000;
+  localparam logic [31:0] PERIOD_MAX    = 32'h4000_0000;
+  localparam logic [31:0] WINDOW_INIT   = 32'd12_500;
+  localparam logic [31:0] WINDOW_MIN    = 32'h0000_0010;
+  localparam logic [31:0] WINDOW_MAX    = 32'h1000_0000;
+  localparam logic [31:0] TIMEOUT_INIT  = 32'd137_500_000;
+  localparam logic [31:0] TIMEOUT_MIN   = 32'h0000_1000;
+  localparam logic [31:0] TIMEOUT_MAX   = 32'h8000_0000;
   localparam int          SWAP_SETTLE   = 8;     // engines show bank_busy for a START that met the swap by then
   localparam int          SWAP_SPACING  = 8192;  // core cycles from the clear of a swap to the next one accepted
   localparam logic [15:0] REG_TRACE     = 16'h0020;  // 16 trace capture registers
@@ -186,6 +206,7 @@ module registers
   logic [15:0] vxlan_port [2];
   logic [16:0] geneve [2];
   logic [SERVICES-1:0] services [2];
+  logic [31:0] threshold [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,6 +216,7 @@ module registers
         vxlan_port[b] <= '0;
         geneve[b]     <= '0;
         services[b]   <= '0;
+        threshold[b]  <= '0;
       end
     end else if (bank_store) begin
       if (bank_offset[9:2] == BANK_KEY[9:2]) key_word[shadow_bank][bank_offset[1:0]] <= store_data;
@@ -202,6 +224,7 @@ module registers
       if (bank_offset == BANK_VXLAN_PORT)    vxlan_port[shadow_bank]                 <= store_data[15:0];
       if (bank_offset == BANK_GENEVE)        geneve[shadow_bank]                     <= store_data[16:0];
       if (bank_offset == BANK_SERVICES)      services[shadow_bank]                   <= store_data[SERVICES-1:0];
+      if (bank_offset == BANK_THRESHOLD)     threshold[shadow_bank]                  <= store_data;
     end
   end
 
@@ -211,6 +234,7 @@ module registers
     assign bank_vxlan_port[b] = vxlan_port[b];
     assign bank_geneve[b]     = geneve[b];
     assign bank_services[b]   = services[b];
+    assign bank_threshold[b]  = threshold[b];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -247,13 +271,22 @@ module registers
 
   // PLAIN REGISTERS
 
-  logic [15:0] time_high;
+  logic [15:0] time_high, pps_high;
+
+  function automatic logic [31:0] clamp(input logic [31:0] value, input logic [31:0] low, input logic [31:0] high);
+    return value < low ? low : value > high ? high : value;
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timebase_interval  <= INTERVAL_INIT;
       drop_resume        <= RESUME_INIT;
       time_high          <= '0;
+      pps_high           <= '0;
+      pps_period         <= PERIOD_INIT;
+      pps_window         <= WINDOW_INIT;
+      pps_timeout        <= TIMEOUT_INIT;
+      pps_limits_write   <= 1'b0;
       tap_enable         <= 8'hFF;
       reset_core_pulse   <= 1'b0;
       reset_time_pulse   <= 1'b0;
@@ -264,15 +297,25 @@ module registers
       reset_time_pulse   <= 1'b0;
       reset_bridge_pulse <= 1'b0;
       reset_tap_pulse    <= '0;
+      pps_limits_write   <= 1'b0;
       if (accept && reg_request_write) begin
         case (reg_request_address)
           REG_TIMEBASE_INTERVAL:
-            timebase_interval <= reg_request_data < INTERVAL_MIN ? INTERVAL_MIN :
-                                 reg_request_data > INTERVAL_MAX ? INTERVAL_MAX : reg_request_data;
+            timebase_interval <= clamp(reg_request_data, INTERVAL_MIN, INTERVAL_MAX);
+          REG_PPS_PERIOD: begin
+            pps_period       <= clamp(reg_request_data, PERIOD_MIN, PERIOD_MAX);
+            pps_limits_write <= 1'b1;
+          end
+          REG_PPS_WINDOW: begin
+            pps_window       <= clamp(reg_request_data, WINDOW_MIN, WINDOW_MAX);
+            pps_limits_write <= 1'b1;
+          end
+          REG_PPS_TIMEOUT: begin
+            pps_timeout      <= clamp(reg_request_data, TIMEOUT_MIN, TIMEOUT_MAX);
+            pps_limits_write <= 1'b1;
+          end
           REG_DROP_RESUME:
-            drop_resume <= reg_request_data < RESUME_MIN ? 12'(RESUME_MIN) :
-                           reg_request_data > 32'(RECORD_FIFO_DEPTH) ? 12'(RECORD_FIFO_DEPTH) :
-                           reg_request_data[11:0];
+            drop_resume <= 12'(clamp(reg_request_data, RESUME_MIN, 32'(RECORD_FIFO_DEPTH)));
           REG_TAP_ENABLE:
             tap_enable <= reg_request_data[7:0];
           REG_RESET: begin
@@ -285,6 +328,7 @@ module registers
         endcase
       end
       if (accept && !reg_request_write && reg_request_address == REG_TIME_LO) time_high <= time_now[47:32];
+      if (accept && !reg_request_write && reg_request_address == REG_PPS_CAPTURE_LO) pps_high <= pps_capture[47:32];
     end
   end
 
@@ -327,7 +371,7 @@ module registers
   assign counter_offset = reg_request_address[3:0];
   always_comb begin
     counter_strobe = '0;
-    if (accept && !reg_request_write && is_counter && reg_request_address[3:0] <= 4'(COUNTER_DISABLED))
+    if (accept && !reg_request_write && is_counter && reg_request_address[3:0] <= 4'(COUNTER_SAMPLED_OUT))
       counter_strobe[reg_request_address[6:4]] = 1'b1;
   end
 
@@ -337,7 +381,7 @@ module registers
       case (reg_request_address)
         REG_ID:                plain_data = ID_VALUE;
         REG_VERSION:           plain_data = VERSION_VALUE;
-        REG_STATUS:            plain_data = {engine_running, tap_in_reset, tap_link_up, 1'b0, spacing_running,
+        REG_STATUS:            plain_data = {engine_running, tap_in_reset, tap_link_up, pps_lost, spacing_running,
                                              record_overflow, refused_flag, bank_loaded[shadow_bank], swap_pending,
                                              active_valid, active_bank};
         REG_TIMEBASE_INTERVAL: plain_data = timebase_interval;
@@ -346,6 +390,13 @@ module registers
         REG_TAP_ENABLE:        plain_data = 32'(tap_enable);
         REG_TIME_LO:           plain_data = time_now[31:0];
         REG_TIME_HI:           plain_data = 32'(time_high);
+        REG_PPS_CAPTURE_LO:    plain_data = pps_capture[31:0];
+        REG_PPS_CAPTURE_HI:    plain_data = 32'(pps_high);
+        REG_PPS_PERIOD:        plain_data = pps_period;
+        REG_PPS_WINDOW:        plain_data = pps_window;
+        REG_PPS_TIMEOUT:       plain_data = pps_timeout;
+        REG_PPS_EDGES:         plain_data = pps_edges;
+        REG_PPS_REFUSED:       plain_data = pps_refused;
         default:               plain_data = '0;
       endcase
     end

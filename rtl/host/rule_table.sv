@@ -14,7 +14,7 @@ module rule_table
 
   localparam int KEY_WORDS     = KEY_BITS / 32;
   localparam int CONTROL_WORD  = 2 * KEY_WORDS;
-  localparam int CONTROL_WIDTH = 9;              // enable and tap mask
+  localparam int CONTROL_WIDTH = 10;             // enable, exempt and tap mask
 
   // One RAM per rule word, so that every entry is read whole in one cycle.
   logic [4:0]  entry;
@@ -73,7 +73,7 @@ module rule_table
     .clk        (clk),
     .wr_en      (write && write_word == 5'(CONTROL_WORD)),
     .wr_address (write_row),
-    .wr_data    ({write_data[31], write_data[7:0]}),
+    .wr_data    ({write_data[31:30], write_data[7:0]}),
     .rd_en      (1'b1),
     .rd_address (entry),
     .rd_data    (control_data)
@@ -91,7 +91,7 @@ module rule_table
   // Rows whose control word was never written since reset broadcast as disabled,
   // because the RAM has no defined contents after reset.
   logic [31:0]               control_written;
-  logic                      rule_valid, rule_bank, rule_enable;
+  logic                      rule_valid, rule_bank, rule_enable, rule_exempt;
   logic [3:0]                rule_index;
   logic [7:0]                rule_taps;
   logic [KEY_BITS-1:0]       rule_value, rule_mask;
@@ -114,19 +114,20 @@ module rule_table
       rule_valid       <= entry_read_valid;
       rule_bank        <= entry_read[4];
       rule_index       <= entry_read[3:0];
-      rule_enable      <= entry_read_valid && control_written[entry_read] && control_data[8];
+      rule_enable      <= entry_read_valid && control_written[entry_read] && control_data[9];
     end
   end
 
   // Key word 0 is the most significant word of value and mask.
   always_ff @(posedge clk) begin
-    rule_taps <= control_data[7:0];
+    rule_taps   <= control_data[7:0];
+    rule_exempt <= control_data[8];
     for (int i = 0; i < KEY_WORDS; i++) begin
       rule_value[KEY_BITS-1-32*i -: 32] <= word_data[i];
       rule_mask[KEY_BITS-1-32*i -: 32]  <= word_data[KEY_WORDS+i];
     end
   end
 
-  assign rule = {rule_valid, rule_bank, rule_index, rule_enable, rule_taps, rule_value, rule_mask};
+  assign rule = {rule_valid, rule_bank, rule_index, rule_enable, rule_exempt, rule_taps, rule_value, rule_mask};
 
 endmodule

@@ -40,7 +40,8 @@ package ipd_pkg;
   typedef enum logic [3:0] {
     RECORD_DIGEST   = 4'd0,
     RECORD_TIMEBASE = 4'd1,
-    RECORD_DROP     = 4'd2
+    RECORD_DROP     = 4'd2,
+    RECORD_PPS      = 4'd3
   } record_type_t;
 
   localparam int FLAG_IPV6      = 0;
@@ -111,6 +112,7 @@ package ipd_pkg;
     logic                bank;
     logic [3:0]          index;
     logic                enable;
+    logic                exempt;       // frames that hit the rule are not sampled
     logic [7:0]          taps;
     logic [KEY_BITS-1:0] value;
     logic [KEY_BITS-1:0] mask;
@@ -122,6 +124,7 @@ package ipd_pkg;
     logic [13:0] bytes;
     logic        digested;
     logic        not_selected;
+    logic        sampled_out;
     logic        fcs_error;
     logic        aborted;
     logic        runt;
@@ -142,12 +145,19 @@ package ipd_pkg;
   localparam logic [15:0] REG_TAP_ENABLE        = 16'h0009;
   localparam logic [15:0] REG_TIME_LO           = 16'h0010;
   localparam logic [15:0] REG_TIME_HI           = 16'h0011;
+  localparam logic [15:0] REG_PPS_CAPTURE_LO    = 16'h0012;
+  localparam logic [15:0] REG_PPS_CAPTURE_HI    = 16'h0013;
+  localparam logic [15:0] REG_PPS_PERIOD        = 16'h0014;
+  localparam logic [15:0] REG_PPS_WINDOW        = 16'h0015;
+  localparam logic [15:0] REG_PPS_TIMEOUT       = 16'h0016;
+  localparam logic [15:0] REG_PPS_EDGES         = 16'h0017;
+  localparam logic [15:0] REG_PPS_REFUSED       = 16'h0018;
   localparam logic [15:0] REG_TAP_COUNTERS      = 16'h0100;
   localparam logic [15:0] REG_BANK              = 16'h1000;
   localparam int          BANK_WORDS            = 1024;
 
   localparam logic [31:0] ID_VALUE      = 32'h4950_4430;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0003;  // interface version 1.3
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0004;  // interface version 1.4
 
   localparam int COUNTER_FRAMES            = 0;
   localparam int COUNTER_BYTES_LO          = 1;
@@ -162,6 +172,7 @@ package ipd_pkg;
   localparam int COUNTER_BRIDGE_DROPS      = 10;
   localparam int COUNTER_LINK_DOWN         = 11;
   localparam int COUNTER_DISABLED          = 12;
+  localparam int COUNTER_SAMPLED_OUT       = 13;
 
   // bank offsets
   localparam logic [9:0] BANK_KEY        = 10'h000;
@@ -169,6 +180,7 @@ package ipd_pkg;
   localparam logic [9:0] BANK_VXLAN_PORT = 10'h005;
   localparam logic [9:0] BANK_GENEVE     = 10'h006;  // bit 16 enable, port in 15:0
   localparam logic [9:0] BANK_SERVICES   = 10'h007;  // carrier services, bits 2:0
+  localparam logic [9:0] BANK_THRESHOLD  = 10'h008;  // sampling threshold T
   localparam logic [9:0] BANK_RULES      = 10'h100;
   localparam logic [9:0] BANK_TEMPLATES  = 10'h300;
 
@@ -177,6 +189,9 @@ package ipd_pkg;
   localparam int SERVICE_ETHERNET_IP = 1;
   localparam int SERVICE_MPLS_GRE    = 2;
   localparam int SERVICES            = 3;
+
+  // PPS
+  localparam int PPS_FILTER = 16;  // ticks a new input level must hold
 
   // HOST LINK
   localparam logic [7:0] MESSAGE_SYNC          = 8'hA5;

@@ -129,7 +129,7 @@ module trace_capture (
     .rd_in_reset(fifo_flushing)
   );
 
-  trace_crossing #(.WIDTH(27)) report_crossing (
+  hold_crossing #(.WIDTH(27)) report_crossing (
     .source_clk  (clk_time),
     .source_rst_n(rst_time_n),
     .start       (report_start),
@@ -141,7 +141,7 @@ module trace_capture (
     .request_data(report_data)
   );
 
-  trace_crossing #(.WIDTH(61)) read_crossing (
+  hold_crossing #(.WIDTH(61)) read_crossing (
     .source_clk  (clk_core),
     .source_rst_n(rst_core_n),
     .start       (read_start),

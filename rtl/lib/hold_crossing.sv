@@ -1,5 +1,5 @@
 // Four-phase handshake that carries one request word between two clocks.
-module trace_crossing #(
+module hold_crossing #(
   parameter int WIDTH = 1
 ) (
   input  logic             source_clk,
@@ -10,6 +10,7 @@ module trace_crossing #(
 
   input  logic             target_clk,
   input  logic             target_rst_n,
+  input  logic             target_ready = 1'b1,  // a raised request waits while low
   output logic             request,        // one cycle
   output logic [WIDTH-1:0] request_data
 );
@@ -52,18 +53,22 @@ module trace_crossing #(
     .clk(target_clk), .rst_n(target_rst_n), .d(request_level), .q(request_seen)
   );
 
+  logic take;
+
+  assign take = request_seen && !acknowledge_level && target_ready;
+
   always_ff @(posedge target_clk or negedge target_rst_n) begin
     if (!target_rst_n) begin
       acknowledge_level <= 1'b0;
       request           <= 1'b0;
     end else begin
-      acknowledge_level <= request_seen;
-      request           <= request_seen && !acknowledge_level;
+      acknowledge_level <= request_seen && (acknowledge_level || target_ready);
+      request           <= take;
     end
   end
 
   always_ff @(posedge target_clk) begin
-    if (request_seen && !acknowledge_level) request_data <= hold;
+    if (take) request_data <= hold;
   end
 
 endmodule
