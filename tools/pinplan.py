@@ -47,7 +47,7 @@ SDRAM_DQ_PINS = [
     "K17", "C20", "D19", "E19", "E20", "F19", "F20", "G20", "G19", "H20", "J18", "K18", "J19", "K19", "J20", "K20",
 ]
 
-BOARD = [("CLK_25M", "C18"), ("RESET_N", "B19"), ("LED[0]", "D12"), ("LED[1]", "E12")]
+BOARD = [("CLK_25M", "C18"), ("RESET_N", "B19"), ("PPS", "A19"), ("LED[0]", "D12"), ("LED[1]", "E12")]
 
 # planned banks and standards per interface
 INTERFACE_BANKS = {
@@ -66,13 +66,14 @@ STANDARD_OF_BANK = {0: "LVCMOS33", 1: "LVCMOS33", 2: "LVCMOS33", 3: "LVCMOS25",
 OUTPUT_DRIVE = "8"
 OUTPUT_SLEW = "SLOW"
 
-INPUTS = ("CLK_25M", "RESET_N", "TAP_RXC", "TAP_RX_CTL", "TAP_RXD", "BR_CLK", "BR_TXE_N", "BR_RXF_N")
+INPUTS = ("CLK_25M", "RESET_N", "PPS", "TAP_RXC", "TAP_RX_CTL", "TAP_RXD", "BR_CLK", "BR_TXE_N", "BR_RXF_N")
 BIDIRECTIONAL = ("BR_DATA", "BR_BE", "SD_DQ")
 
 # port name without index: (image pull, board pull, termination)
 PIN_ELECTRICAL = {
     "CLK_25M": ("NONE", "none", "series at the oscillator"),
     "RESET_N": ("NONE", "none", "none"),
+    "PPS": ("DOWN", "pull-down", "series at the level buffer"),
     "LED": ("NONE", "none", "LED resistor"),
     "TAP_RXC": ("NONE", "none", "series at the PHY"),
     "TAP_RX_CTL": ("NONE", "none", "series at the PHY"),

@@ -21,6 +21,9 @@ module digest_engine
   input  logic [1:0][15:0]     bank_vxlan_port,
   input  logic [1:0][16:0]     bank_geneve,      // bit 16 enable, port in 15:0
   input  logic [1:0][SERVICES-1:0] bank_services,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0][31:0]     bank_threshold,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 template_write,
   input  logic [8:0]           template_address,
   input  logic [31:0]          template_data,

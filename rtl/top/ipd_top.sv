@@ -2,6 +2,7 @@
 module ipd_top (
   input  logic        CLK_25M,
   input  logic        RESET_N,
+  input  logic        PPS,
   output logic [1:0]  LED,
 
   input  logic [7:0]  TAP_RXC,
@@ -155,6 +156,7 @@ module ipd_top (
     .rst_core_n              (rst_core_n),
     .clk_time                (clk_time),
     .rst_por_n               (rst_por_n),
+    .pps                     (PPS),
     .test_enable             (1'b0),
     .tap_word                (tap_word),
     .tap_valid               (tap_valid),

@@ -47,6 +47,7 @@ module tb_fourstate;
   ipd_top dut (
     .CLK_25M       (clk_25m),
     .RESET_N       (reset_n),
+    .PPS           (1'b0),
     .LED           (led),
     .TAP_RXC       (tap_rxc),
     .TAP_RX_CTL    (tap_rx_ctl),
