@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it. A second round of cases was worked against the plan and the requirements later, and a third against the whole image before release. A fourth round was worked against the plan of release 1.1, which adds GENEVE and holds the parse result for rule match. A fifth round was worked against the plan of release 1.2, which takes the rotation of the rule table out of the engine's rate so that every tap keeps line rate down to an 8-byte gap and the SFD alone. A sixth round was worked against the plan of release 1.3, which decapsulates Ethernet pseudowires, Ethernet over IP and MPLS over GRE. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The README lists every row whose test does not pass yet among the known issues.
+The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it. A second round of cases was worked against the plan and the requirements later, and a third against the whole image before release. A fourth round was worked against the plan of release 1.1, which adds GENEVE and holds the parse result for rule match. A fifth round was worked against the plan of release 1.2, which takes the rotation of the rule table out of the engine's rate so that every tap keeps line rate down to an 8-byte gap and the SFD alone. A sixth round was worked against the plan of release 1.3, which decapsulates Ethernet pseudowires, Ethernet over IP and MPLS over GRE. A seventh round was worked against the plan of release 1.4, which adds the PPS input, the host alignment and consistent sampling. Each row gives the failing case, its severity, the fix, and the test or run that covers it. The README lists every row whose test does not pass yet among the known issues.
 
 First round
 -----------
@@ -264,3 +264,43 @@ The round found the digest of IP packets equal across the three new encapsulatio
      - minor
      - The control word step checks the control word and the 14 bytes of the inner Ethernet header together, and protocol 143 checks its 14 bytes, as GRE does. The not-IP offset of a cut inner Ethernet header is the start of the header that carried it.
      - model ``test_cut_second_pseudowire_stops_at_its_control_word``, ``test_cut_in_the_second_control_word_and_its_ethernet_header`` and ``test_cut_inner_ethernet_header``; ``make -C tb/unit/engine parser`` (carrier frames cut one byte either side of every new bound); ``make parser-proof``; ``tb carrier_review``, group ``edge_carrier_cut``
+
+Seventh round
+-------------
+
+The round found the PPS pin's place in bank 1 sound (161 of 205 pins in the image), the threshold rule "at least T" the same on every adapter with T = 0 keeping every frame, one PPS record a second negligible against the record rate, and the held capture with a synchronized request bounded as the existing held-data crossings are. It counted the release 1.3 merge as nine requesters and a worst wait of 8 cycles, where the swap spacing text gave 7. Its five rows are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - NT-1
+     - A source sends edges at 0, 1 and 3 s and misses the one at 2 s. If the host counts accepted edges as seconds, the edges k = 0, 1, 2 lie 250,000,000 ticks apart at the end, a frame at 2.0 s maps to 1.5 s and every later time is a second early. A refused edge does the same, and a test with one source wired to both adapters misses the pulse on both and still passes.
+     - serious
+     - The seconds between two accepted edges are the rounded quotient of their distance by the nominal ticks of a second, the interpolation runs over that many seconds, and a time in a gap of more than one second is marked as held over (interface note, "Alignment").
+     - model ``tests/model/test_align.py`` (a missed and a refused pulse, a gap of several seconds); ``tb two_adapters`` (one pulse removed at one adapter's input only)
+   * - NT-2
+     - The hand-off gives the subsystem only rst_por_n on clk_time, so a time-logic reset cannot reach PPS logic placed there. Were it reached, a time reset at 0.4 s after an edge would reopen acceptance, a glitch at 0.6 s would be taken as the first edge and the true edge at 1.0 s refused.
+     - serious
+     - The PPS path runs under rst_por_n like the timebase, and a time-logic reset leaves it alone (interface note, "PPS input", "Resets").
+     - ``tb pps_resets`` (an edge in the first cycle after a time-logic reset ends, taken as usual, and the counts continuing)
+   * - NT-3
+     - After an edge at 0 s, a minimum interval of 0.9 s accepts a glitch that outlasts the filter at 0.95 s and refuses the true edge at 1.00 s, so the intervals read 0.95 and 1.05 s and the interpolation is 50 ms wrong for two seconds with no status bit set.
+     - moderate
+     - An edge is accepted only within PPS_WINDOW either side of PPS_PERIOD after the last accepted edge, and acceptance opens to any edge only after PPS_TIMEOUT without one.
+     - ``tb pps_glitch`` (a glitch 5% of a period before a true edge), ``tb pps_phase_jump``; ``make -C tb/unit/digest pps_capture``
+   * - NT-4
+     - The limits are host registers on clk_core and are used on clk_time, so the limits, the PPS-lost bit and the counts all cross, where the plan listed one crossing. A change of a limit from 0x06B49D20 to 0x03B9ACA0 can be seen mid-change as 0x07BDBDA0 (1.039 s), which refuses a true edge that both values accept.
+     - moderate
+     - The three limits cross together as held data with a handshake, the PPS-lost bit on two flops and the counts as Gray codes, each a row of the crossing table with its bound, and the ASIC boundary text and its SDC list them.
+     - ``make crossings`` and the crossing check of every routed seed; ``make handoff``; ``tb pps_resets`` (a limit written as an edge arrives); ``make -C tb/unit/digest pps_capture`` (the change of the example above with an edge that only a mix would refuse)
+   * - NT-5
+     - An accepted edge waits in the merge slot while the record FIFO is full, and the host resets the core. The core's counters are cleared with the slot, and the time side sent the capture one way, so nothing records the loss.
+     - minor
+     - The accepted-edge count runs on clk_time under the power-on reset and goes into every PPS record, so a lost record shows as a gap in the count.
+     - ``tb pps_resets`` (a core reset with a PPS record waiting); ``make -C tb/unit/digest pps_capture``

@@ -672,6 +672,32 @@ Total                                                 24 ns
 
 The skew term includes the difference between taps whose RXC enters on a PCLK pin and taps whose RXC reaches the clock tree through general routing, which the pin plan bounds from the routed report.
 
+Time alignment
+--------------
+
+Each adapter captures the PPS edges against its own free-running timebase, and host software interpolates every timestamp between the captures of the edges around it (interface note, "PPS input"). Frames that reach the taps of two adapters at the same instant, with one PPS source wired to both, must get aligned times within 50 ns of each other. We derive the bound from the terms below, each a worst-case spread between the two adapters.
+
+======================================================== ========= ========================================================
+Term                                                     Spread    Basis
+======================================================== ========= ========================================================
+SFD timestamps                                           24 ns     the tap budget ("Timestamps"), which bounds any two taps
+                                                                   of the same design, in one adapter or in two
+PPS capture                                              8 ns      one tick of quantization, below
+PPS pin to the first synchronizer flop, between devices  1 ns      assumed
+Interpolation under drift, both adapters                 5 ns      2.5 ns each at the assumed drift, below
+Our total                                                38 ns
+PPS distribution to the two PPS pins                     12 ns     the board's ("Timing that the board must meet")
+Total                                                    50 ns
+======================================================== ========= ========================================================
+
+PPS capture. The pin is sampled by the synchronizer on clk_time, the clock of the timebase itself, so there is no second clock whose phase adds uncertainty, as there is for the Gray sample in the receive domains. The capture is the timebase value 16 ticks after the edge that first samples the pin high. The pin rises within the tick before that edge, or a little earlier if the first flop resolves a late rise to zero, so the capture of each adapter lies within one tick (8 ns) of a fixed latency from the pin. The two synchronizer flops and the filter add only that fixed latency, PPS_LATENCY, which host software removes. Between two adapters the captures therefore differ by less than 8 ns beyond the board's skew. The plan counted 16 ns here, as for a sample taken in another clock domain.
+
+Interpolation. Linear interpolation between two edges is exact for an oscillator whose frequency is constant over the interval, whatever the offset within its tolerance (±50 ppm, "Timing that the board must meet"). If the frequency moves at a fractional rate D, the timebase phase departs from the line between the edges by at most D T² / 8 at the middle of an interval T. We assume D = 2 × 10^-8 per second (0.02 ppm/s, an oscillator of 1 ppm/K warming by 1.2 K a minute), which gives 2.5 ns at T = 1 s. Two adapters drifting in opposite directions give 5 ns. The random phase noise of the oscillator over one second is assumed to stay well below 1 ns and is not counted. Times in an interval of more than one second are held over and not bounded.
+
+The seconds between two captures are the rounded quotient of their distance by the nominal ticks of one second, so a missed or refused pulse at one adapter leaves its seconds count right (NT-1). At ±50 ppm the rounding holds for gaps up to 10,000 s. A gap in the PPS records is therefore a held-over interval of that adapter alone, and the bound still holds at both adapters outside it.
+
+The two-adapter scenario of the top-level testbench runs the PPS at a short period with the drift scaled so that its interpolation error equals that of a 1 s period, D T² / 8 = 2.5 ns, and checks every pair of records with equal digests against the bound ("Verification").
+
 Pins and banks
 --------------
 
@@ -706,9 +732,11 @@ Bad FCS                            receiver, intake     FCS_ERRORS
 RX_ER, link drop or clock loss     receiver, recovery   ABORTED (and LINK_DOWN for the event)
 Speed-bridge FIFO full at the SFD  speed bridge         BRIDGE_DROPS
 No rule hit, or no valid bank      rule match           NOT_SELECTED
+Sampled out by the bank's T        record step          SAMPLED_OUT
 Record FIFO full                   record merge         RECORDS_DROPPED, and the drop record
 Tap disabled in TAP_ENABLE         intake filter        DISABLED
 Trace sample, write FIFO full      trace capture        OVERFLOW, and the capture ends
+PPS record, crossing busy or lost  PPS unit, core reset a gap in the edge count of the next PPS record
 ================================== ==================== ==========================================
 
 Collision figures
