@@ -286,13 +286,14 @@ ooc-%:
 # more below the measured one, and must fail.
 GROWTH_BOUNDED := runs/20-growth-release-1.2.json
 GROWTH_FIRST   := runs/16-growth-release-1.0.json
+GROWTH_LAST    := runs/23-growth-release-1.3.json
 
 growth:
 	@mkdir -p $(BUILD)/growth
 	@printf '%s\n' --empty-blackboxes $(INCLUDES) $(BLACKBOX) $(RTL) > $(BUILD)/growth/sources.f
 	bash flow/growth.sh $(BUILD)/growth
 	python3 flow/growth.py $(BUILD)/growth --json $(BUILD)/growth/growth.json \
-	  $(if $(NO_BASELINE),,--bounded $(GROWTH_BOUNDED) --first $(GROWTH_FIRST))
+	  $(if $(NO_BASELINE),,--bounded $(GROWTH_BOUNDED) --first $(GROWTH_FIRST) --last $(GROWTH_LAST))
 
 growth-planted:
 	@test -f $(BUILD)/growth/growth.json || { echo "growth-planted: no measurement, run make growth first"; exit 1; }

@@ -26,11 +26,16 @@ UNITS = {
     "host_port": [("host_shell", "host_port")],
     "merge_host": [("record_merge", "record_merge"), ("host_shell", "host_port")],
     "record_fifo": [("host_shell", "async_fifo$host_shell.u_record_fifo")],
+    "registers": [("registers", "registers")],
+    "tap_counters": [("tap_counters", "tap_counters")],
+    "pps": [("pps_capture", "pps_capture")],
 }
-RUNS = ("engine", "engine_parser", "rule_table", "record_merge", "host_shell")
+RUNS = ("engine", "engine_parser", "rule_table", "record_merge", "host_shell", "registers", "tap_counters",
+        "pps_capture")
 
 # parser and gather may grow by a tenth over release 1.2, with their growth over release 1.0
-# printed beside it; every unit is reported against release 1.2
+# printed beside it; every unit is reported against release 1.2 and against the last release,
+# where a unit that the last release did not have is reported as new
 BOUNDED = ("parser", "gather")
 GROWTH_LIMIT = 0.10
 KINDS = ("LUT", "FF", "EBR")
@@ -97,7 +102,7 @@ def read_baseline(path):
         return None
 
 
-def compare(title, units, baseline_path, names, bounded, first_path=None):
+def compare(title, units, baseline_path, names, bounded, first_path=None, new_allowed=False):
     baseline = read_baseline(baseline_path)
     first = read_baseline(first_path) if first_path else {}
     if baseline is None or first is None:
@@ -107,6 +112,9 @@ def compare(title, units, baseline_path, names, bounded, first_path=None):
     print(f"{'unit':<17}{'kind':<5}{'before':>8}{'after':>8}{'growth':>8}  {'result':<9}"
           + (f"{'1.0':>8}{'over 1.0':>10}" if first_path else ""))
     for unit in names:
+        if not bounded and unit not in baseline and new_allowed:
+            print(f"{unit:<17}new  {units[unit]['LUT']:>16} LUT {units[unit]['FF']} FF {units[unit]['EBR']} EBR")
+            continue
         if unit not in baseline or first_path and unit not in first:
             print(f"{unit:<17}FAIL, not in the baseline")
             status = 1
@@ -139,6 +147,7 @@ def main():
                                           "and every unit's growth over them is reported")
     parser.add_argument("--first", help="release 1.0 figures; the growth of the parser and gather over them is "
                                         "reported beside the bound")
+    parser.add_argument("--last", help="figures of the last release, against which every unit is reported")
     args = parser.parse_args()
 
     runs = {}
@@ -170,7 +179,11 @@ def main():
     if args.bounded:
         status |= compare(f"against release 1.2, at most {GROWTH_LIMIT:.0%} in LUT and EBR, with release 1.0 "
                           "beside it, reported only", units, args.bounded, BOUNDED, True, args.first)
-        status |= compare("against release 1.2, reported only", units, args.bounded, list(UNITS), False)
+        status |= compare("against release 1.2, reported only", units, args.bounded,
+                          [unit for unit in UNITS if unit not in ("registers", "tap_counters", "pps")], False)
+    if args.last:
+        status |= compare("against the last release, reported only", units, args.last, list(UNITS), False,
+                          new_allowed=True)
     print(f"\ngrowth: {'FAIL' if status else 'PASS'}")
     return status
 

@@ -10,9 +10,9 @@ yosys -q -l $out/engine.log -p "read_slang --keep-hierarchy --top digest_engine 
   setattr -mod -set keep_hierarchy 1 engine_parser* engine_gather* digest_core* rule_match*; \
   synth_ecp5 -nowidelut -top digest_engine; tee -q -o $out/engine.stat stat"
 
-# PARSER, RULE TABLE AND RECORD MERGE
+# PARSER, RULE TABLE, RECORD MERGE, REGISTER UNIT, TAP COUNTERS AND PPS UNIT
 # each alone as the top, flattened
-for top in engine_parser rule_table record_merge; do
+for top in engine_parser rule_table record_merge registers tap_counters pps_capture; do
   yosys -q -l $out/$top.log -p "read_slang --top $top -f $out/sources.f; hierarchy -top $top; \
     synth_ecp5 -nowidelut -top $top; tee -q -o $out/$top.stat stat"
 done
