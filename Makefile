@@ -91,21 +91,24 @@ unit-mutants-%:
 	$(MAKE) -C tb/unit/$(firstword $(subst @, ,$*)) $(lastword $(subst @, ,$*))
 
 # RATES
-# Release 1.1 must miss line time at the short gaps (exit 3), and each planted table must be
-# refused (exit 4) with the message named on its first line.
+# Release 1.1 must miss line time at the short gaps (exit 3). Each plant is applied to the
+# testbench table as it stands, and the result must be refused (exit 4) with the message of
+# its expect line.
 .PHONY: rates-check
 rates-check:
 	python3 tools/rates.py --check
 	@python3 tools/rates.py --check --design 1.1 > /dev/null; code=$$?; \
 	test $$code -eq 3 || { echo "rates-check: design 1.1 gave exit $$code, not a miss of line time"; exit 1; }; \
 	echo "rates-check: design 1.1 misses line time, as it must"
-	@for table in tests/cases/rates/*.cpp; do \
-	  expect=$$(sed -n '1s|^// expect: ||p' $$table); \
-	  output=$$(python3 tools/rates.py --check-tb $$table); code=$$?; \
+	@plants=$$(ls tests/cases/rates/*.plant) || exit 1; \
+	for plant in $$plants; do \
+	  expect=$$(sed -n 's|^expect: ||p' $$plant); \
+	  output=$$(python3 tools/rates.py --check-tb tb/top/rates.cpp --plant $$plant); code=$$?; \
 	  if [ $$code -ne 4 ] || [ -z "$$expect" ] || ! printf '%s\n' "$$output" | grep -qF "$$expect"; then \
-	    echo "rates-check: $$table gave exit $$code without \"$$expect\""; exit 1; \
+	    printf '%s\n' "$$output" | grep FAIL; \
+	    echo "rates-check: $$plant gave exit $$code without \"$$expect\""; exit 1; \
 	  fi; \
-	  echo "rates-check: $$table refused ($$expect)"; \
+	  echo "rates-check: $$plant refused ($$expect)"; \
 	done
 	python3 tools/rates.py --check-tb tb/top/rates.cpp
 

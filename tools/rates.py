@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import functools
 import math
 import re
@@ -758,15 +759,69 @@ def swap_spacing(design, kinds):
 ROW = re.compile(r'\{\s*"([^"]*)"\s*,\s*(-?\d+)\s*,\s*(-?\d+)\s*,\s*(-?\d+(?:\.\d+)?)\s*\}\s*,?')
 
 
-def check_testbench(path, design):
-    """Exit 4 unless every row of the STACKS table parses and equals the derivation."""
+TABLE = re.compile(r"\bStack\s+STACKS\s*\[\s*\]\s*=\s*\{(.*?)\n\s*\};", re.S)
+
+
+def plant_edits(text, plant):
+    """The testbench text with the edits of a plant file applied in order. A replace must
+    match exactly once and a drop at least one row, so that a plant which no longer fits
+    the testbench stops the check instead of passing the table unchanged."""
+    with open(plant) as handle:
+        lines = handle.read().splitlines()
+    pending = None
+    for number, line in enumerate(lines, 1):
+        where = "%s:%d" % (plant, number)
+        key, _, value = line.partition(":")
+        value = value[1:] if value.startswith(" ") else value
+        if pending is not None and key != "with":
+            raise ValueError("%s: replace without a with line" % where)
+        if not line.strip() or key == "expect":
+            continue
+        table = TABLE.search(text)
+        if key == "replace":
+            count = text.count(value)
+            if count != 1:
+                raise ValueError("%s: %r occurs %d times, not once" % (where, value, count))
+            pending = value
+        elif key == "with":
+            if pending is None:
+                raise ValueError("%s: with without a replace line" % where)
+            text = text.replace(pending, value)
+            pending = None
+        elif key in ("drop", "add") and not table:
+            raise ValueError("%s: no STACKS table to %s a row" % (where, key))
+        elif key == "drop":
+            body = table.group(1)
+            kept = ROW.sub(lambda row: "" if fnmatch.fnmatchcase(row.group(1), value) else row.group(0), body)
+            if kept == body:
+                raise ValueError("%s: no row matches %r" % (where, value))
+            text = text[:table.start(1)] + kept + text[table.end(1):]
+        elif key == "add":
+            text = text[:table.end(1)] + "\n    " + value + text[table.end(1):]
+        else:
+            raise ValueError("%s: unparsed line %r" % (where, line))
+    if pending is not None:
+        raise ValueError("%s: replace without a with line" % plant)
+    return text
+
+
+def check_testbench(path, design, plant=None):
+    """Exit 4 unless every row of the STACKS table parses and equals the derivation, and
+    exit 6 if a plant cannot be applied."""
     try:
         with open(path) as handle:
             text = handle.read()
     except OSError as error:
         print("FAIL cannot read %s: %s" % (path, error))
         return 4
-    table = re.search(r"\bStack\s+STACKS\s*\[\s*\]\s*=\s*\{(.*?)\n\s*\};", text, re.S)
+    if plant:
+        try:
+            text = plant_edits(text, plant)
+        except (OSError, ValueError) as error:
+            print("FAIL the plant does not apply: %s" % error)
+            return 6
+        path = "%s planted with %s" % (path, plant)
+    table = TABLE.search(text)
     if not table:
         print("FAIL no STACKS table in %s" % path)
         return 4
@@ -915,10 +970,13 @@ def main():
     parser.add_argument("--all", action="store_true", help="print every length")
     parser.add_argument("--check", action="store_true", help="only the check of every length against line time")
     parser.add_argument("--check-tb", metavar="FILE", help="compare the STACKS table of a testbench file")
+    parser.add_argument("--plant", metavar="FILE", help="with --check-tb, apply the edits of a planted table first")
     args = parser.parse_args()
 
+    if args.plant and not args.check_tb:
+        parser.error("--plant needs --check-tb")
     if args.check_tb:
-        return check_testbench(args.check_tb, args.design)
+        return check_testbench(args.check_tb, args.design, args.plant)
 
     cases = CASES
     if args.gap is not None or args.preamble is not None:
@@ -952,13 +1010,14 @@ def main():
           "in every case")
     print_header(cases)
     kinds = KINDS[args.stacks]
+    stacks = longest_stacks(kinds)
+    walked = []
     for stage, chosen in critical(rows):
         for row in chosen:
             print_row(row, cases)
-    for stage, chosen in critical(rows):
-        for row in chosen:
-            print("%d bytes, walk %d: %s" % (row[0], row[1],
-                                             ", ".join(longest_stacks(kinds)[min(HEADER_LIMIT, row[0] - FCS)][1])))
+            walked.append("%d bytes, walk %d: %s" % (row[0], row[1],
+                                                     ", ".join(stacks[min(HEADER_LIMIT, row[0] - FCS)][1])))
+    print("\n".join(walked))
     if set(CARRIER) <= kinds:
         carrier_report(args.design, kinds, cases)
 

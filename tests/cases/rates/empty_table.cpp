@@ -1,3 +1,0 @@
-// expect: has no row
-const Stack STACKS[] = {
-};
