@@ -579,23 +579,25 @@ Swap spacing
 
 While a swap is pending the rotor alternates the banks, so a match of the active bank waits for the 16 entries of the old bank, and back-to-back matches take 32 cycles. That is more than the 29.2 cycles of a minimum frame with the SFD alone, so the time that the rotor alternates must stay short against the time that it does not.
 
-The swap stays pending until the last frame of the old bank has left. The longest case is a 1,518-byte frame with the longest walk whose START met the swap. It arrives at line rate, so its END is taken 608 cycles after its START. The parse of 65 steps is done 72 cycles later, and the gather of its 498-byte string brings its record step 139 cycles after that, 819 cycles after the swap. The record can wait 7 cycles while the merge serves the other taps, and the busy flag, its sample in the register unit and swap_pending then take 4 cycles, so the swap clears 830 cycles after it was taken. The rotor then finishes its block, so rule match sees alternating entries for at most 849 cycles after the swap.
+The swap stays pending until the last frame of the old bank has left. The longest case is a 1,518-byte frame with the longest walk whose START met the swap. It arrives at line rate, so its END is taken 608 cycles after its START. The parse of 65 steps is done 72 cycles later, and the gather of its 498-byte string brings its record step 139 cycles after that, 819 cycles after the swap. The record can wait 10 cycles in the record register for its grant from the merge, and the busy flag, its sample in the register unit and swap_pending then take 4 cycles, so the swap clears 833 cycles after it was taken. The rotor then finishes its block, so rule match sees alternating entries for at most 852 cycles after the swap.
 
-The register unit refuses a swap until 8,192 cycles after the previous swap cleared. From one swap to the next at least 830 + 8,192 = 9,022 cycles pass, and the rotor alternates for at most 849 of them, 9.4% of the time. Averaged over that period the engine needs at most 28.80 cycles a frame, at 67 bytes, where it takes 28.50 cycles while the rotor sends one bank and 32.00 while it alternates.
+The wait is counted in the merge RTL from the cycle on which a tap offers its record to the cycle on which the merge grants it. The merge grants one record a cycle, in round robin over ten requesters: taps 0 to 7, the timebase record and the PPS record. In an ordinary round a tap's record waits for the other nine at most, 9 cycles. After a drop record the round starts again at the timebase, so that a due timebase record and a due PPS record are the second and third entries after the drop record. The worst case is therefore a record of tap 7 offered as the drop record is written. The merge writes the drop record, the timebase record and the PPS record, then serves taps 0 to 6, and grants tap 7 on the eleventh cycle, 10 cycles after it was offered. Release 1.3 gave 7 cycles here, but its nine requesters give 8, so its swap cleared 831 cycles after it was taken.
+
+The register unit refuses a swap until 8,192 cycles after the previous swap cleared. From one swap to the next at least 833 + 8,192 = 9,025 cycles pass, and the rotor alternates for at most 852 of them, 9.4% of the time. Averaged over that period the engine needs at most 28.80 cycles a frame, at 67 bytes, where it takes 28.50 cycles while the rotor sends one bank and 32.00 while it alternates.
 
 ===================================== ============================== ===================================
 Case                                  Smallest margin of the average Largest backlog of one alternation
 ===================================== ============================== ===================================
 12-byte gap, 8-byte preamble          6.00 cycles at 67 bytes        none
 8-byte gap, 2-byte preamble           2.00 cycles at 67 bytes        2.2 of 107 frames at 64 bytes
-8-byte gap, SFD alone                 1.60 cycles at 67 bytes        2.5 of 107 frames at 64 bytes
+8-byte gap, SFD alone                 1.60 cycles at 67 bytes        2.6 of 107 frames at 64 bytes
 ===================================== ============================== ===================================
 
-The backlog is what one alternation adds to the speed-bridge FIFO at worst, against the frames of that length that the FIFO has room for. The shortest spacing that keeps every length within line time on average is 931 cycles, so 8,192 leaves room for longer frames of the old bank. A frame at the 16,383-byte length limit keeps a swap pending for 6,776 cycles, and the rotor then alternates 45.4% of the time. With the SFD alone the average still keeps 0.14 cycles of margin at 64 bytes, and the backlog reaches 20 of 107 frames.
+The backlog is what one alternation adds to the speed-bridge FIFO at worst, against the frames of that length that the FIFO has room for. The shortest spacing that keeps every length within line time on average is 934 cycles, so 8,192 leaves room for longer frames of the old bank. A frame at the 16,383-byte length limit keeps a swap pending for 6,779 cycles, and the rotor then alternates for 6,798 of the 14,971 cycles from one swap to the next, 45.4% of the time. With the SFD alone the average still keeps 0.14 cycles of margin at 64 bytes, and the backlog of one alternation reaches 20.4 of 107 frames.
 
 Without the spacing, a host that swaps back and forth has each swap accepted a few cycles after the previous one clears, and the rotor alternates nearly all the time. Minimum frames then take 32 cycles, and they are lost after 1,407 to 1,421 frames with a 2-byte preamble and after 1,206 to 1,218 with the SFD alone (LR-3).
 
-These figures are derived (``python3 tools/rates.py``, "SWAP SPACING"). ``gap8_swaps`` repeats swaps as fast as the host can under 8-byte-gap traffic on every tap, with frames of both banks in flight, and requires every record with its own bank's rule decision, the refusals counted and no frame lost. ``swap_return`` makes a single swap under 8-byte-gap traffic and follows the rotor back to the active bank alone and the first match after it.
+These figures are derived (``python3 tools/rates.py``, "SWAP SPACING"), and ``--design 1.2`` gives those of releases 1.2 and 1.3 as they were released, with the wait of 7 cycles. ``gap8_swaps`` repeats swaps as fast as the host can under 8-byte-gap traffic on every tap, with frames of both banks in flight, and requires every record with its own bank's rule decision, the refusals counted and no frame lost. ``swap_return`` makes a single swap under 8-byte-gap traffic and follows the rotor back to the active bank alone and the first match after it.
 
 SDRAM
 -----

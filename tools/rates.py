@@ -78,16 +78,23 @@ GATHER_FIXED = 11
 RECORD_STEP = 2
 SLOTS = 2
 
-# SWAP (rtl/host/registers.sv)
+# SWAP (rtl/host/registers.sv, rtl/digest/record_merge.sv)
 # The record leaves the record register for the merge, the busy flag of its bank drops,
 # the register unit samples it and clears swap_pending, one cycle each after the record
-# step. The merge takes one record a cycle from the eight taps in turn, so the record can
-# wait 7 cycles more. The rotor then finishes the block that it is sending, at most 16
-# entries, and an entry reaches rule match three cycles after the rotor picks it.
+# step. The rotor then finishes the block that it is sending, at most 16 entries, and an
+# entry reaches rule match three cycles after the rotor picks it.
+#
+# The merge grants one record a cycle in round robin, so the record can wait in the record
+# register before it leaves. From release 1.4 ten requesters share it (taps 0 to 7, the
+# timebase record and the PPS record), and after a drop record the round restarts at the
+# timebase. A record of tap 7 then waits for the drop record, a timebase record, a PPS
+# record and taps 0 to 6, 10 cycles. The earlier designs keep the 7 cycles that their
+# figures were derived with, although their nine requesters give 8.
 SWAP_SETTLE = 8
-BUSY_LAG = 4 + 7
+BUSY_LAG = 4
+MERGE_WAIT = {"1.0": 7, "1.1": 7, "1.2": 7, "1.4": 10}
 ROTOR_LAG = BLOCK + 3
-SWAP_SPACING = {"1.0": 0, "1.1": 0, "1.2": 8192}
+SWAP_SPACING = {"1.0": 0, "1.1": 0, "1.2": 8192, "1.4": 8192}
 
 # HOST LINK (rtl/host/host_port.sv, interface note "Host link")
 LINK_MB_S = 300            # assumed
@@ -101,6 +108,7 @@ RELEASES = {
     "1.0": (4, 1024),
     "1.1": (4, 1024),
     "1.2": (16, 2048),
+    "1.4": (16, 2048),
 }
 DROP_RESUME = 512
 
@@ -330,8 +338,9 @@ def longest_walks(kinds):
 # a hold register for rule match and releases the parser when it is done. Rule match
 # compares against that register, so the next key is loaded when the match before it is
 # done. "1.2" broadcasts the active bank alone, starts a match at any entry and keeps the
-# hit beside the frame's slot.
-DESIGNS = ("1.2", "1.1", "1.0")
+# hit beside the frame's slot. "1.4" has the engine of 1.2 and the merge of ten requesters.
+DESIGNS = ("1.4", "1.2", "1.1", "1.0")
+ACTIVE_BANK = ("1.2", "1.4")
 FRAMES = 400
 
 
@@ -341,7 +350,7 @@ def stages(length, walk, string, design, alternating=False):
     parser = walk + PARSE_TO_DONE + 1
     if design == "1.0":
         parser = math.ceil(parser / ROTATION) * ROTATION
-    steady = design == "1.2" and not alternating
+    steady = design in ACTIVE_BANK and not alternating
     return {
         "intake": frame_words(length),
         "parser": parser,
@@ -422,7 +431,7 @@ def slope(times):
 
 
 def phases(design, alternating):
-    if design == "1.2" and not alternating:
+    if design in ACTIVE_BANK and not alternating:
         return (0,)
     return range(0, ROTATION, 8)
 
@@ -436,7 +445,7 @@ def simulate(length, walk, string, design, alternating=False):
     for phase in phases(design, alternating):
         started, matched, recorded = step_frames(length, walk, string, design, phase, alternating)
         worst = max(worst, slope(started[FRAMES // 5:]))
-        if design == "1.2":
+        if design in ACTIVE_BANK:
             least = min(matched[n] - recorded[n - 2] - 1 for n in range(2, FRAMES))
             slack = least if slack is None else min(slack, least)
     return round(worst, 4), slack
@@ -599,7 +608,7 @@ def record_link(design):
     print("\nBeside a trace readback: a trace message of %d words after at most N records messages" %
           TRACE_MESSAGE_WORDS)
     print("%-8s %3s %8s %9s %11s   %s" % ("release", "N", "records", "MB/s", "records/s", "per case"))
-    releases = ("1.1", "1.2") if design == "1.2" else (design,)
+    releases = ("1.1", design) if design in ACTIVE_BANK else (design,)
     for release in releases:
         in_a_row = RELEASES[release][0]
         share = in_a_row * full / (in_a_row * full + TRACE_MESSAGE_WORDS)
@@ -669,7 +678,7 @@ def record_link(design):
 
 
 # SWAP SPACING
-def pending_cycles(length, walk, string):
+def pending_cycles(length, walk, string, design):
     """A frame of the old bank takes its START as the swap is accepted and arrives at line
     rate. Its match meets the alternating rotor. Cycles from the swap until swap_pending
     clears, and until the rotor sends the active bank alone again."""
@@ -677,7 +686,7 @@ def pending_cycles(length, walk, string):
     done = ended + 1 + walk + PARSE_TO_DONE
     slowest = max(match_done(0, phase, True) for phase in range(ROTATION))
     recorded = max(done + 2 + gather_cycles(string), done + 1 + slowest + 1)
-    pending = max(recorded + BUSY_LAG, SWAP_SETTLE)
+    pending = max(recorded + BUSY_LAG + MERGE_WAIT[design], SWAP_SETTLE)
     return pending, pending + ROTOR_LAG
 
 
@@ -708,12 +717,13 @@ def swap_spacing(design, kinds):
     walks = longest_walks(kinds)
     worst = max(range(SHORTEST, LONGEST_FRAME + 1),
                 key=lambda length: pending_cycles(length, walks[min(HEADER_LIMIT, length - FCS)],
-                                                  string_bytes(length)))
-    pending, alternating = pending_cycles(worst, walks[min(HEADER_LIMIT, worst - FCS)], string_bytes(worst))
+                                                  string_bytes(length), design))
+    pending, alternating = pending_cycles(worst, walks[min(HEADER_LIMIT, worst - FCS)], string_bytes(worst),
+                                          design)
     print("\nSWAP SPACING, design %s" % design)
     print("A %d-byte frame of the old bank keeps the swap pending %d cycles, and the rotor alternates %d." % (
         worst, pending, alternating))
-    if design != "1.2":
+    if design not in ACTIVE_BANK:
         print("The rotor sends both banks at all times, so a swap costs no rate.")
         return
 
@@ -746,7 +756,7 @@ def swap_spacing(design, kinds):
         print("Without the spacing the rotor can alternate all the time. %d-byte frames then take %.2f cycles "
               "and are lost with %s." % (SHORTEST, engine, " and ".join(limits)))
 
-    pending, alternating = pending_cycles(LENGTH_LIMIT, walks[HEADER_LIMIT], string_bytes(LENGTH_LIMIT))
+    pending, alternating = pending_cycles(LENGTH_LIMIT, walks[HEADER_LIMIT], string_bytes(LENGTH_LIMIT), design)
     name, gap, preamble = CASES[-1]
     least, backlog, _ = swap_average(steady, alternate, pending, alternating, spacing, gap, preamble)
     print("A frame at the %d-byte length limit keeps the swap pending %d cycles, and the rotor alternates %.1f%% "
@@ -960,9 +970,9 @@ def carrier_report(design, kinds, cases):
 
 def main():
     parser = argparse.ArgumentParser(description="Engine cycles against line time at every frame length.")
-    parser.add_argument("--design", choices=DESIGNS, default="1.2",
-                        help="1.2: active bank broadcast and hit beside the slot; 1.1: parse result held for "
-                             "rule match; 1.0: parser held until the match starts")
+    parser.add_argument("--design", choices=DESIGNS, default="1.4",
+                        help="1.4: merge of ten requesters; 1.2: active bank broadcast and hit beside the slot; "
+                             "1.1: parse result held for rule match; 1.0: parser held until the match starts")
     parser.add_argument("--gap", type=int, help="one case of this gap in place of the three")
     parser.add_argument("--preamble", type=int, help="with --gap, the preamble with the SFD")
     parser.add_argument("--stacks", choices=sorted(KINDS), default="1.3",
@@ -1021,8 +1031,8 @@ def main():
     if set(CARRIER) <= kinds:
         carrier_report(args.design, kinds, cases)
 
-    if args.design == "1.2":
-        least = min(simulate(row[0], row[1], row[2], "1.2", alternating)[1]
+    if args.design in ACTIVE_BANK:
+        least = min(simulate(row[0], row[1], row[2], args.design, alternating)[1]
                     for row in rows for alternating in (False, True))
         print("\nA match starts at least %d cycles after the record step that frees its hit entry, so the "
               "free-entry condition never holds a match back." % least)
