@@ -227,7 +227,7 @@ The round found no fault in the rotor, the match or the bank tagging. Its three 
    * - LR-3
      - A swap does not clear the loaded flag of the banks, so a host that swaps back and forth has each swap taken a few cycles after the previous one clears. The rotor then alternates the banks nearly all the time, matches take 32 cycles a frame, and 64-byte frames at 29.2 cycles fill the speed-bridge FIFO and are lost after about 1,200 frames.
      - moderate
-     - A swap is refused until 8,192 core cycles after the previous swap cleared. The rotor then alternates for at most 9.4% of the time, and the engine averages at most 27.4 cycles a frame, 2.6 inside line time with the SFD alone.
+     - A swap is refused until 8,192 core cycles after the previous swap cleared. The rotor then alternates for at most 9.4% of the time, and the engine averages at most 28.80 cycles a frame, 1.60 inside line time with the SFD alone (release 1.4 figures, with the merge wait of 10 cycles).
      - ``tb gap8_swaps`` (long set, swaps as fast as the host can under 8-byte-gap traffic on every tap with frames of both banks in flight, every record with its own bank's rule decision, the refusals counted, no frame lost); ``tb swap_return`` (a single swap under 8-byte-gap traffic, the rotor back to the active bank alone and the first match after it); ``tools/rates.py``, swap spacing
 
 Sixth round

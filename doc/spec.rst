@@ -390,7 +390,7 @@ An engine must take every frame that the line can bring, whatever its length and
 - an 8-byte gap with a 2-byte preamble,
 - an 8-byte gap with the SFD alone.
 
-``python3 tools/rates.py`` does the derivation for this release, and ``--design 1.1`` and ``--design 1.0`` for the earlier ones. ``make rates-check`` fails if any length misses line time in any case, requires the release 1.1 design to miss, and compares the rate table of the top-level testbench (``tb/top/rates.cpp``) with the derivation.
+``python3 tools/rates.py`` does the derivation for this release, and ``--design 1.2``, ``--design 1.1`` and ``--design 1.0`` for the earlier ones. ``make rates-check`` fails if any length misses line time in any case, requires the release 1.1 design to miss, and compares the rate table of the top-level testbench (``tb/top/rates.cpp``) with the derivation.
 
 The longest walk of a length is found by enumerating every header stack that the parser walks and that ends within byte 256 and the frame, with every tunnel kind enabled: up to two tags, four labels, two IPv6 extension headers, two tunnel levels of any kind, GENEVE with 0 to 252 option bytes, and the transport headers. A walk step is one view word, a skip word included. The digested string is taken as the headers from byte 14 to byte 256 followed by P bytes of payload, at most the frame less its Ethernet header and FCS.
 

@@ -130,7 +130,7 @@ module record_merge
         first_pending <= 1'b0;
 
       // A timebase record that falls due in a gap stays due, so it follows the drop
-      // record within one round and the host never extends across a long gap blind.
+      // record at once and the host never extends across a long gap blind.
       if (write_first || grant[TIMEBASE]) begin
         last_timebase <= time_now;
         timebase_due  <= 1'b0;

@@ -37,7 +37,7 @@ The test command is `make ci`. `.ci/run` installs what it uses, runs `make prefl
 | `make ci` | the preflight check and its planted inputs, lint, pin plan and board table checks, the rate check, model tests, short top-level testbench, unit testbenches, synthesis, the crossing check of the netlist and its planted netlists, pack, planted faults and the ASIC hand-off checks |
 | `make preflight` / `make preflight-planted` | every tool, Python module and make target of the release, and every CI stage against the release lists / the same check on four broken inputs, each of which must fail |
 | `make lint` | Verilator and read_slang over all RTL, and Verilator over the subsystem's file list alone |
-| `make rates-check` | the engine rate of every length from 64 to 1,518 bytes within line time at the standard gap, at an 8-byte gap with a 2-byte preamble and at an 8-byte gap with the SFD alone; the same check failing on the release 1.1 design; the rate table of the top-level testbench against the derivation, and its refusal of seven planted tables |
+| `make rates-check` | the engine rate of every length from 64 to 1,518 bytes within line time at the standard gap, at an 8-byte gap with a 2-byte preamble and at an 8-byte gap with the SFD alone; the same check failing on the release 1.1 design; the rate table of the top-level testbench against the derivation, and its refusal of nine planted edits of that table (`tests/cases/rates/*.plant`) |
 | `make model-test` / `make model-plants` | pytest for the bit-exact model / 69 planted faults in copies of the model and generator, each of which must fail its named tests |
 | `make tb-short` / `make tb-long` | top-level testbench, short set / full-length runs; `make tb-coverage` for line and toggle coverage |
 | `make tb-overload` | the engine's cycles a frame timed in overload against the derivation, behind a tap clock half as fast again, in a build whose clock monitor accepts that clock, with its planted checks |

@@ -31,11 +31,13 @@ The compare is written as pairs of bits with the `keep` attribute. Each first-le
 
 ## Tap counters
 
-Every counter is a plain 32-bit register with its own incrementer, and BYTES is 64 bits. BYTES and BRIDGE_DROPS are added only when `events.frame` is set. A read returns the value before the increment of the same cycle. Reading BYTES_LO latches the upper half of the same value into the BYTES_HI register, and offsets 12 to 15 read as zero.
+Every counter is a plain 32-bit register with its own incrementer, and BYTES is 64 bits. BYTES and BRIDGE_DROPS are added only when `events.frame` is set. A read returns the value before the increment of the same cycle. Reading BYTES_LO latches the upper half of the same value into the BYTES_HI register, and offsets 14 and 15 read as zero.
 
 ## Record merge
 
-The merge arbitrates round robin over nine requesters, the eight taps and the timebase record. The drop record and the first timebase record after reset bypass the round robin and restart it at tap 0. A tap record is therefore answered, stored or dropped, at most 8 cycles after its `in_valid` rises. This holds from the first timebase record after reset on. Before it a record waits for the sampler (3 cycles) and the timebase record.
+The merge arbitrates round robin over ten requesters, the eight taps, the timebase record and the PPS slot. The drop record and the first timebase record after reset bypass the round robin. The drop record restarts it at the timebase record, so that a due timebase or PPS record is the next entry, and the first timebase record restarts it at tap 0. A tap record is therefore answered, stored or dropped, at most 9 cycles after its `in_valid` rises while records flow, and at most 10 cycles when a drop record, a timebase record and a PPS record come first. This holds from the first timebase record after reset on. Before it a record waits for the sampler (3 cycles) and the timebase record.
+
+The PPS slot takes a record from the PPS crossing only while it is empty, and `pps_free` holds the crossing's next record back until then. A PPS record is never dropped.
 
 A digest or timebase record is written only if at least two entries are free, so the last entry always remains for a drop record. The free count is `out_free` less the writes decided in the last four cycles, because the FIFO may count a write late. `out_free` must therefore show a write by the fourth cycle after `out_write`. The record FIFO in the host shell shows it in the first.
 
