@@ -248,7 +248,7 @@ pnr-seed-%:
 
 # OUT OF CONTEXT
 # unit, top module and clocks at one third above their targets
-OOC_UNITS := receiver parser gather engine digest merge host trace sdram
+OOC_UNITS := receiver parser gather engine digest merge pps host trace sdram
 OOC_TOP_receiver := tap_shell
 OOC_CLOCKS_receiver := rx_clk=166.7 clk_core=66.7
 OOC_TOP_parser := engine_parser
@@ -261,6 +261,8 @@ OOC_TOP_digest := digest_core
 OOC_CLOCKS_digest := clk=66.7
 OOC_TOP_merge := record_merge
 OOC_CLOCKS_merge := clk=66.7
+OOC_TOP_pps := pps_capture
+OOC_CLOCKS_pps := clk_time=166.7 clk_core=66.7
 OOC_TOP_host := host_shell
 OOC_CLOCKS_host := clk_bridge=133.3 clk_core=66.7 clk_time=166.7
 OOC_TOP_trace := trace_capture

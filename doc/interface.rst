@@ -516,7 +516,7 @@ The PPS pin takes the pulse-per-second output of a time source. Each adapter cap
 Capture
 ~~~~~~~
 
-The pin is brought into clk_time by a two-flop synchronizer and then filtered. The filtered level follows the synchronized input only after the input has held its new level for 16 consecutive ticks (PPS_FILTER), so a pulse or a gap shorter than 16 ticks (128 ns) is not seen. The capture is the timebase value at the tick at which the filtered level rises, which is 16 to 17 ticks after the first clk_time edge that samples the pin high.
+The pin is brought into clk_time by a two-flop synchronizer and then filtered. The filtered level follows the synchronized input only after the input has held its new level for 16 consecutive ticks (PPS_FILTER), so a pulse or a gap shorter than 16 ticks (128 ns) is not seen. The capture is the timebase value in the tick in which the filter passes the rising edge, which is 16 ticks after the value that the first clk_time edge to sample the pin high leaves in the timebase.
 
 Both latencies below are referred to the pins. Host software subtracts them before it compares a capture with a timestamp.
 

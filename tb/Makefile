@@ -41,7 +41,7 @@ $(COVERAGE_BINARY): $(RTL_SOURCES) $(CHECK_SOURCES) $(TB_SOURCES) $(TB_HEADERS)
 # TRAFFIC, BANKS AND EXPECTED RESULTS
 MODEL_SUITES := mutations edge short vxlan8472 stacks geneve geneve_shared geneve_outer carrier carrier_edge \
 	carrier_stacks carrier_off carrier_off_pw carrier_off_eoip carrier_off_mog
-TB_SUITES := tb_min tb_mix tb_runt tb_rate
+TB_SUITES := tb_min tb_mix tb_runt tb_rate tb_limit
 include $(ROOT)/tb/banks.mk
 
 $(BUILD)/banks.stamp: $(ROOT)/tb/banks.py $(ROOT)/tb/banks.mk $(MODEL_SOURCES)

@@ -267,6 +267,13 @@ def rate_stacks(rng):
             yield name, copy, sized(build, length)
 
 
+def limit_stack(rng, version, protocol, size):
+    payload = bytes(rng.randrange(256) for _ in range(max(size, 0)))
+    transport = tcp(rng, payload) if protocol == 6 else udp(rng, payload)
+    network = ipv4(rng, protocol, transport) if version == 4 else ipv6(rng, protocol, transport)
+    return ethernet(rng, 0x0800 if version == 4 else 0x86DD) + network
+
+
 def write_suite(path, frames):
     with open(path, "w") as out:
         for index, data in enumerate(frames):
@@ -301,6 +308,15 @@ def main():
 
     # The rate suite has its own generator, so the suites above stay as they were.
     write_groups(args.out + "/tb_rate.frames", rate_stacks(random.Random(args.seed + 1000)))
+
+    # Frames at the length limit, UDP and TCP in both IP versions, which keep a swap pending longest
+    limit_rng = random.Random(args.seed + 2000)
+    limit = []
+    for index in range(8):
+        version, protocol = (4, 6) if index % 4 == 0 else (4, 17) if index % 4 == 1 else (6, 6) if index % 4 == 2 \
+            else (6, 17)
+        limit.append(sized(lambda size, v=version, p=protocol: limit_stack(limit_rng, v, p, size), 16383))
+    write_suite(args.out + "/tb_limit.frames", limit)
 
 
 if __name__ == "__main__":

@@ -59,22 +59,47 @@ module pps_capture
     .request_data (limits_data)
   );
 
-  logic [31:0] lower, upper, timeout_ticks;
+  // The window and timeout are kept one tick early, because the acceptance flags are
+  // registered a tick ahead of the count they judge. A new set is taken in one tick and
+  // applied whole in the next, so that each step has one carry chain. The floors keep
+  // every bound above 1.
+  logic        limits_taken;
+  logic [31:0] period_taken, window_taken, window_less, timeout_less;
+  logic [32:0] lower_sum;
+  logic [31:0] lower_early, upper_early, timeout_early;
+
+  always_ff @(posedge clk_time or negedge rst_por_n) begin
+    if (!rst_por_n)
+      limits_taken <= 1'b0;
+    else
+      limits_taken <= limits_request;
+  end
+
+  always_ff @(posedge clk_time)
+    if (limits_request) begin
+      period_taken <= limits_data[95:64];
+      window_taken <= limits_data[63:32];
+      window_less  <= limits_data[63:32] - 32'd1;
+      timeout_less <= limits_data[31:0] - 32'd1;
+    end
+
+  // period - window - 1, negative when the window reaches back past the last edge
+  assign lower_sum = {1'b0, period_taken} + {1'b1, ~window_taken};
 
   always_ff @(posedge clk_time or negedge rst_por_n) begin
     if (!rst_por_n) begin
-      lower         <= PERIOD_INIT - WINDOW_INIT;
-      upper         <= PERIOD_INIT + WINDOW_INIT;
-      timeout_ticks <= TIMEOUT_INIT;
-    end else if (limits_request) begin
-      lower         <= limits_data[95:64] > limits_data[63:32] ? limits_data[95:64] - limits_data[63:32] : '0;
-      upper         <= limits_data[95:64] + limits_data[63:32];
-      timeout_ticks <= limits_data[31:0];
+      lower_early   <= PERIOD_INIT - WINDOW_INIT - 32'd1;
+      upper_early   <= PERIOD_INIT + WINDOW_INIT - 32'd1;
+      timeout_early <= TIMEOUT_INIT - 32'd1;
+    end else if (limits_taken) begin
+      lower_early   <= lower_sum[32] ? '0 : lower_sum[31:0];
+      upper_early   <= period_taken + window_less;
+      timeout_early <= timeout_less;
     end
   end
 
   // SYNCHRONIZER AND FILTER
-  logic                          pps_seen, level, rise;
+  logic                          pps_seen, level, rise, edge_seen;
   logic [$clog2(PPS_FILTER)-1:0] run;
 
   sync_bits #(.WIDTH(1)) u_sync (
@@ -85,6 +110,15 @@ module pps_capture
   );
 
   assign rise = pps_seen && !level && run == $bits(run)'(PPS_FILTER - 1);
+
+  // The edge is judged a tick after the filter passes it, which keeps the compare of the
+  // run count apart from the 112 flops that take the record.
+  always_ff @(posedge clk_time or negedge rst_por_n) begin
+    if (!rst_por_n)
+      edge_seen <= 1'b0;
+    else
+      edge_seen <= rise;
+  end
 
   always_ff @(posedge clk_time or negedge rst_por_n) begin
     if (!rst_por_n) begin
@@ -101,29 +135,35 @@ module pps_capture
   end
 
   // ACCEPTANCE
+  // timed_out and in_window judge since as it is in this tick. They are registered from
+  // the count of the tick before, so that no compare lies in front of the counters.
   logic        lost_time, timed_out, in_window, accept, refuse;
   logic [31:0] since;               // ticks since the last accepted edge, saturating
   logic [31:0] edge_count, refused_count;
 
-  assign timed_out = since >= timeout_ticks;
-  assign in_window = since >= lower && since <= upper;
-  assign accept    = rise && (lost_time || timed_out || in_window);
-  assign refuse    = rise && !accept;
+  assign accept = edge_seen && (lost_time || timed_out || in_window);
+  assign refuse = edge_seen && !accept;
 
   always_ff @(posedge clk_time or negedge rst_por_n) begin
     if (!rst_por_n) begin
       lost_time     <= 1'b1;
+      timed_out     <= 1'b0;
+      in_window     <= 1'b0;
       since         <= '0;
       edge_count    <= '0;
       refused_count <= '0;
     end else begin
       if (accept) begin
         lost_time  <= 1'b0;
+        timed_out  <= 1'b0;
+        in_window  <= lower_early == '0;
         since      <= 32'd1;
         edge_count <= edge_count + 32'd1;
       end else begin
         if (timed_out)
           lost_time <= 1'b1;
+        timed_out <= since >= timeout_early;
+        in_window <= since >= lower_early && since <= upper_early;
         if (since != '1)
           since <= since + 32'd1;
       end
@@ -133,19 +173,34 @@ module pps_capture
   end
 
   // RECORD TO THE CORE
-  // An edge accepted while the previous record is still crossing gives no record. Its
-  // count still rises, so the host sees the gap.
-  logic record_busy, record_start;
+  // The fields are staged for a tick, so that the accepting edge does not drive the 112
+  // flops of the held record directly. An edge accepted while the previous record is still
+  // crossing gives no record. Its count still rises, so the host sees the gap.
+  logic        record_busy, record_start, accepted;
+  logic [47:0] capture;
   logic [31:0] interval;
 
-  assign record_start = accept && !record_busy;
-  assign interval     = lost_time || timed_out ? '0 : since;
+  always_ff @(posedge clk_time or negedge rst_por_n) begin
+    if (!rst_por_n)
+      accepted <= 1'b0;
+    else
+      accepted <= accept;
+  end
+
+  // The capture is the timebase value of the tick in which the filter passed the edge,
+  // two ticks before the staged record takes it.
+  always_ff @(posedge clk_time) begin
+    capture  <= time_count - 48'd1;
+    interval <= lost_time || timed_out ? '0 : since;
+  end
+
+  assign record_start = accepted && !record_busy;
 
   hold_crossing #(.WIDTH(112)) u_record (
     .source_clk   (clk_time),
     .source_rst_n (rst_por_n),
     .start        (record_start),
-    .start_data   ({time_count, interval, edge_count + 32'd1}),
+    .start_data   ({capture, interval, edge_count}),
     .busy         (record_busy),
     .target_clk   (clk_core),
     .target_rst_n (rst_core_n),

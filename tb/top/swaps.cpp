@@ -315,7 +315,65 @@ void swap_return(Env& env) {
   expect_no_stall(env);
 }
 
+// Swaps as fast as the spacing allows while tap 0 sends frames at the 16,383-byte length
+// limit, which keep each swap pending longest, and the other seven taps send minimum frames.
+// Every tap runs at an 8-byte gap with the SFD alone, where the specification leaves 0.14
+// cycles of average margin ("Swap spacing"). No frame may be lost.
+void gap8_swaps_limit(Env& env) {
+  env.bring_up("default");
+  std::array<std::string, 2> contents = load_both(env);
+  for (int tap = 0; tap < Env::TAPS; tap++) {
+    Feeder& feeder = env.feed(tap, tap == 0 && !planted("limit-short") ? "tb_limit" : "tb_min");
+    feeder.gap_low = feeder.gap_high = 8;
+    feeder.preamble = 1;
+  }
+  env.sim.run_for(20 * US);
+
+  Time from = env.sim.now, end = from + (env.options.long_run ? 3000 : 1000) * US;
+  size_t first_request = watch().swaps.size();
+  uint64_t blocks_before = watch().active_blocks + watch().alternating_blocks;
+  uint64_t alternating_before = watch().alternating_blocks;
+  std::vector<Attempt> attempts;
+  while (env.sim.now < end) attempts.push_back(request_swap(env, contents));
+  uint64_t blocks = watch().active_blocks + watch().alternating_blocks - blocks_before;
+  uint64_t alternating = watch().alternating_blocks - alternating_before;
+
+  env.wait_status(PENDING, 0, 400 * US, "the last swap to clear");
+  PrintedQuota quota;
+  env.finish();
+  quota.renew();
+
+  // The longest time a swap was seen pending, from its request to the last read that
+  // still showed it pending
+  double longest_pending_us = 0;
+  for (size_t i = 0; i < attempts.size(); i++) {
+    if (!attempts[i].accepted) continue;
+    for (size_t j = i + 1; j < attempts.size() && (attempts[j].status & PENDING); j++)
+      longest_pending_us = std::max(longest_pending_us, to_us(attempts[j].read_sent - attempts[i].sent));
+  }
+
+  HostSwaps host = check_host_spacing(attempts);
+  compare_with_design(host, first_request);
+  double share = blocks ? double(alternating) / double(blocks) : 1.0;
+  tblog.info("limit swaps: %d accepted, longest seen pending %.1f us; rotor sent both banks in %llu of %llu blocks"
+             " (%.1f%%)", host.accepted, longest_pending_us, (unsigned long long)alternating,
+             (unsigned long long)blocks, 100 * share);
+  if (host.accepted < 3) tblog.error("%d swaps accepted, too few to test the spacing at the length limit", host.accepted);
+
+  // A frame at the limit takes 131 us on the wire, so a swap that met one stays pending
+  // for most of that. The derivation gives at most 45.4% of the time alternating.
+  if (longest_pending_us < 100)
+    tblog.error("no swap was seen pending for 100 us, so no frame at the length limit kept one pending");
+  if (share > 0.46) tblog.error("the rotor sent both banks %.1f%% of the time, above the derived 45.4%%", 100 * share);
+
+  StartMap map = map_starts(env);
+  check_start_banks(env, contents, map);
+  for (int tap = 0; tap < Env::TAPS; tap++) check_match_decisions(env, tap, contents, map);
+  expect_no_stall(env);
+}
+
 ScenarioRegistration long_swaps("gap8_swaps", gap8_swaps, Set::Long);
+ScenarioRegistration limit_swaps("gap8_swaps_limit", gap8_swaps_limit, Set::Long);
 ScenarioRegistration return_swap("swap_return", swap_return, Set::Short);
 
 }  // namespace
