@@ -346,8 +346,8 @@ placement-png:
 	python3 flow/placement_png.py $(ROUTED) $(dir $(ROUTED))placement.png
 
 # BITSTREAM OF THE COMMITTED SEED
-# The USERCODE carries the value of the VERSION register, 0x00010003, which ecppack takes in decimal.
-USERCODE := 65539
+# The USERCODE carries the value of the VERSION register, 0x00010004, which ecppack takes in decimal.
+USERCODE := 65540
 
 bitstream: synth
 	@version=$$(sed -n "s/.*VERSION_VALUE *= *32'h\([0-9a-fA-F_]*\);.*/\1/p" rtl/pkg/ipd_pkg.sv | tr -d _); \
