@@ -13,10 +13,11 @@ module rule_match
   input  rule_broadcast_t rule_delayed,     // the broadcast a cycle late, from a register shared by the engines
   output logic            done,
   output logic            hit,
-  output logic [3:0]      hit_rule          // lowest rule that hit, with hit, else 0
+  output logic [3:0]      hit_rule,         // lowest rule that hit, with hit, else 0
+  output logic            exempt            // some rule that hit is exempt from sampling, with done
 );
 
-  logic            rule_valid, rule_bank, rule_enable, rule_tap;
+  logic            rule_valid, rule_bank, rule_enable, rule_exempt, rule_tap;
   logic [3:0]      rule_index;
   logic [319:0]    rule_value, rule_mask;
 
@@ -24,13 +25,14 @@ module rule_match
   assign rule_bank   = rule_delayed.bank;
   assign rule_index  = rule_delayed.index;
   assign rule_enable = rule_delayed.enable;
+  assign rule_exempt = rule_delayed.exempt;
   assign rule_tap    = rule_delayed.taps[TAP];
   assign rule_value  = rule_delayed.value;
   assign rule_mask   = rule_delayed.mask;
 
   logic            busy;
   logic [15:0]     seen;
-  logic            hit_so_far;
+  logic            hit_so_far, exempt_so_far;
   logic [3:0]      lowest_so_far;
 
   // COMPARE
@@ -63,27 +65,33 @@ module rule_match
       busy          <= 1'b0;
       seen          <= '0;
       hit_so_far    <= 1'b0;
+      exempt_so_far <= 1'b0;
       lowest_so_far <= '0;
       done          <= 1'b0;
       hit           <= 1'b0;
       hit_rule      <= '0;
+      exempt        <= 1'b0;
     end else if (clock_enable) begin
       done         <= complete;
       if (complete) begin
         hit      <= hit_so_far || rule_hit;
         hit_rule <= rule_lowest ? rule_index : hit_so_far ? lowest_so_far : 4'd0;
+        exempt   <= exempt_so_far || (rule_hit && rule_exempt);
       end
 
       if (start) begin
-        busy       <= 1'b1;
-        seen       <= '0;
-        hit_so_far <= 1'b0;
+        busy          <= 1'b1;
+        seen          <= '0;
+        hit_so_far    <= 1'b0;
+        exempt_so_far <= 1'b0;
       end else if (complete) begin
         busy <= 1'b0;
       end else if (counted) begin
         seen[rule_index] <= 1'b1;
         if (rule_hit)
           hit_so_far <= 1'b1;
+        if (rule_hit && rule_exempt)
+          exempt_so_far <= 1'b1;
         if (rule_lowest)
           lowest_so_far <= rule_index;
       end

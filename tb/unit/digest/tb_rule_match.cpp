@@ -139,11 +139,11 @@ int main(int argc, char** argv) {
     int slot_bank = rotor / 16, slot_index = rotor % 16;
     const Rule& slot = table[slot_bank][slot_index];
     std::memset(&top->rule_delayed, 0, sizeof(top->rule_delayed));
-    put(top->rule_delayed, 654, 1, !pause);
-    put(top->rule_delayed, 653, 1, uint32_t(slot_bank));
-    put(top->rule_delayed, 649, 4, uint32_t(slot_index));
-    put(top->rule_delayed, 648, 1, slot.enable);
-    put(top->rule_delayed, 640, 8, slot.taps);
+    put(top->rule_delayed, 655, 1, !pause);
+    put(top->rule_delayed, 654, 1, uint32_t(slot_bank));
+    put(top->rule_delayed, 650, 4, uint32_t(slot_index));
+    put(top->rule_delayed, 649, 1, slot.enable);
+    put(top->rule_delayed, 640, 8, slot.taps);  // exempt, bit 648, stays clear
     for (int i = 0; i < 10; i++) {
       put(top->rule_delayed, 320 + 32 * i, 32, slot.value[i]);
       put(top->rule_delayed, 32 * i, 32, slot.mask[i]);
