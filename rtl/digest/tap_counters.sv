@@ -15,7 +15,7 @@ module tap_counters
 );
 
   logic [31:0] frames, digested, not_selected, fcs_errors, aborted, runts;
-  logic [31:0] parser_exceptions, records_dropped, bridge_drops, link_down, disabled;
+  logic [31:0] parser_exceptions, records_dropped, bridge_drops, link_down, disabled, sampled_out;
   logic [63:0] bytes;
   logic [31:0] bytes_high;  // latched by a BYTES_LO read
 
@@ -34,6 +34,7 @@ module tap_counters
       bridge_drops      <= '0;
       link_down         <= '0;
       disabled          <= '0;
+      sampled_out       <= '0;
     end else begin
       if (events.frame) begin
         frames <= frames + 32'd1;
@@ -49,6 +50,7 @@ module tap_counters
       if (record_dropped)          records_dropped   <= records_dropped + 32'd1;
       if (link_down_event)         link_down         <= link_down + 32'd1;
       if (disabled_frame)          disabled          <= disabled + 32'd1;
+      if (events.sampled_out)      sampled_out       <= sampled_out + 32'd1;
     end
   end
 
@@ -72,6 +74,7 @@ module tap_counters
         4'(COUNTER_BRIDGE_DROPS):      read_data <= bridge_drops;
         4'(COUNTER_LINK_DOWN):         read_data <= link_down;
         4'(COUNTER_DISABLED):          read_data <= disabled;
+        4'(COUNTER_SAMPLED_OUT):       read_data <= sampled_out;
         default:                       read_data <= '0;
       endcase
       if (read_offset == 4'(COUNTER_BYTES_LO))

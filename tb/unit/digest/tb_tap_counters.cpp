@@ -22,11 +22,13 @@ struct Counters {
   uint32_t bytes_high = 0;
 };
 
-// tap_events_t, most significant member first: frame 28, bytes 27:14, digested 13,
-// not_selected 12, fcs_error 11, aborted 10, runt 9, parser_exception 8, bridge_drops 7:0.
+// tap_events_t, most significant member first: frame 29, bytes 28:15, digested 14,
+// not_selected 13, sampled_out 12, fcs_error 11, aborted 10, runt 9, parser_exception 8,
+// bridge_drops 7:0. sampled_out stays clear here.
 uint32_t pack_events(bool frame, uint32_t bytes, const bool flag[6], uint32_t drops) {
-  uint32_t value = uint32_t(frame) << 28 | (bytes & 0x3fff) << 14 | (drops & 0xff);
-  for (int i = 0; i < 6; i++) value |= uint32_t(flag[i]) << (13 - i);
+  const int position[6] = {14, 13, 11, 10, 9, 8};
+  uint32_t value = uint32_t(frame) << 29 | (bytes & 0x3fff) << 15 | (drops & 0xff);
+  for (int i = 0; i < 6; i++) value |= uint32_t(flag[i]) << position[i];
   return value;
 }
 
