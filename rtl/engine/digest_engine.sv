@@ -21,6 +21,7 @@ module digest_engine
   input  logic [1:0][15:0]     bank_vxlan_port,
   input  logic [1:0][16:0]     bank_geneve,      // bit 16 enable, port in 15:0
   input  logic [1:0][SERVICES-1:0] bank_services,
+  input  logic [1:0][31:0]     bank_threshold,   // sampling threshold T
   input  logic                 template_write,
   input  logic [8:0]           template_address,
   input  logic [31:0]          template_data,
@@ -296,9 +297,9 @@ module digest_engine
   // RULE MATCH
   // A match starts as soon as a key is held and rule match is free, at whichever entry is
   // on the broadcast, and is done once each of the 16 rules of its bank has passed.
-  logic       match_busy, match_hit, match_bank;
+  logic       match_busy, match_hit, match_exempt, match_bank;
   logic [3:0] match_rule;
-  logic [1:0] hit_entry_valid, hit_entry_value;
+  logic [1:0] hit_entry_valid, hit_entry_value, hit_entry_exempt;
 
   assign match_bank  = hold_bank;
   assign match_start = hold_valid && !match_busy && !(&hit_entry_valid);
@@ -321,10 +322,11 @@ module digest_engine
   // its record step has read it. The entries fill and empty in turn, so hit_valid is low
   // only while both are empty.
   logic       hit_write, hit_read;
-  logic       hit_valid, hit_value;
+  logic       hit_valid, hit_value, hit_exempt;
 
-  assign hit_valid = hit_entry_valid[hit_read];
-  assign hit_value = hit_entry_value[hit_read];
+  assign hit_valid  = hit_entry_valid[hit_read];
+  assign hit_value  = hit_entry_value[hit_read];
+  assign hit_exempt = hit_entry_exempt[hit_read];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -344,8 +346,10 @@ module digest_engine
   end
 
   always_ff @(posedge gclk)
-    if (clock_enable && match_done)
+    if (clock_enable && match_done) begin
       hit_entry_value[hit_write] <= match_hit;
+      hit_entry_exempt[hit_write] <= match_exempt;
+    end
 
   rule_match #(.TAP(TAP)) match (
     .clk          (gclk),
@@ -357,7 +361,8 @@ module digest_engine
     .rule_delayed (rule_delayed),
     .done         (match_done),
     .hit          (match_hit),
-    .hit_rule     (match_rule)
+    .hit_rule     (match_rule),
+    .exempt       (match_exempt)
   );
 
   // GATHER AND HASH
@@ -407,10 +412,18 @@ module digest_engine
   assign {tag_bank, tag_flags, tag_length, tag_time} = gather_tag;
   assign record_step = result_valid && hit_valid && (!hit_value || !record_valid || record_ready);
 
+  // SAMPLING
+  // The step of a hit waits for the record register whether or not the frame is kept, so
+  // the threshold compare stays off the step and out of the paths from record_ready.
+  logic sample_pass, record_keep;
+
+  assign sample_pass = result_hash[63:32] >= bank_threshold[tag_bank];
+  assign record_keep = hit_value && (hit_exempt || sample_pass);
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n)
       record_valid <= 1'b0;
-    else if (clock_enable && record_step && hit_value)
+    else if (clock_enable && record_step && record_keep)
       record_valid <= 1'b1;
     else if (clock_enable && record_ready)
       record_valid <= 1'b0;
@@ -429,6 +442,8 @@ module digest_engine
     .record    (record_next)
   );
 
+  // The register also takes a frame that is sampled out, so its enable does not wait for
+  // the compare. It is read only while record_valid is set.
   always_ff @(posedge gclk)
     if (clock_enable && record_step && hit_value)
       record <= record_next;
@@ -453,8 +468,9 @@ module digest_engine
       events.runt             <= take_end && end_runt;
       events.aborted          <= take_end && end_aborted;
       events.fcs_error        <= take_end && end_fcs_error;
-      events.digested         <= record_step && hit_value;
-      events.parser_exception <= record_step && hit_value
+      events.digested         <= record_step && record_keep;
+      events.sampled_out      <= record_step && hit_value && !record_keep;
+      events.parser_exception <= record_step && record_keep
                                  && (tag_flags[FLAG_TOO_DEEP] || tag_flags[FLAG_HDR_TRUNC]);
       events.not_selected     <= record_not_selected || end_not_selected_event || not_selected_waiting != 2'd0;
       not_selected_waiting    <= not_selected_waiting + {1'b0, record_not_selected} + {1'b0, end_not_selected_event}
@@ -530,8 +546,8 @@ module digest_engine
   // so they are left out.
   logic events_pending;
 
-  assign events_pending = events.frame || events.digested || events.not_selected || events.fcs_error
-                          || events.aborted || events.runt || events.parser_exception
+  assign events_pending = events.frame || events.digested || events.not_selected || events.sampled_out
+                          || events.fcs_error || events.aborted || events.runt || events.parser_exception
                           || not_selected_waiting != 2'd0;
 
   assign idle = running && !filling && slot_state[0] == SLOT_FREE && slot_state[1] == SLOT_FREE

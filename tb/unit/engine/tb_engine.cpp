@@ -131,6 +131,7 @@ int main(int argc, char **argv) {
         set_field(top->bank_geneve, 17 * b, 17, banks[b].geneve());
         set_field(top->bank_services, 3 * b, 3, banks[b].services());
     }
+    top->bank_threshold = 0;  // sampling off, as the expected records assume
     top->active_bank = 0;
     top->active_valid = 1;
 
@@ -209,10 +210,11 @@ int main(int argc, char **argv) {
         }
         uint32_t control = rule_bank.words[base + 20];
         set_bits(broadcast, 640, 8, control & 0xFF);
-        set_bits(broadcast, 648, 1, control >> 31);
-        set_bits(broadcast, 649, 4, index);
-        set_bits(broadcast, 653, 1, rotor / 16);
-        set_bits(broadcast, 654, 1, 1);
+        set_bits(broadcast, 648, 1, control >> 30 & 1);
+        set_bits(broadcast, 649, 1, control >> 31);
+        set_bits(broadcast, 650, 4, index);
+        set_bits(broadcast, 654, 1, rotor / 16);
+        set_bits(broadcast, 655, 1, 1);
         if (index == 15) rotor = 16 * (swap_pending ? 1 - rotor / 16 : top->active_bank);
         else rotor++;
     };
@@ -443,13 +445,13 @@ int main(int argc, char **argv) {
         }
         if (record_bank >= 0) must_be_busy[record_bank]--;
 
-        if (event_bits >> 28 & 1) {
+        if (event_bits >> 29 & 1) {
             frames_seen++;
-            bytes += event_bits >> 14 & 0x3FFF;
+            bytes += event_bits >> 15 & 0x3FFF;
         }
         bridge_drops += event_bits & 0xFF;
-        digested += event_bits >> 13 & 1;
-        not_selected += event_bits >> 12 & 1;
+        digested += event_bits >> 14 & 1;
+        not_selected += event_bits >> 13 & 1;
         fcs_errors += event_bits >> 11 & 1;
         aborted += event_bits >> 10 & 1;
         runts += event_bits >> 9 & 1;
