@@ -50,12 +50,16 @@ module tb_four_state;
   logic [11:0]        out_free;
   int                 fill = 0;
 
-  timebase u_timebase (.clk_time (clk_time), .rst_por_n (rst_por_n), .time_gray (time_gray), .time_gray_tap (time_gray_tap));
+  logic [47:0]        time_count;
+
+  timebase u_timebase (.clk_time (clk_time), .rst_por_n (rst_por_n), .count (time_count), .time_gray (time_gray),
+                       .time_gray_tap (time_gray_tap));
   timebase_sample u_sample (.clk (clk), .rst_n (rst_n), .time_gray (time_gray), .time_now (time_now));
 
   record_merge u_merge (
     .clk (clk), .rst_n (rst_n), .in_record (in_record), .in_valid (in_valid), .in_ready (in_ready),
-    .time_now (time_now), .timebase_interval (32'd1024), .drop_resume (12'd16), .out_record (out_record),
+    .time_now (time_now), .timebase_interval (32'd1024), .drop_resume (12'd16), .pps_write (1'b0),
+    .pps_capture (48'd0), .pps_interval (32'd0), .pps_count (32'd0), .pps_free (), .out_record (out_record),
     .out_write (out_write), .out_free (out_free), .record_dropped (record_dropped), .overflow (overflow));
 
   assign record_dropped_one = record_dropped[3];

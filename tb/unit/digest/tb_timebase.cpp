@@ -74,6 +74,12 @@ int main(int argc, char** argv) {
         previous_valid = top->rst_por_n;
         uint64_t binary = 0;
         for (int i = 47; i >= 0; i--) binary |= (((binary >> (i + 1)) ^ (gray >> i)) & 1) << i;
+        // The binary count for the PPS capture runs one tick ahead of the Gray code.
+        if (!skip_gray && top->rst_por_n && binary != ((top->time_count - 1) & MASK)) {
+          std::fprintf(stderr, "tb_timebase: Gray code of %012llx with the binary count at %012llx\n",
+                       (unsigned long long)binary, (unsigned long long)top->time_count);
+          errors++;
+        }
         uint32_t low = uint32_t(binary);
         if (!skip_gray && top->rst_por_n && top->time_gray_tap != (low ^ (low >> 1))) {
           std::fprintf(stderr, "tb_timebase: tap Gray %08x is not the Gray code of %08x\n", top->time_gray_tap, low);

@@ -4,6 +4,7 @@ module tb_timebase_top (
   input  logic        rst_por_n,
   input  logic        clk,
   input  logic        rst_n,
+  output logic [47:0] time_count,
   output logic [47:0] time_gray,
   output logic [31:0] time_gray_tap,
   output logic [47:0] time_now
@@ -12,6 +13,7 @@ module tb_timebase_top (
   timebase u_timebase (
     .clk_time  (clk_time),
     .rst_por_n (rst_por_n),
+    .count         (time_count),
     .time_gray     (time_gray),
     .time_gray_tap (time_gray_tap)
   );

@@ -7,6 +7,7 @@ module tb_gate;
 
   logic clk_core = 0, clk_time = 0;
   logic rst_core_n = 1, rst_por_n = 1;
+  logic pps = 1'b0;
   always #10 clk_core = !clk_core;
   always #4  clk_time = !clk_time;
 
