@@ -6,7 +6,7 @@ This note fixes what is seen at the pins, in the host stream and at the register
 Digest
 ------
 
-Every frame that is selected gives one record. The digest covers one contiguous byte range of the frame, the *digested string*. It starts at the innermost IP header and runs through that header's extension headers, the transport header and the first P bytes of transport payload. P is the prefix length of the frame's bank (0 to 256). Bits that a template clears are replaced by zero, so each header keeps its length.
+Every frame that is selected gives one record, unless it is sampled out ("Sampling"). The digest covers one contiguous byte range of the frame, the *digested string*. It starts at the innermost IP header and runs through that header's extension headers, the transport header and the first P bytes of transport payload. P is the prefix length of the frame's bank (0 to 256). Bits that a template clears are replaced by zero, so each header keeps its length.
 
 The record carries two digests of the same string:
 
@@ -604,7 +604,7 @@ Bits  Field
 31:0  bits 31:0 of the taken word, 0 when no word was taken
 ===== ============================================================================================
 
-The fields of one sample need not belong to one frame, because each bit shows its own pipeline stage. A frame of 64 bytes or more shows its START, DATA and END words in order. A frame that can give a record (no FCS error, not aborted, a valid bank at its START) then shows one rule decision and, on a hit, one record. A runt shows only its END word. The record drop bit follows the record by the depth of the merge pipeline. Consecutive samples of a capture differ by one in bits 47:44, so a lost sample shows. An engine whose clock is stopped shows the sample of an idle engine, with every bit but the cycle count at zero, and its cycle count goes on stepping.
+The fields of one sample need not belong to one frame, because each bit shows its own pipeline stage. A frame of 64 bytes or more shows its START, DATA and END words in order. A frame that can give a record (no FCS error, not aborted, a valid bank at its START) then shows one rule decision and, on a hit that is not sampled out, one record. A runt shows only its END word. The record drop bit follows the record by the depth of the merge pipeline. Consecutive samples of a capture differ by one in bits 47:44, so a lost sample shows. An engine whose clock is stopped shows the sample of an idle engine, with every bit but the cycle count at zero, and its cycle count goes on stepping.
 
 Triggers
 ~~~~~~~~

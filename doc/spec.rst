@@ -39,9 +39,10 @@ Each engine is a pipeline of five steps, with two frames in flight.
 
 1. Intake takes the frame word stream from the speed bridge and writes the first 512 bytes of the frame into one of two reorder buffer slots. The frame takes the active bank at its START word.
 2. The parser walks the header stack one header per step and produces the parse result: the digested byte range, the header segments with their template types, the flags and the 320-bit rule key. When the parse is done, the gather job goes to the job register and the key and bank to the hold register, and the parser is released for the next frame once both are loaded.
-3. Rule match compares the key in the hold register against the 16 rules of the frame's bank as they pass on the rule broadcast, one a cycle. A match starts as soon as a key is held and rule match is free, at whichever entry is on the broadcast, and it is done once each rule of its bank has passed. While no swap is pending the broadcast carries the active bank alone, so a match is done 17 cycles after its start. The hit and the lowest rule that hit then wait in a hit entry until the frame's record leaves.
+3. Rule match compares the key in the hold register against the 16 rules of the frame's bank as they pass on the rule broadcast, one a cycle. A match starts as soon as a key is held and rule match is free, at whichever entry is on the broadcast, and it is done once each rule of its bank has passed. While no swap is pending the broadcast carries the active bank alone, so a match is done 17 cycles after its start. The hit, the lowest rule that hit and whether any rule that hit exempts the frame from sampling then wait in a hit entry until the frame's record leaves.
 4. The gather crossbar reads the digested range from the slot, rotates it by its byte offset, applies the template of each header word and streams 32-bit words to the digest core.
 5. The digest core computes CRC-32 at 32 bits a cycle and SipHash-2-4 at one SipRound a cycle, so the two rounds of an 8-byte block match the 4 bytes a cycle of the gather. The record builder adds tap, bank, flags, length and timestamp once the frame's END has confirmed the FCS.
+6. The record step keeps the record if bits 63:32 of the hash are at least the threshold of the frame's bank, or if the hit entry exempts the frame, and otherwise counts the frame as sampled out. A sampled-out frame takes the record step like a kept one, so the compare is not on the path from the merge's grant.
 
 Because every header in the digested string is a multiple of 4 bytes long and the string is one contiguous range of the frame, the gather is a word-sequential read with a 4-way byte rotation per lane. The variable offset enters only as the start address and the rotation, both fixed for the whole frame.
 
