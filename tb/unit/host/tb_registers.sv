@@ -23,6 +23,9 @@ module tb_registers;
   logic [1:0]            bank_busy = 0;
   logic [7:0]            engine_running = 0, tap_enable;
   logic [47:0]           time_now = 0;
+  logic                  pps_lost = 0;
+  logic [47:0]           pps_capture = 0;
+  logic [31:0]           pps_edges = 0, pps_refused = 0;
   logic [3:0]            counter_offset;
   logic [7:0]            counter_strobe;
   logic [7:0][31:0]      counter_data;
@@ -32,6 +35,7 @@ module tb_registers;
   logic [1:0][15:0]      bank_vxlan_port;
   logic [1:0][16:0]      bank_geneve;
   logic [1:0][SERVICES-1:0] bank_services;
+  logic [1:0][31:0]      bank_threshold;
   logic                  template_write;
   logic [8:0]            template_address;
   logic [31:0]           template_data;
@@ -40,6 +44,8 @@ module tb_registers;
   logic [31:0]           rule_data;
   logic [31:0]           timebase_interval;
   logic [11:0]           drop_resume;
+  logic [31:0]           pps_period, pps_window, pps_timeout;
+  logic                  pps_limits_write;
   logic                  reset_core_pulse, reset_time_pulse, reset_bridge_pulse;
   logic [7:0]            reset_tap_pulse;
   rule_broadcast_t       rule;
@@ -149,6 +155,17 @@ module tb_registers;
     for (int n = 0; n < TAPS; n++) pulses_tap[n] += int'(reset_tap_pulse[n]);
   end
 
+  // The limit crossing starts from the pulse, so the new set must be on the outputs by then.
+  int          limits_pulses = 0, limits_writes = 0;
+  logic [31:0] limits_at_pulse [3];
+
+  always @(posedge clk) begin
+    if (pps_limits_write) begin
+      limits_pulses++;
+      limits_at_pulse = '{pps_period, pps_window, pps_timeout};
+    end
+  end
+
   // REGISTER ACCESS
 
   int cycle_count = 0;
@@ -228,7 +245,7 @@ module tb_registers;
 
   function automatic logic [31:0] status_bits(input logic bank, valid, pending, loaded, refused_flag,
                                               input logic spacing = 1'b0);
-    return {8'b0, tap_in_reset, tap_link_up, 1'b0, spacing, record_overflow, refused_flag, loaded, pending, valid,
+    return {8'b0, tap_in_reset, tap_link_up, pps_lost, spacing, record_overflow, refused_flag, loaded, pending, valid,
             bank};
   endfunction
 
@@ -244,6 +261,7 @@ module tb_registers;
     if (bank_geneve[bank] !== port_word[16:0]) fail($sformatf("GENEVE word of bank %0d", bank));
     port_word = bank_word(BANK_SERVICES, seed);
     if (bank_services[bank] !== port_word[SERVICES-1:0]) fail($sformatf("services word of bank %0d", bank));
+    if (bank_threshold[bank] !== bank_word(BANK_THRESHOLD, seed)) fail($sformatf("threshold word of bank %0d", bank));
     for (int t = 0; t < 256; t++)
       if (template_seen[{bank, 8'(t)}] !== bank_word(BANK_TEMPLATES + 10'(t), seed))
         fail($sformatf("template word %0d of bank %0d", t, bank));
@@ -330,6 +348,38 @@ module tb_registers;
     if (active_bank === old_bank || !swap_pending) fail("swap after the spacing refused");
   endtask
 
+  task automatic check_threshold(input logic bank, input logic [31:0] value, other, input string when);
+    if (bank_threshold[bank] !== value || bank_threshold[!bank] !== other)
+      fail($sformatf("bank word 0x008 after %s: bank %0d holds %h and bank %0d %h, expected %h and %h", when, bank,
+                     bank_threshold[bank], !bank, bank_threshold[!bank], value, other));
+  endtask
+
+  // A PPS limit write must be clamped, read back, reach its output and pulse
+  // pps_limits_write exactly once with the new set. The other two limits keep their values.
+  logic [31:0] limits_expected [3] = '{32'd125_000_000, 32'd12_500, 32'd137_500_000};
+
+  task automatic write_limit(input int index, input logic [31:0] data, input logic [31:0] expected);
+    logic [15:0] address;
+    int          pulses_before;
+    string       name;
+    address = REG_PPS_PERIOD + 16'(index);
+    name    = index == 0 ? "PPS_PERIOD" : index == 1 ? "PPS_WINDOW" : "PPS_TIMEOUT";
+    pulses_before = limits_pulses;
+    write(address, data);
+    limits_writes++;
+    @(posedge clk);
+    limits_expected[index] = expected;
+    if (limits_pulses != pulses_before + 1)
+      fail($sformatf("%0d pps_limits_write pulses for one write of %s", limits_pulses - pulses_before, name));
+    if (limits_at_pulse != limits_expected)
+      fail($sformatf("limits %h %h %h at the pulse after writing %h to %s, expected %h %h %h", limits_at_pulse[0],
+                     limits_at_pulse[1], limits_at_pulse[2], data, name, limits_expected[0], limits_expected[1],
+                     limits_expected[2]));
+    if ({pps_period, pps_window, pps_timeout} !== {limits_expected[0], limits_expected[1], limits_expected[2]})
+      fail($sformatf("PPS limit outputs after writing %h to %s", data, name));
+    expect_read(address, expected, $sformatf("%s after a write of %h", name, data));
+  endtask
+
   task automatic check_services(input logic bank, input logic [SERVICES-1:0] value, other, input string when);
     if (bank_services[bank] !== value || bank_services[!bank] !== other)
       fail($sformatf("bank word 0x007 after %s: bank %0d holds %b and bank %0d %b, expected %b and %b", when, bank,
@@ -396,7 +446,7 @@ module tb_registers;
 
     // RESET VALUES
     expect_read(REG_ID, ID_VALUE, "ID");
-    expect_read(REG_VERSION, VERSION_VALUE, "VERSION");
+    expect_read(REG_VERSION, 32'h0001_0004, "VERSION");
     expect_read(REG_SWAP, 0, "SWAP");
     expect_read(REG_STATUS, 0, "STATUS");
     expect_read(REG_STATUS_CLEAR, 0, "STATUS_CLEAR");
@@ -405,15 +455,27 @@ module tb_registers;
     expect_read(REG_RECORD_FIFO_DEPTH, 2048, "RECORD_FIFO_DEPTH");
     expect_read(REG_RESET, 0, "RESET");
     expect_read(REG_TIME_HI, 0, "TIME_HI");
+    expect_read(REG_PPS_CAPTURE_LO, 0, "PPS_CAPTURE_LO");
+    pps_capture = 48'hFEDC_0000_0000;
+    expect_read(REG_PPS_CAPTURE_HI, 0, "PPS_CAPTURE_HI before a PPS_CAPTURE_LO read");
+    pps_capture = 0;
+    expect_read(REG_PPS_PERIOD, 125_000_000, "PPS_PERIOD");
+    expect_read(REG_PPS_WINDOW, 12_500, "PPS_WINDOW");
+    expect_read(REG_PPS_TIMEOUT, 137_500_000, "PPS_TIMEOUT");
+    expect_read(REG_PPS_EDGES, 0, "PPS_EDGES");
+    expect_read(REG_PPS_REFUSED, 0, "PPS_REFUSED");
+    if (pps_period !== 125_000_000 || pps_window !== 12_500 || pps_timeout !== 137_500_000)
+      fail("PPS limit outputs after reset");
     if (timebase_interval !== 32'h0100_0000 || drop_resume !== 12'd512) fail("merge settings after reset");
     if (active_valid || active_bank) fail("bank outputs after reset");
     foreach (bank_key[b]) if (bank_key[b] !== '0 || bank_prefix[b] !== '0 || bank_vxlan_port[b] !== '0
-                         || bank_geneve[b] !== '0 || bank_services[b] !== '0) fail("bank flops after reset");
+                         || bank_geneve[b] !== '0 || bank_services[b] !== '0 || bank_threshold[b] !== '0)
+                           fail("bank flops after reset");
     foreach (pulses_tap[n]) pulses_tap[n] = 0;
     expect_read(REG_TAP_ENABLE, 32'h0000_00FF, "TAP_ENABLE");
     expect_read(16'h001F, 0, "unlisted");
     expect_read(16'h0030, 0, "unlisted");
-    expect_read(16'h0012, 0, "unlisted");
+    for (int a = 16'h0019; a < 16'h0020; a++) expect_read(16'(a), 0, "unlisted");
     expect_read(16'h0180, 0, "unlisted");
     expect_read(16'h0FFF, 0, "unlisted");
     expect_read(16'h1400, 0, "unlisted");
@@ -446,6 +508,11 @@ module tb_registers;
     tap_link_up = 8'hA5; tap_in_reset = 8'h3C; record_overflow = 1;
     expect_read(REG_STATUS, status_bits(0, 0, 0, 0, 0), "STATUS with taps");
     tap_link_up = 0; tap_in_reset = 0; record_overflow = 0;
+    pps_lost = 1;
+    expect_read(REG_STATUS, 32'h0000_0080, "STATUS with PPS lost");
+    tap_link_up = 8'hFF; tap_in_reset = 8'hFF; record_overflow = 1; pps_lost = 0;
+    expect_read(REG_STATUS, 32'h00FF_FF20, "STATUS with PPS not lost");
+    tap_link_up = 0; tap_in_reset = 0; record_overflow = 0;
 
     // TIME
     begin
@@ -466,8 +533,8 @@ module tb_registers;
     for (int n = 0; n < TAPS; n++)
       for (int offset = 0; offset < 16; offset++)
         expect_read(REG_TAP_COUNTERS + 16'(16 * n + offset),
-                    offset <= COUNTER_DISABLED ? {8'hC0, 8'(n), 12'h000, 4'(offset)} : 0, "counter");
-    if (counter_reads != TAPS * (COUNTER_DISABLED + 1)) fail($sformatf("%0d counter strobes", counter_reads));
+                    offset <= 13 ? {8'hC0, 8'(n), 12'h000, 4'(offset)} : 0, "counter");
+    if (counter_reads != TAPS * 14) fail($sformatf("%0d counter strobes", counter_reads));
 
     // PLAIN WRITES
     write(REG_TIMEBASE_INTERVAL, 32'h0000_2000);
@@ -480,11 +547,14 @@ module tb_registers;
     write(REG_DROP_RESUME, 700);
     expect_read(REG_DROP_RESUME, 700, "DROP_RESUME");
     write(REG_DROP_RESUME, 0);
-    expect_read(REG_DROP_RESUME, 3, "DROP_RESUME clamped low");
+    expect_read(REG_DROP_RESUME, 4, "DROP_RESUME clamped low");
+    if (drop_resume !== 12'd4) fail("drop_resume output clamped low");
+    write(REG_DROP_RESUME, 4);
+    expect_read(REG_DROP_RESUME, 4, "DROP_RESUME at its low limit");
     write(REG_DROP_RESUME, 3);
-    expect_read(REG_DROP_RESUME, 3, "DROP_RESUME at its low limit");
-    write(REG_DROP_RESUME, 2);
-    expect_read(REG_DROP_RESUME, 3, "DROP_RESUME one below its low limit");
+    expect_read(REG_DROP_RESUME, 4, "DROP_RESUME one below its low limit");
+    write(REG_DROP_RESUME, 5);
+    expect_read(REG_DROP_RESUME, 5, "DROP_RESUME one above its low limit");
     write(REG_DROP_RESUME, 1500);
     expect_read(REG_DROP_RESUME, 1500, "DROP_RESUME above the release 1.1 depth");
     write(REG_DROP_RESUME, 2048);
@@ -499,8 +569,81 @@ module tb_registers;
     write(REG_RECORD_FIFO_DEPTH, 5);
     write(16'h0123, 32'hFFFF_FFFF);
     expect_read(REG_ID, ID_VALUE, "ID after a write");
-    expect_read(REG_VERSION, VERSION_VALUE, "VERSION after a write");
+    expect_read(REG_VERSION, 32'h0001_0004, "VERSION after a write");
     expect_read(REG_RECORD_FIFO_DEPTH, 2048, "RECORD_FIFO_DEPTH after a write");
+
+    // PPS LIMITS
+    // Each limit below, at and above both ends of its range, and a value inside it.
+    write_limit(0, 32'h0000_0000, 32'h0000_1000);
+    write_limit(0, 32'h0000_0FFF, 32'h0000_1000);
+    write_limit(0, 32'h0000_1000, 32'h0000_1000);
+    write_limit(0, 32'h0000_1001, 32'h0000_1001);
+    write_limit(0, 32'h4000_0000, 32'h4000_0000);
+    write_limit(0, 32'h4000_0001, 32'h4000_0000);
+    write_limit(0, 32'hFFFF_FFFF, 32'h4000_0000);
+    write_limit(0, 32'd100_000, 32'd100_000);
+    write_limit(1, 32'h0000_0000, 32'h0000_0010);
+    write_limit(1, 32'h0000_000F, 32'h0000_0010);
+    write_limit(1, 32'h0000_0010, 32'h0000_0010);
+    write_limit(1, 32'h0000_0011, 32'h0000_0011);
+    write_limit(1, 32'h1000_0000, 32'h1000_0000);
+    write_limit(1, 32'h1000_0001, 32'h1000_0000);
+    write_limit(1, 32'hFFFF_FFFF, 32'h1000_0000);
+    write_limit(1, 32'd3_000, 32'd3_000);
+    write_limit(2, 32'h0000_0000, 32'h0000_1000);
+    write_limit(2, 32'h0000_0FFF, 32'h0000_1000);
+    write_limit(2, 32'h0000_1000, 32'h0000_1000);
+    write_limit(2, 32'h0000_1001, 32'h0000_1001);
+    write_limit(2, 32'h8000_0000, 32'h8000_0000);
+    write_limit(2, 32'h8000_0001, 32'h8000_0000);
+    write_limit(2, 32'hFFFF_FFFF, 32'h8000_0000);
+    write_limit(2, 32'd150_000, 32'd150_000);
+
+    // Only writes of the three limits pulse pps_limits_write.
+    begin
+      int pulses_before;
+      pulses_before = limits_pulses;
+      write(REG_TIMEBASE_INTERVAL, 32'h0000_4000);
+      write(REG_DROP_RESUME, 600);
+      write(REG_PPS_CAPTURE_LO, 32'hFFFF_FFFF);
+      write(REG_PPS_CAPTURE_HI, 32'hFFFF_FFFF);
+      write(REG_PPS_EDGES, 32'hFFFF_FFFF);
+      write(REG_PPS_REFUSED, 32'hFFFF_FFFF);
+      write(16'h0019, 32'hFFFF_FFFF);
+      write(16'h0013, 32'h0000_0001);
+      write(REG_STATUS_CLEAR, 32'h10);
+      write(REG_BANK + 16'(BANK_THRESHOLD), 32'h0);
+      write(REG_TAP_ENABLE, 32'hFF);
+      access(0, REG_PPS_PERIOD, 0);
+      access(0, REG_PPS_WINDOW, 0);
+      access(0, REG_PPS_TIMEOUT, 0);
+      repeat (3) @(posedge clk);
+      if (limits_pulses != pulses_before)
+        fail($sformatf("%0d pps_limits_write pulses for accesses other than limit writes", limits_pulses - pulses_before));
+      if ({pps_period, pps_window, pps_timeout} !== {limits_expected[0], limits_expected[1], limits_expected[2]})
+        fail("PPS limits changed by other accesses");
+    end
+
+    // PPS CAPTURE, COUNTS AND STATUS
+    // PPS_CAPTURE_HI holds the sample of the last PPS_CAPTURE_LO read, and no other read
+    // changes it.
+    pps_capture = 48'h1234_89AB_CDEF;
+    expect_read(REG_PPS_CAPTURE_LO, 32'h89AB_CDEF, "PPS_CAPTURE_LO");
+    pps_capture = 48'h5678_0000_0001;
+    expect_read(REG_PPS_CAPTURE_HI, 32'h0000_1234, "PPS_CAPTURE_HI holds the PPS_CAPTURE_LO sample");
+    expect_read(REG_PPS_CAPTURE_LO, 32'h0000_0001, "PPS_CAPTURE_LO after a new capture");
+    pps_capture = 48'h9ABC_0000_0002;
+    access(0, REG_TIME_LO, 0);
+    access(0, REG_PPS_CAPTURE_HI, 0);
+    expect_read(REG_PPS_CAPTURE_HI, 32'h0000_5678, "PPS_CAPTURE_HI after reads of other registers");
+    write(REG_PPS_CAPTURE_LO, 0);
+    expect_read(REG_PPS_CAPTURE_HI, 32'h0000_5678, "PPS_CAPTURE_HI after a write of PPS_CAPTURE_LO");
+    pps_edges = 32'hDEAD_BEEF; pps_refused = 32'h0000_0007;
+    expect_read(REG_PPS_EDGES, 32'hDEAD_BEEF, "PPS_EDGES");
+    expect_read(REG_PPS_REFUSED, 32'h0000_0007, "PPS_REFUSED");
+    pps_edges = 32'h0000_0001; pps_refused = 32'hFFFF_FFFF;
+    expect_read(REG_PPS_EDGES, 32'h0000_0001, "PPS_EDGES after a change");
+    expect_read(REG_PPS_REFUSED, 32'hFFFF_FFFF, "PPS_REFUSED after a change");
 
     // RESET pulses
     write(REG_RESET, 32'h0000_A507);
@@ -736,15 +879,61 @@ module tb_registers;
       repeat (12) @(posedge clk);
     end
 
+    // BANK WORD 0x008
+    // A write stores all 32 bits in the shadow bank alone, each bank keeps its own value
+    // across swaps, and a write while a swap is pending is refused.
+    begin
+      logic        first, second;
+      logic [31:0] kept;
+      bank_busy = 0;
+      repeat (12) @(posedge clk);
+      first  = !active_bank;
+      second = active_bank;
+      kept   = bank_threshold[second];
+      if (kept !== bank_word(BANK_THRESHOLD, second ? 1 : 2)) fail("bank word 0x008 of the bank load");
+      write(REG_BANK + 16'(BANK_THRESHOLD), 32'hFFFF_FFFF);
+      check_threshold(first, 32'hFFFF_FFFF, kept, "a write to the shadow bank");
+      expect_read(REG_BANK + 16'(BANK_THRESHOLD), 32'hFFFF_FFFF, "shadow bank word 0x008");
+      write(REG_BANK + 16'(BANK_THRESHOLD), 32'h8000_0001);
+      check_threshold(first, 32'h8000_0001, kept, "a second write to the shadow bank");
+
+      take_swap();
+      check_threshold(first, 32'h8000_0001, kept, "the swap");
+      write(REG_BANK + 16'(BANK_THRESHOLD), 32'h1234_5678, 1);
+      check_threshold(first, 32'h8000_0001, kept, "a write while the swap is pending");
+      expect_read(REG_BANK + 16'(BANK_THRESHOLD), kept, "shadow bank word 0x008 after a refused write");
+      expect_read(REG_STATUS, status_bits(first, 1, 1, 1, 1), "STATUS after a refused write of word 0x008");
+      write(REG_STATUS_CLEAR, 32'h10);
+      bank_busy = 0;
+      repeat (12) @(posedge clk);
+
+      write(REG_BANK + 16'(BANK_THRESHOLD), 32'h0000_0003);
+      check_threshold(second, 32'h0000_0003, 32'h8000_0001, "a write to the other shadow bank");
+      take_swap();
+      bank_busy = 0;
+      check_threshold(second, 32'h0000_0003, 32'h8000_0001, "the swap back");
+      repeat (12) @(posedge clk);
+    end
+
     // CORE RESET INVALIDATES BOTH BANKS
     reset_core();
     if (active_valid || active_bank) fail("bank outputs after core reset");
     if (bank_services !== '0) fail("bank word 0x007 kept over a core reset");
+    if (bank_threshold !== '0) fail("bank word 0x008 kept over a core reset");
     expect_read(REG_STATUS, 0, "STATUS after core reset");
     check_rotor(0, 0, 0);
     write(REG_SWAP, 1, 1);
     expect_read(REG_STATUS, status_bits(0, 0, 0, 0, 1), "swap refused after core reset");
     expect_read(REG_TIMEBASE_INTERVAL, 32'h0100_0000, "TIMEBASE_INTERVAL after core reset");
+    expect_read(REG_PPS_PERIOD, 125_000_000, "PPS_PERIOD after core reset");
+    expect_read(REG_PPS_WINDOW, 12_500, "PPS_WINDOW after core reset");
+    expect_read(REG_PPS_TIMEOUT, 137_500_000, "PPS_TIMEOUT after core reset");
+    if (pps_period !== 125_000_000 || pps_window !== 12_500 || pps_timeout !== 137_500_000)
+      fail("PPS limit outputs after core reset");
+    limits_expected = '{32'd125_000_000, 32'd12_500, 32'd137_500_000};
+    pps_capture = 48'h4321_0000_0000;
+    expect_read(REG_PPS_CAPTURE_HI, 0, "PPS_CAPTURE_HI after core reset");
+    pps_capture = 0;
 
     // reset in mid-load: the rest of the command does not make the bank loaded
     write(REG_STATUS_CLEAR, 32'h10);
@@ -769,13 +958,16 @@ module tb_registers;
     $display("first swap after a core reset accepted %0d cycles after the previous swap cleared",
              cycle_count - cleared_at);
 
+    if (limits_pulses != limits_writes)
+      fail($sformatf("%0d pps_limits_write pulses for %0d limit writes", limits_pulses, limits_writes));
     if (rule_writes < 2 * 16 * 21) fail($sformatf("only %0d rule writes seen", rule_writes));
     if (blocks_active == 0 || blocks_alternate == 0 || decisions_on_swap == 0 || decisions_on_clear == 0)
       fail($sformatf("rotor blocks %0d active only, %0d alternating, %0d decided on a swap, %0d on its clear",
                      blocks_active, blocks_alternate, decisions_on_swap, decisions_on_clear));
     $display("rotor blocks %0d active only, %0d alternating, %0d decided on a swap, %0d on its clear",
              blocks_active, blocks_alternate, decisions_on_swap, decisions_on_clear);
-    $display("rule table writes %0d, counter reads %0d, trace writes %0d", rule_writes, counter_reads, trace_writes);
+    $display("rule table writes %0d, counter reads %0d, trace writes %0d, PPS limit writes %0d with %0d pulses",
+             rule_writes, counter_reads, trace_writes, limits_writes, limits_pulses);
     $display("tb_registers: %0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     if (errors != 0) $fatal(1, "tb_registers failed");
     $finish;
