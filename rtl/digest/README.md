@@ -1,6 +1,6 @@
 # Digest units
 
-Each engine holds one `digest_core`, one `rule_match` and one `tap_counters`. The subsystem holds one `record_merge`, one `timebase` in the time domain and one `timebase_sample` in the core domain. `record_builder` packs a digest record and is free for the engine to use. Everything except the timebase counter runs on the core clock.
+Each engine holds one `digest_core`, one `rule_match` and one `tap_counters`. The subsystem holds one `record_merge`, one `timebase` and the time side of `pps_capture` in the time domain, and one `timebase_sample` and the core side of `pps_capture` in the core domain. `record_builder` packs a digest record and is free for the engine to use. Everything else runs on the core clock.
 
 ## Digest core
 
@@ -57,6 +57,12 @@ The eight records are selected by AND-OR on the one-hot grant. The select is sti
 ## Timebase
 
 The timebase counts clock ticks in 48 bits and registers the Gray code of the count. It is cleared only by the power-on reset. The sampler passes the Gray code through a two-stage `sync_bits` and converts it to binary into a register, so `time_now` is three core cycles behind.
+
+## PPS capture
+
+`pps_capture` has a time side under the power-on reset and a core side under the core reset. The pin passes a two-stage `sync_bits` and a filter that changes its level only after the input has held a new level for 16 ticks. The edge is judged one tick after the filter passes it, and its record fields are staged one tick more, so that neither the run count compare nor the acceptance drives the 112 flops of the held record directly. The capture is the timebase value of the tick in which the filter passed the edge.
+
+The acceptance flags, inside the window and timed out, are registered a tick ahead of the count of ticks since the last accepted edge, and the window bounds and the timeout are kept one less for that. A new set of limits arrives through one `hold_crossing`, is taken in one tick and applied whole in the next. The record goes to the merge slot through a second `hold_crossing` whose target waits while the slot is full. The accepted and refused counts cross as Gray codes, which change at most once in 32 ticks, and the lost flag on two flops.
 
 ## Verification
 
