@@ -5,25 +5,32 @@ RTL := $(ROOT)/rtl
 DIGEST ?= $(RTL)/digest
 PACKAGE := $(RTL)/pkg/ipd_pkg.sv
 SYNC := $(RTL)/lib/sync_bits.sv
+HOLD := $(RTL)/lib/hold_crossing.sv
 VERILATOR_FLAGS := --cc --exe --build -j 2 -Wall -Wno-UNUSEDPARAM --x-assign unique --x-initial unique
 PYTHON := PYTHONPATH=$(ROOT)/model python3
 comma := ,
 
-UNITS := digest_core rule_match tap_counters record_merge record_builder timebase timebase_sample
+UNITS := digest_core rule_match tap_counters record_merge record_builder timebase timebase_sample pps_capture
 
-.PHONY: all test lint ooc planted mutants digest_core rule_match tap_counters record_merge timebase four_state
+.PHONY: all test lint ooc planted mutants digest_core rule_match tap_counters record_merge timebase pps_capture \
+        pps_capture_cases four_state
 
 all: lint test planted
 
-test: digest_core rule_match tap_counters record_merge timebase four_state
+test: digest_core rule_match tap_counters record_merge timebase pps_capture four_state
 
 # LINT
+# Every unit is linted, and the target fails at the end if any of them was not clean.
 lint:
-	@set -e; for unit in $(UNITS); do \
-	  verilator --lint-only -Wall -Wno-UNUSEDPARAM $(PACKAGE) $(SYNC) $(DIGEST)/$$unit.sv --top-module $$unit; \
-	  yosys -q -p "read_slang $(PACKAGE) $(SYNC) $(DIGEST)/$$unit.sv; hierarchy -top $$unit"; \
-	  echo "lint: $$unit clean"; \
-	done
+	@failed=""; for unit in $(UNITS); do \
+	  if verilator --lint-only -Wall -Wno-UNUSEDPARAM $(PACKAGE) $(SYNC) $(HOLD) $(DIGEST)/$$unit.sv --top-module $$unit && \
+	     yosys -q -p "read_slang $(PACKAGE) $(SYNC) $(HOLD) $(DIGEST)/$$unit.sv; hierarchy -top $$unit"; then \
+	    echo "lint: $$unit clean"; \
+	  else \
+	    echo "lint: $$unit NOT CLEAN"; failed="$$failed $$unit"; \
+	  fi; \
+	done; \
+	test -z "$$failed" || { echo "lint: not clean:$$failed"; exit 1; }
 
 # DIGEST CORE
 $(BUILD)/digest_core/Vdigest_core: $(DIGEST)/digest_core.sv tb_digest_core.cpp
@@ -73,17 +80,31 @@ $(BUILD)/timebase/Vtb_timebase_top: $(DIGEST)/timebase.sv $(DIGEST)/timebase_sam
 timebase: $(BUILD)/timebase/Vtb_timebase_top
 	$(BUILD)/timebase/Vtb_timebase_top +seed=1
 
+# PPS CAPTURE
+$(BUILD)/pps_capture/Vpps_capture: $(DIGEST)/pps_capture.sv $(HOLD) $(SYNC) $(PACKAGE) tb_pps_capture.cpp
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/pps_capture --top-module pps_capture \
+	  $(PACKAGE) $(SYNC) $(HOLD) $(DIGEST)/pps_capture.sv tb_pps_capture.cpp -o Vpps_capture
+
+pps_capture: pps_capture_cases $(BUILD)/pps_capture/Vpps_capture
+	$(BUILD)/pps_capture/Vpps_capture +seed=1
+	$(BUILD)/pps_capture/Vpps_capture +seed=2
+
+# The limit changes as an edge arrives, alone, with no reset to blur them
+pps_capture_cases: $(BUILD)/pps_capture/Vpps_capture
+	$(BUILD)/pps_capture/Vpps_capture +seed=3 +cases +seconds=150
+
 # PLANTED FAULTS
 # Each testbench is run with a fault planted in its reference or its input, and must fail
 # with the report that the fault calls for. The record merge is also run with a FIFO that
 # counts writes a cycle later than the merge allows.
 PLANTED_LOG := $(BUILD)/planted.log
+PPS := $(BUILD)/pps_capture/Vpps_capture
 expect_failure = if $(1) > $(PLANTED_LOG) 2>&1; then echo "planted: not reported: $(1)"; exit 1; fi; \
 	grep -q "$(2)" $(PLANTED_LOG) || { echo "planted: wrong report: $(1)"; exit 1; }
 
 planted: $(BUILD)/digest_core/Vdigest_core $(BUILD)/digest_vectors.txt $(BUILD)/rule_match_5/Vrule_match \
          $(BUILD)/tap_counters/Vtap_counters $(BUILD)/record_merge/Vrecord_merge $(BUILD)/timebase/Vtb_timebase_top \
-         $(BUILD)/four_state
+         $(BUILD)/four_state $(BUILD)/pps_capture/Vpps_capture
 	@$(call expect_failure,$(BUILD)/digest_core/Vdigest_core +vectors=$(BUILD)/digest_vectors.txt +plant=700,string 700)
 	@$(call expect_failure,$(BUILD)/rule_match_5/Vrule_match +frames=20000 +plant,frame 10000)
 	@$(call expect_failure,$(BUILD)/rule_match_5/Vrule_match +frames=20000 +plant=rule,hit rule)
@@ -93,6 +114,18 @@ planted: $(BUILD)/digest_core/Vdigest_core $(BUILD)/digest_vectors.txt $(BUILD)/
 	@$(call expect_failure,$(BUILD)/record_merge/Vrecord_merge +lag=4,headroom was taken)
 	@$(call expect_failure,$(BUILD)/timebase/Vtb_timebase_top +plant,time_now stepped)
 	@$(call expect_failure,vvp -n $(BUILD)/four_state +plant=100,unknown output at cycle 100)
+	@$(call expect_failure,$(PPS) +seed=1 +plant=latency,latency: capture)
+	@$(call expect_failure,$(PPS) +seed=1 +plant=lost,lost: lost reads)
+	@$(call expect_failure,$(PPS) +seed=1 +plant=age,counts: edges reads)
+	@$(call expect_failure,$(PPS) +seed=1 +plant=strict,reads after a core reset: lost reads 0)
+	@$(call expect_failure,$(PPS) +seed=1 +plant=free,record_free: record_write while record_free was low)
+	@$(call expect_failure,$(PPS) +seed=1 +plant=gap,record_gap: count)
+	@$(call expect_failure,$(PPS) +seed=1 +plant=repeat,record_repeat: count 101 came again)
+	@$(call expect_failure,$(PPS) +seed=1 +plant=defaults,counts: .* reads)
+	@$(call expect_failure,$(PPS) +seed=1 +plant=coverage,coverage: the)
+	@$(call expect_failure,$(PPS) +seed=3 +cases +seconds=150 +plant=mix,counts: edges reads)
+	@$(call expect_failure,$(PPS) +seed=3 +cases +seconds=150 +plant=undecided,stimulus: the edge)
+	@$(call expect_failure,$(PPS) +seed=3 +cases +seconds=150 +plant=bound,record_fields: count)
 	@echo "planted: every fault was reported"
 
 .SECONDARY:
