@@ -13,7 +13,7 @@ comma := ,
 UNITS := digest_core rule_match tap_counters record_merge record_builder timebase timebase_sample pps_capture
 
 .PHONY: all test lint ooc planted mutants digest_core rule_match tap_counters record_merge timebase pps_capture \
-        pps_capture_cases four_state
+        pps_capture_seeds pps_capture_cases four_state
 
 all: lint test planted
 
@@ -85,7 +85,9 @@ $(BUILD)/pps_capture/Vpps_capture: $(DIGEST)/pps_capture.sv $(HOLD) $(SYNC) $(PA
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/pps_capture --top-module pps_capture \
 	  $(PACKAGE) $(SYNC) $(HOLD) $(DIGEST)/pps_capture.sv tb_pps_capture.cpp -o Vpps_capture
 
-pps_capture: pps_capture_cases $(BUILD)/pps_capture/Vpps_capture
+pps_capture: pps_capture_seeds pps_capture_cases
+
+pps_capture_seeds: $(BUILD)/pps_capture/Vpps_capture
 	$(BUILD)/pps_capture/Vpps_capture +seed=1
 	$(BUILD)/pps_capture/Vpps_capture +seed=2
 

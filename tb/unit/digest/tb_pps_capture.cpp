@@ -312,7 +312,7 @@ struct Bench {
 
   void push_epoch(long earliest, long from_cycle) {
     long previous = epochs.empty() ? 0 : epochs.back().latest_cycle;
-    long bound = plant == "bound" ? 2 : LIMITS_BOUND;
+    long bound = plant == "bound" ? 0 : LIMITS_BOUND;
     long latest_cycle = std::max(from_cycle, previous) + bound + 1;
     epochs.push_back({registers, earliest, NEVER, latest_cycle});
   }
@@ -1077,7 +1077,7 @@ struct Bench {
       }
       if (!stopping && now >= generate_at && por) plan_second();
       if (stopping && now >= stop_at) break;
-      if (errors >= 200) break;
+      if (errors >= 1000) break;
     }
 
     for (uint32_t gap = last_count + 1; gap <= accepted.size(); gap++) check_gap(gap, "never gave a record");
