@@ -7,7 +7,8 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 FLAGS = "--cc --exe --build -j 2 -Wall -Wno-fatal -Wno-UNUSEDPARAM"
 
-# name, file, original text, mutated text, make target
+# name, file, original text, mutated text, make target, and for some rows the check whose
+# report must appear, so that a fault caught by another check does not count
 MUTANTS = [
     ("rotation", "digest_core.sv", "rotl(v1, 13)", "rotl(v1, 12)", "digest_core"),
     ("length_block", "digest_core.sv", "data_last && base_odd && word_bytes == 3'd4",
@@ -31,6 +32,38 @@ MUTANTS = [
     ("gray_to_binary", "timebase_sample.sv", "binary[i] = ^(gray >> i);",
      "binary[i] = ^(gray >> (i + 1)) ^ gray[0];", "timebase"),
     ("gray_out", "timebase.sv", "count ^ (count >> 1)", "count ^ (count >> 2)", "timebase"),
+    ("pps_filter_length", "pps_capture.sv", "assign rise = pps_seen && !level && run == $bits(run)'(PPS_FILTER - 1);",
+     "assign rise = pps_seen && !level && run == $bits(run)'(PPS_FILTER - 2);", "pps_capture_seeds", "counts:"),
+    ("pps_window_compare", "pps_capture.sv", "in_window = since >= lower && since <= upper",
+     "in_window = since > lower && since <= upper", "pps_capture_seeds", "counts:"),
+    ("pps_timeout", "pps_capture.sv", "timed_out = since >= timeout_ticks", "timed_out = since > timeout_ticks",
+     "pps_capture_seeds", "counts:"),
+    ("pps_interval", "pps_capture.sv", "interval     = lost_time || timed_out ? '0 : since;",
+     "interval     = lost_time ? '0 : since;", "pps_capture_seeds", "record_fields:"),
+    ("pps_count_gap", "pps_capture.sv", "edge_count <= edge_count + 32'd1;",
+     "edge_count <= edge_count + 32'(!record_busy);", "pps_capture_seeds", "record_fields:"),
+    ("pps_record_overwrite", "pps_capture.sv", "assign record_start = accept && !record_busy;",
+     "assign record_start = accept;", "pps_capture_seeds", "record_gap:"),
+    ("pps_record_free", "pps_capture.sv", ".target_ready (record_free),", ".target_ready (1'b1),", "pps_capture_seeds",
+     "record_free:"),
+    ("pps_limits_mixed", "pps_capture.sv",
+     "    end else if (limits_request) begin\n"
+     "      lower         <= limits_data[95:64] > limits_data[63:32] ? limits_data[95:64] - limits_data[63:32] : '0;\n"
+     "      upper         <= limits_data[95:64] + limits_data[63:32];\n"
+     "      timeout_ticks <= limits_data[31:0];\n",
+     "    end else begin\n"
+     "      lower         <= period > window ? period - window : '0;\n"
+     "      upper         <= period + window;\n"
+     "      if (limits_request) timeout_ticks <= limits_data[31:0];\n",
+     "pps_capture_cases", "counts:"),
+    ("pps_defaults_kept", "pps_capture.sv", "if (!rst_core_n)\n      limits_pending <= 1'b1;",
+     "if (!rst_core_n)\n      limits_pending <= 1'b0;", "pps_capture_seeds", "counts:"),
+    ("pps_lost_flag", "pps_capture.sv", "if (timed_out)\n          lost_time <= 1'b1;",
+     "if (1'b0)\n          lost_time <= 1'b1;", "pps_capture_seeds", "lost:"),
+    ("pps_gray", "pps_capture.sv", "edges_gray   <= edge_count ^ (edge_count >> 1);",
+     "edges_gray   <= edge_count ^ (edge_count >> 2);", "pps_capture_seeds", "counts:"),
+    ("pps_capture_time", "pps_capture.sv", ".start_data   ({time_count, interval, edge_count + 32'd1}),",
+     ".start_data   ({time_count + 48'd1, interval, edge_count + 32'd1}),", "pps_capture_seeds", "record_fields:"),
 ]
 
 
@@ -41,7 +74,7 @@ def main():
     if not vectors.exists():
         sys.exit(f"mutants: no vectors at {vectors}; make mutants writes them")
     missed = 0
-    for name, file, original, mutated, target in MUTANTS:
+    for name, file, original, mutated, target, *check in MUTANTS:
         work = build / "mutant" / name
         shutil.rmtree(work, ignore_errors=True)
         (work / "rtl").mkdir(parents=True)
@@ -60,14 +93,18 @@ def main():
         (work / "log").write_text(run.stdout + run.stderr)
         reports = [line for line in run.stderr.splitlines() if line.startswith("tb_")]
         reports += [line for line in run.stdout.splitlines() if line.startswith("tb_") and "FAIL" in line]
+        own = [line for line in reports if check and check[0] in line]
         if run.returncode == 0:
             print(f"mutants: {name}: NOT CAUGHT")
             missed += 1
         elif not reports:
             print(f"mutants: {name}: the build failed, see {work / 'log'}")
             missed += 1
+        elif check and not own:
+            print(f"mutants: {name}: not caught by its own check ({check[0]}), {reports[0]}")
+            missed += 1
         else:
-            print(f"mutants: {name}: caught, {reports[0]}")
+            print(f"mutants: {name}: caught, {(own or reports)[0]}")
     print(f"mutants: {len(MUTANTS) - missed} of {len(MUTANTS)} caught")
     sys.exit(1 if missed else 0)
 
