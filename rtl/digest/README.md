@@ -67,11 +67,14 @@ The testbenches are in `tb/unit/digest` and run with `make -C tb/unit/digest all
 | `tb_tap_counters` (Verilator) | 2,000,000 cycles of random events and 666,220 reads, counts moved near the wrap halfway | every read exact, FRAMES wrapped, BYTES_HI non-zero |
 | `tb_record_merge` (Verilator) | ten phases, 1.9 million handshakes with all eight taps at once, slow and stopped reader, resume levels 0, 100, 512 and 2000, a core reset, FIFO lag 0 and 3 cycles | every handshake stored or dropped once, worst answer 8 cycles, drop counts and resume level exact, no timebase record closer than the interval or written after it fell due in a gap, 100,056 digest against 181 drop records under overload |
 | `tb_timebase` (Verilator) | 1.4 million ticks against a drifting core clock, count moved over bit 47 and over the wrap | one bit per Gray step, `time_now` at most 48 ns old |
+| `tb_pps_capture` (Verilator) | two seeds of 1,500 source seconds at scaled limits (PPS_PERIOD 4,096 to 8,191 ticks), 10.5 million ticks each against a drifting core clock, pin edges at any instant with a 100 ps sampling aperture resolved at random, glitches, gaps, phase jumps, missing seconds, edges placed one tick either side of each window end and of the timeout, a merge slot that holds for up to 2.5 periods, 94 to 98 core resets and a second power-on; a third run of the limit writes as an edge arrives alone | every accepted and refused edge as the interface note gives it, PPS_EDGES and PPS_REFUSED within 4 core cycles and never torn, lost within 4, every record's capture, interval and count, every gap in the count caused by a record still crossing, capture 16 ticks after the first sampling tick (17 when that tick resolved late), 16.00 to 17.01 ticks after the pin with a mean of 16.51 and 16.52 |
 | `tb_four_state` (Icarus) | 20,000 cycles of all units with unknown data on idle inputs | no unknown control output after reset |
 
-The planted faults are a flipped expected value in each testbench, a gap in the handshake record, an unknown in the checked outputs and a record FIFO that counts writes one cycle later than the merge allows. Each run fails with its own report. `make mutants` also builds 14 copies of the RTL with one bug each (a rotation, the length block, the CRC fold, the tap and bank tests, the BYTES_HI latch, the BRIDGE_DROPS add, the headroom, the saturation, the resume level, the round-robin pointer, a lost timebase record written after the gap and both Gray conversions), and every one is caught by its testbench.
+The planted faults are a flipped expected value in each testbench, a gap in the handshake record, an unknown in the checked outputs and a record FIFO that counts writes one cycle later than the merge allows. The PPS testbench has twelve, one for each of its checks: the latency, the lost age, the read age, the reads after a core reset, `record_free`, the gap rule, a repeated record, the defaults after a core reset, coverage, the torn value of the review case, an undecidable edge and the 12-cycle bound of a limit write. Each run fails with its own report. `make mutants` also builds 26 copies of the RTL with one bug each (a rotation, the length block, the CRC fold, the tap and bank tests, the BYTES_HI latch, the BRIDGE_DROPS add, the headroom, the saturation, the resume level, the round-robin pointer, a lost timebase record written after the gap, both Gray conversions, and in the PPS unit the filter length, the window compare, the timeout compare, the interval at the timeout, a count that skips unrecorded edges, a record started while the last one crosses, `record_free` ignored, limits that cross apart, defaults not sent after a core reset, a lost flag that is never set, the Gray code of the count and the capture time). A PPS copy counts as caught only if its own check reports it. The pointer and lost-timebase rows no longer find their lines, which the PPS slot rewrote in the merge, so 24 of the 26 are caught.
 
-Not covered here are metastability, which the simulators cannot show (the Gray step is checked instead), saturation of the 32-bit drop total, and any run on the netlist.
+The PPS testbench takes the capture from the interface note's PPS_LATENCY: a pin edge that no tick samples late is captured 16 ticks after the first tick that samples it. A limit write may reach the time side from two ticks after the register changes and must within 13 core cycles, or 13 more than the transfer before it. An edge that comes within 250 ns after the core took the previous record may or may not give one. These margins are the testbench's own. In the first four core cycles after a core reset the unit's `edges`, `refused` and `lost` outputs may still show zero, because its core-side flops restart from it, and the testbench accepts that. No register read reaches them then, as the host port takes no command during a core reset.
+
+Not covered here are metastability, which the simulators cannot show (the Gray step is checked instead, and the PPS testbench resolves a pin edge in its sampling aperture at random), saturation of the 32-bit drop total, the wrap of the PPS counts at 2^32, and any run on the netlist. A core reset never made the PPS unit deliver a record twice, which the interface note allows, so that case is checked only by a planted repeat.
 
 ## Implementation
 
