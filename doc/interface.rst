@@ -516,7 +516,7 @@ The PPS pin takes the pulse-per-second output of a time source. Each adapter cap
 Capture
 ~~~~~~~
 
-The pin is brought into clk_time by a two-flop synchronizer and then filtered. The filtered level follows the synchronized input only after the input has held its new level for 16 consecutive ticks (PPS_FILTER), so a pulse or a gap shorter than 16 ticks (128 ns) is not seen. The capture is the timebase value in the tick in which the filter passes the rising edge, which is 16 ticks after the value that the first clk_time edge to sample the pin high leaves in the timebase.
+The pin is brought into clk_time by a two-flop synchronizer and then filtered. The filtered level follows the synchronized input only after the input has been sampled at its new level on 16 consecutive ticks (PPS_FILTER). A pulse or a gap shorter than 15 ticks (120 ns) is therefore never seen, one of 17 ticks or more always is, and one in between is seen or not depending on its phase. The capture is the timebase value in the tick in which the filter passes the rising edge, which is 16 ticks after the value that the first clk_time edge to sample the pin high leaves in the timebase.
 
 Both latencies below are referred to the pins. Host software subtracts them before it compares a capture with a timestamp.
 
@@ -546,7 +546,7 @@ Records and registers
 
 Each accepted edge gives one PPS record ("PPS record (type 3)"). The capture, the ticks since the previous accepted edge and the edge count cross from clk_time to clk_core as held data with a handshake, and the merge takes them into its PPS slot only while the slot is empty. An accepted edge that comes while the previous record is still crossing or waiting for the slot gives no record, and the host sees a gap in the edge count. A PPS record is never dropped by a full record FIFO. It waits in its slot and is written after the drop record ("Record merge").
 
-PPS_CAPTURE_LO returns bits 31:0 of the capture of the last PPS record that the merge took since the last core reset, 0 before the first, and a read of it latches bits 47:32 into PPS_CAPTURE_HI, as TIME_LO does. PPS_EDGES and PPS_REFUSED cross to clk_core as Gray counts and are at most four core cycles old when read. STATUS bit 7 crosses on two flops.
+PPS_CAPTURE_LO returns bits 31:0 of the capture of the last PPS record that the merge took since the last core reset, 0 before the first, and a read of it latches bits 47:32 into PPS_CAPTURE_HI, as TIME_LO does. PPS_EDGES and PPS_REFUSED cross to clk_core as Gray counts and are at most four core cycles old when read. STATUS bit 7 crosses on two flops. In the first two core cycles after a core reset all three read as zero, before the host port can read them.
 
 Resets
 ~~~~~~
@@ -563,10 +563,8 @@ Time logic             None. The timebase, the capture, the acceptance state, th
 Core                   The limit registers return to their defaults, and the register unit sends them to the time
                        side, which keeps its last set until they arrive. PPS_CAPTURE_LO and PPS_CAPTURE_HI read 0.
                        A PPS record waiting in the merge slot is lost, and the edge count, which is not reset, shows
-                       the gap in the next PPS record. A record whose handshake is open when the reset ends is taken
-                       again after it, so a record that the host had already received can arrive a second time with
-                       the same edge count. Host software ignores a PPS record whose count equals that of the one
-                       before. After the reset the first PPS record follows the first timebase record.
+                       the gap in the next PPS record. A record whose handshake is still open when the reset ends is
+                       taken after it. After the reset the first PPS record follows the first timebase record.
 ====================== ================================================================================================
 
 Alignment
@@ -574,7 +572,7 @@ Alignment
 
 Host software maps each timestamp onto the seconds of the PPS source with the PPS records of the same adapter. The model's ``ipd.align`` module is the reference.
 
-1. Extend every timestamp and capture to 48 bits, drop repeated PPS records, and refer both to the pins: an edge at ``E = capture - PPS_LATENCY`` and a frame at ``x = timestamp - TAP_LATENCY``.
+1. Extend every timestamp and capture to 48 bits, and refer both to the pins: an edge at ``E = capture - PPS_LATENCY`` and a frame at ``x = timestamp - TAP_LATENCY``.
 2. For each pair of consecutive accepted edges, the number of seconds between them is ``n = round((E2 - E1) / N)``, where N is the nominal ticks of one period, 125,000,000 for a 1 s source. An interval whose length differs from n × N by more than n × PPS_WINDOW is not used, and the times in it are not aligned. A missed or refused pulse therefore never shifts the count.
 3. The first accepted edge is second 0, and each later edge adds its n. A time x between edges E1 and E2 is at ``S1 + n × (x - E1) / (E2 - E1)`` seconds, where S1 is the second of E1.
 4. A time in an interval of more than one second is marked as held over, because the oscillator may have drifted unseen within it, and no bound is promised for it. A time before the first or after the last accepted edge is extrapolated at the rate of the nearest interval and also marked as held over.
