@@ -17,11 +17,14 @@ BANK_PREFIX = 0x004
 BANK_VXLAN_PORT = 0x005
 BANK_GENEVE = 0x006
 BANK_SERVICES = 0x007
+BANK_THRESHOLD = 0x008
 BANK_RULES = 0x100
 BANK_TEMPLATES = 0x300
 RULE_WORDS = 32
 RULE_MASK_WORD = 10
 RULE_CONTROL_WORD = 20
+RULE_EXEMPT_BIT = 30
+RULE_ENABLE_BIT = 31
 
 # TEMPLATE TYPES
 TEMPLATE_IPV4 = 0
@@ -54,6 +57,7 @@ class Rule:
     mask: int
     taps: int = 0xFF
     enable: bool = True
+    exempt: bool = False  # frames that hit the rule are never sampled out
 
     def __post_init__(self):
         for name in ("value", "mask"):
@@ -61,6 +65,8 @@ class Rule:
                 raise ValueError(f"rule {name} must be a {KEY_BITS}-bit value")
         if not 0 <= self.taps <= 0xFF:
             raise ValueError("rule tap mask must be 8 bits")
+        self.enable = bool(self.enable)
+        self.exempt = bool(self.exempt)
 
 
 def disabled_rule() -> Rule:
@@ -77,6 +83,7 @@ class Bank:
     geneve_port: int = 0
     geneve_enable: bool = False
     services: int = 0
+    threshold: int = 0  # sampling threshold T
 
     def __post_init__(self):
         self.key = bytes(self.key)
@@ -91,6 +98,8 @@ class Bank:
         self.geneve_enable = bool(self.geneve_enable)
         if not 0 <= self.services <= SERVICES_ALL:
             raise ValueError(f"carrier services must be 3 bits, got {self.services}")
+        if not 0 <= self.threshold <= 0xFFFFFFFF:
+            raise ValueError(f"sampling threshold must be 32 bits, got {self.threshold}")
         if len(self.rules) > RULES:
             raise ValueError(f"a bank holds at most {RULES} rules")
         self.rules = list(self.rules) + [disabled_rule() for _ in range(RULES - len(self.rules))]
@@ -160,12 +169,14 @@ def bank_to_words(bank: Bank) -> list[int]:
     words[BANK_VXLAN_PORT] = bank.vxlan_port
     words[BANK_GENEVE] = int(bank.geneve_enable) << GENEVE_ENABLE_BIT | bank.geneve_port
     words[BANK_SERVICES] = bank.services
+    words[BANK_THRESHOLD] = bank.threshold
 
     for number, rule in enumerate(bank.rules):
         base = BANK_RULES + RULE_WORDS * number
         words[base:base + 10] = _key_words(rule.value)
         words[base + RULE_MASK_WORD:base + RULE_MASK_WORD + 10] = _key_words(rule.mask)
-        words[base + RULE_CONTROL_WORD] = (int(rule.enable) << 31) | rule.taps
+        words[base + RULE_CONTROL_WORD] = (int(rule.enable) << RULE_ENABLE_BIT
+                                           | int(rule.exempt) << RULE_EXEMPT_BIT | rule.taps)
 
     for kind, template in enumerate(bank.templates):
         base = BANK_TEMPLATES + 16 * kind
@@ -195,18 +206,19 @@ def bank_from_words(words: list[int]) -> Bank:
         raise ValueError("bank GENEVE word has bits set above bit 16")
     if words[BANK_SERVICES] & ~SERVICES_ALL:
         raise ValueError("bank carrier services word has bits set above bit 2")
-    _reserved(words, BANK_SERVICES + 1, BANK_RULES, "after the carrier services word")
+    _reserved(words, BANK_THRESHOLD + 1, BANK_RULES, "after the sampling threshold")
 
     rules = []
     for number in range(RULES):
         base = BANK_RULES + RULE_WORDS * number
         control = words[base + RULE_CONTROL_WORD]
-        if control & 0x7FFFFF00:
+        if control & 0x3FFFFF00:
             raise ValueError(f"rule {number} control word has reserved bits set")
         _reserved(words, base + RULE_CONTROL_WORD + 1, base + RULE_WORDS, f"rule {number}")
         rules.append(Rule(value=_key_value(words[base:base + 10]),
                           mask=_key_value(words[base + RULE_MASK_WORD:base + RULE_MASK_WORD + 10]),
-                          taps=control & 0xFF, enable=bool(control >> 31)))
+                          taps=control & 0xFF, enable=bool(control >> RULE_ENABLE_BIT & 1),
+                          exempt=bool(control >> RULE_EXEMPT_BIT & 1)))
 
     templates = []
     for kind in range(TEMPLATE_TYPES):
@@ -216,7 +228,8 @@ def bank_from_words(words: list[int]) -> Bank:
     geneve = words[BANK_GENEVE]
     return Bank(key=key, prefix=min(words[BANK_PREFIX], PREFIX_MAX), vxlan_port=words[BANK_VXLAN_PORT],
                 rules=rules, templates=templates, geneve_port=geneve & 0xFFFF,
-                geneve_enable=bool(geneve >> GENEVE_ENABLE_BIT & 1), services=words[BANK_SERVICES])
+                geneve_enable=bool(geneve >> GENEVE_ENABLE_BIT & 1), services=words[BANK_SERVICES],
+                threshold=words[BANK_THRESHOLD])
 
 
 # BANK FILES
@@ -253,16 +266,20 @@ def main(argv=None) -> int:
     parser.add_argument("--geneve-port", type=int, help="enable GENEVE on this UDP port (default off)")
     parser.add_argument("--services", type=int, default=0,
                         help="carrier services word: 1 pseudowire, 2 Ethernet over IP, 4 MPLS over GRE (default 0)")
+    parser.add_argument("--threshold", type=lambda text: int(text, 0), default=0,
+                        help="sampling threshold T of word 0x008, 0 to 0xFFFFFFFF (default 0, sampling off)")
     arguments = parser.parse_args(argv)
     if not 0 <= arguments.services <= SERVICES_ALL:
         parser.error(f"--services must be 0 to {SERVICES_ALL}")
+    if not 0 <= arguments.threshold <= 0xFFFFFFFF:
+        parser.error("--threshold must be 0 to 0xFFFFFFFF")
 
     base = default_bank(bytes.fromhex(arguments.key) if arguments.key else DEFAULT_KEY)
     geneve_on = arguments.geneve_port is not None
     bank = Bank(key=base.key, prefix=arguments.prefix, vxlan_port=arguments.vxlan_port,
                 rules=base.rules, templates=base.templates,
                 geneve_port=arguments.geneve_port if geneve_on else 0, geneve_enable=geneve_on,
-                services=arguments.services)
+                services=arguments.services, threshold=arguments.threshold)
     write_bank_file(arguments.out, bank)
     return 0
 

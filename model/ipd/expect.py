@@ -4,13 +4,19 @@ import sys
 from .cases import read_frames
 from .config import read_bank_file
 from .parser import LENGTH_MAX
-from .record import digest, digest_frame
+from .record import DIGESTED, SAMPLED_OUT, digest, frame_outcome
+
+
+# The fourth field is 1 for a frame that gives a record, 2 for a selected frame that is
+# sampled out and 0 for any other, so a bank with T = 0 and no exempt rule writes the lines
+# of release 1.3.
+OUTCOME_FIELD = {DIGESTED: 1, SAMPLED_OUT: 2}
 
 
 def expect_line(case, bank, bank_index: int, tap: int) -> str:
     details = digest(case.frame, bank)
-    selected = digest_frame(case.frame, bank, bank_index, tap, 0) is not None
-    return (f"E {case.group} {case.variant} {int(selected)} {details.crc:08x} {details.hash:016x} "
+    outcome = OUTCOME_FIELD.get(frame_outcome(case.frame, bank, bank_index, tap, 0)[0], 0)
+    return (f"E {case.group} {case.variant} {outcome} {details.crc:08x} {details.hash:016x} "
             f"{details.result.flags:03x} {min(len(case.frame), LENGTH_MAX)} {len(details.string)}")
 
 
@@ -35,7 +41,8 @@ def main(argv=None) -> int:
     lines = [expect_line(case, bank, arguments.bank_index, arguments.tap) for case in cases]
     with open(arguments.out, "w", encoding="ascii") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"ipd.expect: {len(lines)} frames, {sum(line.split()[3] == '1' for line in lines)} selected, "
+    outcomes = [line.split()[3] for line in lines]
+    print(f"ipd.expect: {len(lines)} frames, {outcomes.count('1')} recorded, {outcomes.count('2')} sampled out, "
           f"written to {arguments.out}")
     return 0
 

@@ -4,7 +4,7 @@ from .config import Bank
 from .crc import crc32
 from .gather import digested_string
 from .parser import LENGTH_MAX, ParseResult, parse
-from .rules import match
+from .rules import exempt, hits, sampled_in
 from .siphash import siphash24
 
 RECORD_DIGEST = 0
@@ -128,17 +128,35 @@ def digest(frame: bytes, bank: Bank) -> Digest:
     return Digest(result=result, string=string, crc=crc32(string), hash=siphash24(bank.key, string))
 
 
+# Each frame that reaches an engine lands in one tap counter class. The aborted frames and
+# those of a disabled tap never reach this model, which sees whole frames only.
+DIGESTED = "DIGESTED"
+NOT_SELECTED = "NOT_SELECTED"
+SAMPLED_OUT = "SAMPLED_OUT"
+FCS_ERRORS = "FCS_ERRORS"
+RUNTS = "RUNTS"
+
+
+def frame_outcome(frame: bytes, bank: Bank, bank_index: int, tap: int,
+                  timestamp: int) -> tuple[str, DigestRecord | None]:
+    status = frame_status(frame)
+    if status != "good":
+        return (RUNTS if status == "runt" else FCS_ERRORS), None
+    result = parse(frame, bank.vxlan_port, bank.geneve, bank.services)
+    if not hits(result.key, bank, tap):
+        return NOT_SELECTED, None
+    string = digested_string(frame, result, bank)
+    hash_value = siphash24(bank.key, string)
+    if not sampled_in(hash_value, bank.threshold, exempt(result.key, bank, tap)):
+        return SAMPLED_OUT, None
+    return DIGESTED, DigestRecord(crc=crc32(string), hash=hash_value, timestamp=timestamp & 0xFFFFFFFF,
+                                  tap=tap, bank=bank_index, flags=result.flags,
+                                  length=min(len(frame), LENGTH_MAX))
+
+
 def digest_frame(frame: bytes, bank: Bank, bank_index: int, tap: int,
                  timestamp: int) -> DigestRecord | None:
-    if frame_status(frame) != "good":
-        return None
-    result = parse(frame, bank.vxlan_port, bank.geneve, bank.services)
-    if not match(result.key, bank, tap):
-        return None
-    string = digested_string(frame, result, bank)
-    return DigestRecord(crc=crc32(string), hash=siphash24(bank.key, string),
-                        timestamp=timestamp & 0xFFFFFFFF, tap=tap, bank=bank_index,
-                        flags=result.flags, length=min(len(frame), LENGTH_MAX))
+    return frame_outcome(frame, bank, bank_index, tap, timestamp)[1]
 
 
 def extend_timestamp(t32: int, reference48: int) -> int:

@@ -91,9 +91,19 @@ def bank_layout() -> None:
     bad = bank_to_words(bank)
     bad[0x007] = 8
     check("services word bit 3 refused", raises(lambda: bank_from_words(bad)))
+    check("threshold word off", words[0x008] == 0 and bank.threshold == 0)
+    sampled = bank_to_words(bank)
+    sampled[0x008] = 0x80000000
+    sampled[0x100 + 20] |= 1 << 30
+    back = bank_from_words(sampled)
+    check("threshold and exempt bit read", back.threshold == 0x80000000 and back.rules[0].exempt)
+    check("threshold and exempt bit round trip", bank_to_words(back) == sampled)
     bad = bank_to_words(bank)
-    bad[0x008] = 1
+    bad[0x009] = 1
     check("reserved bank word refused", raises(lambda: bank_from_words(bad)))
+    bad = bank_to_words(bank)
+    bad[0x100 + 20] |= 1 << 29
+    check("reserved rule control bit refused", raises(lambda: bank_from_words(bad)))
 
 
 # RECORDS AND HOST LINK

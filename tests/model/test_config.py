@@ -132,7 +132,7 @@ def test_geneve_word_fields(word, port, enable):
     assert bank.geneve == (port if enable else None)
 
 
-@pytest.mark.parametrize("address, word", [(0x006, 1 << 17), (0x006, 0x80010000), (0x008, 1), (0x0FF, 1)])
+@pytest.mark.parametrize("address, word", [(0x006, 1 << 17), (0x006, 0x80010000), (0x009, 1), (0x0FF, 1)])
 def test_reserved_bits_around_the_geneve_word_are_refused(address, word):
     words = config.bank_to_words(config.default_bank())
     words[address] = word
@@ -191,8 +191,8 @@ def test_default_bank_has_services_off():
     assert make_bank().services == 0
 
 
-@pytest.mark.parametrize("address", [0x008, 0x009, 0x0FF])
-def test_words_after_the_services_word_stay_reserved(address):
+@pytest.mark.parametrize("address", [0x009, 0x00A, 0x0FF])
+def test_words_after_the_services_and_threshold_words_stay_reserved(address):
     words = config.bank_to_words(make_bank(services=7))
     words[address] = 1
     with pytest.raises(ValueError):
