@@ -10,6 +10,7 @@ from .siphash import siphash24
 RECORD_DIGEST = 0
 RECORD_TIMEBASE = 1
 RECORD_DROP = 2
+RECORD_PPS = 3
 RECORD_WORDS = 5
 MINIMUM_FRAME = 64
 TIME_BITS = 48
@@ -36,6 +37,17 @@ class DropRecord:
     per_tap: list[int]
     total: int
     timestamp: int
+
+
+@dataclass
+class PpsRecord:
+    edges: int    # accepted edges since power-up, this one included
+    capture: int  # timebase at the filtered edge
+    ticks: int    # since the previous accepted edge, 0 after power-up or a timeout
+
+    @property
+    def timestamp(self) -> int:
+        return self.capture & 0xFFFFFFFF
 
 
 def _check(value: int, bits: int, name: str) -> int:
@@ -66,6 +78,11 @@ def pack(record) -> list[int]:
         return [low, high, min(_check(record.total, 64, "total"), 0xFFFFFFFF),
                 _check(record.timestamp, 32, "timestamp"), RECORD_DROP << 28]
 
+    if isinstance(record, PpsRecord):
+        capture = _check(record.capture, TIME_BITS, "capture")
+        return [_check(record.edges, 32, "edge count"), capture >> 32, _check(record.ticks, 32, "ticks"),
+                capture & 0xFFFFFFFF, RECORD_PPS << 28]
+
     raise TypeError(f"not a record: {record!r}")
 
 
@@ -93,6 +110,11 @@ def unpack(words: list[int]):
             raise ValueError(f"malformed drop record: {[f'{word:08x}' for word in words]}")
         per_tap = [words[index // 4] >> 8 * (index % 4) & 0xFF for index in range(8)]
         return DropRecord(per_tap=per_tap, total=words[2], timestamp=words[3])
+
+    if kind == RECORD_PPS:
+        if words[1] >> 16 or words[4] & 0x0FFFFFFF:
+            raise ValueError(f"malformed PPS record: {[f'{word:08x}' for word in words]}")
+        return PpsRecord(edges=words[0], capture=words[1] << 32 | words[3], ticks=words[2])
 
     raise ValueError(f"unknown record type {kind}")
 

@@ -8,7 +8,7 @@ from .crc import crc32
 from .gen import SUITES, build_suite
 from .cases import format_frames
 from .host import LinkError, decode_upstream, encode_message, encode_read, encode_write
-from .record import (DigestRecord, DropRecord, TimebaseRecord, extend_timestamp, from_bits, pack,
+from .record import (DigestRecord, DropRecord, PpsRecord, TimebaseRecord, extend_timestamp, from_bits, pack,
                      to_bits, unpack)
 from .siphash import siphash24
 
@@ -124,7 +124,10 @@ def records() -> None:
     drop = DropRecord(per_tap=[1, 2, 3, 300, 0, 0, 7, 255], total=568, timestamp=99)
     check("drop record words", pack(drop)[:2] == [0xFF030201, 0xFF070000])
     check("drop record saturates", unpack(pack(drop)).per_tap == [1, 2, 3, 255, 0, 0, 7, 255])
-    check("unknown record type refused", raises(lambda: unpack([0, 0, 0, 0, 3 << 28])))
+    pps = PpsRecord(edges=0x80000001, capture=0xBEEF_1234_5678, ticks=125_000_000)
+    check("PPS record words", pack(pps) == [0x80000001, 0xBEEF, 125_000_000, 0x12345678, 3 << 28])
+    check("PPS round trip", unpack(pack(pps)) == pps)
+    check("unknown record type refused", raises(lambda: unpack([0, 0, 0, 0, 4 << 28])))
 
     check("timestamp before wrap", extend_timestamp(0xFFFFFFF0, 0x5_0000_0010) == 0x4_FFFF_FFF0)
     check("timestamp after wrap", extend_timestamp(0x00000010, 0x4_FFFF_FFF0) == 0x5_0000_0010)

@@ -113,6 +113,65 @@ def test_drop_record_round_trip():
         [255, 0, 17, 3, 0, 99, 1, 2], 0x12345678, 0xFFFFFFFF)
 
 
+# PPS RECORD (type 3)
+
+def test_pps_record_words():
+    words = record.pack(record.PpsRecord(edges=0x00000102, capture=0xBEEF_1234_5678, ticks=124_999_998))
+    assert hex_words(words) == hex_words([0x00000102, 0xBEEF, 124_999_998, 0x12345678, 0x30000000])
+
+
+@pytest.mark.parametrize("field, value, word, expected", [
+    ("edges", 0xFFFFFFFF, 0, 0xFFFFFFFF),
+    ("capture", 0xFFFF_0000_0000, 1, 0xFFFF),
+    ("capture", 0x0000_FFFF_FFFF, 3, 0xFFFFFFFF),
+    ("ticks", 0xFFFFFFFF, 2, 0xFFFFFFFF),
+])
+def test_pps_record_field_position(field, value, word, expected):
+    values = dict(edges=0, capture=0, ticks=0)
+    values[field] = value
+    wanted = [0, 0, 0, 0, 0x30000000]
+    wanted[word] = expected
+    assert hex_words(record.pack(record.PpsRecord(**values))) == hex_words(wanted)
+
+
+@pytest.mark.parametrize("edges, capture, ticks", [(1, 0x123456789ABC, 0), (0xFFFFFFFF, 0xFFFFFFFFFFFF, 0xFFFFFFFF),
+                                                  (0x80000000, 0x0000FFFFFFFF, 125_000_000), (0, 0, 0)])
+def test_pps_record_round_trip(edges, capture, ticks):
+    original = record.PpsRecord(edges=edges, capture=capture, ticks=ticks)
+    back = record.unpack(record.pack(original))
+    assert isinstance(back, record.PpsRecord)
+    assert (back.edges, back.capture, back.ticks) == (edges, capture, ticks)
+    assert record.from_bits(record.to_bits(original)) == original
+    assert back.timestamp == capture & 0xFFFFFFFF == record.pack(original)[3]
+
+
+@pytest.mark.parametrize("field, value", [("edges", 1 << 32), ("capture", 1 << 48), ("ticks", 1 << 32), ("ticks", -1)])
+def test_pps_record_fields_out_of_range_are_refused(field, value):
+    values = dict(edges=0, capture=0, ticks=0)
+    values[field] = value
+    with pytest.raises(ValueError):
+        record.pack(record.PpsRecord(**values))
+
+
+@pytest.mark.parametrize("words", [[0, 0x10000, 0, 0, 0x30000000], [0, 0x80000000, 0, 0, 0x30000000],
+                                   [0, 0, 0, 0, 0x30000001], [0, 0, 0, 0, 0x38000000]])
+def test_malformed_pps_record_is_refused(words):
+    with pytest.raises(ValueError):
+        record.unpack(words)
+
+
+@pytest.mark.parametrize("kind", range(4, 16))
+def test_unknown_record_types_are_refused(kind):
+    with pytest.raises(ValueError):
+        record.unpack([0, 0, 0, 0, kind << 28])
+
+
+def test_drop_record_unchanged_beside_the_pps_record():
+    drop = record.DropRecord(per_tap=[1, 2, 3, 4, 5, 6, 7, 8], total=36, timestamp=0x0BADCAFE)
+    assert record.unpack(record.pack(drop)) == drop
+    assert record.pack(drop)[4] == 0x20000000
+
+
 # TIMESTAMP EXTENSION (Timebase record, last paragraph)
 
 @pytest.mark.parametrize("t32, reference, expected", [
