@@ -18,6 +18,29 @@ def expected_pairs(count: int | float, bits: int) -> float:
     return count * (count - 1) / 2 ** (bits + 1)
 
 
+# Kept records that are not exempt have bits 63:32 at or above T, so their hashes are spread
+# evenly over (2^32 - T) * 2^32 = f * 2^64 values.
+def threshold_of(kept: float) -> int:
+    return min(round((1 - kept) * 2 ** 32), 2 ** 32 - 1)
+
+
+def kept_fraction(threshold: int) -> float:
+    return 1 - threshold / 2 ** 32
+
+
+def expected_kept_pairs(count: int | float, threshold: int) -> float:
+    return count * (count - 1) / 2 / ((2 ** 32 - threshold) * 2 ** 32)
+
+
+def expected_kept_top_pairs(count: int | float, threshold: int, bits: int) -> float:
+    # pairs equal in bits 63:64-bits, which bin bits 63:32 in steps of 2^(32 - bits)
+    size = 1 << (32 - bits)
+    values = 2 ** 32 - threshold
+    first = min(values, size - threshold % size)
+    whole = (values - first) // size
+    return count * (count - 1) / 2 * (first ** 2 + whole * size ** 2) / values ** 2
+
+
 def colliding_pairs(values) -> int:
     seen: dict = {}
     for value in values:
@@ -48,14 +71,27 @@ def random_frame(rng: random.Random) -> tuple[tuple, bytes]:
     return flow, frame_bytes(Ethernet(rng.randbytes(6), rng.randbytes(6), packet))
 
 
+def print_rows(rows) -> None:
+    print(f"{'digest':<26} {'bits':>4} {'pairs':>8} {'expected':>12} {'sigma':>6}")
+    for name, bits, values, expected in rows:
+        pairs = colliding_pairs(values)
+        # pair counts are close to Poisson, so sigma is the square root of the expectation
+        deviation = f"{(pairs - expected) / math.sqrt(expected):+6.1f}" if expected >= 1 else ""
+        print(f"{name:<26} {bits:>4} {pairs:>8} {expected:>12.4g} {deviation:>6}")
+
+
 def main(argv=None) -> int:
     parser = argparse.ArgumentParser(prog="python3 -m ipd.collision",
                                      description="Count digest collisions over distinct digested strings.")
     parser.add_argument("--strings", type=int, default=600_000)
+    parser.add_argument("--kept", type=float,
+                        help="also give the figures of the records kept by sampling with this kept fraction f")
     arguments = parser.parse_args(argv)
     count = arguments.strings
     if count < 2:
         parser.error("--strings must be at least 2")
+    if arguments.kept is not None and not 0 < arguments.kept <= 1:
+        parser.error("--kept must be above 0 and at most 1")
 
     began = time.monotonic()
     rng = random.Random(SEED)
@@ -89,13 +125,7 @@ def main(argv=None) -> int:
     print(f"{count} distinct digested strings, {min(lengths)} to {max(lengths)} bytes, "
           f"IPv4 and IPv6, TCP and UDP, P = {bank.prefix}, seed {SEED}")
     print()
-    print(f"{'digest':<26} {'bits':>4} {'pairs':>8} {'expected':>12} {'sigma':>6}")
-    for name, bits, values in rows:
-        pairs = colliding_pairs(values)
-        expected = expected_pairs(count, bits)
-        # pair counts are close to Poisson, so sigma is the square root of the expectation
-        deviation = f"{(pairs - expected) / math.sqrt(expected):+6.1f}" if expected >= 1 else ""
-        print(f"{name:<26} {bits:>4} {pairs:>8} {expected:>12.4g} {deviation:>6}")
+    print_rows([(name, bits, values, expected_pairs(count, bits)) for name, bits, values in rows])
 
     print()
     print(f"{'expected pairs, 64 bits':<26} {'strings':>12} {'pairs':>12}")
@@ -103,6 +133,35 @@ def main(argv=None) -> int:
                                 ("one hour at full rate", FULL_RATE * 3600)):
         print(f"{name:<26} {strings_count:>12.3g} {expected_pairs(strings_count, 64):>12.3g}")
     print()
+
+    # KEPT RECORDS
+    if arguments.kept is not None:
+        threshold = threshold_of(arguments.kept)
+        kept = kept_fraction(threshold)
+        pairs = [(crc, value) for crc, value in zip(crcs, hashes) if value >> 32 >= threshold]
+        kept_count = len(pairs)
+        kept_hashes = [value for _, value in pairs]
+        print(f"kept fraction f = {kept:.6g} (T = 0x{threshold:08x}): {kept_count} of {count} strings kept, "
+              f"{count * kept:.0f} expected")
+        print()
+        print_rows([
+            ("SipHash-2-4", 64, kept_hashes, expected_kept_pairs(kept_count, threshold)),
+            ("SipHash-2-4 bits 63:40", 24, [value >> 40 for value in kept_hashes],
+             expected_kept_top_pairs(kept_count, threshold, 24)),
+            ("SipHash-2-4 bits 31:0", 32, [value & 0xFFFFFFFF for value in kept_hashes],
+             expected_pairs(kept_count, 32)),
+            ("CRC-32 with SipHash-2-4", 96, pairs, expected_kept_pairs(kept_count, threshold) / 2 ** 32),
+        ])
+        print()
+        print(f"chance that two records collide in 64 bits: {2.0 ** -64:.3g} unsampled, "
+              f"{1 / ((2 ** 32 - threshold) * 2 ** 32):.3g} kept")
+        print()
+        print(f"{'expected pairs, 64 bits':<26} {'kept':>12} {'pairs kept':>12} {'unsampled':>12}")
+        for name, seconds in (("one second at full rate", 1), ("one hour at full rate", 3600)):
+            records = FULL_RATE * seconds
+            print(f"{name:<26} {records * kept:>12.3g} {expected_kept_pairs(records * kept, threshold):>12.3g} "
+                  f"{expected_pairs(records, 64):>12.3g}")
+        print()
     print(f"run time {time.monotonic() - began:.1f} s")
     return 0
 

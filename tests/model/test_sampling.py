@@ -390,3 +390,40 @@ def test_expect_lines_mark_sampled_out_frames(tmp_path):
         fields[field] += 1
     assert all(fields.values()), fields
 
+
+# COLLISION FIGURES OF KEPT RECORDS
+
+@pytest.mark.parametrize("kept, threshold", [(1, 0), (0.5, 0x80000000), (0.25, 0xC0000000), (1e-12, TOP)])
+def test_threshold_of_a_kept_fraction(kept, threshold):
+    assert collision.threshold_of(kept) == threshold
+    if threshold < TOP:
+        assert collision.kept_fraction(threshold) == kept
+
+
+@pytest.mark.parametrize("threshold, factor", [(0, 1), (0x80000000, 2), (0xC0000000, 4), (0xFFFF0000, 65536)])
+def test_kept_pairs_rise_by_one_over_f(threshold, factor):
+    count = 1e6
+    assert collision.expected_kept_pairs(count, threshold) == pytest.approx(factor * collision.expected_pairs(count, 64))
+    assert collision.expected_kept_top_pairs(count, threshold, 24) == \
+        pytest.approx(factor * collision.expected_pairs(count, 24))
+
+
+@pytest.mark.parametrize("threshold", [1, 0x12345, 0xFFFFFF01, TOP])
+def test_kept_top_pairs_with_a_partial_first_bin(threshold):
+    count = 1000
+    assert collision.expected_kept_top_pairs(count, threshold, 32) == \
+        pytest.approx(collision.expected_kept_pairs(count, threshold) * 2 ** 32)
+    values = 2 ** 32 - threshold
+    first = min(values, 256 - threshold % 256)
+    bins = [first] + [256] * ((values - first) // 256)
+    assert sum(bins) == values
+    assert collision.expected_kept_top_pairs(count, threshold, 24) == \
+        pytest.approx(count * (count - 1) / 2 * sum(size * size for size in bins) / values ** 2)
+
+
+def test_collision_command_gives_the_kept_figures(capsys):
+    assert collision.main(["--strings", "3000", "--kept", "0.5"]) == 0
+    lines = capsys.readouterr().out.splitlines()
+    assert any(line.startswith("kept fraction f = 0.5 (T = 0x80000000): ") for line in lines)
+    hour = [line.split() for line in lines if line.startswith("one hour at full rate")]
+    assert hour[-1][-3:] == ["2.14e+10", "24.9", "49.7"]
