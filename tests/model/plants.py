@@ -8,11 +8,23 @@ import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-TESTS = ["tests/model/test_geneve.py", "tests/model/test_carrier.py", "tests/model/test_config.py"]
+# Each test file, and the words of which a test name must hold one to be counted (None for every test)
+TESTS = {
+    "tests/model/test_geneve.py": None,
+    "tests/model/test_carrier.py": None,
+    "tests/model/test_config.py": ("services",),
+    "tests/model/test_sampling.py": None,
+    "tests/model/test_align.py": None,
+    "tests/model/test_record.py": ("pps", "unknown_record_types", "drop_record_unchanged"),
+}
 PARSER = "model/ipd/parser.py"
 CONFIG = "model/ipd/config.py"
 GEN = "model/ipd/gen.py"
 RECORD = "model/ipd/record.py"
+RULES = "model/ipd/rules.py"
+EXPECT = "model/ipd/expect.py"
+COLLISION = "model/ipd/collision.py"
+ALIGN = "model/ipd/align.py"
 
 # PLANTS
 # Each row is a name, a file, its text and the planted text (or two tuples of texts, replaced
@@ -348,6 +360,222 @@ PLANTS = [
      "SERVICE_ETHERNET_IP = 4\nSERVICE_MPLS_GRE = 2\n", False,
      ["test_services_constants", "test_ethernet_over_ip_off_is_an_unknown_transport",
       "test_mpls_over_gre_off_is_an_unknown_transport"]),
+    # SAMPLING
+    ("sample-above-t", RULES,
+     "    return exempt_frame or hash_value >> 32 >= threshold\n",
+     "    return exempt_frame or hash_value >> 32 > threshold\n", False,
+     ["test_sampled_in_compares_bits_63_to_32", "test_threshold_at_a_frame_own_upper_word"]),
+    ("compare-inverted", RULES,
+     "    return exempt_frame or hash_value >> 32 >= threshold\n",
+     "    return exempt_frame or hash_value >> 32 < threshold\n", False,
+     ["test_threshold_zero_keeps_every_selected_frame", "test_release_1_3_records",
+      "test_threshold_zero_gives_the_records_without_sampling", "test_middle_threshold_splits_the_frames"]),
+    ("sample-on-bits-31-0", RULES,
+     "    return exempt_frame or hash_value >> 32 >= threshold\n",
+     "    return exempt_frame or hash_value & 0xFFFFFFFF >= threshold\n", False,
+     ["test_sampled_in_compares_bits_63_to_32", "test_threshold_at_a_frame_own_upper_word",
+      "test_middle_threshold_splits_the_frames", "test_ipv6_frames_are_sampled_alike"]),
+    ("signed-compare", RULES,
+     "    return exempt_frame or hash_value >> 32 >= threshold\n",
+     "    return exempt_frame or (hash_value >> 32 ^ 1 << 31) >= (threshold ^ 1 << 31)\n", False,
+     ["test_sampled_in_compares_bits_63_to_32", "test_kept_fraction_is_binomial",
+      "test_threshold_zero_keeps_every_selected_frame"]),
+    ("sampled-per-tap", RECORD,
+     "    if not sampled_in(hash_value, bank.threshold, exempt(result.key, bank, tap)):\n",
+     "    if not sampled_in(siphash24(bank.key, string + bytes([tap])), bank.threshold, exempt(result.key, bank, tap)):\n",
+     False, ["test_copies_are_kept_or_sampled_out_together"]),
+    ("threshold-ignored", RECORD,
+     "    if not sampled_in(hash_value, bank.threshold, exempt(result.key, bank, tap)):\n",
+     "    if not sampled_in(hash_value, 0, exempt(result.key, bank, tap)):\n", False,
+     ["test_largest_threshold_keeps_only_exempt_frames", "test_each_frame_takes_the_threshold_of_its_own_bank",
+      "test_kept_fraction_is_binomial", "test_copies_are_kept_or_sampled_out_together",
+      "test_ipv6_frames_are_sampled_alike", "test_expect_lines_mark_sampled_out_frames"]),
+    ("sampled-out-as-not-selected", RECORD,
+     "        return SAMPLED_OUT, None\n",
+     "        return NOT_SELECTED, None\n", False,
+     ["test_each_frame_lands_in_one_class", "test_largest_threshold_keeps_only_exempt_frames",
+      "test_expect_lines_mark_sampled_out_frames"]),
+    ("exempt-ignored", RULES,
+     "    return any(rule.exempt for rule in hits(key, bank, tap))\n",
+     "    return False\n", False,
+     ["test_largest_threshold_keeps_only_exempt_frames", "test_exempt_bit_on_one_of_two_hitting_rules",
+      "test_exempt_frame_is_kept_at_a_middle_threshold", "test_exempt_rule_that_misses_exempts_nothing"]),
+    ("exempt-lowest-rule-only", RULES,
+     "    return any(rule.exempt for rule in hits(key, bank, tap))\n",
+     "    return any(rule.exempt for rule in hits(key, bank, tap)[:1])\n", False,
+     ["test_exempt_bit_on_one_of_two_hitting_rules", "test_exempt_rule_that_misses_exempts_nothing"]),
+    ("exempt-on-any-tap", RULES,
+     "    return any(rule.exempt for rule in hits(key, bank, tap))\n",
+     "    return any(rule.exempt for rule in bank.rules if rule_hits(rule, key, tap) or rule.enable and rule.taps\n"
+     "               and key & rule.mask == rule.value & rule.mask)\n", False,
+     ["test_exempt_rule_that_misses_exempts_nothing"]),
+    ("exempt-disabled-rule", RULES,
+     "    return any(rule.exempt for rule in hits(key, bank, tap))\n",
+     "    return any(rule.exempt for rule in bank.rules if rule.taps >> tap & 1 and key & rule.mask == rule.value & rule.mask)\n",
+     False, ["test_exempt_rule_that_misses_exempts_nothing"]),
+    ("hits-ignore-tap", RULES,
+     "    return [rule for rule in bank.rules if rule_hits(rule, key, tap)]\n",
+     "    return [rule for rule in bank.rules if rule_hits(rule, key, 0)]\n", False,
+     ["test_release_1_3_records", "test_threshold_zero_gives_the_records_without_sampling",
+      "test_exempt_rule_that_misses_exempts_nothing"]),
+    ("threshold-word-unread", CONFIG,
+     "                threshold=words[BANK_THRESHOLD])\n",
+     "                threshold=0)\n", False,
+     ["test_threshold_word_round_trip", "test_bank_command_writes_the_threshold",
+      "test_largest_threshold_keeps_only_exempt_frames", "test_expect_lines_mark_sampled_out_frames"]),
+    ("threshold-word-unwritten", CONFIG,
+     "    words[BANK_THRESHOLD] = bank.threshold\n",
+     "", False,
+     ["test_threshold_word_round_trip", "test_bank_command_writes_the_threshold",
+      "test_expect_lines_mark_sampled_out_frames"]),
+    ("threshold-unchecked", CONFIG,
+     "        if not 0 <= self.threshold <= 0xFFFFFFFF:\n",
+     "        if not 0 <= self.threshold <= 0xFFFFFFFF and False:\n", False,
+     ["test_threshold_is_32_bits"]),
+    ("exempt-bit-29", CONFIG,
+     "RULE_EXEMPT_BIT = 30\n",
+     "RULE_EXEMPT_BIT = 29\n", False,
+     ["test_threshold_and_exempt_constants", "test_exempt_bit_round_trip", "test_exempt_bit_on_one_of_two_hitting_rules"]),
+    ("exempt-read-from-enable", CONFIG,
+     "                          exempt=bool(control >> RULE_EXEMPT_BIT & 1)))\n",
+     "                          exempt=bool(control >> RULE_ENABLE_BIT & 1)))\n", False,
+     ["test_exempt_bit_round_trip", "test_largest_threshold_keeps_only_exempt_frames"]),
+    ("exempt-bit-unwritten", CONFIG,
+     "                                           | int(rule.exempt) << RULE_EXEMPT_BIT | rule.taps)\n",
+     "                                           | rule.taps)\n", False,
+     ["test_exempt_bit_round_trip", "test_exempt_rule_that_misses_exempts_nothing",
+      "test_exempt_frame_is_kept_at_a_middle_threshold"]),
+    ("control-bit-30-reserved", CONFIG,
+     "        if control & 0x3FFFFF00:\n",
+     "        if control & 0x7FFFFF00:\n", False,
+     ["test_exempt_bit_round_trip", "test_largest_threshold_keeps_only_exempt_frames"]),
+    ("control-bit-29-free", CONFIG,
+     "        if control & 0x3FFFFF00:\n",
+     "        if control & 0x1FFFFF00:\n", False,
+     ["test_rule_control_bits_29_to_8_stay_reserved"]),
+    ("default-bank-exempt", CONFIG,
+     "                rules=[Rule(0, 0, taps=0xFF, enable=True)], templates=default_templates())\n",
+     "                rules=[Rule(0, 0, taps=0xFF, enable=True, exempt=True)], templates=default_templates())\n", False,
+     ["test_default_bank_has_sampling_off", "test_release_1_3_records"]),
+    ("expect-sampled-out-as-0", EXPECT,
+     "OUTCOME_FIELD = {DIGESTED: 1, SAMPLED_OUT: 2}\n",
+     "OUTCOME_FIELD = {DIGESTED: 1}\n", False,
+     ["test_expect_lines_mark_sampled_out_frames"]),
+    ("suite-written-beside", GEN,
+     '        path = os.path.join(arguments.out, f"{suite}.frames")\n',
+     '        path = os.path.join(arguments.out, f"{suite}.new.frames")\n', True,
+     ["test_every_suite_has_release_1_3_records"]),
+
+    # COLLISION FIGURES OF KEPT RECORDS
+    ("kept-pairs-times-f", COLLISION,
+     "    return count * (count - 1) / 2 / ((2 ** 32 - threshold) * 2 ** 32)\n",
+     "    return count * (count - 1) / 2 * (2 ** 32 - threshold) / 2 ** 96\n", False,
+     ["test_kept_pairs_rise_by_one_over_f", "test_kept_top_pairs_with_a_partial_first_bin",
+      "test_collision_command_gives_the_kept_figures"]),
+    ("first-bin-full", COLLISION,
+     "    first = min(values, size - threshold % size)\n",
+     "    first = min(values, size)\n", False,
+     ["test_kept_top_pairs_with_a_partial_first_bin"]),
+    ("threshold-of-kept", COLLISION,
+     "    return min(round((1 - kept) * 2 ** 32), 2 ** 32 - 1)\n",
+     "    return min(round(kept * 2 ** 32), 2 ** 32 - 1)\n", False,
+     ["test_threshold_of_a_kept_fraction"]),
+
+    # PPS RECORD
+    ("pps-words-swapped", RECORD,
+     '        return [_check(record.edges, 32, "edge count"), capture >> 32, _check(record.ticks, 32, "ticks"),\n',
+     '        return [_check(record.ticks, 32, "ticks"), capture >> 32, _check(record.edges, 32, "edge count"),\n',
+     False, ["test_pps_record_words", "test_pps_record_field_position", "test_pps_record_round_trip"]),
+    ("pps-ticks-unchecked", RECORD,
+     '_check(record.ticks, 32, "ticks"),\n',
+     'record.ticks,\n', False,
+     ["test_pps_record_fields_out_of_range_are_refused"]),
+    ("pps-high-word-unchecked", RECORD,
+     "        if words[1] >> 16 or words[4] & 0x0FFFFFFF:\n",
+     "        if words[4] & 0x0FFFFFFF:\n", False,
+     ["test_malformed_pps_record_is_refused"]),
+    ("pps-type-4", RECORD,
+     "RECORD_PPS = 3\n",
+     "RECORD_PPS = 4\n", False,
+     ["test_pps_record_words", "test_unknown_record_types_are_refused"]),
+    ("drop-typed-as-pps", RECORD,
+     '                _check(record.timestamp, 32, "timestamp"), RECORD_DROP << 28]\n',
+     '                _check(record.timestamp, 32, "timestamp"), RECORD_PPS << 28]\n', False,
+     ["test_drop_record_unchanged_beside_the_pps_record"]),
+
+    # ALIGNMENT
+    ("seconds-as-edges", ALIGN,
+     "            seconds = round(length / nominal)\n",
+     "            seconds = 1\n", False,
+     ["test_missed_pulse_keeps_the_count", "test_refused_pulse_is_skipped", "test_lost_record_leaves_a_gap_in_the_count",
+      "test_gap_of_several_seconds_is_held_over", "test_two_adapters_agree"]),
+    ("held-over-unmarked", ALIGN,
+     "        return AlignedTime(seconds, outside or interval.seconds > 1)\n",
+     "        return AlignedTime(seconds, outside)\n", False,
+     ["test_missed_pulse_keeps_the_count", "test_gap_of_several_seconds_is_held_over", "test_two_adapters_agree"]),
+    ("outside-unmarked", ALIGN,
+     "        return AlignedTime(seconds, outside or interval.seconds > 1)\n",
+     "        return AlignedTime(seconds, interval.seconds > 1)\n", False,
+     ["test_times_outside_the_edges_are_held_over", "test_align_records_of_a_stream",
+      "test_edges_and_timestamps_across_the_wrap", "test_two_adapters_agree"]),
+    ("repeats-kept", ALIGN,
+     "            if kept and count == kept[-1][1]:\n                continue\n",
+     "", False,
+     ["test_repeated_record_after_a_core_reset_is_dropped"]),
+    ("repeats-found-by-capture", ALIGN,
+     "            if kept and count == kept[-1][1]:\n",
+     "            if kept and capture == kept[-1][0]:\n", False,
+     ["test_records_with_different_counts_and_one_capture_are_refused"]),
+    ("window-strict", ALIGN,
+     "            used = seconds >= 1 and abs(length - seconds * nominal) <= seconds * window\n",
+     "            used = seconds >= 1 and abs(length - seconds * nominal) < seconds * window\n", False,
+     ["test_interval_off_by_the_window"]),
+    ("window-not-scaled", ALIGN,
+     "            used = seconds >= 1 and abs(length - seconds * nominal) <= seconds * window\n",
+     "            used = seconds >= 1 and abs(length - seconds * nominal) <= window\n", False,
+     ["test_window_grows_with_the_seconds_of_an_interval"]),
+    ("window-unchecked", ALIGN,
+     "            used = seconds >= 1 and abs(length - seconds * nominal) <= seconds * window\n",
+     "            used = seconds >= 1\n", False,
+     ["test_interval_off_by_the_window", "test_interval_off_by_more_than_the_window_is_not_aligned"]),
+    ("pps-latency-added", ALIGN,
+     "        self.edges = [capture - PPS_LATENCY for capture in self.captures]\n",
+     "        self.edges = [capture + PPS_LATENCY for capture in self.captures]\n", False,
+     ["test_latencies_are_referred_to_the_pins", "test_two_adapters_agree"]),
+    ("tap-latency-positive", ALIGN,
+     "TAP_LATENCY = Fraction(-3, 2)\n",
+     "TAP_LATENCY = Fraction(3, 2)\n", False,
+     ["test_latencies_follow_the_interface_note", "test_latencies_are_referred_to_the_pins", "test_two_adapters_agree"]),
+    ("interpolation-at-nominal", ALIGN,
+     "        seconds = interval.second + interval.seconds * (x - interval.start) / (interval.end - interval.start)\n",
+     "        seconds = interval.second + (x - interval.start) / self.nominal\n", False,
+     ["test_times_outside_the_edges_are_held_over", "test_gap_of_several_seconds_is_held_over",
+      "test_two_adapters_agree"]),
+    ("edge-starts-interval", ALIGN,
+     ("from bisect import bisect_left\n", "            interval = self.intervals[max(bisect_left(self.edges, x) - 1, 0)]\n"),
+     ("from bisect import bisect_left, bisect_right\n",
+      "            interval = self.intervals[max(bisect_right(self.edges, x) - 1, 0)]\n"), False,
+     ["test_steady_source", "test_gap_of_several_seconds_is_held_over"]),
+    ("wrap-unhandled", ALIGN,
+     "                step = (capture - self.captures[-1]) % TIME_SPAN\n",
+     "                step = capture - self.captures[-1]\n", False,
+     ["test_edges_and_timestamps_across_the_wrap", "test_two_adapters_agree"]),
+    ("timestamps-after-first-edge", ALIGN,
+     "        return after if after <= last or after - last <= first - before else before\n",
+     "        return after\n", False,
+     ["test_edges_and_timestamps_across_the_wrap", "test_two_adapters_agree"]),
+    ("turn-unchecked", ALIGN,
+     "        if self.captures and self.captures[-1] - self.captures[0] >= TIME_SPAN:\n",
+     "        if self.captures and self.captures[-1] - self.captures[0] > 2 * TIME_SPAN:\n", False,
+     ["test_captures_over_a_whole_turn_are_refused"]),
+    ("one-edge-interpolated", ALIGN,
+     "        if not self.intervals:\n            return None\n",
+     "        if not self.edges:\n            return None\n", False,
+     ["test_one_edge_aligns_nothing"]),
+    ("extend-from-first-reference", ALIGN,
+     "            latest = reference\n",
+     "", False,
+     ["test_extend_records_from_timebase_and_pps_records"]),
 ]
 
 
@@ -370,8 +598,17 @@ def planted_tree(plant, folder: Path, tree: Path) -> None:
                        env=dict(os.environ, PYTHONPATH=str(folder / "model")), capture_output=True, timeout=600)
 
 
-def failed_tests(folder: Path) -> set[str]:
-    run = subprocess.run([sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "-rfE", *TESTS],
+def defined_tests(path: str) -> list[str]:
+    return re.findall(r"^def (test_\w+)", (ROOT / path).read_text(), re.MULTILINE)
+
+
+# A plant runs the files that hold its named tests.
+def files_of(tests) -> list[str]:
+    return [path for path in TESTS if set(tests) & set(defined_tests(path))]
+
+
+def failed_tests(folder: Path, files: list[str]) -> set[str]:
+    run = subprocess.run([sys.executable, "-m", "pytest", "-q", "-p", "no:cacheprovider", "-rfE", *files],
                          cwd=folder, env=dict(os.environ, PYTHONPATH=str(folder / "model")), capture_output=True,
                          text=True, timeout=900)
     summary = run.stdout.strip().splitlines()[-1:] or [""]
@@ -380,12 +617,11 @@ def failed_tests(folder: Path) -> set[str]:
     return {match.group(1) for match in re.finditer(r"^FAILED tests/model/\w+\.py::(\w+)", run.stdout, re.MULTILINE)}
 
 
-# Every test of the GENEVE and carrier files, and the services tests of the bank, must fail on a plant.
+# Every listed test of the files must fail on a plant.
 def all_tests() -> set[str]:
     names = []
-    for path in TESTS:
-        found = re.findall(r"^def (test_\w+)", (ROOT / path).read_text(), re.MULTILINE)
-        names += [name for name in found if not path.endswith("test_config.py") or "services" in name]
+    for path, words in TESTS.items():
+        names += [name for name in defined_tests(path) if words is None or any(word in name for word in words)]
     duplicates = sorted({name for name in names if names.count(name) > 1})
     if duplicates:
         raise ValueError(f"test names used in two files: {', '.join(duplicates)}")
@@ -393,7 +629,7 @@ def all_tests() -> set[str]:
 
 
 def main(argv=None) -> int:
-    parser = argparse.ArgumentParser(description="Run each planted model fault against the GENEVE and carrier tests.")
+    parser = argparse.ArgumentParser(description="Run each planted model fault against the model tests that its row names.")
     parser.add_argument("--only", help="run the plant of this name alone")
     parser.add_argument("--tree", type=Path, default=ROOT,
                         help="checkout whose model and case files are planted (default this one)")
@@ -409,7 +645,10 @@ def main(argv=None) -> int:
         with tempfile.TemporaryDirectory(prefix="plant-") as folder:
             try:
                 planted_tree(plant, Path(folder), arguments.tree.resolve())
-                failed = failed_tests(Path(folder))
+                files = files_of(expected)
+                if not files:
+                    raise ValueError(f"no test file holds {', '.join(expected)}")
+                failed = failed_tests(Path(folder), files)
             except (ValueError, RuntimeError, subprocess.TimeoutExpired) as error:
                 failures.append(f"{name}: {error}")
                 print(f"ERROR  {name}")

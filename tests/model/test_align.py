@@ -14,6 +14,8 @@ SPAN = 1 << 48
 BOUND_NS = 50
 # Against the true time: 2 ticks of capture and timestamp steps, 0.8 ticks of drift
 TRUTH_NS = 24
+# No bound is promised for a held-over time, so this one only catches a gross error.
+HELD_NS = 1000
 
 
 # An edge and a frame at pin tick p give the capture p + 17 and the timestamp p - 1, the
@@ -260,10 +262,11 @@ def test_two_adapters_agree(offset, drift):
         assert one is not None and other is not None
         held = time < first or time > pulses[-1] or 4 < time - first < 6
         assert (one.held_over or other.held_over) == held, time
+        truth = Fraction(time - first) * 1_000_000_000
         if held:
+            assert abs(one.nanoseconds - truth) <= HELD_NS and abs(other.nanoseconds - truth) <= HELD_NS, time
             continue
         difference = abs(one.nanoseconds - other.nanoseconds)
-        truth = Fraction(time - first) * 1_000_000_000
         assert abs(one.nanoseconds - truth) <= TRUTH_NS and abs(other.nanoseconds - truth) <= TRUTH_NS, time
         worst = max(worst, difference)
         compared += 1

@@ -408,7 +408,7 @@ def test_kept_pairs_rise_by_one_over_f(threshold, factor):
         pytest.approx(factor * collision.expected_pairs(count, 24))
 
 
-@pytest.mark.parametrize("threshold", [1, 0x12345, 0xFFFFFF01, TOP])
+@pytest.mark.parametrize("threshold", [1, 0x12345, 0xFFFFFE80, 0xFFFFFF01, TOP])
 def test_kept_top_pairs_with_a_partial_first_bin(threshold):
     count = 1000
     assert collision.expected_kept_top_pairs(count, threshold, 32) == \
