@@ -4,12 +4,13 @@ from .config import Bank
 from .crc import crc32
 from .gather import digested_string
 from .parser import LENGTH_MAX, ParseResult, parse
-from .rules import match
+from .rules import exempt, hits, sampled_in
 from .siphash import siphash24
 
 RECORD_DIGEST = 0
 RECORD_TIMEBASE = 1
 RECORD_DROP = 2
+RECORD_PPS = 3
 RECORD_WORDS = 5
 MINIMUM_FRAME = 64
 TIME_BITS = 48
@@ -36,6 +37,17 @@ class DropRecord:
     per_tap: list[int]
     total: int
     timestamp: int
+
+
+@dataclass
+class PpsRecord:
+    edges: int    # accepted edges since power-up, this one included
+    capture: int  # timebase at the filtered edge
+    ticks: int    # since the previous accepted edge, 0 after power-up or a timeout
+
+    @property
+    def timestamp(self) -> int:
+        return self.capture & 0xFFFFFFFF
 
 
 def _check(value: int, bits: int, name: str) -> int:
@@ -66,6 +78,11 @@ def pack(record) -> list[int]:
         return [low, high, min(_check(record.total, 64, "total"), 0xFFFFFFFF),
                 _check(record.timestamp, 32, "timestamp"), RECORD_DROP << 28]
 
+    if isinstance(record, PpsRecord):
+        capture = _check(record.capture, TIME_BITS, "capture")
+        return [_check(record.edges, 32, "edge count"), capture >> 32, _check(record.ticks, 32, "ticks"),
+                capture & 0xFFFFFFFF, RECORD_PPS << 28]
+
     raise TypeError(f"not a record: {record!r}")
 
 
@@ -93,6 +110,11 @@ def unpack(words: list[int]):
             raise ValueError(f"malformed drop record: {[f'{word:08x}' for word in words]}")
         per_tap = [words[index // 4] >> 8 * (index % 4) & 0xFF for index in range(8)]
         return DropRecord(per_tap=per_tap, total=words[2], timestamp=words[3])
+
+    if kind == RECORD_PPS:
+        if words[1] >> 16 or words[4] & 0x0FFFFFFF:
+            raise ValueError(f"malformed PPS record: {[f'{word:08x}' for word in words]}")
+        return PpsRecord(edges=words[0], capture=words[1] << 32 | words[3], ticks=words[2])
 
     raise ValueError(f"unknown record type {kind}")
 
@@ -128,17 +150,35 @@ def digest(frame: bytes, bank: Bank) -> Digest:
     return Digest(result=result, string=string, crc=crc32(string), hash=siphash24(bank.key, string))
 
 
+# Each frame that reaches an engine lands in one tap counter class. The aborted frames and
+# those of a disabled tap never reach this model, which sees whole frames only.
+DIGESTED = "DIGESTED"
+NOT_SELECTED = "NOT_SELECTED"
+SAMPLED_OUT = "SAMPLED_OUT"
+FCS_ERRORS = "FCS_ERRORS"
+RUNTS = "RUNTS"
+
+
+def frame_outcome(frame: bytes, bank: Bank, bank_index: int, tap: int,
+                  timestamp: int) -> tuple[str, DigestRecord | None]:
+    status = frame_status(frame)
+    if status != "good":
+        return (RUNTS if status == "runt" else FCS_ERRORS), None
+    result = parse(frame, bank.vxlan_port, bank.geneve, bank.services)
+    if not hits(result.key, bank, tap):
+        return NOT_SELECTED, None
+    string = digested_string(frame, result, bank)
+    hash_value = siphash24(bank.key, string)
+    if not sampled_in(hash_value, bank.threshold, exempt(result.key, bank, tap)):
+        return SAMPLED_OUT, None
+    return DIGESTED, DigestRecord(crc=crc32(string), hash=hash_value, timestamp=timestamp & 0xFFFFFFFF,
+                                  tap=tap, bank=bank_index, flags=result.flags,
+                                  length=min(len(frame), LENGTH_MAX))
+
+
 def digest_frame(frame: bytes, bank: Bank, bank_index: int, tap: int,
                  timestamp: int) -> DigestRecord | None:
-    if frame_status(frame) != "good":
-        return None
-    result = parse(frame, bank.vxlan_port, bank.geneve, bank.services)
-    if not match(result.key, bank, tap):
-        return None
-    string = digested_string(frame, result, bank)
-    return DigestRecord(crc=crc32(string), hash=siphash24(bank.key, string),
-                        timestamp=timestamp & 0xFFFFFFFF, tap=tap, bank=bank_index,
-                        flags=result.flags, length=min(len(frame), LENGTH_MAX))
+    return frame_outcome(frame, bank, bank_index, tap, timestamp)[1]
 
 
 def extend_timestamp(t32: int, reference48: int) -> int:
