@@ -420,7 +420,7 @@ Offset Name               Counts
 5      FCS_ERRORS         frames with a bad FCS
 6      ABORTED            frames ended by RX_ER or by link loss
 7      RUNTS              frames shorter than 64 bytes
-8      PARSER_EXCEPTIONS  digested frames with TOO_DEEP or HDR_TRUNC
+8      PARSER_EXCEPTIONS  frames counted in DIGESTED with TOO_DEEP or HDR_TRUNC
 9      RECORDS_DROPPED    digest records dropped at the record FIFO
 10     BRIDGE_DROPS       frames dropped whole by a full speed-bridge FIFO
 11     LINK_DOWN          link-down events from the clock monitor
@@ -535,7 +535,7 @@ Acceptance
 The time side keeps the ticks since the last accepted edge. A filtered edge is accepted or refused as follows:
 
 - While PPS is lost, the edge is accepted. PPS is lost from power-up until the first accepted edge, and again once PPS_TIMEOUT ticks have passed without an accepted edge.
-- Otherwise the edge is accepted only if it comes within PPS_WINDOW ticks either side of PPS_PERIOD ticks after the last accepted edge, and refused if not. The window's lower end is zero if PPS_WINDOW exceeds PPS_PERIOD.
+- Otherwise the edge is accepted only if it comes within PPS_WINDOW ticks either side of PPS_PERIOD ticks after the last accepted edge, both ends included, and refused if not. The window's lower end is zero if PPS_WINDOW exceeds PPS_PERIOD. An edge that comes PPS_TIMEOUT ticks or more after the last accepted edge is accepted as if PPS were lost.
 
 An accepted edge clears PPS lost (STATUS bit 7) and counts in PPS_EDGES, and a refused edge counts in PPS_REFUSED. Both counts run from power-up and wrap at 2^32. The defaults suit a 1 s source on a timebase within ±100 ppm: a window of 100 µs and a timeout of 1.1 s. A glitch that outlasts the filter between two true edges is refused, and so is the true edge after it only if the glitch was accepted, which it cannot be while an edge is expected.
 
@@ -573,9 +573,9 @@ Alignment
 Host software maps each timestamp onto the seconds of the PPS source with the PPS records of the same adapter. The model's ``ipd.align`` module is the reference.
 
 1. Extend every timestamp and capture to 48 bits, and refer both to the pins: an edge at ``E = capture - PPS_LATENCY`` and a frame at ``x = timestamp - TAP_LATENCY``.
-2. For each pair of consecutive accepted edges, the number of seconds between them is ``n = round((E2 - E1) / N)``, where N is the nominal ticks of one period, 125,000,000 for a 1 s source. An interval whose length differs from n × N by more than n × PPS_WINDOW is not used, and the times in it are not aligned. A missed or refused pulse therefore never shifts the count.
-3. The first accepted edge is second 0, and each later edge adds its n. A time x between edges E1 and E2 is at ``S1 + n × (x - E1) / (E2 - E1)`` seconds, where S1 is the second of E1.
-4. A time in an interval of more than one second is marked as held over, because the oscillator may have drifted unseen within it, and no bound is promised for it. A time before the first or after the last accepted edge is extrapolated at the rate of the nearest interval and also marked as held over.
+2. For each pair of consecutive accepted edges, the number of seconds between them is ``n = round((E2 - E1) / N)``, where N is the nominal ticks of one period, 125,000,000 for a 1 s source. An interval with n = 0, or whose length differs from n × N by more than n × PPS_WINDOW, is not used, and the times in it are not aligned, but its n still counts, so later edges keep their seconds. A missed or refused pulse therefore never shifts the count. Captures are unwrapped in order across the 48-bit wrap, and records that span more than 2^48 ticks (26 days) are aligned in parts.
+3. The first accepted edge is second 0, and each later edge adds its n. A time x between edges E1 and E2 is at ``S1 + n × (x - E1) / (E2 - E1)`` seconds, where S1 is the second of E1. A time on an edge belongs to the interval that ends there.
+4. A time in an interval of more than one second is marked as held over, because the oscillator may have drifted unseen within it, and no bound is promised for it. A time before the first or after the last accepted edge is extrapolated at the rate of the nearest interval and also marked as held over, if that interval is used, and is not aligned otherwise.
 
 The PPS records name each second only relative to the first accepted edge. Host software labels one edge with its UTC second from another source, for example the time source's own message. With one PPS source wired to both, frames that reach the taps of two adapters at the same instant get aligned times within 50 ns of each other, outside held-over intervals, provided that the board meets its PPS terms ("Time alignment" in the specification, and the board note).
 
