@@ -759,6 +759,16 @@ CRC-32 and SipHash-2-4  96    0               2.3e-18
 
 The reduced-width rows follow the bound, so the 64-bit hash behaves as a random function over these strings. At 64 bits the bound gives 3.8e-6 colliding pairs in one second at the full rate of 11.9 million records, and 49.7 in one hour. Host software that keys on the hash alone over longer windows should therefore also compare the CRC, the length and the time.
 
+Sampling keeps a record only if bits 63:32 of its hash are at least T, so a kept record that is not exempt has its hash spread over f × 2^64 values, where f = 1 - T / 2^32 is the kept fraction. Two kept records of distinct strings then collide with a chance of 1 / (f × 2^64), 1/f times the chance without sampling, and 2^-96 / f with the CRC beside the hash. An hour at the full rate keeps f × 11.9 million × 3,600 records, so the expected colliding pairs are f times the 49.7 above. Sampling therefore lowers the pairs an hour while it raises the chance of each pair. Exempt records are spread over all 2^64 values, and a mix lies between the two figures. ``python3 -m ipd.collision --strings 600000 --kept f`` measures the top 24 bits of the kept hashes against this.
+
+============= ================ ============================ ===================== ===========================
+Kept fraction T                Bits 63:40 colliding pairs   Chance of one pair    Colliding pairs an hour
+============= ================ ============================ ===================== ===========================
+1             0                10,578 (bound 10,730)        5.42e-20              49.7
+0.5           0x80000000       5,471 (bound 5,367)          1.08e-19              24.9
+0.01          0xFD70A3D7       104 (bound 105.2)            5.42e-18              0.497
+============= ================ ============================ ===================== ===========================
+
 Verification
 ------------
 
