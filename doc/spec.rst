@@ -764,7 +764,7 @@ Sampling keeps a record only if bits 63:32 of its hash are at least T, so a kept
 ============= ================ ============================ ===================== ===========================
 Kept fraction T                Bits 63:40 colliding pairs   Chance of one pair    Colliding pairs an hour
 ============= ================ ============================ ===================== ===========================
-1             0                10,578 (bound 10,730)        5.42e-20              49.7
+1             0                not run                      5.42e-20              49.7
 0.5           0x80000000       5,471 (bound 5,367)          1.08e-19              24.9
 0.01          0xFD70A3D7       104 (bound 105.2)            5.42e-18              0.497
 ============= ================ ============================ ===================== ===========================
