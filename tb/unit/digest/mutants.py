@@ -45,27 +45,27 @@ MUTANTS = [
     ("gray_out", "timebase.sv", "count ^ (count >> 1)", "count ^ (count >> 2)", "timebase"),
     ("pps_filter_length", "pps_capture.sv", "assign rise = pps_seen && !level && run == $bits(run)'(PPS_FILTER - 1);",
      "assign rise = pps_seen && !level && run == $bits(run)'(PPS_FILTER - 2);", "pps_capture_seeds", "counts:"),
-    ("pps_window_compare", "pps_capture.sv", "in_window = since >= lower && since <= upper",
-     "in_window = since > lower && since <= upper", "pps_capture_seeds", "counts:"),
-    ("pps_timeout", "pps_capture.sv", "timed_out = since >= timeout_ticks", "timed_out = since > timeout_ticks",
+    ("pps_window_compare", "pps_capture.sv", "in_window <= since >= lower_early && since <= upper_early",
+     "in_window <= since > lower_early && since <= upper_early", "pps_capture_seeds", "counts:"),
+    ("pps_timeout", "pps_capture.sv", "timed_out <= since >= timeout_early", "timed_out <= since > timeout_early",
      "pps_capture_seeds", "counts:"),
-    ("pps_interval", "pps_capture.sv", "interval     = lost_time || timed_out ? '0 : since;",
-     "interval     = lost_time ? '0 : since;", "pps_capture_seeds", "record_fields:"),
+    ("pps_interval", "pps_capture.sv", "interval <= lost_time || timed_out ? '0 : since;",
+     "interval <= lost_time ? '0 : since;", "pps_capture_seeds", "record_fields:"),
     ("pps_count_gap", "pps_capture.sv", "edge_count <= edge_count + 32'd1;",
      "edge_count <= edge_count + 32'(!record_busy);", "pps_capture_seeds", "record_fields:"),
-    ("pps_record_overwrite", "pps_capture.sv", "assign record_start = accept && !record_busy;",
-     "assign record_start = accept;", "pps_capture_seeds", "record_gap:"),
+    ("pps_record_overwrite", "pps_capture.sv", "assign record_start = accepted && !record_busy;",
+     "assign record_start = accepted;", "pps_capture_seeds", "record_gap:"),
     ("pps_record_free", "pps_capture.sv", ".target_ready (record_free),", ".target_ready (1'b1),", "pps_capture_seeds",
      "record_free:"),
     ("pps_limits_mixed", "pps_capture.sv",
-     "    end else if (limits_request) begin\n"
-     "      lower         <= limits_data[95:64] > limits_data[63:32] ? limits_data[95:64] - limits_data[63:32] : '0;\n"
-     "      upper         <= limits_data[95:64] + limits_data[63:32];\n"
-     "      timeout_ticks <= limits_data[31:0];\n",
+     "    end else if (limits_taken) begin\n"
+     "      lower_early   <= lower_sum[32] ? '0 : lower_sum[31:0];\n"
+     "      upper_early   <= period_taken + window_less;\n"
+     "      timeout_early <= timeout_less;\n",
      "    end else begin\n"
-     "      lower         <= period > window ? period - window : '0;\n"
-     "      upper         <= period + window;\n"
-     "      if (limits_request) timeout_ticks <= limits_data[31:0];\n",
+     "      lower_early   <= period > window ? period - window - 32'd1 : '0;\n"
+     "      upper_early   <= period + window - 32'd1;\n"
+     "      if (limits_taken) timeout_early <= timeout_less;\n",
      "pps_capture_cases", "counts:"),
     ("pps_defaults_kept", "pps_capture.sv", "if (!rst_core_n)\n      limits_pending <= 1'b1;",
      "if (!rst_core_n)\n      limits_pending <= 1'b0;", "pps_capture_seeds", "counts:"),
@@ -73,8 +73,8 @@ MUTANTS = [
      "if (1'b0)\n          lost_time <= 1'b1;", "pps_capture_seeds", "lost:"),
     ("pps_gray", "pps_capture.sv", "edges_gray   <= edge_count ^ (edge_count >> 1);",
      "edges_gray   <= edge_count ^ (edge_count >> 2);", "pps_capture_seeds", "counts:"),
-    ("pps_capture_time", "pps_capture.sv", ".start_data   ({time_count, interval, edge_count + 32'd1}),",
-     ".start_data   ({time_count + 48'd1, interval, edge_count + 32'd1}),", "pps_capture_seeds", "record_fields:"),
+    ("pps_capture_time", "pps_capture.sv", "capture  <= time_count - 48'd1;",
+     "capture  <= time_count;", "pps_capture_seeds", "record_fields:"),
 ]
 
 
