@@ -6,7 +6,7 @@ import sys
 from netlist_graph import Netlist, NetlistError
 
 parser = argparse.ArgumentParser(description="Write a copy of a netlist or crossing table with one planted fault.")
-parser.add_argument("fault", choices=["tap", "logic", "empty_row", "fast_lutram"])
+parser.add_argument("fault", choices=["tap", "logic", "bypass", "empty_row", "fast_lutram"])
 parser.add_argument("source")
 parser.add_argument("target")
 args = parser.parse_args()
@@ -23,13 +23,32 @@ elif args.fault == "fast_lutram":
     data["lutram_write_to_read"]["ns"] = 0.5
 
 # NETLIST FAULTS
-# A LUT is hung on the output of the first flop of a synchronizer, either as a
-# second load or between the first and second flops.
 else:
     try:
         netlist = Netlist(args.source)
     except NetlistError as error:
         sys.exit(f"crossings_plant: {error}")
+
+# The held-data flops of the first handshake take their enable from the request
+# level itself, past its synchronizer.
+if args.fault == "bypass":
+    levels = sorted(name for name in netlist.cells if ".request_level_" in name and netlist.is_flop(name))
+    if not levels:
+        sys.exit(f"crossings_plant: no handshake request level in {args.source}")
+    level = levels[0]
+    scope = level.split(".request_level_")[0]
+    held = sorted(name for name in netlist.cells
+                  if name.startswith(scope + ".request_data_") and netlist.is_flop(name))
+    if not held:
+        sys.exit(f"crossings_plant: no held-data flop beside {level}")
+    module = next(module for module in data["modules"].values() if level in module.get("cells", {}))
+    for name in held:
+        module["cells"][name]["connections"]["CE"] = [netlist.flop_output_bit(level)]
+    print(f"crossings_plant: bypass planted from {level} to the enable of {len(held)} held-data flops")
+
+# A LUT is hung on the output of the first flop of a synchronizer, either as a
+# second load or between the first and second flops.
+elif args.fault in ("tap", "logic"):
     pair = None
     for name in sorted(netlist.cells):
         if not netlist.is_synchronizer_flop(name):

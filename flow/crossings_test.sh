@@ -5,7 +5,8 @@ mkdir -p $out
 rm -f $out/*.json $out/*.log $out/*.txt
 
 rows=tests/cases/crossings/two_clock.json
-sources="rtl/lib/sync_bits.sv rtl/lib/reset_sync.sv rtl/lib/ipd_sram_sdp_2clk.sv tests/cases/crossings/two_clock.sv"
+sources="rtl/lib/sync_bits.sv rtl/lib/reset_sync.sv rtl/lib/ipd_sram_sdp_2clk.sv rtl/lib/hold_crossing.sv \
+  tests/cases/crossings/two_clock.sv"
 misses=0
 
 # expect NAME pass|TEXT COMMAND...: the command must pass, or fail and print TEXT
@@ -28,7 +29,7 @@ expect() {
 }
 
 # SYNTHESIS
-for variant in good PLANT_ONE_FLOP PLANT_RING_PATH; do
+for variant in good PLANT_ONE_FLOP PLANT_RING_PATH PLANT_UNHELD; do
   define=""
   [ $variant = good ] || define="-D $variant"
   yosys -q -l $out/$variant.yosys.log \
@@ -37,6 +38,7 @@ for variant in good PLANT_ONE_FLOP PLANT_RING_PATH; do
 done
 python3 flow/crossings_plant.py tap $out/good.json $out/tap.json || exit 1
 python3 flow/crossings_plant.py logic $out/good.json $out/logic.json || exit 1
+python3 flow/crossings_plant.py bypass $out/good.json $out/bypass.json || exit 1
 
 # NETLIST CHECK
 expect netlist_good pass python3 flow/crossings_netlist.py $out/good.json --rows $rows
@@ -46,10 +48,13 @@ expect netlist_tap "also drives planted_lut.A" python3 flow/crossings_netlist.py
 expect netlist_logic "logic sits between stage 1" python3 flow/crossings_netlist.py $out/logic.json --rows $rows
 expect netlist_ring_path "on the clk_b port sees clk_a" \
   python3 flow/crossings_netlist.py $out/PLANT_RING_PATH.json --rows $rows
+expect netlist_unheld "match no row of the table" \
+  python3 flow/crossings_netlist.py $out/PLANT_UNHELD.json --rows $rows
+expect netlist_bypass "without its synchronizer" python3 flow/crossings_netlist.py $out/bypass.json --rows $rows
 expect netlist_missing "cannot read the netlist" python3 flow/crossings_netlist.py $out/none.json --rows $rows
 
 # PLACE AND ROUTE
-for variant in good PLANT_ONE_FLOP; do
+for variant in good PLANT_ONE_FLOP PLANT_UNHELD bypass; do
   nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $out/$variant.json --seed 1 --threads 1 \
     --report $out/$variant.report.json --detailed-timing-report --write $out/$variant.routed.json \
     -q -l $out/$variant.nextpnr.log \
@@ -63,6 +68,10 @@ expect routed_good pass \
   python3 flow/crossings.py $out/good.report.json --netlist $out/good.routed.json --rows $rows
 expect routed_one_flop "heads a chain of 1 flop, the row states 2" \
   python3 flow/crossings.py $out/PLANT_ONE_FLOP.report.json --netlist $out/PLANT_ONE_FLOP.routed.json --rows $rows
+expect routed_unheld "match no row of the table" \
+  python3 flow/crossings.py $out/PLANT_UNHELD.report.json --netlist $out/PLANT_UNHELD.routed.json --rows $rows
+expect routed_bypass "without its synchronizer" \
+  python3 flow/crossings.py $out/bypass.report.json --netlist $out/bypass.routed.json --rows $rows
 expect routed_no_figure "so the row has no figure" \
   python3 flow/crossings.py $out/good.report.json --netlist $out/good.routed.json --rows $out/empty_row.json
 expect routed_fast_lutram "is below the" \

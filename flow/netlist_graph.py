@@ -448,10 +448,18 @@ def check_stages(row, netlist):
     """Chains of a synchronizer row: (first-to-second stage pairs, faults)."""
     faults, pairs, heads = [], set(), set()
     stated = row["stages"]
+    # The request level of a handshake may reach the other clock only through its
+    # synchronizer, so a held-data flop that sees it takes the data unsynchronized.
+    requests = {name for path in row["paths"] if netlist.is_synchronizer_flop(path["cell"])
+                for name in path["sources"]}
     for path in row["paths"]:
         cell_name = path["cell"]
         if not netlist.is_synchronizer_flop(cell_name):
             if row["kind"] == "handshake" and path["port"] in FLOP_DATA_PORTS + ("CE",):
+                bypass = sorted(requests & set(path["sources"]))
+                if bypass:
+                    faults.append(f"{cell_name}.{path['port']} takes the held data on {', '.join(bypass)} "
+                                  f"without its synchronizer")
                 continue  # held data of the handshake
             faults.append(f"{cell_name}.{path['port']} takes the crossing outside any synchronizer")
             continue

@@ -7,7 +7,8 @@ module two_clock (
   output logic [3:0]  count_b,
   output logic [3:0]  entry_b,
   output logic [17:0] ring_b,
-  output logic        reset_b_n
+  output logic        reset_b_n,
+  output logic [3:0]  word_a
 );
 
 `ifdef PLANT_ONE_FLOP
@@ -63,5 +64,32 @@ module two_clock (
     .rd_clk(clk_b), .rd_en(1'b1), .rd_address(read_b), .rd_data(ring_b)
 `endif
   );
+
+  // HELD WORD BACK TO CLK_A
+  logic       start_b, busy_b, taken_a;
+  logic [3:0] word_b, held_a;
+
+  always_ff @(posedge clk_b or negedge rst_n) begin
+    if (!rst_n) begin
+      start_b <= 1'b0;
+      word_b  <= '0;
+    end else begin
+      start_b <= !busy_b && !start_b;
+      if (start_b)
+        word_b <= word_b + 1'b1;
+    end
+  end
+
+  hold_crossing #(.WIDTH(4)) word_crossing (
+    .source_clk(clk_b), .source_rst_n(rst_n), .start(start_b), .start_data(word_b), .busy(busy_b),
+    .target_clk(clk_a), .target_rst_n(rst_n), .request(taken_a), .request_data(held_a)
+  );
+
+  // The planted target takes the live source word in place of the held copy.
+`ifdef PLANT_UNHELD
+  always_ff @(posedge clk_a) if (taken_a) word_a <= word_b;
+`else
+  always_ff @(posedge clk_a) if (taken_a) word_a <= held_a;
+`endif
 
 endmodule
