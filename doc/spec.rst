@@ -196,6 +196,16 @@ Row Crossing                     Signals                          Synchronizer  
                                                                   clk_time cycles after they are written
 23  clk_time to clk_read         elastic buffer restart           reset synchronizer of two flops, async       single bit
                                                                   assert
+24  clk_core to clk_time         PPS limits (period, window and   four-phase handshake, data held stable,      data skew < 8 ns
+                                 timeout), 96 bits                request on two flops
+24a clk_time to clk_core         PPS limits acknowledge           two flops                                    single bit, delay < 20 ns
+25  clk_time to clk_core         PPS record (capture, interval    four-phase handshake, data held stable,      data skew < 20 ns
+                                 and edge count), 112 bits        request on two flops, taken only while the
+                                                                  merge slot is free
+25a clk_core to clk_time         PPS record acknowledge           two flops                                    single bit, delay < 8 ns
+26  clk_time to clk_core         PPS lost (STATUS bit 7) and the  two flops per bit, counts in Gray code,      bit skew < 20 ns
+                                 accepted and refused counts,     each changing at most once in 32 ticks
+                                 65 bits
 === ============================ ================================ ============================================ ============================
 
 The Gray bound is the destination clock period, because a Gray pointer or code sampled while several bits are in flight can show a value that never existed once the skew between its bits exceeds one destination period. The data of a handshake is held from the request until the acknowledgement, so its bound is the destination period, as for a Gray pointer.
@@ -209,6 +219,15 @@ The ring (row 15) is written on clk_core and read on clk_time through the two po
 The memory status (row 18) is a quasi-static bus. Bits 18:2 change only during training, while bits 1:0 are both clear, and then stay fixed until the next time reset. Each bit has its own two flops, and the core takes bit 0 or 1 only once it has been seen set in two core cycles running. The bits that it qualifies have then had one more core period to arrive, which holds while their skew stays below 20 ns. A time reset clears the status at once, and the flops of bits 18:2 can see it a core edge before those of bits 1:0. The core therefore holds bits 18:2 from the second cycle with bit 0 or 1 set and reads them as zero while both are clear, so a read returns either the whole status of before the reset or zero.
 
 The elastic buffer (row 22) is written on every clk_read cycle and read on every clk_time cycle. Both clocks run at 125 MHz from one VCO, so the fill stays constant while the phase stands still. The controller restarts the buffer after every phase change, resetting both ends, and the reader then starts two synchronizer cycles after the first write and reads every cycle without looking at the writer again. An entry is read 2 to 3 clk_time cycles after it is written and overwritten 1 to 2 cycles after it is read, at every phase, so the entry data has a bound of two clk_time periods. The four entries are flops, so nextpnr times row 22a from clk_read to clk_time like any other flop-to-flop path. Training measures the read latency at the phase that it sets, after the last restart.
+
+The PPS unit adds rows 24 to 26. All of them lie between clk_core and clk_time inside the subsystem.
+
+- The three limits cross together as one held word (row 24) after every write to one of them and after every core reset, and the time side loads all three on one tick. An edge is therefore judged with either the old set or the new one, never with a mix.
+- The record (row 25) is held on the time side from its request until the acknowledgement returns. The core side takes it and acknowledges only while the merge slot is free, so the word can wait for the slot for any number of core cycles and does not change while it waits.
+- The accepted and refused counts change at most once in 32 ticks (256 ns), so their Gray codes (row 26) change one bit at a time when the core samples them, and the 20 ns bound keeps the skew between their bits well inside that. STATUS bit 7 is a single level on its own two flops.
+- The acknowledgements (rows 24a and 25a) are single bits. Each is bounded by one destination period, so the round trip of a handshake stays at its flop count plus at most one cycle on each side.
+
+The PPS pin has no row, because it is not launched by a clock of the design. It enters clk_time through the two flops of its own synchronizer (``u_pps/u_sync``). The crossing check leaves paths from pins to the interface budgets and does not count these flops. The synchronizer check of the ASIC hand-off ("Checks") counts them.
 
 Resets
 ------
@@ -232,6 +251,15 @@ Core alone                   The engines are flushed, the counters cleared, both
                              their reset values. The SDRAM write FIFO is flushed from both ends. A readback in
                              progress runs to its end. The ring and the SDRAM keep their contents, but no register
                              describes them any more.
+
+                             PPS: the limit registers return to their defaults and are sent to the time side again,
+                             which keeps its last set until they arrive. A PPS record waiting in the merge slot is
+                             lost, and the edge count, which the core reset does not reach, shows the gap in the next
+                             PPS record. A record whose handshake is still open when the reset ends is taken again
+                             after it, so the host can receive one record twice with the same edge count.
+                             PPS_CAPTURE_LO and PPS_CAPTURE_HI read 0 until the merge takes the next record. The core
+                             side of the status synchronizer is cleared with the core, so for up to three core cycles
+                             after the reset ends STATUS bit 7 reads clear and PPS_EDGES and PPS_REFUSED read 0.
 Time logic alone             The timebase count is never cleared, so no sampler sees a jump. SD_CKE falls at
                              the next clk_time edge, and SD_CLK gives one more rising edge and then stays low
                              until the reset ends.
@@ -246,6 +274,10 @@ Time logic alone             The timebase count is never cleared, so no sampler 
                              lack status 1. A readback request that is still crossing when the reset comes is
                              delivered again after it, and its SDRAM reads wait for training. ARM waits until
                              training passes.
+
+                             PPS: none. The capture, the acceptance state, both counts and the time side of the three
+                             PPS crossings run on, so an edge in the first tick after the reset ends is judged as any
+                             other.
 Bridge alone                 Host port state is reset, the record FIFO and the readback FIFO are flushed from both
                              ends, and the register crossing realigns from the core side. A command half received is
                              lost whole. The pin stage and the block count keep their state.
@@ -256,7 +288,7 @@ Tap receive domain alone     The receiver and the speed-bridge write side are re
                              frame with one aborted count and discards words until a START written after the reset.
 ============================ =========================================================================================
 
-The timebase has a power-on reset only, released once after the core PLL first locks. clk_read has no reset request of its own, because nothing but the DQ capture cells and the write side of the elastic buffer runs on it. The PLL is not reset with the time domain, so clk_read keeps its stepped phase through a time reset. The training therefore first loads the static phase of CLKOS2 (PHASELOADREG), which is that of clk_time, and counts its steps from there, so TRACE_MEMORY bits 6:2 always give the phase against clk_time.
+The timebase and the PPS unit have a power-on reset only (rst_por_n), released once after the core PLL first locks. Neither the board reset nor a time logic reset reaches them, because a time logic reset retrains the SDRAM and must not reopen the acceptance of PPS edges. clk_read has no reset request of its own, because nothing but the DQ capture cells and the write side of the elastic buffer runs on it. The PLL is not reset with the time domain, so clk_read keeps its stepped phase through a time reset. The training therefore first loads the static phase of CLKOS2 (PHASELOADREG), which is that of clk_time, and counts its steps from there, so TRACE_MEMORY bits 6:2 always give the phase against clk_time.
 
 The bridge pin stage (the I/O cell flops of the bridge signals and the block count) is reset only with the board, through its own synchronizer on clk_bridge. A bridge-domain reset of the image does not reset the bridge, so a block that the bridge has opened stays open and the count must keep following it.
 
@@ -313,7 +345,7 @@ The state of the pins while the device configures is taken to be high impedance 
 ASIC boundary
 -------------
 
-The subsystem (``ipd_subsystem``) goes into the ASIC with two clocks, clk_core and clk_time. Every port is timed against one of them as it arrives at the boundary.
+The subsystem (``ipd_subsystem``) goes into the ASIC with two clocks, clk_core and clk_time. Every port but pps is timed against one of them as it arrives at the boundary. pps is an asynchronous input.
 
 ========== ================================================================ ============================================
 Clock      Ports                                                            Note
@@ -330,15 +362,17 @@ clk_core   probe, record_drop_start, trace_reg_*                            prob
 clk_core   test_enable                                                      static, scan mode, tied low in the image
 clk_time   clk_time, rst_por_n                                              power-on reset, released once
 clk_time   time_gray_tap                                                    Gray code, sampled in the receive domains
+none       pps                                                              asynchronous, from the PPS pin, brought
+                                                                            into clk_time by two flops inside
 ========== ================================================================ ============================================
 
-No port sits on a divided clock, and every port is timed against clk_core or clk_time as listed.
+No port sits on a divided clock, and every port but pps is timed against clk_core or clk_time as listed.
 
 - The subsystem has no clock divider and needs none. Its slow steps, such as the rule broadcast and the SipRounds, are clock enables on clk_core flops, so they need no clock of their own. The one other clock, clk_time, arrives at the boundary as a clock in its own right.
 - Each engine runs on a gated clk_core from its own ``ipd_clock_gate`` ("Engine clock gates"). The gates stay inside the boundary, and every port stays on clk_core. Two ports are fed from flops behind a gate: the probe bus, launched by the probe registers of the engines, and tap_ready, which passes through logic from the slot state of each engine.
 - The ASIC times these two ports by declaring each gated clock as a generated clock of clk_core at the output of its gate cell, with division one and the same edges. Clock tree synthesis balances the gated branches against the ungated clk_core sinks, so a path from a flop behind a gate starts at the clk_core edge plus the insertion delay of its branch, gate cell included. The ports are then timed against clk_core at the boundary, and no further clock is given there.
 - test_enable is a static scan-mode input, tied low in the image. It opens every gate, in the gate cell and through the gate flop, so that every engine flop is clocked during scan shift and capture.
-- In this image clk_core and clk_time come from one PLL (VCO 500 MHz divided by 10 and by 4), but clk_core is not a divided clk_time, because the ratio is 2.5. The subsystem assumes no phase between them. Its one internal crossing, the timebase Gray code (row 4), has two flops, and no path relies on the edges that the two clocks share every 40 ns. The ASIC can therefore make them from one PLL or from two sources.
+- In this image clk_core and clk_time come from one PLL (VCO 500 MHz divided by 10 and by 4), but clk_core is not a divided clk_time, because the ratio is 2.5. The subsystem assumes no phase between them. Its internal crossings, the timebase Gray code (row 4) and the PPS limits, record and status (rows 24 to 26), end in two flops each, and no path relies on the edges that the two clocks share every 40 ns. The ASIC can therefore make them from one PLL or from two sources.
 
 The requirement shares the chip's IR-drop limit out between the levels of the hierarchy, because their drops add. This level sets no IR-drop figure and claims none, because the image runs on the FPGA's own supply network and nothing measured on it carries over. The ASIC integration must therefore:
 
