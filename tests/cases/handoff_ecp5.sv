@@ -2,11 +2,11 @@
 module timebase (
   input  logic        clk_time,
   input  logic        rst_por_n,
+  output logic [47:0] count,
   output logic [47:0] time_gray,
   output logic [31:0] time_gray_tap
 );
 
-  logic [47:0] count;
   logic        clk_buffered;
 
   DCCA buffer (.CLKI(clk_time), .CE(1'b1), .CLKO(clk_buffered));

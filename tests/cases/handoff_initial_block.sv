@@ -2,11 +2,10 @@
 module timebase (
   input  logic        clk_time,
   input  logic        rst_por_n,
+  output logic [47:0] count,
   output logic [47:0] time_gray,
   output logic [31:0] time_gray_tap
 );
-
-  logic [47:0] count;
 
   initial count = '0;
 

@@ -2,11 +2,10 @@
 module timebase (
   input  logic        clk_time,
   input  logic        rst_por_n,
+  output logic [47:0] count = '0,
   output logic [47:0] time_gray,
   output logic [31:0] time_gray_tap
 );
-
-  logic [47:0] count = '0;
 
   always_ff @(posedge clk_time)
     count <= count + 48'd1;

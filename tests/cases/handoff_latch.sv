@@ -2,11 +2,11 @@
 module timebase (
   input  logic        clk_time,
   input  logic        rst_por_n,
+  output logic [47:0] count,
   output logic [47:0] time_gray,
   output logic [31:0] time_gray_tap
 );
 
-  logic [47:0] count;
   logic [31:0] tap_code;
 
   always_ff @(posedge clk_time or negedge rst_por_n) begin
