@@ -18,6 +18,27 @@ set_clock_gating_check -setup 0.500 -hold 0.200
 set_max_delay 8.000 -ignore_clock_latency -from [get_clocks clk_time] \
   -through [get_pins {u_time_sample/u_sync/d[*]}] -to [get_clocks clk_core]
 
+# PPS limits, clk_core to clk_time, and their acknowledgement (rows 24 and 24a). The held word
+# has no wrapper pin between its two flops, so its bound goes through the hold net.
+set_max_delay 8.000 -ignore_clock_latency -from [get_clocks clk_core] \
+  -through [get_pins {u_pps/u_limits/request_sync/d}] -to [get_clocks clk_time]
+set_max_delay 8.000 -ignore_clock_latency -from [get_clocks clk_core] \
+  -through [get_nets {u_pps/u_limits/hold*}] -to [get_clocks clk_time]
+set_max_delay 20.000 -ignore_clock_latency -from [get_clocks clk_time] \
+  -through [get_pins {u_pps/u_limits/acknowledge_sync/d}] -to [get_clocks clk_core]
+
+# PPS record, clk_time to clk_core, and its acknowledgement (rows 25 and 25a)
+set_max_delay 20.000 -ignore_clock_latency -from [get_clocks clk_time] \
+  -through [get_pins {u_pps/u_record/request_sync/d}] -to [get_clocks clk_core]
+set_max_delay 20.000 -ignore_clock_latency -from [get_clocks clk_time] \
+  -through [get_nets {u_pps/u_record/hold*}] -to [get_clocks clk_core]
+set_max_delay 8.000 -ignore_clock_latency -from [get_clocks clk_core] \
+  -through [get_pins {u_pps/u_record/acknowledge_sync/d}] -to [get_clocks clk_time]
+
+# PPS lost bit and Gray counts, clk_time to clk_core (row 26)
+set_max_delay 20.000 -ignore_clock_latency -from [get_clocks clk_time] \
+  -through [get_pins {u_pps/u_status_sync/d[*]}] -to [get_clocks clk_core]
+
 # CLK_CORE PORTS
 set_input_delay 6.000 -clock clk_core [get_ports {rst_core_n}]
 set_input_delay 6.000 -clock clk_core [get_ports {tap_word tap_valid tap_link_up tap_in_reset tap_link_down_event}]
@@ -37,6 +58,12 @@ set_output_delay 6.000 -clock clk_core [get_ports {probe record_drop_start trace
 # CLK_TIME PORTS
 set_input_delay 2.400 -clock clk_time [get_ports {rst_por_n}]
 set_output_delay 2.400 -clock clk_time [get_ports {time_gray_tap}]
+
+# PPS INPUT
+# pps has no clock. The zero input delay only gives the port a start point, and the maximum
+# delay replaces the clk_time check with a bound on the route to the first synchronizer flop.
+set_input_delay 0.000 -clock clk_time [get_ports {pps}]
+set_max_delay 2.000 -ignore_clock_latency -from [get_ports {pps}] -through [get_pins {u_pps/u_sync/d}]
 
 # TEST
 set_case_analysis 0 [get_ports {test_enable}]

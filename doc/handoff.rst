@@ -1,7 +1,7 @@
 ASIC hand-off
 =============
 
-The subsystem goes into the ASIC as the RTL below ``ipd_subsystem``, on two clocks, clk_core at 50 MHz and clk_time at 125 MHz. It holds the eight engines with their clock gates, the tap counters, the record merge, the timebase, the registers and the rule table. Clock gates, SRAMs and synchronizers are reached only through the wrappers in ``rtl/lib``, which this image maps to clock enables, block RAM and flops, and which the ASIC replaces by its own cells. The subsystem has no clock divider.
+The subsystem goes into the ASIC as the RTL below ``ipd_subsystem``, on two clocks, clk_core at 50 MHz and clk_time at 125 MHz. It holds the eight engines with their clock gates, the tap counters, the record merge, the timebase, the PPS capture, the registers and the rule table. Clock gates, SRAMs and synchronizers are reached only through the wrappers in ``rtl/lib``, which this image maps to clock enables, block RAM and flops, and which the ASIC replaces by its own cells. The four-phase handshake ``hold_crossing``, also in ``rtl/lib``, is plain RTL around two ``sync_bits`` and goes into the ASIC as it is. The subsystem has no clock divider.
 
 The integration team takes four files.
 
@@ -9,7 +9,7 @@ The integration team takes four files.
 File                               Contents
 ================================== =====================================================================
 ``rtl/ipd_subsystem.f``            the RTL of the subsystem in dependency order, the package first
-``constraints/ipd_subsystem.sdc``  clocks, clock groups, the crossing bound, port delays, the gating check
+``constraints/ipd_subsystem.sdc``  clocks, clock groups, the crossing bounds, port delays, the gating check
 ``flow/handoff_check.py``          the checks below, with ``flow/handoff.ys`` and ``flow/handoff_generic.ys``
 this note                          ports, clocks, resets, wrappers and their instances, crossings
 ================================== =====================================================================
@@ -17,7 +17,7 @@ this note                          ports, clocks, resets, wrappers and their ins
 Ports
 -----
 
-Every port is timed against clk_core or clk_time as it arrives at the boundary, as the specification sets out ("ASIC boundary"). A width of 8 × 36 is a packed array with tap n in element n.
+Every port but pps is timed against clk_core or clk_time as it arrives at the boundary, as the specification sets out ("ASIC boundary"). pps is an asynchronous input. A width of 8 × 36 is a packed array with tap n in element n.
 
 ======================= ===== ======== ========= ======================================================================
 Port                    Dir   Width    Clock     Meaning
@@ -25,7 +25,8 @@ Port                    Dir   Width    Clock     Meaning
 clk_core                in    1                  core clock, 50 MHz
 rst_core_n              in    1        clk_core  core reset, low active, asserted asynchronously and released on clk_core
 clk_time                in    1                  timebase clock, 125 MHz
-rst_por_n               in    1        clk_time  power-on reset of the timebase, released once
+rst_por_n               in    1        clk_time  power-on reset of the timebase and the PPS capture, released once
+pps                     in    1        none      PPS pin, asynchronous, brought into clk_time by u_pps/u_sync
 test_enable             in    1        static    scan mode, opens every engine gate; tied low in the image
 tap_word                in    8 × 36   clk_core  frame word of each tap, as in the interface note ("Frame word stream")
 tap_valid               in    8        clk_core  tap_word of tap n is valid
@@ -72,12 +73,13 @@ clk_time        125 MHz     core PLL, CLKOP (VCO / 4). Any source will do, with 
 clk_engine      50 MHz      clk_core through the gate of each engine, with the edges of clk_core
 =============== =========== ============================================================================
 
-The subsystem assumes no phase between clk_core and clk_time. Its one internal crossing is the timebase Gray code, and no path relies on the edges that the two clocks share in the image every 40 ns, so the ASIC can make them from one PLL or from two sources.
+The subsystem assumes no phase between clk_core and clk_time. Its internal crossings are the timebase Gray code and the PPS limits, record and status, and no path relies on the edges that the two clocks share in the image every 40 ns, so the ASIC can make them from one PLL or from two sources.
 
 Both resets are asserted asynchronously and released synchronously to their own clock. The reset synchronizers sit outside the subsystem, in the reset control of the shell, so the integration must supply rst_core_n already released on a clk_core edge and rst_por_n released on a clk_time edge.
 
-- rst_core_n clears the engines, counters, merge, registers and timebase sample. It opens every engine gate and sets TAP_ENABLE to 0xFF. The core domain effects are listed in the specification ("Resets").
-- rst_por_n is the power-on reset of clk_time and of the timebase alone. It is released once, after clk_time is stable, and never again. A time logic reset of the shell does not reach the subsystem, so the timebase count is never cleared and no sampler sees it jump.
+- rst_core_n clears the engines, counters, merge, registers and timebase sample, and the core side of the three PPS crossings. It opens every engine gate and sets TAP_ENABLE to 0xFF. The core domain effects are listed in the specification ("Resets").
+- rst_por_n is the power-on reset of clk_time, the timebase and the PPS capture. It is released once, after clk_time is stable, and never again. A time logic reset of the shell does not reach the subsystem, so the timebase count is never cleared, no sampler sees it jump, and the PPS edge acceptance and counts run on.
+- pps is asynchronous and reaches nothing but the first flop of ``u_pps/u_sync``, two stages on clk_time, so the ASIC needs no synchronizer of its own between the PPS pad and the port.
 - test_enable is static. It is tied low in the image and in the functional mode of the ASIC, and it is high during scan shift and capture, where it opens every gate in the gate cell and through the gate flop.
 
 Engine clock gates
@@ -160,31 +162,37 @@ The tables below are written by ``python3 flow/handoff_check.py --write-table`` 
    u_rule_table/g_word[17].u_word          WIDTH 32, DEPTH_LOG2 5  32    32   1W 1R 1            undefined         clk_core
    u_rule_table/g_word[18].u_word          WIDTH 32, DEPTH_LOG2 5  32    32   1W 1R 1            undefined         clk_core
    u_rule_table/g_word[19].u_word          WIDTH 32, DEPTH_LOG2 5  32    32   1W 1R 1            undefined         clk_core
-   u_rule_table/u_control                  WIDTH 9, DEPTH_LOG2 5   32    9    1W 1R 1            undefined         clk_core
+   u_rule_table/u_control                  WIDTH 10, DEPTH_LOG2 5  32    10   1W 1R 1            undefined         clk_core
    ======================================= ======================= ===== ==== ===== ============ ================= ===========================
 
 .. table:: Clock gate and synchronizer instances
 
-   ====================== ============== ================== ======== ====================================
-   Instance               Wrapper        Parameters         Clock    Load
-   ====================== ============== ================== ======== ====================================
-   g_tap[0].u_engine/gate ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
-   g_tap[1].u_engine/gate ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
-   g_tap[2].u_engine/gate ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
-   g_tap[3].u_engine/gate ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
-   g_tap[4].u_engine/gate ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
-   g_tap[5].u_engine/gate ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
-   g_tap[6].u_engine/gate ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
-   g_tap[7].u_engine/gate ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
-   u_time_sample/u_sync   sync_bits      WIDTH 48, STAGES 2 clk_core -
-   ====================== ============== ================== ======== ====================================
+   =============================== ============== ================== ======== ====================================
+   Instance                        Wrapper        Parameters         Clock    Load
+   =============================== ============== ================== ======== ====================================
+   g_tap[0].u_engine/gate          ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
+   g_tap[1].u_engine/gate          ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
+   g_tap[2].u_engine/gate          ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
+   g_tap[3].u_engine/gate          ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
+   g_tap[4].u_engine/gate          ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
+   g_tap[5].u_engine/gate          ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
+   g_tap[6].u_engine/gate          ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
+   g_tap[7].u_engine/gate          ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
+   u_pps/u_limits/acknowledge_sync sync_bits      WIDTH 1, STAGES 2  clk_core -
+   u_pps/u_limits/request_sync     sync_bits      WIDTH 1, STAGES 2  clk_time -
+   u_pps/u_record/acknowledge_sync sync_bits      WIDTH 1, STAGES 2  clk_time -
+   u_pps/u_record/request_sync     sync_bits      WIDTH 1, STAGES 2  clk_core -
+   u_pps/u_status_sync             sync_bits      WIDTH 65, STAGES 2 clk_core -
+   u_pps/u_sync                    sync_bits      WIDTH 1, STAGES 2  clk_time -
+   u_time_sample/u_sync            sync_bits      WIDTH 48, STAGES 2 clk_core -
+   =============================== ============== ================== ======== ====================================
 
 .. END GENERATED INSTANCE TABLES
 
 Clock crossings
 ---------------
 
-Every crossing of the design is listed in the specification ("Clock crossings"), with its synchronizer and the bound on its delay. Two rows touch the subsystem, and the other rows lie in the shell.
+Every crossing of the design is listed in the specification ("Clock crossings"), with its synchronizer and the bound on its delay. Seven rows touch the subsystem, and the other rows lie in the shell. The PPS pin is not a row, because no clock of the design launches it, but its synchronizer is listed last.
 
 === ========================= ============================================ ===============================================
 Row Crossing                  Inside the subsystem                         Constraint
@@ -194,6 +202,20 @@ Row Crossing                  Inside the subsystem                         Const
                                                                            the first flop in each receive domain
 4   clk_time to clk_core,     launch flops in u_timebase, synchronizer     set_max_delay of 8 ns through the d pins of
     timebase bits 47:0        u_time_sample/u_sync (two stages)            u_time_sample/u_sync
+24  clk_core to clk_time,     held word in u_pps/u_limits, request on      set_max_delay of 8 ns through the hold net and
+    PPS limits, 96 bits       u_pps/u_limits/request_sync (two stages)     through the d pin of request_sync
+24a clk_time to clk_core,     u_pps/u_limits/acknowledge_sync (two stages) set_max_delay of 20 ns through its d pin
+    PPS limits acknowledge
+25  clk_time to clk_core,     held word in u_pps/u_record, request on      set_max_delay of 20 ns through the hold net and
+    PPS record, 112 bits      u_pps/u_record/request_sync (two stages)     through the d pin of request_sync
+25a clk_core to clk_time,     u_pps/u_record/acknowledge_sync (two stages) set_max_delay of 8 ns through its d pin
+    PPS record acknowledge
+26  clk_time to clk_core,     launch flops in u_pps, synchronizer          set_max_delay of 20 ns through the d pins of
+    PPS lost and counts,      u_pps/u_status_sync (two stages)             u_pps/u_status_sync
+    65 bits
+pin PPS pin to clk_time,      synchronizer u_pps/u_sync (two stages), fed  input delay of 0 ns on clk_time, and
+    asynchronous input        by the pps port alone                        set_max_delay of 2 ns from pps through the d
+                                                                           pin of u_pps/u_sync
 === ========================= ============================================ ===============================================
 
 Constraints
@@ -204,11 +226,13 @@ Constraints
 - clk_core has a period of 20 ns and clk_time one of 8 ns. The eight gate outputs carry one generated clock, clk_engine, divided by one from clk_core. Clock tree synthesis balances the gated branches against the ungated clk_core sinks, so paths between them are timed as one clock.
 - clk_core with clk_engine and clk_time form two asynchronous groups. The groups are declared with -allow_paths, because an asynchronous group without it removes every path between the clocks, the bounded crossing included.
 - The crossing of row 4 gets ``set_max_delay 8.000 -ignore_clock_latency`` from clk_time through the synchronizer's d pins to clk_core. A delay of at most 8 ns on every bit keeps the bit skew within the bound of the crossing table.
+- The PPS crossings (rows 24 to 26) get the same kind of bound, one period of the destination clock: 8 ns into clk_time and 20 ns into clk_core. The request and acknowledgement levels and the status bits are bounded through the d pins of their synchronizers. The held word of ``u_pps/u_limits`` and of ``u_pps/u_record`` passes between two flops of one module with no wrapper pin between them, so its bound goes through the ``hold`` net of the instance.
+- pps has no clock. The sdc check asks for an input delay on every port, so pps gets one of 0 ns against clk_time, which only gives the port a start point. ``set_max_delay 2.000 -ignore_clock_latency`` from pps through the d pin of ``u_pps/u_sync`` then replaces the clk_time check. The route from the port to the first flop adds to the PPS latency, which the interface note refers to the pins, so it is held to a quarter of a tick. The 2 ns are an assumed figure that the integration can tighten. A false path would not do here, because it overrides a maximum delay on the same path.
 - The logic outside the block takes 30% of the clock period at every port, so inputs arrive 6.0 ns after the clk_core edge and outputs are required 6.0 ns before the next one (2.4 ns on clk_time). A path between a port and a flop then has 70% of the period, 14 ns, and each of the two combinational paths from port to port has 40%, 8 ns.
 - The gating check asks for 0.5 ns of setup and 0.2 ns of hold at the gate enable. These are assumed figures that the clock gate cell of the library replaces.
 - test_enable is set to 0 by case analysis. Scan mode needs its own constraints, which this file does not give.
 
-Clock uncertainty, transitions, loads and driving cells belong to the integration and are not set. The names in the file follow the hierarchy of the synthesized netlist, with ``/`` between instance levels and generate scopes joined to the instance name with a dot (``g_tap[0].u_engine/gate/gclk``). The integration must therefore keep the hierarchy of the wrappers and of ``u_time_sample``, or rename the patterns to its own tool's scheme.
+Clock uncertainty, transitions, loads and driving cells belong to the integration and are not set. The names in the file follow the hierarchy of the synthesized netlist, with ``/`` between instance levels and generate scopes joined to the instance name with a dot (``g_tap[0].u_engine/gate/gclk``). The integration must therefore keep the hierarchy of the wrappers, of ``u_time_sample``, and of ``u_pps`` with its two ``hold_crossing`` instances and their ``hold`` nets, or rename the patterns to its own tool's scheme.
 
 Checks
 ------
@@ -233,8 +257,9 @@ rtl-init      a listed file holds an ``initial`` block, or a declaration initial
 synchronizer  a synchronizer has fewer than two flops per bit
 table         the generated tables of this note differ from the netlist
 ports         the port table of this note differs from the ports of the netlist in name, direction or width
-sdc           a command or option is not understood, a port, pin, cell or clock pattern matches nothing, a
-              port has no delay, a gate output has no generated clock, or a synchronizer has no maximum delay
+sdc           a command or option is not understood, a port, pin, net, cell or clock pattern matches nothing,
+              a port has no delay, a gate output has no generated clock, a synchronizer has no maximum delay
+              through its d pins, or the held word of a ``hold_crossing`` has none through its ``hold`` net
 sta           OpenSTA reports any warning or error when it reads the generic netlist and the SDC, other than
               the black boxes that it makes of the generic gates
 ============= ===================================================================================================
@@ -246,24 +271,28 @@ The sdc check reads the file with its own small parser and matches each pattern 
 Results
 -------
 
-We ran ``flow/handoff_check.py`` and ``flow/handoff_planted.py`` with their default arguments on the RTL whose tables appear above. Every check passes on the current RTL.
+We ran ``flow/handoff_check.py`` and ``flow/handoff_planted.py`` with their default arguments on the RTL whose tables appear above. Every check passes on the current RTL except lint. Its two warnings come from the sampling of this release, whose engine logic is not finished: the tap counters do not count the sampled-out event yet, and rule match does not use the exemption bit of the rule broadcast.
 
 ============= =========================================================================================
 Check         Result
 ============= =========================================================================================
-lint          Verilator -Wall clean on the 17 files of the list
+lint          fails on the 19 files of the list with two UNUSEDSIGNAL warnings, ``events`` bit 12 (sampled
+              out) in ``tap_counters.sv`` and ``rule_delayed`` bit 648 (exempt) in ``rule_match.sv``
 ecp5          no ECP5 cell, black box or unknown cell
 memory        46 memories, each inside an ``ipd_sram_sdp``
 latch         none
 clock         every clock pin is fed by clk_core, clk_time or one of the eight gate outputs
 init          no init attribute and no memory contents; no ``initial`` block or initializer in the RTL
-synchronizer  u_time_sample/u_sync has two stages on 48 bits
-sdc           18 commands and 40 object patterns, each one matched, three clocks, every port constrained
+synchronizer  seven synchronizers, each with two stages: u_time_sample/u_sync on 48 bits,
+              u_pps/u_status_sync on 65, and u_pps/u_sync with the four of u_pps/u_limits and
+              u_pps/u_record on one bit each
+sdc           27 commands and 64 object patterns, each one matched, three clocks, every port constrained,
+              a maximum delay through every synchronizer and through both held words
 sta           OpenSTA 3.1.0 reads the generic netlist and the SDC without a warning, and puts clk_engine
               on eight pins
 ============= =========================================================================================
 
-``make handoff`` takes 52 to 59 s on two cores: lint and the coarse synthesis run side by side (about 20 s), the mapping to generic gates takes about 22 s, and OpenSTA 12 s. The planted set takes about 100 s with two rows at a time, and each of its 15 rows is caught.
+``make handoff`` runs lint and the coarse synthesis side by side, then the mapping to generic gates and OpenSTA. It took 69 and 87 s on two cores in our last two runs, with a place and route running on two other cores. The planted set took 130 s with two rows at a time, and each of its 19 rows is caught.
 
 ============= ================================================================ ====================================
 Case          Planted break                                                    Caught by
@@ -283,15 +312,22 @@ gate_clock    the generated clock on the gate of engine 0 only                 s
 false_path    a false path in place of the crossing bound                      sdc
 table         one word count changed in the SRAM table of this note            table
 port_width    rec_free given as 13 bits in the port table of this note         ports
+pps_limits    ``request_synch`` for ``request_sync`` in the bound of row 24    sdc
+pps_record    the bound of row 25 through ``request_data`` in place of         sdc
+              ``hold``, so the held word has none
+pps_status    the bound of row 26 through the q pins of the synchronizer       sdc
+pps_input     a false path from pps in place of its input delay                sdc
 ============= ================================================================ ====================================
 
 Limits
 ------
 
-- No liberty file is read, so no path of the SDC is timed here. The crossing bound, the port delays and the gating check are checked for their objects only.
+- No liberty file is read, so no path of the SDC is timed here. The crossing bounds, the port delays and the gating check are checked for their objects only.
 - The rtl-init check matches declarations with a pattern, so an initializer on a variable of a user-defined type is found only through the init attribute of the netlist.
 - read_slang keeps the hierarchy with an option that its help calls experimental. The checks fail if it crashes.
 - The two combinational paths from port to port were found once from the netlist, and no check keeps that list.
 - The clock check accepts any port that the SDC declares as a clock. It does not check that a clock reaches only clock pins.
 - The ecp5 check has three further branches (a black box, an unknown cell, a file under ``sim/`` or ``flow/`` in the list) that no planted row exercises.
 - The RTL plants replace the timebase or its sample, so they run the whole subsystem through synthesis but place the break in one small module each.
+- The sdc check knows the held word of a handshake only as the ``hold`` net of a ``hold_crossing``. A held word built any other way would need its own rule.
+- The 2 ns bound from pps to its first flop is assumed, and no figure for the route in the image backs it.

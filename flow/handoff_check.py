@@ -846,7 +846,7 @@ class Sdc:
         for option in ('-from', '-to', '-through'):
             for item in options.get(option, []):
                 if isinstance(item, Objects):
-                    if item.kind == 'pin' and bounded is not None:
+                    if item.kind in ('pin', 'net') and bounded is not None:
                         bounded.update(item.names)
                 else:
                     self.clock_names(line, item)
@@ -928,6 +928,10 @@ class Sdc:
                 pins = {f'{name}/d'} | {f'{name}/d[{i}]' for i in range(width)}
                 if not pins & self.max_delay_pins:
                     self.fail(0, f'the synchronizer {name} has no set_max_delay through its d pins')
+            # the held word of a handshake crosses between two flops of one module, so its bound
+            # goes through the net between them
+            if wrapper == 'hold_crossing' and f'{name}/hold' not in self.max_delay_pins:
+                self.fail(0, f'the held word {name}/hold has no set_max_delay through it')
         if self.errors == 0:
             self.report.passed('sdc', f'{len(commands)} commands, {self.objects} object patterns, every one matched; '
                                f'{len(self.clocks)} clocks; every port constrained')
