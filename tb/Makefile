@@ -44,7 +44,8 @@ MODEL_SUITES := mutations edge short vxlan8472 stacks geneve geneve_shared genev
 TB_SUITES := tb_min tb_mix tb_runt tb_rate
 include $(ROOT)/tb/banks.mk
 
-$(BUILD)/banks.stamp: $(ROOT)/tb/banks.py $(ROOT)/tb/banks.mk $(MODEL_SOURCES)
+# The middle sampling threshold is taken from the digests of the mutations suite.
+$(BUILD)/banks.stamp: $(ROOT)/tb/banks.py $(ROOT)/tb/banks.mk $(ROOT)/tests/cases/mutations.frames $(MODEL_SOURCES)
 	mkdir -p $(BUILD)
 	$(PYTHON) $(ROOT)/tb/banks.py --model $(ROOT)/model --out $(BUILD)
 	test "$$(cat $(BUILD)/banks.txt)" = "$$(printf '%s\n' $(BANKS))" || \

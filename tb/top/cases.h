@@ -14,6 +14,7 @@ struct Expect {
   uint32_t flags = 0;
   uint32_t length = 0;
   uint32_t string_length = 0;
+  uint32_t sampled_taps = 0;  // taps on which a selected frame is sampled out
 };
 
 struct Frame {

@@ -160,6 +160,15 @@ void Env::load_bank(const std::string& name, int words) {
   wait_taken();
 }
 
+void Env::add_expected(const std::string& suite_name, const std::string& content, std::vector<Expect> list) {
+  suite(suite_name);
+  Suite& loaded = *suites_.at(suite_name);
+  if (list.size() != loaded.frames.size())
+    tblog.fatal("%zu expected results for the %zu frames of %s", list.size(), loaded.frames.size(),
+                suite_name.c_str());
+  loaded.expect[content] = std::move(list);
+}
+
 void Env::wait_status(uint32_t mask, uint32_t value, Time timeout, const char* what) {
   Time end = sim.now + timeout;
   while (true) {

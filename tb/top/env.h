@@ -60,6 +60,8 @@ class Env {
   int suite_id(const std::string& name) { suite(name); return suite_ids_.at(name); }
   const Bank& bank(const std::string& name);
   void load_bank(const std::string& name, int words = 1024);
+  // Expected results of a bank content that the model writes no file for, derived by the caller
+  void add_expected(const std::string& suite_name, const std::string& content, std::vector<Expect> list);
   void swap(const std::string& content);  // load must have happened; waits until the swap is done
   // A swap is refused until 8,192 core cycles after the previous one cleared.
   void wait_swap_spacing();

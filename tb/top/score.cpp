@@ -13,10 +13,11 @@ constexpr double SPREAD_LIMIT_PS = 25000;
 constexpr int LAUNCH_LIMIT_TICKS = 3;
 
 const char* outcome_names(uint32_t set) {
-  static char text[96];
+  static char text[128];
   text[0] = 0;
-  const char* names[] = {"digest", "not-selected", "fcs-error", "aborted", "runt", "lost", "bridge-drop"};
-  for (int i = 0; i < 7; i++) {
+  const char* names[] = {"digest", "not-selected", "fcs-error", "aborted", "runt", "lost", "bridge-drop",
+                         "sampled-out"};
+  for (int i = 0; i < 8; i++) {
     if (!((set >> i) & 1)) continue;
     if (text[0]) strcat(text, "|");
     strcat(text, names[i]);
@@ -111,7 +112,10 @@ uint32_t Scoreboard::allowed(const SentFrame& frame) const {
   } else {
     for (int k : epochs_for(frame)) {
       int content = epochs_[k].content;
-      set |= content >= 0 && expect(frame, content).selected ? DIGEST : NOT_SELECTED;
+      if (content < 0 || !expect(frame, content).selected)
+        set |= NOT_SELECTED;
+      else
+        set |= (expect(frame, content).sampled_taps >> frame.tap) & 1 ? SAMPLED : DIGEST;
     }
   }
   for (const Window& w : windows_)
@@ -592,13 +596,14 @@ int Scoreboard::check_counters(int tap, const std::vector<uint32_t>& values) {
                                                       {FCS_ERRORS, FCS_ERROR},
                                                       {ABORTED_COUNT, ABORTED},
                                                       {RUNTS, RUNT},
-                                                      {BRIDGE_DROPS, BRIDGE_DROP}};
+                                                      {BRIDGE_DROPS, BRIDGE_DROP},
+                                                      {SAMPLED_OUT, SAMPLED}};
     for (auto& [counter, outcome] : categories) range[counter].add(set == outcome, (set & outcome) != 0);
     if (set & DIGEST) {
       bool any = false, all = true;
       for (int k : epochs_for(f)) {
         int content = epochs_[k].content;
-        if (content < 0 || !expect(f, content).selected) continue;
+        if (content < 0 || !expect(f, content).selected || ((expect(f, content).sampled_taps >> tap) & 1)) continue;
         bool exception = expect(f, content).flags & 0x60;
         any |= exception;
         all &= exception;
@@ -611,9 +616,11 @@ int Scoreboard::check_counters(int tap, const std::vector<uint32_t>& values) {
   range[LINK_DOWN] = {link_down_[tap].first, link_down_[tap].second};
 
   const char* names[] = {"FRAMES", "BYTES_LO", "BYTES_HI", "DIGESTED", "NOT_SELECTED", "FCS_ERRORS",
-                         "ABORTED", "RUNTS", "PARSER_EXCEPTIONS", "RECORDS_DROPPED", "BRIDGE_DROPS", "LINK_DOWN"};
+                         "ABORTED", "RUNTS", "PARSER_EXCEPTIONS", "RECORDS_DROPPED", "BRIDGE_DROPS", "LINK_DOWN",
+                         "DISABLED", "SAMPLED_OUT"};
+  // DISABLED is left to the scenarios that disable taps.
   for (int c = 0; c < COUNTERS; c++) {
-    if (c == BYTES_LO || c == BYTES_HI) continue;
+    if (c == BYTES_LO || c == BYTES_HI || c == DISABLED_COUNT) continue;
     if (!range[c].holds(values[c]))
       tblog.error("tap %d: %s is %u, expected %llu to %llu", tap, names[c], values[c],
                   (unsigned long long)range[c].low, (unsigned long long)range[c].high);
@@ -624,9 +631,10 @@ int Scoreboard::check_counters(int tap, const std::vector<uint32_t>& values) {
                 (unsigned long long)bytes.low, (unsigned long long)bytes.high);
   uint64_t classes = uint64_t(values[DIGESTED]) + values[NOT_SELECTED_COUNT] + values[FCS_ERRORS] +
                      values[ABORTED_COUNT] + values[RUNTS];
+  if (!planted("sampling-class-sum")) classes += values[SAMPLED_OUT];
   if (classes != values[FRAMES])
-    tblog.error("tap %d: DIGESTED + NOT_SELECTED + FCS_ERRORS + ABORTED + RUNTS is %llu, FRAMES is %u", tap,
-                (unsigned long long)classes, values[FRAMES]);
+    tblog.error("tap %d: DIGESTED + NOT_SELECTED + SAMPLED_OUT + FCS_ERRORS + ABORTED + RUNTS is %llu, FRAMES is %u",
+                tap, (unsigned long long)classes, values[FRAMES]);
   if (values[RECORDS_DROPPED] > values[DIGESTED])
     tblog.error("tap %d: RECORDS_DROPPED %u exceeds DIGESTED %u", tap, values[RECORDS_DROPPED], values[DIGESTED]);
   return tblog.errors - errors_before;

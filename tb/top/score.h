@@ -16,6 +16,7 @@ enum Outcome : uint32_t {
   RUNT = 16,
   LOST = 32,         // never reached the core (link down, receive reset, flushed crossing)
   BRIDGE_DROP = 64,  // dropped whole by a full speed-bridge FIFO
+  SAMPLED = 128,     // selected, and sampled out by the threshold of its bank
 };
 
 // What a window of lost frames or a loss of records in flight stands for
@@ -62,7 +63,7 @@ struct Range {
 // Counter offsets in a tap block
 enum Counter {
   FRAMES = 0, BYTES_LO, BYTES_HI, DIGESTED, NOT_SELECTED_COUNT, FCS_ERRORS, ABORTED_COUNT, RUNTS,
-  PARSER_EXCEPTIONS, RECORDS_DROPPED, BRIDGE_DROPS, LINK_DOWN, COUNTERS
+  PARSER_EXCEPTIONS, RECORDS_DROPPED, BRIDGE_DROPS, LINK_DOWN, DISABLED_COUNT, SAMPLED_OUT, COUNTERS
 };
 
 class Scoreboard {
