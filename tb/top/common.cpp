@@ -29,7 +29,9 @@ bool known_plant(const std::string& name) {
       "geneve-gated-undecided", "geneve-group-few", "geneve-group-taps", "geneve-frame-unsent",
       "geneve-limit-unsent", "geneve-outer-past", "swap-write-zero", "swap-loop-short", "swap-idle",
       "swap-same-rules", "swap-second-late", "return-idle", "match-idle-tap", "match-idle-core", "match-idle-gate",
-      "match-gate-quiet"};
+      "match-gate-quiet", "sampling-shadow-word", "sampling-group-split", "sampling-boundary", "sampling-kept-model",
+      "sampling-exempt-none", "sampling-exempt-tap", "sampling-exempt-unexercised", "sampling-count",
+      "sampling-class-sum", "sampling-fraction", "sampling-swap-same", "sampling-swap-undecided"};
   for (const char* known : names)
     if (name == known) return true;
   return false;
