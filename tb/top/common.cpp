@@ -31,7 +31,9 @@ bool known_plant(const std::string& name) {
       "swap-same-rules", "swap-second-late", "return-idle", "match-idle-tap", "match-idle-core", "match-idle-gate",
       "match-gate-quiet", "sampling-shadow-word", "sampling-group-split", "sampling-boundary", "sampling-kept-model",
       "sampling-exempt-none", "sampling-exempt-tap", "sampling-exempt-unexercised", "sampling-count",
-      "sampling-class-sum", "sampling-fraction", "sampling-swap-same", "sampling-swap-undecided"};
+      "sampling-class-sum", "sampling-fraction", "sampling-swap-same", "sampling-swap-undecided", "sampling-bank-base",
+      "sampling-udp-unexercised", "sampling-max-unexempt", "sampling-proof-kept", "sampling-copies-single",
+      "sampling-swap-unstarted", "sampling-swap-record", "sampling-swap-count"};
   for (const char* known : names)
     if (name == known) return true;
   return false;

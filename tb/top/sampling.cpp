@@ -2,7 +2,6 @@
 #include <cmath>
 #include <map>
 #include <set>
-#include <tuple>
 
 #include "copies.h"
 #include "line_runs.h"
@@ -70,11 +69,12 @@ bool exempt(const Suite& suite, size_t index, int tap) {
 
 // The derivation holds only while the bank is its base with a threshold and these rules.
 void check_bank(Env& env, const Sampled& s) {
+  const char* base_name = planted("sampling-bank-base") ? "wide" : s.base;
   const std::vector<uint32_t>& words = env.bank(s.name).words;
-  const std::vector<uint32_t>& base = env.bank(s.base).words;
+  const std::vector<uint32_t>& base = env.bank(base_name).words;
   for (int w = 0; w < int(words.size()); w++)
     if (w != BANK_THRESHOLD && (w < BANK_RULES || w >= BANK_TEMPLATES) && words[w] != base[w])
-      tblog.fatal("bank %s differs from bank %s at word %03x", s.name, s.base, w);
+      tblog.fatal("bank %s differs from bank %s at word %03x", s.name, base_name, w);
   for (int w = 0; w < RULE_CONTROL; w++)
     if (words[BANK_RULES + w]) tblog.fatal("rule 0 of bank %s does not take every frame", s.name);
   for (int rule = 0; rule < RULES; rule++) {
@@ -348,19 +348,41 @@ const std::vector<std::string> PROOF_SUITES = {"mutations", "stacks", "short"};
 const std::vector<std::string> EXEMPTION_SUITES = {"tb_min", "tb_mix"};
 constexpr size_t EXEMPTION_BYTES = 400;  // longest tb_mix frame sent on every tap
 
-// Frames of the exemption suites up to EXEMPTION_BYTES, or with a plant only those that
-// no rule exempts
-Picks exemption_frames(Env& env) {
+// Frames of the exemption suites up to EXEMPTION_BYTES. The plants leave out the frames
+// that a rule exempts, or those that rule 1 alone exempts.
+Picks exemption_frames(Env& env, bool without_exempt) {
   Picks picks;
   for (const std::string& name : EXEMPTION_SUITES) {
     const Suite& suite = env.suite(name);
     for (size_t i = 0; i < suite.frames.size(); i++) {
+      const Expect& alt = suite.expected("alt", i);
       if (suite.frames[i].bytes.size() > EXEMPTION_BYTES) continue;
-      if (planted("sampling-exempt-unexercised") && suite.expected("alt", i).selected) continue;
+      if (without_exempt && alt.selected) continue;
+      if (planted("sampling-udp-unexercised") && alt.selected && !(alt.flags & IPV6)) continue;
       picks.push_back({name, int(i)});
     }
   }
   return picks;
+}
+
+// The groups of a suite launched across the taps. The plants send only the groups kept,
+// or one copy of each group.
+int launch_proof(Env& env, const std::string& name, int first_launch, size_t per_group,
+                 const std::map<int, Frame>& replaced) {
+  const Suite& suite = env.suite(name);
+  std::vector<Launch> launches = group_launches(suite, per_group);
+  if (planted("sampling-copies-single"))
+    for (Launch& launch : launches) launch.resize(1);
+  if (planted("sampling-proof-kept")) {
+    uint32_t threshold = threshold_of(env, "sample_mid");
+    launches.erase(std::remove_if(launches.begin(), launches.end(),
+                                  [&](const Launch& launch) {
+                                    return !above(suite.expected("sample_mid", size_t(launch[0].second)).hash,
+                                                  threshold);
+                                  }),
+                   launches.end());
+  }
+  return send_launches(env, name, launches, first_launch, replaced);
 }
 
 // One copy of the group at the threshold, among those the short run sends, replaced on
@@ -406,19 +428,18 @@ void sampling(Env& env) {
   for (const std::string& name : PROOF_SUITES) {
     std::map<int, Frame> replaced;
     if (name == "mutations" && planted("sampling-group-split")) plant_split(env, replaced);
-    launches = launch_groups(env, name, launches, per_group, replaced);
+    launches = launch_proof(env, name, launches, per_group, replaced);
   }
   end();
   begin("sample_vxlan");
   launch_groups(env, "vxlan8472", launches, per_group);
   end();
 
-  Picks picks = exemption_frames(env);
   begin("sample_exempt");
-  send_on_every_tap(env, picks);
+  send_on_every_tap(env, exemption_frames(env, planted("sampling-exempt-unexercised")));
   end();
   begin("sample_max");
-  send_spread(env, picks);
+  send_spread(env, exemption_frames(env, planted("sampling-max-unexempt")));
   end();
 
   PrintedQuota quota;
@@ -462,10 +483,11 @@ void sampling(Env& env) {
 }
 
 // Every distinct string of the suites once at T = 0, at a quarter, half and three
-// quarters of 2^32 on four keys, and at T = 0xFFFFFFFF with the exemption rules.
-const std::vector<std::string> FRACTION_SUITES = {"mutations", "edge",    "short",         "vxlan8472", "stacks",
-                                                  "geneve",    "geneve_outer", "carrier", "carrier_edge",
-                                                  "carrier_stacks", "tb_min", "tb_mix",  "tb_rate"};
+// quarters of 2^32 on four keys, and at T = 0xFFFFFFFF with the exemption rules. The
+// suites of the mutated-copy proof are left out, because the scoreboard requires one
+// digest of each of their groups, which holds only on the banks they were written for.
+const std::vector<std::string> FRACTION_SUITES = {"edge",           "geneve", "geneve_outer", "carrier", "carrier_edge",
+                                                  "carrier_stacks", "tb_min", "tb_mix",       "tb_rate"};
 const char* const FRACTION_BASES[] = {"default", "alt", "wide", "vxlan"};
 
 void sampling_fraction(Env& env) {
@@ -500,10 +522,7 @@ void sampling_fraction(Env& env) {
   for (const Phase& phase : phases) tallies.push_back(check_phase(env, phase, sampled_out));
   check_sampled_out(env, sampled_out);
 
-  // T = 0 keeps every frame, and T = 0xFFFFFFFF only the exempt ones.
-  if (tallies.front().kept != tallies.front().selected || !tallies.front().selected)
-    tblog.error("bank default: %llu of %llu frames kept at T = 0", (unsigned long long)tallies.front().kept,
-                (unsigned long long)tallies.front().selected);
+  // T = 0xFFFFFFFF keeps only the exempt frames.
   const Tally& highest = tallies.back();
   tblog.info("bank sample_max: %llu of %llu frames kept, %llu with word 2 all ones", (unsigned long long)highest.kept,
              (unsigned long long)highest.selected, (unsigned long long)highest.all_ones);
@@ -582,6 +601,7 @@ void sampling_swap(Env& env) {
 
   // T OF THE BANK AT START
   StartMap map = map_starts(env);
+  // Frames that T decides, by tap and START bank, and those that started at a swap
   std::array<std::array<int, 2>, TAPS> counts{}, near{};
   int wrong = 0, unstarted = 0;
   for (int tap = 0; tap < TAPS; tap++) {
@@ -589,7 +609,7 @@ void sampling_swap(Env& env) {
     bool complete = true;
     for (uint64_t id : env.score.tap_frames(tap)) {
       const SentFrame& f = env.score.frame_at(id);
-      int bank = map.banks[id];
+      int bank = planted("sampling-swap-unstarted") && tap == 3 ? -1 : map.banks[id];
       if (!good(f)) continue;
       if (bank < 0) {
         complete = false;
@@ -608,19 +628,22 @@ void sampling_swap(Env& env) {
                       f.record >= 0 ? "gave a record" : "gave none");
         continue;
       }
+      if (decided(f.index)) {
+        counts[size_t(tap)][size_t(bank)]++;
+        for (auto [from, to] : windows)
+          if (f.sfd + 3 * US >= from && f.sfd <= to) near[size_t(tap)][size_t(bank)]++;
+      }
       if (f.record < 0) continue;
       const auto& w = env.score.record_at(size_t(f.record)).words;
       Digest mine = recorded(env, f), model{x.crc, x.hash, x.flags};
-      if ((int((w[4] >> 24) & 1) != bank || mine != model) && ++wrong <= SHOWN)
+      int record_bank = int((w[4] >> 24) & 1) ^ int(planted("sampling-swap-record"));
+      if ((record_bank != bank || mine != model) && ++wrong <= SHOWN)
         tblog.error("tap %d: frame tb_min:%d took bank %d (%s) at START; its record carries bank %d, %s, the model %s",
-                    tap, f.index, bank, content.c_str(), int((w[4] >> 24) & 1), show(mine).c_str(),
+                    tap, f.index, bank, content.c_str(), record_bank, show(mine).c_str(),
                     show(model).c_str());
-      if (!decided(f.index)) continue;
-      counts[size_t(tap)][size_t(bank)]++;
-      for (auto [from, to] : windows)
-        if (f.sfd + 3 * US >= from && f.sfd <= to) near[size_t(tap)][size_t(bank)]++;
     }
     uint32_t value = env.final_counters[size_t(tap)][SAMPLED_OUT];
+    sampled += tap == 0 && planted("sampling-swap-count");
     if (complete && value != sampled)
       tblog.error("tap %d: SAMPLED_OUT is %u, the T of the banks the frames took at START gives %llu", tap, value,
                   (unsigned long long)sampled);
