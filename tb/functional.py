@@ -5,7 +5,7 @@ import os
 import sys
 
 # OUTCOMES, FATES AND CAUSES, as in tb/top/score.h
-NOT_SELECTED, FCS_ERROR, ABORTED, RUNT = 2, 4, 8, 16
+DIGEST, NOT_SELECTED, FCS_ERROR, ABORTED, RUNT, SAMPLED = 1, 2, 4, 8, 16, 128
 NO_RECORD, RECORDED, DROPPED, RESET_LOSS, OPTIONAL = 0, 1, 3, 4, 5
 CAUSES = ["none", "core", "tap", "bridge", "link"]
 
@@ -26,6 +26,14 @@ SPACINGS = {"standard": lambda gap, preamble: gap >= 12 and preamble == 8,
 # Bits of bank word 0x007 by the tunnel kind they enable
 CARRIER_KINDS = {"pseudowire": 1, "ethernet_ip": 2, "mpls_gre": 4}
 ETHERNET_OVER_IP = 143
+
+# SAMPLING
+# Word 0x008 of a bank and bit 30 of a rule control word, which the model of release 1.3
+# does not read
+BANK_THRESHOLD = 0x008
+EXEMPT = 1 << 30
+THRESHOLD_MAX = 0xFFFFFFFF
+SAMPLING_BINS = ("kept", "exempt", "boundary", "sampled_out", "threshold_max", "swap")
 
 # RULE MATCH AND SWAPS
 # Matches by the rotor mode at their start, and swap requests refused, by cause
@@ -70,6 +78,7 @@ def all_bins():
     for domain in ("core", "time", "bridge", "tap"):
         bins += [f"reset.{domain}.{state}" for state in ("alone", "traffic", "capture", "readback", "first_access")]
     bins += [f"spacing.{name}" for name in SPACINGS]
+    bins += [f"sampling.{name}" for name in SAMPLING_BINS]
     return bins
 
 
@@ -358,21 +367,47 @@ def read_manifest(log, wanted):
 class Counter:
     def __init__(self, model, data):
         sys.path.insert(0, model)
-        from ipd import cases, config, parser
+        from ipd import cases, config, parser, record
         self.parser = parser
+        self.record = record
         self.stack = stack_classes(parser)
         self.cases = cases
         self.config = config
         self.data = data
         self.suites = {}
-        self.ports = {}
+        self.banks = {}
         self.classes = {}
+        self.highs = {}
+
+    # The threshold and the exemption bits are taken out before the model reads the bank.
+    def bank(self, content):
+        if content not in self.banks:
+            path = os.path.join(self.data, content + ".bank")
+            with open(path, encoding="ascii") as handle:
+                lines = [line for line in handle.read().splitlines() if not line.startswith("#")]
+            try:
+                words = [int(line, 16) for line in lines]
+            except ValueError:
+                raise Unparsed(f"{path}: a line is not a hex word") from None
+            if len(words) != self.config.BANK_WORDS:
+                raise Unparsed(f"{path}: {len(words)} words")
+            threshold = words[BANK_THRESHOLD]
+            words[BANK_THRESHOLD] = 0
+            for rule in range(self.config.RULES):
+                words[self.config.BANK_RULES + self.config.RULE_WORDS * rule + self.config.RULE_CONTROL_WORD] &= ~EXEMPT
+            self.banks[content] = (self.config.bank_from_words(words), threshold)
+        return self.banks[content]
 
     def port(self, content):
-        if content not in self.ports:
-            bank = self.config.read_bank_file(os.path.join(self.data, content + ".bank"))
-            self.ports[content] = (bank.vxlan_port, bank.geneve, bank.services)
-        return self.ports[content]
+        bank, _ = self.bank(content)
+        return (bank.vxlan_port, bank.geneve, bank.services)
+
+    # Bits 63:32 of the digest of a frame on a bank
+    def high(self, path, index, content):
+        key = (path, index, content)
+        if key not in self.highs:
+            self.highs[key] = self.record.digest(self.frame(path, index), self.bank(content)[0]).hash >> 32
+        return self.highs[key]
 
     def frame(self, path, index):
         if path not in self.suites:
@@ -426,6 +461,16 @@ class Counter:
                 if flags == 0:
                     add("flag.none", count)
 
+                # A record below the threshold of its bank was kept by an exemption.
+                threshold = self.bank(content_name)[1]
+                if threshold:
+                    high = self.high(path, index, content_name)
+                    add("sampling.kept" if high >= threshold else "sampling.exempt", count)
+                    if high == threshold:
+                        add("sampling.boundary", count)
+                    if threshold == THRESHOLD_MAX:
+                        add("sampling.threshold_max", count)
+
             # FRAMES AND RECORDS NOT DELIVERED
             elif fate == DROPPED:
                 add("drop.record_fifo", count)
@@ -435,7 +480,9 @@ class Counter:
             elif fate == OPTIONAL and CAUSES[cause] == "link":
                 add("drop.link_loss", count)
             elif fate == NO_RECORD:
-                if allowed == NOT_SELECTED:
+                if allowed == SAMPLED:
+                    add("sampling.sampled_out", count)
+                elif allowed == NOT_SELECTED:
                     add("drop.not_selected", count)
                 elif allowed == FCS_ERROR:
                     add("drop.fcs_error", count)
@@ -445,6 +492,10 @@ class Counter:
                     add("drop.link_cut", count)
                 elif allowed & RUNT and not cut:
                     add("drop.runt", count)
+
+            # A frame at a swap that changes whether it is sampled
+            if allowed & (DIGEST | SAMPLED) == DIGEST | SAMPLED:
+                add("sampling.swap", count)
 
         # RULE MATCH AND SWAPS
         for mode, count in summary.get("rotor", {}).items():
