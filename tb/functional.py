@@ -33,6 +33,12 @@ ROTOR_MODES = ("active", "alternating")
 SWAP_REFUSALS = {"refused_spacing": "refused.spacing", "refused_pending": "refused.pending",
                  "refused_not_loaded": "refused.not_loaded"}
 
+# PPS
+# Counted by the PPS scenarios themselves, each only where the case was reached and checked
+PPS_BINS = ["pps.steady", "pps.bounds", "pps.glitch.short", "pps.glitch.outlasting", "pps.phase_jump", "pps.missing", "pps.return",
+            "pps.during_drop", "pps.timebase_due", "pps.after_core_reset", "pps.after_time_reset", "pps.limits_write",
+            "pps.core_reset_waiting", "pps.two_before_first", "pps.latency"]
+
 
 # BINS
 def all_bins():
@@ -70,6 +76,7 @@ def all_bins():
     for domain in ("core", "time", "bridge", "tap"):
         bins += [f"reset.{domain}.{state}" for state in ("alone", "traffic", "capture", "readback", "first_access")]
     bins += [f"spacing.{name}" for name in SPACINGS]
+    bins += PPS_BINS
     return bins
 
 
@@ -292,7 +299,7 @@ def read_summary(path):
     if not os.path.exists(path):
         raise Unparsed(f"{path}: missing")
     summary = {"suites": {}, "contents": {}, "frames": [], "resets": [], "counters": {}, "records": None,
-               "spacing": []}
+               "spacing": [], "bins": {}}
     with open(path) as handle:
         lines = handle.read().splitlines()
     if not lines or not lines[0].startswith("scenario ") or lines[-1] != "end":
@@ -325,6 +332,8 @@ def read_summary(path):
                 summary["records"] = [int(value) for value in fields[1:]]
             elif tag == "spacing" and len(fields) == 5:
                 summary["spacing"].append([int(value) for value in fields[1:]])
+            elif tag == "bin" and len(fields) == 3 and fields[1] in PPS_BINS:
+                summary["bins"][fields[1]] = summary["bins"].get(fields[1], 0) + int(fields[2])
             elif tag != "end":
                 raise ValueError
         except (ValueError, IndexError, KeyError):
@@ -464,6 +473,10 @@ class Counter:
             for name, matches in SPACINGS.items():
                 if matches(gap, preamble):
                     add(f"spacing.{name}", recorded)
+
+        # BINS COUNTED BY THE SCENARIOS
+        for name, count in summary["bins"].items():
+            add(name, count)
 
         # RESETS
         for bits, states, answered in summary["resets"]:

@@ -127,6 +127,7 @@ class Env {
   };
   std::vector<ResetEvent> resets;
   std::array<std::vector<uint32_t>, TAPS> final_counters;
+  std::map<std::string, uint64_t> bins;  // functional bins that a scenario counts itself
   bool finished = false;
 
  private:
