@@ -111,8 +111,10 @@ tb-run: $(BINARY) $(EXPECT_FILES)
 
 # Every planted fault of tb/top/plants.txt must fail its scenario with the message given.
 # The planted copies of the RTL in tb/top/rtl_plants.tsv are each built as a binary of their own.
+# PLANTS="a b" runs the faults named alone.
 tb-plants: $(BINARY) $(EXPECT_FILES)
 	$(PYTHON) $(ROOT)/tb/top/plants.py --binary $(BINARY) --table $(ROOT)/tb/top/plants.txt --jobs $(JOBS) \
+		$(addprefix --only ,$(PLANTS)) \
 		--rtl-table $(ROOT)/tb/top/rtl_plants.tsv --rtl-sources "$(RTL_SOURCES)" --rtl-build $(BUILD)/rtl_plants \
 		--root $(ROOT) --log $(BUILD)/plants -- $(RUN_ARGUMENTS)
 

@@ -29,7 +29,8 @@ bool known_plant(const std::string& name) {
       "geneve-gated-undecided", "geneve-group-few", "geneve-group-taps", "geneve-frame-unsent",
       "geneve-limit-unsent", "geneve-outer-past", "swap-write-zero", "swap-loop-short", "swap-idle",
       "swap-same-rules", "swap-second-late", "return-idle", "match-idle-tap", "match-idle-core", "match-idle-gate",
-      "match-gate-quiet"};
+      "match-gate-quiet", "pps-limits-torn", "pps-tap-edge", "pps-timebase-miss", "pps-limits-late", "pps-reset-late",
+      "pps-stall-short", "pps-pair-late", "pps-drop-early", "pps-time-read", "pps-time-reset-clears"};
   for (const char* known : names)
     if (name == known) return true;
   return false;

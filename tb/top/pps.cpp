@@ -8,6 +8,7 @@
 #include <memory>
 #include <random>
 
+#include "line_runs.h"
 #include "scenarios.h"
 
 // The image built without the checkers of tb/checks has no DPI header, and nothing calls
@@ -205,6 +206,7 @@ class PpsBench {
   std::vector<StreamRecord> stream;
   std::vector<size_t> records;  // PPS records, by position in stream
   std::vector<CoreReset> core_resets;
+  std::vector<Time> time_resets;
   uint32_t accepted_total = 0, refused_total = 0;
   int short_seen = 0;  // pulses shorter than the filter that the synchronizer sampled 16 times
   uint32_t planned(Intent intent, Time before) const;  // edges meant so, for register reads during the run
@@ -392,7 +394,11 @@ void PpsBench::after_core_reset(const Env::ResetAccess& reset) {
   }
 }
 
-Env::ResetAccess PpsBench::time_reset() { return env.reset_with_access(2, false); }
+Env::ResetAccess PpsBench::time_reset() {
+  auto reset = env.reset_with_access(2, false);
+  time_resets.push_back(reset.sent);
+  return reset;
+}
 
 const DomainEvent* PpsBench::reset_event(int domain, bool asserted, Time after) const {
   for (const DomainEvent& e : recorder().resets)
@@ -571,6 +577,9 @@ void PpsBench::judge() {
     if (!e.seen) continue;
     int64_t c_low = e.capture_low, c_high = e.capture_high;
     if (!e.records.empty()) c_low = c_high = stream[records[e.records[0]]].capture();
+    // The planted expectation has a time-logic reset clear the acceptance, as NT-2 forbids.
+    for (Time t : time_resets)
+      if (planted("pps-time-reset-clears") && t > last_time && t < e.capture_time) any = false;
 
     // DECISION
     // Each set of limits that may be in force gives accepted, refused or undecided.
@@ -760,7 +769,7 @@ void PpsBench::check_order() {
 void PpsBench::check_time_reads() {
   for (size_t i = 0; i < env.time_values.size(); i++) {
     double low = x_at(env.time_windows[i].first) - 8, high = x_at(env.time_windows[i].second) + 1;
-    double value = double(env.time_values[i]);
+    double value = double(env.time_values[i]) + (planted("pps-time-read") ? 100 : 0);
     if (value < low || value > high)
       tblog.error("TIME reads %012llx in a read from %.3f to %.3f us, the timebase ran from %.0f to %.0f there",
                   (unsigned long long)env.time_values[i], to_us(env.time_windows[i].first),
@@ -963,29 +972,37 @@ void pps_phase_jump(Env& env) {
   if (refused == 3 && recorded(after) && after->lost && recorded(steady) && !steady->lost) bench.reach("pps.phase_jump");
 }
 
-// The source stops, STATUS bit 7 rises after PPS_TIMEOUT, and the source comes back at
-// another phase.
+// The source stops, STATUS bit 7 rises after PPS_TIMEOUT and holds through a core reset,
+// and the source comes back at another phase.
 void pps_missing(Env& env) {
   PpsBench bench(env);
   bench.bring_up(0);
   bench.write_limits(SCALED);
   Time grid = env.sim.now + 10 * US;
-  std::vector<Step> steps{{0, WIDTH, Intent::Accepted, "first"},
-                          {1, WIDTH, Intent::Accepted, "steady"},
-                          {2.05, 0, Intent::Either, "before the timeout"},
-                          {2.15, 0, Intent::Either, "after the timeout"},
-                          {3, 0, Intent::Either, "missing"},
-                          {3.37, WIDTH, Intent::Accepted, "return"},
-                          {4.37, WIDTH, Intent::Accepted, "steady again"}};
-  std::vector<Time> rises = play(bench, grid, PERIOD, steps);
-  Time after_timeout = rises[3];
+  std::vector<Time> rises = play(bench, grid, PERIOD,
+                                 {{0, WIDTH, Intent::Accepted, "first"},
+                                  {1, WIDTH, Intent::Accepted, "steady"},
+                                  {2.05, 0, Intent::Either, "before the timeout"},
+                                  {2.15, 0, Intent::Either, "after the timeout"}});
+
+  // CORE RESET WHILE LOST
+  bench.run_until(grid + bench.ticks(2.5 * PERIOD));
+  auto reset = bench.core_reset({{PPS_EDGES, 2, 2, true}, {PPS_REFUSED, 0, 0, true}});
+  if (!(reset.status & STATUS_PPS_LOST))
+    tblog.error("STATUS %08x read first after a core reset: bit 7 (PPS lost) is clear while PPS is lost", reset.status);
+  bench.write_limits(SCALED);
+
+  std::vector<Time> later = play(bench, grid, PERIOD,
+                                 {{3, 0, Intent::Either, "missing"},
+                                  {3.37, WIDTH, Intent::Accepted, "return"},
+                                  {4.37, WIDTH, Intent::Accepted, "steady again"}});
   bench.finish();
 
   // STATUS as sampled after the timeout and after the return
-  const Edge* back = edge_of(bench, rises[5]);
-  const ReadRequest* lost = bench.status_after(after_timeout);
-  const ReadRequest* returned = bench.status_after(rises[5]);
-  bool lost_seen = lost && (lost->data[0] & STATUS_PPS_LOST);
+  const Edge* back = edge_of(bench, later[1]);
+  const ReadRequest* lost = bench.status_after(rises[3]);
+  const ReadRequest* returned = bench.status_after(later[1]);
+  bool lost_seen = lost && (lost->data[0] & STATUS_PPS_LOST) && (reset.status & STATUS_PPS_LOST);
   bool lost_cleared = returned && !(returned->data[0] & STATUS_PPS_LOST);
   if (lost_seen) bench.reach("pps.missing");
   if (lost_cleared && recorded(back) && back->lost) bench.reach("pps.return");
@@ -1013,7 +1030,7 @@ void pps_drops(Env& env) {
       env.score.timebase_interval(2048, env.wait_taken());
     }
     bench.stall(true);
-    bench.run_until(edge + 80 * US);
+    bench.run_until(planted("pps-drop-early") ? edge - 60 * US : edge + 80 * US);
     bench.stall(false);
     bench.run_until(edge + bench.ticks(0.5 * period));
     bench.sample();
@@ -1061,9 +1078,11 @@ void pps_drops(Env& env) {
 }
 
 // Edges are aimed at the instants at which timebase records fall due every 1,024 ticks,
-// one tick further on each time, until the merge has met both due together.
+// one tick further on every second time, until the merge has met both due together. On
+// every other attempt an edge 500 ticks earlier makes a PPS record the last one granted,
+// so that the round robin meets the two from either side.
 void pps_timebase(Env& env) {
-  const int attempts = 40, wanted = 3;
+  const int attempts = 64, wanted = 2;
   PpsBench bench(env);
   bench.bring_up(0);
   bench.write_limits({4096, 8192, 1u << 14});  // every edge within 12,288 ticks is accepted
@@ -1071,7 +1090,8 @@ void pps_timebase(Env& env) {
   env.score.timebase_interval(1024, env.wait_taken());
   bench.run_until(env.sim.now + 20 * US);
 
-  for (int k = 0; k < attempts && recorder().meetings.size() < size_t(wanted); k++) {
+  int met_after[2] = {0, 0};  // meetings without and with an edge just before
+  for (int k = 0; k < attempts && (met_after[0] < wanted || met_after[1] < wanted); k++) {
     int64_t last = -1, step = 0;
     for (size_t i = bench.stream.size(); i-- > 0 && step == 0;) {
       if (bench.stream[i].type() != 1) continue;
@@ -1081,11 +1101,16 @@ void pps_timebase(Env& env) {
     if (step < 1024 || step > 1100) tblog.fatal("timebase records %lld ticks apart, 1,024 set", (long long)step);
     double due = double(last);
     while (bench.time_at(due) < env.sim.now + 6 * US) due += double(step);
-    double capture = due - 16 + double(k % 24);
+    double capture = due - 16 + double(k / 2 % 24) + (planted("pps-timebase-miss") ? 200 : 0);
     Time rise = bench.time_at(capture - 16.5) + bench.jitter() / 8;
+    if (k % 2) bench.pulse(rise - bench.ticks(500), 100, Intent::Accepted, "before an edge at a due timebase record");
     bench.pulse(rise, 100, Intent::Accepted, "at a due timebase record");
+    size_t before = recorder().meetings.size();
     bench.run_until(rise + 14 * US);
+    if (recorder().meetings.size() > before) met_after[k % 2]++;
   }
+  tblog.info("PPS and timebase records met %d times alone and %d times after another PPS record", met_after[0],
+             met_after[1]);
   bench.finish();
 
   // Both records of every meeting, each once
@@ -1103,8 +1128,8 @@ void pps_timebase(Env& env) {
     else
       met++;
   }
-  if (recorder().meetings.empty())
-    tblog.error("no PPS record met a due timebase record in %d edges", attempts);
+  if (met_after[0] < wanted || met_after[1] < wanted)
+    tblog.error("no PPS record met a due timebase record %d times from each side in %d attempts", wanted, attempts);
   tblog.info("PPS and timebase records due together %zu times", recorder().meetings.size());
   bench.reach("pps.timebase_due", met);
 }
@@ -1160,9 +1185,8 @@ Aimed aimed_reset(PpsBench& bench, const Aim& aim, Time grid_rise, const char* l
   recorder().on_reset = [&](const DomainEvent& e) {
     if (!armed || e.domain != aim.domain || !e.asserted) return;
     armed = false;
-    Time rise = aim.release(bench, e.time) - bench.ticks(LATENCY_LOW + 0.5);
-    if (rise <= e.time) tblog.fatal("the %s reset is held only %.1f ns", aim.domain ? "time logic" : "core",
-                                    double(aim.hold) / NS);
+    Time rise = aim.release(bench, e.time) - bench.ticks(LATENCY_LOW + 0.5 - (planted("pps-reset-late") ? 5 : 0));
+    rise = std::max(rise, e.time + NS);
     bench.pulse(rise, WIDTH, Intent::Accepted, label);
     result.rise = rise;
   };
@@ -1282,7 +1306,7 @@ void pps_reset_waiting(Env& env) {
   bench.pulse(first, WIDTH, Intent::Accepted, "first");
   bench.pulse(waiting, WIDTH, Intent::Accepted, "waiting at a core reset");
   bench.pulse(next, WIDTH, Intent::Accepted, "after the lost record");
-  bench.run_until(first + 20 * US);
+  bench.run_until(planted("pps-stall-short") ? waiting - 50 * US : first + 20 * US);
   Time stall_start = env.sim.now;
   bench.stall(true);
   bench.run_until(waiting + 20 * US);
@@ -1305,7 +1329,7 @@ void pps_reset_waiting(Env& env) {
   Time pair[2] = {0, 0};
   recorder().on_reset = [&](const DomainEvent& e) {
     if (e.domain != 0 || !e.asserted || pair[0]) return;
-    pair[0] = e.time + NS;
+    pair[0] = e.time + (planted("pps-pair-late") ? 2 * US : NS);
     pair[1] = pair[0] + bench.ticks(2 * FILTER + 6);
     bench.pulse(pair[0], FILTER + 3, Intent::Accepted, "first of two in a core reset");
     bench.pulse(pair[1], FILTER + 3, Intent::Accepted, "second of two in a core reset");
@@ -1393,7 +1417,7 @@ void pps_limits(Env& env) {
     rise = grid + bench.ticks((k + 1) * spacing) + bench.jitter();
     bench.pulse(rise, 200, Intent::Accepted, "limits write");
     Time tick = capture_tick(bench, rise);
-    Time push = tick - delay + Time((k - attempts / 2) * 10) * NS;
+    Time push = tick - delay + Time((k - attempts / 2) * 10) * NS + (planted("pps-limits-late") ? 1 * US : 0);
     bench.run_until(push);
     size_t seen = recorder().limits_taken.size();
     bench.write_period(periods[k % 2]);
@@ -1466,7 +1490,9 @@ void pps_latency(Env& env) {
   env.sim.run_until([&] { return frames.size() >= size_t(samples); }, 2 * MS, "the SFDs of the latency run");
   armed = false;
   phy.on_sfd = previous;
+  PrintedQuota quota;
   bench.finish();
+  quota.renew();
 
   std::map<int64_t, int> spread;
   std::array<int, 8> phases{};
@@ -1477,7 +1503,7 @@ void pps_latency(Env& env) {
     const Edge* e = bench.edge_at(instant);
     auto after = std::upper_bound(rises->begin(), rises->end(), frame.second);
     if (f.fate != Fate::Recorded || !recorded(e) || after == rises->end()) continue;
-    Time edge = *after;
+    Time edge = planted("pps-tap-edge") ? frame.second : *after;
     apart = std::max(apart, std::abs(double(edge) - double(instant)));
     double x = bench.x_at(instant), x_edge = bench.x_at(edge);
     int64_t base = int64_t(std::floor(x));
