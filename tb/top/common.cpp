@@ -33,7 +33,9 @@ bool known_plant(const std::string& name) {
       "sampling-exempt-none", "sampling-exempt-tap", "sampling-exempt-unexercised", "sampling-count",
       "sampling-class-sum", "sampling-fraction", "sampling-swap-same", "sampling-swap-undecided", "sampling-bank-base",
       "sampling-udp-unexercised", "sampling-max-unexempt", "sampling-proof-kept", "sampling-copies-single",
-      "sampling-swap-unstarted", "sampling-swap-record", "sampling-swap-count"};
+      "sampling-swap-unstarted", "sampling-swap-record", "sampling-swap-count",
+      "pps-limits-torn", "pps-tap-edge", "pps-timebase-miss", "pps-limits-late", "pps-reset-late",
+      "pps-stall-short", "pps-pair-late", "pps-drop-early", "pps-time-read", "pps-time-reset-clears"};
   for (const char* known : names)
     if (name == known) return true;
   return false;
