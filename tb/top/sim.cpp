@@ -3,7 +3,11 @@
 #include <cmath>
 
 Sim::Sim(const char* coverage_name) : coverage_name_(coverage_name ? coverage_name : "") {
+  // Verilator reaches the context through a per-thread pointer that it sets only once, so
+  // each model sets its own before it runs or is destroyed. Two models can then share a
+  // process, one after the other, and each one's errors reach its own context.
   context_ = std::make_unique<VerilatedContext>();
+  Verilated::threadContextp(context_.get());
   context_->fatalOnError(false);
   context_->randReset(0);
   top_ = std::make_unique<Vipd_top>(context_.get(), "ipd_top");
@@ -15,6 +19,7 @@ Sim::Sim(const char* coverage_name) : coverage_name_(coverage_name ? coverage_na
 }
 
 Sim::~Sim() {
+  Verilated::threadContextp(context_.get());
   top_->final();
 #if VM_COVERAGE
   if (!coverage_name_.empty()) context_->coveragep()->write(coverage_name_.c_str());
@@ -22,6 +27,7 @@ Sim::~Sim() {
 }
 
 void Sim::settle() {
+  Verilated::threadContextp(context_.get());
   top_->eval();
   evaluations++;
   for (int pass = 0; pass < 4; pass++) {

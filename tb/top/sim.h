@@ -1,5 +1,6 @@
 #pragma once
 
+#include <cmath>
 #include <functional>
 #include <memory>
 #include <random>
@@ -26,13 +27,27 @@ class DriftClock {
   void set_offset(double ppm) { ppm_ = ppm; target_ = ppm; }
   void set_drift(double limit_ppm, double ppm_per_us) { limit_ = limit_ppm; rate_ = ppm_per_us; }
   void set_jitter(double ps) { jitter_ = ps; }
+  // The offset follows a fixed triangle of simulation time instead of random targets. It
+  // starts at the first offset at time from and ramps to the second at the rate given.
+  void set_triangle(double from_ppm, double to_ppm, double ppm_per_us, Time from) {
+    triangle_ = true;
+    triangle_from_ = from_ppm;
+    triangle_to_ = to_ppm;
+    triangle_ramp_ = std::abs(to_ppm - from_ppm) / ppm_per_us * 1e6;
+    triangle_start_ = double(from);
+    ppm_ = target_ = from_ppm;
+  }
   void restart(Time at) { ideal_ = double(at); last_ = at; }
   double offset() const { return ppm_; }
 
   // next edge, rising and falling in turn
   Time edge() {
     ideal_ += half_ * (1.0 - ppm_ * 1e-6);
-    if (rate_ > 0) {
+    if (triangle_ && ideal_ >= triangle_start_) {
+      double phase = std::fmod(ideal_ - triangle_start_, 2 * triangle_ramp_) / triangle_ramp_;
+      double share = phase <= 1 ? phase : 2 - phase;
+      ppm_ = triangle_from_ + (triangle_to_ - triangle_from_) * share;
+    } else if (rate_ > 0) {
       double step = rate_ * half_ * 1e-6;
       if (std::abs(target_ - ppm_) <= step) {
         std::uniform_real_distribution<double> pick(-limit_, limit_);
@@ -56,6 +71,8 @@ class DriftClock {
   double ppm_ = 0, target_ = 0, limit_ = 0, rate_ = 0, jitter_ = 0;
   double ideal_ = 0;
   Time last_ = 0;
+  bool triangle_ = false;
+  double triangle_from_ = 0, triangle_to_ = 0, triangle_ramp_ = 1, triangle_start_ = 0;  // ramp in ps
   std::mt19937_64 rng_;
 };
 
