@@ -8,7 +8,7 @@ namespace {
 const uint32_t RECORD_FIFO_DEPTH = 2048;
 const char* const BANK_NAMES[] = {"default", "alt", "wide", "vxlan"};
 const uint32_t ID = 0x49504430;
-const uint32_t VERSION = 0x00010003;  // interface version 1.3
+const uint32_t VERSION = 0x00010004;  // interface version 1.4
 
 bool exists(const std::string& path) { return std::ifstream(path).good(); }
 }  // namespace

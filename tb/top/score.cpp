@@ -366,6 +366,14 @@ int Scoreboard::analyse() {
       continue;
     }
 
+    // PPS RECORD
+    if (type == 3) {
+      pps_records++;
+      if ((w[1] >> 16) || (w[4] & 0x0FFFFFFF))
+        tblog.error("malformed PPS record %08x %08x %08x %08x %08x", w[0], w[1], w[2], w[3], w[4]);
+      continue;
+    }
+
     if (type != 0) {
       tblog.error("record of unknown type %u: %08x %08x %08x %08x %08x", type, w[0], w[1], w[2], w[3], w[4]);
       continue;

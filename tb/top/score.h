@@ -105,7 +105,7 @@ class Scoreboard {
   size_t content_count() const { return contents_.size(); }
 
   // Results
-  uint64_t digest_records = 0, timebase_records = 0, drop_records = 0, matched = 0;
+  uint64_t digest_records = 0, timebase_records = 0, drop_records = 0, pps_records = 0, matched = 0;
   uint64_t dropped_total = 0;
   std::array<uint64_t, TAPS> dropped_per_tap{};
   double residual_spread_ns = 0;
