@@ -292,7 +292,7 @@ def read_summary(path):
     if not os.path.exists(path):
         raise Unparsed(f"{path}: missing")
     summary = {"suites": {}, "contents": {}, "frames": [], "resets": [], "counters": {}, "records": None,
-               "spacing": []}
+               "spacing": [], "bins": []}
     with open(path) as handle:
         lines = handle.read().splitlines()
     if not lines or not lines[0].startswith("scenario ") or lines[-1] != "end":
@@ -325,6 +325,8 @@ def read_summary(path):
                 summary["records"] = [int(value) for value in fields[1:]]
             elif tag == "spacing" and len(fields) == 5:
                 summary["spacing"].append([int(value) for value in fields[1:]])
+            elif tag == "bin" and len(fields) == 3 and fields[1] in ALL_BINS:
+                summary["bins"].append((fields[1], int(fields[2])))
             elif tag != "end":
                 raise ValueError
         except (ValueError, IndexError, KeyError):
@@ -464,6 +466,10 @@ class Counter:
             for name, matches in SPACINGS.items():
                 if matches(gap, preamble):
                     add(f"spacing.{name}", recorded)
+
+        # BINS THAT THE SCENARIO COUNTED
+        for name, count in summary["bins"]:
+            add(name, count)
 
         # RESETS
         for bits, states, answered in summary["resets"]:

@@ -467,6 +467,7 @@ void Env::write_functional(const std::string& path, const std::string& scenario,
     for (uint32_t value : final_counters[tap]) std::fprintf(out, " %u", value);
     std::fprintf(out, "\n");
   }
+  for (auto& [name, count] : bins) std::fprintf(out, "bin %s %llu\n", name.c_str(), (unsigned long long)count);
   std::fprintf(out, "records %llu %llu %llu %llu\n", (unsigned long long)score.digest_records,
                (unsigned long long)score.timebase_records, (unsigned long long)score.drop_records,
                (unsigned long long)score.dropped_total);

@@ -128,6 +128,7 @@ class Env {
   std::vector<ResetEvent> resets;
   std::array<std::vector<uint32_t>, TAPS> final_counters;
   bool finished = false;
+  std::map<std::string, uint64_t> bins;  // functional bins that a scenario counts itself
 
  private:
   std::vector<std::string> suite_paths_;  // by scoreboard suite id
