@@ -11,6 +11,7 @@ constexpr Time TAG_DELAY = 2 * US;       // SFD to START word at the engine, at 
 constexpr Time COUNT_DELAY = 30 * US;    // end of a frame to its counter update, at most
 constexpr double SPREAD_LIMIT_PS = 25000;
 constexpr int LAUNCH_LIMIT_TICKS = 3;
+constexpr size_t SAMPLED_OUT_OFFSET = 13;
 
 const char* outcome_names(uint32_t set) {
   static char text[96];
@@ -630,11 +631,13 @@ int Scoreboard::check_counters(int tap, const std::vector<uint32_t>& values) {
   if (!bytes.holds(byte_count))
     tblog.error("tap %d: BYTES is %llu, expected %llu to %llu", tap, (unsigned long long)byte_count,
                 (unsigned long long)bytes.low, (unsigned long long)bytes.high);
+  // A frame sampled out lands in SAMPLED_OUT, offset 13, which a block read of 16 words holds.
+  uint64_t sampled_out = values.size() > SAMPLED_OUT_OFFSET ? values[SAMPLED_OUT_OFFSET] : 0;
   uint64_t classes = uint64_t(values[DIGESTED]) + values[NOT_SELECTED_COUNT] + values[FCS_ERRORS] +
-                     values[ABORTED_COUNT] + values[RUNTS];
+                     values[ABORTED_COUNT] + values[RUNTS] + sampled_out;
   if (classes != values[FRAMES])
-    tblog.error("tap %d: DIGESTED + NOT_SELECTED + FCS_ERRORS + ABORTED + RUNTS is %llu, FRAMES is %u", tap,
-                (unsigned long long)classes, values[FRAMES]);
+    tblog.error("tap %d: DIGESTED + NOT_SELECTED + FCS_ERRORS + ABORTED + RUNTS + SAMPLED_OUT is %llu, FRAMES is %u",
+                tap, (unsigned long long)classes, values[FRAMES]);
   if (values[RECORDS_DROPPED] > values[DIGESTED])
     tblog.error("tap %d: RECORDS_DROPPED %u exceeds DIGESTED %u", tap, values[RECORDS_DROPPED], values[DIGESTED]);
   return tblog.errors - errors_before;
