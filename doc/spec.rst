@@ -771,10 +771,45 @@ The model tests also hold the records of release 1.0. Every suite, the GENEVE on
 
 The probe checks of the top-level testbench predict the lowest rule that hits on each capture's own tap, from the tap mask of every rule. The alt bank takes UDP with rule 0 on the even taps and with rule 4 on the odd taps, so a prediction made for another tap fails (planted fault ``probe-tap``).
 
+Two adapters
+~~~~~~~~~~~~
+
+The ``two_adapters`` scenario (long set) checks the time alignment bound ("Time alignment") on two images. Each adapter is a model of its own, and the two run one after the other in one process from the same seeds. The PHYs run from their own clocks and not from the image, and the frames are held back to a fixed start and cut off at a fixed end, so both adapters see the same waveforms on every tap at the same instants. The testbench compares the frames sent to both and stops if they differ.
+
+One PPS source drives both PPS pins at the same instants, with a period of 1 ms in place of 1 s:
+
+- PPS_PERIOD is 125,000 ticks and PPS_TIMEOUT 137,500 ticks. PPS_WINDOW is its floor of 16 ticks, because 100 µs scaled to the period would be 12.5 ticks.
+- Ten pulses of 100 µs are sent, from 1 ms on. Pulse 5 is removed at B alone, which leaves four whole intervals before the gap and three after it.
+- A's oscillator moves between +30 and +50 ppm and B's between -30 and -50 ppm, on triangles of 0.02 ppm/µs in opposite directions that turn at every pulse. This is the assumed drift of 2 × 10^-8 a second scaled by (1 s / 1 ms)², so D T² / 8 stays 2.5 ns and every interval carries all of it.
+
+With both pins driven together the board's term is zero, so the check is against our total of 38 ns. ``tb/two_adapters.py`` aligns each adapter's records with ``ipd.align`` of the model and pairs the digest records of the two adapters by the frame that the scoreboard matched them to. It fails the scenario unless:
+
+- every frame recorded at one adapter is recorded at the other with the same CRC, hash, length, tap and flags,
+- each pair outside held-over intervals agrees within 38 ns,
+- the interval around the removed pulse is held over at B and not at A, times before the first and after the last pulse are held over at both, and no other time is held over, where a time within 1 µs of a pulse that bounds one of these intervals may fall on either side,
+- the seconds from the first to the last accepted edge are those of the source at both adapters, with one interval of two seconds at B,
+- pairs are checked in at least three intervals on each side of the gap,
+- the mean difference over the middle fifth of the intervals is at least 2.5 ns, with opposite signs after even and after odd pulses, so the drift is seen,
+- every digest record is counted once as checked, held over, unpaired, unmatched or failed.
+
+``two_adapters_sampled`` (long set) runs the same with bank word 0x008 at 0x80000000 on both adapters. It also requires the same digests at both, each selected frame recorded exactly when bits 63:32 of its hash reach T, and SAMPLED_OUT adding up to the frames below T.
+
+============================= ========= ========== ============ ============================ ==============
+Run (seed 1)                  Records   Pairs      Held over    Difference A - B             Wall time
+                              at each   checked                 (mean, deviation, largest)
+============================= ========= ========== ============ ============================ ==============
+``two_adapters``              22,082    16,612     5,470        +0.46, 4.99 and -12.73 ns    176 s
+``two_adapters_sampled``      10,796    8,116      2,680        +0.47, 4.98 and -12.73 ns    180 s
+============================= ========= ========== ============ ============================ ==============
+
+The mean difference over the middle fifth of the intervals was +5.20 ns after even pulses and -4.92 ns after odd ones, the 5 ns that the derivation gives for the drift of both adapters. Of the held-over pairs, 4,755 lie around the removed pulse and are held over at B alone, 706 lie outside the pulses and 9 within 1 µs of a bounding pulse. The sampled run kept 10,796 of 22,082 digested frames and sampled out 11,286 at each adapter. Three planted faults must each fail the scenario (``tb/top/plants.txt``): A's PPS 40 ns late (pairs 40.03 ns apart), the alignment counting accepted edges as seconds (8 seconds at B where the source gave 9), and both oscillators without drift (mean differences of +1.33 and +1.89 ns).
+
+The runs above used seed 1 alone. The pulses then meet each oscillator at the phases of that one draw, so the quantization terms of the capture and the timestamps were seen at those phases only. Other seeds were not run.
+
 Functional coverage
 ~~~~~~~~~~~~~~~~~~~
 
-Every scenario of the top-level testbench writes a summary beside its log. It lists each frame sent, by suite and index, with what became of it: a record that matched the model (with its flags), no record as the frame's class demands, a record dropped at the record FIFO and announced by a drop record, or a frame or record lost to a reset or a link loss. It also lists each domain reset with the state it met, the tap counters read at the end and the drop records. ``tb/functional.py`` merges the summaries of a set and sorts the digested frames with the model's own parser walk, and the design's own reports, into 139 bins:
+Every scenario of the top-level testbench writes a summary beside its log. It lists each frame sent, by suite and index, with what became of it: a record that matched the model (with its flags), no record as the frame's class demands, a record dropped at the record FIFO and announced by a drop record, or a frame or record lost to a reset or a link loss. It also lists each domain reset with the state it met, the tap counters read at the end and the drop records. ``tb/functional.py`` merges the summaries of a set and sorts the digested frames with the model's own parser walk, and the design's own reports, into 161 bins:
 
 - the header stack at the outer and at the inner level: VLAN depth 0 to 2 and each tag type, MPLS depth 0 to 4, IPv4 with and without options, IPv6 alone, with each extension header and with two, and TCP, UDP, ICMP, ICMPv6, another protocol or a non-first fragment,
 - inner Ethernet, and each tunnel at the first and at the second level (IP in IP with protocols 4 and 41, GRE with each optional field and each payload type, VXLAN on the default and on a set port, GENEVE),
@@ -784,9 +819,10 @@ Every scenario of the top-level testbench writes a summary beside its log. It li
 - each reset domain (core, time, bridge, tap) alone, in mid-traffic, in mid-capture, in mid-readback and with register reads queued right behind it,
 - recorded frames by their spacing: the standard gap and preamble, an 8-byte gap with a 2-byte preamble, and an 8-byte gap with the SFD alone,
 - matches by the rotor's mode at their start (the active bank alone, or both banks in turn), reported by a checker bound into the rule table,
-- swap requests refused for the swap spacing, while a swap is pending, and with the shadow bank not loaded.
+- swap requests refused for the swap spacing, while a swap is pending, and with the shadow bank not loaded,
+- pairs of records checked by the two-adapter scenario (``pps.two_adapters``), and times held over at one adapter alone around a pulse that it missed (``pps.missed_at_one``).
 
-``make -C tb tb-functional`` reports the last short and long runs. It fails on a failed scenario, on a missing or unparsed summary and on an empty bin that ``tb/functional_holes.txt`` does not list with its reason. The file lists one bin, the speed-bridge drop, which no legal spacing reaches with the engines of release 1.2. The overload runs of ``make -C tb tb-overload`` fill the speed bridge with a tap clock half as fast again, outside the sets.
+``make -C tb tb-functional`` reports the last short and long runs. It fails on a failed scenario, on a missing or unparsed summary and on an empty bin that ``tb/functional_holes.txt`` does not list with its reason. The file lists the speed-bridge drop, which no legal spacing reaches with the engines of release 1.2, and the two bins of the two-adapter scenario for the short set, because that scenario is in the long set alone. The overload runs of ``make -C tb tb-overload`` fill the speed bridge with a tap clock half as fast again, outside the sets.
 
 The stacks suite (``tests/cases/functional/stacks.frames``, written by ``python3 -m ipd.stacks --out tests/cases/functional``) holds five groups of eight mutated copies. They reach the stacks that the first eight variants of each mutation group leave out: inner VLAN tags and MPLS labels, IPv6 extension headers and ICMPv6 behind a tunnel, GRE checksum and sequence fields, and every tunnel at the second level. The mutation scenario sends it after the mutation suite, and then the vxlan8472 suite on the bank with that port. The testbench build checks that the committed file is what the generator writes.
 

@@ -70,6 +70,7 @@ def all_bins():
     for domain in ("core", "time", "bridge", "tap"):
         bins += [f"reset.{domain}.{state}" for state in ("alone", "traffic", "capture", "readback", "first_access")]
     bins += [f"spacing.{name}" for name in SPACINGS]
+    bins += ["pps.two_adapters", "pps.missed_at_one"]
     return bins
 
 

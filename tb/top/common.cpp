@@ -29,7 +29,8 @@ bool known_plant(const std::string& name) {
       "geneve-gated-undecided", "geneve-group-few", "geneve-group-taps", "geneve-frame-unsent",
       "geneve-limit-unsent", "geneve-outer-past", "swap-write-zero", "swap-loop-short", "swap-idle",
       "swap-same-rules", "swap-second-late", "return-idle", "match-idle-tap", "match-idle-core", "match-idle-gate",
-      "match-gate-quiet"};
+      "match-gate-quiet", "two-adapters-pps-late", "two-adapters-edges-as-seconds",
+      "two-adapters-no-drift"};
   for (const char* known : names)
     if (name == known) return true;
   return false;
