@@ -798,11 +798,16 @@ With both pins driven together the board's term is zero, so the check is against
 Run (seed 1)                  Records   Pairs      Held over    Difference A - B             Wall time
                               at each   checked                 (mean, deviation, largest)
 ============================= ========= ========== ============ ============================ ==============
-``two_adapters``              22,082    16,612     5,470        +0.46, 4.99 and -12.73 ns    176 s
-``two_adapters_sampled``      10,796    8,116      2,680        +0.47, 4.98 and -12.73 ns    180 s
+``two_adapters``              22,082    16,612     5,470        +0.46, 4.99 and -12.73 ns    170 s
+``two_adapters_sampled``      10,796    8,116      2,680        +0.47, 4.98 and -12.73 ns    174 s
 ============================= ========= ========== ============ ============================ ==============
 
-The mean difference over the middle fifth of the intervals was +5.20 ns after even pulses and -4.92 ns after odd ones, the 5 ns that the derivation gives for the drift of both adapters. Of the held-over pairs, 4,755 lie around the removed pulse and are held over at B alone, 706 lie outside the pulses and 9 within 1 µs of a bounding pulse. The sampled run kept 10,796 of 22,082 digested frames and sampled out 11,286 at each adapter. Three planted faults must each fail the scenario (``tb/top/plants.txt``): A's PPS 40 ns late (pairs 40.03 ns apart), the alignment counting accepted edges as seconds (8 seconds at B where the source gave 9), and both oscillators without drift (mean differences of +1.33 and +1.89 ns).
+The mean difference over the middle fifth of the intervals was +5.20 ns after even pulses and -4.92 ns after odd ones, the 5 ns that the derivation gives for the drift of both adapters. Of the held-over pairs, 4,755 lie around the removed pulse and are held over at B alone, 706 lie outside the pulses and 9 within 1 µs of a bounding pulse. The sampled run kept 10,796 of 22,082 digested frames and sampled out 11,286 at each adapter. Four planted faults must each fail their scenario (``tb/top/plants.txt``):
+
+- A's PPS 40 ns late, which puts pairs 40.03 ns apart,
+- the alignment counting accepted edges as seconds, which gives 8 seconds at B where the source gave 9,
+- both oscillators without drift, with mean differences of +1.33 and +1.89 ns at mid-interval,
+- B's threshold at 0x90000000 in the sampled run, where B keeps 9,524 digests against A's 10,796.
 
 The runs above used seed 1 alone. The pulses then meet each oscillator at the phases of that one draw, so the quantization terms of the capture and the timestamps were seen at those phases only. Other seeds were not run.
 

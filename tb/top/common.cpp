@@ -30,7 +30,7 @@ bool known_plant(const std::string& name) {
       "geneve-limit-unsent", "geneve-outer-past", "swap-write-zero", "swap-loop-short", "swap-idle",
       "swap-same-rules", "swap-second-late", "return-idle", "match-idle-tap", "match-idle-core", "match-idle-gate",
       "match-gate-quiet", "two-adapters-pps-late", "two-adapters-edges-as-seconds",
-      "two-adapters-no-drift"};
+      "two-adapters-no-drift", "two-adapters-threshold-b"};
   for (const char* known : names)
     if (name == known) return true;
   return false;

@@ -160,7 +160,7 @@ void run_adapter(Env& env, uint32_t threshold, Adapter& adapter) {
   // model's record of the default bank, and a frame may also give none.
   if (threshold) {
     std::vector<uint32_t> words = env.bank("default").words;
-    words[BANK_THRESHOLD] = threshold;
+    words[BANK_THRESHOLD] = b && planted("two-adapters-threshold-b") ? threshold + 0x10000000 : threshold;
     env.write(0x1000, words);
     env.wait_taken();
     env.swap("default");
@@ -300,8 +300,8 @@ void two_adapters(Env& env, const std::string& scenario, uint32_t threshold) {
   if (a.sampled_out != b.sampled_out)
     tblog.error("SAMPLED_OUT adds up to %llu at A and %llu at B", (unsigned long long)a.sampled_out,
                 (unsigned long long)b.sampled_out);
-  tblog.info("digests kept: %zu at each adapter, %llu frames sampled out at each", a.digests.size(),
-             (unsigned long long)a.sampled_out);
+  tblog.info("digests kept: %zu at A and %zu at B, with %llu and %llu frames sampled out", a.digests.size(),
+             b.digests.size(), (unsigned long long)a.sampled_out, (unsigned long long)b.sampled_out);
 
   // ALIGNMENT, BY THE MODEL
   std::string folder = env.options.functional.empty() ? env.options.data : env.options.functional;
