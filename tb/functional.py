@@ -86,6 +86,7 @@ def all_bins():
     bins += [f"spacing.{name}" for name in SPACINGS]
     bins += [f"sampling.{name}" for name in SAMPLING_BINS]
     bins += PPS_BINS
+    bins += ["pps.two_adapters", "pps.missed_at_one"]
     return bins
 
 
@@ -341,7 +342,7 @@ def read_summary(path):
                 summary["records"] = [int(value) for value in fields[1:]]
             elif tag == "spacing" and len(fields) == 5:
                 summary["spacing"].append([int(value) for value in fields[1:]])
-            elif tag == "bin" and len(fields) == 3 and fields[1] in PPS_BINS:
+            elif tag == "bin" and len(fields) == 3 and fields[1] in ALL_BINS:
                 summary["bins"][fields[1]] = summary["bins"].get(fields[1], 0) + int(fields[2])
             elif tag != "end":
                 raise ValueError

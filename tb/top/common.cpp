@@ -35,7 +35,9 @@ bool known_plant(const std::string& name) {
       "sampling-udp-unexercised", "sampling-max-unexempt", "sampling-proof-kept", "sampling-copies-single",
       "sampling-swap-unstarted", "sampling-swap-record", "sampling-swap-count",
       "pps-limits-torn", "pps-tap-edge", "pps-timebase-miss", "pps-limits-late", "pps-reset-late",
-      "pps-stall-short", "pps-pair-late", "pps-drop-early", "pps-time-read", "pps-time-reset-clears"};
+      "pps-stall-short", "pps-pair-late", "pps-drop-early", "pps-time-read", "pps-time-reset-clears",
+      "two-adapters-pps-late", "two-adapters-edges-as-seconds",
+      "two-adapters-no-drift", "two-adapters-threshold-b"};
   for (const char* known : names)
     if (name == known) return true;
   return false;

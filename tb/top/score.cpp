@@ -374,7 +374,8 @@ int Scoreboard::analyse() {
     // Its fields are checked by the PPS scenarios, which know the edges driven.
     if (type == 3) {
       pps_records++;
-      if (w[4] & 0x0FFFFFFF) tblog.error("malformed PPS record word 4 %08x", w[4]);
+      if ((w[1] >> 16) || (w[4] & 0x0FFFFFFF))
+        tblog.error("malformed PPS record %08x %08x %08x %08x %08x", w[0], w[1], w[2], w[3], w[4]);
       continue;
     }
 
