@@ -131,7 +131,6 @@ class Env {
   std::array<std::vector<uint32_t>, TAPS> final_counters;
   std::map<std::string, uint64_t> bins;  // functional bins that a scenario counts itself
   bool finished = false;
-  std::map<std::string, uint64_t> bins;  // functional bins that a scenario counts itself
 
  private:
   std::vector<std::string> suite_paths_;  // by scoreboard suite id
