@@ -3,7 +3,7 @@ BUILD ?= $(ROOT)/build/trace/trace
 $(shell mkdir -p $(BUILD))
 RTL := $(ROOT)/rtl
 SDRAM_TB := $(ROOT)/tb/unit/sdram
-LIBRARY := $(RTL)/lib/sync_bits.sv $(RTL)/lib/ipd_sram_sdp_2clk.sv $(RTL)/lib/async_fifo.sv
+LIBRARY := $(RTL)/lib/sync_bits.sv $(RTL)/lib/ipd_sram_sdp_2clk.sv $(RTL)/lib/async_fifo.sv $(RTL)/lib/hold_crossing.sv
 TRACE_RTL := $(sort $(wildcard $(RTL)/trace/*.sv))
 UNIT_RTL := $(LIBRARY) $(TRACE_RTL)
 VERILATOR_FLAGS := --cc --exe --build -j 2 -Wall -Wno-UNUSEDPARAM -O2 --x-assign unique --x-initial unique \
