@@ -13,22 +13,23 @@ namespace {
 
 enum Offset {
   FRAMES, BYTES_LO, BYTES_HI, DIGESTED, NOT_SELECTED, FCS_ERRORS, ABORTED, RUNTS,
-  PARSER_EXCEPTIONS, RECORDS_DROPPED, BRIDGE_DROPS, LINK_DOWN
+  PARSER_EXCEPTIONS, RECORDS_DROPPED, BRIDGE_DROPS, LINK_DOWN, DISABLED, SAMPLED_OUT
 };
 
 struct Counters {
-  uint32_t count[12] = {};
+  uint32_t count[14] = {};  // DISABLED stays zero, because no frame is dropped at the intake here
   uint64_t bytes = 0;
   uint32_t bytes_high = 0;
 };
 
 // tap_events_t, most significant member first: frame 29, bytes 28:15, digested 14,
 // not_selected 13, sampled_out 12, fcs_error 11, aborted 10, runt 9, parser_exception 8,
-// bridge_drops 7:0. sampled_out stays clear here.
-uint32_t pack_events(bool frame, uint32_t bytes, const bool flag[6], uint32_t drops) {
-  const int position[6] = {14, 13, 11, 10, 9, 8};
+// bridge_drops 7:0.
+constexpr int FLAGS = 7;
+uint32_t pack_events(bool frame, uint32_t bytes, const bool flag[FLAGS], uint32_t drops) {
+  const int position[FLAGS] = {14, 13, 11, 10, 9, 8, 12};
   uint32_t value = uint32_t(frame) << 29 | (bytes & 0x3fff) << 15 | (drops & 0xff);
-  for (int i = 0; i < 6; i++) value |= uint32_t(flag[i]) << position[i];
+  for (int i = 0; i < FLAGS; i++) value |= uint32_t(flag[i]) << position[i];
   return value;
 }
 
@@ -97,7 +98,7 @@ int main(int argc, char** argv) {
     bool frame = draw(8 >> density) == 0;
     uint32_t bytes = draw(4) == 0 ? 0x3fff : draw(0x4000);
     uint32_t drops = draw(3) == 0 ? draw(256) : 0;
-    bool flag[6];
+    bool flag[FLAGS];
     for (auto& f : flag) f = draw(8 >> density) == 0;
     bool dropped = draw(6 >> (density / 2)) == 0;
     bool link_down = draw(64) == 0;
@@ -128,7 +129,7 @@ int main(int argc, char** argv) {
       switch (offset) {
         case BYTES_LO: pending_value = uint32_t(model.bytes); model.bytes_high = uint32_t(model.bytes >> 32); break;
         case BYTES_HI: pending_value = model.bytes_high; break;
-        default: pending_value = offset < 12 ? model.count[offset] : 0; break;
+        default: pending_value = offset <= SAMPLED_OUT ? model.count[offset] : 0; break;
       }
       if (offset == BYTES_HI && pending_value) high_nonzero++;
     }
@@ -140,8 +141,8 @@ int main(int argc, char** argv) {
       model.bytes += bytes;
       model.count[BRIDGE_DROPS] += drops;
     }
-    const int flag_offset[6] = {DIGESTED, NOT_SELECTED, FCS_ERRORS, ABORTED, RUNTS, PARSER_EXCEPTIONS};
-    for (int i = 0; i < 6; i++) model.count[flag_offset[i]] += flag[i];
+    const int flag_offset[FLAGS] = {DIGESTED, NOT_SELECTED, FCS_ERRORS, ABORTED, RUNTS, PARSER_EXCEPTIONS, SAMPLED_OUT};
+    for (int i = 0; i < FLAGS; i++) model.count[flag_offset[i]] += flag[i];
     model.count[RECORDS_DROPPED] += dropped;
     model.count[LINK_DOWN] += link_down;
     if (model.count[FRAMES] < before) wraps_seen++;
