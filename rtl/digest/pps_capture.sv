@@ -25,10 +25,6 @@ module pps_capture
   output logic [31:0] refused
 );
 
-  localparam logic [31:0] PERIOD_INIT  = 32'd125_000_000;
-  localparam logic [31:0] WINDOW_INIT  = 32'd12_500;
-  localparam logic [31:0] TIMEOUT_INIT = 32'd137_500_000;
-
   // LIMITS FROM THE CORE
   // The three limits cross together as held data. A core reset sends the defaults again,
   // because the register unit has just returned to them.
@@ -62,7 +58,8 @@ module pps_capture
   // The window and timeout are kept one tick early, because the acceptance flags are
   // registered a tick ahead of the count they judge. A new set is taken in one tick and
   // applied whole in the next, so that each step has one carry chain. The floors keep
-  // every bound above 1.
+  // every bound above 1. Until the first set arrives the timeout is zero, so every edge
+  // is taken as the first after a loss.
   logic        limits_taken;
   logic [31:0] period_taken, window_taken, window_less, timeout_less;
   logic [32:0] lower_sum;
@@ -88,9 +85,9 @@ module pps_capture
 
   always_ff @(posedge clk_time or negedge rst_por_n) begin
     if (!rst_por_n) begin
-      lower_early   <= PERIOD_INIT - WINDOW_INIT - 32'd1;
-      upper_early   <= PERIOD_INIT + WINDOW_INIT - 32'd1;
-      timeout_early <= TIMEOUT_INIT - 32'd1;
+      lower_early   <= '0;
+      upper_early   <= '0;
+      timeout_early <= '0;
     end else if (limits_taken) begin
       lower_early   <= lower_sum[32] ? '0 : lower_sum[31:0];
       upper_early   <= period_taken + window_less;
