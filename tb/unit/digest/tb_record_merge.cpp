@@ -499,7 +499,8 @@ int main(int argc, char** argv) {
               "to a core reset\n",
               long(pps_edges), pps_records, pps_edges_missed, pps_lost_to_reset);
   bool pass = errors == 0;
-  std::printf("tb_record_merge: %ld errors, %s\n", errors, pass ? "PASS" : "FAIL");
+  std::printf("tb_record_merge: %ld errors\n", errors);
+  std::printf("tb_record_merge: %s\n", pass ? "PASS" : "FAIL");
   top->final();
   return pass ? 0 : 1;
 }
