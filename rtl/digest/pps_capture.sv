@@ -99,7 +99,10 @@ module pps_capture
   logic                          pps_seen, level, rise, edge_seen;
   logic [$clog2(PPS_FILTER)-1:0] run;
 
-  sync_bits #(.WIDTH(1)) u_sync (
+  // The pin's synchronizer has no reset, because it sits at the pin and the power-on reset
+  // would have to cross the device to reach it. The filter behind it is reset and needs 16
+  // equal samples, so what the chain holds after power-up is never an edge.
+  sync_bits #(.WIDTH(1), .RESET(1'b0)) u_sync (
     .clk   (clk_time),
     .rst_n (rst_por_n),
     .d     (pps),

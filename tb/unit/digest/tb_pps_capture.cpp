@@ -324,12 +324,27 @@ struct Bench {
       decisions.pop_front();
     }
     update_lost();
+    // The pin's synchronizer has no reset, so at the end of the power-on reset it already
+    // holds the samples of the two ticks before, and the filter starts from those.
+    if (running && !was_running) {
+      tick -= 2;
+      for (int earlier : held_samples) {
+        filter(earlier);
+        tick++;
+      }
+    }
+    held_samples[0] = held_samples[1];
+    held_samples[1] = sample;
+    was_running = running;
     if (running) filter(sample);
     ring.push_back({now, edges, refused, maybe_lost, maybe_found});
     if (ring.size() > 96) ring.pop_front();
     tick_trace.push_back({now, (base + tick - 1) & MASK, sample, edges, refused, maybe_lost ? (maybe_found ? 2 : 1) : 0});
     if (tick_trace.size() > 40) tick_trace.pop_front();
   }
+
+  int held_samples[2] = {0, 0};  // the pin at the last two ticks, oldest first
+  bool was_running = false;
 
   void update_lost() {
     if (!have_last) return;
