@@ -82,7 +82,7 @@ timebase: $(BUILD)/timebase/Vtb_timebase_top
 
 # PPS CAPTURE
 $(BUILD)/pps_capture/Vpps_capture: $(DIGEST)/pps_capture.sv $(HOLD) $(SYNC) $(PACKAGE) tb_pps_capture.cpp
-	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/pps_capture --top-module pps_capture \
+	verilator $(VERILATOR_FLAGS) --public-flat-rw --Mdir $(BUILD)/pps_capture --top-module pps_capture \
 	  $(PACKAGE) $(SYNC) $(HOLD) $(DIGEST)/pps_capture.sv tb_pps_capture.cpp -o Vpps_capture
 
 pps_capture: pps_capture_seeds pps_capture_cases
@@ -110,7 +110,7 @@ planted: $(BUILD)/digest_core/Vdigest_core $(BUILD)/digest_vectors.txt $(BUILD)/
 	@$(call expect_failure,$(BUILD)/digest_core/Vdigest_core +vectors=$(BUILD)/digest_vectors.txt +plant=700,string 700)
 	@$(call expect_failure,$(BUILD)/rule_match_5/Vrule_match +frames=20000 +plant,frame 10000)
 	@$(call expect_failure,$(BUILD)/rule_match_5/Vrule_match +frames=20000 +plant=rule,hit rule)
-	@$(call expect_failure,$(BUILD)/tap_counters/Vtap_counters +plant,read 00000000$(comma) expected 00000004)
+	@$(call expect_failure,$(BUILD)/tap_counters/Vtap_counters +plant,read 00000176$(comma) expected 00000172)
 	@$(call expect_failure,$(BUILD)/record_merge/Vrecord_merge +plant=drop,drop record tap count wrong)
 	@$(call expect_failure,$(BUILD)/record_merge/Vrecord_merge +plant=wait,handshake neither stored nor dropped)
 	@$(call expect_failure,$(BUILD)/record_merge/Vrecord_merge +lag=4,headroom was taken)
@@ -128,6 +128,7 @@ planted: $(BUILD)/digest_core/Vdigest_core $(BUILD)/digest_vectors.txt $(BUILD)/
 	@$(call expect_failure,$(PPS) +seed=3 +cases +seconds=150 +plant=mix,counts: edges reads)
 	@$(call expect_failure,$(PPS) +seed=3 +cases +seconds=150 +plant=undecided,stimulus: the edge)
 	@$(call expect_failure,$(PPS) +seed=3 +cases +seconds=150 +plant=bound,record_fields: count)
+	@$(call expect_failure,$(PPS) +seed=1 +plant=transfers,counts: the time side took .* sets of limits)
 	@echo "planted: every fault was reported"
 
 .SECONDARY:

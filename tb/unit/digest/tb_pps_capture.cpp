@@ -16,6 +16,7 @@
 #include <vector>
 
 #include "Vpps_capture.h"
+#include "Vpps_capture___024root.h"
 #include "verilated.h"
 
 namespace {
@@ -978,12 +979,14 @@ struct Bench {
     top->window = registers.window;
     top->timeout = registers.timeout;
     top->limits_write = 1;
+    transfers_allowed++;
     push_epoch(now + 2 * TICK, cycle);
     counts["limit register writes"]++;
   }
 
   void assert_core(long release_cycle) {
     top->rst_core_n = 0;
+    transfers_allowed++;
     if (core) counts["core resets"]++;
     core = false;
     core_release_cycle = release_cycle;
@@ -1015,12 +1018,30 @@ struct Bench {
   }
 
   // MAIN LOOP
+  // LIMIT TRANSFERS
+  // The register unit sends a set of limits after a write of a limit and after a core
+  // reset, and writes that meet an open transfer share the next one. The time side
+  // therefore takes at most one set for each write and each reset, counted here on the
+  // request pulse of the crossing's target side. The first set after power-up follows
+  // the core reset that the bench starts from.
+  long transfers_allowed = 1, transfers_taken = 0;
+
+  void check_transfer() {
+    if (!top->rootp->pps_capture__DOT__limits_request) return;
+    transfers_taken++;
+    counts["limit sets taken by the time side"]++;
+    if (transfers_taken > transfers_allowed + (plant == "transfers" ? -2 : 0))
+      fail("counts", text("the time side took %ld sets of limits after %ld writes and core resets",
+                          transfers_taken, transfers_allowed));
+  }
+
   void time_edge() {
     tick++;
     int sample = top->pps;
     bool running = top->rst_por_n;
     top->clk_time = 1;
     top->eval();
+    check_transfer();
     top->time_count = (base + tick) & MASK;
     top->clk_time = 0;
     top->eval();
