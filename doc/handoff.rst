@@ -98,7 +98,8 @@ ipd_clock_gate     clk passes through, the enable goes to  integrated clock gate
 ipd_sram_sdp       EBR or LUT RAM, one write and one read  simple dual-port SRAM macro or register file on one clock
                    port on one clock
 ipd_sram_sdp_2clk  EBR with separate write and read clocks dual-clock SRAM macro (not used inside the subsystem)
-sync_bits          a chain of STAGES flops per bit         synchronizer cell per bit, at least two stages
+sync_bits          a chain of STAGES flops per bit, reset  synchronizer cell per bit, at least two stages, with reset unless
+                   to zero unless RESET is 0               RESET is 0 (the PPS pin, u_pps/u_sync)
 reset_sync         two flops, asynchronous assertion       reset synchronizer cell (not used inside the subsystem)
 ================== ======================================= ==================================================================
 
@@ -170,14 +171,14 @@ The tables below are written by ``python3 flow/handoff_check.py --write-table`` 
    =============================== ============== ================== ======== ====================================
    Instance                        Wrapper        Parameters         Clock    Load
    =============================== ============== ================== ======== ====================================
-   g_tap[0].u_engine/gate          ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
-   g_tap[1].u_engine/gate          ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
-   g_tap[2].u_engine/gate          ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
-   g_tap[3].u_engine/gate          ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
-   g_tap[4].u_engine/gate          ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
-   g_tap[5].u_engine/gate          ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
-   g_tap[6].u_engine/gate          ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
-   g_tap[7].u_engine/gate          ipd_clock_gate none               clk_core 2780 flop bits, 3 wrapper clock pins
+   g_tap[0].u_engine/gate          ipd_clock_gate none               clk_core 2785 flop bits, 3 wrapper clock pins
+   g_tap[1].u_engine/gate          ipd_clock_gate none               clk_core 2785 flop bits, 3 wrapper clock pins
+   g_tap[2].u_engine/gate          ipd_clock_gate none               clk_core 2785 flop bits, 3 wrapper clock pins
+   g_tap[3].u_engine/gate          ipd_clock_gate none               clk_core 2785 flop bits, 3 wrapper clock pins
+   g_tap[4].u_engine/gate          ipd_clock_gate none               clk_core 2785 flop bits, 3 wrapper clock pins
+   g_tap[5].u_engine/gate          ipd_clock_gate none               clk_core 2785 flop bits, 3 wrapper clock pins
+   g_tap[6].u_engine/gate          ipd_clock_gate none               clk_core 2785 flop bits, 3 wrapper clock pins
+   g_tap[7].u_engine/gate          ipd_clock_gate none               clk_core 2785 flop bits, 3 wrapper clock pins
    u_pps/u_limits/acknowledge_sync sync_bits      WIDTH 1, STAGES 2  clk_core -
    u_pps/u_limits/request_sync     sync_bits      WIDTH 1, STAGES 2  clk_time -
    u_pps/u_record/acknowledge_sync sync_bits      WIDTH 1, STAGES 2  clk_time -
