@@ -5,9 +5,9 @@ HERE  := $(ROOT)/tb/unit/gate
 RTL   := $(ROOT)/rtl
 
 PKG       := $(RTL)/pkg/ipd_pkg.sv
-LIB       := $(addprefix $(RTL)/lib/,sync_bits.sv reset_sync.sv ipd_clock_gate.sv ipd_sram_sdp.sv)
+LIB       := $(addprefix $(RTL)/lib/,sync_bits.sv hold_crossing.sv reset_sync.sv ipd_clock_gate.sv ipd_sram_sdp.sv)
 DIGEST    := $(addprefix $(RTL)/digest/,digest_core.sv rule_match.sv record_builder.sv tap_counters.sv \
-               record_merge.sv timebase.sv timebase_sample.sv)
+               record_merge.sv timebase.sv timebase_sample.sv pps_capture.sv)
 ENGINE    := $(addprefix $(RTL)/engine/,engine_parser.sv engine_gather.sv digest_engine.sv)
 SUBSYSTEM := $(PKG) $(LIB) $(DIGEST) $(ENGINE) $(addprefix $(RTL)/host/,registers.sv rule_table.sv ipd_subsystem.sv)
 HELD      := $(PKG) $(RTL)/lib/ipd_clock_gate.sv $(RTL)/lib/ipd_sram_sdp.sv \

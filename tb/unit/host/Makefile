@@ -8,7 +8,7 @@ TIMEOUT   := timeout 1800
 SEEDS     ?= 1 2 3
 
 PKG    := $(ROOT)/rtl/pkg/ipd_pkg.sv
-LIB    := $(addprefix $(ROOT)/rtl/lib/,sync_bits.sv reset_sync.sv ipd_clock_gate.sv ipd_sram_sdp.sv ipd_sram_sdp_2clk.sv async_fifo.sv)
+LIB    := $(addprefix $(ROOT)/rtl/lib/,sync_bits.sv hold_crossing.sv reset_sync.sv ipd_clock_gate.sv ipd_sram_sdp.sv ipd_sram_sdp_2clk.sv async_fifo.sv)
 HOST   := $(ROOT)/rtl/host
 SIM_IO := $(addprefix $(ROOT)/sim/ecp5/,BB.v DELAYG.v IDDRX1F.v ODDRX1F.v)
 DIGEST := $(wildcard $(ROOT)/rtl/digest/*.sv)

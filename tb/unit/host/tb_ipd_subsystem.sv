@@ -251,7 +251,8 @@ module tb_ipd_subsystem;
     access(0, 16'h002A, 0);
     if (read_data !== (32'h5100_0000 | 32'(10 * 3))) fail($sformatf("trace register 10 read %h", read_data));
     access(0, REG_STATUS, 0);
-    if (read_data !== 32'hFF00_FF00) fail($sformatf("STATUS %h", read_data));
+    // PPS lost (bit 7), because the PPS pin is held low
+    if (read_data !== 32'hFF00_FF80) fail($sformatf("STATUS %h", read_data));
     access(0, REG_TIME_LO, 0);
     low_first = read_data;
     repeat (100) @(posedge clk_core);
