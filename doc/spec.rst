@@ -859,7 +859,7 @@ The runs above used seed 1 alone. The pulses then meet each oscillator at the ph
 Functional coverage
 ~~~~~~~~~~~~~~~~~~~
 
-Every scenario of the top-level testbench writes a summary beside its log. It lists each frame sent, by suite and index, with what became of it: a record that matched the model (with its flags), no record as the frame's class demands, a record dropped at the record FIFO and announced by a drop record, or a frame or record lost to a reset or a link loss. It also lists each domain reset with the state it met, the tap counters read at the end and the drop records. ``tb/functional.py`` merges the summaries of a set and sorts the digested frames with the model's own parser walk, and the design's own reports, into 161 bins:
+Every scenario of the top-level testbench writes a summary beside its log. It lists each frame sent, by suite and index, with what became of it: a record that matched the model (with its flags), no record as the frame's class demands, a record dropped at the record FIFO and announced by a drop record, or a frame or record lost to a reset or a link loss. It also lists each domain reset with the state it met, the tap counters read at the end and the drop records. ``tb/functional.py`` merges the summaries of a set and sorts the digested frames with the model's own parser walk, and the design's own reports, into 182 bins:
 
 - the header stack at the outer and at the inner level: VLAN depth 0 to 2 and each tag type, MPLS depth 0 to 4, IPv4 with and without options, IPv6 alone, with each extension header and with two, and TCP, UDP, ICMP, ICMPv6, another protocol or a non-first fragment,
 - inner Ethernet, and each tunnel at the first and at the second level (IP in IP with protocols 4 and 41, GRE with each optional field and each payload type, VXLAN on the default and on a set port, GENEVE),
@@ -870,6 +870,8 @@ Every scenario of the top-level testbench writes a summary beside its log. It li
 - recorded frames by their spacing: the standard gap and preamble, an 8-byte gap with a 2-byte preamble, and an 8-byte gap with the SFD alone,
 - matches by the rotor's mode at their start (the active bank alone, or both banks in turn), reported by a checker bound into the rule table,
 - swap requests refused for the swap spacing, while a swap is pending, and with the shadow bank not loaded,
+- sampling: records kept by the threshold, kept by an exemption and with word 2 equal to the threshold, frames sampled out, records at the largest threshold, and frames that a swap of the threshold decided,
+- each PPS case: a steady source, edges at the window ends and at the timeout, a glitch shorter than the filter and one that outlasts it before a true edge, a phase jump, a missing source and its return, an edge while records are dropped and when a timebase record is due, an edge in the first cycle after a core reset and after a time-logic reset ends, a limit written as an edge arrives, a core reset with a PPS record waiting, two edges before the first record and the latency measurement, counted by the PPS scenarios themselves,
 - pairs of records checked by the two-adapter scenario (``pps.two_adapters``), and times held over at one adapter alone around a pulse that it missed (``pps.missed_at_one``).
 
 ``make -C tb tb-functional`` reports the last short and long runs. It fails on a failed scenario, on a missing or unparsed summary and on an empty bin that ``tb/functional_holes.txt`` does not list with its reason. The file lists the speed-bridge drop, which no legal spacing reaches with the engines of release 1.2, and the two bins of the two-adapter scenario for the short set, because that scenario is in the long set alone. The overload runs of ``make -C tb tb-overload`` fill the speed bridge with a tap clock half as fast again, outside the sets.
