@@ -345,7 +345,7 @@ Order of upstream messages
 
 Records go first. A read response or a trace data message is sent only when no record is waiting, or after at most 16 records messages in a row. When a read response and a trace data message both wait, they take turns, and the one that did not go last goes first. While a read response or trace data message waits, a records message carries the records staged at its start, 1 to 16, so beside a readback the records messages are often shorter than 16 records. A message is never cut by another.
 
-- A register read is answered after the message in progress and at most 16 records messages, 1,296 words or 17.3 µs at the assumed 300 MB/s of the host. While a readback runs, a trace data message may take its turn first, and the response then waits for at most 32 records messages and one trace data message, 2,658 words or 35.4 µs. Host software must allow for this latency under full record load (release 1.1 sent at most 4 records messages in a row, 4.3 and 9.5 µs).
+- A register read is answered after the message in progress and at most 16 records messages, 1,296 words or 17.3 µs at the assumed 300 MB/s of the host. While a readback runs, a trace data message may take its turn first, and the response then waits for at most 32 records messages and one trace data message, 2,658 words or 35.4 µs. Host software must allow for this latency under full record load (release 1.1 sent at most 4 records messages in a row, 4.3 and 9.5 µs). Reads queued back to back are answered in order, and each bound counts from the response before it, so the fourth of four queued reads can wait four times as long.
 - Beside a readback, 16 full records messages for each trace data message of 66 words leave records 95.2% of the link, 14.10 million records a second, more than eight taps of minimum frames give at an 8-byte gap with the SFD alone (13.70 million). A readback therefore does not make records drop at any legal gap, as long as the host takes the link at the assumed rate.
 - A readback under full record load takes longer than alone. A whole capture takes 0.12 s with no records, 1.65 s beside minimum frames at an 8-byte gap with the SFD alone on all eight taps, and 2.38 s at most, when every records message is full.
 - A read response of 4,096 words holds records back for 54.6 µs, about 750 records at the highest record rate, which the record FIFO holds. Long reads queued back to back under full record load take the link from records, one 4,098-word response for every 16 records messages, so the record FIFO fills and drops records. Host software should not poll with long reads under full record load.
