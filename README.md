@@ -18,7 +18,7 @@ Pre-silicon prototype of an eight-tap invariant packet digest subsystem on an LF
 
 | Folder | Contents |
 |---|---|
-| `model/ipd/` | the bit-exact model, traffic generator, expected records and collision figures (Python, standard library only) |
+| `model/ipd/` | the bit-exact model, traffic generator, expected records, collision figures and the reference host alignment (Python, standard library only) |
 | `rtl/pkg`, `rtl/lib` | shared formats; synchronizers, the async FIFO and the SRAM and clock-gate wrappers |
 | `rtl/engine`, `rtl/digest`, `rtl/host` | the subsystem: engines, digest, merge, timebase, registers and the subsystem top; the host shell |
 | `rtl/tap`, `rtl/top`, `rtl/sdram`, `rtl/trace` | the prototype shell: receivers and speed bridges, image top, SDRAM controller, trace capture |
@@ -38,11 +38,11 @@ The test command is `make ci`. `.ci/run` installs what it uses, runs `make prefl
 | `make preflight` / `make preflight-planted` | every tool, Python module and make target of the release, and every CI stage against the release lists / the same check on four broken inputs, each of which must fail |
 | `make lint` | Verilator and read_slang over all RTL, and Verilator over the subsystem's file list alone |
 | `make rates-check` | the engine rate of every length from 64 to 1,518 bytes within line time at the standard gap, at an 8-byte gap with a 2-byte preamble and at an 8-byte gap with the SFD alone; the same check failing on the release 1.1 design; the rate table of the top-level testbench against the derivation, and its refusal of nine planted edits of that table (`tests/cases/rates/*.plant`) |
-| `make model-test` / `make model-plants` | pytest for the bit-exact model / 69 planted faults in copies of the model and generator, each of which must fail its named tests |
+| `make model-test` / `make model-plants` | pytest for the bit-exact model / 117 planted faults in copies of the model and generator, each of which must fail its named tests |
 | `make tb-short` / `make tb-long` | top-level testbench, short set / full-length runs; `make tb-coverage` for line and toggle coverage |
 | `make tb-overload` | the engine's cycles a frame timed in overload against the derivation, behind a tap clock half as fast again, in a build whose clock monitor accepts that clock, with its planted checks |
 | `make tb-functional` | the functional coverage bins of the last short and long runs |
-| `make tb-plants` | the top-level testbench's own checks, each run once against a planted error in a model or an expectation |
+| `make tb-plants` | the top-level testbench's own checks, each run once against a planted error in a model, an expectation or a copy of the RTL; `PLANTS="name ..."` runs the named ones alone |
 | `make tb-parser-planted` | the top level with a planted parser whose VXLAN turn is not followed by a skip, which must stop on the parser alignment assertion |
 | `make parser-proof` | the parser alignment rule proved on `engine_parser` with every input free (abc pdr and k-induction), a bounded check beside it, and all four planted parsers failing it with a counterexample |
 | `make fourstate` | a 200 µs four-state run of the whole image in Icarus from time zero, with every output checked against its power-up level, and its failure on planted unknowns and on a strobe on a reset-low register |
@@ -54,8 +54,8 @@ The test command is `make ci`. `.ci/run` installs what it uses, runs `make prefl
 | `make tb-netlist` | the smoke scenario on the synthesized netlist, and its failure on corrupted expected records |
 | `make netlist-data` | the netlist smoke test's expected records for every bank of `tb/banks.mk`, with the check of that list against `tb/banks.py`, without a netlist |
 | `make pnr` / `make pnr-seeds` | full place and route on the committed seed / four seeds side by side |
-| `make ooc-<unit>` | one unit timed alone, out of context (receiver, parser, gather, engine, digest, merge, host, trace, sdram); `make ooc-seeds UNIT=<unit>` on all four seeds |
-| `make growth` / `make growth-planted` | the header-stack parser (synthesized alone) and the templates, gather and reorder buffer unit against their release 1.2 sizes in `runs/20-growth-release-1.2.json`, failing above a tenth, with their growth over release 1.0 (`runs/16-growth-release-1.0.json`) printed beside it, reported only, and every unit against release 1.2, reported only / the same bound against a planted baseline 12% below the measured parser, which must fail |
+| `make ooc-<unit>` | one unit timed alone, out of context (receiver, parser, gather, engine, digest, merge, pps, host, trace, sdram); `make ooc-seeds UNIT=<unit>` on all four seeds |
+| `make growth` / `make growth-planted` | the header-stack parser (synthesized alone) and the templates, gather and reorder buffer unit against their release 1.2 sizes in `runs/20-growth-release-1.2.json`, failing above a tenth, with their growth over release 1.0 (`runs/16-growth-release-1.0.json`) printed beside it, reported only, and every unit against release 1.2 and against release 1.3 (`runs/23-growth-release-1.3.json`), reported only, the register unit, the tap counters and the PPS unit among them / the same bound against a planted baseline 12% below the measured parser, which must fail |
 | `make bitstream` | the bitstream of the committed seed, with its size, SHA-256 and tool versions in `build/bitstream/record.txt` |
 | `make faults` / `make faults-baseline` | the planted faults of `tests/faults/table.tsv`, four at a time (with `FAULT_SET=ci`, which CI sets, the nine rows of `FAULTS_CI` in the Makefile, F3 in the constraints among them), each of which must be caught by its check's own failure report, a build failure, crash, missing file or time-out counting as not run and failing the target / each check passing on the tree without its fault |
 | `make faults-planted` | the fault tool on planted rows and stand-in checks, one for each outcome (caught, missed, not building, crashing, timed out, check missing, line gone, no verdict, listed); `make faults` runs it first |
@@ -63,7 +63,7 @@ The test command is `make ci`. `.ci/run` installs what it uses, runs `make prefl
 
 Each unit folder under `tb/unit/` has its own `make` targets, listed in its Makefile.
 
-The model is run from the repository root with `PYTHONPATH=model`. `python3 -m ipd.selftest` checks CRC-32 and SipHash-2-4 against their published values, `python3 -m ipd.gen --out tests/cases` rewrites the case suites from fixed seeds, `python3 -m ipd.stacks --out tests/cases/functional` rewrites the stacks suite, `python3 -m ipd.expect` writes the expected records of a frames file, and `python3 -m ipd.collision --strings 600000` makes the collision figures. `python3 tools/rates.py` derives engine cycles against line time at every frame length.
+The model is run from the repository root with `PYTHONPATH=model`. `python3 -m ipd.selftest` checks CRC-32 and SipHash-2-4 against their published values, `python3 -m ipd.gen --out tests/cases` rewrites the case suites from fixed seeds, `python3 -m ipd.stacks --out tests/cases/functional` rewrites the stacks suite, `python3 -m ipd.expect` writes the expected records of a frames file, and `python3 -m ipd.collision --strings 600000` makes the collision figures, with `--kept f` those of records kept by sampling. `ipd.align` is the reference alignment of timestamps to PPS seconds that host software follows. `python3 tools/rates.py` derives engine cycles against line time at every frame length.
 
 ### Where each check runs
 
