@@ -212,14 +212,19 @@ Tally check_phase(Env& env, const Phase& phase, std::array<uint64_t, TAPS>& samp
   return tally;
 }
 
-// SAMPLED_OUT counts exactly the frames sampled out on each tap.
-void check_sampled_out(Env& env, const std::array<uint64_t, TAPS>& sampled_out) {
+// Every frame of every phase against its derived outcome, and SAMPLED_OUT against the
+// frames sampled out on each tap
+std::vector<Tally> check_phases(Env& env, const std::vector<Phase>& phases) {
+  std::array<uint64_t, TAPS> sampled_out{};
+  std::vector<Tally> tallies;
+  for (const Phase& phase : phases) tallies.push_back(check_phase(env, phase, sampled_out));
   for (int tap = 0; tap < TAPS; tap++) {
     uint64_t wanted = sampled_out[size_t(tap)] + (tap == 0 && planted("sampling-count"));
     uint32_t value = env.final_counters[size_t(tap)][SAMPLED_OUT];
     if (value != wanted)
       tblog.error("tap %d: SAMPLED_OUT is %u, the frames sampled out are %llu", tap, value, (unsigned long long)wanted);
   }
+  return tallies;
 }
 
 // MUTATED COPIES
@@ -447,10 +452,7 @@ void sampling(Env& env) {
   quota.renew();
 
   // PER FRAME AND PER TAP
-  std::array<uint64_t, TAPS> sampled_out{};
-  std::vector<Tally> tallies;
-  for (const Phase& phase : phases) tallies.push_back(check_phase(env, phase, sampled_out));
-  check_sampled_out(env, sampled_out);
+  std::vector<Tally> tallies = check_phases(env, phases);
 
   // COPIES ON EIGHT TAPS
   check_copies(env, phases[0]);
@@ -517,10 +519,7 @@ void sampling_fraction(Env& env) {
   env.finish();
   quota.renew();
 
-  std::array<uint64_t, TAPS> sampled_out{};
-  std::vector<Tally> tallies;
-  for (const Phase& phase : phases) tallies.push_back(check_phase(env, phase, sampled_out));
-  check_sampled_out(env, sampled_out);
+  std::vector<Tally> tallies = check_phases(env, phases);
 
   // T = 0xFFFFFFFF keeps only the exempt frames.
   const Tally& highest = tallies.back();
