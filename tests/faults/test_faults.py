@@ -228,7 +228,7 @@ def test_planted_baseline(tmp_path):
 def test_project_table():
     rows = faults.read_table(faults.TABLE)
     listed = {row["id"] for row in rows if row["status"]}
-    assert listed == {"F4", "F5", "F6", "F18", "F27", "F30", "F50", "F52"}
+    assert listed == {"F4", "F5", "F6", "F18", "F27", "F30", "F50", "F52", "F56", "F65", "F69", "F70", "F71", "F74"}
     assert all(row["verdict"] in faults.VERDICTS for row in rows)
     assert len(rows) - len(listed) >= 3
 
