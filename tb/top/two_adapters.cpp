@@ -157,14 +157,14 @@ void run_adapter(Env& env, uint32_t threshold, Adapter& adapter) {
   env.bring_up("default");
 
   // The sampled bank is the default one with a threshold, so every record it keeps is the
-  // model's record of the default bank, and a frame may also give none.
+  // model's record of the default bank, and a frame may also be sampled out.
   if (threshold) {
     std::vector<uint32_t> words = env.bank("default").words;
     words[BANK_THRESHOLD] = b && planted("two-adapters-threshold-b") ? threshold + 0x10000000 : threshold;
     env.write(0x1000, words);
     env.wait_taken();
     env.swap("default");
-    env.score.window(-1, 0, NEVER, NOT_SELECTED);
+    env.score.window(-1, 0, NEVER, SAMPLED);
   }
   if (env.sim.now + 20 * US > TRAFFIC_FROM) tblog.fatal("adapter %c came up too late for the first pulse", adapter.name);
   env.write(PPS_PERIOD, PERIOD_TICKS);
