@@ -27,7 +27,7 @@ bool known_plant(const std::string& name) {
       "geneve-limit-shift", "geneve-limit-group", "geneve-shadow-word", "geneve-off-same", "geneve-off-word",
       "geneve-off-model", "geneve-gated-off", "geneve-gated-status", "geneve-gated-neighbour",
       "geneve-gated-undecided", "geneve-group-few", "geneve-group-taps", "geneve-frame-unsent",
-      "geneve-limit-unsent", "geneve-outer-past", "swap-write-zero", "swap-loop-short", "swap-idle",
+      "geneve-limit-unsent", "geneve-outer-past", "swap-write-zero", "swap-loop-short", "limit-short", "swap-idle",
       "swap-same-rules", "swap-second-late", "return-idle", "match-idle-tap", "match-idle-core", "match-idle-gate",
       "match-gate-quiet", "sampling-shadow-word", "sampling-group-split", "sampling-boundary", "sampling-kept-model",
       "sampling-exempt-none", "sampling-exempt-tap", "sampling-exempt-unexercised", "sampling-count",
