@@ -177,38 +177,64 @@ Growth, measured by `make growth`; the parser and gather rows are bound to a ten
 
 The parser's figure moves by about 30 LUTs between netlists that differ only in an unused port, so the two figures carry that spread.
 
+## Release 1.4
+
+Release 1.4 lets operations teams compare the records of many adapters. A PPS input captures the edges of a time source against the timebase and sends them as PPS records, host software maps every timestamp onto the seconds of the source with the reference alignment of the model, and a sampling decision taken from the keyed hash keeps the same packets on every adapter and tap (interface note, "PPS input", "Sampling" and "Settings of a deployment"; specification, "Time alignment"). A bank with word 0x008 at zero and no exemption bit gives exactly the records of release 1.3. It is the RTL, model, constraints and flow of commit `df70aaf`, whose release run, from a clean clone into an empty build folder, passed all 35 stages (`runs/26-release-1.4.md`). The VERSION register reads 0x00010004 and the bitstream's USERCODE 65540. It contains:
+
+- the PPS pin (ball A19, bank 1), its synchronizer and 16-tick filter on clk_time under the power-on reset, acceptance within PPS_WINDOW of PPS_PERIOD after the last accepted edge and after PPS_TIMEOUT without one, the PPS-lost bit (STATUS bit 7), the accepted and refused counts from power-up, the PPS record (type 3) with the capture, the ticks since the previous accepted edge and the edge count, and the registers 0x0012 to 0x0018; the limits cross as held data with a handshake, the record likewise into its own slot of the merge, and the counts as Gray codes (crossing rows 24 to 26, review rows NT-2 to NT-5),
+- the reference alignment `ipd.align`: seconds between edges as the rounded quotient by the nominal ticks a second, interpolation over that many seconds and held-over times in longer gaps (NT-1), and the 50 ns bound between two adapters derived in the specification ("Time alignment": 24 ns of taps, 8 ns of capture, 1 ns of pin spread, 5 ns of drift and 12 ns for the board),
+- bank word 0x008, the threshold T, and bit 30 of a rule's control word, which exempts the frames that hit the rule; a selected frame gives a record only if bits 63:32 of its hash are at least T or it is exempt, and is otherwise counted in SAMPLED_OUT (tap counter 13); the collision figures of kept records,
+- the merge of ten requesters, which restarts at the timebase record after a drop record, so a due timebase or PPS record is the second or third entry after it for every DROP_RESUME from 4 to 2,048 (the limit of release 1.3 below 16 is gone, and the floor of DROP_RESUME is now 4); the worst wait of a tap, 10 cycles, counted from the RTL, and the swap spacing derived again from it,
+- the top-level scenarios of every PPS case, the two-adapter scenario with and without sampling, the mutated-copy proof with sampling on, the kept fraction against a binomial bound for three thresholds, a swap of T under 8-byte-gap traffic, and `gap8_swaps_limit`, frames at the 16,383-byte limit on one tap with minimum frames at an 8-byte gap with the SFD alone on the other seven and swaps as fast as the spacing allows,
+- one walk loop and plant edits in place of the copied tables in `tools/rates.py` and the rate check, and the fault rows F58 to F76 drawn on the lines that this release changed.
+
+The release run of the candidate, commit `17da276` (`runs/25-release-1.4-candidate.md`), passed 31 of its 35 stages. It failed the planted faults, whose tool's own test still listed only the rows of release 1.3 as not run, the long set and with it functional coverage, where the sampled two-adapter run counted its sampled-out frames against the wrong class of the scoreboard, and the testbench plants, where five plants of the PPS scenarios named lines that the PPS unit's timing changes had rewritten. Commits `ebd15ba`, `d95f76f` and `df70aaf` mend them, and change no RTL. An earlier place and route of the PPS image missed clk_time on all four seeds, because the power-on reset reached the PPS pin's synchronizer in the device corner (`runs/24-pps-candidate-seeds.md`); that synchronizer now has no reset.
+
+Sizes against release 1.3, measured by `make growth` (`runs/23-growth-release-1.3.json`); the parser and gather rows stay bound to a tenth over release 1.2. The image is 60,468 LUTs, 40,850 FFs and 112 EBR, against 58,518, 39,107 and 112.
+
+| Unit | LUT 1.3 | LUT 1.4 | FF 1.3 | FF 1.4 | EBR |
+|---|---|---|---|---|---|
+| Header-stack parser, alone | 1,847 | 1,847 | 854 | 854 | 0 |
+| Templates, gather and reorder buffer (the sampling compare among the engine's own cells) | 942 | 1,013 (+7.8% over 1.2) | 1,146 | 1,149 | 3 |
+| Rule match | 492 | 488 | 28 | 30 | 0 |
+| Engine, the sum of its modules | 4,703 | 4,754 | 2,721 | 2,726 | 3 |
+| Record merge | 1,690 | 1,714 | 335 | 450 | 0 |
+| Register unit, alone | 782 | 1,154 | 615 | 792 | 4 |
+| Tap counters, one tap | 777 | 843 | 480 | 512 | 0 |
+| PPS unit, new | | 728 | | 1,106 | 0 |
+
 ## Status
 
-Release 1.3 is claimed. The figures below come from its release run, of commit `3098617` from a clean clone into an empty build folder, in which all 35 stages passed (`runs/22-release-1.3.md`), except where a row names another run. Later commits change this file and the run records, and two testbench files without changing a check: the TOO_DEEP flag and the error print limit of the top-level scenarios are declared once in `tb/top/copies.h`, and the DROP_RESUME bound of the record merge testbench is named once. After them `make tb-short` passed 43 of 43, `make tb-plants` caught 150 of 150 and the record merge testbench gave the same counts, with its lost-timebase mutant still caught.
+Release 1.4 is claimed. The figures below come from its release run, of commit `df70aaf` from a clean clone into an empty build folder, in which all 35 stages passed (`runs/26-release-1.4.md`), except where a row names another run. Later commits change this file and the run records only.
 
 | Item | State | Evidence |
 |---|---|---|
-| Digest definition and model | met: 1,040 model tests pass; every mutated copy in the suites gives an equal digest, IPv4 options rewritten per hop included; every GENEVE group moves its packet between plain, VXLAN and GENEVE, and every carrier group between the plain copy and every old and new encapsulation at the first and the second level, behind tags, labels and both IP versions, with one digest; each enable bit off, nibble 1, a pseudowire in a pseudowire, a third level, the cuts and the byte-256 limit of each kind give the interface note's results; a bank with word 0x007 at zero gives the records of the release 1.2 model on all 15 suites, and one with word 0x006 at zero those of release 1.0; 69 of 69 planted model faults caught | `make model-test`, `make model-plants` |
-| Whole image | every unit of the requirements' table is in the image: eight taps at full width, eight engines each behind its own clock gate, merge, timebase, registers, host port with the bridge in I/O cells, trace capture, SDRAM controller with a trained read clock, PLLs and all 160 pins, every output inactive from the end of configuration | `rtl/top/ipd_top.sv` |
-| Engine rate | met: every length from 64 to 1,518 bytes is within line time with every tunnel kind enabled, at the standard gap and preamble (smallest margin 6.30 cycles), at an 8-byte gap with a 2-byte preamble (2.30) and at an 8-byte gap with the SFD alone (1.90), at 67 and 77 bytes; the RTL parser takes exactly the derived walk on every enumerated longest stack | `python3 tools/rates.py`, `make rates-check`, specification "Engine rate at every frame length" |
-| Short top-level set | 43 of 43 pass, among them `carrier` (the mutated-copy proof of the carrier groups on all eight taps, equal digests in RTL and model), `carrier_off`, `carrier_partial`, `carrier_swap` (word 0x007 swapped on and off under 8-byte-gap traffic on every tap, each frame parsed with the word of the bank it took at START) and `carrier_review` (CS-1, CS-3, CS-4) | `make tb-short` |
-| Full-length runs | 59 of 59 pass: `gap8_longest` sends the longest stacks of the critical lengths and of each carrier service at each level on all eight taps at an 8-byte gap with the SFD alone and loses no frame; sustained 8-byte-gap traffic with 2-byte preambles and with the SFD alone at 64, 66, 68, 69, 70, 71, 98 and 100 bytes on all eight taps with no frame lost; an 80 µs host stall with every record delivered (LR-1); a trace readback beside full record load with none dropped (LR-2); swaps as fast as the host can, every frame with its own bank's decision (LR-3) | `make tb-long` |
-| Engine in overload | the engine's cycles a frame equal the derivation on every timed stack, behind a tap clock half as fast again in a build with a widened clock monitor; 4 of 4 of its plants caught | `make tb-overload` |
-| Functional coverage | the short and the long set each reach 158 of 159 bins, each carrier kind at each level, each enable bit off and each CS case among them; the speed-bridge drop is a listed hole, because no legal spacing fills the speed bridge | `make tb-functional` |
-| Line coverage | 98.2% of the RTL's lines (2,978 of 3,033) against the release bar of 90%; toggle coverage of the subsystem 70.8% (34,895 of 49,290 points), which has no bar | `make tb-coverage` |
-| Testbench checks | 150 of 150 planted faults caught, among them a plant for each swap and match check of release 1.2 that had not been seen to fail; the top level with a planted parser stops on the alignment assertion | `make tb-plants`, `make tb-parser-planted` |
+| Digest definition and model | met: 1,183 model tests pass; every mutated copy in the suites gives an equal digest; a bank with word 0x008 at zero and no exemption bit gives the records of the release 1.3 model on every suite and tap; the sampling decision at T = 0, at the largest T, at a middle T and with the exemption bit, and the kept fraction within a binomial bound for three T; the alignment with a missed pulse, a refused pulse, a gap of several seconds and two simulated adapters; 117 of 117 planted model faults caught | `make model-test`, `make model-plants` |
+| Whole image | every unit of the requirements' table is in the image, with the PPS unit beside the timebase and all 161 pins, every output inactive from the end of configuration | `rtl/top/ipd_top.sv` |
+| Engine rate | met: every length from 64 to 1,518 bytes within line time at the standard gap (smallest margin 6.30 cycles), at an 8-byte gap with a 2-byte preamble (2.30) and with the SFD alone (1.90); the swap spacing from the merge's worst wait of 10 cycles keeps the average margins at 6.00, 2.00 and 1.60 cycles and 0.14 at the 16,383-byte limit | `python3 tools/rates.py`, `make rates-check`, specification "Swap spacing" |
+| Short top-level set | 56 of 56 pass, among them eleven PPS scenarios (every case of the plan, NT-2 to NT-5), `sampling` (the mutated-copy proof with sampling on: the copies of a packet on the eight taps all give a record or none, the exemption bit, T = 0xFFFFFFFF) and `sampling_swap` (T swapped under 8-byte-gap traffic on every tap, each frame with the T of the bank it took at START) | `make tb-short` |
+| Full-length runs | 76 of 76 pass, among them `two_adapters` (two images, one PPS source at 1 ms, oscillators at +30 to +50 and -30 to -50 ppm drifting in opposite directions at the scaled rate, one pulse removed at one adapter: 16,612 pairs within 38 ns, the largest 12.73 ns, the gap held over at that adapter alone), `two_adapters_sampled` (the same 10,796 digests kept at both), `sampling_fraction` (kept fractions 0.7564, 0.4984 and 0.2519 for T of 2^30, 2^31 and 3 x 2^30, within 4.5 standard deviations) and `gap8_swaps_limit` (frames at the length limit on one tap, minimum frames at an 8-byte gap with the SFD alone on seven, swaps as fast as the spacing allows, no frame lost) | `make tb-long` |
+| Engine in overload | the engine's cycles a frame equal the derivation behind a faster tap clock; 4 of 4 plants caught | `make tb-overload` |
+| Functional coverage | the short set 179 of 182 bins and the long set 181 of 182, each sampling and PPS case among them; the speed-bridge drop is a listed hole in both, and the two-adapter bins in the short set | `make tb-functional` |
+| Line coverage | 98.3% of the RTL's lines (3,129 of 3,184) against the bar of 90%; toggle coverage of the subsystem 69.5% (39,260 of 56,462 points), which has no bar | `make tb-coverage` |
+| Testbench checks | 210 of 210 planted faults caught, among them the sampling, PPS and two-adapter checks and `limit-short` | `make tb-plants` |
 | Netlist smoke test | 116 of 116 records matched on the synthesized netlist, and the test fails against corrupted expected records | `make tb-netlist` |
-| Parser alignment rule | proved on the carrier-service parser by abc pdr and k-induction, beside a bounded check; all four planted parsers, two of them dropping the skip after a new turn, fail with a counterexample | `make parser-proof` |
-| Four-state run | from time zero with BR_CLK and CLK_25M still: every output at its power-up level, no unknown on any control output after reset; the planted unknowns are reported | `make fourstate` |
-| Unit testbenches | all pass; the parser unit matches the model on every suite and on 3,676 frames cut one byte either side of every new bound, with the services on and off; the mutant tables catch 14 of 14 digest, 28 host shell (one listed), 6 register, 35 SDRAM and 27 trace copies, and the gate unit's 13 planted copies are caught | `make units`, `make unit-mutants`, `make gate-planted` |
-| Register crossing | bounded check, not a proof: no assertion fails to depth 52 (abc bmc3), the response bound included, and the planted copies fail their assertions | `make formal` |
-| Planted faults | 49 run rows caught, each by its check's own failure report, and each check passing on the tree without its fault; F4, F5, F6, F18, F27, F30, F50 and F52 listed; F24 to F57 drawn on the lines that this release changed, the pseudowire, protocol 143 and MPLS-over-GRE steps among them | `make faults`, `make faults-baseline`, `tests/faults/table.tsv` |
-| ASIC hand-off | 14 of 14 checks pass on the subsystem's file list and SDC; 15 of 15 planted breaks caught | `make handoff`, `make handoff-planted`, `doc/handoff.rst` |
-| Board hand-off | 160 pins with ball, bank, standard, drive, slew, pull and termination; the table equals what the pin plan writes | `make pins`, `doc/board.rst` |
-| Synthesis | 58,518 LUTs (70.0%), 39,107 FFs, 112 EBR, no multipliers, 2 PLLs; release 1.2: 58,070, 38,990 and 112 | `make synth` |
-| Growth | parser alone 1,847 LUTs, +3.4% over release 1.2 (+11.9% over release 1.0, reported only); templates, gather and reorder buffer 942, +0.2%; the bound is a tenth over release 1.2; changed units against release 1.2 in `runs/22-release-1.3.md` | `make growth`, `make growth-planted` |
-| Every clock met | all four seeds meet every clock and the hold bound (+0.371 ns at worst, seed 23), with every interface budget, the twelve-global clock check and the crossing check; committed seed 11: core 65.3 MHz against 50, time 152.0 against 125, bridge 120.3 against 100, read clock 273.9 against 125, slowest tap 157.8 against 125; routing took 39 to 50 minutes a seed | `make pnr-seeds`, `runs/22-release-1.3.md` |
-| Clock crossings | 1,681 routed paths on every seed, each matched to a row of the crossing table and within its bound; every synchronizer counted at two flops in the netlist and on every seed | `make crossings`, `flow/crossings.py` |
-| Interface budgets | taps 0.370 ns setup and 0.382 ns hold at worst; bridge inputs 0.069 ns setup and 0.052 ns hold on assumed figures; SDRAM write data at the pads 0.897 to 1.571 ns against 1.930; SDRAM reads by training, with 0.583 ns each side at the skew bound for an even run of passing phases | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
-| Units alone, out of context | every unit meets one third above its clock: receiver 180.0 MHz on rx_clk (166.7) and 95.9 on clk_core (66.7); parser 99.4, gather 98.4, engine 99.7, digest core 108.2, merge 105.9 (66.7 each); trace capture 145.9 on clk_core and 187.9 on clk_time; SDRAM 183.1 on clk_time and 339.4 on clk_read (166.7); host shell 136.6, 145.1, 135.7 and 140.2 on clk_bridge (133.3) on seeds 11, 1, 23 and 37 | `make ooc`, `make ooc-seeds UNIT=host` |
-| Bitstream | packs from seed 11 of commit `3098617`: 1,581,554 bytes, SHA-256 `60c6ce4edcf6ba4fc445b600c27fb45432a6f0205d3284fa3bb11a8da45cdf6e`, USERCODE 0x00010003, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
-| CI | thirteen stages pass from a clean clone of commit `aef4376` with an empty HOME in 14 min 33 s, apt and pip included, with no other run on the machine (tb-short 205 s, units 153 s, synthesis 298 s, faults 48 s with nine rows); 14 min 25 s from one of `abcde91`, and 18 min 35 s from one of `3098617` beside the release run | `.ci/run` |
-| Floorplan | none: every clock keeps its margin on four seeds without a region constraint | `runs/22-release-1.3-seed11-placement.png` |
+| Parser alignment rule | proved on the unchanged parser; all four planted parsers fail | `make parser-proof` |
+| Four-state run | every output at its power-up level, no unknown on any control output after reset | `make fourstate` |
+| Unit testbenches | all pass; the PPS unit against its reference model over 1,500 source seconds on each of two seeds (filter, window ends, timeout, gaps in the count, core resets, limit changes as edges arrive, the limit sets taken against the writes); the merge with the PPS slot, the order after a drop record and its worst wait of 10 cycles; the mutant tables catch 33 of 33 digest, 28 host shell (one listed), 16 register, 35 SDRAM and 27 trace copies | `make units`, `make unit-mutants`, `make gate-planted` |
+| Register crossing | bounded check, not a proof, as in release 1.3 | `make formal` |
+| Planted faults | every run row caught; F58 to F76 drawn on the lines that this release changed, eleven of them in the PPS unit and its crossing and three on the sampling decision; F56, F65, F69, F70, F71 and F74 listed with their reasons beside the rows of earlier releases | `make faults`, `make faults-baseline`, `tests/faults/table.tsv` |
+| ASIC hand-off | 14 of 14 checks pass, the PPS port, the new synchronizers and the crossing rows 24 to 26 among them; 19 of 19 planted breaks caught | `make handoff`, `make handoff-planted`, `doc/handoff.rst` |
+| Board hand-off | 161 pins, PPS on ball A19 in bank 1 with a board pull-down; the PPS and oscillator terms of the alignment bound | `make pins`, `doc/board.rst` |
+| Synthesis | 60,468 LUTs (72.3%), 40,850 FFs, 112 EBR, no multipliers, 2 PLLs | `make synth` |
+| Growth | parser alone 1,847 LUTs, +3.4% over release 1.2; templates, gather and reorder buffer 1,013, +7.8%; every unit against release 1.3 above | `make growth`, `make growth-planted` |
+| Every clock met | all four seeds meet every clock and the hold bound (+0.371 ns at worst, seed 23), with every interface budget, the twelve-global clock check and the crossing check; committed seed 11: core 62.40 MHz against 50, time 133.26 against 125, bridge 121.01 against 100, read clock 303.77 against 125, slowest tap 143.20 against 125; clk_time 133.26 to 153.28 and clk_core 59.72 to 64.83 MHz over the four seeds | `make pnr-seeds`, `runs/26-release-1.4.md` |
+| Clock crossings | 1,958 routed paths on every seed, each matched to a row of the crossing table and within its bound | `make crossings`, `flow/crossings.py` |
+| Interface budgets | unchanged from release 1.3: taps 0.370 ns setup and 0.382 ns hold at worst; bridge inputs 0.069 and 0.052 ns on assumed figures; SDRAM write data at the pads 0.897 to 1.379 ns against 1.930 | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
+| Units alone, out of context | every unit meets one third above its clock: receiver 180.0 on rx_clk and 95.9 on clk_core; parser 99.4, gather 98.4, engine 100.7, digest core 108.2, merge 101.7 (66.7 each); PPS unit 208.8 on clk_time (166.7) and 252.3 on clk_core; trace capture 156.4 and 191.1; SDRAM 183.1 and 339.4; host shell 136.6, 145.1, 135.7 and 140.2 on clk_bridge (133.3) on seeds 11, 1, 23 and 37 | `make ooc`, `make ooc-seeds UNIT=host` |
+| Bitstream | packs from seed 11 of commit `df70aaf`: SIZE bytes, SHA-256 `SHA`, USERCODE 0x00010004 | `make bitstream` |
+| CI | CITEXT | `.ci/run` |
+| Floorplan | none: every clock keeps its margin on four seeds without a region constraint | `runs/26-release-1.4-seed11-placement.png` |
 
 ## Known issues
 
@@ -217,11 +243,10 @@ Release 1.3 is claimed. The figures below come from its release run, of commit `
 - An ECP5 I/O cell has one clock, so the SD_DQ cells capture on clk_read and the SDRAM write data leaves fabric flops on clk_time. Its budget closes only because a pre-place script binds each flop beside its pin.
 - The read training takes PHASELOADREG to return CLKOS2 to its static phase, as the simulation model does. Training passes whatever it does, but the phase in TRACE_MEMORY is measured from clk_time only if that holds.
 - Training can place its phase only on the 250 ps grid, so for an even run of passing phases it lies up to a full step from the middle of the eye, and the read slack at the skew bound is then 0.583 ns each side, against 0.708 ns for an odd run. `flow/budget/budget.py --check` applies the worse of the two. The 0.3 ns drift after training and the 1.278 ns skew bound rest on assumed figures, and the check does not test the slack of the SDRAM command and address budget, which it prints.
-- The whole image is 58,518 LUTs against the 53,900 of the estimates, and 112 EBR against 122 (58,070 LUTs in release 1.2, 57,631 in release 1.1 and 56,460 in release 1.0). Several units exceed their rows: rule match and tap counters about 1,236 LUTs a tap against 600 (last measured before the trace and SDRAM units went in), the receiver 980 against 700 alone, and merge, timebase, host port and registers together well above 2,400 LUTs and 8 EBR, because the rule table lands in LUT RAM (about 1,490 LUTs; in EBR it needs 21 blocks). The engine gates and the intake filters added about 1,400 LUTs, of which about 800 follow the DISABLED counters and the filters in the flattened subsystem, a share that was not explained.
+- The whole image is 60,468 LUTs against the 53,900 of the estimates, and 112 EBR against 122 (58,518 LUTs in release 1.3, 58,070 in release 1.2, 57,631 in release 1.1 and 56,460 in release 1.0). Several units exceed their rows: rule match and tap counters about 1,236 LUTs a tap against 600 (last measured before the trace and SDRAM units went in), the receiver 980 against 700 alone, and merge, timebase, PPS unit, host port and registers together well above 2,400 LUTs and 8 EBR (the register unit alone 1,154 LUTs and the PPS unit 728), because the rule table lands in LUT RAM (about 1,490 LUTs; in EBR it needs 21 blocks). The engine gates and the intake filters added about 1,400 LUTs, of which about 800 follow the DISABLED counters and the filters in the flattened subsystem, a share that was not explained.
 - No legal spacing outruns an engine of release 1.2, so the speed-bridge drop bin of functional coverage is a listed hole in both sets, and tap isolation under speed-bridge drops is tested only in the overload build of `make tb-overload`. That build widens the tap clock monitor's tolerance and runs one tap's clock half as fast again, which is outside the specification, and it times engine 3 only, on seed 1. The 1,518-byte stack is not timed in it. The burst plants that checked the release 1.1 loss figures went with those figures, and several of the new rate plants (`burst-engine`, `rate-engine-1.1`, `readback-short`, `stall-long`) change an expected value or the stimulus, not the design.
 - Beside a trace readback, records messages carry only the records staged when a trace message waits, so at the shortest gap about 10.8 records go into a message, and a readback under full record load takes about 2.3 s (0.70 s at the standard gap, against 0.59 s in release 1.1). A register read can then wait up to 35.4 µs (9.5 µs in release 1.1), and long register reads queued back to back under full record load can still fill the record FIFO, counted and announced. `gap8_readback` keeps its register reads to a window around its host stall, because reads all through the readback take trace messages' turns and hid release 1.1's record drops. These figures are derived, except the readback of `gap8_readback` (132,288 trace words under 8-byte-gap traffic, records at 279.2 MB/s, none dropped).
 - A link that drops RX_DV cleanly on a byte boundary without RX_ER is counted as an FCS error, not as aborted, because it cannot be told from a frame end.
-- A timebase record that falls due while records are dropped waits behind the eight taps after the drop record. With DROP_RESUME below 16, a load that fills the record FIFO again within those entries can hold it back until the overload ends, so a host that extends timestamps through a long overload must keep DROP_RESUME at 16 or more (the default is 512). The record merge testbench showed it at 3 and 6 to 11 and not at 12, 13, 16 or 24; its committed phases run 3 and 16. The merge could grant a due timebase record first after a drop record, but that adds a cycle to a tap's worst wait, on which the swap spacing derivation rests, so the RTL was not changed in this release.
 - A core reset holds every tap until its clock monitor has seen one good window, so frames on the wire for 82 to 190 µs after it are not received.
 - BR_RESET_N and TAP_PHY_RST_N follow RESET_N only, so the bridge and the PHYs leave reset while the image still waits for its PLLs. SD_CLK is still until the time domain leaves reset, so the SDRAM sees no clock while CKE is low before its power-up wait, which then runs with the clock.
 - The trace write FIFO cannot be made to overflow through the interface, so the top-level OVERFLOW test uses a time reset, which loses the SDRAM contents. That the post-trigger samples stored before an overflow stay valid is tested in the trace unit testbench only.
@@ -235,7 +260,7 @@ Release 1.3 is claimed. The figures below come from its release run, of commit `
 - The header-stack bins of functional coverage come from the model's own parser, so a mistake that the model and the RTL share would not show. A bin that `tb/functional_holes.txt` lists but a run hits is only noted, not failed.
 - The ASIC hand-off checks read no liberty, so no path of the SDC is timed. The clock gating check figures of the SDC are assumed, and two combinational paths from port to port (the register request into the trace register address, and test_enable into tap_ready) are listed in the hand-off note but not checked by a script.
 - IPv6 routing headers are not masked by the default templates, because the destination address changes at each segment endpoint, and no fixed mask covers that. Such packets do not give equal digests on both sides of a segment endpoint.
-- At 64 bits the hash gives an expected 49.7 colliding pairs in one hour at the full rate of 11.9 million records a second, so host software should compare the CRC, length and time as well.
+- At 64 bits the hash gives an expected 49.7 colliding pairs in one hour at the full rate of 11.9 million records a second, so host software should compare the CRC, length and time as well. With sampling, each pair of kept records is 1/f times as likely to collide, for a kept fraction f, while the pairs an hour fall to f times 49.7 (specification, "Collision figures").
 - The top-level plants of the GENEVE and tap-reset checks change what is sent, and the planted copies of the RTL are built by `make tb-plants`. Every check of the swap and match scenarios has now been seen to fail on a plant, but the speed-bridge drop plants throttle the engine far below line rate (one frame at a time, or a word every other cycle), because the scenarios send too little traffic to fill the 2,048-word FIFO otherwise, and only the refusal-class and gate plants fail their own check alone. The refusal classes are checked only in the fixed three-request sequence of `swap_return`, and `gap8_swaps` compares only the counts. The rotor checker judges a block only while the swap state and active bank have held for 6 cycles, so the exact cycle of the bank decision is checked only by the register unit testbench, and the limit of 10% on the time the rotor alternates in `gap8_swaps` rounds the specification's derived 9.4%.
 - Of the planted-fault rows drawn on the changed lines of release 1.1, F15, F16 and F17, whose checks are the short top-level set, are also caught by the engine or gate unit testbenches. F19 sets VERSION one less and is caught by the short top-level set and by none of the unit testbenches; its row follows the version line to 1.2.
 - The release must run with `BUILD=build`, because the lint script and the netlist testbench write `build/` of the checkout directly. `make preflight` refuses another folder.
@@ -244,11 +269,22 @@ Release 1.3 is claimed. The figures below come from its release run, of commit `
 - A planted fault counts as caught only on its check's own failure report, but where a check sends a run's output to a log of its own (the parser suites), a signal leaves only an exit status, so a suite that reported mismatches and then crashed would still count as caught. The stall limits of the engine and register testbenches count as failures of their own. F5 and F18 keep the status that the old literal operator gave them: with the value-only operator F5 is caught by the trace testbench and F18 by the short top-level set, run alone.
 - Of the rows drawn on the lines that release 1.2 changed, F20 (the rotor's bank decision moved to entry 14) first hung the register unit testbench in a wait for a rule index until its time-out, and F23 (the swap's settle wait cut to nothing) passed it. The testbench now bounds its waits and raises an old-bank busy flag three cycles after a swap; both rows are caught.
 - `make growth` bounds the parser synthesized alone at a tenth over release 1.2 (1,847 against 1,786 LUTs, +3.4%). Over release 1.0 it is now +11.9%, which is reported only, because the tenth of the requirements belongs to GENEVE and was met at +8.2% (review row CS-2). The parser's LUT count moves by about 30 between netlists that differ only in an unused port, and inside the engine it maps differently again (`runs/16-growth-parser-alone.md`).
-- The rate derivation of release 1.2 counted neither the failing step that ends a walk nor the skips that follow GENEVE options up to the inner EtherType, so its stated margins (3.00 cycles at 66 bytes with the SFD alone) were high. The corrected derivation gives 1.90 cycles at 67 and 77 bytes, and the RTL parser takes exactly the corrected walk on every enumerated longest stack. The `walk_<length>` stacks of `gap8_runs` are not the longest walks of their lengths, and `gap8_longest` sends the longest. The swap spacing keeps 0.14 cycles of margin at the 16,383-byte length limit, against 0.94 on the old count.
-- Routing the release 1.3 image took 39 to 50 minutes a seed in its release run and 45 to 56 minutes in the candidate run, for the same netlist and seeds, and the release 1.2 image 32 to 94 minutes, so the four seeds of a release take up to about 1 h 50 min side by side. Why some seeds take much longer than others was not found. Every seed meets its clocks, and clk_bridge has 14% margin at worst (114.4 MHz on seed 1).
-- CI takes 14 to 19 minutes from a clean clone, against the aim of about twenty: 14 min 25 s and 14 min 33 s for the thirteen stages of commits `abcde91` and `aef4376` with no other run on the machine, and 18 min 35 s for those of `3098617` beside a release run. Synthesis (about 5 min), the short top-level set (about 4 min) and the unit testbenches (about 3 min) take most of it. The other planted-fault rows, the unit mutant tables and the netlist smoke run itself, which needs its own netlist build of about ten minutes, run in the release only; CI checks the smoke test's bank list and expected records.
+- The rate derivation of release 1.2 counted neither the failing step that ends a walk nor the skips that follow GENEVE options up to the inner EtherType, so its stated margins (3.00 cycles at 66 bytes with the SFD alone) were high. The corrected derivation gives 1.90 cycles at 67 and 77 bytes, and the RTL parser takes exactly the corrected walk on every enumerated longest stack. The `walk_<length>` stacks of `gap8_runs` are not the longest walks of their lengths, and `gap8_longest` sends the longest. The swap spacing keeps 0.14 cycles of margin at the 16,383-byte length limit, against 0.94 on the old count, with the merge's worst wait of 10 cycles counted from its RTL (release 1.3's text gave 7 cycles, where its nine requesters gave 8). `gap8_swaps_limit` runs that case and loses no frame, but a run cannot show a margin of 0.14 cycles, only that no frame is lost in it.
+- Routing the release 1.4 image took 54 to 80 minutes a seed in the release run of its candidate (Router1 3,253 to 4,777 s), beside four other groups of the release, against 39 to 50 minutes for release 1.3, so the four seeds took 93 minutes side by side. Why some seeds take much longer than others was not found. Every seed meets its clocks, and clk_bridge has 20% margin at worst (120.76 MHz on seed 37).
+- CI takes CITIME from a clean clone with an empty HOME, against the aim of about twenty. Synthesis (about 5 min), the short top-level set (about 4 min) and the unit testbenches (about 3 min) take most of it. The other planted-fault rows, the unit mutant tables and the netlist smoke run itself run in the release only; CI checks the smoke test's bank list and expected records.
 - The release 1.2 parser set the VLAN or MPLS class bit of the rule key for a tag or label that was cut, where the model does not. The carrier-service parser counts a tag or label only once it is accepted, and matches the model, but no committed case cuts an inner tag behind VXLAN, so that change is checked only through the pseudowire and protocol 143 cases.
 - A pseudowire directly over MPLS on Ethernet cannot be cut in a frame of 64 bytes or more, so its cut cases are tested only at the second level, and at the top level such a frame is a runt. Inner headers that follow an odd number of Ethernet headers end at 254 or 258, never at 256, so those limits are tested at 254 and 258.
 - The 14-byte check of protocol 143 and the inner Ethernet check of GRE type 0x6558 change no record, because an outer IP header is always accepted there and the inner EtherType step sets the same flags, so planted fault F30 is listed as equivalent. F52 (a stop recorded at an accepted control word) is equivalent too.
 - A pseudowire in a pseudowire cut right after its second bottom label gives an empty not-IP string, the one digested frame with an empty string; the engine unit testbench runs it (`tests/cases/engine/carrier_empty.frames`).
 - The not-IP start offsets and ARP pairs of `carrier_review` are a table in `tb/top/carrier.cpp` written from the interface note, and must follow any change to the model's cases. The CS-3 coverage bin is found by a heuristic that can fire on a random address and misses the tagged case. `carrier_swap` has about 40 frames a run in flight at a swap.
+- The time alignment bound rests on assumed figures: an oscillator drift of 0.02 ppm/s, a spread of 1 ns between devices from the PPS ball to the first synchronizer flop, and the board's 12 ns for the PPS distribution. The two-adapter scenario checks our 38 ns with both PPS pins driven at the same instant, on seed 1 alone, with a 1 ms period and the drift scaled to match, and saw at most 12.73 ns. No board was measured.
+- The PPS latency constants (PPS_LATENCY 16.5 and TAP_LATENCY -1.5 ticks) are derived from the RTL and measured in simulation with no delay from the ball to the first flop (`pps_latency`: capture less timestamp 18 ticks in 119 of 120 samples and 17 in one). The 17-tick end of the capture latency is reached only through the unit testbench's model of a first flop that resolves late. Capture bits 47:32 are always zero in the short runs, so PPS_CAPTURE_HI is checked only as zero there, and the counts are not run to their wrap at 2^32.
+- The PPS pin's synchronizer has no reset, because the power-on reset reached it in the device corner too late for clk_time (`runs/24-pps-candidate-seeds.md`). If the pin is already high when the power-on reset ends, the filter sees it two ticks earlier than a reset chain would, and the first edge is taken as the first after a loss.
+- Until the register unit first sends the limits after the core reset ends, the time side has none, reads PPS lost and takes every edge as the first after a loss. In the image the core reset ends within microseconds of the power-on reset, so only a core held in reset for a long time would show this.
+- A core reset with a PPS record in its handshake cannot make the merge take that record twice with this RTL, because the time side sees the acknowledgement within a tick of the take. The case where a record is taken again after the reset is therefore checked only by a planted expectation, and at the top level the waiting record was always lost, never taken again.
+- A limit change cannot be torn in a simulation without skew between the bits, so the review's example (NT-4) fails only through a planted expectation; the copy of the RTL that mixes the old window with the new timeout is caught instead. The 12-core-cycle bound of a limit write is checked in the unit testbench and not at the top level.
+- A sampled-out frame still waits for its engine's record register, as a kept frame does, so that the threshold compare stays off the record step and the paths from the merge's grant. Sampling therefore does not relieve the merge or the host link inside an engine, only after it. The decision costs about 83 LUTs an engine.
+- The sampling scenarios derive their expected records from the T = 0 records of the model and the hash, because the sampling banks are not in the bank list that the model writes expected records for, and the testbench reads an expect line whose selected field is 2 (sampled out) as unparsed. Their exemption oracle is tied to the rule table of `tb/top/sampling.cpp`. No frame had bits 63:32 all ones, so T = 0xFFFFFFFF is tested only on its exempt side, and a swap of the exemption bits under traffic, T = 0 with exemption bits and resets during sampling are not tested. The binomial check of the short run covers 398 strings and is loose; the long-set `sampling_fraction` covers 7,998.
+- Fault rows F69 and F71 lost their lines when the time side's power-up limits were removed, F56 lost its constant when STATUS bit 7 became the PPS-lost bit, F65 and F74 do not build, and F70 is equivalent; F75 and F76 were drawn in place of F70 and F74. F61 (the limits sent again whenever the crossing is free) passed the PPS unit testbench when first run, and the testbench now counts the limit sets that the time side takes, which catches it.
+- The merge testbench drives the PPS slot from a model of the crossing, at periods far below the register floor, so that the slot is full at drop records.
+- The PPS pin has no row in the crossing check, because no design clock launches it; its two-flop synchronizer is counted by the hand-off synchronizer check alone, and the SDC bounds the pin to its first flop by an assumed 2 ns.
