@@ -232,7 +232,7 @@ Release 1.4 is claimed. The figures below come from its release run, of commit `
 | Clock crossings | 1,958 routed paths on every seed, each matched to a row of the crossing table and within its bound | `make crossings`, `flow/crossings.py` |
 | Interface budgets | unchanged from release 1.3: taps 0.370 ns setup and 0.382 ns hold at worst; bridge inputs 0.069 and 0.052 ns on assumed figures; SDRAM write data at the pads 0.897 to 1.379 ns against 1.930 | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
 | Units alone, out of context | every unit meets one third above its clock: receiver 180.0 on rx_clk and 95.9 on clk_core; parser 99.4, gather 98.4, engine 100.7, digest core 108.2, merge 101.7 (66.7 each); PPS unit 208.8 on clk_time (166.7) and 252.3 on clk_core; trace capture 156.4 and 191.1; SDRAM 183.1 and 339.4; host shell 136.6, 145.1, 135.7 and 140.2 on clk_bridge (133.3) on seeds 11, 1, 23 and 37 | `make ooc`, `make ooc-seeds UNIT=host` |
-| Bitstream | packs from seed 11 of commit `df70aaf`: SIZE bytes, SHA-256 `SHA`, USERCODE 0x00010004 | `make bitstream` |
+| Bitstream | packs from seed 11 of commit `df70aaf`: 1,607,228 bytes, SHA-256 `d8d78363db8780c45ca77fea878aaa9482a524520fb9a2773a670e937d32ecc3`, USERCODE 0x00010004, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
 | CI | thirteen stages pass from a clean clone of commit `aa55f17` with an empty HOME in 17 min 6 s, apt and pip included, beside the release run (tb-short 302 s, units 200 s, synthesis 297 s, faults 50 s with nine rows) | `.ci/run` |
 | Floorplan | none: every clock keeps its margin on four seeds without a region constraint | `runs/26-release-1.4-seed11-placement.png` |
 
@@ -270,7 +270,7 @@ Release 1.4 is claimed. The figures below come from its release run, of commit `
 - Of the rows drawn on the lines that release 1.2 changed, F20 (the rotor's bank decision moved to entry 14) first hung the register unit testbench in a wait for a rule index until its time-out, and F23 (the swap's settle wait cut to nothing) passed it. The testbench now bounds its waits and raises an old-bank busy flag three cycles after a swap; both rows are caught.
 - `make growth` bounds the parser synthesized alone at a tenth over release 1.2 (1,847 against 1,786 LUTs, +3.4%). Over release 1.0 it is now +11.9%, which is reported only, because the tenth of the requirements belongs to GENEVE and was met at +8.2% (review row CS-2). The parser's LUT count moves by about 30 between netlists that differ only in an unused port, and inside the engine it maps differently again (`runs/16-growth-parser-alone.md`).
 - The rate derivation of release 1.2 counted neither the failing step that ends a walk nor the skips that follow GENEVE options up to the inner EtherType, so its stated margins (3.00 cycles at 66 bytes with the SFD alone) were high. The corrected derivation gives 1.90 cycles at 67 and 77 bytes, and the RTL parser takes exactly the corrected walk on every enumerated longest stack. The `walk_<length>` stacks of `gap8_runs` are not the longest walks of their lengths, and `gap8_longest` sends the longest. The swap spacing keeps 0.14 cycles of margin at the 16,383-byte length limit, against 0.94 on the old count, with the merge's worst wait of 10 cycles counted from its RTL (release 1.3's text gave 7 cycles, where its nine requesters gave 8). `gap8_swaps_limit` runs that case and loses no frame, but a run cannot show a margin of 0.14 cycles, only that no frame is lost in it.
-- Routing the release 1.4 image took 54 to 80 minutes a seed in the release run of its candidate (Router1 3,253 to 4,777 s), beside four other groups of the release, against 39 to 50 minutes for release 1.3, so the four seeds took 93 minutes side by side. Why some seeds take much longer than others was not found. Every seed meets its clocks, and clk_bridge has 20% margin at worst (120.76 MHz on seed 37).
+- Routing the release 1.4 image took 61 to 84 minutes a seed in its release run (Router1 3,658 to 5,029 s) and 54 to 80 in the candidate's, beside four other groups of the release, against 39 to 50 minutes for release 1.3, so the four seeds took 98 minutes side by side and the release 104 minutes. Why some seeds take much longer than others was not found. Every seed meets its clocks, and clk_bridge has 20% margin at worst (120.76 MHz on seed 37).
 - CI takes 17 min 6 s from a clean clone of `aa55f17` with an empty HOME, beside a release run (14 to 19 minutes in release 1.3), against the aim of about twenty. Synthesis (about 5 min), the short top-level set (about 4 min) and the unit testbenches (about 3 min) take most of it. The other planted-fault rows, the unit mutant tables and the netlist smoke run itself run in the release only; CI checks the smoke test's bank list and expected records.
 - The release 1.2 parser set the VLAN or MPLS class bit of the rule key for a tag or label that was cut, where the model does not. The carrier-service parser counts a tag or label only once it is accepted, and matches the model, but no committed case cuts an inner tag behind VXLAN, so that change is checked only through the pseudowire and protocol 143 cases.
 - A pseudowire directly over MPLS on Ethernet cannot be cut in a frame of 64 bytes or more, so its cut cases are tested only at the second level, and at the top level such a frame is a runt. Inner headers that follow an odd number of Ethernet headers end at 254 or 258, never at 256, so those limits are tested at 254 and 258.
