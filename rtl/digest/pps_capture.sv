@@ -101,7 +101,8 @@ module pps_capture
 
   // The pin's synchronizer has no reset, because it sits at the pin and the power-on reset
   // would have to cross the device to reach it. The filter behind it is reset and needs 16
-  // equal samples, so what the chain holds after power-up is never an edge.
+  // equal samples, so the two samples that the chain holds after power-up never make an
+  // edge by themselves. A pin that is already high then is taken as a first edge.
   sync_bits #(.WIDTH(1), .RESET(1'b0)) u_sync (
     .clk   (clk_time),
     .rst_n (rst_por_n),

@@ -205,7 +205,7 @@ Sizes against release 1.3, measured by `make growth` (`runs/23-growth-release-1.
 
 ## Status
 
-Release 1.4 is claimed. The figures below come from its release run, of commit `df70aaf` from a clean clone into an empty build folder, in which all 35 stages passed (`runs/26-release-1.4.md`), except where a row names another run. Later commits change this file and the run records only.
+Release 1.4 is claimed. The figures below come from its release run, of commit `df70aaf` from a clean clone into an empty build folder, in which all 35 stages passed (`runs/26-release-1.4.md`), except where a row names another run. Later commits change this file, the run records and one comment of the PPS unit, which said that the pin's synchronizer never makes an edge after power-up where a pin already high is taken as a first edge; no logic changed, and `make lint` and the PPS unit testbench pass after it.
 
 | Item | State | Evidence |
 |---|---|---|
