@@ -39,6 +39,10 @@ module rgmii_receiver (
   end
 
   // FRAMING
+  // A byte with RX_ER before the SFD cannot be read, so it is taken as part of the preamble,
+  // or as the SFD if it reads 0xD5, and the frame behind it is aborted. A frame is therefore
+  // lost before its SFD only when a byte without RX_ER is neither 0x55 nor 0xD5, which is no
+  // preamble ("Short gaps and preambles").
   typedef enum logic [2:0] {
     WAIT_IDLE,
     HUNT,
@@ -48,9 +52,11 @@ module rgmii_receiver (
   } state_t;
 
   state_t state;
-  logic   sfd;
+  logic   hunting, sfd, preamble_byte, preamble_error;
 
-  assign sfd = (state == PREAMBLE || state == HUNT) && line_valid && !line_error && line_byte == 8'hD5;
+  assign hunting       = state == PREAMBLE || state == HUNT;
+  assign sfd           = hunting && line_valid && line_byte == 8'hD5;
+  assign preamble_byte = line_error || line_byte == 8'h55;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,16 +65,23 @@ module rgmii_receiver (
       case (state)
         WAIT_IDLE: if (line_idle)                                             state <= HUNT;
         HUNT:      if (sfd)                                                   state <= FRAME;
-                   else if (line_valid && !line_error && line_byte == 8'h55)  state <= PREAMBLE;
+                   else if (line_valid && preamble_byte)                      state <= PREAMBLE;
                    else if (line_valid)                                       state <= SKIP;
         PREAMBLE:  if (!line_valid)                                           state <= HUNT;
                    else if (sfd)                                              state <= FRAME;
-                   else if (line_error || line_byte != 8'h55)                 state <= SKIP;
+                   else if (!preamble_byte)                                   state <= SKIP;
         FRAME:     if (!line_valid)                                           state <= HUNT;
         SKIP:      if (!line_valid)                                           state <= HUNT;
         default:   state <= WAIT_IDLE;
       endcase
     end
+  end
+
+  // RX_ER seen in the preamble of the burst, the SFD included
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                           preamble_error <= 1'b0;
+    else if (!hunting || !line_valid)     preamble_error <= 1'b0;
+    else if (line_error)                  preamble_error <= 1'b1;
   end
 
   // FRAME BYTES AND STATUS
@@ -102,7 +115,7 @@ module rgmii_receiver (
 
       if (sfd) begin
         frame_length  <= '0;
-        frame_aborted <= 1'b0;
+        frame_aborted <= preamble_error || line_error;
         crc           <= '1;
       end else if (state == FRAME && line_valid) begin
         if (frame_length != '1) frame_length <= frame_length + 14'd1;
