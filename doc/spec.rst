@@ -148,21 +148,21 @@ Every crossing is listed here with its synchronizer. nextpnr ignores ``set_false
 === ============================ ================================ ============================================ ============================
 Row Crossing                     Signals                          Synchronizer                                 Bound on the routed delay
 === ============================ ================================ ============================================ ============================
-1   rx_clk[n] to clk_core        frame words, 36 bits             async FIFO, Gray pointers, two flops         pointer skew < 20 ns
+1   rx_clk[n] to clk_core        frame words, 36 bits             async FIFO, Gray pointers, two flops         pointer skew < 8 ns
 2   clk_core to rx_clk[n]        FIFO read pointer                Gray pointer, two flops                      pointer skew < 8 ns
 3   clk_time to rx_clk[n]        timebase bits 31:0               Gray code, two flops, sampled at the SFD     bit skew < 8 ns
 4   clk_time to clk_core         timebase bits 47:0               Gray code, two flops                         bit skew < 8 ns
-5   rx_clk[n] to clk_core        RXC cycle count, 16 bits         Gray count, two flops                        bit skew < 20 ns
+5   rx_clk[n] to clk_core        RXC cycle count, 16 bits         Gray count, two flops                        bit skew < 8 ns
 6   clk_core to rx_clk[n]        receive reset                    reset synchronizer of two flops, async       single bit
                                                                   assert
-6a  rx_clk[n] to clk_core        receive byte count, 14 bits      Gray count, two flops, read after the clock  bit skew < 20 ns
+6a  rx_clk[n] to clk_core        receive byte count, 14 bits      Gray count, two flops, read after the clock  bit skew < 8 ns
                                                                   stops, for the length of an aborted frame
 6b  both ends of every FIFO      link state of each end           two flops each way                           single bits
 6c  both ends of every FIFO      pointer reset                    OR of the two end resets, async assert       single bit
 6d  both ends of the register    handshake level reset            OR of the two end resets, async assert       single bit
     crossing
 7   clk_core to clk_bridge       records, 160 bits                async FIFO, Gray pointers, two flops         pointer skew < 10 ns
-8   clk_bridge to clk_core       record FIFO read pointer         Gray pointer, two flops                      pointer skew < 20 ns
+8   clk_bridge to clk_core       record FIFO read pointer         Gray pointer, two flops                      pointer skew < 10 ns
 9   clk_bridge to clk_core       register request                 four-phase handshake, data held stable,      data skew < 20 ns
                                                                   request on two flops
 10  clk_core to clk_bridge       register response                four-phase handshake, data held stable,      data skew < 10 ns
@@ -174,7 +174,7 @@ Row Crossing                     Signals                          Synchronizer  
                                                                   pointers, two flops
 13a clk_core to clk_time         trace samples, 50 bits           write FIFO entries in LUT RAM, read through  entry data < 8 ns
                                                                   a register after the pointer has crossed
-14  clk_time to clk_core         write FIFO read pointer          Gray pointer, two flops                      pointer skew < 20 ns
+14  clk_time to clk_core         write FIFO read pointer          Gray pointer, two flops                      pointer skew < 8 ns
 15  clk_core to clk_time         pre-trigger ring, 48 bits        dual-clock EBR, read only while not written  no routed path joins the
                                                                                                                clocks
 16  clk_time to clk_core         capture report, tag and samples  four-phase handshake, data held stable,      data skew < 20 ns
@@ -186,7 +186,7 @@ Row Crossing                     Signals                          Synchronizer  
 18  clk_time to clk_core         memory status (TRACE_MEMORY,     two flops per bit, quasi-static, bits 1:0    bit skew < 20 ns
                                  19 bits)                         taken after two core cycles
 19  clk_time to clk_core         readback running                 two flops                                    single bit
-20  clk_time to clk_bridge       readback words, write pointer    async FIFO of 16 entries, Gray pointers,     pointer skew < 10 ns
+20  clk_time to clk_bridge       readback words, write pointer    async FIFO of 16 entries, Gray pointers,     pointer skew < 8 ns
                                                                   two flops
 20a clk_time to clk_bridge       readback words with address and  FIFO entries in LUT RAM, read through a      entry data < 10 ns
                                  last flag, 57 bits               register after the pointer has crossed
@@ -209,7 +209,7 @@ Row Crossing                     Signals                          Synchronizer  
                                  65 bits
 === ============================ ================================ ============================================ ============================
 
-The Gray bound is the destination clock period, because a Gray pointer or code sampled while several bits are in flight can show a value that never existed once the skew between its bits exceeds one destination period. The data of a handshake is held from the request until the acknowledgement, so its bound is the destination period, as for a Gray pointer.
+The Gray bound is the smaller of the destination clock period and the shortest time between two changes of the source code. A Gray code changes one bit at a time, but once the skew between its bits exceeds the source's step, two changes can be in flight together, and a mix of them decodes to a value that never existed. For example, pointer 6, 7, 8 is Gray 000101, 000100, 001100, and read with bit 3 new and bit 0 old it gives 001101, which is 9, an entry that was never written. A FIFO pointer can step on every cycle of its own clock, while it is written or read back to back and while a flush drains it, so the record FIFO's read pointer (row 8) is bounded by the bridge period. The accepted and refused PPS counts (row 26) step at most once in 32 ticks, so the destination period binds. The data of a handshake is held from the request until the acknowledgement, so its bound is the destination period. ``flow/crossings.json`` gives each clock's period and the source step of each Gray row, and the crossing check refuses a table whose bound exceeds either.
 
 Every row has a routed figure, and a row without one fails the crossing check. The figure is the worst routed delay of the row's paths, from the detailed net timings of the nextpnr report. A row that ends in a synchronizer also gets the worst delay from its first to its second flop (clock to Q and route). Its chains are found in the netlist, and each must have exactly the stated number of flops, at least two, with nothing but the next flop on the output of every flop before the last. The count is made on the synthesized netlist (``make crossings-netlist``) and again on every routed seed.
 

@@ -6,7 +6,7 @@ import sys
 from netlist_graph import Netlist, NetlistError
 
 parser = argparse.ArgumentParser(description="Write a copy of a netlist or crossing table with one planted fault.")
-parser.add_argument("fault", choices=["tap", "logic", "bypass", "empty_row", "fast_lutram"])
+parser.add_argument("fault", choices=["tap", "logic", "bypass", "empty_row", "fast_lutram", "fast_source"])
 parser.add_argument("source")
 parser.add_argument("target")
 args = parser.parse_args()
@@ -21,6 +21,9 @@ if args.fault == "empty_row":
     data["rows"].append(row)
 elif args.fault == "fast_lutram":
     data["lutram_write_to_read"]["ns"] = 0.5
+elif args.fault == "fast_source":
+    row = data["rows"][0]
+    row["source_step_ns"] = row["bound_ns"] / 2
 
 # NETLIST FAULTS
 else:

@@ -62,6 +62,7 @@ for variant in good PLANT_ONE_FLOP PLANT_UNHELD bypass; do
 done
 python3 flow/crossings_plant.py empty_row $rows $out/empty_row.json || exit 1
 python3 flow/crossings_plant.py fast_lutram $rows $out/fast_lutram.json || exit 1
+python3 flow/crossings_plant.py fast_source $rows $out/fast_source.json || exit 1
 
 # ROUTED CHECK
 expect routed_good pass \
@@ -76,6 +77,10 @@ expect routed_no_figure "so the row has no figure" \
   python3 flow/crossings.py $out/good.report.json --netlist $out/good.routed.json --rows $out/empty_row.json
 expect routed_fast_lutram "is below the" \
   python3 flow/crossings.py $out/good.report.json --netlist $out/good.routed.json --rows $out/fast_lutram.json
+expect routed_fast_source "which is longer than the source step" \
+  python3 flow/crossings.py $out/good.report.json --netlist $out/good.routed.json --rows $out/fast_source.json
+expect netlist_fast_source "which is longer than the source step" \
+  python3 flow/crossings_netlist.py $out/good.json --rows $out/fast_source.json
 expect routed_no_netlist "cannot read the netlist" \
   python3 flow/crossings.py $out/good.report.json --netlist $out/none.json --rows $rows
 

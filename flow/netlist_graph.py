@@ -391,9 +391,32 @@ class Table:
                     raise ValueError(f"row {row['row']} is a {row['kind']} row and states flops")
                 if row["kind"] == "no_path" and not row.get("no_path"):
                     raise ValueError(f"row {row['row']} has no statement of why no path joins its clocks")
+                self.check_bound(row, table["periods_ns"])
         except (KeyError, TypeError, AttributeError, re.error, ValueError) as error:
             raise NetlistError(f"{path}: {error}")
         self.unknown_clocks = set()
+
+    @staticmethod
+    def check_bound(row, periods):
+        """A synchronized code or held word must settle within one destination period, and a code
+        also within the shortest time between two of its changes at the source."""
+        bound = row.get("bound_ns")
+        if bound is None or row["kind"] not in ("synchronizer", "handshake"):
+            return
+        limits = {f"the {end} period": periods[end] for _, end in row["pairs"]}
+        if row["kind"] == "synchronizer":
+            if "source_step_ns" not in row:
+                raise ValueError(f"row {row['row']} bounds a synchronizer and gives no source_step_ns")
+            step = row["source_step_ns"]
+            if step is None:
+                if not row.get("step_note"):
+                    raise ValueError(f"row {row['row']} gives no source step and no step_note saying why")
+            else:
+                limits["the source step"] = step
+        name, limit = min(limits.items(), key=lambda item: item[1])
+        if bound > limit:
+            raise ValueError(f"row {row['row']} bounds its delay at {bound:.1f} ns, which is longer than "
+                             f"{name}, {limit:.1f} ns")
 
     def domain_of(self, clock):
         for pattern, domain in self.clock_rules:

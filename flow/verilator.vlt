@@ -15,9 +15,3 @@ lint_off -rule UNUSEDPARAM
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/ipd_clocks.sv"
 // The power-on reset flops take their value from the device configuration.
 lint_off -rule PROCASSINIT -file "*rtl/top/power_on_reset.sv"
-// Timebase bits 47:32 are for the core domain only, the tap shells take 31:0.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/ipd_top.sv" -match "*time_gray*"
-// The time logic reset has no load until the SDRAM controller and trace capture are built.
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/ipd_top.sv" -match "*rst_time_n*"
-// The SDRAM DQ buffers are held in input mode, and nothing reads them yet.
-lint_off -rule PINCONNECTEMPTY -file "*rtl/top/sdram_idle.sv"
