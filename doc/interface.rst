@@ -69,10 +69,15 @@ Parse details
 The rules above leave some choices, which the model fixes as follows.
 
 - ``frame_end`` is the END length, saturated at 16383, less 4, and never below zero.
-- At each header the parser checks, in this order: the count limit (a third VLAN tag, fifth MPLS label, third extension header or third tunnel level is too deep without being read), that the fixed part ends within 256 and within ``frame_end``, the identity fields (version, IHL, TCP data offset, GRE version, routing bit and type, GENEVE version and protocol type), and that the whole header ends within both bounds. A header that ends past 256 sets TOO_DEEP, and one that ends past ``frame_end`` sets HDR_TRUNC. Both can be set.
+- At each header the parser checks, in this order: the count limit (a third VLAN tag, fifth MPLS label or third extension header is too deep without being read), that the fixed part ends within 256 and within ``frame_end``, the identity fields (version, IHL, TCP data offset, GRE version, routing bit and type, GENEVE version and protocol type), and that the whole header ends within both bounds. A header that ends past 256 sets TOO_DEEP, and one that ends past ``frame_end`` sets HDR_TRUNC. Both can be set.
 - The fixed parts are Ethernet 14 bytes, a VLAN tag with the type after it 6, an MPLS label 4 (and 1 more byte after the bottom label for the version nibble), IPv4 20, IPv6 40, an extension header 8, TCP 20, UDP, ICMP and ICMPv6 8, GRE 4, VXLAN 8 and GENEVE 8.
 - The control word and the 14 bytes of the inner Ethernet header are checked together, as 18 bytes, at the control word. Protocol 143 checks the 14 bytes of its inner Ethernet header at the offset after the IP header. A GRE header with type 0x6558 checks its inner Ethernet header with it, in the same way. A GRE header with an MPLS type checks only itself, and each label after it is checked as in step 2.
-- At the control word the checks run in this order: the nibble's byte within both bounds, the nibble and the enable bit, the tunnel level (a third level is too deep), and the 18 bytes. Protocol 143 checks the enable bit, the level and then the 14 bytes. MPLS over GRE checks the GRE header as for the other types, then the level, then the whole GRE header.
+- A third tunnel level is too deep. Each kind of tunnel checks the level at its own point:
+
+  - IP in IP (protocols 4 and 41) checks it before any byte of the inner header is read, and protocol 143 after its enable bit and before its 14 bytes.
+  - The control word checks the nibble's byte within both bounds, the nibble and the enable bit, then the level, then the 18 bytes.
+  - GRE, of every type, checks its fixed part and identity fields (version, routing bit, type), then the level, then the whole GRE header. A GRE header with version 1 or the routing bit set at the third level is therefore an unknown transport with NO_L4 and without TOO_DEEP.
+  - VXLAN and GENEVE check the level after the whole UDP header in front of them, so a cut UDP header there sets HDR_TRUNC alone.
 - The not-IP offset ``s`` is the start of the header that was not accepted: a third or cut VLAN tag (offset 20 for a third tag), a fifth or cut MPLS label, or a cut or rejected IP header. After an unknown EtherType it is the byte after the EtherType, and after the bottom label with an unknown nibble the byte after that label. A cut or too-deep inner Ethernet header gives the start of the header that carried it (the control word, GRE, VXLAN or GENEVE header), so a pseudowire that is cut, too deep or not enabled gives the byte after the bottom label in every case. The not-IP string ignores P, and TRUNCATED and IPLEN_BAD are never set on it.
 - The VLAN and MPLS limits apply to each Ethernet header, so an inner Ethernet header gets its own two tags and four labels, and the MPLS stack after a GRE header gets its own four labels. The extension header limit applies to each IPv6 header. Tunnel levels count per frame, so a pseudowire in a pseudowire is the second level and a third is too deep.
 - When anything after the innermost accepted IP header fails (a cut, too-deep or unknown transport, or a tunnel that gives no accepted inner IP header), the payload starts right after that IP header and its accepted extension headers. Tunnel headers are never digested as headers, so ``header_bytes`` is always a multiple of 4.
@@ -265,7 +270,7 @@ Word Bits    Field
 4    27:0    zero
 ==== ======= ===========================================================================
 
-When the record FIFO is full, every further digest record is dropped and counted. Storing resumes only once DROP_RESUME entries are free. The first entry written then is one drop record with the counts of the gap. One entry is always kept free for the drop record. DROP_RESUME is used within 4 to 2,048 (RECORD_FIFO_DEPTH). Timebase and PPS records are never dropped. They wait in their own slots of the merge.
+When the record FIFO is full, every further digest record is dropped and counted. Storing resumes only once DROP_RESUME entries are free. The first entry written then is one drop record with the counts of the gap. One entry is always kept free for the drop record. The merge also takes its writes of the last four cycles off the free count, because the FIFO may show a write that late (the hand-off note, port rec_free). The image's record FIFO shows each write at the next edge, so drops start with up to three entries free beside the one kept, 2 to 4 in all. DROP_RESUME is used within 4 to 2,048 (RECORD_FIFO_DEPTH). Timebase and PPS records are never dropped. They wait in their own slots of the merge.
 
 PPS record (type 3)
 ~~~~~~~~~~~~~~~~~~~
@@ -323,7 +328,7 @@ The image captures every bridge input in an I/O cell and launches every output f
 - TXE_N falls only when the bridge can take a block of 64 words (UPSTREAM_BLOCK), and it stays low until those 64 words have been written. After the last word of a block the bridge either keeps TXE_N low for a new block of 64 or raises it.
 - RXF_N falls only when the bridge holds a word for the image, and it stays low until that word is read. After the read it stays low only if another word is waiting.
 
-The image counts its own writes. It starts a block only when it has no words left of the previous block and TXE_N was low at an edge after its last write, and then writes at most 64 words. It reads one word for each edge at which RXF_N was low after its previous read. The block count and the pin stage are reset only with the board, because they follow the state of the bridge, which a bridge-domain reset of the image does not reset. Upstream the block rule costs a pause of at most four cycles every 64 words, so the image can write up to 94 % of the 400 MB/s of the pins. Downstream it takes one word in four cycles, 100 MB/s.
+The image counts its own writes. It starts a block only when it has no words left of the previous block and TXE_N was low at an edge after its last write, and then writes at most 64 words. It reads one word for each edge at which RXF_N was low after its previous read. The block count and the pin stage are reset only with the board, because they follow the state of the bridge, which a bridge-domain reset of the image does not reset. Upstream the block rule costs a pause of at most four cycles every 64 words, so the image can write up to 94 % of the 400 MB/s of the pins. Downstream the pin stage takes at most one word in four cycles (100 MB/s), the rate at which it reads the words of an unknown opcode. Each word of a write or read command is one register access through the four-phase register crossing, answered before the next, so command words run at about 26 bridge cycles each, about 15 MB/s. A bank load of 1,024 words takes about 265 µs, and a read of 4,096 words is answered about 1.1 ms after its command.
 
 Upstream messages
 ~~~~~~~~~~~~~~~~~
@@ -345,7 +350,7 @@ Order of upstream messages
 
 Records go first. A read response or a trace data message is sent only when no record is waiting, or after at most 16 records messages in a row. When a read response and a trace data message both wait, they take turns, and the one that did not go last goes first. While a read response or trace data message waits, a records message carries the records staged at its start, 1 to 16, so beside a readback the records messages are often shorter than 16 records. A message is never cut by another.
 
-- A register read is answered after the message in progress and at most 16 records messages, 1,296 words or 17.3 µs at the assumed 300 MB/s of the host. While a readback runs, a trace data message may take its turn first, and the response then waits for at most 32 records messages and one trace data message, 2,658 words or 35.4 µs. Host software must allow for this latency under full record load (release 1.1 sent at most 4 records messages in a row, 4.3 and 9.5 µs). Reads queued back to back are answered in order, and each bound counts from the response before it, so the fourth of four queued reads can wait four times as long.
+- A register read is answered after the message in progress and at most 16 records messages, 1,296 words or 17.3 µs at the assumed 300 MB/s of the host, counted from the access of its last word. While a readback runs, a trace data message may take its turn first, and the response then waits for at most 32 records messages and one trace data message, 2,658 words or 35.4 µs. Host software must allow for this latency under full record load (release 1.1 sent at most 4 records messages in a row, 4.3 and 9.5 µs). Reads queued back to back are answered in order, and each bound counts from the response before it, so the fourth of four queued reads can wait four times as long.
 - Beside a readback, 16 full records messages for each trace data message of 66 words leave records 95.2% of the link, 14.10 million records a second, more than eight taps of minimum frames give at an 8-byte gap with the SFD alone (13.70 million). A readback therefore does not make records drop at any legal gap, as long as the host takes the link at the assumed rate.
 - A readback under full record load takes longer than alone. A whole capture takes 0.12 s with no records, 1.65 s beside minimum frames at an 8-byte gap with the SFD alone on all eight taps, and 2.38 s at most, when every records message is full.
 - A read response of 4,096 words holds records back for 54.6 µs, about 750 records at the highest record rate, which the record FIFO holds. Long reads queued back to back under full record load take the link from records, one 4,098-word response for every 16 records messages, so the record FIFO fills and drops records. Host software should not poll with long reads under full record load.
@@ -418,7 +423,7 @@ Offset Name               Counts
 3      DIGESTED           frames that gave a digest record (stored or dropped later)
 4      NOT_SELECTED       frames with no rule hit or no valid bank
 5      FCS_ERRORS         frames with a bad FCS
-6      ABORTED            frames ended by RX_ER or by link loss
+6      ABORTED            frames with RX_ER, or cut by a link down or a receive reset
 7      RUNTS              frames shorter than 64 bytes
 8      PARSER_EXCEPTIONS  frames counted in DIGESTED with TOO_DEEP or HDR_TRUNC
 9      RECORDS_DROPPED    digest records dropped at the record FIFO
@@ -429,7 +434,7 @@ Offset Name               Counts
 13     SAMPLED_OUT        selected frames that gave no record because of sampling ("Sampling")
 ====== ================== ================================================================
 
-Each frame that reaches the core is counted either in FRAMES, BYTES and exactly one of DIGESTED, NOT_SELECTED, SAMPLED_OUT, FCS_ERRORS, ABORTED and RUNTS, or, if it was dropped because its tap was disabled, in DISABLED alone. The bridge drops carried by the END of a frame dropped for a disabled tap are still added to BRIDGE_DROPS.
+Each frame that reaches the core is counted either in FRAMES, BYTES and exactly one of DIGESTED, NOT_SELECTED, SAMPLED_OUT, FCS_ERRORS, ABORTED and RUNTS, or, if it was dropped because its tap was disabled, in DISABLED alone. An END with several error bits is counted in the first of RUNTS, ABORTED and FCS_ERRORS, and an END without a START counts as a runt. The bridge drops carried by the END of a frame dropped for a disabled tap are still added to BRIDGE_DROPS.
 
 Tap enable
 ~~~~~~~~~~

@@ -281,7 +281,9 @@ Time logic alone             The timebase count is never cleared, so no sampler 
                              other.
 Bridge alone                 Host port state is reset, the record FIFO and the readback FIFO are flushed from both
                              ends, and the register crossing realigns from the core side. A command half received is
-                             lost whole. The pin stage and the block count keep their state.
+                             lost whole. The pin stage and the block count keep their state. While the reset holds
+                             the record FIFO, rec_free reads 0, so digest records are dropped and counted as for a
+                             full FIFO, and a drop record follows once DROP_RESUME entries are free.
 
                              Trace: the words in the readback FIFO and in the message being sent are lost. The
                              readback goes on, and each later message names its first word, so the host sees the gap.
@@ -305,7 +307,7 @@ The core side owns the recovery of a tap, because a receive domain without a clo
 - The reset is released only after RXC has run at 125 MHz for STABLE_CYCLES (8,192) receive cycles, which the monitor checks as one whole good window. The FIFO is then relinked, and the core discards words until a START written after the reset. A tap is back 82 to 190 µs after its clock returns.
 - After reset the receiver waits for RX_CTL low before it hunts for a preamble, so it never starts inside a frame.
 
-A link drop with the clock still running ends the frame with RX_DV low before its FCS, which the receiver closes as aborted. The other taps are not affected, because every shared resource downstream drops rather than waits.
+A link drop with the clock still running ends the frame with RX_DV low before its FCS. The receiver cannot tell that from a frame end, so the frame is counted in FCS_ERRORS, or in RUNTS below 64 bytes. The other taps are not affected, because every shared resource downstream drops rather than waits.
 
 Power-up
 --------
@@ -381,7 +383,7 @@ The requirement shares the chip's IR-drop limit out between the levels of the hi
 - sign off the subsystem's timing at the supply left after the chip-level drop and this share together,
 - analyse the worst activity that the subsystem can see. That is eight taps of minimum frames with every engine hashing and the probe buses toggling, and the step from idle to that load when frames reach all eight taps together. The top-level testbench can produce both, but no activity has been taken from it.
 
-The engine gates step the clk_core tree load when they open. The largest step is all eight gates opening on one edge, which follows a TAP_ENABLE write that enables every tap, a core reset, and every template write while the taps are disabled. A bank load writes 256 template words, at most one every four bridge cycles, so it steps the load 256 times in about 10 µs. The share must allow for these steps on top of the step from idle to full traffic above.
+The engine gates step the clk_core tree load when they open. The largest step is all eight gates opening on one edge, which follows a TAP_ENABLE write that enables every tap, a core reset, and every template write while the taps are disabled. A bank load writes 256 template words, one every 26 bridge cycles or so, so it steps the load 256 times in about 66 µs. The share must allow for these steps on top of the step from idle to full traffic above.
 
 Configuration banks
 -------------------
@@ -411,8 +413,8 @@ Rates and buffers
 - Eight taps of minimum frames give 8 × 10^9 / 672 = 11.9 million records a second, 238 MB/s. The merge stores up to one record per core cycle, 50 million a second.
 - With 8-byte gaps eight taps of minimum frames give 13.51 million records a second with a 2-byte preamble and 13.70 million with the SFD alone ("Short gaps and preambles").
 - Upstream, a records message of 16 records is a header word and 80 words, 20.25 bytes a record. Records therefore need 241 MB/s with 12-byte gaps, and 273.6 and 277.4 MB/s with 8-byte gaps, against the assumed 300 MB/s of the host link. Register responses and trace readback use the rest, with records first ("Host link share").
-- The record FIFO is derived from an assumed host stall of 80 µs (assumed figure) at the highest record rate, 13.70 million a second, which makes 1,096 records. We round up to 2,048 entries of 160 bits (18 EBR of 2,048 × 9 bits), which cover 149 µs at that rate. One entry is kept for the drop record. Release 1.1 had 1,024 entries (9 EBR), sized for 11.9 million records a second. At 13.70 million that FIFO is full after 74.7 µs of the stall, and storing resumes 34.6 µs after the stall ends, so about 546 records are lost (LR-1).
-- When the record FIFO is full, records are dropped and counted per tap, and storing resumes only when DROP_RESUME entries (512 by default, 3 to 2,048) are free. Without that margin a host that takes 10 million records a second against 11.9 million arriving would receive almost only drop records, because each freed entry would take a new drop record and the next digest record would find the FIFO full again. With it, the host receives one drop record for every gap of at least 512 records.
+- The record FIFO is derived from an assumed host stall of 80 µs (assumed figure) at the highest record rate, 13.70 million a second, which makes 1,096 records. We round up to 2,048 entries of 160 bits (18 EBR of 2,048 × 9 bits), which cover 149 µs at that rate. One entry is kept for the drop record, and drops can start with up to three more free, because the merge takes its writes of the last four cycles off the free count (interface note, "Drop record"). Release 1.1 had 1,024 entries (9 EBR), sized for 11.9 million records a second. At 13.70 million that FIFO is full after 74.7 µs of the stall, and storing resumes 34.6 µs after the stall ends, so about 546 records are lost (LR-1).
+- When the record FIFO is full, records are dropped and counted per tap, and storing resumes only when DROP_RESUME entries (512 by default, 4 to 2,048) are free. Without that margin a host that takes 10 million records a second against 11.9 million arriving would receive almost only drop records, because each freed entry would take a new drop record and the next digest record would find the FIFO full again. With it, the host receives one drop record for every gap of at least 512 records.
 - Frames shorter than 64 bytes arrive up to every 9.6 core cycles. The receiver passes them as a lone END with the runt bit, so they cost one intake cycle and no parse.
 - Trace needs 48 bits × 50 MHz = 300 MB/s. The SDRAM gives 125 MHz × 32 bits = 500 MB/s, or 350 MB/s at 70% efficiency. Its 32 MiB hold 111.8 ms of post-trigger trace.
 
