@@ -263,13 +263,16 @@ synchronizer  a synchronizer has fewer than two flops per bit
 table         the generated tables of this note differ from the netlist
 ports         the port table of this note differs from the ports of the netlist in name, direction or width
 sdc           a command or option is not understood, a port, pin, net, cell or clock pattern matches nothing,
-              a port has no delay, a gate output has no generated clock, a synchronizer has no maximum delay
-              through its d pins, or the held word of a ``hold_crossing`` has none through its ``hold`` net
+              a port has no delay, a clocked port lacks a -min or a -max delay, takes one value for both, has
+              a delay on another clock than its own in the port table or a -min delay above its -max delay,
+              pps has no maximum delay from it, no ``set_false_path -hold`` or a false path that also covers
+              setup, a gate output has no generated clock, a synchronizer has no maximum delay through its
+              d pins, or the held word of a ``hold_crossing`` has none through its ``hold`` net
 sta           OpenSTA reports any warning or error when it reads the generic netlist and the SDC, other than
               the black boxes that it makes of the generic gates
 ============= ===================================================================================================
 
-The sdc check reads the file with its own small parser and matches each pattern as OpenSTA does, level by level, with ``*`` and ``?`` as the only wildcards. The sta check needs no liberty file, so it proves that OpenSTA accepts every command and finds every object, but it times no path.
+The sdc check reads the file with its own small parser and matches each pattern as OpenSTA does, level by level, with ``*`` and ``?`` as the only wildcards. It takes the clock of each port from the port table of this note, in which pps is the one asynchronous input, and it follows SDC in letting a later port delay replace an earlier one on the same bound. The sta check needs no liberty file, so it proves that OpenSTA accepts every command and finds every object, but it times no path.
 
 ``make handoff-planted`` runs ``flow/handoff_planted.py`` over ``tests/cases/handoff_planted.tsv``. Each row swaps one file of the list for a planted copy, or makes one edit in a copy of the list, the SDC or this note. A row passes only if the check fails and prints the expected finding, so a plant caught for another reason is reported as missed. The SDC and note rows take the netlists of the last ``make handoff`` run, which must have been built from the same inputs, so ``make handoff`` runs first.
 
@@ -322,6 +325,14 @@ pps_record    the bound of row 25 through ``request_data`` in place of         s
               ``hold``, so the held word has none
 pps_status    the bound of row 26 through the q pins of the synchronizer       sdc
 pps_input     a false path from pps in place of its input delay                sdc
+input_min     the tap inputs without their -min delay                          sdc
+output_min    rec_data and rec_write without their -min delay                  sdc
+single_value  one delay of 2.4 ns on time_gray_tap in place of -min and -max   sdc
+wrong_clock   the -min delay of rst_por_n on clk_core                          sdc
+swapped       the -min and -max figures of rst_core_n swapped                  sdc
+pps_hold      the hold false path of pps left out                              sdc
+pps_setup     the false path of pps without -hold                              sdc
+pps_max       a false path from pps in place of its maximum delay              sdc
 ============= ================================================================ ====================================
 
 Limits
@@ -335,4 +346,5 @@ Limits
 - The ecp5 check has three further branches (a black box, an unknown cell, a file under ``sim/`` or ``flow/`` in the list) that no planted row exercises.
 - The RTL plants replace the timebase or its sample, so they run the whole subsystem through synthesis but place the break in one small module each.
 - The sdc check knows the held word of a handshake only as the ``hold`` net of a ``hold_crossing``. A held word built any other way would need its own rule.
+- The sdc check reads -add_delay as a plain port delay, which replaces an earlier one on the same bound, and it does not tell rise from fall.
 - The 2 ns bound from pps to its first flop is assumed, and no figure for the route in the image backs it.

@@ -509,6 +509,27 @@ def check_table(doc_path, lines, write, report):
         report.passed('table', f'the instance tables in {doc_path} match the netlist')
 
 
+def port_table_clocks(doc_path):
+    lines = doc_path.read_text().splitlines() if doc_path.is_file() else []
+    for index in range(len(lines) - 2):
+        rule, header = lines[index], lines[index + 1]
+        if not re.fullmatch(r'=+( +=+)*', rule) or not header.startswith('Port ') or ' Clock ' not in header:
+            continue
+        spans = [match.span() for match in re.finditer(r'=+', rule)]
+        titles = [header[start:end].strip() for start, end in spans]
+        column = titles.index('Clock')
+        clocks = {}
+        for line in lines[index + 3:]:
+            if line.startswith('='):
+                break
+            start, end = spans[column]
+            name = line[:spans[0][1]].strip()
+            if name:
+                clocks[name] = line[start:end].strip()
+        return clocks
+    return {}
+
+
 def check_port_table(doc_path, netlist, report):
     text = doc_path.read_text() if doc_path.is_file() else ''
     rows = re.findall(r'^(\w+)\s+(in|out|inout)\s+(\d+)(?: × (\d+))?\s', text, re.M)
@@ -659,10 +680,14 @@ class Sdc:
     }
     NUMBER = {'-period', '-divide_by', '-multiply_by', '-setup', '-hold'}
 
-    def __init__(self, path, netlist, report):
+    def __init__(self, path, netlist, report, doc_path):
         self.path = path
         self.netlist = netlist
         self.report = report
+        self.port_clocks = port_table_clocks(doc_path)
+        self.port_delays = {'input': {}, 'output': {}}
+        self.max_delay_ports = set()
+        self.false_path_ports = {}
         self.clocks = {}
         self.clock_ports = set()
         self.generated_pins = set()
@@ -842,46 +867,57 @@ class Sdc:
         if '-setup' not in options and '-hold' not in options:
             self.fail(line, 'set_clock_gating_check without -setup or -hold')
 
-    def path_ends(self, line, options, bounded=None):
+    def path_ends(self, line, options, bounded=None, sources=None):
         for option in ('-from', '-to', '-through'):
             for item in options.get(option, []):
                 if isinstance(item, Objects):
                     if item.kind in ('pin', 'net') and bounded is not None:
                         bounded.update(item.names)
+                    if item.kind == 'port' and option == '-from' and sources is not None:
+                        sources.update(name.split('[')[0] for name in item.names)
                 else:
                     self.clock_names(line, item)
 
-    def path_delay(self, line, options, positional, bounded=None):
+    def path_delay(self, line, options, positional, bounded=None, sources=None):
         if len(positional) != 1:
             self.fail(line, 'a path delay needs one value')
         else:
             self.number(line, 'delay', positional[0])
-        self.path_ends(line, options, bounded)
+        self.path_ends(line, options, bounded, sources)
 
     def set_max_delay(self, line, options, positional):
-        self.path_delay(line, options, positional, self.max_delay_pins)
+        self.path_delay(line, options, positional, self.max_delay_pins, self.max_delay_ports)
 
     def set_min_delay(self, line, options, positional):
         self.path_delay(line, options, positional)
 
-    def port_delay(self, line, options, positional, target):
+    def port_delay(self, line, options, positional, target, delays):
         numbers = [item for item in positional if not isinstance(item, Objects)]
+        value = None
         if len(numbers) != 1:
             self.fail(line, 'a port delay needs one value')
         else:
-            self.number(line, 'delay', numbers[0])
+            value = self.number(line, 'delay', numbers[0])
+        clocks = []
         if '-clock' not in options:
             self.fail(line, 'a port delay needs -clock')
         else:
-            self.clock_names(line, options['-clock'][0])
+            clocks = self.clock_names(line, options['-clock'][0])
+
+        # a value without -min or -max sets both, and a later command replaces an earlier one
+        bounds = [bound for bound in ('min', 'max') if f'-{bound}' in options]
+        single = not bounds
         for objects in self.objects_of(line, positional, 'port'):
-            target.update(name.split('[')[0] for name in objects.names)
+            for name in {name.split('[')[0] for name in objects.names}:
+                target.add(name)
+                for bound in bounds or ('min', 'max'):
+                    delays.setdefault(name, {})[bound] = (single, value, clocks, line)
 
     def set_input_delay(self, line, options, positional):
-        self.port_delay(line, options, positional, self.input_delay)
+        self.port_delay(line, options, positional, self.input_delay, self.port_delays['input'])
 
     def set_output_delay(self, line, options, positional):
-        self.port_delay(line, options, positional, self.output_delay)
+        self.port_delay(line, options, positional, self.output_delay, self.port_delays['output'])
 
     def set_case_analysis(self, line, options, positional):
         values = [item for item in positional if not isinstance(item, Objects)]
@@ -891,7 +927,11 @@ class Sdc:
             self.case_analysis.update(name.split('[')[0] for name in objects.names)
 
     def set_false_path(self, line, options, positional):
-        self.path_ends(line, options)
+        sources = set()
+        self.path_ends(line, options, sources=sources)
+        hold_only = '-hold' in options and '-setup' not in options
+        for name in sources:
+            self.false_path_ports.setdefault(name, []).append((line, hold_only))
 
     def set_clock_uncertainty(self, line, options, positional):
         pass
@@ -908,12 +948,18 @@ class Sdc:
             self.fail(0, 'holds no command')
 
         # every port constrained
+        if not self.port_clocks:
+            self.fail(0, 'the port table of the hand-off note cannot be read, so no port has a known clock')
         for name, (direction, _, _) in self.netlist.ports().items():
             if name in self.clock_ports or name in self.case_analysis:
                 continue
-            wanted = self.input_delay if direction == 'input' else self.output_delay
-            if name not in wanted:
-                self.fail(0, f'{direction} port {name} has no {"input" if direction == "input" else "output"} delay')
+            kind = 'input' if direction == 'input' else 'output'
+            if name not in (self.input_delay if kind == 'input' else self.output_delay):
+                self.fail(0, f'{direction} port {name} has no {kind} delay')
+            elif self.port_clocks.get(name) != 'none':
+                self.check_port_delays(name, direction, kind)
+            if self.port_clocks.get(name) == 'none':
+                self.check_asynchronous_input(name)
 
         # gates and synchronizers
         for path in self.netlist.instances:
@@ -934,7 +980,37 @@ class Sdc:
                 self.fail(0, f'the held word {name}/hold has no set_max_delay through it')
         if self.errors == 0:
             self.report.passed('sdc', f'{len(commands)} commands, {self.objects} object patterns, every one matched; '
-                               f'{len(self.clocks)} clocks; every port constrained')
+                               f'{len(self.clocks)} clocks; every clocked port with -min and -max delays on its '
+                               f'own clock; every asynchronous input with a maximum delay and a hold false path')
+
+    def check_port_delays(self, name, direction, kind):
+        delays = self.port_delays[kind][name]
+        for bound in ('min', 'max'):
+            if bound not in delays:
+                self.fail(0, f'{direction} port {name} has no -{bound} {kind} delay')
+        for line in sorted({line for single, _, _, line in delays.values() if single}):
+            self.fail(line, f'{direction} port {name} takes one {kind} delay for setup and hold alike, '
+                      f'where it needs a -min and a -max delay')
+        clock = self.port_clocks.get(name)
+        for bound, (_, _, clocks, line) in sorted(delays.items()):
+            if clock and clocks and clocks != [clock]:
+                self.fail(line, f'{direction} port {name} has its -{bound} {kind} delay on {" ".join(clocks)}, '
+                          f'where the port table gives {clock}')
+        if 'min' in delays and 'max' in delays and None not in (delays['min'][1], delays['max'][1]) \
+                and delays['min'][1] > delays['max'][1]:
+            self.fail(delays['min'][3], f'{direction} port {name} has a -min {kind} delay above its -max delay')
+
+    def check_asynchronous_input(self, name):
+        # the maximum delay from the port is a setup check, which a false path without -hold removes
+        false_paths = self.false_path_ports.get(name, [])
+        if name not in self.max_delay_ports:
+            self.fail(0, f'asynchronous input {name} has no set_max_delay from it')
+        if not any(hold_only for _, hold_only in false_paths):
+            self.fail(0, f'asynchronous input {name} has no set_false_path -hold from it')
+        for line, hold_only in false_paths:
+            if not hold_only:
+                self.fail(line, f'the false path from asynchronous input {name} is not limited to -hold, '
+                          f'so it overrides the maximum delay from the port')
 
 
 def ecp5_cell_names(report):
@@ -1114,7 +1190,7 @@ def main():
 
     # NETLIST CHECKS
     netlist = Netlist(netlists / 'coarse.json')
-    sdc = Sdc(Path(arguments.sdc), netlist, report)
+    sdc = Sdc(Path(arguments.sdc), netlist, report, Path(arguments.doc))
     sdc.check()
     check_list_order(netlist, entries, netlists, report)
     check_rtl_text(entries, report)
