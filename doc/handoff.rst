@@ -279,13 +279,12 @@ The sdc check reads the file with its own small parser and matches each pattern 
 Results
 -------
 
-We ran ``flow/handoff_check.py`` and ``flow/handoff_planted.py`` with their default arguments on the RTL whose tables appear above. Every check passes on the current RTL except lint. Its two warnings come from the sampling of this release, whose engine logic is not finished: the tap counters do not count the sampled-out event yet, and rule match does not use the exemption bit of the rule broadcast.
+We ran ``make handoff`` and ``make handoff-planted`` with their default arguments on the RTL whose tables appear above. All 14 checks pass, lint among them.
 
 ============= =========================================================================================
 Check         Result
 ============= =========================================================================================
-lint          fails on the 19 files of the list with two UNUSEDSIGNAL warnings, ``events`` bit 12 (sampled
-              out) in ``tap_counters.sv`` and ``rule_delayed`` bit 648 (exempt) in ``rule_match.sv``
+lint          Verilator -Wall reports nothing on the 19 files of the list
 ecp5          no ECP5 cell, black box or unknown cell
 memory        46 memories, each inside an ``ipd_sram_sdp``
 latch         none
@@ -294,13 +293,14 @@ init          no init attribute and no memory contents; no ``initial`` block or 
 synchronizer  seven synchronizers, each with two stages: u_time_sample/u_sync on 48 bits,
               u_pps/u_status_sync on 65, and u_pps/u_sync with the four of u_pps/u_limits and
               u_pps/u_record on one bit each
-sdc           27 commands and 64 object patterns, each one matched, three clocks, every port constrained,
-              a maximum delay through every synchronizer and through both held words
+sdc           41 commands and 98 object patterns, each one matched, three clocks, -min and -max delays on
+              every clocked port on the clock of the port table, pps with its maximum delay and a hold-only
+              false path, a maximum delay through every synchronizer and through both held words
 sta           OpenSTA 3.1.0 reads the generic netlist and the SDC without a warning, and puts clk_engine
               on eight pins
 ============= =========================================================================================
 
-``make handoff`` runs lint and the coarse synthesis side by side, then the mapping to generic gates and OpenSTA. It took 69 and 87 s on two cores in our last two runs, with a place and route running on two other cores. The planted set took 130 s with two rows at a time, and each of its 19 rows is caught.
+``make handoff`` runs lint and the coarse synthesis side by side, then the mapping to generic gates and OpenSTA. It took 244 s, on a machine that other jobs kept at a load average of 5 to 8. The planted set took 466 s under the same load with two rows at a time, and each of its 27 rows is caught. The nine RTL and list rows synthesize again and took 77 to 116 s each, misspelt runs OpenSTA and took 43 s, and the other 17 rows reuse the netlists and took 1 to 3 s each.
 
 ============= ================================================================ ====================================
 Case          Planted break                                                    Caught by
@@ -338,7 +338,7 @@ pps_max       a false path from pps in place of its maximum delay              s
 Limits
 ------
 
-- No liberty file is read, so no path of the SDC is timed here. The crossing bounds, the port delays and the gating check are checked for their objects only.
+- No liberty file is read, so no path of the SDC is timed here. The crossing bounds, the port delays, the exceptions on pps and the gating check are checked for their objects only. That the hold false path leaves the maximum delay of pps in force is not shown by these checks.
 - The rtl-init check matches declarations with a pattern, so an initializer on a variable of a user-defined type is found only through the init attribute of the netlist.
 - read_slang keeps the hierarchy with an option that its help calls experimental. The checks fail if it crashes.
 - The two combinational paths from port to port were found once from the netlist, and no check keeps that list.

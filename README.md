@@ -205,7 +205,7 @@ Sizes against release 1.3, measured by `make growth` (`runs/23-growth-release-1.
 
 ## Status
 
-Release 1.4 is claimed. The figures below come from its release run, of commit `df70aaf` from a clean clone into an empty build folder, in which all 35 stages passed (`runs/26-release-1.4.md`), except where a row names another run. Later commits change this file, the run records and one comment of the PPS unit, which said that the pin's synchronizer never makes an edge after power-up where a pin already high is taken as a first edge; no logic changed, and `make lint` and the PPS unit testbench pass after it.
+Release 1.4 is claimed. The figures below come from its release run, of commit `df70aaf` from a clean clone into an empty build folder, in which all 35 stages passed (`runs/26-release-1.4.md`), except where a row names another run. Later commits change this file, the run records and one comment of the PPS unit, which said that the pin's synchronizer never makes an edge after power-up where a pin already high is taken as a first edge; no logic changed, and `make lint` and the PPS unit testbench pass after it. The hand-off SDC and its sdc check changed later as well, as the ASIC hand-off row says.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -224,7 +224,7 @@ Release 1.4 is claimed. The figures below come from its release run, of commit `
 | Unit testbenches | all pass; the PPS unit against its reference model over 1,500 source seconds on each of two seeds (filter, window ends, timeout, gaps in the count, core resets, limit changes as edges arrive, the limit sets taken against the writes); the merge with the PPS slot, the order after a drop record and its worst wait of 10 cycles; the mutant tables catch 33 of 33 digest, 28 host shell (one listed), 16 register, 35 SDRAM and 27 trace copies | `make units`, `make unit-mutants`, `make gate-planted` |
 | Register crossing | bounded check, not a proof, as in release 1.3 | `make formal` |
 | Planted faults | every run row caught; F58 to F76 drawn on the lines that this release changed, eleven of them in the PPS unit and its crossing and three on the sampling decision; F56, F65, F69, F70, F71 and F74 listed with their reasons beside the rows of earlier releases | `make faults`, `make faults-baseline`, `tests/faults/table.tsv` |
-| ASIC hand-off | 14 of 14 checks pass, the PPS port, the new synchronizers and the crossing rows 24 to 26 among them; 19 of 19 planted breaks caught | `make handoff`, `make handoff-planted`, `doc/handoff.rst` |
+| ASIC hand-off | 14 of 14 checks pass, the PPS port, the new synchronizers and the crossing rows 24 to 26 among them; 19 of 19 planted breaks caught. Since the release the SDC gives every clocked port -min and -max delays and pps a hold-only false path, and the sdc check requires both; on that SDC 14 of 14 checks pass and 27 of 27 planted breaks are caught (hand-off note, "Results") | `make handoff`, `make handoff-planted`, `doc/handoff.rst` |
 | Board hand-off | 161 pins, PPS on ball A19 in bank 1 with a board pull-down; the PPS and oscillator terms of the alignment bound | `make pins`, `doc/board.rst` |
 | Synthesis | 60,468 LUTs (72.3%), 40,850 FFs, 112 EBR, no multipliers, 2 PLLs | `make synth` |
 | Growth | parser alone 1,847 LUTs, +3.4% over release 1.2; templates, gather and reorder buffer 1,013, +7.8%; every unit against release 1.3 above | `make growth`, `make growth-planted` |
@@ -258,7 +258,7 @@ Release 1.4 is claimed. The figures below come from its release run, of commit `
 - The host shell testbench counts a record as waiting only once it has been in the record FIFO for two core and six bridge periods (98.7 ns, against 69.4 ns measured), so a waiting flag late by less than that is not seen. The instant of each decision is still taken from the port's composer.
 - The gating tests do not reach the wake term of a word waiting at a closed gate or test_enable at the top level, and the gate unit testbench compares digests between taps, not with the model. Its planted copies take about six minutes and are not in CI.
 - The header-stack bins of functional coverage come from the model's own parser, so a mistake that the model and the RTL share would not show. A bin that `tb/functional_holes.txt` lists but a run hits is only noted, not failed.
-- The ASIC hand-off checks read no liberty, so no path of the SDC is timed. The clock gating check figures of the SDC are assumed, and two combinational paths from port to port (the register request into the trace register address, and test_enable into tap_ready) are listed in the hand-off note but not checked by a script.
+- The ASIC hand-off checks read no liberty, so no path of the SDC is timed. The clock gating check figures and the -min port delays of the SDC are assumed, and two combinational paths from port to port (the register request into the trace register address, and test_enable into tap_ready) are listed in the hand-off note but not checked by a script.
 - IPv6 routing headers are not masked by the default templates, because the destination address changes at each segment endpoint, and no fixed mask covers that. Such packets do not give equal digests on both sides of a segment endpoint.
 - At 64 bits the hash gives an expected 49.7 colliding pairs in one hour at the full rate of 11.9 million records a second, so host software should compare the CRC, length and time as well. With sampling, each pair of kept records is 1/f times as likely to collide, for a kept fraction f, while the pairs an hour fall to f times 49.7 (specification, "Collision figures").
 - The top-level plants of the GENEVE and tap-reset checks change what is sent, and the planted copies of the RTL are built by `make tb-plants`. Every check of the swap and match scenarios has now been seen to fail on a plant, but the speed-bridge drop plants throttle the engine far below line rate (one frame at a time, or a word every other cycle), because the scenarios send too little traffic to fill the 2,048-word FIFO otherwise, and only the refusal-class and gate plants fail their own check alone. The refusal classes are checked only in the fixed three-request sequence of `swap_return`, and `gap8_swaps` compares only the counts. The rotor checker judges a block only while the swap state and active bank have held for 6 cycles, so the exact cycle of the bank decision is checked only by the register unit testbench, and the limit of 10% on the time the rotor alternates in `gap8_swaps` rounds the specification's derived 9.4%.
@@ -287,4 +287,4 @@ Release 1.4 is claimed. The figures below come from its release run, of commit `
 - The sampling scenarios derive their expected records from the T = 0 records of the model and the hash, because the sampling banks are not in the bank list that the model writes expected records for, and the testbench reads an expect line whose selected field is 2 (sampled out) as unparsed. Their exemption oracle is tied to the rule table of `tb/top/sampling.cpp`. No frame had bits 63:32 all ones, so T = 0xFFFFFFFF is tested only on its exempt side, and a swap of the exemption bits under traffic, T = 0 with exemption bits and resets during sampling are not tested. The binomial check of the short run covers 398 strings and is loose; the long-set `sampling_fraction` covers 7,998.
 - Fault rows F69 and F71 lost their lines when the time side's power-up limits were removed, F56 lost its constant when STATUS bit 7 became the PPS-lost bit, F65 and F74 do not build, and F70 is equivalent; F75 and F76 were drawn in place of F70 and F74. F61 (the limits sent again whenever the crossing is free) passed the PPS unit testbench when first run, and the testbench now counts the limit sets that the time side takes, which catches it.
 - The merge testbench drives the PPS slot from a model of the crossing, at periods far below the register floor, so that the slot is full at drop records.
-- The PPS pin has no row in the crossing check, because no design clock launches it; its two-flop synchronizer is counted by the hand-off synchronizer check alone, and the SDC bounds the pin to its first flop by an assumed 2 ns.
+- The PPS pin has no row in the crossing check, because no design clock launches it; its two-flop synchronizer is counted by the hand-off synchronizer check alone, and the SDC bounds the pin to its first flop by an assumed 2 ns and cuts only its hold check.
