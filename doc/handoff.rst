@@ -232,7 +232,7 @@ Constraints
 - pps has no clock. The sdc check asks for an input delay on every port, so pps gets one of 0 ns against clk_time, which only gives the port a start point. ``set_max_delay 2.000 -ignore_clock_latency`` from pps through the d pin of ``u_pps/u_sync`` then replaces the clk_time setup check. The route from the port to the first flop adds to the PPS latency, which the interface note refers to the pins, so it is held to a quarter of a tick. The 2 ns are an assumed figure that the integration can tighten.
 - A hold check on pps has no meaning, and it would hold the zero arrival against the clock latency of ``u_pps/u_sync``. With a tree near 2 ns no route could meet that and the 2 ns bound together. ``set_false_path -hold`` on the same path removes the hold check alone, so the maximum delay, which is a setup check, stays in force. A false path without -hold would override it.
 - The logic outside the block takes 30% of the clock period at every port, so inputs arrive at most 6.0 ns after the clk_core edge and outputs are required 6.0 ns before the next one (2.4 ns on clk_time). These are the -max delays. A path between a port and a flop then has 70% of the period, 14 ns, and each of the two combinational paths from port to port has 40%, 8 ns.
-- The -min delays set the hold checks. Every clocked input is launched by a flop on the same clock outside the block, so it can arrive a clock-to-Q and a short route after the edge. We assume 0.2 ns for these and take it as the -min input delay on both clocks. Every clocked output is taken by a flop with no logic in front of it, and we assume a hold time of 0.1 ns for that flop. The -min output delay is therefore -0.1 ns, so an output must not change until 0.1 ns after the edge. Both figures are assumed, and the integration replaces them with those of its library. A path from port to port then meets hold with no delay of its own, because the 0.2 ns exceed the 0.1 ns.
+- The -min delays set the hold checks. Every clocked input is launched by a flop on the same clock outside the block, so it can arrive a clock-to-Q and a short route after the edge. We assume 0.2 ns for these and take it as the -min input delay on both clocks. Every clocked output is taken by a flop with no logic in front of it, and we assume a hold time of 0.1 ns for that flop. The -min output delay is therefore -0.1 ns, so an output must not change until 0.1 ns after the edge. The integration replaces both with the figures of its library. A path from port to port then meets hold with no delay of its own, because the 0.2 ns exceed the 0.1 ns.
 - The -min and -max delays count from the edge that the flops inside the block see, so they assume that the flops outside sit on the same balanced tree. On rst_core_n and rst_por_n the -min delay sets the removal check of the flops that they clear. time_gray_tap takes the same figures, although its bits are sampled in the receive domains under the skew bound of row 3.
 - The gating check asks for 0.5 ns of setup and 0.2 ns of hold at the gate enable. These are assumed figures that the clock gate cell of the library replaces.
 - test_enable is set to 0 by case analysis. Scan mode needs its own constraints, which this file does not give.
