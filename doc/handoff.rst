@@ -214,9 +214,10 @@ Row Crossing                  Inside the subsystem                         Const
 26  clk_time to clk_core,     launch flops in u_pps, synchronizer          set_max_delay of 20 ns through the d pins of
     PPS lost and counts,      u_pps/u_status_sync (two stages)             u_pps/u_status_sync
     65 bits
-pin PPS pin to clk_time,      synchronizer u_pps/u_sync (two stages), fed  input delay of 0 ns on clk_time, and
+pin PPS pin to clk_time,      synchronizer u_pps/u_sync (two stages), fed  input delay of 0 ns on clk_time,
     asynchronous input        by the pps port alone                        set_max_delay of 2 ns from pps through the d
-                                                                           pin of u_pps/u_sync
+                                                                           pin of u_pps/u_sync, and set_false_path
+                                                                           -hold on the same path
 === ========================= ============================================ ===============================================
 
 Constraints
@@ -228,8 +229,11 @@ Constraints
 - clk_core with clk_engine and clk_time form two asynchronous groups. The groups are declared with -allow_paths, because an asynchronous group without it removes every path between the clocks, the bounded crossing included.
 - The crossing of row 4 gets ``set_max_delay 8.000 -ignore_clock_latency`` from clk_time through the synchronizer's d pins to clk_core. A delay of at most 8 ns on every bit keeps the bit skew within the bound of the crossing table.
 - The PPS crossings (rows 24 to 26) get the same kind of bound, one period of the destination clock: 8 ns into clk_time and 20 ns into clk_core. The request and acknowledgement levels and the status bits are bounded through the d pins of their synchronizers. The held word of ``u_pps/u_limits`` and of ``u_pps/u_record`` passes between two flops of one module with no wrapper pin between them, so its bound goes through the ``hold`` net of the instance.
-- pps has no clock. The sdc check asks for an input delay on every port, so pps gets one of 0 ns against clk_time, which only gives the port a start point. ``set_max_delay 2.000 -ignore_clock_latency`` from pps through the d pin of ``u_pps/u_sync`` then replaces the clk_time check. The route from the port to the first flop adds to the PPS latency, which the interface note refers to the pins, so it is held to a quarter of a tick. The 2 ns are an assumed figure that the integration can tighten. A false path would not do here, because it overrides a maximum delay on the same path.
-- The logic outside the block takes 30% of the clock period at every port, so inputs arrive 6.0 ns after the clk_core edge and outputs are required 6.0 ns before the next one (2.4 ns on clk_time). A path between a port and a flop then has 70% of the period, 14 ns, and each of the two combinational paths from port to port has 40%, 8 ns.
+- pps has no clock. The sdc check asks for an input delay on every port, so pps gets one of 0 ns against clk_time, which only gives the port a start point. ``set_max_delay 2.000 -ignore_clock_latency`` from pps through the d pin of ``u_pps/u_sync`` then replaces the clk_time setup check. The route from the port to the first flop adds to the PPS latency, which the interface note refers to the pins, so it is held to a quarter of a tick. The 2 ns are an assumed figure that the integration can tighten.
+- A hold check on pps has no meaning, and it would hold the zero arrival against the clock latency of ``u_pps/u_sync``. With a tree near 2 ns no route could meet that and the 2 ns bound together. ``set_false_path -hold`` on the same path removes the hold check alone, so the maximum delay, which is a setup check, stays in force. A false path without -hold would override it.
+- The logic outside the block takes 30% of the clock period at every port, so inputs arrive at most 6.0 ns after the clk_core edge and outputs are required 6.0 ns before the next one (2.4 ns on clk_time). These are the -max delays. A path between a port and a flop then has 70% of the period, 14 ns, and each of the two combinational paths from port to port has 40%, 8 ns.
+- The -min delays set the hold checks. Every clocked input is launched by a flop on the same clock outside the block, so it can arrive a clock-to-Q and a short route after the edge. We assume 0.2 ns for these and take it as the -min input delay on both clocks. Every clocked output is taken by a flop with no logic in front of it, and we assume a hold time of 0.1 ns for that flop. The -min output delay is therefore -0.1 ns, so an output must not change until 0.1 ns after the edge. The integration replaces both with the figures of its library. A path from port to port then meets hold with no delay of its own, because the 0.2 ns exceed the 0.1 ns.
+- The -min and -max delays count from the edge that the flops inside the block see, so they assume that the flops outside sit on the same balanced tree. On rst_core_n and rst_por_n the -min delay sets the removal check of the flops that they clear. time_gray_tap takes the same figures, although its bits are sampled in the receive domains under the skew bound of row 3.
 - The gating check asks for 0.5 ns of setup and 0.2 ns of hold at the gate enable. These are assumed figures that the clock gate cell of the library replaces.
 - test_enable is set to 0 by case analysis. Scan mode needs its own constraints, which this file does not give.
 
@@ -259,26 +263,28 @@ synchronizer  a synchronizer has fewer than two flops per bit
 table         the generated tables of this note differ from the netlist
 ports         the port table of this note differs from the ports of the netlist in name, direction or width
 sdc           a command or option is not understood, a port, pin, net, cell or clock pattern matches nothing,
-              a port has no delay, a gate output has no generated clock, a synchronizer has no maximum delay
-              through its d pins, or the held word of a ``hold_crossing`` has none through its ``hold`` net
+              a port has no delay, a clocked port lacks a -min or a -max delay, takes one value for both, has
+              a delay on another clock than its own in the port table or a -min delay above its -max delay,
+              pps has no maximum delay from it, no ``set_false_path -hold`` or a false path that also covers
+              setup, a gate output has no generated clock, a synchronizer has no maximum delay through its
+              d pins, or the held word of a ``hold_crossing`` has none through its ``hold`` net
 sta           OpenSTA reports any warning or error when it reads the generic netlist and the SDC, other than
               the black boxes that it makes of the generic gates
 ============= ===================================================================================================
 
-The sdc check reads the file with its own small parser and matches each pattern as OpenSTA does, level by level, with ``*`` and ``?`` as the only wildcards. The sta check needs no liberty file, so it proves that OpenSTA accepts every command and finds every object, but it times no path.
+The sdc check reads the file with its own small parser and matches each pattern as OpenSTA does, level by level, with ``*`` and ``?`` as the only wildcards. It takes the clock of each port from the port table of this note, in which pps is the one asynchronous input, and it follows SDC in letting a later port delay replace an earlier one on the same bound. The sta check needs no liberty file, so it proves that OpenSTA accepts every command and finds every object, but it times no path.
 
 ``make handoff-planted`` runs ``flow/handoff_planted.py`` over ``tests/cases/handoff_planted.tsv``. Each row swaps one file of the list for a planted copy, or makes one edit in a copy of the list, the SDC or this note. A row passes only if the check fails and prints the expected finding, so a plant caught for another reason is reported as missed. The SDC and note rows take the netlists of the last ``make handoff`` run, which must have been built from the same inputs, so ``make handoff`` runs first.
 
 Results
 -------
 
-We ran ``flow/handoff_check.py`` and ``flow/handoff_planted.py`` with their default arguments on the RTL whose tables appear above. Every check passes on the current RTL except lint. Its two warnings come from the sampling of this release, whose engine logic is not finished: the tap counters do not count the sampled-out event yet, and rule match does not use the exemption bit of the rule broadcast.
+We ran ``make handoff`` and ``make handoff-planted`` with their default arguments on the RTL whose tables appear above. All 14 checks pass, lint among them.
 
 ============= =========================================================================================
 Check         Result
 ============= =========================================================================================
-lint          fails on the 19 files of the list with two UNUSEDSIGNAL warnings, ``events`` bit 12 (sampled
-              out) in ``tap_counters.sv`` and ``rule_delayed`` bit 648 (exempt) in ``rule_match.sv``
+lint          Verilator -Wall reports nothing on the 19 files of the list
 ecp5          no ECP5 cell, black box or unknown cell
 memory        46 memories, each inside an ``ipd_sram_sdp``
 latch         none
@@ -287,13 +293,14 @@ init          no init attribute and no memory contents; no ``initial`` block or 
 synchronizer  seven synchronizers, each with two stages: u_time_sample/u_sync on 48 bits,
               u_pps/u_status_sync on 65, and u_pps/u_sync with the four of u_pps/u_limits and
               u_pps/u_record on one bit each
-sdc           27 commands and 64 object patterns, each one matched, three clocks, every port constrained,
-              a maximum delay through every synchronizer and through both held words
+sdc           41 commands and 98 object patterns, each one matched, three clocks, -min and -max delays on
+              every clocked port on the clock of the port table, pps with its maximum delay and a hold-only
+              false path, a maximum delay through every synchronizer and through both held words
 sta           OpenSTA 3.1.0 reads the generic netlist and the SDC without a warning, and puts clk_engine
               on eight pins
 ============= =========================================================================================
 
-``make handoff`` runs lint and the coarse synthesis side by side, then the mapping to generic gates and OpenSTA. It took 69 and 87 s on two cores in our last two runs, with a place and route running on two other cores. The planted set took 130 s with two rows at a time, and each of its 19 rows is caught.
+``make handoff`` runs lint and the coarse synthesis side by side, then the mapping to generic gates and OpenSTA. It took 244 s, on a machine that other jobs kept at a load average of 5 to 8. The planted set took 466 s under the same load with two rows at a time, and each of its 27 rows is caught. The nine RTL and list rows synthesize again and took 77 to 116 s each, misspelt runs OpenSTA and took 43 s, and the other 17 rows reuse the netlists and took 1 to 3 s each.
 
 ============= ================================================================ ====================================
 Case          Planted break                                                    Caught by
@@ -318,12 +325,20 @@ pps_record    the bound of row 25 through ``request_data`` in place of         s
               ``hold``, so the held word has none
 pps_status    the bound of row 26 through the q pins of the synchronizer       sdc
 pps_input     a false path from pps in place of its input delay                sdc
+input_min     the tap inputs without their -min delay                          sdc
+output_min    rec_data and rec_write without their -min delay                  sdc
+single_value  one delay of 2.4 ns on time_gray_tap in place of -min and -max   sdc
+wrong_clock   the -min delay of rst_por_n on clk_core                          sdc
+swapped       the -min and -max figures of rst_core_n swapped                  sdc
+pps_hold      the hold false path of pps left out                              sdc
+pps_setup     the false path of pps without -hold                              sdc
+pps_max       a false path from pps in place of its maximum delay              sdc
 ============= ================================================================ ====================================
 
 Limits
 ------
 
-- No liberty file is read, so no path of the SDC is timed here. The crossing bounds, the port delays and the gating check are checked for their objects only.
+- No liberty file is read, so no path of the SDC is timed here. The crossing bounds, the port delays, the exceptions on pps and the gating check are checked for their objects only. That the hold false path leaves the maximum delay of pps in force is not shown by these checks.
 - The rtl-init check matches declarations with a pattern, so an initializer on a variable of a user-defined type is found only through the init attribute of the netlist.
 - read_slang keeps the hierarchy with an option that its help calls experimental. The checks fail if it crashes.
 - The two combinational paths from port to port were found once from the netlist, and no check keeps that list.
@@ -331,4 +346,5 @@ Limits
 - The ecp5 check has three further branches (a black box, an unknown cell, a file under ``sim/`` or ``flow/`` in the list) that no planted row exercises.
 - The RTL plants replace the timebase or its sample, so they run the whole subsystem through synthesis but place the break in one small module each.
 - The sdc check knows the held word of a handshake only as the ``hold`` net of a ``hold_crossing``. A held word built any other way would need its own rule.
+- The sdc check reads -add_delay as a plain port delay, which replaces an earlier one on the same bound, and it does not tell rise from fall.
 - The 2 ns bound from pps to its first flop is assumed, and no figure for the route in the image backs it.
