@@ -42,12 +42,12 @@ reg_request_address     in    16       clk_core  word address of the access
 reg_request_data        in    32       clk_core  write data
 reg_request_burst_start in    1        clk_core  the access is the first word of a host write command
 reg_request_burst_count in    13       clk_core  word count of that command
-reg_response_valid      out   1        clk_core  read response or refusal
+reg_response_valid      out   1        clk_core  answer to every access taken, a write included, two cycles after it is taken and in order
 reg_response_data       out   32       clk_core  read data
-reg_response_refused    out   1        clk_core  the access was refused
+reg_response_refused    out   1        clk_core  the access was refused, a swap or a bank write
 rec_data                out   160      clk_core  record, word 0 in bits 31:0, as in the interface note ("Record")
 rec_write               out   1        clk_core  write rec_data to the record FIFO
-rec_free                in    12       clk_core  free entries of the record FIFO
+rec_free                in    12       clk_core  free entries of the record FIFO, each rec_write shown by the fourth cycle after it
 reset_core_pulse        out   1        clk_core  core reset requested through RESET
 reset_time_pulse        out   1        clk_core  time logic reset requested through RESET
 reset_bridge_pulse      out   1        clk_core  bridge reset requested through RESET
@@ -55,9 +55,9 @@ reset_tap_pulse         out   8        clk_core  receive reset of tap n requeste
 probe                   out   8 × 48   clk_core  probe bus of each engine, as in the interface note ("Probe bus")
 record_drop_start       out   1        clk_core  the record FIFO started dropping, aligned with the probe sample
 trace_reg_write         out   1        clk_core  write to a trace register, the cycle after the access
-trace_reg_address       out   4        clk_core  trace register 0x0020 + trace_reg_address
+trace_reg_address       out   4        clk_core  trace register 0x0020 + trace_reg_address, shown in the cycle an access is taken and held until the next
 trace_reg_write_data    out   32       clk_core  write data of trace_reg_write
-trace_reg_read_data     in    32       clk_core  trace register read data, the cycle after trace_reg_address
+trace_reg_read_data     in    32       clk_core  trace register read data, taken in the cycle after the access
 ======================= ===== ======== ========= ======================================================================
 
 Two ports are launched from flops behind an engine gate. The probe bus leaves the probe registers of each engine (bits 43:0 behind the gate, the cycle count in bits 47:44 on clk_core), and tap_ready passes logic from the slot state of each engine. Two combinational paths run from port to port: reg_request_valid and reg_request_address to trace_reg_address, and test_enable to tap_ready. Nothing else passes the boundary without a flop.
