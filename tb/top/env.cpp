@@ -75,7 +75,7 @@ Env::Env(const Options& opts)
       f.length = uint32_t(info.tx->frame->bytes.size());
       f.sfd = info.sfd;
       f.fcs_good = info.tx->frame->fcs_good;
-      f.rx_error = info.tx->error_at >= 0 && info.tx->error_at < int(f.length);
+      f.rx_error = (info.tx->error_at >= 0 && info.tx->error_at < int(f.length)) || info.tx->preamble_error >= 0;
       f.slow = info.slow;
       f.launch = info.tx->launch;
       uint64_t id = score.sent(f);

@@ -119,6 +119,9 @@ Phy::Symbol Phy::next_byte(Time rise) {
           queue.pop_front();
           if (current_.preamble < 1 || current_.preamble > 8)
             tblog.fatal("tap %d: a preamble of %d bytes", tap, current_.preamble);
+          if (current_.preamble_error >= current_.preamble)
+            tblog.fatal("tap %d: RX_ER on byte %d of a %d-byte preamble", tap, current_.preamble_error,
+                        current_.preamble);
           if (planted("burst-preamble")) current_.preamble = 8;
           gap_before_ = idle_bytes_ - 1;
           line_ = Line::Preamble;
@@ -131,6 +134,7 @@ Phy::Symbol Phy::next_byte(Time rise) {
 
     case Line::Preamble:
       s.valid = true;
+      s.error = position_ == current_.preamble_error;
       if (position_ < current_.preamble - 1) {
         position_++;
         s.byte = 0x55;

@@ -23,6 +23,7 @@ struct TxFrame {
   int launch = -1;      // frames of one launch reach the pins together
   int gap = 12;         // idle bytes after the frame, at least 8 at 1000 Mb/s and 12 at 100 Mb/s
   int preamble = 8;     // preamble bytes with the SFD, 1 to 8
+  int preamble_error = -1;  // RX_ER on this preamble byte, 0 the first, preamble - 1 the SFD
 };
 
 struct SentInfo {
