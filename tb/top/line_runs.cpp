@@ -28,7 +28,8 @@ Snapshot read_counters(Env& env) {
   Snapshot snapshot;
   for (int tap = 0; tap < Env::TAPS; tap++) {
     std::vector<uint32_t> values = env.read_block(uint16_t(COUNTERS_BASE + 16 * tap), 16);
-    snapshot[tap] = {values[FRAMES], values[DIGESTED], values[BRIDGE_DROPS], values[RECORDS_DROPPED]};
+    snapshot[tap] = {values[FRAMES],   values[DIGESTED], values[BRIDGE_DROPS], values[RECORDS_DROPPED],
+                     values[BYTES_LO], values[ABORTED_COUNT]};
   }
   return snapshot;
 }

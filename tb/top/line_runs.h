@@ -68,7 +68,7 @@ Spans queue_stack(Env& env, const std::string& group, int count, int gap, int pr
 void wait_stack(Env& env, const Spans& spans, int length);
 
 struct TapCounters {
-  uint32_t frames = 0, digested = 0, bridge_drops = 0, records_dropped = 0;
+  uint32_t frames = 0, digested = 0, bridge_drops = 0, records_dropped = 0, bytes_low = 0, aborted = 0;
 };
 
 using Snapshot = std::array<TapCounters, Env::TAPS>;
