@@ -143,6 +143,7 @@ module tap_shell_tb;
     bit           rx_error;
     bit           cut;          // cut off by a link event, an aborted END expected if it shows
     bit           may_lose;     // sent while the tap may be down
+    int           preamble_error;  // preamble byte with RX_ER, the SFD included, or -1
     int           id;
   } frame_t;
 
@@ -164,6 +165,7 @@ module tap_shell_tb;
     frame.rx_error = rx_error;
     frame.cut      = 1'b0;
     frame.may_lose = 1'b0;
+    frame.preamble_error = -1;
     frame.id       = frame_ids++;
     frame.data     = new[length];
     for (int n = 0; n < length; n++) frame.data[n] = 8'($urandom);
@@ -175,16 +177,16 @@ module tap_shell_tb;
     return frame;
   endfunction
 
-  // Queue a frame with its preamble and the gap after it.
-  task automatic queue_preamble(frame_t frame);
-    symbol_t sfd = symbol(8'hD5, 1'b1);
-    for (int n = 0; n < 7; n++) line.push_back(symbol(8'h55, 1'b1));
+  // Queue a frame with its preamble and the gap after it. The preamble is counted with its SFD.
+  task automatic queue_preamble(frame_t frame, int preamble = 8);
+    symbol_t sfd = symbol(8'hD5, 1'b1, frame.preamble_error == preamble - 1);
+    for (int n = 0; n < preamble - 1; n++) line.push_back(symbol(8'h55, 1'b1, n == frame.preamble_error));
     sfd.sfd_of = frame.id;
     line.push_back(sfd);
   endtask
 
-  task automatic queue_frame(frame_t frame, int gap = 12, int error_at = -1);
-    queue_preamble(frame);
+  task automatic queue_frame(frame_t frame, int gap = 12, int error_at = -1, int preamble = 8);
+    queue_preamble(frame, preamble);
     for (int n = 0; n < frame.length; n++) line.push_back(symbol(frame.data[n], 1'b1, n == error_at));
     for (int n = 0; n < gap; n++) line.push_back(symbol(8'hDD, 1'b0));
     sent.push_back(frame);
@@ -231,6 +233,8 @@ module tap_shell_tb;
   int          drops_pending = 0;
   longint      latency_min = 1000, latency_max = -1000;
   int          link_down_events = 0;
+  int          preamble_ends = 0;  // ENDs of frames with RX_ER in the preamble
+  logic [31:0] preamble_end;
 
   always @(posedge clk_core) if (link_down_event) link_down_events++;
 
@@ -281,13 +285,19 @@ module tap_shell_tb;
         end else if (frame.may_lose || frame.cut) begin
           frames_lost++;
         end else begin
-          fail($sformatf("frame of %0d bytes missing (next seen: START %0d, %0d words, length %0d)",
-                         frame.length, has_start, received.size(), length));
+          fail($sformatf("frame of %0d bytes%s missing (next seen: START %0d, %0d words, length %0d)",
+                         frame.length, frame.preamble_error < 0 ? "" :
+                         $sformatf(" with RX_ER on preamble byte %0d", frame.preamble_error + 1),
+                         has_start, received.size(), length));
         end
         continue;
       end
       matched = 1'b1;
       frames_checked++;
+      if (frame.preamble_error >= 0) begin
+        preamble_ends++;
+        preamble_end = end_data;
+      end
       if (drops_pending != 0) fail($sformatf("END counts %0d more drops than frames missing", drops_pending));
       drops_pending = 0;
       if (frame.cut) begin
@@ -359,6 +369,10 @@ module tap_shell_tb;
   endtask
 
   // SCENARIOS
+  // preamble bytes with the SFD, and the byte with RX_ER counted from 0
+  localparam int PREAMBLE_CASES[11][2] = '{'{8, 0}, '{8, 1}, '{8, 2}, '{8, 3}, '{8, 4}, '{8, 5}, '{8, 6}, '{8, 7},
+                                           '{2, 0}, '{2, 1}, '{1, 0}};
+
   initial begin
     int events_before;
     frame_t frame;
@@ -475,6 +489,27 @@ module tap_shell_tb;
     wait_line_empty();
     send_random(60);
     drain(2000.0);
+
+    // RX_ER on one preamble byte, each case between good frames
+    foreach (PREAMBLE_CASES[k]) begin
+      automatic int preamble    = PREAMBLE_CASES[k][0];
+      automatic int error_at    = PREAMBLE_CASES[k][1];
+      automatic int ends_before = preamble_ends;
+      queue_frame(make_frame($urandom_range(64, 200), 1'b0, 1'b0));
+      frame = make_frame($urandom_range(64, 200), 1'b0, 1'b1);
+      frame.preamble_error = error_at;
+      queue_frame(frame, 12, -1, preamble);
+      queue_frame(make_frame($urandom_range(64, 200), 1'b0, 1'b0));
+      drain(200.0);
+      if (preamble_ends != ends_before + 1)
+        fail($sformatf("RX_ER on preamble byte %0d of %0d: no END for the frame of %0d bytes", error_at + 1, preamble,
+                       frame.length));
+      else if (!preamble_end[END_ABORTED] || int'(preamble_end[END_LENGTH_MSB:0]) != frame.length)
+        fail($sformatf("RX_ER on preamble byte %0d of %0d: END %08x for the frame of %0d bytes, aborted expected",
+                       error_at + 1, preamble, preamble_end, frame.length));
+    end
+    $display("%0t:  RX_ER in the preamble done, %0d of %0d frames closed", $realtime, preamble_ends,
+             $size(PREAMBLE_CASES));
 
     if (sent.size() != 0) fail($sformatf("%0d frames sent but never seen", sent.size()));
     $display("frames: %0d checked, %0d dropped by the bridge, %0d lost in link events, %0d cut", frames_checked, frames_dropped, frames_lost, frames_cut);
