@@ -529,7 +529,7 @@ ip_gre_mpls_cut_67     67     14   29     25.00  30.4              5.40
 Short gaps and preambles
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A receiver at 1000 Mb/s can see inter-frame gaps as short as 8 bytes, and frames that have lost part of their preamble on the way (IEEE 802.3, the inter-frame gap notes and the GMII receive rules). The receiver takes a frame after any preamble of 0 to 7 bytes of 0x55, so an SFD straight after idle starts a frame. A minimum frame with an 8-byte gap and a 2-byte preamble (one 0x55 byte and the SFD) takes 74 byte times, 592 ns, which is 29.6 core cycles. With the SFD alone it takes 73 byte times, 29.2 cycles, and with the whole preamble 80 byte times, 32.0 cycles.
+A receiver at 1000 Mb/s can see inter-frame gaps as short as 8 bytes, and frames that have lost part of their preamble on the way (IEEE 802.3, the inter-frame gap notes and the GMII receive rules). The receiver takes a frame after any preamble of 0 to 7 bytes of 0x55, so an SFD straight after idle starts a frame. A byte with RX_ER before the SFD is taken as a preamble byte, or as the SFD if it reads 0xD5, and the frame behind it is closed as aborted. It is therefore counted in FRAMES, BYTES and ABORTED and gives no record. A minimum frame with an 8-byte gap and a 2-byte preamble (one 0x55 byte and the SFD) takes 74 byte times, 592 ns, which is 29.6 core cycles. With the SFD alone it takes 73 byte times, 29.2 cycles, and with the whole preamble 80 byte times, 32.0 cycles.
 
 Under a backlog the engine takes a minimum frame in 27.0 cycles, bound by the two reorder slots, and every length keeps line time in both short cases ("Critical lengths"). The smallest margin is 2.30 cycles with a 2-byte preamble and 1.90 cycles with the SFD alone, both at 67 and 77 bytes, where the slots bind. A burst of any length therefore leaves at most a few frames in the speed-bridge FIFO, and no burst limit applies.
 
@@ -560,6 +560,7 @@ The release 1.1 measurements came from ``burst_limit`` on seeds 1 to 6 and ``bur
 
 - Frames dropped at a full speed-bridge FIFO are dropped whole and counted in BRIDGE_DROPS of their own tap, with the END of the next frame admitted. The other taps are not disturbed, because each has its own FIFO and engine.
 - ``preamble_lengths`` sends every preamble from the whole 8 bytes down to the SFD alone, 12 frames of each on every tap with 8-byte gaps, and requires a record for every frame and FRAMES equal to the frames sent.
+- ``preamble_errors`` puts RX_ER on each byte of an 8-byte preamble, on both bytes of a 2-byte preamble and on the SFD alone, every case between two good frames on every tap. The errored frame must raise FRAMES, BYTES and ABORTED and give no record, and the good frames must be digested.
 
 Trace write FIFO
 ~~~~~~~~~~~~~~~~
