@@ -562,6 +562,7 @@ The release 1.1 measurements came from ``burst_limit`` on seeds 1 to 6 and ``bur
 
 - Frames dropped at a full speed-bridge FIFO are dropped whole and counted in BRIDGE_DROPS of their own tap, with the END of the next frame admitted. The other taps are not disturbed, because each has its own FIFO and engine.
 - ``preamble_lengths`` sends every preamble from the whole 8 bytes down to the SFD alone, 12 frames of each on every tap with 8-byte gaps, and requires a record for every frame and FRAMES equal to the frames sent.
+- ``preamble_errors`` puts RX_ER on each byte of an 8-byte preamble, on both bytes of a 2-byte preamble and on the SFD alone, every case between two good frames on every tap. The errored frame must raise FRAMES, BYTES and ABORTED and give no record, and the good frames must be digested.
 
 Trace write FIFO
 ~~~~~~~~~~~~~~~~
