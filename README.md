@@ -203,38 +203,50 @@ Sizes against release 1.3, measured by `make growth` (`runs/23-growth-release-1.
 | Tap counters, one tap | 777 | 843 | 480 | 512 | 0 |
 | PPS unit, new | | 728 | | 1,106 | 0 |
 
+## Release 1.4.1
+
+Release 1.4.1 is release 1.4 with one receiver fault mended, laid out again, and with the hand-off constraints and checks that release 1.4 stated too weakly restored. It adds no feature, and the VERSION register and USERCODE still read those of release 1.4. It is the RTL, model, constraints and flow of commit `dafff06`, whose release run, from a clean clone into an empty build folder, passed all 35 stages (`runs/28-release-1.4.1.md`). It contains:
+
+- the receiver's rule for RX_ER before the SFD: such a byte is taken as a preamble byte, or as the SFD if it reads 0xD5, and the frame behind it is closed as aborted, so it is counted in FRAMES, BYTES and ABORTED and gives no record. Release 1.4 skipped such a burst to the end of RX_DV with no END, so the frame was lost without a count (specification, "Short gaps and preambles"). The short-set scenario `preamble_errors`, a case of the tap unit testbench and six plants check it, and both checks fail on the receiver of release 1.4,
+- the Gray bound of the crossing table as the smaller of the destination period and the shortest time between two changes of the source code: rows 1, 5, 6a, 14 and 20 fall to 8 ns and row 8 to 10 ns, the table gives clock periods and source steps, and the crossing check refuses a bound above either (specification, "Clock crossings"),
+- -min and -max delays on every clocked port of the hand-off SDC and a hold-only false path on pps, with the -min figures derived in the hand-off note ("Constraints") and the sdc check failing a port that lacks either,
+- lint without the three waivers whose reasons had lapsed (the time logic reset, a removed file and a removed signal),
+- corrections to the documents: the downstream command rate of the host link and the bank-load time, the free entries at the first record drop, where each tunnel kind checks its level, the counting of a link drop with the clock running and of an END with several error bits, DROP_RESUME from 4, the answer timing of the register port and of the trace register port, the rec_free bound, and records dropped while a bridge reset holds the record FIFO.
+
+No ECO or metal-change script or patch exists in the tree, because every layout is made again from the RTL.
+
 ## Status
 
-Release 1.4 is claimed. The figures below come from its release run, of commit `df70aaf` from a clean clone into an empty build folder, in which all 35 stages passed (`runs/26-release-1.4.md`), except where a row names another run. Later commits change this file, the run records and one comment of the PPS unit, which said that the pin's synchronizer never makes an edge after power-up where a pin already high is taken as a first edge; no logic changed, and `make lint` and the PPS unit testbench pass after it. The hand-off SDC and its sdc check changed later as well, as the ASIC hand-off row says.
+Release 1.4.1 is claimed. The figures below come from its release run, of commit `dafff06` from a clean clone into an empty build folder, in which all 35 stages passed (`runs/28-release-1.4.1.md`), except where a row names another run. Later commits change this file and the run records only.
 
 | Item | State | Evidence |
 |---|---|---|
 | Digest definition and model | met: 1,183 model tests pass; every mutated copy in the suites gives an equal digest; a bank with word 0x008 at zero and no exemption bit gives the records of the release 1.3 model on every suite and tap; the sampling decision at T = 0, at the largest T, at a middle T and with the exemption bit, and the kept fraction within a binomial bound for three T; the alignment with a missed pulse, a refused pulse, a gap of several seconds and two simulated adapters; 117 of 117 planted model faults caught | `make model-test`, `make model-plants` |
 | Whole image | every unit of the requirements' table is in the image, with the PPS unit beside the timebase and all 161 pins, every output inactive from the end of configuration | `rtl/top/ipd_top.sv` |
 | Engine rate | met: every length from 64 to 1,518 bytes within line time at the standard gap (smallest margin 6.30 cycles), at an 8-byte gap with a 2-byte preamble (2.30) and with the SFD alone (1.90); the swap spacing from the merge's worst wait of 10 cycles keeps the average margins at 6.00, 2.00 and 1.60 cycles and 0.14 at the 16,383-byte limit | `python3 tools/rates.py`, `make rates-check`, specification "Swap spacing" |
-| Short top-level set | 56 of 56 pass, among them eleven PPS scenarios (every case of the plan, NT-2 to NT-5), `sampling` (the mutated-copy proof with sampling on: the copies of a packet on the eight taps all give a record or none, the exemption bit, T = 0xFFFFFFFF) and `sampling_swap` (T swapped under 8-byte-gap traffic on every tap, each frame with the T of the bank it took at START) | `make tb-short` |
-| Full-length runs | 76 of 76 pass, among them `two_adapters` (two images, one PPS source at 1 ms, oscillators at +30 to +50 and -30 to -50 ppm drifting in opposite directions at the scaled rate, one pulse removed at one adapter: 16,612 pairs within 38 ns, the largest 12.73 ns, the gap held over at that adapter alone), `two_adapters_sampled` (the same 10,796 digests kept at both), `sampling_fraction` (kept fractions 0.7564, 0.4984 and 0.2519 for T of 2^30, 2^31 and 3 x 2^30, within 4.5 standard deviations) and `gap8_swaps_limit` (frames at the length limit on one tap, minimum frames at an 8-byte gap with the SFD alone on seven, swaps as fast as the spacing allows, no frame lost) | `make tb-long` |
+| Short top-level set | 57 of 57 pass, among them `preamble_errors` (RX_ER on each byte of an 8-byte preamble, on both bytes of a 2-byte one and on the SFD alone, between good frames on every tap, each errored frame counted in FRAMES, BYTES and ABORTED with no record) and eleven PPS scenarios (every case of the plan, NT-2 to NT-5), `sampling` (the mutated-copy proof with sampling on: the copies of a packet on the eight taps all give a record or none, the exemption bit, T = 0xFFFFFFFF) and `sampling_swap` (T swapped under 8-byte-gap traffic on every tap, each frame with the T of the bank it took at START) | `make tb-short` |
+| Full-length runs | 77 of 77 pass, among them `two_adapters` (two images, one PPS source at 1 ms, oscillators at +30 to +50 and -30 to -50 ppm drifting in opposite directions at the scaled rate, one pulse removed at one adapter: 16,612 pairs within 38 ns, the largest 12.73 ns, the gap held over at that adapter alone), `two_adapters_sampled` (the same 10,796 digests kept at both), `sampling_fraction` (kept fractions 0.7564, 0.4984 and 0.2519 for T of 2^30, 2^31 and 3 x 2^30, within 4.5 standard deviations) and `gap8_swaps_limit` (frames at the length limit on one tap, minimum frames at an 8-byte gap with the SFD alone on seven, swaps as fast as the spacing allows, no frame lost) | `make tb-long` |
 | Engine in overload | the engine's cycles a frame equal the derivation behind a faster tap clock; 4 of 4 plants caught | `make tb-overload` |
 | Functional coverage | the short set 179 of 182 bins and the long set 181 of 182, each sampling and PPS case among them; the speed-bridge drop is a listed hole in both, and the two-adapter bins in the short set | `make tb-functional` |
-| Line coverage | 98.3% of the RTL's lines (3,129 of 3,184) against the bar of 90%; toggle coverage of the subsystem 69.5% (39,260 of 56,462 points), which has no bar | `make tb-coverage` |
-| Testbench checks | 210 of 210 planted faults caught, among them the sampling, PPS and two-adapter checks and `limit-short` | `make tb-plants` |
+| Line coverage | 98.3% of the RTL's lines (3,133 of 3,188) against the bar of 90%; toggle coverage of the subsystem 69.5% (39,260 of 56,462 points), which has no bar | `make tb-coverage` |
+| Testbench checks | 214 of 214 planted faults caught, among them four receiver plants caught by `preamble_errors` (RX_ER on 0x55 skipped, RX_ER on the SFD skipped, the aborted mark lost, the mark never cleared), the sampling, PPS and two-adapter checks and `limit-short` | `make tb-plants` |
 | Netlist smoke test | 116 of 116 records matched on the synthesized netlist, and the test fails against corrupted expected records | `make tb-netlist` |
 | Parser alignment rule | proved on the unchanged parser; all four planted parsers fail | `make parser-proof` |
 | Four-state run | every output at its power-up level, no unknown on any control output after reset | `make fourstate` |
-| Unit testbenches | all pass; the PPS unit against its reference model over 1,500 source seconds on each of two seeds (filter, window ends, timeout, gaps in the count, core resets, limit changes as edges arrive, the limit sets taken against the writes); the merge with the PPS slot, the order after a drop record and its worst wait of 10 cycles; the mutant tables catch 33 of 33 digest, 28 host shell (one listed), 16 register, 35 SDRAM and 27 trace copies | `make units`, `make unit-mutants`, `make gate-planted` |
+| Unit testbenches | all pass; the tap shell with RX_ER on every preamble byte and on the SFD, each frame closed by an aborted END of its length; the PPS unit against its reference model over 1,500 source seconds on each of two seeds (filter, window ends, timeout, gaps in the count, core resets, limit changes as edges arrive, the limit sets taken against the writes); the merge with the PPS slot, the order after a drop record and its worst wait of 10 cycles; the mutant tables catch 33 of 33 digest, 28 host shell (one listed), 16 register, 35 SDRAM and 27 trace copies | `make units`, `make unit-mutants`, `make gate-planted` |
 | Register crossing | bounded check, not a proof, as in release 1.3 | `make formal` |
 | Planted faults | every run row caught; F58 to F76 drawn on the lines that this release changed, eleven of them in the PPS unit and its crossing and three on the sampling decision; F56, F65, F69, F70, F71 and F74 listed with their reasons beside the rows of earlier releases | `make faults`, `make faults-baseline`, `tests/faults/table.tsv` |
-| ASIC hand-off | 14 of 14 checks pass, the PPS port, the new synchronizers and the crossing rows 24 to 26 among them; 19 of 19 planted breaks caught. Since the release the SDC gives every clocked port -min and -max delays and pps a hold-only false path, and the sdc check requires both; on that SDC 14 of 14 checks pass and 27 of 27 planted breaks are caught (hand-off note, "Results") | `make handoff`, `make handoff-planted`, `doc/handoff.rst` |
+| ASIC hand-off | 14 of 14 checks pass, every clocked port with -min and -max delays on its own clock and pps with its 2 ns maximum delay and a hold-only false path among them; 27 of 27 planted breaks caught, eight of them on the port delays and the pps exceptions (hand-off note, "Results") | `make handoff`, `make handoff-planted`, `doc/handoff.rst` |
 | Board hand-off | 161 pins, PPS on ball A19 in bank 1 with a board pull-down; the PPS and oscillator terms of the alignment bound | `make pins`, `doc/board.rst` |
-| Synthesis | 60,468 LUTs (72.3%), 40,850 FFs, 112 EBR, no multipliers, 2 PLLs | `make synth` |
+| Synthesis | 60,504 LUTs (72.3%), 40,858 FFs, 112 EBR, no multipliers, 2 PLLs; the eight new flops are the preamble error mark of each receiver | `make synth` |
 | Growth | parser alone 1,847 LUTs, +3.4% over release 1.2; templates, gather and reorder buffer 1,013, +7.8%; every unit against release 1.3 above | `make growth`, `make growth-planted` |
-| Every clock met | all four seeds meet every clock and the hold bound (+0.371 ns at worst, seed 23), with every interface budget, the twelve-global clock check and the crossing check; committed seed 11: core 62.40 MHz against 50, time 133.26 against 125, bridge 121.01 against 100, read clock 303.77 against 125, slowest tap 143.20 against 125; clk_time 133.26 to 153.28 and clk_core 59.72 to 64.83 MHz over the four seeds | `make pnr-seeds`, `runs/26-release-1.4.md` |
-| Clock crossings | 1,958 routed paths on every seed, each matched to a row of the crossing table and within its bound | `make crossings`, `flow/crossings.py` |
-| Interface budgets | unchanged from release 1.3: taps 0.370 ns setup and 0.382 ns hold at worst; bridge inputs 0.069 and 0.052 ns on assumed figures; SDRAM write data at the pads 0.897 to 1.379 ns against 1.930 | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
-| Units alone, out of context | every unit meets one third above its clock: receiver 180.0 on rx_clk and 95.9 on clk_core; parser 99.4, gather 98.4, engine 100.7, digest core 108.2, merge 101.7 (66.7 each); PPS unit 208.8 on clk_time (166.7) and 252.3 on clk_core; trace capture 156.4 and 191.1; SDRAM 183.1 and 339.4; host shell 136.6, 145.1, 135.7 and 140.2 on clk_bridge (133.3) on seeds 11, 1, 23 and 37 | `make ooc`, `make ooc-seeds UNIT=host` |
-| Bitstream | packs from seed 11 of commit `df70aaf`: 1,607,228 bytes, SHA-256 `d8d78363db8780c45ca77fea878aaa9482a524520fb9a2773a670e937d32ecc3`, USERCODE 0x00010004, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
-| CI | thirteen stages pass from a clean clone of commit `aa55f17` with an empty HOME in 17 min 6 s, apt and pip included, beside the release run (tb-short 302 s, units 200 s, synthesis 297 s, faults 50 s with nine rows) | `.ci/run` |
-| Floorplan | none: every clock keeps its margin on four seeds without a region constraint | `runs/26-release-1.4-seed11-placement.png` |
+| Every clock met | all four seeds meet every clock and the hold bound (+0.421 ns at worst, seed 11), with every interface budget, the twelve-global clock check and the crossing check; committed seed 11: core 60.25 MHz against 50, time 143.06 against 125, bridge 126.65 against 100, read clock 269.83 against 125, slowest tap 157.04 against 125; clk_time 143.1 to 154.4, clk_core 59.6 to 70.2 and clk_bridge 116.0 to 126.6 MHz over the four seeds | `make pnr-seeds`, `runs/28-release-1.4.1.md` |
+| Clock crossings | 1,958 routed paths on every seed, each matched to a row of the crossing table and within its bound, the smaller of the destination period and the source step; the rows bounded at 8 and 10 ns reach 2.013 ns at worst | `make crossings`, `flow/crossings.py` |
+| Interface budgets | the budget check passes on every seed, the bridge inputs on assumed figures; SDRAM write data at the pads 0.897 to 1.401 ns against 1.930 | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
+| Units alone, out of context | every unit meets one third above its clock: receiver 173.6 on rx_clk (166.7) and 98.9 on clk_core; parser 99.4, gather 98.4, engine 100.7, digest core 108.2, merge 101.7 (66.7 each); PPS unit 208.8 on clk_time (166.7) and 252.3 on clk_core; trace capture 156.4 and 191.1; SDRAM 183.1 and 339.4; host shell 136.6, 145.1, 135.7 and 140.2 on clk_bridge (133.3) on seeds 11, 1, 23 and 37 | `make ooc`, `make ooc-seeds UNIT=host` |
+| Bitstream | packs from seed 11 of commit `dafff06`: 1,613,278 bytes, SHA-256 `b00491346040b7e547997a0dbad841a9f76a65c5fce5b5235836d82ffc6d2cfb`, USERCODE 0x00010004, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
+| CI | not run on this commit before landing; the release run passed every CI stage from a clean clone of `dafff06`. Release 1.4: thirteen stages from a clean clone of `aa55f17` in 17 min 6 s | `.ci/run` |
+| Floorplan | none: every clock keeps its margin without a region constraint | `runs/28-release-1.4.1-seed11-placement.png` |
 
 ## Known issues
 
@@ -269,7 +281,7 @@ Release 1.4 is claimed. The figures below come from its release run, of commit `
 - Of the rows drawn on the lines that release 1.2 changed, F20 (the rotor's bank decision moved to entry 14) first hung the register unit testbench in a wait for a rule index until its time-out, and F23 (the swap's settle wait cut to nothing) passed it. The testbench now bounds its waits and raises an old-bank busy flag three cycles after a swap; both rows are caught.
 - `make growth` bounds the parser synthesized alone at a tenth over release 1.2 (1,847 against 1,786 LUTs, +3.4%). Over release 1.0 it is now +11.9%, which is reported only, because the tenth of the requirements belongs to GENEVE and was met at +8.2% (review row CS-2). The parser's LUT count moves by about 30 between netlists that differ only in an unused port, and inside the engine it maps differently again (`runs/16-growth-parser-alone.md`).
 - The rate derivation of release 1.2 counted neither the failing step that ends a walk nor the skips that follow GENEVE options up to the inner EtherType, so its stated margins (3.00 cycles at 66 bytes with the SFD alone) were high. The corrected derivation gives 1.90 cycles at 67 and 77 bytes, and the RTL parser takes exactly the corrected walk on every enumerated longest stack. The `walk_<length>` stacks of `gap8_runs` are not the longest walks of their lengths, and `gap8_longest` sends the longest. The swap spacing keeps 0.14 cycles of margin at the 16,383-byte length limit, against 0.94 on the old count, with the merge's worst wait of 10 cycles counted from its RTL (release 1.3's text gave 7 cycles, where its nine requesters gave 8). `gap8_swaps_limit` runs that case and loses no frame, but a run cannot show a margin of 0.14 cycles, only that no frame is lost in it.
-- Routing the release 1.4 image took 61 to 84 minutes a seed in its release run (Router1 3,658 to 5,029 s) and 54 to 80 in the candidate's, beside four other groups of the release, against 39 to 50 minutes for release 1.3, so the four seeds took 98 minutes side by side and the release 104 minutes. Why some seeds take much longer than others was not found. Every seed meets its clocks, and clk_bridge has 20% margin at worst (120.76 MHz on seed 37).
+- Routing takes much longer than before. In release 1.4 a seed took 61 to 84 minutes beside the other groups of the release (Router1 3,658 to 5,029 s). In the release run of release 1.4.1 the four seeds took Router1 7,609 to 12,512 s and 3 h 57 min side by side, and the release 4 h 11 min. Synthesis took 641 s, against about 5 minutes before, so the machine of this run is slower, but why seeds 1 and 23 took so much longer than seed 11 was not found. Every seed meets its clocks.
 - CI takes 17 min 6 s from a clean clone of `aa55f17` with an empty HOME, beside a release run (14 to 19 minutes in release 1.3), against the aim of about twenty. Synthesis (about 5 min), the short top-level set (about 4 min) and the unit testbenches (about 3 min) take most of it. The other planted-fault rows, the unit mutant tables and the netlist smoke run itself run in the release only; CI checks the smoke test's bank list and expected records.
 - The release 1.2 parser set the VLAN or MPLS class bit of the rule key for a tag or label that was cut, where the model does not. The carrier-service parser counts a tag or label only once it is accepted, and matches the model, but no committed case cuts an inner tag behind VXLAN, so that change is checked only through the pseudowire and protocol 143 cases.
 - A pseudowire directly over MPLS on Ethernet cannot be cut in a frame of 64 bytes or more, so its cut cases are tested only at the second level, and at the top level such a frame is a runt. Inner headers that follow an odd number of Ethernet headers end at 254 or 258, never at 256, so those limits are tested at 254 and 258.
@@ -287,3 +299,6 @@ Release 1.4 is claimed. The figures below come from its release run, of commit `
 - Fault rows F69 and F71 lost their lines when the time side's power-up limits were removed, F56 lost its constant when STATUS bit 7 became the PPS-lost bit, F65 and F74 do not build, and F70 is equivalent; F75 and F76 were drawn in place of F70 and F74. F61 (the limits sent again whenever the crossing is free) passed the PPS unit testbench when first run, and the testbench now counts the limit sets that the time side takes, which catches it.
 - The merge testbench drives the PPS slot from a model of the crossing, at periods far below the register floor, so that the slot is full at drop records.
 - The PPS pin has no row in the crossing check, because no design clock launches it; its two-flop synchronizer is counted by the hand-off synchronizer check alone, and the SDC bounds the pin to its first flop by an assumed 2 ns and cuts only its hold check.
+- A burst whose preamble holds a byte without RX_ER that is neither 0x55 nor 0xD5 is not a frame, and the receiver ignores it to the end of RX_DV, so such a burst is counted nowhere. A frame whose SFD itself was corrupted without RX_ER is lost in the same way.
+- Release 1.4.1 keeps the VERSION register (0x00010004) and the USERCODE (65540) of release 1.4, because it adds no feature, so only the SHA-256 of the bitstream tells the two apart.
+- The hand-off sdc check treats `-add_delay` as a plain port delay and does not tell rise from fall. That the hold-only false path on pps leaves its maximum delay in force was shown in OpenSTA on a small copy of the hierarchy with a made-up liberty, outside the repository; no committed check times those exceptions (hand-off note, "Limits").
