@@ -71,7 +71,7 @@ The rules above leave some choices, which the model fixes as follows.
 - ``frame_end`` is the END length, saturated at 16383, less 4, and never below zero.
 - At each header the parser checks, in this order: the count limit (a third VLAN tag, fifth MPLS label or third extension header is too deep without being read), that the fixed part ends within 256 and within ``frame_end``, the identity fields (version, IHL, TCP data offset, GRE version, routing bit and type, GENEVE version and protocol type), and that the whole header ends within both bounds. A header that ends past 256 sets TOO_DEEP, and one that ends past ``frame_end`` sets HDR_TRUNC. Both can be set.
 - The fixed parts are Ethernet 14 bytes, a VLAN tag with the type after it 6, an MPLS label 4 (and 1 more byte after the bottom label for the version nibble), IPv4 20, IPv6 40, an extension header 8, TCP 20, UDP, ICMP and ICMPv6 8, GRE 4, VXLAN 8 and GENEVE 8.
-- The control word and the 14 bytes of the inner Ethernet header are checked together, as 18 bytes, at the control word. Protocol 143 checks the 14 bytes of its inner Ethernet header at the offset after the IP header. A GRE header with type 0x6558 checks its inner Ethernet header with it, in the same way. A GRE header with an MPLS type checks only itself, and each label after it is checked as in step 2.
+- The control word and the 14 bytes of the inner Ethernet header are checked together, as 18 bytes, at the control word. Protocol 143 checks the 14 bytes of its inner Ethernet header at the offset after the IP header. A GRE header with type 0x6558 is checked whole first, as any GRE header, and then the 14 bytes of its inner Ethernet header after it, so a cut GRE header that ends within byte 256 sets HDR_TRUNC alone. A GRE header with an MPLS type checks only itself, and each label after it is checked as in step 2.
 - A third tunnel level is too deep. Each kind of tunnel checks the level at its own point:
 
   - IP in IP (protocols 4 and 41) checks it before any byte of the inner header is read, and protocol 143 after its enable bit and before its 14 bytes.
