@@ -217,7 +217,7 @@ No ECO or metal-change script or patch exists in the tree, because every layout 
 
 ## Status
 
-Release 1.4.1 is claimed. The figures below come from its release run, of commit `dafff06` from a clean clone into an empty build folder, in which all 35 stages passed (`runs/28-release-1.4.1.md`), except where a row names another run. Later commits change this file and the run records only.
+Release 1.4.1 is claimed. The figures below come from its release run, of commit `dafff06` from a clean clone into an empty build folder, in which all 35 stages passed (`runs/28-release-1.4.1.md`), except where a row names another run. Later commits change this file, the run records and one sentence of the interface note ("Parse details", the GRE check order) only.
 
 | Item | State | Evidence |
 |---|---|---|
@@ -245,7 +245,7 @@ Release 1.4.1 is claimed. The figures below come from its release run, of commit
 | Interface budgets | the budget check passes on every seed, the bridge inputs on assumed figures; SDRAM write data at the pads 0.897 to 1.401 ns against 1.930 | `flow/budget/budget.py --check`, `doc/timing_budget.rst` |
 | Units alone, out of context | every unit meets one third above its clock: receiver 173.6 on rx_clk (166.7) and 98.9 on clk_core; parser 99.4, gather 98.4, engine 100.7, digest core 108.2, merge 101.7 (66.7 each); PPS unit 208.8 on clk_time (166.7) and 252.3 on clk_core; trace capture 156.4 and 191.1; SDRAM 183.1 and 339.4; host shell 136.6, 145.1, 135.7 and 140.2 on clk_bridge (133.3) on seeds 11, 1, 23 and 37 | `make ooc`, `make ooc-seeds UNIT=host` |
 | Bitstream | packs from seed 11 of commit `dafff06`: 1,613,278 bytes, SHA-256 `b00491346040b7e547997a0dbad841a9f76a65c5fce5b5235836d82ffc6d2cfb`, USERCODE 0x00010004, with yosys 0.69+post, nextpnr-0.11.1 and ecppack 1.4-12-ge821bcb | `make bitstream` |
-| CI | not run on this commit before landing; the release run passed every CI stage from a clean clone of `dafff06`. Release 1.4: thirteen stages from a clean clone of `aa55f17` in 17 min 6 s | `.ci/run` |
+| CI | all thirteen stages pass from a clean clone of `5130555` with an empty HOME, with no other run on the machine, in 35 min 51 s (synthesis 642 s, short set 566 s, unit testbenches 404 s). Release 1.4: thirteen stages from a clean clone of `aa55f17` in 17 min 6 s | `.ci/run` |
 | Floorplan | none: every clock keeps its margin without a region constraint | `runs/28-release-1.4.1-seed11-placement.png` |
 
 ## Known issues
@@ -282,7 +282,7 @@ Release 1.4.1 is claimed. The figures below come from its release run, of commit
 - `make growth` bounds the parser synthesized alone at a tenth over release 1.2 (1,847 against 1,786 LUTs, +3.4%). Over release 1.0 it is now +11.9%, which is reported only, because the tenth of the requirements belongs to GENEVE and was met at +8.2% (review row CS-2). The parser's LUT count moves by about 30 between netlists that differ only in an unused port, and inside the engine it maps differently again (`runs/16-growth-parser-alone.md`).
 - The rate derivation of release 1.2 counted neither the failing step that ends a walk nor the skips that follow GENEVE options up to the inner EtherType, so its stated margins (3.00 cycles at 66 bytes with the SFD alone) were high. The corrected derivation gives 1.90 cycles at 67 and 77 bytes, and the RTL parser takes exactly the corrected walk on every enumerated longest stack. The `walk_<length>` stacks of `gap8_runs` are not the longest walks of their lengths, and `gap8_longest` sends the longest. The swap spacing keeps 0.14 cycles of margin at the 16,383-byte length limit, against 0.94 on the old count, with the merge's worst wait of 10 cycles counted from its RTL (release 1.3's text gave 7 cycles, where its nine requesters gave 8). `gap8_swaps_limit` runs that case and loses no frame, but a run cannot show a margin of 0.14 cycles, only that no frame is lost in it.
 - Routing takes much longer than before. In release 1.4 a seed took 61 to 84 minutes beside the other groups of the release (Router1 3,658 to 5,029 s). In the release run of release 1.4.1 the four seeds took Router1 7,609 to 12,512 s and 3 h 57 min side by side, and the release 4 h 11 min. Synthesis took 641 s, against about 5 minutes before, so the machine of this run is slower, but why seeds 1 and 23 took so much longer than seed 11 was not found. Every seed meets its clocks.
-- CI takes 17 min 6 s from a clean clone of `aa55f17` with an empty HOME, beside a release run (14 to 19 minutes in release 1.3), against the aim of about twenty. Synthesis (about 5 min), the short top-level set (about 4 min) and the unit testbenches (about 3 min) take most of it. The other planted-fault rows, the unit mutant tables and the netlist smoke run itself run in the release only; CI checks the smoke test's bank list and expected records.
+- CI misses the aim of about twenty minutes on the machine of release 1.4.1: 35 min 51 s from a clean clone of `5130555` with an empty HOME and no other run, against 17 min 6 s for `aa55f17` in release 1.4 (14 to 19 minutes in release 1.3). The stages run one after another, and synthesis (642 s, one core), the short top-level set (566 s) and the unit testbenches (404 s) take most of it; running synthesis beside the simulations was not tried. The other planted-fault rows, the unit mutant tables and the netlist smoke run itself run in the release only; CI checks the smoke test's bank list and expected records.
 - The release 1.2 parser set the VLAN or MPLS class bit of the rule key for a tag or label that was cut, where the model does not. The carrier-service parser counts a tag or label only once it is accepted, and matches the model, but no committed case cuts an inner tag behind VXLAN, so that change is checked only through the pseudowire and protocol 143 cases.
 - A pseudowire directly over MPLS on Ethernet cannot be cut in a frame of 64 bytes or more, so its cut cases are tested only at the second level, and at the top level such a frame is a runt. Inner headers that follow an odd number of Ethernet headers end at 254 or 258, never at 256, so those limits are tested at 254 and 258.
 - The 14-byte check of protocol 143 and the inner Ethernet check of GRE type 0x6558 change no record, because an outer IP header is always accepted there and the inner EtherType step sets the same flags, so planted fault F30 is listed as equivalent. F52 (a stop recorded at an accepted control word) is equivalent too.
