@@ -282,7 +282,7 @@ Release 1.4.1 is claimed. The figures below come from its release run, of commit
 - `make growth` bounds the parser synthesized alone at a tenth over release 1.2 (1,847 against 1,786 LUTs, +3.4%). Over release 1.0 it is now +11.9%, which is reported only, because the tenth of the requirements belongs to GENEVE and was met at +8.2% (review row CS-2). The parser's LUT count moves by about 30 between netlists that differ only in an unused port, and inside the engine it maps differently again (`runs/16-growth-parser-alone.md`).
 - The rate derivation of release 1.2 counted neither the failing step that ends a walk nor the skips that follow GENEVE options up to the inner EtherType, so its stated margins (3.00 cycles at 66 bytes with the SFD alone) were high. The corrected derivation gives 1.90 cycles at 67 and 77 bytes, and the RTL parser takes exactly the corrected walk on every enumerated longest stack. The `walk_<length>` stacks of `gap8_runs` are not the longest walks of their lengths, and `gap8_longest` sends the longest. The swap spacing keeps 0.14 cycles of margin at the 16,383-byte length limit, against 0.94 on the old count, with the merge's worst wait of 10 cycles counted from its RTL (release 1.3's text gave 7 cycles, where its nine requesters gave 8). `gap8_swaps_limit` runs that case and loses no frame, but a run cannot show a margin of 0.14 cycles, only that no frame is lost in it.
 - Routing takes much longer than before. In release 1.4 a seed took 61 to 84 minutes beside the other groups of the release (Router1 3,658 to 5,029 s). In the release run of release 1.4.1 the four seeds took Router1 7,609 to 12,512 s and 3 h 57 min side by side, and the release 4 h 11 min. Synthesis took 641 s, against about 5 minutes before, so the machine of this run is slower, but why seeds 1 and 23 took so much longer than seed 11 was not found. Every seed meets its clocks.
-- CI misses the aim of about twenty minutes on the machine of release 1.4.1: 35 min 51 s from a clean clone of `5130555` with an empty HOME and no other run, against 17 min 6 s for `aa55f17` in release 1.4 (14 to 19 minutes in release 1.3). The stages run one after another, and synthesis (642 s, one core), the short top-level set (566 s) and the unit testbenches (404 s) take most of it; running synthesis beside the simulations was not tried. The other planted-fault rows, the unit mutant tables and the netlist smoke run itself run in the release only; CI checks the smoke test's bank list and expected records.
+- CI misses the aim of about twenty minutes: 35 min 51 s from a clean clone of `5130555` with an empty HOME and no other run, against 17 min 6 s for `aa55f17` in release 1.4 (14 to 19 minutes in release 1.3), on a machine whose synthesis took 642 s against about 5 minutes then. The stages run one after another, and synthesis (642 s, one core), the short top-level set (566 s) and the unit testbenches (404 s) take most of it; running synthesis beside the simulations was not tried. The other planted-fault rows, the unit mutant tables and the netlist smoke run itself run in the release only; CI checks the smoke test's bank list and expected records.
 - The release 1.2 parser set the VLAN or MPLS class bit of the rule key for a tag or label that was cut, where the model does not. The carrier-service parser counts a tag or label only once it is accepted, and matches the model, but no committed case cuts an inner tag behind VXLAN, so that change is checked only through the pseudowire and protocol 143 cases.
 - A pseudowire directly over MPLS on Ethernet cannot be cut in a frame of 64 bytes or more, so its cut cases are tested only at the second level, and at the top level such a frame is a runt. Inner headers that follow an odd number of Ethernet headers end at 254 or 258, never at 256, so those limits are tested at 254 and 258.
 - The 14-byte check of protocol 143 and the inner Ethernet check of GRE type 0x6558 change no record, because an outer IP header is always accepted there and the inner EtherType step sets the same flags, so planted fault F30 is listed as equivalent. F52 (a stop recorded at an accepted control word) is equivalent too.
